@@ -1,0 +1,209 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ==========================================================================
+
+=============
+Design review
+=============
+
+1 Scope
+=======
+
+The plan was reviewed before any design work against the requirements
+alone. Each finding below was shown by a concrete failing case, and the
+plan was corrected before the RTL was written. A second set of cases (R1
+to R6) was found later by reading the plan, and is handled the same way.
+Severity is *serious* where the case loses or corrupts data or misses a
+target, and *minor* otherwise.
+
+The covering test names a run of the top-level testbench
+(``tb/ipoib_bridge_tb.sv``, run ``+test=NAME``), a Murphi model
+(``make model``) or a flow run recorded in ``runs/``.
+
+2 Findings
+==========
+
+The table lists each finding with its fix and the test or run that covers
+it. A cover marked *open* has no passing test yet, and stands in
+``signoff/pending`` or in section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1, L1, B4
+     - Descriptor B of flow X reads the merge state in the cycle in which
+       A of flow X writes it back. The two-port macro returns an undefined
+       word, A has left S5, and B sees a false gap.
+     - serious
+     - S5 keeps the written state and index one more cycle in a write-back
+       register, compared in S2 as the fourth forwarding source.
+     - ``review`` (same-flow descriptors at distances 1 to 5);
+       ``murphi/header_pipeline.m``
+   * - O2, B1
+     - With writes winning every bank, the egress reader gets 1.32 words
+       per cycle against 1.56 needed at 1514-byte frames, and the pages
+       run out.
+     - serious
+     - The reader wins its bank pair and moves on each cycle; four-word
+       write queues absorb blocked writes.
+     - ``workload`` (``port_gbps_min``); queue overflow assertion in RTL
+   * - O3, B3
+     - A register on ``tx_clk`` can toggle at 390.625 MHz at most, so it
+       cannot make a 781.25 MHz forwarded clock.
+     - serious
+     - ``tx_fclk_<L>`` is ``tx_clk`` through one inverter beside the
+       lane's launch registers, and leaves through the same output buffer
+       cell as the data. The generated clock is defined on the output port.
+     - per-lane skew table at SS and FF; signoff timing on ``tx_data_*``
+       (open until routing)
+   * - O4
+     - A 64 KB datagram with the timestamp option cut at MSS 1460 gives
+       1512-byte IP packets on a 1500-byte MTU.
+     - serious
+     - Segment payload is the MSS less the datagram's IP and TCP option
+       bytes.
+     - ``errors`` (timestamps and none on one port)
+   * - O5
+     - Back-to-back frames make lane 0 go from data to a start while lanes
+       1 to 3 go from idle to data, which the first rule took as a skew.
+     - serious
+     - Alignment on start columns only, discard after reset until in step,
+       leading lanes held.
+     - ``review`` (lane skews 0 to 3, reset released in mid-frame)
+   * - L2
+     - Every page starts in bank 0, so minimum frames load one bank with
+       1.19 accesses per cycle and the pages run out.
+     - serious
+     - Word w of page p lies in bank (p + w) mod 8. A frame that finds no
+       page is dropped and counted. Eight pages stay in reserve.
+     - ``min_frames`` (m_axis held 1 us, drops counted)
+   * - L3, B2
+     - Colliding flow pairs evict each other and stall S1 on every tag
+       write, halving the pipeline rate.
+     - serious
+     - A conflicting newcomer goes as its own datagram, an invalid index
+       skips the tag read, and tags are written only into invalid entries.
+     - ``review`` (128 colliding pairs at minimum frames)
+   * - L4
+     - ``presetn`` alone after an odd number of writes makes the core
+       take a spurious write.
+     - serious
+     - Either reset of a handshake clears both sides; minimum lengths are
+       stated.
+     - ``reset_each``, ``reset_min``
+   * - L5
+     - A one-byte last segment makes a 55-byte runt, and a 3000-byte UDP
+       datagram leaves on a 1500-byte MTU port.
+     - serious
+     - Padding to 60 bytes; non-TCP datagrams over the MTU are dropped and
+       counted.
+     - ``errors``
+   * - L6
+     - A depth-12 Gray pointer wraps with three bit changes.
+     - minor
+     - Pointers run through the middle of a reflected Gray sequence.
+     - ``make unit`` (``gray_fifo`` at depths 6 and 12); RTL assertion of
+       one-bit changes
+   * - B5
+     - The 84 um staging bank does not fit in the partition's south half.
+     - minor
+     - The bank sits flush in the south-east corner; lane logic keeps to
+       the north 60 um.
+     - ``scripts/check_floorplan.tcl``
+   * - B6
+     - SRAM hold buffers of the top were not counted in its size.
+     - minor
+     - SRAM clock pins are clocked about 40 ps early; the remaining buffers
+       are counted.
+     - first clock-tree run of the top (open)
+   * - B7
+     - 24 pages above the reserve let at most two flows reach the 16 KB
+       flush.
+     - serious
+     - The merge capacity is stated in the specification. The workload
+       uses two flows per port.
+     - ``workload`` (frames per datagram), ``review`` (one flow to 16 KB)
+   * - B8
+     - With more than 24 flows each new page forces a flush needing a
+       pipeline slot, 1.19 slots per cycle against 1.0.
+     - serious
+     - Pressure flushes use idle slots; below 17 free pages a frame of a
+       non-resident flow goes alone.
+     - ``review`` (300 flows at minimum frames)
+   * - B9
+     - Four new-flow descriptors then resident hits overflow a two-entry
+       tag write buffer.
+     - serious
+     - Four entries, all compared in S2; S1 stalls one cycle only when the
+       buffer is full.
+     - ``review``; ``murphi/header_pipeline.m``
+   * - B10
+     - The staging bank has no write mask, so half-word writes need a
+       read-modify-write at 2.39 accesses per cycle.
+     - minor
+     - Beats are paired into whole words, the header is merged by byte
+       mask at read, and reads win with a two-word write buffer.
+     - ``review`` (segments of every length modulo 32 bytes)
+   * - B11
+     - Point-source bumps give the bank row 2.7% drop against the top's
+       2.0% share.
+     - minor
+     - Bumps at 50 um or less over the whole top, modelled as pads on the
+       M9 straps.
+     - signoff ``ir`` at the top (open until routing)
+   * - R1
+     - A lane whose reset synchronizer releases one cycle early is one
+       column ahead, and the start rule still calls the column in step.
+     - serious
+     - A start column is in step only when lanes 1 to 3 held control words
+       in the preceding pop. A lane with data in both is leading and held.
+     - ``review`` (lane one column ahead after reset)
+   * - R2
+     - Transmit lane FIFOs see the write pointer on different ``tx_clk``
+       edges, so lanes leave one column apart.
+     - serious
+     - The four transmit FIFOs are popped together only when all four hold
+       a word; otherwise all lanes send idle.
+     - ``workload`` and ``review`` decode every transmit frame across
+       lanes; no RTL simulation shows synchronizer jitter, so the rule is
+       held by construction
+   * - R3
+     - The egress reader reads eight pages starting in one bank in a row,
+       and a port's four-word write queue overflows.
+     - serious
+     - A write queue holding two or more words whose head is blocked wins
+       its bank, and the reader waits that cycle.
+     - ``review`` (reader returning to one bank); overflow assertion
+   * - R4
+     - Frames of 65 to 72 bytes fill three words each, and the reader
+       needs 1.04 cycles of work per cycle.
+     - serious
+     - Each frame is stored from its second column (frame byte 8), so such
+       frames take two words.
+     - ``min_frames`` (65 to 72-byte frames at line rate)
+   * - R5
+     - IPv4 fragments of TCP datagrams are cut, re-checksummed or failed
+       as TCP.
+     - serious
+     - A packet with MF set or a nonzero offset is not TCP in either
+       direction.
+     - ``errors``
+   * - R6
+     - Merging drops an ECN CE mark, since only the first IP header is
+       sent.
+     - serious
+     - A CE-marked frame is not mergeable, so it flushes its flow and goes
+       as its own datagram.
+     - ``errors``
+
+3 Open items
+============
+
+A cover that is not yet passing is listed here with its reason, and the
+matching row stands in ``signoff/pending``.

@@ -1,0 +1,75 @@
+.. ==========================================================================
+.. integration.rst : notes for chip integration
+.. ==========================================================================
+
+=================
+Integration notes
+=================
+
+1 Hand-off
+==========
+
+The block is handed over as the routed top ``ipoib_bridge`` with four
+placements of the routed partition ``eth_port``. ``make views`` builds the
+views of each level from a clean checkout under ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - Each level, with the SRAM macros as the kit's abstracts
+   * - LEF
+     - Abstract of each level, pins and obstructions up to its top routing
+       layer
+   * - Liberty
+     - Timing model of each level, one file per corner (SS and FF), each
+       written in a session with one corner loaded
+   * - Netlist
+     - Final Verilog netlist of each level
+   * - SPEF
+     - Extracted parasitics of each level at each corner
+   * - SDC
+     - Constraints of each level and mode (``func``, ``shift``)
+
+A per-lane table of receive capture spread and transmit data-to-clock
+skew at SS and FF goes with the views.
+
+2 Clocks and resets
+===================
+
+``core_clk`` must enter at the southwest corner pin of the top. Every
+clock is asynchronous to the others, so no phase relation needs to be
+kept at the chip level. The forwarded receive clocks must arrive at their
+pins with the data window of the specification (300 ps each side of the
+rising edge).
+
+The resets may be asserted in any order and at any time, each for at
+least its minimum length (40 ns for ``core_rst_n`` and ``presetn``,
+5.12 ns for the lane resets). Every clock must run while a reset is
+released, because release is synchronized in each domain. APB registers
+hold their values through every reset but ``core_rst_n``, so software
+writes them again after a core reset.
+
+3 Physical
+==========
+
+The top is about 360 by 320 um. It routes signals on M1 to M7 and carries
+power on M8 and M9. The chip grid must feed the M9 straps through bumps at
+a pitch of 50 um or less, over the whole block, bank row included. The
+static drop of 3% is shared as 2.0% in the top and 1.0% in each
+partition, and the chip's own drop to the bumps comes on top of that.
+
+``s_axis`` and ``m_axis`` pins are on the south edge, APB pins on the
+west edge, and the lane pins of each port on the north edge, receive lanes
+west of transmit lanes within each port.
+
+4 Test
+======
+
+Scan chains run one clock domain each, and no chain mixes domains. In
+shift mode every clock runs at 100 MHz with ``scan_en`` held at 1.
+``scan_in[8P+k]`` and ``scan_out[8P+k]`` are chain k of port P, and chains
+32 to 35 belong to the top.

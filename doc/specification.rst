@@ -1,0 +1,296 @@
+.. ==========================================================================
+.. specification.rst : function, clocking, floorplan and budgets
+.. ==========================================================================
+
+===============================
+ipoib_bridge specification
+===============================
+
+1 Design
+========
+
+``ipoib_bridge`` joins one 400G InfiniBand port of a gateway to four 100G
+Ethernet ports in IPoIB connected mode. Toward Ethernet it takes IPoIB
+datagrams of up to 64 KB from a 512-bit AXI4-Stream, strips the IPoIB
+header, cuts TCP payload to each port's MSS and sends every segment as an
+Ethernet frame with rewritten IP and TCP headers. Toward InfiniBand it
+merges in-order TCP frames of one flow, from any of the four ports, into
+datagrams of up to 16 KB of payload and sends them on a second 512-bit
+AXI4-Stream. The process is ASAP7 and the core clock is 1.0 GHz.
+
+The design has two levels. The partition ``eth_port`` is hardened once
+and placed four times (``u_port0`` to ``u_port3``). It holds the lane
+capture and launch registers, the lane clock-crossing FIFOs, the receive
+deskew and header parser with its checksum checks, and the transmit
+staging bank with header insertion. The top ``ipoib_bridge`` holds
+segmentation, the coalescing page store and header pipeline, bank
+arbitration and the APB registers. Ports, buses and registers are given in
+the interface document.
+
+The block is sized by ``LANE_FIFO_DEPTH``, the depth of each of the 32
+lane FIFOs of a partition. It is 8 as planned and may be 6, 8, 10 or 12.
+
+2 Throughput
+============
+
+2.1 Line rate
+-------------
+
+A port moves one 16-byte column per lane clock, 781.25 MHz times 16 bytes
+or 100 Gb/s, in each direction. The partition crosses each column to the
+core as one 128-bit beat, and the core path of a port carries one beat per
+1.0 ns cycle, or 128 Gb/s. A port therefore uses 78% of its core path.
+The four ports together need 3.125 beats per cycle each way, and the top
+moves them as 512 bits per cycle on ``s_axis`` and two 256-bit bank words
+per cycle in the egress reader.
+
+A start is always placed in lane 0 of a column, so a 1514-byte frame
+(1,522 bytes with preamble) uses 96 columns including the gap, and the
+frame byte rate of a port is 1514 / 1536 x 100 = 98.6 Gb/s. The workload
+run measures this rate (``FIGURE port_gbps_min``) against the limit of
+96 Gb/s.
+
+2.2 Receive store
+-----------------
+
+Each frame is stored from frame byte 8, so a 1514-byte frame is 1,506
+bytes or 48 words of 256 bits, and a 60-byte to 72-byte frame is two
+words. The egress reader reads two words per cycle. At 1514-byte frames
+on all ports it needs 4 x 0.78 / 2 = 1.56 words per cycle, and at 72-byte
+frames (6 columns each) 4 x 2 / 7.68 = 1.04 words per cycle, both below
+2.0.
+
+A frame of 60 bytes takes five columns including the gap (6.4 ns), so
+four ports give at most 0.625 descriptors per core cycle. The header
+pipeline takes one descriptor per cycle for any mix of flows, which leaves
+at least 0.375 idle slots per cycle for page-pressure flushes and the
+timeout walker.
+
+2.3 Page pool
+-------------
+
+The eight coalescing banks of 256 words of 256 bits hold 64 KB, which is
+32 pages of 2 KB. Word w of page p lies in bank (p + w) mod 8, so the
+first words of consecutive pages fall in different banks. A frame takes
+one page, or two when it has over 2,048 stored bytes. Eight pages are a
+reserve for frames in flight (one 4,096-byte frame per port). 24 pages
+remain for merging, and because every frame takes its own page at most
+two flows can reach the 16 KB flush at once.
+
+3 Clocks
+========
+
+3.1 Domains
+-----------
+
+The clocks and their loads are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Clock
+     - Frequency
+     - Loads
+   * - ``core_clk``
+     - 1000 MHz
+     - All core logic of the top and the four partitions, all 17 SRAMs
+   * - ``rx_fclk_<L>`` (16)
+     - 781.25 MHz
+     - One lane's 36 capture registers and its FIFO write side
+   * - ``tx_clk`` (4)
+     - 781.25 MHz
+     - One port's transmit FIFO read sides and launch registers
+   * - ``tx_fclk_<L>`` (16)
+     - 781.25 MHz
+     - Output only, ``tx_clk`` inverted
+   * - ``pclk``
+     - 100 MHz
+     - APB side of the registers
+
+All clocks are asynchronous to each other, apart from each ``tx_fclk``
+and its ``tx_clk``. Every crossing goes through a dual-clock FIFO with
+Gray pointers or through a request and acknowledge handshake, with
+two-stage synchronizers behind the ``sync_bit`` wrapper. In scan shift
+every clock runs at 100 MHz with ``scan_en`` held at 1.
+
+3.2 Core clock
+--------------
+
+``core_clk`` enters at the top's southwest corner. Its tree is a trunk
+from the corner to a spine that runs east and west between the partitions
+and the bank row, with a tap into each partition's ``core_clk`` pin at the
+middle of its south edge. The partition pin's arrival is the top's sink
+arrival less the partition's own insertion. Insertion from the corner pin
+to every sink is at most 595 ps and skew across both levels at most
+100 ps.
+
+The SRAM clock pins are clocked about 40 ps before the registers around
+them, a useful skew inside the 100 ps, because each of the top's 2,746
+SRAM inputs would otherwise need about 50 ps of hold buffering at every
+corner.
+
+3.3 Receive lanes
+-----------------
+
+Receive data is valid from 300 ps before to 300 ps after each rising edge
+of its ``rx_fclk`` at the partition pins. The 36 capture registers of a
+lane are clocked on that rising edge and placed beside the lane's pins.
+With the clock reaching them within 150 ps and within 25 ps of each other,
+the setup margin is 300 ps plus the insertion less the data wire and the
+register's setup time, and the hold margin is 300 ps less the insertion
+plus the data wire less the hold time. The capture registers therefore
+need no data delay cells.
+
+3.4 Transmit lanes
+------------------
+
+Each transmit bit must change within 50 ps of the falling edge of its
+lane's ``tx_fclk``. The launch registers are clocked on the rising edge of
+``tx_clk``, and ``tx_fclk_<L>`` is made beside them from the same leaf net
+through one inverter cell, so its falling edge follows the rising edge of
+``tx_clk`` by the inverter's delay. Data and forwarded clock then leave
+through output buffers of one cell type. The skew at the pin is the
+register's clock-to-output delay less the inverter's delay, plus the
+difference of the two wires, and must stay within 50 ps at SS and FF. The
+cells are chosen from Liberty so that the difference stays well inside
+that window at both corners. The per-lane table of measured skew is part
+of the hand-off.
+
+4 Memories
+==========
+
+Every SRAM is instantiated through a wrapper and has a behavioural model
+of the project's own in ``model/macros``. The macros have only a typical
+timing view, so their timing carries a 10% derate, and figures that rest
+on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 8 10 36
+
+   * - Memory
+     - Cell
+     - Count
+     - Level
+     - Use
+   * - Coalescing banks
+     - ``fakeram7_256x256``
+     - 8
+     - top
+     - 32 pages of 2 KB striped by word over all eight banks
+   * - Staging banks
+     - ``fakeram7_256x256``
+     - 4
+     - partition
+     - Two 4 KB frame slots
+   * - Merge state
+     - ``fakeregfile_128x64``
+     - 4
+     - top
+     - 128 bits for each of 256 flows (two macros wide, two deep)
+   * - Tag table
+     - ``fakeram7_256x32``
+     - 1
+     - top
+     - 32-bit tag for each of 256 flows
+
+5 Header pipeline
+=================
+
+The header pipeline keeps the per-flow state and takes one decision per
+cycle in five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S1
+     - Hash the flow key to an 8-bit index and a 32-bit tag; read the tag
+       table and the merge state
+   * - S2
+     - Compare the tag; replace the state read by a newer one from S3, S4,
+       S5 or the write-back register
+   * - S3
+     - Check sequence and flags; decide append, new flow, flush then new,
+       own datagram or drop; compute the new state
+   * - S4
+     - Link page chains and queue flushes
+   * - S5
+     - Write the merge state and, for a new flow, the tag; keep the state
+       and index one more cycle in the write-back register
+
+Four rules keep the pipeline at one descriptor per cycle. A
+descriptor whose index is invalid does not read the tag table. A tag is
+written only into an invalid entry, from a four-entry buffer, in a cycle
+in which S1 does not read, and S2 compares against every buffer entry. S1
+stalls for one cycle only when that buffer is full. A descriptor whose tag
+differs from a valid resident goes as its own datagram and leaves the
+resident in place. Because the merge-state macro gives no defined read
+when one address is read and written on the same edge, the state written
+in S5 is held one more cycle and forwarded from there. The protocol and
+this pipeline were model-checked before their RTL was written
+(``doc/model_checking.rst``).
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+The partition is a 2:1 rectangle at 58% starting utilization, about
+75 by 150 um, routed on M1 to M6 with its power pins on M6. Its area
+follows from the planned size: 26,000 cells of about 0.14 um2 on average
+take about 3,700 um2, and the staging bank 2,793 um2, which at 58% give
+about 11,200 um2. The lane pins lie on the north short edge, facing the
+PCS, with the receive lanes in the west half and the transmit lanes in
+the east half, and the core-side pins lie on the south edge. Capture,
+launch and lane FIFOs sit under the lane pins. The staging bank is 84 um
+tall, more than half the height, so it lies flush in the south-east
+corner with its pins facing west, and the lane logic keeps to the north
+60 um. The parser and header insertion lie west of the bank.
+
+6.2 Top
+-------
+
+The top is about 360 by 320 um. The four partitions stand in a row along
+the north edge, 4 x 75 um with three channels of at most 12 um. Below
+them a strip holds the receive write units, the header pipeline with its
+four merge-state macros and the tag table, and the transmit holding
+registers. Below that the eight coalescing banks stand in four facing
+pairs, mirrored so that each pair's pins face a shared logic channel of
+about 20 um. The strip along the south edge holds segmentation, the
+egress reader and the ``s_axis`` and ``m_axis`` pins. APB pins and
+registers are on the west edge, and ``core_clk`` enters at the southwest
+corner. The top routes signals on M1 to M7 and carries power on M8 and
+M9.
+
+7 Power
+=======
+
+The partition grid uses M1 and M2 rails with M5 and M6 straps. The top
+adds M7 straps and an M8 and M9 mesh fed from bumps at a pitch of 50 um or
+less, also over the bank row, modelled as pads on the M9 straps, and joins
+each partition's M6 straps from M7. The static IR drop of 3% is shared
+as 2.0% for the top and 1.0% inside a partition, because the drops of the
+two levels add. SRAMs are counted at 5 mW for a 256x256 bank and 1.5 mW
+for the others, 67.5 mW for the 17 macros. LVT is the main threshold
+flavour, and SLVT is used on at most 28% of cells.
+
+8 Verification
+==============
+
+The reference model (``tb/ref_model_pkg.sv``) and the top-level testbench
+(``tb/ipoib_bridge_tb.sv``) are written from this specification and the
+interface document. The bench checks the top against the model and tests
+each partition in place. Its runs and what each checks are given in
+``doc/verification.rst``. Every review finding is covered as listed in
+``doc/design_review.rst``.
+
+9 Status
+========
+
+The RTL is not frozen. Results against the targets are in the README and
+in ``runs/``.
