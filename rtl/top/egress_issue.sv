@@ -1,0 +1,217 @@
+// ---------------------------------------------------------------------------
+// egress_issue.sv
+// Egress read requests, output credits and page release
+// ---------------------------------------------------------------------------
+
+module egress_issue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        plan_valid,
+  output logic        plan_pop,
+  input  logic [47:0] plan_data,
+
+  output logic        read_request,
+  output logic [2:0]  read_bank,
+  output logic [7:0]  read_addr,
+  input  logic        read_grant,
+
+  input  logic        credit_return,
+
+  output logic        issue_valid,
+  output logic [32:0] issue_info,
+
+  output logic [1:0]  free_valid,
+  output logic [9:0]  free_page
+);
+
+  localparam logic [2:0] CREDITS = 3'd6;
+
+  typedef struct packed {
+    logic [4:0] first_page;
+    logic [4:0] second_page;
+    logic       two_pages;
+    logic       start_pair;
+    logic [5:0] start_byte;
+    logic [5:0] end_pair;
+    logic [6:0] first_count;
+    logic [6:0] last_count;
+    logic       first;
+    logic       last;
+    logic       merged;
+    logic [1:0] port;
+    logic [4:0] frames;
+  } plan_t;
+
+  // Carried with the read to the aligner
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [5:0] rotate;
+    logic [5:0] fill;
+    logic [6:0] total;
+    logic       datagram_first;
+    logic       datagram_last;
+    logic       header;
+    logic       merged;
+    logic [1:0] port;
+    logic [4:0] frames;
+  } chunk_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] addr;
+    logic [1:0] beats;
+    logic       free_first;
+    logic       free_second;
+    logic [4:0] first_page;
+    logic [4:0] second_page;
+    chunk_t     chunk;
+  } request_t;
+
+  // ===========================================================================
+  // Frame position
+  // ===========================================================================
+
+  plan_t      frame;
+  plan_t      plan;
+  logic       frame_valid;
+  logic [5:0] pair;
+  logic       at_start;
+  logic [5:0] fill;
+
+  logic       request_load;
+  logic       frame_done;
+  logic       frame_load;
+
+  assign plan     = plan_data;
+  assign at_start = pair == {5'd0, frame.start_pair};
+
+  // ===========================================================================
+  // Request formation
+  // ===========================================================================
+
+  request_t   request;
+  request_t   formed;
+  logic [4:0] page;
+  logic [4:0] pair_in_page;
+  logic [5:0] low;
+  logic [6:0] count;
+  logic [5:0] fill_in;
+  logic [6:0] total;
+  logic       end_of_frame;
+  logic       chunk_last;
+
+  assign pair_in_page = pair[4:0];
+  assign page         = pair[5] ? frame.second_page : frame.first_page;
+  assign end_of_frame = pair == frame.end_pair;
+  assign chunk_last   = end_of_frame & frame.last;
+  assign low          = at_start ? frame.start_byte : 6'd0;
+
+  always_comb begin
+    if (at_start) begin
+      count = frame.first_count;
+    end else if (end_of_frame) begin
+      count = frame.last_count;
+    end else begin
+      count = 7'd64;
+    end
+  end
+
+  assign fill_in      = (at_start & frame.first) ? 6'd0 : fill;
+  assign total        = {1'b0, fill_in} + count;
+
+  always_comb begin
+    formed                      = '0;
+    formed.valid                = frame_valid;
+    formed.addr                 = {page, pair_in_page[4:2]};
+    formed.beats                = {1'b0, total[6]} + {1'b0, chunk_last & (total != 7'd64)};
+    formed.free_first           = !pair[5] & (end_of_frame | (pair_in_page == 5'd31));
+    formed.free_second          = frame.two_pages & end_of_frame;
+    formed.first_page           = frame.first_page;
+    formed.second_page          = frame.second_page;
+    formed.chunk.bank           = page[2:0] + {pair_in_page[1:0], 1'b0};
+    formed.chunk.rotate         = low - fill_in;
+    formed.chunk.fill           = fill_in;
+    formed.chunk.total          = total;
+    formed.chunk.datagram_first = at_start & frame.first;
+    formed.chunk.datagram_last  = chunk_last;
+    formed.chunk.header         = at_start & frame.first & frame.merged;
+    formed.chunk.merged         = frame.merged;
+    formed.chunk.port           = frame.port;
+    formed.chunk.frames         = frame.frames;
+  end
+
+  // ===========================================================================
+  // Sequencing
+  // ===========================================================================
+
+  logic [2:0] credits;
+  logic       credit_ok;
+
+  assign credit_ok    = credits >= {1'b0, request.beats};
+  assign read_request = request.valid & credit_ok;
+  assign read_bank    = request.chunk.bank;
+  assign read_addr    = request.addr;
+
+  assign request_load = !request.valid | read_grant;
+  assign frame_done   = frame_valid & request_load & end_of_frame;
+  assign frame_load   = (!frame_valid | frame_done) & plan_valid;
+  assign plan_pop     = frame_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request     <= '0;
+      frame       <= '0;
+      frame_valid <= 1'b0;
+      pair        <= 6'd0;
+      fill        <= 6'd0;
+      credits     <= CREDITS;
+    end else begin
+      if (request_load) begin
+        request <= formed;
+      end
+
+      if (frame_valid & request_load) begin
+        fill     <= total[5:0];
+        pair     <= pair + 6'd1;
+      end
+
+      if (frame_load) begin
+        frame       <= plan;
+        frame_valid <= 1'b1;
+        pair        <= {5'd0, plan.start_pair};
+      end else if (frame_done) begin
+        frame_valid <= 1'b0;
+      end
+
+      credits <= credits - (read_grant ? {1'b0, request.beats} : 3'd0) + {2'd0, credit_return};
+    end
+  end
+
+  assign issue_valid = read_grant;
+  assign issue_info  = request.chunk;
+
+  // ===========================================================================
+  // Page release
+  // ===========================================================================
+
+  // A page returns to the pool one cycle after the grant of its last read.
+  // Its next writer reaches the bank several cycles after the read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 2'd0;
+      free_page  <= 10'd0;
+    end else begin
+      free_valid <= {read_grant & request.free_second, read_grant & request.free_first};
+      free_page  <= {request.second_page, request.first_page};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (credits <= CREDITS)
+      else $error("egress_issue: credit count out of range");
+    assert (!(read_grant & !read_request))
+      else $error("egress_issue: grant without a request");
+  end
+
+endmodule

@@ -1,0 +1,640 @@
+// ---------------------------------------------------------------------------
+// header_pipeline.sv
+// Coalescing header pipeline with merge state and tags
+// ---------------------------------------------------------------------------
+
+module header_pipeline
+  import hp_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic [3:0]   desc_valid,
+  output logic [3:0]   desc_ready,
+  input  logic [19:0]  desc_page,
+  input  logic [47:0]  desc_len,
+  input  logic [3:0]   desc_tcp,
+  input  logic [3:0]   desc_mergeable,
+  input  logic [127:0] desc_saddr,
+  input  logic [127:0] desc_daddr,
+  input  logic [63:0]  desc_sport,
+  input  logic [63:0]  desc_dport,
+  input  logic [127:0] desc_seq,
+  input  logic [127:0] desc_ack,
+  input  logic [63:0]  desc_window,
+  input  logic [3:0]   desc_psh,
+  input  logic [47:0]  desc_pay_len,
+  input  logic [63:0]  desc_pay_sum,
+
+  input  logic [5:0]   pages_free,
+
+  output logic         link_valid,
+  output logic [4:0]   link_prev,
+  output logic [4:0]   link_next,
+
+  output logic         flush_valid,
+  input  logic         flush_ready,
+  output logic [4:0]   flush_head,
+  output logic [4:0]   flush_frames,
+  output logic         flush_merged,
+  output logic [14:0]  flush_pay_len,
+  output logic [15:0]  flush_pay_sum,
+  output logic [31:0]  flush_ack,
+  output logic [15:0]  flush_window,
+  output logic         flush_psh,
+  output logic [1:0]   flush_port,
+
+  input  logic [15:0]  cfg_flow_timeout,
+
+  output logic         stat_flush_size,
+  output logic         stat_flush_gap,
+  output logic         stat_flush_nonmerge,
+  output logic         stat_flush_pressure,
+  output logic         stat_flush_timeout
+);
+
+  logic clk;
+  logic rst_n;
+
+  assign clk   = core_clk;
+  assign rst_n = core_rst_n;
+
+  // -------------------------------------------------------------------------
+  // Registered inputs
+  // -------------------------------------------------------------------------
+  logic [5:0]  pages_free_q;
+  logic [15:0] flow_timeout_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pages_free_q   <= '0;
+      flow_timeout_q <= 16'd8;
+    end else begin
+      pages_free_q   <= pages_free;
+      flow_timeout_q <= cfg_flow_timeout;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage registers
+  // -------------------------------------------------------------------------
+  logic         s1_valid;
+  op_t          s1_op;
+
+  logic         s2_valid;
+  op_t          s2_op;
+  logic         s2_tag_read;
+  logic         s2_seen_valid;
+
+  logic         s3_valid;
+  op_t          s3_op;
+  logic [31:0]  s3_end_seq;
+  logic         s3_tag_read;
+  flow_t        s3_flow;
+  logic         s3_bypass;
+  logic         s3_tag_equal_frame;
+  logic         s3_tag_equal_keep;
+  logic         s3_seq_equal_frame;
+  logic         s3_seq_equal_keep;
+
+  logic         s4_valid;
+  logic [1:0]   s4_kind;
+  logic         s4_keyed;
+  logic [7:0]   s4_index;
+  logic         s4_two_pages;
+  flow_t        s4_flow;
+  action_t      s4_action;
+  logic         s4_from_frame;
+  flush_t       s4_chain_flush;
+  logic [4:0]   s4_chain_tail;
+  flush_t       s4_frame_flush;
+
+  logic         s5_valid;
+  logic         s5_keyed;
+  logic [7:0]   s5_index;
+  flow_t        s5_flow;
+  logic         s5_append;
+  logic         s5_install;
+  logic         s5_restart;
+  logic         s5_retire;
+  logic [4:0]   s5_page;
+  logic         s5_two_pages;
+  logic [4:0]   s5_chain_head;
+
+  logic         wb_valid;
+  logic [7:0]   wb_index;
+  flow_t        wb_flow;
+
+  // -------------------------------------------------------------------------
+  // Pipeline control
+  // -------------------------------------------------------------------------
+  // freeze: the flush queue cannot take S4's entries, every stage holds.
+  // hold:   the tag write buffer is full, S1 keeps its frame for a cycle
+  //         and the buffer drains in that cycle.
+  logic       freeze;
+  logic       hold;
+  logic       s0_accept;
+  logic [2:0] flush_count;
+  logic [1:0] s4_flush_entries;
+  logic       tag_buffer_full;
+  logic       tag_buffer_empty;
+
+  assign s4_flush_entries = {1'b0, s4_action.restart | s4_action.retire} + {1'b0, s4_action.own};
+  assign freeze = s4_valid && (32'(flush_count) + 32'(s4_flush_entries) > FLUSH_QUEUE_SIZE);
+  assign hold   = tag_buffer_full && s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME);
+  assign s0_accept = !hold && !freeze;
+
+  // -------------------------------------------------------------------------
+  // S0: arbitration, hash and idle-slot flushes
+  // -------------------------------------------------------------------------
+  logic [3:0]  grant;
+  logic [1:0]  grant_port;
+  logic        granted;
+  logic [7:0]  key_index;
+  logic [31:0] key_tag;
+  logic        pressure_request;
+  logic [7:0]  pressure_index;
+  logic [4:0]  pressure_head;
+  logic        timeout_request;
+  logic [7:0]  timeout_index;
+  logic [4:0]  timeout_head;
+  logic        take_pressure;
+  logic        take_timeout;
+  op_t         s0_op;
+
+  hp_arbiter u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (desc_valid),
+    .accept     (s0_accept),
+    .grant      (grant),
+    .grant_port (grant_port),
+    .granted    (granted)
+  );
+
+  assign desc_ready = grant;
+
+  hp_hash u_hash (
+    .saddr (desc_saddr[32*grant_port +: 32]),
+    .daddr (desc_daddr[32*grant_port +: 32]),
+    .sport (desc_sport[16*grant_port +: 16]),
+    .dport (desc_dport[16*grant_port +: 16]),
+    .index (key_index),
+    .tag   (key_tag)
+  );
+
+  assign take_pressure = s0_accept && !(|desc_valid) && pressure_request;
+  assign take_timeout  = s0_accept && !(|desc_valid) && !pressure_request && timeout_request;
+
+  always_comb begin
+    s0_op                 = '0;
+    s0_op.kind            = KIND_FRAME;
+    s0_op.keyed           = desc_tcp[grant_port];
+    s0_op.index           = key_index;
+    s0_op.tag             = key_tag;
+    s0_op.frame.port      = grant_port;
+    s0_op.frame.page      = desc_page[5*grant_port +: 5];
+    s0_op.frame.two_pages = desc_len[12*grant_port +: 12] > 12'd2048;
+    s0_op.frame.mergeable = desc_mergeable[grant_port];
+    s0_op.frame.seq       = desc_seq[32*grant_port +: 32];
+    s0_op.frame.ack       = desc_ack[32*grant_port +: 32];
+    s0_op.frame.window    = desc_window[16*grant_port +: 16];
+    s0_op.frame.psh       = desc_psh[grant_port];
+    s0_op.frame.pay_len   = desc_pay_len[12*grant_port +: 12];
+    s0_op.frame.pay_sum   = desc_pay_sum[16*grant_port +: 16];
+    if (!granted) begin
+      s0_op.kind       = take_pressure ? KIND_PRESSURE : KIND_TIMEOUT;
+      s0_op.keyed      = 1'b1;
+      s0_op.index      = take_pressure ? pressure_index : timeout_index;
+      s0_op.frame.page = take_pressure ? pressure_head : timeout_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (s0_accept) begin
+      s1_valid <= granted || take_pressure || take_timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_accept) begin
+      s1_op <= s0_op;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S1: memory reads
+  // -------------------------------------------------------------------------
+  logic        s1_seen_valid;
+  logic        tag_read;
+  logic        state_read;
+  logic        tag_drain;
+  logic [7:0]  tag_buffer_head_index;
+  logic [31:0] tag_buffer_head_tag;
+  logic        tag_push;
+  logic [31:0] tag_rdata;
+  logic [63:0] state_rdata [4];
+  logic        state_write;
+
+  hp_valid_bits u_valid_bits (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .read_index   (s1_op.index),
+    .read_valid   (s1_seen_valid),
+    .write_enable (s5_valid && s5_keyed && !freeze),
+    .write_index  (s5_index),
+    .write_valid  (s5_flow.valid)
+  );
+
+  // A frame whose entry is invalid skips the tag read, which leaves the
+  // port free for the write buffer.
+  assign tag_read   = s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME) && s1_seen_valid && !hold && !freeze;
+  assign state_read = s1_valid && s1_op.keyed && !hold && !freeze;
+  assign tag_drain  = !tag_read && !tag_buffer_empty && !freeze;
+
+  sram_256x32 u_tag_table (
+    .clk   (clk),
+    .ce    (tag_read || tag_drain),
+    .we    (tag_drain),
+    .addr  (tag_read ? s1_op.index : tag_buffer_head_index),
+    .wdata (tag_buffer_head_tag),
+    .rdata (tag_rdata)
+  );
+
+  // Flows 0..127 in u_state0/u_state1, 128..255 in u_state2/u_state3
+  regfile_128x64 u_state0 (
+    .clk   (clk),
+    .wen   (state_write && !s5_index[7]),
+    .waddr (s5_index[6:0]),
+    .wdata (s5_flow.state[63:0]),
+    .ren   (state_read && !s1_op.index[7]),
+    .raddr (s1_op.index[6:0]),
+    .rdata (state_rdata[0])
+  );
+
+  regfile_128x64 u_state1 (
+    .clk   (clk),
+    .wen   (state_write && !s5_index[7]),
+    .waddr (s5_index[6:0]),
+    .wdata (s5_flow.state[127:64]),
+    .ren   (state_read && !s1_op.index[7]),
+    .raddr (s1_op.index[6:0]),
+    .rdata (state_rdata[1])
+  );
+
+  regfile_128x64 u_state2 (
+    .clk   (clk),
+    .wen   (state_write && s5_index[7]),
+    .waddr (s5_index[6:0]),
+    .wdata (s5_flow.state[63:0]),
+    .ren   (state_read && s1_op.index[7]),
+    .raddr (s1_op.index[6:0]),
+    .rdata (state_rdata[2])
+  );
+
+  regfile_128x64 u_state3 (
+    .clk   (clk),
+    .wen   (state_write && s5_index[7]),
+    .waddr (s5_index[6:0]),
+    .wdata (s5_flow.state[127:64]),
+    .ren   (state_read && s1_op.index[7]),
+    .raddr (s1_op.index[6:0]),
+    .rdata (state_rdata[3])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else if (!freeze) begin
+      s2_valid <= s1_valid && !hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      s2_op         <= s1_op;
+      s2_tag_read   <= tag_read;
+      s2_seen_valid <= s1_seen_valid;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S2: tag compare sources and forwarding
+  // -------------------------------------------------------------------------
+  logic        tag_buffer_hit;
+  logic [31:0] tag_buffer_tag;
+  flow_t       memory_flow;
+  flow_t       s2_flow;
+  flow_t       s3_flow_in;
+  logic        s2_bypass;
+  logic [31:0] s2_end_seq;
+
+  assign s2_end_seq = s2_op.frame.seq + {20'd0, s2_op.frame.pay_len};
+
+  hp_tag_buffer u_tag_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (tag_push),
+    .push_index   (s5_index),
+    .push_tag     (s5_flow.tag),
+    .pop          (tag_drain),
+    .head_index   (tag_buffer_head_index),
+    .head_tag     (tag_buffer_head_tag),
+    .empty        (tag_buffer_empty),
+    .full         (tag_buffer_full),
+    .lookup_index (s2_op.index),
+    .lookup_hit   (tag_buffer_hit),
+    .lookup_tag   (tag_buffer_tag)
+  );
+
+  assign memory_flow.valid = s2_seen_valid;
+  assign memory_flow.tag   = tag_buffer_hit ? tag_buffer_tag : tag_rdata;
+  assign memory_flow.state = s2_op.index[7] ? {state_rdata[3], state_rdata[2]} : {state_rdata[1], state_rdata[0]};
+
+  hp_forward u_forward (
+    .index       (s2_op.index),
+    .s4_valid    (s4_valid && s4_keyed),
+    .s4_index    (s4_index),
+    .s4_flow     (s4_flow),
+    .s5_valid    (s5_valid && s5_keyed),
+    .s5_index    (s5_index),
+    .s5_flow     (s5_flow),
+    .wb_valid    (wb_valid),
+    .wb_index    (wb_index),
+    .wb_flow     (wb_flow),
+    .memory_flow (memory_flow),
+    .flow        (s2_flow)
+  );
+
+  // The operation now in S3 is one cycle ahead. Its result reaches this one
+  // through the S4 register, so the compares against either form of that
+  // result are made here and picked in S3.
+  assign s2_bypass = s2_valid && s2_op.keyed && s3_valid && s3_op.keyed && (s2_op.index == s3_op.index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else if (!freeze) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      s3_op              <= s2_op;
+      s3_end_seq         <= s2_end_seq;
+      s3_tag_read        <= s2_tag_read;
+      s3_flow            <= s2_flow;
+      s3_bypass          <= s2_bypass;
+      s3_tag_equal_frame <= (s2_op.tag == s3_op.tag);
+      s3_tag_equal_keep  <= (s2_op.tag == s3_flow_in.tag);
+      s3_seq_equal_frame <= (s2_op.frame.seq == s3_end_seq);
+      s3_seq_equal_keep  <= (s2_op.frame.seq == s3_flow_in.state.next_seq);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S3: decision
+  // -------------------------------------------------------------------------
+  logic    s3_tag_equal;
+  logic    s3_seq_equal;
+  flow_t   s3_flow_out;
+  action_t s3_action;
+
+  assign s3_flow_in = s3_bypass ? s4_flow : s3_flow;
+
+  always_comb begin
+    if (!s3_bypass) begin
+      s3_tag_equal = (s3_op.tag == s3_flow.tag);
+      s3_seq_equal = (s3_op.frame.seq == s3_flow.state.next_seq);
+    end else if (s4_from_frame) begin
+      s3_tag_equal = s3_tag_equal_frame;
+      s3_seq_equal = s3_seq_equal_frame;
+    end else begin
+      s3_tag_equal = s3_tag_equal_keep;
+      s3_seq_equal = s3_seq_equal_keep;
+    end
+  end
+
+  hp_decide u_decide (
+    .op_valid  (s3_valid),
+    .kind      (s3_op.kind),
+    .keyed     (s3_op.keyed),
+    .tag       (s3_op.tag),
+    .port      (s3_op.frame.port),
+    .page      (s3_op.frame.page),
+    .mergeable (s3_op.frame.mergeable),
+    .ack       (s3_op.frame.ack),
+    .window    (s3_op.frame.window),
+    .psh       (s3_op.frame.psh),
+    .pay_len   (s3_op.frame.pay_len),
+    .pay_sum   (s3_op.frame.pay_sum),
+    .end_seq   (s3_end_seq),
+    .tag_read  (s3_tag_read),
+    .flow_in   (s3_flow_in),
+    .tag_equal (s3_tag_equal),
+    .seq_equal (s3_seq_equal),
+    .low_pages (pages_free_q <= 6'(LOW_PAGES)),
+    .flow_out  (s3_flow_out),
+    .action    (s3_action)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid  <= 1'b0;
+      s4_action <= '0;
+    end else if (!freeze) begin
+      s4_valid  <= s3_valid;
+      s4_action <= s3_action;
+    end
+  end
+
+  // Flush records of the chain as it stood and of the frame alone
+  flush_t chain_flush;
+  flush_t frame_flush;
+
+  assign chain_flush.head    = s3_flow_in.state.head;
+  assign chain_flush.frames  = s3_flow_in.state.frames;
+  assign chain_flush.merged  = (s3_flow_in.state.frames != 5'd1);
+  assign chain_flush.pay_len = {1'b0, s3_flow_in.state.pay_len_m1} + 15'd1;
+  assign chain_flush.pay_sum = s3_flow_in.state.pay_sum;
+  assign chain_flush.ack     = s3_flow_in.state.ack;
+  assign chain_flush.window  = s3_flow_in.state.window;
+  assign chain_flush.psh     = s3_flow_in.state.psh;
+  assign chain_flush.port    = s3_flow_in.state.port;
+
+  assign frame_flush.head    = s3_op.frame.page;
+  assign frame_flush.frames  = 5'd1;
+  assign frame_flush.merged  = 1'b0;
+  assign frame_flush.pay_len = {3'b000, s3_op.frame.pay_len};
+  assign frame_flush.pay_sum = s3_op.frame.pay_sum;
+  assign frame_flush.ack     = s3_op.frame.ack;
+  assign frame_flush.window  = s3_op.frame.window;
+  assign frame_flush.psh     = s3_op.frame.psh;
+  assign frame_flush.port    = s3_op.frame.port;
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      s4_kind        <= s3_op.kind;
+      s4_keyed       <= s3_op.keyed;
+      s4_index       <= s3_op.index;
+      s4_two_pages   <= s3_op.frame.two_pages;
+      s4_flow        <= s3_flow_out;
+      s4_from_frame  <= s3_action.append | s3_action.install | s3_action.restart;
+      s4_chain_flush <= chain_flush;
+      s4_chain_tail  <= s3_flow_in.state.tail;
+      s4_frame_flush <= frame_flush;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S4: links and flushes
+  // -------------------------------------------------------------------------
+  logic       s4_advance;
+  logic       s4_chain_first;
+  logic [1:0] push_count;
+  flush_t     flush_out;
+
+  assign s4_advance     = s4_valid && !freeze;
+  assign s4_chain_first = s4_action.restart || s4_action.retire;
+  assign push_count     = s4_advance ? s4_flush_entries : 2'd0;
+
+  hp_flush_queue u_flush_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push_count  (push_count),
+    .push_first  (s4_chain_first ? s4_chain_flush : s4_frame_flush),
+    .push_second (s4_frame_flush),
+    .count       (flush_count),
+    .out_valid   (flush_valid),
+    .out_ready   (flush_ready),
+    .out_entry   (flush_out)
+  );
+
+  assign flush_head    = flush_out.head;
+  assign flush_frames  = flush_out.frames;
+  assign flush_merged  = flush_out.merged;
+  assign flush_pay_len = flush_out.pay_len;
+  assign flush_pay_sum = flush_out.pay_sum;
+  assign flush_ack     = flush_out.ack;
+  assign flush_window  = flush_out.window;
+  assign flush_psh     = flush_out.psh;
+  assign flush_port    = flush_out.port;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid          <= 1'b0;
+      stat_flush_size     <= 1'b0;
+      stat_flush_gap      <= 1'b0;
+      stat_flush_nonmerge <= 1'b0;
+      stat_flush_pressure <= 1'b0;
+      stat_flush_timeout  <= 1'b0;
+    end else begin
+      link_valid          <= s4_advance && s4_action.append;
+      stat_flush_size     <= s4_advance && s4_action.cause == CAUSE_SIZE;
+      stat_flush_gap      <= s4_advance && s4_action.cause == CAUSE_GAP;
+      stat_flush_nonmerge <= s4_advance && s4_action.cause == CAUSE_NONMERGE;
+      stat_flush_pressure <= s4_advance && s4_action.cause == CAUSE_PRESSURE;
+      stat_flush_timeout  <= s4_advance && s4_action.cause == CAUSE_TIMEOUT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_advance) begin
+      link_prev <= s4_chain_tail;
+      link_next <= s4_frame_flush.head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid   <= 1'b0;
+      s5_append  <= 1'b0;
+      s5_install <= 1'b0;
+      s5_restart <= 1'b0;
+      s5_retire  <= 1'b0;
+    end else if (!freeze) begin
+      s5_valid   <= s4_valid;
+      s5_append  <= s4_action.append;
+      s5_install <= s4_action.install;
+      s5_restart <= s4_action.restart;
+      s5_retire  <= s4_action.retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      s5_keyed      <= s4_keyed;
+      s5_index      <= s4_index;
+      s5_flow       <= s4_flow;
+      s5_page       <= s4_frame_flush.head;
+      s5_two_pages  <= s4_two_pages;
+      s5_chain_head <= s4_chain_flush.head;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S5: write-back
+  // -------------------------------------------------------------------------
+  logic s5_advance;
+
+  assign s5_advance  = s5_valid && !freeze;
+  assign state_write = s5_advance && (s5_append || s5_install || s5_restart);
+  assign tag_push    = s5_advance && s5_install;
+
+  hp_flow_table u_flow_table (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .set_enable       (s5_advance && (s5_install || s5_restart)),
+    .set_head         (s5_page),
+    .set_index        (s5_index),
+    .set_two_pages    (s5_two_pages),
+    .add_enable       (s5_advance && s5_append),
+    .add_head         (s5_chain_head),
+    .add_two_pages    (s5_two_pages),
+    .clear_enable     (s5_advance && (s5_restart || s5_retire)),
+    .clear_head       (s5_chain_head),
+    .flow_timeout     (flow_timeout_q),
+    .pages_free       (pages_free_q),
+    .pressure_request (pressure_request),
+    .pressure_index   (pressure_index),
+    .pressure_head    (pressure_head),
+    .pressure_take    (take_pressure),
+    .timeout_request  (timeout_request),
+    .timeout_index    (timeout_index),
+    .timeout_head     (timeout_head),
+    .timeout_take     (take_timeout),
+    .pressure_done    (s4_advance && s4_kind == KIND_PRESSURE),
+    .pressure_flushed (s4_action.retire)
+  );
+
+  // Write-back register: the regfile gives no defined read of an address
+  // written on the same edge, so S5's result stays one more cycle for S2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else if (!freeze) begin
+      wb_valid <= s5_valid && s5_keyed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      wb_index <= s5_index;
+      wb_flow  <= s5_flow;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Invariants
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    assert (!(tag_read && tag_drain)) else $error("tag table read and written in one cycle");
+    assert (!(s4_advance && s4_action.append) || s4_flow.state.frames <= 5'(MAX_FRAMES))
+      else $error("chain longer than %0d frames", MAX_FRAMES);
+    assert (!(tag_push && !s5_keyed)) else $error("tag write without a flow index");
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+// ---------------------------------------------------------------------------
+// hp_decide.sv
+// S3 merge decision and new flow state
+// ---------------------------------------------------------------------------
+
+module hp_decide
+  import hp_pkg::*;
+(
+  input  logic        op_valid,
+  input  logic [1:0]  kind,
+  input  logic        keyed,
+  input  logic [31:0] tag,
+  input  logic [1:0]  port,
+  input  logic [4:0]  page,
+  input  logic        mergeable,
+  input  logic [31:0] ack,
+  input  logic [15:0] window,
+  input  logic        psh,
+  input  logic [11:0] pay_len,
+  input  logic [15:0] pay_sum,
+  input  logic [31:0] end_seq,
+  input  logic        tag_read,
+  input  flow_t       flow_in,
+  input  logic        tag_equal,
+  input  logic        seq_equal,
+  input  logic        low_pages,
+  output flow_t       flow_out,
+  output action_t     action
+);
+
+  logic         frame_op;
+  logic         resident;
+  logic         hit;
+  logic [14:0]  length_sum;
+  logic         fits;
+  logic         odd_so_far;
+  logic [15:0]  sum_addend;
+  logic [16:0]  sum_carry;
+  logic [15:0]  sum_next;
+  merge_state_t appended;
+  merge_state_t started;
+
+  assign frame_op = (kind == KIND_FRAME);
+  assign resident = flow_in.valid;
+  assign hit      = resident && tag_equal;
+
+  // -------------------------------------------------------------------------
+  // Payload length and sum of the chain with this frame
+  // -------------------------------------------------------------------------
+  assign length_sum = {1'b0, flow_in.state.pay_len_m1} + {3'b000, pay_len};
+  assign fits       = !length_sum[14];
+
+  // An odd chain length puts this frame's first byte in the low half of a
+  // word, so its sum is byte-swapped before the add.
+  assign odd_so_far = !flow_in.state.pay_len_m1[0];
+  assign sum_addend = odd_so_far ? {pay_sum[7:0], pay_sum[15:8]} : pay_sum;
+  assign sum_carry  = {1'b0, flow_in.state.pay_sum} + {1'b0, sum_addend};
+  assign sum_next   = sum_carry[15:0] + {15'd0, sum_carry[16]};
+
+  // -------------------------------------------------------------------------
+  // Candidate states
+  // -------------------------------------------------------------------------
+  always_comb begin
+    appended            = flow_in.state;
+    appended.tail       = page;
+    appended.frames     = flow_in.state.frames + 5'd1;
+    appended.pay_len_m1 = length_sum[13:0];
+    appended.pay_sum    = sum_next;
+    appended.next_seq   = end_seq;
+    appended.ack        = ack;
+    appended.window     = window;
+    appended.psh        = psh;
+  end
+
+  always_comb begin
+    started.head       = page;
+    started.tail       = page;
+    started.frames     = 5'd1;
+    started.pay_len_m1 = 14'(pay_len - 12'd1);
+    started.pay_sum    = pay_sum;
+    started.next_seq   = end_seq;
+    started.ack        = ack;
+    started.window     = window;
+    started.psh        = psh;
+    started.port       = port;
+  end
+
+  // -------------------------------------------------------------------------
+  // Decision
+  // -------------------------------------------------------------------------
+  always_comb begin
+    action = '0;
+    if (op_valid) begin
+      if (!frame_op) begin
+        if (resident && flow_in.state.head == page) begin
+          action.retire = 1'b1;
+          action.cause  = (kind == KIND_PRESSURE) ? CAUSE_PRESSURE : CAUSE_TIMEOUT;
+        end
+      end else if (!keyed) begin
+        action.own = 1'b1;
+      end else if (!mergeable) begin
+        action.own = 1'b1;
+        if (hit) begin
+          action.retire = 1'b1;
+          action.cause  = CAUSE_NONMERGE;
+        end
+      end else if (hit) begin
+        if (!seq_equal) begin
+          action.restart = 1'b1;
+          action.cause   = CAUSE_GAP;
+        end else if (!fits) begin
+          action.restart = 1'b1;
+          action.cause   = CAUSE_SIZE;
+        end else begin
+          action.append = 1'b1;
+        end
+      end else if (resident || tag_read || low_pages) begin
+        // A frame that read the tag table may not write it as well
+        action.own = 1'b1;
+      end else begin
+        action.install = 1'b1;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Result record
+  // -------------------------------------------------------------------------
+  always_comb begin
+    flow_out = flow_in;
+    if (action.append) begin
+      flow_out.state = appended;
+    end else if (action.install || action.restart) begin
+      flow_out.valid = 1'b1;
+      flow_out.tag   = tag;
+      flow_out.state = started;
+    end else if (action.retire) begin
+      flow_out.valid = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// ---------------------------------------------------------------------------
+// hp_tag_buffer.sv
+// Four-entry tag write buffer with index compare
+// ---------------------------------------------------------------------------
+
+module hp_tag_buffer
+  import hp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic [7:0]  push_index,
+  input  logic [31:0] push_tag,
+
+  input  logic        pop,
+  output logic [7:0]  head_index,
+  output logic [31:0] head_tag,
+  output logic        empty,
+  output logic        full,
+
+  input  logic [7:0]  lookup_index,
+  output logic        lookup_hit,
+  output logic [31:0] lookup_tag
+);
+
+  localparam int SIZE = TAG_BUFFER_SIZE;
+
+  logic [7:0]  entry_index [SIZE];
+  logic [31:0] entry_tag   [SIZE];
+  logic [2:0]  count;
+  logic [2:0]  write_slot;
+  logic [SIZE-1:0] match;
+
+  assign empty      = (count == 3'd0);
+  assign full       = (count == 3'd4);
+  assign head_index = entry_index[0];
+  assign head_tag   = entry_tag[0];
+
+  // Lookup, youngest entry first
+  always_comb begin
+    for (int i = 0; i < SIZE; i++) begin
+      match[i] = (3'(i) < count) && (entry_index[i] == lookup_index);
+    end
+  end
+
+  always_comb begin
+    lookup_hit = |match;
+    lookup_tag = entry_tag[0];
+    for (int i = 1; i < SIZE; i++) begin
+      if (match[i]) begin
+        lookup_tag = entry_tag[i];
+      end
+    end
+  end
+
+  // Shift out at the head, append behind the last entry
+  assign write_slot = count - {2'b00, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+    end else begin
+      count <= count + {2'b00, push} - {2'b00, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIZE; i++) begin
+      if (push && write_slot == 3'(i)) begin
+        entry_index[i] <= push_index;
+        entry_tag[i]   <= push_tag;
+      end else if (pop && i < SIZE - 1) begin
+        entry_index[i] <= entry_index[i + 1];
+        entry_tag[i]   <= entry_tag[i + 1];
+      end
+    end
+  end
+
+  // No tag write is lost
+  always_ff @(posedge clk) begin
+    assert (!(push && full && !pop)) else $error("tag write buffer overflow");
+    assert (!(pop && empty)) else $error("tag write buffer popped while empty");
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+// ---------------------------------------------------------------------------
+// pg_bank_arbiter.sv
+// Coalescing bank arbitration and bank pin registers
+// ---------------------------------------------------------------------------
+
+module pg_bank_arbiter (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          read_request,
+  input  logic [2:0]    read_bank,
+  input  logic [7:0]    read_addr,
+  output logic          read_grant,
+
+  input  logic [3:0]    head_valid,
+  input  logic [3:0]    head_urgent,
+  input  logic [11:0]   head_bank,
+  input  logic [31:0]   head_addr,
+  output logic [3:0]    pop,
+  input  logic [1023:0] write_data,
+
+  output logic [7:0]    bank_ce,
+  output logic [7:0]    bank_we,
+  output logic [63:0]   bank_addr,
+  output logic [2047:0] bank_wdata
+);
+
+  // ===========================================================================
+  // Reader
+  // ===========================================================================
+
+  // The reader takes two adjacent banks. It loses both only to a write queue
+  // holding two or more words whose head needs one of them.
+  logic [2:0] read_bank_next;
+  logic [7:0] read_wants;
+  logic [7:0] read_holds;
+  logic [3:0] urgent_hit;
+
+  assign read_bank_next = read_bank + 3'd1;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_wants[b] = read_request & ((read_bank == b[2:0]) | (read_bank_next == b[2:0]));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      urgent_hit[i] = head_valid[i] & head_urgent[i] & read_wants[head_bank[3*i +: 3]];
+    end
+  end
+
+  assign read_grant = read_request & (urgent_hit == 4'd0);
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_holds[b] = read_grant & read_wants[b];
+    end
+  end
+
+  // ===========================================================================
+  // Writers
+  // ===========================================================================
+
+  // Among writers of one bank, a queue of two or more words goes first, then
+  // the order rotates every cycle.
+  logic [1:0] rotate;
+  logic [3:0] candidate;
+  logic [1:0] rank [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = head_valid[i] & !read_holds[head_bank[3*i +: 3]];
+      rank[i]      = i[1:0] - rotate;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pop[i] = candidate[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i) begin
+          if (candidate[j] & (head_bank[3*j +: 3] == head_bank[3*i +: 3])) begin
+            if ((head_urgent[j] & !head_urgent[i]) |
+                ((head_urgent[j] == head_urgent[i]) & (rank[j] < rank[i]))) begin
+              pop[i] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Bank pin registers
+  // ===========================================================================
+
+  logic [1:0] write_select [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate  <= 2'd0;
+      bank_ce <= 8'd0;
+      bank_we <= 8'd0;
+    end else begin
+      rotate <= rotate + 2'd1;
+      for (int b = 0; b < 8; b++) begin
+        bank_ce[b] <= read_holds[b];
+        bank_we[b] <= 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          if (pop[i] & (head_bank[3*i +: 3] == b[2:0])) begin
+            bank_ce[b] <= 1'b1;
+            bank_we[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      bank_addr[8*b +: 8] <= read_addr;
+      write_select[b]     <= 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (pop[i] & (head_bank[3*i +: 3] == b[2:0])) begin
+          bank_addr[8*b +: 8] <= head_addr[8*i +: 8];
+          write_select[b]     <= i[1:0];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_wdata[256*b +: 256] = write_data[256*write_select[b] +: 256];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      assert (!(read_holds[b] & (pop[0] | pop[1] | pop[2] | pop[3]) &
+                (((head_bank[2:0] == b[2:0]) & pop[0]) |
+                 ((head_bank[5:3] == b[2:0]) & pop[1]) |
+                 ((head_bank[8:6] == b[2:0]) & pop[2]) |
+                 ((head_bank[11:9] == b[2:0]) & pop[3]))))
+        else $error("pg_bank_arbiter: two accesses to one bank");
+    end
+  end
+
+endmodule

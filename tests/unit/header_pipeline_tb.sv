@@ -1,0 +1,1240 @@
+// ---------------------------------------------------------------------------
+// header_pipeline_tb.sv
+// Header pipeline unit testbench with merge reference
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module header_pipeline_tb;
+
+  import hp_pkg::KIND_FRAME;
+  import hp_pkg::KIND_PRESSURE;
+  import hp_pkg::KIND_TIMEOUT;
+
+  localparam int PAGES        = 32;
+  localparam int RESERVE      = 8;
+  localparam int LOW          = 16;
+  localparam int SIZE_LIMIT   = 16384;
+  localparam int MAX_CYCLES   = 400000;
+
+  localparam int C_SIZE       = 0;
+  localparam int C_GAP        = 1;
+  localparam int C_NONMERGE   = 2;
+  localparam int C_PRESSURE   = 3;
+  localparam int C_TIMEOUT    = 4;
+  localparam int C_OWN        = 5;
+
+  // =========================================================================
+  // Clock, reset and ports
+  // =========================================================================
+  logic clk = 1'b0;
+  logic rst_n;
+
+  always #0.5 clk = ~clk;
+
+  logic [3:0]   desc_valid;
+  logic [3:0]   desc_ready;
+  logic [19:0]  desc_page;
+  logic [47:0]  desc_len;
+  logic [3:0]   desc_tcp;
+  logic [3:0]   desc_mergeable;
+  logic [127:0] desc_saddr;
+  logic [127:0] desc_daddr;
+  logic [63:0]  desc_sport;
+  logic [63:0]  desc_dport;
+  logic [127:0] desc_seq;
+  logic [127:0] desc_ack;
+  logic [63:0]  desc_window;
+  logic [3:0]   desc_psh;
+  logic [47:0]  desc_pay_len;
+  logic [63:0]  desc_pay_sum;
+  logic [5:0]   pages_free;
+  logic         link_valid;
+  logic [4:0]   link_prev;
+  logic [4:0]   link_next;
+  logic         flush_valid;
+  logic         flush_ready;
+  logic [4:0]   flush_head;
+  logic [4:0]   flush_frames;
+  logic         flush_merged;
+  logic [14:0]  flush_pay_len;
+  logic [15:0]  flush_pay_sum;
+  logic [31:0]  flush_ack;
+  logic [15:0]  flush_window;
+  logic         flush_psh;
+  logic [1:0]   flush_port;
+  logic [15:0]  cfg_flow_timeout;
+  logic         stat_flush_size;
+  logic         stat_flush_gap;
+  logic         stat_flush_nonmerge;
+  logic         stat_flush_pressure;
+  logic         stat_flush_timeout;
+
+  header_pipeline u_dut (
+    .core_clk            (clk),
+    .core_rst_n          (rst_n),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_page           (desc_page),
+    .desc_len            (desc_len),
+    .desc_tcp            (desc_tcp),
+    .desc_mergeable      (desc_mergeable),
+    .desc_saddr          (desc_saddr),
+    .desc_daddr          (desc_daddr),
+    .desc_sport          (desc_sport),
+    .desc_dport          (desc_dport),
+    .desc_seq            (desc_seq),
+    .desc_ack            (desc_ack),
+    .desc_window         (desc_window),
+    .desc_psh            (desc_psh),
+    .desc_pay_len        (desc_pay_len),
+    .desc_pay_sum        (desc_pay_sum),
+    .pages_free          (pages_free),
+    .link_valid          (link_valid),
+    .link_prev           (link_prev),
+    .link_next           (link_next),
+    .flush_valid         (flush_valid),
+    .flush_ready         (flush_ready),
+    .flush_head          (flush_head),
+    .flush_frames        (flush_frames),
+    .flush_merged        (flush_merged),
+    .flush_pay_len       (flush_pay_len),
+    .flush_pay_sum       (flush_pay_sum),
+    .flush_ack           (flush_ack),
+    .flush_window        (flush_window),
+    .flush_psh           (flush_psh),
+    .flush_port          (flush_port),
+    .cfg_flow_timeout    (cfg_flow_timeout),
+    .stat_flush_size     (stat_flush_size),
+    .stat_flush_gap      (stat_flush_gap),
+    .stat_flush_nonmerge (stat_flush_nonmerge),
+    .stat_flush_pressure (stat_flush_pressure),
+    .stat_flush_timeout  (stat_flush_timeout)
+  );
+
+  // =========================================================================
+  // Records
+  // =========================================================================
+  typedef struct packed {
+    int        id;
+    int        port;
+    int        page;
+    int        page2;
+    int        len;
+    bit        tcp;
+    bit        mergeable;
+    bit [31:0] saddr;
+    bit [31:0] daddr;
+    bit [15:0] sport;
+    bit [15:0] dport;
+    bit [31:0] seq;
+    bit [31:0] ack;
+    bit [15:0] window;
+    bit        psh;
+    int        pay_len;
+    bit [15:0] pay_sum;
+  } desc_t;
+
+  typedef struct {
+    int        head;
+    int        frames;
+    int        pay_len;
+    bit [15:0] pay_sum;
+    bit [31:0] ack;
+    bit [15:0] window;
+    bit        psh;
+    int        port;
+    int        cause;
+    int        pages [24];
+  } flush_rec_t;
+
+  typedef struct {
+    int prev;
+    int next;
+  } link_rec_t;
+
+  typedef struct {
+    bit        keyed;
+    int        index;
+    bit        valid;
+  } commit_t;
+
+  // Generator flows
+  typedef struct packed {
+    bit [31:0] saddr;
+    bit [31:0] daddr;
+    bit [15:0] sport;
+    bit [15:0] dport;
+    bit [31:0] seq;
+  } flow_key_t;
+
+  // =========================================================================
+  // Reference hash, written from the interface description
+  // =========================================================================
+  function automatic bit [31:0] rotl32(bit [31:0] x, int n);
+    return (x << n) | (x >> (32 - n));
+  endfunction
+
+  function automatic bit [7:0] rotl8(bit [7:0] x, int n);
+    return (x << n) | (x >> (8 - n));
+  endfunction
+
+  function automatic bit [31:0] ref_tag(flow_key_t k);
+    return k.saddr ^ rotl32(k.daddr, 11) ^ rotl32({k.sport, k.dport}, 22);
+  endfunction
+
+  function automatic bit [7:0] ref_index(flow_key_t k);
+    bit [31:0] mix;
+    mix = rotl32(k.saddr, 7) ^ rotl32(k.daddr, 19) ^ {k.dport, k.sport};
+    return mix[7:0] ^ mix[15:8] ^ mix[23:16] ^ mix[31:24] ^ rotl8(k.saddr[31:24], 5);
+  endfunction
+
+  // =========================================================================
+  // Payload bytes and sums
+  // =========================================================================
+  function automatic bit [7:0] payload_byte(int id, int j);
+    bit [31:0] h;
+    h = id * 32'h9e3779b1 + j * 32'h85ebca6b;
+    h = h ^ (h >> 15);
+    h = h * 32'h2c1b3c6d;
+    return h[23:16];
+  endfunction
+
+  function automatic bit [15:0] fold(longint unsigned s);
+    while (s >> 16 != 0) begin
+      s = (s & 64'hffff) + (s >> 16);
+    end
+    return s[15:0];
+  endfunction
+
+  function automatic bit [15:0] frame_sum(int id, int length);
+    longint unsigned s;
+    s = 0;
+    for (int j = 0; j < length; j++) begin
+      s += (j % 2 == 0) ? {payload_byte(id, j), 8'h00} : {8'h00, payload_byte(id, j)};
+    end
+    return fold(s);
+  endfunction
+
+  // =========================================================================
+  // Test bench state
+  // =========================================================================
+  string       test_name;
+  bit          trace;
+  int          errors = 0;
+  longint      cycle = 0;
+  bit          running = 0;
+
+  desc_t       port_queue [4][$];
+  desc_t       granted [$];
+  bit [3:0]    taken;
+  int          next_id = 1;
+  int          offer_port = 0;
+
+  int          free_list [$];
+  int          second_page [PAGES];
+  int          held_pages [$];
+  int          egress_delay = 2;
+  int          ready_percent = 100;
+  typedef struct {
+    longint due;
+    int     page;
+  } release_t;
+  release_t    releases [$];
+
+  // Reference flow table
+  bit          m_valid   [256];
+  bit [31:0]   m_tag     [256];
+  int          m_head    [256];
+  int          m_tail    [256];
+  int          m_frames  [256];
+  int          m_len     [256];
+  longint unsigned m_sum [256];
+  bit [31:0]   m_next    [256];
+  bit [31:0]   m_ack     [256];
+  bit [15:0]   m_window  [256];
+  bit          m_psh     [256];
+  int          m_port    [256];
+  int          m_pages   [256];
+  longint      m_install [256];
+  int          m_chain   [256][24];
+
+  bit          c_valid   [256];
+  bit          s1_reads [$];
+  commit_t     commits [$];
+
+  flush_rec_t  expect_flush [$];
+  link_rec_t   expect_link [$];
+  int          link_next_of [PAGES];
+
+  int          pf_previous = PAGES;
+
+  // Counters
+  int          model_cause [6];
+  int          seen_cause [5];
+  int          n_append, n_install, n_restart, n_own, n_conflict, n_retire_read;
+  int          n_hold, n_freeze, n_grants, n_refused;
+  int          max_tag_buffer;
+  int          distance_seen [8];
+  longint      last_x_s1 = -1;
+  int          x_index = -1;
+  bit          check_victim = 0;
+  int          n_pressure_ops, n_timeout_ops;
+  int          n_flushes_seen;
+  int          current_timeout = 16'hffff;
+  longint      timeout_changed = 0;
+
+  // =========================================================================
+  // Helpers
+  // =========================================================================
+  task automatic fail(string msg);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, msg);
+  endtask
+
+  function automatic flow_key_t key_of(desc_t d);
+    flow_key_t k;
+    k.saddr = d.saddr;
+    k.daddr = d.daddr;
+    k.sport = d.sport;
+    k.dport = d.dport;
+    k.seq   = 0;
+    return k;
+  endfunction
+
+  // Stored bytes are the frame less its first eight bytes
+  function automatic int count_pages(int pay_len);
+    return (46 + pay_len > 2048) ? 2 : 1;
+  endfunction
+
+  // =========================================================================
+  // Cycle step: drive inputs for one cycle
+  // =========================================================================
+  task automatic drive_inputs();
+    desc_valid = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_queue[p].size() != 0) begin
+        desc_t d;
+        d = port_queue[p][0];
+        desc_valid[p]              = 1'b1;
+        desc_page[5*p +: 5]        = 5'(d.page);
+        desc_len[12*p +: 12]       = 12'(d.len);
+        desc_tcp[p]                = d.tcp;
+        desc_mergeable[p]          = d.mergeable;
+        desc_saddr[32*p +: 32]     = d.saddr;
+        desc_daddr[32*p +: 32]     = d.daddr;
+        desc_sport[16*p +: 16]     = d.sport;
+        desc_dport[16*p +: 16]     = d.dport;
+        desc_seq[32*p +: 32]       = d.seq;
+        desc_ack[32*p +: 32]       = d.ack;
+        desc_window[16*p +: 16]    = d.window;
+        desc_psh[p]                = d.psh;
+        desc_pay_len[12*p +: 12]   = 12'(d.pay_len);
+        desc_pay_sum[16*p +: 16]   = d.pay_sum;
+      end else begin
+        desc_page[5*p +: 5]        = 5'($urandom);
+        desc_saddr[32*p +: 32]     = $urandom;
+        desc_seq[32*p +: 32]       = $urandom;
+      end
+    end
+    pages_free  = 6'(free_list.size());
+    flush_ready = ($urandom_range(99) < ready_percent);
+  endtask
+
+  task automatic tick();
+    drive_inputs();
+    @(posedge clk);
+    #0.1;
+    cycle++;
+    for (int p = 0; p < 4; p++) begin
+      if (taken[p]) begin
+        void'(port_queue[p].pop_front());
+      end
+    end
+    taken = '0;
+    for (int i = releases.size() - 1; i >= 0; i--) begin
+      if (releases[i].due <= cycle) begin
+        free_list.push_back(releases[i].page);
+        releases.delete(i);
+      end
+    end
+    if (cycle > MAX_CYCLES) begin
+      fail("watchdog");
+      finish_test();
+    end
+  endtask
+
+  task automatic ticks(int n);
+    repeat (n) tick();
+  endtask
+
+  // Offer a frame: take pages as the page store does, waiting while the
+  // pool is down to its reserve.
+  task automatic offer(flow_key_t k, int pay_len, bit tcp, bit mergeable, bit [31:0] seq, int port = -1);
+    desc_t d;
+    int    guard;
+    guard = 0;
+    while (free_list.size() <= RESERVE) begin
+      tick();
+      guard++;
+      if (guard > 20000) begin
+        fail("no page returned");
+        finish_test();
+      end
+    end
+    d.id        = next_id++;
+    d.port      = (port < 0) ? offer_port : port;
+    offer_port  = (offer_port + 1) % 4;
+    d.page      = free_list.pop_front();
+    d.page2     = -1;
+    if (count_pages(pay_len) == 2) begin
+      d.page2 = free_list.pop_front();
+    end
+    second_page[d.page] = d.page2;
+    d.len       = 46 + pay_len;
+    d.tcp       = tcp;
+    d.mergeable = mergeable;
+    d.saddr     = k.saddr;
+    d.daddr     = k.daddr;
+    d.sport     = k.sport;
+    d.dport     = k.dport;
+    d.seq       = seq;
+    d.ack       = $urandom;
+    d.window    = 16'($urandom);
+    d.psh       = 1'($urandom);
+    d.pay_len   = pay_len;
+    d.pay_sum   = frame_sum(d.id, pay_len);
+    port_queue[d.port].push_back(d);
+  endtask
+
+  // Flows live in one table and are named by number. Verilator 5.046 loses
+  // a local array element passed by variable index to an inout argument of
+  // a task that waits, so no flow is passed by reference.
+  flow_key_t flows [2048];
+
+  function automatic void new_flow(int n);
+    flows[n].saddr = 32'h0a000001 + n * 32'h00010003;
+    flows[n].daddr = 32'hc0a80001 + (n % 7);
+    flows[n].sport = 16'(40000 + n);
+    flows[n].dport = 16'(80 + (n % 3));
+    flows[n].seq   = $urandom;
+  endfunction
+
+  // Offer the next in-order frame of a flow
+  task automatic send(int n, int pay_len, bit mergeable = 1'b1);
+    flow_key_t k;
+    k = flows[n];
+    offer(k, pay_len, 1'b1, mergeable, k.seq);
+    flows[n].seq = k.seq + pay_len;
+  endtask
+
+  task automatic send_other(int n, int pay_len);
+    offer(flows[n], pay_len, 1'b0, 1'b0, 0);
+  endtask
+
+  task automatic set_timeout(int t);
+    cfg_flow_timeout = 16'(t);
+    current_timeout  = t;
+    timeout_changed  = cycle;
+  endtask
+
+  // =========================================================================
+  // Reference model, applied as each operation passes S3
+  // =========================================================================
+  function automatic void chain_add_bytes(int index, int id, int length);
+    for (int j = 0; j < length; j++) begin
+      int pos;
+      pos = m_len[index] + j;
+      m_sum[index] += (pos % 2 == 0) ? {payload_byte(id, j), 8'h00} : {8'h00, payload_byte(id, j)};
+    end
+    m_len[index] += length;
+  endfunction
+
+  function automatic void chain_start(int index, desc_t d, bit [31:0] tag);
+    m_valid[index]   = 1'b1;
+    m_tag[index]     = tag;
+    m_head[index]    = d.page;
+    m_tail[index]    = d.page;
+    m_frames[index]  = 1;
+    m_len[index]     = 0;
+    m_sum[index]     = 0;
+    chain_add_bytes(index, d.id, d.pay_len);
+    m_next[index]    = d.seq + d.pay_len;
+    m_ack[index]     = d.ack;
+    m_window[index]  = d.window;
+    m_psh[index]     = d.psh;
+    m_port[index]    = d.port;
+    m_pages[index]   = (d.page2 >= 0) ? 2 : 1;
+    m_install[index] = cycle;
+    m_chain[index][0] = d.page;
+  endfunction
+
+  function automatic void chain_append(int index, desc_t d);
+    m_tail[index] = d.page;
+    m_chain[index][m_frames[index]] = d.page;
+    m_frames[index]++;
+    chain_add_bytes(index, d.id, d.pay_len);
+    m_next[index]   = d.seq + d.pay_len;
+    m_ack[index]    = d.ack;
+    m_window[index] = d.window;
+    m_psh[index]    = d.psh;
+    m_pages[index] += (d.page2 >= 0) ? 2 : 1;
+  endfunction
+
+  function automatic void expect_chain(int index, int cause);
+    flush_rec_t f;
+    f.head    = m_head[index];
+    f.frames  = m_frames[index];
+    f.pay_len = m_len[index];
+    f.pay_sum = fold(m_sum[index]);
+    f.ack     = m_ack[index];
+    f.window  = m_window[index];
+    f.psh     = m_psh[index];
+    f.port    = m_port[index];
+    f.cause   = cause;
+    for (int i = 0; i < 24; i++) begin
+      f.pages[i] = (i < m_frames[index]) ? m_chain[index][i] : -1;
+    end
+    expect_flush.push_back(f);
+    model_cause[cause]++;
+  endfunction
+
+  function automatic void expect_own(desc_t d);
+    flush_rec_t f;
+    f.head    = d.page;
+    f.frames  = 1;
+    f.pay_len = d.pay_len;
+    f.pay_sum = d.pay_sum;
+    f.ack     = d.ack;
+    f.window  = d.window;
+    f.psh     = d.psh;
+    f.port    = d.port;
+    f.cause   = C_OWN;
+    for (int i = 0; i < 24; i++) begin
+      f.pages[i] = (i == 0) ? d.page : -1;
+    end
+    expect_flush.push_back(f);
+    n_own++;
+  endfunction
+
+  function automatic int max_resident_pages();
+    int best;
+    best = 0;
+    for (int i = 0; i < 256; i++) begin
+      if (m_valid[i] && m_pages[i] > best) begin
+        best = m_pages[i];
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int dut_index);
+    flow_key_t k;
+    int        index;
+    bit [31:0] tag;
+    bit        resident;
+    bit        hit;
+    commit_t   c;
+
+    c.keyed = d.tcp;
+    c.index = 0;
+    c.valid = 0;
+    if (!d.tcp) begin
+      expect_own(d);
+      commits.push_back(c);
+      return;
+    end
+
+    k        = key_of(d);
+    index    = ref_index(k);
+    tag      = ref_tag(k);
+    resident = m_valid[index];
+    hit      = resident && m_tag[index] == tag;
+    if (trace) begin
+      $display("TRACE cycle %0d frame %0d page %0d index %0d seq %h len %0d merge %0d resident %0d hit %0d next %h read %0d free %0d",
+               cycle, d.id, d.page, index, d.seq, d.pay_len, d.mergeable, resident, hit, m_next[index], tag_read, pf_seen);
+    end
+    if (dut_index != index) begin
+      fail($sformatf("frame %0d reached S3 with index %0d, reference hash gives %0d", d.id, dut_index, index));
+    end
+
+    if (!d.mergeable) begin
+      if (hit) begin
+        expect_chain(index, C_NONMERGE);
+        m_valid[index] = 1'b0;
+      end
+      expect_own(d);
+    end else if (hit) begin
+      if (d.seq != m_next[index]) begin
+        expect_chain(index, C_GAP);
+        chain_start(index, d, tag);
+        n_restart++;
+      end else if (m_len[index] + d.pay_len > SIZE_LIMIT) begin
+        expect_chain(index, C_SIZE);
+        chain_start(index, d, tag);
+        n_restart++;
+      end else begin
+        expect_link.push_back('{prev: m_tail[index], next: d.page});
+        chain_append(index, d);
+        n_append++;
+      end
+    end else if (resident) begin
+      expect_own(d);
+      n_conflict++;
+    end else if (tag_read || pf_seen <= LOW) begin
+      if (tag_read) begin
+        n_retire_read++;
+      end
+      expect_own(d);
+    end else begin
+      chain_start(index, d, tag);
+      n_install++;
+    end
+    c.index = index;
+    c.valid = m_valid[index];
+    commits.push_back(c);
+  endtask
+
+  task automatic reference_maintenance(int kind, int index, int head);
+    commit_t c;
+    c.keyed = 1'b1;
+    c.index = index;
+    if (m_valid[index] && m_head[index] == head) begin
+      if (kind == KIND_PRESSURE) begin
+        n_pressure_ops++;
+        if (check_victim && m_pages[index] != max_resident_pages()) begin
+          fail($sformatf("pressure flush of a chain of %0d pages, largest holds %0d", m_pages[index], max_resident_pages()));
+        end
+        expect_chain(index, C_PRESSURE);
+      end else begin
+        longint age;
+        n_timeout_ops++;
+        age = cycle - m_install[index];
+        if (cycle - timeout_changed > 64 && age < longint'(current_timeout) * 896 - 8) begin
+          fail($sformatf("timeout flush at age %0d cycles, timeout %0d", age, current_timeout));
+        end
+        expect_chain(index, C_TIMEOUT);
+      end
+      m_valid[index] = 1'b0;
+    end
+    c.valid = m_valid[index];
+    commits.push_back(c);
+  endtask
+
+  // =========================================================================
+  // Monitor, mid-cycle
+  // =========================================================================
+  always @(negedge clk) begin
+    if (running) begin
+      monitor();
+    end
+  end
+
+  task automatic monitor();
+    int granted_ports;
+
+    // Grants and refusals
+    granted_ports = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (desc_valid[p] && desc_ready[p]) begin
+        granted.push_back(port_queue[p][0]);
+        taken[p] = 1'b1;
+        granted_ports++;
+      end
+      if (desc_ready[p] && !desc_valid[p]) begin
+        fail("desc_ready without desc_valid");
+      end
+    end
+    if (granted_ports > 1) begin
+      fail("more than one descriptor taken in a cycle");
+    end
+    n_grants += granted_ports;
+    if (desc_valid != 0 && granted_ports == 0) begin
+      n_refused++;
+      if (!u_dut.hold && !u_dut.freeze) begin
+        fail("descriptor refused without a stall");
+      end
+    end
+    if (u_dut.hold) begin
+      n_hold++;
+    end
+    if (u_dut.take_pressure && pf_previous > RESERVE) begin
+      fail($sformatf("pressure flush taken while %0d pages were free", pf_previous));
+    end
+    if (trace && cycle % 50 == 0) begin
+      $display("TRACE cycle %0d free %0d victim %0d wait %0d pages %0d request %0d best %0d clean %0d residents %0d",
+               cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_wait,
+               u_dut.u_flow_table.victim_pages, u_dut.u_flow_table.pressure_request,
+               u_dut.u_flow_table.best_valid, u_dut.u_flow_table.pass_clean, resident_count());
+    end
+    if (u_dut.freeze) begin
+      n_freeze++;
+    end
+    if (int'(u_dut.u_tag_buffer.count) > max_tag_buffer) begin
+      max_tag_buffer = int'(u_dut.u_tag_buffer.count);
+    end
+
+    // S1 reads, against the committed valid bits
+    if (u_dut.s1_valid && !u_dut.hold && !u_dut.freeze) begin
+      bit frame_read;
+      frame_read = (u_dut.s1_op.kind == KIND_FRAME) && u_dut.s1_op.keyed && c_valid[u_dut.s1_op.index];
+      s1_reads.push_back(frame_read);
+      if (x_index >= 0 && u_dut.s1_op.kind == KIND_FRAME && u_dut.s1_op.keyed && int'(u_dut.s1_op.index) == x_index) begin
+        if (last_x_s1 >= 0 && cycle - last_x_s1 < 8) begin
+          distance_seen[cycle - last_x_s1]++;
+        end
+        last_x_s1 = cycle;
+      end
+    end
+
+    // S3 decisions
+    if (u_dut.s3_valid && !u_dut.freeze) begin
+      bit tag_read;
+      if (s1_reads.size() == 0) begin
+        fail("S3 operation with no S1 record");
+      end else begin
+        tag_read = s1_reads.pop_front();
+      end
+      if (u_dut.s3_op.kind == KIND_FRAME) begin
+        if (granted.size() == 0) begin
+          fail("S3 frame with no granted descriptor");
+        end else begin
+          reference_frame(granted.pop_front(), tag_read, pf_previous, int'(u_dut.s3_op.index));
+        end
+      end else begin
+        reference_maintenance(int'(u_dut.s3_op.kind), int'(u_dut.s3_op.index), int'(u_dut.s3_op.frame.page));
+      end
+    end
+
+    // S5 write-back commits
+    if (u_dut.s5_valid && !u_dut.freeze) begin
+      if (commits.size() == 0) begin
+        fail("S5 operation with no commit record");
+      end else begin
+        commit_t c;
+        c = commits.pop_front();
+        if (c.keyed) begin
+          c_valid[c.index] = c.valid;
+        end
+      end
+    end
+
+    // Links
+    if (link_valid) begin
+      if (expect_link.size() == 0) begin
+        fail($sformatf("unexpected link %0d -> %0d", link_prev, link_next));
+      end else begin
+        link_rec_t l;
+        l = expect_link.pop_front();
+        if (l.prev != int'(link_prev) || l.next != int'(link_next)) begin
+          fail($sformatf("link %0d -> %0d, expected %0d -> %0d", link_prev, link_next, l.prev, l.next));
+        end
+        link_next_of[link_prev] = int'(link_next);
+        if (trace) begin
+          $display("TRACE cycle %0d link %0d -> %0d", cycle, link_prev, link_next);
+        end
+      end
+    end
+
+    // Flushes
+    if (flush_valid && flush_ready) begin
+      check_flush();
+    end
+
+    // Cause pulses
+    if (int'(stat_flush_size) + int'(stat_flush_gap) + int'(stat_flush_nonmerge) +
+        int'(stat_flush_pressure) + int'(stat_flush_timeout) > 1) begin
+      fail("two flush causes in one cycle");
+    end
+    seen_cause[C_SIZE]     += int'(stat_flush_size);
+    seen_cause[C_GAP]      += int'(stat_flush_gap);
+    seen_cause[C_NONMERGE] += int'(stat_flush_nonmerge);
+    seen_cause[C_PRESSURE] += int'(stat_flush_pressure);
+    seen_cause[C_TIMEOUT]  += int'(stat_flush_timeout);
+
+    // Page count as the pipeline registers it
+    pf_previous = int'(pages_free);
+  endtask
+
+  task automatic check_flush();
+    flush_rec_t f;
+    int         page;
+    n_flushes_seen++;
+    if (expect_flush.size() == 0) begin
+      fail($sformatf("unexpected flush of head %0d", flush_head));
+      return;
+    end
+    f = expect_flush.pop_front();
+    if (trace) begin
+      $display("TRACE cycle %0d flush head %0d frames %0d cause %0d", cycle, flush_head, flush_frames, f.cause);
+    end
+    if (int'(flush_head) != f.head || int'(flush_frames) != f.frames ||
+        flush_merged != (f.frames > 1) || int'(flush_pay_len) != f.pay_len ||
+        flush_pay_sum != f.pay_sum || flush_ack != f.ack || flush_window != f.window ||
+        flush_psh != f.psh || int'(flush_port) != f.port) begin
+      fail($sformatf("flush head %0d frames %0d merged %0d len %0d sum %h ack %h win %h psh %0d port %0d, expected head %0d frames %0d len %0d sum %h ack %h win %h psh %0d port %0d cause %0d",
+                     flush_head, flush_frames, flush_merged, flush_pay_len, flush_pay_sum, flush_ack,
+                     flush_window, flush_psh, flush_port, f.head, f.frames, f.pay_len, f.pay_sum,
+                     f.ack, f.window, f.psh, f.port, f.cause));
+    end
+
+    // Walk the chain as the page store would, then return its pages
+    page = int'(flush_head);
+    for (int i = 0; i < f.frames; i++) begin
+      if (page != f.pages[i]) begin
+        fail($sformatf("chain of head %0d holds page %0d at frame %0d, expected %0d", f.head, page, i, f.pages[i]));
+      end
+      releases.push_back('{due: cycle + egress_delay * (i + 1), page: page});
+      if (second_page[page] >= 0) begin
+        releases.push_back('{due: cycle + egress_delay * (i + 1), page: second_page[page]});
+      end
+      page = link_next_of[page];
+    end
+  endtask
+
+  // =========================================================================
+  // Start and end of a run
+  // =========================================================================
+  task automatic start();
+    rst_n            = 1'b0;
+    desc_valid       = '0;
+    taken            = '0;
+    desc_page        = '0;
+    desc_len         = '0;
+    desc_tcp         = '0;
+    desc_mergeable   = '0;
+    desc_saddr       = '0;
+    desc_daddr       = '0;
+    desc_sport       = '0;
+    desc_dport       = '0;
+    desc_seq         = '0;
+    desc_ack         = '0;
+    desc_window      = '0;
+    desc_psh         = '0;
+    desc_pay_len     = '0;
+    desc_pay_sum     = '0;
+    pages_free       = 6'(PAGES);
+    flush_ready      = 1'b1;
+    cfg_flow_timeout = 16'hffff;
+    for (int p = 0; p < PAGES; p++) begin
+      free_list.push_back(p);
+      second_page[p]  = -1;
+      link_next_of[p] = -1;
+    end
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst_n   = 1'b1;
+    running = 1'b1;
+    set_timeout(16'hffff);
+  endtask
+
+  function automatic int resident_count();
+    int n;
+    n = 0;
+    for (int i = 0; i < 256; i++) begin
+      n += int'(m_valid[i]);
+    end
+    return n;
+  endfunction
+
+  // Let every resident chain time out, then account for every page
+  task automatic drain();
+    int guard;
+    while (held_pages.size() != 0) begin
+      free_list.push_back(held_pages.pop_front());
+    end
+    ready_percent = 100;
+    set_timeout(1);
+    guard = 0;
+    while ((resident_count() != 0 || expect_flush.size() != 0 || releases.size() != 0 ||
+            port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size() != 0)
+           && guard < 6000) begin
+      tick();
+      guard++;
+    end
+    ticks(20);
+    if (resident_count() != 0) begin
+      fail($sformatf("%0d chains still resident after their timeout", resident_count()));
+    end
+    if (expect_flush.size() != 0) begin
+      fail($sformatf("%0d expected flushes never seen", expect_flush.size()));
+    end
+    if (expect_link.size() != 0) begin
+      fail($sformatf("%0d expected links never seen", expect_link.size()));
+    end
+    if (free_list.size() != PAGES) begin
+      fail($sformatf("%0d of %0d pages returned", free_list.size(), PAGES));
+    end
+    for (int c = 0; c < 5; c++) begin
+      if (seen_cause[c] != model_cause[c]) begin
+        fail($sformatf("cause %0d counted %0d times, reference %0d", c, seen_cause[c], model_cause[c]));
+      end
+    end
+  endtask
+
+  task automatic finish_test();
+    running = 1'b0;
+    $display("SUMMARY test=%s cycles=%0d grants=%0d append=%0d install=%0d restart=%0d own=%0d conflict=%0d own_after_read=%0d",
+             test_name, cycle, n_grants, n_append, n_install, n_restart, n_own, n_conflict, n_retire_read);
+    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d freeze=%0d refused=%0d max_tag_buffer=%0d",
+             model_cause[C_SIZE], model_cause[C_GAP], model_cause[C_NONMERGE], model_cause[C_PRESSURE],
+             model_cause[C_TIMEOUT], n_hold, n_freeze, n_refused, max_tag_buffer);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic require(bit condition, string what);
+    if (!condition) begin
+      fail($sformatf("coverage not reached: %s", what));
+    end
+  endtask
+
+  // =========================================================================
+  // Tests
+  // =========================================================================
+
+  // Same flow at distances 1 to 5, with other flows or idle cycles between
+  task automatic test_distance();
+    int pick;
+    int filler;
+    new_flow(0);
+    x_index = int'(ref_index(flows[0]));
+    for (int i = 1; i <= 8; i++) begin
+      new_flow(100 + i);
+      while (int'(ref_index(flows[100 + i])) == x_index) begin
+        flows[100 + i].sport++;
+      end
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int d = 1; d <= 5; d++) begin
+        for (int rep = 0; rep < 4; rep++) begin
+          pick = $urandom_range(99);
+          if (pick < 6) begin
+            flows[0].seq += 1000;
+            send(0, 1000 + $urandom_range(460));
+          end else if (pick < 9) begin
+            send(0, $urandom_range(40), 1'b0);
+          end else begin
+            send(0, 1000 + $urandom_range(460));
+          end
+          tick();
+          for (int gap = 1; gap < d; gap++) begin
+            pick   = $urandom_range(9);
+            filler = 101 + $urandom_range(7);
+            if (pick < 5) begin
+              send_other(filler, 64);
+            end else if (pick < 7) begin
+              send(filler, 10, 1'b0);
+            end else if (pick < 8) begin
+              send(101 + $urandom_range(1), 64 + $urandom_range(400));
+            end
+            tick();
+          end
+        end
+      end
+      ticks(30);
+    end
+    for (int d = 1; d <= 5; d++) begin
+      require(distance_seen[d] >= 4, $sformatf("distance %0d seen %0d times", d, distance_seen[d]));
+    end
+    require(n_append >= 100, "appends of the flow under test");
+  endtask
+
+  // Four (or six) new flows in consecutive cycles, then hits on resident
+  // flows that read the tag table every cycle. Six new flows would overflow
+  // the four-entry buffer without the S1 stall.
+  task automatic test_newflows();
+    int base;
+    int fresh;
+    for (int round = 0; round < 6; round++) begin
+      base  = round * 10;
+      fresh = (round % 2 == 0) ? 4 : 6;
+      for (int i = 0; i < 4; i++) begin
+        new_flow(base + i);
+        send(base + i, 100);
+        tick();
+      end
+      ticks(10);
+      for (int i = 4; i < 4 + fresh; i++) begin
+        new_flow(base + i);
+        send(base + i, 100);
+        tick();
+      end
+      for (int n = 0; n < 12; n++) begin
+        send(base + n % 4, 100);
+        tick();
+      end
+      for (int i = 0; i < 4 + fresh; i++) begin
+        send(base + i, 0, 1'b0);
+        tick();
+      end
+      ticks(30);
+    end
+    require(max_tag_buffer == 4, "tag write buffer full");
+    require(n_hold >= 1, "S1 stall on a full tag write buffer");
+  endtask
+
+  // 128 pairs of flows that share an index, alternating, one per cycle
+  task automatic test_collide();
+    int first_of [256];
+    int pairs;
+    int n;
+    int index;
+    for (int i = 0; i < 256; i++) begin
+      first_of[i] = -1;
+    end
+    pairs = 0;
+    n = 1000;
+    while (pairs < 128) begin
+      new_flow(n);
+      flows[n].sport = 16'($urandom);
+      index = int'(ref_index(flows[n]));
+      if (first_of[index] < 0) begin
+        first_of[index] = n;
+      end else if (first_of[index] >= 1000 && ref_tag(flows[n]) != ref_tag(flows[first_of[index]])) begin
+        flows[pairs * 2]     = flows[first_of[index]];
+        flows[pairs * 2 + 1] = flows[n];
+        first_of[index] = 0;
+        pairs++;
+      end
+      n++;
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 256; i++) begin
+        send(i, 6);
+        tick();
+      end
+    end
+    ticks(50);
+    require(n_conflict >= 30, "conflicting newcomers sent alone");
+    require(n_hold * 50 <= n_grants, "S1 stalls under 2% of descriptors");
+  endtask
+
+  // A new flow in every cycle
+  task automatic test_allnew();
+    for (int i = 0; i < 600; i++) begin
+      new_flow(1000 + i);
+      send(1000 + i, 6);
+      tick();
+    end
+    ticks(50);
+    require(n_install >= 10, "installs");
+    require(n_own >= 200, "frames sent alone under page shortage");
+    require(n_hold * 50 <= n_grants, "S1 stalls under 2% of descriptors");
+  endtask
+
+  // Gaps forward and back
+  task automatic test_gap();
+    int i;
+    for (int f = 0; f < 4; f++) begin
+      new_flow(200 + f);
+    end
+    for (int n = 0; n < 400; n++) begin
+      i = 200 + $urandom_range(3);
+      case ($urandom_range(9))
+        0:       flows[i].seq += 1 + $urandom_range(3000);
+        1:       flows[i].seq -= 1 + $urandom_range(500);
+        default: ;
+      endcase
+      send(i, 1 + $urandom_range(1459));
+      ticks(1 + $urandom_range(2));
+    end
+    ticks(50);
+    require(model_cause[C_GAP] >= 40, "gap flushes");
+    require(n_append >= 100, "appends between gaps");
+  endtask
+
+  // Non-mergeable and non-TCP frames among mergeable ones
+  task automatic test_nonmerge();
+    int i;
+    for (int f = 0; f < 4; f++) begin
+      new_flow(300 + f);
+    end
+    for (int n = 0; n < 400; n++) begin
+      i = 300 + $urandom_range(3);
+      case ($urandom_range(9))
+        0:       send(i, $urandom_range(100), 1'b0);
+        1:       send_other(i, 20 + $urandom_range(1000));
+        default: send(i, 1 + $urandom_range(1459));
+      endcase
+      ticks(1 + $urandom_range(2));
+    end
+    ticks(50);
+    require(model_cause[C_NONMERGE] >= 20, "non-mergeable flushes");
+    require(n_append >= 100, "appends between non-mergeable frames");
+  endtask
+
+  // 16 KB limit: over by one frame, exactly 16 KB, and two-page frames
+  task automatic test_size();
+    new_flow(400);
+    for (int n = 0; n < 25; n++) begin
+      send(400, 1460);
+      tick();
+    end
+    ticks(30);
+    new_flow(401);
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 16; n++) begin
+        send(401, 1024);
+        tick();
+      end
+      ticks(10);
+    end
+    send(401, 1);
+    ticks(30);
+    new_flow(402);
+    for (int n = 0; n < 12; n++) begin
+      send(402, 2100 + $urandom_range(1000));
+      tick();
+    end
+    ticks(50);
+    require(model_cause[C_SIZE] >= 5, "size flushes");
+  endtask
+
+  // Page pressure: largest chain first, one flush until a page returns
+  task automatic test_pressure();
+    int sizes [4];
+    int count_before;
+    sizes = '{5, 3, 2, 4};
+    check_victim = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      new_flow(500 + i);
+      for (int n = 0; n < sizes[i]; n++) begin
+        send(500 + i, (i == 1) ? 2500 : 900);
+        tick();
+      end
+    end
+    ticks(80);
+
+    // Take pages away down to the reserve, with egress stalled
+    egress_delay = 400;
+    while (free_list.size() > RESERVE) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    count_before = model_cause[C_PRESSURE];
+    ticks(150);
+    require(model_cause[C_PRESSURE] == count_before + 1, "one pressure flush, then a wait of 32 cycles per page");
+
+    // Returned pages are taken again at once, as by frames in flight
+    for (int n = 0; n < 500; n++) begin
+      tick();
+      while (free_list.size() > RESERVE) begin
+        held_pages.push_back(free_list.pop_front());
+      end
+    end
+    require(model_cause[C_PRESSURE] >= count_before + 2, "next pressure flush after the wait");
+
+    // A new flow while pages are short is sent alone
+    egress_delay = 2;
+    while (held_pages.size() != 0) begin
+      free_list.push_back(held_pages.pop_front());
+    end
+    ticks(1300);
+    while (free_list.size() > LOW - 2) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    count_before = n_own;
+    new_flow(510);
+    send(510, 500);
+    ticks(20);
+    require(n_own == count_before + 1, "new flow sent alone with 16 or fewer pages free");
+    check_victim = 1'b0;
+  endtask
+
+  // Timeouts at 1 and 3 units of 1,024 cycles
+  task automatic test_timeout();
+    longint start_cycle;
+    set_timeout(1);
+    for (int i = 0; i < 6; i++) begin
+      new_flow(600 + i);
+      send(600 + i, 300);
+      ticks(150);
+    end
+    start_cycle = cycle;
+    while (resident_count() != 0 && cycle - start_cycle < 2000) begin
+      tick();
+    end
+    require(resident_count() == 0, "every chain timed out within 1,024 cycles of its install");
+    require(model_cause[C_TIMEOUT] == 6, "six timeout flushes");
+
+    set_timeout(3);
+    for (int i = 0; i < 3; i++) begin
+      new_flow(610 + i);
+      send(610 + i, 300);
+      tick();
+    end
+    start_cycle = cycle;
+    for (int n = 0; n < 20; n++) begin
+      send(610 + n % 3, 300);
+      ticks(100);
+    end
+    while (resident_count() != 0 && cycle - start_cycle < 4000) begin
+      tick();
+    end
+    require(cycle - start_cycle <= 3 * 1024 + 150, "timeout counted from the install, not the last append");
+    require(model_cause[C_TIMEOUT] == 9, "nine timeout flushes");
+  endtask
+
+  // Everything mixed, with flush back-pressure
+  task automatic test_random();
+    int i;
+    for (int f = 0; f < 40; f++) begin
+      new_flow(700 + f);
+    end
+
+    // Four flows that share indexes with others
+    for (int f = 36; f < 40; f++) begin
+      do begin
+        flows[700 + f].sport = 16'($urandom);
+      end while (ref_index(flows[700 + f]) != ref_index(flows[700 + f - 36]));
+    end
+    ready_percent = 70;
+    set_timeout(2);
+    for (int n = 0; n < 3000; n++) begin
+      i = 700 + (($urandom_range(3) == 0) ? $urandom_range(39) : $urandom_range(11));
+      case ($urandom_range(39))
+        0, 4:    flows[i].seq += 1 + $urandom_range(2000);
+        1:       send(i, $urandom_range(60), 1'b0);
+        2:       send_other(i, 20 + $urandom_range(1000));
+        3:       ticks(1 + $urandom_range(20));
+        default: ;
+      endcase
+      send(i, 1 + (($urandom_range(7) == 0) ? $urandom_range(2999) : $urandom_range(1459)));
+      ticks(1 + $urandom_range(1));
+    end
+    ticks(50);
+    require(n_freeze >= 10, "flush queue back-pressure");
+    require(n_append >= 100 && n_restart >= 20 && n_conflict >= 5, "mixed decisions");
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    trace = $test$plusargs("trace");
+    start();
+    case (test_name)
+      "distance": test_distance();
+      "newflows": test_newflows();
+      "collide":  test_collide();
+      "allnew":   test_allnew();
+      "gap":      test_gap();
+      "nonmerge": test_nonmerge();
+      "size":     test_size();
+      "pressure": test_pressure();
+      "timeout":  test_timeout();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_test();
+  end
+
+endmodule

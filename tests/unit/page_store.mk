@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# page_store.mk
+# Unit testbench build and runs of the page store
+# ---------------------------------------------------------------------------
+
+PAGE_STORE_BUILD := build/unit/page_store
+PAGE_STORE_TESTS := single merge merge_large line1514 line65 line60 stall stall1514 stall_mixed
+
+PAGE_STORE_RTL := \
+	model/macros/fakeram7_256x256.v \
+	rtl/common/sram_256x256.sv \
+	rtl/top/pg_write_unit.sv \
+	rtl/top/pg_page_pool.sv \
+	rtl/top/pg_frame_table.sv \
+	rtl/top/pg_bank_arbiter.sv \
+	rtl/top/egress_walker.sv \
+	rtl/top/egress_issue.sv \
+	rtl/top/egress_align.sv \
+	rtl/top/egress_checksum.sv \
+	rtl/top/egress_output.sv \
+	rtl/top/page_store.sv
+
+PAGE_STORE_BENCH := tests/unit/page_store_tb.sv
+
+.PHONY: unit-page-store
+
+$(PAGE_STORE_BUILD)/Vpage_store_tb: $(PAGE_STORE_RTL) $(PAGE_STORE_BENCH)
+	mkdir -p $(PAGE_STORE_BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module page_store_tb --Mdir $(PAGE_STORE_BUILD) -o Vpage_store_tb \
+		$(PAGE_STORE_RTL) $(PAGE_STORE_BENCH) > $(PAGE_STORE_BUILD)/build.log 2>&1 \
+		|| (tail -30 $(PAGE_STORE_BUILD)/build.log; exit 1)
+
+unit-page-store: $(PAGE_STORE_BUILD)/Vpage_store_tb
+	@status=0; \
+	for test in $(PAGE_STORE_TESTS); do \
+		$(PAGE_STORE_BUILD)/Vpage_store_tb +test=$$test +seed=1 > $(PAGE_STORE_BUILD)/$$test.log 2>&1; \
+		if grep -q '^BENCH PASS$$' $(PAGE_STORE_BUILD)/$$test.log && \
+		   ! grep -q -E 'BENCH FAIL|BENCH ERROR|%Error|Assertion failed' $(PAGE_STORE_BUILD)/$$test.log; then \
+			echo "PASS $$test"; \
+		else \
+			echo "FAIL $$test"; tail -5 $(PAGE_STORE_BUILD)/$$test.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
