@@ -1,0 +1,291 @@
+.. ===========================================================================
+.. model_checking.rst
+.. Murphi models of flow merge and the header pipeline
+.. ===========================================================================
+
+==============
+Model checking
+==============
+
+1 Models
+========
+
+The coalescing protocol is checked in two Murphi models with the rumur
+model checker. ``murphi/flow_merge.m`` works at the level of messages between
+the receive write units, the header pipeline and the egress reader, and holds
+every page of the pool by name. ``murphi/header_pipeline.m`` is the header
+pipeline S1 to S5 cycle by cycle, with its tag table, merge-state memory,
+valid registers, forwarding paths and tag write buffer. Both are run by the
+``model`` target of ``murphi/model.mk`` from the repository root, with build
+output in ``build/murphi/``. Each check is generated, compiled with
+``cc -O2 -mcx16`` and run with four threads and a limit of 300 s.
+
+1.1 Flow merge model
+--------------------
+
+Two ports receive frames of two flows. A frame takes one or two pages and
+carries one payload unit per page. Its sequence number is either the next one
+of its flow or one unit past it. A write unit takes the first page at the
+start of the frame and the second page later, and at the end either hands a
+descriptor to its port's queue or, on a checksum failure, frees its pages.
+The pipeline decides one descriptor at a time from any port. It appends,
+starts a new flow, flushes then starts anew (sequence gap or size limit),
+flushes and sends a non-mergeable frame alone, or sends the frame alone. Page
+pressure flushes the flow that holds most pages, and a timeout may flush any
+resident flow at any time. The egress reader takes datagrams from the flush
+queue in order and frees each page once read.
+
+Every page has one recorded holder: the free list, a write unit, a
+descriptor queue, a flow chain, or the flush queue and egress reader. Each
+hand-over names the holder that it expects, so a page sent by a unit that
+does not hold it is an error, as is any message that its receiver cannot
+take in its present state.
+
+1.2 Header pipeline model
+-------------------------
+
+The model advances the whole pipeline by one core cycle per rule. In each
+cycle the arbiter presents nothing, a descriptor of any flow with either
+sequence value and either mergeable value, or a flush slot (the page-pressure
+and timeout flushes) on any index. The timing follows the memories.
+
+* S1 samples the valid register of its index, reads the tag table only when
+  that bit is set, and reads the merge state.
+* A merge-state read in the cycle in which S5 writes the same index returns
+  an undefined value, which is an error if it is ever used.
+* S2 forwards the youngest result of S4, S5 or the write-back register of the
+  same index. An older operation still in S3 marks the descriptor, which then
+  takes that result in its own S3 cycle. Otherwise the tag comes from the
+  youngest matching entry of the tag write buffer, or else from the tag read.
+* S3 decides and computes the new entry. S5 writes the valid register and the
+  merge state and puts a new flow's tag into the buffer.
+* The buffer writes one entry into the table in every cycle in which S1 does
+  not read it. S1 stalls for one cycle when it must read and the buffer holds
+  four entries.
+
+A sequential reference of every entry is updated in S3 order. The entry that
+each operation sees in S3 must equal the reference entry at that moment.
+
+2 Sizes
+=======
+
+The sizes are the smallest at which requests collide on a page, a flow or an
+index. The flow merge model uses the sizes below, scaled down from 32 pages,
+a reserve of 8, no install at 16 or fewer free pages and a 16 KB merge limit.
+
+=====================  =====  ============================================
+Constant               Value  Meaning
+=====================  =====  ============================================
+``PORTS``              2      ports with a write unit and descriptor queue
+``FLOWS``              2      flows, each sending ``FRAMES_PER_FLOW`` frames
+``FRAMES_PER_FLOW``    2      frames per flow in one run
+``PAGES``              6      pages in the pool
+``RESERVE``            2      frames start only while more pages are free
+``INSTALL_FREE``       4      no flow is installed at this or fewer free
+``FRAME_PAGES``        2      largest frame in pages
+``CHAIN_LIMIT``        3      merge limit in payload units (pages)
+``FLUSH_QUEUE``        2      datagrams held between pipeline and egress
+=====================  =====  ============================================
+
+The header pipeline model is checked in three configurations, given in the
+table below.
+
+=============  =====  =======  ====  ========  =====================================
+Configuration  Flows  Indexes  Tag   Sequence  Operations offered
+=============  =====  =======  ====  ========  =====================================
+shared         2      1        1 b   1 b       all; chain limit 2 frames
+split          2      2        0 b   0 b       all; chain limit 2 frames
+buffer         4      4        0 b   0 b       mergeable descriptors only; limit 1
+=============  =====  =======  ====  ========  =====================================
+
+In the shared configuration both flows hold the same index, so every
+conflict, eviction and stale tag can be reached, and the tag table starts
+with every possible content. The split configuration checks that forwarding
+and the buffer compare never mix indexes. The tag write buffer fills only
+when at least four indexes are installed back to back, so the buffer
+configuration uses four flows on four indexes and drops the data that the
+other two cover.
+
+3 Properties
+============
+
+The flow merge model checks the properties in the table below.
+
+===============================  ============================================
+Property                         Check
+===============================  ============================================
+one owner per page               invariant over every page and every structure
+free count                       equals the pages on the free list
+second page                      a started frame always finds one
+order per flow                   frames leave in the order they were decided
+no loss or duplication           same check, and at the end every frame is
+                                 delivered or counted as a stated drop
+merged payload                   sequence numbers contiguous in a datagram
+no deadlock                      every trace ends with all traffic delivered
+                                 and every page free
+===============================  ============================================
+
+The header pipeline model checks the properties in the table below.
+
+===============================  ============================================
+Property                         Check
+===============================  ============================================
+state seen in S3                 equals the sequential reference
+undefined merge-state read       never used
+tag accesses                     at most one per descriptor
+tag write buffer                 never overflows; S1 never stalls twice
+no tag write lost                tag table, valid registers and merge state
+                                 equal the reference whenever drained
+liveness                         from every state the arbiter can again
+                                 present a descriptor with room in the buffer
+no deadlock                      some rule is enabled in every state
+===============================  ============================================
+
+Covers confirm that the hazards are reached: the write-back register used
+after an undefined read (distance 4), the S3 result taken by the next
+descriptor (distance 1), a tag taken from the buffer, and, in the buffer
+configuration, an S1 stall on a full buffer. Same-flow descriptors at
+distances 1 to 5 and four new flows in a row followed by resident hits are
+among the sequences that the arbiter can present, so both review cases are
+inside the checked state space. An unreached cover fails its check. In the
+shared and split configurations an invariant states instead that the buffer
+never fills.
+
+Deadlock detection is set to ``stuck``. The flow merge model has one rule
+that is enabled only when all traffic is delivered and every page is free, so
+any other end state is reported.
+
+4 Results
+=========
+
+The results below come from one run of ``make -f murphi/model.mk model`` with
+four threads, which took 4 min 48 s. Each counterexample check copies a model
+with one constant changed and must end in the named assertion.
+
+===============================  ==========  ===========  =====  ===================
+Check                            States      Rules fired  Time   Result
+===============================  ==========  ===========  =====  ===================
+flow_merge                       1,984,021   7,238,024    62 s   no error
+flow_merge_small_reserve         160,022     324,860      2 s    counterexample
+header_pipeline_shared           7,665,360   76,653,600   84 s   no error
+header_pipeline_split            5,600,329   39,202,303   42 s   no error
+header_pipeline_buffer           1,267,532   6,321,532    9 s    no error
+header_pipeline_no_writeback     1,323,350   2,928,460    3 s    counterexample
+header_pipeline_freed_installs   4,000,030   11,060,870   13 s   counterexample
+header_pipeline_buffer_two       108,687     173,707      0 s    counterexample
+===============================  ==========  ===========  =====  ===================
+
+The counterexample checks stop at the first error, so their state counts
+depend on thread timing. Their traces below come from single-thread runs,
+which give the shortest trace.
+
+5 Counterexamples
+=================
+
+Each counterexample found is listed below with the testbench case that it
+should become.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check (constant)
+     - Trace
+     - Testbench case
+   * - header_pipeline_no_writeback (``WRITEBACK_FORWARD`` false)
+     - New flow X enters S1 in cycle 1. A non-mergeable frame of X enters in
+       cycle 5, reads the valid register while S5 writes it, and sees X not
+       resident. The chain of X is lost.
+     - Same-flow frames at distances 1 to 5 cycles, the first a new flow and
+       the later one non-mergeable, checking that the first frame leaves
+       before the second.
+   * - header_pipeline_freed_installs (``FREED_IN_FLIGHT_ALONE`` false)
+     - New flow X in cycle 1, a non-mergeable frame of X in cycle 5 and a
+       mergeable frame of X in cycle 6. The last reads the tag, finds the
+       entry freed in flight and writes a tag, a second tag access.
+     - The same three frames. The last one leaves alone, and an assertion
+       counts one tag access per descriptor.
+   * - header_pipeline_buffer_two (``TAG_BUFFER_DEPTH`` 2)
+     - New flows 0, 1 and 2 in cycles 1 to 3, two idle cycles, then two hits
+       of flow 0. S1 stalls in two cycles running.
+     - Four new flows in a row, then resident hits every cycle, with an
+       assertion of at most one stall cycle per descriptor.
+   * - flow_merge_small_reserve (``RESERVE`` 1)
+     - Port 0 starts a two-page frame with three pages free and port 1 another
+       with two free. Port 1 takes the last page as its second page and port 0
+       finds none.
+     - Two-page frames starting on all four ports with the free count just
+       above the reserve. Every frame gets its second page.
+
+With the committed constants no counterexample remains. Only the second case
+changed the design rules, giving rule 5 of section 6. The others confirm
+rules that the plan already states.
+
+6 Rules for the specification
+=============================
+
+The models could only be written once the rules below were fixed. The
+specification states them as written here.
+
+1. S1 samples the valid register of its index. A write of the valid register
+   by S5 in the same cycle is not seen by S1, and forwarding covers it.
+2. Every operation carries its resulting entry (valid, tag and merge state)
+   from S3 onward, even one that writes nothing. Forwarding matches on the
+   index alone and takes the youngest of S3, S4, S5 and the write-back
+   register.
+3. The write-back register holds the index and entry written by S5 for
+   exactly one cycle.
+4. Page-pressure and timeout flushes pass through S1 to S5 in idle slots as
+   operations on an index. They never read or write the tag table.
+5. A descriptor that read the tag table in S1 never writes a tag. When its
+   forwarded entry shows the index freed by an older operation in flight, it
+   is sent as its own datagram and installs no flow.
+6. The tag write buffer is a queue. It writes its oldest entry into the table
+   in every cycle in which S1 does not read the table, and an entry is still
+   compared in S2 during the cycle in which it is written.
+7. S1 stalls when it must read the tag table and the buffer holds four
+   entries at the start of the cycle. In a stall S1 holds its descriptor,
+   reads neither memory and passes an empty slot to S2. Stages S2 to S5 never
+   stall.
+8. A frame is appended only when the chain's payload with its own stays
+   within 16,384 bytes. Otherwise the chain is flushed and the frame starts a
+   new one. A chain of exactly 16,384 bytes waits for its next frame, its
+   timeout or page pressure.
+9. A non-mergeable frame of the resident flow, a timeout flush and a
+   page-pressure flush clear the valid bit. A sequence gap and the size limit
+   keep the entry valid and start a new chain.
+10. A decision is taken only while the flush queue has room for every
+    datagram that it can produce, which is two for a descriptor and one for a
+    pressure or timeout flush.
+11. A frame takes its first page only while more pages than the reserve are
+    free. A frame that has started always gets its second page. The reserve
+    must be at least one page per port, which the reserve of eight satisfies.
+12. A frame that fails its checksum frees its pages in its write unit and
+    never reaches the header pipeline.
+13. Page pressure flushes the flow whose chain holds most pages, counting
+    both pages of a two-page frame.
+14. The egress reader frees each page once read. For each flow, frames leave
+    in the order in which the pipeline decided them.
+
+7 What the models leave out
+===========================
+
+The flow merge model sends two frames per flow, which is enough to reach the
+size limit, a gap, a non-mergeable frame after a merge and page pressure, but
+not a chain of more than two frames. It has no tag conflicts, which the
+pipeline model covers, and takes each decision atomically. Timeouts are a
+free choice with no timer. Arbiter fairness, bank arbitration and the egress
+rate are outside it, and so is the rule that no flow is installed at 16 or
+fewer free pages beyond its threshold test.
+
+The pipeline model holds payload as one sequence bit and a frame count
+within the chain, with no pages, and leaves out the flush queue, which rule
+10 keeps from stalling the pipeline. The split and buffer configurations drop
+tags and sequence values, and the buffer configuration also drops
+non-mergeable frames and flush slots, to stay within the time limit. A first
+version of the split configuration with one sequence bit and a chain limit of
+two was stopped after 143 s with 34 million states and a growing queue. The
+liveness property is that S1 can again accept with room in the buffer. Full
+drain of the pipeline was checked as a liveness property only in a first run
+of the shared configuration (7,665,360 states, 517 s), which is past the time
+limit and is not part of the ``model`` target.

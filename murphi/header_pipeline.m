@@ -1,0 +1,427 @@
+-- ============================================================================
+-- header_pipeline.m
+-- Header pipeline S1 to S5, cycle by cycle
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Constants
+-- ----------------------------------------------------------------------------
+const
+  FLOWS                 : 2;
+  INDEXES               : 1;
+  TAGS                  : 2;
+  SEQS                  : 2;
+  CHAIN_LIMIT           : 2;
+  TAG_BUFFER_DEPTH      : 4;
+  NON_MERGEABLE         : true;
+  FLUSH_SLOTS           : true;
+  FULL_BUFFER_REACHABLE : false;
+  WRITEBACK_FORWARD     : true;
+  FREED_IN_FLIGHT_ALONE : true;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+type
+  flow_t   : 0..FLOWS-1;
+  index_t  : 0..INDEXES-1;
+  tag_t    : 0..TAGS-1;
+  seq_t    : 0..SEQS-1;
+  count_t  : 0..CHAIN_LIMIT;
+  slot_t   : 0..TAG_BUFFER_DEPTH-1;
+  fill_t   : 0..TAG_BUFFER_DEPTH;
+
+  merge_t : record
+    seq   : seq_t;
+    count : count_t;
+  end;
+
+  -- valid, tag and merge state as one entry
+  entry_t : record
+    valid : boolean;
+    tag   : tag_t;
+    merge : merge_t;
+  end;
+
+  op_t : record
+    busy          : boolean;
+    is_flush      : boolean;
+    index         : index_t;
+    flow          : flow_t;
+    seq           : seq_t;
+    mergeable     : boolean;
+    stalled       : boolean;
+    read_valid    : boolean;
+    read_tag      : boolean;
+    tag_data      : tag_t;
+    merge_data    : merge_t;
+    merge_unknown : boolean;
+    from_previous : boolean;
+    seen          : entry_t;
+    result        : entry_t;
+    writes        : boolean;
+    installs      : boolean;
+  end;
+
+  tag_write_t : record
+    index : index_t;
+    tag   : tag_t;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+var
+  s1, s2, s3, s4, s5, writeback : op_t;
+
+  valid_reg  : array [index_t] of boolean;
+  tag_mem    : array [index_t] of tag_t;
+  merge_mem  : array [index_t] of merge_t;
+
+  tag_buffer : array [slot_t] of tag_write_t;
+  tag_fill   : fill_t;
+
+  -- sequential reference, updated in S3 order
+  reference  : array [index_t] of entry_t;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+function IndexOf(f : flow_t) : index_t;
+begin
+  return f % INDEXES;
+end;
+
+function TagOf(f : flow_t) : tag_t;
+begin
+  return f / INDEXES;
+end;
+
+procedure ClearOp(var op : op_t);
+begin
+  undefine op;
+  op.busy := false;
+end;
+
+procedure ClearEntry(var entry : entry_t);
+begin
+  undefine entry;
+  entry.valid := false;
+end;
+
+function SameEntry(a : entry_t; b : entry_t; with_tag : boolean) : boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  if !a.valid then
+    return true;
+  end;
+  if with_tag & a.tag != b.tag then
+    return false;
+  end;
+  return a.merge.seq = b.merge.seq & a.merge.count = b.merge.count;
+end;
+
+function S1Stalls() : boolean;
+begin
+  return s1.busy & !s1.is_flush & valid_reg[s1.index] & tag_fill = TAG_BUFFER_DEPTH;
+end;
+
+function Quiescent() : boolean;
+begin
+  return !s1.busy & !s2.busy & !s3.busy & !s4.busy & !s5.busy & !writeback.busy
+         & tag_fill = 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- S3 decision
+-- ----------------------------------------------------------------------------
+-- Append, new flow, flush then new, own datagram or flush, from the state seen.
+procedure Decide(var op : op_t);
+begin
+  op.result   := op.seen;
+  op.writes   := false;
+  op.installs := false;
+
+  if op.is_flush then
+    if op.seen.valid then
+      ClearEntry(op.result);
+      op.writes := true;
+    end;
+    return;
+  end;
+
+  if op.seen.valid & op.seen.tag = TagOf(op.flow) then
+    -- resident flow
+    if !op.mergeable then
+      ClearEntry(op.result);
+    elsif op.seq = op.seen.merge.seq & op.seen.merge.count < CHAIN_LIMIT then
+      op.result.merge.seq   := (op.seq + 1) % SEQS;
+      op.result.merge.count := op.seen.merge.count + 1;
+    else
+      op.result.merge.seq   := (op.seq + 1) % SEQS;
+      op.result.merge.count := 1;
+    end;
+    op.writes := true;
+
+  elsif op.seen.valid then
+    -- conflicting newcomer leaves the resident in place
+    return;
+
+  elsif op.mergeable & !(FREED_IN_FLIGHT_ALONE & op.read_tag) then
+    -- new flow into an invalid entry
+    op.result.valid       := true;
+    op.result.tag         := TagOf(op.flow);
+    op.result.merge.seq   := (op.seq + 1) % SEQS;
+    op.result.merge.count := 1;
+    op.writes   := true;
+    op.installs := true;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One core clock cycle
+-- ----------------------------------------------------------------------------
+procedure Cycle(incoming : op_t);
+var
+  stall     : boolean;
+  reads_tag : boolean;
+  next_s2   : op_t;
+  next_s3   : op_t;
+  next_s4   : op_t;
+  found     : boolean;
+begin
+  stall     := S1Stalls();
+  reads_tag := false;
+
+  -- S1 reads
+  ClearOp(next_s2);
+  if s1.busy & stall then
+    assert !s1.stalled "S1 stalled for a second cycle";
+    s1.stalled := true;
+  elsif s1.busy then
+    next_s2 := s1;
+    next_s2.stalled    := false;
+    next_s2.read_valid := valid_reg[s1.index];
+    next_s2.read_tag   := !s1.is_flush & valid_reg[s1.index];
+    reads_tag          := next_s2.read_tag;
+    if next_s2.read_tag then
+      next_s2.tag_data := tag_mem[s1.index];
+    end;
+    if s5.busy & s5.writes & s5.result.valid & s5.index = s1.index then
+      next_s2.merge_unknown := true;
+    else
+      next_s2.merge_unknown := false;
+      next_s2.merge_data    := merge_mem[s1.index];
+    end;
+  end;
+
+  -- S2 forwarding
+  ClearOp(next_s3);
+  if s2.busy then
+    next_s3 := s2;
+    next_s3.from_previous := s3.busy & s3.index = s2.index;
+    if !next_s3.from_previous then
+      if s4.busy & s4.index = s2.index then
+        next_s3.seen := s4.result;
+      elsif s5.busy & s5.index = s2.index then
+        next_s3.seen := s5.result;
+      elsif WRITEBACK_FORWARD & writeback.busy & writeback.index = s2.index then
+        next_s3.seen := writeback.result;
+      elsif !s2.read_valid then
+        ClearEntry(next_s3.seen);
+      else
+        next_s3.seen.valid := true;
+        undefine next_s3.seen.tag;
+        found := false;
+        for slot := TAG_BUFFER_DEPTH-1 to 0 by -1 do
+          if s2.read_tag & !found & slot < tag_fill & tag_buffer[slot].index = s2.index then
+            next_s3.seen.tag := tag_buffer[slot].tag;
+            found := true;
+          end;
+        end;
+        if s2.read_tag & !found then
+          next_s3.seen.tag := s2.tag_data;
+        end;
+        assert !s2.merge_unknown "undefined merge-state read used";
+        next_s3.seen.merge := s2.merge_data;
+      end;
+    end;
+    undefine next_s3.tag_data;
+    undefine next_s3.merge_data;
+    undefine next_s3.merge_unknown;
+  end;
+
+  -- S3 decision and reference check
+  ClearOp(next_s4);
+  if s3.busy then
+    next_s4 := s3;
+    if s3.from_previous then
+      next_s4.seen := s4.result;
+    end;
+    assert SameEntry(next_s4.seen, reference[s3.index], !s3.is_flush) "S3 state differs from sequential state";
+    Decide(next_s4);
+    assert !(next_s4.read_tag & next_s4.installs) "second tag access by one descriptor";
+    reference[s3.index] := next_s4.result;
+    undefine next_s4.seen;
+    undefine next_s4.flow;
+    undefine next_s4.seq;
+    undefine next_s4.mergeable;
+    undefine next_s4.read_valid;
+    undefine next_s4.read_tag;
+    undefine next_s4.from_previous;
+    undefine next_s4.stalled;
+  end;
+
+  -- S5 writes
+  if s5.busy & s5.writes then
+    valid_reg[s5.index] := s5.result.valid;
+    if s5.result.valid then
+      merge_mem[s5.index] := s5.result.merge;
+    end;
+  end;
+
+  -- tag buffer drain in a cycle without a tag read
+  if !reads_tag & tag_fill > 0 then
+    tag_mem[tag_buffer[0].index] := tag_buffer[0].tag;
+    for slot := 0 to TAG_BUFFER_DEPTH-2 do
+      tag_buffer[slot] := tag_buffer[slot+1];
+    end;
+    tag_fill := tag_fill - 1;
+    undefine tag_buffer[tag_fill];
+  end;
+
+  -- tag buffer push from S5
+  if s5.busy & s5.installs then
+    assert tag_fill < TAG_BUFFER_DEPTH "tag write buffer overflow";
+    tag_buffer[tag_fill].index := s5.index;
+    tag_buffer[tag_fill].tag   := s5.result.tag;
+    tag_fill := tag_fill + 1;
+  end;
+
+  -- advance
+  writeback := s5;
+  if writeback.busy then
+    undefine writeback.writes;
+    undefine writeback.installs;
+  end;
+  s5 := s4;
+  s4 := next_s4;
+  s3 := next_s3;
+  s2 := next_s2;
+  if !stall then
+    s1 := incoming;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------------
+-- The tag table powers up with any contents, so every pattern is a start state.
+ruleset first_tag : tag_t; second_tag : tag_t do
+startstate "reset"
+  ClearOp(s1);
+  ClearOp(s2);
+  ClearOp(s3);
+  ClearOp(s4);
+  ClearOp(s5);
+  ClearOp(writeback);
+  undefine tag_buffer;
+  tag_fill := 0;
+  for i : index_t do
+    valid_reg[i] := false;
+    if i = 0 then
+      tag_mem[i] := first_tag;
+    else
+      tag_mem[i] := second_tag;
+    end;
+    undefine merge_mem[i];
+    ClearEntry(reference[i]);
+  end;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Rules
+-- ----------------------------------------------------------------------------
+rule "idle cycle"
+  true
+==>
+var
+  none : op_t;
+begin
+  ClearOp(none);
+  Cycle(none);
+end;
+
+ruleset f : flow_t; q : seq_t; m : boolean do
+rule "descriptor"
+  !S1Stalls() & (m | NON_MERGEABLE)
+==>
+var
+  op : op_t;
+begin
+  ClearOp(op);
+  op.busy      := true;
+  op.is_flush  := false;
+  op.index     := IndexOf(f);
+  op.flow      := f;
+  op.seq       := q;
+  op.mergeable := m;
+  op.stalled   := false;
+  Cycle(op);
+end;
+end;
+
+-- Page-pressure and timeout flushes take idle slots as operations on an index.
+ruleset i : index_t do
+rule "flush slot"
+  FLUSH_SLOTS & !S1Stalls()
+==>
+var
+  op : op_t;
+begin
+  ClearOp(op);
+  op.busy     := true;
+  op.is_flush := true;
+  op.index    := i;
+  op.stalled  := false;
+  Cycle(op);
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+invariant "memories match the sequential state when drained"
+  Quiescent() ->
+    forall i : index_t do
+      valid_reg[i] = reference[i].valid
+      & (reference[i].valid ->
+           (tag_mem[i] = reference[i].tag
+            & merge_mem[i].seq = reference[i].merge.seq
+            & merge_mem[i].count = reference[i].merge.count))
+    end;
+
+liveness "descriptor accepted and tag buffer not full"
+  !S1Stalls() & tag_fill < TAG_BUFFER_DEPTH;
+
+cover "pipeline and tag buffer drained"
+  Quiescent() & valid_reg[0];
+
+-- Fewer than four indexes never fill the tag buffer, and four must reach the stall.
+invariant "tag buffer full only with four indexes"
+  FULL_BUFFER_REACHABLE | tag_fill < TAG_BUFFER_DEPTH;
+
+cover "S1 stalled on a full tag buffer"
+  !FULL_BUFFER_REACHABLE | (s1.busy & s1.stalled);
+
+cover "write-back register forwards after an undefined read"
+  s2.busy & s2.merge_unknown & writeback.busy & writeback.index = s2.index;
+
+cover "S3 result taken by the next descriptor"
+  s3.busy & s3.from_previous & s4.busy & s4.result.valid;
+
+cover "tag taken from the write buffer"
+  s2.busy & s2.read_tag & tag_fill > 0 & tag_buffer[0].index = s2.index;

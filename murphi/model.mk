@@ -1,0 +1,28 @@
+# ============================================================================
+# model.mk
+# Murphi model checks of flow merge and header pipeline
+# ============================================================================
+
+MURPHI_BUILD ?= build/murphi
+MURPHI_CHECK := MURPHI_BUILD=$(MURPHI_BUILD) sh murphi/check.sh
+
+PIPELINE_SPLIT  := INDEXES=2 TAGS=1 SEQS=1
+PIPELINE_BUFFER := FLOWS=4 INDEXES=4 TAGS=1 SEQS=1 CHAIN_LIMIT=1 NON_MERGEABLE=false FLUSH_SLOTS=false \
+                   FULL_BUFFER_REACHABLE=true
+
+.PHONY: model
+
+# Checks run one after another, each with four threads.
+model:
+	$(MURPHI_CHECK) flow_merge murphi/flow_merge.m pass
+	$(MURPHI_CHECK) flow_merge_small_reserve murphi/flow_merge.m \
+	  "started frame finds no second page" RESERVE=1
+	$(MURPHI_CHECK) header_pipeline_shared murphi/header_pipeline.m pass
+	$(MURPHI_CHECK) header_pipeline_split murphi/header_pipeline.m pass $(PIPELINE_SPLIT)
+	$(MURPHI_CHECK) header_pipeline_buffer murphi/header_pipeline.m pass $(PIPELINE_BUFFER)
+	$(MURPHI_CHECK) header_pipeline_no_writeback murphi/header_pipeline.m \
+	  "S3 state differs from sequential state" WRITEBACK_FORWARD=false
+	$(MURPHI_CHECK) header_pipeline_freed_installs murphi/header_pipeline.m \
+	  "second tag access by one descriptor" FREED_IN_FLIGHT_ALONE=false
+	$(MURPHI_CHECK) header_pipeline_buffer_two murphi/header_pipeline.m \
+	  "S1 stalled for a second cycle" $(PIPELINE_BUFFER) TAG_BUFFER_DEPTH=2
