@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// clock_gate.sv
+// Integrated clock gate cell wrapper
+// ---------------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
