@@ -1,0 +1,694 @@
+// ---------------------------------------------------------------------------
+// tx_path_tb.sv
+// Transmit path from s_axis through seg_path and tx_path
+// ---------------------------------------------------------------------------
+
+module tx_path_tb #(
+  parameter int LANE_FIFO_DEPTH = 8
+);
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  localparam int CORE_PERIOD = 1000;
+
+  logic       core_clk = 1'b0;
+  logic       core_rst_n = 1'b0;
+  logic [3:0] tx_clk = '0;
+  logic [3:0] tx_rst_n = '0;
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  // Transmit clocks of 781.25 MHz with slightly different periods per port
+  always #640 tx_clk[0] = ~tx_clk[0];
+  always #641 tx_clk[1] = ~tx_clk[1];
+  always #639 tx_clk[2] = ~tx_clk[2];
+  always #640 tx_clk[3] = ~tx_clk[3];
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic [511:0]      s_axis_tdata;
+  logic [63:0]       s_axis_tkeep;
+  logic              s_axis_tvalid;
+  logic              s_axis_tready;
+  logic              s_axis_tlast;
+  logic [1:0]        s_axis_tdest;
+  logic [3:0][11:0]  cfg_mtu;
+  logic [3:0][11:0]  cfg_mss;
+  logic [3:0][47:0]  cfg_mac_da;
+  logic [3:0][47:0]  cfg_mac_sa;
+
+  logic [3:0]        txs_valid;
+  logic [3:0]        txs_ready;
+  logic [3:0][127:0] txs_data;
+  logic [3:0][15:0]  txs_keep;
+  logic [3:0]        txs_hdr;
+  logic [3:0][7:0]   txs_index;
+  logic [3:0]        txs_last;
+  logic [3:0][11:0]  txs_len;
+  logic [3:0]        stat_tx_mtu_drop;
+  logic              stat_s_datagram;
+  logic [3:0]        stat_tx_frame;
+
+  logic [3:0][3:0][35:0] tx_data;
+  logic [3:0][3:0]       tx_fclk;
+
+  seg_path u_seg_path (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tdest     (s_axis_tdest),
+    .cfg_mtu          (cfg_mtu),
+    .cfg_mss          (cfg_mss),
+    .txs_valid        (txs_valid),
+    .txs_ready        (txs_ready),
+    .txs_data         (txs_data),
+    .txs_keep         (txs_keep),
+    .txs_hdr          (txs_hdr),
+    .txs_index        (txs_index),
+    .txs_last         (txs_last),
+    .txs_len          (txs_len),
+    .stat_tx_mtu_drop (stat_tx_mtu_drop),
+    .stat_s_datagram  (stat_s_datagram)
+  );
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    tx_path #(
+      .LANE_FIFO_DEPTH (LANE_FIFO_DEPTH)
+    ) u_tx_path (
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .tx_clk        (tx_clk[port]),
+      .tx_rst_n      (tx_rst_n[port]),
+      .txs_valid     (txs_valid[port]),
+      .txs_ready     (txs_ready[port]),
+      .txs_data      (txs_data[port]),
+      .txs_keep      (txs_keep[port]),
+      .txs_hdr       (txs_hdr[port]),
+      .txs_index     (txs_index[port]),
+      .txs_last      (txs_last[port]),
+      .txs_len       (txs_len[port]),
+      .cfg_mac_da    (cfg_mac_da[port]),
+      .cfg_mac_sa    (cfg_mac_sa[port]),
+      .stat_tx_frame (stat_tx_frame[port]),
+      .tx_fclk_0     (tx_fclk[port][0]),
+      .tx_fclk_1     (tx_fclk[port][1]),
+      .tx_fclk_2     (tx_fclk[port][2]),
+      .tx_fclk_3     (tx_fclk[port][3]),
+      .tx_data_0     (tx_data[port][0]),
+      .tx_data_1     (tx_data[port][1]),
+      .tx_data_2     (tx_data[port][2]),
+      .tx_data_3     (tx_data[port][3])
+    );
+  end
+
+  // ===========================================================================
+  // Reference model
+  // ===========================================================================
+
+  typedef byte unsigned bytes_t[$];
+
+  int     seed;
+  bit     dump_frames;
+  int     fault;
+  int     errors;
+  bytes_t expected [4][$];
+  int     expected_drops [4];
+  int     datagrams_sent;
+  int     frames_checked [4];
+  longint frame_bytes [4];
+
+  function automatic int checksum(bytes_t data, int start, int length, int initial_sum);
+    int sum;
+    sum = initial_sum;
+    for (int index = 0; index < length; index += 2) begin
+      sum += int'(data[start + index]) << 8;
+      if (index + 1 < length) begin
+        sum += int'(data[start + index + 1]);
+      end
+    end
+    while (sum > 'hFFFF) begin
+      sum = (sum & 'hFFFF) + (sum >> 16);
+    end
+    return sum;
+  endfunction
+
+  function automatic void put16(ref bytes_t data, input int offset, input int value);
+    data[offset]     = byte'(value >> 8);
+    data[offset + 1] = byte'(value);
+  endfunction
+
+  function automatic int get16(bytes_t data, int offset);
+    return (int'(data[offset]) << 8) | int'(data[offset + 1]);
+  endfunction
+
+  function automatic void add_frame(int port, bytes_t packet, int ethertype);
+    bytes_t frame;
+    for (int index = 0; index < 6; index++) begin
+      frame.push_back(byte'(cfg_mac_da[port] >> (40 - 8*index)));
+    end
+    for (int index = 0; index < 6; index++) begin
+      frame.push_back(byte'(cfg_mac_sa[port] >> (40 - 8*index)));
+    end
+    frame.push_back(byte'(ethertype >> 8));
+    frame.push_back(byte'(ethertype));
+    foreach (packet[index]) begin
+      frame.push_back(packet[index]);
+    end
+    while (frame.size() < 60) begin
+      frame.push_back(8'h00);
+    end
+    expected[port].push_back(frame);
+  endfunction
+
+  // Expected frames of one datagram
+  function automatic void model_datagram(int port, bytes_t datagram);
+    int ethertype;
+    int ihl;
+    int ip_length;
+    int total_length;
+    int data_offset;
+    int header_length;
+    int mtu;
+    int mss;
+    int segment;
+    int payload_length;
+    int available;
+    int segments;
+    bit ipv4;
+    bit tcp;
+    bytes_t packet;
+
+    mtu = int'(cfg_mtu[port]);
+    mss = int'(cfg_mss[port]);
+    if (mss > mtu - 40) mss = mtu - 40;
+    if (mss < 8) mss = 8;
+
+    ethertype = get16(datagram, 0);
+    for (int index = 4; index < datagram.size(); index++) begin
+      packet.push_back(datagram[index]);
+    end
+
+    ipv4 = (ethertype == 'h0800) & (packet.size() >= 20) & (packet[0][7:4] == 4) & (packet[0][3:0] >= 5);
+    tcp  = 1'b0;
+    if (ipv4) begin
+      ihl          = int'(packet[0][3:0]);
+      ip_length    = 4 * ihl;
+      total_length = get16(packet, 2);
+      if ((packet[9] == 6) && ((get16(packet, 6) & 'h3FFF) == 0) && (packet.size() >= ip_length + 20)) begin
+        data_offset   = int'(packet[ip_length + 12][7:4]);
+        header_length = ip_length + 4 * data_offset;
+        tcp = (data_offset >= 5) && (header_length <= 80) && (total_length >= header_length)
+            && (packet.size() >= header_length);
+      end
+    end
+
+    if (!tcp) begin
+      int length;
+      length = ipv4 ? total_length : packet.size();
+      if (length > mtu) begin
+        expected_drops[port]++;
+      end else begin
+        bytes_t sent;
+        for (int index = 0; index < length && index < packet.size(); index++) begin
+          sent.push_back(packet[index]);
+        end
+        add_frame(port, sent, ethertype);
+      end
+      return;
+    end
+
+    // Segmentation
+    segment = mss - (ip_length - 20) - (4 * data_offset - 20);
+    if (fault == 2) segment = mss;
+    if (segment < 8) segment = 8;
+    payload_length = total_length - header_length;
+    available      = packet.size() - header_length;
+    if (available < payload_length) payload_length = available;
+    segments = (payload_length + segment - 1) / segment;
+    if (segments == 0) segments = 1;
+
+    for (int index = 0; index < segments; index++) begin
+      bytes_t frame_packet;
+      int     length;
+      int     flags;
+      int     sum;
+      longint seq;
+      length = payload_length - index * segment;
+      if (length > segment) length = segment;
+      for (int offset = 0; offset < header_length + length; offset++) begin
+        frame_packet.push_back(packet[offset < header_length ? offset : offset + index * segment]);
+      end
+      put16(frame_packet, 2, header_length + length);
+      put16(frame_packet, 4, (get16(packet, 4) + index) & 'hFFFF);
+      put16(frame_packet, 10, 0);
+      put16(frame_packet, 10, ~checksum(frame_packet, 0, ip_length, 0) & 'hFFFF);
+      seq = (longint'(get16(packet, ip_length + 4)) << 16) | longint'(get16(packet, ip_length + 6));
+      seq = (seq + longint'(index) * longint'(segment)) & 'hFFFF_FFFF;
+      put16(frame_packet, ip_length + 4, int'(seq >> 16));
+      put16(frame_packet, ip_length + 6, int'(seq & 'hFFFF));
+      flags = int'(packet[ip_length + 13]);
+      if (index != segments - 1) flags &= ~'h09;
+      if (index != 0) flags &= ~'h80;
+      frame_packet[ip_length + 13] = byte'(flags);
+      put16(frame_packet, ip_length + 16, 0);
+      sum = checksum(frame_packet, 12, 8, 0);
+      sum = checksum(frame_packet, ip_length, header_length - ip_length + length, sum + 6 + header_length - ip_length + length);
+      put16(frame_packet, ip_length + 16, ~sum & 'hFFFF);
+      if (fault == 1 && index == 0) frame_packet[ip_length + 16] ^= 8'h01;
+      add_frame(port, frame_packet, ethertype);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Datagram builders
+  // ===========================================================================
+
+  function automatic bytes_t tcp_datagram(int payload_length, int ip_options, int tcp_options, int flags,
+                                          bit fragment);
+    bytes_t datagram;
+    int ip_length;
+    int header_length;
+    ip_length     = 20 + ip_options;
+    header_length = ip_length + 20 + tcp_options;
+    datagram.push_back(8'h08);
+    datagram.push_back(8'h00);
+    datagram.push_back(8'h00);
+    datagram.push_back(8'h00);
+    datagram.push_back(byte'('h40 | (ip_length / 4)));
+    datagram.push_back(byte'($urandom_range(0, 255) & 'hFC));
+    datagram.push_back(byte'((header_length + payload_length) >> 8));
+    datagram.push_back(byte'(header_length + payload_length));
+    datagram.push_back(byte'($urandom_range(0, 255)));
+    datagram.push_back(byte'($urandom_range(0, 255)));
+    datagram.push_back(fragment ? 8'h20 : 8'h40);
+    datagram.push_back(8'h00);
+    datagram.push_back(8'd64);
+    datagram.push_back(8'd6);
+    datagram.push_back(8'h00);
+    datagram.push_back(8'h00);
+    for (int index = 0; index < 8; index++) datagram.push_back(byte'($urandom_range(0, 255)));
+    for (int index = 0; index < ip_options; index++) datagram.push_back(8'h01);
+    for (int index = 0; index < 12; index++) datagram.push_back(byte'($urandom_range(0, 255)));
+    datagram.push_back(byte'(((20 + tcp_options) / 4) << 4));
+    datagram.push_back(byte'(flags));
+    for (int index = 0; index < 6; index++) datagram.push_back(byte'($urandom_range(0, 255)));
+    for (int index = 0; index < tcp_options; index++) begin
+      if (tcp_options == 12 && index < 4) begin
+        datagram.push_back((index < 2) ? 8'h01 : (index == 2 ? 8'h08 : 8'h0A));
+      end else begin
+        datagram.push_back(byte'($urandom_range(0, 255)));
+      end
+    end
+    for (int index = 0; index < payload_length; index++) datagram.push_back(byte'($urandom_range(0, 255)));
+    return datagram;
+  endfunction
+
+  function automatic bytes_t udp_datagram(int packet_length);
+    bytes_t datagram;
+    datagram = tcp_datagram(packet_length - 40, 0, 0, 'h10, 1'b0);
+    datagram[4 + 9] = 8'd17;
+    return datagram;
+  endfunction
+
+  function automatic bytes_t raw_datagram(int ethertype, int packet_length);
+    bytes_t datagram;
+    datagram.push_back(byte'(ethertype >> 8));
+    datagram.push_back(byte'(ethertype));
+    datagram.push_back(8'h00);
+    datagram.push_back(8'h00);
+    for (int index = 0; index < packet_length; index++) datagram.push_back(byte'($urandom_range(0, 255)));
+    return datagram;
+  endfunction
+
+  // ===========================================================================
+  // s_axis driver
+  // ===========================================================================
+
+  bytes_t pending [4][$];
+  int     idle_percent;
+
+  task automatic queue_datagram(int port, bytes_t datagram);
+    model_datagram(port, datagram);
+    pending[port].push_back(datagram);
+  endtask
+
+  int  offset [4];
+  bit  round_robin;
+  int  last_port = 3;
+
+  task automatic drive();
+    int port;
+    int candidates [$];
+    s_axis_tvalid = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      #1;
+      if (s_axis_tvalid & s_axis_tready_sampled) begin
+        port = int'(s_axis_tdest);
+        offset[port] += 64;
+        if (s_axis_tlast) begin
+          void'(pending[port].pop_front());
+          offset[port] = 0;
+          datagrams_sent++;
+        end
+        s_axis_tvalid = 1'b0;
+      end
+      if (!s_axis_tvalid) begin
+        candidates.delete();
+        for (int index = 0; index < 4; index++) begin
+          if (pending[index].size() != 0) candidates.push_back(index);
+        end
+        if (candidates.size() != 0 && $urandom_range(0, 99) >= idle_percent) begin
+          if (round_robin) begin
+            port = -1;
+            for (int step = 1; step <= 4 && port < 0; step++) begin
+              if (pending[(last_port + step) % 4].size() != 0) port = (last_port + step) % 4;
+            end
+            last_port = port;
+          end else begin
+            port = candidates[$urandom_range(0, candidates.size() - 1)];
+          end
+          s_axis_tdest  = 2'(port);
+          s_axis_tdata  = '0;
+          s_axis_tkeep  = '0;
+          for (int index = 0; index < 64 && offset[port] + index < pending[port][0].size(); index++) begin
+            s_axis_tdata[8*index +: 8] = pending[port][0][offset[port] + index];
+            s_axis_tkeep[index]        = 1'b1;
+          end
+          s_axis_tlast  = offset[port] + 64 >= pending[port][0].size();
+          s_axis_tvalid = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  logic s_axis_tready_sampled;
+
+  always @(posedge core_clk) begin
+    s_axis_tready_sampled <= s_axis_tready;
+  end
+
+  // ===========================================================================
+  // Lane monitors
+  // ===========================================================================
+
+  bit     in_frame [4];
+  bit     gap_ok [4];
+  bytes_t received [4];
+  longint first_frame_time [4];
+  longint last_frame_time [4];
+
+  task automatic check_frame(int port);
+    bytes_t want;
+    if (expected[port].size() == 0) begin
+      $display("ERROR port %0d: unexpected frame of %0d bytes", port, received[port].size());
+      errors++;
+      return;
+    end
+    want = expected[port].pop_front();
+    if (want.size() != received[port].size()) begin
+      $display("ERROR port %0d frame %0d: length %0d, expected %0d", port, frames_checked[port],
+               received[port].size(), want.size());
+      errors++;
+    end else begin
+      foreach (want[index]) begin
+        if (want[index] != received[port][index]) begin
+          $display("ERROR port %0d frame %0d: byte %0d is %02x, expected %02x", port, frames_checked[port],
+                   index, received[port][index], want[index]);
+          if (dump_frames) begin
+            for (int dump = 0; dump < want.size(); dump++) begin
+              $write("%02x/%02x ", received[port][dump], want[dump]);
+            end
+            $display("");
+          end
+          errors++;
+          break;
+        end
+      end
+    end
+    frames_checked[port]++;
+    frame_bytes[port] += received[port].size();
+    if (frames_checked[port] == 1) first_frame_time[port] = $time;
+    last_frame_time[port] = $time;
+  endtask
+
+  for (genvar port = 0; port < 4; port++) begin : g_monitor
+    always @(negedge tx_clk[port]) begin
+      logic [15:0][7:0] column;
+      logic [15:0]      control;
+      if (tx_rst_n[port] & core_rst_n) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int byte_index = 0; byte_index < 4; byte_index++) begin
+            column[4*lane + byte_index]  = tx_data[port][lane][8*byte_index +: 8];
+            control[4*lane + byte_index] = tx_data[port][lane][32 + byte_index];
+          end
+        end
+        if (!in_frame[port]) begin
+          if (control[0] && column[0] == 8'hFB) begin
+            if (!gap_ok[port]) begin
+              $display("ERROR port %0d: start column without a gap before it", port);
+              errors++;
+            end
+            if (control[15:1] != 15'd0 || column[7:1] != {8'hD5, {6{8'h55}}}) begin
+              $display("ERROR port %0d: bad start column", port);
+              errors++;
+            end
+            received[port].delete();
+            for (int byte_index = 8; byte_index < 16; byte_index++) received[port].push_back(column[byte_index]);
+            in_frame[port] = 1'b1;
+          end else begin
+            for (int byte_index = 0; byte_index < 16; byte_index++) begin
+              if (!control[byte_index] || column[byte_index] != 8'h07) begin
+                $display("ERROR port %0d: bad idle column", port);
+                errors++;
+                break;
+              end
+            end
+            gap_ok[port] = 1'b1;
+          end
+        end else begin
+          bit ended;
+          ended = 1'b0;
+          for (int byte_index = 0; byte_index < 16; byte_index++) begin
+            if (ended) begin
+              if (!control[byte_index] || column[byte_index] != 8'h07) begin
+                $display("ERROR port %0d: byte after terminate is not idle", port);
+                errors++;
+              end
+            end else if (!control[byte_index]) begin
+              received[port].push_back(column[byte_index]);
+            end else if (column[byte_index] == 8'hFD) begin
+              ended = 1'b1;
+              gap_ok[port] = byte_index <= 7;
+            end else begin
+              $display("ERROR port %0d: control byte %02x inside a frame", port, column[byte_index]);
+              errors++;
+              ended = 1'b1;
+            end
+          end
+          if (ended) begin
+            in_frame[port] = 1'b0;
+            check_frame(port);
+          end
+        end
+      end
+    end
+  end
+
+
+  // ===========================================================================
+  // Event counts
+  // ===========================================================================
+
+  int drops_seen [4];
+  int datagrams_seen;
+  int tx_frames_seen [4];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        drops_seen[port]     += int'(stat_tx_mtu_drop[port]);
+        tx_frames_seen[port] += int'(stat_tx_frame[port]);
+      end
+      datagrams_seen += int'(stat_s_datagram);
+    end
+  end
+
+  // ===========================================================================
+  // Cases
+  // ===========================================================================
+
+  task automatic directed_cases();
+    // MSS cut with and without timestamps on one port
+    queue_datagram(0, tcp_datagram(65495 - 52, 0, 12, 'h18, 1'b0));
+    queue_datagram(0, tcp_datagram(65495 - 40, 0, 0, 'h18, 1'b0));
+    // Last segment of one byte, padded
+    queue_datagram(1, tcp_datagram(2 * 1460 + 1, 0, 0, 'h99, 1'b0));
+    // Zero payload
+    queue_datagram(1, tcp_datagram(0, 0, 0, 'h11, 1'b0));
+    // Non-TCP around the MTU
+    queue_datagram(2, udp_datagram(1500));
+    queue_datagram(2, udp_datagram(1501));
+    queue_datagram(2, raw_datagram('h86DD, 1500));
+    queue_datagram(2, raw_datagram('h86DD, 1501));
+    queue_datagram(2, raw_datagram('h0806, 28));
+    // Fragments are not segmented
+    queue_datagram(3, tcp_datagram(1200, 0, 0, 'h10, 1'b1));
+    queue_datagram(3, tcp_datagram(3000, 0, 0, 'h10, 1'b1));
+    // IP options
+    queue_datagram(3, tcp_datagram(5000, 8, 12, 'h10, 1'b0));
+  endtask
+
+  task automatic random_cases(int count);
+    for (int index = 0; index < count; index++) begin
+      int port;
+      int kind;
+      port = $urandom_range(0, 3);
+      kind = $urandom_range(0, 9);
+      if (kind < 6) begin
+        queue_datagram(port, tcp_datagram($urandom_range(0, 6000), 4 * $urandom_range(0, 2),
+                                          4 * $urandom_range(0, 10), $urandom_range(0, 255), 1'b0));
+      end else if (kind < 8) begin
+        queue_datagram(port, udp_datagram($urandom_range(28, 1600)));
+      end else begin
+        queue_datagram(port, raw_datagram('h88B5, $urandom_range(1, 1600)));
+      end
+    end
+  endtask
+
+  // Payload lengths of every value modulo 32 at full input rate
+  task automatic modulo_cases();
+    for (int length = 1460 * 2; length < 1460 * 2 + 64; length++) begin
+      queue_datagram(length % 4, tcp_datagram(length, 0, 0, 'h10, 1'b0));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  function automatic bit all_done();
+    for (int port = 0; port < 4; port++) begin
+      if (pending[port].size() != 0 || expected[port].size() != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  initial begin
+    string test;
+    int    timeout;
+    real   rate;
+    real   rate_min;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("fault=%d", fault)) fault = 0;
+    dump_frames = $test$plusargs("dump");
+    if (!$value$plusargs("test=%s", test)) test = "directed";
+    void'($urandom(seed));
+
+    for (int port = 0; port < 4; port++) begin
+      cfg_mtu[port]    = 12'd1500;
+      cfg_mss[port]    = 12'd1460;
+      cfg_mac_da[port] = 48'h02_00_00_00_10_00 + 48'(port);
+      cfg_mac_sa[port] = 48'h02_00_00_00_20_00 + 48'(port);
+    end
+    cfg_mss[3] = 12'd536;
+    idle_percent = 20;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = '0;
+    s_axis_tkeep  = '0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tdest  = '0;
+
+    repeat (10) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    tx_rst_n   = '1;
+    repeat (20) @(posedge core_clk);
+
+    if (test == "directed") begin
+      directed_cases();
+    end else if (test == "random") begin
+      random_cases(200);
+    end else if (test == "modulo") begin
+      idle_percent = 0;
+      modulo_cases();
+    end else if (test == "rate") begin
+      cfg_mss[3]   = 12'd1460;
+      idle_percent = 0;
+      round_robin  = 1'b1;
+      for (int count = 0; count < 3; count++) begin
+        for (int port = 0; port < 4; port++) begin
+          queue_datagram(port, tcp_datagram(65495 - 52, 0, 12, 'h10, 1'b0));
+        end
+      end
+    end else begin
+      $display("ERROR unknown test %s", test);
+      errors++;
+    end
+
+    fork
+      drive();
+    join_none
+
+    timeout = 0;
+    while (!all_done() && timeout < 400_000) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    repeat (200) @(posedge core_clk);
+
+    if (!all_done()) begin
+      for (int port = 0; port < 4; port++) begin
+        $display("ERROR port %0d: %0d datagrams unsent, %0d frames missing", port, pending[port].size(),
+                 expected[port].size());
+      end
+      errors++;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (drops_seen[port] != expected_drops[port]) begin
+        $display("ERROR port %0d: %0d MTU drops counted, %0d expected", port, drops_seen[port], expected_drops[port]);
+        errors++;
+      end
+      if (tx_frames_seen[port] != frames_checked[port]) begin
+        $display("ERROR port %0d: stat_tx_frame %0d, frames seen %0d", port, tx_frames_seen[port], frames_checked[port]);
+        errors++;
+      end
+      $display("port %0d: %0d frames, %0d bytes, %0d drops", port, frames_checked[port], frame_bytes[port],
+               drops_seen[port]);
+    end
+    // Frame bytes over the span from the first to the last frame of a port
+    if (test == "rate") begin
+      rate_min = 1000.0;
+      for (int port = 0; port < 4; port++) begin
+        rate = 8.0 * real'(frame_bytes[port]) * 1000.0 / real'(last_frame_time[port] - first_frame_time[port]);
+        $display("port %0d: %0.2f Gb/s of frame bytes", port, rate);
+        if (rate < rate_min) rate_min = rate;
+      end
+      $display("tx rate minimum %0.2f Gb/s", rate_min);
+      // 1514-byte frames take 96 columns, which caps frame bytes at 98.6 Gb/s
+      if (rate_min < 97.5) begin
+        $display("ERROR transmit rate below line rate");
+        errors++;
+      end
+    end
+    if (datagrams_seen != datagrams_sent) begin
+      $display("ERROR stat_s_datagram %0d, datagrams sent %0d", datagrams_seen, datagrams_sent);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
