@@ -1,0 +1,1034 @@
+// ---------------------------------------------------------------------------
+// rx_path_tb.sv
+// Unit testbench of the receive path
+// ---------------------------------------------------------------------------
+
+module rx_path_tb;
+
+  parameter int LANE_FIFO_DEPTH = 8;
+
+  localparam int CORE_HALF_PS = 500;
+  localparam int LANE_HALF_PS = 640;
+  localparam int LANE_PERIOD  = 2 * LANE_HALF_PS;
+
+  localparam logic [35:0] IDLE_WORD = {4'b1111, 32'h0707_0707};
+
+  // ===========================================================================
+  // Clocks, resets and the device
+  // ===========================================================================
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         rx_rst_n = 1'b0;
+  logic [3:0]   rx_fclk = 4'b0000;
+  logic [35:0]  rx_data [4];
+
+  logic         rxs_valid;
+  logic [127:0] rxs_data;
+  logic [15:0]  rxs_keep;
+  logic         rxs_first;
+  logic         rxs_last;
+  logic         rxs_err;
+  logic         rxs_csum_ok;
+  logic         rxs_ipv4;
+  logic         rxs_tcp;
+  logic         rxs_mergeable;
+  logic [15:0]  rxs_ethertype;
+  logic [31:0]  rxs_saddr;
+  logic [31:0]  rxs_daddr;
+  logic [15:0]  rxs_sport;
+  logic [15:0]  rxs_dport;
+  logic [31:0]  rxs_seq;
+  logic [31:0]  rxs_ack;
+  logic [15:0]  rxs_window;
+  logic [7:0]   rxs_tcp_flags;
+  logic [6:0]   rxs_pay_offset;
+  logic [11:0]  rxs_pay_len;
+  logic [15:0]  rxs_pay_sum;
+  logic [11:0]  rxs_net_len;
+  logic [11:0]  rxs_len;
+  logic         stat_rx_frame;
+  logic         stat_rx_error;
+  logic         stat_rx_csum_error;
+  logic         stat_rx_aligned;
+
+  int seed = 1;
+  bit fault = 1'b0;
+
+  always #(CORE_HALF_PS) core_clk = ~core_clk;
+
+  // Each lane clock runs at the lane rate with its own phase.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
+    initial begin
+      int lane_seed;
+      int phase;
+      if (!$value$plusargs("seed=%d", lane_seed)) begin
+        lane_seed = 1;
+      end
+      phase = (lane_seed * 7919 + lane * 104729 + 331) % LANE_PERIOD;
+      #(phase);
+      forever begin
+        #(LANE_HALF_PS) rx_fclk[lane] = ~rx_fclk[lane];
+      end
+    end
+  end
+
+  rx_path #(
+    .LANE_FIFO_DEPTH (LANE_FIFO_DEPTH)
+  ) dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .rx_fclk_0          (rx_fclk[0]),
+    .rx_fclk_1          (rx_fclk[1]),
+    .rx_fclk_2          (rx_fclk[2]),
+    .rx_fclk_3          (rx_fclk[3]),
+    .rx_data_0          (rx_data[0]),
+    .rx_data_1          (rx_data[1]),
+    .rx_data_2          (rx_data[2]),
+    .rx_data_3          (rx_data[3]),
+    .rx_rst_n           (rx_rst_n),
+    .rxs_valid          (rxs_valid),
+    .rxs_data           (rxs_data),
+    .rxs_keep           (rxs_keep),
+    .rxs_first          (rxs_first),
+    .rxs_last           (rxs_last),
+    .rxs_err            (rxs_err),
+    .rxs_csum_ok        (rxs_csum_ok),
+    .rxs_ipv4           (rxs_ipv4),
+    .rxs_tcp            (rxs_tcp),
+    .rxs_mergeable      (rxs_mergeable),
+    .rxs_ethertype      (rxs_ethertype),
+    .rxs_saddr          (rxs_saddr),
+    .rxs_daddr          (rxs_daddr),
+    .rxs_sport          (rxs_sport),
+    .rxs_dport          (rxs_dport),
+    .rxs_seq            (rxs_seq),
+    .rxs_ack            (rxs_ack),
+    .rxs_window         (rxs_window),
+    .rxs_tcp_flags      (rxs_tcp_flags),
+    .rxs_pay_offset     (rxs_pay_offset),
+    .rxs_pay_len        (rxs_pay_len),
+    .rxs_pay_sum        (rxs_pay_sum),
+    .rxs_net_len        (rxs_net_len),
+    .rxs_len            (rxs_len),
+    .stat_rx_frame      (stat_rx_frame),
+    .stat_rx_error      (stat_rx_error),
+    .stat_rx_csum_error (stat_rx_csum_error),
+    .stat_rx_aligned    (stat_rx_aligned)
+  );
+
+  // ===========================================================================
+  // Failure reporting
+  // ===========================================================================
+
+  int failures = 0;
+
+  function automatic void fail(input string text);
+    failures++;
+    $display("MISMATCH at %0t ps: %s", $time, text);
+  endfunction
+
+  // ===========================================================================
+  // Lane stream
+  // ===========================================================================
+
+  // The stream is a list of columns. Lane L sends column n at its edge
+  // n + skew[L] after a restart, so skew[L] delays that lane by whole words.
+  logic [127:0] stream_data [$];
+  logic [15:0]  stream_ctrl [$];
+  byte unsigned line_byte [$];
+  bit           line_ctrl [$];
+
+  int skew [4];
+  int lane_count [4];
+  bit lane_restart [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_drive
+    initial begin
+      rx_data[lane] = IDLE_WORD;
+      lane_count[lane] = 0;
+      lane_restart[lane] = 1'b0;
+    end
+
+    always @(negedge rx_fclk[lane]) begin
+      int column;
+      if (lane_restart[lane]) begin
+        lane_count[lane] = 0;
+        lane_restart[lane] = 1'b0;
+      end else begin
+        lane_count[lane] = lane_count[lane] + 1;
+      end
+      column = lane_count[lane] - skew[lane];
+      if (column >= 0 && column < stream_data.size()) begin
+        rx_data[lane] <= {stream_ctrl[column][4*lane +: 4], stream_data[column][32*lane +: 32]};
+      end else begin
+        rx_data[lane] <= IDLE_WORD;
+      end
+    end
+
+    // Overflow of a lane FIFO loses a word, so it is a failure.
+    always @(posedge rx_fclk[lane]) begin
+      if (dut.g_lane[lane].full) begin
+        fail($sformatf("lane %0d FIFO full", lane));
+      end
+    end
+  end
+
+  function automatic void push_byte(input byte unsigned value, input bit ctrl);
+    line_byte.push_back(value);
+    line_ctrl.push_back(ctrl);
+  endfunction
+
+  function automatic void pad_column();
+    while (line_byte.size() % 16 != 0) begin
+      push_byte(8'h07, 1'b1);
+    end
+  endfunction
+
+  function automatic void idle_columns(input int count);
+    pad_column();
+    repeat (16 * count) begin
+      push_byte(8'h07, 1'b1);
+    end
+  endfunction
+
+  // Turns the byte line into columns, appending to the stream.
+  function automatic void flush_line();
+    pad_column();
+    for (int c = 0; c < line_byte.size() / 16; c++) begin
+      logic [127:0] data;
+      logic [15:0]  ctrl;
+      for (int b = 0; b < 16; b++) begin
+        data[8*b +: 8] = line_byte[16*c + b];
+        ctrl[b]        = line_ctrl[16*c + b];
+      end
+      stream_data.push_back(data);
+      stream_ctrl.push_back(ctrl);
+    end
+    line_byte.delete();
+    line_ctrl.delete();
+  endfunction
+
+  // ===========================================================================
+  // Frame builder
+  // ===========================================================================
+
+  typedef struct {
+    int length;
+    int kind;
+    int ihl;
+    int data_offset;
+    bit timestamps;
+    int payload;
+    bit bad_ip;
+    bit bad_tcp;
+    bit fragment;
+    bit congestion;
+    int flags;
+    int error_at;
+  } frame_spec_t;
+
+  localparam int KIND_TCP   = 0;
+  localparam int KIND_OTHER = 1;
+  localparam int KIND_VLAN  = 2;
+  localparam int KIND_UDP   = 3;
+
+  byte unsigned frame [$];
+
+  function automatic int fold(input longint sum);
+    while (sum >> 16 != 0) begin
+      sum = (sum & 64'hFFFF) + (sum >> 16);
+    end
+    return int'(sum);
+  endfunction
+
+  function automatic longint raw_sum(input int from, input int to);
+    longint sum;
+    sum = 0;
+    for (int i = from; i < to; i += 2) begin
+      int word;
+      word = int'(frame[i]) << 8;
+      if (i + 1 < to) begin
+        word = word | int'(frame[i + 1]);
+      end
+      sum += word;
+    end
+    return sum;
+  endfunction
+
+  function automatic frame_spec_t tcp_spec(input int length);
+    frame_spec_t spec;
+    spec.length      = length;
+    spec.kind        = KIND_TCP;
+    spec.ihl         = 5;
+    spec.data_offset = 5;
+    spec.timestamps  = 1'b0;
+    spec.payload     = -1;
+    spec.bad_ip      = 1'b0;
+    spec.bad_tcp     = 1'b0;
+    spec.fragment    = 1'b0;
+    spec.congestion  = 1'b0;
+    spec.flags       = 8'h10;
+    spec.error_at    = -1;
+    return spec;
+  endfunction
+
+  function automatic void build_frame(input frame_spec_t spec);
+    int ip_bytes;
+    int tcp_bytes;
+    int payload;
+    int total;
+    int length;
+    int tcp_start;
+    int sum;
+
+    frame.delete();
+    for (int i = 0; i < 12; i++) begin
+      frame.push_back(8'($urandom));
+    end
+
+    if (spec.kind == KIND_OTHER || spec.kind == KIND_VLAN) begin
+      frame.push_back(spec.kind == KIND_VLAN ? 8'h81 : 8'h86);
+      frame.push_back(spec.kind == KIND_VLAN ? 8'h00 : 8'hDD);
+      while (frame.size() < spec.length) begin
+        frame.push_back(8'($urandom));
+      end
+      if (spec.kind == KIND_VLAN) begin
+        frame[16] = 8'h08;
+        frame[17] = 8'h00;
+        frame[18] = 8'h45;
+      end
+      return;
+    end
+
+    ip_bytes  = 4 * spec.ihl;
+    tcp_bytes = spec.kind == KIND_UDP ? 8 : 4 * spec.data_offset;
+    payload   = spec.payload >= 0 ? spec.payload : spec.length - 14 - ip_bytes - tcp_bytes;
+    total     = ip_bytes + tcp_bytes + payload;
+    length    = spec.length > 14 + total ? spec.length : 14 + total;
+
+    frame.push_back(8'h08);
+    frame.push_back(8'h00);
+    frame.push_back(8'(8'h40 | spec.ihl));
+    frame.push_back(spec.congestion ? 8'h03 : 8'h02);
+    frame.push_back(8'(total >> 8));
+    frame.push_back(8'(total));
+    frame.push_back(8'($urandom));
+    frame.push_back(8'($urandom));
+    frame.push_back(spec.fragment ? 8'h20 : 8'h40);
+    frame.push_back(8'h00);
+    frame.push_back(8'd64);
+    frame.push_back(spec.kind == KIND_UDP ? 8'd17 : 8'd6);
+    frame.push_back(8'h00);
+    frame.push_back(8'h00);
+    repeat (8) begin
+      frame.push_back(8'($urandom));
+    end
+    for (int i = 20; i < ip_bytes; i++) begin
+      frame.push_back(8'h01);
+    end
+
+    tcp_start = frame.size();
+    repeat (12) begin
+      frame.push_back(8'($urandom));
+    end
+    if (spec.kind == KIND_UDP) begin
+      frame[tcp_start + 4] = 8'((tcp_bytes + payload) >> 8);
+      frame[tcp_start + 5] = 8'(tcp_bytes + payload);
+      frame.pop_back();
+      frame.pop_back();
+      frame.pop_back();
+      frame.pop_back();
+      frame[tcp_start + 6] = 8'h00;
+      frame[tcp_start + 7] = 8'h00;
+    end else begin
+      frame.push_back(8'(spec.data_offset << 4));
+      frame.push_back(8'(spec.flags));
+      frame.push_back(8'($urandom));
+      frame.push_back(8'($urandom));
+      frame.push_back(8'h00);
+      frame.push_back(8'h00);
+      frame.push_back(8'h00);
+      frame.push_back(8'h00);
+      for (int i = 20; i < tcp_bytes; i++) begin
+        frame.push_back(8'($urandom));
+      end
+      if (spec.data_offset >= 8) begin
+        if (spec.timestamps) begin
+          frame[tcp_start + 20] = 8'h01;
+          frame[tcp_start + 21] = 8'h01;
+          frame[tcp_start + 22] = 8'h08;
+          frame[tcp_start + 23] = 8'h0A;
+        end else begin
+          frame[tcp_start + 20] = 8'h02;
+          frame[tcp_start + 21] = 8'h04;
+          frame[tcp_start + 22] = 8'h05;
+          frame[tcp_start + 23] = 8'hB4;
+        end
+      end
+    end
+    repeat (payload) begin
+      frame.push_back(8'($urandom));
+    end
+    while (frame.size() < length) begin
+      frame.push_back(8'h00);
+    end
+
+    // IP checksum
+    sum = fold(raw_sum(14, 14 + ip_bytes));
+    sum = ~sum & 16'hFFFF;
+    if (spec.bad_ip) begin
+      sum = sum ^ 16'h0100;
+    end
+    frame[24] = 8'(sum >> 8);
+    frame[25] = 8'(sum);
+
+    // TCP checksum over pseudo-header, header and payload
+    if (spec.kind == KIND_TCP) begin
+      longint pseudo;
+      pseudo = raw_sum(26, 34) + 6 + (tcp_bytes + payload);
+      sum = fold(pseudo + raw_sum(tcp_start, 14 + total));
+      sum = ~sum & 16'hFFFF;
+      if (spec.bad_tcp) begin
+        sum = sum ^ 16'h0001;
+      end
+      frame[tcp_start + 16] = 8'(sum >> 8);
+      frame[tcp_start + 17] = 8'(sum);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Expected frames
+  // ===========================================================================
+
+  byte unsigned expect_byte [$];
+  int           expect_offset [$];
+  int           expect_length [$];
+  int           expect_error_at [$];
+  int           expect_column [$];
+  bit           expect_skippable [$];
+  int           expect_pointer = 0;
+
+  // Appends the frame in `frame` to the line, with an error byte if asked.
+  function automatic void send_frame(input int error_at, input int extra_idle);
+    int last_offset;
+
+    pad_column();
+    expect_column.push_back((stream_data.size() * 16 + line_byte.size()) / 16);
+    expect_offset.push_back(expect_byte.size());
+    expect_length.push_back(frame.size());
+    expect_error_at.push_back(error_at);
+    expect_skippable.push_back(1'b0);
+    foreach (frame[i]) begin
+      expect_byte.push_back(frame[i]);
+    end
+
+    push_byte(8'hFB, 1'b1);
+    repeat (6) begin
+      push_byte(8'h55, 1'b0);
+    end
+    push_byte(8'hD5, 1'b0);
+    foreach (frame[i]) begin
+      if (i == error_at) begin
+        push_byte(8'hFE, 1'b1);
+      end else if (fault && expect_length.size() == 20 && i == 40) begin
+        push_byte(frame[i] ^ 8'h01, 1'b0);
+      end else begin
+        push_byte(frame[i], 1'b0);
+      end
+    end
+
+    // Terminate, then at least nine bytes of gap before the next start.
+    last_offset = line_byte.size() % 16;
+    push_byte(8'hFD, 1'b1);
+    pad_column();
+    if (16 - last_offset < 9) begin
+      idle_columns(1);
+    end
+    if (extra_idle > 0) begin
+      idle_columns(extra_idle);
+    end
+  endfunction
+
+  function automatic void send_spec(input frame_spec_t spec, input int extra_idle);
+    build_frame(spec);
+    send_frame(spec.error_at, extra_idle);
+  endfunction
+
+  // ===========================================================================
+  // Reference model of the descriptor
+  // ===========================================================================
+
+  typedef struct {
+    bit          ipv4;
+    bit          tcp;
+    bit          csum_ok;
+    bit          mergeable;
+    logic [15:0] ethertype;
+    logic [31:0] saddr;
+    logic [31:0] daddr;
+    logic [15:0] sport;
+    logic [15:0] dport;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic [15:0] window;
+    logic [7:0]  flags;
+    int          pay_offset;
+    int          pay_len;
+    int          pay_sum;
+    int          net_len;
+    int          len;
+  } descriptor_t;
+
+  function automatic logic [31:0] field(input int at, input int bytes);
+    logic [31:0] value;
+    value = 0;
+    for (int i = 0; i < bytes; i++) begin
+      value = (value << 8) | 32'(frame[at + i]);
+    end
+    return value;
+  endfunction
+
+  function automatic descriptor_t model(input int index);
+    descriptor_t d;
+    int length;
+    int ihl;
+    int total;
+    int tcp_start;
+    int data_offset;
+    int options;
+    bit ip_ok;
+    bit tcp_ok;
+
+    frame.delete();
+    for (int i = 0; i < expect_length[index]; i++) begin
+      frame.push_back(expect_byte[expect_offset[index] + i]);
+    end
+    length = frame.size();
+
+    d = '{default: 0};
+    d.len       = length - 8;
+    d.ethertype = field(12, 2);
+    ihl         = frame[14] & 15;
+    total       = field(16, 2);
+    d.ipv4      = d.ethertype == 16'h0800 && frame[14] >> 4 == 4 && ihl >= 5
+                  && total >= 4 * ihl && 14 + total <= length;
+    d.tcp       = d.ipv4 && frame[23] == 6 && (field(20, 2) & 16'h3FFF) == 0;
+    d.net_len   = d.ipv4 ? total : length - 14;
+    if (d.ipv4) begin
+      d.saddr = field(26, 4);
+      d.daddr = field(30, 4);
+    end
+    ip_ok  = d.ipv4 && fold(raw_sum(14, 14 + 4 * ihl)) == 16'hFFFF;
+    tcp_ok = 1'b0;
+    if (d.tcp) begin
+      tcp_start     = 14 + 4 * ihl;
+      data_offset   = frame[tcp_start + 12] >> 4;
+      d.sport       = field(tcp_start, 2);
+      d.dport       = field(tcp_start + 2, 2);
+      d.seq         = field(tcp_start + 4, 4);
+      d.ack         = field(tcp_start + 8, 4);
+      d.flags       = frame[tcp_start + 13];
+      d.window      = field(tcp_start + 14, 2);
+      d.pay_offset  = tcp_start + 4 * data_offset - 8;
+      d.pay_len     = total - 4 * ihl - 4 * data_offset;
+      if (d.pay_len < 0) begin
+        d.pay_len = 0;
+      end
+      d.pay_sum     = fold(raw_sum(tcp_start + 4 * data_offset, 14 + total));
+      tcp_ok        = fold(raw_sum(26, 34) + 6 + (total - 4 * ihl)
+                           + raw_sum(tcp_start, 14 + total)) == 16'hFFFF;
+      options       = data_offset == 8 ? int'(field(tcp_start + 20, 4)) : 0;
+    end
+    d.csum_ok   = !d.ipv4 || (ip_ok && (!d.tcp || tcp_ok));
+    d.mergeable = d.tcp && d.csum_ok && ihl == 5 && (frame[15] & 3) != 3
+                  && (d.flags == 8'h10 || d.flags == 8'h18) && d.pay_len > 0
+                  && (data_offset == 5 || (data_offset == 8 && options == 32'h0101_080A));
+    return d;
+  endfunction
+
+  // ===========================================================================
+  // Monitor
+  // ===========================================================================
+
+  byte unsigned got [$];
+  bit           frame_open = 1'b0;
+  longint       cut_until = 0;
+  int           good_frames = 0;
+  int           error_frames = 0;
+  int           cut_frames = 0;
+  int           skipped_frames = 0;
+  int           csum_errors = 0;
+  int           mergeable_frames = 0;
+
+  function automatic bit same_bytes(input int index);
+    if (got.size() != expect_length[index] - 8) begin
+      return 1'b0;
+    end
+    foreach (got[i]) begin
+      if (got[i] != expect_byte[expect_offset[index] + 8 + i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // An errored frame carries a prefix of the frame, up to its error byte.
+  function automatic bit prefix_bytes(input int index);
+    int limit;
+    limit = expect_length[index] - 8;
+    if (expect_error_at[index] >= 0) begin
+      limit = expect_error_at[index] - 8;
+    end
+    if (limit > 4088) begin
+      limit = 4088;
+    end
+    if (got.size() != limit) begin
+      return 1'b0;
+    end
+    foreach (got[i]) begin
+      if (got[i] != expect_byte[expect_offset[index] + 8 + i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit expects_error(input int index);
+    return expect_error_at[index] >= 0 || expect_length[index] > 4096;
+  endfunction
+
+  function automatic void check_descriptor(input int index);
+    descriptor_t d;
+    d = model(index);
+    if (rxs_len != 12'(d.len))               fail($sformatf("frame %0d rxs_len %0d, expected %0d", index, rxs_len, d.len));
+    if (rxs_ethertype != d.ethertype)        fail($sformatf("frame %0d rxs_ethertype %h", index, rxs_ethertype));
+    if (rxs_ipv4 != d.ipv4)                  fail($sformatf("frame %0d rxs_ipv4 %0d", index, rxs_ipv4));
+    if (rxs_tcp != d.tcp)                    fail($sformatf("frame %0d rxs_tcp %0d", index, rxs_tcp));
+    if (rxs_csum_ok != d.csum_ok)            fail($sformatf("frame %0d rxs_csum_ok %0d", index, rxs_csum_ok));
+    if (rxs_mergeable != d.mergeable)        fail($sformatf("frame %0d rxs_mergeable %0d", index, rxs_mergeable));
+    if (rxs_net_len != 12'(d.net_len))       fail($sformatf("frame %0d rxs_net_len %0d, expected %0d", index, rxs_net_len, d.net_len));
+    if (d.ipv4) begin
+      if (rxs_saddr != d.saddr)              fail($sformatf("frame %0d rxs_saddr %h", index, rxs_saddr));
+      if (rxs_daddr != d.daddr)              fail($sformatf("frame %0d rxs_daddr %h", index, rxs_daddr));
+    end
+    if (d.tcp) begin
+      if (rxs_sport != d.sport)              fail($sformatf("frame %0d rxs_sport %h", index, rxs_sport));
+      if (rxs_dport != d.dport)              fail($sformatf("frame %0d rxs_dport %h", index, rxs_dport));
+      if (rxs_seq != d.seq)                  fail($sformatf("frame %0d rxs_seq %h", index, rxs_seq));
+      if (rxs_ack != d.ack)                  fail($sformatf("frame %0d rxs_ack %h", index, rxs_ack));
+      if (rxs_window != d.window)            fail($sformatf("frame %0d rxs_window %h", index, rxs_window));
+      if (rxs_tcp_flags != d.flags)          fail($sformatf("frame %0d rxs_tcp_flags %h", index, rxs_tcp_flags));
+      if (rxs_pay_offset != 7'(d.pay_offset)) fail($sformatf("frame %0d rxs_pay_offset %0d, expected %0d", index, rxs_pay_offset, d.pay_offset));
+      if (rxs_pay_len != 12'(d.pay_len))     fail($sformatf("frame %0d rxs_pay_len %0d, expected %0d", index, rxs_pay_len, d.pay_len));
+      if (rxs_pay_sum != 16'(d.pay_sum))     fail($sformatf("frame %0d rxs_pay_sum %h, expected %h", index, rxs_pay_sum, d.pay_sum));
+    end else begin
+      if (rxs_pay_len != 12'd0)              fail($sformatf("frame %0d rxs_pay_len %0d on a frame that is not TCP", index, rxs_pay_len));
+    end
+    if (!d.csum_ok) begin
+      csum_errors++;
+    end
+    if (d.mergeable) begin
+      mergeable_frames++;
+    end
+  endfunction
+
+  function automatic void frame_done();
+    if (rxs_err) begin
+      while (expect_pointer < expect_length.size() && expect_skippable[expect_pointer]
+             && !(expects_error(expect_pointer) && prefix_bytes(expect_pointer))) begin
+        if ($time < cut_until) begin
+          break;
+        end
+        expect_pointer++;
+        skipped_frames++;
+      end
+      if (expect_pointer < expect_length.size() && expects_error(expect_pointer)
+          && prefix_bytes(expect_pointer)) begin
+        expect_pointer++;
+        error_frames++;
+      end else if ($time < cut_until) begin
+        cut_frames++;
+      end else begin
+        fail($sformatf("errored frame of %0d bytes not expected (next expected frame %0d)", got.size(), expect_pointer));
+      end
+      return;
+    end
+
+    while (expect_pointer < expect_length.size() && expect_skippable[expect_pointer]
+           && !same_bytes(expect_pointer)) begin
+      expect_pointer++;
+      skipped_frames++;
+    end
+    if (expect_pointer >= expect_length.size()) begin
+      fail($sformatf("frame of %0d bytes after the last expected frame", got.size()));
+    end else if (expects_error(expect_pointer)) begin
+      fail($sformatf("frame %0d delivered without rxs_err", expect_pointer));
+      expect_pointer++;
+    end else if (!same_bytes(expect_pointer)) begin
+      fail($sformatf("frame %0d data differs (%0d bytes, expected %0d)", expect_pointer, got.size(),
+                     expect_length[expect_pointer] - 8));
+      expect_pointer++;
+    end else begin
+      check_descriptor(expect_pointer);
+      expect_pointer++;
+      good_frames++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (stat_rx_frame !== (rxs_valid & rxs_last & ~rxs_err)) fail("stat_rx_frame differs from the frame end");
+      if (stat_rx_error !== (rxs_valid & rxs_last & rxs_err))  fail("stat_rx_error differs from the frame end");
+      if (stat_rx_csum_error !== (rxs_valid & rxs_last & ~rxs_err & ~rxs_csum_ok)) begin
+        fail("stat_rx_csum_error differs from the frame end");
+      end
+      if (!rxs_valid && (rxs_first || rxs_last || rxs_err)) fail("rxs flags without rxs_valid");
+      if (rxs_valid) begin
+        if (rxs_first) begin
+          if (frame_open) fail("rxs_first inside a frame");
+          frame_open = 1'b1;
+          got.delete();
+        end else if (!frame_open) begin
+          fail("rxs beat outside a frame");
+        end
+        if (rxs_keep == 16'h0) fail("rxs_keep empty");
+        if ((rxs_keep & (rxs_keep + 16'h1)) != 16'h0) fail("rxs_keep not contiguous from byte 0");
+        if (!rxs_last && rxs_keep != 16'hFFFF) fail("partial rxs_keep before the last beat");
+        for (int b = 0; b < 16; b++) begin
+          if (rxs_keep[b]) begin
+            got.push_back(rxs_data[8*b +: 8]);
+          end
+        end
+        if (rxs_last) begin
+          frame_open = 1'b0;
+          frame_done();
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Scenarios
+  // ===========================================================================
+
+  // The first frames after a release may be spent on finding alignment.
+  function automatic void mark_skippable_after(input int column, input int frames);
+    int marked;
+    marked = 0;
+    for (int i = expect_pointer; i < expect_column.size(); i++) begin
+      if (expect_column[i] < column) begin
+        expect_skippable[i] = 1'b1;
+      end else if (marked < frames) begin
+        expect_skippable[i] = 1'b1;
+        marked++;
+      end
+    end
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic restart_stream(input int skew0, input int skew1, input int skew2, input int skew3);
+    skew[0] = skew0;
+    skew[1] = skew1;
+    skew[2] = skew2;
+    skew[3] = skew3;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_restart[lane] = 1'b1;
+    end
+    stream_data.delete();
+    stream_ctrl.delete();
+    expect_byte.delete();
+    expect_offset.delete();
+    expect_length.delete();
+    expect_error_at.delete();
+    expect_column.delete();
+    expect_skippable.delete();
+    expect_pointer = 0;
+  endtask
+
+  task automatic wait_stream_end();
+    while (lane_restart[0] || lane_restart[1] || lane_restart[2] || lane_restart[3]) begin
+      core_cycles(1);
+    end
+    while (lane_count[0] < stream_data.size() + 8) begin
+      core_cycles(16);
+    end
+    core_cycles(64);
+    if (frame_open) fail("frame left open at the end of the stream");
+    for (int i = expect_pointer; i < expect_length.size(); i++) begin
+      if (!expect_skippable[i]) begin
+        fail($sformatf("frame %0d of %0d bytes never delivered", i, expect_length[i]));
+      end
+    end
+  endtask
+
+  function automatic void back_to_back_minimum(input int count);
+    frame_spec_t spec;
+    for (int i = 0; i < count; i++) begin
+      spec = tcp_spec(60);
+      spec.flags = i % 2 == 0 ? 8'h10 : 8'h18;
+      send_spec(spec, 0);
+    end
+  endfunction
+
+  function automatic void mixed_frames(input int count);
+    frame_spec_t spec;
+    for (int i = 0; i < count; i++) begin
+      case ($urandom_range(0, 9))
+        0: spec = tcp_spec(60);
+        1: spec = tcp_spec($urandom_range(61, 128));
+        2: spec = tcp_spec(1514);
+        default: spec = tcp_spec($urandom_range(60, 1518));
+      endcase
+      send_spec(spec, $urandom_range(0, 2));
+    end
+  endfunction
+
+  function automatic void special_frames();
+    frame_spec_t spec;
+
+    spec = tcp_spec(200);
+    spec.bad_ip = 1'b1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(300);
+    spec.bad_tcp = 1'b1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(400);
+    spec.fragment = 1'b1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(500);
+    spec.congestion = 1'b1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(600);
+    spec.error_at = 77;
+    send_spec(spec, 1);
+
+    spec = tcp_spec(61);
+    spec.error_at = 60;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(90);
+    spec.data_offset = 8;
+    spec.timestamps = 1'b1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(90);
+    spec.data_offset = 8;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(150);
+    spec.ihl = 7;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(160);
+    spec.ihl = 15;
+    spec.data_offset = 15;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(60);
+    spec.payload = 1;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(60);
+    spec.payload = 0;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(120);
+    spec.flags = 8'h11;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(130);
+    spec.kind = KIND_UDP;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(64);
+    spec.kind = KIND_OTHER;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(100);
+    spec.kind = KIND_VLAN;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(4096);
+    send_spec(spec, 0);
+
+    spec = tcp_spec(4095);
+    send_spec(spec, 0);
+
+    spec = tcp_spec(4100);
+    send_spec(spec, 0);
+
+    spec = tcp_spec(2049);
+    send_spec(spec, 0);
+
+    spec = tcp_spec(73);
+    send_spec(spec, 0);
+
+    spec = tcp_spec(72);
+    send_spec(spec, 0);
+  endfunction
+
+  // Reset with idle lanes, release, then frames.
+  task automatic run_idle_start(input string name, input int skew0, input int skew1, input int skew2,
+                                input int skew3, input bit specials);
+    int errors_before;
+    errors_before = failures;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    restart_stream(skew0, skew1, skew2, skew3);
+    idle_columns(40);
+    back_to_back_minimum(12);
+    mixed_frames(20);
+    if (specials) begin
+      special_frames();
+    end
+    back_to_back_minimum(30);
+    mixed_frames(10);
+    idle_columns(4);
+    flush_line();
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+    wait_stream_end();
+    if (!stat_rx_aligned) fail("stat_rx_aligned low after traffic");
+    $display("SCENARIO %s skews %0d %0d %0d %0d: %0d good, %0d errored, %0d skipped, %s", name,
+             skew0, skew1, skew2, skew3, good_frames, error_frames, skipped_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  // Frames run through the release of the receive reset.
+  task automatic run_live_release(input string name, input int skew0, input int skew1, input int skew2,
+                                  input int skew3);
+    int errors_before;
+    int release_column;
+    errors_before = failures;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    restart_stream(skew0, skew1, skew2, skew3);
+    back_to_back_minimum(40);
+    mixed_frames(6);
+    back_to_back_minimum(40);
+    flush_line();
+    core_cycles($urandom_range(20, 60));
+    rx_rst_n = 1'b1;
+    release_column = lane_count[0];
+    mark_skippable_after(release_column, 3);
+    wait_stream_end();
+    $display("SCENARIO %s skews %0d %0d %0d %0d: %0d good, %0d errored, %0d skipped, %s", name,
+             skew0, skew1, skew2, skew3, good_frames, error_frames, skipped_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  // Receive reset asserted while a frame is on rxs, for the minimum length.
+  task automatic run_mid_frame_reset(input string name, input int skew0, input int skew1, input int skew2,
+                                     input int skew3, input int hold_ps);
+    int errors_before;
+    int cuts_before;
+    int waited;
+    errors_before = failures;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    restart_stream(skew0, skew1, skew2, skew3);
+    idle_columns(40);
+    mixed_frames(8);
+    for (int i = 0; i < 6; i++) begin
+      send_spec(tcp_spec(1514), 0);
+    end
+    back_to_back_minimum(20);
+    mixed_frames(8);
+    flush_line();
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+
+    // Wait for a long frame well inside its beats on rxs.
+    waited = 0;
+    while (!(rxs_valid && !rxs_last && got.size() >= 512 && got.size() < 600
+             && expect_pointer < expect_length.size() && expect_length[expect_pointer] > 1200)
+           && waited < 20000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 20000) fail("no long frame seen before the reset");
+    cuts_before = cut_frames;
+    cut_until = $time + 40 * 2 * CORE_HALF_PS;
+    #($urandom_range(0, 999));
+    rx_rst_n = 1'b0;
+    #(hold_ps);
+    rx_rst_n = 1'b1;
+    mark_skippable_after(lane_count[0], 3);
+    core_cycles(40);
+    if (cut_frames != cuts_before + 1) fail("frame in flight not ended with rxs_last and rxs_err");
+    if (frame_open) fail("frame still open after the receive reset");
+    wait_stream_end();
+    $display("SCENARIO %s skews %0d %0d %0d %0d: %0d good, %0d cut, %0d skipped, %s", name,
+             skew0, skew1, skew2, skew3, good_frames, cut_frames, skipped_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  initial begin
+    int skews [4];
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    fault = $test$plusargs("fault");
+    skew = '{0, 0, 0, 0};
+
+    core_rst_n = 1'b0;
+    rx_rst_n   = 1'b0;
+    core_cycles(10);
+    core_rst_n = 1'b1;
+    core_cycles(10);
+
+    // Back-to-back minimum frames repeat every five columns, so a start is
+    // found unambiguously in running traffic only while lanes are within two
+    // words of lane 0. Wider skews are covered from idle lanes, and the
+    // ambiguous case runs alone as a listed miss.
+    if ($test$plusargs("ambiguous")) begin
+      run_live_release("lanes three apart, live", 3, 2, 0, 3);
+    end else begin
+      run_idle_start("aligned", 0, 0, 0, 0, 1'b1);
+      run_idle_start("lane 2 ahead", 1, 1, 0, 1, 1'b0);
+      run_live_release("lane 2 ahead, live", 1, 1, 0, 1);
+      for (int round = 0; round < 4; round++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          skews[lane] = $urandom_range(0, 3);
+        end
+        run_idle_start("skewed", skews[0], skews[1], skews[2], skews[3], round == 0);
+        for (int lane = 0; lane < 4; lane++) begin
+          skews[lane] = $urandom_range(0, 1);
+        end
+        run_live_release("skewed, live", skews[0], skews[1], skews[2], skews[3]);
+      end
+      run_idle_start("lane 0 late", 3, 0, 0, 0, 1'b1);
+      run_idle_start("lanes spread", 0, 1, 2, 3, 1'b0);
+      run_live_release("lanes one apart, live", 1, 0, 1, 0);
+      run_mid_frame_reset("receive reset", 0, 2, 1, 3, 5120);
+      run_mid_frame_reset("receive reset", 3, 0, 2, 1, 5120);
+    end
+
+    $display("FIGURE good_frames %0d", good_frames);
+    $display("FIGURE errored_frames %0d", error_frames);
+    $display("FIGURE checksum_errors %0d", csum_errors);
+    $display("FIGURE mergeable_frames %0d", mergeable_frames);
+    $display("FIGURE skipped_frames %0d", skipped_frames);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", failures);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(200_000_000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
