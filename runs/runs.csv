@@ -1,0 +1,7 @@
+run,level,rtl_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+eth_port_synth_1,eth_port,e307f12591c9,synth,,,,,,8432,42254,LANE_FIFO_DEPTH 8; area includes the 2793 um2 staging bank
+eth_port_place_1,eth_port,e307f12591c9,detail_place,-0.126,-16.376,0.023,0.099,,9116,41766,ideal clocks; every failing endpoint is a tx_data pin; overflow is the placer's final density overflow
+eth_port_synth_2,eth_port,a9566e692be8,synth,,,,,,8616,42969,LANE_FIFO_DEPTH 8
+eth_port_place_2,eth_port,a9566e692be8,detail_place,-0.128,-16.472,0.021,0.100,,9287,42270,ideal clocks; every failing endpoint is a tx_data pin
+ipoib_bridge_synth_1,ipoib_bridge,4cd86b2250b7,synth,,,,,,80853,158022,partitions as black boxes; area includes the partitions and SRAMs
+ipoib_bridge_global_place_1,ipoib_bridge,4cd86b2250b7,global_place,-2.981,-6353.605,,0.099,,27749,,ideal clocks; worst path not yet diagnosed; area is the placer's standard-cell area

@@ -1,0 +1,202 @@
+# ---------------------------------------------------------------------------
+# ipoib_bridge.toml
+# Top level sign-off configuration
+# ---------------------------------------------------------------------------
+
+include = "signoff/ipoib_bridge.limits.toml"
+design  = "designs/ipoib_bridge.json"
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+[files]
+synth = "build/ipoib_bridge/1_synth.v"
+odb   = "build/ipoib_bridge/final.odb"
+gds   = "build/ipoib_bridge/final.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ipoib_bridge.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ipoib_bridge.shift.sdc"]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+[[macro]]
+name  = "fakeram7_256x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x256.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x256.lib" }
+model = ["model/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/macros/fakeregfile_128x64.v"]
+
+# The port partition is hardened once and placed four times
+[[macro]]
+name = "eth_port"
+lef  = "build/eth_port/views/eth_port.lef"
+gds  = "build/eth_port/final.gds"
+lib  = { slow = "build/eth_port/views/eth_port_slow.lib", fast = "build/eth_port/views/eth_port_fast.lib", typical = "build/eth_port/views/eth_port_typical.lib" }
+
+# ===========================================================================
+# Stream and scan budgets
+# ===========================================================================
+
+# The functional budgets are kept while shifting, and lane data is then
+# timed against the mean arrival of its own clock
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*", "p*_rx_data_*", "p*_tx_data_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+# Bumps at a 50 um pitch on each rail, each modelled as three points under
+# its 16 um pad on the M9 strap of its net. The straps are centred 24.2 um
+# (VSS) and 49.2 um (VDD) from the die origin and repeat every 50 um.
+[power]
+sources.VDD = [
+  ["M9", 49.2, 43.0], ["M9", 49.2, 50.0], ["M9", 49.2, 57.0],
+  ["M9", 49.2, 93.0], ["M9", 49.2, 100.0], ["M9", 49.2, 107.0],
+  ["M9", 49.2, 143.0], ["M9", 49.2, 150.0], ["M9", 49.2, 157.0],
+  ["M9", 49.2, 193.0], ["M9", 49.2, 200.0], ["M9", 49.2, 207.0],
+  ["M9", 49.2, 243.0], ["M9", 49.2, 250.0], ["M9", 49.2, 257.0],
+  ["M9", 49.2, 293.0], ["M9", 49.2, 300.0], ["M9", 49.2, 307.0],
+  ["M9", 99.2, 43.0], ["M9", 99.2, 50.0], ["M9", 99.2, 57.0],
+  ["M9", 99.2, 93.0], ["M9", 99.2, 100.0], ["M9", 99.2, 107.0],
+  ["M9", 99.2, 143.0], ["M9", 99.2, 150.0], ["M9", 99.2, 157.0],
+  ["M9", 99.2, 193.0], ["M9", 99.2, 200.0], ["M9", 99.2, 207.0],
+  ["M9", 99.2, 243.0], ["M9", 99.2, 250.0], ["M9", 99.2, 257.0],
+  ["M9", 99.2, 293.0], ["M9", 99.2, 300.0], ["M9", 99.2, 307.0],
+  ["M9", 149.2, 43.0], ["M9", 149.2, 50.0], ["M9", 149.2, 57.0],
+  ["M9", 149.2, 93.0], ["M9", 149.2, 100.0], ["M9", 149.2, 107.0],
+  ["M9", 149.2, 143.0], ["M9", 149.2, 150.0], ["M9", 149.2, 157.0],
+  ["M9", 149.2, 193.0], ["M9", 149.2, 200.0], ["M9", 149.2, 207.0],
+  ["M9", 149.2, 243.0], ["M9", 149.2, 250.0], ["M9", 149.2, 257.0],
+  ["M9", 149.2, 293.0], ["M9", 149.2, 300.0], ["M9", 149.2, 307.0],
+  ["M9", 199.2, 43.0], ["M9", 199.2, 50.0], ["M9", 199.2, 57.0],
+  ["M9", 199.2, 93.0], ["M9", 199.2, 100.0], ["M9", 199.2, 107.0],
+  ["M9", 199.2, 143.0], ["M9", 199.2, 150.0], ["M9", 199.2, 157.0],
+  ["M9", 199.2, 193.0], ["M9", 199.2, 200.0], ["M9", 199.2, 207.0],
+  ["M9", 199.2, 243.0], ["M9", 199.2, 250.0], ["M9", 199.2, 257.0],
+  ["M9", 199.2, 293.0], ["M9", 199.2, 300.0], ["M9", 199.2, 307.0],
+  ["M9", 249.2, 43.0], ["M9", 249.2, 50.0], ["M9", 249.2, 57.0],
+  ["M9", 249.2, 93.0], ["M9", 249.2, 100.0], ["M9", 249.2, 107.0],
+  ["M9", 249.2, 143.0], ["M9", 249.2, 150.0], ["M9", 249.2, 157.0],
+  ["M9", 249.2, 193.0], ["M9", 249.2, 200.0], ["M9", 249.2, 207.0],
+  ["M9", 249.2, 243.0], ["M9", 249.2, 250.0], ["M9", 249.2, 257.0],
+  ["M9", 249.2, 293.0], ["M9", 249.2, 300.0], ["M9", 249.2, 307.0],
+  ["M9", 299.2, 43.0], ["M9", 299.2, 50.0], ["M9", 299.2, 57.0],
+  ["M9", 299.2, 93.0], ["M9", 299.2, 100.0], ["M9", 299.2, 107.0],
+  ["M9", 299.2, 143.0], ["M9", 299.2, 150.0], ["M9", 299.2, 157.0],
+  ["M9", 299.2, 193.0], ["M9", 299.2, 200.0], ["M9", 299.2, 207.0],
+  ["M9", 299.2, 243.0], ["M9", 299.2, 250.0], ["M9", 299.2, 257.0],
+  ["M9", 299.2, 293.0], ["M9", 299.2, 300.0], ["M9", 299.2, 307.0],
+  ["M9", 349.2, 43.0], ["M9", 349.2, 50.0], ["M9", 349.2, 57.0],
+  ["M9", 349.2, 93.0], ["M9", 349.2, 100.0], ["M9", 349.2, 107.0],
+  ["M9", 349.2, 143.0], ["M9", 349.2, 150.0], ["M9", 349.2, 157.0],
+  ["M9", 349.2, 193.0], ["M9", 349.2, 200.0], ["M9", 349.2, 207.0],
+  ["M9", 349.2, 243.0], ["M9", 349.2, 250.0], ["M9", 349.2, 257.0],
+  ["M9", 349.2, 293.0], ["M9", 349.2, 300.0], ["M9", 349.2, 307.0],
+]
+sources.VSS = [
+  ["M9", 24.2, 18.0], ["M9", 24.2, 25.0], ["M9", 24.2, 32.0],
+  ["M9", 24.2, 68.0], ["M9", 24.2, 75.0], ["M9", 24.2, 82.0],
+  ["M9", 24.2, 118.0], ["M9", 24.2, 125.0], ["M9", 24.2, 132.0],
+  ["M9", 24.2, 168.0], ["M9", 24.2, 175.0], ["M9", 24.2, 182.0],
+  ["M9", 24.2, 218.0], ["M9", 24.2, 225.0], ["M9", 24.2, 232.0],
+  ["M9", 24.2, 268.0], ["M9", 24.2, 275.0], ["M9", 24.2, 282.0],
+  ["M9", 24.2, 318.0], ["M9", 24.2, 325.0], ["M9", 24.2, 332.0],
+  ["M9", 74.2, 18.0], ["M9", 74.2, 25.0], ["M9", 74.2, 32.0],
+  ["M9", 74.2, 68.0], ["M9", 74.2, 75.0], ["M9", 74.2, 82.0],
+  ["M9", 74.2, 118.0], ["M9", 74.2, 125.0], ["M9", 74.2, 132.0],
+  ["M9", 74.2, 168.0], ["M9", 74.2, 175.0], ["M9", 74.2, 182.0],
+  ["M9", 74.2, 218.0], ["M9", 74.2, 225.0], ["M9", 74.2, 232.0],
+  ["M9", 74.2, 268.0], ["M9", 74.2, 275.0], ["M9", 74.2, 282.0],
+  ["M9", 74.2, 318.0], ["M9", 74.2, 325.0], ["M9", 74.2, 332.0],
+  ["M9", 124.2, 18.0], ["M9", 124.2, 25.0], ["M9", 124.2, 32.0],
+  ["M9", 124.2, 68.0], ["M9", 124.2, 75.0], ["M9", 124.2, 82.0],
+  ["M9", 124.2, 118.0], ["M9", 124.2, 125.0], ["M9", 124.2, 132.0],
+  ["M9", 124.2, 168.0], ["M9", 124.2, 175.0], ["M9", 124.2, 182.0],
+  ["M9", 124.2, 218.0], ["M9", 124.2, 225.0], ["M9", 124.2, 232.0],
+  ["M9", 124.2, 268.0], ["M9", 124.2, 275.0], ["M9", 124.2, 282.0],
+  ["M9", 124.2, 318.0], ["M9", 124.2, 325.0], ["M9", 124.2, 332.0],
+  ["M9", 174.2, 18.0], ["M9", 174.2, 25.0], ["M9", 174.2, 32.0],
+  ["M9", 174.2, 68.0], ["M9", 174.2, 75.0], ["M9", 174.2, 82.0],
+  ["M9", 174.2, 118.0], ["M9", 174.2, 125.0], ["M9", 174.2, 132.0],
+  ["M9", 174.2, 168.0], ["M9", 174.2, 175.0], ["M9", 174.2, 182.0],
+  ["M9", 174.2, 218.0], ["M9", 174.2, 225.0], ["M9", 174.2, 232.0],
+  ["M9", 174.2, 268.0], ["M9", 174.2, 275.0], ["M9", 174.2, 282.0],
+  ["M9", 174.2, 318.0], ["M9", 174.2, 325.0], ["M9", 174.2, 332.0],
+  ["M9", 224.2, 18.0], ["M9", 224.2, 25.0], ["M9", 224.2, 32.0],
+  ["M9", 224.2, 68.0], ["M9", 224.2, 75.0], ["M9", 224.2, 82.0],
+  ["M9", 224.2, 118.0], ["M9", 224.2, 125.0], ["M9", 224.2, 132.0],
+  ["M9", 224.2, 168.0], ["M9", 224.2, 175.0], ["M9", 224.2, 182.0],
+  ["M9", 224.2, 218.0], ["M9", 224.2, 225.0], ["M9", 224.2, 232.0],
+  ["M9", 224.2, 268.0], ["M9", 224.2, 275.0], ["M9", 224.2, 282.0],
+  ["M9", 224.2, 318.0], ["M9", 224.2, 325.0], ["M9", 224.2, 332.0],
+  ["M9", 274.2, 18.0], ["M9", 274.2, 25.0], ["M9", 274.2, 32.0],
+  ["M9", 274.2, 68.0], ["M9", 274.2, 75.0], ["M9", 274.2, 82.0],
+  ["M9", 274.2, 118.0], ["M9", 274.2, 125.0], ["M9", 274.2, 132.0],
+  ["M9", 274.2, 168.0], ["M9", 274.2, 175.0], ["M9", 274.2, 182.0],
+  ["M9", 274.2, 218.0], ["M9", 274.2, 225.0], ["M9", 274.2, 232.0],
+  ["M9", 274.2, 268.0], ["M9", 274.2, 275.0], ["M9", 274.2, 282.0],
+  ["M9", 274.2, 318.0], ["M9", 274.2, 325.0], ["M9", 274.2, 332.0],
+  ["M9", 324.2, 18.0], ["M9", 324.2, 25.0], ["M9", 324.2, 32.0],
+  ["M9", 324.2, 68.0], ["M9", 324.2, 75.0], ["M9", 324.2, 82.0],
+  ["M9", 324.2, 118.0], ["M9", 324.2, 125.0], ["M9", 324.2, 132.0],
+  ["M9", 324.2, 168.0], ["M9", 324.2, 175.0], ["M9", 324.2, 182.0],
+  ["M9", 324.2, 218.0], ["M9", 324.2, 225.0], ["M9", 324.2, 232.0],
+  ["M9", 324.2, 268.0], ["M9", 324.2, 275.0], ["M9", 324.2, 282.0],
+  ["M9", 324.2, 318.0], ["M9", 324.2, 325.0], ["M9", 324.2, 332.0],
+  ["M9", 374.2, 18.0], ["M9", 374.2, 25.0], ["M9", 374.2, 32.0],
+  ["M9", 374.2, 68.0], ["M9", 374.2, 75.0], ["M9", 374.2, 82.0],
+  ["M9", 374.2, 118.0], ["M9", 374.2, 125.0], ["M9", 374.2, 132.0],
+  ["M9", 374.2, 168.0], ["M9", 374.2, 175.0], ["M9", 374.2, 182.0],
+  ["M9", 374.2, 218.0], ["M9", 374.2, 225.0], ["M9", 374.2, 232.0],
+  ["M9", 374.2, 268.0], ["M9", 374.2, 275.0], ["M9", 374.2, 282.0],
+  ["M9", 374.2, 318.0], ["M9", 374.2, 325.0], ["M9", 374.2, 332.0],
+]
