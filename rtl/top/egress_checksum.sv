@@ -30,121 +30,96 @@ module egress_checksum (
 );
 
   // ===========================================================================
-  // Patch queue
+  // Patch entry
   // ===========================================================================
 
-  // Entries are pushed in datagram order by the walker. Header chunks reach
-  // the checksum stages in the same order, and the output takes each entry
-  // with its datagram's first beat.
-  typedef struct packed {
-    logic [6:0]  pay_offset;
-    logic [14:0] pay_len;
-    logic [15:0] pay_sum;
-  } payload_t;
-
-  typedef struct packed {
-    logic [31:0] ack;
-    logic [15:0] window;
-    logic        psh;
-  } last_t;
-
-  payload_t    entry_payload [2];
-  last_t       entry_last    [2];
-  logic [15:0] entry_total_len    [2];
-  logic [15:0] entry_ip_checksum  [2];
-  logic [15:0] entry_tcp_checksum [2];
-  logic [1:0]  entry_done;
-  logic [1:0]  count;
-  logic        write_slot;
-  logic        sum_slot;
-  logic        read_slot;
+  // One merged datagram at a time. The walker pushes its fields with the
+  // first frame, its header chunk is captured on the way into the chunk
+  // queue, and the output takes the result with the datagram's first beat.
+  logic        entry_valid;
+  logic        entry_done;
+  logic [6:0]  pay_offset;
+  logic [14:0] pay_len;
+  logic [15:0] pay_sum;
   logic        result_valid;
-  logic        result_slot;
-  logic [15:0] result_total_len;
-  logic [15:0] result_ip_checksum;
-  logic [15:0] result_tcp_checksum;
-
-  assign patch_full = count == 2'd2;
 
   always_ff @(posedge clk) begin
     if (patch_push) begin
-      entry_payload[write_slot] <= {patch_pay_offset, patch_pay_len, patch_pay_sum};
-      entry_last[write_slot]    <= {patch_ack, patch_window, patch_psh};
-    end
-    if (result_valid) begin
-      entry_total_len[result_slot]    <= result_total_len;
-      entry_ip_checksum[result_slot]  <= result_ip_checksum;
-      entry_tcp_checksum[result_slot] <= result_tcp_checksum;
+      pay_offset       <= patch_pay_offset;
+      pay_len          <= patch_pay_len;
+      pay_sum          <= patch_pay_sum;
+      patch_ack_out    <= patch_ack;
+      patch_window_out <= patch_window;
+      patch_psh_out    <= patch_psh;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count      <= 2'd0;
-      write_slot <= 1'b0;
-      sum_slot   <= 1'b0;
-      read_slot  <= 1'b0;
-      entry_done <= 2'd0;
+      entry_valid <= 1'b0;
+      entry_done  <= 1'b0;
     end else begin
-      count <= count + {1'b0, patch_push} - {1'b0, patch_pop};
       if (patch_push) begin
-        write_slot <= !write_slot;
+        entry_valid <= 1'b1;
+      end else if (patch_pop) begin
+        entry_valid <= 1'b0;
       end
-      if (header_valid) begin
-        sum_slot <= !sum_slot;
-      end
-      if (patch_pop) begin
-        read_slot <= !read_slot;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (result_valid & (result_slot == i[0])) begin
-          entry_done[i] <= 1'b1;
-        end else if (patch_pop & (read_slot == i[0])) begin
-          entry_done[i] <= 1'b0;
-        end
+      if (result_valid) begin
+        entry_done <= 1'b1;
+      end else if (patch_pop) begin
+        entry_done <= 1'b0;
       end
     end
   end
 
-  last_t oldest;
-
-  assign oldest             = entry_last[read_slot];
-  assign patch_ready        = (count != 2'd0) & entry_done[read_slot];
-  assign patch_total_len    = entry_total_len[read_slot];
-  assign patch_ip_checksum  = entry_ip_checksum[read_slot];
-  assign patch_tcp_checksum = entry_tcp_checksum[read_slot];
-  assign patch_ack_out      = oldest.ack;
-  assign patch_window_out   = oldest.window;
-  assign patch_psh_out      = oldest.psh;
+  assign patch_full  = entry_valid;
+  assign patch_ready = entry_valid & entry_done;
 
   // ===========================================================================
-  // Header words
+  // Header capture
   // ===========================================================================
 
-  // The header chunk holds stored bytes 0 to 63. The IPv4 header starts at
-  // stored byte 6 and the TCP header at 26; options end before byte 58.
-  payload_t fields;
-  last_t    last;
-
-  assign fields = entry_payload[sum_slot];
-  assign last   = entry_last[sum_slot];
-
-  function automatic logic [15:0] word_at(input logic [511:0] data, input int byte_index);
-    return {data[8*byte_index +: 8], data[8*(byte_index+1) +: 8]};
+  // The header chunk starts at stored byte 2, so stored byte s is at byte
+  // s - 2. The IPv4 header starts at stored byte 6 and the TCP header at 26.
+  // Fields that are patched or zeroed are not kept.
+  function automatic logic [15:0] stored_word(input logic [511:0] data, input int stored_byte);
+    return {data[8*(stored_byte-2) +: 8], data[8*(stored_byte-1) +: 8]};
   endfunction
 
-  logic [15:0] total_len;
-  logic [15:0] tcp_len;
-  logic [7:0]  flags;
+  logic [15:0] ip_word     [8];
+  logic [15:0] tcp_word    [4];
+  logic [11:0] offset_flags;
+  logic [2:0]  low_flags;
+  logic [15:0] urgent;
   logic [15:0] option_word [6];
+  logic        capture_valid;
+  // Bit 3 is PSH, which comes from the last frame
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] header_offset_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign total_len = {9'd0, fields.pay_offset} + {1'b0, fields.pay_len} - 16'd6;
-  assign tcp_len   = {9'd0, fields.pay_offset} + {1'b0, fields.pay_len} - 16'd26;
-  assign flags     = {header_data[8*39+4 +: 4], last.psh, header_data[8*39 +: 3]};
+  assign header_offset_word = stored_word(header_data, 38);
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      option_word[k] = (7'(46 + 2 * k) < fields.pay_offset) ? word_at(header_data, 46 + 2 * k) : 16'd0;
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      ip_word[0]  <= stored_word(header_data, 6);
+      ip_word[1]  <= stored_word(header_data, 10);
+      ip_word[2]  <= stored_word(header_data, 12);
+      ip_word[3]  <= stored_word(header_data, 14);
+      ip_word[4]  <= stored_word(header_data, 18);
+      ip_word[5]  <= stored_word(header_data, 20);
+      ip_word[6]  <= stored_word(header_data, 22);
+      ip_word[7]  <= stored_word(header_data, 24);
+      tcp_word[0] <= stored_word(header_data, 26);
+      tcp_word[1] <= stored_word(header_data, 28);
+      tcp_word[2] <= stored_word(header_data, 30);
+      tcp_word[3] <= stored_word(header_data, 32);
+      offset_flags <= header_offset_word[15:4];
+      low_flags    <= header_offset_word[2:0];
+      urgent      <= stored_word(header_data, 44);
+      for (int k = 0; k < 6; k++) begin
+        option_word[k] <= stored_word(header_data, 46 + 2 * k);
+      end
     end
   end
 
@@ -152,103 +127,106 @@ module egress_checksum (
   // Sum stages
   // ===========================================================================
 
-  logic        stage1_valid;
-  logic        stage1_slot;
+  // Stage 1 adds the header words in groups of four, stage 2 joins them in
+  // threes, stage 3 folds the IPv4 sum and adds the two TCP halves, and the
+  // result stage folds the TCP sum. Each fold is an end-around-carry add.
+  function automatic logic [15:0] fold(input logic [15:0] low, input logic [15:0] high);
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    plain    = 17'(low) + 17'(high);
+    plus_one = low + high + 16'd1;
+    return plain[16] ? plus_one[15:0] : plain[15:0];
+  endfunction
+
+  logic [15:0] total_len;
+  logic [15:0] tcp_len;
+  logic [15:0] flags_word;
+  logic [15:0] options [6];
+
+  // The TCP length carries the protocol number 6 of the pseudo-header.
+  assign total_len  = {9'd0, pay_offset} + {1'b0, pay_len} - 16'd6;
+  assign tcp_len    = {9'd0, pay_offset} + {1'b0, pay_len} - 16'd20;
+  assign flags_word = {offset_flags, patch_psh_out, low_flags};
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      options[k] = (7'(46 + 2 * k) < pay_offset) ? option_word[k] : 16'd0;
+    end
+  end
+
   logic [17:0] ip_fixed;
   logic [17:0] address_sum;
   logic [17:0] tcp_fixed;
-  logic [17:0] tcp_options;
-  logic [17:0] tcp_tail;
+  logic [17:0] options_low;
+  logic [17:0] options_high;
   logic [17:0] tcp_patched;
   logic [15:0] stage1_total_len;
   logic [15:0] stage1_tcp_len;
 
   always_ff @(posedge clk) begin
-    stage1_slot      <= sum_slot;
     stage1_total_len <= total_len;
     stage1_tcp_len   <= tcp_len;
-    ip_fixed    <= 18'(word_at(header_data, 6)) + 18'(word_at(header_data, 10)) +
-                   18'(word_at(header_data, 12)) + 18'(word_at(header_data, 14));
-    address_sum <= 18'(word_at(header_data, 18)) + 18'(word_at(header_data, 20)) +
-                   18'(word_at(header_data, 22)) + 18'(word_at(header_data, 24));
-    tcp_fixed   <= 18'(word_at(header_data, 26)) + 18'(word_at(header_data, 28)) +
-                   18'(word_at(header_data, 30)) + 18'(word_at(header_data, 32));
-    tcp_options <= 18'(word_at(header_data, 44)) + 18'(option_word[0]) +
-                   18'(option_word[1]) + 18'(option_word[2]);
-    tcp_tail    <= 18'(option_word[3]) + 18'(option_word[4]) +
-                   18'(option_word[5]) + 18'(fields.pay_sum);
-    tcp_patched <= 18'(last.ack[31:16]) + 18'(last.ack[15:0]) +
-                   18'({header_data[8*38 +: 8], flags}) + 18'(last.window);
+    ip_fixed     <= 18'(ip_word[0]) + 18'(ip_word[1]) + 18'(ip_word[2]) + 18'(ip_word[3]);
+    address_sum  <= 18'(ip_word[4]) + 18'(ip_word[5]) + 18'(ip_word[6]) + 18'(ip_word[7]);
+    tcp_fixed    <= 18'(tcp_word[0]) + 18'(tcp_word[1]) + 18'(tcp_word[2]) + 18'(tcp_word[3]);
+    options_low  <= 18'(urgent) + 18'(options[0]) + 18'(options[1]) + 18'(options[2]);
+    options_high <= 18'(options[3]) + 18'(options[4]) + 18'(options[5]) + 18'(pay_sum);
+    tcp_patched  <= 18'(patch_ack_out[31:16]) + 18'(patch_ack_out[15:0]) + 18'(flags_word) +
+                    18'(patch_window_out);
   end
 
-  logic        stage2_valid;
-  logic        stage2_slot;
   logic [19:0] ip_sum2;
   logic [19:0] tcp_sum2a;
   logic [19:0] tcp_sum2b;
   logic [15:0] stage2_total_len;
 
   always_ff @(posedge clk) begin
-    stage2_slot      <= stage1_slot;
     stage2_total_len <= stage1_total_len;
     ip_sum2   <= 20'(ip_fixed) + 20'(address_sum) + 20'(stage1_total_len);
-    tcp_sum2a <= 20'(address_sum) + 20'(tcp_fixed) + 20'(tcp_options);
-    tcp_sum2b <= 20'(tcp_tail) + 20'(tcp_patched) + 20'(stage1_tcp_len) + 20'd6;
+    tcp_sum2a <= 20'(address_sum) + 20'(tcp_fixed) + 20'(options_low);
+    tcp_sum2b <= 20'(options_high) + 20'(tcp_patched) + 20'(stage1_tcp_len);
   end
 
-  logic        stage3_valid;
-  logic        stage3_slot;
-  logic [16:0] ip_sum3;
+  logic [15:0] ip_sum3;
   logic [20:0] tcp_sum3;
   logic [15:0] stage3_total_len;
 
   always_ff @(posedge clk) begin
-    stage3_slot      <= stage2_slot;
     stage3_total_len <= stage2_total_len;
-    ip_sum3  <= 17'(ip_sum2[15:0]) + 17'(ip_sum2[19:16]);
+    ip_sum3  <= fold(ip_sum2[15:0], {12'd0, ip_sum2[19:16]});
     tcp_sum3 <= 21'(tcp_sum2a) + 21'(tcp_sum2b);
   end
 
-  logic        stage4_valid;
-  logic        stage4_slot;
-  logic [15:0] ip_sum4;
-  logic [16:0] tcp_sum4;
-  logic [15:0] stage4_total_len;
-
+  // A second fold is never needed here. The first fold of a sum below 2^21
+  // stays below 2^17, and its end-around carry cannot carry again.
   always_ff @(posedge clk) begin
-    stage4_slot      <= stage3_slot;
-    stage4_total_len <= stage3_total_len;
-    ip_sum4  <= ip_sum3[15:0] + {15'd0, ip_sum3[16]};
-    tcp_sum4 <= 17'(tcp_sum3[15:0]) + 17'(tcp_sum3[20:16]);
+    patch_total_len    <= stage3_total_len;
+    patch_ip_checksum  <= ~ip_sum3;
+    patch_tcp_checksum <= ~fold(tcp_sum3[15:0], {11'd0, tcp_sum3[20:16]});
   end
 
-  always_ff @(posedge clk) begin
-    result_slot         <= stage4_slot;
-    result_total_len    <= stage4_total_len;
-    result_ip_checksum  <= ~ip_sum4;
-    result_tcp_checksum <= ~(tcp_sum4[15:0] + {15'd0, tcp_sum4[16]});
-  end
+  // result_valid is high in the cycle whose edge loads the checksums.
+  logic sum1_valid;
+  logic sum2_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-      result_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      sum1_valid    <= 1'b0;
+      sum2_valid    <= 1'b0;
+      result_valid  <= 1'b0;
     end else begin
-      stage1_valid <= header_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-      result_valid <= stage4_valid;
+      capture_valid <= header_valid;
+      sum1_valid    <= capture_valid;
+      sum2_valid    <= sum1_valid;
+      result_valid  <= sum2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    assert (!(patch_push & patch_full))
-      else $error("egress_checksum: patch queue overflow");
-    assert (!(header_valid & (count == 2'd0)))
+    assert (!(patch_push & entry_valid))
+      else $error("egress_checksum: patch entry overwritten");
+    assert (!(header_valid & !entry_valid))
       else $error("egress_checksum: header chunk without a patch entry");
     assert (!(patch_pop & !patch_ready))
       else $error("egress_checksum: patch taken before its checksum");

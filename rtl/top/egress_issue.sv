@@ -25,7 +25,7 @@ module egress_issue (
   output logic [9:0]  free_page
 );
 
-  localparam logic [2:0] CREDITS = 3'd6;
+  localparam logic [2:0] CREDITS = 3'd4;
 
   typedef struct packed {
     logic [4:0] first_page;
@@ -60,7 +60,6 @@ module egress_issue (
   typedef struct packed {
     logic       valid;
     logic [7:0] addr;
-    logic [1:0] beats;
     logic       free_first;
     logic       free_second;
     logic [4:0] first_page;
@@ -124,7 +123,6 @@ module egress_issue (
     formed                      = '0;
     formed.valid                = frame_valid;
     formed.addr                 = {page, pair_in_page[4:2]};
-    formed.beats                = {1'b0, total[6]} + {1'b0, chunk_last & (total != 7'd64)};
     formed.free_first           = !pair[5] & (end_of_frame | (pair_in_page == 5'd31));
     formed.free_second          = frame.two_pages & end_of_frame;
     formed.first_page           = frame.first_page;
@@ -145,11 +143,11 @@ module egress_issue (
   // Sequencing
   // ===========================================================================
 
+  // One credit for each entry of the output chunk queue. A credit is taken
+  // by a grant and returned when the chunk leaves the queue.
   logic [2:0] credits;
-  logic       credit_ok;
 
-  assign credit_ok    = credits >= {1'b0, request.beats};
-  assign read_request = request.valid & credit_ok;
+  assign read_request = request.valid & (credits != 3'd0);
   assign read_bank    = request.chunk.bank;
   assign read_addr    = request.addr;
 
@@ -184,7 +182,7 @@ module egress_issue (
         frame_valid <= 1'b0;
       end
 
-      credits <= credits - (read_grant ? {1'b0, request.beats} : 3'd0) + {2'd0, credit_return};
+      credits <= credits - {2'd0, read_grant} + {2'd0, credit_return};
     end
   end
 

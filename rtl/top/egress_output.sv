@@ -1,16 +1,15 @@
 // ---------------------------------------------------------------------------
 // egress_output.sv
-// Egress beat queue, header patch and m_axis register
+// Egress chunk queue, beat packing and m_axis register
 // ---------------------------------------------------------------------------
 
 module egress_output (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         push_first,
-  input  logic [528:0] beat_first,
-  input  logic         push_second,
-  input  logic [528:0] beat_second,
+  input  logic         chunk_valid,
+  input  logic [511:0] chunk_data,
+  input  logic [23:0]  chunk_info,
 
   output logic         credit_return,
 
@@ -34,63 +33,134 @@ module egress_output (
   output logic [4:0]   stat_m_frames
 );
 
-  localparam int DEPTH = 6;
-
   typedef struct packed {
-    logic [511:0] data;
-    logic [6:0]   count;
-    logic         first;
-    logic         last;
-    logic         merged;
-    logic [1:0]   port;
-    logic [4:0]   frames;
-  } beat_t;
+    logic [5:0] fill;
+    logic [6:0] total;
+    logic       first;
+    logic       last;
+    logic       header;
+    logic       merged;
+    logic [1:0] port;
+    logic [4:0] frames;
+  } info_t;
 
   // ===========================================================================
-  // Beat queue
+  // Chunk queue
   // ===========================================================================
 
-  // Six entries cover the credit loop from a read grant to the beat leaving
-  // the queue, so the reader can send one beat per cycle.
-  beat_t      queue [DEPTH];
-  beat_t      head;
-  logic [2:0] write_slot;
-  logic [2:0] read_slot;
-  logic [2:0] count;
-  logic [2:0] second_slot;
-  logic       pop;
-
-  function automatic logic [2:0] next_slot(input logic [2:0] slot);
-    return (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
-  endfunction
-
-  assign second_slot = next_slot(write_slot);
-  assign head        = queue[read_slot];
+  // Four entries cover the credit loop from a read grant to the chunk leaving
+  // the queue, so the reader can move one chunk per cycle.
+  logic [511:0] queue_data [4];
+  info_t        queue_info [4];
+  logic [3:0]   write_slot;
+  logic [3:0]   read_slot;
+  logic [2:0]   count;
+  logic         pop;
+  logic [511:0] head_data;
+  info_t        head;
 
   always_ff @(posedge clk) begin
-    if (push_first) begin
-      queue[write_slot] <= beat_first;
-    end
-    if (push_second) begin
-      queue[second_slot] <= beat_second;
+    for (int e = 0; e < 4; e++) begin
+      if (chunk_valid & write_slot[e]) begin
+        queue_data[e] <= chunk_data;
+        queue_info[e] <= chunk_info;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 3'd0;
-      read_slot  <= 3'd0;
+      write_slot <= 4'b0001;
+      read_slot  <= 4'b0001;
       count      <= 3'd0;
     end else begin
-      if (push_first & push_second) begin
-        write_slot <= next_slot(second_slot);
-      end else if (push_first) begin
-        write_slot <= second_slot;
+      if (chunk_valid) begin
+        write_slot <= {write_slot[2:0], write_slot[3]};
       end
       if (pop) begin
-        read_slot <= next_slot(read_slot);
+        read_slot <= {read_slot[2:0], read_slot[3]};
       end
-      count <= count + {2'd0, push_first} + {2'd0, push_second} - {2'd0, pop};
+      count <= count + {2'd0, chunk_valid} - {2'd0, pop};
+    end
+  end
+
+  always_comb begin
+    head_data = '0;
+    head      = '0;
+    for (int e = 0; e < 4; e++) begin
+      head_data = head_data | ({512{read_slot[e]}} & queue_data[e]);
+      head      = head | ({$bits(info_t){read_slot[e]}} & queue_info[e]);
+    end
+  end
+
+  assign credit_return = pop;
+
+  // ===========================================================================
+  // Beat packing
+  // ===========================================================================
+
+  // Bytes below the head chunk's fill come from the held bytes of earlier
+  // chunks. A chunk that fills the beat leaves its rotated bytes as the held
+  // bytes of the next beat, and a last chunk that overflows sends them in a
+  // tail beat one cycle later.
+  logic [511:0] held;
+  logic         first_pending;
+  logic         tail_pending;
+  logic [5:0]   tail_count;
+  logic         out_free;
+  logic         head_ok;
+  logic         full;
+  logic         over;
+  logic         beat_needed;
+  logic         send;
+  logic         take;
+  logic         first_now;
+  logic [511:0] packed_data;
+  logic [63:0]  keep_held;
+
+  // A tail beat is made of held bytes only.
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      keep_held[j]          = tail_pending | (j < int'(head.fill));
+      packed_data[8*j +: 8] = keep_held[j] ? held[8*j +: 8] : head_data[8*j +: 8];
+    end
+  end
+
+  assign out_free    = !m_axis_tvalid | m_axis_tready;
+  assign full        = head.total[6];
+  assign over        = full & (head.total[5:0] != 6'd0);
+  assign beat_needed = full | head.last;
+  assign first_now   = head.first | first_pending;
+  assign head_ok     = (count != 3'd0) & !tail_pending & !(head.header & !patch_ready);
+  assign take        = head_ok & (!beat_needed | out_free);
+  assign send        = (take & beat_needed) | (tail_pending & out_free);
+  assign pop         = take;
+  assign patch_pop   = take & beat_needed & first_now & head.merged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending <= 1'b0;
+      tail_pending  <= 1'b0;
+    end else begin
+      if (take) begin
+        first_pending <= first_now & !beat_needed;
+        tail_pending  <= head.last & over;
+      end else if (tail_pending & out_free) begin
+        tail_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Each held byte loads from the head chunk, except the bytes below the fill
+  // of a chunk that does not fill its beat.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 64; j++) begin
+      if (take & (full | !keep_held[j])) begin
+        held[8*j +: 8] <= head_data[8*j +: 8];
+      end
+    end
+    if (take) begin
+      tail_count <= head.total[5:0];
     end
   end
 
@@ -98,27 +168,22 @@ module egress_output (
   // Output register
   // ===========================================================================
 
-  logic       out_free;
-  logic       head_patched;
-  logic [4:0] out_frames;
-
-  assign out_free      = !m_axis_tvalid | m_axis_tready;
-  assign head_patched  = head.first & head.merged;
-  assign pop           = out_free & (count != 3'd0) & (!head_patched | patch_ready);
-  assign patch_pop     = pop & head_patched;
-  assign credit_return = pop;
-
   // The IPoIB header replaces stored bytes 2 and 3 by the EtherType from
   // stored bytes 4 and 5 followed by two zero bytes.
   logic [511:0] data;
+  logic [6:0]   beat_count;
+  logic         beat_last;
+  logic [1:0]   port;
+  logic [4:0]   frames;
+  logic [4:0]   out_frames;
 
   always_comb begin
-    data = head.data;
-    if (head.first) begin
-      data[15:0]  = head.data[31:16];
+    data = packed_data;
+    if (!tail_pending & first_now) begin
+      data[15:0]  = packed_data[31:16];
       data[31:16] = 16'd0;
     end
-    if (head_patched) begin
+    if (!tail_pending & first_now & head.merged) begin
       data[8*6 +: 8]  = patch_total_len[15:8];
       data[8*7 +: 8]  = patch_total_len[7:0];
       data[8*14 +: 8] = patch_ip_checksum[15:8];
@@ -135,22 +200,40 @@ module egress_output (
     end
   end
 
+  always_comb begin
+    if (tail_pending) begin
+      beat_count = {1'b0, tail_count};
+      beat_last  = 1'b1;
+    end else begin
+      beat_count = full ? 7'd64 : head.total;
+      beat_last  = head.last & !over;
+    end
+  end
+
+  // Port and frame count hold from the datagram's last chunk to its tail.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      port   <= head.port;
+      frames <= head.frames;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= pop;
+      m_axis_tvalid <= send;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (send) begin
       m_axis_tdata <= data;
-      m_axis_tlast <= head.last;
-      m_axis_tdest <= head.port;
-      out_frames   <= head.frames;
+      m_axis_tlast <= beat_last;
+      m_axis_tdest <= tail_pending ? port : head.port;
+      out_frames   <= tail_pending ? frames : head.frames;
       for (int j = 0; j < 64; j++) begin
-        m_axis_tkeep[j] <= j < int'(head.count);
+        m_axis_tkeep[j] <= j < int'(beat_count);
       end
     end
   end
@@ -170,10 +253,10 @@ module egress_output (
   end
 
   always_ff @(posedge clk) begin
-    assert ({1'b0, count} + {3'd0, push_first} + {3'd0, push_second} <= 4'(DEPTH) + {3'd0, pop})
-      else $error("egress_output: beat queue overflow");
-    assert (!(push_second & !push_first))
-      else $error("egress_output: second beat without a first");
+    assert (!(chunk_valid & (count == 3'd4)))
+      else $error("egress_output: chunk queue overflow");
+    assert (!(patch_pop & !patch_ready))
+      else $error("egress_output: header patched before its checksum");
   end
 
 endmodule

@@ -64,8 +64,11 @@ module egress_walker (
   logic         flush_pop;
   logic         flush_push;
 
-  assign flush_ready = flush_count != 2'd2;
-  assign flush_push  = flush_valid & flush_ready;
+  // flush_ready is low during reset and whenever the queue will be full.
+  logic [1:0] flush_count_next;
+
+  assign flush_push       = flush_valid & flush_ready;
+  assign flush_count_next = flush_count + {1'b0, flush_push} - {1'b0, flush_pop};
   assign flush       = flush_slot[flush_read_slot];
 
   always_ff @(posedge clk) begin
@@ -78,10 +81,12 @@ module egress_walker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_count      <= 2'd0;
+      flush_ready      <= 1'b0;
       flush_write_slot <= 1'b0;
       flush_read_slot  <= 1'b0;
     end else begin
-      flush_count <= flush_count + {1'b0, flush_push} - {1'b0, flush_pop};
+      flush_count <= flush_count_next;
+      flush_ready <= flush_count_next != 2'd2;
       if (flush_push) begin
         flush_write_slot <= !flush_write_slot;
       end
@@ -95,8 +100,9 @@ module egress_walker (
   // Chain walk
   // ===========================================================================
 
-  // One frame plan per cycle. The walker keeps the pointer to the next frame
-  // of the chain, read from the record of the frame it has just planned.
+  // One frame per cycle. The walker keeps the pointer to the next frame of
+  // the chain, read from the record of the frame it has just taken, and
+  // registers that record for the plan stage.
   logic       walking;
   logic [4:0] chain_page;
   logic [4:0] remaining;
@@ -105,15 +111,19 @@ module egress_walker (
   logic       first_frame;
   logic       last_frame;
   logic [4:0] frames_left;
+  logic       fetch_valid;
+  logic       fetch_patch;
 
   assign first_frame = !walking;
   assign frames_left = walking ? remaining : flush.frames;
   assign last_frame  = (frames_left == 5'd1) | !flush.merged;
   assign record_page = walking ? chain_page : flush.head;
 
+  // The plan queue has three entries, one of them for the frame in the
+  // fetch register. A merged datagram waits while the patch entry is taken.
   assign produce = (flush_count != 2'd0) &
-                   (plan_count != 2'd2) &
-                   !(first_frame & flush.merged & patch_full);
+                   ({1'b0, plan_count} + {2'd0, fetch_valid} != 3'd3) &
+                   !(first_frame & flush.merged & (patch_full | fetch_patch));
 
   assign flush_pop = produce & last_frame;
 
@@ -129,13 +139,65 @@ module egress_walker (
     end
   end
 
-  assign patch_push       = produce & first_frame & flush.merged;
-  assign patch_pay_offset = record_pay_offset;
-  assign patch_pay_len    = flush.pay_len;
-  assign patch_pay_sum    = flush.pay_sum;
-  assign patch_ack        = flush.ack;
-  assign patch_window     = flush.window;
-  assign patch_psh        = flush.psh;
+  // ===========================================================================
+  // Fetch register
+  // ===========================================================================
+
+  logic [4:0]  fetch_page;
+  logic [11:0] fetch_end_m1;
+  logic [6:0]  fetch_pay_offset;
+  logic [4:0]  fetch_second_page;
+  logic        fetch_two_pages;
+  logic        fetch_first;
+  logic        fetch_last;
+  logic        fetch_merged;
+  logic [1:0]  fetch_port;
+  logic [4:0]  fetch_frames;
+  logic [14:0] fetch_pay_len;
+  logic [15:0] fetch_pay_sum;
+  logic [31:0] fetch_ack;
+  logic [15:0] fetch_window;
+  logic        fetch_psh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_patch <= 1'b0;
+    end else begin
+      fetch_valid <= produce;
+      fetch_patch <= produce & first_frame & flush.merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (produce) begin
+      fetch_page        <= record_page;
+      fetch_end_m1      <= record_end_m1;
+      fetch_pay_offset  <= record_pay_offset;
+      fetch_second_page <= record_second_page;
+      fetch_two_pages   <= record_two_pages;
+      fetch_first       <= first_frame;
+      fetch_last        <= last_frame;
+      fetch_merged      <= flush.merged;
+      fetch_port        <= flush.port;
+      fetch_frames      <= flush.frames;
+    end
+    if (produce & first_frame & flush.merged) begin
+      fetch_pay_len <= flush.pay_len;
+      fetch_pay_sum <= flush.pay_sum;
+      fetch_ack     <= flush.ack;
+      fetch_window  <= flush.window;
+      fetch_psh     <= flush.psh;
+    end
+  end
+
+  assign patch_push       = fetch_patch;
+  assign patch_pay_offset = fetch_pay_offset;
+  assign patch_pay_len    = fetch_pay_len;
+  assign patch_pay_sum    = fetch_pay_sum;
+  assign patch_ack        = fetch_ack;
+  assign patch_window     = fetch_window;
+  assign patch_psh        = fetch_psh;
 
   // ===========================================================================
   // Frame plans
@@ -161,60 +223,68 @@ module egress_walker (
   } plan_t;
 
   plan_t      plan_new;
-  plan_t      plan_slot [2];
-  logic       plan_write_slot;
-  logic       plan_read_slot;
+  plan_t      plan_slot [3];
+  logic [2:0] plan_write_slot;
+  logic [2:0] plan_read_slot;
   logic [6:0] start;
   logic       one_pair;
   logic [5:0] first_high;
 
   // Byte counts of the first and last pair are prepared here, so that the
   // read sequencer only selects them.
-  assign start      = first_frame ? 7'd2 : record_pay_offset;
-  assign one_pair   = record_end_m1[11:6] == {5'd0, start[6]};
-  assign first_high = one_pair ? record_end_m1[5:0] : 6'd63;
+  assign start      = fetch_first ? 7'd2 : fetch_pay_offset;
+  assign one_pair   = fetch_end_m1[11:6] == {5'd0, start[6]};
+  assign first_high = one_pair ? fetch_end_m1[5:0] : 6'd63;
 
   always_comb begin
     plan_new             = '0;
-    plan_new.first_page  = record_page;
-    plan_new.second_page = record_second_page;
-    plan_new.two_pages   = record_two_pages;
+    plan_new.first_page  = fetch_page;
+    plan_new.second_page = fetch_second_page;
+    plan_new.two_pages   = fetch_two_pages;
     plan_new.start_pair  = start[6];
     plan_new.start_byte  = start[5:0];
-    plan_new.end_pair    = record_end_m1[11:6];
+    plan_new.end_pair    = fetch_end_m1[11:6];
     plan_new.first_count = {1'b0, first_high} - {1'b0, start[5:0]} + 7'd1;
-    plan_new.last_count  = {1'b0, record_end_m1[5:0]} + 7'd1;
-    plan_new.first       = first_frame;
-    plan_new.last        = last_frame;
-    plan_new.merged      = flush.merged;
-    plan_new.port        = flush.port;
-    plan_new.frames      = flush.frames;
+    plan_new.last_count  = {1'b0, fetch_end_m1[5:0]} + 7'd1;
+    plan_new.first       = fetch_first;
+    plan_new.last        = fetch_last;
+    plan_new.merged      = fetch_merged;
+    plan_new.port        = fetch_port;
+    plan_new.frames      = fetch_frames;
   end
 
   always_ff @(posedge clk) begin
-    if (produce) begin
-      plan_slot[plan_write_slot] <= plan_new;
+    for (int e = 0; e < 3; e++) begin
+      if (fetch_valid & plan_write_slot[e]) begin
+        plan_slot[e] <= plan_new;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_count      <= 2'd0;
-      plan_write_slot <= 1'b0;
-      plan_read_slot  <= 1'b0;
+      plan_write_slot <= 3'b001;
+      plan_read_slot  <= 3'b001;
     end else begin
-      plan_count <= plan_count + {1'b0, produce} - {1'b0, plan_pop};
-      if (produce) begin
-        plan_write_slot <= !plan_write_slot;
+      plan_count <= plan_count + {1'b0, fetch_valid} - {1'b0, plan_pop};
+      if (fetch_valid) begin
+        plan_write_slot <= {plan_write_slot[1:0], plan_write_slot[2]};
       end
       if (plan_pop) begin
-        plan_read_slot <= !plan_read_slot;
+        plan_read_slot <= {plan_read_slot[1:0], plan_read_slot[2]};
       end
     end
   end
 
   assign plan_valid = plan_count != 2'd0;
-  assign plan_data  = plan_slot[plan_read_slot];
+
+  always_comb begin
+    plan_data = '0;
+    for (int e = 0; e < 3; e++) begin
+      plan_data = plan_data | ({$bits(plan_t){plan_read_slot[e]}} & plan_slot[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     assert (!(plan_pop & (plan_count == 2'd0)))

@@ -393,26 +393,25 @@ module page_store (
     .free_page     (read_free_page)
   );
 
-  logic         header_valid;
-  logic [511:0] header_data;
-  logic         push_first;
-  logic [528:0] beat_first;
-  logic         push_second;
-  logic [528:0] beat_second;
+  logic         chunk_valid;
+  logic [511:0] chunk_data;
+  logic [23:0]  chunk_info;
 
   egress_align u_align (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .issue_valid  (issue_valid),
-    .issue_info   (issue_info),
-    .bank_rdata   (bank_rdata),
-    .header_valid (header_valid),
-    .header_data  (header_data),
-    .push_first   (push_first),
-    .beat_first   (beat_first),
-    .push_second  (push_second),
-    .beat_second  (beat_second)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .issue_valid (issue_valid),
+    .issue_info  (issue_info),
+    .bank_rdata  (bank_rdata),
+    .chunk_valid (chunk_valid),
+    .chunk_data  (chunk_data),
+    .chunk_info  (chunk_info)
   );
+
+  // Bit 8 of the chunk information marks the header chunk of a merged datagram
+  logic header_valid;
+
+  assign header_valid = chunk_valid & chunk_info[8];
 
   logic        patch_ready;
   logic        patch_pop;
@@ -435,7 +434,7 @@ module page_store (
     .patch_window       (patch_window),
     .patch_psh          (patch_psh),
     .header_valid       (header_valid),
-    .header_data        (header_data),
+    .header_data        (chunk_data),
     .patch_ready        (patch_ready),
     .patch_pop          (patch_pop),
     .patch_total_len    (patch_total_len),
@@ -449,10 +448,9 @@ module page_store (
   egress_output u_output (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .push_first         (push_first),
-    .beat_first         (beat_first),
-    .push_second        (push_second),
-    .beat_second        (beat_second),
+    .chunk_valid        (chunk_valid),
+    .chunk_data         (chunk_data),
+    .chunk_info         (chunk_info),
     .credit_return      (credit_return),
     .patch_ready        (patch_ready),
     .patch_pop          (patch_pop),

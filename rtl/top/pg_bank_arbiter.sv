@@ -62,8 +62,9 @@ module pg_bank_arbiter (
   // Writers
   // ===========================================================================
 
-  // Among writers of one bank, a queue of two or more words goes first, then
-  // the order rotates every cycle.
+  // Banks b and b + 4 share one write data bus, so at most one write per bus
+  // is granted. Among writers of one bus, a queue of two or more words goes
+  // first, then the order rotates every cycle.
   logic [1:0] rotate;
   logic [3:0] candidate;
   logic [1:0] rank [4];
@@ -80,7 +81,7 @@ module pg_bank_arbiter (
       pop[i] = candidate[i];
       for (int j = 0; j < 4; j++) begin
         if (j != i) begin
-          if (candidate[j] & (head_bank[3*j +: 3] == head_bank[3*i +: 3])) begin
+          if (candidate[j] & (head_bank[3*j +: 2] == head_bank[3*i +: 2])) begin
             if ((head_urgent[j] & !head_urgent[i]) |
                 ((head_urgent[j] == head_urgent[i]) & (rank[j] < rank[i]))) begin
               pop[i] = 1'b0;
@@ -95,13 +96,16 @@ module pg_bank_arbiter (
   // Bank pin registers
   // ===========================================================================
 
-  logic [1:0] write_select [8];
+  logic [3:0] bus_select [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate  <= 2'd0;
       bank_ce <= 8'd0;
       bank_we <= 8'd0;
+      for (int g = 0; g < 4; g++) begin
+        bus_select[g] <= 4'd0;
+      end
     end else begin
       rotate <= rotate + 2'd1;
       for (int b = 0; b < 8; b++) begin
@@ -114,36 +118,57 @@ module pg_bank_arbiter (
           end
         end
       end
+      for (int g = 0; g < 4; g++) begin
+        for (int i = 0; i < 4; i++) begin
+          bus_select[g][i] <= pop[i] & (head_bank[3*i +: 2] == g[1:0]);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       bank_addr[8*b +: 8] <= read_addr;
-      write_select[b]     <= 2'd0;
       for (int i = 0; i < 4; i++) begin
         if (pop[i] & (head_bank[3*i +: 3] == b[2:0])) begin
           bank_addr[8*b +: 8] <= head_addr[8*i +: 8];
-          write_select[b]     <= i[1:0];
         end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Write data buses
+  // ===========================================================================
+
+  logic [255:0] bus [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      bus[g] = '0;
+      for (int i = 0; i < 4; i++) begin
+        bus[g] = bus[g] | ({256{bus_select[g][i]}} & write_data[256*i +: 256]);
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_wdata[256*b +: 256] = write_data[256*write_select[b] +: 256];
+      bank_wdata[256*b +: 256] = bus[b % 4];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      assert (!(read_holds[b] & (pop[0] | pop[1] | pop[2] | pop[3]) &
-                (((head_bank[2:0] == b[2:0]) & pop[0]) |
-                 ((head_bank[5:3] == b[2:0]) & pop[1]) |
-                 ((head_bank[8:6] == b[2:0]) & pop[2]) |
-                 ((head_bank[11:9] == b[2:0]) & pop[3]))))
+      assert (!(read_holds[b] & (((head_bank[2:0] == b[2:0]) & pop[0]) |
+                                 ((head_bank[5:3] == b[2:0]) & pop[1]) |
+                                 ((head_bank[8:6] == b[2:0]) & pop[2]) |
+                                 ((head_bank[11:9] == b[2:0]) & pop[3]))))
         else $error("pg_bank_arbiter: two accesses to one bank");
+    end
+    for (int g = 0; g < 4; g++) begin
+      assert ((bus_select[g] & (bus_select[g] - 4'd1)) == 4'd0)
+        else $error("pg_bank_arbiter: two writers on one data bus");
     end
   end
 

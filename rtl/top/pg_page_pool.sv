@@ -26,7 +26,9 @@ module pg_page_pool (
   // ===========================================================================
 
   // free_count counts the bitmap and the prefetched pages, which hold no
-  // frame yet.
+  // frame yet. Pages taken by frame starts are subtracted one cycle late,
+  // because a start is known only late in its cycle, and taken_number holds
+  // the pages taken in the previous cycle until then.
   logic [31:0] bitmap;
   logic [5:0]  free_count;
   logic [1:0]  rotate;
@@ -34,6 +36,7 @@ module pg_page_pool (
   logic [31:0] free_mask;
   logic [3:0]  free_number;
   logic [2:0]  take_number;
+  logic [2:0]  taken_number;
 
   always_comb begin
     free_mask   = '0;
@@ -98,17 +101,21 @@ module pg_page_pool (
     end
   end
 
+  // Reset hands pages 0 to 3 to the ports, so a frame can start in the first
+  // cycle after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bitmap         <= '1;
+      bitmap         <= 32'hffff_fff0;
       free_count     <= 6'd32;
+      taken_number   <= 3'd0;
       rotate         <= 2'd0;
-      prefetch_valid <= 4'd0;
-      prefetch_page  <= '0;
+      prefetch_valid <= 4'hf;
+      prefetch_page  <= {5'd3, 5'd2, 5'd1, 5'd0};
     end else begin
-      rotate     <= rotate + 2'd1;
-      bitmap     <= (bitmap & ~(allocate ? lowest : 32'd0)) | free_mask;
-      free_count <= free_count - {3'd0, take_number} + {2'd0, free_number};
+      rotate       <= rotate + 2'd1;
+      bitmap       <= (bitmap & ~(allocate ? lowest : 32'd0)) | free_mask;
+      free_count   <= free_count - {3'd0, taken_number} + {2'd0, free_number};
+      taken_number <= take_number;
       for (int p = 0; p < 4; p++) begin
         if (allocate & (target == p[1:0])) begin
           prefetch_valid[p]       <= 1'b1;
@@ -120,17 +127,49 @@ module pg_page_pool (
     end
   end
 
-  assign start_allowed = free_count > 6'(RESERVE);
+  // The reserve rule uses the exact count. pages_free lags by one cycle for
+  // pages taken, which the header pipeline's thresholds tolerate.
+  assign start_allowed = free_count > 6'(RESERVE) + {3'd0, taken_number};
   assign pages_free    = free_count;
 
+  // Ownership checks. A page is in the bitmap, in one prefetch register or
+  // held by a frame, and free_count is the number of pages not held.
+  logic [31:0] prefetch_mask;
+  logic [5:0]  unheld_count;
+
+  always_comb begin
+    prefetch_mask = '0;
+    unheld_count     = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (prefetch_valid[p]) begin
+        prefetch_mask[prefetch_page[5*p +: 5]] = 1'b1;
+      end
+      unheld_count = unheld_count + {5'd0, prefetch_valid[p]};
+    end
+    for (int i = 0; i < 32; i++) begin
+      unheld_count = unheld_count + {5'd0, bitmap[i]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    assert ((free_mask & bitmap) == 32'd0)
+    assert (free_count == unheld_count + {3'd0, taken_number})
+      else $error("pg_page_pool: free count differs from the pages not held");
+    assert ((prefetch_mask & bitmap) == 32'd0)
+      else $error("pg_page_pool: prefetched page still in the bitmap");
+    assert ((free_mask & (bitmap | prefetch_mask)) == 32'd0)
       else $error("pg_page_pool: page freed twice");
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (!((q > p) & prefetch_valid[p] & prefetch_valid[q] &
+                  (prefetch_page[5*p +: 5] == prefetch_page[5*q +: 5])))
+          else $error("pg_page_pool: one page prefetched by two ports");
+      end
+    end
     assert ((take_page & ~prefetch_valid) == 4'd0)
       else $error("pg_page_pool: take without a prefetched page");
     for (int i = 0; i < 10; i++) begin
-      for (int j = i + 1; j < 10; j++) begin
-        assert (!(free_valid[i] & free_valid[j] & (free_page[5*i +: 5] == free_page[5*j +: 5])))
+      for (int j = 0; j < 10; j++) begin
+        assert (!((j > i) & free_valid[i] & free_valid[j] & (free_page[5*i +: 5] == free_page[5*j +: 5])))
           else $error("pg_page_pool: one page freed by two sources");
       end
     end

@@ -75,7 +75,6 @@ module pg_write_unit (
   // ===========================================================================
 
   logic       in_frame;
-  logic       dropping;
   logic       broken;
   logic [4:0] first_page;
   logic [4:0] second_page;
@@ -86,7 +85,6 @@ module pg_write_unit (
   logic [2:0] queue_count;
   logic [1:0] write_slot;
   logic [1:0] read_slot;
-  logic [1:0] popped_slot;
 
   logic [1:0] desc_count;
   logic       desc_write_slot;
@@ -103,6 +101,8 @@ module pg_write_unit (
   logic commit;
   logic frame_end;
   logic frame_good;
+  logic frame_kept;
+  logic drop_end;
   logic desc_pop;
 
   logic [6:0] beat_word;
@@ -151,7 +151,6 @@ module pg_write_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame     <= 1'b0;
-      dropping     <= 1'b0;
       broken       <= 1'b0;
       first_page   <= 5'd0;
       second_page  <= 5'd0;
@@ -160,13 +159,7 @@ module pg_write_unit (
       half         <= 1'b0;
       stat_no_page <= 1'b0;
     end else begin
-      stat_no_page <= drop_start;
-
-      if (drop_start) begin
-        dropping <= !(rxs_last | rxs_err);
-      end else if (beat & dropping & (rxs_last | rxs_err)) begin
-        dropping <= 1'b0;
-      end
+      stat_no_page <= drop_start | drop_end;
 
       if (accept_start) begin
         first_page <= prefetch_page;
@@ -205,6 +198,7 @@ module pg_write_unit (
   logic [127:0] slot_high [4];
   logic [2:0]   slot_bank [4];
   logic [7:0]   slot_addr [4];
+  logic [3:0]   popped;
 
   always_ff @(posedge clk) begin
     if (store_beat & !beat_half) begin
@@ -224,15 +218,17 @@ module pg_write_unit (
       queue_count <= 3'd0;
       write_slot  <= 2'd0;
       read_slot   <= 2'd0;
-      popped_slot <= 2'd0;
+      popped      <= 4'd0;
     end else begin
       queue_count <= queue_count_next;
       if (commit) begin
         write_slot <= write_slot + 2'd1;
       end
       if (pop) begin
-        read_slot   <= read_slot + 2'd1;
-        popped_slot <= read_slot;
+        read_slot <= read_slot + 2'd1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        popped[s] <= pop & (read_slot == s[1:0]);
       end
     end
   end
@@ -244,7 +240,13 @@ module pg_write_unit (
 
   // The bank samples the popped slot one cycle after the pop. That slot can
   // be refilled only at the end of that cycle, so the word is still intact.
-  assign write_data = {slot_high[popped_slot], slot_low[popped_slot]};
+  // The select is one-hot and is zero when nothing was popped.
+  always_comb begin
+    write_data = '0;
+    for (int s = 0; s < 4; s++) begin
+      write_data = write_data | ({256{popped[s]}} & {slot_high[s], slot_low[s]});
+    end
+  end
 
   always_ff @(posedge clk) begin
     assert (!(store_beat & !beat_half & (queue_count == 3'd4)))
@@ -261,9 +263,10 @@ module pg_write_unit (
   // Descriptor queue
   // ===========================================================================
 
-  // Each entry waits until the words queued before and with its frame's last
-  // beat have left the write queue, so that every word is in a bank before
-  // the header pipeline or the free list sees the frame.
+  // Page entries wait until the words queued before and with their frame's
+  // last beat have left the write queue, so that every word is in a bank
+  // before the header pipeline or the free list sees the frame. A bad frame
+  // only returns its pages.
   typedef struct packed {
     logic        good;
     logic [4:0]  first_page;
@@ -271,66 +274,66 @@ module pg_write_unit (
     logic        two_pages;
     logic [11:0] end_m1;
     logic [6:0]  pay_offset;
-    logic [11:0] len;
-    logic        tcp;
-    logic        mergeable;
-    logic [31:0] saddr;
-    logic [31:0] daddr;
-    logic [15:0] sport;
-    logic [15:0] dport;
-    logic [31:0] seq;
-    logic [31:0] ack;
-    logic [15:0] window;
-    logic        psh;
-    logic [11:0] pay_len;
-    logic [15:0] pay_sum;
-  } desc_entry_t;
+  } page_entry_t;
 
-  desc_entry_t desc_slot [2];
-  logic [2:0]  desc_wait [2];
-  desc_entry_t desc_head;
-  desc_entry_t desc_new;
+  page_entry_t page_entry [2];
+  logic [2:0]  entry_wait [2];
+  page_entry_t entry_head;
+  page_entry_t entry_new;
+  logic        head_released;
+  logic        bad_pop;
+  logic        fields_busy;
+  logic        fields_free;
 
-  logic head_released;
-  logic bad_pop;
+  // The header pipeline's fields are held for one frame only. A good frame
+  // that ends while they still wait for the header pipeline is dropped and
+  // counted with the frames that found no page.
+  assign fields_free = !fields_busy | (desc_valid & desc_ready);
+  assign frame_kept  = frame_good & fields_free;
+  assign drop_end    = frame_end & frame_good & !fields_free;
 
   always_comb begin
-    desc_new             = '0;
-    desc_new.good        = frame_good;
-    desc_new.first_page  = accept_start ? prefetch_page : first_page;
-    desc_new.second_page = (take_second & prefetch_valid) ? prefetch_page : second_page;
-    desc_new.two_pages   = !accept_start & (two_pages | (take_second & prefetch_valid));
-    desc_new.end_m1      = rxs_net_len + 12'd5;
-    desc_new.pay_offset  = rxs_pay_offset;
-    desc_new.len         = rxs_len;
-    desc_new.tcp         = rxs_tcp;
-    desc_new.mergeable   = rxs_mergeable;
-    desc_new.saddr       = rxs_saddr;
-    desc_new.daddr       = rxs_daddr;
-    desc_new.sport       = rxs_sport;
-    desc_new.dport       = rxs_dport;
-    desc_new.seq         = rxs_seq;
-    desc_new.ack         = rxs_ack;
-    desc_new.window      = rxs_window;
-    desc_new.psh         = rxs_psh;
-    desc_new.pay_len     = rxs_pay_len;
-    desc_new.pay_sum     = rxs_pay_sum;
+    entry_new             = '0;
+    entry_new.good        = frame_kept;
+    entry_new.first_page  = accept_start ? prefetch_page : first_page;
+    entry_new.second_page = (take_second & prefetch_valid) ? prefetch_page : second_page;
+    entry_new.two_pages   = !accept_start & (two_pages | (take_second & prefetch_valid));
+    entry_new.end_m1      = rxs_net_len + 12'd5;
+    entry_new.pay_offset  = rxs_pay_offset;
   end
 
-  assign desc_head     = desc_slot[desc_read_slot];
-  assign head_released = (desc_count != 2'd0) & (desc_wait[desc_read_slot] == 3'd0);
-  assign desc_valid    = head_released & desc_head.good;
-  assign bad_pop       = head_released & !desc_head.good;
+  assign entry_head    = page_entry[desc_read_slot];
+  assign head_released = (desc_count != 2'd0) & (entry_wait[desc_read_slot] == 3'd0);
+  assign desc_valid    = head_released & entry_head.good;
+  assign bad_pop       = head_released & !entry_head.good;
   assign desc_pop      = (desc_valid & desc_ready) | bad_pop;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (frame_end & (desc_write_slot == i[0])) begin
-        desc_slot[i] <= desc_new;
-        desc_wait[i] <= queue_count_next;
-      end else if (pop & (desc_wait[i] != 3'd0)) begin
-        desc_wait[i] <= desc_wait[i] - 3'd1;
+        page_entry[i] <= entry_new;
+        entry_wait[i] <= queue_count_next;
+      end else if (pop & (entry_wait[i] != 3'd0)) begin
+        entry_wait[i] <= entry_wait[i] - 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_end & frame_kept) begin
+      desc_len       <= rxs_len;
+      desc_tcp       <= rxs_tcp;
+      desc_mergeable <= rxs_mergeable;
+      desc_saddr     <= rxs_saddr;
+      desc_daddr     <= rxs_daddr;
+      desc_sport     <= rxs_sport;
+      desc_dport     <= rxs_dport;
+      desc_seq       <= rxs_seq;
+      desc_ack       <= rxs_ack;
+      desc_window    <= rxs_window;
+      desc_psh       <= rxs_psh;
+      desc_pay_len   <= rxs_pay_len;
+      desc_pay_sum   <= rxs_pay_sum;
     end
   end
 
@@ -339,6 +342,7 @@ module pg_write_unit (
       desc_count      <= 2'd0;
       desc_write_slot <= 1'b0;
       desc_read_slot  <= 1'b0;
+      fields_busy     <= 1'b0;
     end else begin
       desc_count <= desc_count + {1'b0, frame_end} - {1'b0, desc_pop};
       if (frame_end) begin
@@ -347,36 +351,30 @@ module pg_write_unit (
       if (desc_pop) begin
         desc_read_slot <= !desc_read_slot;
       end
+      if (frame_end & frame_kept) begin
+        fields_busy <= 1'b1;
+      end else if (desc_valid & desc_ready) begin
+        fields_busy <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     assert (!(frame_end & (desc_count == 2'd2) & !desc_pop))
       else $error("pg_write_unit: descriptor queue overflow");
+    assert (!(desc_valid & !fields_busy))
+      else $error("pg_write_unit: descriptor without its fields");
   end
 
   assign free_valid_first  = bad_pop;
-  assign free_valid_second = bad_pop & desc_head.two_pages;
-  assign free_page_first   = desc_head.first_page;
-  assign free_page_second  = desc_head.second_page;
+  assign free_valid_second = bad_pop & entry_head.two_pages;
+  assign free_page_first   = entry_head.first_page;
+  assign free_page_second  = entry_head.second_page;
 
-  assign desc_page          = desc_head.first_page;
-  assign desc_len           = desc_head.len;
-  assign desc_tcp           = desc_head.tcp;
-  assign desc_mergeable     = desc_head.mergeable;
-  assign desc_saddr         = desc_head.saddr;
-  assign desc_daddr         = desc_head.daddr;
-  assign desc_sport         = desc_head.sport;
-  assign desc_dport         = desc_head.dport;
-  assign desc_seq           = desc_head.seq;
-  assign desc_ack           = desc_head.ack;
-  assign desc_window        = desc_head.window;
-  assign desc_psh           = desc_head.psh;
-  assign desc_pay_len       = desc_head.pay_len;
-  assign desc_pay_sum       = desc_head.pay_sum;
-  assign record_end_m1      = desc_head.end_m1;
-  assign record_pay_offset  = desc_head.pay_offset;
-  assign record_second_page = desc_head.second_page;
-  assign record_two_pages   = desc_head.two_pages;
+  assign desc_page          = entry_head.first_page;
+  assign record_end_m1      = entry_head.end_m1;
+  assign record_pay_offset  = entry_head.pay_offset;
+  assign record_second_page = entry_head.second_page;
+  assign record_two_pages   = entry_head.two_pages;
 
 endmodule

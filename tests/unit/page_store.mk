@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 
 PAGE_STORE_BUILD := build/unit/page_store
-PAGE_STORE_TESTS := single merge merge_large line1514 line65 line60 stall stall1514 stall_mixed
+PAGE_STORE_TESTS := single merge merge_large merge_one line1514 line65 line60 stall stall1514 stall_mixed \
+                    reset err_cut desc_order urgent
 
 PAGE_STORE_RTL := \
 	model/macros/fakeram7_256x256.v \

@@ -107,6 +107,7 @@ module page_store_tb;
     bit          err;
     bit          csum_ok;
     bit          dropped;
+    int          cut_beat = -1;
     int          net_len;
     int          pay_offset;
     int          pay_len;
@@ -285,6 +286,7 @@ module page_store_tb;
         column[p]  = 0;
         beats[p]   = (current[p].len - 8 + 15) / 16;
         columns[p] = (8 + current[p].len + 9 + 15) / 16 + gap_extra;
+        if (current[p].cut_beat >= 0 && current[p].cut_beat < beats[p]) beats[p] = current[p].cut_beat + 1;
       end
       if (column[p] >= 1 && column[p] <= beats[p]) begin
         frame_c f;
@@ -354,7 +356,10 @@ module page_store_tb;
   int     chain_head_page;
   flush_t flush_queue [$];
   int     merge_flow = -1;
+  bit     merge_single = 1'b0;
   int     chain_target = 4;
+  int     chain_low = 2;
+  int     chain_span = 10;
   int     chain_tail;
   int     desc_pointer = 0;
   bit     link_pending;
@@ -448,7 +453,7 @@ module page_store_tb;
     if (chain.size() == 0) return;
     fl.head    = chain[0].id;
     fl.frames  = chain.size();
-    fl.merged  = chain.size() > 1;
+    fl.merged  = chain.size() > 1 || merge_single;
     fl.pay_len = 0;
     foreach (chain[i]) fl.pay_len += chain[i].pay_len;
     payload = new[fl.pay_len];
@@ -467,6 +472,97 @@ module page_store_tb;
     else expect_single(chain[0]);
     chain.delete();
   endfunction
+
+  // Directed page placement: frames are held without a flush, either all of
+  // them or those in the target pages
+  bit     hold_all = 1'b0;
+  bit     hold_targets = 1'b0;
+  bit     target_held [32];
+  int     target_order [8] = '{0, 8, 16, 24, 1, 9, 17, 25};
+  frame_c held_frames [$];
+  int     held_pages [$];
+
+  function automatic bit is_target(int page);
+    foreach (target_order[i]) if (target_order[i] == page) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void flush_held(int page);
+    foreach (held_pages[i]) begin
+      if (held_pages[i] == page) begin
+        flush_t fl;
+        frame_c f;
+        f = held_frames[i];
+        fl.head    = page;
+        fl.frames  = 1;
+        fl.merged  = 1'b0;
+        fl.pay_len = f.pay_len;
+        fl.pay_sum = f.pay_sum;
+        fl.ack     = f.ack;
+        fl.window  = f.window;
+        fl.psh     = f.flags[3];
+        fl.port    = f.port;
+        flush_queue.push_back(fl);
+        expect_single(f);
+        held_frames.delete(i);
+        held_pages.delete(i);
+        return;
+      end
+    end
+    $display("BENCH ERROR no held frame in page %0d", page);
+    errors++;
+  endfunction
+
+  // Every stored word of a frame must be in its bank by the edge at which
+  // its descriptor is taken, so it is compared one cycle later.
+  frame_c  bank_checks [$];
+  int      bank_check_pages [$];
+  longint  bank_check_due [$];
+  int      bank_words_checked = 0;
+
+  function automatic logic [255:0] bank_word(int bank, int addr);
+    case (bank)
+      0: return dut.u_bank0.u_macro.mem[addr];
+      1: return dut.u_bank1.u_macro.mem[addr];
+      2: return dut.u_bank2.u_macro.mem[addr];
+      3: return dut.u_bank3.u_macro.mem[addr];
+      4: return dut.u_bank4.u_macro.mem[addr];
+      5: return dut.u_bank5.u_macro.mem[addr];
+      6: return dut.u_bank6.u_macro.mem[addr];
+      default: return dut.u_bank7.u_macro.mem[addr];
+    endcase
+  endfunction
+
+  function automatic void check_banks(frame_c f, int first_page);
+    int stored;
+    int words;
+    int second_page;
+    stored      = f.len - 8;
+    words       = (stored + 31) / 32;
+    second_page = int'(dut.u_records.record_second_page[first_page]);
+    for (int w = 0; w < words; w++) begin
+      int page;
+      logic [255:0] word;
+      page = (w < 64) ? first_page : second_page;
+      word = bank_word((page + w) % 8, page * 8 + (w % 64) / 8);
+      for (int i = 0; i < 32 && 32 * w + i < stored; i++) begin
+        if (word[8*i +: 8] !== f.bytes[32 * w + i + 8]) begin
+          $display("BENCH ERROR frame %0d word %0d (page %0d) not in its bank when the descriptor was taken",
+                   f.id, w, page);
+          errors++;
+          return;
+        end
+      end
+      bank_words_checked++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    while (bank_checks.size() != 0 && bank_check_due[0] <= cycle) begin
+      check_banks(bank_checks.pop_front(), bank_check_pages.pop_front());
+      void'(bank_check_due.pop_front());
+    end
+  end
 
   task automatic take_descriptor();
     link_valid <= 1'b0;
@@ -495,6 +591,9 @@ module page_store_tb;
             errors++;
           end
           frames_expected++;
+          bank_checks.push_back(f);
+          bank_check_pages.push_back(page);
+          bank_check_due.push_back(cycle + 1);
           if (f.flow == merge_flow && merge_flow >= 0) begin
             int pay;
             pay = 0;
@@ -511,8 +610,12 @@ module page_store_tb;
             chain_tail = page;
             if (chain.size() >= chain_target) begin
               flush_chain();
-              chain_target = 2 + $urandom_range(0, 10);
+              chain_target = chain_low + $urandom_range(0, chain_span);
             end
+          end else if (hold_all || (hold_targets && is_target(page) && !target_held[page])) begin
+            held_frames.push_back(f);
+            held_pages.push_back(page);
+            if (is_target(page)) target_held[page] = 1'b1;
           end else begin
             flush_t fl;
             fl.head    = page;
@@ -752,6 +855,75 @@ module page_store_tb;
     $display("FIGURE frames %0d", frames_received);
     $display("FIGURE drops %0d", stat_drops);
     $display("FIGURE write_queue_peak %0d", queue_peak);
+    $display("FIGURE bank_words_checked %0d", bank_words_checked);
+    if (frames_received != 0 && bank_words_checked == 0) begin
+      $display("BENCH ERROR no stored word was checked in the banks");
+      errors++;
+    end
+  endtask
+
+  // Core reset from any state. Beats presented while the reset is asserted
+  // must be ignored, and the bench forgets every frame in flight.
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_queue[p].delete();
+      accepted[p].delete();
+      current[p]    = null;
+      last_start[p] = null;
+    end
+    sent.delete();
+    expected.delete();
+    expected_port.delete();
+    expected_frames.delete();
+    flush_queue.delete();
+    chain.delete();
+    received.delete();
+    held_frames.delete();
+    held_pages.delete();
+    bank_checks.delete();
+    bank_check_pages.delete();
+    bank_check_due.delete();
+    foreach (target_held[i]) target_held[i] = 1'b0;
+    datagrams_received = 0;
+    frames_received    = 0;
+    stat_datagrams     = 0;
+    stat_frames        = 0;
+    stat_drops         = 0;
+    flush_valid = 1'b0;
+    link_valid  = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      rxs_valid = 4'hf;
+      rxs_first = 4'(cycle);
+      rxs_last  = 4'(cycle >> 1);
+      rxs_data  = {16{$urandom}};
+      if (m_axis_tvalid !== 1'b0 || desc_valid !== 4'd0 || flush_ready !== 1'b0) begin
+        $display("BENCH ERROR output valid during core reset");
+        errors++;
+      end
+    end
+    rxs_valid = 4'd0;
+    rxs_first = 4'd0;
+    rxs_last  = 4'd0;
+  endtask
+
+  // Release the reset with a frame start on every port in the first cycle
+  task automatic release_with_frames();
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = make_tcp(p, 8 + p, $urandom_range(1, 1460), 1'b0, flow_seq[8 + p], $urandom, 16'd500, 1'b0);
+      flow_seq[8 + p] += 32'(f.pay_len);
+      current[p] = f;
+      column[p]  = 1;
+      beats[p]   = (f.len - 8 + 15) / 16;
+      columns[p] = (8 + f.len + 9 + 15) / 16;
+      phase[p]   = 32 - rate_num;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    drive_ports();
   endtask
 
   initial begin
@@ -945,6 +1117,144 @@ module page_store_tb;
         if (stat_drops == 0) begin
           $display("BENCH ERROR no frame dropped while m_axis was held");
           errors++;
+        end
+      end
+
+      // Core reset in mid-traffic, three times, each released with a frame
+      // starting on every port in the first cycle
+      "reset": begin
+        ready_percent = 90;
+        merge_flow = 5;
+        chain_target = 3;
+        for (int trial = 0; trial < 3; trial++) begin
+          for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 12; i++) queue_tcp(p, (p == 0) ? 5 : 16 + p, $urandom_range(1, 1460), 1'b0);
+          end
+          repeat ($urandom_range(300, 900)) @(posedge clk);
+          core_reset(40);
+          release_with_frames();
+        end
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 12; i++) queue_tcp(p, (p == 0) ? 5 : 16 + p, $urandom_range(1, 1460), 1'b0);
+        end
+        wait_idle(400000);
+        finish_checks(1'b0);
+        if (datagrams_received < 20) begin
+          $display("BENCH ERROR only %0d datagrams after the last reset", datagrams_received);
+          errors++;
+        end
+      end
+
+      // Frames cut by rxs_err at any beat, before and after their second page
+      "err_cut": begin
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 30; i++) begin
+            frame_c f;
+            case (i % 3)
+              0: queue_tcp(p, 16 + p, $urandom_range(1, 1460), 1'b0);
+              1: port_queue[p].push_back(make_other(p, $urandom_range(60, 4096)));
+              default: begin
+                f = make_other(p, $urandom_range(2200, 4096));
+                f.err      = 1'b1;
+                f.cut_beat = (i % 4 == 2) ? 0 : $urandom_range(1, (f.len - 8 + 15) / 16 - 2);
+                port_queue[p].push_back(f);
+              end
+            endcase
+          end
+        end
+        wait_idle(400000);
+        finish_checks(1'b0);
+      end
+
+      // Chains of one to three frames, every flush with its headers patched
+      "merge_one": begin
+        ready_percent = 80;
+        rate_num = 20;
+        merge_flow = 5;
+        merge_single = 1'b1;
+        chain_target = 1;
+        chain_low = 1;
+        chain_span = 2;
+        for (int i = 0; i < 60; i++) queue_tcp(0, 5, $urandom_range(1, 1460), i % 2 == 0);
+        for (int p = 1; p < 4; p++) begin
+          for (int i = 0; i < 20; i++) queue_tcp(p, 8 + p, $urandom_range(1, 1460), 1'b0);
+        end
+        wait_idle(400000);
+        finish_checks(1'b0);
+      end
+
+      // Short frames at line rate under a busy reader, flushed as soon as
+      // their descriptors are taken
+      "desc_order": begin
+        ready_percent = 60;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 300; i++) queue_tcp(p, 44 + p, $urandom_range(1, 200), 1'b0);
+        end
+        wait_idle(400000);
+        finish_checks(1'b1);
+      end
+
+      // The reader returns to bank 1 in consecutive cycles for eight one-pair
+      // datagrams in pages 0, 8, 16, 24, 1, 9, 17 and 25 while all four ports
+      // write 1514-byte frames. Each trial starts from a core reset, so the
+      // pages are placed the same way, and moves the flush by two cycles.
+      "urgent": begin
+        for (int trial = 0; trial < 16; trial++) begin
+          int limit;
+          int missing;
+          core_reset(40);
+          @(negedge clk);
+          rst_n = 1'b1;
+
+          hold_all = 1'b1;
+          for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 6; i++) queue_tcp(p, 40 + p, 6, 1'b0);
+          end
+          limit = 3000;
+          while (held_frames.size() < 24 && limit > 0) begin
+            @(posedge clk);
+            limit--;
+          end
+
+          hold_all = 1'b0;
+          hold_targets = 1'b1;
+          foreach (held_pages[i]) if (is_target(held_pages[i])) target_held[held_pages[i]] = 1'b1;
+          for (int page = 0; page < 32; page++) begin
+            if (!is_target(page)) begin
+              foreach (held_pages[i]) begin
+                if (held_pages[i] == page) begin
+                  flush_held(page);
+                  break;
+                end
+              end
+            end
+          end
+          limit = 3000;
+          while (int'(pages_free) != 32 - held_frames.size() && limit > 0) begin
+            @(posedge clk);
+            limit--;
+          end
+          for (int round = 0; round < 10; round++) begin
+            missing = 0;
+            foreach (target_order[i]) if (!target_held[target_order[i]]) missing++;
+            if (missing == 0) break;
+            for (int p = 0; p < 4; p++) queue_tcp(p, 40 + p, 6, 1'b0);
+            repeat (100) @(posedge clk);
+          end
+          if (missing != 0) begin
+            $display("BENCH ERROR trial %0d: %0d target pages not reached", trial, missing);
+            errors++;
+          end
+          hold_targets = 1'b0;
+          wait_idle(20000);
+
+          for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 3; i++) queue_tcp(p, 52 + p, 1460, 1'b0);
+          end
+          repeat (30 + 2 * trial) @(posedge clk);
+          foreach (target_order[i]) flush_held(target_order[i]);
+          wait_idle(40000);
+          finish_checks(1'b0);
         end
       end
 
