@@ -43,7 +43,7 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - S5 keeps the written state and index one more cycle in a write-back
        register, compared in S2 as the fourth forwarding source.
-     - ``review`` (same-flow descriptors at distances 1 to 5);
+     - ``review_pipeline`` (same-flow descriptors at distances 1 to 5);
        ``murphi/header_pipeline.m``
    * - O2, B1
      - With writes winning every bank, the egress reader gets 1.32 words
@@ -75,7 +75,7 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - Alignment on start columns only, discard after reset until in step,
        leading lanes held.
-     - ``review`` (lane skews 0 to 3, reset released in mid-frame)
+     - ``review_lanes`` (lane skews 0 to 3, reset released in mid-frame)
    * - L2
      - Every page starts in bank 0, so minimum frames load one bank with
        1.19 accesses per cycle and the pages run out.
@@ -89,7 +89,7 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - A conflicting newcomer goes as its own datagram, an invalid index
        skips the tag read, and tags are written only into invalid entries.
-     - ``review`` (128 colliding pairs at minimum frames)
+     - ``review_pipeline`` (128 colliding pairs at minimum frames)
    * - L4
      - ``presetn`` alone after an odd number of writes makes the core
        take a spurious write.
@@ -128,28 +128,28 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - The merge capacity is stated in the specification. The workload
        uses two flows per port.
-     - ``workload`` (frames per datagram), ``review`` (one flow to 16 KB)
+     - ``workload`` (frames per datagram), ``review_merge`` (one flow to 16 KB)
    * - B8
      - With more than 24 flows each new page forces a flush needing a
        pipeline slot, 1.19 slots per cycle against 1.0.
      - serious
      - Pressure flushes use idle slots; below 17 free pages a frame of a
        non-resident flow goes alone.
-     - ``review`` (300 flows at minimum frames)
+     - ``review_flows`` (300 flows at minimum frames)
    * - B9
      - Four new-flow descriptors then resident hits overflow a two-entry
        tag write buffer.
      - serious
      - Four entries, all compared in S2; S1 stalls one cycle only when the
        buffer is full.
-     - ``review``; ``murphi/header_pipeline.m``
+     - ``review_pipeline``; ``murphi/header_pipeline.m``
    * - B10
      - The staging bank has no write mask, so half-word writes need a
        read-modify-write at 2.39 accesses per cycle.
      - minor
      - Beats are paired into whole words, the header is merged by byte
        mask at read, and reads win with a two-word write buffer.
-     - ``review`` (segments of every length modulo 32 bytes)
+     - ``review_merge`` (segments of every length modulo 32 bytes)
    * - B11
      - Point-source bumps give the bank row 2.7% drop against the top's
        2.0% share.
@@ -163,14 +163,14 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - A start column is in step only when lanes 1 to 3 held control words
        in the preceding pop. A lane with data in both is leading and held.
-     - ``review`` (lane one column ahead after reset)
+     - ``review_lanes`` (lane one column ahead after reset)
    * - R2
      - Transmit lane FIFOs see the write pointer on different ``tx_clk``
        edges, so lanes leave one column apart.
      - serious
      - The four transmit FIFOs are popped together only when all four hold
        a word; otherwise all lanes send idle.
-     - ``workload`` and ``review`` decode every transmit frame across
+     - ``workload`` and ``review_lanes`` decode every transmit frame across
        lanes; no RTL simulation shows synchronizer jitter, so the rule is
        held by construction
    * - R3
@@ -179,7 +179,7 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - A write queue holding two or more words whose head is blocked wins
        its bank, and the reader waits that cycle.
-     - ``review`` (reader returning to one bank); overflow assertion
+     - ``min_frames``; ``make unit`` (page store run ``urgent``); overflow assertion
    * - R4
      - Frames of 65 to 72 bytes fill three words each, and the reader
        needs 1.04 cycles of work per cycle.

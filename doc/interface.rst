@@ -299,16 +299,26 @@ with a failing IPv4 or TCP checksum is discarded and counted in
 counted in ``RX_NO_PAGE``.
 
 A mergeable frame whose flow is resident and whose sequence number equals
-the flow's next expected one is appended to the flow. The flow is flushed
-as one datagram when its payload reaches 16,384 bytes, when a frame of the
-flow arrives with another sequence number (the frame then starts the flow
-again), when a non-mergeable frame of the flow arrives (the flow is flushed
-and the frame follows as its own datagram), when free pages fall to eight
-(the flow holding the most pages first), and when the flow has received no
-frame for ``FLOW_TIMEOUT`` times 1,024 core cycles (detected within one
-further timeout period). A frame whose flow index holds another resident
-flow, or which arrives while 16 or fewer pages are free and its flow is
-not resident, is sent as its own datagram.
+the flow's next expected one is appended to the flow, as long as the
+flow's payload stays within 16,384 bytes. The flow is flushed as one
+datagram in these cases:
+
+- a frame of the flow would take its payload over 16,384 bytes (the frame
+  then starts the flow again)
+- a frame of the flow arrives with another sequence number (the frame then
+  starts the flow again)
+- a non-mergeable frame of the flow arrives (the flow is flushed and
+  removed, and the frame follows as its own datagram)
+- free pages fall to eight (the flow holding the most pages first, and the
+  flow is removed)
+- between 7/8 and 8/8 of ``FLOW_TIMEOUT`` times 1,024 core cycles after the
+  flow was installed, plus up to 64 cycles (the flow is removed)
+
+A frame whose flow index holds another resident flow, or which arrives
+while 16 or fewer pages are free and its flow is not resident, is sent as
+its own datagram. So is a frame that finds its flow index freed by an
+older frame still in the pipeline, because installing it would take a
+second tag access.
 
 A merged datagram carries the first frame's IP and TCP headers with the
 IP total length, IP header checksum, acknowledge number, window, PSH flag

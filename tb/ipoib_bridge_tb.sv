@@ -1,0 +1,2361 @@
+// ---------------------------------------------------------------------------
+// ipoib_bridge_tb.sv
+// Self-checking top-level testbench of the bridge
+// ---------------------------------------------------------------------------
+
+module ipoib_bridge_tb;
+
+  import ref_model_pkg::*;
+  import tb_pkg::*;
+  import tb_flow_pkg::*;
+
+  // ===========================================================================
+  // Clocks, resets and pins
+  // ===========================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         rx_fclk   [4][4];
+  logic [35:0]  rx_data   [4][4];
+  logic         rx_rst_n  [4];
+  logic         tx_clk    [4];
+  logic         tx_rst_n  [4];
+  logic         tx_fclk   [4][4];
+  logic [35:0]  tx_data   [4][4];
+
+  logic [511:0] s_axis_tdata;
+  logic [63:0]  s_axis_tkeep;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [1:0]   s_axis_tdest;
+  logic [511:0] m_axis_tdata;
+  logic [63:0]  m_axis_tkeep;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         m_axis_tlast;
+  logic [1:0]   m_axis_tdest;
+
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [11:0]  paddr;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  string        test_name;
+  int           seed;
+  real          core_period;
+
+  function automatic int plusarg_seed();
+    int value;
+    value = 1;
+    void'($value$plusargs("seed=%d", value));
+    return value;
+  endfunction
+
+  // Phases of the lane and APB clocks follow the seed, so each lane meets the core at its own offset
+  function automatic real clock_phase(int index);
+    bit [31:0] value;
+    value = 32'(plusarg_seed()) * 32'h9E3779B1 + 32'(index + 1) * 32'h85EBCA77;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B3C6D;
+    value = value ^ (value >> 12);
+    return real'(value % 1280) / 1000.0;
+  endfunction
+
+  initial begin
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(3.0 * clock_phase(20));
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_clock
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      initial begin
+        rx_fclk[port][lane] = 1'b0;
+        #(clock_phase(4 * port + lane));
+        forever begin
+          #(LANE_PERIOD_NS / 2.0);
+          rx_fclk[port][lane] = ~rx_fclk[port][lane];
+        end
+      end
+    end
+
+    initial begin
+      tx_clk[port] = 1'b0;
+      #(clock_phase(16 + port));
+      forever begin
+        #(LANE_PERIOD_NS / 2.0);
+        tx_clk[port] = ~tx_clk[port];
+      end
+    end
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      rx_rst_n[port] = 1'b0;
+      tx_rst_n[port] = 1'b0;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // ===========================================================================
+  // Design and bench units
+  // ===========================================================================
+
+  ipoib_bridge dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+
+    .p0_rx_fclk_0     (rx_fclk[0][0]),
+    .p0_rx_fclk_1     (rx_fclk[0][1]),
+    .p0_rx_fclk_2     (rx_fclk[0][2]),
+    .p0_rx_fclk_3     (rx_fclk[0][3]),
+    .p0_rx_data_0     (rx_data[0][0]),
+    .p0_rx_data_1     (rx_data[0][1]),
+    .p0_rx_data_2     (rx_data[0][2]),
+    .p0_rx_data_3     (rx_data[0][3]),
+    .p0_rx_rst_n      (rx_rst_n[0]),
+    .p0_tx_clk        (tx_clk[0]),
+    .p0_tx_rst_n      (tx_rst_n[0]),
+    .p0_tx_fclk_0     (tx_fclk[0][0]),
+    .p0_tx_fclk_1     (tx_fclk[0][1]),
+    .p0_tx_fclk_2     (tx_fclk[0][2]),
+    .p0_tx_fclk_3     (tx_fclk[0][3]),
+    .p0_tx_data_0     (tx_data[0][0]),
+    .p0_tx_data_1     (tx_data[0][1]),
+    .p0_tx_data_2     (tx_data[0][2]),
+    .p0_tx_data_3     (tx_data[0][3]),
+
+    .p1_rx_fclk_0     (rx_fclk[1][0]),
+    .p1_rx_fclk_1     (rx_fclk[1][1]),
+    .p1_rx_fclk_2     (rx_fclk[1][2]),
+    .p1_rx_fclk_3     (rx_fclk[1][3]),
+    .p1_rx_data_0     (rx_data[1][0]),
+    .p1_rx_data_1     (rx_data[1][1]),
+    .p1_rx_data_2     (rx_data[1][2]),
+    .p1_rx_data_3     (rx_data[1][3]),
+    .p1_rx_rst_n      (rx_rst_n[1]),
+    .p1_tx_clk        (tx_clk[1]),
+    .p1_tx_rst_n      (tx_rst_n[1]),
+    .p1_tx_fclk_0     (tx_fclk[1][0]),
+    .p1_tx_fclk_1     (tx_fclk[1][1]),
+    .p1_tx_fclk_2     (tx_fclk[1][2]),
+    .p1_tx_fclk_3     (tx_fclk[1][3]),
+    .p1_tx_data_0     (tx_data[1][0]),
+    .p1_tx_data_1     (tx_data[1][1]),
+    .p1_tx_data_2     (tx_data[1][2]),
+    .p1_tx_data_3     (tx_data[1][3]),
+
+    .p2_rx_fclk_0     (rx_fclk[2][0]),
+    .p2_rx_fclk_1     (rx_fclk[2][1]),
+    .p2_rx_fclk_2     (rx_fclk[2][2]),
+    .p2_rx_fclk_3     (rx_fclk[2][3]),
+    .p2_rx_data_0     (rx_data[2][0]),
+    .p2_rx_data_1     (rx_data[2][1]),
+    .p2_rx_data_2     (rx_data[2][2]),
+    .p2_rx_data_3     (rx_data[2][3]),
+    .p2_rx_rst_n      (rx_rst_n[2]),
+    .p2_tx_clk        (tx_clk[2]),
+    .p2_tx_rst_n      (tx_rst_n[2]),
+    .p2_tx_fclk_0     (tx_fclk[2][0]),
+    .p2_tx_fclk_1     (tx_fclk[2][1]),
+    .p2_tx_fclk_2     (tx_fclk[2][2]),
+    .p2_tx_fclk_3     (tx_fclk[2][3]),
+    .p2_tx_data_0     (tx_data[2][0]),
+    .p2_tx_data_1     (tx_data[2][1]),
+    .p2_tx_data_2     (tx_data[2][2]),
+    .p2_tx_data_3     (tx_data[2][3]),
+
+    .p3_rx_fclk_0     (rx_fclk[3][0]),
+    .p3_rx_fclk_1     (rx_fclk[3][1]),
+    .p3_rx_fclk_2     (rx_fclk[3][2]),
+    .p3_rx_fclk_3     (rx_fclk[3][3]),
+    .p3_rx_data_0     (rx_data[3][0]),
+    .p3_rx_data_1     (rx_data[3][1]),
+    .p3_rx_data_2     (rx_data[3][2]),
+    .p3_rx_data_3     (rx_data[3][3]),
+    .p3_rx_rst_n      (rx_rst_n[3]),
+    .p3_tx_clk        (tx_clk[3]),
+    .p3_tx_rst_n      (tx_rst_n[3]),
+    .p3_tx_fclk_0     (tx_fclk[3][0]),
+    .p3_tx_fclk_1     (tx_fclk[3][1]),
+    .p3_tx_fclk_2     (tx_fclk[3][2]),
+    .p3_tx_fclk_3     (tx_fclk[3][3]),
+    .p3_tx_data_0     (tx_data[3][0]),
+    .p3_tx_data_1     (tx_data[3][1]),
+    .p3_tx_data_2     (tx_data[3][2]),
+    .p3_tx_data_3     (tx_data[3][3]),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tkeep      (s_axis_tkeep),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_tlast      (s_axis_tlast),
+    .s_axis_tdest      (s_axis_tdest),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tkeep      (m_axis_tkeep),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .m_axis_tlast      (m_axis_tlast),
+    .m_axis_tdest      (m_axis_tdest),
+
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .psel              (psel),
+    .penable           (penable),
+    .pwrite            (pwrite),
+    .paddr             (paddr),
+    .pwdata            (pwdata),
+    .prdata            (prdata),
+    .pready            (pready),
+    .pslverr           (pslverr),
+
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  for (genvar port = 0; port < 4; port++) begin : g_lanes
+    rx_lane_driver #(.PORT(port)) u_rx_driver (
+      .fclk_0 (rx_fclk[port][0]),
+      .fclk_1 (rx_fclk[port][1]),
+      .fclk_2 (rx_fclk[port][2]),
+      .fclk_3 (rx_fclk[port][3]),
+      .data_0 (rx_data[port][0]),
+      .data_1 (rx_data[port][1]),
+      .data_2 (rx_data[port][2]),
+      .data_3 (rx_data[port][3])
+    );
+
+    tx_lane_monitor #(.PORT(port)) u_tx_monitor (
+      .tx_clk   (tx_clk[port]),
+      .tx_rst_n (tx_rst_n[port]),
+      .fclk_0   (tx_fclk[port][0]),
+      .fclk_1   (tx_fclk[port][1]),
+      .fclk_2   (tx_fclk[port][2]),
+      .fclk_3   (tx_fclk[port][3]),
+      .data_0   (tx_data[port][0]),
+      .data_1   (tx_data[port][1]),
+      .data_2   (tx_data[port][2]),
+      .data_3   (tx_data[port][3])
+    );
+  end
+
+  axis_source_driver u_source (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tready (s_axis_tready),
+    .tvalid (s_axis_tvalid),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tdest  (s_axis_tdest)
+  );
+
+  axis_sink_monitor u_sink (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tvalid (m_axis_tvalid),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tlast  (m_axis_tlast),
+    .tdest  (m_axis_tdest),
+    .tready (m_axis_tready)
+  );
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .paddr   (paddr),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam bit [11:0] REG_ID             = 12'h000;
+  localparam bit [11:0] REG_FLOW_TIMEOUT   = 12'h004;
+  localparam bit [11:0] REG_PAGES_FREE     = 12'h008;
+  localparam bit [11:0] REG_M_DATAGRAMS    = 12'h00C;
+  localparam bit [11:0] REG_M_FRAMES       = 12'h010;
+  localparam bit [11:0] REG_FLUSH_SIZE     = 12'h014;
+  localparam bit [11:0] REG_FLUSH_GAP      = 12'h018;
+  localparam bit [11:0] REG_FLUSH_NONMERGE = 12'h01C;
+  localparam bit [11:0] REG_FLUSH_PRESSURE = 12'h020;
+  localparam bit [11:0] REG_FLUSH_TIMEOUT  = 12'h024;
+  localparam bit [11:0] REG_S_DATAGRAMS    = 12'h028;
+
+  localparam int        PORT_DA_LO         = 'h00;
+  localparam int        PORT_DA_HI         = 'h04;
+  localparam int        PORT_SA_LO         = 'h08;
+  localparam int        PORT_SA_HI         = 'h0C;
+  localparam int        PORT_MTU           = 'h10;
+  localparam int        PORT_MSS           = 'h14;
+  localparam int        PORT_RX_FRAMES     = 'h18;
+  localparam int        PORT_RX_ERRORS     = 'h1C;
+  localparam int        PORT_RX_CSUM       = 'h20;
+  localparam int        PORT_RX_NO_PAGE    = 'h24;
+  localparam int        PORT_TX_FRAMES     = 'h28;
+  localparam int        PORT_TX_MTU_DROPS  = 'h2C;
+  localparam int        PORT_STATUS        = 'h30;
+
+  localparam bit [31:0] ID_VALUE           = 32'h1B0E0100;
+  localparam int        TOTAL_PAGES        = 32;
+
+  localparam real       CORE_RESET_MIN_NS  = 40.0;
+  localparam real       APB_RESET_MIN_NS   = 40.0;
+  localparam real       LANE_RESET_MIN_NS  = 5.12;
+
+  function automatic bit [11:0] port_register(int port, int offset);
+    return 12'(256 + 64 * port + offset);
+  endfunction
+
+  function automatic bit register_mapped(bit [11:0] address, output bit writable);
+    bit [11:0] word;
+    int        offset;
+    word     = {address[11:2], 2'b00};
+    writable = 1'b0;
+    if (word <= REG_S_DATAGRAMS) begin
+      writable = (word == REG_FLOW_TIMEOUT);
+      return 1'b1;
+    end
+    if (word >= 12'h100 && word < 12'h200) begin
+      offset = int'(word - 12'h100) % 64;
+      if (offset <= PORT_STATUS) begin
+        writable = (offset <= PORT_MSS);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit [31:0] stored_value(bit [11:0] word, bit [31:0] written);
+    int offset;
+    if (word == REG_FLOW_TIMEOUT) begin
+      return {16'h0, written[15:0]};
+    end
+    offset = int'(word - 12'h100) % 64;
+    case (offset)
+      PORT_DA_HI, PORT_SA_HI: return {16'h0, written[15:0]};
+      PORT_MTU:               return 32'(clamp_mtu(written));
+      PORT_MSS:               return {20'h0, written[11:0]};
+      default:                return written;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  port_config_t port_config [4];
+  bit [31:0]    register_value [bit [11:0]];
+  int           expect_rx_frames [4];
+  int           expect_rx_errors [4];
+  int           expect_rx_csum   [4];
+  int           expect_mtu_drops [4];
+  int           expect_s_datagrams;
+  int           tx_matched_base  [4];
+  int           m_datagram_base;
+  int           m_frame_base;
+  int           no_page_base     [4];
+  int           rx_frames_base   [4];
+  int           bench_errors;
+  string        bench_messages [$];
+  bit           apb_busy;
+  real          core_release_time;
+  int           refused_first_accesses;
+  int           core_resets;
+  bit           traffic_on;
+  tcp_flow      background_flows [4];
+  tcp_flow      release_flows    [4];
+  packet_fields_t background_tx  [4];
+  int           background_rx_min;
+  int           background_rx_max;
+  int           background_tx_min;
+  int           background_tx_max;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_messages.size() < 30) begin
+      bench_messages.push_back($sformatf("[%0.2f ns] %s", $realtime, text));
+    end
+  endfunction
+
+  function automatic void reset_register_model();
+    register_value.delete();
+    register_value[REG_FLOW_TIMEOUT] = 32'd8;
+    for (int port = 0; port < 4; port++) begin
+      register_value[port_register(port, PORT_DA_LO)] = 32'h0;
+      register_value[port_register(port, PORT_DA_HI)] = 32'h0;
+      register_value[port_register(port, PORT_SA_LO)] = 32'h0;
+      register_value[port_register(port, PORT_SA_HI)] = 32'h0;
+      register_value[port_register(port, PORT_MTU)]   = 32'd1500;
+      register_value[port_register(port, PORT_MSS)]   = 32'd1460;
+    end
+  endfunction
+
+  function automatic void apply_port_config();
+    for (int port = 0; port < 4; port++) begin
+      port_config[port].da  = {register_value[port_register(port, PORT_DA_HI)][15:0],
+                               register_value[port_register(port, PORT_DA_LO)]};
+      port_config[port].sa  = {register_value[port_register(port, PORT_SA_HI)][15:0],
+                               register_value[port_register(port, PORT_SA_LO)]};
+      port_config[port].mtu = int'(register_value[port_register(port, PORT_MTU)]);
+      port_config[port].mss = int'(register_value[port_register(port, PORT_MSS)]);
+    end
+  endfunction
+
+  // Counts the design restarts from zero at a core reset
+  function automatic void clear_expected_counts();
+    for (int port = 0; port < 4; port++) begin
+      expect_rx_frames[port] = 0;
+      expect_rx_errors[port] = 0;
+      expect_rx_csum[port]   = 0;
+      expect_mtu_drops[port] = 0;
+      tx_matched_base[port]  = tx_checkers[port].matched;
+      no_page_base[port]     = rx_checker.dropped[port];
+      rx_frames_base[port]   = 0;
+    end
+    expect_s_datagrams = 0;
+    m_datagram_base    = u_sink.datagrams;
+    m_frame_base       = rx_checker.frames_in_datagrams;
+  endfunction
+
+  // ===========================================================================
+  // Stimulus helpers
+  // ===========================================================================
+
+  function automatic void send_rx(int port, frame_item frame, int error_at = -1, int idle_before = 0);
+    rx_info_t info;
+    bit       cut;
+    bit       good;
+    info = classify(frame.data);
+    cut  = (error_at >= 0) || (frame.data.size() > MAX_RX_FRAME);
+    good = !cut && info.csum_ok;
+    if (cut) begin
+      expect_rx_errors[port]++;
+    end else begin
+      expect_rx_frames[port]++;
+      if (!info.csum_ok) begin
+        expect_rx_csum[port]++;
+      end
+    end
+    rx_streams[port].send(frame, error_at, idle_before, good);
+  endfunction
+
+  function automatic void send_datagram(int dest, input bytes_t bytes);
+    frame_item     item;
+    segment_result result;
+    item   = new(bytes);
+    result = segment_datagram(bytes, port_config[dest]);
+    foreach (result.frames[i]) begin
+      tx_checkers[dest].expected.push_back(result.frames[i]);
+    end
+    if (result.dropped) begin
+      expect_mtu_drops[dest]++;
+    end
+    expect_s_datagrams++;
+    source.queue[dest].push_back(item);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit rx_idle();
+    for (int port = 0; port < 4; port++) begin
+      if (rx_streams[port].backlog() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit tx_idle();
+    if (source.pending() > 0 || u_source.holding) begin
+      return 1'b0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (tx_checkers[port].expected.size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until every stream is sent and every expected frame and datagram has appeared. Where
+  // drops are allowed, a flow whose FIN was dropped stays resident until its timeout, so the
+  // timeout is cut to 1,024 cycles first. Frames still waiting once m_axis has then been quiet
+  // for 1.5 us count as dropped, and RX_NO_PAGE must agree.
+  task automatic wait_drained(real limit_ns, string what, bit receive_only = 1'b0);
+    real to_time;
+    bit  done;
+    if (rx_checker.drops_allowed && register_value[REG_FLOW_TIMEOUT] != 32'd0) begin
+      apb_write(REG_FLOW_TIMEOUT, 32'd0);
+    end
+    to_time = $realtime + limit_ns;
+    done    = 1'b0;
+    while ($realtime < to_time && !done) begin
+      if (rx_idle() && (receive_only || tx_idle())) begin
+        if (rx_checker.waiting_count() == 0) begin
+          done = 1'b1;
+        end else if (rx_checker.drops_allowed && $realtime > u_sink.last_datagram_time + 1500.0 &&
+                     m_axis_tvalid !== 1'b1) begin
+          done = 1'b1;
+        end
+      end
+      if (!done) begin
+        #20.0;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s: not drained after %0.0f ns (%0d receive frames waiting, tx expected %0d/%0d/%0d/%0d, s_axis pending %0d)",
+                     what, limit_ns, rx_checker.waiting_count(), tx_checkers[0].expected.size(),
+                     tx_checkers[1].expected.size(), tx_checkers[2].expected.size(),
+                     tx_checkers[3].expected.size(), source.pending()));
+    end
+    core_cycles(40);
+  endtask
+
+  // ===========================================================================
+  // APB access
+  // ===========================================================================
+
+  task automatic apb_lock();
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_unlock();
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    bit        mapped;
+    bit        writable;
+    bit [11:0] word;
+    word   = {address[11:2], 2'b00};
+    mapped = register_mapped(address, writable);
+    apb_lock();
+    u_apb.transfer(1'b1, address, value, rdata, error, aborted);
+    apb_unlock();
+    if (aborted) begin
+      fail($sformatf("APB write to %03x did not complete", address));
+    end else if (error !== !(mapped && writable)) begin
+      fail($sformatf("APB write to %03x gave pslverr %0d", address, error));
+    end
+    if (!aborted && !error && mapped && writable) begin
+      register_value[word] = stored_value(word, value);
+      apply_port_config();
+    end
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value, output bit error);
+    bit aborted;
+    apb_lock();
+    u_apb.transfer(1'b0, address, 32'h0, value, error, aborted);
+    apb_unlock();
+    if (aborted) begin
+      fail($sformatf("APB read of %03x did not complete", address));
+    end
+  endtask
+
+  // Read one register and compare with the value expected
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    bit        error;
+    bit        mapped;
+    bit        writable;
+    mapped = register_mapped(address, writable);
+    apb_read(address, value, error);
+    if (!mapped) begin
+      if (error !== 1'b1 || value !== 32'h0) begin
+        fail($sformatf("read of unmapped %03x gave pslverr %0d data %08x", address, error, value));
+      end
+    end else if (error !== 1'b0) begin
+      fail($sformatf("read of %s (%03x) gave pslverr", what, address));
+    end else if (value !== expected) begin
+      fail($sformatf("%s (%03x) reads %0d (%08x), expected %0d (%08x)", what, address, value, value,
+                     expected, expected));
+    end
+  endtask
+
+  task automatic apb_value(bit [11:0] address, output bit [31:0] value);
+    bit error;
+    apb_read(address, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %03x gave pslverr", address));
+    end
+  endtask
+
+  // Every read-write register against the model
+  task automatic check_registers();
+    bit [11:0] addresses[$];
+    foreach (register_value[address]) begin
+      addresses.push_back(address);
+    end
+    foreach (addresses[i]) begin
+      apb_expect(addresses[i], register_value[addresses[i]], "read-write register");
+    end
+  endtask
+
+  task automatic configure_macs();
+    for (int port = 0; port < 4; port++) begin
+      apb_write(port_register(port, PORT_DA_LO), 32'hA0B0C000 + 32'(port));
+      apb_write(port_register(port, PORT_DA_HI), 32'hFFFF0200 + 32'(port));
+      apb_write(port_register(port, PORT_SA_LO), 32'h11223340 + 32'(port));
+      apb_write(port_register(port, PORT_SA_HI), 32'h00000600 + 32'(port));
+    end
+  endtask
+
+  // ===========================================================================
+  // Counter checks
+  // ===========================================================================
+
+  task automatic check_receive_counters(bit exact_errors);
+    for (int port = 0; port < 4; port++) begin
+      apb_expect(port_register(port, PORT_RX_FRAMES), 32'(rx_frames_base[port] + expect_rx_frames[port]),
+                 $sformatf("RX_FRAMES of port %0d", port));
+      if (exact_errors) begin
+        apb_expect(port_register(port, PORT_RX_ERRORS), 32'(expect_rx_errors[port]),
+                   $sformatf("RX_ERRORS of port %0d", port));
+        apb_expect(port_register(port, PORT_RX_CSUM), 32'(expect_rx_csum[port]),
+                   $sformatf("RX_CSUM_ERRORS of port %0d", port));
+      end
+    end
+  endtask
+
+  // Across receive resets a dropped frame may also have been optional, so only a bound holds
+  task automatic check_no_page_at_least();
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] value;
+      apb_value(port_register(port, PORT_RX_NO_PAGE), value);
+      if (int'(value) < rx_checker.dropped[port] - no_page_base[port]) begin
+        fail($sformatf("RX_NO_PAGE of port %0d reads %0d, but %0d frames went missing", port, value,
+                       rx_checker.dropped[port] - no_page_base[port]));
+      end
+    end
+  endtask
+
+  task automatic check_no_page_counters();
+    for (int port = 0; port < 4; port++) begin
+      apb_expect(port_register(port, PORT_RX_NO_PAGE), 32'(rx_checker.dropped[port] - no_page_base[port]),
+                 $sformatf("RX_NO_PAGE of port %0d", port));
+    end
+  endtask
+
+  task automatic check_transmit_counters();
+    for (int port = 0; port < 4; port++) begin
+      apb_expect(port_register(port, PORT_TX_FRAMES), 32'(tx_checkers[port].matched - tx_matched_base[port]),
+                 $sformatf("TX_FRAMES of port %0d", port));
+      apb_expect(port_register(port, PORT_TX_MTU_DROPS), 32'(expect_mtu_drops[port]),
+                 $sformatf("TX_MTU_DROPS of port %0d", port));
+    end
+    apb_expect(REG_S_DATAGRAMS, 32'(expect_s_datagrams), "S_DATAGRAMS");
+  endtask
+
+  task automatic check_datagram_counters();
+    apb_expect(REG_M_DATAGRAMS, 32'(u_sink.datagrams - m_datagram_base), "M_DATAGRAMS");
+    apb_expect(REG_M_FRAMES, 32'(rx_checker.frames_in_datagrams - m_frame_base), "M_FRAMES");
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE when idle");
+  endtask
+
+  task automatic check_aligned(int port);
+    apb_expect(port_register(port, PORT_STATUS), 32'h1, $sformatf("STATUS of port %0d", port));
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic initial_reset();
+    #5.0;
+    u_sink.enabled = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      tx_checkers[port].enabled = 1'b1;
+      tx_checkers[port].cut_allowed_until = 100.0;
+    end
+    #(CORE_RESET_MIN_NS + 10.0 + 3.0 * clock_phase(21));
+
+    // Release in a random order over a few nanoseconds
+    for (int step = 0; step < 10; step++) begin
+      int which;
+      which = random.range(0, 9);
+      while ((which == 0 && core_rst_n) || (which == 1 && presetn) ||
+             (which >= 2 && which < 6 && rx_rst_n[which - 2]) || (which >= 6 && tx_rst_n[which - 6])) begin
+        which = (which + 1) % 10;
+      end
+      case (which)
+        0:       core_rst_n = 1'b1;
+        1:       presetn    = 1'b1;
+        2, 3, 4, 5: rx_rst_n[which - 2] = 1'b1;
+        default: tx_rst_n[which - 6] = 1'b1;
+      endcase
+      #(real'(random.range(0, 900)) / 1000.0);
+    end
+    u_source.enabled = 1'b1;
+    core_cycles(30);
+
+    // Lanes leave reset on their own clocks, so the first frames may be taken to align
+    for (int port = 0; port < 4; port++) begin
+      rx_streams[port].optional_frames = 2;
+      for (int index = 0; index < 2; index++) begin
+        bytes_t    body;
+        frame_item frame;
+        body  = make_payload(32'(16 * port + index), 46);
+        frame = frame_from_net(16'h88B5, body);
+        send_rx(port, frame);
+      end
+    end
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    core_cycles(60);
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] value;
+      expect_rx_frames[port] = 0;
+      apb_value(port_register(port, PORT_RX_FRAMES), value);
+      rx_frames_base[port] = int'(value);
+    end
+  endtask
+
+  function automatic void core_reset_asserted();
+    source.abort();
+    rx_checker.make_all_optional();
+    for (int port = 0; port < 4; port++) begin
+      rx_streams[port].forbid = 1'b1;
+      tx_checkers[port].clear_expected();
+      tx_checkers[port].cut_allowed_until = 1.0e12;
+    end
+    reset_register_model();
+    apply_port_config();
+    core_resets++;
+  endfunction
+
+  function automatic void core_reset_released();
+    for (int port = 0; port < 4; port++) begin
+      rx_streams[port].forbid          = 1'b0;
+      rx_streams[port].optional_until  = $realtime + 40.0;
+      rx_streams[port].optional_frames = 2;
+      tx_checkers[port].cut_allowed_until = $realtime + 200.0;
+    end
+    core_release_time = $realtime;
+    clear_expected_counts();
+  endfunction
+
+  function automatic void rx_reset_asserted(int port);
+    rx_streams[port].forbid = 1'b1;
+    rx_checker.make_port_optional(port, $realtime - 60.0, 1.0e12);
+  endfunction
+
+  function automatic void rx_reset_released(int port);
+    rx_streams[port].forbid          = 1'b0;
+    rx_streams[port].optional_until  = $realtime + 40.0;
+    rx_streams[port].optional_frames = 2;
+  endfunction
+
+  function automatic void tx_reset_asserted(int port);
+    tx_checkers[port].allow_loss(4);
+    tx_checkers[port].cut_allowed_until = 1.0e12;
+  endfunction
+
+  function automatic void tx_reset_released(int port);
+    tx_checkers[port].cut_allowed_until = $realtime + 200.0;
+  endfunction
+
+  // Reset numbering: 0 core, 1 presetn, 2..5 receive of port 0..3, 6..9 transmit of port 0..3
+  function automatic string reset_name(int which);
+    if (which == 0) begin
+      return "core_rst_n";
+    end
+    if (which == 1) begin
+      return "presetn";
+    end
+    if (which < 6) begin
+      return $sformatf("p%0d_rx_rst_n", which - 2);
+    end
+    return $sformatf("p%0d_tx_rst_n", which - 6);
+  endfunction
+
+  function automatic real reset_minimum(int which);
+    if (which == 0) begin
+      return CORE_RESET_MIN_NS;
+    end
+    if (which == 1) begin
+      return APB_RESET_MIN_NS;
+    end
+    return LANE_RESET_MIN_NS;
+  endfunction
+
+  function automatic void assert_reset(int which);
+    case (which)
+      0: begin
+        core_rst_n = 1'b0;
+        core_reset_asserted();
+      end
+      1: presetn = 1'b0;
+      2, 3, 4, 5: begin
+        rx_rst_n[which - 2] = 1'b0;
+        rx_reset_asserted(which - 2);
+      end
+      default: begin
+        tx_rst_n[which - 6] = 1'b0;
+        tx_reset_asserted(which - 6);
+      end
+    endcase
+  endfunction
+
+  function automatic void release_reset(int which);
+    case (which)
+      0: begin
+        core_rst_n = 1'b1;
+        core_reset_released();
+      end
+      1: presetn = 1'b1;
+      2, 3, 4, 5: begin
+        rx_rst_n[which - 2] = 1'b1;
+        rx_reset_released(which - 2);
+      end
+      default: begin
+        tx_rst_n[which - 6] = 1'b1;
+        tx_reset_released(which - 6);
+      end
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Background traffic
+  // ===========================================================================
+
+  task automatic rx_feeder();
+    while (traffic_on) begin
+      for (int port = 0; port < 4; port++) begin
+        if (rx_streams[port].queue.size() == 0) begin
+          int length;
+          length = random.range(background_rx_min, background_rx_max);
+          send_rx(port, background_flows[port].frame_of_length(length,
+                  random.chance(10) ? (FLAG_ACK | FLAG_PSH) : FLAG_ACK), -1, random.range(0, 3 * length / 16));
+        end
+      end
+      #10.0;
+    end
+  endtask
+
+  task automatic tx_feeder();
+    while (traffic_on) begin
+      if (core_rst_n === 1'b1) begin
+        for (int port = 0; port < 4; port++) begin
+          if (source.pending_for(port) == 0) begin
+            bytes_t bytes;
+            if (random.chance(15)) begin
+              bytes = udp_datagram(background_tx[port], random.range(60, 600));
+            end else begin
+              bytes = tcp_datagram(background_tx[port], random.range(background_tx_min, background_tx_max));
+            end
+            send_datagram(port, bytes);
+          end
+        end
+      end
+      #10.0;
+    end
+  endtask
+
+  // Writes and reads FLOW_TIMEOUT while resets come and go. A write cut by presetn leaves
+  // either value; one in flight at a core reset must end with pslverr and leave the reset value.
+  task automatic apb_feeder();
+    bit        uncertain;
+    bit [31:0] other;
+    uncertain = 1'b0;
+    other     = 32'h0;
+    while (traffic_on) begin
+      bit [31:0] value;
+      bit [31:0] rdata;
+      bit        error;
+      bit        aborted;
+      bit        write;
+      int        resets_before;
+      real       started;
+      if (core_rst_n !== 1'b1 || presetn !== 1'b1 || apb_busy) begin
+        @(posedge pclk);
+        continue;
+      end
+      write = !uncertain && random.chance(50);
+      value = 32'(random.range(8, 40));
+      resets_before = core_resets;
+      started = $realtime;
+      apb_busy = 1'b1;
+      u_apb.transfer(write, REG_FLOW_TIMEOUT, value, rdata, error, aborted);
+      apb_busy = 1'b0;
+      if (core_resets != resets_before) begin
+        if (!aborted && error !== 1'b1) begin
+          fail($sformatf("APB %s in flight at a core reset ended without pslverr", write ? "write" : "read"));
+        end
+        uncertain = 1'b0;
+      end else if (aborted) begin
+        if (write && presetn !== 1'b1) begin
+          uncertain = 1'b1;
+          other     = value;
+        end else if (presetn === 1'b1) begin
+          fail("APB access timed out");
+        end
+      end else if (error !== 1'b0 && started < core_release_time + 100.0 && rdata === 32'h0) begin
+        refused_first_accesses++;
+      end else if (error !== 1'b0) begin
+        fail("APB access to FLOW_TIMEOUT gave pslverr outside a core reset");
+      end else if (write) begin
+        register_value[REG_FLOW_TIMEOUT] = value;
+      end else if (uncertain) begin
+        if (rdata !== register_value[REG_FLOW_TIMEOUT] && rdata !== other) begin
+          fail($sformatf("FLOW_TIMEOUT reads %0d after a cut write, expected %0d or %0d", rdata,
+                         register_value[REG_FLOW_TIMEOUT], other));
+        end
+        register_value[REG_FLOW_TIMEOUT] = rdata;
+        uncertain = 1'b0;
+      end else if (rdata !== register_value[REG_FLOW_TIMEOUT]) begin
+        fail($sformatf("FLOW_TIMEOUT reads %0d, expected %0d", rdata, register_value[REG_FLOW_TIMEOUT]));
+      end
+      repeat (random.range(0, 3)) @(posedge pclk);
+    end
+  endtask
+
+  task automatic start_background(int rx_min, int rx_max, int tx_min, int tx_max);
+    background_rx_min = rx_min;
+    background_rx_max = rx_max;
+    background_tx_min = tx_min;
+    background_tx_max = tx_max;
+    for (int port = 0; port < 4; port++) begin
+      background_flows[port] = new(port, 100 + port, random);
+      release_flows[port]    = new(port, 110 + port, random);
+      background_tx[port] = default_fields();
+      background_tx[port].saddr = random.next();
+      background_tx[port].daddr = random.next();
+      background_tx[port].seq   = random.next();
+      background_tx[port].sport = 16'(random.range(1024, 65000));
+    end
+    // One merging flow per port hoards pages until page pressure, so drops are expected
+    rx_checker.drops_allowed = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      rx_feeder();
+      tx_feeder();
+      apb_feeder();
+    join_none
+  endtask
+
+  // Flushes every resident background flow with a FIN frame, then waits for everything
+  task automatic stop_background(real limit_ns);
+    traffic_on = 1'b0;
+    #20.0;
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_write(REG_FLOW_TIMEOUT, 32'd0);
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, background_flows[port].next_frame(8, FLAG_ACK | FLAG_FIN));
+      send_rx(port, release_flows[port].next_frame(8, FLAG_ACK | FLAG_FIN));
+    end
+    wait_drained(limit_ns, "background traffic");
+  endtask
+
+  // ===========================================================================
+  // First access after a reset
+  // ===========================================================================
+
+  // A received frame that starts in the column after the release. It comes from a flow of its
+  // own, because it overtakes the frames already queued.
+  function automatic void frame_at_release(int port);
+    frame_item frame;
+    frame = release_flows[port].frame_of_length(120, FLAG_ACK);
+    rx_streams[port].send_next(frame, 1'b1);
+  endfunction
+
+  // An s_axis datagram whose first beat is offered in the first cycle after the release
+  function automatic void datagram_at_release(int port);
+    bytes_t bytes;
+    bytes = tcp_datagram(background_tx[port], random.range(200, 3000));
+    send_datagram(port, bytes);
+  endfunction
+
+  // An APB read of ID whose setup phase is the first pclk cycle after the release. While the
+  // crossing is still held in reset the access may end with pslverr and no effect; the next
+  // one must then succeed.
+  task automatic apb_read_at_release(string after);
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    apb_busy = 1'b1;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, rdata, error, aborted);
+    if (!aborted && error === 1'b1 && rdata === 32'h0) begin
+      refused_first_accesses++;
+      u_apb.transfer(1'b0, REG_ID, 32'h0, rdata, error, aborted);
+    end
+    apb_busy = 1'b0;
+    if (aborted || error !== 1'b0 || rdata !== ID_VALUE) begin
+      fail($sformatf("first APB read after %s: aborted %0d pslverr %0d data %08x", after, aborted, error, rdata));
+    end
+  endtask
+
+  // Pulse one reset at an arbitrary instant and make the first access of its kind at once
+  task automatic pulse_reset(int which, real length_ns);
+    #(real'(random.range(1, 997)) / 1000.0);
+    if (which == 1 || which == 0) begin
+      // The APB feeder must not hold the bus across the release, so that the first access is the bench's
+      while (apb_busy && which == 0) begin
+        #0.25;
+      end
+    end
+    assert_reset(which);
+    #(length_ns);
+    release_reset(which);
+    first_access(which);
+  endtask
+
+  task automatic first_access(int which);
+    case (which)
+      0: begin
+        datagram_at_release(random.range(0, 3));
+        frame_at_release(random.range(0, 3));
+        apb_read_at_release("core_rst_n");
+      end
+      1: apb_read_at_release("presetn");
+      2, 3, 4, 5: frame_at_release(which - 2);
+      default: datagram_at_release(which - 6);
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  task automatic test_workload();
+    tcp_flow        flows[4][2];
+    packet_fields_t fields[4];
+    real            start;
+    real            window;
+    real            lowest;
+    int             rx_frames;
+    string          line;
+
+    window    = 3000.0;
+    rx_frames = 34;
+    rx_checker.drops_allowed = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 2; flow++) begin
+        flows[port][flow] = new(port, flow, random);
+      end
+      fields[port] = default_fields();
+      fields[port].saddr = random.next();
+      fields[port].daddr = random.next();
+      fields[port].seq   = random.next();
+      fields[port].sport = 16'(random.range(1024, 65000));
+    end
+
+    // Both directions start together
+    for (int index = 0; index < rx_frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][index % 2].next_frame(1460, FLAG_ACK));
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 2; flow++) begin
+        send_rx(port, flows[port][flow].next_frame(1460, FLAG_ACK | FLAG_FIN));
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      bytes_t bytes;
+      bytes = tcp_datagram(fields[port], 65495);
+      send_datagram(port, bytes);
+    end
+    start = $realtime;
+    rx_checker.window_start = start + 800.0;
+    rx_checker.window_end   = start + 800.0 + window;
+    for (int port = 0; port < 4; port++) begin
+      tx_checkers[port].window_start = start + 800.0;
+      tx_checkers[port].window_end   = start + 800.0 + window;
+    end
+
+    while (!rx_idle()) begin
+      #50.0;
+    end
+    wait_drained(6000.0, "workload");
+
+    lowest = 1.0e9;
+    line   = "";
+    for (int port = 0; port < 4; port++) begin
+      real receive;
+      real transmit;
+      receive  = rx_checker.window_bytes[port] * 8.0 / window;
+      transmit = real'(tx_checkers[port].window_bytes) * 8.0 / window;
+      line = {line, $sformatf(" p%0d rx %0.2f tx %0.2f", port, receive, transmit)};
+      lowest = (receive < lowest) ? receive : lowest;
+      lowest = (transmit < lowest) ? transmit : lowest;
+    end
+    $display("workload Gb/s over %0.0f ns:%s", window, line);
+    $display("s_axis: %0d beats taken, longest wait for tready %0d cycles", u_source.beats_accepted,
+             u_source.longest_wait);
+    $display("merged datagrams %0d carrying %0d frames, %0.2f frames per merged datagram, largest %0d; %0.2f frames per datagram overall",
+             rx_checker.merged_datagrams, rx_checker.merged_frames,
+             real'(rx_checker.merged_frames) / real'((rx_checker.merged_datagrams > 0) ? rx_checker.merged_datagrams : 1),
+             rx_checker.max_merged,
+             real'(rx_checker.frames_in_datagrams) / real'((rx_checker.datagrams > 0) ? rx_checker.datagrams : 1));
+    void'(rx_checker.finish());
+    $display("frames dropped for want of a page: %0d %0d %0d %0d", rx_checker.dropped[0],
+             rx_checker.dropped[1], rx_checker.dropped[2], rx_checker.dropped[3]);
+    $display("FIGURE port_gbps_min %0.2f", lowest);
+    check_datagram_counters();
+    check_no_page_counters();
+  endtask
+
+  // ===========================================================================
+  // Run: min_frames
+  // ===========================================================================
+
+  task automatic test_min_frames();
+    tcp_flow flows[4][4];
+    tcp_flow short_flows[4][2];
+    int      count;
+    int      before_drops;
+
+    // Minimum frames with m_axis held off for 1 us, so pages run out and frames are dropped
+    rx_checker.drops_allowed = 1'b1;
+    u_sink.hold_low = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 4; flow++) begin
+        flows[port][flow] = new(port, flow, random);
+      end
+    end
+    count = 230;
+    for (int index = 0; index < count; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][index % 4].frame_of_length(60, FLAG_ACK));
+      end
+    end
+    #1000.0;
+    u_sink.hold_low = 1'b0;
+    while (!rx_idle()) begin
+      #20.0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 4; flow++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+      end
+    end
+    wait_drained(5000.0, "minimum frames after the m_axis stall");
+    void'(rx_checker.finish());
+    $display("minimum frames: dropped per port %0d %0d %0d %0d, delivered %0d %0d %0d %0d",
+             rx_checker.dropped[0], rx_checker.dropped[1], rx_checker.dropped[2], rx_checker.dropped[3],
+             rx_checker.delivered_frames[0], rx_checker.delivered_frames[1],
+             rx_checker.delivered_frames[2], rx_checker.delivered_frames[3]);
+    if (rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3] == 0) begin
+      fail("no frame was dropped while m_axis was held off for 1 us");
+    end
+    check_no_page_counters();
+    check_receive_counters(1'b1);
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE after the stall");
+
+    // Frames of 65 to 72 bytes at line rate with the reader free. Merging flows hold pages until
+    // page pressure flushes them, so drops may occur and must be counted exactly.
+    before_drops = rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3];
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 2; flow++) begin
+        short_flows[port][flow] = new(port, 10 + flow, random);
+      end
+    end
+    for (int index = 0; index < 80; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, short_flows[port][index % 2].frame_of_length(65 + (index + port) % 8, FLAG_ACK));
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 2; flow++) begin
+        send_rx(port, short_flows[port][flow].frame_of_length(72, FLAG_ACK | FLAG_FIN));
+      end
+    end
+    wait_drained(5000.0, "65 to 72-byte frames");
+    void'(rx_checker.finish());
+    $display("65 to 72-byte frames: %0d of 648 dropped for want of a page",
+             rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3] - before_drops);
+    check_no_page_counters();
+    check_datagram_counters();
+  endtask
+
+  // ===========================================================================
+  // Run: errors
+  // ===========================================================================
+
+  // Receive cases: one line per frame, "port kind payload detail"
+  task automatic receive_cases(string path);
+    int      file;
+    string   line;
+    tcp_flow flows[4];
+    int      cases;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 50 + port, random);
+    end
+    cases = 0;
+    while ($fgets(line, file) > 0) begin
+      int             port;
+      string          kind;
+      int             payload;
+      int             detail;
+      int             error_at;
+      frame_item      frame;
+      packet_fields_t fields;
+      bytes_t         body;
+      bytes_t         net;
+      string          words[$];
+      if (line.len() < 2 || line.substr(0, 0) == "#") begin
+        continue;
+      end
+      split_words(line, words);
+      if (words.size() == 4) begin
+        port    = words[0].atoi();
+        kind    = words[1];
+        payload = words[2].atoi();
+        detail  = words[3].atoi();
+      end
+      if (words.size() != 4 || port < 0 || port > 3) begin
+        fail($sformatf("%s: cannot parse '%s'", path, line));
+        continue;
+      end
+      error_at = -1;
+      frame    = null;
+      fields   = flows[port].fields;
+      case (kind)
+        "flow":         frame = flows[port].next_frame(payload, FLAG_ACK);
+        "flags":        frame = flows[port].next_frame(payload, 8'(detail));
+        "gap": begin
+          flows[port].fields.seq += 32'(detail);
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+        end
+        "bad_ip_csum": begin
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+          frame.data[24] = frame.data[24] ^ 8'h5A;
+        end
+        "bad_tcp_csum": begin
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+          frame.data[50] = frame.data[50] ^ 8'h33;
+        end
+        "lane_error": begin
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+          error_at = detail;
+        end
+        "length":       frame = flows[port].frame_of_length(detail, FLAG_ACK);
+        "ecn": begin
+          flows[port].fields.tos = 8'(detail);
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+          flows[port].fields.tos = 8'h00;
+        end
+        "ip_options": begin
+          flows[port].fields.ip_option_words = detail;
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+          flows[port].fields.ip_option_words = 0;
+        end
+        "tcp_options": begin
+          flows[port].fields.tcp_options = detail;
+          frame = flows[port].next_frame(payload, FLAG_ACK);
+        end
+        "udp": begin
+          body = make_payload(32'(cases), payload);
+          net = build_udp_packet(fields, body);
+          if (detail != 0) begin
+            net[10] = net[10] ^ 8'hC3;
+          end
+          frame = frame_from_net(ETHERTYPE_IPV4, net);
+        end
+        "fragment": begin
+          fields.more_fragments  = (detail == 0);
+          fields.fragment_offset = 13'(detail);
+          fields.tcp_flags       = FLAG_ACK;
+          body = make_payload(32'(cases), payload);
+          net = build_tcp_packet(fields, body);
+          frame = frame_from_net(ETHERTYPE_IPV4, net);
+        end
+        "ethertype": begin
+          body = make_payload(32'(cases), payload);
+          frame = frame_from_net(16'(detail), body);
+        end
+        "vlan": begin
+          fields.tcp_flags = FLAG_ACK;
+          body = make_payload(32'(cases), payload);
+          net = build_tcp_packet(fields, body);
+          net.push_front(8'h00);
+          net.push_front(8'h08);
+          net.push_front(8'h64);
+          net.push_front(8'h00);
+          frame = frame_from_net(16'h8100, net);
+        end
+        "total_length": begin
+          fields.tcp_flags = FLAG_ACK;
+          body = make_payload(32'(cases), payload);
+          net = build_tcp_packet(fields, body);
+          put16(net, 2, get16(net, 2) + 16'(detail));
+          put16(net, 10, ip_header_checksum(net, 0));
+          frame = frame_from_net(ETHERTYPE_IPV4, net);
+        end
+        "version": begin
+          fields.tcp_flags = FLAG_ACK;
+          body = make_payload(32'(cases), payload);
+          net = build_tcp_packet(fields, body);
+          net[0] = {4'(detail), net[0][3:0]};
+          frame = frame_from_net(ETHERTYPE_IPV4, net);
+        end
+        default: fail($sformatf("%s: unknown kind '%s'", path, kind));
+      endcase
+      if (frame != null) begin
+        send_rx(port, frame, error_at);
+        cases++;
+      end
+    end
+    $fclose(file);
+    if (cases == 0) begin
+      fail($sformatf("%s holds no case", path));
+    end
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].next_frame(20, FLAG_ACK));
+    end
+    $display("receive cases: %0d frames from %s", cases, path);
+  endtask
+
+  // Whitespace-separated words of a case line
+  function automatic void split_words(string line, ref string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      byte character;
+      character = line.getc(i);
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, string'(character)};
+      end
+    end
+    if (word.len() > 0) begin
+      words.push_back(word);
+    end
+  endfunction
+
+  // Transmit cases: "config port mtu mss", "tcp port payload ip_option_words tcp_options flags",
+  // "udp port total_length", "fragment port total_length more", "raw port ethertype length"
+  task automatic transmit_cases(string path);
+    int             file;
+    string          line;
+    packet_fields_t fields[4];
+    int             cases;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    for (int port = 0; port < 4; port++) begin
+      fields[port] = default_fields();
+      fields[port].saddr = random.next();
+      fields[port].seq   = random.next();
+      fields[port].sport = 16'(2000 + port);
+    end
+    cases = 0;
+    while ($fgets(line, file) > 0) begin
+      string  command;
+      int     port;
+      int     a;
+      int     b;
+      int     c;
+      int     d;
+      int     count;
+      string  words[$];
+      bytes_t bytes;
+      if (line.len() < 2 || line.substr(0, 0) == "#") begin
+        continue;
+      end
+      split_words(line, words);
+      count = words.size();
+      command = (count > 0) ? words[0] : "";
+      port = (count > 1) ? words[1].atoi() : -1;
+      a = (count > 2) ? words[2].atoi() : 0;
+      b = (count > 3) ? words[3].atoi() : 0;
+      c = (count > 4) ? words[4].atoi() : 0;
+      d = (count > 5) ? words[5].atoi() : 0;
+      if (count < 3 || port < 0 || port > 3) begin
+        fail($sformatf("%s: cannot parse '%s'", path, line));
+        continue;
+      end
+      case (command)
+        "config": begin
+          // Datagrams already queued keep the settings they were modelled with
+          while (source.pending_for(port) > 0 || tx_checkers[port].expected.size() > 0) begin
+            #20.0;
+          end
+          apb_write(port_register(port, PORT_MTU), 32'(a));
+          apb_write(port_register(port, PORT_MSS), 32'(b));
+        end
+        "tcp": begin
+          fields[port].ip_option_words = b;
+          fields[port].tcp_options     = c;
+          fields[port].tcp_flags       = 8'(d);
+          bytes = tcp_datagram(fields[port], a);
+          send_datagram(port, bytes);
+          cases++;
+        end
+        "udp": begin
+          bytes = udp_datagram(fields[port], a);
+          send_datagram(port, bytes);
+          cases++;
+        end
+        "fragment": begin
+          packet_fields_t fragment;
+          bytes_t         body;
+          bytes_t         net;
+          fragment = fields[port];
+          fragment.more_fragments  = (b != 0);
+          fragment.fragment_offset = 13'(c);
+          fragment.tcp_options     = TCP_OPTIONS_NONE;
+          fragment.ip_option_words = 0;
+          fragment.tcp_flags       = FLAG_ACK;
+          body = make_payload(32'(cases), a - 40);
+          net = build_tcp_packet(fragment, body);
+          bytes = build_datagram(ETHERTYPE_IPV4, net);
+          send_datagram(port, bytes);
+          cases++;
+        end
+        "raw": begin
+          bytes = raw_datagram(16'(a), b, 32'(cases));
+          send_datagram(port, bytes);
+          cases++;
+        end
+        default: fail($sformatf("%s: unknown command '%s'", path, command));
+      endcase
+    end
+    $fclose(file);
+    if (cases == 0) begin
+      fail($sformatf("%s holds no case", path));
+    end
+    $display("transmit cases: %0d datagrams from %s", cases, path);
+  endtask
+
+  task automatic register_cases();
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE after reset");
+    apb_expect(REG_FLOW_TIMEOUT, 32'd8, "FLOW_TIMEOUT reset value");
+    for (int port = 0; port < 4; port++) begin
+      apb_expect(port_register(port, PORT_MTU), 32'd1500, "MTU reset value");
+      apb_expect(port_register(port, PORT_MSS), 32'd1460, "MSS reset value");
+    end
+
+    // Unmapped addresses and read-only registers give pslverr and change nothing
+    apb_expect(12'h02C, 32'h0, "unmapped");
+    apb_expect(12'h0FC, 32'h0, "unmapped");
+    apb_expect(12'h134, 32'h0, "unmapped");
+    apb_expect(12'h200, 32'h0, "unmapped");
+    apb_expect(12'hFFC, 32'h0, "unmapped");
+    apb_write(12'h040, 32'hFFFFFFFF);
+    apb_write(12'h1F8, 32'h12345678);
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_PAGES_FREE, 32'h5);
+    apb_write(REG_M_DATAGRAMS, 32'h77);
+    apb_write(port_register(2, PORT_RX_FRAMES), 32'h99);
+    apb_write(port_register(3, PORT_STATUS), 32'h0);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE after a write");
+    apb_expect(REG_M_DATAGRAMS, 32'(u_sink.datagrams - m_datagram_base), "M_DATAGRAMS after a write");
+    apb_expect(port_register(2, PORT_RX_FRAMES), 32'(rx_frames_base[2]), "RX_FRAMES after a write");
+
+    // Stored widths and clamps
+    apb_write(REG_FLOW_TIMEOUT, 32'hABCD1234);
+    apb_write(port_register(0, PORT_DA_HI), 32'hFFFF0201);
+    apb_write(port_register(1, PORT_MTU), 32'd5000);
+    apb_write(port_register(2, PORT_MTU), 32'd10);
+    apb_write(port_register(3, PORT_MTU), 32'h0000F5DC);
+    apb_write(port_register(3, PORT_MSS), 32'h0000F5B4);
+    check_registers();
+    apb_write(REG_FLOW_TIMEOUT, 32'd8);
+    for (int port = 0; port < 4; port++) begin
+      apb_write(port_register(port, PORT_MTU), 32'd1500);
+      apb_write(port_register(port, PORT_MSS), 32'd1460);
+    end
+  endtask
+
+  task automatic test_errors();
+    register_cases();
+    configure_macs();
+    fork
+      receive_cases("tests/cases/rx_frame_cases.txt");
+      transmit_cases("tests/cases/tx_segment_cases.txt");
+    join
+    while (!rx_idle()) begin
+      #50.0;
+    end
+
+    // Flows still resident leave at their timeout; 0 acts as 1,024 cycles
+    apb_write(REG_FLOW_TIMEOUT, 32'd0);
+    wait_drained(6000.0, "error cases");
+    begin
+      bit [31:0] timeouts;
+      apb_value(REG_FLUSH_TIMEOUT, timeouts);
+      if (timeouts == 0) begin
+        fail("no flow left at its timeout");
+      end
+    end
+    check_receive_counters(1'b1);
+    check_no_page_counters();
+    check_transmit_counters();
+    check_datagram_counters();
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+    end
+    check_registers();
+  endtask
+
+  // ===========================================================================
+  // Run: review_merge
+  // ===========================================================================
+
+  // One flow merged to the 16 KB flush with two-page frames, and a flow with a gap, a
+  // CE-marked frame, a PSH frame and a FIN. Neither timeout nor page pressure can act,
+  // so the datagram sequence of each flow is exact.
+  task automatic test_review_merge();
+    tcp_flow      large_flow;
+    tcp_flow      small_flow;
+    tcp_flow      stalled[4];
+    coalescer     model;
+    frame_item    sent[$];
+    frame_item    frame;
+
+    model = new();
+    large_flow = new(2, 1, random);
+    small_flow = new(1, 2, random);
+    u_sink.capture = 1'b1;
+
+    // Transmit segments of every length modulo 32 run beside the receive cases
+    fork
+      begin
+        configure_macs();
+        segment_lengths();
+      end
+    join_none
+
+    for (int index = 0; index < 5; index++) begin
+      frame = large_flow.frame_of_length(4096, FLAG_ACK);
+      send_rx(2, frame);
+      sent.push_back(frame);
+    end
+    frame = large_flow.next_frame(100, FLAG_ACK | FLAG_FIN);
+    send_rx(2, frame);
+    sent.push_back(frame);
+
+    #200.0;
+    for (int index = 0; index < 14; index++) begin
+      case (index)
+        3: small_flow.fields.seq += 32'd1000;
+        6: small_flow.fields.tos = 8'h03;
+        7: small_flow.fields.tos = 8'h00;
+        default: ;
+      endcase
+      if (index == 10) begin
+        frame = small_flow.next_frame(300 + 17 * index, FLAG_ACK | FLAG_PSH);
+      end else if (index == 13) begin
+        frame = small_flow.next_frame(300, FLAG_ACK | FLAG_FIN);
+      end else begin
+        frame = small_flow.next_frame(300 + 17 * index, FLAG_ACK);
+      end
+      send_rx(1, frame, -1, 20);
+      sent.push_back(frame);
+    end
+    wait_drained(4000.0, "single-flow merges", 1'b1);
+
+    foreach (sent[i]) begin
+      model.push(sent[i], classify(sent[i].data));
+    end
+    compare_captured(model, "review_merge");
+    apb_expect(REG_FLUSH_SIZE, 32'(model.flush_size), "FLUSH_SIZE");
+    apb_expect(REG_FLUSH_GAP, 32'(model.flush_gap), "FLUSH_GAP");
+    apb_expect(REG_FLUSH_NONMERGE, 32'(model.flush_nonmerge), "FLUSH_NONMERGE");
+    apb_expect(REG_FLUSH_PRESSURE, 32'h0, "FLUSH_PRESSURE");
+    apb_expect(REG_FLUSH_TIMEOUT, 32'h0, "FLUSH_TIMEOUT");
+    check_datagram_counters();
+
+    // The reader stops at random points of long merged datagrams and resumes on the same banks.
+    // Pages may run out while m_axis is held, and a flow whose FIN was dropped then leaves at
+    // its timeout.
+    u_sink.capture = 1'b0;
+    rx_checker.drops_allowed = 1'b1;
+    apb_write(REG_FLOW_TIMEOUT, 32'd0);
+    u_sink.ready_percent = 30;
+    for (int port = 0; port < 4; port++) begin
+      stalled[port] = new(port, 20 + port, random);
+    end
+    for (int index = 0; index < 6; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, stalled[port].next_frame(port == 0 ? 1460 : 200 + 61 * index + port, FLAG_ACK));
+      end
+    end
+    #400.0;
+    u_sink.hold_low = 1'b1;
+    #300.0;
+    u_sink.hold_low = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, stalled[port].next_frame(33, FLAG_ACK | FLAG_FIN));
+    end
+    wait_drained(8000.0, "m_axis stalls and segment lengths");
+    u_sink.ready_percent = 100;
+    check_transmit_counters();
+    void'(rx_checker.finish());
+    check_no_page_counters();
+    check_datagram_counters();
+    check_receive_counters(1'b1);
+  endtask
+
+  // Datagrams captured at m_axis, per flow, against the coalescing model
+  function automatic void compare_captured(coalescer model, string what);
+    frame_item expected[bit [96:0]][$];
+    frame_item actual[bit [96:0]][$];
+    foreach (model.out[i]) begin
+      frame_item item;
+      bytes_t    bytes;
+      bit [96:0] key;
+      bytes = output_bytes(model.out[i]);
+      item  = new(bytes);
+      key   = {1'b0, model.out[i].infos[0].key};
+      expected[key].push_back(item);
+    end
+    foreach (u_sink.captured[i]) begin
+      bytes_t    frame_like;
+      rx_info_t  info;
+      frame_like = {};
+      for (int j = 0; j < 12; j++) begin
+        frame_like.push_back(8'h00);
+      end
+      append_range(frame_like, u_sink.captured[i].data, 0, 2);
+      append_range(frame_like, u_sink.captured[i].data, 4, u_sink.captured[i].data.size() - 4);
+      info = classify(frame_like);
+      actual[{!info.tcp, info.key}].push_back(u_sink.captured[i]);
+    end
+    foreach (expected[key]) begin
+      if (!actual.exists(key) || actual[key].size() != expected[key].size()) begin
+        fail($sformatf("%s: flow %024x gave %0d datagrams, the model %0d", what, key[95:0],
+                       actual.exists(key) ? actual[key].size() : 0, expected[key].size()));
+        continue;
+      end
+      foreach (expected[key][i]) begin
+        int difference;
+        difference = compare_datagram(actual[key][i].data, expected[key][i].data, 40);
+        if (difference >= 0) begin
+          fail($sformatf("%s: datagram %0d of flow %024x differs from the model at byte %0d (%0d vs %0d bytes)",
+                         what, i, key[95:0], difference, actual[key][i].data.size(),
+                         expected[key][i].data.size()));
+        end
+      end
+    end
+    $display("%s: %0d datagrams compared in order with the model", what, model.out.size());
+  endfunction
+
+  // ===========================================================================
+  // Run: review_pipeline
+  // ===========================================================================
+
+  // One flow over all four ports, port p starting stagger*p columns late, so that its
+  // descriptors meet the header pipeline 1 to 5 cycles apart
+  task automatic same_flow_spacing(int stagger);
+    tcp_flow   flow;
+    frame_item lists[4][$];
+    int        start[4][8];
+    int        taken[4];
+    flow = new(0, 300 + stagger, random);
+    for (int port = 0; port < 4; port++) begin
+      taken[port] = 0;
+      for (int index = 0; index < 8; index++) begin
+        start[port][index] = 5 * index + stagger * port;
+      end
+    end
+
+    // Sequence numbers follow the order in which the frames end on the lanes
+    for (int step = 0; step < 32; step++) begin
+      int best;
+      best = -1;
+      for (int port = 0; port < 4; port++) begin
+        if (taken[port] < 8 && (best < 0 || start[port][taken[port]] < start[best][taken[best]])) begin
+          best = port;
+        end
+      end
+      lists[best].push_back(flow.frame_of_length(60, FLAG_ACK));
+      taken[best]++;
+    end
+    for (int port = 0; port < 4; port++) begin
+      foreach (lists[port][index]) begin
+        send_rx(port, lists[port][index], -1, (index == 0) ? stagger * port : 0);
+      end
+    end
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    send_rx(0, flow.frame_of_length(60, FLAG_ACK | FLAG_FIN), -1, 4);
+    wait_drained(4000.0, $sformatf("same flow at a stagger of %0d columns", stagger));
+  endtask
+
+  // Four new flows in consecutive cycles, then hits on them
+  task automatic new_flows_then_hits(int round);
+    tcp_flow flows[4];
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 400 + 4 * round + port, random);
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK), -1, (round % 2 == 1) ? port : 0);
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK));
+      send_rx(port, flows[port].frame_of_length(61, FLAG_ACK));
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+  endtask
+
+  // Pairs of flows with one index and different tags, sending alternate minimum frames
+  task automatic colliding_pairs(int pairs_per_port, int rounds);
+    tcp_flow first[4][$];
+    tcp_flow second[4][$];
+    for (int port = 0; port < 4; port++) begin
+      for (int pair = 0; pair < pairs_per_port; pair++) begin
+        tcp_flow a;
+        tcp_flow b;
+        bit [7:0] index;
+        a = new(port, 500 + 2 * pair, random);
+        index = flow_index({a.fields.saddr, a.fields.daddr, a.fields.sport, a.fields.dport});
+        forever begin
+          b = new(port, 501 + 2 * pair, random);
+          if (flow_index({b.fields.saddr, b.fields.daddr, b.fields.sport, b.fields.dport}) == index &&
+              flow_tag({b.fields.saddr, b.fields.daddr, b.fields.sport, b.fields.dport}) !=
+              flow_tag({a.fields.saddr, a.fields.daddr, a.fields.sport, a.fields.dport})) begin
+            break;
+          end
+        end
+        first[port].push_back(a);
+        second[port].push_back(b);
+      end
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int pair = 0; pair < pairs_per_port; pair++) begin
+        for (int port = 0; port < 4; port++) begin
+          send_rx(port, first[port][pair].frame_of_length(60, FLAG_ACK));
+          send_rx(port, second[port][pair].frame_of_length(60, FLAG_ACK));
+        end
+      end
+    end
+    for (int pair = 0; pair < pairs_per_port; pair++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, first[port][pair].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+        send_rx(port, second[port][pair].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+      end
+    end
+    wait_drained(5000.0, "colliding pairs");
+  endtask
+
+  // One merging flow at minimum frames holds a page per frame until page pressure, so drops
+  // may occur here and are counted exactly
+  task automatic test_review_pipeline();
+    int merged_before;
+    rx_checker.drops_allowed = 1'b1;
+    merged_before = rx_checker.merged_datagrams;
+    for (int stagger = 0; stagger <= 4; stagger++) begin
+      same_flow_spacing(stagger);
+    end
+    if (rx_checker.merged_datagrams == merged_before) begin
+      fail("no frames of the flow spread over four ports were merged");
+    end
+    $display("same flow over four ports: %0d merged datagrams", rx_checker.merged_datagrams - merged_before);
+
+    for (int round = 0; round < 6; round++) begin
+      new_flows_then_hits(round);
+      while (!rx_idle()) begin
+        #10.0;
+      end
+    end
+    wait_drained(4000.0, "new flows then hits");
+
+    colliding_pairs(32, 2);
+    void'(rx_checker.finish());
+    $display("review_pipeline: frames dropped for want of a page %0d %0d %0d %0d", rx_checker.dropped[0],
+             rx_checker.dropped[1], rx_checker.dropped[2], rx_checker.dropped[3]);
+    check_no_page_counters();
+    check_datagram_counters();
+    check_receive_counters(1'b1);
+  endtask
+
+  // ===========================================================================
+  // Run: review_flows
+  // ===========================================================================
+
+  task automatic test_review_flows();
+    tcp_flow flows[$];
+    for (int index = 0; index < 300; index++) begin
+      tcp_flow flow;
+      flow = new(index % 4, 1000 + index, random);
+      flows.push_back(flow);
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (flows[index]) begin
+        send_rx(flows[index].port, flows[index].frame_of_length(60, FLAG_ACK));
+      end
+    end
+    foreach (flows[index]) begin
+      send_rx(flows[index].port, flows[index].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+    wait_drained(4000.0, "300 flows");
+    check_no_page_counters();
+    check_datagram_counters();
+    check_receive_counters(1'b1);
+    $display("300 flows: %0d datagrams, %0d merged", rx_checker.datagrams, rx_checker.merged_datagrams);
+  endtask
+
+  // ===========================================================================
+  // Run: review_lanes
+  // ===========================================================================
+
+  function automatic string skew_text();
+    string text;
+    text = "";
+    for (int port = 0; port < 4; port++) begin
+      text = {text, $sformatf(" p%0d %0d %0d %0d %0d", port, rx_streams[port].skew[0],
+                              rx_streams[port].skew[1], rx_streams[port].skew[2], rx_streams[port].skew[3])};
+    end
+    return text;
+  endfunction
+
+  // Receive resets released in mid-frame while each lane lags by 0 to 3 words
+  task automatic skewed_round(int round);
+    tcp_flow flows[4];
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 600 + 4 * round + port, random);
+      for (int index = 0; index < 45; index++) begin
+        send_rx(port, flows[port].frame_of_length(60 + (index % 3) * 4, FLAG_ACK));
+      end
+    end
+    #(60.0 + real'(random.range(0, 1000)) / 100.0);
+    $display("skew round %0d: receive resets from %0.2f ns", round, $realtime);
+    for (int port = 0; port < 4; port++) begin
+      rx_rst_n[port] = 1'b0;
+      rx_reset_asserted(port);
+      for (int lane = 0; lane < 4; lane++) begin
+        case (round)
+          0:       rx_streams[port].skew[lane] = (port == 0) ? 0 : (port == 1) ? ((lane == 0) ? 3 : 0) :
+                                                 (port == 2) ? lane : 3 - lane;
+          default: rx_streams[port].skew[lane] = random.range(0, 3);
+        endcase
+      end
+      #(real'(random.range(100, 400)) / 100.0);
+    end
+    $display("skew round %0d: lane skews %s", round, skew_text());
+    #(LANE_RESET_MIN_NS);
+    for (int port = 0; port < 4; port++) begin
+      rx_rst_n[port] = 1'b1;
+      rx_reset_released(port);
+      #(real'(random.range(0, 300)) / 100.0);
+    end
+
+    // One lane a column ahead after the next reset
+    #120.0;
+    $display("skew round %0d: second receive resets at %0.2f ns", round, $realtime);
+    for (int port = 0; port < 4; port++) begin
+      int lane;
+      rx_rst_n[port] = 1'b0;
+      rx_reset_asserted(port);
+      lane = random.range(0, 3);
+      if (rx_streams[port].skew[lane] > 0) begin
+        rx_streams[port].skew[lane]--;
+      end else begin
+        for (int other = 0; other < 4; other++) begin
+          if (other != lane && rx_streams[port].skew[other] < 3) begin
+            rx_streams[port].skew[other]++;
+          end
+        end
+      end
+    end
+    $display("skew round %0d: lane skews %s", round, skew_text());
+    #(LANE_RESET_MIN_NS + 2.0);
+    for (int port = 0; port < 4; port++) begin
+      rx_rst_n[port] = 1'b1;
+      rx_reset_released(port);
+    end
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(64, FLAG_ACK | FLAG_FIN));
+    end
+    wait_drained(1000.0, $sformatf("skew round %0d", round));
+  endtask
+
+  // Segments whose lengths cover every remainder modulo 32 bytes, all ports at full rate
+  task automatic segment_lengths();
+    packet_fields_t fields[4];
+    for (int port = 0; port < 4; port++) begin
+      apb_write(port_register(port, PORT_MSS), 32'(97 + port));
+      fields[port] = default_fields();
+      fields[port].saddr = random.next();
+      fields[port].seq   = random.next();
+    end
+    for (int remainder = 0; remainder < 38; remainder++) begin
+      for (int port = 0; port < 4; port++) begin
+        bytes_t bytes;
+        fields[port].tcp_options = (remainder % 5 == 4) ? TCP_OPTIONS_TIMESTAMP : TCP_OPTIONS_NONE;
+        bytes = tcp_datagram(fields[port], 97 + port + remainder);
+        send_datagram(port, bytes);
+      end
+    end
+    for (int waited = 0; waited < 500 && !tx_idle(); waited++) begin
+      #20.0;
+    end
+    if (!tx_idle()) begin
+      fail("segment lengths: transmit frames still expected after 10 us");
+    end
+  endtask
+
+  task automatic test_review_lanes();
+    for (int round = 0; round < 3; round++) begin
+      skewed_round(round);
+    end
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+    end
+    check_datagram_counters();
+  endtask
+
+  // ===========================================================================
+  // Run: reset_each
+  // ===========================================================================
+
+  task automatic test_reset_each();
+    int order[10];
+    configure_macs();
+    start_background(64, 500, 500, 4000);
+    for (int which = 0; which < 10; which++) begin
+      order[which] = which;
+    end
+    for (int which = 9; which > 0; which--) begin
+      int other;
+      int held;
+      other = random.range(0, which);
+      held = order[which];
+      order[which] = order[other];
+      order[other] = held;
+    end
+    #300.0;
+    for (int step = 0; step < 10; step++) begin
+      real length;
+      #(real'(random.range(150, 300)));
+      length = reset_minimum(order[step]) * (1.5 + real'(random.range(0, 100)) / 100.0);
+      $display("reset_each: %s for %0.2f ns at %0.2f ns", reset_name(order[step]), length, $realtime);
+      pulse_reset(order[step], length);
+    end
+    #300.0;
+    stop_background(4000.0);
+    void'(rx_checker.finish());
+    check_no_page_at_least();
+    check_datagram_counters();
+    check_registers();
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: reset_min
+  // ===========================================================================
+
+  task automatic test_reset_min();
+    configure_macs();
+    start_background(64, 300, 500, 3000);
+    #(200.0 + real'(random.range(0, 2000)) / 10.0);
+
+    // Each reset alone at its minimum length from a random point of the traffic
+    for (int step = 0; step < 10; step++) begin
+      int which;
+      which = random.range(0, 9);
+      #(real'(random.range(80, 200)));
+      $display("reset_min: %s alone at %0.2f ns", reset_name(which), $realtime);
+      pulse_reset(which, reset_minimum(which));
+    end
+
+    // All together, each at its own minimum, then all released at once
+    for (int variant = 0; variant < 2; variant++) begin
+      #(real'(random.range(150, 300)));
+      while (apb_busy) begin
+        #0.25;
+      end
+      #(real'(random.range(1, 997)) / 1000.0);
+      $display("reset_min: all resets together, variant %0d, at %0.2f ns", variant, $realtime);
+      for (int which = 0; which < 10; which++) begin
+        assert_reset(which);
+      end
+      if (variant == 0) begin
+        #(LANE_RESET_MIN_NS);
+        for (int which = 2; which < 10; which++) begin
+          release_reset(which);
+        end
+        #(CORE_RESET_MIN_NS - LANE_RESET_MIN_NS);
+      end else begin
+        #(CORE_RESET_MIN_NS);
+        for (int which = 2; which < 10; which++) begin
+          release_reset(which);
+        end
+      end
+      release_reset(0);
+      release_reset(1);
+      for (int port = 0; port < 4; port++) begin
+        frame_at_release(port);
+        datagram_at_release(port);
+      end
+      apb_read_at_release("all resets");
+    end
+
+    // Lane resets at each word of a frame crossing into the core and out of it
+    for (int offset = 0; offset < 8; offset++) begin
+      int   port;
+      int   started;
+      port = offset % 4;
+      #(real'(random.range(60, 120)));
+      started = rx_streams[port].frames_started;
+      while (rx_streams[port].frames_started == started) begin
+        @(negedge rx_fclk[port][0]);
+      end
+      repeat (offset) @(negedge rx_fclk[port][0]);
+      #(real'(random.range(1, 127)) / 100.0);
+      $display("reset_min: p%0d_rx_rst_n at word %0d of a frame", port, offset);
+      assert_reset(2 + port);
+      #(LANE_RESET_MIN_NS);
+      release_reset(2 + port);
+      first_access(2 + port);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      int port;
+      port = offset % 4;
+      #(real'(random.range(60, 120)));
+      while (!tx_checkers[port].decoder.in_frame) begin
+        @(posedge tx_clk[port]);
+      end
+      repeat (offset) @(posedge tx_clk[port]);
+      #(real'(random.range(1, 127)) / 100.0);
+      $display("reset_min: p%0d_tx_rst_n at word %0d of a frame", port, offset);
+      assert_reset(6 + port);
+      #(LANE_RESET_MIN_NS);
+      release_reset(6 + port);
+      first_access(6 + port);
+    end
+
+    #300.0;
+    stop_background(4000.0);
+    void'(rx_checker.finish());
+    check_no_page_at_least();
+    check_datagram_counters();
+    check_registers();
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: reset_apb
+  // ===========================================================================
+
+  // Asserts one reset at a given pclk cycle of an APB access, for its minimum length, then
+  // reads the register in the first cycle after the release.
+  task automatic apb_reset_trial(int which, int offset, bit write);
+    bit [11:0] address;
+    bit [11:0] neighbour;
+    bit [31:0] previous_value;
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    real       done_time;
+    real       assert_time;
+    bit        ready_at_assert;
+    int        port;
+
+    port      = random.range(0, 3);
+    address   = port_register(port, PORT_MSS);
+    neighbour = port_register(port, PORT_MTU);
+    previous_value    = register_value[address];
+    value     = 32'(random.range(100, 1400));
+    while (value == previous_value) begin
+      value = 32'(random.range(100, 1400));
+    end
+
+    apb_busy = 1'b1;
+    fork
+      begin
+        u_apb.transfer(write, address, value, rdata, error, aborted);
+        done_time = $realtime;
+      end
+      begin
+        @(posedge pclk);
+        #(10.0 * offset + real'(random.range(50, 950)) / 100.0);
+        assert_time = $realtime;
+        ready_at_assert = (pready === 1'b1);
+        assert_reset(which);
+        #(reset_minimum(which));
+        release_reset(which);
+      end
+    join
+    apb_busy = 1'b0;
+
+    // Outcome of the cut access. One whose pready was already high when core_rst_n came was
+    // answered before it; presetn resets the master too, so its access is abandoned.
+    if (done_time > assert_time && (which != 0 || !ready_at_assert)) begin
+      case (which)
+        0: if (aborted || error !== 1'b1) begin
+             fail($sformatf("APB access in flight at core_rst_n (cycle %0d) ended with aborted %0d pslverr %0d",
+                            offset, aborted, error));
+           end
+        1: if (!aborted) begin
+             fail($sformatf("APB access completed across presetn (cycle %0d)", offset));
+           end
+        default: if (aborted || error !== 1'b0) begin
+                   fail($sformatf("APB access failed across %s (cycle %0d)", reset_name(which), offset));
+                 end
+      endcase
+    end else if (aborted || error !== 1'b0) begin
+      fail($sformatf("APB access before %s failed", reset_name(which)));
+    end
+    if (write && !aborted && error === 1'b0 && which != 0) begin
+      register_value[address] = stored_value(address, value);
+    end
+
+    // First access after the release, then the neighbouring register
+    begin
+      bit [31:0] readback;
+      bit        read_error;
+      bit        read_aborted;
+      apb_busy = 1'b1;
+      u_apb.transfer(1'b0, address, 32'h0, readback, read_error, read_aborted);
+      if (which == 0 && !read_aborted && read_error === 1'b1 && readback === 32'h0) begin
+        refused_first_accesses++;
+        u_apb.transfer(1'b0, address, 32'h0, readback, read_error, read_aborted);
+      end
+      apb_busy = 1'b0;
+      if (read_aborted || read_error !== 1'b0) begin
+        fail($sformatf("first read after %s failed", reset_name(which)));
+      end else if (which == 1 && write && done_time > assert_time) begin
+        if (readback !== previous_value && readback !== value) begin
+          fail($sformatf("MSS reads %0d after a write cut by presetn, expected %0d or %0d", readback, previous_value, value));
+        end
+        register_value[address] = readback;
+      end else if (readback !== register_value[address]) begin
+        fail($sformatf("MSS reads %0d after %s at cycle %0d of an access, expected %0d", readback,
+                       reset_name(which), offset, register_value[address]));
+      end
+    end
+    apb_expect(neighbour, register_value[neighbour], "MTU beside the register written");
+    apply_port_config();
+  endtask
+
+  task automatic test_reset_apb();
+    real start;
+    int  cycles;
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+
+    // Length of one write in pclk cycles
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    start = $realtime;
+    u_apb.transfer(1'b1, port_register(0, PORT_MSS), 32'd1000, rdata, error, aborted);
+    apb_busy = 1'b0;
+    cycles = int'(($realtime - start) / 10.0 + 0.5);
+    register_value[port_register(0, PORT_MSS)] = 32'd1000;
+    $display("reset_apb: a write takes %0d pclk cycles", cycles);
+    if (cycles > 20) begin
+      fail("APB write takes over 20 pclk cycles");
+      cycles = 20;
+    end
+
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset <= cycles; offset++) begin
+        apb_reset_trial(which, offset, 1'b1);
+        if (which == 0) begin
+          clear_expected_counts();
+        end
+      end
+      apb_reset_trial(which, random.range(0, cycles), 1'b0);
+    end
+    for (int which = 2; which < 10; which++) begin
+      apb_reset_trial(which, random.range(0, cycles), 1'b1);
+    end
+    check_registers();
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE");
+  endtask
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  // Counter values for the log of a failing run
+  task automatic dump_counters();
+    string     line;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    line = "";
+    for (int address = 'h008; address <= 'h028; address += 4) begin
+      u_apb.transfer(1'b0, 12'(address), 32'h0, value, error, aborted);
+      line = {line, $sformatf(" %03x=%0d", address, value)};
+    end
+    $display("counters:%s", line);
+    for (int port = 0; port < 4; port++) begin
+      line = "";
+      for (int offset = PORT_RX_FRAMES; offset <= PORT_STATUS; offset += 4) begin
+        u_apb.transfer(1'b0, port_register(port, offset), 32'h0, value, error, aborted);
+        line = {line, $sformatf(" %0d", value)};
+      end
+      $display("port %0d rx_frames rx_errors rx_csum no_page tx_frames mtu_drops status:%s", port, line);
+    end
+  endtask
+
+  task automatic finish_run();
+    int total;
+    void'(rx_checker.finish());
+    u_sink.closed = 1'b1;
+    total = bench_errors + rx_checker.errors + u_sink.errors + u_source.reset_accepts + u_apb.timeouts;
+    for (int port = 0; port < 4; port++) begin
+      total += tx_checkers[port].errors;
+    end
+    if (total > 0 && !apb_busy && presetn === 1'b1 && core_rst_n === 1'b1) begin
+      dump_counters();
+    end
+    foreach (bench_messages[i]) begin
+      $display("check: %s", bench_messages[i]);
+    end
+    foreach (rx_checker.messages[i]) begin
+      $display("m_axis content: %s", rx_checker.messages[i]);
+    end
+    foreach (u_sink.messages[i]) begin
+      $display("m_axis protocol: %s", u_sink.messages[i]);
+    end
+    for (int port = 0; port < 4; port++) begin
+      foreach (tx_checkers[port].messages[i]) begin
+        $display("tx lanes: %s", tx_checkers[port].messages[i]);
+      end
+    end
+    if (u_source.reset_accepts > 0) begin
+      $display("check: s_axis_tready high in %0d cycles of core reset", u_source.reset_accepts);
+    end
+    if (u_apb.timeouts > 0) begin
+      $display("check: %0d APB accesses got no pready", u_apb.timeouts);
+    end
+    if (u_sink.partial_discarded > 0) begin
+      $display("m_axis datagrams cut by a core reset: %0d", u_sink.partial_discarded);
+    end
+    if (u_sink.late_datagrams > 0) begin
+      $display("datagrams on m_axis after the last check: %0d", u_sink.late_datagrams);
+    end
+    if (refused_first_accesses > 0) begin
+      $display("APB accesses refused with pslverr while the crossing left reset: %0d", refused_first_accesses);
+    end
+    $display("summary %s: %0.0f ns, rx frames sent %0d/%0d/%0d/%0d, m_axis datagrams %0d (%0d frames, %0d lost in resets), tx frames %0d/%0d/%0d/%0d (%0d lost in resets), s_axis datagrams %0d",
+             test_name, $realtime,
+             rx_streams[0].frames_started, rx_streams[1].frames_started, rx_streams[2].frames_started,
+             rx_streams[3].frames_started, u_sink.datagrams, rx_checker.frames_in_datagrams,
+             rx_checker.optional_lost[0] + rx_checker.optional_lost[1] + rx_checker.optional_lost[2] +
+             rx_checker.optional_lost[3],
+             tx_checkers[0].matched, tx_checkers[1].matched, tx_checkers[2].matched, tx_checkers[3].matched,
+             tx_checkers[0].lost + tx_checkers[1].lost + tx_checkers[2].lost + tx_checkers[3].lost,
+             u_source.datagrams_accepted);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d problems)", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real limit;
+    limit = 40000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
+    finish_run();
+  end
+
+  initial begin
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = plusarg_seed();
+    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    rx_checker = new();
+    for (int port = 0; port < 4; port++) begin
+      rx_streams[port]  = new(port, rx_checker);
+      tx_checkers[port] = new(port);
+      tx_checkers[port].trace = $test$plusargs("trace_tx");
+    end
+    source = new(random);
+    bench_errors = 0;
+    apb_busy     = 1'b0;
+    traffic_on   = 1'b0;
+    core_resets  = 0;
+    core_release_time = 0.0;
+    refused_first_accesses = 0;
+    reset_register_model();
+    apply_port_config();
+    clear_expected_counts();
+
+    initial_reset();
+    case (test_name)
+      "workload":        test_workload();
+      "reset_each":      test_reset_each();
+      "reset_min":       test_reset_min();
+      "reset_apb":       test_reset_apb();
+      "min_frames":      test_min_frames();
+      "errors":          test_errors();
+      "review_pipeline": test_review_pipeline();
+      "review_flows":    test_review_flows();
+      "review_lanes":    test_review_lanes();
+      "review_merge":    test_review_merge();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+
+endmodule
