@@ -28,7 +28,12 @@ arbitration and the APB registers. Ports, buses and registers are given in
 the interface document.
 
 The block is sized by ``LANE_FIFO_DEPTH``, the depth of each of the 32
-lane FIFOs of a partition. It is 8 as planned and may be 6, 8, 10 or 12.
+lane FIFOs of a partition. It may be 6, 8, 10 or 12 and is set to 8. The
+partition places 29,460 cells at depth 8 (run ``eth_port_place_3``),
+above the planned 26,000, so the smallest depth would come nearest. Depth
+6 is not used because a lane FIFO then overflows: the pointer round trip
+through two synchronizers takes about five lane words, which leaves no
+room for the deskew hold of up to three words.
 
 2 Throughput
 ============
@@ -146,7 +151,12 @@ need no data delay cells.
 ------------------
 
 Each transmit bit must change within 50 ps of the falling edge of its
-lane's ``tx_fclk``. The launch registers are clocked on the rising edge of
+lane's ``tx_fclk``. The output check therefore compares each data bit
+with the falling edge of ``tx_fclk`` that leaves on the same ``tx_clk``
+edge, a multicycle of 0 for setup and -1 for hold. This holds because the
+PCS samples each word with the rising edge of the forwarded clock that
+travels beside it, half a period after the edge that the window is
+measured against, so no other edge relation exists between the two. The launch registers are clocked on the rising edge of
 ``tx_clk``, and ``tx_fclk_<L>`` is made beside them from the same leaf net
 through one inverter cell, so its falling edge follows the rising edge of
 ``tx_clk`` by the inverter's delay. Data and forwarded clock then leave
@@ -233,6 +243,15 @@ when one address is read and written on the same edge, the state written
 in S5 is held one more cycle and forwarded from there. The protocol and
 this pipeline were model-checked before their RTL was written
 (``doc/model_checking.rst``).
+
+The model checking settled five rules that the RTL follows. Forwarding
+matches on the index alone and the youngest source wins. A descriptor
+that read the tag table never writes a tag, so a frame that finds its
+index freed by an older frame still in flight is sent as its own
+datagram. Page-pressure and timeout flushes pass S1 to S5 as operations
+on an index, with no tag access. A decision waits until the flush queue
+has room for every datagram it can make. A frame is appended only while
+the flow's payload stays within 16,384 bytes.
 
 6 Floorplan
 ===========

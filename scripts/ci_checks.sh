@@ -48,7 +48,8 @@ step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only 
 # --------------------------------------------------------------------------
 
 step unit            make unit
-step flow_place      make ci-flow THREADS="$THREADS"
+step flow_place      make ci-flow FLOW_THREADS="$THREADS"
+step partition_views make eth_port-views FLOW_THREADS="$THREADS"
 step floorplan       make check-floorplan
 step floorplan_fault make check-floorplan-fault
 
@@ -56,7 +57,8 @@ step floorplan_fault make check-floorplan-fault
 # Early sign-off of every level
 # --------------------------------------------------------------------------
 
-step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/3_place.odb --out "$out/early_eth_port"
+step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/5_global_place.odb --out "$out/early_eth_port"
+step top_synth       make ipoib_bridge-synth FLOW_THREADS="$THREADS"
 step early_top       signoff run signoff/ipoib_bridge.toml -j "$THREADS" --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
 
 echo
