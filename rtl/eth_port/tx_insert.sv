@@ -290,7 +290,11 @@ module tx_insert (
             // A frame ending in the upper half of its column gets one idle
             // column, so at least nine bytes of gap precede the next start.
             if (column_started & column_last) begin
-              state <= (remaining > 13'd7) ? INSERT_GAP : INSERT_IDLE;
+              if (remaining > 13'd7) begin
+                state <= INSERT_GAP;
+              end else begin
+                state <= INSERT_IDLE;
+              end
             end
           end
         end

@@ -169,14 +169,10 @@ module tx_staging (
   logic         pair_flush_request;
   logic         pair_flush;
 
-  typedef struct packed {
-    logic         slot;
-    logic [6:0]   word;
-    logic [255:0] data;
-  } write_t;
-
-  write_t     write_buffer [2];
-  logic [1:0] write_count;
+  logic [1:0]        write_buffer_slot;
+  logic [1:0][6:0]   write_buffer_word;
+  logic [1:0][255:0] write_buffer_data;
+  logic [1:0]        write_count;
   logic       write_space;
   logic       write_issue;
 
@@ -225,9 +221,6 @@ module tx_staging (
   end
 
   // Write buffer
-  write_t write_entry;
-
-  assign write_entry = '{pair_slot, pair_word, pair_data};
   assign write_issue = (write_count != 2'd0) & ~read_request;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -240,13 +233,27 @@ module tx_staging (
 
   always_ff @(posedge core_clk) begin
     if (write_issue) begin
-      write_buffer[0] <= (write_count == 2'd2) ? write_buffer[1] : write_entry;
-      write_buffer[1] <= write_entry;
+      if (write_count == 2'd2) begin
+        write_buffer_slot[0] <= write_buffer_slot[1];
+        write_buffer_word[0] <= write_buffer_word[1];
+        write_buffer_data[0] <= write_buffer_data[1];
+      end else begin
+        write_buffer_slot[0] <= pair_slot;
+        write_buffer_word[0] <= pair_word;
+        write_buffer_data[0] <= pair_data;
+      end
+      write_buffer_slot[1] <= pair_slot;
+      write_buffer_word[1] <= pair_word;
+      write_buffer_data[1] <= pair_data;
     end else if (pair_flush) begin
       if (write_count == 2'd0) begin
-        write_buffer[0] <= write_entry;
+        write_buffer_slot[0] <= pair_slot;
+        write_buffer_word[0] <= pair_word;
+        write_buffer_data[0] <= pair_data;
       end else begin
-        write_buffer[1] <= write_entry;
+        write_buffer_slot[1] <= pair_slot;
+        write_buffer_word[1] <= pair_word;
+        write_buffer_data[1] <= pair_data;
       end
     end
   end
@@ -254,8 +261,8 @@ module tx_staging (
   // Reads win over writes
   assign sram_ce    = read_request | (write_count != 2'd0);
   assign sram_we    = ~read_request & (write_count != 2'd0);
-  assign sram_addr  = read_request ? read_address : {write_buffer[0].slot, write_buffer[0].word};
-  assign sram_wdata = write_buffer[0].data;
+  assign sram_addr  = read_request ? read_address : {write_buffer_slot[0], write_buffer_word[0]};
+  assign sram_wdata = write_buffer_data[0];
 
   // ===========================================================================
   // Slot states
@@ -265,8 +272,8 @@ module tx_staging (
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_pending
     assign slot_pending[slot] = (pair_valid & (pair_slot == slot))
-                              | ((write_count != 2'd0) & (write_buffer[0].slot == slot))
-                              | ((write_count == 2'd2) & (write_buffer[1].slot == slot));
+                              | ((write_count != 2'd0) & (write_buffer_slot[0] == 1'(slot)))
+                              | ((write_count == 2'd2) & (write_buffer_slot[1] == 1'(slot)));
   end
 
   assign frame_slot   = read_slot;
@@ -325,13 +332,11 @@ module tx_staging (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take_header) begin
-      for (int beat = 0; beat < 6; beat++) begin
-        for (int byte_index = 0; byte_index < 16; byte_index++) begin
-          if ((head.index == 8'(beat)) & head.keep[byte_index]) begin
-            header_data[beat][8*byte_index +: 8] <= head.data[8*byte_index +: 8];
-          end
+  for (genvar beat = 0; beat < 6; beat++) begin : g_header_beat
+    for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_header_byte
+      always_ff @(posedge core_clk) begin
+        if (take_header & (head.index == 8'(beat)) & head.keep[byte_index]) begin
+          header_data[beat][8*byte_index +: 8] <= head.data[8*byte_index +: 8];
         end
       end
     end

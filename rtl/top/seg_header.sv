@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // seg_header.sv
-// Header capture and per-segment header rewrite
+// Captured headers and the shared segment header former
 // ---------------------------------------------------------------------------
 
 module seg_header (
@@ -13,41 +13,32 @@ module seg_header (
   input  logic [1:0]          capture_port,
   input  logic [511:0]        capture_data,
   input  logic                decode_valid,
+  input  logic [1:0]          decode_port,
   input  logic                decode_tcp,
   input  logic [6:0]          decode_header_length,
   input  logic [5:0]          decode_ip_length,
   input  logic [15:0]         decode_id,
   input  logic [31:0]         decode_seq,
+  input  logic [7:0]          decode_offset_byte,
   input  logic [7:0]          decode_flags,
 
-  // Segment starts and closes
-  input  logic                prepare_valid,
-  input  logic [1:0]          prepare_port,
-  input  logic [11:0]         prepare_length,
-  input  logic                prepare_first,
-  input  logic                prepare_last,
-  input  logic                close_issue,
-  input  logic [1:0]          close_port,
-  output logic [3:0]          header_busy,
+  // Closed segments waiting at each port
+  input  logic [3:0]          segment_waiting,
+  input  logic [3:0]          header_request,
+  input  logic [3:0][15:0]    segment_sum,
+  input  logic [3:0]          segment_summed,
+  input  logic [3:0][11:0]    segment_length,
+  input  logic [3:0]          segment_first,
+  input  logic [3:0]          segment_last,
 
-  // Payload sums
-  input  logic                sum_valid,
-  input  logic [1:0]          sum_port,
-  input  logic [15:0]         sum_value,
-  input  logic                sum_close,
-  input  logic                sum_abort,
-  input  logic [11:0]         sum_segment_length,
-  input  logic                sum_first,
-  input  logic                sum_last,
-
-  // Headers to the port sequencers
-  output logic [3:0]          header_ready,
-  output logic [3:0]          header_skip,
-  output logic [3:0][6:0]     header_end,
-  output logic [3:0][11:0]    frame_length,
-  input  logic [3:0][2:0]     header_beat,
-  output logic [3:0][127:0]   header_data,
-  input  logic [3:0]          header_done
+  // Header beats to the port that holds the grant
+  output logic [3:0]          header_grant,
+  output logic [127:0]        header_data,
+  output logic [15:0]         header_keep,
+  output logic [2:0]          header_beat,
+  output logic                header_final,
+  output logic [11:0]         header_frame_length,
+  input  logic [3:0]          header_taken
 );
 
   localparam logic [7:0] FLAG_FIN = 8'h01;
@@ -60,60 +51,19 @@ module seg_header (
     return total[15:0] + {15'd0, total[16]};
   endfunction
 
-  function automatic logic [15:0] fold(input logic [21:0] value);
+  function automatic logic [15:0] fold(input logic [23:0] value);
     logic [16:0] once;
-    once = {1'b0, value[15:0]} + {11'd0, value[21:16]};
+    once = {1'b0, value[15:0]} + {9'd0, value[23:16]};
     return once[15:0] + {15'd0, once[16]};
   endfunction
 
-  // ===========================================================================
-  // Header images
-  // ===========================================================================
-
-  // Frame bytes 12 to 95 of each port in frame order. The EtherType comes
-  // from datagram bytes 0 and 1, and from frame byte 14 on, frame byte f is
-  // datagram byte f - 10.
-  logic [3:0][95:12][7:0] image;
-  logic [3:0]             port_tcp;
-  logic [3:0][6:0]        port_header_length;
-  logic [3:0][5:0]        port_ip_length;
-  logic [3:0][15:0]       port_id;
-  logic [3:0][31:0]       port_seq;
-  logic [3:0][7:0]        port_flags;
-
-  logic                   builder_write;
-  logic [1:0]             builder_port;
-  logic [2:0]             builder_beat;
-  logic [15:0][7:0]       builder_bytes;
-
-  always_ff @(posedge core_clk) begin
-    if (capture_first) begin
-      image[capture_port][12] <= capture_data[7:0];
-      image[capture_port][13] <= capture_data[15:8];
-      for (int frame_byte = 14; frame_byte < 74; frame_byte++) begin
-        image[capture_port][frame_byte] <= capture_data[8*(frame_byte - 10) +: 8];
-      end
-    end
-    if (capture_second) begin
-      for (int frame_byte = 74; frame_byte < 96; frame_byte++) begin
-        image[capture_port][frame_byte] <= capture_data[8*(frame_byte - 74) +: 8];
-      end
-    end
-    if (builder_write) begin
-      for (int byte_index = 0; byte_index < 16; byte_index++) begin
-        if (16*int'(builder_beat) + byte_index >= 12) begin
-          image[builder_port][16*int'(builder_beat) + byte_index] <= builder_bytes[byte_index];
-        end
-      end
-    end
-  end
-
-  function automatic logic [15:0][7:0] image_beat(input logic [95:12][7:0] source, input logic [2:0] beat);
+  // Frame bytes 16*beat to 16*beat+15 of a captured header
+  function automatic logic [15:0][7:0] image_beat(input logic [93:12][7:0] source, input logic [2:0] beat);
     logic [15:0][7:0] bytes;
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
       bytes[byte_index] = 8'h00;
       for (int candidate = 0; candidate < 6; candidate++) begin
-        if ((beat == 3'(candidate)) & (16*candidate + byte_index >= 12)) begin
+        if ((beat == 3'(candidate)) & (16*candidate + byte_index >= 12) & (16*candidate + byte_index <= 93)) begin
           bytes[byte_index] = source[16*candidate + byte_index];
         end
       end
@@ -121,410 +71,472 @@ module seg_header (
     return bytes;
   endfunction
 
-  for (genvar port = 0; port < 4; port++) begin : g_header_data
-    assign header_data[port] = image_beat(image[port], header_beat[port]);
-  end
-
   // ===========================================================================
-  // Payload sum per segment
+  // Captured headers
   // ===========================================================================
 
-  logic [3:0][15:0] payload_sum;
-  logic [3:0]       request;
-  logic [3:0][11:0] request_length;
-  logic [3:0]       request_first;
-  logic [3:0]       request_last;
-  logic [3:0]       request_abort;
-  logic [3:0][15:0] request_sum;
-  logic [15:0]      sum_total;
-  logic             builder_done;
-  logic [1:0]       done_port;
+  // Frame bytes 12 to 93 of each port. The EtherType comes from datagram
+  // bytes 0 and 1, and from frame byte 14 on, frame byte f is datagram byte
+  // f - 10, so every byte has a single source.
+  logic [3:0][93:12][7:0] image;
 
-  assign sum_total = add_ones(payload_sum[sum_port], sum_value);
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      payload_sum    <= '0;
-      request        <= '0;
-      request_length <= '0;
-      request_first  <= '0;
-      request_last   <= '0;
-      request_abort  <= '0;
-      request_sum    <= '0;
-    end else begin
-      if (builder_done) begin
-        request[done_port] <= 1'b0;
-      end
-      if (decode_valid) begin
-        payload_sum[capture_port] <= '0;
-      end
-      if (sum_valid) begin
-        if (sum_close) begin
-          payload_sum[sum_port]    <= '0;
-          request[sum_port]        <= 1'b1;
-          request_length[sum_port] <= sum_segment_length;
-          request_first[sum_port]  <= sum_first;
-          request_last[sum_port]   <= sum_last;
-          request_abort[sum_port]  <= sum_abort;
-          request_sum[sum_port]    <= sum_total;
-        end else begin
-          payload_sum[sum_port] <= sum_total;
+  for (genvar port = 0; port < 4; port++) begin : g_image
+    for (genvar frame_byte = 12; frame_byte < 94; frame_byte++) begin : g_byte
+      if (frame_byte < 14) begin : g_ethertype
+        always_ff @(posedge core_clk) begin
+          if (capture_first & (capture_port == 2'(port))) begin
+            image[port][frame_byte] <= capture_data[8*(frame_byte - 12) +: 8];
+          end
+        end
+      end else if (frame_byte < 74) begin : g_first
+        always_ff @(posedge core_clk) begin
+          if (capture_first & (capture_port == 2'(port))) begin
+            image[port][frame_byte] <= capture_data[8*(frame_byte - 10) +: 8];
+          end
+        end
+      end else begin : g_second
+        always_ff @(posedge core_clk) begin
+          if (capture_second & (capture_port == 2'(port))) begin
+            image[port][frame_byte] <= capture_data[8*(frame_byte - 74) +: 8];
+          end
         end
       end
     end
   end
 
   // ===========================================================================
-  // Builder
+  // Datagram fields
   // ===========================================================================
 
-  // A segment's header is prepared from the predicted length as soon as its
-  // first payload leaves, so at the close only the TCP checksum is left to
-  // finish. A close that does not match the prediction is built in full.
+  logic [3:0]       field_tcp;
+  logic [3:0][6:0]  field_header_length;
+  logic [3:0][5:0]  field_ip_length;
+  logic [3:0][15:0] field_id;
+  logic [3:0][31:0] field_seq;
+  logic [3:0][7:0]  field_offset_byte;
+  logic [3:0][7:0]  field_flags;
+  logic [3:0]       base_valid;
+  logic [3:0]       base_ready;
+  logic [3:0][20:0] ip_base;
+  logic [3:0][20:0] tcp_base;
+
+  // ===========================================================================
+  // Former
+  // ===========================================================================
+
   typedef enum logic [2:0] {
-    BUILD_IDLE,
-    BUILD_SUM,
-    BUILD_WAIT,
-    BUILD_FOLD,
-    BUILD_WRITE,
-    BUILD_QUICK
-  } build_state_t;
+    FORMER_IDLE,
+    FORMER_BASE,
+    FORMER_DRAIN,
+    FORMER_SELECT,
+    FORMER_SUM,
+    FORMER_FOLD,
+    FORMER_EMIT
+  } former_state_t;
 
-  build_state_t     state;
-  logic             job_prepare;
-  logic [2:0]       beat_last;
-  logic [15:0]      total_length;
-  logic [15:0]      tcp_length;
-  logic [7:0]       flags;
-  logic [15:0]      ip_checksum;
-  logic [15:0]      tcp_checksum;
-  logic [21:0]      ip_accumulator;
-  logic [21:0]      tcp_accumulator;
-  logic [6:0]       header_length;
-  logic [5:0]       ip_length;
+  former_state_t state;
+  logic [1:0]    former_port;
+  logic [2:0]    former_beat;
+  logic          drain_count;
+  logic [1:0]    last_port;
 
-  logic [3:0]       prepare_request;
-  logic [3:0][11:0] request_prediction;
-  logic [3:0]       request_prediction_first;
-  logic [3:0]       request_prediction_last;
-  logic [3:0]       prepared;
-  logic [3:0][11:0] predicted_length;
-  logic [3:0]       predicted_first;
-  logic [3:0]       predicted_last;
-  logic [3:0][15:0] partial_sum;
-
-  // Job selection, closes first
-  logic       finish_found;
-  logic [1:0] finish_port;
+  // Ports at their header go first, then the preparation of the oldest
+  // closed segment of a port, each in round robin. The constant part of
+  // the checksums is summed as soon as the header has been captured.
+  logic [3:0] prepared;
+  logic [3:0] sum_settled;
+  logic [3:0] emit_request;
+  logic [3:0] prepare_request;
+  logic       emit_found;
+  logic [1:0] emit_port;
   logic       prepare_found;
-  logic [1:0] prepare_pick;
-  logic       next_immediate;
-  logic       next_quick;
-  logic [1:0] next_port;
-  logic       next_found;
+  logic [1:0] prepare_port;
+
+  assign emit_request    = header_request & prepared & segment_summed & sum_settled;
+  assign prepare_request = (segment_waiting & ~prepared & (~field_tcp | base_valid | base_ready))
+                         | (field_tcp & base_ready & ~base_valid);
 
   always_comb begin
-    finish_found  = 1'b0;
-    finish_port   = '0;
+    emit_found    = 1'b0;
+    emit_port     = '0;
     prepare_found = 1'b0;
-    prepare_pick  = '0;
-    for (int port = 3; port >= 0; port--) begin
-      if (request[port] & ~header_ready[port]) begin
-        finish_found = 1'b1;
-        finish_port  = 2'(port);
+    prepare_port  = '0;
+    for (int step = 4; step >= 1; step--) begin
+      if (emit_request[2'(last_port + 2'(step))]) begin
+        emit_found = 1'b1;
+        emit_port  = 2'(last_port + 2'(step));
       end
-      if (prepare_request[port] & ~header_busy[port] & ~request[port] & port_tcp[port]) begin
+      if (prepare_request[2'(last_port + 2'(step))]) begin
         prepare_found = 1'b1;
-        prepare_pick  = 2'(port);
+        prepare_port  = 2'(last_port + 2'(step));
       end
     end
-    next_found     = finish_found | prepare_found;
-    next_port      = finish_found ? finish_port : prepare_pick;
-    next_immediate = finish_found & (~port_tcp[finish_port] | request_abort[finish_port]);
-    next_quick     = finish_found & prepared[finish_port]
-                   & (request_length[finish_port] == predicted_length[finish_port])
-                   & (request_first[finish_port] == predicted_first[finish_port])
-                   & (request_last[finish_port] == predicted_last[finish_port]);
   end
 
-  assign done_port     = (state == BUILD_IDLE) ? finish_port : builder_port;
-  assign header_length = port_header_length[builder_port];
-  assign ip_length     = port_ip_length[builder_port];
+  logic [93:12][7:0] former_image;
+  logic [15:0][7:0]  selected;
+  logic [6:0]        port_header_length;
+  logic [5:0]        port_ip_length;
+  logic [6:0]        tcp_start;
 
-  // Field substitution of one header beat
-  logic [15:0][7:0] source_bytes;
-  logic [15:0]      ip_word_mask;
-  logic [15:0]      tcp_word_mask;
+  assign former_image       = image[former_port];
+  assign selected           = image_beat(former_image, former_beat);
+  assign port_header_length = field_header_length[former_port];
+  assign port_ip_length     = field_ip_length[former_port];
+  assign tcp_start          = 7'd14 + {1'b0, port_ip_length};
 
-  assign source_bytes = image_beat(image[builder_port], builder_beat);
+  // ===========================================================================
+  // Constant part of the checksums
+  // ===========================================================================
+
+  // Once per datagram the captured header is summed, less the fields that
+  // change per segment: total length, identification and checksum of the
+  // IP header, and sequence, offset and flags word and checksum of TCP. The
+  // addresses of the pseudo-header join the TCP sum.
+  logic [7:0]        ip_word;
+  logic [7:0]        tcp_word;
+  logic [15:0][7:0]  base_bytes;
+  logic [7:0]        base_ip_word;
+  logic [7:0]        base_tcp_word;
+  logic              base_bytes_valid;
+  logic [18:0]       ip_part;
+  logic [18:0]       tcp_part;
+  logic              part_valid;
+  logic [18:0]       ip_beat_sum;
+  logic [18:0]       tcp_beat_sum;
+
+  always_comb begin
+    logic [7:0] frame_byte;
+    for (int word = 0; word < 8; word++) begin
+      frame_byte     = {1'b0, former_beat, 4'd0} + 8'(2*word);
+      ip_word[word]  = (frame_byte >= 8'd14) & (frame_byte < 8'd14 + {2'd0, port_ip_length})
+                     & (frame_byte != 8'd16) & (frame_byte != 8'd18) & (frame_byte != 8'd24);
+      tcp_word[word] = ((frame_byte >= {1'b0, tcp_start}) & (frame_byte < 8'd14 + {1'b0, port_header_length})
+                        & (frame_byte != {1'b0, tcp_start} + 8'd4) & (frame_byte != {1'b0, tcp_start} + 8'd6)
+                        & (frame_byte != {1'b0, tcp_start} + 8'd12) & (frame_byte != {1'b0, tcp_start} + 8'd16))
+                     | ((frame_byte >= 8'd26) & (frame_byte < 8'd34));
+    end
+  end
+
+  // Masked words first, so that the eight-word sums map to adder trees
+  logic [7:0][15:0] ip_terms;
+  logic [7:0][15:0] tcp_terms;
+
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      ip_terms[word]  = base_ip_word[word] ? {base_bytes[2*word], base_bytes[2*word + 1]} : 16'h0000;
+      tcp_terms[word] = base_tcp_word[word] ? {base_bytes[2*word], base_bytes[2*word + 1]} : 16'h0000;
+    end
+  end
+
+  assign ip_beat_sum  = 19'(ip_terms[0]) + 19'(ip_terms[1]) + 19'(ip_terms[2]) + 19'(ip_terms[3])
+                      + 19'(ip_terms[4]) + 19'(ip_terms[5]) + 19'(ip_terms[6]) + 19'(ip_terms[7]);
+  assign tcp_beat_sum = 19'(tcp_terms[0]) + 19'(tcp_terms[1]) + 19'(tcp_terms[2]) + 19'(tcp_terms[3])
+                      + 19'(tcp_terms[4]) + 19'(tcp_terms[5]) + 19'(tcp_terms[6]) + 19'(tcp_terms[7]);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      base_bytes_valid <= 1'b0;
+      part_valid       <= 1'b0;
+    end else begin
+      base_bytes_valid <= state == FORMER_BASE;
+      part_valid       <= base_bytes_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    base_bytes    <= selected;
+    base_ip_word  <= ip_word;
+    base_tcp_word <= tcp_word;
+    ip_part       <= ip_beat_sum;
+    tcp_part      <= tcp_beat_sum;
+  end
+
+  // ===========================================================================
+  // Segment fields and checksums
+  // ===========================================================================
+
+  logic [15:0] total_length;
+  logic [15:0] tcp_length;
+  logic [7:0]  segment_flags;
+  logic [15:0] flags_word;
+  logic [31:0] port_seq;
+  logic [15:0] port_id;
+  logic [11:0] port_segment_length;
+
+  assign port_seq            = field_seq[former_port];
+  assign port_id             = field_id[former_port];
+  assign port_segment_length = segment_length[former_port];
+  assign total_length        = {9'd0, port_header_length} + {4'd0, port_segment_length};
+  assign tcp_length          = total_length - {10'd0, port_ip_length};
+  assign segment_flags       = field_flags[former_port]
+                             & ~(segment_last[former_port] ? 8'h00 : (FLAG_FIN | FLAG_PSH))
+                             & ~(segment_first[former_port] ? 8'h00 : FLAG_CWR);
+  assign flags_word          = {field_offset_byte[former_port], segment_flags};
+
+  logic [22:0]      ip_total;
+  logic [23:0]      tcp_total;
+  logic [3:0][15:0] ip_checksum;
+  logic [3:0][15:0] tcp_checksum;
+  logic [6:0]       header_end;
+  logic [2:0]       last_beat;
+
+  assign header_end          = 7'd14 + port_header_length;
+  assign last_beat           = 3'((7'd13 + port_header_length) >> 4);
+  assign header_frame_length = 12'd14 + {5'd0, port_header_length} + port_segment_length;
+
+  // The terms of the port are registered one cycle ahead of the sums
+  logic [20:0] term_ip_base;
+  logic [20:0] term_tcp_base;
+  logic [15:0] term_total_length;
+  logic [15:0] term_tcp_length;
+  logic [15:0] term_id;
+  logic [31:0] term_seq;
+  logic [15:0] term_flags_word;
+
+  always_ff @(posedge core_clk) begin
+    if (state == FORMER_SELECT) begin
+      term_ip_base      <= ip_base[former_port];
+      term_tcp_base     <= tcp_base[former_port];
+      term_total_length <= total_length;
+      term_tcp_length   <= tcp_length;
+      term_id           <= port_id;
+      term_seq          <= port_seq;
+      term_flags_word   <= flags_word;
+    end
+    if (state == FORMER_SUM) begin
+      ip_total  <= 23'(term_ip_base) + 23'(term_total_length) + 23'(term_id);
+      tcp_total <= 24'(term_tcp_base) + 24'(term_tcp_length) + 24'(term_seq[31:16])
+                 + 24'(term_seq[15:0]) + 24'(term_flags_word);
+    end
+  end
+
+  // The TCP checksum is prepared without the payload, whose sum may still
+  // be on its way, and is finished in a register of its own.
+  logic [3:0][15:0] tcp_partial;
+
+  for (genvar port = 0; port < 4; port++) begin : g_checksum
+    always_ff @(posedge core_clk) begin
+      if ((state == FORMER_FOLD) & (former_port == 2'(port))) begin
+        ip_checksum[port] <= ~fold({1'b0, ip_total});
+        tcp_partial[port] <= fold(tcp_total);
+      end
+      tcp_checksum[port] <= ~add_ones(tcp_partial[port], segment_sum[port]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_settled <= '0;
+    end else begin
+      sum_settled <= segment_summed;
+    end
+  end
+
+  // ===========================================================================
+  // Header beats
+  // ===========================================================================
+
+  logic        former_tcp;
+  logic [15:0] port_ip_checksum;
+  logic [15:0] port_tcp_checksum;
+
+  assign former_tcp        = field_tcp[former_port];
+  assign port_ip_checksum  = ip_checksum[former_port];
+  assign port_tcp_checksum = tcp_checksum[former_port];
+
+  assign header_beat  = former_beat;
+  assign header_final = former_beat == last_beat;
 
   always_comb begin
     logic [7:0] frame_byte;
     logic [7:0] tcp_offset;
-    builder_bytes = source_bytes;
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      frame_byte = {1'b0, builder_beat, 4'd0} + 8'(byte_index);
-      tcp_offset = frame_byte - 8'd14 - {2'd0, ip_length};
-      if (state != BUILD_QUICK) begin
+      frame_byte = {1'b0, former_beat, 4'd0} + 8'(byte_index);
+      tcp_offset = frame_byte - {1'b0, tcp_start};
+      header_data[8*byte_index +: 8] = selected[byte_index];
+      if (former_tcp) begin
         case (frame_byte)
-          8'd16:   builder_bytes[byte_index] = total_length[15:8];
-          8'd17:   builder_bytes[byte_index] = total_length[7:0];
-          8'd18:   builder_bytes[byte_index] = port_id[builder_port][15:8];
-          8'd19:   builder_bytes[byte_index] = port_id[builder_port][7:0];
-          8'd24:   builder_bytes[byte_index] = ip_checksum[15:8];
-          8'd25:   builder_bytes[byte_index] = ip_checksum[7:0];
+          8'd16:   header_data[8*byte_index +: 8] = total_length[15:8];
+          8'd17:   header_data[8*byte_index +: 8] = total_length[7:0];
+          8'd18:   header_data[8*byte_index +: 8] = port_id[15:8];
+          8'd19:   header_data[8*byte_index +: 8] = port_id[7:0];
+          8'd24:   header_data[8*byte_index +: 8] = port_ip_checksum[15:8];
+          8'd25:   header_data[8*byte_index +: 8] = port_ip_checksum[7:0];
           default: ;
         endcase
         case (tcp_offset)
-          8'd4:    builder_bytes[byte_index] = port_seq[builder_port][31:24];
-          8'd5:    builder_bytes[byte_index] = port_seq[builder_port][23:16];
-          8'd6:    builder_bytes[byte_index] = port_seq[builder_port][15:8];
-          8'd7:    builder_bytes[byte_index] = port_seq[builder_port][7:0];
-          8'd13:   builder_bytes[byte_index] = flags;
+          8'd4:    header_data[8*byte_index +: 8] = port_seq[31:24];
+          8'd5:    header_data[8*byte_index +: 8] = port_seq[23:16];
+          8'd6:    header_data[8*byte_index +: 8] = port_seq[15:8];
+          8'd7:    header_data[8*byte_index +: 8] = port_seq[7:0];
+          8'd13:   header_data[8*byte_index +: 8] = segment_flags;
+          8'd16:   header_data[8*byte_index +: 8] = port_tcp_checksum[15:8];
+          8'd17:   header_data[8*byte_index +: 8] = port_tcp_checksum[7:0];
           default: ;
         endcase
       end
-      case (tcp_offset)
-        8'd16:   builder_bytes[byte_index] = tcp_checksum[15:8];
-        8'd17:   builder_bytes[byte_index] = tcp_checksum[7:0];
-        default: ;
-      endcase
-      ip_word_mask[byte_index]  = (frame_byte >= 8'd14) & (frame_byte < 8'd14 + {2'd0, ip_length});
-      tcp_word_mask[byte_index] = ((frame_byte >= 8'd14 + {2'd0, ip_length}) & (frame_byte < 8'd14 + {1'b0, header_length}))
-                                | ((frame_byte >= 8'd26) & (frame_byte < 8'd34));
+      header_keep[byte_index] = (frame_byte >= 8'd12) & (frame_byte < {1'b0, header_end});
     end
   end
 
-  // Word sums of the substituted beat, one cycle behind the write
-  logic [15:0][7:0] summed_bytes;
-  logic [15:0]      summed_ip_mask;
-  logic [15:0]      summed_tcp_mask;
-  logic             summed_valid;
-  logic [18:0]      ip_beat_sum;
-  logic [18:0]      tcp_beat_sum;
-
-  always_comb begin
-    ip_beat_sum  = '0;
-    tcp_beat_sum = '0;
-    for (int word = 0; word < 8; word++) begin
-      if (summed_ip_mask[2*word]) begin
-        ip_beat_sum = ip_beat_sum + {3'd0, summed_bytes[2*word], summed_bytes[2*word + 1]};
-      end
-      if (summed_tcp_mask[2*word]) begin
-        tcp_beat_sum = tcp_beat_sum + {3'd0, summed_bytes[2*word], summed_bytes[2*word + 1]};
-      end
-    end
+  for (genvar port = 0; port < 4; port++) begin : g_grant
+    assign header_grant[port] = (state == FORMER_EMIT) & (former_port == 2'(port));
   end
 
-  logic build_last_write;
-  logic prepare_done;
-  logic prepare_yield;
+  logic former_done;
 
-  // A close waiting behind a preparation takes the builder at once, and the
-  // preparation starts again later unless its own segment has closed.
-  assign prepare_yield = job_prepare & finish_found & (state != BUILD_IDLE) & (state != BUILD_QUICK)
-                       & ~build_last_write;
+  assign former_done = (state == FORMER_EMIT) & header_taken[former_port] & header_final;
 
-  assign build_last_write = (state == BUILD_WRITE) & (builder_beat == beat_last);
-  assign builder_write    = (state == BUILD_SUM) | (state == BUILD_WRITE) | (state == BUILD_QUICK);
-  assign prepare_done     = build_last_write & job_prepare;
-  assign builder_done     = (build_last_write & ~job_prepare)
-                          | (state == BUILD_QUICK)
-                          | ((state == BUILD_IDLE) & next_immediate);
-
-  logic [15:0] tcp_fixed;
-  logic [15:0] tcp_partial;
-
-  assign tcp_fixed   = add_ones(16'd6, tcp_length);
-  assign tcp_partial = add_ones(fold(tcp_accumulator), tcp_fixed);
+  // ===========================================================================
+  // Former sequence
+  // ===========================================================================
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state           <= BUILD_IDLE;
-      job_prepare     <= 1'b0;
-      builder_port    <= '0;
-      builder_beat    <= '0;
-      beat_last       <= '0;
-      total_length    <= '0;
-      tcp_length      <= '0;
-      flags           <= '0;
-      ip_checksum     <= '0;
-      tcp_checksum    <= '0;
-      ip_accumulator  <= '0;
-      tcp_accumulator <= '0;
-      summed_valid    <= 1'b0;
-      summed_bytes    <= '0;
-      summed_ip_mask  <= '0;
-      summed_tcp_mask <= '0;
+      state       <= FORMER_IDLE;
+      former_port <= '0;
+      former_beat <= '0;
+      drain_count <= 1'b0;
+      last_port   <= 2'd3;
     end else begin
-      summed_valid    <= state == BUILD_SUM;
-      summed_bytes    <= builder_bytes;
-      summed_ip_mask  <= ip_word_mask;
-      summed_tcp_mask <= tcp_word_mask;
-      if (summed_valid) begin
-        ip_accumulator  <= ip_accumulator + {3'd0, ip_beat_sum};
-        tcp_accumulator <= tcp_accumulator + {3'd0, tcp_beat_sum};
-      end
-
       case (state)
-        BUILD_IDLE: begin
-          builder_beat <= '0;
-          if (next_found & ~next_immediate) begin
-            builder_port    <= next_port;
-            job_prepare     <= ~finish_found;
-            beat_last       <= 3'((7'd13 + port_header_length[next_port]) >> 4);
-            ip_checksum     <= '0;
-            tcp_checksum    <= '0;
-            ip_accumulator  <= '0;
-            tcp_accumulator <= '0;
-            if (finish_found) begin
-              total_length <= {9'd0, port_header_length[next_port]} + {4'd0, request_length[next_port]};
-              tcp_length   <= {9'd0, port_header_length[next_port]} - {10'd0, port_ip_length[next_port]}
-                            + {4'd0, request_length[next_port]};
-              flags        <= port_flags[next_port]
-                            & ~(request_last[next_port] ? 8'h00 : (FLAG_FIN | FLAG_PSH))
-                            & ~(request_first[next_port] ? 8'h00 : FLAG_CWR);
+        FORMER_IDLE: begin
+          former_beat <= '0;
+          if (emit_found) begin
+            former_port <= emit_port;
+            last_port   <= emit_port;
+            state       <= FORMER_EMIT;
+          end else if (prepare_found) begin
+            former_port <= prepare_port;
+            last_port   <= prepare_port;
+            if (field_tcp[prepare_port] & ~base_valid[prepare_port]) begin
+              state <= FORMER_BASE;
             end else begin
-              total_length <= {9'd0, port_header_length[next_port]} + {4'd0, request_prediction[next_port]};
-              tcp_length   <= {9'd0, port_header_length[next_port]} - {10'd0, port_ip_length[next_port]}
-                            + {4'd0, request_prediction[next_port]};
-              flags        <= port_flags[next_port]
-                            & ~(request_prediction_last[next_port] ? 8'h00 : (FLAG_FIN | FLAG_PSH))
-                            & ~(request_prediction_first[next_port] ? 8'h00 : FLAG_CWR);
-            end
-            if (next_quick) begin
-              builder_beat <= 3'((7'd30 + {1'b0, port_ip_length[next_port]}) >> 4);
-              tcp_checksum <= ~add_ones(partial_sum[next_port], request_sum[next_port]);
-              state        <= BUILD_QUICK;
-            end else begin
-              state <= BUILD_SUM;
+              state <= FORMER_SELECT;
             end
           end
         end
 
-        BUILD_SUM: begin
-          if (prepare_yield) begin
-            state <= BUILD_IDLE;
-          end else if (builder_beat == beat_last) begin
-            state <= BUILD_WAIT;
+        FORMER_BASE: begin
+          if (former_beat == 3'd5) begin
+            former_beat <= '0;
+            drain_count <= 1'b0;
+            state       <= FORMER_DRAIN;
           end else begin
-            builder_beat <= builder_beat + 3'd1;
+            former_beat <= former_beat + 3'd1;
           end
         end
 
-        BUILD_WAIT: begin
-          state <= prepare_yield ? BUILD_IDLE : BUILD_FOLD;
-        end
-
-        BUILD_FOLD: begin
-          if (prepare_yield) begin
-            state <= BUILD_IDLE;
-          end else begin
-            state <= BUILD_WRITE;
+        FORMER_DRAIN: begin
+          drain_count <= 1'b1;
+          if (drain_count) begin
+            if (segment_waiting[former_port] & ~prepared[former_port]) begin
+              state <= FORMER_SELECT;
+            end else begin
+              state <= FORMER_IDLE;
+            end
           end
-          ip_checksum  <= ~fold(ip_accumulator);
-          tcp_checksum <= job_prepare ? 16'h0000 : ~add_ones(tcp_partial, request_sum[builder_port]);
-          builder_beat <= '0;
         end
 
-        BUILD_WRITE: begin
-          if (prepare_yield | (builder_beat == beat_last)) begin
-            state <= BUILD_IDLE;
+        FORMER_SELECT: begin
+          state <= FORMER_SUM;
+        end
+
+        FORMER_SUM: begin
+          state <= FORMER_FOLD;
+        end
+
+        // A port already waiting at its header is served at once. Its TCP
+        // checksum is finished before beat 3, the first that carries it.
+        FORMER_FOLD: begin
+          former_beat <= '0;
+          if (header_request[former_port] & segment_summed[former_port]) begin
+            state <= FORMER_EMIT;
           end else begin
-            builder_beat <= builder_beat + 3'd1;
+            state <= FORMER_IDLE;
           end
         end
 
         default: begin
-          state <= BUILD_IDLE;
+          if (former_done) begin
+            state <= FORMER_IDLE;
+          end else if (header_taken[former_port]) begin
+            former_beat <= former_beat + 3'd1;
+          end
         end
       endcase
     end
   end
 
   // ===========================================================================
-  // Per-port fields and handshakes
+  // Per-port field updates
   // ===========================================================================
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      port_tcp           <= '0;
-      port_header_length <= '0;
-      port_ip_length     <= '0;
-      port_id            <= '0;
-      port_seq           <= '0;
-      port_flags         <= '0;
-      header_busy        <= '0;
-      header_ready       <= '0;
-      header_skip        <= '0;
-      header_end         <= '0;
-      frame_length       <= '0;
-      prepare_request    <= '0;
-      request_prediction       <= '0;
-      request_prediction_first <= '0;
-      request_prediction_last  <= '0;
-      prepared           <= '0;
-      predicted_length   <= '0;
-      predicted_first    <= '0;
-      predicted_last     <= '0;
-      partial_sum        <= '0;
+      prepared <= '0;
     end else begin
-      if (decode_valid) begin
-        port_tcp[capture_port]           <= decode_tcp;
-        port_header_length[capture_port] <= decode_header_length;
-        port_ip_length[capture_port]     <= decode_ip_length;
-        port_id[capture_port]            <= decode_id;
-        port_seq[capture_port]           <= decode_seq;
-        port_flags[capture_port]         <= decode_flags;
-        prepared[capture_port]           <= 1'b0;
-      end
-
-      if (prepare_valid) begin
-        prepare_request[prepare_port]          <= 1'b1;
-        request_prediction[prepare_port]       <= prepare_length;
-        request_prediction_first[prepare_port] <= prepare_first;
-        request_prediction_last[prepare_port]  <= prepare_last;
-      end
-
-      // The prediction in use moves over when its preparation starts
-      if ((state == BUILD_IDLE) & ~finish_found & prepare_found) begin
-        prepare_request[prepare_pick]  <= 1'b0;
-        prepared[prepare_pick]         <= 1'b0;
-        predicted_length[prepare_pick] <= request_prediction[prepare_pick];
-        predicted_first[prepare_pick]  <= request_prediction_first[prepare_pick];
-        predicted_last[prepare_pick]   <= request_prediction_last[prepare_pick];
-      end
-
-      if (prepare_yield & ~header_busy[builder_port]) begin
-        prepare_request[builder_port] <= 1'b1;
-      end
-
-      if (prepare_done) begin
-        prepared[builder_port]    <= 1'b1;
-        partial_sum[builder_port] <= tcp_partial;
-      end
-
-      if (builder_done) begin
-        prepared[done_port]     <= 1'b0;
-        header_ready[done_port] <= 1'b1;
-        header_skip[done_port]  <= request_abort[done_port];
-        header_end[done_port]   <= 7'd14 + port_header_length[done_port];
-        frame_length[done_port] <= 12'd14 + {5'd0, port_header_length[done_port]} + request_length[done_port];
-        if (port_tcp[done_port] & ~request_abort[done_port]) begin
-          port_id[done_port]  <= port_id[done_port] + 16'd1;
-          port_seq[done_port] <= port_seq[done_port] + {20'd0, request_length[done_port]};
-        end
-      end
-
       for (int port = 0; port < 4; port++) begin
-        if (close_issue & (close_port == 2'(port))) begin
-          header_busy[port]     <= 1'b1;
-          prepare_request[port] <= 1'b0;
-        end else if (header_done[port]) begin
-          header_busy[port] <= 1'b0;
+        if ((state == FORMER_FOLD) & (former_port == 2'(port))) begin
+          prepared[port] <= 1'b1;
+        end else if (former_done & (former_port == 2'(port))) begin
+          prepared[port] <= 1'b0;
         end
-        if (header_done[port]) begin
-          header_ready[port] <= 1'b0;
+      end
+    end
+  end
+
+  // A header over 60 bytes is complete only with its second capture
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      base_ready <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (decode_valid & (decode_port == 2'(port))) begin
+          base_ready[port] <= decode_header_length <= 7'd60;
+        end else if (capture_second & (capture_port == 2'(port))) begin
+          base_ready[port] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_fields
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        field_tcp[port]           <= 1'b0;
+        field_header_length[port] <= '0;
+        field_ip_length[port]     <= '0;
+        field_id[port]            <= '0;
+        field_seq[port]           <= '0;
+        field_offset_byte[port]   <= '0;
+        field_flags[port]         <= '0;
+        base_valid[port]          <= 1'b0;
+        ip_base[port]             <= '0;
+        tcp_base[port]            <= '0;
+      end else if (decode_valid & (decode_port == 2'(port))) begin
+        field_tcp[port]           <= decode_tcp;
+        field_header_length[port] <= decode_header_length;
+        field_ip_length[port]     <= decode_ip_length;
+        field_id[port]            <= decode_id;
+        field_seq[port]           <= decode_seq;
+        field_offset_byte[port]   <= decode_offset_byte;
+        field_flags[port]         <= decode_flags;
+        base_valid[port]          <= 1'b0;
+        ip_base[port]             <= '0;
+        tcp_base[port]            <= 21'd6;
+      end else if (former_port == 2'(port)) begin
+        if (part_valid) begin
+          ip_base[port]  <= ip_base[port] + 21'(ip_part);
+          tcp_base[port] <= tcp_base[port] + 21'(tcp_part);
+        end
+        if ((state == FORMER_DRAIN) & drain_count) begin
+          base_valid[port] <= 1'b1;
+        end
+        if (former_done) begin
+          field_id[port]  <= field_id[port] + 16'd1;
+          field_seq[port] <= field_seq[port] + {20'd0, port_segment_length};
         end
       end
     end

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // seg_input.sv
-// Registered-ready input stage of s_axis
+// Registered-ready input queue of s_axis
 // ---------------------------------------------------------------------------
 
 module seg_input (
@@ -22,13 +22,6 @@ module seg_input (
   input  logic         head_pop
 );
 
-  typedef struct packed {
-    logic [511:0] data;
-    logic [6:0]   length;
-    logic         last;
-    logic [1:0]   port;
-  } beat_t;
-
   // Bytes in the beat, counted from byte 0 since tkeep is contiguous
   logic [6:0] keep_length;
 
@@ -42,22 +35,27 @@ module seg_input (
   end
 
   // ===========================================================================
-  // Two-entry queue
+  // Two entries with pointers
   // ===========================================================================
 
-  beat_t      queue [2];
-  beat_t      incoming;
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       push;
+  // Entries are written in place and read through the read pointer, so the
+  // pop decision only moves a pointer and never the 512-bit data.
+  logic [1:0][511:0] entry_data;
+  logic [1:0][6:0]   entry_length;
+  logic [1:0]        entry_last;
+  logic [1:0][1:0]   entry_port;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic [1:0]        count;
+  logic [1:0]        count_next;
+  logic              push;
 
-  assign incoming   = '{s_axis_tdata, s_axis_tlast ? keep_length : 7'd64, s_axis_tlast, s_axis_tdest};
-  assign push       = s_axis_tvalid & s_axis_tready;
-  assign head_valid = count != 2'd0;
-  assign head_data   = queue[0].data;
-  assign head_length = queue[0].length;
-  assign head_last   = queue[0].last;
-  assign head_port   = queue[0].port;
+  assign push        = s_axis_tvalid & s_axis_tready;
+  assign head_valid  = count != 2'd0;
+  assign head_data   = entry_data[read_pointer];
+  assign head_length = entry_length[read_pointer];
+  assign head_last   = entry_last[read_pointer];
+  assign head_port   = entry_port[read_pointer];
 
   always_comb begin
     count_next = count;
@@ -71,22 +69,28 @@ module seg_input (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       count         <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       count         <= count_next;
-      s_axis_tready <= count_next < 2'd2;
+      s_axis_tready <= count_next != 2'd2;
+      if (push) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (head_pop) begin
+        read_pointer <= ~read_pointer;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (head_pop) begin
-      queue[0] <= (count == 2'd2) ? queue[1] : incoming;
-      queue[1] <= incoming;
-    end else if (push) begin
-      if (count == 2'd0) begin
-        queue[0] <= incoming;
-      end else begin
-        queue[1] <= incoming;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (push & (write_pointer == 1'(entry))) begin
+        entry_data[entry]   <= s_axis_tdata;
+        entry_length[entry] <= s_axis_tlast ? keep_length : 7'd64;
+        entry_last[entry]   <= s_axis_tlast;
+        entry_port[entry]   <= s_axis_tdest;
       end
     end
   end

@@ -40,7 +40,6 @@ module seg_path (
   logic         head_last;
   logic [1:0]   head_port;
   logic         head_pop;
-  logic         stall;
 
   seg_input u_input (
     .core_clk      (core_clk),
@@ -59,39 +58,32 @@ module seg_path (
     .head_pop      (head_pop)
   );
 
-  logic [3:0]   header_busy;
-  logic         prepare_valid;
-  logic [1:0]   prepare_port;
-  logic [11:0]  prepare_length;
-  logic         prepare_first;
-  logic         prepare_last;
-  logic         close_issue;
-  logic [1:0]   close_port;
+  logic [3:0]   port_space;
+  logic [3:0][6:0] carry_limit;
+  logic [3:0]   port_idle;
+  logic         op_write;
+  logic [1:0]   op_port;
+  logic [511:0] op_data;
+  logic [5:0]   op_shift;
+  logic [11:0]  op_frame_pos;
+  logic [5:0]   op_pos;
+  logic [6:0]   op_count;
+  logic         op_close;
+  logic         op_abort;
+  logic [11:0]  op_segment_length;
+  logic         op_segment_first;
+  logic         op_segment_last;
   logic         capture_first;
   logic         capture_second;
-  logic [1:0]   capture_port;
-  logic [511:0] capture_data;
   logic         decode_valid;
+  logic [1:0]   decode_port;
   logic         decode_tcp;
   logic [6:0]   decode_header_length;
   logic [5:0]   decode_ip_length;
   logic [15:0]  decode_id;
   logic [31:0]  decode_seq;
+  logic [7:0]   decode_offset_byte;
   logic [7:0]   decode_flags;
-
-  logic         op_valid;
-  logic [1:0]   op_port;
-  logic [511:0] op_data;
-  logic [63:0]  op_mask;
-  logic [5:0]   op_shift;
-  logic [11:0]  op_frame_pos;
-  logic [6:0]   op_count;
-  logic         op_segment_start;
-  logic         op_close;
-  logic         op_overrun;
-  logic [11:0]  op_segment_length;
-  logic         op_segment_first;
-  logic         op_segment_last;
 
   seg_control u_control (
     .core_clk             (core_clk),
@@ -104,119 +96,128 @@ module seg_path (
     .head_last            (head_last),
     .head_port            (head_port),
     .head_pop             (head_pop),
-    .stall                (stall),
-    .prepare_valid        (prepare_valid),
-    .prepare_port         (prepare_port),
-    .prepare_length       (prepare_length),
-    .prepare_first        (prepare_first),
-    .prepare_last         (prepare_last),
-    .header_busy          (header_busy),
-    .close_issue          (close_issue),
-    .close_port           (close_port),
+    .port_space           (port_space),
+    .carry_limit          (carry_limit),
+    .port_idle            (port_idle),
+    .op_write             (op_write),
+    .op_port              (op_port),
+    .op_data              (op_data),
+    .op_shift             (op_shift),
+    .op_frame_pos         (op_frame_pos),
+    .op_pos               (op_pos),
+    .op_count             (op_count),
+    .op_close             (op_close),
+    .op_abort             (op_abort),
+    .op_segment_length    (op_segment_length),
+    .op_segment_first     (op_segment_first),
+    .op_segment_last      (op_segment_last),
     .capture_first        (capture_first),
     .capture_second       (capture_second),
-    .capture_port         (capture_port),
-    .capture_data         (capture_data),
     .decode_valid         (decode_valid),
+    .decode_port          (decode_port),
     .decode_tcp           (decode_tcp),
     .decode_header_length (decode_header_length),
     .decode_ip_length     (decode_ip_length),
     .decode_id            (decode_id),
     .decode_seq           (decode_seq),
+    .decode_offset_byte   (decode_offset_byte),
     .decode_flags         (decode_flags),
-    .op_valid             (op_valid),
-    .op_port              (op_port),
-    .op_data              (op_data),
-    .op_mask              (op_mask),
-    .op_shift             (op_shift),
-    .op_frame_pos         (op_frame_pos),
-    .op_count             (op_count),
-    .op_segment_start     (op_segment_start),
-    .op_close             (op_close),
-    .op_overrun             (op_overrun),
-    .op_segment_length    (op_segment_length),
-    .op_segment_first     (op_segment_first),
-    .op_segment_last      (op_segment_last),
     .stat_s_datagram      (stat_s_datagram),
     .stat_tx_mtu_drop     (stat_tx_mtu_drop)
   );
 
   // ===========================================================================
-  // Rotation
+  // Rotation and payload sum
   // ===========================================================================
 
-  typedef struct packed {
-    logic [1:0]  port;
-    logic [11:0] frame_pos;
-    logic [6:0]  count;
-    logic        segment_start;
-    logic        close;
-    logic        overrun;
-    logic [11:0] segment_length;
-    logic        segment_first;
-    logic        segment_last;
-  } side_t;
-
-  logic         rotated_valid;
   logic [511:0] rotated_data;
-  logic [63:0]  rotated_mask;
-  side_t        rotated_side;
+  logic [63:0]  current_bytes;
+  logic [63:0]  carry_bytes;
 
   seg_rotate u_rotate (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .stall      (stall),
-    .in_valid   (op_valid),
-    .in_data    (op_data),
-    .in_mask    (op_mask),
-    .in_shift   (op_shift),
-    .out_valid  (rotated_valid),
-    .out_data   (rotated_data),
-    .out_mask   (rotated_mask)
+    .in_data       (op_data),
+    .shift         (op_shift[3:0]),
+    .out_data      (rotated_data),
+    .offset        (op_frame_pos[5:0]),
+    .count         (op_count),
+    .quarter       (op_shift[5:4]),
+    .current_bytes (current_bytes),
+    .carry_bytes   (carry_bytes)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (!stall) begin
-      rotated_side <= '{op_port, op_frame_pos, op_count, op_segment_start, op_close, op_overrun,
-                        op_segment_length, op_segment_first, op_segment_last};
-    end
-  end
+  logic        sum_push;
+  logic [1:0]  sum_port;
+  logic [15:0] sum_value;
+
+  seg_sum u_sum (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .op_write          (op_write),
+    .op_port           (op_port),
+    .op_data           (op_data),
+    .op_pos            (op_pos),
+    .op_count          (op_count),
+    .op_swap           (op_shift[0]),
+    .op_close          (op_close),
+    .sum_push          (sum_push),
+    .sum_port          (sum_port),
+    .sum_value         (sum_value)
+  );
 
   // ===========================================================================
-  // Port rings
+  // Ports
   // ===========================================================================
 
-  logic [3:0]            write_blocked;
-  logic [3:0]            header_ready;
-  logic [3:0]            header_skip;
-  logic [3:0][6:0]       header_end;
-  logic [3:0][11:0]      frame_length;
-  logic [3:0][2:0]       header_beat;
-  logic [3:0][127:0]     header_data;
-  logic [3:0]            header_done;
-
-  // A write into a slot still waiting to leave holds the whole pipeline
-  assign stall = rotated_valid & write_blocked[rotated_side.port];
+  logic [3:0]        segment_waiting;
+  logic [3:0]        header_request;
+  logic [3:0][15:0]  segment_sum;
+  logic [3:0]        segment_summed;
+  logic [3:0][11:0]  segment_length;
+  logic [3:0]        segment_first;
+  logic [3:0]        segment_last;
+  logic [3:0]        header_grant;
+  logic [127:0]      header_data;
+  logic [15:0]       header_keep;
+  logic [2:0]        header_beat;
+  logic              header_final;
+  logic [11:0]       header_frame_length;
+  logic [3:0]        header_taken;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     seg_port_out u_port_out (
       .core_clk            (core_clk),
       .core_rst_n          (core_rst_n),
-      .write_valid         (rotated_valid & (rotated_side.port == 2'(port))),
+      .write_valid         (op_write & (op_port == 2'(port))),
       .write_data          (rotated_data),
-      .write_mask          (rotated_mask),
-      .write_frame_pos     (rotated_side.frame_pos),
-      .write_count         (rotated_side.count),
-      .write_segment_start (rotated_side.segment_start),
-      .write_close         (rotated_side.close),
-      .write_blocked       (write_blocked[port]),
-      .header_ready        (header_ready[port]),
-      .header_skip         (header_skip[port]),
-      .header_end          (header_end[port]),
-      .frame_length        (frame_length[port]),
-      .header_beat         (header_beat[port]),
-      .header_data         (header_data[port]),
-      .header_done         (header_done[port]),
+      .write_frame_pos     (op_frame_pos),
+      .write_quarter       (op_shift[5:4]),
+      .write_current_bytes (current_bytes),
+      .write_carry_bytes   (carry_bytes),
+      .write_count         (op_count),
+      .write_close         (op_close),
+      .write_space         (port_space[port]),
+      .carry_limit         (carry_limit[port]),
+      .port_idle           (port_idle[port]),
+      .close_length        (op_segment_length),
+      .close_first         (op_segment_first),
+      .close_last          (op_segment_last),
+      .close_abort         (op_abort),
+      .sum_push            (sum_push & (sum_port == 2'(port))),
+      .sum_value           (sum_value),
+      .segment_waiting     (segment_waiting[port]),
+      .header_request      (header_request[port]),
+      .segment_sum         (segment_sum[port]),
+      .segment_summed      (segment_summed[port]),
+      .segment_length      (segment_length[port]),
+      .segment_first       (segment_first[port]),
+      .segment_last        (segment_last[port]),
+      .header_grant        (header_grant[port]),
+      .header_data         (header_data),
+      .header_keep         (header_keep),
+      .header_beat         (header_beat),
+      .header_final        (header_final),
+      .header_frame_length (header_frame_length),
+      .header_taken        (header_taken[port]),
       .txs_valid           (txs_valid[port]),
       .txs_ready           (txs_ready[port]),
       .txs_data            (txs_data[port]),
@@ -229,49 +230,7 @@ module seg_path (
   end
 
   // ===========================================================================
-  // Payload sum
-  // ===========================================================================
-
-  typedef struct packed {
-    logic [1:0]  port;
-    logic        close;
-    logic        overrun;
-    logic [11:0] segment_length;
-    logic        segment_first;
-    logic        segment_last;
-  } close_t;
-
-  logic [15:0] beat_sum;
-  logic        summing_valid;
-  close_t      summing_side;
-  logic        summed_valid;
-  close_t      summed_side;
-
-  seg_sum u_sum (
-    .core_clk (core_clk),
-    .data     (rotated_data),
-    .mask     (rotated_mask),
-    .sum      (beat_sum)
-  );
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      summing_valid <= 1'b0;
-      summed_valid  <= 1'b0;
-    end else begin
-      summing_valid <= rotated_valid & ~stall;
-      summed_valid  <= summing_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    summing_side <= '{rotated_side.port, rotated_side.close, rotated_side.overrun,
-                      rotated_side.segment_length, rotated_side.segment_first, rotated_side.segment_last};
-    summed_side  <= summing_side;
-  end
-
-  // ===========================================================================
-  // Header rewrite
+  // Header former
   // ===========================================================================
 
   seg_header u_header (
@@ -279,38 +238,31 @@ module seg_path (
     .core_rst_n           (core_rst_n),
     .capture_first        (capture_first),
     .capture_second       (capture_second),
-    .capture_port         (capture_port),
-    .capture_data         (capture_data),
+    .capture_port         (op_port),
+    .capture_data         (op_data),
     .decode_valid         (decode_valid),
+    .decode_port          (decode_port),
     .decode_tcp           (decode_tcp),
     .decode_header_length (decode_header_length),
     .decode_ip_length     (decode_ip_length),
     .decode_id            (decode_id),
     .decode_seq           (decode_seq),
+    .decode_offset_byte   (decode_offset_byte),
     .decode_flags         (decode_flags),
-    .prepare_valid        (prepare_valid),
-    .prepare_port         (prepare_port),
-    .prepare_length       (prepare_length),
-    .prepare_first        (prepare_first),
-    .prepare_last         (prepare_last),
-    .close_issue          (close_issue),
-    .close_port           (close_port),
-    .header_busy          (header_busy),
-    .sum_valid            (summed_valid),
-    .sum_port             (summed_side.port),
-    .sum_value            (beat_sum),
-    .sum_close            (summed_side.close),
-    .sum_abort            (summed_side.overrun),
-    .sum_segment_length   (summed_side.segment_length),
-    .sum_first            (summed_side.segment_first),
-    .sum_last             (summed_side.segment_last),
-    .header_ready         (header_ready),
-    .header_skip          (header_skip),
-    .header_end           (header_end),
-    .frame_length         (frame_length),
-    .header_beat          (header_beat),
+    .segment_waiting      (segment_waiting),
+    .header_request       (header_request),
+    .segment_sum          (segment_sum),
+    .segment_summed       (segment_summed),
+    .segment_length       (segment_length),
+    .segment_first        (segment_first),
+    .segment_last         (segment_last),
+    .header_grant         (header_grant),
     .header_data          (header_data),
-    .header_done          (header_done)
+    .header_keep          (header_keep),
+    .header_beat          (header_beat),
+    .header_final         (header_final),
+    .header_frame_length  (header_frame_length),
+    .header_taken         (header_taken)
   );
 
 endmodule

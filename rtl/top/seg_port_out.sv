@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // seg_port_out.sv
-// Per-port beat ring and txs sequencer
+// Per-port window buffers and txs sequencer
 // ---------------------------------------------------------------------------
 
 module seg_port_out (
@@ -10,21 +10,39 @@ module seg_port_out (
   // Rotated payload of this port
   input  logic              write_valid,
   input  logic [511:0]      write_data,
-  input  logic [63:0]       write_mask,
   input  logic [11:0]       write_frame_pos,
+  input  logic [1:0]        write_quarter,
+  input  logic [63:0]       write_current_bytes,
+  input  logic [63:0]       write_carry_bytes,
   input  logic [6:0]        write_count,
-  input  logic              write_segment_start,
   input  logic              write_close,
-  output logic              write_blocked,
+  output logic              write_space,
+  output logic [6:0]        carry_limit,
+  output logic              port_idle,
 
-  // Header of the segment being sent
-  input  logic              header_ready,
-  input  logic              header_skip,
-  input  logic [6:0]        header_end,
-  input  logic [11:0]       frame_length,
-  output logic [2:0]        header_beat,
+  // Closed segments, and their payload sums three cycles later
+  input  logic [11:0]       close_length,
+  input  logic              close_first,
+  input  logic              close_last,
+  input  logic              close_abort,
+  input  logic              sum_push,
+  input  logic [15:0]       sum_value,
+
+  // Header former
+  output logic              segment_waiting,
+  output logic              header_request,
+  output logic [15:0]       segment_sum,
+  output logic              segment_summed,
+  output logic [11:0]       segment_length,
+  output logic              segment_first,
+  output logic              segment_last,
+  input  logic              header_grant,
   input  logic [127:0]      header_data,
-  output logic              header_done,
+  input  logic [15:0]       header_keep,
+  input  logic [2:0]        header_beat,
+  input  logic              header_final,
+  input  logic [11:0]       header_frame_length,
+  output logic              header_taken,
 
   output logic              txs_valid,
   input  logic              txs_ready,
@@ -36,191 +54,284 @@ module seg_port_out (
   output logic [11:0]       txs_len
 );
 
+  localparam logic [1:0] BUFFER_FREE = 2'd0;
+  localparam logic [1:0] BUFFER_FILL = 2'd1;
+  localparam logic [1:0] BUFFER_FULL = 2'd2;
+
   // ===========================================================================
-  // Ring of beats
+  // Window buffers
   // ===========================================================================
 
-  // Beat k of a frame lives in slot k mod 8 and only ever takes quarter
-  // k mod 4 of the rotated data, so the write side needs no crossbar.
-  logic [7:0]             slot_valid;
-  logic [7:0]             slot_complete;
-  logic [7:0][7:0]        slot_index;
-  logic [7:0]             slot_first;
-  logic [7:0]             slot_tag;
-  logic [7:0][127:0]      slot_data;
-  logic [7:0][15:0]       slot_keep;
+  // Each buffer holds one 64-byte window of frame bytes at their offsets
+  // modulo 64, turned by a whole number of quarters that the buffer keeps,
+  // so the rotator moves bytes by 0 to 15 places only. An operation fills the current window and carries its
+  // remaining bytes into the other buffer, which must then be free.
+  logic [1:0][511:0] buffer_data;
+  logic [511:0]      send_data;
+  logic [1:0][1:0]   buffer_state;
+  logic [1:0][5:0]   buffer_window;
+  logic [1:0][1:0]   buffer_quarter;
+  logic [1:0][5:0]   buffer_low;
+  logic [1:0][6:0]   buffer_high;
+  logic [1:0]        buffer_last;
+  logic              fill;
+  logic              carry_buffer;
 
-  logic [11:0] last_pos;
-  logic [7:0]  first_beat;
-  logic [7:0]  last_beat;
-  logic [7:0]  slot_write;
-  logic [7:0]  slot_merge;
-  logic [7:0]  slot_write_complete;
-  logic [7:0][7:0]  slot_write_index;
-  logic [7:0][15:0] slot_write_keep;
-  logic        write_tag;
-  logic [7:0]  slot_free;
+  logic [5:0]  write_offset;
+  logic [5:0]  write_window;
+  logic [6:0]  write_end;
+  logic        write_cross;
+  logic        write_any;
+  logic        fill_toggle;
 
-  assign last_pos   = write_frame_pos + {5'd0, write_count} - 12'd1;
-  assign first_beat = write_frame_pos[11:4];
-  assign last_beat  = last_pos[11:4];
+  assign carry_buffer = ~fill;
+  assign write_offset = write_frame_pos[5:0];
+  assign write_window = write_frame_pos[11:6];
+  assign write_end    = {1'b0, write_offset} + write_count;
+  assign write_cross  = write_end > 7'd64;
+  assign write_any    = write_valid & ((write_count != 7'd0) | write_close);
+  assign fill_toggle  = write_close ? ~write_cross : (write_end >= 7'd64);
 
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [2:0]  distance;
-      logic [7:0]  index;
-      logic [15:0] keep;
-      distance = 3'(slot) - first_beat[2:0];
-      index    = first_beat + {5'd0, distance};
-      keep     = write_mask[16*(slot % 4) +: 16];
-      for (int byte_index = 0; byte_index < 16; byte_index++) begin
-        if ((index == first_beat) & (4'(byte_index) < write_frame_pos[3:0])) begin
-          keep[byte_index] = 1'b0;
-        end
-        if ((index == last_beat) & (4'(byte_index) > last_pos[3:0])) begin
-          keep[byte_index] = 1'b0;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
+      always_ff @(posedge core_clk) begin
+        if (write_valid & ((fill == 1'(buffer)) ? write_current_bytes[byte_index] : write_carry_bytes[byte_index])) begin
+          buffer_data[buffer][8*byte_index +: 8] <= write_data[8*byte_index +: 8];
         end
       end
-      slot_write[slot]          = write_valid & (write_count != 7'd0) & ({5'd0, distance} <= last_beat - first_beat);
-      slot_write_index[slot]    = index;
-      slot_write_keep[slot]     = keep;
-      slot_write_complete[slot] = (index != last_beat) | (last_pos[3:0] == 4'hF) | write_close;
-      slot_merge[slot]          = slot_valid[slot] & ~slot_complete[slot] & (slot_index[slot] == index)
-                                & (slot_tag[slot] == write_tag);
     end
   end
-
-  // A beat shared by two operations stays incomplete, and unsent, until the
-  // second one fills it or the segment closes.
-  assign write_blocked = |(slot_write & slot_valid & ~slot_merge);
 
   // ===========================================================================
   // Sequencer
   // ===========================================================================
 
-  typedef enum logic [1:0] {
-    SEND_SEEK,
-    SEND_RUN,
-    SEND_HEADER
-  } send_state_t;
+  // Quarters are sent in frame order as soon as they are complete. A full
+  // buffer is taken over: its description moves to the drain registers and
+  // the buffer is free again for bytes below the next quarter to be sent,
+  // so the carry of the next operation need not wait for the whole window.
+  logic        send;
+  logic [1:0]  quarter;
+  logic        fresh;
+  logic        header_mode;
+  logic        draining;
+  logic        drain_buffer;
+  logic [5:0]  drain_window;
+  logic [1:0]  drain_quarter;
+  logic [5:0]  drain_low;
+  logic [6:0]  drain_high;
+  logic        drain_last;
 
-  send_state_t state;
-  logic [7:0]  next_index;
-  logic        send_tag;
+  logic        source_buffer;
+  logic        source_full;
+  logic        source_live;
+  logic [5:0]  source_window;
+  logic [1:0]  source_quarter;
+  logic [1:0]  stored_quarter;
+  logic [5:0]  source_low;
+  logic [6:0]  source_high;
+  logic        source_last;
+  logic [1:0]  quarter_now;
+  logic [6:0]  quarter_start;
+  logic [6:0]  quarter_end;
+  logic        quarter_ready;
+  logic        quarter_final;
+  logic        buffer_empty;
   logic        load;
-  logic        load_payload;
-  logic        load_header;
-  logic [2:0]  payload_slot;
-  logic        payload_found;
+  logic        send_payload;
+  logic        take;
+  logic        window_done;
+  logic        abort_done;
+  logic        header_done;
+  logic        segment_done;
+  logic [15:0] payload_keep;
 
-  always_comb begin
-    payload_found = 1'b0;
-    payload_slot  = next_index[2:0];
-    if (state == SEND_SEEK) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (slot_valid[slot] & slot_first[slot] & (slot_tag[slot] == send_tag)) begin
-          payload_found = slot_complete[slot];
-          payload_slot  = 3'(slot);
-        end
-      end
-    end else if (state == SEND_RUN) begin
-      payload_found = slot_valid[next_index[2:0]] & slot_complete[next_index[2:0]]
-                    & (slot_index[next_index[2:0]] == next_index)
-                    & (slot_tag[next_index[2:0]] == send_tag);
-    end
-  end
+  assign source_live   = buffer_state[send] != BUFFER_FREE;
+  assign source_buffer = draining ? drain_buffer : send;
+  assign source_full   = draining | (buffer_state[send] == BUFFER_FULL);
+  assign source_window  = draining ? drain_window : buffer_window[send];
+  assign source_quarter = draining ? drain_quarter : buffer_quarter[send];
+  assign source_low    = draining ? drain_low : buffer_low[send];
+  assign source_high   = draining ? drain_high : buffer_high[send];
+  assign source_last   = draining ? drain_last : buffer_last[send];
+  assign send_data     = buffer_data[source_buffer];
 
-  logic [2:0]  header_last_beat;
-  logic        header_final;
-
-  assign header_last_beat = 3'((header_end - 7'd1) >> 4);
-  assign header_final     = header_beat == header_last_beat;
+  assign quarter_now   = fresh ? source_low[5:4] : quarter;
+  assign quarter_start = {1'b0, quarter_now, 4'd0};
+  assign quarter_end    = quarter_start + 7'd16;
+  assign stored_quarter = quarter_now - source_quarter;
+  assign buffer_empty  = source_full & ({1'b0, source_low} == source_high);
+  assign quarter_ready = (draining | source_live) & ~buffer_empty
+                       & ((source_full & (source_high > quarter_start)) | (source_high >= quarter_end));
+  assign quarter_final = source_full & (source_high <= quarter_end);
 
   assign load         = ~txs_valid | txs_ready;
-  assign load_payload = load & payload_found;
-  assign load_header  = load & (state == SEND_HEADER) & ~header_skip;
-  assign header_done  = (state == SEND_HEADER) & (header_skip | (load & header_final));
+  assign send_payload = load & ~header_mode & quarter_ready;
+  assign take         = ~draining & ~header_mode & (buffer_state[send] == BUFFER_FULL);
+  assign window_done  = ~header_mode & (buffer_empty | (send_payload & quarter_final));
 
-  assign slot_free = load_payload ? (8'd1 << payload_slot) : 8'd0;
+  // Bytes below this limit of the buffer being drained are already sent
+  assign carry_limit  = (draining & (drain_buffer == carry_buffer)) ? (fresh ? {1'b0, drain_low} : {1'b0, quarter, 4'd0})
+                                                                    : 7'd64;
+  assign write_space  = (buffer_state[fill] != BUFFER_FULL) & ~(draining & (drain_buffer == fill))
+                      & (buffer_state[carry_buffer] == BUFFER_FREE);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      state       <= SEND_SEEK;
-      next_index  <= '0;
-      send_tag    <= 1'b0;
-      header_beat <= '0;
-    end else begin
-      case (state)
-        SEND_SEEK: begin
-          if (load_payload) begin
-            state      <= SEND_RUN;
-            next_index <= slot_index[payload_slot] + 8'd1;
-          end else if (header_ready & ~payload_found) begin
-            state       <= SEND_HEADER;
-            header_beat <= '0;
-          end
-        end
-
-        SEND_RUN: begin
-          if (load_payload) begin
-            next_index <= next_index + 8'd1;
-          end else if (header_ready & ~payload_found) begin
-            state       <= SEND_HEADER;
-            header_beat <= '0;
-          end
-        end
-
-        default: begin
-          if (header_done) begin
-            state    <= SEND_SEEK;
-            send_tag <= ~send_tag;
-          end else if (load_header) begin
-            header_beat <= header_beat + 3'd1;
-          end
-        end
-      endcase
+  always_comb begin
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      payload_keep[byte_index] = (quarter_start + 7'(byte_index) >= {1'b0, source_low})
+                               & (quarter_start + 7'(byte_index) < source_high);
     end
   end
 
   // ===========================================================================
-  // Slot state
+  // Closed segments
   // ===========================================================================
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_valid    <= '0;
-      slot_complete <= '0;
-      write_tag     <= 1'b0;
-    end else begin
-      if (write_valid & ~write_blocked & write_close) begin
-        write_tag <= ~write_tag;
-      end
-      for (int slot = 0; slot < 8; slot++) begin
-        if (slot_write[slot] & ~write_blocked) begin
-          slot_valid[slot]    <= 1'b1;
-          slot_complete[slot] <= slot_write_complete[slot];
-        end else if (slot_free[slot]) begin
-          slot_valid[slot] <= 1'b0;
-        end
-      end
-    end
-  end
+  // At most two segments wait for their header: a third cannot start before
+  // the buffer behind the first header has been sent. A segment enters at
+  // its close and its payload sum follows on a fixed latency of three
+  // cycles, before the entry can have been reused.
+  logic [1:0][15:0] queue_sum;
+  logic [1:0][11:0] queue_length;
+  logic [1:0]       queue_first;
+  logic [1:0]       queue_last;
+  logic [1:0]       queue_abort;
+  logic [1:0]       queue_summed;
+  logic             close_push;
+  logic             sum_pointer;
+  logic             queue_write;
+  logic             queue_read;
+  logic [1:0]       queue_count;
+  logic             queue_valid;
+
+  assign close_push     = write_valid & write_close;
+  assign queue_valid    = queue_count != 2'd0;
+  assign segment_summed = queue_summed[queue_read];
+  assign segment_sum    = queue_sum[queue_read];
+  assign segment_length = queue_length[queue_read];
+  assign segment_first  = queue_first[queue_read];
+  assign segment_last   = queue_last[queue_read];
+
+  assign segment_waiting = queue_valid & ~queue_abort[queue_read];
+  // The request rises with the final payload quarter in sight, so the
+  // former is ready when the header turn comes.
+  assign header_request  = (header_mode | (source_last & quarter_final & quarter_ready)) & segment_waiting;
+  assign abort_done     = header_mode & queue_valid & queue_abort[queue_read];
+  assign header_taken   = load & header_mode & header_grant;
+  assign header_done    = header_taken & header_final;
+  assign segment_done   = abort_done | header_done;
+  assign port_idle      = queue_count == 2'd0;
 
   always_ff @(posedge core_clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      if (slot_write[slot] & ~write_blocked) begin
-        slot_index[slot] <= slot_write_index[slot];
-        slot_tag[slot]   <= write_tag;
-        if (slot_merge[slot]) begin
-          slot_keep[slot] <= slot_keep[slot] | slot_write_keep[slot];
-        end else begin
-          slot_first[slot] <= write_segment_start & (slot_write_index[slot] == first_beat);
-          slot_keep[slot]  <= slot_write_keep[slot];
+    for (int entry = 0; entry < 2; entry++) begin
+      if (sum_push & (sum_pointer == 1'(entry))) begin
+        queue_sum[entry] <= sum_value;
+      end
+      if (close_push & (queue_write == 1'(entry))) begin
+        queue_length[entry] <= close_length;
+        queue_first[entry]  <= close_first;
+        queue_last[entry]   <= close_last;
+        queue_abort[entry]  <= close_abort;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Buffer and sequencer state
+  // ===========================================================================
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      buffer_state  <= {BUFFER_FREE, BUFFER_FREE};
+      buffer_window <= '0;
+      buffer_quarter <= '0;
+      buffer_low    <= '0;
+      buffer_high   <= '0;
+      buffer_last   <= '0;
+      fill          <= 1'b0;
+      send          <= 1'b0;
+      draining      <= 1'b0;
+      drain_buffer  <= 1'b0;
+      drain_window  <= '0;
+      drain_quarter <= '0;
+      drain_low     <= '0;
+      drain_high    <= '0;
+      drain_last    <= 1'b0;
+      quarter       <= '0;
+      fresh         <= 1'b1;
+      header_mode   <= 1'b0;
+      queue_write   <= 1'b0;
+      queue_read    <= 1'b0;
+      queue_count   <= '0;
+      queue_summed  <= '0;
+      sum_pointer   <= 1'b0;
+    end else begin
+      // A taken buffer is free at once, and a write into it the same cycle
+      // is ordered after this
+      if (take) begin
+        buffer_state[send] <= BUFFER_FREE;
+        send               <= ~send;
+        drain_buffer       <= send;
+        drain_window       <= buffer_window[send];
+        drain_quarter      <= buffer_quarter[send];
+        drain_low          <= buffer_low[send];
+        drain_high         <= buffer_high[send];
+        drain_last         <= buffer_last[send];
+        draining           <= ~window_done;
+      end else if (window_done) begin
+        draining <= 1'b0;
+      end
+
+      if (window_done) begin
+        fresh       <= 1'b1;
+        header_mode <= source_last;
+      end else if (send_payload) begin
+        quarter <= quarter_now + 2'd1;
+        fresh   <= 1'b0;
+      end
+
+      if (write_any) begin
+        if (buffer_state[fill] == BUFFER_FREE) begin
+          buffer_window[fill]  <= write_window;
+          buffer_quarter[fill] <= write_quarter;
+          buffer_low[fill]    <= write_offset;
         end
-        for (int byte_index = 0; byte_index < 16; byte_index++) begin
-          if (slot_write_keep[slot][byte_index]) begin
-            slot_data[slot][8*byte_index +: 8] <= write_data[128*(slot % 4) + 8*byte_index +: 8];
-          end
+        buffer_high[fill]  <= write_cross ? 7'd64 : write_end;
+        buffer_state[fill] <= ((write_end >= 7'd64) | write_close) ? BUFFER_FULL : BUFFER_FILL;
+        buffer_last[fill]  <= write_close & ~write_cross;
+        if (write_cross) begin
+          buffer_window[carry_buffer]  <= write_window + 6'd1;
+          buffer_quarter[carry_buffer] <= write_quarter;
+          buffer_low[carry_buffer]    <= '0;
+          buffer_high[carry_buffer]   <= write_end - 7'd64;
+          buffer_state[carry_buffer]  <= write_close ? BUFFER_FULL : BUFFER_FILL;
+          buffer_last[carry_buffer]   <= write_close;
+        end
+        if (fill_toggle) begin
+          fill <= ~fill;
+        end
+      end
+
+      if (segment_done) begin
+        header_mode <= 1'b0;
+      end
+
+      if (close_push) begin
+        queue_write <= ~queue_write;
+      end
+      if (segment_done) begin
+        queue_read <= ~queue_read;
+      end
+      queue_count   <= queue_count + {1'b0, close_push} - {1'b0, segment_done};
+      if (sum_push) begin
+        sum_pointer <= ~sum_pointer;
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        if (close_push & (queue_write == 1'(entry))) begin
+          queue_summed[entry] <= 1'b0;
+        end else if (sum_push & (sum_pointer == 1'(entry))) begin
+          queue_summed[entry] <= 1'b1;
         end
       end
     end
@@ -230,41 +341,39 @@ module seg_port_out (
   // Output register
   // ===========================================================================
 
-  logic [15:0] header_keep;
-  logic [7:0]  header_base;
-
-  assign header_base = {1'b0, header_beat, 4'd0};
-
-  always_comb begin
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      header_keep[byte_index] = (header_base + 8'(byte_index) >= 8'd12)
-                              & (header_base + 8'(byte_index) < {1'b0, header_end});
-    end
-  end
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       txs_valid <= 1'b0;
       txs_last  <= 1'b0;
       txs_hdr   <= 1'b0;
     end else if (load) begin
-      txs_valid <= load_payload | load_header;
-      txs_hdr   <= load_header;
-      txs_last  <= load_header & header_final;
+      txs_valid <= send_payload | header_taken;
+      txs_hdr   <= header_taken;
+      txs_last  <= header_done;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load_payload) begin
-      txs_data  <= slot_data[payload_slot];
-      txs_keep  <= slot_keep[payload_slot];
-      txs_index <= slot_index[payload_slot];
-      txs_len   <= frame_length;
-    end else if (load_header) begin
+    if (send_payload) begin
+      txs_data  <= send_data[128*stored_quarter +: 128];
+      txs_keep  <= payload_keep;
+      txs_index <= {source_window, quarter_now};
+    end else if (header_taken) begin
       txs_data  <= header_data;
       txs_keep  <= header_keep;
       txs_index <= {5'd0, header_beat};
-      txs_len   <= frame_length;
+      txs_len   <= header_frame_length;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (close_push) begin
+      assert (queue_count != 2'd2)
+        else $error("seg_port_out: closed segment queue overflow");
+    end
+    if (write_any) begin
+      assert ((buffer_state[fill] != BUFFER_FULL) & (~write_cross | (buffer_state[carry_buffer] == BUFFER_FREE)))
+        else $error("seg_port_out: write into a buffer still to be sent");
     end
   end
 

@@ -1,52 +1,56 @@
 // ---------------------------------------------------------------------------
 // seg_rotate.sv
-// Payload rotator to frame byte positions
+// Payload rotator and byte masks of the window buffers
 // ---------------------------------------------------------------------------
 
 module seg_rotate (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic         stall,
-
-  input  logic         in_valid,
   input  logic [511:0] in_data,
-  input  logic [63:0]  in_mask,
-  input  logic [5:0]   in_shift,
-
-  output logic         out_valid,
+  input  logic [3:0]   shift,
   output logic [511:0] out_data,
-  output logic [63:0]  out_mask
+
+  // Frame bytes of the operation, turned back by whole quarters
+  input  logic [5:0]   offset,
+  input  logic [6:0]   count,
+  input  logic [1:0]   quarter,
+  output logic [63:0]  current_bytes,
+  output logic [63:0]  carry_bytes
 );
 
-  // Byte i moves to byte (i + shift) mod 64, one mux level per shift bit
-  logic [6:0][511:0] data_level;
-  logic [6:0][63:0]  mask_level;
+  // Byte i moves to byte (i + shift) mod 64, one mux level per shift bit.
+  // Whole quarters of the turn are left to the window buffers.
+  logic [4:0][511:0] level_data;
 
-  assign data_level[0] = in_data;
-  assign mask_level[0] = in_mask;
+  assign level_data[0] = in_data;
 
-  for (genvar level = 0; level < 6; level++) begin : g_level
+  for (genvar level = 0; level < 4; level++) begin : g_level
     localparam int STEP = 1 << level;
-    assign data_level[level+1] = in_shift[level]
-                               ? {data_level[level][511-8*STEP:0], data_level[level][511:512-8*STEP]}
-                               : data_level[level];
-    assign mask_level[level+1] = in_shift[level]
-                               ? {mask_level[level][63-STEP:0], mask_level[level][63:64-STEP]}
-                               : mask_level[level];
+    assign level_data[level+1] = shift[level]
+                               ? {level_data[level][511-8*STEP:0], level_data[level][511:512-8*STEP]}
+                               : level_data[level];
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      out_valid <= 1'b0;
-    end else if (!stall) begin
-      out_valid <= in_valid;
+  assign out_data = level_data[4];
+
+  // ===========================================================================
+  // Byte masks
+  // ===========================================================================
+
+  // Bytes up to the end of the current window, and bytes carried into the
+  // next one, by frame offset modulo 64
+  logic [6:0]  range_end;
+  logic [63:0] current_frame;
+  logic [63:0] carry_frame;
+
+  assign range_end = {1'b0, offset} + count;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      current_frame[byte_index] = (6'(byte_index) >= offset) & (7'(byte_index) < range_end);
+      carry_frame[byte_index]   = 7'(byte_index) + 7'd64 < range_end;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!stall) begin
-      out_data <= data_level[6];
-      out_mask <= mask_level[6];
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      current_bytes[byte_index] = current_frame[6'(byte_index + 16*int'(quarter))];
+      carry_bytes[byte_index]   = carry_frame[6'(byte_index + 16*int'(quarter))];
     end
   end
 

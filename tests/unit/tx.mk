@@ -47,11 +47,15 @@ $(TX_UNIT_DIR)/depth%/Vtx_path_tb: $(TX_SOURCES) $(TX_UNIT_DIR)/kit_cells_L.v
 	  --Mdir $(TX_UNIT_DIR)/depth$* $(TX_SOURCES) $(TX_UNIT_DIR)/kit_cells_L.v > $(TX_UNIT_DIR)/build_depth$*.log 2>&1 \
 	  || (tail -30 $(TX_UNIT_DIR)/build_depth$*.log; false)
 
-# Each run must end with BENCH PASS. The fault runs corrupt the model (a
-# TCP checksum, and the option bytes left out of the cut) and must fail.
+# Each run must end with BENCH PASS. The reset runs pulse tx_rst_n and
+# core_rst_n in mid-traffic, and at their minimum lengths of 5.12 ns and
+# 40 ns. rate_mss gives port 3 an MSS of 536 and reports how far the others
+# follow it. The fault runs corrupt the model (a TCP checksum, and the
+# option bytes left out of the cut) and must fail.
 unit-tx: $(foreach depth,$(TX_DEPTHS),$(TX_UNIT_DIR)/depth$(depth)/Vtx_path_tb)
 	set -e; for depth in $(TX_DEPTHS); do \
-	  for run in directed:1 directed:2 random:1 random:2 random:3 modulo:1 rate:1; do \
+	  for run in directed:1 directed:2 random:1 random:2 random:3 modulo:1 rate:1 \
+	             txreset:1 txreset:2 corereset:1 corereset:2 minreset:1 minreset:2 rate_mss:1; do \
 	    test=$${run%:*}; seed=$${run#*:}; \
 	    log=$(TX_UNIT_DIR)/depth$${depth}_$${test}_$${seed}.log; \
 	    $(TX_UNIT_DIR)/depth$${depth}/Vtx_path_tb +test=$${test} +seed=$${seed} > $$log 2>&1 || true; \
@@ -61,6 +65,7 @@ unit-tx: $(foreach depth,$(TX_DEPTHS),$(TX_UNIT_DIR)/depth$(depth)/Vtx_path_tb)
 	  done; \
 	done
 	grep "tx rate minimum" $(TX_UNIT_DIR)/depth8_rate_1.log
+	grep "Gb/s" $(TX_UNIT_DIR)/depth8_rate_mss_1.log
 	$(TX_UNIT_DIR)/depth8/Vtx_path_tb +test=directed +seed=1 +fault=1 > $(TX_UNIT_DIR)/fault1.log 2>&1 || true
 	grep -q "BENCH FAIL" $(TX_UNIT_DIR)/fault1.log
 	$(TX_UNIT_DIR)/depth8/Vtx_path_tb +test=directed +seed=1 +fault=2 > $(TX_UNIT_DIR)/fault2.log 2>&1 || true

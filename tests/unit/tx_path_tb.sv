@@ -124,6 +124,8 @@ module tx_path_tb #(
   int     datagrams_sent;
   int     frames_checked [4];
   longint frame_bytes [4];
+  int     expected_base [4];
+  int     lost_frames [4];
 
   function automatic int checksum(bytes_t data, int start, int length, int initial_sum);
     int sum;
@@ -351,6 +353,10 @@ module tx_path_tb #(
     forever begin
       @(posedge core_clk);
       #1;
+      if (!core_rst_n) begin
+        s_axis_tvalid = 1'b0;
+        continue;
+      end
       if (s_axis_tvalid & s_axis_tready_sampled) begin
         port = int'(s_axis_tdest);
         offset[port] += 64;
@@ -401,6 +407,7 @@ module tx_path_tb #(
   // ===========================================================================
 
   bit     in_frame [4];
+  bit     reset_seen [4];
   bit     gap_ok [4];
   bytes_t received [4];
   longint first_frame_time [4];
@@ -414,6 +421,7 @@ module tx_path_tb #(
       return;
     end
     want = expected[port].pop_front();
+    expected_base[port]++;
     if (want.size() != received[port].size()) begin
       $display("ERROR port %0d frame %0d: length %0d, expected %0d", port, frames_checked[port],
                received[port].size(), want.size());
@@ -444,7 +452,20 @@ module tx_path_tb #(
     always @(negedge tx_clk[port]) begin
       logic [15:0][7:0] column;
       logic [15:0]      control;
-      if (tx_rst_n[port] & core_rst_n) begin
+      // Lanes are checked from the first edge after the reset was seen, since
+      // its assertion may fall on this very edge.
+      if (!(tx_rst_n[port] & core_rst_n)) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (reset_seen[port] && tx_data[port][lane] !== {4'b1111, {4{8'h07}}}) begin
+            $display("ERROR port %0d lane %0d: %09x in reset, expected idle", port, lane, tx_data[port][lane]);
+            errors++;
+          end
+        end
+        in_frame[port]   = 1'b0;
+        gap_ok[port]     = 1'b1;
+        reset_seen[port] = 1'b1;
+      end else begin
+        reset_seen[port] = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
           for (int byte_index = 0; byte_index < 4; byte_index++) begin
             column[4*lane + byte_index]  = tx_data[port][lane][8*byte_index +: 8];
@@ -521,6 +542,119 @@ module tx_path_tb #(
       datagrams_seen += int'(stat_s_datagram);
     end
   end
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Frames are numbered by their first beat accepted on txs. A transmit
+  // reset loses every frame begun before it, whether held, being sent or
+  // still arriving, so the next frame on the lanes is the next one to start.
+  int     txs_next_frame [4];
+  bit     txs_open [4];
+  longint core_release_time;
+  bit     watch_release;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        if (txs_valid[port] & txs_ready[port]) begin
+          if (!txs_open[port]) begin
+            txs_open[port] = 1'b1;
+            txs_next_frame[port]++;
+          end
+          if (txs_hdr[port] & txs_last[port]) begin
+            txs_open[port] = 1'b0;
+          end
+        end
+      end
+      if (watch_release && s_axis_tvalid && s_axis_tready) begin
+        watch_release = 1'b0;
+        if ($time - core_release_time > 16 * CORE_PERIOD) begin
+          $display("ERROR first beat after core reset taken %0d ps after release", $time - core_release_time);
+          errors++;
+        end
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      if ((!tx_rst_n[port] || !core_rst_n) && txs_ready[port]) begin
+        $display("ERROR port %0d: txs_ready high in reset", port);
+        errors++;
+      end
+    end
+    if (!core_rst_n && s_axis_tready) begin
+      $display("ERROR s_axis_tready high in core reset");
+      errors++;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_tx_reset
+    always @(negedge tx_rst_n[port]) begin
+      if (core_rst_n) begin
+        in_frame[port] = 1'b0;
+        while (expected[port].size() != 0 && expected_base[port] < txs_next_frame[port]) begin
+          void'(expected[port].pop_front());
+          expected_base[port]++;
+          lost_frames[port]++;
+        end
+      end
+    end
+  end
+
+  task automatic tx_reset(int port, int length);
+    tx_rst_n[port] = 1'b0;
+    #(length);
+    tx_rst_n[port] = 1'b1;
+  endtask
+
+  // The model restarts with the design, and the next datagram is presented
+  // in the first cycle after release.
+  task automatic core_reset(int length, int tx_length);
+    core_rst_n = 1'b0;
+    if (tx_length != 0) begin
+      tx_rst_n = '0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      pending[port].delete();
+      expected[port].delete();
+      in_frame[port]       = 1'b0;
+      offset[port]         = 0;
+      expected_base[port]  = 0;
+      txs_next_frame[port] = 0;
+      txs_open[port]       = 1'b0;
+      lost_frames[port]    = 0;
+      expected_drops[port] = 0;
+      drops_seen[port]     = 0;
+      tx_frames_seen[port] = 0;
+      frames_checked[port] = 0;
+      frame_bytes[port]    = 0;
+    end
+    datagrams_sent = 0;
+    datagrams_seen = 0;
+    if (tx_length != 0) begin
+      #(tx_length);
+      tx_rst_n = '1;
+      #(length - tx_length);
+    end else begin
+      #(length);
+    end
+    core_rst_n = 1'b1;
+    core_release_time = $time;
+    watch_release     = 1'b1;
+    queue_datagram($urandom_range(0, 3), tcp_datagram($urandom_range(1, 3000), 0, 12, 'h18, 1'b0));
+  endtask
+
+  // A random phase against every clock
+  task automatic random_delay(int low_ns, int high_ns);
+    #($urandom_range(low_ns, high_ns) * 1000 + $urandom_range(1, 999));
+  endtask
+
+  task automatic tcp_traffic(int count);
+    for (int index = 0; index < count; index++) begin
+      queue_datagram($urandom_range(0, 3), tcp_datagram($urandom_range(100, 9000), 4 * $urandom_range(0, 1),
+                                                        12 * $urandom_range(0, 1), 'h18, 1'b0));
+    end
+  endtask
 
   // ===========================================================================
   // Cases
@@ -628,6 +762,17 @@ module tx_path_tb #(
           queue_datagram(port, tcp_datagram(65495 - 52, 0, 12, 'h10, 1'b0));
         end
       end
+    end else if (test == "rate_mss") begin
+      idle_percent = 0;
+      round_robin  = 1'b1;
+      for (int count = 0; count < 3; count++) begin
+        for (int port = 0; port < 4; port++) begin
+          queue_datagram(port, tcp_datagram(65495 - 52, 0, 12, 'h10, 1'b0));
+        end
+      end
+    end else if (test == "txreset" || test == "corereset" || test == "minreset") begin
+      idle_percent = 0;
+      tcp_traffic(48);
     end else begin
       $display("ERROR unknown test %s", test);
       errors++;
@@ -636,6 +781,32 @@ module tx_path_tb #(
     fork
       drive();
     join_none
+
+    // Resets in mid-traffic
+    if (test == "txreset") begin
+      for (int pulse = 0; pulse < 12; pulse++) begin
+        random_delay(300, 900);
+        tx_reset($urandom_range(0, 3), $urandom_range(6, 300) * 1000 + $urandom_range(0, 999));
+      end
+      tcp_traffic(8);
+    end else if (test == "corereset") begin
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        random_delay(1500, 3000);
+        core_reset($urandom_range(41, 200) * 1000 + $urandom_range(0, 999), 0);
+        tcp_traffic(16);
+      end
+    end else if (test == "minreset") begin
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        random_delay(300, 900);
+        tx_reset(pulse % 4, 5120);
+      end
+      random_delay(500, 1500);
+      core_reset(40_000, 0);
+      tcp_traffic(16);
+      random_delay(1500, 3000);
+      core_reset(40_000, 5120);
+      tcp_traffic(16);
+    end
 
     timeout = 0;
     while (!all_done() && timeout < 400_000) begin
@@ -656,15 +827,15 @@ module tx_path_tb #(
         $display("ERROR port %0d: %0d MTU drops counted, %0d expected", port, drops_seen[port], expected_drops[port]);
         errors++;
       end
-      if (tx_frames_seen[port] != frames_checked[port]) begin
+      if (tx_frames_seen[port] < frames_checked[port] || tx_frames_seen[port] > frames_checked[port] + lost_frames[port]) begin
         $display("ERROR port %0d: stat_tx_frame %0d, frames seen %0d", port, tx_frames_seen[port], frames_checked[port]);
         errors++;
       end
-      $display("port %0d: %0d frames, %0d bytes, %0d drops", port, frames_checked[port], frame_bytes[port],
-               drops_seen[port]);
+      $display("port %0d: %0d frames, %0d bytes, %0d drops, %0d frames lost to resets", port, frames_checked[port],
+               frame_bytes[port], drops_seen[port], lost_frames[port]);
     end
     // Frame bytes over the span from the first to the last frame of a port
-    if (test == "rate") begin
+    if (test == "rate" || test == "rate_mss") begin
       rate_min = 1000.0;
       for (int port = 0; port < 4; port++) begin
         rate = 8.0 * real'(frame_bytes[port]) * 1000.0 / real'(last_frame_time[port] - first_frame_time[port]);
@@ -673,7 +844,7 @@ module tx_path_tb #(
       end
       $display("tx rate minimum %0.2f Gb/s", rate_min);
       // 1514-byte frames take 96 columns, which caps frame bytes at 98.6 Gb/s
-      if (rate_min < 97.5) begin
+      if (test == "rate" && rate_min < 97.5) begin
         $display("ERROR transmit rate below line rate");
         errors++;
       end
