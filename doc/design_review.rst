@@ -127,13 +127,16 @@ it. A cover marked *open* has no passing test yet, and stands in
        flush.
      - serious
      - The merge capacity is stated in the specification. The workload
-       uses two flows per port.
+       uses two flows per port. Since page pressure starts at 16 free pages
+       (B8), one flow at a time reaches the 16 KB flush.
      - ``workload`` (frames per datagram), ``review_merge`` (one flow to 16 KB)
    * - B8
      - With more than 24 flows each new page forces a flush needing a
        pipeline slot, 1.19 slots per cycle against 1.0.
      - serious
-     - Pressure flushes use idle slots; below 17 free pages a frame of a
+     - Pressure flushes use idle slots and start at 16 or fewer free
+       pages, not at the reserve, because a flush returns its pages only
+       about 20 cycles later; below 17 free pages a frame of a
        non-resident flow goes alone.
      - ``review_flows`` (300 flows at minimum frames)
    * - B9

@@ -309,8 +309,8 @@ datagram in these cases:
   starts the flow again)
 - a non-mergeable frame of the flow arrives (the flow is flushed and
   removed, and the frame follows as its own datagram)
-- free pages fall to eight (the flow holding the most pages first, and the
-  flow is removed)
+- 16 or fewer pages are free (the flow holding the most pages first, one
+  such flush at a time, and the flow is removed)
 - between 7/8 and 8/8 of ``FLOW_TIMEOUT`` times 1,024 core cycles after the
   flow was installed, plus up to 64 cycles (the flow is removed)
 
@@ -327,9 +327,13 @@ of the last frame merged. Every other frame is sent as its own datagram,
 with its network packet unchanged (the IP total length decides its end,
 so Ethernet padding is removed).
 
-The merge capacity follows from the page pool. 32 pages of 2 KB less the
-reserve of eight leave 24, and every frame takes a page of its own, so at
-most two flows can reach the 16 KB flush at once.
+The merge capacity follows from the page pool. Page pressure starts at
+16 free pages, and every frame takes a page of its own, so the resident
+flows hold at most about 16 pages between them and one flow at a time can
+reach the 16 KB flush (twelve 1514-byte frames). Pressure starts above the
+reserve of eight because a flush returns its pages only about 20 cycles
+after it is taken, while four ports of minimum frames start a frame every
+1.6 cycles.
 
 Datagrams of one flow leave in the order of their frames. The order
 between flows and ports is free.

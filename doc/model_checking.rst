@@ -263,7 +263,13 @@ specification states them as written here.
 12. A frame that fails its checksum frees its pages in its write unit and
     never reaches the header pipeline.
 13. Page pressure flushes the flow whose chain holds most pages, counting
-    both pages of a two-page frame.
+    both pages of a two-page frame. It starts while no more pages are free
+    than the install threshold (16, scaled to ``INSTALL_FREE`` in the
+    model), not at the reserve. A flush started at the reserve returns its
+    pages only after about 20 cycles, in which four ports of minimum frames
+    start about 12 frames that the reserve rule must refuse. The model's
+    pressure guard was moved to ``INSTALL_FREE`` with the RTL and passed
+    again with the same 1,984,021 states.
 14. The egress reader frees each page once read. For each flow, frames leave
     in the order in which the pipeline decided them.
 

@@ -78,9 +78,12 @@ The eight coalescing banks of 256 words of 256 bits hold 64 KB, which is
 32 pages of 2 KB. Word w of page p lies in bank (p + w) mod 8, so the
 first words of consecutive pages fall in different banks. A frame takes
 one page, or two when it has over 2,048 stored bytes. Eight pages are a
-reserve for frames in flight (one 4,096-byte frame per port). 24 pages
-remain for merging, and because every frame takes its own page at most
-two flows can reach the 16 KB flush at once.
+reserve for frames in flight (one 4,096-byte frame per port). Page
+pressure flushes the largest resident flow whenever 16 or fewer pages are
+free, because a flush returns its pages about 20 cycles after it is taken
+and four ports of minimum frames start about 12 frames in that time. The
+resident flows therefore hold about 16 pages, and one flow at a time can
+reach the 16 KB flush.
 
 3 Clocks
 ========

@@ -395,7 +395,7 @@ end;
 -- Page pressure takes the flow that holds most pages.
 ruleset f : flow_t do
 rule "page-pressure flush"
-  free_pages <= RESERVE & flow_state[f].frames > 0 & MostPages(f) & QueueRoom() >= 1
+  free_pages <= INSTALL_FREE & flow_state[f].frames > 0 & MostPages(f) & QueueRoom() >= 1
 ==>
 begin
   Evict(f);

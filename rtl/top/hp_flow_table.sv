@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // hp_flow_table.sv
-// Resident flows by head page, timeout and pressure walker
+// Resident chains, timeout walker and largest chain
 // ---------------------------------------------------------------------------
 
 module hp_flow_table
@@ -107,7 +107,6 @@ module hp_flow_table
   logic        seen_valid;
   logic [4:0]  seen_head;
   logic [7:0]  seen_index;
-  logic [5:0]  seen_pages;
   logic [3:0]  seen_stamp;
   logic        seen_cleared;
   logic        seen_live;
@@ -128,7 +127,6 @@ module hp_flow_table
 
   always_ff @(posedge clk) begin
     seen_index <= entry_index[walk_head];
-    seen_pages <= entry_pages[walk_head];
     seen_stamp <= entry_stamp[walk_head];
   end
 
@@ -162,85 +160,86 @@ module hp_flow_table
   end
 
   // -------------------------------------------------------------------------
-  // Largest chain of each pass
+  // Largest chain
   // -------------------------------------------------------------------------
-  logic       best_valid;
-  logic [4:0] best_head;
-  logic [7:0] best_index;
-  logic [5:0] best_pages;
-  logic       pass_clean;
-  logic       take_seen;
-  logic       pass_end;
-  logic       best_cleared;
-  logic       victim_valid;
+  // Every live chain is compared in each cycle, so the victim is at most one
+  // cycle old. The chain already chosen for a pressure flush in flight is
+  // left out until S5 clears it.
+  logic       chosen_valid;
+  logic [4:0] chosen_head;
+  logic [5:0] weight [ENTRIES];
+  logic [5:0] level_pages [2*ENTRIES-1];
+  logic [4:0] level_head  [2*ENTRIES-1];
 
-  assign best_cleared = best_valid && clear_enable && clear_head == best_head;
-  assign take_seen    = seen_live && (!best_valid || seen_pages > best_pages);
-  assign pass_end     = (seen_head == 5'd31);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      weight[e] = (entry_valid[e] && !(chosen_valid && chosen_head == 5'(e))) ? entry_pages[e] : 6'd0;
+    end
+  end
 
-  // A pass in which the leading chain was flushed publishes no victim,
-  // because the chains passed over before it are no longer compared.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_valid   <= 1'b0;
-      pass_clean   <= 1'b1;
-      victim_valid <= 1'b0;
-    end else begin
-      if (pass_end) begin
-        best_valid   <= 1'b0;
-        pass_clean   <= 1'b1;
-        victim_valid <= pass_clean && !best_cleared && (take_seen || best_valid);
+  // Binary tree, leaves at 31..62 and the root at 0. The lower head wins a tie.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      level_pages[ENTRIES-1+e] = weight[e];
+      level_head[ENTRIES-1+e]  = 5'(e);
+    end
+    for (int n = ENTRIES - 2; n >= 0; n--) begin
+      if (level_pages[2*n+2] > level_pages[2*n+1]) begin
+        level_pages[n] = level_pages[2*n+2];
+        level_head[n]  = level_head[2*n+2];
       end else begin
-        if (take_seen) begin
-          best_valid <= 1'b1;
-        end else if (best_cleared) begin
-          best_valid <= 1'b0;
-        end
-        if (best_cleared) begin
-          pass_clean <= 1'b0;
-        end
-        if (pressure_take || (clear_enable && clear_head == pressure_head)) begin
-          victim_valid <= 1'b0;
-        end
+        level_pages[n] = level_pages[2*n+1];
+        level_head[n]  = level_head[2*n+1];
       end
     end
   end
 
-  logic [5:0] victim_pages;
+  logic victim_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+    end else begin
+      victim_valid <= (level_pages[0] != 6'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (take_seen) begin
-      best_head  <= seen_head;
-      best_index <= seen_index;
-      best_pages <= seen_pages;
-    end
-    if (pass_end) begin
-      pressure_head  <= take_seen ? seen_head  : best_head;
-      pressure_index <= take_seen ? seen_index : best_index;
-      victim_pages   <= take_seen ? seen_pages : best_pages;
-    end
+    pressure_head  <= level_head[0];
+    pressure_index <= entry_index[level_head[0]];
   end
 
   // -------------------------------------------------------------------------
   // Pressure request
   // -------------------------------------------------------------------------
-  // After a pressure flush of a chain of P pages the next one waits 32 P
-  // cycles, the time the egress reader needs for those pages. Returned
-  // pages cannot be seen directly, because frames in flight take them at
-  // once while eight or fewer are free.
-  logic [10:0] pressure_wait;
+  // One pressure flush is in flight at a time. The next may be taken once
+  // the previous one has reached the flush queue, because returned pages
+  // are taken again at once by frames in flight and cannot be waited for.
+  logic pressure_busy;
 
-  assign pressure_request = victim_valid && (pressure_wait == 11'd0) && (pages_free <= 6'(RESERVE_PAGES));
+  assign pressure_request = victim_valid && !pressure_busy && (pages_free <= 6'(LOW_PAGES)) &&
+                            !(clear_enable && clear_head == pressure_head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pressure_wait <= '0;
-    end else if (pressure_take) begin
-      pressure_wait <= {victim_pages, 5'd0};
-    end else if (pressure_done && !pressure_flushed) begin
-      pressure_wait <= '0;
-    end else if (pressure_wait != 11'd0) begin
-      pressure_wait <= pressure_wait - 11'd1;
+      pressure_busy <= 1'b0;
+      chosen_valid  <= 1'b0;
+      chosen_head   <= '0;
+    end else begin
+      if (pressure_take) begin
+        pressure_busy <= 1'b1;
+      end else if (pressure_done) begin
+        pressure_busy <= 1'b0;
+      end
+
+      if (pressure_take) begin
+        chosen_valid <= 1'b1;
+        chosen_head  <= pressure_head;
+      end else if ((clear_enable && clear_head == chosen_head) ||
+                   (set_enable && set_head == chosen_head) ||
+                   (pressure_done && !pressure_flushed)) begin
+        chosen_valid <= 1'b0;
+      end
     end
   end
 

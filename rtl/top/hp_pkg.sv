@@ -24,9 +24,8 @@ package hp_pkg;
   // -------------------------------------------------------------------------
   // Limits
   // -------------------------------------------------------------------------
-  localparam int MAX_FRAMES      = 24;
-  localparam int LOW_PAGES       = 16;
-  localparam int RESERVE_PAGES   = 8;
+  localparam int MAX_FRAMES       = 24;
+  localparam int LOW_PAGES        = 16;
   localparam int TAG_BUFFER_SIZE  = 4;
   localparam int FLUSH_QUEUE_SIZE = 2;
 

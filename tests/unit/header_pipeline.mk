@@ -3,7 +3,7 @@
 # Unit testbench of the header pipeline
 # ---------------------------------------------------------------------------
 
-HP_BUILD   := build/unit/header_pipeline
+HP_BUILD   ?= build/unit/header_pipeline
 HP_TESTS   := distance newflows collide allnew gap nonmerge size pressure timeout random
 HP_SOURCES := rtl/top/hp_pkg.sv \
               rtl/top/hp_arbiter.sv \

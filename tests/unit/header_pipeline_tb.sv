@@ -279,6 +279,7 @@ module header_pipeline_tb;
   longint      last_x_s1 = -1;
   int          x_index = -1;
   bit          check_victim = 0;
+  longint      pressure_takes [$];
   int          n_pressure_ops, n_timeout_ops;
   int          n_flushes_seen;
   int          current_timeout = 16'hffff;
@@ -658,14 +659,16 @@ module header_pipeline_tb;
     if (u_dut.hold) begin
       n_hold++;
     end
-    if (u_dut.take_pressure && pf_previous > RESERVE) begin
-      fail($sformatf("pressure flush taken while %0d pages were free", pf_previous));
+    if (u_dut.take_pressure) begin
+      if (pf_previous > LOW) begin
+        fail($sformatf("pressure flush taken while %0d pages were free", pf_previous));
+      end
+      pressure_takes.push_back(cycle);
     end
     if (trace && cycle % 50 == 0) begin
-      $display("TRACE cycle %0d free %0d victim %0d wait %0d pages %0d request %0d best %0d clean %0d residents %0d",
-               cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_wait,
-               u_dut.u_flow_table.victim_pages, u_dut.u_flow_table.pressure_request,
-               u_dut.u_flow_table.best_valid, u_dut.u_flow_table.pass_clean, resident_count());
+      $display("TRACE cycle %0d free %0d victim %0d busy %0d chosen %0d request %0d residents %0d",
+               cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_busy,
+               u_dut.u_flow_table.chosen_valid, u_dut.u_flow_table.pressure_request, resident_count());
     end
     if (u_dut.freeze) begin
       n_freeze++;
@@ -1076,31 +1079,38 @@ module header_pipeline_tb;
       tick();
     end
     ticks(30);
+
+    // Exactly 16 KB in nine pages, which waits for the next frame
     new_flow(401);
     for (int round = 0; round < 2; round++) begin
-      for (int n = 0; n < 16; n++) begin
-        send(401, 1024);
+      for (int n = 0; n < 8; n++) begin
+        send(401, 2002);
         tick();
       end
+      send(401, 368);
       ticks(10);
     end
     send(401, 1);
     ticks(30);
     new_flow(402);
     for (int n = 0; n < 12; n++) begin
-      send(402, 2100 + $urandom_range(1000));
+      send(402, 2600 + $urandom_range(500));
       tick();
     end
     ticks(50);
     require(model_cause[C_SIZE] >= 5, "size flushes");
   endtask
 
-  // Page pressure: largest chain first, one flush until a page returns
+  // Page pressure: largest chain first, the next once the last is queued
   task automatic test_pressure();
-    int sizes [4];
-    int count_before;
-    sizes = '{5, 3, 2, 4};
+    int     sizes [4];
+    int     count_before;
+    int     gap;
+    longint first_take;
+    sizes = '{5, 2, 1, 3};
     check_victim = 1'b1;
+
+    // 13 pages in four chains (flow 501 has two-page frames), none flushed
     for (int i = 0; i < 4; i++) begin
       new_flow(500 + i);
       for (int n = 0; n < sizes[i]; n++) begin
@@ -1109,31 +1119,62 @@ module header_pipeline_tb;
       end
     end
     ticks(80);
+    require(resident_count() == 4 && model_cause[C_PRESSURE] == 0, "four chains and no flush above 16 free pages");
 
-    // Take pages away down to the reserve, with egress stalled
+    // Free pages down to 16 with egress stalled, so no page returns
     egress_delay = 400;
-    while (free_list.size() > RESERVE) begin
+    while (free_list.size() > LOW) begin
       held_pages.push_back(free_list.pop_front());
     end
     count_before = model_cause[C_PRESSURE];
-    ticks(150);
-    require(model_cause[C_PRESSURE] == count_before + 1, "one pressure flush, then a wait of 32 cycles per page");
-
-    // Returned pages are taken again at once, as by frames in flight
-    for (int n = 0; n < 500; n++) begin
-      tick();
-      while (free_list.size() > RESERVE) begin
-        held_pages.push_back(free_list.pop_front());
+    pressure_takes.delete();
+    ticks(60);
+    require(model_cause[C_PRESSURE] == count_before + 4, "every chain flushed while 16 pages are free");
+    require(pressure_takes.size() == 4, "one pressure operation per chain");
+    for (int n = 1; n < pressure_takes.size(); n++) begin
+      gap = int'(pressure_takes[n] - pressure_takes[n-1]);
+      if (gap < 5 || gap > 6) begin
+        fail($sformatf("pressure operations %0d cycles apart, expected 5 or 6", gap));
       end
     end
-    require(model_cause[C_PRESSURE] >= count_before + 2, "next pressure flush after the wait");
 
-    // A new flow while pages are short is sent alone
-    egress_delay = 2;
+    // Egress resumes and pressure stops once more than 16 pages are free
     while (held_pages.size() != 0) begin
       free_list.push_back(held_pages.pop_front());
     end
-    ticks(1300);
+    foreach (releases[n]) begin
+      releases[n].due = cycle + 1;
+    end
+    egress_delay = 2;
+    ticks(20);
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < sizes[i]; n++) begin
+        send(500 + i, (i == 1) ? 2500 : 900);
+        tick();
+      end
+    end
+    count_before = model_cause[C_PRESSURE];
+    ticks(100);
+    require(resident_count() == 4 && model_cause[C_PRESSURE] == count_before, "no pressure flush above 16 free pages");
+
+    // One free page above the threshold, then one at it
+    while (free_list.size() > LOW + 1) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    ticks(50);
+    require(model_cause[C_PRESSURE] == count_before, "no pressure flush at 17 free pages");
+    held_pages.push_back(free_list.pop_front());
+    pressure_takes.delete();
+    first_take = cycle;
+    ticks(10);
+    require(model_cause[C_PRESSURE] >= count_before + 1, "pressure flush at 16 free pages");
+    require(pressure_takes.size() != 0 && pressure_takes[0] - first_take <= 3, "victim ready when the threshold is crossed");
+
+    // A new flow while pages are short is sent alone
+    while (held_pages.size() != 0) begin
+      free_list.push_back(held_pages.pop_front());
+    end
+    ticks(300);
     while (free_list.size() > LOW - 2) begin
       held_pages.push_back(free_list.pop_front());
     end
@@ -1168,9 +1209,9 @@ module header_pipeline_tb;
       tick();
     end
     start_cycle = cycle;
-    for (int n = 0; n < 20; n++) begin
+    for (int n = 0; n < 12; n++) begin
       send(610 + n % 3, 300);
-      ticks(100);
+      ticks(200);
     end
     while (resident_count() != 0 && cycle - start_cycle < 4000) begin
       tick();
