@@ -64,6 +64,11 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # Functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 
+# The payload offset is 6 plus whole words of IP and TCP header, so each
+# partition drives bit 1 of it from a tie cell and its timing view has no
+# arc there. The constant stands for that tie at the partition pins.
+set_case_analysis 1 [get_pins {u_port*/rxs_pay_offset[1]}]
+
 # ===========================================================================
 # Port environment
 # ===========================================================================
