@@ -140,7 +140,9 @@
   "spec": "doc/specification.rst",
   "model": "tb/ref_model_pkg.sv",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -6,3 +6,5 @@ eth_port_place_2,eth_port,a9566e692be8,detail_place,-0.128,-16.472,0.021,0.100,,
 ipoib_bridge_synth_1,ipoib_bridge,4cd86b2250b7,synth,,,,,,80853,158022,partitions as black boxes; area includes the partitions and SRAMs
 ipoib_bridge_global_place_1,ipoib_bridge,4cd86b2250b7,global_place,-2.981,-6353.605,,0.099,,27749,,ideal clocks; worst path not yet diagnosed; area is the placer's standard-cell area
 eth_port_place_3,eth_port,078b5d03f98a,detail_place,-0.123,-16.266,0.013,,,7110,29460,clock gates inferred in synthesis (208 ICG); ideal clocks; every failing endpoint is a tx_data pin
+ipoib_bridge_synth_2,ipoib_bridge,7749a9baf000,synth,,,,,,72200,111673,clock gates inferred (818 ICG); 103443 logic cells without buffers and ties; partitions as macros
+ipoib_bridge_place_1,ipoib_bridge,7749a9baf000,detail_place,-3.035,-5262.233,0.013,,,,132770,ideal clocks; 6121 failing core_clk endpoints, led by the unbuffered scan_en select slew

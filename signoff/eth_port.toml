@@ -37,6 +37,15 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x256.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x256.lib" }
 model = ["model/macros/fakeram7_256x256.v"]
 
+# Macros of the top's RTL, which the bench around the partition simulates
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
 # ===========================================================================
 # Core-side budgets
 # ===========================================================================
