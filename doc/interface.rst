@@ -416,7 +416,10 @@ The signals are listed below. The descriptor fields are valid only with
      - Stored bytes, the frame length less 8
 
 A receive reset in mid-frame ends the frame with ``rxs_last`` and
-``rxs_err`` within a few cycles, so no frame stays open.
+``rxs_err`` within a few cycles, so no frame stays open. A frame that ends
+in error before any stored byte (an error in the start column or in frame
+byte 8) is sent as one beat with ``rxs_first``, ``rxs_last`` and
+``rxs_err`` and an empty ``rxs_keep``.
 
 5 ``txs`` bus
 =============

@@ -30,10 +30,11 @@ the interface document.
 The block is sized by ``LANE_FIFO_DEPTH``, the depth of each of the 32
 lane FIFOs of a partition. It may be 6, 8, 10 or 12 and is set to 8. The
 partition places 29,460 cells at depth 8 (run ``eth_port_place_3``),
-above the planned 26,000, so the smallest depth would come nearest. Depth
-6 is not used because a lane FIFO then overflows: the pointer round trip
-through two synchronizers takes about five lane words, which leaves no
-room for the deskew hold of up to three words.
+above the planned 26,000, so the smallest depth would come nearest. The
+deskew now pops all four lane FIFOs together and takes up the skew in five
+register taps per lane, so a FIFO no longer holds words for the deskew,
+and the receive unit bench passes at depth 6. The depth stays at 8 until
+the top-level bench and a placement have been run at 6.
 
 2 Throughput
 ============

@@ -22,10 +22,12 @@ module rx_checksum (
 
   typedef logic [19:0] word_t;
 
-  function automatic void compress(input word_t a, input word_t b, input word_t c,
-                                   output word_t total, output word_t carry);
-    total = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
+  function automatic word_t compress_sum(input word_t a, input word_t b, input word_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic word_t compress_carry(input word_t a, input word_t b, input word_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   // ===========================================================================
@@ -50,12 +52,17 @@ module rx_checksum (
     term[8] = word_t'(extra);
 
     for (int i = 0; i < 3; i++) begin
-      compress(term[3*i], term[3*i+1], term[3*i+2], level1_sum[i], level1_carry[i]);
+      level1_sum[i]   = compress_sum(term[3*i], term[3*i+1], term[3*i+2]);
+      level1_carry[i] = compress_carry(term[3*i], term[3*i+1], term[3*i+2]);
     end
-    compress(level1_sum[0], level1_carry[0], level1_sum[1], level2_sum[0], level2_carry[0]);
-    compress(level1_carry[1], level1_sum[2], level1_carry[2], level2_sum[1], level2_carry[1]);
-    compress(level2_sum[0], level2_carry[0], level2_sum[1], level3_sum, level3_carry);
-    compress(level3_sum, level3_carry, level2_carry[1], level4_sum, level4_carry);
+    level2_sum[0]   = compress_sum(level1_sum[0], level1_carry[0], level1_sum[1]);
+    level2_carry[0] = compress_carry(level1_sum[0], level1_carry[0], level1_sum[1]);
+    level2_sum[1]   = compress_sum(level1_carry[1], level1_sum[2], level1_carry[2]);
+    level2_carry[1] = compress_carry(level1_carry[1], level1_sum[2], level1_carry[2]);
+    level3_sum      = compress_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
+    level3_carry    = compress_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
+    level4_sum      = compress_sum(level3_sum, level3_carry, level2_carry[1]);
+    level4_carry    = compress_carry(level3_sum, level3_carry, level2_carry[1]);
   end
 
   logic  beat_valid;

@@ -24,323 +24,207 @@ module rx_deskew (
   // ===========================================================================
 
   localparam logic [35:0] START_WORD = {4'b0001, 32'h5555_55FB};
+  localparam logic [7:0]  START_CODE = 8'hFB;
+  localparam logic [7:0]  ERROR_CODE = 8'hFE;
 
-  // Largest lead or lag, in words, that one start column corrects. A lane
-  // further out is given up and the next start column is tried.
-  localparam logic [2:0] LEAD_MAX = 3'd4;
-  localparam logic [2:0] LAG_MAX  = 3'd4;
+  // Five taps let a lane run up to four words ahead of another: three words
+  // of lane skew and one of spread between the lane clocks as the FIFOs leave
+  // reset. Frames start at least five columns apart, so the taps of a lane
+  // never hold two frame starts.
+  localparam int TAPS = 5;
 
-  localparam logic [2:0] RISE_LONG  = 3'd7;
-  localparam logic [3:0] START_LONG = 4'd15;
+  localparam logic [3:0] INTERVAL_LONG = 4'd15;
 
-  typedef enum logic [2:0] {
-    SEEK,
-    LEAD,
-    LAG,
-    DROP,
-    LOCKED
-  } state_t;
+  // A lane paired with a neighbouring frame is at most eight pops from the
+  // right one, so equal intervals of nine pops or more need no further check.
+  localparam logic [3:0] INTERVAL_CLEAR = 4'd9;
+
+  typedef logic [2:0] tap_t;
 
   // ===========================================================================
-  // Lane heads
+  // Lane pops
   // ===========================================================================
 
-  // Each lane keeps its head word and one spare word in registers, so that an
-  // early lane's words leave its FIFO as soon as they arrive. The write side
-  // then sees a word freed up to a cycle sooner, which is worth one word of
-  // lane skew at any FIFO depth.
-  logic [3:0]       head_valid;
-  logic [3:0][35:0] head_word;
-  logic [3:1]       head_data;
-  logic             head_start;
-  logic [3:0]       spare_valid;
-  logic [3:0][35:0] spare_word;
-  logic [3:1]       spare_data;
-  logic             spare_start;
-  logic [3:0]       take;
-  logic [3:0]       load;
-  logic [3:0]       head_load;
-  logic [3:0]       head_from_spare;
-  logic [3:0]       spare_load;
+  // The four FIFOs are popped together whenever each holds a word, so their
+  // fill never depends on the lane skew. The skew is taken up in the taps
+  // below. Holding a leading lane in its FIFO instead adds the skew to the
+  // pointer round trip, which overflows a FIFO of eight words.
+  logic pop;
+  logic shifted;
 
-  assign lane_read = ~spare_valid | take;
-  assign load      = lane_read & ~lane_empty;
+  assign pop       = ~|lane_empty;
+  assign lane_read = {4{pop}};
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_head
-    assign head_from_spare[lane] = take[lane] & spare_valid[lane];
-    assign head_load[lane]       = take[lane] ? (spare_valid[lane] | load[lane]) : (~head_valid[lane] & load[lane]);
-    assign spare_load[lane]      = load[lane] & (take[lane] ? spare_valid[lane] : head_valid[lane]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else begin
+      shifted <= pop;
+    end
+  end
+
+  // ===========================================================================
+  // Lane taps
+  // ===========================================================================
+
+  // A mark is a frame start in lane 0 and a rise (a data word after a control
+  // word) in lanes 1 to 3. An opening is a mark, or the same place in a frame
+  // whose start column carries an error code.
+  logic [3:0][TAPS-1:0][35:0] tap_word;
+  logic [3:0][TAPS-1:0]       tap_mark;
+  logic [3:0][TAPS-1:0]       tap_open;
+  logic [3:0]                 new_mark;
+  logic [3:0]                 new_open;
+  logic [3:1]                 last_ctrl;
+
+  assign new_mark[0] = lane_data[0] == START_WORD;
+  assign new_open[0] = lane_data[0][32] & (lane_data[0][7:0] == START_CODE);
+
+  for (genvar lane = 1; lane < 4; lane++) begin : g_rise
+    logic [3:0] error_byte;
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assign error_byte[b] = lane_data[lane][32 + b] & (lane_data[lane][8*b +: 8] == ERROR_CODE);
+    end
+
+    assign new_mark[lane] = last_ctrl[lane] & (lane_data[lane][35:32] == 4'b0000);
+    assign new_open[lane] = new_mark[lane] | (last_ctrl[lane] & (|error_byte));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_valid[lane]  <= 1'b0;
-        spare_valid[lane] <= 1'b0;
-      end else if (take[lane]) begin
-        head_valid[lane]  <= spare_valid[lane] | load[lane];
-        spare_valid[lane] <= spare_valid[lane] & load[lane];
-      end else begin
-        head_valid[lane]  <= head_valid[lane] | load[lane];
-        spare_valid[lane] <= spare_valid[lane] | (head_valid[lane] & load[lane]);
+        last_ctrl[lane] <= 1'b0;
+      end else if (pop) begin
+        last_ctrl[lane] <= |lane_data[lane][35:32];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_taps
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_mark[lane] <= '0;
+        tap_open[lane] <= '0;
+      end else if (pop) begin
+        tap_mark[lane] <= {tap_mark[lane][TAPS-2:0], new_mark[lane]};
+        tap_open[lane] <= {tap_open[lane][TAPS-2:0], new_open[lane]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (head_load[lane]) begin
-        head_word[lane] <= head_from_spare[lane] ? spare_word[lane] : lane_data[lane];
+      if (pop) begin
+        tap_word[lane] <= {tap_word[lane][TAPS-2:0], lane_data[lane]};
       end
-      if (spare_load[lane]) begin
-        spare_word[lane] <= lane_data[lane];
-      end
-    end
-  end
-
-  for (genvar lane = 1; lane < 4; lane++) begin : g_head_data
-    logic arriving_data;
-
-    assign arriving_data = lane_data[lane][35:32] == 4'b0000;
-
-    always_ff @(posedge clk) begin
-      if (head_load[lane]) begin
-        head_data[lane] <= head_from_spare[lane] ? spare_data[lane] : arriving_data;
-      end
-      if (spare_load[lane]) begin
-        spare_data[lane] <= arriving_data;
-      end
-    end
-  end
-
-  logic arriving_start;
-
-  assign arriving_start = lane_data[0] == START_WORD;
-
-  always_ff @(posedge clk) begin
-    if (head_load[0]) begin
-      head_start <= head_from_spare[0] ? spare_start : arriving_start;
-    end
-    if (spare_load[0]) begin
-      spare_start <= arriving_start;
     end
   end
 
   // ===========================================================================
-  // Lane history
+  // Mark intervals
   // ===========================================================================
 
-  // Per lane, whether the last word taken was a control word, whether a
-  // rise (a data word after control) was taken since reset, and how many words
-  // were taken since the last rise. Lane 0 counts words since its last start
-  // word instead.
-  logic [3:1]      last_ctrl;
-  logic [3:1]      rise_seen;
-  logic [3:1][2:0] since_rise;
-  logic [3:0]      since_start;
-  logic [3:1]      rise;
+  // Each lane keeps the pops between its last three marks, saturating at
+  // INTERVAL_LONG, and counts from zero after reset so that a mark cut short
+  // by the reset matches no other lane. Marks of one frame show the same
+  // intervals in every lane. Between short frames, marks of neighbouring
+  // frames differ in one of two intervals unless the frame lengths repeat.
+  logic [3:0][3:0] since_mark;
+  logic [3:0][3:0] interval_last;
+  logic [3:0][3:0] interval_before;
 
-  for (genvar lane = 1; lane < 4; lane++) begin : g_history
-    assign rise[lane] = head_data[lane] & last_ctrl[lane];
-
+  for (genvar lane = 0; lane < 4; lane++) begin : g_interval
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        last_ctrl[lane]  <= 1'b0;
-        rise_seen[lane]  <= 1'b0;
-        since_rise[lane] <= RISE_LONG;
-      end else if (take[lane]) begin
-        last_ctrl[lane] <= ~head_data[lane];
-        if (rise[lane]) begin
-          rise_seen[lane]  <= 1'b1;
-          since_rise[lane] <= 3'd1;
-        end else if (since_rise[lane] != RISE_LONG) begin
-          since_rise[lane] <= since_rise[lane] + 3'd1;
+        since_mark[lane]      <= 4'd0;
+        interval_last[lane]   <= 4'd0;
+        interval_before[lane] <= 4'd0;
+      end else if (pop) begin
+        if (new_mark[lane]) begin
+          since_mark[lane]      <= 4'd1;
+          interval_last[lane]   <= since_mark[lane];
+          interval_before[lane] <= interval_last[lane];
+        end else if (since_mark[lane] != INTERVAL_LONG) begin
+          since_mark[lane] <= since_mark[lane] + 4'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since_start <= START_LONG;
-    end else if (take[0]) begin
-      if (head_start) begin
-        since_start <= 4'd1;
-      end else if (since_start != START_LONG) begin
-        since_start <= since_start + 4'd1;
+  // ===========================================================================
+  // Start search
+  // ===========================================================================
+
+  // A start is found when every lane holds a mark in its taps and the marks'
+  // intervals agree. The tap of each mark then becomes that lane's delay.
+  // While frames repeat at one interval, a lane paired one frame off looks
+  // the same, so a lane is taken only at the nearer of the two pairings, the
+  // one offset by at most half the interval from lane 0.
+  logic [3:0]       found;
+  logic [3:0]       same_last;
+  logic [3:0]       same_before;
+  logic [3:0]       near;
+  logic [3:0][2:0]  mark_tap;
+  logic             clear;
+  logic             repeating;
+  logic             match;
+
+  assign clear     = interval_last[0] >= INTERVAL_CLEAR;
+  assign repeating = interval_last[0] == interval_before[0];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_search
+    always_comb begin
+      mark_tap[lane] = tap_t'(0);
+      for (int tap = TAPS - 1; tap >= 0; tap--) begin
+        if (tap_mark[lane][tap]) begin
+          mark_tap[lane] = tap_t'(tap);
+        end
       end
     end
+
+    logic [2:0] offset;
+
+    assign offset = (mark_tap[lane] > mark_tap[0]) ? mark_tap[lane] - mark_tap[0] : mark_tap[0] - mark_tap[lane];
+
+    assign found[lane]       = |tap_mark[lane];
+    assign same_last[lane]   = interval_last[lane] == interval_last[0];
+    assign same_before[lane] = interval_before[lane] == interval_before[0];
+    assign near[lane]        = ~repeating | ({offset, 1'b0} <= interval_last[0]);
   end
 
-  // ===========================================================================
-  // Lane classification at a start in lane 0
-  // ===========================================================================
-
-  // A lane whose head is not a rise is either past this frame's rise
-  // (leading, possibly already on the frame's terminate column) or still in
-  // the previous frame (lagging). The nearer of the two rises is taken, from
-  // the words counted since the lane's last rise and since lane 0's last
-  // start. Minimum frames repeat every five columns, so in such traffic a lane
-  // three or more words out can be matched to the wrong frame, which the next
-  // start of a frame of another length then finds out of step.
-  logic       all_valid;
-  logic       in_step;
-  logic [3:1] lead;
-  logic [3:1] lag;
-  logic [3:1] unknown;
-
-  assign all_valid = &head_valid;
-  assign in_step   = head_start & (&rise);
-
-  for (genvar lane = 1; lane < 4; lane++) begin : g_class
-    logic [3:0] twice;
-
-    assign twice = {since_rise[lane], 1'b0};
-
-    assign lead[lane]    = ~rise[lane] & rise_seen[lane] & (since_rise[lane] <= LEAD_MAX)
-                         & (twice < since_start);
-    assign lag[lane]     = ~rise[lane] & ~lead[lane] & (~head_data[lane] | rise_seen[lane]);
-    assign unknown[lane] = head_data[lane] & ~last_ctrl[lane] & ~rise_seen[lane];
-  end
+  assign match = (&found) & (&same_last) & (clear | ((&same_before) & (&near)));
 
   // ===========================================================================
   // Alignment state
   // ===========================================================================
 
-  state_t          state;
-  state_t          state_next;
-  logic [3:1][2:0] hold;
-  logic [3:1][2:0] hold_next;
-  logic [3:1]      holding;
-  logic [3:1]      lagging;
-  logic [3:1][2:0] lag_count;
-  logic            give_up;
-  logic            lag_done;
+  logic            locked;
+  logic [3:0][2:0] delay;
+  logic [3:0][2:0] select;
+  logic            starting;
+  logic            in_step;
   logic            emit;
-  logic            lock;
   logic            lost;
 
-  for (genvar lane = 1; lane < 4; lane++) begin : g_holding
-    assign holding[lane] = hold[lane] != 3'd0;
-  end
+  assign select = locked ? delay : mark_tap;
 
-  assign lag_done = &(~lagging | (rise & head_valid[3:1]));
+  assign starting = tap_open[0][select[0]];
+  assign in_step  = tap_open[1][select[1]] & tap_open[2][select[2]] & tap_open[3][select[3]];
 
-  always_comb begin
-    state_next = state;
-    take       = 4'b0000;
-    hold_next  = hold;
-    emit       = 1'b0;
-    lock       = 1'b0;
-    lost       = 1'b0;
-    give_up    = 1'b0;
-
-    case (state)
-      SEEK: begin
-        if (all_valid) begin
-          if (!head_start) begin
-            take = 4'b1111;
-          end else if (in_step) begin
-            take       = 4'b1111;
-            emit       = 1'b1;
-            lock       = 1'b1;
-            state_next = LOCKED;
-          end else if (|unknown) begin
-            state_next = DROP;
-          end else begin
-            for (int lane = 1; lane < 4; lane++) begin
-              hold_next[lane] = lead[lane] ? since_rise[lane] : 3'd0;
-            end
-            state_next = (|lag) ? LAG : LEAD;
-          end
-        end
-      end
-
-      // Leading lanes stay put while the others advance, one word per step.
-      LEAD: begin
-        if (&(head_valid | {holding, 1'b0})) begin
-          take = ~{holding, 1'b0};
-          for (int lane = 1; lane < 4; lane++) begin
-            hold_next[lane] = holding[lane] ? hold[lane] - 3'd1 : 3'd0;
-          end
-          if (hold_next == '0) begin
-            state_next = SEEK;
-          end
-        end
-      end
-
-      // Lagging lanes advance alone up to their rise. The start is then in
-      // step, unless leading lanes remain to be held back.
-      LAG: begin
-        if (lag_done && |holding) begin
-          state_next = LEAD;
-        end else if (all_valid && in_step) begin
-          take       = 4'b1111;
-          emit       = 1'b1;
-          lock       = 1'b1;
-          state_next = LOCKED;
-        end else begin
-          for (int lane = 1; lane < 4; lane++) begin
-            take[lane] = lagging[lane] & head_valid[lane] & ~rise[lane];
-            if (take[lane] && lag_count[lane] == LAG_MAX) begin
-              give_up = 1'b1;
-            end
-          end
-          if (give_up) begin
-            take       = 4'b0000;
-            state_next = DROP;
-          end
-        end
-      end
-
-      DROP: begin
-        hold_next = '0;
-        if (all_valid) begin
-          take       = 4'b1111;
-          state_next = SEEK;
-        end
-      end
-
-      LOCKED: begin
-        if (all_valid) begin
-          if (head_start && !in_step) begin
-            lost       = 1'b1;
-            state_next = SEEK;
-          end else begin
-            take = 4'b1111;
-            emit = 1'b1;
-          end
-        end
-      end
-
-      default: begin
-        state_next = SEEK;
-      end
-    endcase
-  end
+  // Columns are discarded until a start is found. Once locked, a start whose
+  // lanes are not all at an opening is a realignment and cuts the frame.
+  assign emit = shifted & (locked ? ~(starting & ~in_step) : match);
+  assign lost = shifted & locked & starting & ~in_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state   <= SEEK;
-      hold    <= '0;
-      lagging <= '0;
+      locked  <= 1'b0;
+      delay   <= '0;
       aligned <= 1'b0;
     end else begin
-      state <= state_next;
-      hold  <= hold_next;
-      if (state == SEEK) begin
-        lagging <= lag;
-      end
-      if (lock) begin
+      if (lost) begin
+        locked <= 1'b0;
+      end else if (shifted && !locked && match) begin
+        locked  <= 1'b1;
+        delay   <= mark_tap;
         aligned <= 1'b1;
-      end
-    end
-  end
-
-  for (genvar lane = 1; lane < 4; lane++) begin : g_lag_count
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lag_count[lane] <= 3'd0;
-      end else if (state != LAG) begin
-        lag_count[lane] <= 3'd0;
-      end else if (take[lane]) begin
-        lag_count[lane] <= lag_count[lane] + 3'd1;
       end
     end
   end
@@ -356,16 +240,27 @@ module rx_deskew (
       col_cut   <= 1'b0;
     end else begin
       col_valid <= emit;
-      col_start <= emit & head_start;
+      col_start <= emit & starting;
       col_cut   <= lost;
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_column
+    logic [35:0] chosen;
+
+    always_comb begin
+      chosen = tap_word[lane][0];
+      for (int tap = 1; tap < TAPS; tap++) begin
+        if (select[lane] == tap_t'(tap)) begin
+          chosen = tap_word[lane][tap];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (emit) begin
-        col_data[32*lane +: 32] <= head_word[lane][31:0];
-        col_ctrl[4*lane +: 4]   <= head_word[lane][35:32];
+        col_data[32*lane +: 32] <= chosen[31:0];
+        col_ctrl[4*lane +: 4]   <= chosen[35:32];
       end
     end
   end

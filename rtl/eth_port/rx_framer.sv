@@ -74,6 +74,8 @@ module rx_framer (
 
   logic         in_frame;
   logic         in_frame_next;
+  logic         start_bad;
+  logic         start_bad_next;
   logic [7:0]   index;
   logic [7:0]   index_next;
   logic         event_beat;
@@ -97,6 +99,11 @@ module rx_framer (
 
   assign cut_now = ~rx_active | col_cut;
 
+  // Only lane 0 byte 0 of a start column is a control byte. Any other, such
+  // as an error code in frame bytes 0 to 7, marks the frame bad, and its next
+  // column ends it with no stored byte.
+  assign start_bad_next = |col_ctrl[15:1];
+
   always_comb begin
     in_frame_next = in_frame;
     index_next    = index;
@@ -117,7 +124,11 @@ module rx_framer (
         in_frame_next = 1'b1;
         index_next    = 8'd0;
       end else if (in_frame) begin
-        if (index == LAST_INDEX && count > LAST_COUNT) begin
+        if (start_bad) begin
+          event_close   = 1'b1;
+          event_err     = 1'b1;
+          in_frame_next = 1'b0;
+        end else if (index == LAST_INDEX && count > LAST_COUNT) begin
           event_beat    = 1'b1;
           event_end     = 1'b1;
           event_err     = 1'b1;
@@ -141,17 +152,21 @@ module rx_framer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frame <= 1'b0;
-      index    <= 8'd0;
-      f_beat   <= 1'b0;
-      f_close  <= 1'b0;
-      f_cut    <= 1'b0;
+      in_frame  <= 1'b0;
+      start_bad <= 1'b0;
+      index     <= 8'd0;
+      f_beat    <= 1'b0;
+      f_close   <= 1'b0;
+      f_cut     <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       index    <= index_next;
       f_beat   <= event_beat;
       f_close  <= event_close;
       f_cut    <= event_cut;
+      if (!cut_now && col_valid && col_start) begin
+        start_bad <= start_bad_next;
+      end
     end
   end
 
@@ -175,7 +190,9 @@ module rx_framer (
   // ===========================================================================
 
   // A full beat is held until the next column shows whether the frame ended
-  // on it (terminate in byte 0 of that column).
+  // on it (terminate in byte 0 of that column). A frame that ends before its
+  // first stored byte has no beat held, so it leaves as one errored beat with
+  // an empty keep.
   logic         h_valid;
   logic         h_last;
   logic         h_err;
@@ -186,11 +203,13 @@ module rx_framer (
   logic         release_now;
   logic         release_last;
   logic         release_err;
+  logic         release_empty;
 
   always_comb begin
-    release_now  = 1'b0;
-    release_last = 1'b0;
-    release_err  = 1'b0;
+    release_now   = 1'b0;
+    release_last  = 1'b0;
+    release_err   = 1'b0;
+    release_empty = 1'b0;
     if (h_valid && h_last) begin
       release_now  = 1'b1;
       release_last = 1'b1;
@@ -201,6 +220,11 @@ module rx_framer (
       release_now  = 1'b1;
       release_last = 1'b1;
       release_err  = f_cut | f_err;
+    end else if (f_close || f_cut) begin
+      release_now   = 1'b1;
+      release_last  = 1'b1;
+      release_err   = 1'b1;
+      release_empty = 1'b1;
     end
   end
 
@@ -228,10 +252,10 @@ module rx_framer (
   always_ff @(posedge clk) begin
     if (release_now) begin
       beat_data  <= h_data;
-      beat_keep  <= h_keep;
-      beat_count <= h_count;
-      beat_index <= h_index;
-      beat_first <= h_index == 8'd0;
+      beat_keep  <= release_empty ? 16'h0000 : h_keep;
+      beat_count <= release_empty ? 5'd0 : h_count;
+      beat_index <= release_empty ? 8'd0 : h_index;
+      beat_first <= release_empty | (h_index == 8'd0);
       beat_last  <= release_last;
       beat_err   <= release_err;
     end

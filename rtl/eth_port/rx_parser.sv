@@ -148,9 +148,16 @@ module rx_parser (
   logic [7:0]  load_flags_byte;
   logic [3:0]  load_data_offset;
   logic [16:0] load_payload_length;
+  logic [7:0]  load_version_ihl;
+  logic [1:0]  load_ecn;
+  logic [5:0]  load_fragment_high;
+
+  assign load_version_ihl   = byte_of(load_data, 6);
+  assign load_ecn           = 2'(byte_of(load_data, 7));
+  assign load_fragment_high = 6'(byte_of(load_data, 12));
 
   assign load_total       = {byte_of(load_data, 8), byte_of(load_data, 9)};
-  assign load_ihl         = byte_of(load_data, 6)[3:0];
+  assign load_ihl         = load_version_ihl[3:0];
   assign load_offset_word = 5'd4 + {1'b0, load_ihl};
   assign load_data_offset = load_data[32*offset_select + 20 +: 4];
   assign load_flags_byte  = load_data[32*offset_select + 24 +: 8];
@@ -159,10 +166,10 @@ module rx_parser (
   always_ff @(posedge clk) begin
     if (load_valid && load_index == 8'd0) begin
       type_ipv4     <= {byte_of(load_data, 4), byte_of(load_data, 5)} == 16'h0800;
-      version_4     <= byte_of(load_data, 6)[7:4] == 4'd4;
+      version_4     <= load_version_ihl[7:4] == 4'd4;
       ihl           <= load_ihl;
-      ecn_ce        <= byte_of(load_data, 7)[1:0] == 2'b11;
-      fragment      <= byte_of(load_data, 12)[5] | ({byte_of(load_data, 12)[4:0], byte_of(load_data, 13)} != 13'd0);
+      ecn_ce        <= load_ecn == 2'b11;
+      fragment      <= load_fragment_high[5] | ({load_fragment_high[4:0], byte_of(load_data, 13)} != 13'd0);
       protocol_tcp  <= byte_of(load_data, 15) == 8'd6;
       header_end    <= 7'd6 + {1'b0, load_ihl, 2'b00};
       offset_index  <= load_offset_word[4:2];
@@ -483,8 +490,6 @@ module rx_parser (
           tcp_byte[k] <= f_data[8*position[3:0] +: 8];
         end
       end
-    end else begin : g_unused
-      assign tcp_byte[k] = 8'd0;
     end
   end
 

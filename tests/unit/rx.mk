@@ -3,10 +3,10 @@
 # Unit test of the receive path
 # ---------------------------------------------------------------------------
 
-RX_UNIT_DIR   := build/unit
+RX_UNIT_DIR   ?= build/unit
 RX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal
 RX_DEPTHS     := 6 8 10 12
-RX_GATED      := 8 10 12
+RX_GATED      := 6 8 10 12
 
 RX_SOURCES := rtl/common/sync_bit.sv \
               rtl/common/sync_reset.sv \
@@ -29,13 +29,13 @@ $(RX_UNIT_DIR)/rx_path_depth%/Vrx_path_tb: $(RX_SOURCES)
 	verilator $(RX_UNIT_FLAGS) -GLANE_FIFO_DEPTH=$* --top-module rx_path_tb \
 	  --Mdir $(RX_UNIT_DIR)/rx_path_depth$* $(RX_SOURCES)
 
-# Depths 8, 10 and 12 run two seeds each and must pass. The fault run
-# corrupts one byte on the lanes and must fail, which shows that the frame
-# comparison can. Two runs are listed misses, run and reported without
-# stopping the target: depth 6, whose FIFO overflows at lane skews of one
-# word or more because the pointer round trip alone takes about five lane
-# words, and lanes three words apart locking into back-to-back minimum
-# frames, which repeat every five columns and so cannot be told apart.
+# Every depth runs two seeds and must pass. The fault run corrupts one byte
+# on the lanes and must fail, which shows that the frame comparison can. One
+# run is a listed miss, run and reported without stopping the target: lanes
+# three words apart released into back-to-back minimum frames, which repeat
+# every five columns, so a lane paired one frame off cannot be told apart
+# and the frames are delivered mixed until a frame of another length ends
+# the lock.
 unit-rx: $(foreach depth,$(RX_DEPTHS),$(RX_UNIT_DIR)/rx_path_depth$(depth)/Vrx_path_tb)
 	set -e; for depth in $(RX_GATED); do for seed in 1 2; do \
 	  log=$(RX_UNIT_DIR)/rx_path_depth$${depth}_seed$${seed}.log; \
@@ -47,7 +47,5 @@ unit-rx: $(foreach depth,$(RX_DEPTHS),$(RX_UNIT_DIR)/rx_path_depth$(depth)/Vrx_p
 	$(RX_UNIT_DIR)/rx_path_depth8/Vrx_path_tb +seed=1 +fault > $(RX_UNIT_DIR)/rx_path_fault.log || true
 	grep -q "BENCH FAIL" $(RX_UNIT_DIR)/rx_path_fault.log
 	@echo "fault run: $$(grep -m1 MISMATCH $(RX_UNIT_DIR)/rx_path_fault.log)"
-	-$(RX_UNIT_DIR)/rx_path_depth6/Vrx_path_tb +seed=1 > $(RX_UNIT_DIR)/rx_path_depth6_seed1.log
-	@echo "listed miss, depth 6: $$(grep -m1 'Assertion failed\|BENCH' $(RX_UNIT_DIR)/rx_path_depth6_seed1.log)"
 	-$(RX_UNIT_DIR)/rx_path_depth8/Vrx_path_tb +seed=1 +ambiguous > $(RX_UNIT_DIR)/rx_path_ambiguous.log
 	@echo "listed miss, lanes three apart: $$(grep -m1 "^BENCH\|Assertion failed" $(RX_UNIT_DIR)/rx_path_ambiguous.log)"

@@ -574,11 +574,14 @@ module rx_path_tb;
   endfunction
 
   // An errored frame carries a prefix of the frame, up to its error byte.
+  // An error in the start column leaves no stored byte.
   function automatic bit prefix_bytes(input int index);
     int limit;
     limit = expect_length[index] - 8;
-    if (expect_error_at[index] >= 0) begin
+    if (expect_error_at[index] >= 8) begin
       limit = expect_error_at[index] - 8;
+    end else if (expect_error_at[index] >= 0) begin
+      limit = 0;
     end
     if (limit > 4088) begin
       limit = 4088;
@@ -692,7 +695,7 @@ module rx_path_tb;
         end else if (!frame_open) begin
           fail("rxs beat outside a frame");
         end
-        if (rxs_keep == 16'h0) fail("rxs_keep empty");
+        if (rxs_keep == 16'h0 && !(rxs_last && rxs_err)) fail("rxs_keep empty on a beat that is not an errored end");
         if ((rxs_keep & (rxs_keep + 16'h1)) != 16'h0) fail("rxs_keep not contiguous from byte 0");
         if (!rxs_last && rxs_keep != 16'hFFFF) fail("partial rxs_keep before the last beat");
         for (int b = 0; b < 16; b++) begin
@@ -771,6 +774,13 @@ module rx_path_tb;
       spec = tcp_spec(60);
       spec.flags = i % 2 == 0 ? 8'h10 : 8'h18;
       send_spec(spec, 0);
+    end
+  endfunction
+
+  // Frames of 60, 64 and 68 bytes in turn start 5, 6 and 6 columns apart.
+  function automatic void cycled_minimum(input int count);
+    for (int i = 0; i < count; i++) begin
+      send_spec(tcp_spec(60 + 4 * (i % 3)), 0);
     end
   endfunction
 
@@ -875,6 +885,59 @@ module rx_path_tb;
     send_spec(spec, 0);
   endfunction
 
+  // An error code in every byte of the start column and the first two stored
+  // columns, and in the last byte where it opens or closes the last column.
+  function automatic void error_positions();
+    frame_spec_t spec;
+    for (int position = 0; position < 40; position++) begin
+      spec = tcp_spec(100);
+      spec.error_at = position;
+      send_spec(spec, 0);
+      if (position % 8 == 7) begin
+        send_spec(tcp_spec(60), 0);
+      end
+    end
+
+    spec = tcp_spec(72);
+    spec.error_at = 71;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(73);
+    spec.error_at = 72;
+    send_spec(spec, 0);
+
+    spec = tcp_spec(88);
+    spec.error_at = 87;
+    send_spec(spec, 0);
+  endfunction
+
+  // Reset with idle lanes, release, then frames with lane errors.
+  task automatic run_error_positions(input string name, input int skew0, input int skew1, input int skew2,
+                                     input int skew3);
+    int errors_before;
+    int errored_before;
+    errors_before = failures;
+    errored_before = error_frames;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    restart_stream(skew0, skew1, skew2, skew3);
+    idle_columns(40);
+    back_to_back_minimum(4);
+    error_positions();
+    back_to_back_minimum(4);
+    idle_columns(4);
+    flush_line();
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+    wait_stream_end();
+    if (error_frames - errored_before != 43) begin
+      fail($sformatf("%0d errored frames ended with rxs_err, expected 43", error_frames - errored_before));
+    end
+    $display("SCENARIO %s skews %0d %0d %0d %0d: %0d good, %0d errored, %0d skipped, %s", name,
+             skew0, skew1, skew2, skew3, good_frames, error_frames, skipped_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
   // Reset with idle lanes, release, then frames.
   task automatic run_idle_start(input string name, input int skew0, input int skew1, input int skew2,
                                 input int skew3, input bit specials);
@@ -904,21 +967,29 @@ module rx_path_tb;
 
   // Frames run through the release of the receive reset.
   task automatic run_live_release(input string name, input int skew0, input int skew1, input int skew2,
-                                  input int skew3);
+                                  input int skew3, input bit cycled = 1'b0);
     int errors_before;
     int release_column;
     errors_before = failures;
     rx_rst_n = 1'b0;
     core_cycles(8);
     restart_stream(skew0, skew1, skew2, skew3);
-    back_to_back_minimum(40);
-    mixed_frames(6);
-    back_to_back_minimum(40);
+    if (cycled) begin
+      cycled_minimum(90);
+    end else begin
+      back_to_back_minimum(40);
+      mixed_frames(6);
+      back_to_back_minimum(40);
+    end
     flush_line();
     core_cycles($urandom_range(20, 60));
     rx_rst_n = 1'b1;
     release_column = lane_count[0];
-    mark_skippable_after(release_column, 3);
+
+    // Short frames of varying length take up to three starts to learn the
+    // intervals between them, one more when the last two intervals repeat,
+    // and one more when the release splits a start across the lanes.
+    mark_skippable_after(release_column, cycled ? 5 : 3);
     wait_stream_end();
     $display("SCENARIO %s skews %0d %0d %0d %0d: %0d good, %0d errored, %0d skipped, %s", name,
              skew0, skew1, skew2, skew3, good_frames, error_frames, skipped_frames,
@@ -985,14 +1056,16 @@ module rx_path_tb;
     core_rst_n = 1'b1;
     core_cycles(10);
 
-    // Back-to-back minimum frames repeat every five columns, so a start is
-    // found unambiguously in running traffic only while lanes are within two
-    // words of lane 0. Wider skews are covered from idle lanes, and the
-    // ambiguous case runs alone as a listed miss.
+    // Back-to-back minimum frames repeat every five columns, so in such
+    // traffic a start is found unambiguously only while lanes are within two
+    // words of lane 0. Wider skews run live with frame lengths that vary, and
+    // the ambiguous case runs alone as a listed miss.
     if ($test$plusargs("ambiguous")) begin
       run_live_release("lanes three apart, live", 3, 2, 0, 3);
     end else begin
       run_idle_start("aligned", 0, 0, 0, 0, 1'b1);
+      run_error_positions("lane errors", 0, 0, 0, 0);
+      run_error_positions("lane errors", 0, 3, 1, 2);
       run_idle_start("lane 2 ahead", 1, 1, 0, 1, 1'b0);
       run_live_release("lane 2 ahead, live", 1, 1, 0, 1);
       for (int round = 0; round < 4; round++) begin
@@ -1008,6 +1081,15 @@ module rx_path_tb;
       run_idle_start("lane 0 late", 3, 0, 0, 0, 1'b1);
       run_idle_start("lanes spread", 0, 1, 2, 3, 1'b0);
       run_live_release("lanes one apart, live", 1, 0, 1, 0);
+      run_live_release("lane 0 late, cycled lengths", 3, 0, 0, 0, 1'b1);
+      run_live_release("lanes spread, cycled lengths", 0, 1, 2, 3, 1'b1);
+      run_live_release("lanes three apart, cycled lengths", 3, 1, 0, 3, 1'b1);
+      for (int round = 0; round < 3; round++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          skews[lane] = $urandom_range(0, 3);
+        end
+        run_live_release("skewed, cycled lengths", skews[0], skews[1], skews[2], skews[3], 1'b1);
+      end
       run_mid_frame_reset("receive reset", 0, 2, 1, 3, 5120);
       run_mid_frame_reset("receive reset", 3, 0, 2, 1, 5120);
     end
