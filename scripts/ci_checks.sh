@@ -50,7 +50,7 @@ step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only 
 # Own unit tests and the flow through global placement
 # --------------------------------------------------------------------------
 
-step unit            make -j 3 unit
+step unit            make unit
 step flow_place      make ci-flow FLOW_THREADS="$THREADS"
 step partition_views make eth_port-views FLOW_THREADS="$THREADS"
 step floorplan       make check-floorplan

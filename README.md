@@ -27,7 +27,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.57 Gb/s | CI dry run of `signoff --only bench`, 61f62ab | met |
-| Testbench runs | 10 of 10 pass | 8 of 10 (errors, review_lanes fail) | CI dry run, 61f62ab | open, listed in `signoff/pending` |
+| Testbench runs | 10 of 10 pass | 9 of 10 (review_lanes fails on page drops) | bench at 9d1ad21 | open, listed in `signoff/pending` |
 | Model checking of merge protocol and header pipeline | every check passes | 8 of 8 as expected | `make model`, 6d3bb05 | met |
 | Partition size | about 26,000 planned, synthesized at most 78,000 | 29,460 placed, 28,942 synthesized | `eth_port_place_3` | over plan, within the bar |
 | Top size, own logic synthesized | at most 57,000 | 103,443 | `ipoib_bridge_synth_2` | open |
@@ -43,7 +43,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI checks (calls `make ci`); ends with `N passed, N failed`, about 30 minutes on 15 cores, of which the unit benches take half |
+| `.ci/run` | the CI checks (calls `make ci`); ends with `N passed, N failed`, about 40 minutes, of which the unit benches take 18 |
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units |
 | `make bench` | the top-level testbench without `signoff` |
