@@ -14,6 +14,7 @@ include $(wildcard murphi/model.mk)
 include $(wildcard tests/unit/*.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard flow/flow.mk)
+include $(wildcard flow/backend.mk)
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels

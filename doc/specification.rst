@@ -28,13 +28,12 @@ arbitration and the APB registers. Ports, buses and registers are given in
 the interface document.
 
 The block is sized by ``LANE_FIFO_DEPTH``, the depth of each of the 32
-lane FIFOs of a partition. It may be 6, 8, 10 or 12 and is set to 8. The
-partition places 29,460 cells at depth 8 (run ``eth_port_place_3``),
-above the planned 26,000, so the smallest depth would come nearest. The
-deskew now pops all four lane FIFOs together and takes up the skew in five
-register taps per lane, so a FIFO no longer holds words for the deskew,
-and the receive unit bench passes at depth 6. The depth stays at 8 until
-the top-level bench and a placement have been run at 6.
+lane FIFOs of a partition. It may be 6, 8, 10 or 12 and is set to 6, the
+depth that comes nearest the planned 26,000 cells. The partition places
+29,976 cells at depth 6 (run ``eth_port_place_4``). The deskew pops all
+four lane FIFOs together and takes up the skew in five register taps per
+lane, so a FIFO holds no words for the deskew, and the receive unit bench
+and the top-level bench pass at depth 6 as they did at 8.
 
 2 Throughput
 ============

@@ -11,12 +11,21 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Scan enable free in the flow, as in global placement
+unset_case_analysis [get_ports scan_en]
+
 # ===========================================================================
 # Repair
 # ===========================================================================
 
 estimate_parasitics -placement
 repair_design
+report_worst_slack -max -digits 1
+
+# Setup repair against ideal clocks. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 # ===========================================================================
 # Legalization

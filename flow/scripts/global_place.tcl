@@ -11,6 +11,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# The flow leaves the scan enable free, so that it gets a port buffer and a
+# fanout tree and shift paths get hold repair. Sign-off holds it per mode.
+unset_case_analysis [get_ports scan_en]
+
 # ===========================================================================
 # Port buffers
 # ===========================================================================

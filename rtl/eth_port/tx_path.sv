@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------------------
 
 module tx_path #(
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
