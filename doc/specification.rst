@@ -32,8 +32,8 @@ lane FIFOs of a partition. It may be 6, 8, 10 or 12 and is set to 6, the
 depth that comes nearest the planned 26,000 cells. The partition places
 29,976 cells at depth 6 (run ``eth_port_place_4``). The deskew pops all
 four lane FIFOs together and takes up the skew in five register taps per
-lane, so a FIFO holds no words for the deskew, and the receive unit bench
-and the top-level bench pass at depth 6 as they did at 8.
+lane, so a FIFO holds no words for the deskew. The receive unit bench and
+the top-level bench give the same results at depth 6 as at 8.
 
 2 Throughput
 ============
