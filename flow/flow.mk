@@ -83,15 +83,17 @@ $(eval $(call stamp,$(1),floorplan,$(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/
 $(eval $(call stamp,$(1),scan,$(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_gates.tcl))
 $(eval $(call stamp,$(1),pdn,$(FLOW_BUILD)/$(1)/3_scan.odb $(FLOW_SCRIPTS)/pdn_$(1).tcl))
 $(eval $(call stamp,$(1),global_place,$(FLOW_BUILD)/$(1)/4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl constraints/$(1).func.sdc))
-$(eval $(call stamp,$(1),place,$(FLOW_BUILD)/$(1)/5_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl))
+$(eval $(call stamp,$(1),stitch,$(FLOW_BUILD)/$(1)/5_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call stamp,$(1),place,$(FLOW_BUILD)/$(1)/5_stitch.odb $(FLOW_SCRIPTS)/detail_place.tcl))
 $(eval $(call stamp,$(1),report,$(FLOW_BUILD)/$(1)/6_place.odb $(FLOW_SCRIPTS)/report_place.tcl))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global-place $(1)-place $(1)-report
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global-place $(1)-stitch $(1)-place $(1)-report
 $(1)-synth:        $(FLOW_BUILD)/$(1)/1_synth.v
 $(1)-floorplan:    $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-scan:         $(FLOW_BUILD)/$(1)/3_scan.odb
 $(1)-pdn:          $(FLOW_BUILD)/$(1)/4_pdn.odb
 $(1)-global-place: $(FLOW_BUILD)/$(1)/5_global_place.odb
+$(1)-stitch:       $(FLOW_BUILD)/$(1)/5_stitch.odb
 $(1)-place:        $(FLOW_BUILD)/$(1)/6_place.odb
 $(1)-report:       $(FLOW_BUILD)/$(1)/6_place_timing.rpt
 
@@ -102,6 +104,7 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/.synth.inputs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) NUM_CORES=$(FLOW_THREADS) \
 	  PROJECT_ROOT=$(CURDIR) RTL_$(1)="$(abspath $(SYNTH_RTL_$(1)))" \
+	  PARTITION_VIEWS=$(abspath $(FLOW_BUILD)/eth_port/views) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" synth > $(FLOW_BUILD)/$(1)/synth.log 2>&1
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
@@ -117,6 +120,9 @@ $(FLOW_BUILD)/$(1)/4_pdn.odb: $(FLOW_BUILD)/$(1)/.pdn.inputs
 
 $(FLOW_BUILD)/$(1)/5_global_place.odb: $(FLOW_BUILD)/$(1)/.global_place.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_place.tcl > $(FLOW_BUILD)/$(1)/global_place.log 2>&1
+
+$(FLOW_BUILD)/$(1)/5_stitch.odb: $(FLOW_BUILD)/$(1)/.stitch.inputs
+	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan_stitch.tcl > $(FLOW_BUILD)/$(1)/stitch.log 2>&1
 
 $(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/.place.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/detail_place.tcl > $(FLOW_BUILD)/$(1)/place.log 2>&1
@@ -151,17 +157,17 @@ $(wordlist 2,4,$(VIEWS_ipoib_bridge)): $(FLOW_BUILD)/eth_port/views/eth_port.lef
 # CI
 # ===========================================================================
 
-# The partition through global placement, held to its constraints, macro
-# legality and supply, then to its floorplan
+# The partition through global placement and the scan stitch, held to its
+# constraints, macro legality and supply, then to its floorplan and chains
 .PHONY: ci-flow check-floorplan check-floorplan-placed check-floorplan-fault
-ci-flow: $(FLOW_BUILD)/eth_port/5_global_place.odb
+ci-flow: $(FLOW_BUILD)/eth_port/5_stitch.odb
 	$(STAGE_ENV_eth_port) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/ci_check.tcl > $(FLOW_BUILD)/eth_port/ci_check.log 2>&1 \
 	  || { cat $(FLOW_BUILD)/eth_port/ci_check.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(FLOW_BUILD)/eth_port/ci_check.log
 	$(MAKE) check-floorplan check-floorplan-fault
 
-check-floorplan: $(FLOW_BUILD)/eth_port/5_global_place.odb
-	$(STAGE_ENV_eth_port) DATABASE=$(FLOW_BUILD)/eth_port/5_global_place.odb \
+check-floorplan: $(FLOW_BUILD)/eth_port/5_stitch.odb
+	$(STAGE_ENV_eth_port) DATABASE=$(FLOW_BUILD)/eth_port/5_stitch.odb \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/eth_port/check_floorplan.log 2>&1 \
 	  || { cat $(FLOW_BUILD)/eth_port/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(FLOW_BUILD)/eth_port/check_floorplan.log
@@ -174,7 +180,7 @@ check-floorplan-placed: $(FLOW_BUILD)/eth_port/6_place.odb
 
 # The check must fail on a copy with one lane pin moved south and the bank
 # mirrored
-check-floorplan-fault: $(FLOW_BUILD)/eth_port/5_global_place.odb
+check-floorplan-fault: $(FLOW_BUILD)/eth_port/5_stitch.odb
 	$(STAGE_ENV_eth_port) $(OPENROAD_RUN) tests/cases/floorplan_fault.tcl > $(FLOW_BUILD)/eth_port/floorplan_fault.log 2>&1
 	if $(STAGE_ENV_eth_port) DATABASE=$(FLOW_BUILD)/eth_port/floorplan_fault.odb \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/eth_port/check_floorplan_fault.log 2>&1; then \

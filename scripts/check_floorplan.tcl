@@ -158,9 +158,31 @@ verdict [expr {$clock_offset <= 2 * $dbu}] core_clk_pin \
 # Scan
 # ===========================================================================
 
+# Clock of each chain, by scan port bit
+set chain_clocks(eth_port) {
+  0 rx_fclk_0
+  1 rx_fclk_1
+  2 rx_fclk_2
+  3 rx_fclk_3
+  4 tx_clk
+  5 core_clk
+  6 core_clk
+  7 core_clk
+}
+set chain_clocks(ipoib_bridge) {
+  32 pclk
+  33 core_clk
+  34 core_clk
+  35 core_clk
+}
+set chain_plan $chain_clocks($::env(LEVEL))
+
 set missing {}
-foreach name [concat scan_en [lmap bit {0 1 2 3 4 5 6 7} {string cat "scan_in\[$bit\]"}] \
-                             [lmap bit {0 1 2 3 4 5 6 7} {string cat "scan_out\[$bit\]"}]] {
+set scan_names [list scan_en]
+foreach bit [dict keys $chain_plan] {
+  lappend scan_names "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+foreach name $scan_names {
   if {[$block findBTerm $name] eq "NULL"} { lappend missing $name }
 }
 verdict [expr {[llength $missing] == 0}] scan_ports "[llength $missing] scan ports missing $missing"
@@ -195,8 +217,8 @@ proc clock_port {net} {
   return ""
 }
 
-# The scan data pin that a net reaches, directly, through the select of a flop
-# with an asynchronous reset, or through buffers and inverters of repair
+# The scan data pins that a net reaches, directly, through the select of a
+# flop with an asynchronous reset, or through buffers and inverters of repair
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -223,9 +245,11 @@ proc scan_loads {net} {
   return $found
 }
 
+# Each chain is followed from its scan_in port, one flop at a time
 set chain_faults {}
 set chained 0
-for {set bit 0} {$bit < 8} {incr bit} {
+set lengths [dict create]
+dict for {bit clock} $chain_plan {
   set port [$block findBTerm "scan_in\[$bit\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { lappend chain_faults "chain $bit has no input"; continue }
   set net [$port getNet]
@@ -234,13 +258,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set last ""
   set ends_out 0
   while {$length < 100000} {
-    set flop ""
+    set next {}
     foreach load [scan_loads $net] {
       lassign $load kind object
-      if {$kind eq "flop"} { set flop $object }
+      if {$kind eq "flop"} { lappend next $object }
       if {$kind eq "port" && $object eq "scan_out\[$bit\]"} { set ends_out 1 }
     }
-    if {$flop eq ""} break
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} { lappend chain_faults "chain $bit forks after $length flops" }
+    set flop [lindex $next 0]
     dict set domains [clock_port [[$flop findITerm CLK] getNet]] 1
     set last [$flop getName]
     set net [[$flop findITerm QN] getNet]
@@ -249,12 +275,27 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$length == 0} { lappend chain_faults "chain $bit is empty" }
   if {!$ends_out} { lappend chain_faults "chain $bit does not reach scan_out\[$bit\]" }
   if {[dict size $domains] > 1} { lappend chain_faults "chain $bit mixes [dict keys $domains]" }
-  if {[string match {*.stage\[0\]*} $last]} { lappend chain_faults "chain $bit ends on a first synchronizer stage" }
+  if {[dict size $domains] == 1 && [dict keys $domains] ne $clock} {
+    lappend chain_faults "chain $bit runs on [dict keys $domains], planned on $clock"
+  }
+  # Database names keep the escape before each bracket
+  if {[regexp {\.stage\\?\[0\\?\]} $last]} { lappend chain_faults "chain $bit ends on a first synchronizer stage" }
   incr chained $length
-  puts [format "chain %d: %5d flops on %s" $bit $length [dict keys $domains]]
+  dict lappend lengths $clock $length
+  puts [format "chain %2d: %5d flops on %s" $bit $length [dict keys $domains]]
 }
+
+# Chains of one clock may differ by 1% of their mean length, which leaves
+# room for synchronizers that stay whole
+dict for {clock counts} $lengths {
+  set mean [expr {[tcl::mathop::+ {*}$counts] / double([llength $counts])}]
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > max(2, 0.01 * $mean)} { lappend chain_faults "chains on $clock differ by $spread flops" }
+}
+
+foreach fault $chain_faults { puts "scan fault: $fault" }
 verdict [expr {[llength $chain_faults] == 0 && $chained == $flops}] scan_chains \
-  "$chained of $flops flops in 8 chains, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
+  "$chained of $flops flops in [dict size $chain_plan] chains, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
 
 # ===========================================================================
 # Routing layers

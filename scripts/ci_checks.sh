@@ -55,12 +55,15 @@ step flow_place      make ci-flow FLOW_THREADS="$THREADS"
 step partition_views make eth_port-views FLOW_THREADS="$THREADS"
 step floorplan       make check-floorplan
 step floorplan_fault make check-floorplan-fault
+step scan_fault      make check-scan-fault
+step scan_shift      make scan-shift-eth_port FLOW_THREADS="$THREADS"
+step scan_shift_bad  make scan-shift-fault FLOW_THREADS="$THREADS"
 
 # --------------------------------------------------------------------------
 # Early sign-off of every level
 # --------------------------------------------------------------------------
 
-step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/5_global_place.odb --out "$out/early_eth_port"
+step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/5_stitch.odb --out "$out/early_eth_port"
 step top_synth       make ipoib_bridge-synth FLOW_THREADS="$THREADS"
 step early_top       signoff run signoff/ipoib_bridge.toml -j "$THREADS" --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
 

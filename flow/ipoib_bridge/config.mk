@@ -26,7 +26,7 @@ export SDC_FILE           = $(PROJECT_ROOT)/constraints/ipoib_bridge.func.sdc
 
 # The port partition enters as the views of its placed database, so its RTL
 # is left as a black box
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/eth_port/views
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/eth_port/views
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \

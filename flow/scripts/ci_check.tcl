@@ -3,7 +3,7 @@
 # Constraints, macros and supply of the placed partition
 # ---------------------------------------------------------------------------
 
-read_db $::env(BUILD)/5_global_place.odb
+read_db $::env(BUILD)/5_stitch.odb
 source $::env(SCRIPTS)/kit.tcl
 
 set block    [ord::get_db_block]

@@ -3,7 +3,7 @@
 # Design repair and legal placement
 # ---------------------------------------------------------------------------
 
-read_db $::env(BUILD)/5_global_place.odb
+read_db $::env(BUILD)/5_stitch.odb
 source $::env(SCRIPTS)/kit.tcl
 read_sdc $::env(SDC)
 
@@ -23,7 +23,7 @@ repair_design
 report_worst_slack -max -digits 1
 
 # Setup repair against ideal clocks. Hold waits for the clock tree.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
 report_worst_slack -max -digits 1
 report_tns -digits 1
 

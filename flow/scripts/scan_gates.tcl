@@ -17,8 +17,8 @@ if {$gate_enable_net eq "NULL"} {
 # ===========================================================================
 
 # Synthesis ties SE low. A gate whose SE is on a tie, on a net with no
-# driver (the tie may have gone with the scan_out ties) or on nothing moves
-# to scan_en. Any other driver is logic that scan must not override.
+# driver or on nothing moves to scan_en. Any other driver is logic that scan
+# must not override.
 set gate_count  0
 set gate_moved  0
 set gate_ties   [dict create]

@@ -3,7 +3,7 @@
 # Partition copy with a lane clock pin moved south and the bank mirrored
 # ---------------------------------------------------------------------------
 
-read_db $::env(BUILD)/5_global_place.odb
+read_db $::env(BUILD)/5_stitch.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]

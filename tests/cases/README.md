@@ -7,6 +7,8 @@ This folder holds test inputs written for this project. The files are listed bel
 | `rx_frame_cases.txt` | `receive_cases` in `tb/ipoib_bridge_tb.sv`, run `errors` | one received frame per line: port, kind, TCP payload bytes, detail |
 | `tx_segment_cases.txt` | `transmit_cases` in `tb/ipoib_bridge_tb.sv`, run `errors` | one s_axis datagram or register setting per line |
 | `floorplan_fault.tcl` | the floorplan check | a partition copy with a lane clock pin moved south and the bank mirrored |
+| `scan_chain_fault.tcl` | the floorplan check, `make check-scan-fault` | a stitched partition copy with chain 1 cut, one flop traded between chains 0 and 5, and chain 2 ending on a first synchronizer stage |
+| `scan_shift_fault.tcl` | `scripts/scan_shift.sh`, `make scan-shift-fault` | a partition copy with the link into the 100th flop of chain 3 opened |
 
 In both case tables, lines starting with `#` are comments and fields are separated by spaces.
 
