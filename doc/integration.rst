@@ -73,3 +73,17 @@ Scan chains run one clock domain each, and no chain mixes domains. In
 shift mode every clock runs at 100 MHz with ``scan_en`` held at 1.
 ``scan_in[8P+k]`` and ``scan_out[8P+k]`` are chain k of port P, and chains
 32 to 35 belong to the top.
+
+Chains are stitched after placement in order of position within each
+domain. The flops of one synchronizer stay together and in order, so no
+chain ends on a synchronizer's first stage. The partition holds 8 chains
+(270 flops on each receive lane clock, 210 on ``tx_clk`` and about 2,370
+on each of three ``core_clk`` chains) and the top holds 120 flops on
+``pclk`` and about 9,100 on each of three ``core_clk`` chains.
+
+While ``scan_en`` is 1, every internal asynchronous set or reset net is
+held inactive by an OR gate with ``scan_en``, because the reset
+synchronizers are on the chains and would otherwise clear their own flops
+as patterns pass through them. Reset ports must be held inactive by the
+tester while shifting. In functional mode ``scan_en`` is 0 and the gates
+pass the synchronized resets unchanged.
