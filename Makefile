@@ -15,6 +15,8 @@ include $(wildcard tests/unit/*.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/backend.mk)
+include $(wildcard tests/*.mk)
+include $(wildcard scripts/*.mk)
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels
@@ -31,6 +33,11 @@ help:
 
 lock:
 	signoff lock
+
+# Every level to GDS, signoff run on each, then the project's own scripts.
+# Hours long, so outside CI.
+signoff:
+	bash scripts/signoff_all.sh
 
 ci:
 	bash scripts/ci_checks.sh
