@@ -9,3 +9,5 @@ eth_port_place_3,eth_port,078b5d03f98a,detail_place,-0.123,-16.266,0.013,,,7110,
 ipoib_bridge_synth_2,ipoib_bridge,7749a9baf000,synth,,,,,,72200,111673,clock gates inferred (818 ICG); 103443 logic cells without buffers and ties; partitions as macros
 ipoib_bridge_place_1,ipoib_bridge,7749a9baf000,detail_place,-3.035,-5262.233,0.013,,,,132770,ideal clocks; 6121 failing core_clk endpoints, led by the unbuffered scan_en select slew
 eth_port_place_4,eth_port,bd9d8cb457ef,detail_place,-0.083,-11.237,0.013,,,7856,29976,LANE_FIFO_DEPTH 6; scan_en buffered; repair_timing; ideal clocks; every failing endpoint is a tx_data pin
+ipoib_bridge_global_place_2,ipoib_bridge,9c1c97e9f1e6,global_place,-0.424,-331.211,,,,,,scan_en buffered; chains stitched after this stage; ideal clocks
+ipoib_bridge_place_2,ipoib_bridge,9c1c97e9f1e6,detail_place,-0.146,-111.428,-0.007,,,98128,126564,repair_timing; 1933 failing core_clk endpoints; utilization 78% with macros; ideal clocks
