@@ -134,7 +134,8 @@
       "+test=review_pipeline",
       "+test=review_flows",
       "+test=review_lanes",
-      "+test=review_merge"
+      "+test=review_merge",
+      "+test=long_headers"
     ]
   },
   "spec": "doc/specification.rst",

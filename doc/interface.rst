@@ -258,6 +258,8 @@ A TCP datagram (IPv4, protocol 6, MF clear and fragment offset 0) is cut
 into segments. The segment payload is the effective MSS less the
 datagram's IP option bytes and TCP option bytes, where the effective MSS
 is the lesser of the port's ``MSS`` and ``MTU`` less 40, and at least 8.
+The segment payload is never less than 8 bytes, even when the option
+bytes reach the effective MSS.
 Segment k (from 0) carries:
 
 - IP total length of its own size, identification of the datagram plus k
@@ -296,7 +298,8 @@ A frame with a lane error, one cut by a realignment or a receive reset,
 or one over 4,096 bytes is discarded and counted in ``RX_ERRORS``. A frame
 with a failing IPv4 or TCP checksum is discarded and counted in
 ``RX_CSUM_ERRORS``. A frame that finds no free page is discarded and
-counted in ``RX_NO_PAGE``.
+counted in ``RX_NO_PAGE``, and so is a frame that ends while the frame
+before it on its port still waits for the header pipeline.
 
 A mergeable frame whose flow is resident and whose sequence number equals
 the flow's next expected one is appended to the flow, as long as the
@@ -472,7 +475,10 @@ transfer takes place when ``txs_valid`` and ``txs_ready`` are both high.
 
 A frame is a run of payload beats with consecutive rising indexes, which
 may be empty, followed by one or more header beats, the last with
-``txs_last``. Header beats carry frame bytes 12 onward: the EtherType and
+``txs_last``. A datagram that is not IPv4 is sent as it arrives, so when
+it proves longer than the port's MTU its payload beats already sent are
+followed by no header beat. The next frame then starts again from its own
+first index in the same staging slot, so those beats are never sent. Header beats carry frame bytes 12 onward: the EtherType and
 the IP and TCP headers. The partition supplies bytes 0 to 11 from
 ``cfg_mac_da`` and ``cfg_mac_sa``. A frame is at most 4,014 bytes.
 

@@ -83,7 +83,19 @@ pressure flushes the largest resident flow whenever 16 or fewer pages are
 free, because a flush returns its pages about 20 cycles after it is taken
 and four ports of minimum frames start about 12 frames in that time. The
 resident flows therefore hold about 16 pages, and one flow at a time can
-reach the 16 KB flush.
+reach the 16 KB flush. The largest flow is found in two register stages,
+so the page counts it is chosen by are two cycles old.
+
+A port holds the header fields of one received frame until the header
+pipeline takes its descriptor, and the next frame of that port is dropped
+if it ends before then, 6.4 cycles later for minimum frames. The pipeline
+stalls only when the flush queue toward the egress reader is full. That
+queue holds six datagrams, enough for the own datagrams of four ports of
+minimum frames while the reader walks a pressure-flushed chain. Only a
+merged datagram carries the fields its header is rewritten with, and two
+of those are held. With this depth the ``review_lanes`` run drops no frame
+at line rate, where the same run with a queue of two dropped 2 to 7 frames
+per port.
 
 3 Clocks
 ========
@@ -247,14 +259,24 @@ in S5 is held one more cycle and forwarded from there. The protocol and
 this pipeline were model-checked before their RTL was written
 (``doc/model_checking.rst``).
 
-The model checking settled five rules that the RTL follows. Forwarding
+The model checking settled six rules that the RTL follows. Forwarding
 matches on the index alone and the youngest source wins. A descriptor
 that read the tag table never writes a tag, so a frame that finds its
 index freed by an older frame still in flight is sent as its own
 datagram. Page-pressure and timeout flushes pass S1 to S5 as operations
-on an index, with no tag access. A decision waits until the flush queue
-has room for every datagram it can make. A frame is appended only while
-the flow's payload stays within 16,384 bytes.
+on an index, with no tag access. Such an operation names its chain by
+head page, and one that finds another chain at its index, because the
+chain chosen has left since, changes nothing and is no forwarding source,
+since the tag it carries was never read. This rule was added to the
+pipeline model after the ``review_lanes`` run found a frame sent ahead of
+an older frame of its flow. A decision waits until the flush queue has
+room for every datagram it can make. A frame is appended only
+while the flow's payload stays within 16,384 bytes.
+
+Merged datagrams get their header checksums in the egress reader, from
+the first frame's header chunk. Four merged datagrams can be between the
+chain walk and the output at once, each in a patch slot of its own, so
+that one does not wait for the checksums of the one before it.
 
 6 Floorplan
 ===========

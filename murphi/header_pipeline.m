@@ -18,6 +18,8 @@ const
   FULL_BUFFER_REACHABLE : false;
   WRITEBACK_FORWARD     : true;
   FREED_IN_FLIGHT_ALONE : true;
+  FLUSH_MISSES          : false;
+  FLUSH_MISS_FORWARDS   : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -46,6 +48,7 @@ type
   op_t : record
     busy          : boolean;
     is_flush      : boolean;
+    finds_chain   : boolean;
     index         : index_t;
     flow          : flow_t;
     seq           : seq_t;
@@ -61,6 +64,7 @@ type
     result        : entry_t;
     writes        : boolean;
     installs      : boolean;
+    forwards      : boolean;
   end;
 
   tag_write_t : record
@@ -138,16 +142,22 @@ end;
 -- S3 decision
 -- ----------------------------------------------------------------------------
 -- Append, new flow, flush then new, own datagram or flush, from the state seen.
+-- A flush names its chain by head page, and the chain may have left since it
+-- was chosen. A flush that misses its chain changes nothing and, having read
+-- no tag, is no forwarding source.
 procedure Decide(var op : op_t);
 begin
   op.result   := op.seen;
   op.writes   := false;
   op.installs := false;
+  op.forwards := true;
 
   if op.is_flush then
-    if op.seen.valid then
+    if op.seen.valid & op.finds_chain then
       ClearEntry(op.result);
       op.writes := true;
+    else
+      op.forwards := FLUSH_MISS_FORWARDS;
     end;
     return;
   end;
@@ -217,17 +227,45 @@ begin
     end;
   end;
 
+  -- S3 decision and reference check, ahead of S2, which needs to know
+  -- whether S3's operation forwards
+  ClearOp(next_s4);
+  if s3.busy then
+    next_s4 := s3;
+    if s3.from_previous then
+      next_s4.seen := s4.result;
+    end;
+    assert SameEntry(next_s4.seen, reference[s3.index], !s3.is_flush) "S3 state differs from sequential state";
+    Decide(next_s4);
+    assert !(next_s4.read_tag & next_s4.installs) "second tag access by one descriptor";
+    if !next_s4.is_flush | next_s4.writes then
+      reference[s3.index] := next_s4.result;
+    end;
+    undefine next_s4.seen;
+    undefine next_s4.flow;
+    undefine next_s4.seq;
+    undefine next_s4.mergeable;
+    undefine next_s4.read_valid;
+    undefine next_s4.read_tag;
+    undefine next_s4.from_previous;
+    undefine next_s4.stalled;
+    undefine next_s4.finds_chain;
+  end;
+
   -- S2 forwarding
   ClearOp(next_s3);
   if s2.busy then
     next_s3 := s2;
-    next_s3.from_previous := s3.busy & s3.index = s2.index;
+    next_s3.from_previous := false;
+    if s3.busy & s3.index = s2.index then
+      next_s3.from_previous := next_s4.forwards;
+    end;
     if !next_s3.from_previous then
-      if s4.busy & s4.index = s2.index then
+      if s4.busy & s4.forwards & s4.index = s2.index then
         next_s3.seen := s4.result;
-      elsif s5.busy & s5.index = s2.index then
+      elsif s5.busy & s5.forwards & s5.index = s2.index then
         next_s3.seen := s5.result;
-      elsif WRITEBACK_FORWARD & writeback.busy & writeback.index = s2.index then
+      elsif WRITEBACK_FORWARD & writeback.busy & writeback.forwards & writeback.index = s2.index then
         next_s3.seen := writeback.result;
       elsif !s2.read_valid then
         ClearEntry(next_s3.seen);
@@ -251,27 +289,6 @@ begin
     undefine next_s3.tag_data;
     undefine next_s3.merge_data;
     undefine next_s3.merge_unknown;
-  end;
-
-  -- S3 decision and reference check
-  ClearOp(next_s4);
-  if s3.busy then
-    next_s4 := s3;
-    if s3.from_previous then
-      next_s4.seen := s4.result;
-    end;
-    assert SameEntry(next_s4.seen, reference[s3.index], !s3.is_flush) "S3 state differs from sequential state";
-    Decide(next_s4);
-    assert !(next_s4.read_tag & next_s4.installs) "second tag access by one descriptor";
-    reference[s3.index] := next_s4.result;
-    undefine next_s4.seen;
-    undefine next_s4.flow;
-    undefine next_s4.seq;
-    undefine next_s4.mergeable;
-    undefine next_s4.read_valid;
-    undefine next_s4.read_tag;
-    undefine next_s4.from_previous;
-    undefine next_s4.stalled;
   end;
 
   -- S5 writes
@@ -375,18 +392,19 @@ end;
 end;
 
 -- Page-pressure and timeout flushes take idle slots as operations on an index.
-ruleset i : index_t do
+ruleset i : index_t; finds : boolean do
 rule "flush slot"
-  FLUSH_SLOTS & !S1Stalls()
+  FLUSH_SLOTS & !S1Stalls() & (finds | FLUSH_MISSES)
 ==>
 var
   op : op_t;
 begin
   ClearOp(op);
-  op.busy     := true;
-  op.is_flush := true;
-  op.index    := i;
-  op.stalled  := false;
+  op.busy        := true;
+  op.is_flush    := true;
+  op.finds_chain := finds;
+  op.index       := i;
+  op.stalled     := false;
   Cycle(op);
 end;
 end;

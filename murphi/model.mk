@@ -9,6 +9,7 @@ MURPHI_CHECK := MURPHI_BUILD=$(MURPHI_BUILD) sh murphi/check.sh
 PIPELINE_SPLIT  := INDEXES=2 TAGS=1 SEQS=1
 PIPELINE_BUFFER := FLOWS=4 INDEXES=4 TAGS=1 SEQS=1 CHAIN_LIMIT=1 NON_MERGEABLE=false FLUSH_SLOTS=false \
                    FULL_BUFFER_REACHABLE=true
+PIPELINE_MISSES := SEQS=1 FLUSH_MISSES=true
 
 .PHONY: model
 
@@ -26,3 +27,6 @@ model:
 	  "second tag access by one descriptor" FREED_IN_FLIGHT_ALONE=false
 	$(MURPHI_CHECK) header_pipeline_buffer_two murphi/header_pipeline.m \
 	  "S1 stalled for a second cycle" $(PIPELINE_BUFFER) TAG_BUFFER_DEPTH=2
+	$(MURPHI_CHECK) header_pipeline_flush_misses murphi/header_pipeline.m pass $(PIPELINE_MISSES)
+	$(MURPHI_CHECK) header_pipeline_miss_forwards murphi/header_pipeline.m \
+	  "read of undefined value in a.tag" $(PIPELINE_MISSES) FLUSH_MISS_FORWARDS=true

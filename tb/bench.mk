@@ -29,7 +29,13 @@ BENCH_TB := tb/ref_model_pkg.sv tb/tb_pkg.sv tb/tb_flow_pkg.sv \
 
 BENCH_RUNS := $(shell python3 -c 'import json; d=json.load(open("$(BENCH_DESIGN)")); print(";".join(d["bench"]["plusargs"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RUNS)),)
-BENCH_RUNS := +test=workload;+test=reset_each;+test=reset_min;+test=reset_apb;+test=min_frames;+test=errors;+test=review_pipeline;+test=review_flows;+test=review_lanes;+test=review_merge
+BENCH_RUNS := +test=workload;+test=reset_each;+test=reset_min;+test=reset_apb;+test=min_frames;+test=errors;+test=review_pipeline;+test=review_flows;+test=review_lanes;+test=review_merge;+test=long_headers
+endif
+
+# Runs of the bench that the design description does not list
+BENCH_EXTRA_RUNS ?=
+ifneq ($(strip $(BENCH_EXTRA_RUNS)),)
+BENCH_RUNS := $(BENCH_RUNS);$(BENCH_EXTRA_RUNS)
 endif
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vipoib_bridge_tb

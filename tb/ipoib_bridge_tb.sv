@@ -337,6 +337,7 @@ module ipoib_bridge_tb;
   localparam real       CORE_RESET_MIN_NS  = 40.0;
   localparam real       APB_RESET_MIN_NS   = 40.0;
   localparam real       LANE_RESET_MIN_NS  = 5.12;
+  localparam real       PORT_GBPS_LIMIT    = 96.0;
 
   function automatic bit [11:0] port_register(int port, int offset);
     return 12'(256 + 64 * port + offset);
@@ -636,12 +637,16 @@ module ipoib_bridge_tb;
     end
   endtask
 
-  task automatic configure_macs();
+  // The inverted set puts every address bit at its other value, so a bit held at
+  // either value shows in one run or the other
+  task automatic configure_macs(bit inverted = 1'b0);
+    bit [31:0] flip;
+    flip = inverted ? 32'hFFFFFFFF : 32'h0;
     for (int port = 0; port < 4; port++) begin
-      apb_write(port_register(port, PORT_DA_LO), 32'hA0B0C000 + 32'(port));
-      apb_write(port_register(port, PORT_DA_HI), 32'hFFFF0200 + 32'(port));
-      apb_write(port_register(port, PORT_SA_LO), 32'h11223340 + 32'(port));
-      apb_write(port_register(port, PORT_SA_HI), 32'h00000600 + 32'(port));
+      apb_write(port_register(port, PORT_DA_LO), (32'hA0B0C000 + 32'(port)) ^ flip);
+      apb_write(port_register(port, PORT_DA_HI), (32'hFFFF0200 + 32'(port)) ^ flip);
+      apb_write(port_register(port, PORT_SA_LO), (32'h11223340 + 32'(port)) ^ flip);
+      apb_write(port_register(port, PORT_SA_HI), (32'h00000600 + 32'(port)) ^ flip);
     end
   endtask
 
@@ -1139,6 +1144,9 @@ module ipoib_bridge_tb;
     $display("frames dropped for want of a page: %0d %0d %0d %0d", rx_checker.dropped[0],
              rx_checker.dropped[1], rx_checker.dropped[2], rx_checker.dropped[3]);
     $display("FIGURE port_gbps_min %0.2f", lowest);
+    if (lowest < PORT_GBPS_LIMIT) begin
+      fail($sformatf("port_gbps_min %0.2f is below the limit of %0.1f", lowest, PORT_GBPS_LIMIT));
+    end
     check_datagram_counters();
     check_no_page_counters();
   endtask
@@ -1213,6 +1221,30 @@ module ipoib_bridge_tb;
     $display("65 to 72-byte frames: %0d of 648 dropped for want of a page",
              rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3] - before_drops);
     check_no_page_counters();
+    check_datagram_counters();
+
+    // Two-page frames on all ports with m_axis held off. The reserve keeps a second page for
+    // every frame that has started, so frames are dropped whole and none ends in error.
+    before_drops = rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3];
+    u_sink.hold_low = 1'b1;
+    for (int index = 0; index < 7; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][index % 4].frame_of_length(4096 - 8 * port - index, FLAG_ACK));
+      end
+    end
+    #2000.0;
+    u_sink.hold_low = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 4; flow++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+      end
+    end
+    wait_drained(5000.0, "two-page frames after the m_axis stall");
+    void'(rx_checker.finish());
+    $display("two-page frames: %0d of 28 dropped for want of a page",
+             rx_checker.dropped[0] + rx_checker.dropped[1] + rx_checker.dropped[2] + rx_checker.dropped[3] - before_drops);
+    check_no_page_counters();
+    check_receive_counters(1'b1);
     check_datagram_counters();
   endtask
 
@@ -1353,6 +1385,14 @@ module ipoib_bridge_tb;
     if (cases == 0) begin
       fail($sformatf("%s holds no case", path));
     end
+
+    // Runs of short frames can bring the pool down to page pressure, where a frame of a flow that
+    // is not resident leaves alone. The last frame of each flow, which must stay for the timeout,
+    // waits until the cases have left the lanes and their pages have come back.
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    #800.0;
     for (int port = 0; port < 4; port++) begin
       send_rx(port, flows[port].next_frame(20, FLAG_ACK));
     end
@@ -1494,6 +1534,12 @@ module ipoib_bridge_tb;
     apb_expect(12'h134, 32'h0, "unmapped");
     apb_expect(12'h200, 32'h0, "unmapped");
     apb_expect(12'hFFC, 32'h0, "unmapped");
+
+    // Each of paddr[11:10] alone moves a mapped register out of the map
+    apb_expect(12'h800, 32'h0, "unmapped");
+    apb_expect(12'h404, 32'h0, "unmapped");
+    apb_write(12'h904, 32'h0000BEEF);
+    apb_write(12'h514, 32'h00000200);
     apb_write(12'h040, 32'hFFFFFFFF);
     apb_write(12'h1F8, 32'h12345678);
     apb_write(REG_ID, 32'h0);
@@ -1518,6 +1564,53 @@ module ipoib_bridge_tb;
     for (int port = 0; port < 4; port++) begin
       apb_write(port_register(port, PORT_MTU), 32'd1500);
       apb_write(port_register(port, PORT_MSS), 32'd1460);
+    end
+  endtask
+
+  // Time from the end of a frame on the lanes to the end of its datagram on m_axis, in core cycles
+  task automatic frame_to_datagram(int port, frame_item frame, real limit_ns, output real cycles);
+    int  count;
+    real deadline;
+    count    = u_sink.datagrams;
+    deadline = $realtime + limit_ns;
+    send_rx(port, frame);
+    while (u_sink.datagrams == count && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    cycles = (u_sink.datagrams == count) ? 1.0e9 : ($realtime - frame.end_time) / core_period;
+  endtask
+
+  // A lone frame of a new flow leaves at its timeout: 7/8 to 8/8 of FLOW_TIMEOUT x 1,024 cycles
+  // after the install, plus up to 64. The upper bound adds the latency of a FIN frame, which
+  // leaves at once, and 32 cycles.
+  task automatic timeout_timing(int timeout, int previous);
+    tcp_flow   flow;
+    real       latency;
+    real       delay;
+    real       earliest;
+    real       latest;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes_after;
+
+    apb_write(REG_FLOW_TIMEOUT, 32'(timeout));
+    #(128.0 * previous * core_period + 20.0);
+    flow = new(1, 90 + timeout, random);
+    frame_to_datagram(1, flow.frame_of_length(120, FLAG_ACK | FLAG_FIN), 2000.0, latency);
+    apb_value(REG_FLUSH_TIMEOUT, flushes_before);
+
+    flow = new(1, 95 + timeout, random);
+    earliest = 896.0 * timeout;
+    latest   = 1024.0 * timeout + 64.0 + latency + 32.0;
+    frame_to_datagram(1, flow.frame_of_length(120, FLAG_ACK), latest + 500.0, delay);
+    apb_value(REG_FLUSH_TIMEOUT, flushes_after);
+    $display("FLOW_TIMEOUT %0d: datagram %0.0f cycles after the frame, allowed %0.0f to %0.0f (FIN frame %0.0f)",
+             timeout, delay, earliest, latest, latency);
+    if (delay < earliest || delay > latest) begin
+      fail($sformatf("FLOW_TIMEOUT %0d: flow left %0.0f cycles after its frame, outside %0.0f to %0.0f",
+                     timeout, delay, earliest, latest));
+    end
+    if (flushes_after != flushes_before + 32'd1) begin
+      fail($sformatf("FLUSH_TIMEOUT went from %0d to %0d for one timed-out flow", flushes_before, flushes_after));
     end
   endtask
 
@@ -1550,13 +1643,31 @@ module ipoib_bridge_tb;
       check_aligned(port);
     end
     check_registers();
+
+    // Timeout at two settings, the register reading 0 before
+    timeout_timing(2, 1);
+    timeout_timing(1, 2);
+    void'(rx_checker.finish());
+    check_datagram_counters();
+  endtask
+
+  // ===========================================================================
+  // Run: long_headers
+  // ===========================================================================
+
+  // TCP datagrams whose IP options pass 24 bytes, with headers of up to 80 bytes
+  task automatic test_long_headers();
+    configure_macs();
+    transmit_cases("tests/cases/tx_long_header_cases.txt");
+    wait_drained(6000.0, "long headers");
+    check_transmit_counters();
   endtask
 
   // ===========================================================================
   // Run: review_merge
   // ===========================================================================
 
-  // One flow merged to the 16 KB flush with two-page frames, and a flow with a gap, a
+  // One flow merged to the 16 KB flush with two-page frames, and a timestamped flow with a gap, a
   // CE-marked frame, a PSH frame and a FIN. Neither timeout nor page pressure can act,
   // so the datagram sequence of each flow is exact.
   task automatic test_review_merge();
@@ -1570,12 +1681,13 @@ module ipoib_bridge_tb;
     model = new();
     large_flow = new(2, 1, random);
     small_flow = new(1, 2, random);
+    small_flow.fields.tcp_options = TCP_OPTIONS_TIMESTAMP;
     u_sink.capture = 1'b1;
 
     // Transmit segments of every length modulo 32 run beside the receive cases
     fork
       begin
-        configure_macs();
+        configure_macs(1'b1);
         segment_lengths();
       end
     join_none
@@ -1950,9 +2062,38 @@ module ipoib_bridge_tb;
     end
   endtask
 
+  // One lane of a locked port slips by a word with no reset, in a long gap between frames. The
+  // next start column is out of step, so the lanes realign, and the three frames after the slip
+  // may be lost while they do.
+  task automatic lane_slip(int port);
+    tcp_flow flow;
+    int      lane;
+    flow = new(port, 700 + port, random);
+    for (int index = 0; index < 10; index++) begin
+      send_rx(port, flow.frame_of_length(100, FLAG_ACK), -1, (index == 4) ? 40 : 0);
+    end
+    while (!(rx_streams[port].frame_columns.size() == 0 && rx_streams[port].queue.size() > 0 &&
+             rx_streams[port].queue[0].idle_before > 10 && rx_streams[port].queue[0].idle_before < 30)) begin
+      @(negedge rx_fclk[port][0]);
+    end
+    lane = random.range(1, 3);
+    rx_streams[port].optional_frames = 3;
+    rx_streams[port].skew[lane] = (rx_streams[port].skew[lane] < 3) ? rx_streams[port].skew[lane] + 1 :
+                                                                     rx_streams[port].skew[lane] - 1;
+    $display("lane slip: port %0d lane %0d at %0.2f ns, lane skews %s", port, lane, $realtime, skew_text());
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    send_rx(port, flow.frame_of_length(64, FLAG_ACK | FLAG_FIN));
+    wait_drained(1000.0, $sformatf("lane slip on port %0d", port));
+  endtask
+
   task automatic test_review_lanes();
     for (int round = 0; round < 3; round++) begin
       skewed_round(round);
+    end
+    for (int port = 0; port < 4; port++) begin
+      lane_slip(port);
     end
     for (int port = 0; port < 4; port++) begin
       check_aligned(port);
@@ -2352,6 +2493,7 @@ module ipoib_bridge_tb;
       "review_flows":    test_review_flows();
       "review_lanes":    test_review_lanes();
       "review_merge":    test_review_merge();
+      "long_headers":    test_long_headers();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -164,107 +164,123 @@ module core_regs (
   logic [3:0][31:0] rx_no_page;
   logic [3:0][31:0] tx_frames;
   logic [3:0][31:0] tx_mtu_drops;
+  logic [7:0]       block_settled;
+  logic [3:0][5:0]  port_settled;
 
   stat_counter u_m_datagrams (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (m_datagram_q),
-    .count (m_datagrams)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (m_datagram_q),
+    .count   (m_datagrams),
+    .settled (block_settled[0])
   );
 
   stat_counter #(
     .STEP_WIDTH (5)
   ) u_m_frames (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (m_frames_q),
-    .count (m_frames)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (m_frames_q),
+    .count   (m_frames),
+    .settled (block_settled[1])
   );
 
   stat_counter u_flush_size (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (flush_size_q),
-    .count (flush_size)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (flush_size_q),
+    .count   (flush_size),
+    .settled (block_settled[2])
   );
 
   stat_counter u_flush_gap (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (flush_gap_q),
-    .count (flush_gap)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (flush_gap_q),
+    .count   (flush_gap),
+    .settled (block_settled[3])
   );
 
   stat_counter u_flush_nonmerge (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (flush_nonmerge_q),
-    .count (flush_nonmerge)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (flush_nonmerge_q),
+    .count   (flush_nonmerge),
+    .settled (block_settled[4])
   );
 
   stat_counter u_flush_pressure (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (flush_pressure_q),
-    .count (flush_pressure)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (flush_pressure_q),
+    .count   (flush_pressure),
+    .settled (block_settled[5])
   );
 
   stat_counter u_flush_timeout (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (flush_timeout_q),
-    .count (flush_timeout)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (flush_timeout_q),
+    .count   (flush_timeout),
+    .settled (block_settled[6])
   );
 
   stat_counter u_s_datagrams (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .step  (s_datagram_q),
-    .count (s_datagrams)
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .step    (s_datagram_q),
+    .count   (s_datagrams),
+    .settled (block_settled[7])
   );
 
   for (genvar port = 0; port < 4; port++) begin : g_port_counters
 
     stat_counter u_rx_frames (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (rx_frame_q[port]),
-      .count (rx_frames[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (rx_frame_q[port]),
+      .count   (rx_frames[port]),
+      .settled (port_settled[port][0])
     );
 
     stat_counter u_rx_errors (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (rx_error_q[port]),
-      .count (rx_errors[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (rx_error_q[port]),
+      .count   (rx_errors[port]),
+      .settled (port_settled[port][1])
     );
 
     stat_counter u_rx_csum_errors (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (rx_csum_error_q[port]),
-      .count (rx_csum_errors[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (rx_csum_error_q[port]),
+      .count   (rx_csum_errors[port]),
+      .settled (port_settled[port][2])
     );
 
     stat_counter u_rx_no_page (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (rx_no_page_q[port]),
-      .count (rx_no_page[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (rx_no_page_q[port]),
+      .count   (rx_no_page[port]),
+      .settled (port_settled[port][3])
     );
 
     stat_counter u_tx_frames (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (tx_frame_q[port]),
-      .count (tx_frames[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (tx_frame_q[port]),
+      .count   (tx_frames[port]),
+      .settled (port_settled[port][4])
     );
 
     stat_counter u_tx_mtu_drops (
-      .clk   (core_clk),
-      .rst_n (core_rst_n),
-      .step  (tx_mtu_drop_q[port]),
-      .count (tx_mtu_drops[port])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .step    (tx_mtu_drop_q[port]),
+      .count   (tx_mtu_drops[port]),
+      .settled (port_settled[port][5])
     );
 
   end
@@ -301,7 +317,7 @@ module core_regs (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flow_timeout <= 16'd8;
-    end else if (reg_valid && reg_write && block_space && reg_addr[5:4] == 2'd0 && word == ADDR_FLOW_TIMEOUT) begin
+    end else if (reg_ack && reg_write && block_space && reg_addr[5:4] == 2'd0 && word == ADDR_FLOW_TIMEOUT) begin
       flow_timeout <= reg_wdata[15:0];
     end
   end
@@ -311,7 +327,7 @@ module core_regs (
 
     logic port_write;
 
-    assign port_write = reg_valid & reg_write & port_space & (port_select == 2'(port));
+    assign port_write = reg_ack & reg_write & port_space & (port_select == 2'(port));
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -434,15 +450,32 @@ module core_regs (
     end
   end
 
-  // Every access is answered in its own cycle. The response is held until
+  // An access is answered in a cycle in which no counter has a carry
+  // pending, so that every count is read whole. Such a carry lasts one
+  // cycle, so the answer comes at most one cycle late. The request fields
+  // stay on the crossing until it is answered. The response is held until
   // the next access because the crossing samples it some cycles later.
-  assign reg_ack = reg_valid;
+  logic access;
+  logic deferred;
+  logic counters_settled;
+
+  assign access           = reg_valid | deferred;
+  assign counters_settled = (&block_settled) & (&port_settled);
+  assign reg_ack          = access & counters_settled;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      deferred <= 1'b0;
+    end else begin
+      deferred <= access & ~counters_settled;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reg_rdata <= '0;
       reg_error <= 1'b0;
-    end else if (reg_valid) begin
+    end else if (reg_ack) begin
       if (!mapped || (reg_write && !writable)) begin
         reg_rdata <= '0;
         reg_error <= 1'b1;

@@ -12,7 +12,7 @@ module egress_issue (
   input  logic [47:0] plan_data,
 
   output logic        read_request,
-  output logic [2:0]  read_bank,
+  output logic [7:0]  read_banks,
   output logic [7:0]  read_addr,
   input  logic        read_grant,
 
@@ -147,8 +147,18 @@ module egress_issue (
   // by a grant and returned when the chunk leaves the queue.
   logic [2:0] credits;
 
+  // The two banks of the pair, decoded as the request is loaded
+  logic [7:0] formed_banks;
+  logic [7:0] request_banks;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      formed_banks[b] = (formed.chunk.bank == b[2:0]) | (formed.chunk.bank + 3'd1 == b[2:0]);
+    end
+  end
+
   assign read_request = request.valid & (credits != 3'd0);
-  assign read_bank    = request.chunk.bank;
+  assign read_banks   = request_banks;
   assign read_addr    = request.addr;
 
   assign request_load = !request.valid | read_grant;
@@ -158,15 +168,17 @@ module egress_issue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request     <= '0;
-      frame       <= '0;
-      frame_valid <= 1'b0;
-      pair        <= 6'd0;
-      fill        <= 6'd0;
-      credits     <= CREDITS;
+      request       <= '0;
+      request_banks <= '0;
+      frame         <= '0;
+      frame_valid   <= 1'b0;
+      pair          <= 6'd0;
+      fill          <= 6'd0;
+      credits       <= CREDITS;
     end else begin
       if (request_load) begin
-        request <= formed;
+        request       <= formed;
+        request_banks <= formed_banks;
       end
 
       if (frame_valid & request_load) begin

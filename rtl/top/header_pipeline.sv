@@ -84,6 +84,7 @@ module header_pipeline
   logic         s2_valid;
   op_t          s2_op;
   logic         s2_tag_read;
+  logic [31:0]  s2_end_seq;
   logic         s2_seen_valid;
 
   logic         s3_valid;
@@ -91,7 +92,9 @@ module header_pipeline
   logic [31:0]  s3_end_seq;
   logic         s3_tag_read;
   flow_t        s3_flow;
-  logic         s3_bypass;
+  logic         s3_take_s4;
+  action_t      s3_action;
+  logic         s3_forward;
   logic         s3_tag_equal_frame;
   logic         s3_tag_equal_keep;
   logic         s3_seq_equal_frame;
@@ -100,6 +103,7 @@ module header_pipeline
   logic         s4_valid;
   logic [1:0]   s4_kind;
   logic         s4_keyed;
+  logic         s4_forward;
   logic [7:0]   s4_index;
   logic         s4_two_pages;
   flow_t        s4_flow;
@@ -111,6 +115,7 @@ module header_pipeline
 
   logic         s5_valid;
   logic         s5_keyed;
+  logic         s5_forward;
   logic [7:0]   s5_index;
   flow_t        s5_flow;
   logic         s5_append;
@@ -135,12 +140,17 @@ module header_pipeline
   logic       hold;
   logic       s0_accept;
   logic [2:0] flush_count;
+  logic [1:0] patch_count;
   logic [1:0] s4_flush_entries;
   logic       tag_buffer_full;
   logic       tag_buffer_empty;
 
+  logic       s4_patch_entry;
+
   assign s4_flush_entries = {1'b0, s4_action.restart | s4_action.retire} + {1'b0, s4_action.own};
-  assign freeze = s4_valid && (32'(flush_count) + 32'(s4_flush_entries) > FLUSH_QUEUE_SIZE);
+  assign s4_patch_entry   = (s4_action.restart | s4_action.retire) & s4_chain_flush.merged;
+  assign freeze = s4_valid && ((32'(flush_count) + 32'(s4_flush_entries) > FLUSH_QUEUE_SIZE) ||
+                               (s4_patch_entry && 32'(patch_count) == PATCH_QUEUE_SIZE));
   assign hold   = tag_buffer_full && s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME);
   assign s0_accept = !hold && !freeze;
 
@@ -315,6 +325,7 @@ module header_pipeline
   always_ff @(posedge clk) begin
     if (!freeze) begin
       s2_op         <= s1_op;
+      s2_end_seq    <= s1_op.frame.seq + {20'd0, s1_op.frame.pay_len};
       s2_tag_read   <= tag_read;
       s2_seen_valid <= s1_seen_valid;
     end
@@ -329,9 +340,6 @@ module header_pipeline
   flow_t       s2_flow;
   flow_t       s3_flow_in;
   logic        s2_bypass;
-  logic [31:0] s2_end_seq;
-
-  assign s2_end_seq = s2_op.frame.seq + {20'd0, s2_op.frame.pay_len};
 
   hp_tag_buffer u_tag_buffer (
     .clk          (clk),
@@ -353,12 +361,15 @@ module header_pipeline
   assign memory_flow.tag   = tag_buffer_hit ? tag_buffer_tag : tag_rdata;
   assign memory_flow.state = s2_op.index[7] ? {state_rdata[3], state_rdata[2]} : {state_rdata[1], state_rdata[0]};
 
+  // A pressure or timeout operation that finds another chain at its index
+  // changes nothing and has read no tag, so it is no forwarding source, and
+  // the operations behind it see the state from before it.
   hp_forward u_forward (
     .index       (s2_op.index),
-    .s4_valid    (s4_valid && s4_keyed),
+    .s4_valid    (s4_valid && s4_forward),
     .s4_index    (s4_index),
     .s4_flow     (s4_flow),
-    .s5_valid    (s5_valid && s5_keyed),
+    .s5_valid    (s5_valid && s5_forward),
     .s5_index    (s5_index),
     .s5_flow     (s5_flow),
     .wb_valid    (wb_valid),
@@ -387,7 +398,7 @@ module header_pipeline
       s3_end_seq         <= s2_end_seq;
       s3_tag_read        <= s2_tag_read;
       s3_flow            <= s2_flow;
-      s3_bypass          <= s2_bypass;
+      s3_take_s4         <= s2_bypass && s3_forward;
       s3_tag_equal_frame <= (s2_op.tag == s3_op.tag);
       s3_tag_equal_keep  <= (s2_op.tag == s3_flow_in.tag);
       s3_seq_equal_frame <= (s2_op.frame.seq == s3_end_seq);
@@ -401,12 +412,11 @@ module header_pipeline
   logic    s3_tag_equal;
   logic    s3_seq_equal;
   flow_t   s3_flow_out;
-  action_t s3_action;
 
-  assign s3_flow_in = s3_bypass ? s4_flow : s3_flow;
+  assign s3_flow_in = s3_take_s4 ? s4_flow : s3_flow;
 
   always_comb begin
-    if (!s3_bypass) begin
+    if (!s3_take_s4) begin
       s3_tag_equal = (s3_op.tag == s3_flow.tag);
       s3_seq_equal = (s3_op.frame.seq == s3_flow.state.next_seq);
     end else if (s4_from_frame) begin
@@ -419,27 +429,33 @@ module header_pipeline
   end
 
   hp_decide u_decide (
-    .op_valid  (s3_valid),
-    .kind      (s3_op.kind),
-    .keyed     (s3_op.keyed),
-    .tag       (s3_op.tag),
-    .port      (s3_op.frame.port),
-    .page      (s3_op.frame.page),
-    .mergeable (s3_op.frame.mergeable),
-    .ack       (s3_op.frame.ack),
-    .window    (s3_op.frame.window),
-    .psh       (s3_op.frame.psh),
-    .pay_len   (s3_op.frame.pay_len),
-    .pay_sum   (s3_op.frame.pay_sum),
-    .end_seq   (s3_end_seq),
-    .tag_read  (s3_tag_read),
-    .flow_in   (s3_flow_in),
-    .tag_equal (s3_tag_equal),
-    .seq_equal (s3_seq_equal),
-    .low_pages (pages_free_q <= 6'(LOW_PAGES)),
-    .flow_out  (s3_flow_out),
-    .action    (s3_action)
+    .op_valid    (s3_valid),
+    .kind        (s3_op.kind),
+    .keyed       (s3_op.keyed),
+    .tag         (s3_op.tag),
+    .port        (s3_op.frame.port),
+    .page        (s3_op.frame.page),
+    .mergeable   (s3_op.frame.mergeable),
+    .ack         (s3_op.frame.ack),
+    .window      (s3_op.frame.window),
+    .psh         (s3_op.frame.psh),
+    .pay_len     (s3_op.frame.pay_len),
+    .pay_sum     (s3_op.frame.pay_sum),
+    .end_seq     (s3_end_seq),
+    .tag_read    (s3_tag_read),
+    .flow_kept   (s3_flow),
+    .flow_bypass (s4_flow),
+    .take_bypass (s3_take_s4),
+    .tag_equal   (s3_tag_equal),
+    .seq_equal   (s3_seq_equal),
+    .low_pages   (pages_free_q <= 6'(LOW_PAGES)),
+    .flow_out    (s3_flow_out),
+    .action      (s3_action)
   );
+
+  // The operation in S3 forwards its result unless it is a pressure or
+  // timeout operation that misses its chain
+  assign s3_forward = s3_op.keyed && ((s3_op.kind == KIND_FRAME) || s3_action.retire);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,6 +495,7 @@ module header_pipeline
     if (!freeze) begin
       s4_kind        <= s3_op.kind;
       s4_keyed       <= s3_op.keyed;
+      s4_forward     <= s3_forward;
       s4_index       <= s3_op.index;
       s4_two_pages   <= s3_op.frame.two_pages;
       s4_flow        <= s3_flow_out;
@@ -508,6 +525,7 @@ module header_pipeline
     .push_first  (s4_chain_first ? s4_chain_flush : s4_frame_flush),
     .push_second (s4_frame_flush),
     .count       (flush_count),
+    .patch_count (patch_count),
     .out_valid   (flush_valid),
     .out_ready   (flush_ready),
     .out_entry   (flush_out)
@@ -567,6 +585,7 @@ module header_pipeline
   always_ff @(posedge clk) begin
     if (!freeze) begin
       s5_keyed      <= s4_keyed;
+      s5_forward    <= s4_forward;
       s5_index      <= s4_index;
       s5_flow       <= s4_flow;
       s5_page       <= s4_frame_flush.head;
@@ -616,7 +635,7 @@ module header_pipeline
     if (!rst_n) begin
       wb_valid <= 1'b0;
     end else if (!freeze) begin
-      wb_valid <= s5_valid && s5_keyed;
+      wb_valid <= s5_valid && s5_forward;
     end
   end
 

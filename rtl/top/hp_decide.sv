@@ -20,7 +20,9 @@ module hp_decide
   input  logic [15:0] pay_sum,
   input  logic [31:0] end_seq,
   input  logic        tag_read,
-  input  flow_t       flow_in,
+  input  flow_t       flow_kept,
+  input  flow_t       flow_bypass,
+  input  logic        take_bypass,
   input  logic        tag_equal,
   input  logic        seq_equal,
   input  logic        low_pages,
@@ -28,18 +30,17 @@ module hp_decide
   output action_t     action
 );
 
+  flow_t        flow_in;
   logic         frame_op;
   logic         resident;
   logic         hit;
   logic [14:0]  length_sum;
   logic         fits;
-  logic         odd_so_far;
-  logic [15:0]  sum_addend;
-  logic [16:0]  sum_carry;
   logic [15:0]  sum_next;
   merge_state_t appended;
   merge_state_t started;
 
+  assign flow_in  = take_bypass ? flow_bypass : flow_kept;
   assign frame_op = (kind == KIND_FRAME);
   assign resident = flow_in.valid;
   assign hit      = resident && tag_equal;
@@ -47,15 +48,28 @@ module hp_decide
   // -------------------------------------------------------------------------
   // Payload length and sum of the chain with this frame
   // -------------------------------------------------------------------------
-  assign length_sum = {1'b0, flow_in.state.pay_len_m1} + {3'b000, pay_len};
-  assign fits       = !length_sum[14];
+  // Both are formed from each of the two states and selected afterwards,
+  // which keeps the state select out of the bypass loop's adders.
+  function automatic logic [14:0] chain_length(input merge_state_t state, input logic [11:0] frame_len);
+    return {1'b0, state.pay_len_m1} + {3'b000, frame_len};
+  endfunction
 
   // An odd chain length puts this frame's first byte in the low half of a
-  // word, so its sum is byte-swapped before the add.
-  assign odd_so_far = !flow_in.state.pay_len_m1[0];
-  assign sum_addend = odd_so_far ? {pay_sum[7:0], pay_sum[15:8]} : pay_sum;
-  assign sum_carry  = {1'b0, flow_in.state.pay_sum} + {1'b0, sum_addend};
-  assign sum_next   = sum_carry[15:0] + {15'd0, sum_carry[16]};
+  // word, so its sum is byte-swapped before the add. The end-around carry
+  // selects between two parallel adds.
+  function automatic logic [15:0] chain_sum(input merge_state_t state, input logic [15:0] frame_sum);
+    logic [15:0] addend;
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    addend   = state.pay_len_m1[0] ? frame_sum : {frame_sum[7:0], frame_sum[15:8]};
+    plain    = {1'b0, state.pay_sum} + {1'b0, addend};
+    plus_one = 16'(({state.pay_sum, 1'b1} + {addend, 1'b1}) >> 1);
+    return plain[16] ? plus_one : plain[15:0];
+  endfunction
+
+  assign length_sum = take_bypass ? chain_length(flow_bypass.state, pay_len) : chain_length(flow_kept.state, pay_len);
+  assign fits       = !length_sum[14];
+  assign sum_next   = take_bypass ? chain_sum(flow_bypass.state, pay_sum) : chain_sum(flow_kept.state, pay_sum);
 
   // -------------------------------------------------------------------------
   // Candidate states

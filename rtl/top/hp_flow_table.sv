@@ -44,22 +44,36 @@ module hp_flow_table
   // Epochs of one eighth of the timeout
   // -------------------------------------------------------------------------
   // A chain expires eight epochs after the epoch of its install, so it is
-  // flushed between 7/8 and 8/8 of the timeout after it was installed.
-  logic [22:0] epoch_cycles;
+  // flushed between 7/8 and 8/8 of the timeout after it was installed. An
+  // epoch is FLOW_TIMEOUT units of 128 cycles, and unit_count counts the
+  // units of the current epoch from 1. It is compared one cycle ahead of its
+  // use, since it changes only every 128 cycles, and a shorter timeout ends
+  // the current epoch at the next unit.
+  logic [6:0]  unit_cycles;
+  logic [15:0] unit_count;
+  logic        units_due;
+  logic        unit_end;
   logic [3:0]  epoch;
   logic        epoch_end;
 
-  assign epoch_end = (epoch_cycles >= {flow_timeout, 7'd0} - 23'd1);
+  assign unit_end  = (unit_cycles == 7'h7f);
+  assign epoch_end = unit_end && units_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_cycles <= '0;
-      epoch        <= '0;
-    end else if (epoch_end) begin
-      epoch_cycles <= '0;
-      epoch        <= epoch + 4'd1;
+      unit_cycles <= '0;
+      unit_count  <= 16'd1;
+      units_due   <= 1'b0;
+      epoch       <= '0;
     end else begin
-      epoch_cycles <= epoch_cycles + 23'd1;
+      unit_cycles <= unit_cycles + 7'd1;
+      units_due   <= (unit_count >= flow_timeout);
+      if (epoch_end) begin
+        unit_count <= 16'd1;
+        epoch      <= epoch + 4'd1;
+      end else if (unit_end) begin
+        unit_count <= unit_count + 16'd1;
+      end
     end
   end
 
@@ -162,52 +176,94 @@ module hp_flow_table
   // -------------------------------------------------------------------------
   // Largest chain
   // -------------------------------------------------------------------------
-  // Every live chain is compared in each cycle, so the victim is at most one
-  // cycle old. The chain already chosen for a pressure flush in flight is
-  // left out until S5 clears it.
-  logic       chosen_valid;
-  logic [4:0] chosen_head;
-  logic [5:0] weight [ENTRIES];
-  logic [5:0] level_pages [2*ENTRIES-1];
-  logic [4:0] level_head  [2*ENTRIES-1];
+  // Every live chain is compared in each cycle, in two register stages, so
+  // the victim is at most two cycles old. The chain already chosen for a
+  // pressure flush in flight is left out until S5 clears it. A victim that
+  // has been cleared since is not requested, and one whose head page has
+  // since started another chain fails the head check in S3.
+  typedef struct packed {
+    logic [5:0] pages;
+    logic [4:0] head;
+  } candidate_t;
+
+  // The lower head wins a tie
+  function automatic candidate_t larger(input candidate_t low, input candidate_t high);
+    return (high.pages > low.pages) ? high : low;
+  endfunction
+
+  logic [ENTRIES-1:0] chosen;
+  candidate_t         leaf [ENTRIES];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      weight[e] = (entry_valid[e] && !(chosen_valid && chosen_head == 5'(e))) ? entry_pages[e] : 6'd0;
+      leaf[e].pages = (entry_valid[e] && !chosen[e]) ? entry_pages[e] : 6'd0;
+      leaf[e].head  = 5'(e);
     end
   end
 
-  // Binary tree, leaves at 31..62 and the root at 0. The lower head wins a tie.
+  // Stage 1, best of each four
+  candidate_t quarter       [8];
+  candidate_t quarter_q     [8];
+  logic [5:0] quarter_pages [8];
+  logic [4:0] quarter_head  [8];
+
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      level_pages[ENTRIES-1+e] = weight[e];
-      level_head[ENTRIES-1+e]  = 5'(e);
+    for (int q = 0; q < 8; q++) begin
+      quarter[q]         = larger(larger(leaf[4*q], leaf[4*q+1]), larger(leaf[4*q+2], leaf[4*q+3]));
+      quarter_q[q].pages = quarter_pages[q];
+      quarter_q[q].head  = quarter_head[q];
     end
-    for (int n = ENTRIES - 2; n >= 0; n--) begin
-      if (level_pages[2*n+2] > level_pages[2*n+1]) begin
-        level_pages[n] = level_pages[2*n+2];
-        level_head[n]  = level_head[2*n+2];
-      end else begin
-        level_pages[n] = level_pages[2*n+1];
-        level_head[n]  = level_head[2*n+1];
+  end
+
+  // Stage 2, best of each half
+  candidate_t half       [2];
+  candidate_t half_q     [2];
+  logic [5:0] half_pages [2];
+  logic [4:0] half_head  [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half[h]         = larger(larger(quarter_q[4*h], quarter_q[4*h+1]), larger(quarter_q[4*h+2], quarter_q[4*h+3]));
+      half_q[h].pages = half_pages[h];
+      half_q[h].head  = half_head[h];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 8; q++) begin
+        quarter_pages[q] <= '0;
+      end
+      for (int h = 0; h < 2; h++) begin
+        half_pages[h] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        quarter_pages[q] <= quarter[q].pages;
+      end
+      for (int h = 0; h < 2; h++) begin
+        half_pages[h] <= half[h].pages;
       end
     end
   end
 
-  logic victim_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      victim_valid <= 1'b0;
-    end else begin
-      victim_valid <= (level_pages[0] != 6'd0);
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      quarter_head[q] <= quarter[q].head;
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_head[h] <= half[h].head;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pressure_head  <= level_head[0];
-    pressure_index <= entry_index[level_head[0]];
-  end
+  candidate_t best;
+  logic       victim_valid;
+
+  assign best          = larger(half_q[0], half_q[1]);
+  assign victim_valid  = (best.pages != 6'd0);
+  assign pressure_head = best.head;
+
+  assign pressure_index = entry_index[pressure_head];
 
   // -------------------------------------------------------------------------
   // Pressure request
@@ -217,14 +273,13 @@ module hp_flow_table
   // are taken again at once by frames in flight and cannot be waited for.
   logic pressure_busy;
 
-  assign pressure_request = victim_valid && !pressure_busy && (pages_free <= 6'(LOW_PAGES)) &&
-                            !(clear_enable && clear_head == pressure_head);
+  assign pressure_request = victim_valid && entry_valid[pressure_head] && !pressure_busy &&
+                            (pages_free <= 6'(LOW_PAGES)) && !(clear_enable && clear_head == pressure_head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pressure_busy <= 1'b0;
-      chosen_valid  <= 1'b0;
-      chosen_head   <= '0;
+      chosen        <= '0;
     end else begin
       if (pressure_take) begin
         pressure_busy <= 1'b1;
@@ -232,13 +287,15 @@ module hp_flow_table
         pressure_busy <= 1'b0;
       end
 
-      if (pressure_take) begin
-        chosen_valid <= 1'b1;
-        chosen_head  <= pressure_head;
-      end else if ((clear_enable && clear_head == chosen_head) ||
-                   (set_enable && set_head == chosen_head) ||
-                   (pressure_done && !pressure_flushed)) begin
-        chosen_valid <= 1'b0;
+      // The chosen chain is kept one-hot, so that the tree sees it without a
+      // decoder
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (pressure_take) begin
+          chosen[e] <= (pressure_head == 5'(e));
+        end else if ((clear_enable && clear_head == 5'(e)) || (set_enable && set_head == 5'(e)) ||
+                     (pressure_done && !pressure_flushed)) begin
+          chosen[e] <= 1'b0;
+        end
       end
     end
   end

@@ -27,7 +27,13 @@ package hp_pkg;
   localparam int MAX_FRAMES       = 24;
   localparam int LOW_PAGES        = 16;
   localparam int TAG_BUFFER_SIZE  = 4;
-  localparam int FLUSH_QUEUE_SIZE = 2;
+
+  // The flush queue holds the datagrams of minimum frames from four ports
+  // while the egress walks a chain, so that the pipeline does not stall long
+  // enough for a port's next frame to find its descriptor still waiting.
+  // Only merged datagrams carry header fields, in a queue of their own.
+  localparam int FLUSH_QUEUE_SIZE = 6;
+  localparam int PATCH_QUEUE_SIZE = 2;
 
   // -------------------------------------------------------------------------
   // Merge state, 128 bits per flow

@@ -223,7 +223,7 @@ module page_store (
   // ===========================================================================
 
   logic          read_request;
-  logic [2:0]    read_bank;
+  logic [7:0]    read_banks;
   logic [7:0]    read_addr;
   logic          read_grant;
   logic [7:0]    bank_ce;
@@ -236,7 +236,7 @@ module page_store (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .read_request (read_request),
-    .read_bank    (read_bank),
+    .read_banks   (read_banks),
     .read_addr    (read_addr),
     .read_grant   (read_grant),
     .head_valid   (head_valid),
@@ -383,7 +383,7 @@ module page_store (
     .plan_pop      (plan_pop),
     .plan_data     (plan_data),
     .read_request  (read_request),
-    .read_bank     (read_bank),
+    .read_banks    (read_banks),
     .read_addr     (read_addr),
     .read_grant    (read_grant),
     .credit_return (credit_return),

@@ -8,7 +8,7 @@ module pg_bank_arbiter (
   input  logic          rst_n,
 
   input  logic          read_request,
-  input  logic [2:0]    read_bank,
+  input  logic [7:0]    read_banks,
   input  logic [7:0]    read_addr,
   output logic          read_grant,
 
@@ -31,22 +31,19 @@ module pg_bank_arbiter (
 
   // The reader takes two adjacent banks. It loses both only to a write queue
   // holding two or more words whose head needs one of them.
-  logic [2:0] read_bank_next;
   logic [7:0] read_wants;
   logic [7:0] read_holds;
+  logic [3:0] read_meets;
   logic [3:0] urgent_hit;
 
-  assign read_bank_next = read_bank + 3'd1;
+  assign read_wants = {8{read_request}} & read_banks;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      read_wants[b] = read_request & ((read_bank == b[2:0]) | (read_bank_next == b[2:0]));
-    end
-  end
-
+  // Whether each writer's head needs a bank of the read is found once, from
+  // registers, and serves both the read grant and the writer's candidacy.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      urgent_hit[i] = head_valid[i] & head_urgent[i] & read_wants[head_bank[3*i +: 3]];
+      read_meets[i] = read_wants[head_bank[3*i +: 3]];
+      urgent_hit[i] = head_valid[i] & head_urgent[i] & read_meets[i];
     end
   end
 
@@ -71,7 +68,7 @@ module pg_bank_arbiter (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate[i] = head_valid[i] & !read_holds[head_bank[3*i +: 3]];
+      candidate[i] = head_valid[i] & !(read_grant & read_meets[i]);
       rank[i]      = i[1:0] - rotate;
     end
   end

@@ -28,13 +28,16 @@ module pg_page_pool (
   // free_count counts the bitmap and the prefetched pages, which hold no
   // frame yet. Pages taken by frame starts are subtracted one cycle late,
   // because a start is known only late in its cycle, and taken_number holds
-  // the pages taken in the previous cycle until then.
+  // the pages taken in the previous cycle until then. Freed pages enter the
+  // bitmap at once but the count one cycle late, for the same reason, and
+  // freed_number holds them until then.
   logic [31:0] bitmap;
   logic [5:0]  free_count;
   logic [1:0]  rotate;
 
   logic [31:0] free_mask;
   logic [3:0]  free_number;
+  logic [3:0]  freed_number;
   logic [2:0]  take_number;
   logic [2:0]  taken_number;
 
@@ -108,14 +111,16 @@ module pg_page_pool (
       bitmap         <= 32'hffff_fff0;
       free_count     <= 6'd32;
       taken_number   <= 3'd0;
+      freed_number   <= 4'd0;
       rotate         <= 2'd0;
       prefetch_valid <= 4'hf;
       prefetch_page  <= {5'd3, 5'd2, 5'd1, 5'd0};
     end else begin
       rotate       <= rotate + 2'd1;
       bitmap       <= (bitmap & ~(allocate ? lowest : 32'd0)) | free_mask;
-      free_count   <= free_count - {3'd0, taken_number} + {2'd0, free_number};
+      free_count   <= free_count - {3'd0, taken_number} + {2'd0, freed_number};
       taken_number <= take_number;
+      freed_number <= free_number;
       for (int p = 0; p < 4; p++) begin
         if (allocate & (target == p[1:0])) begin
           prefetch_valid[p]       <= 1'b1;
@@ -128,8 +133,8 @@ module pg_page_pool (
   end
 
   // The reserve rule uses the exact count. pages_free lags by one cycle for
-  // pages taken, which the header pipeline's thresholds tolerate.
-  assign start_allowed = free_count > 6'(RESERVE) + {3'd0, taken_number};
+  // pages taken and freed, which the header pipeline's thresholds tolerate.
+  assign start_allowed = free_count + {2'd0, freed_number} > 6'(RESERVE) + {3'd0, taken_number};
   assign pages_free    = free_count;
 
   // Ownership checks. A page is in the bitmap, in one prefetch register or
@@ -152,7 +157,7 @@ module pg_page_pool (
   end
 
   always_ff @(posedge clk) begin
-    assert (free_count == unheld_count + {3'd0, taken_number})
+    assert (free_count + {2'd0, freed_number} == unheld_count + {3'd0, taken_number})
       else $error("pg_page_pool: free count differs from the pages not held");
     assert ((prefetch_mask & bitmap) == 32'd0)
       else $error("pg_page_pool: prefetched page still in the bitmap");

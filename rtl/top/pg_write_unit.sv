@@ -235,8 +235,39 @@ module pg_write_unit (
 
   assign head_valid  = queue_count != 3'd0;
   assign head_urgent = queue_count >= 3'd2;
-  assign head_bank   = slot_bank[read_slot];
-  assign head_addr   = slot_addr[read_slot];
+
+  // Bank and address of the head slot are kept in registers, so that the
+  // arbiter starts from a register. Both candidates are formed from the slots
+  // and the word written now, and the pop only selects between them.
+  logic [1:0] read_next;
+  logic [2:0] stay_bank;
+  logic [7:0] stay_addr;
+  logic [2:0] next_bank;
+  logic [7:0] next_addr;
+
+  assign read_next = read_slot + 2'd1;
+
+  always_comb begin
+    if (store_beat & !beat_half & (write_slot == read_slot)) begin
+      stay_bank = beat_bank;
+      stay_addr = beat_addr;
+    end else begin
+      stay_bank = slot_bank[read_slot];
+      stay_addr = slot_addr[read_slot];
+    end
+    if (store_beat & !beat_half & (write_slot == read_next)) begin
+      next_bank = beat_bank;
+      next_addr = beat_addr;
+    end else begin
+      next_bank = slot_bank[read_next];
+      next_addr = slot_addr[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bank <= pop ? next_bank : stay_bank;
+    head_addr <= pop ? next_addr : stay_addr;
+  end
 
   // The bank samples the popped slot one cycle after the pop. That slot can
   // be refilled only at the end of that cycle, so the word is still intact.
@@ -253,6 +284,8 @@ module pg_write_unit (
       else $error("pg_write_unit: write queue overflow");
     assert (!(pop & (queue_count == 3'd0)))
       else $error("pg_write_unit: pop of an empty write queue");
+    assert (!head_valid | ((head_bank == slot_bank[read_slot]) & (head_addr == slot_addr[read_slot])))
+      else $error("pg_write_unit: head registers differ from the head slot");
     assert (!(start & in_frame))
       else $error("pg_write_unit: frame start inside a frame");
     assert (!(take_second & !prefetch_valid))

@@ -20,7 +20,9 @@ module seg_control (
 
   // Port state
   input  logic [3:0]       port_space,
-  input  logic [3:0][6:0]  carry_limit,
+  input  logic [3:0]       carry_busy,
+  input  logic [3:0][5:0]  carry_limit,
+  input  logic [3:0][1:0]  carry_quarter,
   input  logic [3:0]       port_idle,
 
   // Operation in the execute stage
@@ -29,7 +31,9 @@ module seg_control (
   output logic [511:0]     op_data,
   output logic [5:0]       op_shift,
   output logic [11:0]      op_frame_pos,
+  output logic [6:0]       op_frame_end,
   output logic [5:0]       op_pos,
+  output logic [6:0]       op_end,
   output logic [6:0]       op_count,
   output logic             op_close,
   output logic             op_abort,
@@ -79,7 +83,42 @@ module seg_control (
     logic        seg_first;
   } context_t;
 
+  // Ends of the next operation within the beat, kept beside each context so
+  // that the issue decision only compares them with the beat length
+  typedef struct packed {
+    logic [6:0] seg_end;
+    logic [6:0] pay_end;
+    logic       seg_small;
+    logic       pay_small;
+    logic       pay_zero;
+    logic       seg_before_pay;
+    logic       pay_before_seg;
+  } bounds_t;
+
   localparam logic [11:0] PASS_SEGMENT = 12'hFFF;
+
+  // Bytes left after an operation, limited to one beat, as {at most 64, value}
+  function automatic logic [7:0] clip_less(input logic [16:0] value, input logic [6:0] count);
+    logic [7:0] low;
+    low = value[7:0] - {1'b0, count};
+    if ((value[16:8] == 9'd0) & (low <= 8'd64)) begin
+      return {1'b1, low[6:0]};
+    end
+    return {1'b0, 7'd64};
+  endfunction
+
+  function automatic bounds_t bounds_of(input logic [5:0] pos, input logic [7:0] seg_clip,
+                                        input logic [7:0] pay_clip);
+    bounds_t result;
+    result.seg_end        = {1'b0, pos} + seg_clip[6:0];
+    result.pay_end        = {1'b0, pos} + pay_clip[6:0];
+    result.seg_small      = seg_clip[7];
+    result.pay_small      = pay_clip[7];
+    result.pay_zero       = pay_clip[7] & (pay_clip[6:0] == 7'd0);
+    result.seg_before_pay = seg_clip[6:0] <= pay_clip[6:0];
+    result.pay_before_seg = pay_clip[6:0] <= seg_clip[6:0];
+    return result;
+  endfunction
 
   // ===========================================================================
   // Segment size limits
@@ -110,8 +149,10 @@ module seg_control (
   // ===========================================================================
 
   context_t [3:0]   contexts;
+  bounds_t  [3:0]   bounds;
   logic [3:0][11:0] segment_sizes;
   context_t         current;
+  bounds_t          bound;
 
   logic        op_valid;
   kind_t       op_kind;
@@ -122,17 +163,26 @@ module seg_control (
   logic [6:0]  op_header_length;
   logic        op_capture;
   logic        decode_pending;
+  logic        refresh_pending;
+  logic [1:0]  refresh_port;
 
-  logic [6:0] avail;
-  logic [6:0] seg_clip;
-  logic [6:0] pay_clip;
+  logic       avail_zero;
+  logic       seg_within;
+  logic       pay_within;
+  logic       beat_within_seg;
+  logic       beat_within_pay;
+  logic [6:0] beat_end;
+  logic [6:0] end_pos;
+  logic [7:0] frame_offset;
   logic [6:0] count;
+  logic [5:0] shift;
   logic       seg_hit;
   logic       pay_hit;
   logic       beat_end_hit;
   logic       pay_done;
   logic       close;
   logic       overrun;
+  logic       carry_ok;
   logic [3:0] blocked;
   logic       ready;
   logic       issue;
@@ -140,30 +190,44 @@ module seg_control (
   kind_t      kind;
 
   assign current = contexts[head_port];
+  assign bound   = bounds[head_port];
 
+  // Each comparison against the beat length stands for one of the three
+  // limits of the byte count: the beat, the segment and the payload.
+  // seg_left is never zero in the body of a datagram.
   always_comb begin
-    if (current.beat_done | ({1'b0, current.pos} >= head_length)) begin
-      avail = 7'd0;
+    avail_zero = current.beat_done | ({1'b0, current.pos} >= head_length);
+    if (avail_zero) begin
+      seg_within      = 1'b0;
+      pay_within      = bound.pay_zero;
+      beat_within_seg = 1'b1;
+      beat_within_pay = 1'b1;
+      beat_end        = {1'b0, current.pos};
     end else begin
-      avail = head_length - {1'b0, current.pos};
-    end
-    seg_clip = (current.seg_left > 12'd64) ? 7'd64 : current.seg_left[6:0];
-    pay_clip = (current.pay_left > 17'd64) ? 7'd64 : current.pay_left[6:0];
-
-    count = avail;
-    if (seg_clip < count) begin
-      count = seg_clip;
-    end
-    if (pay_clip < count) begin
-      count = pay_clip;
+      seg_within      = bound.seg_end <= head_length;
+      pay_within      = bound.pay_end <= head_length;
+      beat_within_seg = head_length <= bound.seg_end;
+      beat_within_pay = head_length <= bound.pay_end;
+      beat_end        = head_length;
     end
 
-    seg_hit      = current.seg_left == {5'd0, count};
-    pay_hit      = current.pay_left == {10'd0, count};
-    beat_end_hit = count == avail;
+    seg_hit      = bound.seg_small & seg_within & bound.seg_before_pay;
+    pay_hit      = bound.pay_small & pay_within & bound.pay_before_seg;
+    beat_end_hit = beat_within_seg & beat_within_pay;
     pay_done     = pay_hit | (head_last & beat_end_hit);
     close        = seg_hit | pay_done;
     overrun      = current.limit_abort & pay_hit & ~(head_last & beat_end_hit);
+
+    if (beat_end_hit) begin
+      end_pos = beat_end;
+    end else if (bound.seg_before_pay) begin
+      end_pos = bound.seg_end;
+    end else begin
+      end_pos = bound.pay_end;
+    end
+    count        = end_pos - {1'b0, current.pos};
+    frame_offset = {2'd0, current.frame_pos[5:0]} - {2'd0, current.pos};
+    shift        = frame_offset[5:0];
   end
 
   always_comb begin
@@ -174,16 +238,25 @@ module seg_control (
     endcase
   end
 
-  // A port issues at most every other cycle, and not while its decode is
-  // still being written back, so every issue reads a settled context.
+  // A port issues at most every other cycle, and not while its decode or
+  // the bounds that follow it are being written back, so every issue reads
+  // a settled context.
   for (genvar port = 0; port < 4; port++) begin : g_blocked
-    assign blocked[port] = (op_valid & (op_port == 2'(port))) | (decode_pending & (decode_port == 2'(port)));
+    assign blocked[port] = (op_valid & (op_port == 2'(port)))
+                         | (decode_pending & (decode_port == 2'(port)))
+                         | (refresh_pending & (refresh_port == 2'(port)));
   end
+
+  // The carry of an operation lands in the buffer that the port may still
+  // be sending. Below the bytes already sent it may, but only when both
+  // windows are turned by the same quarter, which changes between segments.
+  assign carry_ok = ~carry_busy[head_port] | (current.frame_pos[5:0] == 6'd0)
+                  | ((shift[5:4] == carry_quarter[head_port]) & (current.frame_pos[5:0] <= carry_limit[head_port]));
 
   always_comb begin
     case (kind)
       KIND_DECODE:  ready = port_idle[head_port];
-      KIND_PAYLOAD: ready = port_space[head_port] & ({1'b0, current.frame_pos[5:0]} <= carry_limit[head_port]);
+      KIND_PAYLOAD: ready = port_space[head_port] & carry_ok;
       default:      ready = 1'b1;
     endcase
     case (kind)
@@ -215,6 +288,7 @@ module seg_control (
       op_kind          <= kind;
       op_port          <= head_port;
       op_pos           <= current.pos;
+      op_end           <= end_pos;
       op_count         <= count;
       op_close         <= close;
       op_pay_done      <= pay_done;
@@ -223,7 +297,8 @@ module seg_control (
       op_last          <= head_last;
       op_length        <= head_length;
       op_frame_pos     <= current.frame_pos;
-      op_shift         <= current.frame_pos[5:0] - current.pos;
+      op_frame_end     <= 7'(end_pos + frame_offset);
+      op_shift         <= shift;
       op_header_length <= current.header_length;
       op_segment_first <= current.seg_first;
       op_capture       <= current.capture & ~current.beat_done;
@@ -238,13 +313,16 @@ module seg_control (
   logic     datagram_end;
   context_t snapshot;
   context_t advanced;
+  logic [7:0] seg_clip_next;
+  logic [7:0] pay_clip_next;
+  bounds_t  advanced_bounds;
 
   assign payload_now       = op_valid & (op_kind == KIND_PAYLOAD);
   assign op_write          = payload_now;
   assign op_segment_last   = op_pay_done;
   assign op_segment_length = op_frame_pos + {5'd0, op_count} - 12'd14 - {5'd0, op_header_length};
   assign capture_first     = op_valid & (op_kind == KIND_DECODE);
-  assign capture_second    = payload_now & op_capture;
+  assign capture_second    = op_valid & (op_kind != KIND_DECODE) & op_capture;
   assign datagram_end      = op_valid & (op_kind != KIND_DECODE) & op_pop & op_last;
 
   // No other write reaches this context between issue and execute
@@ -263,7 +341,7 @@ module seg_control (
           advanced.capture = 1'b0;
         end
       end else begin
-        advanced.pos = snapshot.pos + op_count[5:0];
+        advanced.pos = op_end[5:0];
       end
       advanced.pay_left = snapshot.pay_left - {10'd0, op_count};
       if (op_close) begin
@@ -278,10 +356,23 @@ module seg_control (
         advanced.phase = PHASE_SKIP;
       end
     end
+
+    // A header whose second part arrives after a datagram without payload
+    // is captured from the first skipped beat
+    if (op_kind == KIND_SKIP) begin
+      advanced.capture = 1'b0;
+    end
     if (datagram_end) begin
       advanced.phase = PHASE_START;
     end
   end
+
+  // The next bounds come from the operation's own fields, in parallel with
+  // the new counts above
+  assign seg_clip_next   = op_close ? clip_less({5'd0, segment_sizes[op_port]}, 7'd0)
+                                    : clip_less({5'd0, snapshot.seg_left}, op_count);
+  assign pay_clip_next   = clip_less(snapshot.pay_left, op_count);
+  assign advanced_bounds = bounds_of(advanced.pos, seg_clip_next, pay_clip_next);
 
   // ===========================================================================
   // Decode of the first beat
@@ -418,9 +509,29 @@ module seg_control (
   // Context write-back
   // ===========================================================================
 
+  // The bounds of a started context are formed one cycle after it is
+  // written, while its port is still blocked.
+  context_t refreshed;
+  bounds_t  refreshed_bounds;
+
+  assign refreshed        = contexts[refresh_port];
+  assign refreshed_bounds = bounds_of(refreshed.pos, clip_less({5'd0, refreshed.seg_left}, 7'd0),
+                                      clip_less(refreshed.pay_left, 7'd0));
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      refresh_pending <= 1'b0;
+      refresh_port    <= '0;
+    end else begin
+      refresh_pending <= decode_pending;
+      refresh_port    <= decode_port;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       contexts         <= '0;
+      bounds           <= '0;
       segment_sizes    <= '0;
       stat_s_datagram  <= 1'b0;
       stat_tx_mtu_drop <= '0;
@@ -431,9 +542,12 @@ module seg_control (
                                 | (decode_pending & decode_drop & (decode_port == 2'(port)));
         if (op_valid & (op_kind != KIND_DECODE) & (op_port == 2'(port))) begin
           contexts[port] <= advanced;
+          bounds[port]   <= advanced_bounds;
         end else if (decode_pending & (decode_port == 2'(port))) begin
           contexts[port]      <= started;
           segment_sizes[port] <= started_size;
+        end else if (refresh_pending & (refresh_port == 2'(port))) begin
+          bounds[port] <= refreshed_bounds;
         end
       end
     end

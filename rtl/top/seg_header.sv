@@ -45,16 +45,21 @@ module seg_header (
   localparam logic [7:0] FLAG_PSH = 8'h08;
   localparam logic [7:0] FLAG_CWR = 8'h80;
 
+  // The end-around carry selects between two adds made side by side
   function automatic logic [15:0] add_ones(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] total;
-    total = {1'b0, a} + {1'b0, b};
-    return total[15:0] + {15'd0, total[16]};
+    logic [15:0] total_plus;
+    total      = {1'b0, a} + {1'b0, b};
+    total_plus = a + b + 16'd1;
+    return total[16] ? total_plus : total[15:0];
   endfunction
 
   function automatic logic [15:0] fold(input logic [23:0] value);
     logic [16:0] once;
-    once = {1'b0, value[15:0]} + {9'd0, value[23:16]};
-    return once[15:0] + {15'd0, once[16]};
+    logic [15:0] once_plus;
+    once      = {1'b0, value[15:0]} + {9'd0, value[23:16]};
+    once_plus = value[15:0] + {8'd0, value[23:16]} + 16'd1;
+    return once[16] ? once_plus : once[15:0];
   endfunction
 
   // Frame bytes 16*beat to 16*beat+15 of a captured header
@@ -137,7 +142,7 @@ module seg_header (
   former_state_t state;
   logic [1:0]    former_port;
   logic [2:0]    former_beat;
-  logic          drain_count;
+  logic [1:0]    drain_count;
   logic [1:0]    last_port;
 
   // Ports at their header go first, then the preparation of the oldest
@@ -152,7 +157,19 @@ module seg_header (
   logic       prepare_found;
   logic [1:0] prepare_port;
 
-  assign emit_request    = header_request & prepared & segment_summed & sum_settled;
+  // The ports' header requests come through a register, which keeps their
+  // buffer logic out of the grant decision for one cycle of latency
+  logic [3:0] header_waiting;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      header_waiting <= '0;
+    end else begin
+      header_waiting <= header_request;
+    end
+  end
+
+  assign emit_request    = header_waiting & prepared & segment_summed & sum_settled;
   assign prepare_request = (segment_waiting & ~prepared & (~field_tcp | base_valid | base_ready))
                          | (field_tcp & base_ready & ~base_valid);
 
@@ -199,11 +216,12 @@ module seg_header (
   logic [7:0]        base_ip_word;
   logic [7:0]        base_tcp_word;
   logic              base_bytes_valid;
+  logic [1:0][17:0]  ip_half;
+  logic [1:0][17:0]  tcp_half;
+  logic              half_valid;
   logic [18:0]       ip_part;
   logic [18:0]       tcp_part;
   logic              part_valid;
-  logic [18:0]       ip_beat_sum;
-  logic [18:0]       tcp_beat_sum;
 
   always_comb begin
     logic [7:0] frame_byte;
@@ -229,18 +247,16 @@ module seg_header (
     end
   end
 
-  assign ip_beat_sum  = 19'(ip_terms[0]) + 19'(ip_terms[1]) + 19'(ip_terms[2]) + 19'(ip_terms[3])
-                      + 19'(ip_terms[4]) + 19'(ip_terms[5]) + 19'(ip_terms[6]) + 19'(ip_terms[7]);
-  assign tcp_beat_sum = 19'(tcp_terms[0]) + 19'(tcp_terms[1]) + 19'(tcp_terms[2]) + 19'(tcp_terms[3])
-                      + 19'(tcp_terms[4]) + 19'(tcp_terms[5]) + 19'(tcp_terms[6]) + 19'(tcp_terms[7]);
-
+  // Each beat is summed in two halves of four words, then the halves
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       base_bytes_valid <= 1'b0;
+      half_valid       <= 1'b0;
       part_valid       <= 1'b0;
     end else begin
       base_bytes_valid <= state == FORMER_BASE;
-      part_valid       <= base_bytes_valid;
+      half_valid       <= base_bytes_valid;
+      part_valid       <= half_valid;
     end
   end
 
@@ -248,8 +264,14 @@ module seg_header (
     base_bytes    <= selected;
     base_ip_word  <= ip_word;
     base_tcp_word <= tcp_word;
-    ip_part       <= ip_beat_sum;
-    tcp_part      <= tcp_beat_sum;
+    for (int half = 0; half < 2; half++) begin
+      ip_half[half]  <= 18'(ip_terms[4*half])      + 18'(ip_terms[4*half + 1])
+                      + 18'(ip_terms[4*half + 2])  + 18'(ip_terms[4*half + 3]);
+      tcp_half[half] <= 18'(tcp_terms[4*half])     + 18'(tcp_terms[4*half + 1])
+                      + 18'(tcp_terms[4*half + 2]) + 18'(tcp_terms[4*half + 3]);
+    end
+    ip_part       <= 19'(ip_half[0]) + 19'(ip_half[1]);
+    tcp_part      <= 19'(tcp_half[0]) + 19'(tcp_half[1]);
   end
 
   // ===========================================================================
@@ -397,7 +419,7 @@ module seg_header (
       state       <= FORMER_IDLE;
       former_port <= '0;
       former_beat <= '0;
-      drain_count <= 1'b0;
+      drain_count <= '0;
       last_port   <= 2'd3;
     end else begin
       case (state)
@@ -421,16 +443,17 @@ module seg_header (
         FORMER_BASE: begin
           if (former_beat == 3'd5) begin
             former_beat <= '0;
-            drain_count <= 1'b0;
+            drain_count <= '0;
             state       <= FORMER_DRAIN;
           end else begin
             former_beat <= former_beat + 3'd1;
           end
         end
 
+        // The last beat's sum reaches its port three cycles after the beat
         FORMER_DRAIN: begin
-          drain_count <= 1'b1;
-          if (drain_count) begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd2) begin
             if (segment_waiting[former_port] & ~prepared[former_port]) begin
               state <= FORMER_SELECT;
             end else begin
@@ -451,7 +474,7 @@ module seg_header (
         // checksum is finished before beat 3, the first that carries it.
         FORMER_FOLD: begin
           former_beat <= '0;
-          if (header_request[former_port] & segment_summed[former_port]) begin
+          if (header_waiting[former_port] & segment_summed[former_port]) begin
             state <= FORMER_EMIT;
           end else begin
             state <= FORMER_IDLE;
@@ -502,6 +525,28 @@ module seg_header (
     end
   end
 
+  // A port's identification and sequence advance in the cycle after its
+  // last header beat. The former is idle then and the port is not prepared,
+  // so neither is read before the update.
+  logic        advance_valid;
+  logic [1:0]  advance_port;
+  logic [11:0] advance_length;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      advance_valid <= 1'b0;
+    end else begin
+      advance_valid <= former_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (former_done) begin
+      advance_port   <= former_port;
+      advance_length <= port_segment_length;
+    end
+  end
+
   for (genvar port = 0; port < 4; port++) begin : g_fields
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -526,17 +571,17 @@ module seg_header (
         base_valid[port]          <= 1'b0;
         ip_base[port]             <= '0;
         tcp_base[port]            <= 21'd6;
-      end else if (former_port == 2'(port)) begin
-        if (part_valid) begin
+      end else begin
+        if ((former_port == 2'(port)) & part_valid) begin
           ip_base[port]  <= ip_base[port] + 21'(ip_part);
           tcp_base[port] <= tcp_base[port] + 21'(tcp_part);
         end
-        if ((state == FORMER_DRAIN) & drain_count) begin
+        if ((former_port == 2'(port)) & (state == FORMER_DRAIN) & (drain_count == 2'd2)) begin
           base_valid[port] <= 1'b1;
         end
-        if (former_done) begin
+        if (advance_valid & (advance_port == 2'(port))) begin
           field_id[port]  <= field_id[port] + 16'd1;
-          field_seq[port] <= field_seq[port] + {20'd0, port_segment_length};
+          field_seq[port] <= field_seq[port] + {20'd0, advance_length};
         end
       end
     end

@@ -53,9 +53,6 @@ module seg_input (
   assign push        = s_axis_tvalid & s_axis_tready;
   assign head_valid  = count != 2'd0;
   assign head_data   = entry_data[read_pointer];
-  assign head_length = entry_length[read_pointer];
-  assign head_last   = entry_last[read_pointer];
-  assign head_port   = entry_port[read_pointer];
 
   always_comb begin
     count_next = count;
@@ -80,6 +77,22 @@ module seg_input (
       end
       if (head_pop) begin
         read_pointer <= ~read_pointer;
+      end
+    end
+  end
+
+  // The head's control fields have registers of their own, because the
+  // whole issue decision starts from them
+  always_ff @(posedge core_clk) begin
+    if (head_pop | ~head_valid) begin
+      if (count == 2'd2) begin
+        head_length <= entry_length[~read_pointer];
+        head_last   <= entry_last[~read_pointer];
+        head_port   <= entry_port[~read_pointer];
+      end else begin
+        head_length <= s_axis_tlast ? keep_length : 7'd64;
+        head_last   <= s_axis_tlast;
+        head_port   <= s_axis_tdest;
       end
     end
   end

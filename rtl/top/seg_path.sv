@@ -59,14 +59,18 @@ module seg_path (
   );
 
   logic [3:0]   port_space;
-  logic [3:0][6:0] carry_limit;
+  logic [3:0]   carry_busy;
+  logic [3:0][5:0] carry_limit;
+  logic [3:0][1:0] carry_quarter;
   logic [3:0]   port_idle;
   logic         op_write;
   logic [1:0]   op_port;
   logic [511:0] op_data;
   logic [5:0]   op_shift;
   logic [11:0]  op_frame_pos;
+  logic [6:0]   op_frame_end;
   logic [5:0]   op_pos;
+  logic [6:0]   op_end;
   logic [6:0]   op_count;
   logic         op_close;
   logic         op_abort;
@@ -97,14 +101,18 @@ module seg_path (
     .head_port            (head_port),
     .head_pop             (head_pop),
     .port_space           (port_space),
+    .carry_busy           (carry_busy),
     .carry_limit          (carry_limit),
+    .carry_quarter        (carry_quarter),
     .port_idle            (port_idle),
     .op_write             (op_write),
     .op_port              (op_port),
     .op_data              (op_data),
     .op_shift             (op_shift),
     .op_frame_pos         (op_frame_pos),
+    .op_frame_end         (op_frame_end),
     .op_pos               (op_pos),
+    .op_end               (op_end),
     .op_count             (op_count),
     .op_close             (op_close),
     .op_abort             (op_abort),
@@ -139,7 +147,7 @@ module seg_path (
     .shift         (op_shift[3:0]),
     .out_data      (rotated_data),
     .offset        (op_frame_pos[5:0]),
-    .count         (op_count),
+    .range_end     (op_frame_end),
     .quarter       (op_shift[5:4]),
     .current_bytes (current_bytes),
     .carry_bytes   (carry_bytes)
@@ -156,7 +164,7 @@ module seg_path (
     .op_port           (op_port),
     .op_data           (op_data),
     .op_pos            (op_pos),
-    .op_count          (op_count),
+    .op_end            (op_end),
     .op_swap           (op_shift[0]),
     .op_close          (op_close),
     .sum_push          (sum_push),
@@ -190,13 +198,16 @@ module seg_path (
       .write_valid         (op_write & (op_port == 2'(port))),
       .write_data          (rotated_data),
       .write_frame_pos     (op_frame_pos),
+      .write_frame_end     (op_frame_end),
       .write_quarter       (op_shift[5:4]),
       .write_current_bytes (current_bytes),
       .write_carry_bytes   (carry_bytes),
       .write_count         (op_count),
       .write_close         (op_close),
       .write_space         (port_space[port]),
+      .carry_busy          (carry_busy[port]),
       .carry_limit         (carry_limit[port]),
+      .carry_quarter       (carry_quarter[port]),
       .port_idle           (port_idle[port]),
       .close_length        (op_segment_length),
       .close_first         (op_segment_first),

@@ -11,13 +11,16 @@ module seg_port_out (
   input  logic              write_valid,
   input  logic [511:0]      write_data,
   input  logic [11:0]       write_frame_pos,
+  input  logic [6:0]        write_frame_end,
   input  logic [1:0]        write_quarter,
   input  logic [63:0]       write_current_bytes,
   input  logic [63:0]       write_carry_bytes,
   input  logic [6:0]        write_count,
   input  logic              write_close,
   output logic              write_space,
-  output logic [6:0]        carry_limit,
+  output logic              carry_busy,
+  output logic [5:0]        carry_limit,
+  output logic [1:0]        carry_quarter,
   output logic              port_idle,
 
   // Closed segments, and their payload sums three cycles later
@@ -87,7 +90,7 @@ module seg_port_out (
   assign carry_buffer = ~fill;
   assign write_offset = write_frame_pos[5:0];
   assign write_window = write_frame_pos[11:6];
-  assign write_end    = {1'b0, write_offset} + write_count;
+  assign write_end    = write_frame_end;
   assign write_cross  = write_end > 7'd64;
   assign write_any    = write_valid & ((write_count != 7'd0) | write_close);
   assign fill_toggle  = write_close ? ~write_cross : (write_end >= 7'd64);
@@ -172,8 +175,9 @@ module seg_port_out (
   assign window_done  = ~header_mode & (buffer_empty | (send_payload & quarter_final));
 
   // Bytes below this limit of the buffer being drained are already sent
-  assign carry_limit  = (draining & (drain_buffer == carry_buffer)) ? (fresh ? {1'b0, drain_low} : {1'b0, quarter, 4'd0})
-                                                                    : 7'd64;
+  assign carry_busy    = draining & (drain_buffer == carry_buffer);
+  assign carry_limit   = fresh ? drain_low : {quarter, 4'd0};
+  assign carry_quarter = drain_quarter;
   assign write_space  = (buffer_state[fill] != BUFFER_FULL) & ~(draining & (drain_buffer == fill))
                       & (buffer_state[carry_buffer] == BUFFER_FREE);
 

@@ -10,7 +10,7 @@ module seg_rotate (
 
   // Frame bytes of the operation, turned back by whole quarters
   input  logic [5:0]   offset,
-  input  logic [6:0]   count,
+  input  logic [6:0]   range_end,
   input  logic [1:0]   quarter,
   output logic [63:0]  current_bytes,
   output logic [63:0]  carry_bytes
@@ -37,11 +37,8 @@ module seg_rotate (
 
   // Bytes up to the end of the current window, and bytes carried into the
   // next one, by frame offset modulo 64
-  logic [6:0]  range_end;
   logic [63:0] current_frame;
   logic [63:0] carry_frame;
-
-  assign range_end = {1'b0, offset} + count;
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin

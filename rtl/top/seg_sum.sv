@@ -12,7 +12,7 @@ module seg_sum (
   input  logic [1:0]   op_port,
   input  logic [511:0] op_data,
   input  logic [5:0]   op_pos,
-  input  logic [6:0]   op_count,
+  input  logic [6:0]   op_end,
   input  logic         op_swap,
   input  logic         op_close,
 
@@ -22,10 +22,13 @@ module seg_sum (
   output logic [15:0]  sum_value
 );
 
+  // The end-around carry selects between two adds made side by side
   function automatic logic [15:0] add_ones(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] total;
-    total = {1'b0, a} + {1'b0, b};
-    return total[15:0] + {15'd0, total[16]};
+    logic [15:0] total_plus;
+    total      = {1'b0, a} + {1'b0, b};
+    total_plus = a + b + 16'd1;
+    return total[16] ? total_plus : total[15:0];
   endfunction
 
   typedef struct packed {
@@ -40,16 +43,13 @@ module seg_sum (
   // The sum runs over the beat as it arrives. Pairs are datagram bytes 2w
   // and 2w+1, and when the payload's frame offset is odd the pairing is the
   // other one, which only swaps the bytes of the sum.
-  logic [6:0]        range_end;
   logic [511:0]      words;
-
-  assign range_end = {1'b0, op_pos} + op_count;
 
   always_comb begin
     for (int word = 0; word < 32; word++) begin
-      words[16*word + 8 +: 8] = ((7'(2*word) >= {1'b0, op_pos}) & (7'(2*word) < range_end))
+      words[16*word + 8 +: 8] = ((7'(2*word) >= {1'b0, op_pos}) & (7'(2*word) < op_end))
                               ? op_data[16*word +: 8] : 8'h00;
-      words[16*word +: 8]     = ((7'(2*word + 1) >= {1'b0, op_pos}) & (7'(2*word + 1) < range_end))
+      words[16*word +: 8]     = ((7'(2*word + 1) >= {1'b0, op_pos}) & (7'(2*word + 1) < op_end))
                               ? op_data[16*word + 8 +: 8] : 8'h00;
     end
   end
@@ -109,13 +109,15 @@ module seg_sum (
   // ===========================================================================
 
   logic [16:0] folded_once;
+  logic [15:0] folded_plus;
   logic [15:0] folded;
   logic [15:0] beat_sum;
   logic        beat_valid;
   side_t       beat_side;
 
   assign folded_once = {12'd0, total[20:16]} + {1'b0, total[15:0]};
-  assign folded      = folded_once[15:0] + {15'd0, folded_once[16]};
+  assign folded_plus = total[15:0] + {11'd0, total[20:16]} + 16'd1;
+  assign folded      = folded_once[16] ? folded_plus : folded_once[15:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -475,6 +475,32 @@ module apb_regs_tb;
     core_rst_n = 1'b1;
     expect_read(12'h000, 32'h1B0E_0100);
 
+    // counters across the carry between their halves, read while counting
+    fork
+      pulse_events(65600);
+      begin
+        logic [31:0] previous;
+        previous = 0;
+        for (int i = 0; i < 400; i++) begin
+          apb_access(1'b0, 12'h010, 32'd0, value, error);
+          if (error || value < previous || value > 32'd196800) begin
+            fail($sformatf("M_FRAMES read %0d after %0d while counting", value, previous));
+          end
+          previous = value;
+        end
+      end
+    join
+    #20000;
+    expect_read(12'h00C, 32'd65600);
+    expect_read(12'h010, 32'd196800);
+    expect_read(12'h014, 32'd65600);
+    expect_read(12'h018, 32'd32800);
+    expect_read(12'h020, 32'd32800);
+    expect_read(12'h028, 32'd65600);
+    expect_read(port_address(0, 'h18), 32'd65600);
+    expect_read(port_address(1, 'h1C), 32'd65600);
+    expect_read(port_address(3, 'h2C), 32'd65600);
+
     $display("accesses cut by core reset: %0d", cut_accesses);
     if (cut_accesses < 3) begin
       fail("too few accesses were cut by a core reset");
@@ -488,7 +514,7 @@ module apb_regs_tb;
   end
 
   initial begin
-    #(200_000 * 1000);
+    #(600_000 * 1000);
     $display("BENCH FAIL watchdog");
     $finish;
   end

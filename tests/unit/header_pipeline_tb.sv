@@ -668,7 +668,7 @@ module header_pipeline_tb;
     if (trace && cycle % 50 == 0) begin
       $display("TRACE cycle %0d free %0d victim %0d busy %0d chosen %0d request %0d residents %0d",
                cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_busy,
-               u_dut.u_flow_table.chosen_valid, u_dut.u_flow_table.pressure_request, resident_count());
+               |u_dut.u_flow_table.chosen, u_dut.u_flow_table.pressure_request, resident_count());
     end
     if (u_dut.freeze) begin
       n_freeze++;
@@ -771,10 +771,12 @@ module header_pipeline_tb;
     if (trace) begin
       $display("TRACE cycle %0d flush head %0d frames %0d cause %0d", cycle, flush_head, flush_frames, f.cause);
     end
+    // Payload length and sum, acknowledge number, window and PSH are
+    // defined only for a merged datagram, whose header is rewritten
     if (int'(flush_head) != f.head || int'(flush_frames) != f.frames ||
-        flush_merged != (f.frames > 1) || int'(flush_pay_len) != f.pay_len ||
-        flush_pay_sum != f.pay_sum || flush_ack != f.ack || flush_window != f.window ||
-        flush_psh != f.psh || int'(flush_port) != f.port) begin
+        flush_merged != (f.frames > 1) || int'(flush_port) != f.port ||
+        (flush_merged && (int'(flush_pay_len) != f.pay_len || flush_pay_sum != f.pay_sum ||
+                          flush_ack != f.ack || flush_window != f.window || flush_psh != f.psh))) begin
       fail($sformatf("flush head %0d frames %0d merged %0d len %0d sum %h ack %h win %h psh %0d port %0d, expected head %0d frames %0d len %0d sum %h ack %h win %h psh %0d port %0d cause %0d",
                      flush_head, flush_frames, flush_merged, flush_pay_len, flush_pay_sum, flush_ack,
                      flush_window, flush_psh, flush_port, f.head, f.frames, f.pay_len, f.pay_sum,
