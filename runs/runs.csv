@@ -11,3 +11,4 @@ ipoib_bridge_place_1,ipoib_bridge,7749a9baf000,detail_place,-3.035,-5262.233,0.0
 eth_port_place_4,eth_port,bd9d8cb457ef,detail_place,-0.083,-11.237,0.013,,,7856,29976,LANE_FIFO_DEPTH 6; scan_en buffered; repair_timing; ideal clocks; every failing endpoint is a tx_data pin
 ipoib_bridge_global_place_2,ipoib_bridge,9c1c97e9f1e6,global_place,-0.424,-331.211,,,,,,scan_en buffered; chains stitched after this stage; ideal clocks
 ipoib_bridge_place_2,ipoib_bridge,9c1c97e9f1e6,detail_place,-0.146,-111.428,-0.007,,,98128,126564,repair_timing; 1933 failing core_clk endpoints; utilization 78% with macros; ideal clocks
+ipoib_bridge_cts_1,ipoib_bridge,9c1c97e9f1e6,cts,,,,,,,,stopped: subtree balance chased core_clk sinks 3.7 ns late; 2380 latency buffers from the tree builder

@@ -39,12 +39,9 @@ step() {
 # Lock, design and bench of both levels
 # --------------------------------------------------------------------------
 
-# Mutants join once every bench run passes, since a mutant run needs a
-# clean bench to compare against
-
 step lock            signoff lock
-step eth_port_func   signoff run signoff/eth_port.toml -j "$THREADS" --only lock,design,bench --out "$out/signoff_eth_port"
-step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only lock,design,bench --out "$out/signoff_ipoib_bridge"
+step eth_port_func   signoff run signoff/eth_port.toml -j "$THREADS" --only lock,design,bench,mutants --out "$out/signoff_eth_port"
+step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only lock,design,bench,mutants --out "$out/signoff_ipoib_bridge"
 
 # --------------------------------------------------------------------------
 # Own unit tests and the flow through global placement

@@ -10,10 +10,14 @@ design  = "designs/eth_port.json"
 # Views
 # ===========================================================================
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/eth_port/1_synth.v"
-odb   = "build/eth_port/final.odb"
-gds   = "build/eth_port/final.gds"
+synth = "$build/eth_port/1_synth.v"
+odb   = "$build/eth_port/final.odb"
+gds   = "$build/eth_port/final.gds"
 
 # ===========================================================================
 # Modes

@@ -10,10 +10,14 @@ design  = "designs/ipoib_bridge.json"
 # Views
 # ===========================================================================
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/ipoib_bridge/1_synth.v"
-odb   = "build/ipoib_bridge/final.odb"
-gds   = "build/ipoib_bridge/final.gds"
+synth = "$build/ipoib_bridge/1_synth.v"
+odb   = "$build/ipoib_bridge/final.odb"
+gds   = "$build/ipoib_bridge/final.gds"
 
 # ===========================================================================
 # Modes

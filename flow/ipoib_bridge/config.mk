@@ -50,6 +50,11 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS     = -noabc
 
+# The speed script left adders in the large flat units as ripple chains
+# (segmentation field_seq 1,317 ps, 1,073 ps with this one), so the top
+# maps with the other script, which maps for delay
+export ABC_AREA       = 1
+
 # Registers that share an enable are clock gated, since the kit's flops
 # have no enable and a mux per bit would double the register cost
 export SYNTH_SCRIPT   = $(PROJECT_ROOT)/flow/scripts/synth_gated.tcl

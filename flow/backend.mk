@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing and final views of both levels
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Settings
+# ===========================================================================
+
+# The Python that carries the klayout module
+PYTHON_EXE ?= python3
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Technology and cell views for the GDS merge. The SRAMs have no layout and
+# stay black boxes. The top's partition LEF is the one that its floorplan
+# read.
+STREAM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+STREAM_LEF_eth_port     := $(STREAM_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_256x32.lef fakeregfile_128x64.lef) \
+  $(firstword $(VIEWS_ipoib_bridge))
+STREAM_GDS_eth_port     := $(STREAM_GDS)
+STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
+
+# ===========================================================================
+# Corner reports
+# ===========================================================================
+
+# Timing, clock and lane figures of a stage's database, one corner a
+# session, since a generated clock's latency mixes corners loaded together.
+# Arguments: level, database stem, parasitics (placement, global_routing or
+# a SPEF).
+corner_reports = for corner in slow fast; do \
+  $(STAGE_ENV_$(1)) CORNER=$$corner DATABASE=$(FLOW_BUILD)/$(1)/$(2).odb PARASITICS=$(3) \
+    REPORT=$(FLOW_BUILD)/$(1)/$(2)_$$corner.rpt $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_corner.tcl \
+    > $(FLOW_BUILD)/$(1)/$(2)_$$corner.log 2>&1 || exit 1; \
+  done
+
+# ===========================================================================
+# Stages of one level
+# ===========================================================================
+
+define backend_stages
+$(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
+$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
+
+$(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),grt_report,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),final_report,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+
+.PHONY: $(1)-cts $(1)-route-global $(1)-route $(1)-final
+$(1)-cts:          $(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_BUILD)/$(1)/7_cts_fast.rpt
+$(1)-route-global: $(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_BUILD)/$(1)/8_grt_fast.rpt
+$(1)-route:        $(FLOW_BUILD)/$(1)/9_route.odb
+$(1)-final:        $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final_fast.rpt
+
+$(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
+	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl > $(FLOW_BUILD)/$(1)/cts.log 2>&1
+
+$(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
+	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl > $(FLOW_BUILD)/$(1)/route_global.log 2>&1
+
+# The router's thread count is pinned, so a rerun routes the same way
+$(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/.route.inputs
+	$$(STAGE_ENV_$(1)) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_detail.tcl \
+	  > $(FLOW_BUILD)/$(1)/route_detail.log 2>&1
+
+# Database, netlists, DEF and parasitics, then the GDS from the final DEF
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/.final.inputs
+	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/finish.tcl > $(FLOW_BUILD)/$(1)/finish.log 2>&1
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream_gds.py --def $(FLOW_BUILD)/$(1)/final.def --top $(1) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(STREAM_LEF_$(1))) \
+	  --gds $(STREAM_GDS_$(1)) --allow-empty 'fake.*' --out $$@.new > $(FLOW_BUILD)/$(1)/stream.log 2>&1
+	mv $$@.new $$@
+
+$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.gds
+
+$(FLOW_BUILD)/$(1)/7_cts_fast.rpt: $(FLOW_BUILD)/$(1)/.cts_report.inputs
+	$$(call corner_reports,$(1),7_cts,placement)
+
+$(FLOW_BUILD)/$(1)/8_grt_fast.rpt: $(FLOW_BUILD)/$(1)/.grt_report.inputs
+	$$(call corner_reports,$(1),8_grt,global_routing)
+
+$(FLOW_BUILD)/$(1)/final_fast.rpt: $(FLOW_BUILD)/$(1)/.final_report.inputs
+	$$(call corner_reports,$(1),final,$(FLOW_BUILD)/$(1)/final.spef)
+endef
+
+$(eval $(call backend_stages,eth_port))
+$(eval $(call backend_stages,ipoib_bridge))
+
+# ===========================================================================
+# Partition views from the routed database
+# ===========================================================================
+
+# One session a corner, so each view keeps its own clock-to-output
+$(eval $(call stamp,eth_port,final_views,$(FLOW_BUILD)/eth_port/final.odb $(FLOW_BUILD)/eth_port/final.spef $(FLOW_SCRIPTS)/write_final_views.tcl constraints/eth_port.func.sdc))
+
+.PHONY: eth_port-final-views
+eth_port-final-views: $(FLOW_BUILD)/eth_port/final_views/eth_port.lef
+
+$(FLOW_BUILD)/eth_port/final_views/eth_port.lef: $(FLOW_BUILD)/eth_port/.final_views.inputs
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  $(STAGE_ENV_eth_port) CORNER=$$corner VIEWS=$(@D) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/write_final_views.tcl \
+	    > $(FLOW_BUILD)/eth_port/final_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(addprefix $(FLOW_BUILD)/eth_port/final_views/,eth_port_slow.lib eth_port_fast.lib eth_port_typical.lib): \
+  $(FLOW_BUILD)/eth_port/final_views/eth_port.lef

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# finish.tcl
+# Fill, final database, netlists, DEF and parasitics
+# ---------------------------------------------------------------------------
+
+read_db $::env(BUILD)/9_route.odb
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(BUILD)
+
+# ===========================================================================
+# Filler cells
+# ===========================================================================
+
+# Rows are filled once routed, with fillers that hold no metal but their
+# rails, so they cannot break spacing to the wires. Each threshold flavour
+# needs its own, so that a gap takes the implant of its neighbours. Decap
+# cells are left out, since they carry M1 inside their outline.
+set fill_masters {}
+foreach flavour {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+# Cells added since the power grid need their supply pins joined
+global_connect
+
+# ===========================================================================
+# Database and netlists
+# ===========================================================================
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db  $build/final.odb
+write_def $build/final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+# The kit has one set of extraction rules, so this one SPEF serves both the
+# slow and the fast corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef

@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# route_global.tcl
+# Global routing and repair on its parasitics
+# ---------------------------------------------------------------------------
+
+read_db $::env(BUILD)/7_cts.odb
+source $::env(SCRIPTS)/kit_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan enable free in the flow, as in placement
+unset_case_analysis [get_ports scan_en]
+
+# ===========================================================================
+# Layers
+# ===========================================================================
+
+# M1 holds the cell pins, and clocks keep to M4 and above, whose resistance
+# the tree was built for. M2 gives up half its tracks to pin access, where
+# the first detailed routing pass left most of its violations at 0.25.
+set top_layer $::env(ROUTING_TOP)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# Pin access is left to the detailed router, which works it out again once
+# the rows are filled
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(BUILD)/8_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+# Each repair moves cells, and only the nets they touch are routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/8_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+
+# Hold to the same 5 ps margin and with the same hold buffers as after the
+# clock tree
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_utilization 75
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
+
+# ===========================================================================
+# Antennas
+# ===========================================================================
+
+# The kit states no antenna rules, so the check is expected to find nothing.
+# A violation stops the stage, since the kit has no diode to repair it with.
+set antenna_violations [check_antennas -report_file $::env(BUILD)/8_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "route_global: $antenna_violations antenna violations"
+}
+
+# ===========================================================================
+# Check and save
+# ===========================================================================
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(BUILD)/8_grt.odb
