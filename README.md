@@ -14,10 +14,12 @@ the APB registers, with 17 SRAM macros in all.
 *The placed partition (run `eth_port_place_3`): receive path orange, transmit
 path green, buffers blue, staging bank grey.*
 
-The design is **not signed off**. Both levels are synthesized and placed on their
-floorplans; clock trees, routing and the full `signoff` run are still to come.
-Open items stand in `signoff/pending`. The RTL is not frozen, and mutants and
-coverage join CI once every bench run passes.
+The design is **not signed off**. The partition has been taken through clock
+trees and global routing with every clock met at SS; its detailed routing and
+the first full `signoff` run are in progress. The top is placed at -146 ps of
+core_clk slack (ideal clocks), and its first clock tree was stopped (run
+`ipoib_bridge_cts_1`). Open items stand in `signoff/pending`. The RTL is not
+frozen.
 
 ## Targets and results
 
@@ -26,15 +28,20 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.57 Gb/s | CI dry run of `signoff --only bench`, 61f62ab | met |
-| Testbench runs | 10 of 10 pass | 9 of 10 (review_lanes fails on page drops) | bench at 9d1ad21 | open, listed in `signoff/pending` |
-| Model checking of merge protocol and header pipeline | every check passes | 8 of 8 as expected | `make model`, 6d3bb05 | met |
-| Partition size | about 26,000 planned, synthesized at most 78,000 | 29,460 placed, 28,942 synthesized | `eth_port_place_3` | over plan, within the bar |
-| Top size, own logic synthesized | at most 57,000 | 103,443 | `ipoib_bridge_synth_2` | open |
-| Partition setup at SS, core and lane clocks, placed | >= 0 | 0 ps | `eth_port_place_3` | met at placement, ideal clocks |
-| Top setup at SS, core_clk, placed | >= 0 | -3,035 ps | `ipoib_bridge_place_1` | open, `scan_en` select slew first |
-| Transmit data to forwarded clock | within +-50 ps | -123 ps with ideal clocks | `eth_port_place_3` | open until the clock tree |
-| Hold at SS and FF, clock insertion and skew, SLVT share, IR drop, DRC, LVS | specification | not measured | | open |
+| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `make bench`, 30b649e | met |
+| Testbench runs | 11 of 11 pass | 10 of 11 (long_headers fails: IP options past 24 bytes) | `make bench`, 30b649e | open, listed |
+| Mutants caught, all modules | 26 of 30 | top 25 of 30, partition passes | `signoff --only mutants` on the RTL landed in 30b649e, run before its last edits | open at the top, listed |
+| Line and branch coverage | 90% each | top 99.5% and 99.2%, partition passes | `signoff --only coverage`, the same RTL | met (not yet in CI) |
+| Model checking of merge protocol and header pipeline | every check passes | every check as expected | `make model`, 30b649e | met |
+| Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
+| Top size, own logic synthesized | at most 57,000 | 103,443 | `ipoib_bridge_synth_2` | open, listed |
+| Partition setup at SS, core and lane clocks | >= 0 | 0 ps after global route | back-end stage `8_grt` on 938ca93 | met before detailed routing |
+| Transmit data to forwarded clock | within +-50 ps | -56.8 to +22.7 ps after global route | back-end stage `8_grt` on 938ca93 | open by 7 ps |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 143.0 to 145.4 ps, 2.0 to 3.2 ps | back-end stage `8_grt` on 938ca93 | met before detailed routing |
+| Top setup at SS, core_clk, placed | within 5% of the period | -146 ps | `ipoib_bridge_place_2`, d820a83 | open |
+| Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
+| No unknown control output after reset | every output | not elaborated by Icarus on the current RTL | `make reset-x`, 938ca93 | open, listed |
+| Hold at FF, core_clk insertion and skew across levels, SLVT share, IR drop, DRC, LVS | specification | not measured on a routed design | | open |
 
 ## Building and testing
 
@@ -43,12 +50,14 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI checks (calls `make ci`); ends with `N passed, N failed`, about 40 minutes, of which the unit benches take 18 |
+| `.ci/run` | the CI checks (calls `make ci`); ends with `N passed, N failed`; about 40 minutes before mutants joined, and mutants add about 33 minutes at both levels (not yet timed together) |
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units |
 | `make bench` | the top-level testbench without `signoff` |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
-| `make signoff` | every level from a clean checkout, then `signoff run` (not complete yet) |
+| `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level |
+| `make scan-shift`, `make reset-x`, `make measure` | the project's own checks: scan shift, four-state reset, flat timing and clock targets |
+| `make signoff` | every level to GDS, `signoff run` on each, then the own checks (hours) |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 
