@@ -158,22 +158,31 @@ any other end state is reported.
 4 Results
 =========
 
-The results below come from one run of ``make -f murphi/model.mk model`` with
-four threads, which took 4 min 48 s. Each counterexample check copies a model
-with one constant changed and must end in the named assertion.
+The results below come from one run of ``make model`` with four threads on
+a loaded machine, after the flush-by-head-page rule was added to the
+pipeline model. Each counterexample check copies a model with one constant
+changed and must end in the named assertion.
 
-===============================  ==========  ===========  =====  ===================
-Check                            States      Rules fired  Time   Result
-===============================  ==========  ===========  =====  ===================
-flow_merge                       1,984,021   7,238,024    62 s   no error
-flow_merge_small_reserve         160,022     324,860      2 s    counterexample
-header_pipeline_shared           7,665,360   76,653,600   84 s   no error
-header_pipeline_split            5,600,329   39,202,303   42 s   no error
-header_pipeline_buffer           1,267,532   6,321,532    9 s    no error
-header_pipeline_no_writeback     1,323,350   2,928,460    3 s    counterexample
-header_pipeline_freed_installs   4,000,030   11,060,870   13 s   counterexample
-header_pipeline_buffer_two       108,687     173,707      0 s    counterexample
-===============================  ==========  ===========  =====  ===================
+=================================  ==========  ===========  =====  ===================
+Check                              States      Rules fired  Time   Result
+=================================  ==========  ===========  =====  ===================
+flow_merge                         1,984,021   7,309,860    96 s   no error
+flow_merge_small_reserve           159,117     350,749      5 s    counterexample
+header_pipeline_shared             7,713,240   77,132,400   161 s  no error
+header_pipeline_split              5,936,917   41,558,419   97 s   no error
+header_pipeline_buffer             1,267,532   6,321,532    16 s   no error
+header_pipeline_no_writeback       714,390     1,616,430    4 s    counterexample
+header_pipeline_freed_installs     3,309,060   7,183,350    18 s   counterexample
+header_pipeline_buffer_two         107,528     125,643      1 s    counterexample
+header_pipeline_flush_misses       1,000,370   7,002,590    13 s   no error
+header_pipeline_miss_forwards      900,130     5,628,021    11 s   counterexample
+=================================  ==========  ===========  =====  ===================
+
+The two flush-miss checks run with one sequence value (``SEQS`` 1) to stay
+within the time limit. ``header_pipeline_miss_forwards`` lets a flush that
+finds another chain at its index act as a forwarding source, as the RTL did
+before the ``review_lanes`` run found a frame sent ahead of an older frame
+of its flow, and must end in "read of undefined value in a.tag".
 
 The counterexample checks stop at the first error, so their state counts
 depend on thread timing. Their traces below come from single-thread runs,
