@@ -12,3 +12,6 @@ eth_port_place_4,eth_port,bd9d8cb457ef,detail_place,-0.083,-11.237,0.013,,,7856,
 ipoib_bridge_global_place_2,ipoib_bridge,9c1c97e9f1e6,global_place,-0.424,-331.211,,,,,,scan_en buffered; chains stitched after this stage; ideal clocks
 ipoib_bridge_place_2,ipoib_bridge,9c1c97e9f1e6,detail_place,-0.146,-111.428,-0.007,,,98128,126564,repair_timing; 1933 failing core_clk endpoints; utilization 78% with macros; ideal clocks
 ipoib_bridge_cts_1,ipoib_bridge,9c1c97e9f1e6,cts,,,,,,,,stopped: subtree balance chased core_clk sinks 3.7 ns late; 2380 latency buffers from the tree builder
+ipoib_bridge_synth_3,ipoib_bridge,bb13f6b5fba8,synth,,,,,,71400,115304,ABC area script (maps for delay); shortened header pipeline page store and segmentation paths
+ipoib_bridge_global_place_3,ipoib_bridge,bb13f6b5fba8,global_place,-0.212,-82.007,,,,,,ideal clocks; before repair_timing
+ipoib_bridge_place_3,ipoib_bridge,bb13f6b5fba8,detail_place,-0.054,-9.835,-0.008,,,98081,126487,core_clk figures; 522 failing core_clk endpoints; tx_fclk -92.6 ps against ideal clocks; utilization 78% with macros
