@@ -16,9 +16,9 @@ path green, buffers blue, staging bank grey.*
 
 The design is **not signed off**. The partition has been taken through clock
 trees and global routing with every clock met at SS; its detailed routing and
-the first full `signoff` run are in progress. The top is placed at -146 ps of
-core_clk slack (ideal clocks), and its first clock tree was stopped (run
-`ipoib_bridge_cts_1`). Open items stand in `signoff/pending`. The RTL is not
+the first full `signoff` run are in progress. The top is placed at -54 ps of
+core_clk slack (ideal clocks, run `ipoib_bridge_place_3`), and its first clock
+tree was stopped (run `ipoib_bridge_cts_1`). Open items stand in `signoff/pending`. The RTL is not
 frozen.
 
 ## Targets and results
@@ -38,7 +38,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition setup at SS, core and lane clocks | >= 0 | 0 ps after global route | back-end stage `8_grt` on 938ca93 | met before detailed routing |
 | Transmit data to forwarded clock | within +-50 ps | -56.8 to +22.7 ps after global route | back-end stage `8_grt` on 938ca93 | open by 7 ps |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 143.0 to 145.4 ps, 2.0 to 3.2 ps | back-end stage `8_grt` on 938ca93 | met before detailed routing |
-| Top setup at SS, core_clk, placed | within 5% of the period | -146 ps | `ipoib_bridge_place_2`, d820a83 | open |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -54 ps, 522 endpoints | `ipoib_bridge_place_3`, 938ca93 | open by 4 ps |
 | Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
 | No unknown control output after reset | every output | not elaborated by Icarus on the current RTL | `make reset-x`, 938ca93 | open, listed |
 | Hold at FF, core_clk insertion and skew across levels, SLVT share, IR drop, DRC, LVS | specification | not measured on a routed design | | open |
