@@ -304,10 +304,9 @@ prints how often it happened.
 7 Results
 =========
 
-The results below come from ``make -f tb/bench.mk bench`` with seed 1 on
-the RTL present when this testbench was completed. The ten runs took 18 s
-of wall time together. Seeds 2 to 7 gave the same verdicts for the runs
-that were repeated with them.
+The results below come from ``make bench`` on the RTL of commit ``30b649e``
+with seed 1. The eleven runs took 32 s of simulation together on a loaded
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -318,36 +317,38 @@ that were repeated with them.
      - Notes
    * - ``workload``
      - pass
-     - ``port_gbps_min`` 96.55; transmit 98.60 on every port, receive 96.55
-       to 98.57 with one frame dropped for want of a page on ports 1 and 2;
-       4.5 frames per merged datagram, 11 at most
+     - ``port_gbps_min`` 98.13; 152 frames in 120 datagrams, 45 transmit
+       frames per port
    * - ``reset_each``
      - pass
-     - One first APB access after ``core_rst_n`` refused with ``pslverr``
+     - 22 received and 17 transmitted frames lost in resets, as allowed
    * - ``reset_min``
      - pass
-     - Two first APB accesses after ``core_rst_n`` refused with ``pslverr``
+     - 101 received and 70 transmitted frames lost in resets, as allowed
    * - ``reset_apb``
      - pass
-     - A write takes 8 pclk cycles
+     - 8 datagrams, every register access answered
    * - ``min_frames``
      - pass
-     - 100 of 648 frames of 65 to 72 bytes dropped for want of a page
+     - 1,316 frames sent, 686 frames in 510 datagrams
    * - ``errors``
-     - fail
-     - A lane error in frame byte 8, the first stored byte, ends the frame
-       without ``rxs_err``, so ``RX_ERRORS`` of port 0 reads 2 of 3
+     - pass
+     - 99 frames in 72 datagrams, every error case counted, both timeout
+       settings in their windows
    * - ``review_pipeline``
      - pass
-     - 16 to 22 frames per port dropped for want of a page, all counted
+     - 1,033 frames in 939 datagrams
    * - ``review_flows``
-     - fail
-     - 300 flows at minimum frames: 8 to 17 frames per port dropped for
-       want of a page, where review finding B8 allows none
+     - pass
+     - 300 flows at minimum frames, 1,208 frames in 1,205 datagrams
    * - ``review_lanes``
-     - fail
-     - RTL assertion: lane FIFO overflow in port 1 after a receive reset
-       with lane skews of up to 3 words
+     - pass
+     - skewed receive resets, no frame lost for want of a page
    * - ``review_merge``
      - pass
-     - Exact datagram sequence of both flows and the flush counters
+     - exact datagram sequence of both flows and the flush counters
+   * - ``long_headers``
+     - fail
+     - TCP datagrams with IP options past 24 bytes are taken as non-TCP,
+       since segmentation reads the TCP fields from the first beat only; no
+       frame is sent (listed in ``signoff/pending``)
