@@ -161,8 +161,8 @@ simulated time. The runs are listed below.
        1514-byte frames per receive port at the minimum gap, one 64 KB TCP
        datagram per TDEST with MSS 1460, beats interleaved by TDEST,
        ``m_axis`` always ready
-     - ``FIGURE port_gbps_min``, frames per merged datagram, ``RX_NO_PAGE``,
-       ``M_DATAGRAMS``, ``M_FRAMES``, ``PAGES_FREE``
+     - ``FIGURE port_gbps_min`` at 96 or more, frames per merged datagram,
+       ``RX_NO_PAGE``, ``M_DATAGRAMS``, ``M_FRAMES``, ``PAGES_FREE``
    * - ``reset_each``
      - Background traffic both ways and APB accesses; each of the ten
        resets alone, once, in mid-traffic, with the access of its kind in
@@ -183,15 +183,19 @@ simulated time. The runs are listed below.
        or made to another register
    * - ``min_frames``
      - 60-byte frames on all ports with ``m_axis_tready`` low for 1 us,
-       then 65 to 72-byte frames at line rate
-     - Drops equal ``RX_NO_PAGE``, receive counters, ``PAGES_FREE``
+       then 65 to 72-byte frames at line rate, then frames of 4,068 to
+       4,096 bytes on all ports with ``m_axis_tready`` low for 2 us
+     - Drops equal ``RX_NO_PAGE``, no two-page frame ends in error,
+       receive counters, ``PAGES_FREE``
    * - ``errors``
-     - Case tables of ``tests/cases``: checksum errors, lane errors,
-       oversize, non-TCP and fragments, CE, options, flags, MTU and MSS
-       limits, one-byte last segment; APB error cases and register limits;
-       timeout flush
-     - Every receive and transmit counter exact, ``FLUSH_TIMEOUT``,
-       registers
+     - Case tables of ``tests/cases``: checksum errors, lane errors in the
+       start column and later, oversize, non-TCP and fragments, CE,
+       options, flags, MTU and MSS limits, headers of up to 76 bytes,
+       non-IPv4 packets over the MTU, one-byte last segment; APB error
+       cases, register limits and addresses with ``paddr[11:10]`` set; a
+       lone flow at ``FLOW_TIMEOUT`` 2 and 1
+     - Every receive and transmit counter exact, timeout flush time and
+       ``FLUSH_TIMEOUT``, registers
    * - ``review_pipeline``
      - One flow over four ports at staggers of 0 to 4 columns, four new
        flows then hits, 128 pairs of flows with one index
@@ -204,11 +208,18 @@ simulated time. The runs are listed below.
        mid-frame, then one lane a column ahead after a reset
      - Lanes aligned, no frame lost outside the reset windows
    * - ``review_merge``
-     - One flow of 4,096-byte frames to the 16 KB flush, one flow with a
-       gap, a CE frame, a PSH frame and a FIN, then merged datagrams under
-       random and held ``m_axis_tready``; segments of every length modulo
-       32 bytes on all ports
+     - One flow of 4,096-byte frames to the 16 KB flush, one timestamped
+       flow with a gap, a CE frame, a PSH frame and a FIN, then merged
+       datagrams under random and held ``m_axis_tready``; segments of
+       every length modulo 32 bytes on all ports with every MAC address
+       bit inverted from the other runs
      - Exact datagram sequence per flow, flush counters, transmit counters
+
+The design description lists an eleventh run, ``long_headers``. It sends
+TCP datagrams with 28 to 40 bytes of IP options and IP and TCP headers of
+72 to 80 bytes (``tests/cases/tx_long_header_cases.txt``). The interface
+specification segments every TCP datagram whatever its option length, and
+the run fails on the present RTL (section 9).
 
 The findings of the design review are covered as listed below.
 
@@ -256,6 +267,19 @@ The findings of the design review are covered as listed below.
      - ``review_merge``
      - Segments of every length modulo 32 bytes
 
+3.1 Timeout check
+-----------------
+
+The ``errors`` run sends one 120-byte FIN frame of a new flow on port 1,
+which leaves at once, and takes the time from the end of the frame on the
+lanes to the end of its datagram on ``m_axis`` as the path latency. It then
+sends one mergeable frame of another new flow and nothing else. That
+datagram must leave no earlier than 7/8 of ``FLOW_TIMEOUT`` x 1,024 cycles
+after the frame, and no later than 8/8 of it plus 64 cycles, the path
+latency and 32 cycles. ``FLUSH_TIMEOUT`` must rise by exactly one. This is
+done at ``FLOW_TIMEOUT`` 2 and then 1, each written one epoch of the old
+setting before the frame so that the new setting is in force.
+
 4 Throughput figure
 ===================
 
@@ -264,33 +288,270 @@ after the traffic. For the transmit direction every frame byte decoded on a
 port's lanes in the window counts. For the receive direction the bytes of
 each frame delivered on ``m_axis`` count, spread over the frame's time on
 the lanes (gap included), so a dropped frame moves nothing. The figure is
-the lowest of the eight rates in bytes per ns times 8. Line rate for
-1514-byte frames is 98.57, because each takes 96 columns of 1.28 ns.
+the lowest of the eight rates in bytes per ns times 8, and the run fails
+below the specification's limit of 96. Line rate for 1514-byte frames is
+98.57, because each takes 96 columns of 1.28 ns.
 
-5 Running
+5 Four-state reset simulation
+=============================
+
+``tests/reset_x/reset_x_tb.sv`` holds the top in Icarus Verilog with four
+states and every register starting unknown. All inputs are held at known
+values, with idle words on the receive lanes, ``m_axis_tready`` high and
+the APB idle. Every reset is asserted from time zero for its minimum
+length (5.12 ns for the lane resets, 40 ns for ``core_rst_n`` and
+``presetn``) with every clock running. From the last release the outputs
+are sampled on both edges of ``core_clk`` for 300 ``pclk`` cycles, after
+which ``ID`` and the four ``STATUS`` registers are read. The groups checked
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Group
+     - Signals
+   * - Streams
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, each alone
+   * - APB
+     - ``pready`` and ``pslverr``, and ``prdata``
+   * - Transmit lane control, per port
+     - ``p<P>_tx_fclk_<L>`` and ``p<P>_tx_data_<L>[35:32]``
+   * - Transmit lane words, per port
+     - ``p<P>_tx_data_<L>`` whole, which carry idles
+   * - Partition core side, per port
+     - ``rxs_valid``, ``rxs_first``, ``rxs_last``, ``rxs_err``,
+       ``txs_ready`` and the five ``stat_*`` outputs of ``u_port<P>``
+
+A group passes when no sample holds X or Z. The register reads must return
+the ``ID`` value and known ``STATUS`` values without ``pslverr``. The run
+prints one line per group and ``N passed, N failed``, and exits non-zero
+on a miss.
+
+Icarus 13 does not take every construct of the RTL. The script
+``tests/reset_x/icarus_copy.py`` writes rewritten copies of the files
+concerned into the build folder, each rewrite meant to keep the meaning of
+the RTL. The rewrites are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Construct
+     - Icarus 13
+     - Rewrite
+   * - Part-select of a packed-struct member that is itself a struct
+       (``s5_flow.state[127:64]`` in ``header_pipeline.sv``)
+     - Reads the low bits of the member, so two merge-state macros would be
+       written with the wrong half
+     - The member is read through a plain vector
+   * - Named assignment pattern of a packed struct (``hp_flush_queue.sv``)
+     - Syntax error
+     - Positional concatenation, once the names are checked to be the
+       struct's fields in order
+   * - Struct member indexed by a loop variable (``pushed.options[k]`` and
+       ``capture_fields.options[k]`` in ``egress_checksum.sv``)
+     - Error, then an internal assertion
+     - The one-statement loop is unrolled
+   * - Field of an element of an unpacked array of packed structs
+       (``entry[0].merged`` in ``hp_flush_queue.sv``, ``leaf[e].pages`` in
+       ``hp_flow_table.sv``)
+     - Internal assertion
+     - Bit range of the element, taken from the struct's field widths
+
+A rewrite that picked a wrong range of another width would show as a width
+warning, so the make target lints the rewritten set with Verilator and
+stops on any width warning or error. A wrong range of the same width would
+pass that lint. Icarus also warns that the ``always_comb`` blocks of
+``rx_deskew.sv`` and ``tx_insert.sv`` that index arrays by a constant are
+sensitive to the whole array, which changes no value.
+
+``make reset-x-fault`` builds a copy of ``apb_regs.sv`` in which
+``pslverr`` has lost its reset value, and passes only when the run on that
+copy reports the APB group unknown, which shows that the check can fail.
+
+6 Coverage and mutants
+======================
+
+Coverage and mutants are judged by the signoff ``coverage`` and
+``mutants`` checks at both levels, with the ten runs. The partition level
+runs the same bench and counts only the RTL of ``eth_port`` as seen
+through ``dut.u_port0``.
+
+Coverage and mutants are judged by the signoff ``coverage`` and
+``mutants`` checks at both levels. Both require every run to pass with no
+mutant on, so while ``long_headers`` fails they can only be run with the
+other ten runs. The figures below come from ``signoff run --only coverage``
+and ``--only mutants`` with a copy of ``signoff/NAME.toml`` whose design
+description lists those ten runs, on the RTL and cases of this revision.
+The partition level runs the same bench and counts only the RTL of
+``eth_port``.
+
+Coverage before and after the runs were extended is given below. The
+figures before come from the same checks with the testbench as it stood
+before the timeout check, the start-column errors, the long headers and the
+other cases of section 3 were added, on an earlier revision of the RTL
+with fewer points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Lines before
+     - Lines after
+     - Branches before
+     - Branches after
+   * - ``ipoib_bridge``
+     - 99.16% (2585 of 2607)
+     - 99.62% (2654 of 2664)
+     - 98.89% (981 of 992)
+     - 99.31% (1004 of 1011)
+   * - ``eth_port``
+     - 98.67% (739 of 749)
+     - 99.47% (745 of 749)
+     - 98.60% (282 of 286)
+     - 99.30% (284 of 286)
+
+No exclusion is used. The branches still missed are listed below, with the
+reason where no test is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Branch
+     - Reason
+   * - ``cdc_handshake.sv:93`` (``dst_valid`` without ``dst_ack``)
+     - ``core_regs`` answers every access in the cycle it sees it
+   * - ``rx_parser.sv:194`` (negative payload length)
+     - Needs an IP total length shorter than the IP and TCP headers, whose
+       outcome the specification does not give
+   * - ``hp_flow_table.sv:161`` (timeout request cleared by another flush)
+     - Needs a flow flushed in the cycles between its timeout request and
+       the pipeline taking it
+   * - ``pg_write_unit.sv:175`` (second page lost)
+     - The reserve of eight pages keeps a second page for every frame in
+       flight
+   * - ``seg_control.sv:138`` (MSS under 8)
+     - ``core_regs`` already raises the MSS to 8, so this branch is dead
+   * - ``seg_header.sv:62`` (carry of a checksum fold)
+     - Depends on header values that no case chooses
+   * - ``stat_counter.sv:36`` (carry into the upper half)
+     - Needs 65,536 events of one counter
+
+The mutant draws are given below. Each draw replaces mutants proved
+equivalent or set aside by rule with the next of its pool. The first draws
+judged, on an earlier revision of the RTL and without ``review_lanes``,
+which failed then, caught 25 of 30 and 15 of 20 at the top and 28 of 30
+and 15 of 20 at the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Draw
+     - Caught
+     - Bar
+     - Caught by
+   * - ``ipoib_bridge``
+     - 30 over all modules
+     - 26 (86.7%)
+     - 26
+     - ``review_lanes`` 11, ``workload`` 10, ``errors`` 3, others 2
+   * - ``ipoib_bridge``
+     - 20 in control logic
+     - 17 (85%)
+     - 14
+     - ``review_lanes`` 10, ``workload`` 5, ``errors`` 2
+   * - ``eth_port``
+     - 30 over all modules
+     - 30 (100%)
+     - 26
+     - ``review_lanes`` 13, ``workload`` 8, ``errors`` 4, others 5
+   * - ``eth_port``
+     - 20 in control logic
+     - 19 (95%)
+     - 14
+     - ``review_lanes`` 12, ``workload`` 3, others 4
+
+The survivors are listed below. The reasons come from reading the RTL and
+are not proved. By them, no survivor changes what the top's ports show
+under traffic that the specification allows, so no test is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - ``pg_frame_table.sv:53``, bit 3 of the stored payload offset held at 1
+     - A mergeable frame has a payload offset of 46 or 58, both with bit 3
+       set, and only merged frames use it
+   * - ``cdc_handshake.sv:52``, ``held_data[41]`` (``paddr[11]``) cleared
+       one ``pclk`` cycle after a request
+     - The core has used the address within 10 ns, before the next
+       ``pclk`` edge
+   * - ``hp_flow_table.sv:295``, the page compared when a chain is cleared
+       from the page-pressure mark (two mutants)
+     - The mark is rewritten at the next pressure flush and cleared when
+       the page heads a new chain, so it changes at most which flow a
+       flush takes
+   * - ``pg_page_pool.sv:137``, bit 1 of the pages freed in a cycle left out
+       of the reserve rule
+     - Only refuses a frame start while pages are freed two at a time near
+       the reserve, which the runs count as a drop for want of a page
+   * - ``rx_parser.sv:354``, ``f_valid`` without reset
+     - The register follows a reset one cycle later, while the top is
+       still held in core reset
+   * - ``pg_bank_arbiter.sv:81``, bank pairs of port 3 always taken to
+       conflict
+     - The blocked port still wins its bank once two words wait, so the
+       writes only come later
+   * - ``rx_parser.sv:459`` (partition), descriptor fields loaded in
+       every cycle
+     - The fields change only between last beats, where the top does not
+       read them and the bench cannot see them
+
+Four earlier survivors showed where the bench was blind and are now
+caught: a header byte beyond frame byte 80 (long headers in ``errors``),
+an error code in the start column followed by short frames (``errors``), a
+lost abort of a non-IPv4 datagram over the MTU (``errors``) and the pairing
+of staging beats (``workload``, once it holds the rate to 96). At the
+partition the inverted MAC addresses of ``review_merge`` and the
+timestamped flow catch a held address bit and a late timestamp check.
+
+7 Running
 =========
 
-``make -f tb/bench.mk bench`` builds the bench with Verilator under
-``build/bench/``, runs every plusargs entry of ``designs/ipoib_bridge.json``
-(or the ten runs above when that file is absent) and prints a line per run
-and ``N passed, N failed``. ``BENCH_SEED=+seed=N`` changes the seed, and
-``+trace_tx`` prints every transmitted frame. The kit cells that the RTL
-wrappers instantiate are replaced by plain models written into
-``build/bench/`` for this build only.
+``make bench`` builds the bench with Verilator under ``build/bench/``,
+runs every plusargs entry of ``designs/ipoib_bridge.json`` (or the eleven
+runs above when that file is absent) and prints a line per run and
+``N passed, N failed``. ``BENCH_SEED=+seed=N`` changes the seed,
+``BENCH_EXTRA_RUNS`` adds runs, and ``+trace_tx`` prints every transmitted
+frame. The kit cells that the RTL wrappers instantiate are replaced by
+plain models written into ``build/bench/`` for this build only.
 
-6 Limits
+``make -f tests/reset_x.mk reset-x`` runs the four-state simulation under
+``build/reset_x/`` and ``make -f tests/reset_x.mk reset-x-fault`` its fault
+run.
+
+8 Limits
 ========
 
 The following are not checked by this testbench:
 
 - The lane FIFO at depths 6 and 12 (review finding L6), because the bench
   never overrides a parameter.
-- An error code inside the start column of a received frame.
-- The timing of the flow timeout. The ``errors`` run only requires that a
-  flow left at its timeout.
-- The flush counters outside ``review_merge``, and the receive counters in
-  the reset runs. There ``RX_NO_PAGE`` is only held to be at least the
-  frames lost outside the reset windows.
+- The partition's ``rxs`` descriptor fields between last beats. The top
+  reads them only with ``rxs_last``, and the bench sees the partition only
+  through the top's ports.
+- The flush counters outside ``review_merge`` and the timeout check, and
+  the receive counters in the reset runs. There ``RX_NO_PAGE`` is only held
+  to be at least the frames lost outside the reset windows.
+- Which flow page pressure flushes. The scoreboard holds the content of
+  every datagram exact, but not the choice of flow.
 - APB accesses while ``presetn`` is asserted, since the master is held in
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
@@ -301,12 +562,12 @@ just released may end with ``pslverr`` and read data 0. The bench accepts
 this when the access has no effect and the next access succeeds, and
 prints how often it happened.
 
-7 Results
+9 Results
 =========
 
-The results below come from ``make bench`` on the RTL of commit ``30b649e``
-with seed 1. The eleven runs took 32 s of simulation together on a loaded
-machine.
+The bench results below come from ``make bench`` with seed 1 on the RTL
+of this revision, built with ``-O1``. The ten runs that pass took 17.4 s of
+wall time together, and ``long_headers`` 2.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -317,38 +578,52 @@ machine.
      - Notes
    * - ``workload``
      - pass
-     - ``port_gbps_min`` 98.13; 152 frames in 120 datagrams, 45 transmit
-       frames per port
+     - ``port_gbps_min`` 98.13; receive 98.57 on every port, transmit 98.13
+       to 98.18; 2.0 frames per merged datagram; no drop
    * - ``reset_each``
      - pass
-     - 22 received and 17 transmitted frames lost in resets, as allowed
+     - One first APB access after ``core_rst_n`` refused with ``pslverr``
    * - ``reset_min``
      - pass
-     - 101 received and 70 transmitted frames lost in resets, as allowed
+     - Two first APB accesses after ``core_rst_n`` refused with ``pslverr``
    * - ``reset_apb``
      - pass
-     - 8 datagrams, every register access answered
+     - A write takes 9 pclk cycles; 11 first reads after ``core_rst_n``
+       refused with ``pslverr``
    * - ``min_frames``
      - pass
-     - 1,316 frames sent, 686 frames in 510 datagrams
+     - 3 of 648 frames of 65 to 72 bytes and 22 of 28 frames of 4,068 to
+       4,096 bytes dropped for want of a page, all counted. Only six
+       two-page frames were stored while ``m_axis`` was held, where 24
+       pages above the reserve would hold twelve; the specification gives
+       no figure to check this against
    * - ``errors``
      - pass
-     - 99 frames in 72 datagrams, every error case counted, both timeout
-       settings in their windows
+     - Timeout flush 1,939 cycles after the frame at ``FLOW_TIMEOUT`` 2 and
+       965 at 1, against 1,792 to 2,177 and 896 to 1,153
    * - ``review_pipeline``
      - pass
-     - 1,033 frames in 939 datagrams
+     - 0 to 2 frames per port dropped for want of a page, all counted
    * - ``review_flows``
      - pass
-     - 300 flows at minimum frames, 1,208 frames in 1,205 datagrams
+     - No drop
    * - ``review_lanes``
      - pass
-     - skewed receive resets, no frame lost for want of a page
+     - One lane slip per port realigned
    * - ``review_merge``
      - pass
-     - exact datagram sequence of both flows and the flush counters
+     - Exact datagram sequence of both flows and the flush counters
    * - ``long_headers``
      - fail
-     - TCP datagrams with IP options past 24 bytes are taken as non-TCP,
-       since segmentation reads the TCP fields from the first beat only; no
-       frame is sent (listed in ``signoff/pending``)
+     - Every datagram with over 24 bytes of IP options is dropped and
+       counted in ``TX_MTU_DROPS`` (2, 1, 1, 1 per port) instead of being
+       segmented
+
+``make -f tests/reset_x.mk reset-x`` gives 17 passed and 1 failed:
+``m_axis_tlast`` holds X in all 7,189 samples from the last reset release
+on, because its register has no reset and no datagram has been sent. Every
+other group, the ``ID`` read and the four ``STATUS`` reads pass. The fault
+run gives 16 passed and 2 failed, with ``pready`` and ``pslverr`` unknown
+in 6,130 of 7,189 samples. Each takes about 30 s, most of it to compile.
+
+The figures of section 6 and this section will move with the RTL.

@@ -13,16 +13,23 @@ RESET_X_MACROS := $(wildcard model/macros/*.v)
 # Sources as Icarus reads them
 # ===========================================================================
 
-# Icarus 13 drops a part-select of a packed struct member that is itself a
-# struct (s5_flow.state[127:64] reads as state[63:0]), so the merge-state
-# write data goes through a plain vector in a copy of header_pipeline.sv.
-RESET_X_PIPELINE := $(RESET_X_DIR)/header_pipeline.sv
-RESET_X_SOURCES  := $(patsubst rtl/top/header_pipeline.sv,$(RESET_X_PIPELINE),$(RESET_X_RTL))
+# Icarus 13 mishandles three constructs of the RTL, so icarus_copy.py writes
+# rewritten copies of the files that hold them and lists the sources to
+# compile: named assignment patterns (hp_flush_queue.sv), a struct member
+# indexed by a loop variable on the left (egress_checksum.sv) and a
+# part-select of a struct member that is a struct (header_pipeline.sv).
+RESET_X_COPY := $(RESET_X_DIR)/icarus_rtl
+RESET_X_LIST := $(RESET_X_DIR)/sources.txt
 
-$(RESET_X_PIPELINE): rtl/top/header_pipeline.sv
+# A rewrite that picked a wrong bit range would show as a width warning, so
+# the rewritten set must lint as cleanly as the RTL.
+$(RESET_X_LIST): $(RESET_X_RTL) tests/reset_x/icarus_copy.py $(RESET_X_DIR)/kit_cells.v
 	mkdir -p $(RESET_X_DIR)
-	sed -e 's/s5_flow\.state\[/s5_state_bits[/' \
-	    -e '/^ *flow_t  *s5_flow;/a\  logic [127:0] s5_state_bits;\n  assign s5_state_bits = s5_flow.state;' $< > $@
+	python3 tests/reset_x/icarus_copy.py $(RESET_X_COPY) $(RESET_X_RTL) > $@.new
+	verilator --lint-only -Wno-fatal --top-module ipoib_bridge $$(cat $@.new) $(RESET_X_MACROS) \
+	  $(RESET_X_DIR)/kit_cells.v > $(RESET_X_DIR)/lint.log 2>&1
+	! grep -E '%(Error|Warning-WIDTH)' $(RESET_X_DIR)/lint.log
+	mv $@.new $@
 
 # The RTL wrappers instantiate kit cells; plain models stand in for them here
 $(RESET_X_DIR)/kit_cells.v:
@@ -44,13 +51,16 @@ $(RESET_X_DIR)/timescale.f:
 
 # pslverr loses its reset value in a copy of apb_regs.sv. The run on this
 # copy must report the APB group unknown, which shows that the check can fail.
-RESET_X_FAULT   := $(RESET_X_DIR)/fault/apb_regs.sv
-RESET_X_FAULTED := $(patsubst rtl/top/apb_regs.sv,$(RESET_X_FAULT),$(RESET_X_SOURCES))
+RESET_X_FAULT      := $(RESET_X_DIR)/fault/apb_regs.sv
+RESET_X_FAULT_LIST := $(RESET_X_DIR)/fault/sources.txt
 
 $(RESET_X_FAULT): rtl/top/apb_regs.sv
 	mkdir -p $(dir $@)
 	sed -e "0,/pslverr <= 1'b0;/{/pslverr <= 1'b0;/d}" $< > $@
 	! cmp -s $< $@
+
+$(RESET_X_FAULT_LIST): $(RESET_X_LIST) $(RESET_X_FAULT)
+	sed -e 's|rtl/top/apb_regs.sv|$(RESET_X_FAULT)|' $< > $@
 
 # ===========================================================================
 # Runs
@@ -58,14 +68,14 @@ $(RESET_X_FAULT): rtl/top/apb_regs.sv
 
 .PHONY: reset-x reset-x-fault
 
-$(RESET_X_DIR)/reset_x.vvp: $(RESET_X_SOURCES) $(RESET_X_MACROS) $(RESET_X_TB) $(RESET_X_DIR)/kit_cells.v $(RESET_X_DIR)/timescale.f
+$(RESET_X_DIR)/reset_x.vvp: $(RESET_X_LIST) $(RESET_X_MACROS) $(RESET_X_TB) $(RESET_X_DIR)/kit_cells.v $(RESET_X_DIR)/timescale.f
 	iverilog -g2012 -c $(RESET_X_DIR)/timescale.f -s reset_x_tb -o $@ \
-	  $(RESET_X_SOURCES) $(RESET_X_MACROS) $(RESET_X_DIR)/kit_cells.v $(RESET_X_TB) \
+	  $$(cat $(RESET_X_LIST)) $(RESET_X_MACROS) $(RESET_X_DIR)/kit_cells.v $(RESET_X_TB) \
 	  > $(RESET_X_DIR)/build.log 2>&1 || (grep -v 'sorry: constant selects' $(RESET_X_DIR)/build.log | tail -20; exit 1)
 
-$(RESET_X_DIR)/fault/reset_x.vvp: $(RESET_X_FAULTED) $(RESET_X_MACROS) $(RESET_X_TB) $(RESET_X_DIR)/kit_cells.v $(RESET_X_DIR)/timescale.f
+$(RESET_X_DIR)/fault/reset_x.vvp: $(RESET_X_FAULT_LIST) $(RESET_X_MACROS) $(RESET_X_TB) $(RESET_X_DIR)/kit_cells.v $(RESET_X_DIR)/timescale.f
 	iverilog -g2012 -c $(RESET_X_DIR)/timescale.f -s reset_x_tb -o $@ \
-	  $(RESET_X_FAULTED) $(RESET_X_MACROS) $(RESET_X_DIR)/kit_cells.v $(RESET_X_TB) \
+	  $$(cat $(RESET_X_FAULT_LIST)) $(RESET_X_MACROS) $(RESET_X_DIR)/kit_cells.v $(RESET_X_TB) \
 	  > $(RESET_X_DIR)/fault/build.log 2>&1 || (tail -20 $(RESET_X_DIR)/fault/build.log; exit 1)
 
 reset-x: $(RESET_X_DIR)/reset_x.vvp
