@@ -218,18 +218,26 @@ module egress_output (
     end
   end
 
+  // TVALID and TLAST are reset, so that no control output of the stream is
+  // unknown after reset; the data, keep and destination are qualified by
+  // TVALID.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-    end else if (out_free) begin
-      m_axis_tvalid <= send;
+      m_axis_tlast  <= 1'b0;
+    end else begin
+      if (out_free) begin
+        m_axis_tvalid <= send;
+      end
+      if (send) begin
+        m_axis_tlast <= beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
       m_axis_tdata <= data;
-      m_axis_tlast <= beat_last;
       m_axis_tdest <= tail_pending ? port : head.port;
       out_frames   <= tail_pending ? frames : head.frames;
       for (int j = 0; j < 64; j++) begin
