@@ -48,7 +48,7 @@ define backend_stages
 $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
-$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
+$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),grt_report,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
@@ -71,13 +71,17 @@ $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/.route.inputs
 	$$(STAGE_ENV_$(1)) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_detail.tcl \
 	  > $(FLOW_BUILD)/$(1)/route_detail.log 2>&1
 
-# Database, netlists, DEF and parasitics, then the GDS from the final DEF
+# Forwarded clock trim at the slow corner, then fill, database, netlists,
+# DEF and parasitics, then the GDS from the final DEF
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/.final.inputs
+	$$(STAGE_ENV_$(1)) CORNER=slow $(OPENROAD_RUN) $(FLOW_SCRIPTS)/match_forwarded.tcl \
+	  > $(FLOW_BUILD)/$(1)/match_forwarded.log 2>&1
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/finish.tcl > $(FLOW_BUILD)/$(1)/finish.log 2>&1
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream_gds.py --def $(FLOW_BUILD)/$(1)/final.def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(STREAM_LEF_$(1))) \
-	  --gds $(STREAM_GDS_$(1)) --allow-empty 'fake.*' --out $$@.new > $(FLOW_BUILD)/$(1)/stream.log 2>&1
-	mv $$@.new $$@
+	  --gds $(STREAM_GDS_$(1)) --allow-empty 'fake.*' --out $(FLOW_BUILD)/$(1)/final.new.gds \
+	  > $(FLOW_BUILD)/$(1)/stream.log 2>&1
+	mv $(FLOW_BUILD)/$(1)/final.new.gds $$@
 
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.gds
 

@@ -7,6 +7,25 @@ read_db $::env(BUILD)/9_route.odb
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build    $::env(BUILD)
+set block    [ord::get_db_block]
+
+# ===========================================================================
+# Forwarded clock trim
+# ===========================================================================
+
+# Flavours of the forwarded clock delay buffers, chosen on extracted
+# parasitics by match_forwarded.tcl. The footprint and pins stay the same,
+# so the wires do too.
+set choices [open $build/9_forward.txt]
+foreach line [split [read $choices] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch 1
+}
+close $choices
 
 # ===========================================================================
 # Filler cells
