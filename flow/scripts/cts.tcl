@@ -33,6 +33,17 @@ proc sta_pin {iterm} {
 }
 
 # ===========================================================================
+# Tie cells
+# ===========================================================================
+
+# Synthesis leaves one tie cell of each kind for the whole partition, and
+# the TIEHI drove the set pins of 896 registers with a 6.7 ns slew. Each
+# load gets a tie cell of its own beside it, legalized with the repair
+# buffers below.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
+# ===========================================================================
 # SRAM clock pins
 # ===========================================================================
 
@@ -225,7 +236,7 @@ foreach clock [all_clocks] {
     if {[llength $early] == 0} break
     foreach net $early {
       set buffer [insert_buffer -buffer_cell $tree_buffer_cell -net [get_nets [$net getName]] \
-                    -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count]
+                    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
       [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
       incr balance_count
     }
@@ -326,11 +337,11 @@ estimate_parasitics -placement
 # The forwarded clock leaves through an inverter and a buffer, quicker than
 # the launch register's clock-to-output and the data buffer, so its edge is
 # delayed by a chain of buffers ahead of the inverter. Late data less late
-# clock at the pin buffers is brought to -12 ps at the slow corner, which
-# leaves equal setup and hold slack on the transmit window there. Slow
-# arrivals are the session's maximum, since the generated clock's own
-# latency mixes the corners.
-set forward_target -12.0
+# clock at the pin buffers is brought to -8 ps at the slow corner, where
+# setup and hold slack on the transmit window then come out about equal.
+# The fast corner has more to spare. Slow arrivals are the session's
+# maximum, since the generated clock's own latency mixes the corners.
+set forward_target -8.0
 set forward_limit  8
 set forward_cell   BUFx2_ASAP7_75t_L
 
@@ -364,7 +375,7 @@ foreach bterm [$block getBTerms] {
   while {[llength $chain] < $forward_limit && $skew - $forward_target > $step / 2} {
     set count [llength $chain]
     lappend chain [get_full_name [insert_buffer -buffer_cell $forward_cell -load_pins $inverter_input \
-      -buffer_name ${clock_port}_delay_$count -net_name ${clock_port}_delay_$count]]
+      -buffer_name ${clock_port}_delay_$count -net_name ${clock_port}_delay_net_$count]]
     estimate_parasitics -placement
     set next [forward_skew $block $data_ports $clock_port]
     set step [expr {$skew - $next}]
