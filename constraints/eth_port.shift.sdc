@@ -127,5 +127,18 @@ set_false_path -hold -from $reset_ports
 # Clock domain crossings
 # ===========================================================================
 
-# None while shifting. With scan_en high every flop takes its chain input,
-# and each chain keeps to one clock, so no path crosses between clocks.
+# Each chain keeps to one clock, so no shift path crosses between clocks.
+# The functional crossings stay in the netlist, and with scan_en high their
+# flops take the chain input instead, so the lane FIFO and transmit FIFO
+# crossings are released from hold as in the functional mode.
+foreach lane $lanes {
+  # No hold relation between unrelated clocks
+  set_false_path -hold -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
+  # No hold relation between unrelated clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
+}
+
+# No hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# No hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]

@@ -169,5 +169,12 @@ set_false_path -hold -from $reset_ports
 # Clock domain crossings
 # ===========================================================================
 
-# None while shifting. With scan_en high every flop takes its chain input,
-# and each chain keeps to one clock, so no path crosses between clocks.
+# Each chain keeps to one clock, so no shift path crosses between clocks.
+# The register block's functional crossing stays in the netlist, and with
+# scan_en high its flops take the chain input instead, so it is released
+# from hold as in the functional mode.
+
+# No hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# No hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

@@ -176,6 +176,7 @@ proc serpentine {units flop_count pin_x pin_y} {
 # Stitch
 # ===========================================================================
 
+set scan_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set table [open $::env(BUILD)/5_stitch_chains.txt w]
 puts $table [format "%-6s %-10s %6s %9s" chain clock flops wire_um]
 
@@ -225,12 +226,24 @@ dict for {port bits} $chains($::env(LEVEL)) {
       set net [odb::dbNet_create $block "scan_in\[$bit\]"]
       $scan_in connect $net
     }
+    set port_buffer ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm Y] getNet]
+        set port_buffer $inst
       }
     }
+
+    # An input that the RTL leaves unread got no port buffer in placement,
+    # so one is added at the pin and legalized with the rest.
+    if {$port_buffer eq ""} {
+      set port_buffer [odb::dbInst_create $block $scan_port_buffer "scan_in_buffer_$bit"]
+      $port_buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+      $port_buffer setPlacementStatus PLACED
+      [$port_buffer findITerm A] connect $net
+      [$port_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$bit"]
+    }
+    set net [[$port_buffer findITerm Y] getNet]
 
     set wire 0
     lassign [list $pin_x $pin_y] last_x last_y

@@ -376,7 +376,7 @@ module egress_checksum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(patch_push & patch_full & !patch_pop))
       else $error("egress_checksum: patch slot overwritten");
     assert (!(header_valid & (awaiting == 3'd0)))

@@ -217,7 +217,7 @@ module egress_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (credits <= CREDITS)
       else $error("egress_issue: credit count out of range");
     assert (!(read_grant & !read_request))

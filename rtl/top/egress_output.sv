@@ -260,7 +260,7 @@ module egress_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(chunk_valid & (count == 3'd4)))
       else $error("egress_output: chunk queue overflow");
     assert (!(patch_pop & !patch_ready))

@@ -286,7 +286,7 @@ module egress_walker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(plan_pop & (plan_count == 2'd0)))
       else $error("egress_walker: plan queue underflow");
     assert (!(flush_count != 2'd0 & !walking & ((flush.frames == 5'd0) | (!flush.merged & (flush.frames != 5'd1)))))

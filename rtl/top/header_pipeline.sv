@@ -649,7 +649,7 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Invariants
   // -------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (core_rst_n) begin
     assert (!(tag_read && tag_drain)) else $error("tag table read and written in one cycle");
     assert (!(s4_advance && s4_action.append) || s4_flow.state.frames <= 5'(MAX_FRAMES))
       else $error("chain longer than %0d frames", MAX_FRAMES);

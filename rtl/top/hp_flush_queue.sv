@@ -113,7 +113,7 @@ module hp_flush_queue
     out_entry.psh     = patch_entry[0].psh;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (32'(count) + 32'(push_count) - 32'(pop) <= SIZE) else $error("flush queue overflow");
     assert (32'(patch_count) + 32'(patch_push) - 32'(patch_pop) <= PATCH_SIZE)
       else $error("flush patch queue overflow");

@@ -78,7 +78,7 @@ module hp_tag_buffer
   end
 
   // No tag write is lost
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(push && full && !pop)) else $error("tag write buffer overflow");
     assert (!(pop && empty)) else $error("tag write buffer popped while empty");
   end

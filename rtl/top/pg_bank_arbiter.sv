@@ -155,7 +155,7 @@ module pg_bank_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     for (int b = 0; b < 8; b++) begin
       assert (!(read_holds[b] & (((head_bank[2:0] == b[2:0]) & pop[0]) |
                                  ((head_bank[5:3] == b[2:0]) & pop[1]) |

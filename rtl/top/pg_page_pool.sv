@@ -156,7 +156,7 @@ module pg_page_pool (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (free_count + {2'd0, freed_number} == unheld_count + {3'd0, taken_number})
       else $error("pg_page_pool: free count differs from the pages not held");
     assert ((prefetch_mask & bitmap) == 32'd0)

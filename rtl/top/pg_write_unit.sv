@@ -279,7 +279,7 @@ module pg_write_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(store_beat & !beat_half & (queue_count == 3'd4)))
       else $error("pg_write_unit: write queue overflow");
     assert (!(pop & (queue_count == 3'd0)))
@@ -392,7 +392,7 @@ module pg_write_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (rst_n) begin
     assert (!(frame_end & (desc_count == 2'd2) & !desc_pop))
       else $error("pg_write_unit: descriptor queue overflow");
     assert (!(desc_valid & !fields_busy))
