@@ -97,6 +97,60 @@ of those are held. With this depth the ``review_lanes`` run drops no frame
 at line rate, where the same run with a queue of two dropped 2 to 7 frames
 per port.
 
+2.4 Segmentation
+----------------
+
+Segmentation keeps one context for each TDEST value and takes the
+``s_axis`` beats in their arrival order from a two-entry queue. The beat at
+the head is issued as one operation, and a port issues at most every other
+cycle, so the beats of different ports can alternate at one per cycle. The
+first beat of a datagram is decoded before any of its payload moves. The
+decode is registered, then written into the port's context, and the
+context's beat bounds are formed one cycle after that, so the head waits
+four cycles before the first payload operation.
+
+The IP and TCP headers are captured into an image of frame bytes 12 to 93
+for each port, from the first beat and the first 20 bytes of the second,
+which holds headers of up to 80 bytes. With an IP header of up to 44 bytes
+(IHL 5 to 11) the TCP sequence number, data offset and flags lie in the
+first beat. From IHL 12 the data offset and flags lie in the second beat,
+and from IHL 14 the sequence number too, so the decode of such a datagram
+is split. The first part decodes the first beat and keeps the IP total
+length and header length in the port's context, and the identification
+and, for IHL 12 and 13, the sequence number in the header former's fields.
+The first beat is then skipped, and the second part decodes the next beat
+of the same port. The table below gives the cycles at which the first
+operations of a datagram issue when its beats follow each other at the
+head. They follow from the blocking rule above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Cycle
+     - IHL 5 to 11
+     - IHL 12 to 15
+   * - 0
+     - Decode of the first beat
+     - Decode of the first beat (first part)
+   * - 4
+     - First payload operation
+     - Skip of the first beat
+   * - 6
+     -
+     - Decode of the second beat (second part)
+   * - 10
+     -
+     - First payload operation
+
+A split therefore holds the head six cycles longer, under 1% of the
+1,025 beats of a 64 KB datagram. The second part can still find that the
+datagram is not to be cut (data offset under 5, headers over 80 bytes or
+over the IP total length, or a datagram that ends inside its headers).
+Its first beat has left the queue by then, so it is sent unchanged with
+its first 60 packet bytes taken from the captured image as the frame
+header.
+
 3 Clocks
 ========
 
@@ -171,7 +225,10 @@ with the falling edge of ``tx_fclk`` that leaves on the same ``tx_clk``
 edge, a multicycle of 0 for setup and -1 for hold. This holds because the
 PCS samples each word with the rising edge of the forwarded clock that
 travels beside it, half a period after the edge that the window is
-measured against, so no other edge relation exists between the two. The launch registers are clocked on the rising edge of
+measured against, so no other edge relation exists between the two. The
+testbench's lane monitor (``tb/tx_lane_monitor.sv``) holds this relation on
+every lane: it fails a run if a forwarded clock rises while ``tx_clk`` is
+high, and it samples each word on the forwarded clock's rising edge. The launch registers are clocked on the rising edge of
 ``tx_clk``, and ``tx_fclk_<L>`` is made beside them from the same leaf net
 through one inverter cell, so its falling edge follows the rising edge of
 ``tx_clk`` by the inverter's delay. Data and forwarded clock then leave

@@ -34,43 +34,138 @@ proc window_slack {ports} {
 }
 
 set flavours {SL L R}
-set choices [open $build/9_forward.txt w]
+set block [ord::get_db_block]
+set choices [dict create]
+
+# Instances from a port back to its launch register: buffers, then the
+# register
+proc path_cells {block port_name} {
+  set cells {}
+  set net [[$block findBTerm $port_name] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    lappend cells $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# The same cell in another threshold flavour, if the kit has it
+proc flavour_of {master flavour} {
+  regsub {_75t_(SL|L|R)$} [$master getName] "_75t_$flavour" other
+  return [[ord::get_db] findMaster $other]
+}
+
+# Every flavour combination of a list of instances, as lists of masters
+proc trials_of {cells} {
+  set trials [list {}]
+  foreach cell $cells {
+    set longer {}
+    foreach trial $trials {
+      foreach flavour $::flavours {
+        set other [flavour_of [$cell getMaster] $flavour]
+        if {$other ne "NULL"} { lappend longer [concat $trial [list $other]] }
+      }
+    }
+    set trials $longer
+  }
+  return $trials
+}
+
+# Tries every trial on the instances and keeps the one with the best slack.
+# The swaps go through the database, which keeps the timer up to date.
+proc best_trial {cells ports} {
+  set start [window_slack $ports]
+  set best_slack $start
+  set best [lmap cell $cells {$cell getMaster}]
+  foreach cell $cells { $cell setDoNotTouch 0 }
+  foreach trial [trials_of $cells] {
+    foreach cell $cells master $trial { $cell swapMaster $master }
+    set slack [window_slack $ports]
+    if {$slack > $best_slack + 0.05} {
+      set best_slack $slack
+      set best $trial
+    }
+  }
+  foreach cell $cells master $best {
+    $cell swapMaster $master
+    $cell setDoNotTouch 1
+    dict set ::choices [$cell getName] [$master getName]
+  }
+  return [list $start $best_slack]
+}
+
+# The timer keeps a generated clock's latency through a swapped cell until
+# every delay is recomputed, so the clock side is searched one cell at a
+# time, with a full update for each trial.
+proc best_chain {cells ports} {
+  sta::delays_invalid
+  set start [window_slack $ports]
+  set best_slack $start
+  foreach cell $cells { $cell setDoNotTouch 0 }
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach cell $cells {
+      set best [$cell getMaster]
+      foreach flavour $::flavours {
+        set other [flavour_of $best $flavour]
+        if {$other eq "NULL" || $other eq $best} continue
+        $cell swapMaster $other
+        sta::delays_invalid
+        set slack [window_slack $ports]
+        if {$slack > $best_slack + 0.05} {
+          set best_slack $slack
+          set best $other
+        }
+      }
+      $cell swapMaster $best
+    }
+  }
+  sta::delays_invalid
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+    dict set ::choices [$cell getName] [[$cell getMaster] getName]
+  }
+  return [list $start $best_slack]
+}
 
 foreach clock [lsort [lmap clock [get_clocks -quiet *tx_fclk_*] {get_property $clock name}]] {
   regexp {^(.*)tx_fclk_([0-9]+)$} $clock -> prefix lane
   set ports [get_ports ${prefix}tx_data_${lane}*]
-  set chain [lsort [lmap cell [get_cells -quiet ${clock}_delay_*] {get_full_name $cell}]]
-  if {[llength $chain] == 0} continue
-  unset_dont_touch [get_cells $chain]
+  set delays [get_cells -quiet ${clock}_delay_*]
+  if {[llength $delays] == 0} continue
 
-  # Every flavour of every chain buffer, at most 3 to the 4th trials
-  set start [window_slack $ports]
-  set best_slack $start
-  set best_masters [lmap cell $chain {get_property [get_cells $cell] ref_name}]
-  set trials [list {}]
-  foreach cell $chain {
-    set longer {}
-    foreach trial $trials {
-      foreach flavour $flavours { lappend longer [concat $trial $flavour] }
-    }
-    set trials $longer
+  # The clock's output buffer and inverter join the delay chain, since
+  # their flavours move the edge in smaller steps than a chain buffer's
+  set chain [lrange [path_cells $block ${prefix}tx_fclk_$lane] 0 [expr {[llength $delays] + 1}]]
+
+  # Clock delay chain against the whole lane
+  lassign [best_chain $chain $ports] start chain_slack
+
+  # Each data bit then tries the flavours of its own buffers and launch
+  # register, which centres it in its own window. Early bits slowed this
+  # way leave room to move the clock later, and late bits the reverse.
+  set trimmed 0
+  foreach port $ports {
+    lassign [best_trial [path_cells $block [get_full_name $port]] $port] before after
+    if {$after > $before} { incr trimmed }
   }
-  foreach trial $trials {
-    foreach cell $chain flavour $trial {
-      replace_cell [get_cells $cell] BUFx2_ASAP7_75t_$flavour
-    }
-    set slack [window_slack $ports]
-    if {$slack > $best_slack} {
-      set best_slack $slack
-      set best_masters [lmap flavour $trial {string cat BUFx2_ASAP7_75t_ $flavour}]
-    }
-  }
-  foreach cell $chain master $best_masters {
-    replace_cell [get_cells $cell] $master
-    puts $choices "$cell $master"
-  }
-  puts [format "match: %s worst window slack %.1f ps to %.1f ps, %s" $clock $start $best_slack $best_masters]
+
+  # The clock chain once more, against the trimmed bits
+  lassign [best_chain $chain $ports] -> final_slack
+  puts [format "match: %s worst window slack %.1f ps, %.1f ps after the clock chain, %.1f ps with %d bits trimmed" \
+    $clock $start $chain_slack $final_slack $trimmed]
 }
 
-close $choices
+set file [open $build/9_forward.txt w]
+dict for {cell master} $choices {
+  puts $file [list $cell $master]
+}
+close $file
 file delete $build/9_match.spef
