@@ -254,12 +254,13 @@ received its first frame. ``m_axis_tvalid`` is low during core reset.
 3.3 Toward Ethernet
 -------------------
 
-A TCP datagram (IPv4, protocol 6, MF clear and fragment offset 0) is cut
-into segments. The segment payload is the effective MSS less the
-datagram's IP option bytes and TCP option bytes, where the effective MSS
-is the lesser of the port's ``MSS`` and ``MTU`` less 40, and at least 8.
-The segment payload is never less than 8 bytes, even when the option
-bytes reach the effective MSS.
+A TCP datagram (IPv4, protocol 6, MF clear and fragment offset 0) whose
+IP and TCP headers together take at most 80 bytes is cut into segments. A
+60-byte IP header therefore fits only with a TCP header of 20 bytes. The
+segment payload is the effective MSS less the datagram's IP option bytes
+and TCP option bytes, where the effective MSS is the lesser of the port's
+``MSS`` and ``MTU`` less 40, and at least 8. The segment payload is never
+less than 8 bytes, even when the option bytes reach the effective MSS.
 Segment k (from 0) carries:
 
 - IP total length of its own size, identification of the datagram plus k
@@ -272,9 +273,11 @@ Segment k (from 0) carries:
   EtherType 0800
 
 A datagram with no payload gives one segment. Any other datagram (not
-IPv4, another protocol, or a fragment) is sent unchanged when its packet
-(IP total length, or the datagram length less 4 for non-IPv4) is at most
-the port's MTU, and is otherwise dropped and counted in ``TX_MTU_DROPS``.
+IPv4, another protocol, a fragment, a TCP data offset under 5, or IP and
+TCP headers over 80 bytes or over the IP total length) is sent unchanged
+when its packet (IP total length, or the datagram length less 4 for
+non-IPv4) is at most the port's MTU, and is otherwise dropped and counted
+in ``TX_MTU_DROPS``.
 Every transmitted frame shorter than 60 bytes is padded with zero bytes to
 60.
 

@@ -53,6 +53,8 @@ module seg_control (
   output logic [31:0]      decode_seq,
   output logic [7:0]       decode_offset_byte,
   output logic [7:0]       decode_flags,
+  output logic             decode_keep_id,
+  output logic             decode_keep_seq,
 
   output logic             stat_s_datagram,
   output logic [3:0]       stat_tx_mtu_drop
@@ -81,6 +83,7 @@ module seg_control (
     logic [11:0] frame_pos;
     logic [6:0]  header_length;
     logic        seg_first;
+    logic        second_part;
   } context_t;
 
   // Ends of the next operation within the beat, kept beside each context so
@@ -162,6 +165,7 @@ module seg_control (
   logic [6:0]  op_length;
   logic [6:0]  op_header_length;
   logic        op_capture;
+  logic        op_second_part;
   logic        decode_pending;
   logic        refresh_pending;
   logic [1:0]  refresh_port;
@@ -302,6 +306,7 @@ module seg_control (
       op_header_length <= current.header_length;
       op_segment_first <= current.seg_first;
       op_capture       <= current.capture & ~current.beat_done;
+      op_second_part   <= current.second_part;
     end
   end
 
@@ -310,6 +315,7 @@ module seg_control (
   // ===========================================================================
 
   logic     payload_now;
+  logic     decode_now;
   logic     datagram_end;
   context_t snapshot;
   context_t advanced;
@@ -321,7 +327,8 @@ module seg_control (
   assign op_write          = payload_now;
   assign op_segment_last   = op_pay_done;
   assign op_segment_length = op_frame_pos + {5'd0, op_count} - 12'd14 - {5'd0, op_header_length};
-  assign capture_first     = op_valid & (op_kind == KIND_DECODE);
+  assign decode_now        = op_valid & (op_kind == KIND_DECODE);
+  assign capture_first     = decode_now & ~op_second_part;
   assign capture_second    = op_valid & (op_kind != KIND_DECODE) & op_capture;
   assign datagram_end      = op_valid & (op_kind != KIND_DECODE) & op_pop & op_last;
 
@@ -362,6 +369,13 @@ module seg_control (
     if (op_kind == KIND_SKIP) begin
       advanced.capture = 1'b0;
     end
+
+    // The first beat of a split header is skipped, and the next beat of the
+    // port is decoded as its second part
+    if ((op_kind == KIND_SKIP) & snapshot.second_part) begin
+      advanced.phase = PHASE_START;
+    end
+
     if (datagram_end) begin
       advanced.phase = PHASE_START;
     end
@@ -375,17 +389,19 @@ module seg_control (
   assign advanced_bounds = bounds_of(advanced.pos, seg_clip_next, pay_clip_next);
 
   // ===========================================================================
-  // Decode of the first beat
+  // Decode
   // ===========================================================================
 
   logic [63:0][7:0] beat;
   logic [15:0]      ethertype;
   logic [3:0]       version;
-  logic [3:0]       ihl;
-  logic [15:0]      total_length;
+  logic [3:0]       beat_ihl;
+  logic [15:0]      beat_total_length;
   logic             more_fragments;
   logic [12:0]      fragment_offset;
   logic [7:0]       protocol;
+  logic [3:0]       ihl;
+  logic [15:0]      total_length;
   logic [7:0]       offset_byte;
   logic [3:0]       data_offset;
   logic [31:0]      seq;
@@ -394,46 +410,89 @@ module seg_control (
   logic [6:0]       header_length;
   logic [7:0]       payload_start;
   logic             ipv4;
+  logic             tcp_packet;
+  logic             split;
   logic             tcp;
   logic             header_present;
 
-  assign beat            = op_data;
-  assign ethertype       = {beat[0], beat[1]};
-  assign version         = beat[4][7:4];
-  assign ihl             = beat[4][3:0];
-  assign total_length    = {beat[6], beat[7]};
-  assign more_fragments  = beat[10][5];
-  assign fragment_offset = {beat[10][4:0], beat[11]};
-  assign protocol        = beat[13];
-  assign ip_length       = {1'b0, ihl, 2'b00};
+  assign beat              = op_data;
+  assign ethertype         = {beat[0], beat[1]};
+  assign version           = beat[4][7:4];
+  assign beat_ihl          = beat[4][3:0];
+  assign beat_total_length = {beat[6], beat[7]};
+  assign more_fragments    = beat[10][5];
+  assign fragment_offset   = {beat[10][4:0], beat[11]};
+  assign protocol          = beat[13];
 
-  // IP headers up to 44 bytes keep the TCP fields inside the first beat
+  // The second part of a split header takes the IP header length and the
+  // total length that the first part left in the context
+  assign ihl          = op_second_part ? op_header_length[5:2] : beat_ihl;
+  assign total_length = op_second_part ? snapshot.pay_left[15:0] : beat_total_length;
+  assign ip_length    = {1'b0, ihl, 2'b00};
+
+  // From IHL 12 the TCP offset byte and flags lie in the second beat, and
+  // from IHL 14 the sequence number too. The second part selects last, so
+  // that the first beat's decode keeps its own depth.
   always_comb begin
     offset_byte = '0;
     seq         = '0;
     tcp_flags   = '0;
+    for (int length_words = 5; length_words <= 13; length_words++) begin
+      if (beat_ihl == 4'(length_words)) begin
+        seq = {beat[8 + 4*length_words], beat[9 + 4*length_words],
+               beat[10 + 4*length_words], beat[11 + 4*length_words]};
+      end
+    end
     for (int length_words = 5; length_words <= 11; length_words++) begin
-      if (ihl == 4'(length_words)) begin
-        seq         = {beat[8 + 4*length_words], beat[9 + 4*length_words],
-                       beat[10 + 4*length_words], beat[11 + 4*length_words]};
+      if (beat_ihl == 4'(length_words)) begin
         offset_byte = beat[16 + 4*length_words];
         tcp_flags   = beat[17 + 4*length_words];
       end
     end
+    if (op_second_part) begin
+      for (int length_words = 14; length_words <= 15; length_words++) begin
+        if (op_header_length[5:2] == 4'(length_words)) begin
+          seq = {beat[4*length_words - 56], beat[4*length_words - 55],
+                 beat[4*length_words - 54], beat[4*length_words - 53]};
+        end
+      end
+      for (int length_words = 12; length_words <= 15; length_words++) begin
+        if (op_header_length[5:2] == 4'(length_words)) begin
+          offset_byte = beat[4*length_words - 48];
+          tcp_flags   = beat[4*length_words - 47];
+        end
+      end
+    end
   end
 
-  assign data_offset    = offset_byte[7:4];
-  assign header_length  = ip_length + {1'b0, data_offset, 2'b00};
-  assign payload_start  = 8'd4 + {1'b0, header_length};
-  assign ipv4           = (ethertype == 16'h0800) & (version == 4'd4) & (ihl >= 4'd5);
-  assign header_present = (payload_start <= 8'd64) ? ({1'b0, op_length} >= payload_start) : ~op_last;
-  assign tcp            = ipv4 & (ihl <= 4'd11) & (protocol == 8'd6) & ~more_fragments
-                        & (fragment_offset == 13'd0) & (data_offset >= 4'd5)
-                        & (header_length <= 7'd80) & (total_length >= {9'd0, header_length})
-                        & header_present;
+  assign data_offset   = offset_byte[7:4];
+  assign header_length = ip_length + {1'b0, data_offset, 2'b00};
+  assign payload_start = 8'd4 + {1'b0, header_length};
+  assign ipv4          = (ethertype == 16'h0800) & (version == 4'd4) & (beat_ihl >= 4'd5);
+  assign tcp_packet    = ipv4 & (protocol == 8'd6) & ~more_fragments & (fragment_offset == 13'd0);
+
+  always_comb begin
+    if (op_second_part) begin
+      header_present = payload_start <= {1'b0, op_length} + 8'd64;
+    end else if (payload_start <= 8'd64) begin
+      header_present = {1'b0, op_length} >= payload_start;
+    end else begin
+      header_present = ~op_last;
+    end
+  end
+
+  // A TCP packet with an IP header over 44 bytes, which has room behind it
+  // for a TCP header, is decoded in two parts, the second on its next beat
+  assign split = ~op_second_part & tcp_packet & (beat_ihl >= 4'd12) & ~op_last
+               & (beat_total_length >= {10'd0, beat_ihl, 2'b00} + 16'd20);
+  assign tcp   = (op_second_part | (tcp_packet & (beat_ihl <= 4'd11)))
+               & (data_offset >= 4'd5) & (header_length <= 7'd80)
+               & (total_length >= {9'd0, header_length}) & header_present;
 
   // Decode results are registered and written back one cycle later, while
   // the port stays blocked.
+  logic        decode_split;
+  logic        decode_second_part;
   logic        decode_ipv4;
   logic        decode_over_mtu;
   logic [15:0] decode_total_length;
@@ -443,17 +502,19 @@ module seg_control (
     if (!core_rst_n) begin
       decode_pending <= 1'b0;
     end else begin
-      decode_pending <= capture_first;
+      decode_pending <= decode_now;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (capture_first) begin
+    if (decode_now) begin
       decode_port          <= op_port;
+      decode_split         <= split;
+      decode_second_part   <= op_second_part;
       decode_tcp           <= tcp;
-      decode_ipv4          <= ipv4;
+      decode_ipv4          <= ipv4 | op_second_part;
       decode_over_mtu      <= total_length > {4'd0, cfg_mtu[op_port]};
-      decode_header_length <= tcp ? header_length : 7'd0;
+      decode_header_length <= tcp ? header_length : (op_second_part ? 7'd60 : 7'd0);
       decode_ip_length     <= ip_length[5:0];
       decode_total_length  <= total_length;
       decode_payload_start <= payload_start;
@@ -461,6 +522,8 @@ module seg_control (
       decode_seq           <= seq;
       decode_offset_byte   <= offset_byte;
       decode_flags         <= tcp_flags;
+      decode_keep_id       <= op_second_part;
+      decode_keep_seq      <= op_second_part & ~ihl[1];
     end
   end
 
@@ -473,27 +536,36 @@ module seg_control (
 
   assign segment_size = mss_base[decode_port] - {6'd0, decode_header_length};
 
+  // A packet that proves not to be TCP on its second beat is sent unchanged,
+  // with its first 60 bytes from the captured header because its first beat
+  // has already left the queue.
   always_comb begin
     started             = '0;
     started_size        = PASS_SEGMENT;
     started.phase       = PHASE_BODY;
     started.seg_first   = 1'b1;
     decode_drop         = 1'b0;
-    if (decode_tcp) begin
+    if (decode_split) begin
+      started.phase         = PHASE_SKIP;
+      started.second_part   = 1'b1;
+      started.header_length = {1'b0, decode_ip_length};
+      started.pay_left      = {1'b0, decode_total_length};
+    end else if (decode_tcp) begin
       started.header_length = decode_header_length;
       started.frame_pos     = 12'd14 + {5'd0, decode_header_length};
       started.pay_left      = {1'b0, decode_total_length} - {10'd0, decode_header_length};
       started_size          = (segment_size[12] | (segment_size < 13'd8)) ? 12'd8 : segment_size[11:0];
       started.seg_left      = started_size;
       started.pos           = decode_payload_start[5:0];
-      started.beat_done     = decode_payload_start >= 8'd64;
+      started.beat_done     = (decode_payload_start >= 8'd64) & ~decode_second_part;
       started.capture       = decode_payload_start > 8'd64;
     end else begin
-      started.frame_pos = 12'd14;
-      started.seg_left  = PASS_SEGMENT;
-      started.pos       = 6'd4;
+      started.header_length = decode_header_length;
+      started.frame_pos     = 12'd14 + {5'd0, decode_header_length};
+      started.seg_left      = PASS_SEGMENT;
+      started.pos           = decode_second_part ? 6'd0 : 6'd4;
       if (decode_ipv4) begin
-        started.pay_left = {1'b0, decode_total_length};
+        started.pay_left = {1'b0, decode_total_length} - {10'd0, decode_header_length};
         if (decode_over_mtu) begin
           started.phase = PHASE_SKIP;
           decode_drop   = 1'b1;

@@ -21,6 +21,8 @@ module seg_header (
   input  logic [31:0]         decode_seq,
   input  logic [7:0]          decode_offset_byte,
   input  logic [7:0]          decode_flags,
+  input  logic                decode_keep_id,
+  input  logic                decode_keep_seq,
 
   // Closed segments waiting at each port
   input  logic [3:0]          segment_waiting,
@@ -564,13 +566,20 @@ module seg_header (
         field_tcp[port]           <= decode_tcp;
         field_header_length[port] <= decode_header_length;
         field_ip_length[port]     <= decode_ip_length;
-        field_id[port]            <= decode_id;
-        field_seq[port]           <= decode_seq;
         field_offset_byte[port]   <= decode_offset_byte;
         field_flags[port]         <= decode_flags;
         base_valid[port]          <= 1'b0;
         ip_base[port]             <= '0;
         tcp_base[port]            <= 21'd6;
+
+        // The second part of a split decode keeps what the first part took
+        // from the first beat
+        if (!decode_keep_id) begin
+          field_id[port] <= decode_id;
+        end
+        if (!decode_keep_seq) begin
+          field_seq[port] <= decode_seq;
+        end
       end else begin
         if ((former_port == 2'(port)) & part_valid) begin
           ip_base[port]  <= ip_base[port] + 21'(ip_part);

@@ -88,6 +88,8 @@ module seg_path (
   logic [31:0]  decode_seq;
   logic [7:0]   decode_offset_byte;
   logic [7:0]   decode_flags;
+  logic         decode_keep_id;
+  logic         decode_keep_seq;
 
   seg_control u_control (
     .core_clk             (core_clk),
@@ -130,6 +132,8 @@ module seg_path (
     .decode_seq           (decode_seq),
     .decode_offset_byte   (decode_offset_byte),
     .decode_flags         (decode_flags),
+    .decode_keep_id       (decode_keep_id),
+    .decode_keep_seq      (decode_keep_seq),
     .stat_s_datagram      (stat_s_datagram),
     .stat_tx_mtu_drop     (stat_tx_mtu_drop)
   );
@@ -260,6 +264,8 @@ module seg_path (
     .decode_seq           (decode_seq),
     .decode_offset_byte   (decode_offset_byte),
     .decode_flags         (decode_flags),
+    .decode_keep_id       (decode_keep_id),
+    .decode_keep_seq      (decode_keep_seq),
     .segment_waiting      (segment_waiting),
     .header_request       (header_request),
     .segment_sum          (segment_sum),

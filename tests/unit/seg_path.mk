@@ -29,7 +29,7 @@ $(SEG_BUILD)/Vseg_path_tb: $(SEG_SOURCES)
 # expected byte and must fail, which shows that the frame check can.
 unit-seg-path: $(SEG_BUILD)/Vseg_path_tb
 	@failed=0; \
-	for run in $(foreach s,$(SEG_SEEDS),random:$(s)) lengths:1 rate:1 rate536:1 line:1 line536:1; do \
+	for run in $(foreach s,$(SEG_SEEDS),random:$(s) long:$(s)) lengths:1 rate:1 rate536:1 line:1 line536:1; do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(SEG_BUILD)/$$test-$$seed.log; \
 	  $(SEG_BUILD)/Vseg_path_tb +test=$$test +seed=$$seed > $$log 2>&1; \
 	  grep "SUMMARY\|FIGURE" $$log; \

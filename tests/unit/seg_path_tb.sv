@@ -186,6 +186,39 @@ module seg_path_tb;
     return build_datagram(ETHERTYPE_IPV4, build_tcp_packet(fields, random_bytes(payload_length)));
   endfunction
 
+  // IP options of random bytes, so that the header sums cover every option
+  // byte. The IP checksum of the datagram itself is left stale.
+  function automatic bytes_t long_datagram(input int payload_length, input int ip_words, input int tcp_kind,
+                                           input bit [7:0] flags);
+    bytes_t datagram;
+    datagram = tcp_datagram(payload_length, ip_words, tcp_kind, flags);
+    for (int i = 24; i < 24 + 4 * ip_words; i++) begin
+      datagram[i] = 8'($urandom);
+    end
+    return datagram;
+  endfunction
+
+  // A packet that the port sends as it is, up to its total length or the
+  // end of the datagram, or drops above the MTU
+  task automatic add_unchanged(input int port, input bytes_t datagram, input string kind);
+    int length;
+    datagram_count++;
+    length = int'(get16(datagram, 6));
+    if (length > datagram.size() - 4) begin
+      length = datagram.size() - 4;
+    end
+    if (int'(get16(datagram, 6)) > port_config[port].mtu) begin
+      expected_drops[port]++;
+    end else begin
+      expected[port].push_back(build_frame(port_config[port].da, port_config[port].sa, ETHERTYPE_IPV4,
+                                           slice(datagram, 4, length)));
+      expected_length[port].push_back(14 + length);
+      expected_name[port].push_back($sformatf("datagram %0d (%0d bytes, %s) unchanged", datagram_count - 1,
+                                              datagram.size(), kind));
+    end
+    add_beats(port, datagram);
+  endtask
+
   function automatic bytes_t udp_datagram(input int total_length);
     packet_fields_t fields;
     fields = default_fields();
@@ -221,10 +254,12 @@ module seg_path_tb;
         default: length = $urandom_range(0, max_payload);
       endcase
       // The model cuts no segment below one byte, so options stay under the
-      // MSS. IP options stop at 24 bytes here, and longer ones are the
-      // subject of the top-level long_headers run.
-      ip_words = $urandom_range(0, 6);
+      // MSS, and the headers stay within 80 bytes.
+      ip_words = $urandom_range(0, 10);
       tcp_kind = $urandom_range(0, 3);
+      if (40 + 4 * ip_words + tcp_option_bytes(tcp_kind) > 80) begin
+        tcp_kind = TCP_OPTIONS_NONE;
+      end
       if (effective_mss(port_config[port]) < 4 * ip_words + tcp_option_bytes(tcp_kind) + 8) begin
         ip_words = 0;
         tcp_kind = TCP_OPTIONS_NONE;
@@ -509,6 +544,69 @@ module seg_path_tb;
     interleave(1'b1);
   endtask
 
+  // IP headers of 48 to 60 bytes, whose TCP fields lie past the first
+  // beat, with each TCP option kind that keeps the headers within 80 bytes.
+  // Then the packets of that kind that are sent unchanged: headers over 80
+  // bytes, a data offset under 5, total lengths too short for the TCP or the
+  // IP header, and headers cut short by the end of the datagram.
+  task automatic build_long();
+    bytes_t datagram;
+    configure(0, 1500, 1460);
+    configure(1, 576, 100);
+    configure(2, 4000, 3000);
+    configure(3, 1500, 536);
+    valid_pct = 80;
+    ready_pct = 70;
+    for (int n = 0; n < 240; n++) begin
+      int port;
+      int ip_words;
+      int tcp_kind;
+      int length;
+      port     = n % 4;
+      ip_words = 7 + (n / 4) % 4;
+      tcp_kind = (n / 16) % 4;
+      if (40 + 4 * ip_words + tcp_option_bytes(tcp_kind) > 80) begin
+        tcp_kind = TCP_OPTIONS_NONE;
+      end
+      case (n % 5)
+        0:       length = 0;
+        1:       length = $urandom_range(1, 64);
+        2:       length = $urandom_range(65, 200);
+        3:       length = $urandom_range(0, 3 * port_config[port].mss);
+        default: length = $urandom_range(0, 9000);
+      endcase
+      add_datagram(port, long_datagram(length, ip_words, tcp_kind, random_flags()));
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      add_unchanged(port, long_datagram($urandom_range(0, 400), 8 + port % 3, TCP_OPTIONS_TIMESTAMP, FLAG_ACK),
+                    "TCP header over 80 bytes");
+      add_unchanged(port, long_datagram(1000, 10, TCP_OPTIONS_MSS, FLAG_ACK), "TCP header over 80 bytes");
+
+      datagram = long_datagram($urandom_range(0, 300), 7 + port, TCP_OPTIONS_NONE, FLAG_ACK);
+      datagram[4 + 4 * (12 + port) + 12] = 8'h40;
+      add_unchanged(port, datagram, "TCP data offset 4");
+
+      datagram = long_datagram(0, 7 + port, TCP_OPTIONS_NONE, FLAG_ACK);
+      datagram = slice(datagram, 0, datagram.size() - 4);
+      put16(datagram, 6, get16(datagram, 6) - 16'd4);
+      add_unchanged(port, datagram, "total length under the TCP header");
+
+      datagram = long_datagram(0, 7 + port, TCP_OPTIONS_NONE, FLAG_ACK);
+      put16(datagram, 6, 16'(40 + 4 * port));
+      add_unchanged(port, datagram, "total length under the IP header");
+
+      datagram = long_datagram(0, 7, TCP_OPTIONS_TIMESTAMP, FLAG_ACK);
+      datagram = slice(datagram, 0, 68 + 4 * port);
+      add_unchanged(port, datagram, "TCP header cut by the datagram end");
+
+      datagram = long_datagram(0, 7, TCP_OPTIONS_TIMESTAMP, FLAG_ACK);
+      datagram = slice(datagram, 0, 52 + 4 * port);
+      add_unchanged(port, datagram, "TCP header cut within the first beat");
+    end
+    interleave(1'b0);
+  endtask
+
   int timeout_cycles;
   int idle_cycles;
 
@@ -530,6 +628,7 @@ module seg_path_tb;
       "rate536":  build_rate(536, 1'b0);
       "line":     build_rate(1460, 1'b1);
       "line536":  build_rate(536, 1'b1);
+      "long":     build_long();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
