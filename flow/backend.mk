@@ -26,6 +26,10 @@ STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
 STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
+# The top's tree is a trunk and spine with early partition taps
+CTS_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/cts.tcl
+CTS_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/cts_top.tcl
+
 # ===========================================================================
 # Corner reports
 # ===========================================================================
@@ -45,7 +49,7 @@ corner_reports = for corner in slow fast; do \
 # ===========================================================================
 
 define backend_stages
-$(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
@@ -61,7 +65,7 @@ $(1)-route:        $(FLOW_BUILD)/$(1)/9_route.odb
 $(1)-final:        $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final_fast.rpt
 
 $(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
-	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl > $(FLOW_BUILD)/$(1)/cts.log 2>&1
+	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(CTS_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/cts.log 2>&1
 
 $(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl > $(FLOW_BUILD)/$(1)/route_global.log 2>&1

@@ -25,6 +25,11 @@ ROUTING_TOP_ipoib_bridge := M7
 PLACE_DENSITY_eth_port     := 0.70
 PLACE_DENSITY_ipoib_bridge := 0.65
 
+# Bound on utilization for timing repair after the clock tree. The top is
+# placed at 78% with its macros, so its bound lies higher.
+REPAIR_UTILIZATION_eth_port     := 75
+REPAIR_UTILIZATION_ipoib_bridge := 90
+
 # ===========================================================================
 # RTL lists
 # ===========================================================================
@@ -76,6 +81,7 @@ define level_stages
 STAGE_ENV_$(1) := LEVEL=$(1) SCRIPTS=$(FLOW_SCRIPTS) BUILD=$(FLOW_BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) SDC=constraints/$(1).func.sdc \
   PLACE_DENSITY=$(PLACE_DENSITY_$(1)) ROUTING_TOP=$(ROUTING_TOP_$(1)) \
+  REPAIR_UTILIZATION=$(REPAIR_UTILIZATION_$(1)) \
   PARTITION_VIEWS=$(FLOW_BUILD)/eth_port/views
 
 $(eval $(call stamp,$(1),synth,$(SYNTH_RTL_$(1)) flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth_gated.tcl constraints/$(1).func.sdc $(VIEWS_$(1))))

@@ -51,12 +51,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+# Repair may fill the core to REPAIR_UTILIZATION percent, which the level
+# sets above its placed utilization
+set repair_utilization $::env(REPAIR_UTILIZATION)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_utilization
 
 # Hold to the same 5 ps margin and with the same hold buffers as after the
 # clock tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement

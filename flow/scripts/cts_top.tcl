@@ -1,0 +1,595 @@
+# ---------------------------------------------------------------------------
+# cts_top.tcl
+# Top clock trunk, trees and timing repair
+# ---------------------------------------------------------------------------
+
+read_db $::env(BUILD)/6_place.odb
+source $::env(SCRIPTS)/kit_corners.tcl
+read_sdc $::env(SDC)
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan enable free in the flow, as in placement
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set tree_buffer_cell  BUFx12f_ASAP7_75t_SL
+set root_buffer_cell  BUFx16f_ASAP7_75t_SL
+set trunk_buffer_cell BUFx24_ASAP7_75t_SL
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+# Flop clock pins of the top itself, without partitions and SRAMs
+proc top_registers {clock} {
+  set macros [concat eth_port $::sram_masters($::level)]
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# A clock buffer of this script's own, placed at x and y in um, driving the
+# given loads or, with no loads, every load of the net
+proc clock_buffer {cell name x y net loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[llength $loads] == 0} {
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net]
+  }
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  set output [[$inst findITerm Y] getNet]
+  $output setSigType CLOCK
+  return $inst
+}
+
+# ===========================================================================
+# Tie cells
+# ===========================================================================
+
+# Synthesis leaves one tie cell of each kind, and one TIEHI drove hundreds
+# of set pins with a slew of several ns. Each load gets a tie cell of its
+# own beside it, legalized with the repair buffers below.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
+# ===========================================================================
+# Macro clock pins
+# ===========================================================================
+
+# The tree builder puts every sink with an insertion delay, and every clock
+# gate, on a macro tree and inserts delay buffers to balance it against the
+# registers. A partition view carries its whole insertion, so the registers
+# were delayed by it again. SRAM and partition core_clk pins therefore leave
+# the net here. SRAM pins join the register tree once it is built, and
+# partition pins the spine.
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$master in $sram_masters($level) && [string match *clk $pin]} {
+      lappend sram_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {$master eq "eth_port" && $pin eq "core_clk"} {
+      lappend partition_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins detached"
+if {[llength $partition_pins] != 4} {
+  error "cts: expected four partition core_clk pins, found [llength $partition_pins]"
+}
+
+# ===========================================================================
+# Trunk
+# ===========================================================================
+
+# The trunk runs from the corner pin east along the south edge to the
+# channel between the two middle partitions, then north into the gap
+# between the middle bank pairs, where the top's tree starts near the middle
+# of its flops. The spine branches off there to the north once the tree is
+# built. Stages are at most 95 um apart on M5 and none stands on a bank.
+set partitions [lsort -real -index 0 [lmap iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($dbu)}] $iterm
+}]]
+set partition_boxes [lmap entry $partitions {[[lindex $entry 1] getInst] getBBox}]
+set keep_out 2.0
+set spine_y [expr {[[lindex $partition_boxes 0] yMin] / double($dbu) - $keep_out - 1.0}]
+set spine_x [expr {([[lindex $partition_boxes 1] xMax] + [[lindex $partition_boxes 2] xMin]) / 2.0 / $dbu}]
+set west_x  [expr {([[lindex $partition_boxes 0] xMax] + [[lindex $partition_boxes 1] xMin]) / 2.0 / $dbu}]
+set east_x  [expr {([[lindex $partition_boxes 2] xMax] + [[lindex $partition_boxes 3] xMin]) / 2.0 / $dbu}]
+set south_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} { lappend bank_boxes [$inst getBBox] }
+}
+set bank_bottom [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]] / double($dbu)}]
+set bank_top    [expr {[tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMax}]] / double($dbu)}]
+set root_y      [expr {($bank_bottom + $bank_top) / 2.0}]
+
+set clock_bterm [$block findBTerm core_clk]
+set pin_x [expr {[[lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0] xMin] / double($dbu)}]
+set trunk_points [list \
+  [list [expr {$pin_x + 2.0}] $south_y] \
+  [list [expr {($pin_x + $spine_x) / 2.0}] $south_y] \
+  [list $spine_x $south_y]]
+
+# Each trunk net keeps a single load, so the tree builder passes over it
+# (CTS-0041) and builds its tree below the top's root buffer. The trunk
+# cells are a size that the builder does not use, since it leaves a net
+# alone that already has one of its own buffers.
+set trunk_insts {}
+set net [$clock_bterm getNet]
+set index 0
+foreach point $trunk_points {
+  lassign $point x y
+  set inst [clock_buffer $trunk_buffer_cell clock_trunk_$index $x $y $net {}]
+  lappend trunk_insts $inst
+  set net [[$inst findITerm Y] getNet]
+  incr index
+}
+set top_root [clock_buffer $trunk_buffer_cell clock_top_root $spine_x $root_y $net {}]
+set trunk_net [[$top_root findITerm A] getNet]
+lappend trunk_insts $top_root
+
+# ===========================================================================
+# Clock gates
+# ===========================================================================
+
+# Synthesis maps every gate to ICGx1, which drove its gated tree with a
+# slew of 157 ps and an 80 ps delay at the slow corner. Gates are resized
+# here, since the flow bars ICG cells from repair.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  replace_cell [get_cells [$inst getName]] ICGx4_ASAP7_75t_L
+  incr gate_count
+}
+puts "cts: $gate_count clock gates resized to ICGx4"
+
+# ===========================================================================
+# Trees
+# ===========================================================================
+
+# The builder puts clock gates on a macro tree and balances it, with their
+# gated trees, against the register tree. With its own clusters of four the
+# macro tree was seven levels deep and the register tree took 12 delay
+# buffers to match, so gates are clustered in larger groups here. Dummy
+# loads are left out. With both corners loaded, the builder picks an
+# inverter whose physical master it then fails to find (CTS-0118).
+clock_tree_synthesis \
+  -buf_list $tree_buffer_cell \
+  -root_buf $root_buffer_cell \
+  -sink_clustering_enable \
+  -macro_clustering_size 24 \
+  -macro_clustering_max_diameter 60 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# The builder leaves every clock propagated
+estimate_parasitics -placement
+
+set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
+puts [format "cts: core_clk tree, %d flops from %.1f to %.1f ps, median %.1f ps" [llength $arrivals] \
+  [percentile $arrivals 0] [percentile $arrivals 1] [percentile $arrivals 0.5]]
+
+# ===========================================================================
+# Spine
+# ===========================================================================
+
+# The spine leaves the trunk beside the top's root buffer, runs north to its
+# middle between the two middle partitions and east and west along the
+# partitions' keep-outs. Two arms each drive a tap beside a partition's
+# core_clk pin.
+foreach entry $partitions { [lindex $entry 1] connect $trunk_net }
+estimate_parasitics -placement
+set spine_start [clock_buffer $trunk_buffer_cell clock_spine_0 $spine_x [expr {$root_y + 1.0}] $trunk_net \
+  [lmap entry $partitions {sta_pin [lindex $entry 1]}]]
+set spine_net [[$spine_start findITerm Y] getNet]
+set spine_middle [clock_buffer $trunk_buffer_cell clock_spine_1 $spine_x $spine_y $spine_net {}]
+set spine_net [[$spine_middle findITerm Y] getNet]
+set arm_west [clock_buffer $trunk_buffer_cell clock_spine_west $west_x $spine_y $spine_net \
+  [lmap entry [lrange $partitions 0 1] {sta_pin [lindex $entry 1]}]]
+set arm_east [clock_buffer $trunk_buffer_cell clock_spine_east $east_x $spine_y $spine_net \
+  [lmap entry [lrange $partitions 2 3] {sta_pin [lindex $entry 1]}]]
+lappend trunk_insts $spine_start $spine_middle $arm_west $arm_east
+
+set taps {}
+foreach entry $partitions {
+  lassign $entry x iterm
+  set name clock_tap_[[$iterm getInst] getName]
+  set tap [clock_buffer $root_buffer_cell $name $x $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
+  lappend trunk_insts $tap
+  lappend taps $iterm
+}
+estimate_parasitics -placement
+
+foreach iterm $taps {
+  puts [format "cts: %s/core_clk tapped at %.1f ps" [[$iterm getInst] getName] \
+    [get_property [sta_pin $iterm] arrival_max_rise]]
+}
+
+# ===========================================================================
+# Subtree balance
+# ===========================================================================
+
+# The builder balances gated against free branches coarsely. Each round
+# finds the highest tree nets whose registers are all clocked more than
+# 10 ps before the clock's 90th percentile, and puts one more buffer on
+# each, so that the early branches close up on the rest. Late branches are
+# left as they are. Arrivals are the slow corner's. Rounds and buffers are
+# both bounded, and the balance stops with what it has at either bound.
+set balance_margin 10.0
+set balance_rounds 6
+set balance_limit  1200
+set balance_count  0
+
+# The net at a tree cell's clock or buffer input
+proc upstream_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { return "" }
+  foreach pin {A CLK} {
+    set input [[$driver getInst] findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [$input getNet] }
+  }
+  return ""
+}
+
+# Latest register arrival below each tree net, with the tree's shape
+proc subtree_arrivals {block registers} {
+  set latest   [dict create]
+  set children [dict create]
+  set roots    [dict create]
+  foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    while {$net ne ""} {
+      if {[dict exists $latest $net] && [dict get $latest $net] >= $arrival} break
+      dict set latest $net $arrival
+      set parent [upstream_net $net]
+      if {$parent eq ""} {
+        dict set roots $net 1
+        break
+      }
+      dict set children $parent $net 1
+      set net $parent
+    }
+  }
+  return [list $latest $children [dict keys $roots]]
+}
+
+proc early_nets {net latest children limit} {
+  if {[dict get $latest $net] < $limit} { return [list $net] }
+  set found {}
+  if {[dict exists $children $net]} {
+    foreach child [dict keys [dict get $children $net]] {
+      lappend found {*}[early_nets $child $latest $children $limit]
+    }
+  }
+  return $found
+}
+
+foreach clock {core_clk pclk} {
+  set registers [top_registers $clock]
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+    set limit [expr {[percentile $arrivals 0.9] - $balance_margin}]
+    lassign [subtree_arrivals $block $registers] latest children roots
+    set early {}
+    foreach root $roots {
+      lappend early {*}[early_nets $root $latest $children $limit]
+    }
+    if {[llength $early] == 0 || $balance_count + [llength $early] > $balance_limit} {
+      puts [format "cts: %s balance stops at round %d, %d branches early, %d buffers so far" \
+        $clock $round [llength $early] $balance_count]
+      break
+    }
+    foreach net $early {
+      set buffer [insert_buffer -buffer_cell $tree_buffer_cell -net [get_nets [$net getName]] \
+                    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      incr balance_count
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s round %d, %d branches more than %.0f ps early, spread %.1f to %.1f ps" \
+      $clock $round [llength $early] $balance_margin [percentile $arrivals 0] [percentile $arrivals 1]]
+  }
+}
+puts "cts: $balance_count balance buffers"
+
+# ===========================================================================
+# SRAM clock pins on the register tree
+# ===========================================================================
+
+# A tree buffer drives a clock net. A leaf drives no other tree buffer.
+# Trunk, spine and tap buffers are never leaves.
+proc tree_buffer {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[$inst getSourceType] eq "TIMING" && [string match BUF* [[$inst getMaster] getName]]
+                && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
+proc is_leaf {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} { return 0 }
+  }
+  return 1
+}
+
+# Nets from a leaf's input up to the root, through tree buffers alone. An
+# empty list means the leaf hangs below a clock gate or another clock.
+proc nets_to_root {leaf root} {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    lappend nets $net
+    if {$net eq $root} { return $nets }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![tree_buffer [$driver getInst]]} { return {} }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {$inst in $trunk_insts} continue
+  if {[tree_buffer $inst] && [is_leaf $inst]} { lappend leaves $inst }
+}
+
+# Each pin goes on the tree net above its nearest free leaf whose arrival
+# comes closest to 60 ps before the leaf's own output, through a buffer of
+# its own beside that net's driver. The SRAM is then clocked about 40 ps
+# ahead of the registers around it, so its inputs need less hold delay.
+# Wired straight to the tree, the 25 fF clock pins and their wires to a
+# net 40 um away made one subtree 100 ps late. Nets of the trunk and spine
+# are not taken, since the top's tree starts below them.
+set trunk_nets [lmap inst $trunk_insts {[$inst findITerm Y] getNet}]
+lappend trunk_nets [$clock_bterm getNet]
+set sram_lead   40.0
+set sram_buffer 20.0
+set sram_taps {}
+foreach entry $sram_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance >= $best_distance} continue
+    if {[llength [nets_to_root $leaf $root]] == 0} continue
+    set best $leaf
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "cts: no free leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+
+  set leaf_arrival [get_property [sta_pin [$best findITerm Y]] arrival_max_rise]
+  set tap ""
+  set tap_offset 1e12
+  foreach net [nets_to_root $best $root] {
+    if {$net in $trunk_nets} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set arrival [get_property [sta_pin $driver] arrival_max_rise]
+    set offset [expr {abs($leaf_arrival - $sram_lead - $sram_buffer - $arrival)}]
+    if {$offset < $tap_offset} {
+      set tap $net
+      set tap_offset $offset
+    }
+  }
+  $iterm connect $tap
+  lappend sram_taps [list $iterm $tap $best $best_distance]
+}
+estimate_parasitics -placement
+
+set index 0
+foreach entry $sram_taps {
+  lassign $entry iterm tap best distance
+  lassign [[driver_of $tap] getAvgXY] found driver_x driver_y
+  clock_buffer $tree_buffer_cell clock_sram_$index [expr {$driver_x / double($dbu)}] \
+    [expr {$driver_y / double($dbu)}] $tap [list [sta_pin $iterm]]
+  incr index
+}
+estimate_parasitics -placement
+
+foreach entry $sram_taps {
+  lassign $entry iterm tap best distance
+  set lead [expr {[get_property [sta_pin [$best findITerm Y]] arrival_max_rise]
+                  - [get_property [sta_pin $iterm] arrival_max_rise]}]
+  puts [format "cts: %s/%s on %s, %.1f ps before leaf %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$tap getName] $lead [$best getName] [expr {$distance / double($dbu)}]]
+}
+
+# ===========================================================================
+# Partition taps
+# ===========================================================================
+
+# Each partition pin is clocked at the top's latest flop arrival less the
+# partition's own insertion, which its slow view gives as the clock tree
+# path of core_clk, so that flops on both sides of the boundary end level.
+# A tap that is early gets delay buffers ahead of its pin. Partitions that
+# are late delay the top's tree instead, at its root buffer.
+set view_file [open $::env(PARTITION_VIEWS)/eth_port_slow.lib]
+set view [read $view_file]
+close $view_file
+set start [string first {pin("core_clk")} $view]
+set clock_pin [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
+if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+                      $clock_pin -> partition_insertion]} {
+  error "cts: no max_clock_tree_path for core_clk in the partition's slow view"
+}
+puts [format "cts: partition insertion %.1f ps from its slow view" $partition_insertion]
+
+set tap_step   15.0
+set tap_rounds 12
+set tap_cell   BUFx2_ASAP7_75t_SL
+set tap_count  0
+set root_count 0
+
+# A BUFx2 delays a pin by about 15 ps, so a pin within half of that is left
+# as it is. The top's root buffer moves the target by about as much, and
+# every flop of the top with it, so the top is delayed only for a partition
+# that is a whole step late. A round adds at most four buffers to a pin or
+# to the root.
+for {set round 0} {$round < $tap_rounds} {incr round} {
+  set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
+  set target [expr {[percentile $arrivals 1] - $partition_insertion}]
+  set early {}
+  set late 0.0
+  foreach iterm $taps {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {$arrival < $target - $tap_step / 2} { lappend early [list $iterm [expr {$target - $arrival}]] }
+    set late [expr {max($late, $arrival - $target)}]
+  }
+  puts [format "cts: tap round %d, pin target %.1f ps, %d pins early, latest %.1f ps late" \
+    $round $target [llength $early] $late]
+
+  # Late partitions first, since moving the top's tree moves the target
+  if {$late > $tap_step} {
+    set count [expr {min(4, max(1, round($late / $tap_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [clock_buffer $root_buffer_cell clock_top_delay_$root_count $spine_x $root_y \
+        $trunk_net [list [sta_pin [$top_root findITerm A]]]]
+      lappend trunk_insts $buffer
+      incr root_count
+    }
+  } elseif {[llength $early] == 0} {
+    break
+  } else {
+    foreach entry $early {
+      lassign $entry iterm shortfall
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set count [expr {min(4, max(1, round($shortfall / $tap_step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [clock_buffer $tap_cell clock_tap_delay_$tap_count [expr {$pin_x / double($dbu)}] \
+          $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
+        lappend trunk_insts $buffer
+        incr tap_count
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $root_count delay buffers at the top's root, $tap_count at partition taps"
+
+set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
+puts [format "cts: core_clk top flops from %.1f to %.1f ps, median %.1f ps" \
+  [percentile $arrivals 0] [percentile $arrivals 1] [percentile $arrivals 0.5]]
+foreach iterm $taps {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  puts [format "cts: %s/core_clk at %.1f ps, its flops at %.1f ps" [[$iterm getInst] getName] \
+    $arrival [expr {$arrival + $partition_insertion}]]
+}
+
+# ===========================================================================
+# Constraints on the built tree
+# ===========================================================================
+
+# The SDC is read again once the tree is complete, so that port budgets
+# count from its mean arrival. Its port references take a pass over every
+# register for each clock and chain, which is slow at this size, so it is
+# read once, here.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ===========================================================================
+# Transmit lanes
+# ===========================================================================
+
+# The top's transmit lane buffers keep their cells and nets from here on,
+# so that repair leaves the partition's clock and data match alone
+proc lane_cells {block} {
+  set cells {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^p[0-9]+_tx_(data|fclk)_[0-9]+} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} break
+      lappend cells [$driver getInst]
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} break
+      lappend nets $net
+    }
+  }
+  return [list [lsort -unique $cells] [lsort -unique $nets]]
+}
+
+lassign [lane_cells $block] lane_insts lane_nets
+foreach inst $lane_insts { $inst setDoNotTouch 1 }
+foreach net $lane_nets { $net setDoNotTouch 1 }
+puts "cts: [llength $lane_insts] transmit lane cells and [llength $lane_nets] nets held"
+
+report_clock_skew -setup -digits 1
+report_clock_skew -setup -include_internal_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+# Repair may fill the core to REPAIR_UTILIZATION percent, which the level
+# sets above its placed utilization
+set repair_utilization $::env(REPAIR_UTILIZATION)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_utilization
+
+# Hold is repaired to 5 ps, the margin that flat timing takes from a
+# block's hold. The kit's hold buffers, barred by the platform's *xp*
+# pattern, are freed for this step alone, since one of them does the work
+# of several BUFx2.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(BUILD)/7_cts.odb
