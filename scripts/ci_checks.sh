@@ -44,6 +44,13 @@ step eth_port_func   signoff run signoff/eth_port.toml -j "$THREADS" --only lock
 step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only lock,design,bench,mutants --out "$out/signoff_ipoib_bridge"
 
 # --------------------------------------------------------------------------
+# Coverage of both levels
+# --------------------------------------------------------------------------
+
+step coverage_port   signoff run signoff/eth_port.toml -j "$THREADS" --only coverage --out "$out/coverage_eth_port"
+step coverage_top    signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only coverage --out "$out/coverage_ipoib_bridge"
+
+# --------------------------------------------------------------------------
 # Own unit tests and the flow through global placement
 # --------------------------------------------------------------------------
 
@@ -62,7 +69,7 @@ step scan_shift_bad  make scan-shift-fault FLOW_THREADS="$THREADS"
 
 step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/5_stitch.odb --out "$out/early_eth_port"
 step top_synth       make ipoib_bridge-synth FLOW_THREADS="$THREADS"
-step early_top       signoff run signoff/ipoib_bridge.toml -j "$THREADS" --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
+step early_top       signoff run signoff/ipoib_bridge.toml -j "$THREADS" -D partition_views=build/eth_port/views --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
 
 echo
 for name in "${failures[@]}"; do

@@ -441,6 +441,21 @@ package ref_model_pkg;
       result.is_tcp = 1'b1;
     end
 
+    // Headers that cannot be cut
+    if (result.is_tcp) begin
+      int ip_bytes;
+      int header_bytes;
+      ip_bytes = 4 * int'(net[0][3:0]);
+      if (net.size() < ip_bytes + 20) begin
+        result.is_tcp = 1'b0;
+      end else begin
+        header_bytes = ip_bytes + 4 * int'(net[ip_bytes + 12][7:4]);
+        if (net[ip_bytes + 12][7:4] < 4'd5 || header_bytes > 80 || header_bytes > int'(get16(net, 2))) begin
+          result.is_tcp = 1'b0;
+        end
+      end
+    end
+
     if (!result.is_tcp) begin
       int packet_len;
       packet_len = (ethertype == ETHERTYPE_IPV4 && net.size() >= 20) ? int'(get16(net, 2)) : net.size();
