@@ -69,10 +69,11 @@ set_load 5 [all_outputs]
 # ===========================================================================
 
 # Lane data carries no traffic while the chains shift, so each lane is given
-# the core-side budget against the mean arrival of its own clock.
+# the core-side budget against the mean arrival of its own clock. The PCS
+# still holds the data 300 ps past its forwarded edge.
 foreach lane $lanes {
   set lane_side [at_mean_arrival rx_fclk_$lane]
-  set_input_delay {*}$lane_side -min   0 [get_ports rx_data_$lane*]
+  set_input_delay {*}$lane_side -min 300 [get_ports rx_data_$lane*]
   set_input_delay {*}$lane_side -max 450 [get_ports rx_data_$lane*]
 }
 
@@ -128,17 +129,10 @@ set_false_path -hold -from $reset_ports
 # ===========================================================================
 
 # Each chain keeps to one clock, so no shift path crosses between clocks.
-# The functional crossings stay in the netlist, and with scan_en high their
-# flops take the chain input instead, so the lane FIFO and transmit FIFO
-# crossings are released from hold as in the functional mode.
+# The lane FIFO words still reach core_clk flops by their functional path,
+# which their flops ignore while scan_en is high, so that crossing is
+# released from hold as in the functional mode.
 foreach lane $lanes {
   # No hold relation between unrelated clocks
   set_false_path -hold -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
-  # No hold relation between unrelated clocks
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
 }
-
-# No hold relation between unrelated clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
-# No hold relation between unrelated clocks
-set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]

@@ -84,7 +84,7 @@ set_load 5 [all_outputs]
 foreach port $ports {
   foreach lane $lanes {
     set lane_side [at_mean_arrival p${port}_rx_fclk_$lane]
-    set_input_delay {*}$lane_side -min   0 [get_ports p${port}_rx_data_$lane*]
+    set_input_delay {*}$lane_side -min 300 [get_ports p${port}_rx_data_$lane*]
     set_input_delay {*}$lane_side -max 450 [get_ports p${port}_rx_data_$lane*]
   }
 }

@@ -68,11 +68,17 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
-# While shifting, lane data is timed like the core side against its own clock
+# While shifting, lane data is timed like the core side against its own
+# clock. The PCS still holds receive data 300 ps past the forwarded edge, as
+# in the functional mode, and the capture flops rely on that hold.
 [[timing.port]]
-name      = ["rx_data_*", "tx_data_*"]
+name      = "rx_data_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.45]
+input_ns  = [0.30, 0.45]
+
+[[timing.port]]
+name      = "tx_data_*"
+modes     = ["shift"]
 output_ns = [0.0, 0.45]
 
 # ===========================================================================
@@ -84,3 +90,63 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+# Frames are stored from frame byte 8 and every header length is a multiple
+# of four bytes, so the payload offset is 6 modulo 4 and its bit 1 is always
+# set. The full offset is kept at the port for the top's realignment.
+[[allow]]
+what   = "constant_output"
+names  = ["rxs_pay_offset[1]"]
+reason = "payload offset from stored byte 0 is 6 plus whole header words, so bit 1 is always 1"
+
+# ===========================================================================
+# Clock domain crossings
+# ===========================================================================
+
+# Lane FIFOs between each rx_fclk and core_clk, and between core_clk and
+# tx_clk, pass Gray pointers through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_path.g_lane[*].u_fifo.rd_ptr", "u_rx_path.g_lane[*].u_fifo.wr_ptr",
+          "u_tx_path.g_lane[*].u_lane.u_fifo.rd_ptr", "u_tx_path.g_lane[*].u_lane.u_fifo.wr_ptr"]
+modes  = ["func"]
+reason = "Gray-coded lane FIFO pointers"
+
+# FIFO words are read only at addresses that the synchronized write pointer
+# has passed, so they are held when read
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_path.g_lane[*].u_lane.u_fifo.storage"]
+to     = ["u_tx_path.g_lane[*].u_lane.launch"]
+modes  = ["func"]
+reason = "transmit FIFO words, read behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_path.g_lane[*].u_fifo.storage"]
+modes  = ["func"]
+reason = "receive FIFO words, read behind the synchronized write pointer"
+
+# Resets assert asynchronously and are released through synchronizers in
+# each domain
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n"]
+modes  = ["func"]
+reason = "transmit reset, released through the FIFO reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "receive reset, released through the lane and receive synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core reset, released through the FIFO reset synchronizers of every lane"

@@ -13,6 +13,8 @@ design  = "designs/ipoib_bridge.json"
 # The build folder can be moved with -D build=FOLDER
 [vars]
 build = "build"
+# The early run before the partition is routed passes its placed views
+partition_views = "$build/eth_port/final_views"
 
 [files]
 synth = "$build/ipoib_bridge/1_synth.v"
@@ -53,24 +55,31 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["model/macros/fakeregfile_128x64.v"]
 
-# The port partition is hardened once and placed four times
+# The port partition is hardened once and placed four times. Its views
+# are written from the routed database, one corner a session.
 [[macro]]
 name = "eth_port"
-lef  = "build/eth_port/views/eth_port.lef"
-gds  = "build/eth_port/final.gds"
-lib  = { slow = "build/eth_port/views/eth_port_slow.lib", fast = "build/eth_port/views/eth_port_fast.lib", typical = "build/eth_port/views/eth_port_typical.lib" }
+lef  = "$partition_views/eth_port.lef"
+gds  = "$build/eth_port/final.gds"
+lib  = { slow = "$partition_views/eth_port_slow.lib", fast = "$partition_views/eth_port_fast.lib", typical = "$partition_views/eth_port_typical.lib" }
 
 # ===========================================================================
 # Stream and scan budgets
 # ===========================================================================
 
 # The functional budgets are kept while shifting, and lane data is then
-# timed against the mean arrival of its own clock
+# timed against the mean arrival of its own clock. The PCS still holds
+# receive data 300 ps past the forwarded edge, as in the functional mode.
 [[timing.port]]
-name      = ["s_axis_*", "m_axis_*", "p*_rx_data_*", "p*_tx_data_*"]
+name      = ["s_axis_*", "m_axis_*", "p*_tx_data_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "p*_rx_data_*"
+modes     = ["shift"]
+input_ns  = [0.30, 0.45]
 
 [[timing.port]]
 name      = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]

@@ -163,6 +163,52 @@ foreach clock [lsort [lmap clock [get_clocks -quiet *tx_fclk_*] {get_property $c
     $clock $start $chain_slack $final_slack $trimmed]
 }
 
+# ===========================================================================
+# Slew trim
+# ===========================================================================
+
+# A routed net or two can end a little over the slew limit. The driver of
+# each such net takes the fastest flavour of its own cell, which keeps its
+# footprint and wires.
+proc slew_violators {file} {
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# The session's own extraction differs a little from sign-off's, so the
+# limit here lies 20 ps inside the 320 ps that sign-off holds.
+set_max_transition 300 [current_design]
+set violators [slew_violators $build/9_slew.rpt]
+set drivers {}
+foreach pin $violators {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} continue
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} { lappend drivers [$load getInst] }
+  }
+}
+foreach driver [lsort -unique $drivers] {
+  set faster [flavour_of [$driver getMaster] SL]
+  if {$faster eq "NULL" || $faster eq [$driver getMaster]} continue
+  $driver setDoNotTouch 0
+  $driver swapMaster $faster
+  dict set choices [$driver getName] [$faster getName]
+}
+sta::delays_invalid
+puts [format "match: %d load pins over the slew limit, %d drivers swapped, %d over after" \
+  [llength $violators] [llength [lsort -unique $drivers]] [llength [slew_violators $build/9_slew.rpt]]]
+file delete $build/9_slew.rpt
+
 set file [open $build/9_forward.txt w]
 dict for {cell master} $choices {
   puts $file [list $cell $master]
