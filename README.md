@@ -14,11 +14,14 @@ the APB registers, with 17 SRAM macros in all.
 *The placed partition (run `eth_port_place_3`): receive path orange, transmit
 path green, buffers blue, staging bank grey.*
 
-The design is **not signed off**. The partition has been taken through clock
-trees and global routing with every clock met at SS; its detailed routing and
-the first full `signoff` run are in progress. The top is placed at -54 ps of
-core_clk slack (ideal clocks, run `ipoib_bridge_place_3`), and its first clock
-tree was stopped (run `ipoib_bridge_cts_1`). Open items stand in `signoff/pending`. The RTL is not
+The design is **not signed off**. The partition is routed to GDS and its
+second full `signoff` run passed 20 checks (run `eth_port_route_2`); its
+remaining misses are a 0.28 ps hold at FF, one slew-limited net, and a
+gate-simulation failure from a random start that traces to the top's egress
+RTL. The top is placed (run `ipoib_bridge_place_3`, -54 ps of core_clk slack
+with ideal clocks); its clock tree is not yet built to target (run
+`ipoib_bridge_cts_2`: 654 ps insertion against 595, stopped in hold repair),
+so the top has no GDS. Open items stand in `signoff/pending`. The RTL is not
 frozen.
 
 ## Targets and results
@@ -28,20 +31,25 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `make bench`, 30b649e | met |
-| Testbench runs | 11 of 11 pass | 10 of 11 (long_headers fails: IP options past 24 bytes) | `make bench`, 30b649e | open, listed |
-| Mutants caught, all modules | 26 of 30 | top 25 of 30, partition passes | `signoff --only mutants` on the RTL landed in 30b649e, run before its last edits | open at the top, listed |
-| Line and branch coverage | 90% each | top 99.5% and 99.2%, partition passes | `signoff --only coverage`, the same RTL | met (not yet in CI) |
+| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, a9c81ef (`eth_port_route_2`) | met |
+| Testbench runs | every run passes | 11 of 11 | `signoff` bench, a9c81ef | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | `signoff --only mutants`, 91ef647 | met (top at the bar exactly) |
+| Line and branch coverage | 90% each | top 99.63% and 99.33%, partition 99.47% and 99.30% | `signoff --only coverage`, 91ef647; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected | `make model`, 30b649e | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | 103,443 | `ipoib_bridge_synth_2` | open, listed |
-| Partition setup at SS, core and lane clocks | >= 0 | 0 ps after global route | back-end stage `8_grt` on 938ca93 | met before detailed routing |
-| Transmit data to forwarded clock | within +-50 ps | -56.8 to +22.7 ps after global route | back-end stage `8_grt` on 938ca93 | open by 7 ps |
-| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 143.0 to 145.4 ps, 2.0 to 3.2 ps | back-end stage `8_grt` on 938ca93 | met before detailed routing |
+| Partition setup, SS and FF, routed | >= 0 | +1.5 ps worst (transmit window) | `eth_port_route_2` sign-off, a9c81ef | met |
+| Partition hold, routed | >= 0 | -0.28 ps at FF on one core_clk endpoint | `eth_port_route_2` sign-off | open |
+| Transmit window slack per lane, SS | >= 0 | 3.7, 5.4, 6.7, 4.9 ps | `eth_port_route_2` match log | met |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.5 to 138.0 ps, 2.7 to 3.3 ps (SS) | `eth_port_route_2` corner report | met |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.84 mW | `eth_port_route_2` sign-off | met |
+| Partition slew | <= 320 ps | 337 ps on one 86-load net | `eth_port_route_2` sign-off | open (trim added, not yet run) |
+| Gate simulation from random starts | every run | fails from seed 3 (egress assertion) | `eth_port_route_2` sign-off | open |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -54 ps, 522 endpoints | `ipoib_bridge_place_3`, 938ca93 | open by 4 ps |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 654 ps, 142 ps (estimate at the tree stage) | `ipoib_bridge_cts_2`, 91ef647 | open |
 | Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
-| No unknown control output after reset | every output | not elaborated by Icarus on the current RTL | `make reset-x`, 938ca93 | open, listed |
-| Hold at FF, core_clk insertion and skew across levels, SLVT share, IR drop, DRC, LVS | specification | not measured on a routed design | | open |
+| No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
+| Top routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
 
 ## Building and testing
 
