@@ -18,3 +18,4 @@ ipoib_bridge_place_3,ipoib_bridge,bb13f6b5fba8,detail_place,-0.054,-9.835,-0.008
 ipoib_bridge_cts_2,ipoib_bridge,bb13f6b5fba8,cts,-0.696,-416.8,,,,,,stopped in hold repair (RSZ-0025 at the 75% bound); trunk and spine tree; core_clk insertion 654 ps and hierarchy skew 142 ps at SS before repair
 eth_port_route_1,eth_port,bd9d8cb457ef,final,-0.003,,-0.079,,0,,,first routed partition (older clock-tree script); signoff FAIL on a cell and net name clash among others; see eth_port_route_1.rst
 eth_port_route_2,eth_port,bd9d8cb457ef,final,0.002,,-0.020,,0,5856,,routed from the stitch stage with the fixed scripts; signoff 20 passed, failed gatesim structure crossings slack electrical exceptions; slack figures are sign-off's
+ipoib_bridge_place_4,ipoib_bridge,b0e34b11dab5,detail_place,-0.068,-19.458,0.013,,,,127429,RTL of 6fea75d with the two-part TCP decode; routed partition views of eth_port_route_1; 810 failing core_clk endpoints; ideal clocks

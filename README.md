@@ -46,6 +46,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | 337 ps on one 86-load net | `eth_port_route_2` sign-off | open (trim added, not yet run) |
 | Gate simulation from random starts | every run | fails from seed 3 (egress assertion) | `eth_port_route_2` sign-off | open |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -54 ps, 522 endpoints | `ipoib_bridge_place_3`, 938ca93 | open by 4 ps |
+| Top setup at SS, core_clk, placed, current RTL | within 5% of the period (-50 ps) | -68 ps, 810 endpoints | `ipoib_bridge_place_4`, 6fea75d RTL | open by 18 ps (paths not yet read) |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 654 ps, 142 ps (estimate at the tree stage) | `ipoib_bridge_cts_2`, 91ef647 | open |
 | Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
