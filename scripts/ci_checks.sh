@@ -6,15 +6,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-4}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
 # --------------------------------------------------------------------------
-# One step: a name and a command, logged under build/ci
+# One step: a name and a command, logged under build/ci. Each step leaves
+# its verdict in build/ci/NAME.verdict, so that groups can run side by side
+# and the summary reads them all at the end.
 # --------------------------------------------------------------------------
 
 step() {
@@ -24,56 +22,89 @@ step() {
     local start=$SECONDS
     echo "=== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "passed $((SECONDS - start))" >"$out/$name.verdict"
         echo "--- $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAILED $((SECONDS - start))" >"$out/$name.verdict"
         echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log"
     fi
     grep -E "^SIGNOFF " "$log" | tail -n 1
 }
 
-# --------------------------------------------------------------------------
-# Lock, design and bench of both levels
-# --------------------------------------------------------------------------
-
-step lock            signoff lock
-step eth_port_func   signoff run signoff/eth_port.toml -j "$THREADS" --only lock,design,bench,mutants --out "$out/signoff_eth_port"
-step top_func        signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only lock,design,bench,mutants --out "$out/signoff_ipoib_bridge"
+# Every step the run must report on, in order
+STEPS=(lock eth_port_func coverage_port top_func coverage_top unit flow_place
+       early_eth_port partition_views floorplan floorplan_fault scan_fault
+       scan_shift scan_shift_bad top_synth early_top)
+rm -f "$out"/*.verdict
 
 # --------------------------------------------------------------------------
-# Coverage of both levels
+# Groups, run side by side on about 15 threads. The flow steps share make
+# stamps, so they run one after another in a group of their own.
 # --------------------------------------------------------------------------
 
-step coverage_port   signoff run signoff/eth_port.toml -j "$THREADS" --only coverage --out "$out/coverage_eth_port"
-step coverage_top    signoff run signoff/ipoib_bridge.toml -j "$THREADS" --only coverage --out "$out/coverage_ipoib_bridge"
+# Function of the partition: lock, bench with mutants, then coverage
+group_port() {
+    step lock            signoff lock
+    step eth_port_func   signoff run signoff/eth_port.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_eth_port"
+    step coverage_port   signoff run signoff/eth_port.toml -j 2 --only coverage --out "$out/coverage_eth_port"
+}
 
-# --------------------------------------------------------------------------
-# Own unit tests and the flow through global placement
-# --------------------------------------------------------------------------
+# Function of the top: bench with mutants, the longest group
+group_top() {
+    step top_func        signoff run signoff/ipoib_bridge.toml -j 5 --only lock,design,bench,mutants --out "$out/signoff_ipoib_bridge"
+}
 
-step unit            make unit
-step flow_place      make ci-flow FLOW_THREADS="$THREADS"
-step partition_views make eth_port-views FLOW_THREADS="$THREADS"
-step floorplan       make check-floorplan
-step floorplan_fault make check-floorplan-fault
-step scan_fault      make check-scan-fault
-step scan_shift      make scan-shift-eth_port FLOW_THREADS="$THREADS"
-step scan_shift_bad  make scan-shift-fault FLOW_THREADS="$THREADS"
+group_top_coverage() {
+    step coverage_top    signoff run signoff/ipoib_bridge.toml -j 2 --only coverage --out "$out/coverage_ipoib_bridge"
+}
 
-# --------------------------------------------------------------------------
-# Early sign-off of every level
-# --------------------------------------------------------------------------
+# Own unit tests, the flow through global placement, its checks, the
+# partition's early sign-off beside the views, then the top's synthesis and
+# early sign-off
+group_flow() {
+    local threads=4
+    step unit            make unit
+    step flow_place      make ci-flow FLOW_THREADS="$threads"
+    step early_eth_port  signoff run signoff/eth_port.toml -j 1 --early build/eth_port/5_stitch.odb --out "$out/early_eth_port" &
+    local early=$!
+    step partition_views make eth_port-views FLOW_THREADS="$threads"
+    step floorplan       make check-floorplan
+    step floorplan_fault make check-floorplan-fault
+    step scan_fault      make check-scan-fault
+    step scan_shift      make scan-shift-eth_port FLOW_THREADS="$threads"
+    step scan_shift_bad  make scan-shift-fault FLOW_THREADS="$threads"
+    step top_synth       make ipoib_bridge-synth FLOW_THREADS="$threads"
+    wait "$early"
+    step early_top       signoff run signoff/ipoib_bridge.toml -j "$threads" -D partition_views=build/eth_port/views --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
+}
 
-step early_eth_port  signoff run signoff/eth_port.toml -j "$THREADS" --early build/eth_port/5_stitch.odb --out "$out/early_eth_port"
-step top_synth       make ipoib_bridge-synth FLOW_THREADS="$THREADS"
-step early_top       signoff run signoff/ipoib_bridge.toml -j "$THREADS" -D partition_views=build/eth_port/views --early build/ipoib_bridge/1_synth.v --out "$out/early_ipoib_bridge"
+group_port         >"$out/group_port.txt" 2>&1 &
+group_top          >"$out/group_top.txt" 2>&1 &
+group_top_coverage >"$out/group_top_coverage.txt" 2>&1 &
+group_flow         >"$out/group_flow.txt" 2>&1 &
+wait
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+for group in port top top_coverage flow; do
+    cat "$out/group_$group.txt"
 done
+
+# --------------------------------------------------------------------------
+# Summary: a step without a verdict did not run and counts as failed
+# --------------------------------------------------------------------------
+
+passed=0
+failed=0
+echo
+for name in "${STEPS[@]}"; do
+    verdict=$(cut -d' ' -f1 "$out/$name.verdict" 2>/dev/null || echo "no verdict")
+    if [ "$verdict" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "failed: $name ($verdict)"
+    fi
+done
+echo "wall time $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -113,15 +113,27 @@ module ipoib_bridge_tb;
     end
   end
 
+  // Power-on: every reset pin leaves its unknown start through 1 and falls
+  // 1 ps later, before any clock edge. A four-state simulator sees X to 0 as
+  // the asserting edge of an asynchronous reset; a two-state one that starts
+  // the pin at a random 0 would see no edge, and the design's registers would
+  // keep their random start until the first clock edge.
   initial begin
+    core_rst_n = 1'b1;
+    presetn    = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rx_rst_n[port] = 1'b1;
+      tx_rst_n[port] = 1'b1;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    #0.001;
     core_rst_n = 1'b0;
     presetn    = 1'b0;
     for (int port = 0; port < 4; port++) begin
       rx_rst_n[port] = 1'b0;
       tx_rst_n[port] = 1'b0;
     end
-    scan_en = 1'b0;
-    scan_in = '0;
   end
 
   // ===========================================================================

@@ -291,4 +291,7 @@ close $table
 
 puts [format "scan stitch: %d chains, %.1f um of chain wire by Manhattan distance" $chain_count $total_wire]
 
+# The scan port buffers join the supply nets like every other cell
+global_connect
+
 write_db $::env(BUILD)/5_stitch.odb
