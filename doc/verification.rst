@@ -59,8 +59,12 @@ from the seed, so every lane meets the core clock at its own offset. Receive
 data changes on the falling edge of its lane clock, half a period from the
 capture edge.
 
-Every reset is asserted at time zero and released after 53 ns or more, in
-a random order over a few nanoseconds. The runs then send two frames on
+Every reset pin starts high and falls 1 ps later, before any clock edge, and
+is released after 53 ns or more, in a random order over a few nanoseconds.
+The falling edge is what a four-state simulator sees as X goes to 0. A
+two-state simulator that starts a pin at a random 0 would see no asserting
+edge, and the reset synchronizers would hold a random released output until
+their first clock edge. The runs then send two frames on
 each port, which the deskew stage may take to align because the lanes
 leave reset on their own clocks (section 2.4).
 

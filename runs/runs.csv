@@ -19,3 +19,4 @@ ipoib_bridge_cts_2,ipoib_bridge,bb13f6b5fba8,cts,-0.696,-416.8,,,,,,stopped in h
 eth_port_route_1,eth_port,bd9d8cb457ef,final,-0.003,,-0.079,,0,,,first routed partition (older clock-tree script); signoff FAIL on a cell and net name clash among others; see eth_port_route_1.rst
 eth_port_route_2,eth_port,bd9d8cb457ef,final,0.002,,-0.020,,0,5856,,routed from the stitch stage with the fixed scripts; signoff 20 passed, failed gatesim structure crossings slack electrical exceptions; slack figures are sign-off's
 ipoib_bridge_place_4,ipoib_bridge,b0e34b11dab5,detail_place,-0.068,-19.458,0.013,,,,127429,RTL of 6fea75d with the two-part TCP decode; routed partition views of eth_port_route_1; 810 failing core_clk endpoints; ideal clocks
+ipoib_bridge_place_5,ipoib_bridge,3006b1950a8a,detail_place,-0.038,-0.057,0.013,,,,123153,registered selects in egress_align egress_issue seg_port_out seg_header; 12 failing core_clk endpoints; ideal clocks; partition views as placement 4

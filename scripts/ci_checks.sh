@@ -59,12 +59,15 @@ group_top_coverage() {
     step coverage_top    signoff run signoff/ipoib_bridge.toml -j 2 --only coverage --out "$out/coverage_ipoib_bridge"
 }
 
-# Own unit tests, the flow through global placement, its checks, the
-# partition's early sign-off beside the views, then the top's synthesis and
-# early sign-off
+# Own unit tests, compiled one after another
+group_unit() {
+    step unit            make unit
+}
+
+# The flow through global placement, its checks, the partition's early
+# sign-off beside the views, then the top's synthesis and early sign-off
 group_flow() {
     local threads=4
-    step unit            make unit
     step flow_place      make ci-flow FLOW_THREADS="$threads"
     step early_eth_port  signoff run signoff/eth_port.toml -j 1 --early build/eth_port/5_stitch.odb --out "$out/early_eth_port" &
     local early=$!
@@ -82,10 +85,11 @@ group_flow() {
 group_port         >"$out/group_port.txt" 2>&1 &
 group_top          >"$out/group_top.txt" 2>&1 &
 group_top_coverage >"$out/group_top_coverage.txt" 2>&1 &
+group_unit         >"$out/group_unit.txt" 2>&1 &
 group_flow         >"$out/group_flow.txt" 2>&1 &
 wait
 
-for group in port top top_coverage flow; do
+for group in port top top_coverage unit flow; do
     cat "$out/group_$group.txt"
 done
 

@@ -35,22 +35,30 @@ module egress_align (
   // ===========================================================================
 
   // Stage 1 holds the chunk while the banks sample their pin registers.
-  // Stage 2 meets the read data and keeps the bank selects one-hot.
-  logic        stage1_valid;
-  chunk_t      stage1;
-  logic        stage2_valid;
-  logic [23:0] stage2;
-  logic [3:0]  even_select;
-  logic [3:0]  odd_select;
-  logic [11:0] rotate_select;
+  // Stage 2 meets the read data and keeps the bank selects one-hot. Stage 3
+  // registers the selected word pair, because the eight banks span the
+  // floorplan and their read data cannot also cross the rotation in one cycle.
+  logic         stage1_valid;
+  chunk_t       stage1;
+  logic         stage2_valid;
+  logic [23:0]  stage2;
+  logic [3:0]   even_select;
+  logic [3:0]   odd_select;
+  logic [11:0]  stage2_rotate;
+  logic         stage3_valid;
+  logic [23:0]  stage3;
+  logic [511:0] stage3_pair;
+  logic [11:0]  rotate_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
       stage1_valid <= issue_valid;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
@@ -65,10 +73,12 @@ module egress_align (
       odd_select[k]  <= stage1.bank[2:1] == k[1:0];
     end
     for (int v = 0; v < 4; v++) begin
-      rotate_select[v]   <= stage1.rotate[1:0] == v[1:0];
-      rotate_select[4+v] <= stage1.rotate[3:2] == v[1:0];
-      rotate_select[8+v] <= {stage1.rotate[5] ^ stage1.bank[0], stage1.rotate[4]} == v[1:0];
+      stage2_rotate[v]   <= stage1.rotate[1:0] == v[1:0];
+      stage2_rotate[4+v] <= stage1.rotate[3:2] == v[1:0];
+      stage2_rotate[8+v] <= {stage1.rotate[5] ^ stage1.bank[0], stage1.rotate[4]} == v[1:0];
     end
+    stage3        <= stage2;
+    rotate_select <= stage2_rotate;
   end
 
   // ===========================================================================
@@ -85,6 +95,12 @@ module egress_align (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      stage3_pair <= pair_data;
+    end
+  end
+
   // ===========================================================================
   // Rotation
   // ===========================================================================
@@ -95,7 +111,7 @@ module egress_align (
   logic [511:0] shift_data [4];
 
   always_comb begin
-    shift_data[0] = pair_data;
+    shift_data[0] = stage3_pair;
     for (int s = 0; s < 3; s++) begin
       shift_data[s+1] = '0;
       for (int v = 0; v < 4; v++) begin
@@ -106,8 +122,8 @@ module egress_align (
     end
   end
 
-  assign chunk_valid = stage2_valid;
+  assign chunk_valid = stage3_valid;
   assign chunk_data  = shift_data[3];
-  assign chunk_info  = stage2;
+  assign chunk_info  = stage3;
 
 endmodule

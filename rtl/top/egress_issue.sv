@@ -25,7 +25,7 @@ module egress_issue (
   output logic [9:0]  free_page
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;
+  localparam logic [2:0] CREDITS = 3'd5;
 
   typedef struct packed {
     logic [4:0] first_page;
@@ -146,6 +146,8 @@ module egress_issue (
   // One credit for each entry of the output chunk queue. A credit is taken
   // by a grant and returned when the chunk leaves the queue.
   logic [2:0] credits;
+  logic [2:0] credits_granted;
+  logic       request_valid_next;
 
   // The two banks of the pair, decoded as the request is loaded
   logic [7:0] formed_banks;
@@ -157,7 +159,6 @@ module egress_issue (
     end
   end
 
-  assign read_request = request.valid & (credits != 3'd0);
   assign read_banks   = request_banks;
   assign read_addr    = request.addr;
 
@@ -165,6 +166,12 @@ module egress_issue (
   assign frame_done   = frame_valid & request_load & end_of_frame;
   assign frame_load   = (!frame_valid | frame_done) & plan_valid;
   assign plan_pop     = frame_load;
+
+  // The request to the arbiter is registered from the next request and credit
+  // count, which keeps the credit counter out of the bank grant path. A
+  // returned credit joins last, because it arrives late from m_axis_tready.
+  assign credits_granted    = credits - {2'd0, read_grant};
+  assign request_valid_next = request_load ? formed.valid : request.valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,6 +182,7 @@ module egress_issue (
       pair          <= 6'd0;
       fill          <= 6'd0;
       credits       <= CREDITS;
+      read_request  <= 1'b0;
     end else begin
       if (request_load) begin
         request       <= formed;
@@ -194,7 +202,8 @@ module egress_issue (
         frame_valid <= 1'b0;
       end
 
-      credits <= credits - {2'd0, read_grant} + {2'd0, credit_return};
+      credits      <= credits_granted + {2'd0, credit_return};
+      read_request <= request_valid_next & (credit_return | (credits_granted != 3'd0));
     end
   end
 
@@ -222,6 +231,8 @@ module egress_issue (
       else $error("egress_issue: credit count out of range");
     assert (!(read_grant & !read_request))
       else $error("egress_issue: grant without a request");
+    assert (read_request == (request.valid & (credits != 3'd0)))
+      else $error("egress_issue: registered request differs from its credit count");
   end
 
 endmodule

@@ -48,19 +48,19 @@ module egress_output (
   // Chunk queue
   // ===========================================================================
 
-  // Four entries cover the credit loop from a read grant to the chunk leaving
+  // Five entries cover the credit loop from a read grant to the chunk leaving
   // the queue, so the reader can move one chunk per cycle.
-  logic [511:0] queue_data [4];
-  info_t        queue_info [4];
-  logic [3:0]   write_slot;
-  logic [3:0]   read_slot;
+  logic [511:0] queue_data [5];
+  info_t        queue_info [5];
+  logic [4:0]   write_slot;
+  logic [4:0]   read_slot;
   logic [2:0]   count;
   logic         pop;
   logic [511:0] head_data;
   info_t        head;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < 5; e++) begin
       if (chunk_valid & write_slot[e]) begin
         queue_data[e] <= chunk_data;
         queue_info[e] <= chunk_info;
@@ -70,15 +70,15 @@ module egress_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 4'b0001;
-      read_slot  <= 4'b0001;
+      write_slot <= 5'b00001;
+      read_slot  <= 5'b00001;
       count      <= 3'd0;
     end else begin
       if (chunk_valid) begin
-        write_slot <= {write_slot[2:0], write_slot[3]};
+        write_slot <= {write_slot[3:0], write_slot[4]};
       end
       if (pop) begin
-        read_slot <= {read_slot[2:0], read_slot[3]};
+        read_slot <= {read_slot[3:0], read_slot[4]};
       end
       count <= count + {2'd0, chunk_valid} - {2'd0, pop};
     end
@@ -87,7 +87,7 @@ module egress_output (
   always_comb begin
     head_data = '0;
     head      = '0;
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < 5; e++) begin
       head_data = head_data | ({512{read_slot[e]}} & queue_data[e]);
       head      = head | ({$bits(info_t){read_slot[e]}} & queue_info[e]);
     end
@@ -261,7 +261,7 @@ module egress_output (
   end
 
   always_ff @(posedge clk) if (rst_n) begin
-    assert (!(chunk_valid & (count == 3'd4)))
+    assert (!(chunk_valid & (count == 3'd5)))
       else $error("egress_output: chunk queue overflow");
     assert (!(patch_pop & !patch_ready))
       else $error("egress_output: header patched before its checksum");

@@ -143,6 +143,7 @@ module seg_header (
 
   former_state_t state;
   logic [1:0]    former_port;
+  logic [3:0]    former_select;
   logic [2:0]    former_beat;
   logic [1:0]    drain_count;
   logic [1:0]    last_port;
@@ -198,7 +199,15 @@ module seg_header (
   logic [5:0]        port_ip_length;
   logic [6:0]        tcp_start;
 
-  assign former_image       = image[former_port];
+  // The image select is a one-hot copy of the former port, because the
+  // decode of the encoded port in front of its 656 selects missed timing
+  always_comb begin
+    former_image = '0;
+    for (int port = 0; port < 4; port++) begin
+      former_image = former_image | ({$bits(former_image){former_select[port]}} & image[port]);
+    end
+  end
+
   assign selected           = image_beat(former_image, former_beat);
   assign port_header_length = field_header_length[former_port];
   assign port_ip_length     = field_ip_length[former_port];
@@ -418,22 +427,25 @@ module seg_header (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state       <= FORMER_IDLE;
-      former_port <= '0;
-      former_beat <= '0;
-      drain_count <= '0;
-      last_port   <= 2'd3;
+      state         <= FORMER_IDLE;
+      former_port   <= '0;
+      former_select <= 4'b0001;
+      former_beat   <= '0;
+      drain_count   <= '0;
+      last_port     <= 2'd3;
     end else begin
       case (state)
         FORMER_IDLE: begin
           former_beat <= '0;
           if (emit_found) begin
-            former_port <= emit_port;
-            last_port   <= emit_port;
-            state       <= FORMER_EMIT;
+            former_port   <= emit_port;
+            former_select <= 4'(1) << emit_port;
+            last_port     <= emit_port;
+            state         <= FORMER_EMIT;
           end else if (prepare_found) begin
-            former_port <= prepare_port;
-            last_port   <= prepare_port;
+            former_port   <= prepare_port;
+            former_select <= 4'(1) << prepare_port;
+            last_port     <= prepare_port;
             if (field_tcp[prepare_port] & ~base_valid[prepare_port]) begin
               state <= FORMER_BASE;
             end else begin
@@ -594,6 +606,11 @@ module seg_header (
         end
       end
     end
+  end
+
+  always_ff @(posedge core_clk) if (core_rst_n) begin
+    assert (former_select == 4'(1) << former_port)
+      else $error("seg_header: one-hot former port differs from the encoded one");
   end
 
 endmodule

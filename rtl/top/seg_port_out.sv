@@ -70,7 +70,6 @@ module seg_port_out (
   // so the rotator moves bytes by 0 to 15 places only. An operation fills the current window and carries its
   // remaining bytes into the other buffer, which must then be free.
   logic [1:0][511:0] buffer_data;
-  logic [511:0]      send_data;
   logic [1:0][1:0]   buffer_state;
   logic [1:0][5:0]   buffer_window;
   logic [1:0][1:0]   buffer_quarter;
@@ -158,7 +157,6 @@ module seg_port_out (
   assign source_low    = draining ? drain_low : buffer_low[send];
   assign source_high   = draining ? drain_high : buffer_high[send];
   assign source_last   = draining ? drain_last : buffer_last[send];
-  assign send_data     = buffer_data[source_buffer];
 
   assign quarter_now   = fresh ? source_low[5:4] : quarter;
   assign quarter_start = {1'b0, quarter_now, 4'd0};
@@ -180,6 +178,93 @@ module seg_port_out (
   assign carry_quarter = drain_quarter;
   assign write_space  = (buffer_state[fill] != BUFFER_FULL) & ~(draining & (drain_buffer == fill))
                       & (buffer_state[carry_buffer] == BUFFER_FREE);
+
+  // ===========================================================================
+  // Payload select
+  // ===========================================================================
+
+  // The fields that steer the payload select are updated here, and the
+  // select is registered one-hot from their next values. Decoding it from
+  // the current state in the same cycle as the 128-bit select missed timing.
+  logic [1:0][5:0] buffer_low_next;
+  logic [1:0][1:0] buffer_quarter_next;
+  logic            send_next;
+  logic            draining_next;
+  logic            drain_buffer_next;
+  logic [5:0]      drain_low_next;
+  logic [1:0]      drain_quarter_next;
+  logic            fresh_next;
+  logic [1:0]      quarter_next;
+  logic            source_buffer_next;
+  logic [5:0]      source_low_next;
+  logic [1:0]      source_quarter_next;
+  logic [1:0]      quarter_now_next;
+  logic [1:0]      stored_quarter_next;
+  logic [7:0]      payload_select;
+  logic [127:0]    payload_data;
+
+  always_comb begin
+    buffer_low_next     = buffer_low;
+    buffer_quarter_next = buffer_quarter;
+    send_next           = send;
+    draining_next       = draining;
+    drain_buffer_next   = drain_buffer;
+    drain_low_next      = drain_low;
+    drain_quarter_next  = drain_quarter;
+    fresh_next          = fresh;
+    quarter_next        = quarter;
+
+    if (take) begin
+      send_next          = ~send;
+      drain_buffer_next  = send;
+      drain_low_next     = buffer_low[send];
+      drain_quarter_next = buffer_quarter[send];
+      draining_next      = ~window_done;
+    end else if (window_done) begin
+      draining_next = 1'b0;
+    end
+
+    if (window_done) begin
+      fresh_next = 1'b1;
+    end else if (send_payload) begin
+      quarter_next = quarter_now + 2'd1;
+      fresh_next   = 1'b0;
+    end
+
+    if (write_any) begin
+      if (buffer_state[fill] == BUFFER_FREE) begin
+        buffer_quarter_next[fill] = write_quarter;
+        buffer_low_next[fill]     = write_offset;
+      end
+      if (write_cross) begin
+        buffer_quarter_next[carry_buffer] = write_quarter;
+        buffer_low_next[carry_buffer]     = '0;
+      end
+    end
+  end
+
+  assign source_buffer_next  = draining_next ? drain_buffer_next : send_next;
+  assign source_low_next     = draining_next ? drain_low_next : buffer_low_next[send_next];
+  assign source_quarter_next = draining_next ? drain_quarter_next : buffer_quarter_next[send_next];
+  assign quarter_now_next    = fresh_next ? source_low_next[5:4] : quarter_next;
+  assign stored_quarter_next = quarter_now_next - source_quarter_next;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      payload_select <= 8'b0000_0001;
+    end else begin
+      for (int line = 0; line < 8; line++) begin
+        payload_select[line] <= ({source_buffer_next, stored_quarter_next} == 3'(line));
+      end
+    end
+  end
+
+  always_comb begin
+    payload_data = '0;
+    for (int line = 0; line < 8; line++) begin
+      payload_data = payload_data | ({128{payload_select[line]}} & buffer_data[line / 4][128*(line % 4) +: 128]);
+    end
+  end
 
   always_comb begin
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
@@ -271,43 +356,38 @@ module seg_port_out (
       queue_summed  <= '0;
       sum_pointer   <= 1'b0;
     end else begin
+      buffer_low     <= buffer_low_next;
+      buffer_quarter <= buffer_quarter_next;
+      send           <= send_next;
+      draining       <= draining_next;
+      drain_buffer   <= drain_buffer_next;
+      drain_low      <= drain_low_next;
+      drain_quarter  <= drain_quarter_next;
+      fresh          <= fresh_next;
+      quarter        <= quarter_next;
+
       // A taken buffer is free at once, and a write into it the same cycle
       // is ordered after this
       if (take) begin
         buffer_state[send] <= BUFFER_FREE;
-        send               <= ~send;
-        drain_buffer       <= send;
         drain_window       <= buffer_window[send];
-        drain_quarter      <= buffer_quarter[send];
-        drain_low          <= buffer_low[send];
         drain_high         <= buffer_high[send];
         drain_last         <= buffer_last[send];
-        draining           <= ~window_done;
-      end else if (window_done) begin
-        draining <= 1'b0;
       end
 
       if (window_done) begin
-        fresh       <= 1'b1;
         header_mode <= source_last;
-      end else if (send_payload) begin
-        quarter <= quarter_now + 2'd1;
-        fresh   <= 1'b0;
       end
 
       if (write_any) begin
         if (buffer_state[fill] == BUFFER_FREE) begin
-          buffer_window[fill]  <= write_window;
-          buffer_quarter[fill] <= write_quarter;
-          buffer_low[fill]    <= write_offset;
+          buffer_window[fill] <= write_window;
         end
         buffer_high[fill]  <= write_cross ? 7'd64 : write_end;
         buffer_state[fill] <= ((write_end >= 7'd64) | write_close) ? BUFFER_FULL : BUFFER_FILL;
         buffer_last[fill]  <= write_close & ~write_cross;
         if (write_cross) begin
-          buffer_window[carry_buffer]  <= write_window + 6'd1;
-          buffer_quarter[carry_buffer] <= write_quarter;
-          buffer_low[carry_buffer]    <= '0;
+          buffer_window[carry_buffer] <= write_window + 6'd1;
           buffer_high[carry_buffer]   <= write_end - 7'd64;
           buffer_state[carry_buffer]  <= write_close ? BUFFER_FULL : BUFFER_FILL;
           buffer_last[carry_buffer]   <= write_close;
@@ -357,17 +437,26 @@ module seg_port_out (
     end
   end
 
+  // A payload beat is sent only outside header mode and a header beat only
+  // in it, so the registered mode selects the data instead of send_payload.
   always_ff @(posedge core_clk) begin
-    if (send_payload) begin
-      txs_data  <= send_data[128*stored_quarter +: 128];
-      txs_keep  <= payload_keep;
-      txs_index <= {source_window, quarter_now};
-    end else if (header_taken) begin
-      txs_data  <= header_data;
-      txs_keep  <= header_keep;
-      txs_index <= {5'd0, header_beat};
-      txs_len   <= header_frame_length;
+    if (send_payload | header_taken) begin
+      if (header_mode) begin
+        txs_data  <= header_data;
+        txs_keep  <= header_keep;
+        txs_index <= {5'd0, header_beat};
+        txs_len   <= header_frame_length;
+      end else begin
+        txs_data  <= payload_data;
+        txs_keep  <= payload_keep;
+        txs_index <= {source_window, quarter_now};
+      end
     end
+  end
+
+  always_ff @(posedge core_clk) if (core_rst_n) begin
+    assert (payload_select == 8'(1) << {source_buffer, stored_quarter})
+      else $error("seg_port_out: registered payload select differs from the sequencer");
   end
 
   always_ff @(posedge core_clk) begin
