@@ -52,16 +52,18 @@ define backend_stages
 $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
+$(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),grt_report,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final_report,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 
-.PHONY: $(1)-cts $(1)-route-global $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route-global $(1)-route $(1)-eco $(1)-final
 $(1)-cts:          $(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_BUILD)/$(1)/7_cts_fast.rpt
 $(1)-route-global: $(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_BUILD)/$(1)/8_grt_fast.rpt
 $(1)-route:        $(FLOW_BUILD)/$(1)/9_route.odb
+$(1)-eco:          $(FLOW_BUILD)/$(1)/9_eco.odb
 $(1)-final:        $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final_fast.rpt
 
 $(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
@@ -74,6 +76,17 @@ $(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
 $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/.route.inputs
 	$$(STAGE_ENV_$(1)) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_detail.tcl \
 	  > $(FLOW_BUILD)/$(1)/route_detail.log 2>&1
+
+# Hold endpoints at the fast corner, then the edits at the slow one with
+# the changed nets routed again, each corner in a session of its own. The
+# final stage does not take this database yet: the detailed router, started
+# on the routed database with only the changed nets guided, kept about 1,100
+# violations through three passes.
+$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
+	$$(STAGE_ENV_$(1)) ECO_PHASE=hold CORNER=fast $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
+	  > $(FLOW_BUILD)/$(1)/eco_hold.log 2>&1
+	$$(STAGE_ENV_$(1)) ECO_PHASE=apply CORNER=slow THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
+	  > $(FLOW_BUILD)/$(1)/eco_apply.log 2>&1
 
 # Forwarded clock trim at the slow corner, then fill, database, netlists,
 # DEF and parasitics, then the GDS from the final DEF

@@ -1,0 +1,242 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Engineering change on the routed database: hold and slew
+# ---------------------------------------------------------------------------
+#
+# Two sessions, one corner each, since a session with both corners loaded
+# mixes their clock latencies on generated clocks:
+#   ECO_PHASE=hold  CORNER=fast  extracts the wires, finds the endpoints
+#                                whose hold slack lies under the target and
+#                                writes them to 9_eco_hold.txt
+#   ECO_PHASE=apply CORNER=slow  keeps those whose setup slack can give the
+#                                delay, splits every net over the slew
+#                                target, and routes the changed nets again
+#
+# The targets lie inside sign-off's limits, since this session's extraction
+# differs a little from sign-off's.
+
+set build   $::env(BUILD)
+set phase   $::env(ECO_PHASE)
+
+read_db $build/9_route.odb
+source $::env(SCRIPTS)/kit.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Hold slack wanted at the fast corner, setup slack that a hold buffer may
+# take at the slow one, and the slew held at the slow one (ps)
+set hold_target  3.0
+set setup_spare  40.0
+set slew_target  300.0
+
+# Extraction drops the router's patches, so only the first session
+# extracts, and the session that routes again reads its SPEF
+if {$phase eq "hold"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/9_eco_extracted.spef
+}
+read_spef $build/9_eco_extracted.spef
+
+set block [ord::get_db_block]
+
+# ===========================================================================
+# Hold: endpoints under the target at the fast corner
+# ===========================================================================
+
+if {$phase eq "hold"} {
+  set file [open $build/9_eco_hold.txt w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin   [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    puts $file [list $pin $slack]
+    puts [format "eco: hold %.1f ps at %s" $slack $pin]
+    incr count
+  }
+  close $file
+  puts "eco: $count endpoints under $hold_target ps of hold slack at the fast corner"
+  exit
+}
+
+if {$phase ne "apply"} { error "eco: unknown ECO_PHASE $phase" }
+
+# ===========================================================================
+# Apply: choose the edits at the slow corner
+# ===========================================================================
+
+proc pin_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Worst setup slack through an endpoint pin
+proc setup_slack {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set hold_buffer [get_lib_cells HB1xp67_ASAP7_75t_R]
+set edits {}
+set touched {}
+
+set stream [open $build/9_eco_hold.txt]
+set hold_list [split [string trim [read $stream]] \n]
+close $stream
+foreach line $hold_list {
+  if {$line eq ""} continue
+  lassign $line pin slack
+  set spare [setup_slack $pin]
+  if {$spare < $setup_spare} {
+    puts [format "eco: hold at %s left, only %.1f ps of setup slack" $pin $spare]
+    continue
+  }
+  lappend edits [list hold $pin]
+}
+
+# Nets over the slew target, by their load pins
+set_max_transition $slew_target [current_design]
+sta::redirect_file_begin $build/9_eco_slew.rpt
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slow_nets {}
+set stream [open $build/9_eco_slew.rpt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lappend slow_nets [[$iterm getNet] getName]
+  }
+}
+close $stream
+file delete $build/9_eco_slew.rpt
+foreach name [lsort -unique $slow_nets] {
+  lappend edits [list slew $name]
+}
+puts "eco: [llength $edits] edits: [join [lmap edit $edits {lindex $edit 0}] { }]"
+
+# ===========================================================================
+# Apply: edits, placement and routing of the changed nets
+# ===========================================================================
+
+set top_layer $::env(ROUTING_TOP)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+global_route -start_incremental
+
+# Cells that were there keep their places
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+set index 0
+foreach edit $edits {
+  lassign $edit kind name
+  incr index
+  if {$kind eq "hold"} {
+    # A hold buffer in front of the endpoint's data pin
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net   [$iterm getNet]
+    lassign [pin_xy $iterm] x y
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched [$net getName] eco_hold_net_$index
+    puts "eco: hold buffer eco_hold_$index before $name"
+  } else {
+    # The half of the loads away from the driver gets a buffer of the
+    # driver's own cell at its centre
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      puts "eco: slew on $name left, no driver or a single load"
+      continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set xs [lmap iterm $loads {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_xy $iterm] 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set from [expr {$axis == 0 ? $dx : $dy}]
+    set keyed [lsort -real -index 0 [lmap iterm $loads {
+      list [expr {abs([lindex [pin_xy $iterm] $axis] - $from)}] $iterm
+    }]]
+    set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+      lassign [pin_xy $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    set master [[$driver getInst] getMaster]
+    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell [get_lib_cells [$master getName]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend touched $name eco_slew_net_$index
+    puts "eco: slew buffer eco_slew_$index ([$master getName]) takes [llength $far] of [llength $loads] loads of $name"
+  }
+}
+
+detailed_placement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# The changed nets lose their wires and are routed again
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+global_connect
+
+# The detailed router routes every net that has guides, so only the changed
+# nets keep theirs, and every other net keeps its wires as they are
+set changed [lsort -unique $touched]
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getName] in $changed} continue
+  if {[llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "eco: [llength $changed] nets routed again, $kept nets keep their wires"
+
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed routing"
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+if {$violations > 0} {
+  error "eco: $violations routing violations"
+}
+
+# Slack after the change, on estimated wires for the changed nets
+report_worst_slack -max -digits 1
+report_check_types -max_slew -violators -digits 1
+
+set file [open $build/9_eco.txt w]
+foreach edit $edits { puts $file $edit }
+close $file
+write_db $build/9_eco.odb
+file delete $build/9_eco_extracted.spef
