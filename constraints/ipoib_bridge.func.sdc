@@ -95,7 +95,11 @@ foreach port $ports {
 # Each bit changes within 50 ps of the falling edge of its lane's forwarded
 # clock. Data and clock leave on the same tx_clk edge and the PCS samples each
 # word with the clock that travels beside it, so setup and hold are both
-# checked on that one edge rather than on the following one.
+# checked on that one edge rather than on the following one. The testbench's
+# lane monitor (tb/tx_lane_monitor.sv) samples every word on the rising
+# forwarded clock, fails if tx_clk is not low there, and compares the word
+# with the expected one, which holds only for data and clock launched on the
+# same edge.
 foreach port $ports {
   foreach lane $lanes {
     set_output_delay -clock p${port}_tx_fclk_$lane -clock_fall -min  50 [get_ports p${port}_tx_data_$lane*]
