@@ -41,3 +41,44 @@ gatesim      random start, seed 3: an egress assertion fires        RTL cause un
 ===========  ====================================================  =====================================
 
 Not run on this database: the project's flat timing and scan shift simulation at the final stage.
+
+Final stage 2 and sign-off run 2
+--------------------------------
+
+The final stage was run again on the same ``9_route.odb`` with the slew trim of
+``match_forwarded.tcl``, which gives each driver of a net over 300 ps the SL flavour of its own
+cell:
+
+::
+
+   match: 53 load pins over the slew limit, 1 drivers swapped, 31 over after
+
+The one driver swapped is ``place1382`` (BUFx10), whose 85 loads (42 NAND2x1 and 43 OA211x2 in
+an area of about 18 x 12 um, 79 fF with the wire) still read 329 ps at SS against 320. A net of
+that load needs a second driver, which no flavour swap gives.
+
+Sign-off was run again on commit 2cbd041 after the testbench's power-on reset edge, the
+crossing entries, the constant output entry and the shift budgets had landed. It passed 25
+checks, gatesim among them (22 of 22 items from three random starts and all ones), structure,
+crossings and exceptions. Open, as listed in ``signoff/pending``: slack (hold -0.28 ps at FF on
+``u_rx_path.u_parser.u_framer.beat_data[21]``) and electrical (the net above).
+
+ECO attempt
+-----------
+
+``make eth_port-eco`` (``flow/scripts/eco.tcl``) found 27 endpoints under 3 ps of hold at FF on
+extracted wires, kept them all at SS (40 ps of setup to spare), and split the slow net:
+
+::
+
+   eco: 28 edits: hold ... hold slew
+   eco: slew buffer eco_slew_28 (BUFx10_ASAP7_75t_L) takes 43 of 85 loads of net1382
+   eco: 56 nets routed again, 36457 nets keep their wires
+
+The first try routed every net again, since the incremental global route gives every net
+guides, and stopped in the router (segmentation fault after ``checkConnectivity break, net
+rx_fclk_2``). With the guides of unchanged nets cleared, a session that had extracted first
+began with 383,326 violations, because extraction drops the router's patches. With extraction
+left to the first session, the router kept 1,146, 1,088 and 1,087 violations through its first
+three passes of about 25 minutes each, and was stopped. Where those violations lie was not read
+(the router writes its report at the end). The final stage still takes ``9_route.odb``.

@@ -20,3 +20,5 @@ eth_port_route_1,eth_port,bd9d8cb457ef,final,-0.003,,-0.079,,0,,,first routed pa
 eth_port_route_2,eth_port,bd9d8cb457ef,final,0.002,,-0.020,,0,5856,,routed from the stitch stage with the fixed scripts; signoff 20 passed, failed gatesim structure crossings slack electrical exceptions; slack figures are sign-off's
 ipoib_bridge_place_4,ipoib_bridge,b0e34b11dab5,detail_place,-0.068,-19.458,0.013,,,,127429,RTL of 6fea75d with the two-part TCP decode; routed partition views of eth_port_route_1; 810 failing core_clk endpoints; ideal clocks
 ipoib_bridge_place_5,ipoib_bridge,3006b1950a8a,detail_place,-0.038,-0.057,0.013,,,,123153,registered selects in egress_align egress_issue seg_port_out seg_header; 12 failing core_clk endpoints; ideal clocks; partition views as placement 4
+ipoib_bridge_cts_3,ipoib_bridge,b0e34b11dab5,cts,-0.694,-542.4,-0.097,,,,,tree on placement 4 read apart; original script 716 ps insertion and 188 ps spread; slack figures are the window-balance trial's before repair (746 ps insertion); trials not kept
+eth_port_route_2_final_2,eth_port,bd9d8cb457ef,final,0.002,,-0.0003,,0,5856,,final stage again with the slew trim (one driver to SL); SIGNOFF OPEN with 25 passed on 2cbd041 (recorded), open slack (hold -0.28 ps FF) and electrical (329 ps slew on one net)

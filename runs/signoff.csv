@@ -4,12 +4,12 @@ eth_port,cell_area_um2,5855.91
 eth_port,core_area_um2,12397.4
 eth_port,die_area_um2,13436.9
 eth_port,excepted_endpoints,1270
-eth_port,exceptions,20
-eth_port,hold_slack_ns,-0.019671
+eth_port,exceptions,17
+eth_port,hold_slack_ns,-0.000281
 eth_port,max_delays_ns,1
 eth_port,multicycles,-1
 eth_port,period_ns,1
-eth_port,power_mw,26.8395
+eth_port,power_mw,26.84
 eth_port,setup_slack_ns,0.001531
 eth_port,synth_cells,29161
 eth_port,timed_endpoints,34790

@@ -10,19 +10,25 @@ times under the top, which holds segmentation, coalescing, bank arbitration and
 the APB registers, with 17 SRAM macros in all.
 
 <img src="doc/images/eth_port_place.png" width="160" alt="eth_port placement">
+<img src="doc/images/eth_port_route.png" width="160" alt="eth_port routed, M5 and M6">
 
-*The placed partition (run `eth_port_place_3`): receive path orange, transmit
-path green, buffers blue, staging bank grey.*
+*Left, the placed partition (run `eth_port_place_3`): receive path orange,
+transmit path green, buffers blue, staging bank grey. Right, the routed
+partition (run `eth_port_route_2`): M5 and M6 wires and power straps, drawn
+from `final.gds` by `scripts/gds_picture.py`.*
 
-The design is **not signed off**. The partition is routed to GDS and its
-second full `signoff` run passed 20 checks (run `eth_port_route_2`); its
-remaining misses are a 0.28 ps hold at FF, one slew-limited net, and a
-gate-simulation failure from a random start that traces to the top's egress
-RTL. The top is placed (run `ipoib_bridge_place_3`, -54 ps of core_clk slack
-with ideal clocks); its clock tree is not yet built to target (run
-`ipoib_bridge_cts_2`: 654 ps insertion against 595, stopped in hold repair),
-so the top has no GDS. Open items stand in `signoff/pending`. The RTL is not
-frozen.
+The design is **not signed off**. The partition is routed to GDS, and its
+sign-off run on the current sources (`eth_port_route_2`, final stage 2)
+leaves two misses, both listed in `signoff/pending`: a hold of -0.28 ps at
+FF on one core_clk endpoint and one 85-load net at 329 ps of slew against
+320. Gate simulation from random starts passes since the testbench gives each
+reset pin an asserting edge at power-on. An ECO stage (`make eth_port-eco`)
+places the hold and slew buffers, but its incremental detailed routing did
+not converge, so the final stage does not use it yet. The top is placed at
+-37.6 ps of core_clk slack (run `ipoib_bridge_place_5`, within 5% of the
+period); its clock tree misses its targets (insertion above 700 ps against
+595, spread about 190 ps against 100), so the top has no routing and no GDS.
+The RTL is not frozen.
 
 ## Targets and results
 
@@ -31,25 +37,27 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, a9c81ef (`eth_port_route_2`) | met |
-| Testbench runs | every run passes | 11 of 11 | `signoff` bench, a9c81ef | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | `signoff --only mutants`, 91ef647 | met (top at the bar exactly) |
-| Line and branch coverage | 90% each | top 99.63% and 99.33%, partition 99.47% and 99.30% | `signoff --only coverage`, 91ef647; in CI | met |
+| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, 72758f4 (top RTL of `ipoib_bridge_place_5`) | met |
+| Testbench runs | every run passes | 11 of 11 | `signoff` bench, 72758f4 | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | `signoff --only mutants`, 72758f4 | met (top at the bar exactly) |
+| Line and branch coverage | 90% each | top 99.64% and 99.35%, partition 99.47% and 99.30% | `signoff --only coverage`, 72758f4; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected | `make model`, 30b649e | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | 103,443 | `ipoib_bridge_synth_2` | open, listed |
-| Partition setup, SS and FF, routed | >= 0 | +1.5 ps worst (transmit window) | `eth_port_route_2` sign-off, a9c81ef | met |
-| Partition hold, routed | >= 0 | -0.28 ps at FF on one core_clk endpoint | `eth_port_route_2` sign-off | open |
+| Top size, own logic synthesized | at most 57,000 | 103,443 by the size check on the RTL of `ipoib_bridge_synth_2`; 112,371 cells with buffers in the synthesis of `ipoib_bridge_place_5` (size check not rerun) | `ipoib_bridge_synth_2`, `ipoib_bridge_place_5` | open, listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, open slack and electrical | `eth_port_route_2` final stage 2, `signoff run --record`, 2cbd041 | open |
+| Partition setup, SS and FF, routed | >= 0 | +1.5 ps worst (transmit window) | `eth_port_route_2` sign-off, 2cbd041 | met |
+| Partition hold, routed | >= 0 | -0.28 ps at FF on one core_clk endpoint | `eth_port_route_2` sign-off, 2cbd041 | open |
 | Transmit window slack per lane, SS | >= 0 | 3.7, 5.4, 6.7, 4.9 ps | `eth_port_route_2` match log | met |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.5 to 138.0 ps, 2.7 to 3.3 ps (SS) | `eth_port_route_2` corner report | met |
-| Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.84 mW | `eth_port_route_2` sign-off | met |
-| Partition slew | <= 320 ps | 337 ps on one 86-load net | `eth_port_route_2` sign-off | open (trim added, not yet run) |
-| Gate simulation from random starts | every run | fails from seed 3 (egress assertion) | `eth_port_route_2` sign-off | open |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -54 ps, 522 endpoints | `ipoib_bridge_place_3`, 938ca93 | open by 4 ps |
-| Top setup at SS, core_clk, placed, current RTL | within 5% of the period (-50 ps) | -68 ps, 810 endpoints | `ipoib_bridge_place_4`, 6fea75d RTL | open by 18 ps (paths not yet read) |
-| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 654 ps, 142 ps (estimate at the tree stage) | `ipoib_bridge_cts_2`, 91ef647 | open |
+| Transmit data-to-clock skew, hand-off table | within +-50 ps | -51.0 to +23.1 ps (SS), -28.7 to +18.5 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_route_2` | open on lane 0 at SS by 1.0 ps (the table takes early data against the late clock with OCV and no common-path credit; sign-off's window check passes; not reconciled in detail) |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.84 mW | `eth_port_route_2` sign-off, 2cbd041 | met |
+| Partition slew | <= 320 ps | 329 ps on one 85-load net after the flavour trim | `eth_port_route_2` sign-off, 2cbd041 | open (the ECO stage's split did not route clean) |
+| Gate simulation from random starts | every run | 22 of 22 | `eth_port_route_2` sign-off, 2cbd041 | met |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -37.6 ps, 12 endpoints | `ipoib_bridge_place_5`, 72758f4 RTL | met |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 716 ps, 188 ps (tree stage, placement 4) | `ipoib_bridge_cts_3` | open |
 | Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
+| Partition SLVT share | <= 28% | 12.0% of 35,776 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_route_2` | met |
 | Top routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
 
 ## Building and testing
@@ -59,7 +67,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI checks (calls `make ci`); ends with `N passed, N failed`; about 40 minutes before mutants joined, and mutants add about 33 minutes at both levels (not yet timed together) |
+| `.ci/run` | the CI checks (calls `make ci`) in five groups side by side; ends with `N passed, N failed`. Its 16 steps took 105 minutes on a machine loaded by other runs, in four groups with the unit tests (64 minutes) still inside the flow group; they now run in a group of their own |
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units |
 | `make bench` | the top-level testbench without `signoff` |
