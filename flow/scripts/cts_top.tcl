@@ -37,6 +37,14 @@ proc percentile {values fraction} {
   return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
 }
 
+# A tree buffer is a buffer of the tree builder or of this script that
+# drives a clock net
+proc tree_buffer {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[$inst getSourceType] eq "TIMING" && [string match BUF* [[$inst getMaster] getName]]
+                && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
 # Flop clock pins of the top itself, without partitions and SRAMs
 proc top_registers {clock} {
   set macros [concat eth_port $::sram_masters($::level)]
@@ -176,16 +184,101 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_count clock gates resized to ICGx4"
 
+# A gate of more than 32 flops, or whose flops span more than 40 um, is
+# split into copies on the same enable, each beside its own group of flops.
+# Under the builder's own tree the gates of 65 to 200 flops took up to
+# 252 ps from gate to flop, against about 65 ps for the small ones.
+set split_size     32
+set split_diameter [expr {40 * $dbu}]
+
+proc gate_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Halves along the longer side until every group is small and compact
+proc split_loads {loads size diameter} {
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 4 || ([llength $loads] <= $size && $width + $height <= $diameter)} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size $diameter] \
+                 [split_loads [lrange $loads $half end] $size $diameter]]
+}
+
+proc place_at_centre {inst loads} {
+  set x 0
+  set y 0
+  foreach entry $loads {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set copy_count 0
+foreach gate $gates {
+  set loads [gate_loads $gate]
+  set nested 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { set nested 1 }
+  }
+  if {$nested} continue
+  set groups [split_loads [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }] $split_size $split_diameter]
+  if {[llength $groups] == 1} continue
+
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$gate getName]_split_$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $copy $group
+    incr copy_count
+  }
+  place_at_centre $gate [lindex $groups 0]
+}
+puts "cts: [llength $gates] clock gates split into [expr {[llength $gates] + $copy_count}]"
+
 # ===========================================================================
 # Trees
 # ===========================================================================
 
-# The builder puts clock gates on a macro tree and balances it, with their
-# gated trees, against the register tree. With its own clusters of four the
-# macro tree was seven levels deep and the register tree took 12 delay
-# buffers to match, so gates are clustered in larger groups here. Dummy
-# loads are left out. With both corners loaded, the builder picks an
-# inverter whose physical master it then fails to find (CTS-0118).
+# The builder puts clock gates on a macro tree. With its own clusters of
+# four that tree was seven levels deep, so gates are clustered in larger
+# groups here. Its latency balance is left off: it put 163 delay buffers
+# on the free registers and moved them past the gated ones, and each gate
+# is flattened below anyway. Dummy loads are left out. With both corners
+# loaded, the builder picks an inverter whose physical master it then
+# fails to find (CTS-0118).
 clock_tree_synthesis \
   -buf_list $tree_buffer_cell \
   -root_buf $root_buffer_cell \
@@ -193,9 +286,50 @@ clock_tree_synthesis \
   -macro_clustering_size 24 \
   -macro_clustering_max_diameter 60 \
   -dont_use_dummy_load \
+  -no_insertion_delay \
   -repair_clock_nets
 
 # The builder leaves every clock propagated
+estimate_parasitics -placement
+
+# The builder gives every gate a root buffer of its own, and a gate of 16
+# flops or fewer took 60 to 75 ps to its flops through it. A gate of up to
+# split_size flops drives them directly instead, and the buffers below it
+# are removed.
+set flat_count 0
+set removed_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set buffers {}
+  set nets [list $output]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[tree_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $loads] > $split_size} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    incr removed_count
+  }
+  incr flat_count
+}
+puts "cts: $flat_count clock gates drive their flops directly, $removed_count tree buffers removed"
 estimate_parasitics -placement
 
 set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
@@ -239,33 +373,62 @@ foreach iterm $taps {
 }
 
 # ===========================================================================
-# Subtree balance
+# Window balance
 # ===========================================================================
 
-# The builder balances gated against free branches coarsely. Each round
-# finds the highest tree nets whose registers are all clocked more than
-# 10 ps before the clock's 90th percentile, and puts one more buffer on
-# each, so that the early branches close up on the rest. Late branches are
-# left as they are. Arrivals are the slow corner's. Rounds and buffers are
-# both bounded, and the balance stops with what it has at either bound.
-set balance_margin 10.0
-set balance_rounds 6
-set balance_limit  1200
-set balance_count  0
+# The partition's own insertion is the clock tree path of core_clk in its
+# slow view
+set view_file [open $::env(PARTITION_VIEWS)/eth_port_slow.lib]
+set view [read $view_file]
+close $view_file
+set start [string first {pin("core_clk")} $view]
+set clock_pin [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
+if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+                      $clock_pin -> partition_insertion]} {
+  error "cts: no max_clock_tree_path for core_clk in the partition's slow view"
+}
+puts [format "cts: partition insertion %.1f ps from its slow view" $partition_insertion]
+
+# Without the builder's latency balance the free registers arrive about
+# 60 ps before the gated ones. Each round brings the top's registers into
+# a window that ends at the later of the clock's 99th percentile and the
+# partitions' flops, from the slow corner's arrivals. The highest tree nets
+# whose registers all arrive before the window get a chain of buffers, one
+# for each 20 ps short of the window's middle and at most four a round.
+# Late branches are left as they are: moving their drivers up the tree
+# overloaded the upper nets, and the latest flop moved from 708 to 848 ps.
+# Rounds and chains are bounded, and the earliest branches go first when a
+# round has more than its share.
+set partition_flops [tcl::mathfunc::max {*}[lmap iterm $taps {
+  expr {[get_property [sta_pin $iterm] arrival_max_rise] + $partition_insertion}
+}]]
+set window_width     60.0
+set window_step      20.0
+set balance_rounds   6
+set balance_per_round 400
+set balance_count    0
 
 # The net at a tree cell's clock or buffer input
-proc upstream_net {net} {
-  set driver [driver_of $net]
-  if {$driver eq ""} { return "" }
+proc clock_input {inst} {
   foreach pin {A CLK} {
-    set input [[$driver getInst] findITerm $pin]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [$input getNet] }
+    set input [$inst findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return $input }
   }
   return ""
 }
 
-# Latest register arrival below each tree net, with the tree's shape
+proc upstream_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { return "" }
+  set input [clock_input [$driver getInst]]
+  if {$input eq ""} { return "" }
+  return [$input getNet]
+}
+
+# Earliest and latest register arrival below each tree net, with the
+# tree's shape
 proc subtree_arrivals {block registers} {
+  set earliest [dict create]
   set latest   [dict create]
   set children [dict create]
   set roots    [dict create]
@@ -273,8 +436,16 @@ proc subtree_arrivals {block registers} {
     set arrival [get_property $pin arrival_max_rise]
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
     while {$net ne ""} {
-      if {[dict exists $latest $net] && [dict get $latest $net] >= $arrival} break
-      dict set latest $net $arrival
+      set changed 0
+      if {![dict exists $latest $net]} {
+        dict set latest $net $arrival
+        dict set earliest $net $arrival
+        set changed 1
+      } else {
+        if {$arrival > [dict get $latest $net]} { dict set latest $net $arrival; set changed 1 }
+        if {$arrival < [dict get $earliest $net]} { dict set earliest $net $arrival; set changed 1 }
+      }
+      if {!$changed} break
       set parent [upstream_net $net]
       if {$parent eq ""} {
         dict set roots $net 1
@@ -284,11 +455,13 @@ proc subtree_arrivals {block registers} {
       set net $parent
     }
   }
-  return [list $latest $children [dict keys $roots]]
+  return [list $earliest $latest $children [dict keys $roots]]
 }
 
+# Highest nets whose every register arrives before the limit
 proc early_nets {net latest children limit} {
-  if {[dict get $latest $net] < $limit} { return [list $net] }
+  set value [dict get $latest $net]
+  if {$value < $limit} { return [list [list $net $value]] }
   set found {}
   if {[dict exists $children $net]} {
     foreach child [dict keys [dict get $children $net]] {
@@ -302,42 +475,48 @@ foreach clock {core_clk pclk} {
   set registers [top_registers $clock]
   for {set round 0} {$round < $balance_rounds} {incr round} {
     set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
-    set limit [expr {[percentile $arrivals 0.9] - $balance_margin}]
-    lassign [subtree_arrivals $block $registers] latest children roots
+    set high [percentile $arrivals 0.99]
+    if {$clock eq "core_clk"} { set high [expr {max($high, $partition_flops)}] }
+    set low  [expr {$high - $window_width}]
+    set middle [expr {$high - $window_width / 2}]
+    lassign [subtree_arrivals $block $registers] earliest latest children roots
     set early {}
     foreach root $roots {
-      lappend early {*}[early_nets $root $latest $children $limit]
+      lappend early {*}[early_nets $root $latest $children $low]
     }
-    if {[llength $early] == 0 || $balance_count + [llength $early] > $balance_limit} {
-      puts [format "cts: %s balance stops at round %d, %d branches early, %d buffers so far" \
-        $clock $round [llength $early] $balance_count]
-      break
+    puts [format "cts: %s round %d, window %.1f to %.1f ps, flops %.1f to %.1f ps, %d branches early" \
+      $clock $round $low $high [percentile $arrivals 0] [percentile $arrivals 1] [llength $early]]
+    if {[llength $early] == 0} break
+
+    set added 0
+    foreach entry [lrange [lsort -real -index 1 $early] 0 [expr {$balance_per_round - 1}]] {
+      lassign $entry net latest_arrival
+      set count [expr {min(4, max(1, int(($middle - $latest_arrival) / $window_step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $tree_buffer_cell -net [get_nets [$net getName]] \
+                      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setSourceType TIMING
+        set net [[$inst findITerm Y] getNet]
+        $net setSigType CLOCK
+        incr balance_count
+        incr added
+      }
     }
-    foreach net $early {
-      set buffer [insert_buffer -buffer_cell $tree_buffer_cell -net [get_nets [$net getName]] \
-                    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
-      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-      incr balance_count
-    }
+    puts "cts: $clock round $round, $added buffers on [llength $early] early branches"
     estimate_parasitics -placement
-    puts [format "cts: %s round %d, %d branches more than %.0f ps early, spread %.1f to %.1f ps" \
-      $clock $round [llength $early] $balance_margin [percentile $arrivals 0] [percentile $arrivals 1]]
   }
 }
-puts "cts: $balance_count balance buffers"
+set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
+puts [format "cts: window balance, %d buffers, core_clk flops %.1f to %.1f ps, median %.1f ps" \
+  $balance_count [percentile $arrivals 0] [percentile $arrivals 1] [percentile $arrivals 0.5]]
 
 # ===========================================================================
 # SRAM clock pins on the register tree
 # ===========================================================================
 
-# A tree buffer drives a clock net. A leaf drives no other tree buffer.
-# Trunk, spine and tap buffers are never leaves.
-proc tree_buffer {inst} {
-  set output [$inst findITerm Y]
-  return [expr {[$inst getSourceType] eq "TIMING" && [string match BUF* [[$inst getMaster] getName]]
-                && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
-}
-
+# A leaf drives no other tree buffer. Trunk, spine and tap buffers are
+# never leaves.
 proc is_leaf {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} { return 0 }
@@ -438,82 +617,71 @@ foreach entry $sram_taps {
 # Partition taps
 # ===========================================================================
 
-# Each partition pin is clocked at the top's latest flop arrival less the
+# Each partition pin is clocked at the top's median flop arrival less the
 # partition's own insertion, which its slow view gives as the clock tree
-# path of core_clk, so that flops on both sides of the boundary end level.
-# A tap that is early gets delay buffers ahead of its pin. Partitions that
-# are late delay the top's tree instead, at its root buffer.
-set view_file [open $::env(PARTITION_VIEWS)/eth_port_slow.lib]
-set view [read $view_file]
-close $view_file
-set start [string first {pin("core_clk")} $view]
-set clock_pin [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
-if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-                      $clock_pin -> partition_insertion]} {
-  error "cts: no max_clock_tree_path for core_clk in the partition's slow view"
-}
-puts [format "cts: partition insertion %.1f ps from its slow view" $partition_insertion]
+# path of core_clk, so that the partition's flops sit in the middle of the
+# top's window. A tap that is early gets delay buffers ahead of its pin.
+# A tap that is late is left as it is and reported, since delaying the
+# top's root would move every flop of the top and the target with it.
 
-set tap_step   15.0
-set tap_rounds 12
+set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
+set target [expr {[percentile $arrivals 0.5] - $partition_insertion}]
+
+# A round adds one buffer to every pin that is short of the target by more
+# than half of its last measured step. The step of a BUFx2 on this net was
+# 23 ps, against the 15 ps first assumed, so each pin measures its own.
+set tap_rounds 8
 set tap_cell   BUFx2_ASAP7_75t_SL
 set tap_count  0
-set root_count 0
+set tap_step [dict create]
+foreach iterm $taps { dict set tap_step $iterm 20.0 }
 
-# A BUFx2 delays a pin by about 15 ps, so a pin within half of that is left
-# as it is. The top's root buffer moves the target by about as much, and
-# every flop of the top with it, so the top is delayed only for a partition
-# that is a whole step late. A round adds at most four buffers to a pin or
-# to the root.
 for {set round 0} {$round < $tap_rounds} {incr round} {
-  set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
-  set target [expr {[percentile $arrivals 1] - $partition_insertion}]
   set early {}
-  set late 0.0
   foreach iterm $taps {
     set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-    if {$arrival < $target - $tap_step / 2} { lappend early [list $iterm [expr {$target - $arrival}]] }
-    set late [expr {max($late, $arrival - $target)}]
+    if {$target - $arrival > [dict get $tap_step $iterm] / 2} { lappend early [list $iterm $arrival] }
   }
-  puts [format "cts: tap round %d, pin target %.1f ps, %d pins early, latest %.1f ps late" \
-    $round $target [llength $early] $late]
+  puts [format "cts: tap round %d, pin target %.1f ps, %d pins early" $round $target [llength $early]]
+  if {[llength $early] == 0} break
 
-  # Late partitions first, since moving the top's tree moves the target
-  if {$late > $tap_step} {
-    set count [expr {min(4, max(1, round($late / $tap_step)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [clock_buffer $root_buffer_cell clock_top_delay_$root_count $spine_x $root_y \
-        $trunk_net [list [sta_pin [$top_root findITerm A]]]]
-      lappend trunk_insts $buffer
-      incr root_count
-    }
-  } elseif {[llength $early] == 0} {
-    break
-  } else {
-    foreach entry $early {
-      lassign $entry iterm shortfall
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set count [expr {min(4, max(1, round($shortfall / $tap_step)))}]
-      for {set index 0} {$index < $count} {incr index} {
-        set buffer [clock_buffer $tap_cell clock_tap_delay_$tap_count [expr {$pin_x / double($dbu)}] \
-          $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
-        lappend trunk_insts $buffer
-        incr tap_count
-      }
-    }
+  foreach entry $early {
+    lassign $entry iterm arrival
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [clock_buffer $tap_cell clock_tap_delay_$tap_count [expr {$pin_x / double($dbu)}] \
+      $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
+    lappend trunk_insts $buffer
+    incr tap_count
   }
   estimate_parasitics -placement
+  foreach entry $early {
+    lassign $entry iterm arrival
+    dict set tap_step $iterm [expr {max(1.0, [get_property [sta_pin $iterm] arrival_max_rise] - $arrival)}]
+  }
 }
-puts "cts: $root_count delay buffers at the top's root, $tap_count at partition taps"
+puts "cts: $tap_count delay buffers at partition taps"
+foreach iterm $taps {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {$arrival > $target + [dict get $tap_step $iterm] / 2} {
+    puts [format "cts: %s/core_clk %.1f ps after its target" [[$iterm getInst] getName] [expr {$arrival - $target}]]
+  }
+}
 
 set arrivals [lmap pin [top_registers core_clk] {get_property $pin arrival_max_rise}]
 puts [format "cts: core_clk top flops from %.1f to %.1f ps, median %.1f ps" \
   [percentile $arrivals 0] [percentile $arrivals 1] [percentile $arrivals 0.5]]
+set sinks $arrivals
 foreach iterm $taps {
   set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  lappend sinks [expr {$arrival + $partition_insertion}]
   puts [format "cts: %s/core_clk at %.1f ps, its flops at %.1f ps" [[$iterm getInst] getName] \
     $arrival [expr {$arrival + $partition_insertion}]]
 }
+set sram_arrivals [lmap entry $sram_pins {get_property [sta_pin [lindex $entry 0]] arrival_max_rise}]
+puts [format "cts: SRAM clock pins from %.1f to %.1f ps" [percentile $sram_arrivals 0] [percentile $sram_arrivals 1]]
+lappend sinks {*}$sram_arrivals
+puts [format "cts: core_clk insertion %.1f ps, spread over both levels %.1f ps" \
+  [percentile $sinks 1] [expr {[percentile $sinks 1] - [percentile $sinks 0]}]]
 
 # ===========================================================================
 # Constraints on the built tree
@@ -578,8 +746,16 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_ut
 # block's hold. The kit's hold buffers, barred by the platform's *xp*
 # pattern, are freed for this step alone, since one of them does the work
 # of several BUFx2.
+#
+# Hold buffers are bounded at 5% of the instances, about 7,000. At the
+# bound the resizer stops with RSZ-0060. The stage then keeps what it has
+# and says so, since the remaining misses are for the hold ECO to take.
+set hold_buffer_percent 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization \
+              -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "cts: hold repair stopped at its bound: $message"
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 detailed_placement

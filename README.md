@@ -26,8 +26,9 @@ reset pin an asserting edge at power-on. An ECO stage (`make eth_port-eco`)
 places the hold and slew buffers, but its incremental detailed routing did
 not converge, so the final stage does not use it yet. The top is placed at
 -37.6 ps of core_clk slack (run `ipoib_bridge_place_5`, within 5% of the
-period); its clock tree misses its targets (insertion above 700 ps against
-595, spread about 190 ps against 100), so the top has no routing and no GDS.
+period); its clock tree meets the insertion target (562.7 ps against 595)
+but not the skew (140.1 ps against 100, run `ipoib_bridge_cts_4`), and hold
+repair stops at its bound, so the top has no routing and no GDS.
 The RTL is not frozen.
 
 ## Targets and results
@@ -54,7 +55,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | 329 ps on one 85-load net after the flavour trim | `eth_port_route_2` sign-off, 2cbd041 | open (the ECO stage's split did not route clean) |
 | Gate simulation from random starts | every run | 22 of 22 | `eth_port_route_2` sign-off, 2cbd041 | met |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -37.6 ps, 12 endpoints | `ipoib_bridge_place_5`, 72758f4 RTL | met |
-| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 716 ps, 188 ps (tree stage, placement 4) | `ipoib_bridge_cts_3` | open |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 562.7 ps, 140.1 ps (tree stage at SS, placement 5, before repair) | `ipoib_bridge_cts_4` | insertion met, skew open |
 | Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
 | Partition SLVT share | <= 28% | 12.0% of 35,776 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_route_2` | met |
@@ -73,6 +74,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 | `make bench` | the top-level testbench without `signoff` |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
 | `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level |
+| `make eth_port-eco` | hold and slew buffers on the routed partition, with the changed nets routed again (does not yet route clean, and the final stage does not take it) |
 | `make scan-shift`, `make reset-x`, `make measure` | the project's own checks: scan shift, four-state reset, flat timing and clock targets |
 | `make signoff` | every level to GDS, `signoff run` on each, then the own checks (hours) |
 
