@@ -145,7 +145,7 @@ $(eval $(call level_stages,ipoib_bridge))
 # ===========================================================================
 
 # One session a corner, so each view keeps its own clock-to-output
-$(eval $(call stamp,eth_port,views,$(FLOW_BUILD)/eth_port/6_place.odb $(FLOW_SCRIPTS)/write_views.tcl constraints/eth_port.func.sdc))
+$(eval $(call stamp,eth_port,views,$(FLOW_BUILD)/eth_port/6_place.odb $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/forwarded_arcs.py constraints/eth_port.func.sdc))
 
 .PHONY: eth_port-views
 eth_port-views: $(FLOW_BUILD)/eth_port/views/eth_port.lef

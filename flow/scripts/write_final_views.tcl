@@ -20,6 +20,10 @@ set_clock_latency -source 0 [all_clocks]
 set views $::env(VIEWS)
 write_timing_model -library_name eth_port_$corner -cell_name eth_port $views/eth_port_$corner.lib
 
+# The forwarded clocks leave through an inverter: their two edge arcs become
+# one inverting arc (forwarded_arcs.py says why)
+exec python3 $::env(SCRIPTS)/forwarded_arcs.py $views/eth_port_$corner.lib >@ stdout
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/eth_port.lef
 }
