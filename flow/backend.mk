@@ -26,6 +26,18 @@ STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
 STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
+# Database that the final stage takes
+ROUTED_eth_port     := 9_route
+ROUTED_ipoib_bridge := 9_route
+
+# A first pass through every stage can go on past global routing overflow
+# (GRT_ALLOW_CONGESTION_LEVEL=1) and stop the detailed router after a set
+# number of passes (DRT_END_ITER_LEVEL). Both are off by default.
+GRT_ALLOW_CONGESTION_eth_port     ?=
+GRT_ALLOW_CONGESTION_ipoib_bridge ?=
+DRT_END_ITER_eth_port             ?=
+DRT_END_ITER_ipoib_bridge         ?=
+
 # The top's tree is a trunk and spine with early partition taps
 CTS_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/cts.tcl
 CTS_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/cts_top.tcl
@@ -53,7 +65,7 @@ $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
 $(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
-$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
+$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),grt_report,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
@@ -70,18 +82,16 @@ $(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(CTS_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/cts.log 2>&1
 
 $(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
-	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl > $(FLOW_BUILD)/$(1)/route_global.log 2>&1
+	$$(STAGE_ENV_$(1)) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl \
+	  > $(FLOW_BUILD)/$(1)/route_global.log 2>&1
 
 # The router's thread count is pinned, so a rerun routes the same way
 $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/.route.inputs
-	$$(STAGE_ENV_$(1)) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_detail.tcl \
+	$$(STAGE_ENV_$(1)) THREADS=$(FLOW_THREADS) DRT_END_ITER=$(DRT_END_ITER_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_detail.tcl \
 	  > $(FLOW_BUILD)/$(1)/route_detail.log 2>&1
 
 # Hold endpoints at the fast corner, then the edits at the slow one with
-# the changed nets routed again, each corner in a session of its own. The
-# final stage does not take this database yet: the detailed router, started
-# on the routed database with only the changed nets guided, kept about 1,100
-# violations through three passes.
+# the changed nets routed again, each corner in a session of its own
 $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
 	$$(STAGE_ENV_$(1)) ECO_PHASE=hold CORNER=fast $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
 	  > $(FLOW_BUILD)/$(1)/eco_hold.log 2>&1
@@ -91,9 +101,9 @@ $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
 # Forwarded clock trim at the slow corner, then fill, database, netlists,
 # DEF and parasitics, then the GDS from the final DEF
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/.final.inputs
-	$$(STAGE_ENV_$(1)) CORNER=slow $(OPENROAD_RUN) $(FLOW_SCRIPTS)/match_forwarded.tcl \
+	$$(STAGE_ENV_$(1)) ROUTED=$(ROUTED_$(1)) CORNER=slow $(OPENROAD_RUN) $(FLOW_SCRIPTS)/match_forwarded.tcl \
 	  > $(FLOW_BUILD)/$(1)/match_forwarded.log 2>&1
-	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/finish.tcl > $(FLOW_BUILD)/$(1)/finish.log 2>&1
+	$$(STAGE_ENV_$(1)) ROUTED=$(ROUTED_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/finish.tcl > $(FLOW_BUILD)/$(1)/finish.log 2>&1
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream_gds.py --def $(FLOW_BUILD)/$(1)/final.def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(STREAM_LEF_$(1))) \
 	  --gds $(STREAM_GDS_$(1)) --allow-empty 'fake.*' --out $(FLOW_BUILD)/$(1)/final.new.gds \
@@ -120,7 +130,7 @@ $(eval $(call backend_stages,ipoib_bridge))
 # ===========================================================================
 
 # One session a corner, so each view keeps its own clock-to-output
-$(eval $(call stamp,eth_port,final_views,$(FLOW_BUILD)/eth_port/final.odb $(FLOW_BUILD)/eth_port/final.spef $(FLOW_SCRIPTS)/write_final_views.tcl constraints/eth_port.func.sdc))
+$(eval $(call stamp,eth_port,final_views,$(FLOW_BUILD)/eth_port/final.odb $(FLOW_BUILD)/eth_port/final.spef $(FLOW_SCRIPTS)/write_final_views.tcl $(FLOW_SCRIPTS)/forwarded_arcs.py constraints/eth_port.func.sdc))
 
 .PHONY: eth_port-final-views
 eth_port-final-views: $(FLOW_BUILD)/eth_port/final_views/eth_port.lef

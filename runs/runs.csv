@@ -23,3 +23,4 @@ ipoib_bridge_place_5,ipoib_bridge,3006b1950a8a,detail_place,-0.038,-0.057,0.013,
 ipoib_bridge_cts_3,ipoib_bridge,b0e34b11dab5,cts,-0.694,-542.4,-0.097,,,,,tree on placement 4 read apart; original script 716 ps insertion and 188 ps spread; slack figures are the window-balance trial's before repair (746 ps insertion); trials not kept
 eth_port_route_2_final_2,eth_port,bd9d8cb457ef,final,0.002,,-0.0003,,0,5856,,final stage again with the slew trim (one driver to SL); SIGNOFF OPEN with 25 passed on 2cbd041 (recorded), open slack (hold -0.28 ps FF) and electrical (329 ps slew on one net)
 ipoib_bridge_cts_4,ipoib_bridge,3006b1950a8a,cts,-0.042,-1.356,-0.0155,,,99915,137493,split and flattened clock gates; core_clk insertion 562.7 ps and spread 140.1 ps at SS before repair; slack from 7_cts_slow.rpt after repair; hold repair stopped at its 5% bound
+ipoib_bridge_route_global_1,ipoib_bridge,3006b1950a8a,global_route,,,,316100,,,137493,probe on the tree 4 database with no congestion iterations; horizontal overflow (M4 202513 M2 79096 M6 31115) in the bank row channels and north strip and over the partitions from the receive lane port buffers; stage runs stopped

@@ -3,7 +3,7 @@
 # Fill, final database, netlists, DEF and parasitics
 # ---------------------------------------------------------------------------
 
-read_db $::env(BUILD)/9_route.odb
+read_db $::env(BUILD)/$::env(ROUTED).odb
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build    $::env(BUILD)

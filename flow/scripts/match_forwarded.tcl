@@ -3,7 +3,7 @@
 # Forwarded clock delay trim on extracted parasitics
 # ---------------------------------------------------------------------------
 
-read_db $::env(BUILD)/9_route.odb
+read_db $::env(BUILD)/$::env(ROUTED).odb
 source $::env(SCRIPTS)/kit.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -12,11 +12,19 @@ set_thread_count $::env(THREADS)
 
 set top_layer $::env(ROUTING_TOP)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# DRT_END_ITER, where set, ends the router after that many passes with
+# whatever violations remain, for a first pass through every stage; the
+# violations are then counted and written, and sign-off reads them
+set end_iter {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
+  puts "route_detail: the router stops after $::env(DRT_END_ITER) passes"
+}
 detailed_route \
   -output_drc $::env(BUILD)/9_route_drc.rpt \
   -output_maze $::env(BUILD)/9_route_maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
+  -drc_report_iter_step 1 \
+  -verbose 1 {*}$end_iter
 
 set violations [detailed_route_num_drvs]
 puts "route_detail: $violations violations after detailed routing"

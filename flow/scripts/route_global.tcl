@@ -30,9 +30,33 @@ set_global_routing_layer_adjustment M2 0.5
 # Routing
 # ===========================================================================
 
+# The tree builder gives each clock net that it was handed a double-spacing
+# rule. At the top those are the 1,840 clock gates' outputs, most of which
+# drive their flops directly, and the router then spent its iterations
+# dropping the rule net by net. Nets that reach registers, SRAMs or
+# partitions keep default spacing.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(DFF|SDF|DHL|DLL|fakeram|fakeregfile|eth_port)} [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+      break
+    }
+  }
+}
+puts "route_global: $cleared clock nets to registers keep default spacing"
+
 # Pin access is left to the detailed router, which works it out again once
-# the rows are filled
-global_route -congestion_iterations 50 \
+# the rows are filled. GRT_ALLOW_CONGESTION lets a first pass go on with
+# the overflow that is left, which the detailed router then reports.
+set congestion {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) eq "1"} {
+  set congestion -allow_congestion
+}
+global_route -congestion_iterations 50 {*}$congestion \
   -congestion_report_file $::env(BUILD)/8_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -48,7 +72,7 @@ report_tns -digits 1
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/8_congestion_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
 # Repair may fill the core to REPAIR_UTILIZATION percent, which the level
@@ -63,7 +87,7 @@ repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
 
 # ===========================================================================
 # Antennas
