@@ -26,7 +26,10 @@ views of each level from a clean checkout under ``build/views``.
        layer
    * - Liberty
      - Timing model of each level, one file per corner (SS and FF), each
-       written in a session with one corner loaded
+       written in a session with one corner loaded. The partition's
+       forwarded clock outputs (``tx_fclk_<L>``) carry one inverting
+       combinational arc from ``tx_clk``, written over the two edge arcs of
+       the timing model writer by ``flow/scripts/forwarded_arcs.py``
    * - Netlist
      - Final Verilog netlist of each level
    * - SPEF

@@ -57,19 +57,25 @@ about y 186; rows 225 to 300 are empty):
 Diagnosis
 ---------
 
-Nearly all overflow is on the horizontal layers, while M5 and M7 stay almost unused. It has two
-sources.
+Nearly all overflow is on the horizontal layers, while M5 and M7 stay almost unused. Drawn over
+the macros (``doc/images/ipoib_bridge_congestion.png``, by ``scripts/congestion_picture.py``
+from the probe's report), it lies on macros, not in the open logic area:
 
-- Over the partitions the top has only M7, so a horizontal step there finds no track. The nets
-  in the north row are the receive lane inputs: the floorplan stands each lane pin straight above
-  its partition pin, but placement's ``buffer_ports -inputs`` gives each one a port buffer in the
-  logic area below, so every lane net runs down past the partition and back up. The partition
-  buffers its own inputs, so the top's buffers add nothing (the transmit side was already left
-  out for its matched buffers).
-- The bank row's channels and the north strip carry the rest. The top's own logic is about twice
-  its planned size (listed as ``ipoib_bridge:size``), and the core height is set from the
-  synthesized cell area at 58%: 16,968 um2 at the floorplan, against about 22,350 um2 after
-  repair and the tree. Hot cells of the routing grid hold 17 wires against 6 tracks.
+- Over the five header pipeline memories, tall macros 12 um apart in the middle of the north
+  strip, and over the middle bank pair. An SRAM blocks M1 to M4, so a wire that crosses one
+  from east to west has only M6, and the memories' comb cuts the strip's centre, where the
+  page store and header pipeline join east and west. These are the worst cells of the map.
+- Along the south edges of the two middle partitions, where their core-side pins are. The top
+  has only M7 over a partition, so every horizontal step toward a pin must happen below its edge.
+- Along the north edges of the partitions, from the receive lane inputs. The floorplan stands
+  each lane pin straight above its partition pin, but placement's ``buffer_ports -inputs`` gives
+  each one a port buffer in the logic area below, so every lane net runs down past the
+  partition and back up. The partition buffers its own inputs, so the top's buffers add nothing
+  (the transmit side was already left out for its matched buffers).
+
+The top's own logic is also about twice its planned size (listed as ``ipoib_bridge:size``), and
+the core height is set from the synthesized cell area at 58%: 16,968 um2 at the floorplan,
+against about 22,350 um2 after repair and the tree.
 
 Action
 ------
@@ -78,7 +84,8 @@ The clock rule change is kept in the stage. The stage can now go on past overflo
 (``GRT_ALLOW_CONGESTION_ipoib_bridge=1``) and the detailed router can stop after a set number of
 passes (``DRT_END_ITER_ipoib_bridge``), both off by default, but with this overflow a detailed
 route would not finish within a session, so none was started. The floorplan and placement are
-taken up again at global placement with a probe like the one above.
+taken up again at global placement with a probe like the one above: the header memories out of
+the strip's centre, no port buffers on the receive lanes, and room for the logic.
 
 Not run: repair at global routing, the stage's reports, detailed routing, GDS, sign-off and the
 own scripts at the top.
