@@ -395,6 +395,11 @@ puts [format "cts: partition insertion %.1f ps from its slow view" $partition_in
 # partitions' flops, from the slow corner's arrivals. The highest tree nets
 # whose registers all arrive before the window get a chain of buffers, one
 # for each 20 ps short of the window's middle and at most four a round.
+# A net that also drives later branches has its own early registers moved
+# onto a buffer of their own, since the balance otherwise left them at
+# 441 ps. A tree buffer drives the branch, and the stages ahead of it are
+# BUFx2, a quarter of its size, which give about 18 ps at the slow corner
+# where another tree buffer gives about 13 ps.
 # Late branches are left as they are: moving their drivers up the tree
 # overloaded the upper nets, and the latest flop moved from 708 to 848 ps.
 # Rounds and chains are bounded, and the earliest branches go first when a
@@ -402,11 +407,12 @@ puts [format "cts: partition insertion %.1f ps from its slow view" $partition_in
 set partition_flops [tcl::mathfunc::max {*}[lmap iterm $taps {
   expr {[get_property [sta_pin $iterm] arrival_max_rise] + $partition_insertion}
 }]]
-set window_width     60.0
-set window_step      20.0
-set balance_rounds   6
-set balance_per_round 400
-set balance_count    0
+set window_width       60.0
+set window_step        20.0
+set balance_delay_cell BUFx2_ASAP7_75t_SL
+set balance_rounds     6
+set balance_per_round  400
+set balance_count      0
 
 # The net at a tree cell's clock or buffer input
 proc clock_input {inst} {
@@ -426,15 +432,17 @@ proc upstream_net {net} {
 }
 
 # Earliest and latest register arrival below each tree net, with the
-# tree's shape
+# tree's shape and the registers on each net itself
 proc subtree_arrivals {block registers} {
   set earliest [dict create]
   set latest   [dict create]
   set children [dict create]
   set roots    [dict create]
+  set direct   [dict create]
   foreach pin $registers {
     set arrival [get_property $pin arrival_max_rise]
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    dict lappend direct $net [list $pin $arrival]
     while {$net ne ""} {
       set changed 0
       if {![dict exists $latest $net]} {
@@ -455,20 +463,46 @@ proc subtree_arrivals {block registers} {
       set net $parent
     }
   }
-  return [list $earliest $latest $children [dict keys $roots]]
+  return [list $earliest $latest $children [dict keys $roots] $direct]
 }
 
-# Highest nets whose every register arrives before the limit
-proc early_nets {net latest children limit} {
+# Highest nets whose every register arrives before the limit, each with
+# its latest arrival. A net that also drives later branches gives its own
+# early registers as a group of load pins instead.
+proc early_nets {net latest children direct limit} {
   set value [dict get $latest $net]
-  if {$value < $limit} { return [list [list $net $value]] }
+  if {$value < $limit} { return [list [list $net $value {}]] }
   set found {}
+  if {[dict exists $direct $net]} {
+    set pins {}
+    set pins_latest 0.0
+    foreach entry [dict get $direct $net] {
+      lassign $entry pin arrival
+      if {$arrival >= $limit} continue
+      lappend pins $pin
+      set pins_latest [expr {max($pins_latest, $arrival)}]
+    }
+    if {[llength $pins] > 0} { lappend found [list $net $pins_latest $pins] }
+  }
   if {[dict exists $children $net]} {
     foreach child [dict keys [dict get $children $net]] {
-      lappend found {*}[early_nets $child $latest $children $limit]
+      lappend found {*}[early_nets $child $latest $children $direct $limit]
     }
   }
   return $found
+}
+
+# Mean location of the cells of some pins, in um
+proc pins_centre {block pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
 }
 
 foreach clock {core_clk pclk} {
@@ -479,10 +513,11 @@ foreach clock {core_clk pclk} {
     if {$clock eq "core_clk"} { set high [expr {max($high, $partition_flops)}] }
     set low  [expr {$high - $window_width}]
     set middle [expr {$high - $window_width / 2}]
-    lassign [subtree_arrivals $block $registers] earliest latest children roots
+    if {$clock eq "core_clk"} { set core_high $high }
+    lassign [subtree_arrivals $block $registers] earliest latest children roots direct
     set early {}
     foreach root $roots {
-      lappend early {*}[early_nets $root $latest $children $low]
+      lappend early {*}[early_nets $root $latest $children $direct $low]
     }
     puts [format "cts: %s round %d, window %.1f to %.1f ps, flops %.1f to %.1f ps, %d branches early" \
       $clock $round $low $high [percentile $arrivals 0] [percentile $arrivals 1] [llength $early]]
@@ -490,15 +525,26 @@ foreach clock {core_clk pclk} {
 
     set added 0
     foreach entry [lrange [lsort -real -index 1 $early] 0 [expr {$balance_per_round - 1}]] {
-      lassign $entry net latest_arrival
+      lassign $entry net latest_arrival pins
       set count [expr {min(4, max(1, int(($middle - $latest_arrival) / $window_step)))}]
-      for {set index 0} {$index < $count} {incr index} {
+      if {[llength $pins] > 0} {
+        lassign [pins_centre $block $pins] x y
+        set inst [clock_buffer $tree_buffer_cell clock_balance_$balance_count $x $y $net $pins]
+      } else {
         set buffer [insert_buffer -buffer_cell $tree_buffer_cell -net [get_nets [$net getName]] \
                       -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
         set inst [$block findInst [get_full_name $buffer]]
         $inst setSourceType TIMING
-        set net [[$inst findITerm Y] getNet]
-        $net setSigType CLOCK
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+      }
+      incr balance_count
+      incr added
+
+      lassign [$inst getLocation] x y
+      for {set index 1} {$index < $count} {incr index} {
+        set input [$inst findITerm A]
+        clock_buffer $balance_delay_cell clock_balance_$balance_count [expr {$x / double($dbu)}] \
+          [expr {$y / double($dbu)}] [$input getNet] [list [sta_pin $input]]
         incr balance_count
         incr added
       }
@@ -546,16 +592,17 @@ foreach inst [$block getInsts] {
 }
 
 # Each pin goes on the tree net above its nearest free leaf whose arrival
-# comes closest to 60 ps before the leaf's own output, through a buffer of
-# its own beside that net's driver. The SRAM is then clocked about 40 ps
-# ahead of the registers around it, so its inputs need less hold delay.
+# comes closest to 110 ps before the leaf's own output, through a buffer of
+# its own beside that net's driver and a second one beside the pin, which
+# together took 66 to 84 ps. The SRAM is then clocked about 40 ps ahead
+# of the registers around it, so its inputs need less hold delay.
 # Wired straight to the tree, the 25 fF clock pins and their wires to a
 # net 40 um away made one subtree 100 ps late. Nets of the trunk and spine
 # are not taken, since the top's tree starts below them.
 set trunk_nets [lmap inst $trunk_insts {[$inst findITerm Y] getNet}]
 lappend trunk_nets [$clock_bterm getNet]
 set sram_lead   40.0
-set sram_buffer 20.0
+set sram_buffer 70.0
 set sram_taps {}
 foreach entry $sram_pins {
   lassign $entry iterm root
@@ -595,12 +642,34 @@ foreach entry $sram_pins {
 }
 estimate_parasitics -placement
 
+# A point outside a macro's keep-out, beside one of its pins, in um
+proc beside_pin {iterm distance} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [$box xMin] $y -1 0] \
+    [list [expr {[$box xMax] - $x}] [$box xMax] $y 1 0] \
+    [list [expr {$y - [$box yMin]}] $x [$box yMin] 0 -1] \
+    [list [expr {[$box yMax] - $y}] $x [$box yMax] 0 1]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] gap x y step_x step_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu) + $step_x * $distance}] [expr {$y / double($dbu) + $step_y * $distance}]]
+}
+
+# The tap net's driver can stand 100 um from the pin, and from there its
+# buffer drove the pin with a slew of up to 220 ps against the SRAM's
+# 227 ps. A BUFx4f beside the pin drives it instead.
+set pin_buffer_cell BUFx4f_ASAP7_75t_SL
 set index 0
+set sram_drivers [dict create]
 foreach entry $sram_taps {
   lassign $entry iterm tap best distance
   lassign [[driver_of $tap] getAvgXY] found driver_x driver_y
   clock_buffer $tree_buffer_cell clock_sram_$index [expr {$driver_x / double($dbu)}] \
     [expr {$driver_y / double($dbu)}] $tap [list [sta_pin $iterm]]
+  lassign [beside_pin $iterm [expr {$keep_out + 1.0}]] x y
+  dict set sram_drivers $iterm [clock_buffer $pin_buffer_cell clock_sram_pin_$index $x $y [$iterm getNet] \
+    [list [sta_pin $iterm]]]
   incr index
 }
 estimate_parasitics -placement
@@ -612,6 +681,45 @@ foreach entry $sram_taps {
   puts [format "cts: %s/%s on %s, %.1f ps before leaf %s %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$tap getName] $lead [$best getName] [expr {$distance / double($dbu)}]]
 }
+
+# Taps are taken from the tree nets above a leaf, so the pins landed from
+# 422 to 494 ps in run ipoib_bridge_cts_4, and the earliest set the spread
+# over both levels. A pin that arrives more than sram_window before the
+# window's upper end gets BUFx2 stages beside it, ahead of its own buffer,
+# one a round while it is short by more than half of its last measured step.
+set sram_window  80.0
+set sram_floor   [expr {$core_high - $sram_window}]
+set sram_rounds  6
+set sram_cell    BUFx2_ASAP7_75t_SL
+set sram_count   0
+set sram_step    [dict create]
+foreach entry $sram_pins { dict set sram_step [lindex $entry 0] 20.0 }
+
+for {set round 0} {$round < $sram_rounds} {incr round} {
+  set early {}
+  foreach entry $sram_pins {
+    set iterm [lindex $entry 0]
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {$sram_floor - $arrival > [dict get $sram_step $iterm] / 2} { lappend early [list $iterm $arrival] }
+  }
+  puts [format "cts: SRAM round %d, floor %.1f ps, %d pins early" $round $sram_floor [llength $early]]
+  if {[llength $early] == 0} break
+
+  foreach entry $early {
+    set driver [dict get $sram_drivers [lindex $entry 0]]
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] x y
+    clock_buffer $sram_cell clock_sram_delay_$sram_count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [$input getNet] [list [sta_pin $input]]
+    incr sram_count
+  }
+  estimate_parasitics -placement
+  foreach entry $early {
+    lassign $entry iterm arrival
+    dict set sram_step $iterm [expr {max(1.0, [get_property [sta_pin $iterm] arrival_max_rise] - $arrival)}]
+  }
+}
+puts "cts: $sram_count delay buffers at SRAM clock pins"
 
 # ===========================================================================
 # Partition taps
