@@ -111,11 +111,13 @@ foreach {west east} $banks pair {0 1 2 3} {
 # Header pipeline memories
 # ===========================================================================
 
-# The tag table and the four merge-state macros stand in a row in the middle
-# of the north strip, pins west, 12 um apart for their pin fan-out
+# The tag table and the four merge-state macros stand in a row at the east
+# end of the north strip, pins west, 12 um apart for their pin fan-out. In
+# the strip's middle their comb left only M6 for the wires that join its
+# east and west halves, and the first global route overflowed there.
 set strip_y [expr {$bank_y + $bank_height}]
 set memories [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_128x64]]
-set x [expr {$margin + $core_width / 2.0 - 2.5 * 20.0}]
+set x [expr {$margin + $core_width - 2.0 - 8.36 - 4 * 20.0}]
 foreach name $memories {
   set height [lindex [master_size [[[$block findInst $name] getMaster] getName]] 1]
   set y [expr {$strip_y + ($north_strip - $height) / 2.0}]

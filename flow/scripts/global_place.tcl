@@ -20,8 +20,11 @@ unset_case_analysis [get_ports scan_en]
 # ===========================================================================
 
 # Lane data and forwarded clocks already leave through the matched output
-# buffers of the RTL, so a second buffer would upset their match
-set_dont_touch [get_nets -quiet {tx_data_* tx_fclk_* p*_tx_data_* p*_tx_fclk_*}]
+# buffers of the RTL, so a second buffer would upset their match. At the
+# top the receive lane inputs go straight to the partition pins below them,
+# since the partition buffers its own inputs, and a top port buffer placed
+# in the logic area drew each lane net back past the partition's edge.
+set_dont_touch [get_nets -quiet {tx_data_* tx_fclk_* p*_tx_data_* p*_tx_fclk_* p*_rx_*}]
 buffer_ports -inputs
 buffer_ports -outputs
 
