@@ -26,8 +26,9 @@ STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
 STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
-# Database that the final stage takes
-ROUTED_eth_port     := 9_route
+# Database that the final stage takes: the partition's hold and slew ECO,
+# the top's detailed route
+ROUTED_eth_port     := 9_eco
 ROUTED_ipoib_bridge := 9_route
 
 # A first pass through every stage can go on past global routing overflow

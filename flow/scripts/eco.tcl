@@ -24,8 +24,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Hold slack wanted at the fast corner, setup slack that a hold buffer may
-# take at the slow one, and the slew held at the slow one (ps)
-set hold_target  3.0
+# take at the slow one, and the slew held at the slow one (ps). The data
+# pin target leaves room for flat timing across the hierarchy, which reads
+# a block's hold a few ps worse than the block alone. Scan inputs keep the
+# smaller target: 1,056 of them lie under 8 ps on eth_port_route_2, against
+# 11 under 3 ps, and a buffer for each would be an ECO of its own.
+set hold_target    6.0
+set hold_target_si 3.0
 set setup_spare  40.0
 set slew_target  300.0
 
@@ -48,15 +53,16 @@ if {$phase eq "hold"} {
   set file [open $build/9_eco_hold.txt w]
   set count 0
   foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
-                  -group_path_count 1000 -endpoint_path_count 1] {
+                  -group_path_count 10000 -endpoint_path_count 1] {
     set pin   [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
+    if {[regexp {/SI$} $pin] && $slack >= $hold_target_si} continue
     puts $file [list $pin $slack]
     puts [format "eco: hold %.1f ps at %s" $slack $pin]
     incr count
   }
   close $file
-  puts "eco: $count endpoints under $hold_target ps of hold slack at the fast corner"
+  puts "eco: $count endpoints under $hold_target ps of hold slack (scan inputs $hold_target_si ps) at the fast corner"
   exit
 }
 
@@ -197,31 +203,27 @@ detailed_placement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The changed nets lose their wires and are routed again
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 global_route -end_incremental
 global_connect
 
-# The detailed router routes every net that has guides, so only the changed
-# nets keep theirs, and every other net keeps its wires as they are
-set changed [lsort -unique $touched]
-set kept 0
+# Every signal net loses its wires and is routed again from its guides.
+# Kept wires did not survive the new cells: with the changed nets alone
+# rerouted, the router held about 1,100 violations (M1 and M2 spacing, most
+# of them to the supply rails) through three passes and then stopped on pins
+# of untouched nets without an access point (DRT-1231).
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getName] in $changed} continue
-  if {[llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr kept
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [llength $changed] nets routed again, $kept nets keep their wires"
+puts "eco: [llength [lsort -unique $touched]] nets changed, $rerouted nets routed again from their guides"
 
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 if {![design_is_routed]} {
