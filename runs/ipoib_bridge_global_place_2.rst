@@ -39,4 +39,7 @@ middle bank pair, where only M6 runs east and west, and along the south pins of 
 partitions. Both changes are kept for the next floorplan, which still needs room or shorter
 wires in those two places: about four fifths of the overflow is left.
 
+The picture is drawn from the congestion report, which keeps only the router's first 10,000
+markers of a kind; the totals above are the router's own.
+
 Not run: detailed placement, the tree and routing of this variant.

@@ -77,6 +77,11 @@ The top's own logic is also about twice its planned size (listed as ``ipoib_brid
 the core height is set from the synthesized cell area at 58%: 16,968 um2 at the floorplan,
 against about 22,350 um2 after repair and the tree.
 
+The binned map and the picture are drawn from the congestion report, which keeps only the
+router's first 10,000 markers of a kind, so they show where the overflow lies but not all of
+it; the layer totals above are the router's own. ``scripts/route_probe.tcl`` reads every
+routing cell instead (run ``ipoib_bridge_global_place_3``).
+
 Action
 ------
 
