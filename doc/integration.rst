@@ -39,14 +39,14 @@ views of each level from a clean checkout under ``build/views``.
 
 A per-lane table of receive capture spread and transmit data-to-clock
 skew at SS and FF goes with the views. ``doc/lanes_eth_port.rst`` holds it
-for the routed partition of run ``eth_port_route_2`` (final stage 2), as
-written by ``scripts/lane_table.tcl`` through ``make measure
-MEASURE_LEVEL=eth_port``. Its transmit figures take early data against the
-late clock with the SDC's 5% OCV on both and no credit for their common
-path from ``tx_clk``, so lane 0 reads -51.0 ps at SS. Sign-off's window
-check passes on every lane (lane 0 with 3.7 ps to spare). The common-path
-credit is the likely difference; the two have not been reconciled in
-detail.
+for the routed partition of run ``eth_port_eco_1``, as written by
+``scripts/lane_table.tcl`` through ``make measure MEASURE_LEVEL=eth_port``.
+Its transmit figures take early data against the late clock with the SDC's
+5% OCV on both and no credit for their common path from ``tx_clk``, so
+lanes 0 and 1 read -50.9 and -51.5 ps at SS. Sign-off's window check passes
+on every lane, with 2.7 ps to spare on lane 0 by the flow's own report. The
+common-path credit is the likely difference; the two have not been
+reconciled in detail.
 
 2 Clocks and resets
 ===================

@@ -67,3 +67,20 @@ Transmit window slack, SS  3.7, 5.4, 6.7, 4.9 ps  2.7, 5.0, 6.5, 6.6 ps
 The report's transmit skew reads -50.9 and -51.5 ps on lanes 0 and 1 at SS (early data against
 the late clock with OCV and no common-path credit), while the window slack of the same lanes
 is positive.
+
+Sign-off
+--------
+
+``signoff run signoff/eth_port.toml --record`` on 33e90e7, with the build of this run:
+
+::
+
+   figures: ... setup_slack_ns=0.00273 hold_slack_ns=0.003091 timed_endpoints=34790 ... power_mw=26.85
+   SIGNOFF PASS eth_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A first run on the same build failed ``electrical`` only because the ``eth_port:electrical`` row
+of ``signoff/pending`` no longer matched a miss; it was stopped, both partition rows were
+removed, and the run above started again. The own checks on the final netlist: scan shift 8 of 8
+chains (2,629 shift cycles), flat timing of the partition alone and clock targets 40 of 40 at
+each corner, SLVT share 12.0% of 35,913 cells, and the lane table with lanes 0 and 1 at -50.9
+and -51.5 ps of transmit skew at SS by its own measure (``doc/lanes_eth_port.rst``).

@@ -27,3 +27,4 @@ ipoib_bridge_route_global_1,ipoib_bridge,3006b1950a8a,global_route,,,,316100,,,1
 ipoib_bridge_cts_5,ipoib_bridge,3006b1950a8a,cts,-0.0716,-10.07,0.0003,,,99983,138313,early leaf flops and SRAM pins lifted; core_clk insertion 562.6 ps and spread 89.1 ps at SS before repair (84.2 ps FF); setup after repair 30 ps worse than tree 4; FF hold -21.2 ps; hold repair at its bound
 ipoib_bridge_global_place_2,ipoib_bridge,3006b1950a8a,global_place,-0.096,,,202013,,,,header memories at the east end of the north strip and no port buffers on receive lane inputs; probe overflow 202013 against 249101 for the placement 5 floorplan at the same stage
 ipoib_bridge_global_place_3,ipoib_bridge,3006b1950a8a,global_place,-0.1697,,,87180,,,,floorplan variants V1 to V4 (die 369.8 x 375.8 um); V4 overflow 87180 and V3 104128 against 249101 for the base at the same stage; not committed
+eth_port_eco_1,eth_port,bd9d8cb457ef,final,0.0027,,0.0031,,0,5864,35913,136 hold buffers and one slew split with every net routed again from its guides; SIGNOFF PASS with 27 passed on 33e90e7 (recorded)

@@ -11,24 +11,30 @@ the APB registers, with 17 SRAM macros in all.
 
 <img src="doc/images/eth_port_place.png" width="160" alt="eth_port placement">
 <img src="doc/images/eth_port_route.png" width="160" alt="eth_port routed, M5 and M6">
+<img src="doc/images/ipoib_bridge_place.png" width="300" alt="ipoib_bridge placement">
+<img src="doc/images/ipoib_bridge_congestion.png" width="300" alt="ipoib_bridge global routing overflow">
 
 *Left, the placed partition (run `eth_port_place_3`): receive path orange,
 transmit path green, buffers blue, staging bank grey. Right, the routed
-partition (run `eth_port_route_2`): M5 and M6 wires and power straps, drawn
-from `final.gds` by `scripts/gds_picture.py`.*
+partition after its ECO (run `eth_port_eco_1`): M5 and M6 wires and power straps, drawn
+from `final.gds` by `scripts/gds_picture.py`. Then the top's placement 5 by
+unit (partitions and SRAMs grey; page store pink, segmentation cyan, header
+pipeline purple) and the overflow of its first global route probe over the
+macros (yellow 1 to 2, orange 3 to 6, red 7 or more per routing cell), drawn
+by `scripts/layout_picture.py` and `scripts/congestion_picture.py`.*
 
-The design is **not signed off**. The partition is routed to GDS, and its
-sign-off run on the current sources (`eth_port_route_2`, final stage 2)
-leaves two misses, both listed in `signoff/pending`: a hold of -0.28 ps at
-FF on one core_clk endpoint and one 85-load net at 329 ps of slew against
-320. Gate simulation from random starts passes since the testbench gives each
-reset pin an asserting edge at power-on. An ECO stage (`make eth_port-eco`)
-places the hold and slew buffers, but its incremental detailed routing did
-not converge, so the final stage does not use it yet. The top is placed at
--37.6 ps of core_clk slack (run `ipoib_bridge_place_5`, within 5% of the
-period); its clock tree meets the insertion target (562.7 ps against 595)
-but not the skew (140.1 ps against 100, run `ipoib_bridge_cts_4`), and hold
-repair stops at its bound, so the top has no routing and no GDS.
+The design is **not signed off**. The partition `eth_port` is signed off:
+SIGNOFF PASS with 27 checks passed on its routed database after the hold and
+slew ECO (run `eth_port_eco_1`). The top is placed at -37.6 ps of
+core_clk slack (run `ipoib_bridge_place_5`, within 5% of the period), and its
+clock tree meets the insertion and skew limits on placement parasitics
+(562.6 ps and 89.1 ps against 595 and 100, run `ipoib_bridge_cts_5`), at
+30 ps more setup loss than the tree before it. Its first global routes
+overflowed (316,100 on a probe, nearly all horizontal, run
+`ipoib_bridge_route_global_1`): the overflow lies over the five header
+memories in the middle of the north strip, over the middle bank pair, and
+along the partitions' pin edges. The top has no detailed routing and no GDS,
+so the top's sign-off, flat timing and the top's own checks were not run.
 The RTL is not frozen.
 
 ## Targets and results
@@ -45,21 +51,22 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected | `make model`, 30b649e | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | 103,443 by the size check on the RTL of `ipoib_bridge_synth_2`; 112,371 cells with buffers in the synthesis of `ipoib_bridge_place_5` (size check not rerun) | `ipoib_bridge_synth_2`, `ipoib_bridge_place_5` | open, listed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, open slack and electrical | `eth_port_route_2` final stage 2, `signoff run --record`, 2cbd041 | open |
-| Partition setup, SS and FF, routed | >= 0 | +1.5 ps worst (transmit window) | `eth_port_route_2` sign-off, 2cbd041 | met |
-| Partition hold, routed | >= 0 | -0.28 ps at FF on one core_clk endpoint | `eth_port_route_2` sign-off, 2cbd041 | open |
-| Transmit window slack per lane, SS | >= 0 | 3.7, 5.4, 6.7, 4.9 ps | `eth_port_route_2` match log | met |
-| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.5 to 138.0 ps, 2.7 to 3.3 ps (SS) | `eth_port_route_2` corner report | met |
-| Transmit data-to-clock skew, hand-off table | within +-50 ps | -51.0 to +23.1 ps (SS), -28.7 to +18.5 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_route_2` | open on lane 0 at SS by 1.0 ps (the table takes early data against the late clock with OCV and no common-path credit; sign-off's window check passes; not reconciled in detail) |
-| Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.84 mW | `eth_port_route_2` sign-off, 2cbd041 | met |
-| Partition slew | <= 320 ps | 329 ps on one 85-load net after the flavour trim | `eth_port_route_2` sign-off, 2cbd041 | open (the ECO stage's split did not route clean) |
-| Gate simulation from random starts | every run | 22 of 22 | `eth_port_route_2` sign-off, 2cbd041 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `eth_port_eco_1`, `signoff run --record`, 33e90e7 | met |
+| Partition setup, SS and FF, routed | >= 0 | +2.7 ps worst (transmit window) | `eth_port_eco_1` sign-off, 33e90e7 | met |
+| Partition hold, routed | >= 0 | +3.1 ps worst (FF) | `eth_port_eco_1` sign-off, 33e90e7 | met (flat timing at the top may read a few ps less; not run) |
+| Transmit window slack per lane, SS | >= 0 | 2.7, 5.0, 6.5, 6.6 ps | `eth_port_eco_1` match log, 97f9904 | met |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.8 to 139.2 ps, 2.6 to 3.4 ps (SS); 87.7 to 89.8 ps, 2.2 to 2.9 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_1`, 33e90e7 | met |
+| Transmit data-to-clock skew, hand-off table | within +-50 ps | -51.5 to +24.1 ps (SS), -31.2 to +16.9 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_1`, 33e90e7 | open on lanes 0 and 1 at SS by 0.9 and 1.5 ps (the table takes early data against the late clock with OCV and no common-path credit; sign-off's window check passes; not reconciled in detail) |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.85 mW | `eth_port_eco_1` sign-off, 33e90e7 | met |
+| Partition slew | <= 320 ps | no violation | `eth_port_eco_1` sign-off, 33e90e7 | met (the 85-load net is split by the ECO stage) |
+| Gate simulation from random starts | every run | 22 of 22 | `eth_port_eco_1` sign-off, 33e90e7 | met |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -37.6 ps, 12 endpoints | `ipoib_bridge_place_5`, 72758f4 RTL | met |
-| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 562.7 ps, 140.1 ps (tree stage at SS, placement 5, before repair) | `ipoib_bridge_cts_4` | insertion met, skew open |
-| Scan chains shift | every chain | 8 of 8 partition, 36 of 36 top | `make scan-shift`, d820a83 | met on placed netlists |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 562.6 ps, 89.1 ps at SS; 414.6 ps, 84.2 ps at FF (tree stage, placement 5, placement parasitics, before repair) | `ipoib_bridge_cts_5`, 11161f9 | met before routing; setup after repair -71.6 ps at SS, hold -21.2 ps at FF |
+| Scan chains shift | every chain | 8 of 8 partition on its final netlist (`eth_port_eco_1`, 2,629 shift cycles), 36 of 36 top on placed netlists | `scripts/scan_shift.sh` on 33e90e7; `make scan-shift`, d820a83 | met |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
-| Partition SLVT share | <= 28% | 12.0% of 35,776 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_route_2` | met |
-| Top routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
+| Partition SLVT share | <= 28% | 12.0% of 35,913 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_1`, 33e90e7 | met |
+| Top global routing overflow | 0 | 316,100 (probe on tree 4, no congestion iterations) | `ipoib_bridge_route_global_1`, e013800 | open |
+| Top detailed routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
 
 ## Building and testing
 
@@ -74,7 +81,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 | `make bench` | the top-level testbench without `signoff` |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
 | `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level |
-| `make eth_port-eco` | hold and slew buffers on the routed partition, with the changed nets routed again (does not yet route clean, and the final stage does not take it) |
+| `make eth_port-eco` | hold and slew buffers on the routed partition, then every signal net routed again from its guides (about two hours on eight threads); the partition's final stage takes its database |
 | `make scan-shift`, `make reset-x`, `make measure` | the project's own checks: scan shift, four-state reset, flat timing and clock targets |
 | `make signoff` | every level to GDS, `signoff run` on each, then the own checks (hours) |
 
