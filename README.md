@@ -83,6 +83,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 | `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level |
 | `make eth_port-eco` | hold and slew buffers on the routed partition, then every signal net routed again from its guides (about two hours on eight threads); the partition's final stage takes its database |
 | `make scan-shift`, `make reset-x`, `make measure` | the project's own checks: scan shift, four-state reset, flat timing and clock targets |
+| `openroad scripts/route_probe.tcl` | global route probe without congestion iterations on a placed database (`PROBE_DB`), overflow by layer and 25 um square; `scripts/congestion_picture.py` draws its report over the macros |
 | `make signoff` | every level to GDS, `signoff run` on each, then the own checks (hours) |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
