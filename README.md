@@ -33,7 +33,12 @@ clock tree meets the insertion and skew limits on placement parasitics
 overflowed (316,100 on a probe, nearly all horizontal, run
 `ipoib_bridge_route_global_1`): the overflow lies over the five header
 memories in the middle of the north strip, over the middle bank pair, and
-along the partitions' pin edges. The top has no detailed routing and no GDS,
+along the partitions' pin edges. At global placement, the flow's floorplan
+now takes the memories to the strip's east end and leaves the receive lane
+inputs unbuffered (249,101 to 202,013, run `ipoib_bridge_global_place_2`);
+further variants reach 87,180 with an 8% taller die and a new bank pairing,
+not yet taken (run `ipoib_bridge_global_place_3`). The top has no detailed
+routing and no GDS,
 so the top's sign-off, flat timing and the top's own checks were not run.
 The RTL is not frozen.
 
