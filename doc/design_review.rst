@@ -13,6 +13,9 @@ The plan was reviewed before any design work against the requirements
 alone. Each finding below was shown by a concrete failing case, and the
 plan was corrected before the RTL was written. A second set of cases (R1
 to R6) was found later by reading the plan, and is handled the same way.
+A third set (R7 to R13) came from reviewing the top's later floorplan
+change, in which the banks pair as b and b + 4 and the die grows to
+369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``).
 Severity is *serious* where the case loses or corrupts data or misses a
 target, and *minor* otherwise.
 
@@ -204,6 +207,59 @@ it. A cover marked *open* has no passing test yet, and stands in
      - A CE-marked frame is not mergeable, so it flushes its flow and goes
        as its own datagram.
      - ``errors``
+
+   * - R7
+     - The pair channels are held to 40% for the global placer, but the
+       legalizer reads that blockage as full and cannot place 2,696 cells
+       that lie over 27 um from a channel end.
+     - serious
+     - Every floorplan blockage turns soft once placed, which also clears
+       the end caps that the blocked channels and gaps hold.
+     - ``ipoib_bridge_place_6`` (no failure, ``check_placement`` clean)
+   * - R8
+     - Eight read-select cells stay in the blocked gaps between bank
+       pairs, 29 to 33 um from a free row.
+     - serious
+     - Legalization reaches 50 um at the top, and the new pair order
+       removes their pull.
+     - ``ipoib_bridge_place_6``
+   * - R9
+     - With pairs (k, k + 4) in name order, the even read word joins
+       channels 0 and 2 and the odd word channels 1 and 3, so 1,086 nets
+       cross bank 5 on M6 against about 825 tracks.
+     - serious
+     - The pairs stand as (0, 4), (2, 6), (1, 5), (3, 7) from west to
+       east, so each word stays in one half of the bank row.
+     - ``ipoib_bridge_global_place_4`` (probe overflow and cuts)
+   * - R10
+     - The trunk root and spine start stand in the middle gap between
+       bank pairs, which now takes no cells, so the tree stage stops in
+       legalization.
+     - serious
+     - The root stands at the foot of the gap below the bank row, and the
+       spine runs up through it.
+     - ``ipoib_bridge_cts_6``
+   * - R11
+     - The bump sources stop at y 307 on the taller die, so the north
+       68.8 um has no VDD bump (about 5% drop by hand estimate), and one
+       VSS column lies outside the die.
+     - serious
+     - VDD rows reach y 350 and the VSS column outside the die is gone.
+     - signoff ``ir`` at the top (open until routing)
+   * - R12
+     - The die height is set by the stack of partitions, bank row and
+       strips (370 um of core), not by the cell area, which alone gives
+       the old die.
+     - minor
+     - The specification derives the die from the stack and states the
+       cost (section 6.2).
+     - floorplan log of ``ipoib_bridge_global_place_4``
+   * - R13
+     - A cut through the merge-state memories in the middle of the north
+       strip crosses 2,362 nets against about 1,934 east-west tracks.
+     - serious
+     - The five memories stand at the east end of the strip.
+     - ``ipoib_bridge_global_place_4`` (probe overflow)
 
 3 Open items
 ============

@@ -32,10 +32,13 @@ ROUTED_eth_port     := 9_eco
 ROUTED_ipoib_bridge := 9_route
 
 # A first pass through every stage can go on past global routing overflow
-# (GRT_ALLOW_CONGESTION_LEVEL=1) and stop the detailed router after a set
-# number of passes (DRT_END_ITER_LEVEL). Both are off by default.
+# (GRT_ALLOW_CONGESTION_LEVEL=1) after fewer rip-up passes
+# (GRT_ITERATIONS_LEVEL), and stop the detailed router after a set number
+# of passes (DRT_END_ITER_LEVEL). All are off by default.
 GRT_ALLOW_CONGESTION_eth_port     ?=
 GRT_ALLOW_CONGESTION_ipoib_bridge ?=
+GRT_ITERATIONS_eth_port           ?= 50
+GRT_ITERATIONS_ipoib_bridge       ?= 50
 DRT_END_ITER_eth_port             ?=
 DRT_END_ITER_ipoib_bridge         ?=
 
@@ -83,7 +86,7 @@ $(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(CTS_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/cts.log 2>&1
 
 $(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
-	$$(STAGE_ENV_$(1)) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl \
+	$$(STAGE_ENV_$(1)) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl \
 	  > $(FLOW_BUILD)/$(1)/route_global.log 2>&1
 
 # The router's thread count is pinned, so a rerun routes the same way

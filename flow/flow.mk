@@ -21,9 +21,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ROUTING_TOP_eth_port     := M6
 ROUTING_TOP_ipoib_bridge := M7
 
-# Global placement density, a little above the utilization after the swap
+# Global placement density, a little above the utilization after the swap.
+# The top spreads its cells further, for its horizontal routing (run
+# ipoib_bridge_global_place_3).
 PLACE_DENSITY_eth_port     := 0.70
-PLACE_DENSITY_ipoib_bridge := 0.65
+PLACE_DENSITY_ipoib_bridge := 0.55
 
 # Bound on utilization for timing repair after the clock tree. The top is
 # placed at 78% with its macros, so its bound lies higher.
@@ -70,8 +72,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The top takes the partition as a macro
+# The top takes the partition as a macro. Synthesis reads the placed views,
+# which CI builds. The stages from the floorplan on time the partition by
+# its routed views (backend.mk), whose insertion is the one that the top's
+# tree must meet.
 VIEWS_ipoib_bridge := $(addprefix $(FLOW_BUILD)/eth_port/views/,eth_port.lef eth_port_slow.lib eth_port_fast.lib eth_port_typical.lib)
+FINAL_VIEWS_ipoib_bridge := $(addprefix $(FLOW_BUILD)/eth_port/final_views/,eth_port.lef eth_port_slow.lib eth_port_fast.lib eth_port_typical.lib)
+STAGE_VIEWS_eth_port     := $(FLOW_BUILD)/eth_port/views
+STAGE_VIEWS_ipoib_bridge := $(FLOW_BUILD)/eth_port/final_views
 
 # ===========================================================================
 # Stages of one level
@@ -82,10 +90,10 @@ STAGE_ENV_$(1) := LEVEL=$(1) SCRIPTS=$(FLOW_SCRIPTS) BUILD=$(FLOW_BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) SDC=constraints/$(1).func.sdc \
   PLACE_DENSITY=$(PLACE_DENSITY_$(1)) ROUTING_TOP=$(ROUTING_TOP_$(1)) \
   REPAIR_UTILIZATION=$(REPAIR_UTILIZATION_$(1)) \
-  PARTITION_VIEWS=$(FLOW_BUILD)/eth_port/views
+  PARTITION_VIEWS=$(STAGE_VIEWS_$(1))
 
 $(eval $(call stamp,$(1),synth,$(SYNTH_RTL_$(1)) flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth_gated.tcl constraints/$(1).func.sdc $(VIEWS_$(1))))
-$(eval $(call stamp,$(1),floorplan,$(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/kit.tcl $(FLOW_SCRIPTS)/floorplan_$(1).tcl))
+$(eval $(call stamp,$(1),floorplan,$(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/kit.tcl $(FLOW_SCRIPTS)/floorplan_$(1).tcl $(FINAL_VIEWS_$(1))))
 $(eval $(call stamp,$(1),scan,$(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_gates.tcl))
 $(eval $(call stamp,$(1),pdn,$(FLOW_BUILD)/$(1)/3_scan.odb $(FLOW_SCRIPTS)/pdn_$(1).tcl))
 $(eval $(call stamp,$(1),global_place,$(FLOW_BUILD)/$(1)/4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl constraints/$(1).func.sdc))

@@ -28,3 +28,5 @@ ipoib_bridge_cts_5,ipoib_bridge,3006b1950a8a,cts,-0.0716,-10.07,0.0003,,,99983,1
 ipoib_bridge_global_place_2,ipoib_bridge,3006b1950a8a,global_place,-0.096,,,202013,,,,header memories at the east end of the north strip and no port buffers on receive lane inputs; probe overflow 202013 against 249101 for the placement 5 floorplan at the same stage
 ipoib_bridge_global_place_3,ipoib_bridge,3006b1950a8a,global_place,-0.1697,,,87180,,,,floorplan variants V1 to V4 (die 369.8 x 375.8 um); V4 overflow 87180 and V3 104128 against 249101 for the base at the same stage; not committed
 eth_port_eco_1,eth_port,bd9d8cb457ef,final,0.0027,,0.0031,,0,5864,35913,136 hold buffers and one slew split with every net routed again from its guides; SIGNOFF PASS with 27 passed on 33e90e7 (recorded)
+ipoib_bridge_global_place_4,ipoib_bridge,3006b1950a8a,global_place,-0.1665,,,22953,,,,floorplan V6 (pairs (0 4) (2 6) (1 5) (3 7) and header memories at the north strip's east end) with routed partition views; V5 (pair order only) 57242 at -123.5 ps and V3 103093 at -143.9 ps
+ipoib_bridge_place_6,ipoib_bridge,3006b1950a8a,detail_place,-0.0017,-0.0031,0.0133,,,98048,122302,V6 with every floorplan blockage soft before legalization and a 50 um reach; core_clk figures (tx_fclk rows read -86 to -97 ps on ideal clocks); V3 at the same stage -76.0 ps with 193 failing

@@ -109,7 +109,8 @@ reason = "scan flops are swapped in at the floorplan and chains stitched after p
 
 # Bumps at a 50 um pitch on each rail, each modelled as three points under
 # its 16 um pad on the M9 strap of its net. The straps are centred 24.2 um
-# (VSS) and 49.2 um (VDD) from the die origin and repeat every 50 um.
+# (VSS) and 49.2 um (VDD) from the die origin and repeat every 50 um. The
+# rows cover the die of 369.8 by 375.8 um, and a pad must lie wholly on it.
 [power]
 sources.VDD = [
   ["M9", 49.2, 43.0], ["M9", 49.2, 50.0], ["M9", 49.2, 57.0],
@@ -118,42 +119,49 @@ sources.VDD = [
   ["M9", 49.2, 193.0], ["M9", 49.2, 200.0], ["M9", 49.2, 207.0],
   ["M9", 49.2, 243.0], ["M9", 49.2, 250.0], ["M9", 49.2, 257.0],
   ["M9", 49.2, 293.0], ["M9", 49.2, 300.0], ["M9", 49.2, 307.0],
+  ["M9", 49.2, 343.0], ["M9", 49.2, 350.0], ["M9", 49.2, 357.0],
   ["M9", 99.2, 43.0], ["M9", 99.2, 50.0], ["M9", 99.2, 57.0],
   ["M9", 99.2, 93.0], ["M9", 99.2, 100.0], ["M9", 99.2, 107.0],
   ["M9", 99.2, 143.0], ["M9", 99.2, 150.0], ["M9", 99.2, 157.0],
   ["M9", 99.2, 193.0], ["M9", 99.2, 200.0], ["M9", 99.2, 207.0],
   ["M9", 99.2, 243.0], ["M9", 99.2, 250.0], ["M9", 99.2, 257.0],
   ["M9", 99.2, 293.0], ["M9", 99.2, 300.0], ["M9", 99.2, 307.0],
+  ["M9", 99.2, 343.0], ["M9", 99.2, 350.0], ["M9", 99.2, 357.0],
   ["M9", 149.2, 43.0], ["M9", 149.2, 50.0], ["M9", 149.2, 57.0],
   ["M9", 149.2, 93.0], ["M9", 149.2, 100.0], ["M9", 149.2, 107.0],
   ["M9", 149.2, 143.0], ["M9", 149.2, 150.0], ["M9", 149.2, 157.0],
   ["M9", 149.2, 193.0], ["M9", 149.2, 200.0], ["M9", 149.2, 207.0],
   ["M9", 149.2, 243.0], ["M9", 149.2, 250.0], ["M9", 149.2, 257.0],
   ["M9", 149.2, 293.0], ["M9", 149.2, 300.0], ["M9", 149.2, 307.0],
+  ["M9", 149.2, 343.0], ["M9", 149.2, 350.0], ["M9", 149.2, 357.0],
   ["M9", 199.2, 43.0], ["M9", 199.2, 50.0], ["M9", 199.2, 57.0],
   ["M9", 199.2, 93.0], ["M9", 199.2, 100.0], ["M9", 199.2, 107.0],
   ["M9", 199.2, 143.0], ["M9", 199.2, 150.0], ["M9", 199.2, 157.0],
   ["M9", 199.2, 193.0], ["M9", 199.2, 200.0], ["M9", 199.2, 207.0],
   ["M9", 199.2, 243.0], ["M9", 199.2, 250.0], ["M9", 199.2, 257.0],
   ["M9", 199.2, 293.0], ["M9", 199.2, 300.0], ["M9", 199.2, 307.0],
+  ["M9", 199.2, 343.0], ["M9", 199.2, 350.0], ["M9", 199.2, 357.0],
   ["M9", 249.2, 43.0], ["M9", 249.2, 50.0], ["M9", 249.2, 57.0],
   ["M9", 249.2, 93.0], ["M9", 249.2, 100.0], ["M9", 249.2, 107.0],
   ["M9", 249.2, 143.0], ["M9", 249.2, 150.0], ["M9", 249.2, 157.0],
   ["M9", 249.2, 193.0], ["M9", 249.2, 200.0], ["M9", 249.2, 207.0],
   ["M9", 249.2, 243.0], ["M9", 249.2, 250.0], ["M9", 249.2, 257.0],
   ["M9", 249.2, 293.0], ["M9", 249.2, 300.0], ["M9", 249.2, 307.0],
+  ["M9", 249.2, 343.0], ["M9", 249.2, 350.0], ["M9", 249.2, 357.0],
   ["M9", 299.2, 43.0], ["M9", 299.2, 50.0], ["M9", 299.2, 57.0],
   ["M9", 299.2, 93.0], ["M9", 299.2, 100.0], ["M9", 299.2, 107.0],
   ["M9", 299.2, 143.0], ["M9", 299.2, 150.0], ["M9", 299.2, 157.0],
   ["M9", 299.2, 193.0], ["M9", 299.2, 200.0], ["M9", 299.2, 207.0],
   ["M9", 299.2, 243.0], ["M9", 299.2, 250.0], ["M9", 299.2, 257.0],
   ["M9", 299.2, 293.0], ["M9", 299.2, 300.0], ["M9", 299.2, 307.0],
+  ["M9", 299.2, 343.0], ["M9", 299.2, 350.0], ["M9", 299.2, 357.0],
   ["M9", 349.2, 43.0], ["M9", 349.2, 50.0], ["M9", 349.2, 57.0],
   ["M9", 349.2, 93.0], ["M9", 349.2, 100.0], ["M9", 349.2, 107.0],
   ["M9", 349.2, 143.0], ["M9", 349.2, 150.0], ["M9", 349.2, 157.0],
   ["M9", 349.2, 193.0], ["M9", 349.2, 200.0], ["M9", 349.2, 207.0],
   ["M9", 349.2, 243.0], ["M9", 349.2, 250.0], ["M9", 349.2, 257.0],
   ["M9", 349.2, 293.0], ["M9", 349.2, 300.0], ["M9", 349.2, 307.0],
+  ["M9", 349.2, 343.0], ["M9", 349.2, 350.0], ["M9", 349.2, 357.0],
 ]
 sources.VSS = [
   ["M9", 24.2, 18.0], ["M9", 24.2, 25.0], ["M9", 24.2, 32.0],
@@ -205,11 +213,4 @@ sources.VSS = [
   ["M9", 324.2, 218.0], ["M9", 324.2, 225.0], ["M9", 324.2, 232.0],
   ["M9", 324.2, 268.0], ["M9", 324.2, 275.0], ["M9", 324.2, 282.0],
   ["M9", 324.2, 318.0], ["M9", 324.2, 325.0], ["M9", 324.2, 332.0],
-  ["M9", 374.2, 18.0], ["M9", 374.2, 25.0], ["M9", 374.2, 32.0],
-  ["M9", 374.2, 68.0], ["M9", 374.2, 75.0], ["M9", 374.2, 82.0],
-  ["M9", 374.2, 118.0], ["M9", 374.2, 125.0], ["M9", 374.2, 132.0],
-  ["M9", 374.2, 168.0], ["M9", 374.2, 175.0], ["M9", 374.2, 182.0],
-  ["M9", 374.2, 218.0], ["M9", 374.2, 225.0], ["M9", 374.2, 232.0],
-  ["M9", 374.2, 268.0], ["M9", 374.2, 275.0], ["M9", 374.2, 282.0],
-  ["M9", 374.2, 318.0], ["M9", 374.2, 325.0], ["M9", 374.2, 332.0],
 ]

@@ -124,6 +124,8 @@ if {[llength $partition_pins] != 4} {
 # between the middle bank pairs, where the top's tree starts near the middle
 # of its flops. The spine branches off there to the north once the tree is
 # built. Stages are at most 95 um apart on M5 and none stands on a bank.
+# The gap takes no cells in global placement, and its rows are free again
+# once its blockage has turned soft.
 set partitions [lsort -real -index 0 [lmap iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
   list [expr {$x / double($dbu)}] $iterm
@@ -343,19 +345,29 @@ puts [format "cts: core_clk tree, %d flops from %.1f to %.1f ps, median %.1f ps"
 # The spine leaves the trunk beside the top's root buffer, runs north to its
 # middle between the two middle partitions and east and west along the
 # partitions' keep-outs. Two arms each drive a tap beside a partition's
-# core_clk pin.
+# core_clk pin. The north strip is 76 um tall, so the run north takes as
+# many stages as the 95 um spacing needs.
 foreach entry $partitions { [lindex $entry 1] connect $trunk_net }
 estimate_parasitics -placement
-set spine_start [clock_buffer $trunk_buffer_cell clock_spine_0 $spine_x [expr {$root_y + 1.0}] $trunk_net \
+set spine_bottom [expr {$root_y + 1.0}]
+set spine_start [clock_buffer $trunk_buffer_cell clock_spine_0 $spine_x $spine_bottom $trunk_net \
   [lmap entry $partitions {sta_pin [lindex $entry 1]}]]
+lappend trunk_insts $spine_start
 set spine_net [[$spine_start findITerm Y] getNet]
+set spine_stages [expr {int(ceil(($spine_y - $spine_bottom) / 95.0))}]
+for {set stage 1} {$stage < $spine_stages} {incr stage} {
+  set y [expr {$spine_bottom + $stage * ($spine_y - $spine_bottom) / $spine_stages}]
+  set inst [clock_buffer $trunk_buffer_cell clock_spine_north_$stage $spine_x $y $spine_net {}]
+  lappend trunk_insts $inst
+  set spine_net [[$inst findITerm Y] getNet]
+}
 set spine_middle [clock_buffer $trunk_buffer_cell clock_spine_1 $spine_x $spine_y $spine_net {}]
 set spine_net [[$spine_middle findITerm Y] getNet]
 set arm_west [clock_buffer $trunk_buffer_cell clock_spine_west $west_x $spine_y $spine_net \
   [lmap entry [lrange $partitions 0 1] {sta_pin [lindex $entry 1]}]]
 set arm_east [clock_buffer $trunk_buffer_cell clock_spine_east $east_x $spine_y $spine_net \
   [lmap entry [lrange $partitions 2 3] {sta_pin [lindex $entry 1]}]]
-lappend trunk_insts $spine_start $spine_middle $arm_west $arm_east
+lappend trunk_insts $spine_middle $arm_west $arm_east
 
 set taps {}
 foreach entry $partitions {
@@ -866,7 +878,8 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_utilization $repair_utilizat
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-detailed_placement
+# Reach as in placement, for buffers that land in the bank gaps
+detailed_placement -max_displacement 50
 check_placement -verbose
 global_connect
 

@@ -31,7 +31,17 @@ report_tns -digits 1
 # Legalization
 # ===========================================================================
 
-detailed_placement
+# The floorplan's blockages steer the global placer. The legalizer reads
+# each hard blockage as full, so it would empty a channel that the placer
+# filled to its density bound, and it flags the end caps of the rows in the
+# blocked channels and gaps. Once placed, every blockage turns soft.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  $blockage setSoft
+}
+
+# Global placement leaves a few cells in the blocked gaps between bank
+# pairs, up to 40 um from a free row, past the legalizer's default reach
+detailed_placement -max_displacement 50
 optimize_mirroring
 check_placement -verbose
 

@@ -40,27 +40,45 @@ lassign [master_size fakeram7_256x256] bank_width bank_height
 set margin       2.16
 set channel      10.8
 set pair_channel 20.0
-set strip_min    48.0
+set ring         2.0
+set south_strip  48.0
+
+# The header pipeline memories stand along the foot of the north strip and
+# block M2 and M4, leaving only M6 to run east-west over them. The band above
+# them carries the east-west buses between the partitions, the write units
+# and the bank channels.
+set memory_height 0.0
+foreach master {fakeram7_256x32 fakeregfile_128x64} {
+  set memory_height [expr {max($memory_height, [lindex [master_size $master] 1])}]
+}
+set bus_band    30.0
+set north_strip [expr {$memory_height + 2 * $ring + $bus_band}]
 
 # The row of partitions sets the width. The height holds the partitions, the
-# bank row and the two strips, whose free area takes the top's own cells at
-# 58%.
-set cell_area  0.0
-set macro_area 0.0
+# bank row and the two strips, and at least the top's own cells at 58% of
+# the free area outside the keep-outs. Scan flops, taps, port and repair
+# buffers and the clock tree grow the synthesized cell area by about a
+# third.
+set growth       1.32
+set cell_area    0.0
+set macro_area   0.0
+set keepout_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area   [expr {$macro_area + $width * $height}]
+    set keepout_area [expr {$keepout_area + 2 * $ring * ($width + $height + 2 * $ring)}]
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + $width * $height}]
   }
 }
 
 set core_width  [expr {4 * $port_width + 3 * $channel + 2 * 0.432}]
 set core_width  [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {($cell_area / 0.58 + $macro_area) / $core_width}]
-set core_height [expr {max($core_height, $port_height + $bank_height + 2 * $strip_min)}]
+set core_height [expr {($cell_area * $growth / 0.58 + $macro_area + $keepout_area) / $core_width}]
+set core_height [expr {max($core_height, $port_height + $bank_height + $north_strip + $south_strip)}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -71,8 +89,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 set core_top [expr {$margin + $core_height}]
-set strips   [expr {$core_height - $port_height - $bank_height}]
-set north_strip [expr {max($strip_min, 0.45 * $strips)}]
 set bank_y   [snap [expr {$core_top - $port_height - $north_strip - $bank_height}]]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, banks at y %.3f" \
@@ -91,16 +107,33 @@ foreach name [instances_of eth_port] {
   incr index
 }
 
+# The channels between partitions are for routing alone. Over a partition
+# only M7 is free, so a cell placed in one channel could reach the next
+# only across the partition, with no east-west layer.
+set ports [instances_of eth_port]
+foreach west [lrange $ports 0 end-1] east [lrange $ports 1 end] {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
 # ===========================================================================
 # Coalescing banks
 # ===========================================================================
 
 # Four facing pairs. The west bank of a pair is mirrored so that its pins,
-# on the left edge unmirrored, face the shared channel.
+# on the left edge unmirrored, face the shared channel. Banks b and b + 4
+# take the same write data bus, so they form a pair and each bus drops
+# into one channel from the north strip. The even banks give the reader's
+# low word and the odd banks its high word, so the even pairs stand in the
+# west half and the odd pairs in the east half, and no read word crosses
+# the middle banks on M6.
 set pair_width [expr {2 * $bank_width + $pair_channel}]
 set pair_gap   [expr {($core_width - 4 * $pair_width) / 3.0}]
 set banks [instances_of fakeram7_256x256]
-foreach {west east} $banks pair {0 1 2 3} {
+foreach index {0 2 1 3} pair {0 1 2 3} {
+  set west [lindex $banks $index]
+  set east [lindex $banks [expr {$index + 4}]]
   set x [expr {$margin + $pair * ($pair_width + $pair_gap)}]
   place_macro -macro_name $west -location [list [snap $x] $bank_y] -orientation MY -exact
   set x [expr {$x + $bank_width + $pair_channel}]
@@ -112,26 +145,49 @@ foreach {west east} $banks pair {0 1 2 3} {
 # ===========================================================================
 
 # The tag table and the four merge-state macros stand in a row at the east
-# end of the north strip, pins west, 12 um apart for their pin fan-out. In
-# the strip's middle their comb left only M6 for the wires that join its
-# east and west halves, and the first global route overflowed there.
+# end of the north strip, pins west, 20 um apart for their pin fan-out. They
+# sit on the bank row's keep-out, so that the band above them stays clear.
+# In the strip's middle they cut the east-west buses between the write
+# units, the header pipeline and the bank channels down to M6.
 set strip_y [expr {$bank_y + $bank_height}]
 set memories [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_128x64]]
 set x [expr {$margin + $core_width - 2.0 - 8.36 - 4 * 20.0}]
+set y [expr {ceil(($strip_y + $ring) / 0.432) * 0.432}]
 foreach name $memories {
-  set height [lindex [master_size [[[$block findInst $name] getMaster] getName]] 1]
-  set y [expr {$strip_y + ($north_strip - $height) / 2.0}]
-  place_macro -macro_name $name -location [list [snap $x] [snap $y]] -orientation R0 -exact
+  place_macro -macro_name $name -location [list [snap $x] $y] -orientation R0 -exact
   set x [expr {$x + 20.0}]
 }
 
 # Keep-outs of 2 um around every macro
-set ring [expr {int(2.0 * $dbu)}]
+set ring_dbu [expr {int($ring * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
-    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $ring_dbu}] [expr {[$box yMin] - $ring_dbu}] \
+    [expr {[$box xMax] + $ring_dbu}] [expr {[$box yMax] + $ring_dbu}]
+}
+
+# Bank row channels
+set row_bottom [expr {round($bank_y * $dbu)}]
+set row_top    [expr {round(($bank_y + $bank_height) * $dbu)}]
+set edges {}
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  lappend edges [list [$box xMin] [$box xMax]]
+}
+set edges [lsort -integer -index 0 $edges]
+
+# Over the banks only M6 runs east-west, so cells in one channel that talk
+# to another channel cross the banks on that one layer. The gaps between
+# pairs take no cells, and each pair channel takes its banks' own logic at
+# 40% at most.
+for {set index 0} {$index < 7} {incr index} {
+  set west_edge [lindex $edges $index 1]
+  set east_edge [lindex $edges [expr {$index + 1}] 0]
+  set blockage [odb::dbBlockage_create $block $west_edge $row_bottom $east_edge $row_top]
+  if {$index % 2 == 0} {
+    $blockage setMaxDensity 40.0
+  }
 }
 
 # ===========================================================================

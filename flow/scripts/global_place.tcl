@@ -20,17 +20,44 @@ unset_case_analysis [get_ports scan_en]
 # ===========================================================================
 
 # Lane data and forwarded clocks already leave through the matched output
-# buffers of the RTL, so a second buffer would upset their match. At the
-# top the receive lane inputs go straight to the partition pins below them,
-# since the partition buffers its own inputs, and a top port buffer placed
-# in the logic area drew each lane net back past the partition's edge.
-set_dont_touch [get_nets -quiet {tx_data_* tx_fclk_* p*_tx_data_* p*_tx_fclk_* p*_rx_*}]
+# buffers of the RTL, so a second buffer would upset their match
+set_dont_touch [get_nets -quiet {tx_data_* tx_fclk_* p*_tx_data_* p*_tx_fclk_*}]
+
+# An input on the north edge that feeds only partition pins runs straight
+# down from its pin into the partition, which buffers it itself. A port
+# buffer would sit in the logic below the partition and take the net down
+# across it and back.
+set block [ord::get_db_block]
+set north_edge [[$block getDieArea] yMax]
+set direct_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  if {[[$bterm getBBox] yMax] != $north_edge} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set direct 1
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "eth_port"} { set direct 0 }
+  }
+  if {$direct} {
+    $net setDoNotTouch 1
+    incr direct_inputs
+  }
+}
+puts "global_place: $direct_inputs inputs run straight into partitions"
+
 buffer_ports -inputs
 buffer_ports -outputs
 
 # ===========================================================================
 # Placement
 # ===========================================================================
+
+# The routability model sees the layers and adjustments of global routing
+set top_layer $::env(ROUTING_TOP)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 0 -pad_right 0

@@ -51,12 +51,18 @@ puts "route_global: $cleared clock nets to registers keep default spacing"
 
 # Pin access is left to the detailed router, which works it out again once
 # the rows are filled. GRT_ALLOW_CONGESTION lets a first pass go on with
-# the overflow that is left, which the detailed router then reports.
+# the overflow that is left, which the detailed router then reports, and
+# GRT_ITERATIONS bounds the rip-up passes, which took 2.5 minutes each on
+# the top with 100,000 units of overflow.
 set congestion {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) eq "1"} {
   set congestion -allow_congestion
 }
-global_route -congestion_iterations 50 {*}$congestion \
+set iterations 50
+if {[info exists ::env(GRT_ITERATIONS)] && $::env(GRT_ITERATIONS) ne ""} {
+  set iterations $::env(GRT_ITERATIONS)
+}
+global_route -congestion_iterations $iterations {*}$congestion \
   -congestion_report_file $::env(BUILD)/8_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -71,7 +77,7 @@ report_tns -digits 1
 # Each repair moves cells, and only the nets they touch are routed again
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement 50
 global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -86,7 +92,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement 50
 global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
 
 # ===========================================================================
