@@ -67,7 +67,8 @@ writes them again after a core reset.
 3 Physical
 ==========
 
-The top is about 360 by 320 um. It routes signals on M1 to M7 and carries
+The top is 369.8 by 375.8 um, over the planned 360 by 320 um because its
+own logic is about twice its plan. It routes signals on M1 to M7 and carries
 power on M8 and M9. The chip grid must feed the M9 straps through bumps at
 a pitch of 50 um or less, over the whole block, bank row included. The
 static drop of 3% is shared as 2.0% in the top and 1.0% in each

@@ -345,7 +345,8 @@ The partition is a 2:1 rectangle at 58% starting utilization, about
 75 by 150 um, routed on M1 to M6 with its power pins on M6. Its area
 follows from the planned size: 26,000 cells of about 0.14 um2 on average
 take about 3,700 um2, and the staging bank 2,793 um2, which at 58% give
-about 11,200 um2. The lane pins lie on the north short edge, facing the
+about 11,200 um2. As built it is 82.9 by 162 um, because it places about
+30,000 cells (run ``eth_port_place_4``). The lane pins lie on the north short edge, facing the
 PCS, with the receive lanes in the west half and the transmit lanes in
 the east half, and the core-side pins lie on the south edge. Capture,
 launch and lane FIFOs sit under the lane pins. The staging bank is 84 um
@@ -356,17 +357,50 @@ corner with its pins facing west, and the lane logic keeps to the north
 6.2 Top
 -------
 
-The top is about 360 by 320 um. The four partitions stand in a row along
-the north edge, 4 x 75 um with three channels of at most 12 um. Below
-them a strip holds the receive write units, the header pipeline with its
-four merge-state macros and the tag table, and the transmit holding
-registers. Below that the eight coalescing banks stand in four facing
-pairs, mirrored so that each pair's pins face a shared logic channel of
-about 20 um. The strip along the south edge holds segmentation, the
-egress reader and the ``s_axis`` and ``m_axis`` pins. APB pins and
-registers are on the west edge, and ``core_clk`` enters at the southwest
-corner. The top routes signals on M1 to M7 and carries power on M8 and
-M9.
+The specification plans the top at about 360 by 320 um. The four
+partitions stand in a row along the north edge, 4 x 82.9 um wide with three
+channels of 10.8 um that take routing only. Below them a strip holds the
+receive write units, the header pipeline with its four merge-state macros
+and the tag table, and the transmit holding registers. The five memories
+stand at the strip's east end on the bank row's keep-out, pins west, so
+that the strip's middle keeps every east-west layer for the buses between
+the write units, the header pipeline and the bank channels. Below that the
+eight coalescing banks stand in four facing pairs, mirrored so that each
+pair's pins face a shared logic channel of 20 um. Banks b and b + 4 share
+a write bus and form a pair, and the pairs stand as (0, 4), (2, 6),
+(1, 5) and (3, 7) from west to east, so that the reader's low word (even
+banks) and high word (odd banks) each stay in one half of the row. The
+strip along the south edge holds segmentation, the egress reader and the
+``s_axis`` and ``m_axis`` pins. APB pins and registers are on the west
+edge, and ``core_clk`` enters at the southwest corner. The top routes
+signals on M1 to M7 and carries power on M8 and M9.
+
+The die is 369.8 by 375.8 um (138,983 um2), 21% over the plan, and its
+height is set by the stack rather than by the cell area. Over a partition
+the top has M7 alone, and over an SRAM M5 to M7, so the north strip is
+made as tall as the tallest header memory (42 um) plus a 30 um band for
+the east-west buses and the partitions' core-side pins. The following
+table gives the stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Height (um)
+   * - Partitions
+     - 162.0
+   * - North strip
+     - 76.0
+   * - Bank row
+     - 84.0
+   * - South strip
+     - 48.0
+   * - Core, rounded to rows, and margins
+     - 375.8
+
+The top's own logic synthesizes to about twice its plan, and its cells
+fill 34% of the free area at synthesis and 72% of the core with the
+macros after placement (run ``ipoib_bridge_place_6``).
 
 7 Power
 =======
