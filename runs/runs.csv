@@ -30,3 +30,5 @@ ipoib_bridge_global_place_3,ipoib_bridge,3006b1950a8a,global_place,-0.1697,,,871
 eth_port_eco_1,eth_port,bd9d8cb457ef,final,0.0027,,0.0031,,0,5864,35913,136 hold buffers and one slew split with every net routed again from its guides; SIGNOFF PASS with 27 passed on 33e90e7 (recorded)
 ipoib_bridge_global_place_4,ipoib_bridge,3006b1950a8a,global_place,-0.1665,,,22953,,,,floorplan V6 (pairs (0 4) (2 6) (1 5) (3 7) and header memories at the north strip's east end) with routed partition views; V5 (pair order only) 57242 at -123.5 ps and V3 103093 at -143.9 ps
 ipoib_bridge_place_6,ipoib_bridge,3006b1950a8a,detail_place,-0.0017,-0.0031,0.0133,,,98048,122302,V6 with every floorplan blockage soft before legalization and a 50 um reach; core_clk figures (tx_fclk rows read -86 to -97 ps on ideal clocks); V3 at the same stage -76.0 ps with 193 failing
+ipoib_bridge_cts_6,ipoib_bridge,3006b1950a8a,cts,-0.0684,-0.2745,-0.0029,,,99652,,V6; core_clk insertion 612.6 ps and spread 111.3 ps (balance delayed the trunk by 32 ps); slack figures from the corner reports (SS setup and FF hold); 5097 hold buffers at the 5% bound
+ipoib_bridge_cts_7,ipoib_bridge,3006b1950a8a,cts,-0.0668,-0.2692,0.0001,,,99564,,V6 with the balance kept off the trunk; core_clk insertion 587.5 ps and spread 89.2 ps at SS on placement parasitics; tx_fclk window -1.1 ps at SS; 4616 hold buffers at the 5% bound

@@ -483,7 +483,7 @@ proc subtree_arrivals {block registers} {
 # early registers as a group of load pins instead.
 proc early_nets {net latest children direct limit} {
   set value [dict get $latest $net]
-  if {$value < $limit} { return [list [list $net $value {}]] }
+  if {$value < $limit && $net ni $::shared_nets} { return [list [list $net $value {}]] }
   set found {}
   if {[dict exists $direct $net]} {
     set pins {}
@@ -515,6 +515,15 @@ proc pins_centre {block pins} {
   }
   set dbu [$block getDbUnitsPerMicron]
   return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
+# The port and trunk nets up to the top's root buffer also lead to the
+# partition taps, so a delay there moves the partitions as well. Round 0
+# once took the whole tree as one early branch and put 32 ps ahead of the
+# trunk, which raised the insertion by as much and left the skew.
+set shared_nets [list [$clock_bterm getNet]]
+foreach inst $trunk_insts {
+  if {$inst ne $top_root} { lappend shared_nets [[$inst findITerm Y] getNet] }
 }
 
 foreach clock {core_clk pclk} {
