@@ -21,7 +21,7 @@ The following table compares the corner reports on placement parasitics with tre
 tree 5 on the earlier floorplan.
 
 =============================  ==============  ==============  ==============
-Figure                         Tree 5 (V0)     Tree 6 (V6)     Tree 7 (V6)
+Figure                         Tree 5 (pl. 5)   Tree 6 (V6)     Tree 7 (V6)
 =============================  ==============  ==============  ==============
 core_clk insertion, SS         562.6 ps        612.6 ps        587.5 ps
 Spread over both levels, SS    89.1 ps         111.3 ps        89.2 ps

@@ -33,12 +33,20 @@ set_global_routing_layer_adjustment M2 0.5
 # The tree builder gives each clock net that it was handed a double-spacing
 # rule. At the top those are the 1,840 clock gates' outputs, most of which
 # drive their flops directly, and the router then spent its iterations
-# dropping the rule net by net. Nets that reach registers, SRAMs or
-# partitions keep default spacing.
+# dropping the rule net by net (GRT-0273, about 3.5 s a net). Nets that reach
+# registers, SRAMs or partitions keep default spacing. A first pass that
+# goes on past overflow (GRT_ALLOW_CONGESTION) clears every clock net's
+# rule, which the router would otherwise drop one net at a time.
 set block [ord::get_db_block]
+set clear_all [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) eq "1"}]
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {$clear_all} {
+    $net setNonDefaultRule NULL
+    incr cleared
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[regexp {^(DFF|SDF|DHL|DLL|fakeram|fakeregfile|eth_port)} [[[$iterm getInst] getMaster] getName]]} {
       $net setNonDefaultRule NULL
@@ -47,7 +55,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "route_global: $cleared clock nets to registers keep default spacing"
+puts "route_global: $cleared clock nets keep default spacing"
 
 # Pin access is left to the detailed router, which works it out again once
 # the rows are filled. GRT_ALLOW_CONGESTION lets a first pass go on with

@@ -17,30 +17,29 @@ the APB registers, with 17 SRAM macros in all.
 *Left, the placed partition (run `eth_port_place_3`): receive path orange,
 transmit path green, buffers blue, staging bank grey. Right, the routed
 partition after its ECO (run `eth_port_eco_1`): M5 and M6 wires and power straps, drawn
-from `final.gds` by `scripts/gds_picture.py`. Then the top's placement 5 by
-unit (partitions and SRAMs grey; page store pink, segmentation cyan, header
-pipeline purple) and the overflow of its first global route probe over the
-macros (yellow 1 to 2, orange 3 to 6, red 7 or more per routing cell), drawn
-by `scripts/layout_picture.py` and `scripts/congestion_picture.py`.*
+from `final.gds` by `scripts/gds_picture.py`. Then the top after its clock
+tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit (partitions and
+SRAMs grey; page store cyan, segmentation brown, header pipeline green,
+core registers orange, APB red, buffers and other cells blue), and the
+overflow left by its global route after five rip-up passes (run
+`ipoib_bridge_route_global_3`) over the macros (yellow 1 to 2, orange 3 to
+6, red 7 or more per routing cell), drawn by `scripts/layout_picture.py` and
+`scripts/congestion_picture.py`.*
 
 The design is **not signed off**. The partition `eth_port` is signed off:
 SIGNOFF PASS with 27 checks passed on its routed database after the hold and
-slew ECO (run `eth_port_eco_1`). The top is placed at -37.6 ps of
-core_clk slack (run `ipoib_bridge_place_5`, within 5% of the period), and its
-clock tree meets the insertion and skew limits on placement parasitics
-(562.6 ps and 89.1 ps against 595 and 100, run `ipoib_bridge_cts_5`), at
-30 ps more setup loss than the tree before it. Its first global routes
-overflowed (316,100 on a probe, nearly all horizontal, run
-`ipoib_bridge_route_global_1`): the overflow lies over the five header
-memories in the middle of the north strip, over the middle bank pair, and
-along the partitions' pin edges. At global placement, the flow's floorplan
-now takes the memories to the strip's east end and leaves the receive lane
-inputs unbuffered (249,101 to 202,013, run `ipoib_bridge_global_place_2`);
-further variants reach 87,180 with an 8% taller die and a new bank pairing,
-not yet taken (run `ipoib_bridge_global_place_3`). The top has no detailed
-routing and no GDS,
-so the top's sign-off, flat timing and the top's own checks were not run.
-The RTL is not frozen.
+slew ECO (run `eth_port_eco_1`). The top has a new floorplan (V6): banks b
+and b + 4 pair on one write bus, with the even pairs west and the odd pairs
+east, the header memories at the east end of the north strip, and the die
+at 369.8 by 375.8 um (runs `ipoib_bridge_global_place_4`, review rows R7 to
+R13 in `doc/design_review.rst`). It places at -1.7 ps of core_clk slack
+(`ipoib_bridge_place_6`). Its clock tree meets insertion and spread on
+placement parasitics (587.5 ps and 89.2 ps), with -66.8 ps of setup at SS
+and +0.1 ps of hold at FF (`ipoib_bridge_cts_7`). Global routing with five
+rip-up passes leaves 2,016 units of overflow, down from 316,100 on the first
+floorplan (`ipoib_bridge_route_global_2`). The top has no detailed routing
+and no GDS, so its sign-off, flat timing and the top's own checks on final
+netlists were not run. The RTL is not frozen.
 
 ## Targets and results
 
@@ -65,12 +64,13 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition DRC, LVS (pin trace), routing, IR, power | clean | pass, 26.85 mW | `eth_port_eco_1` sign-off, 33e90e7 | met |
 | Partition slew | <= 320 ps | no violation | `eth_port_eco_1` sign-off, 33e90e7 | met (the 85-load net is split by the ECO stage) |
 | Gate simulation from random starts | every run | 22 of 22 | `eth_port_eco_1` sign-off, 33e90e7 | met |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -37.6 ps, 12 endpoints | `ipoib_bridge_place_5`, 72758f4 RTL | met |
-| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 562.6 ps, 89.1 ps at SS; 414.6 ps, 84.2 ps at FF (tree stage, placement 5, placement parasitics, before repair) | `ipoib_bridge_cts_5`, 11161f9 | met before routing; setup after repair -71.6 ps at SS, hold -21.2 ps at FF |
-| Scan chains shift | every chain | 8 of 8 partition on its final netlist (`eth_port_eco_1`, 2,629 shift cycles), 36 of 36 top on placed netlists | `scripts/scan_shift.sh` on 33e90e7; `make scan-shift`, d820a83 | met |
+| Top die | about 360 x 320 um | 369.8 x 375.8 um, set by the stack of partitions, north strip, bank row and south strip | `ipoib_bridge_global_place_4`, b0f3b7d | over plan by 21% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -1.7 ps, 4 endpoints (floorplan V6) | `ipoib_bridge_place_6`, 3006b19 RTL, b0f3b7d | met |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 587.5 ps, 89.2 ps at SS (tree stage, placement parasitics, before repair) | `ipoib_bridge_cts_7`, 8132c32 | met before routing; after repair -66.8 ps setup at SS (44 endpoints), +0.1 ps hold at FF, transmit window -1.1 ps at SS |
+| Scan chains shift | every chain | 8 of 8 partition on its final netlist (`eth_port_eco_1`, 2,629 shift cycles), 36 of 36 top on the placed V6 netlist with the partition's final netlist (9,908 shift cycles) | `scripts/scan_shift.sh` on 33e90e7 and on `ipoib_bridge_place_6`, b0f3b7d | met |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
 | Partition SLVT share | <= 28% | 12.0% of 35,913 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_1`, 33e90e7 | met |
-| Top global routing overflow | 0 | 316,100 (probe on tree 4, no congestion iterations) | `ipoib_bridge_route_global_1`, e013800 | open |
+| Top global routing overflow | 0 | 2,016 after five rip-up passes (M4 880, M2 684, M6 432) | `ipoib_bridge_route_global_2` (route 3), 8132c32 | open |
 | Top detailed routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
 
 ## Building and testing
