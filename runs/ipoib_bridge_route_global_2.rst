@@ -52,4 +52,24 @@ setup and -65.6 ps hold, before repair. That session mixes the corners' latencie
 generated clocks, as the corner reports of the tree stage showed (-66.8 ps and +0.1 ps
 read one corner at a time), so these figures are not the stage's result.
 
-SETUP_REPAIR_NOTE
+Repair
+------
+
+The stage's setup repair took 45 minutes and ended as follows, in the session of both corners::
+
+   final | 41 | 1619 | 150 | 4 | 45 | +0.0% | -343.288 | -20772.9 | -50793.2 | 1065 | scan_out[31]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2118 endpoints with hold violations.
+
+Its worst endpoint is ``scan_out[31]``, the core chain of partition 3 at the east end, which
+runs across the die to the scan pins on the west edge. The path reads 480 ps from the
+partition's clock pin to its ``scan_out[7]`` in the slow view and 120 ps of wire between two
+buffers. The functional constraints give each scan port 450 ps of the core_clk period beside
+the chain's own clock (``constraints/ipoib_bridge.func.sdc``), so a chain that ends on the far
+side of the die from its pin misses. Scan pins nearer their partitions, or a looser budget
+for ports that only shift, are the likely cures; neither was tried. The worst hold endpoint is ``p0_tx_data_1[13]`` at -65.6 ps; the tree stage's
+fast-corner report, read one corner at a time, had +16.3 ps on that lane. Hold repair was
+still running when this record was written, so the stage has no database yet, and its
+figures after repair, the detailed route that follows it (one pass,
+``DRT_END_ITER_ipoib_bridge=1``, twelve threads) and everything after it are not part of
+this record.

@@ -32,3 +32,4 @@ ipoib_bridge_global_place_4,ipoib_bridge,3006b1950a8a,global_place,-0.1665,,,229
 ipoib_bridge_place_6,ipoib_bridge,3006b1950a8a,detail_place,-0.0017,-0.0031,0.0133,,,98048,122302,V6 with every floorplan blockage soft before legalization and a 50 um reach; core_clk figures (tx_fclk rows read -86 to -97 ps on ideal clocks); V3 at the same stage -76.0 ps with 193 failing
 ipoib_bridge_cts_6,ipoib_bridge,3006b1950a8a,cts,-0.0684,-0.2745,-0.0029,,,99652,,V6; core_clk insertion 612.6 ps and spread 111.3 ps (balance delayed the trunk by 32 ps); slack figures from the corner reports (SS setup and FF hold); 5097 hold buffers at the 5% bound
 ipoib_bridge_cts_7,ipoib_bridge,3006b1950a8a,cts,-0.0668,-0.2692,0.0001,,,99564,,V6 with the balance kept off the trunk; core_clk insertion 587.5 ps and spread 89.2 ps at SS on placement parasitics; tx_fclk window -1.1 ps at SS; 4616 hold buffers at the 5% bound
+ipoib_bridge_route_global_2,ipoib_bridge,3006b1950a8a,global_route,-0.3433,-20.773,-0.0656,2016,,,,route 2 on tree 6 with clock rules stopped after 32 passes; route 3 on tree 7 with every clock rule cleared and five passes: overflow 2016 (M4 880 M2 684 M6 432); slack figures from the stage's two-corner session after setup repair (worst scan_out[31]); hold repair and database not finished at the time of the record

@@ -70,7 +70,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (`eth_port_eco_1`, 2,629 shift cycles), 36 of 36 top on the placed V6 netlist with the partition's final netlist (9,908 shift cycles) | `scripts/scan_shift.sh` on 33e90e7 and on `ipoib_bridge_place_6`, b0f3b7d | met |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
 | Partition SLVT share | <= 28% | 12.0% of 35,913 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_1`, 33e90e7 | met |
-| Top global routing overflow | 0 | 2,016 after five rip-up passes (M4 880, M2 684, M6 432) | `ipoib_bridge_route_global_2` (route 3), 8132c32 | open |
+| Top global routing overflow | 0 | 2,016 after five rip-up passes (M4 880, M2 684, M6 432) | `ipoib_bridge_route_global_2` (route 3), 3fe6f86 | open |
 | Top detailed routing, GDS, flat timing, SLVT share at the top | specification | not run | | open |
 
 ## Building and testing
