@@ -165,6 +165,15 @@ foreach clock_name {pclk core_clk core_clk core_clk} bit {32 33 34 35} {
   set_output_delay {*}$chain_side -max 450 [get_ports "scan_out\[$bit\]"]
 }
 
+# scan_out carries data only while scan_en shifts, at the 100 MHz of the
+# shift mode, whose SDC times it. In this mode it follows the last flop of
+# its chain and is read by nothing, so its setup at 1 GHz bounds no
+# function. The wire from a partition's last core flop across the die to
+# the west-edge scan pins would otherwise count against the core period.
+# Hold stays checked, since the flow leaves scan_en free to repair shift
+# paths.
+set_false_path -setup -to [get_ports scan_out*]
+
 # ===========================================================================
 # Resets
 # ===========================================================================

@@ -84,7 +84,9 @@ west of transmit lanes within each port.
 Scan chains run one clock domain each, and no chain mixes domains. In
 shift mode every clock runs at 100 MHz with ``scan_en`` held at 1.
 ``scan_in[8P+k]`` and ``scan_out[8P+k]`` are chain k of port P, and chains
-32 to 35 belong to the top.
+32 to 35 belong to the top. The scan ports carry data only in shift mode.
+In functional mode ``scan_out`` follows the last flop of its chain and must
+not be sampled, so the top's functional constraints check only its hold.
 
 Chains are stitched after placement in order of position within each
 domain. The flops of one synchronizer stay together and in order, so no
