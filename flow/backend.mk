@@ -22,7 +22,7 @@ STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 STREAM_LEF_eth_port     := $(STREAM_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
   $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_256x32.lef fakeregfile_128x64.lef) \
-  $(firstword $(VIEWS_ipoib_bridge))
+  $(firstword $(FINAL_VIEWS_ipoib_bridge))
 STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
@@ -34,13 +34,19 @@ ROUTED_ipoib_bridge := 9_route
 # A first pass through every stage can go on past global routing overflow
 # (GRT_ALLOW_CONGESTION_LEVEL=1) after fewer rip-up passes
 # (GRT_ITERATIONS_LEVEL), and stop the detailed router after a set number
-# of passes (DRT_END_ITER_LEVEL). All are off by default.
+# of passes (DRT_END_ITER_LEVEL). GRT_REPAIR_TIMING_LEVEL=0 leaves out the
+# setup repair on global route parasitics. The partition runs the whole
+# flow. The top runs as such a first pass until its clock routing and
+# overflow are settled, with five rip-up passes and two detailed routing
+# passes (DRT_END_ITER counts from the router's pass 0).
 GRT_ALLOW_CONGESTION_eth_port     ?=
-GRT_ALLOW_CONGESTION_ipoib_bridge ?=
+GRT_ALLOW_CONGESTION_ipoib_bridge ?= 1
 GRT_ITERATIONS_eth_port           ?= 50
-GRT_ITERATIONS_ipoib_bridge       ?= 50
+GRT_ITERATIONS_ipoib_bridge       ?= 5
+GRT_REPAIR_TIMING_eth_port        ?= 1
+GRT_REPAIR_TIMING_ipoib_bridge    ?= 0
 DRT_END_ITER_eth_port             ?=
-DRT_END_ITER_ipoib_bridge         ?=
+DRT_END_ITER_ipoib_bridge         ?= 1
 
 # The top's tree is a trunk and spine with early partition taps
 CTS_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/cts.tcl
@@ -66,7 +72,7 @@ corner_reports = for corner in slow fast; do \
 
 define backend_stages
 $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
-$(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
 $(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
@@ -86,7 +92,7 @@ $(FLOW_BUILD)/$(1)/7_cts.odb: $(FLOW_BUILD)/$(1)/.cts.inputs
 	$$(STAGE_ENV_$(1)) $(OPENROAD_RUN) $(CTS_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/cts.log 2>&1
 
 $(FLOW_BUILD)/$(1)/8_grt.odb: $(FLOW_BUILD)/$(1)/.route_global.inputs
-	$$(STAGE_ENV_$(1)) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl \
+	$$(STAGE_ENV_$(1)) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) GRT_REPAIR_TIMING=$(GRT_REPAIR_TIMING_$(1)) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_global.tcl \
 	  > $(FLOW_BUILD)/$(1)/route_global.log 2>&1
 
 # The router's thread count is pinned, so a rerun routes the same way

@@ -12,13 +12,14 @@ set_thread_count $::env(THREADS)
 
 set top_layer $::env(ROUTING_TOP)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# DRT_END_ITER, where set, ends the router after that many passes with
-# whatever violations remain, for a first pass through every stage; the
-# violations are then counted and written, and sign-off reads them
+# DRT_END_ITER, where set, ends the router after its pass of that number,
+# counted from pass 0, with whatever violations remain, for a first pass
+# through every stage; the violations are then counted and written, and
+# sign-off reads them
 set end_iter {}
 if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
-  puts "route_detail: the router stops after $::env(DRT_END_ITER) passes"
+  puts "route_detail: the router stops after pass $::env(DRT_END_ITER)"
 }
 detailed_route \
   -output_drc $::env(BUILD)/9_route_drc.rpt \

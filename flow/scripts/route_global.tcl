@@ -4,7 +4,15 @@
 # ---------------------------------------------------------------------------
 
 read_db $::env(BUILD)/7_cts.odb
-source $::env(SCRIPTS)/kit_corners.tcl
+# One corner, the slow one, in this session. With both loaded, a generated
+# clock's latency mixes them: the top's tx_data ports then read -65.6 ps of
+# hold and the repair chased 2,118 endpoints for over an hour, where the
+# one-corner report of the tree read +0.1 ps at FF. Setup is repaired here;
+# hold is read at the fast corner by this stage's corner report, and the
+# routed database's hold ECO (eco.tcl, one corner a session) takes what
+# routing changed.
+set ::env(CORNER) slow
+source $::env(SCRIPTS)/kit.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -92,16 +100,18 @@ estimate_parasitics -global_routing
 # Repair may fill the core to REPAIR_UTILIZATION percent, which the level
 # sets above its placed utilization
 set repair_utilization $::env(REPAIR_UTILIZATION)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_utilization
 
-# Hold to the same 5 ps margin and with the same hold buffers as after the
-# clock tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-detailed_placement -max_displacement 50
-global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
+# GRT_REPAIR_TIMING=0 leaves setup as the tree stage left it, for a first
+# pass that must reach a GDS: at the top the repair on global route
+# parasitics took 45 minutes and more
+if {![info exists ::env(GRT_REPAIR_TIMING)] || $::env(GRT_REPAIR_TIMING) ne "0"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_utilization
+  global_route -start_incremental
+  detailed_placement -max_displacement 50
+  global_route -end_incremental {*}$congestion -congestion_report_file $::env(BUILD)/8_congestion_timing.rpt
+} else {
+  puts "route_global: setup repair left out (GRT_REPAIR_TIMING=0)"
+}
 
 # ===========================================================================
 # Antennas
