@@ -104,6 +104,61 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32-bit words, so the byte address bits 1 and 0 select nothing"
+
+# ===========================================================================
+# Clock domain crossings
+# ===========================================================================
+
+# APB requests reach core_clk, and their answers pclk, through a four-phase
+# handshake whose request and acknowledge pass two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_link.request", "u_apb_regs.u_link.acknowledge"]
+modes  = ["func"]
+reason = "four-phase handshake between pclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_link.dst_data"]
+modes  = ["func"]
+reason = "APB request word, held in pclk until acknowledged and read in core_clk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.reg_error", "u_core_regs.reg_rdata"]
+to     = ["u_apb_regs.u_link.src_resp_data"]
+modes  = ["func"]
+reason = "register answer, held in core_clk until the request drops and taken in pclk behind the synchronized acknowledge"
+
+# The partitions synchronize their resets inside, where their own sign-off
+# checks the chains, so at the top the pins are taken on the reason alone
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "p*_rx_rst_n", "p*_tx_rst_n"]
+to     = ["u_port*.core_rst_n", "u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+modes  = ["func"]
+reason = "reset pins of eth_port, released through its own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core reset, released through the core and APB link synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, released through the APB and link synchronizers"
+
+# ===========================================================================
 # Power
 # ===========================================================================
 
