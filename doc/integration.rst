@@ -46,7 +46,9 @@ Its transmit figures take early data against the late clock with the SDC's
 lanes 0 and 1 read -50.9 and -51.5 ps at SS. Sign-off's window check passes
 on every lane, with 2.7 ps to spare on lane 0 by the flow's own report. The
 common-path credit is the likely difference; the two have not been
-reconciled in detail.
+reconciled in detail. ``doc/lanes_ipoib_bridge.rst`` gives the same table
+at the top's pins for the first top GDS (run ``ipoib_bridge_final_1``),
+where lanes 0 and 1 of every port read -51.2 to -51.7 ps at SS.
 
 2 Clocks and resets
 ===================

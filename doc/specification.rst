@@ -427,5 +427,9 @@ each partition in place. Its runs and what each checks are given in
 9 Status
 ========
 
-The RTL is not frozen. Results against the targets are in the README and
-in ``runs/``.
+The RTL is frozen at commit 72758f4, the last change to ``rtl/``. Its
+bench, mutant and coverage results stand in the README, and coverage runs in
+CI at both levels. A later RTL change needs a reason from a report, a review
+or a failing test, which its commit names, and the whole flow is then run
+again from synthesis. Results against the targets are in the README and in
+``runs/``.
