@@ -19,7 +19,16 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set tree_buffer_cell  BUFx12f_ASAP7_75t_SL
 set root_buffer_cell  BUFx16f_ASAP7_75t_SL
-set trunk_buffer_cell BUFx24_ASAP7_75t_SL
+
+# Trunk and spine stages. A chain of equal stages on the placement
+# estimate at the slow corner (M5 wires) took 0.46 ps a um with BUFx12f at
+# 90 um and 0.44 at 120 um, against 0.58 and 0.53 with BUFx24, whose input
+# loads the stage ahead of it, and 0.50 with BUFx6f. The trunk that stands
+# before the tree is built is BUFx6f, a size that the builder does not use,
+# since it leaves a net alone that already has one of its own buffers; it
+# becomes BUFx12f once the tree is built.
+set trunk_buffer_cell BUFx6f_ASAP7_75t_SL
+set spine_buffer_cell BUFx12f_ASAP7_75t_SL
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -122,9 +131,10 @@ if {[llength $partition_pins] != 4} {
 # The trunk runs from the corner pin east along the south edge to the
 # channel between the two middle partitions, then north into the gap
 # between the middle bank pairs, where the top's tree starts near the middle
-# of its flops. The spine to the partitions branches off at the trunk's
-# east end once the tree is built. Trunk stages are at most 95 um apart on
-# M5 and none stands on a bank. The gaps take no cells in global placement,
+# of its flops. Its stages stand on the south edge below the channels
+# between the partitions, west and middle, so that the spine to the
+# partitions can branch off them once the tree is built. Trunk stages are
+# at most 95 um apart on M5 and none stands on a bank. The gaps take no cells in global placement,
 # and their rows are free again once their blockages have turned soft.
 set partitions [lsort -real -index 0 [lmap iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
@@ -150,7 +160,7 @@ set clock_bterm [$block findBTerm core_clk]
 set pin_x [expr {[[lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0] xMin] / double($dbu)}]
 set trunk_points [list \
   [list [expr {$pin_x + 2.0}] $south_y] \
-  [list [expr {($pin_x + $spine_x) / 2.0}] $south_y] \
+  [list $west_x $south_y] \
   [list $spine_x $south_y]]
 
 # Each trunk net keeps a single load, so the tree builder passes over it
@@ -342,53 +352,62 @@ puts [format "cts: core_clk tree, %d flops from %.1f to %.1f ps, median %.1f ps"
 # Spine
 # ===========================================================================
 
-# The spine leaves the trunk at its east end and runs along the south edge
-# to the channels between the outer and middle partitions, west and east.
-# From there it runs north through the 6.5 um gaps in the bank row, in
-# channels where the vertical clock layers are nearly free, to an arm
-# beside each channel under the partitions, which drives a tap beside each
-# of two partition pins. Each vertical takes as many stages as a spacing of
-# 105 um needs. The spine once ran north from the top's root to the middle
-# of the partitions and along their edge to the arms: that 188 um run lay
-# in the band under the partitions where only M6 runs horizontally above
-# M4, and was routed with 7.0 kohm and 70.6 fF against an estimate of
-# 3.6 kohm and 32 fF, which put the taps 58 to 69 ps later than the tree
-# had balanced them (run ipoib_bridge_route_global_4). The new route has
-# the same length and the same number of stages from the trunk.
-foreach entry $partitions { [lindex $entry 1] connect $trunk_net }
+# The spine runs north to each partition pin in a column of its own, at
+# the pin's x, through the 20 um gap between two bank pairs, where the
+# vertical clock layers are nearly free, to a tap beside the pin. The
+# columns of the western partitions leave the trunk's first and second
+# nets where these pass below them on the south edge; those of the eastern
+# partitions leave a branch that continues the trunk east along the south
+# edge from its second net. Each column takes as many stages as a spacing
+# of 105 um needs.
+#
+# The spine once ran north from the top's root to the middle of the
+# partitions and along their edge to the arms: that 188 um run lay in the
+# band under the partitions where only M6 runs horizontally above M4, and
+# was routed with 7.0 kohm and 70.6 fF against an estimate of 3.6 kohm and
+# 32 fF, which put the taps 58 to 69 ps later than the tree had balanced
+# them (run ipoib_bridge_route_global_4). It then left the trunk at the
+# trunk's east end through a stage of its own, ran back west along the
+# south edge to the western channel, and north through the 6.5 um gaps to
+# arms under the partitions, eight BUFx24 stages to the eastern taps: the
+# tree stage put the taps at 351 to 355 ps, and the routed database put
+# the partition pins at 351.5 to 395.0 ps, the 47 um arms under the
+# partitions taking 7 to 38 ps against 4 ps estimated (run
+# ipoib_bridge_final_2). The columns need no arm, and the furthest pin is
+# six BUFx12f stages from the corner, its tap included.
+
+# The trunk's own stages take the spine's cell now that the tree is built
+foreach inst $trunk_insts {
+  replace_cell [get_cells [$inst getName]] $spine_buffer_cell
+}
+set trunk_outputs [lmap inst [lrange $trunk_insts 0 1] {[$inst findITerm Y] getNet}]
+[lindex $partitions 0 1] connect [lindex $trunk_outputs 0]
+foreach entry [lrange $partitions 1 3] { [lindex $entry 1] connect [lindex $trunk_outputs 1] }
 estimate_parasitics -placement
-set spine_start [clock_buffer $trunk_buffer_cell clock_spine_0 [expr {$spine_x + 3.0}] $south_y $trunk_net \
-  [lmap entry $partitions {sta_pin [lindex $entry 1]}]]
-lappend trunk_insts $spine_start
-set spine_net [[$spine_start findITerm Y] getNet]
-set south_west [clock_buffer $trunk_buffer_cell clock_spine_south_west $west_x $south_y $spine_net \
-  [lmap entry [lrange $partitions 0 1] {sta_pin [lindex $entry 1]}]]
-set south_east [clock_buffer $trunk_buffer_cell clock_spine_south_east $east_x $south_y $spine_net \
-  [lmap entry [lrange $partitions 2 3] {sta_pin [lindex $entry 1]}]]
-lappend trunk_insts $south_west $south_east
+
+# The east branch drives the first stages of both eastern columns, 44 and
+# 138 um away. With a stage of its own halfway along, the furthest pin came
+# at 281.6 ps on the estimate, against 276.9 ps without (run
+# ipoib_bridge_cts_9).
+set branch_offset 3.0
+set east_0 [clock_buffer $spine_buffer_cell clock_spine_east_0 [expr {$spine_x + $branch_offset}] $south_y \
+  [lindex $trunk_outputs 1] [lmap entry [lrange $partitions 2 3] {sta_pin [lindex $entry 1]}]]
+lappend trunk_insts $east_0
 
 set vertical_spacing 105.0
 set vertical_stages [expr {int(ceil(($spine_y - $south_y) / $vertical_spacing))}]
-set arms {}
-foreach {side x start} [list west $west_x $south_west east $east_x $south_east] {
-  set net [[$start findITerm Y] getNet]
-  for {set stage 1} {$stage < $vertical_stages} {incr stage} {
-    set y [expr {$south_y + $stage * ($spine_y - $south_y) / $vertical_stages}]
-    set inst [clock_buffer $trunk_buffer_cell clock_spine_${side}_north_$stage $x $y $net {}]
-    lappend trunk_insts $inst
-    set net [[$inst findITerm Y] getNet]
-  }
-  set arm [clock_buffer $trunk_buffer_cell clock_spine_$side $x $spine_y $net {}]
-  lappend trunk_insts $arm
-  lappend arms $arm
-}
-lassign $arms arm_west arm_east
-
 set taps {}
 foreach entry $partitions {
   lassign $entry x iterm
-  set name clock_tap_[[$iterm getInst] getName]
-  set tap [clock_buffer $root_buffer_cell $name $x $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
+  set name [[$iterm getInst] getName]
+  set inst [clock_buffer $spine_buffer_cell clock_spine_${name}_0 $x $south_y [$iterm getNet] [list [sta_pin $iterm]]]
+  lappend trunk_insts $inst
+  for {set stage 1} {$stage < $vertical_stages} {incr stage} {
+    set y [expr {$south_y + $stage * ($spine_y - $south_y) / $vertical_stages}]
+    set inst [clock_buffer $spine_buffer_cell clock_spine_${name}_$stage $x $y [$iterm getNet] [list [sta_pin $iterm]]]
+    lappend trunk_insts $inst
+  }
+  set tap [clock_buffer $spine_buffer_cell clock_tap_$name $x $spine_y [$iterm getNet] [list [sta_pin $iterm]]]
   lappend trunk_insts $tap
   lappend taps $iterm
 }
