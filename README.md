@@ -29,17 +29,18 @@ The design is **not signed off**. The partition `eth_port` is signed off:
 SIGNOFF PASS with 27 checks passed on its rebuild with chains of hold
 buffers and the forwarded clock trim at both corners (run `eth_port_eco_3`). The top
 has been taken to a GDS twice, as first passes that go on past their open
-problems. The second (run `ipoib_bridge_final_2`) is the current flow: the
-south clock spine, a buffer on every lane pin, and synthesis that keeps the
-RTL's register names. Its clock tree misses the core_clk insertion limit by
-construction: the spine reaches the partition pins at 354 to 358 ps, and
-with the partition's own 280 to 296 ps its registers sit at about 650 ps
-against 595. Global routing leaves 1,870 units of overflow, all on the
-horizontal layers; two passes of detailed routing leave 9,117 violations;
-the final database reads -332.8 ps of core_clk setup at SS and -27.7 ps of
-hold at FF. Its sign-off was run for the logic, layout, timing and lvs
-checks only; the last run of every check at the top is the one of the first
-GDS (`ipoib_bridge_final_1`). The RTL is frozen at commit 72758f4.
+problems. The second (run `ipoib_bridge_final_2`) is the last GDS: the south
+clock spine, a buffer on every lane pin, and synthesis that keeps the RTL's
+register names. Global routing left 1,870 units of overflow, all on the
+horizontal layers; two passes of detailed routing left 9,117 violations; the
+final database reads -332.8 ps of core_clk setup at SS and -27.7 ps of hold
+at FF, with 692.4 ps of core_clk insertion against 595. Its sign-off was run
+in full, both modes (see the sign-off row below). Since then the top's spine
+runs in a column to each partition pin (run `ipoib_bridge_cts_9`, commit
+3c4832f): on the same placement the tree stage puts the core_clk insertion at
+556.4 ps and global routing at 578.8 ps, within the limit, with 112.4 ps of
+skew against 100. That tree has not yet been taken to a GDS. The RTL is
+frozen at commit 72758f4.
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Gate simulation from random starts | every run | 22 of 22 | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | met |
 | Top die | about 360 x 320 um | 369.8 x 375.8 um, set by the stack of partitions, north strip, bank row and south strip | `ipoib_bridge_global_place_4`, b0f3b7d | over plan by 21% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -1.7 ps, 4 endpoints (floorplan V6, netlist of `ipoib_bridge_place_5`); -50.6 ps, 10 endpoints on the current netlist with lane pin buffers | `ipoib_bridge_place_6`, b0f3b7d; `ipoib_bridge_final_2`, db98559 | open by 0.6 ps on the current netlist |
-| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 653.7 ps, 105.0 ps at SS (tree stage, placement parasitics): partition pins at 354.1 to 357.7 ps plus 296.0 ps inside the partition | `ipoib_bridge_final_2`, db98559 | open: the spine and the partition's tree together exceed the limit (see the record) |
+| Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,629 shift cycles), 36 of 36 top on the top's final netlist with the partition's (9,908 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_3` and `ipoib_bridge_final_2`, db98559 | met |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
 | Partition SLVT share | <= 28% | 12.2% of 35,767 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_3`, db98559 | met |
