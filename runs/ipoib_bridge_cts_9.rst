@@ -132,6 +132,11 @@ Reading
   limit by 12.4 ps. In trial 1 the top's register clock pins span 476.0 to 600.6 ps there,
   against 474.5 to 537.8 ps on the estimate (``clock_probe.tcl``): the window balance works
   on placement parasitics, and the congested band delays its branches after it.
+- Each of the 1,000 latest top registers on trial 1's global routes (554.2 to 600.6 ps) has
+  three to eight of the window balance's buffers on its clock path, two of them at the root
+  (``scripts/balance_paths.tcl``: 688 registers behind six, 163 behind five, 141 behind
+  four). A balance on global-route parasitics could take stages off late branches as well as
+  add them to early ones.
 - The next step for insertion and skew is a balance on global-route parasitics, or less
   congestion in that band. Neither was run.
 - Hold at global route reads worse than on final 2 (-59.0 ps at FF in trial 2), and setup
