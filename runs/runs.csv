@@ -43,3 +43,4 @@ ipoib_bridge_cts_8,ipoib_bridge,3006b1950a8a,global_route,-0.2934,-90.4158,-0.06
 eth_port_eco_3,eth_port,bd9d8cb457ef,final,0.0032,,0.0011,0,0,5902,35767,rebuilt at db98559 on a new machine; ECO hold chains (264 endpoints: 206 one buffer and 58 two) with unchanged port nets keeping their wires; forwarded clock trim at both corners (no fast-corner option needed); slack figures are sign-off's worst setup (FF transmit window) and worst hold (FF); make measure 40 and 40 passed; lane table 8 of 8; scan shift 8 of 8
 ipoib_bridge_final_2,ipoib_bridge,3006b1950a8a,final,-0.3328,-136.7488,-0.0277,1870,9117,99822,136777,second top GDS on the current flow (south spine; lane pin buffers; renamed memory flops) in a snapshot; floorplan to detailed route timed on the partition's global-route views; tree insertion 653.7 ps and spread 105.0 ps (estimate); stage corner reports (core_clk SS setup and FF hold); detailed route passes 0 and 1; flat -332.8 ps setup SS and -27.7 ps hold FF; core_clk insertion 692.4 ps and skew 166.6 ps at SS; lane table 32 of 32; SLVT 9.7%; scan shift 36 of 36
 ipoib_bridge_cts_9,ipoib_bridge,3006b1950a8a,global_route,-0.2644,-60.6516,-0.0590,1839,,99855,,spine in columns (commit 3c4832f) on the placement of ipoib_bridge_final_2 with the partition final views; tree stage insertion 556.4 ps and spread 87.9 ps (estimate); global route: core_clk SS setup and FF hold from the corner reports; latest top register 578.8 ps; partition pins 235.8 to 274.4 ps; first trial with an east stage: overflow 2086 and latest register 600.6 ps
+ipoib_bridge_final_3,ipoib_bridge,3006b1950a8a,final,-0.3110,-128.4961,-0.0658,1839,8919,,136735,third top GDS: spine in columns (commit 3c4832f) on the placement of ipoib_bridge_final_2 with the partition final views in a snapshot; detailed route passes 0 and 1 in 1 h 28 min on eleven threads; stage corner reports (core_clk SS setup and FF hold); flat -311.0 ps setup SS and -65.8 ps hold FF; core_clk insertion 570.1 ps (met) and skew 119.6 ps at SS; lane table 32 of 32; SLVT 10.0%; sign-off and scan shift not run

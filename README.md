@@ -21,26 +21,25 @@ power straps, drawn from `final.gds` by `scripts/gds_picture.py`. Then the
 top after its clock tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit
 (partitions and SRAMs grey; page store cyan, segmentation brown, header
 pipeline green, core registers orange, APB red, buffers and other cells
-blue), drawn by `scripts/layout_picture.py`. Right, the top's second GDS
-(run `ipoib_bridge_final_2`), M6 and M7 only, with the four partitions
+blue), drawn by `scripts/layout_picture.py`. Right, the top's third GDS
+(run `ipoib_bridge_final_3`), M6 and M7 only, with the four partitions
 along the north edge.*
 
 The design is **not signed off**. The partition `eth_port` is signed off:
 SIGNOFF PASS with 27 checks passed on its rebuild with chains of hold
 buffers and the forwarded clock trim at both corners (run `eth_port_eco_3`). The top
-has been taken to a GDS twice, as first passes that go on past their open
-problems. The second (run `ipoib_bridge_final_2`) is the last GDS: the south
-clock spine, a buffer on every lane pin, and synthesis that keeps the RTL's
-register names. Global routing left 1,870 units of overflow, all on the
-horizontal layers; two passes of detailed routing left 9,117 violations; the
-final database reads -332.8 ps of core_clk setup at SS and -27.7 ps of hold
-at FF, with 692.4 ps of core_clk insertion against 595. Its sign-off was run
-in full, both modes (see the sign-off row below). Since then the top's spine
-runs in a column to each partition pin (run `ipoib_bridge_cts_9`, commit
-3c4832f): on the same placement the tree stage puts the core_clk insertion at
-556.4 ps and global routing at 578.8 ps, within the limit, with 112.4 ps of
-skew against 100. That tree has not yet been taken to a GDS. The RTL is
-frozen at commit 72758f4.
+has been taken to a GDS three times, as first passes that go on past their
+open problems. The third (run `ipoib_bridge_final_3`, commit 3c4832f) has the
+spine in columns: a column of BUFx12f stages from the south-edge trunk
+straight north to each partition pin. On it the core_clk insertion is
+570.1 ps at SS, within the 595 ps limit for the first time (692.4 ps on the
+second GDS), and the skew over registers is 119.6 ps against 100. Global
+routing leaves 1,839 units of overflow, all but 40 on the horizontal layers;
+two passes of detailed routing leave 8,919 violations; the final database
+reads -311.0 ps of core_clk setup at SS and -65.8 ps of hold at FF, since no
+top stage yet repairs timing on routes. The second GDS (run
+`ipoib_bridge_final_2`) has the top's only complete sign-off report, both
+modes (see the sign-off row). The RTL is frozen at commit 72758f4.
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top size, own logic synthesized | at most 57,000 | 103,443 by the size check on the RTL of `ipoib_bridge_synth_2`; 112,371 cells with buffers in the synthesis of `ipoib_bridge_place_5` (size check not rerun) | `ipoib_bridge_synth_2`, `ipoib_bridge_place_5` | open, listed |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | met |
 | Partition setup, SS and FF, routed | >= 0 | +3.2 ps worst (transmit window, FF) | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | met |
-| Partition hold, routed | >= 0 | +1.1 ps worst (FF) | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | met; flat timing at the top reads -27.7 ps at FF, the top's own worst path (`ipoib_bridge_final_2`) |
+| Partition hold, routed | >= 0 | +1.1 ps worst (FF) | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | met; flat timing at the top reads -65.8 ps at FF, the top's own worst path; the partition's own paths read +1.1 ps there (`ipoib_bridge_final_3`) |
 | Transmit window slack per lane | >= 0 | 5.7, 4.4, 7.2, 7.1 ps at SS (match log); at least 3.2 ps at FF | `eth_port_eco_3` match log and `make measure MEASURE_LEVEL=eth_port`, db98559 | met |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 136.1 to 140.9 ps, 2.7 to 4.7 ps (SS); 87.9 to 90.8 ps, 2.4 to 4.2 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_3`, db98559 | met |
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -37.6 to +6.8 ps (SS), -25.0 to +8.4 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_3`, db98559 (`doc/lanes_eth_port.rst`) | met |
@@ -71,16 +70,16 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,629 shift cycles), 36 of 36 top on the top's final netlist with the partition's (9,908 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_3` and `ipoib_bridge_final_2`, db98559 | met |
 | No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
 | Partition SLVT share | <= 28% | 12.2% of 35,767 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_3`, db98559 | met |
-| Top global routing overflow | 0 | 1,870 after five rip-up passes (M2 424, M4 608, M6 802; vertical layers 36) | `ipoib_bridge_final_2`, db98559 | open |
-| Top detailed routing | no violation | 9,117 after the router's passes 0 and 1 (M2 4,244, M3 2,629, M4 1,367), in the south strip and under the partitions | `ipoib_bridge_final_2`, db98559 | open |
-| Top GDS | every level | `final.gds` with the partition's GDS of `eth_port_eco_3` merged, SRAMs as black boxes | `ipoib_bridge_final_2`, db98559 | first pass, with the routing violations above |
-| Top setup at SS, core_clk, routed | >= 0 | -332.8 ps, 2,499 endpoints (stage report); -332.8 ps flat across the hierarchy | `ipoib_bridge_final_2`, db98559, `make measure` | open |
-| Top hold, core_clk, routed | >= 0 | -27.7 ps at FF, -21.5 ps at SS (stage reports); -27.7 ps flat at FF, -20.9 ps flat at SS | `ipoib_bridge_final_2`, db98559, `make measure` | open |
-| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | 692.4 ps, 166.6 ps over registers at SS (156.4 ps at FF); top registers 525.7 to 690.9 ps, partitions' means 620.6 to 665.1 ps | `make measure` on `ipoib_bridge_final_2`, db98559 | open |
-| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 142.5 to 147.1 ps, 2.7 to 4.7 ps at SS on every port (the lane pin buffers add about 6 ps) | `make measure` on `ipoib_bridge_final_2`, db98559 | met |
-| Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.8 ps, pclk 43.1 ps at SS | `make measure` on `ipoib_bridge_final_2`, db98559 | met |
-| Top SLVT share | <= 28% | 9.7% of the top's 136,777 cells (partition 12.2%) | `make measure` on `ipoib_bridge_final_2`, db98559 | met |
-| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -45.0 to +5.6 ps (SS), -28.9 to +8.5 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_2`, db98559 | met; the top's transmit window check reads -6.0 ps hold at SS (`ipoib_bridge:slack`) |
+| Top global routing overflow | 0 | 1,839 after five rip-up passes (M2 491, M4 620, M6 688; vertical layers 40); 1,870 on final 2 | `ipoib_bridge_final_3`, 3c4832f | open |
+| Top detailed routing | no violation | 8,919 after the router's passes 0 and 1 (M2 4,506, M3 2,446, M4 1,237), in the south strip and under the partitions as on final 2 (9,117) | `ipoib_bridge_final_3`, 3c4832f | open |
+| Top GDS | every level | `final.gds` with the partition's GDS of `eth_port_eco_3` merged, SRAMs as black boxes | `ipoib_bridge_final_3`, 3c4832f (third GDS, spine in columns) | first pass, with the routing violations above |
+| Top setup at SS, core_clk, routed | >= 0 | -311.0 ps, 2,767 endpoints (stage report); -311.0 ps flat across the hierarchy | `ipoib_bridge_final_3`, 3c4832f, `make measure` | open |
+| Top hold, core_clk, routed | >= 0 | -65.8 ps at FF, -60.3 ps at SS (stage reports and flat); -27.7 ps at FF on final 2 | `ipoib_bridge_final_3`, 3c4832f, `make measure` | open: no top stage repairs hold after the tree |
+| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | insertion 570.1 ps at SS (424.0 at FF); skew 119.6 ps over registers at SS (120.2 at FF), 141.3 ps with the SRAM clock pins; top registers 450.5 to 551.2 ps, partitions' means 513.1 to 542.9 ps | `make measure` on `ipoib_bridge_final_3`, 3c4832f | insertion met; skew open |
+| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 142.5 to 147.1 ps, 2.7 to 4.7 ps at SS on every port (the lane pin buffers add about 6 ps) | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met |
+| Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.8 ps, pclk 43.1 ps at SS | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met |
+| Top SLVT share | <= 28% | 10.0% of the top's 136,735 cells (partition 12.2%) | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met |
+| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -45.0 to +5.5 ps (SS), -28.9 to +8.5 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met; the top's transmit window check reads -6.0 ps hold at SS (`ipoib_bridge:slack`) |
 | Top sign-off | SIGNOFF PASS | second GDS, logic, layout, timing and lvs checks only: structure, equiv, placement, crossings, grid, rtl (but for its removed pending row) pass, size open; the rest had no verdict when this table was written. First GDS: see `ipoib_bridge_final_1` | `signoff run --only` on `ipoib_bridge_final_2`, db98559 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
 
