@@ -174,7 +174,8 @@ set_false_path -hold -from $reset_ports
 # scan_en high its flops take the chain input instead, so it is released
 # from hold as in the functional mode.
 
-# No hold relation between unrelated clocks
+# No hold relation between unrelated clocks. The functional mode also
+# releases core_clk to pclk; in shift mode no path runs that way, and
+# sign-off's exceptions check found that exception matching no path on the
+# second top GDS (ipoib_bridge_final_2), so it is left out here.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
-# No hold relation between unrelated clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

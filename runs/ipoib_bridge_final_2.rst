@@ -147,23 +147,59 @@ read further.
 Sign-off
 --------
 
-``signoff run signoff/ipoib_bridge.toml -D build=<snapshot build> -j 6 --only
-logic,layout,timing,lvs`` on this build (own ``--out``). The function checks (bench, coverage,
-mutants, gatesim), drc and the project checks were left out, since the RTL is unchanged since
-``ipoib_bridge_final_1`` and the top's drc alone took over an hour and a half there.
+A first run with ``--only logic,layout,timing,lvs`` (``-j 6``) was lost with its session after
+the structure, equiv, placement, rtl, crossings and grid checks. The full run followed in the
+next session: ``signoff run signoff/ipoib_bridge.toml -D build=<snapshot build> -j 8`` with its
+own ``--out``, every check in both modes (``func`` and ``shift``), from the working tree of
+commit ``7f26699`` (the GDS and netlists of this run; the sign-off files as committed). Each
+mode's timing audit at SS ran for about 90 minutes on one thread; the checks up to macros
+took 5 h 9 min.
 
-================  =======  ==========================================================
+================  =======  ===========================================================
 Check             Verdict  Figure or reason
-================  =======  ==========================================================
+================  =======  ===========================================================
+lock              PASS     2 of 2
 size              OPEN     105,570 logic cells against 57,000 (``ipoib_bridge:size``)
 structure         PASS     7 of 7
+design            PASS     14 of 14
+bench             PASS     35 of 35
 equiv             PASS     6 of 6, final netlist against the synthesized one
-placement         PASS     4 of 4
-rtl               PASS     all compare points, 3 of 92,884 by 20,000 random cycles; the run
-                           failed only on its pending row, which is now removed
+coverage          PASS     3 of 3
+rtl               PASS     7 of 7; 3 of 92,884 compare points by 20,000 random cycles
+gatesim           PASS     22 of 22
 crossings         PASS     8 of 8
+mutants           PASS     2 of 2
 grid              PASS     7 of 7
-================  =======  ==========================================================
+drc               OPEN     12 rules broken in 289 sampled windows of 1,443: M4 bends 170,
+                           M4 spacing 144 and 246, V4 36, V5 15, V3 5 and 14, M5 14, M6 10,
+                           M3 width 2, M5 bends 2, V6 1 (``ipoib_bridge:drc``)
+lvs               OPEN     344 shorts, traced from the GDS's metal to the cells' pins
+                           (``ipoib_bridge:lvs``)
+placement         PASS     4 of 4
+parasitics        PASS     3 of 3
+electrical        OPEN     slew: 367 pins over 320 ps at SS in each mode, 243 at TT, 250 at
+                           FF; worst 793 ps (``ipoib_bridge:electrical``)
+slack             OPEN     setup -332.8 ps SS, -75.4 ps TT; hold -20.9 SS, -17.6 TT, -27.7
+                           FF in func, -44.9 ps FF in shift; output hold -6.0 ps SS (230),
+                           output setup -0.4 ps FF (3) (``ipoib_bridge:slack``)
+corners           PASS     11 of 11
+power             PASS     24 of 24; SRAM power from Liberty only, an estimate
+exceptions        FAIL     one of 17 exceptions matches no path in any mode: the shift
+                           SDC's hold false path from core_clk to pclk
+constrained       PASS     19 of 19
+clocks            FAIL     clock slew at TT over 60 ps on 2,004 of 29,074 pins, both
+                           modes (worst 119.3 ps); port skew 72.5 ps SS, 57.3 ps TT against
+                           50 on ``u_page_store.u_output.stat_m_datagram``
+sdc               PASS     41 of 41
+ir                FAIL     static drop 4.11% on VDD (28.8 mV, at ``clock_spine_0`` on the
+                           south edge) and 7.58% on VSS (53.1 mV, at
+                           ``u_header_pipeline.u_state3.u_macro``) against 2%
+macros            FAIL     18 of 19: the partition's abstract that the top was placed on
+                           (written from its global-route database) differs from its final
+                           abstract in 12 items
+routing           none     still running when this record was written
+================  =======  ===========================================================
 
-At the time of this record (08:02, 52 minutes in) the macros, routing, power, ir, lvs and
-timing checks had no verdict, and the run was left going; it is lost with the session.
+After this run, the shift SDC leaves out the exception that matched no path, and
+``ipoib_bridge:clocks``, ``ipoib_bridge:ir`` and ``ipoib_bridge:macros`` list the other new
+failures; none of these changes has been through sign-off yet.
