@@ -152,8 +152,8 @@ the structure, equiv, placement, rtl, crossings and grid checks. The full run fo
 next session: ``signoff run signoff/ipoib_bridge.toml -D build=<snapshot build> -j 8`` with its
 own ``--out``, every check in both modes (``func`` and ``shift``), from the working tree of
 commit ``7f26699`` (the GDS and netlists of this run; the sign-off files as committed). Each
-mode's timing audit at SS ran for about 90 minutes on one thread; the checks up to macros
-took 5 h 9 min.
+mode's timing audit at SS ran for about 90 minutes on one thread; the whole run took
+5 h 33 min (19,996 s to the routing verdict).
 
 ================  =======  ===========================================================
 Check             Verdict  Figure or reason
@@ -197,9 +197,28 @@ ir                FAIL     static drop 4.11% on VDD (28.8 mV, at ``clock_spine_0
 macros            FAIL     18 of 19: the partition's abstract that the top was placed on
                            (written from its global-route database) differs from its final
                            abstract in 12 items
-routing           none     still running when this record was written
+routing           OPEN     4 of 33: the detailed router's open violations, read from the GDS
+                           (end-of-line keep-out 2,619 on M2, 754 on M4, 514 on M3; cut
+                           spacing 248 on V3, 117 on V4, and more; ``ipoib_bridge:routing``)
+levels            PASS     1 of 1
+goals             PASS     1 of 1
+record            ERROR    runs/signoff.csv has no row for ipoib_bridge: this run was not
+                           made with ``--record``
 ================  =======  ===========================================================
 
+The verdict line::
+
+   SIGNOFF FAIL ipoib_bridge (not signed off): 19 passed; failed: macros, ir, clocks,
+   exceptions, record; open: size, routing, drc, lvs, slack, electrical; not applicable:
+   frozen, antenna, rebuilt, faults
+
+and its figures: power 258.59 mW, setup slack -0.333 ns, hold slack -0.045 ns, 126,510 timed
+endpoints, wire length 1.809 m, cell area 21,871 um2 (the top's own cells), die area
+140,580 um2.
+
 After this run, the shift SDC leaves out the exception that matched no path, and
-``ipoib_bridge:clocks``, ``ipoib_bridge:ir`` and ``ipoib_bridge:macros`` list the other new
-failures; none of these changes has been through sign-off yet.
+``ipoib_bridge:clocks``, ``ipoib_bridge:ir``, ``ipoib_bridge:macros`` and
+``ipoib_bridge:record`` list the other new failures; none of these changes has been through
+sign-off yet. The CI step's early top run (``signoff run --early`` on the synthesized
+netlist, with the placed partition views), run locally with the changed shift SDC, passed its
+four checks, exceptions 3 of 3 with 16 exceptions.

@@ -80,7 +80,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.8 ps, pclk 43.1 ps at SS | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met |
 | Top SLVT share | <= 28% | 10.0% of the top's 136,735 cells (partition 12.2%) | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met |
 | Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -45.0 to +5.5 ps (SS), -28.9 to +8.5 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_3`, 3c4832f | met; the top's transmit window check reads -6.0 ps hold at SS (`ipoib_bridge:slack`) |
-| Top sign-off | SIGNOFF PASS | second GDS, full run in both modes: 17 checks pass (lock, structure, design, bench, equiv, coverage, rtl, gatesim, crossings, mutants, grid, placement, parasitics, corners, power, constrained, sdc); open on their pending rows: size, drc, lvs, electrical, slack; failed without a row at the time: exceptions (one shift-mode exception matching no path, since left out of the SDC), clocks (clock slew at TT, one port register's skew), ir (4.1% on VDD, 7.6% on VSS), macros (the partition abstract the top was placed on), each now listed; routing had no verdict when this row was written (its tile runs went on). The third GDS has not been through sign-off | `signoff run` on `ipoib_bridge_final_2` (record), 7f26699 | open |
+| Top sign-off | SIGNOFF PASS | second GDS, full run in both modes: 17 checks pass (lock, structure, design, bench, equiv, coverage, rtl, gatesim, crossings, mutants, grid, placement, parasitics, corners, power, constrained, sdc); open on their pending rows: size, drc, lvs, electrical, slack; failed without a row at the time: exceptions (one shift-mode exception matching no path, since left out of the SDC), clocks (clock slew at TT, one port register's skew), ir (4.1% on VDD, 7.6% on VSS), macros (the partition abstract the top was placed on), each now listed; routing open on its row; record failed since the run was made without `--record`, now listed. SIGNOFF FAIL, 19 passed; top power 258.59 mW. The third GDS has not been through sign-off | `signoff run` on `ipoib_bridge_final_2` (record), 7f26699 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
 
 ## Building and testing
