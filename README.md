@@ -36,8 +36,8 @@ straight north to each partition pin. On it the core_clk insertion is
 second GDS), and the skew over registers is 119.6 ps against 100. Global
 routing leaves 1,839 units of overflow, all but 40 on the horizontal layers;
 two passes of detailed routing leave 8,919 violations; the final database
-reads -311.0 ps of core_clk setup at SS and -65.8 ps of hold at FF, since no
-top stage yet repairs timing on routes. The second GDS (run
+reads -311.0 ps of core_clk setup at SS and -65.8 ps of hold at FF: the
+first pass repairs no setup on global routes and no hold after the tree. The second GDS (run
 `ipoib_bridge_final_2`) has the top's only complete sign-off report, both
 modes (see the sign-off row). The RTL is frozen at commit 72758f4.
 
