@@ -77,8 +77,13 @@ it. A cover marked *open* has no passing test yet, and stands in
        1 to 3 go from idle to data, which the first rule took as a skew.
      - serious
      - Alignment on start columns only, discard after reset until in step,
-       leading lanes held.
-     - ``review_lanes`` (lane skews 0 to 3, reset released in mid-frame)
+       leading lanes delayed in register taps.
+     - ``review_lanes`` (lane skews 0 to 3 words under frames of 60, 64
+       and 68 bytes, reset released in mid-frame); receive unit run under
+       back-to-back minimum frames with lanes 0 or 1 word apart plus their
+       clock phases, under 2.56 ns. Lanes two or three words apart under
+       such frames can lock one frame off, open as
+       ``unit-rx-ambiguous``
    * - L2
      - Every page starts in bank 0, so minimum frames load one bank with
        1.19 accesses per cycle and the pages run out.

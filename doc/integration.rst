@@ -66,7 +66,10 @@ rising edge).
 The resets may be asserted in any order and at any time, each for at
 least its minimum length (40 ns for ``core_rst_n`` and ``presetn``,
 5.12 ns for the lane resets). Every clock must run while a reset is
-released, because release is synchronized in each domain. APB registers
+released, because release is synchronized in each domain. ``pclk`` may
+stop between APB accesses, and a port's ``tx_clk`` while the port has
+nothing to send. Any other clock may stop or change phase only while the
+reset of its domain is asserted. APB registers
 hold their values through every reset but ``core_rst_n``, so software
 writes them again after a core reset.
 

@@ -24,9 +24,12 @@ lane L holding column bytes 4L to 4L+3. A frame starts with the column
 ``FB 55 55 55 | 55 55 55 D5 | f0 f1 f2 f3 | f4 f5 f6 f7``, so frame byte j
 is byte 8+j of the lane stream. Frames carry no FCS. A frame ends with FD
 after its last byte, and idles fill the rest of that column. Between two
-received frames the PCS keeps a gap of at least 9 bytes (FD and idles),
-so in the column before a start column lanes 1 to 3 each hold a control
-byte.
+frames there is a gap of at least 9 bytes (FD and idles), kept by the PCS
+on receive and by the partition on transmit, so in the column before a
+start column lanes 1 to 3 each hold a control byte.
+
+The four receive lanes of a port must reach its pins less than 2.56 ns
+(two ``rx_fclk`` periods) apart, phase included.
 
 2 Partition ``eth_port``
 ========================
@@ -149,7 +152,9 @@ The partition has the following ports. Lane index L is 0 to 3.
 
 Every core-side output of the partition (``rxs_*``, ``txs_ready``,
 ``stat_*``) is driven by a register, and every core-side input enters a
-register through a few gates at most. The parameter ``LANE_FIFO_DEPTH``
+register through a few gates at most. The partition takes ``cfg_mac_da``
+and ``cfg_mac_sa`` once per frame, as the frame's first word leaves the
+staging bank for the lanes. The parameter ``LANE_FIFO_DEPTH``
 sets the depth of each lane FIFO (6, 8, 10 or 12).
 
 3 Top ``ipoib_bridge``
@@ -248,11 +253,25 @@ values may interleave, and the beats of one TDEST stay in order.
 be refused in any cycle. Datagrams of one TDEST leave on their port in
 order. The order between ports is free.
 
+The four ports reach line rate together when ``s_axis`` carries the beats
+of the four TDEST values in turn. Beats of one TDEST in a row are taken at
+most one every other cycle. A beat for a port that cannot take it,
+because both of its staging slots stay busy or its transmit side is in
+reset, holds ``s_axis`` for every TDEST until that port takes it. The
+source should therefore hold back the datagrams of a port while its
+``p<P>_tx_rst_n`` is low, to avoid stalling the other ports.
+
 On ``m_axis`` each datagram is sent whole, and TDEST gives the port that
 received its first frame. ``m_axis_tvalid`` is low during core reset.
 
 3.3 Toward Ethernet
 -------------------
+
+A datagram with EtherType 0800 is IPv4 when its IP version is 4 and its
+IHL is 5 or more. Its IP total length then gives the end of the packet, or
+the datagram's end where that comes first, and is the length held against
+the MTU when the datagram is sent unchanged. Any other datagram, with
+EtherType 0800 or not, is handled as not IPv4.
 
 A TCP datagram (IPv4, protocol 6, MF clear and fragment offset 0) whose
 IP and TCP headers together take at most 80 bytes is cut into segments. A
@@ -284,7 +303,11 @@ Every transmitted frame shorter than 60 bytes is padded with zero bytes to
 3.4 Toward InfiniBand
 ---------------------
 
-Each received frame is classified in the partition. A frame is
+Each received frame is classified in the partition. A frame with
+EtherType 0800 is IPv4 when its IP version is 4, its IHL is 5 or more, its
+IP header fits within its total length, and its total length fits the
+frame. Any other frame, with EtherType 0800 or not, is not IPv4
+(``rxs_ipv4`` 0, ``rxs_csum_ok`` 1) and is forwarded unchanged. A frame is
 *mergeable* when all of the following hold:
 
 - EtherType 0800, IPv4 with a header of 20 bytes, a correct header
@@ -292,7 +315,8 @@ Each received frame is classified in the partition. A frame is
 - not a fragment (MF clear and offset 0), protocol TCP, correct TCP
   checksum
 - ECN field not CE (11)
-- TCP flags exactly ACK or ACK and PSH
+- TCP flags exactly ACK or ACK and PSH, with the reserved bits and NS
+  ignored
 - TCP data offset 5, or 8 with the options NOP, NOP, timestamp and nothing
   else
 - payload of one byte or more
@@ -302,7 +326,11 @@ or one over 4,096 bytes is discarded and counted in ``RX_ERRORS``. A frame
 with a failing IPv4 or TCP checksum is discarded and counted in
 ``RX_CSUM_ERRORS``. A frame that finds no free page is discarded and
 counted in ``RX_NO_PAGE``, and so is a frame that ends while the frame
-before it on its port still waits for the header pipeline.
+before it on its port still waits for the header pipeline. A frame that
+finds no free page at its start is counted in ``RX_NO_PAGE`` also when it
+is discarded for a lane error, its length or a checksum, which is counted
+too. A discarded frame does not reach the header pipeline and leaves its
+flow as it was.
 
 A mergeable frame whose flow is resident and whose sequence number equals
 the flow's next expected one is appended to the flow, as long as the
@@ -312,7 +340,8 @@ datagram in these cases:
 - a frame of the flow would take its payload over 16,384 bytes (the frame
   then starts the flow again)
 - a frame of the flow arrives with another sequence number (the frame then
-  starts the flow again)
+  starts the flow again, and the flush counts as a gap also when the
+  frame would take the payload over 16,384 bytes)
 - a non-mergeable frame of the flow arrives (the flow is flushed and
   removed, and the frame follows as its own datagram)
 - 16 or fewer pages are free (the flow holding the most pages first, one
@@ -477,12 +506,13 @@ transfer takes place when ``txs_valid`` and ``txs_ready`` are both high.
      - With ``txs_last``, the frame length before padding
 
 A frame is a run of payload beats with consecutive rising indexes, which
-may be empty, followed by one or more header beats, the last with
-``txs_last``. A datagram that is not IPv4 is sent as it arrives, so when
-it proves longer than the port's MTU its payload beats already sent are
-followed by no header beat. The next frame then starts again from its own
-first index in the same staging slot, so those beats are never sent. Header beats carry frame bytes 12 onward: the EtherType and
-the IP and TCP headers. The partition supplies bytes 0 to 11 from
+may be empty, followed by one or more header beats in any order of index,
+the last with ``txs_last``. A datagram that is not IPv4 is sent as it
+arrives, so when it proves longer than the port's MTU its payload beats
+already sent are followed by no header beat. The next frame then starts
+again from its own first index in the same staging slot, so those beats
+are never sent. Header beats carry frame bytes 12 onward: the EtherType
+and the IP and TCP headers. The partition supplies bytes 0 to 11 from
 ``cfg_mac_da`` and ``cfg_mac_sa``. A frame is at most 4,014 bytes.
 
 The partition holds two frames in its staging bank. ``txs_ready`` falls
@@ -502,9 +532,11 @@ acknowledge handshake, and ``pready`` stays low until the core answers.
 An access that starts while another is in flight waits for it, so
 accesses complete in order. An unmapped address, or a write to a
 read-only register, gives ``pslverr`` high with no effect and read data 0.
-An access in flight when ``core_rst_n`` is asserted completes with
-``pslverr`` high and no effect. ``paddr[1:0]`` are ignored. Counters are 32
-bits wide, wrap, and clear only on core reset.
+An access that starts while ``core_rst_n`` is asserted, or is in flight
+when it is asserted, completes with ``pslverr`` high and no effect.
+``paddr[1:0]`` are ignored. Bits outside a register's fields read as 0
+and are ignored on write, except that an ``MTU`` write is compared as a
+whole word. Counters are 32 bits wide, wrap, and clear only on core reset.
 
 6.2 Map
 -------
@@ -529,7 +561,10 @@ The registers are listed below. Port P has its block at 0x100 + 0x40P.
      - ``FLOW_TIMEOUT``
      - RW
      - 8
-     - [15:0] flow timeout in units of 1,024 core cycles; 0 acts as 1
+     - [15:0] flow timeout in units of 1,024 core cycles; 0 acts as 1.
+       A flow resident across a change leaves between 7/8 of the lesser
+       and 8/8 of the greater of the two values (times 1,024 cycles, plus
+       up to 64)
    * - 0x008
      - ``PAGES_FREE``
      - RO
@@ -574,7 +609,8 @@ The registers are listed below. Port P has its block at 0x100 + 0x40P.
      - ``S_DATAGRAMS``
      - RO
      - 0
-     - Datagrams taken from ``s_axis``
+     - Datagrams taken from ``s_axis``, each counted when its last beat
+       leaves the input queue, which can be later than its handshake
    * - base + 0x00
      - ``DA_LO``
      - RW
@@ -599,8 +635,8 @@ The registers are listed below. Port P has its block at 0x100 + 0x40P.
      - ``MTU``
      - RW
      - 1500
-     - [11:0] MTU; a value over 4,000 is stored as 4,000 and one under 68
-       as 68
+     - [11:0] MTU; a written word over 4,000 is stored as 4,000 and one
+       under 68 as 68
    * - base + 0x14
      - ``MSS``
      - RW
@@ -610,7 +646,9 @@ The registers are listed below. Port P has its block at 0x100 + 0x40P.
      - ``RX_FRAMES``
      - RO
      - 0
-     - Frames received without error
+     - Frames received without a lane error, realignment, reset or length
+       error, those discarded for a checksum or for want of a page
+       included
    * - base + 0x1C
      - ``RX_ERRORS``
      - RO
@@ -642,9 +680,9 @@ The registers are listed below. Port P has its block at 0x100 + 0x40P.
      - 0
      - Bit 0: receive lanes aligned
 
-A configuration change takes effect at the start of the next datagram
-or frame of its port, so a datagram in flight keeps the MSS, MTU and MAC
-addresses with which it started.
+``MSS`` and ``MTU`` take effect at the next datagram of the port, and
+``DA`` and ``SA`` at the next frame to start on its lanes, which can fall
+inside a datagram being cut.
 
 7 Resets
 ========

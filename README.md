@@ -40,6 +40,7 @@ insertion is 573.8 ps at SS (limit 595) and the skew over registers 109.0 ps aga
 (-235.9 and -12.8 ps on the fourth). Global routing leaves 1,809 units of overflow on
 the horizontal layers, and two passes of detailed routing leave 9,037 violations.
 The second GDS (run `ipoib_bridge_final_2`) has the top's last complete sign-off report. A full run on the fourth, with `--record`, gave 24 verdicts in 5 h 45 min (18 pass; size, lvs, drc, electrical, slack and clocks open on their rows; see the sign-off row) and had not finished the rest; the fifth has had none. The RTL is frozen at commit 72758f4.
+The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
 
 ## Targets and results
 
@@ -48,7 +49,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, 72758f4 (top RTL of `ipoib_bridge_place_5`) | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, 72758f4 (top RTL of `ipoib_bridge_place_5`) | met |
 | Testbench runs | every run passes | 11 of 11 | `signoff` bench, 72758f4 | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | `signoff --only mutants`, 72758f4 | met (top at the bar exactly) |
 | Line and branch coverage | 90% each | top 99.64% and 99.35%, partition 99.47% and 99.30% | `signoff --only coverage`, 72758f4; in CI | met |
