@@ -517,9 +517,23 @@ and the IP and TCP headers. The partition supplies bytes 0 to 11 from
 
 The partition holds two frames in its staging bank. ``txs_ready`` falls
 while both slots are busy, while its write buffer is full, and while the
-transmit side is held in reset. A transmit reset discards the frames held
-and the frame on the lanes. Beats of a frame that began before the reset
-ended are discarded up to that frame's ``txs_last``.
+transmit side is held in reset. The core side takes ``tx_rst_n`` through a
+two-stage synchronizer, so ``txs_ready`` falls on the second or third
+``core_clk`` edge after the reset is asserted, and a beat taken before
+then belongs to the frames that the reset discards.
+
+A transmit reset discards the frames held and the frame on the lanes. A
+frame open on ``txs`` when the reset takes effect is stale. Its later
+beats are taken as usual, and the header beat with ``txs_last`` that
+closes it cancels it. A new frame, which is sent, begins with a payload
+beat that does not continue the stale frame's run, or ends with a close
+that cannot belong to the stale frame: one whose header beats reach past
+the run's first index or whose ``txs_len`` ends before the run's last
+beat. A header-only frame that follows a stale run of a single beat at
+index i, with header beats up to index i and a length that ends in beat
+i, cannot be told from the stale frame's close and is cancelled. The top
+never sends such a run, since a run with no header beat passes an MTU of
+at least 68 bytes.
 
 6 Registers
 ===========
@@ -718,7 +732,8 @@ clock on either side of every crossing that it clears.
    * - ``p<P>_tx_rst_n``
      - Launch registers (the lanes send idle), both sides of the transmit
        lane FIFOs, the staging slots and the frame being sent of port P.
-       ``txs_ready`` is low.
+       ``txs_ready`` is low from the third ``core_clk`` edge after the
+       assertion at the latest (section 5).
      - 5.12 ns
 
 Each unit accepts transfers again within 16 core cycles after its reset

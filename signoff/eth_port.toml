@@ -137,16 +137,16 @@ reason = "receive FIFO words, read behind the synchronized write pointer"
 scheme = "reset"
 from   = ["tx_rst_n"]
 modes  = ["func"]
-reason = "transmit reset, released through the FIFO reset synchronizers"
+reason = "transmit reset, taken into core_clk by a synchronizer and released through the reset synchronizers of both sides"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n"]
 modes  = ["func"]
-reason = "receive reset, released through the lane and receive synchronizers"
+reason = "receive reset, taken into core_clk by a synchronizer and released through the lane and receive reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "core reset, released through the FIFO reset synchronizers of every lane"
+reason = "core reset, released through the reset synchronizers of every lane and both sides"

@@ -68,34 +68,44 @@ module rx_deskew (
   // ===========================================================================
 
   // A mark is a frame start in lane 0 and a rise (a data word after a control
-  // word) in lanes 1 to 3. An opening is a mark, or the same place in a frame
-  // whose start column carries an error code.
+  // word) in lanes 1 to 3. An error code counts as data here, so that an
+  // error in a start column leaves the rise of its lane in place. Lane 0
+  // also keeps every start code, with or without an error in its preamble.
   logic [3:0][TAPS-1:0][35:0] tap_word;
   logic [3:0][TAPS-1:0]       tap_mark;
-  logic [3:0][TAPS-1:0]       tap_open;
+  logic [TAPS-1:0]            tap_start;
   logic [3:0]                 new_mark;
-  logic [3:0]                 new_open;
+  logic                       new_start;
   logic [3:1]                 last_ctrl;
 
   assign new_mark[0] = lane_data[0] == START_WORD;
-  assign new_open[0] = lane_data[0][32] & (lane_data[0][7:0] == START_CODE);
+  assign new_start   = lane_data[0][32] & (lane_data[0][7:0] == START_CODE);
 
   for (genvar lane = 1; lane < 4; lane++) begin : g_rise
     logic [3:0] error_byte;
+    logic       data_word;
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
       assign error_byte[b] = lane_data[lane][32 + b] & (lane_data[lane][8*b +: 8] == ERROR_CODE);
     end
 
-    assign new_mark[lane] = last_ctrl[lane] & (lane_data[lane][35:32] == 4'b0000);
-    assign new_open[lane] = new_mark[lane] | (last_ctrl[lane] & (|error_byte));
+    assign data_word      = (lane_data[lane][35:32] & ~error_byte) == 4'b0000;
+    assign new_mark[lane] = last_ctrl[lane] & data_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         last_ctrl[lane] <= 1'b0;
       end else if (pop) begin
-        last_ctrl[lane] <= |lane_data[lane][35:32];
+        last_ctrl[lane] <= ~data_word;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_start <= '0;
+    end else if (pop) begin
+      tap_start <= {tap_start[TAPS-2:0], new_start};
     end
   end
 
@@ -103,10 +113,8 @@ module rx_deskew (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tap_mark[lane] <= '0;
-        tap_open[lane] <= '0;
       end else if (pop) begin
         tap_mark[lane] <= {tap_mark[lane][TAPS-2:0], new_mark[lane]};
-        tap_open[lane] <= {tap_open[lane][TAPS-2:0], new_open[lane]};
       end
     end
 
@@ -205,11 +213,11 @@ module rx_deskew (
 
   assign select = locked ? delay : mark_tap;
 
-  assign starting = tap_open[0][select[0]];
-  assign in_step  = tap_open[1][select[1]] & tap_open[2][select[2]] & tap_open[3][select[3]];
+  assign starting = tap_start[select[0]];
+  assign in_step  = tap_mark[1][select[1]] & tap_mark[2][select[2]] & tap_mark[3][select[3]];
 
   // Columns are discarded until a start is found. Once locked, a start whose
-  // lanes are not all at an opening is a realignment and cuts the frame.
+  // lanes 1 to 3 are not all at a mark is a realignment and cuts the frame.
   assign emit = shifted & (locked ? ~(starting & ~in_step) : match);
   assign lost = shifted & locked & starting & ~in_step;
 

@@ -64,12 +64,6 @@ module rx_path #(
     .rst_n_out (core_reset_n)
   );
 
-  sync_reset u_receive_reset (
-    .clk       (core_clk),
-    .rst_n_in  (rx_rst_n & core_rst_n),
-    .rst_n_out (receive_reset_n)
-  );
-
   // The parser stays out of the receive reset so that it can close a frame
   // in flight. It sees that reset through this synchronizer, asserted and
   // released on clock edges.
@@ -78,6 +72,17 @@ module rx_path #(
     .rst_n (core_reset_n),
     .d     (rx_rst_n),
     .q     (rx_active)
+  );
+
+  // The deskew feeds the parser's registers, so it and the read side of the
+  // lane FIFOs enter the receive reset from rx_active, on a clock edge,
+  // rather than straight from rx_rst_n. Words that the read side takes from
+  // a write side already in reset reach the parser after rx_active has
+  // fallen, and it ignores them.
+  sync_reset u_receive_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rx_active & core_rst_n),
+    .rst_n_out (receive_reset_n)
   );
 
   // ===========================================================================
@@ -95,17 +100,13 @@ module rx_path #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic        write_reset_n;
-    logic        read_reset_n;
     logic [35:0] captured;
     logic        full;
 
-    fifo_reset u_fifo_reset (
-      .clk_a       (lane_clk[lane]),
-      .clk_b       (core_clk),
-      .rst_a_n     (rx_rst_n),
-      .rst_b_n     (core_rst_n),
-      .rst_a_out_n (write_reset_n),
-      .rst_b_out_n (read_reset_n)
+    sync_reset u_write_reset (
+      .clk       (lane_clk[lane]),
+      .rst_n_in  (rx_rst_n & core_rst_n),
+      .rst_n_out (write_reset_n)
     );
 
     rx_lane_capture u_capture (
@@ -130,7 +131,7 @@ module rx_path #(
       .wr_data  (captured),
       .wr_full  (full),
       .rd_clk   (core_clk),
-      .rd_rst_n (read_reset_n),
+      .rd_rst_n (receive_reset_n),
       .rd_en    (lane_read[lane]),
       .rd_data  (lane_word[lane]),
       .rd_empty (lane_empty[lane])

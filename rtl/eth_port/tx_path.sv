@@ -40,23 +40,37 @@ module tx_path #(
   // ===========================================================================
 
   // Either reset clears the staging slots and both sides of the lane FIFOs.
+  // The core side takes the transmit reset through a synchronizer, so that
+  // txs_ready and the other core-side outputs change only on clock edges,
+  // where the top's registers outside this reset sample them.
   logic core_side_rst_n;
   logic tx_side_rst_n;
   logic frame_rst_n;
-
-  fifo_reset u_fifo_reset (
-    .clk_a       (core_clk),
-    .clk_b       (tx_clk),
-    .rst_a_n     (core_rst_n),
-    .rst_b_n     (tx_rst_n),
-    .rst_a_out_n (core_side_rst_n),
-    .rst_b_out_n (tx_side_rst_n)
-  );
+  logic tx_active;
 
   sync_reset u_frame_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (frame_rst_n)
+  );
+
+  sync_bit u_tx_active (
+    .clk   (core_clk),
+    .rst_n (frame_rst_n),
+    .d     (tx_rst_n),
+    .q     (tx_active)
+  );
+
+  sync_reset u_core_side_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n & tx_active),
+    .rst_n_out (core_side_rst_n)
+  );
+
+  sync_reset u_tx_side_reset (
+    .clk       (tx_clk),
+    .rst_n_in  (core_rst_n & tx_rst_n),
+    .rst_n_out (tx_side_rst_n)
   );
 
   // ===========================================================================

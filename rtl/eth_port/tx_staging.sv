@@ -51,6 +51,7 @@ module tx_staging (
     logic [7:0]   index;
     logic         last;
     logic [11:0]  len;
+    logic         cancel;
   } beat_t;
 
   // ===========================================================================
@@ -68,7 +69,7 @@ module tx_staging (
   beat_t      incoming;
   logic       settled;
 
-  assign incoming   = '{txs_data, txs_keep, txs_hdr, txs_index, txs_last, txs_len};
+  assign incoming   = '{txs_data, txs_keep, txs_hdr, txs_index, txs_last, txs_len, close_cancel};
   assign queue_push = txs_valid & txs_ready;
   assign head       = queue[0];
 
@@ -108,29 +109,67 @@ module tx_staging (
   // Frames cut by a transmit reset
   // ===========================================================================
 
-  // frame_open follows the top's view of the bus and is cleared only by the
-  // core reset, so that after a transmit reset the rest of a frame begun
-  // before it is recognized and dropped.
-  logic frame_open;
-  logic discard;
+  // The frame on the bus is followed in the top's view, under the core reset
+  // only. A frame open across a transmit reset is stale. Its beats after the
+  // reset are stored as usual, and the close that ends it cancels the slot
+  // instead of sending it. A payload beat that does not continue the run
+  // begins a new frame, and so does a close that cannot belong to the stale
+  // frame: a header beat past the run's first index, or a length that ends
+  // before the run's last beat.
+  logic       frame_open;
+  logic       stale;
+  logic       run_valid;
+  logic       header_seen;
+  logic [7:0] run_first;
+  logic [7:0] run_last;
+  logic [7:0] header_top;
+  logic [7:0] header_top_next;
+  logic       run_continues;
+  logic       own_close;
+  logic       close_cancel;
+
+  assign run_continues   = frame_open & run_valid & ~header_seen & (txs_index == run_last + 8'd1);
+  assign header_top_next = (header_seen & (header_top > txs_index)) ? header_top : txs_index;
+  assign own_close       = ~run_valid | ((header_top_next <= run_first) & (txs_len > {run_last, 4'd0}));
+  assign close_cancel    = stale & txs_hdr & txs_last & own_close;
 
   always_ff @(posedge core_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
-      frame_open <= 1'b0;
+      frame_open  <= 1'b0;
+      stale       <= 1'b0;
+      run_valid   <= 1'b0;
+      header_seen <= 1'b0;
+      run_first   <= '0;
+      run_last    <= '0;
+      header_top  <= '0;
+    end else if (!settled) begin
+      stale <= frame_open;
     end else if (queue_push) begin
       frame_open <= ~(txs_hdr & txs_last);
+      if (!txs_hdr) begin
+        run_valid <= 1'b1;
+        run_last  <= txs_index;
+        if (!run_continues) begin
+          stale       <= 1'b0;
+          header_seen <= 1'b0;
+          run_first   <= txs_index;
+        end
+      end else if (!txs_last) begin
+        header_seen <= 1'b1;
+        header_top  <= header_top_next;
+      end else begin
+        stale       <= 1'b0;
+        run_valid   <= 1'b0;
+        header_seen <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       settled <= 1'b0;
-      discard <= 1'b0;
-    end else if (!settled) begin
+    end else begin
       settled <= 1'b1;
-      discard <= frame_open;
-    end else if (queue_pop & discard & head.hdr & head.last) begin
-      discard <= 1'b0;
     end
   end
 
@@ -151,8 +190,8 @@ module tx_staging (
   logic head_close;
 
   assign head_valid   = (queue_count != 2'd0) & settled;
-  assign head_payload = head_valid & ~discard & ~head.hdr;
-  assign head_header  = head_valid & ~discard & head.hdr;
+  assign head_payload = head_valid & ~head.hdr;
+  assign head_header  = head_valid & head.hdr;
   assign head_close   = head_header & head.last;
   assign slot_open    = (slot_state[write_slot] == SLOT_FREE) | (slot_state[write_slot] == SLOT_FILL);
 
@@ -186,12 +225,10 @@ module tx_staging (
 
   logic take_payload;
   logic take_header;
-  logic take_discard;
 
   assign take_payload = head_payload & slot_open & (~pair_valid | pair_match | pair_flush);
   assign take_header  = head_header & slot_open & ~header_busy & (~head.last | ~pair_valid | pair_flush);
-  assign take_discard = head_valid & discard;
-  assign queue_pop    = take_payload | take_header | take_discard;
+  assign queue_pop    = take_payload | take_header;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,7 +328,9 @@ module tx_staging (
         slot_state[write_slot] <= SLOT_FILL;
       end
 
-      if (take_header & head.last) begin
+      if (take_header & head.last & head.cancel) begin
+        slot_state[write_slot] <= SLOT_FREE;
+      end else if (take_header & head.last) begin
         slot_state[write_slot]  <= SLOT_READY;
         slot_length[write_slot] <= head.len;
         write_slot              <= ~write_slot;
@@ -319,7 +358,7 @@ module tx_staging (
     if (!rst_n) begin
       header_busy <= 1'b0;
       header_keep <= '0;
-    end else if (header_release) begin
+    end else if (header_release | (take_header & head.last & head.cancel)) begin
       header_busy <= 1'b0;
       header_keep <= '0;
     end else if (take_header) begin

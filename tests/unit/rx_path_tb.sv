@@ -52,8 +52,9 @@ module rx_path_tb;
   logic         stat_rx_csum_error;
   logic         stat_rx_aligned;
 
-  int seed = 1;
-  bit fault = 1'b0;
+  int    seed = 1;
+  bit    fault = 1'b0;
+  string test;
 
   always #(CORE_HALF_PS) core_clk = ~core_clk;
 
@@ -143,6 +144,11 @@ module rx_path_tb;
   int lane_count [4];
   bit lane_restart [4];
 
+  // A slip moves one lane by a word at an idle column: +1 sends that column
+  // twice, -1 leaves it out.
+  int slip_column [4][$];
+  int slip_step [4][$];
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_drive
     initial begin
       rx_data[lane] = IDLE_WORD;
@@ -159,6 +165,16 @@ module rx_path_tb;
         lane_count[lane] = lane_count[lane] + 1;
       end
       column = lane_count[lane] - skew[lane];
+      if (slip_column[lane].size() != 0 && column == slip_column[lane][0]) begin
+        if (slip_step[lane][0] < 0) begin
+          skew[lane]--;
+          column++;
+        end else begin
+          skew[lane]++;
+        end
+        void'(slip_column[lane].pop_front());
+        void'(slip_step[lane].pop_front());
+      end
       if (column >= 0 && column < stream_data.size()) begin
         rx_data[lane] <= {stream_ctrl[column][4*lane +: 4], stream_data[column][32*lane +: 32]};
       end else begin
@@ -560,6 +576,8 @@ module rx_path_tb;
   int           skipped_frames = 0;
   int           csum_errors = 0;
   int           mergeable_frames = 0;
+  int           frame_ends = 0;
+  bit           loose_errors = 1'b0;
 
   function automatic bit same_bytes(input int index);
     if (got.size() != expect_length[index] - 8) begin
@@ -637,6 +655,63 @@ module rx_path_tb;
   endfunction
 
   function automatic void frame_done();
+    frame_ends++;
+
+    // With loose_errors set, an errored frame that matches no expected prefix
+    // stands for a frame lost while the lanes find their step, which is
+    // allowed only where the next expected frame may be skipped.
+    if (rxs_err && loose_errors) begin
+      int probe;
+      probe = expect_pointer;
+      while (probe < expect_length.size() && expect_skippable[probe]
+             && !(expects_error(probe) && prefix_bytes(probe))) begin
+        probe++;
+      end
+      if (probe < expect_length.size() && expects_error(probe) && prefix_bytes(probe)) begin
+        skipped_frames += probe - expect_pointer;
+        expect_pointer = probe + 1;
+        error_frames++;
+      end else if (expect_pointer < expect_length.size() && expect_skippable[expect_pointer]) begin
+        cut_frames++;
+      end else if (expect_pointer >= expect_length.size()) begin
+        fail($sformatf("errored frame of %0d bytes after the last expected frame", got.size()));
+      end else begin
+        fail($sformatf("errored frame of %0d bytes where frame %0d must be delivered", got.size(), expect_pointer));
+      end
+      return;
+    end
+
+    // A good frame must equal one of the next frames, and every frame that it
+    // passes must be one that may be lost. A frame that equals none is
+    // reported and the pointer stays, so one misdelivery is reported once.
+    if (loose_errors) begin
+      int probe;
+      probe = expect_pointer;
+      while (probe < expect_length.size() && probe < expect_pointer + 12 && !same_bytes(probe)) begin
+        probe++;
+      end
+      if (probe >= expect_length.size() || probe >= expect_pointer + 12) begin
+        fail($sformatf("good frame of %0d bytes equals none of frames %0d to %0d", got.size(), expect_pointer,
+                       probe - 1));
+        return;
+      end
+      for (int i = expect_pointer; i < probe; i++) begin
+        if (expect_skippable[i]) begin
+          skipped_frames++;
+        end else begin
+          fail($sformatf("frame %0d never delivered", i));
+        end
+      end
+      expect_pointer = probe + 1;
+      if (expects_error(probe)) begin
+        fail($sformatf("frame %0d delivered without rxs_err", probe));
+      end else begin
+        check_descriptor(probe);
+        good_frames++;
+      end
+      return;
+    end
+
     if (rxs_err) begin
       while (expect_pointer < expect_length.size() && expect_skippable[expect_pointer]
              && !(expects_error(expect_pointer) && prefix_bytes(expect_pointer))) begin
@@ -712,6 +787,27 @@ module rx_path_tb;
   end
 
   // ===========================================================================
+  // Deskew output timing
+  // ===========================================================================
+
+  // The framer stays out of the receive reset and loads its state from the
+  // column flags, so in the runs that set check_edges those flags and the
+  // column data must change only in the time step of a rising core_clk edge.
+  longint core_edge_time = -1;
+  bit     check_edges = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $time;
+  end
+
+  always @(dut.u_deskew.col_valid or dut.u_deskew.col_start or dut.u_deskew.col_cut or dut.u_deskew.col_data) begin
+    if (check_edges && core_rst_n && $time != core_edge_time) begin
+      fail($sformatf("deskew column output changed %0d ps after a core clock edge (col_valid %0d, rx_rst_n %0d)",
+                     $time - core_edge_time, dut.u_deskew.col_valid, rx_rst_n));
+    end
+  end
+
+  // ===========================================================================
   // Scenarios
   // ===========================================================================
 
@@ -740,6 +836,8 @@ module rx_path_tb;
     skew[3] = skew3;
     for (int lane = 0; lane < 4; lane++) begin
       lane_restart[lane] = 1'b1;
+      slip_column[lane].delete();
+      slip_step[lane].delete();
     end
     stream_data.delete();
     stream_ctrl.delete();
@@ -1042,12 +1140,253 @@ module rx_path_tb;
              failures == errors_before ? "ok" : "FAILED");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Lane errors in the first frame of a search
+  // ---------------------------------------------------------------------------
+
+  // Receive reset with idle lanes, then a first frame with an error code and
+  // good frames behind it. The first two frames may be lost while the lanes
+  // find their step, and the errored one may also end with rxs_err, but no
+  // frame may leave as good unless it was sent as that frame. Every other
+  // round puts the error in the start column (frame bytes 0 to 7), where it
+  // falls on the first word of lane 2 or 3 that the search takes as a mark.
+  task automatic reset_then_error(input int skews [4], input int hold_ps, input int lead_columns,
+                                  input int length, input int error_at, input bit exact);
+    frame_spec_t spec;
+
+    rx_rst_n = 1'b0;
+    restart_stream(skews[0], skews[1], skews[2], skews[3]);
+    idle_columns(lead_columns);
+    spec = tcp_spec(length);
+    spec.error_at = error_at;
+    build_frame(spec);
+
+    // Lane 3 of the start column reads 0x2_5B8CFE69
+    if (exact) begin
+      frame[4] = 8'h69;
+      frame[6] = 8'h8C;
+      frame[7] = 8'h5B;
+    end
+    send_frame(error_at, 0);
+
+    if (exact) begin
+      send_spec(tcp_spec(164), 0);
+      send_spec(tcp_spec(1514), 0);
+      send_spec(tcp_spec(60), 0);
+      send_spec(tcp_spec(300), 1);
+      send_spec(tcp_spec(72), 0);
+      send_spec(tcp_spec(600), 0);
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        send_spec(tcp_spec($urandom_range(150, 400)), $urandom_range(0, 1));
+      end
+    end
+    idle_columns(4);
+    flush_line();
+
+    #(hold_ps);
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+    wait_stream_end();
+  endtask
+
+  task automatic run_reset_error(input int rounds);
+    int errors_before;
+    int round_errors;
+    int failed_rounds;
+    int skews [4];
+    int length;
+    int error_at;
+
+    errors_before = failures;
+    loose_errors  = 1'b1;
+    rx_rst_n = 1'b1;
+    core_cycles(100);
+
+    // Frame byte 5 in lane 3 of the start column, 33 ns after a 6.7 ns reset
+    skews = '{0, 0, 0, 0};
+    reset_then_error(skews, 6700, 31, 164, 5, 1'b1);
+    $display("SCENARIO lane error at frame byte 5 after a receive reset: %s",
+             failures == errors_before ? "ok" : "FAILED");
+
+    failed_rounds = 0;
+    for (int round = 0; round < rounds; round++) begin
+      round_errors = failures;
+      for (int lane = 0; lane < 4; lane++) begin
+        skews[lane] = $urandom_range(0, 3);
+      end
+      length = $urandom_range(60, 240);
+      error_at = round % 2 == 0 ? $urandom_range(0, 7) : $urandom_range(0, length - 1);
+      core_cycles(1);
+      #($urandom_range(0, 999));
+      reset_then_error(skews, $urandom_range(5120, 10000), $urandom_range(12, 40), length, error_at, 1'b0);
+      if (failures != round_errors) begin
+        failed_rounds++;
+      end
+    end
+    loose_errors = 1'b0;
+    $display("SCENARIO %0d receive resets, each before a frame with a lane error: %0d rounds failed, %s",
+             rounds, failed_rounds, failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  // One stream in which a lane slips by a word in the gap before a frame with
+  // an error code. The slip makes that frame's start a realignment, and the
+  // search runs on it and the frames behind it. The errored frame and the two
+  // after it may be lost, and the third must arrive. Every other error falls
+  // in the start column, as in run_reset_error.
+  task automatic run_realign_error(input int rounds);
+    int errors_before;
+    int planned [4];
+    int lane;
+    int step;
+    int length;
+    frame_spec_t spec;
+
+    errors_before = failures;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      planned[i] = $urandom_range(0, 3);
+    end
+    restart_stream(planned[0], planned[1], planned[2], planned[3]);
+    idle_columns(40);
+    for (int i = 0; i < 4; i++) begin
+      send_spec(tcp_spec($urandom_range(150, 400)), 0);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      // Slip at the last of at least two idle columns
+      idle_columns(2 + $urandom_range(0, 12));
+      lane = $urandom_range(0, 3);
+      if (planned[lane] == 0) begin
+        step = 1;
+      end else if (planned[lane] == 3) begin
+        step = -1;
+      end else begin
+        step = $urandom_range(0, 1) == 1 ? 1 : -1;
+      end
+      planned[lane] += step;
+      slip_column[lane].push_back((stream_data.size() * 16 + line_byte.size()) / 16 - 1);
+      slip_step[lane].push_back(step);
+
+      length = $urandom_range(60, 240);
+      spec = tcp_spec(length);
+      spec.error_at = round % 2 == 0 ? $urandom_range(0, 7) : $urandom_range(0, length - 1);
+      send_spec(spec, 0);
+      expect_skippable[expect_skippable.size() - 1] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        send_spec(tcp_spec($urandom_range(150, 400)), $urandom_range(0, 1));
+        if (i < 2) begin
+          expect_skippable[expect_skippable.size() - 1] = 1'b1;
+        end
+      end
+    end
+    idle_columns(4);
+    flush_line();
+
+    loose_errors = 1'b1;
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+    wait_stream_end();
+    loose_errors = 1'b0;
+    $display("SCENARIO %0d realignments, each on a frame with a lane error: %0d good, %0d errored, %0d lost, %s",
+             rounds, good_frames, error_frames, skipped_frames + cut_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Receive resets at every phase of the core clock
+  // ---------------------------------------------------------------------------
+
+  // Live frames, half of them ending with terminate in byte 0 of a column.
+  // Each pulse waits for a chosen column on col_valid, then falls at a
+  // sub-cycle offset before the next edge. Offsets step by 389 ps modulo
+  // 998, so successive pulses cover the whole core cycle.
+  task automatic run_reset_edges();
+    int  errors_before;
+    int  skews [4];
+    int  length;
+    int  pulses;
+    int  target;
+    int  waited;
+    int  offset;
+    int  ends_before;
+    bit  hit;
+    bit  open_at_reset;
+
+    errors_before = failures;
+    rx_rst_n = 1'b0;
+    core_cycles(8);
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = $urandom_range(0, 2);
+    end
+    restart_stream(skews[0], skews[1], skews[2], skews[3]);
+    idle_columns(40);
+    for (int i = 0; i < 1600; i++) begin
+      length = $urandom_range(60, 400);
+      if (i % 2 == 0) begin
+        length = 16 * $urandom_range(4, 24) + 8;
+      end
+      send_spec(tcp_spec(length), $urandom_range(0, 1));
+    end
+    idle_columns(4);
+    flush_line();
+
+    check_edges  = 1'b1;
+    loose_errors = 1'b1;
+    rx_rst_n = 1'b1;
+    mark_skippable_after(0, 2);
+
+    pulses = 0;
+    while (lane_count[0] + 800 < stream_data.size()) begin
+      core_cycles($urandom_range(150, 400));
+
+      // 0: terminate in byte 0, 1: any column with a control byte, 2: any column
+      target = pulses % 3;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        #1;
+        waited++;
+        hit = dut.u_deskew.col_valid
+              && (target == 2
+                  || (target == 1 && dut.u_deskew.col_ctrl != 16'h0)
+                  || (target == 0 && dut.u_deskew.col_ctrl[0] && dut.u_deskew.col_data[7:0] == 8'hFD));
+      end while (!hit && waited < 1000);
+      if (!hit) fail($sformatf("no target column %0d for reset pulse %0d", target, pulses));
+
+      offset = 1 + (pulses * 389 + $urandom_range(0, 388)) % 998;
+      #(offset - 1);
+      open_at_reset = frame_open;
+      ends_before   = frame_ends;
+      rx_rst_n = 1'b0;
+      mark_skippable_after(lane_count[0], 0);
+      #($urandom_range(5120, 12000));
+      rx_rst_n = 1'b1;
+      mark_skippable_after(lane_count[0], 4);
+      core_cycles(32);
+      if (open_at_reset && frame_ends == ends_before) begin
+        fail($sformatf("frame open at reset pulse %0d not ended with rxs_last", pulses));
+      end
+      pulses++;
+    end
+    wait_stream_end();
+    check_edges  = 1'b0;
+    loose_errors = 1'b0;
+    $display("SCENARIO %0d receive resets at sub-cycle offsets, skews %0d %0d %0d %0d: %0d good, %0d cut, %0d skipped, %s",
+             pulses, skews[0], skews[1], skews[2], skews[3], good_frames, cut_frames, skipped_frames,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
   initial begin
     int skews [4];
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     fault = $test$plusargs("fault");
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "";
+    end
     skew = '{0, 0, 0, 0};
 
     core_rst_n = 1'b0;
@@ -1062,6 +1401,14 @@ module rx_path_tb;
     // the ambiguous case runs alone as a listed miss.
     if ($test$plusargs("ambiguous")) begin
       run_live_release("lanes three apart, live", 3, 2, 0, 3);
+    end else if (test == "reset_error") begin
+      run_reset_error(300);
+    end else if (test == "realign_error") begin
+      run_realign_error(300);
+    end else if (test == "reset_edges") begin
+      run_reset_edges();
+    end else if (test != "") begin
+      fail($sformatf("unknown test %s", test));
     end else begin
       run_idle_start("aligned", 0, 0, 0, 0, 1'b1);
       run_error_positions("lane errors", 0, 0, 0, 0);

@@ -49,13 +49,20 @@ $(TX_UNIT_DIR)/depth%/Vtx_path_tb: $(TX_SOURCES) $(TX_UNIT_DIR)/kit_cells_L.v
 
 # Each run must end with BENCH PASS. The reset runs pulse tx_rst_n and
 # core_rst_n in mid-traffic, and at their minimum lengths of 5.12 ns and
-# 40 ns. rate_mss gives port 3 an MSS of 536 and reports how far the others
-# follow it. The fault runs corrupt the model (a TCP checksum, and the
-# option bytes left out of the cut) and must fail.
+# 40 ns. txedges pulses tx_rst_n at sub-cycle offsets and fails when
+# txs_ready or stat_tx_frame changes away from a core_clk edge. headerless
+# drives txs directly with runs of payload beats that get no header beat and
+# a transmit reset during or after each run, and headerless_axis makes such
+# runs from datagrams over the MTU on s_axis. In both, every frame begun
+# after the reset must reach the lanes and be counted. rate_mss gives port 3
+# an MSS of 536 and reports how far the others follow it. The fault runs
+# corrupt the model (a TCP checksum, and the option bytes left out of the
+# cut) and must fail.
 unit-tx: $(foreach depth,$(TX_DEPTHS),$(TX_UNIT_DIR)/depth$(depth)/Vtx_path_tb)
 	set -e; for depth in $(TX_DEPTHS); do \
 	  for run in directed:1 directed:2 random:1 random:2 random:3 modulo:1 rate:1 \
-	             txreset:1 txreset:2 corereset:1 corereset:2 minreset:1 minreset:2 rate_mss:1; do \
+	             txreset:1 txreset:2 corereset:1 corereset:2 minreset:1 minreset:2 rate_mss:1 \
+	             txedges:1 txedges:2 headerless:1 headerless_axis:1; do \
 	    test=$${run%:*}; seed=$${run#*:}; \
 	    log=$(TX_UNIT_DIR)/depth$${depth}_$${test}_$${seed}.log; \
 	    $(TX_UNIT_DIR)/depth$${depth}/Vtx_path_tb +test=$${test} +seed=$${seed} > $$log 2>&1 || true; \

@@ -41,6 +41,15 @@ module tx_path_tb #(
   logic [3:0][47:0]  cfg_mac_da;
   logic [3:0][47:0]  cfg_mac_sa;
 
+  logic [3:0]        seg_txs_valid;
+  logic [3:0]        seg_txs_ready;
+  logic [3:0][127:0] seg_txs_data;
+  logic [3:0][15:0]  seg_txs_keep;
+  logic [3:0]        seg_txs_hdr;
+  logic [3:0][7:0]   seg_txs_index;
+  logic [3:0]        seg_txs_last;
+  logic [3:0][11:0]  seg_txs_len;
+
   logic [3:0]        txs_valid;
   logic [3:0]        txs_ready;
   logic [3:0][127:0] txs_data;
@@ -49,6 +58,18 @@ module tx_path_tb #(
   logic [3:0][7:0]   txs_index;
   logic [3:0]        txs_last;
   logic [3:0][11:0]  txs_len;
+
+  // A port set in direct takes its txs beats from the bench instead of
+  // seg_path, which then sees txs_ready low on that port.
+  logic [3:0]        direct = '0;
+  logic [3:0]        drive_valid = '0;
+  logic [3:0][127:0] drive_data = '0;
+  logic [3:0][15:0]  drive_keep = '0;
+  logic [3:0]        drive_hdr = '0;
+  logic [3:0][7:0]   drive_index = '0;
+  logic [3:0]        drive_last = '0;
+  logic [3:0][11:0]  drive_len = '0;
+
   logic [3:0]        stat_tx_mtu_drop;
   logic              stat_s_datagram;
   logic [3:0]        stat_tx_frame;
@@ -67,17 +88,29 @@ module tx_path_tb #(
     .s_axis_tdest     (s_axis_tdest),
     .cfg_mtu          (cfg_mtu),
     .cfg_mss          (cfg_mss),
-    .txs_valid        (txs_valid),
-    .txs_ready        (txs_ready),
-    .txs_data         (txs_data),
-    .txs_keep         (txs_keep),
-    .txs_hdr          (txs_hdr),
-    .txs_index        (txs_index),
-    .txs_last         (txs_last),
-    .txs_len          (txs_len),
+    .txs_valid        (seg_txs_valid),
+    .txs_ready        (seg_txs_ready),
+    .txs_data         (seg_txs_data),
+    .txs_keep         (seg_txs_keep),
+    .txs_hdr          (seg_txs_hdr),
+    .txs_index        (seg_txs_index),
+    .txs_last         (seg_txs_last),
+    .txs_len          (seg_txs_len),
     .stat_tx_mtu_drop (stat_tx_mtu_drop),
     .stat_s_datagram  (stat_s_datagram)
   );
+
+  assign seg_txs_ready = txs_ready & ~direct;
+
+  for (genvar port = 0; port < 4; port++) begin : g_txs_select
+    assign txs_valid[port] = direct[port] ? drive_valid[port] : seg_txs_valid[port];
+    assign txs_data[port]  = direct[port] ? drive_data[port] : seg_txs_data[port];
+    assign txs_keep[port]  = direct[port] ? drive_keep[port] : seg_txs_keep[port];
+    assign txs_hdr[port]   = direct[port] ? drive_hdr[port] : seg_txs_hdr[port];
+    assign txs_index[port] = direct[port] ? drive_index[port] : seg_txs_index[port];
+    assign txs_last[port]  = direct[port] ? drive_last[port] : seg_txs_last[port];
+    assign txs_len[port]   = direct[port] ? drive_len[port] : seg_txs_len[port];
+  end
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     tx_path #(
@@ -544,6 +577,128 @@ module tx_path_tb #(
   end
 
   // ===========================================================================
+  // Core-side output timing
+  // ===========================================================================
+
+  // Registers outside the transmit reset sample txs_ready, so in the runs
+  // that set check_edges every core-side output of tx_path must change only
+  // in the time step of a rising core_clk edge.
+  longint core_edge_time = -1;
+  bit     check_edges;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $time;
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_edge_check
+    always @(txs_ready[port] or stat_tx_frame[port]) begin
+      if (check_edges && core_rst_n && $time != core_edge_time) begin
+        $display("ERROR port %0d: txs_ready %0d, stat_tx_frame %0d changed %0d ps after a core clock edge (tx_rst_n %0d)",
+                 port, txs_ready[port], stat_tx_frame[port], $time - core_edge_time, tx_rst_n[port]);
+        errors++;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Direct txs driver
+  // ===========================================================================
+
+  logic [3:0] direct_taken;
+  int         direct_beats [4];
+  int         payload_beats [4];
+
+  always @(posedge core_clk) begin
+    direct_taken <= txs_valid & txs_ready & direct;
+    for (int port = 0; port < 4; port++) begin
+      if (txs_valid[port] & txs_ready[port] & direct[port]) begin
+        direct_beats[port]++;
+      end
+      if (txs_valid[port] & txs_ready[port] & ~txs_hdr[port]) begin
+        payload_beats[port]++;
+      end
+    end
+  end
+
+  // Called just after a core_clk edge, returns just after the edge that
+  // takes the beat.
+  task automatic direct_beat(int port, logic [127:0] data, logic [15:0] keep, bit hdr, int index, bit last,
+                             int length);
+    drive_data[port]  = data;
+    drive_keep[port]  = keep;
+    drive_hdr[port]   = hdr;
+    drive_index[port] = 8'(index);
+    drive_last[port]  = last;
+    drive_len[port]   = 12'(length);
+    drive_valid[port] = 1'b1;
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!direct_taken[port]);
+    drive_valid[port] = 1'b0;
+  endtask
+
+  function automatic logic [127:0] beat_data(bytes_t frame, int index);
+    logic [127:0] data;
+    data = '0;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      if (16 * index + byte_index < frame.size()) begin
+        data[8*byte_index +: 8] = frame[16 * index + byte_index];
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic logic [15:0] beat_keep(int length, int index, int from);
+    logic [15:0] keep;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      keep[byte_index] = (16 * index + byte_index >= from) && (16 * index + byte_index < length);
+    end
+    return keep;
+  endfunction
+
+  // Payload beats from index 2 with header beats 0 and 1 (frame bytes 12 to
+  // 31), or, with header_only, header beats alone for a frame of up to 96
+  // bytes. The expected lane frame is queued first.
+  task automatic direct_frame(int port, int length, bit header_only);
+    bytes_t frame;
+    bytes_t packet;
+    int     beats;
+    int     header_beats;
+
+    for (int index = 0; index < length; index++) begin
+      frame.push_back(byte'($urandom_range(0, 255)));
+    end
+    for (int index = 14; index < length; index++) begin
+      packet.push_back(frame[index]);
+    end
+    add_frame(port, packet, get16(frame, 12));
+
+    beats        = (length + 15) / 16;
+    header_beats = header_only ? beats : 2;
+    if (!header_only) begin
+      for (int index = 2; index < beats; index++) begin
+        direct_beat(port, beat_data(frame, index), beat_keep(length, index, 32), 1'b0, index, 1'b0, 0);
+      end
+    end
+    for (int index = 0; index < header_beats; index++) begin
+      direct_beat(port, beat_data(frame, index), beat_keep(length, index, 12), 1'b1, index,
+                  index == header_beats - 1, length);
+    end
+  endtask
+
+  // Payload beats from index 2 followed by no header beat
+  task automatic headerless_run(int port, int beats);
+    logic [127:0] data;
+    for (int index = 2; index < 2 + beats; index++) begin
+      for (int word = 0; word < 4; word++) begin
+        data[32*word +: 32] = $urandom;
+      end
+      direct_beat(port, data, 16'hFFFF, 1'b0, index, 1'b0, 0);
+    end
+  endtask
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
@@ -554,6 +709,7 @@ module tx_path_tb #(
   bit     txs_open [4];
   longint core_release_time;
   bit     watch_release;
+  int     reset_edges [4];
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -576,8 +732,11 @@ module tx_path_tb #(
         end
       end
     end
+    // The core side takes tx_rst_n through a two-stage synchronizer, so
+    // txs_ready is sampled low from the fourth edge of a transmit reset.
     for (int port = 0; port < 4; port++) begin
-      if ((!tx_rst_n[port] || !core_rst_n) && txs_ready[port]) begin
+      reset_edges[port] = tx_rst_n[port] ? 0 : reset_edges[port] + 1;
+      if ((reset_edges[port] > 3 || !core_rst_n) && txs_ready[port]) begin
         $display("ERROR port %0d: txs_ready high in reset", port);
         errors++;
       end
@@ -589,9 +748,15 @@ module tx_path_tb #(
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_tx_reset
+    // Beats taken up to the third core_clk edge of the reset, before
+    // txs_ready has fallen, still belong to the frames that it discards.
     always @(negedge tx_rst_n[port]) begin
       if (core_rst_n) begin
         in_frame[port] = 1'b0;
+        repeat (3) @(posedge core_clk);
+        #1;
+      end
+      if (core_rst_n) begin
         while (expected[port].size() != 0 && expected_base[port] < txs_next_frame[port]) begin
           void'(expected[port].pop_front());
           expected_base[port]++;
@@ -705,6 +870,144 @@ module tx_path_tb #(
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Transmit resets near a run of payload beats with no header beat
+  // ---------------------------------------------------------------------------
+
+  // Waits for the port's frames, then checks that the frames begun after the
+  // reset all reached the lanes and were counted.
+  task automatic check_after_reset(int port, int round, int frames, int counted_before);
+    int waited;
+    waited = 0;
+    while ((pending[port].size() != 0 || expected[port].size() != 0) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (20) @(posedge core_clk);
+    if (pending[port].size() != 0 || expected[port].size() != 0) begin
+      $display("ERROR port %0d round %0d: %0d of %0d frames begun after the transmit reset never reached the lanes",
+               port, round, expected[port].size(), frames);
+      errors++;
+      expected[port].delete();
+    end
+    if (tx_frames_seen[port] - counted_before != frames) begin
+      $display("ERROR port %0d round %0d: stat_tx_frame counted %0d of %0d frames begun after the transmit reset",
+               port, round, tx_frames_seen[port] - counted_before, frames);
+      errors++;
+    end
+  endtask
+
+  // Partition case, driven on txs. Rounds take each port in turn, with the
+  // reset during the run or after its last beat, and with a first frame after
+  // it that has payload beats or none.
+  task automatic headerless_cases(int rounds);
+    int port;
+    int beats;
+    int taken;
+    int counted_before;
+    bit during;
+    bit header_only;
+
+    direct = '1;
+    for (int round = 0; round < rounds; round++) begin
+      port        = round % 4;
+      during      = (round / 4) % 2 == 0;
+      header_only = (round / 8) % 2 == 1;
+      beats       = $urandom_range(2, 24);
+      taken       = direct_beats[port] + $urandom_range(1, beats - 1);
+      @(posedge core_clk);
+      #1;
+      if (during) begin
+        fork
+          headerless_run(port, beats);
+          begin
+            while (direct_beats[port] < taken) begin
+              @(posedge core_clk);
+              #1;
+            end
+            #($urandom_range(0, 998));
+            tx_reset(port, $urandom_range(5120, 10000));
+          end
+        join
+      end else begin
+        headerless_run(port, beats);
+        repeat ($urandom_range(0, 6)) @(posedge core_clk);
+        #($urandom_range(1, 998));
+        tx_reset(port, $urandom_range(5120, 10000));
+      end
+
+      // Two frames, the first at least 40 cycles after the release
+      repeat (40) @(posedge core_clk);
+      #1;
+      counted_before = tx_frames_seen[port];
+      direct_frame(port, header_only ? $urandom_range(20, 96) : $urandom_range(40, 1500), header_only);
+      repeat ($urandom_range(0, 20)) @(posedge core_clk);
+      #1;
+      if ($urandom_range(0, 1) == 1) begin
+        direct_frame(port, $urandom_range(20, 96), 1'b1);
+      end else begin
+        direct_frame(port, $urandom_range(40, 1500), 1'b0);
+      end
+      check_after_reset(port, round, 2, counted_before);
+    end
+    direct = '0;
+  endtask
+
+  // Top case through s_axis. A non-IPv4 datagram over the MTU leaves its
+  // payload beats with no header beat, the port's reset falls while they are
+  // taken or after the datagram's drop, and a 4 KB TCP datagram follows.
+  task automatic headerless_axis_cases(int rounds);
+    int port;
+    int waited;
+    int taken;
+    int drops_before;
+    int counted_before;
+    int frames;
+    bit during;
+
+    for (int round = 0; round < rounds; round++) begin
+      port   = round % 4;
+      during = (round / 4) % 2 == 0;
+      taken  = payload_beats[port] + $urandom_range(1, 60);
+      drops_before = drops_seen[port];
+      queue_datagram(port, raw_datagram('h88B5, $urandom_range(3000, 9000)));
+      waited = 0;
+      if (during) begin
+        while (payload_beats[port] < taken && waited < 20_000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end else begin
+        while (drops_seen[port] == drops_before && waited < 20_000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+
+        // The bus of the port idle for 16 cycles
+        for (int quiet = 0; quiet < 16 && waited < 20_000; quiet++) begin
+          @(posedge core_clk);
+          waited++;
+          if (txs_valid[port]) begin
+            quiet = -1;
+          end
+        end
+      end
+      if (waited >= 20_000) begin
+        $display("ERROR port %0d round %0d: payload beats of the datagram over the MTU not seen", port, round);
+        errors++;
+      end
+      #($urandom_range(1, 998));
+      tx_reset(port, $urandom_range(5120, 10000));
+
+      repeat (40) @(posedge core_clk);
+      counted_before = tx_frames_seen[port];
+      frames = expected[port].size();
+      queue_datagram(port, tcp_datagram(4096 - 44, 0, 0, 'h18, 1'b0));
+      frames = expected[port].size() - frames;
+      check_after_reset(port, round, frames, counted_before);
+    end
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -770,9 +1073,11 @@ module tx_path_tb #(
           queue_datagram(port, tcp_datagram(65495 - 52, 0, 12, 'h10, 1'b0));
         end
       end
-    end else if (test == "txreset" || test == "corereset" || test == "minreset") begin
+    end else if (test == "txreset" || test == "corereset" || test == "minreset" || test == "txedges") begin
       idle_percent = 0;
       tcp_traffic(48);
+    end else if (test == "headerless" || test == "headerless_axis") begin
+      idle_percent = 0;
     end else begin
       $display("ERROR unknown test %s", test);
       errors++;
@@ -795,6 +1100,27 @@ module tx_path_tb #(
         core_reset($urandom_range(41, 200) * 1000 + $urandom_range(0, 999), 0);
         tcp_traffic(16);
       end
+    end else if (test == "txedges") begin
+      // Offsets step by 389 ps modulo 998, so the pulses cover the core cycle
+      check_edges = 1'b1;
+      for (int pulse = 0; pulse < 48; pulse++) begin
+        int waited;
+        random_delay(100, 300);
+        waited = 0;
+        do begin
+          @(posedge core_clk);
+          #1;
+          waited++;
+        end while (!txs_ready[pulse % 4] && waited < 2000);
+        #((pulse * 389 + $urandom_range(0, 388)) % 998);
+        tx_reset(pulse % 4, $urandom_range(5120, 10000));
+        tcp_traffic(1);
+      end
+      tcp_traffic(8);
+    end else if (test == "headerless") begin
+      headerless_cases(32);
+    end else if (test == "headerless_axis") begin
+      headerless_axis_cases(16);
     end else if (test == "minreset") begin
       for (int pulse = 0; pulse < 8; pulse++) begin
         random_delay(300, 900);
