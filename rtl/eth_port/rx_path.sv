@@ -66,24 +66,19 @@ module rx_path #(
 
   // The parser stays out of the receive reset so that it can close a frame
   // in flight. It sees that reset through this synchronizer, asserted and
-  // released on clock edges.
+  // released on clock edges. The deskew and the read side of the lane FIFOs
+  // take their reset from it too, so that the deskew's column flags change
+  // only on clock edges under the parser. Words that the read side takes
+  // from a write side already in reset reach the parser after rx_active has
+  // fallen, and it ignores them.
   sync_bit u_rx_active (
     .clk   (core_clk),
-    .rst_n (core_reset_n),
+    .rst_n (core_rst_n),
     .d     (rx_rst_n),
     .q     (rx_active)
   );
 
-  // The deskew feeds the parser's registers, so it and the read side of the
-  // lane FIFOs enter the receive reset from rx_active, on a clock edge,
-  // rather than straight from rx_rst_n. Words that the read side takes from
-  // a write side already in reset reach the parser after rx_active has
-  // fallen, and it ignores them.
-  sync_reset u_receive_reset (
-    .clk       (core_clk),
-    .rst_n_in  (rx_active & core_rst_n),
-    .rst_n_out (receive_reset_n)
-  );
+  assign receive_reset_n = rx_active;
 
   // ===========================================================================
   // Lanes

@@ -46,7 +46,6 @@ module tx_path #(
   logic core_side_rst_n;
   logic tx_side_rst_n;
   logic frame_rst_n;
-  logic tx_active;
 
   sync_reset u_frame_reset (
     .clk       (core_clk),
@@ -56,15 +55,9 @@ module tx_path #(
 
   sync_bit u_tx_active (
     .clk   (core_clk),
-    .rst_n (frame_rst_n),
+    .rst_n (core_rst_n),
     .d     (tx_rst_n),
-    .q     (tx_active)
-  );
-
-  sync_reset u_core_side_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & tx_active),
-    .rst_n_out (core_side_rst_n)
+    .q     (core_side_rst_n)
   );
 
   sync_reset u_tx_side_reset (
