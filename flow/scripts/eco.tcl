@@ -170,7 +170,7 @@ foreach edit $edits {
     puts "eco: $count hold buffers eco_hold_${index}_* before $name"
   } else {
     # The half of the loads away from the driver gets a buffer of the
-    # driver's own cell at its centre
+    # driver's own cell, or of its strength, at its centre
     set net [$block findNet $name]
     set driver ""
     set loads {}
@@ -200,13 +200,18 @@ foreach edit $edits {
     }
     set cx [expr {$sx / [llength $far]}]
     set cy [expr {$sy / [llength $far]}]
-    set master [[$driver getInst] getMaster]
+    set cell [[[$driver getInst] getMaster] getName]
+    # An inverting driver gets a buffer of about its strength instead of a
+    # copy of itself, which would invert the loads that it takes
+    if {[regexp {^INVx([0-9]+)[a-z]*(_ASAP7_75t_[A-Z]+)$} $cell -> drive flavor]} {
+      set cell [expr {$drive >= 10 ? "BUFx12f$flavor" : "BUFx4f$flavor"}]
+    }
     set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell [get_lib_cells [$master getName]] -load_pins $pins \
+    insert_buffer -buffer_cell [get_lib_cells $cell] -load_pins $pins \
       -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
     lappend touched $name eco_slew_net_$index
-    puts "eco: slew buffer eco_slew_$index ([$master getName]) takes [llength $far] of [llength $loads] loads of $name"
+    puts "eco: slew buffer eco_slew_$index ($cell) takes [llength $far] of [llength $loads] loads of $name"
   }
 }
 
