@@ -135,7 +135,8 @@
       "+test=review_flows",
       "+test=review_lanes",
       "+test=review_merge",
-      "+test=long_headers"
+      "+test=long_headers",
+      "+test=lossless"
     ]
   },
   "spec": "doc/specification.rst",

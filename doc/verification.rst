@@ -154,7 +154,7 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time. The runs are listed below.
+simulated time, 60 us for ``lossless``. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,68 @@ simulated time. The runs are listed below.
        them over the MTU
      - Segments of the first five, the others unchanged or dropped,
        ``TX_MTU_DROPS``
+   * - ``lossless``
+     - 60-byte frames at the least gap on all ports with ``m_axis`` always
+       ready: one in-sequence TCP flow per port (400 frames each), 16 flows
+       per port chosen at random per frame, and UDP frames (2,400 per
+       port), with pauses of 0 to 4 columns every 400 frames; then, on
+       every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of 1,500
+       with ``p<P>_tx_rst_n`` pulsed while its beats are taken, followed by
+       a 4 KB TCP datagram (on two ports a zero-payload TCP datagram first)
+     - No frame dropped, ``RX_NO_PAGE`` unchanged, ``M_DATAGRAMS``,
+       ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap; every
+       segment after the transmit reset on the lanes, ``TX_FRAMES``,
+       ``TX_MTU_DROPS``, ``S_DATAGRAMS``
+
+Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
+``line_rate_flows``, ``line_rate_udp`` and ``tx_reset_headerless``, and
+``+rounds=N`` sets the number of 400-frame rounds. The sign-off command
+takes twelve runs at most, so the four share one entry.
+
+The unit testbenches of the receive and transmit paths
+(``tests/unit/rx.mk``, ``tests/unit/tx.mk``) add the reset and lane-error
+runs below, each at every lane FIFO depth that the unit builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - rx ``reset_error``
+     - The 164-byte TCP frame whose byte 5 is an error code, 31 columns
+       after a 6.7 ns receive reset, then 300 resets of 5.12 to 10 ns at
+       random skews, each followed by a frame with an error code (in frame
+       bytes 0 to 7 in every other round) and three good frames
+     - No good frame that was not sent as that frame, losses only of the
+       errored frame and the one after it, ``stat_rx_*`` at each frame end
+   * - rx ``realign_error``
+     - 300 rounds in one stream, each with a lane slipped by one word
+       before a frame with an error code
+     - As ``reset_error``, with the errored frame and the next two allowed
+       to be lost
+   * - rx ``reset_edges``
+     - About 100 receive resets in live traffic, each asserted at a
+       sub-cycle offset in a cycle where a chosen column (terminate in
+       byte 0, any frame end, any column) is on ``col_valid``
+     - The deskew's ``col_valid``, ``col_start``, ``col_cut`` and
+       ``col_data`` change only at a rising ``core_clk`` edge; a frame open
+       at the reset ends with ``rxs_last``
+   * - tx ``txedges``
+     - 48 transmit resets across the ports in TCP traffic, asserted at
+       sub-cycle offsets
+     - ``txs_ready`` and ``stat_tx_frame`` change only at a rising
+       ``core_clk`` edge
+   * - tx ``headerless``
+     - ``txs`` driven by the bench: runs of 2 to 24 payload beats from
+       index 2 with no header beat, a transmit reset during or after each
+       run, then two frames, the first with no payload beats in half the
+       rounds
+     - Both frames on the lanes exactly, ``stat_tx_frame`` counts two
+   * - tx ``headerless_axis``
+     - As ``tx_reset_headerless``, 16 rounds through ``s_axis``
+     - Every segment on the lanes and counted
 
 The findings of the design review are covered as listed below.
 

@@ -2380,6 +2380,248 @@ module ipoib_bridge_tb;
   endtask
 
   // ===========================================================================
+  // Run: lossless
+  // ===========================================================================
+
+  localparam int  LINE_RATE_FRAMES  = 400;
+  localparam int  MIN_FRAME_COLUMNS = 5;
+
+  int             flow_rounds;
+  int             udp_rounds;
+  bit [31:0]      no_page_before [4];
+  int             delivered_before [4];
+  frame_item      burst_first [4];
+  frame_item      burst_last [4];
+  int             burst_pause [4];
+  int             s_axis_taken [4];
+
+  initial begin
+    for (int port = 0; port < 4; port++) begin
+      s_axis_taken[port] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      s_axis_taken[s_axis_tdest]++;
+    end
+  end
+
+  task automatic start_line_rate();
+    for (int port = 0; port < 4; port++) begin
+      apb_value(port_register(port, PORT_RX_NO_PAGE), no_page_before[port]);
+      delivered_before[port] = rx_checker.delivered_frames[port];
+    end
+  endtask
+
+  // Every 400 frames a port may pause for up to four columns, so that the ports meet at new offsets
+  function automatic void burst_frame(int port, int index, frame_item frame, bit realign);
+    int pause;
+    pause = (realign && index % LINE_RATE_FRAMES == 0) ? random.range(0, 4) : 0;
+    if (index == 0) begin
+      burst_first[port] = frame;
+      burst_pause[port] = 0;
+    end else begin
+      burst_pause[port] += pause;
+    end
+    burst_last[port] = frame;
+    send_rx(port, frame, -1, pause);
+  endfunction
+
+  // The stimulus itself must be at the least gap, or a pass would prove nothing
+  task automatic check_burst(int frames, string what);
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      real span;
+      real least;
+      span  = burst_last[port].end_time - burst_first[port].first_time;
+      least = LANE_PERIOD_NS * (MIN_FRAME_COLUMNS * frames + burst_pause[port]);
+      if (span > least + LANE_PERIOD_NS / 2.0) begin
+        fail($sformatf("%s: port %0d took %0.2f ns on the lanes for %0d frames, not %0.2f", what, port,
+                       span, frames, least));
+      end
+    end
+  endtask
+
+  task automatic finish_line_rate(int sent, string what);
+    string line;
+    wait_drained(2000.0, what);
+    void'(rx_checker.finish());
+    line = "";
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] no_page;
+      int        delivered;
+      apb_value(port_register(port, PORT_RX_NO_PAGE), no_page);
+      delivered = rx_checker.delivered_frames[port] - delivered_before[port];
+      line = {line, $sformatf(" p%0d %0d/%0d (RX_NO_PAGE +%0d)", port, delivered, sent,
+                              no_page - no_page_before[port])};
+      if (no_page != no_page_before[port]) begin
+        fail($sformatf("%s: RX_NO_PAGE of port %0d rose from %0d to %0d", what, port,
+                       no_page_before[port], no_page));
+      end
+      if (delivered != sent) begin
+        fail($sformatf("%s: port %0d delivered %0d of %0d frames", what, port, delivered, sent));
+      end
+    end
+    $display("%s: frames delivered%s", what, line);
+    check_datagram_counters();
+  endtask
+
+  // One in-sequence flow per port, 6 payload bytes a frame, then a FIN per flow once the lanes are quiet
+  task automatic line_rate_tcp();
+    tcp_flow flows[4];
+    start_line_rate();
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 800 + port, random);
+    end
+    for (int index = 0; index < LINE_RATE_FRAMES; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        burst_frame(port, index, flows[port].frame_of_length(60, FLAG_ACK), 1'b0);
+      end
+    end
+    check_burst(LINE_RATE_FRAMES, "line_rate_tcp");
+
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+    finish_line_rate(LINE_RATE_FRAMES + 1, "line_rate_tcp");
+  endtask
+
+  // 16 flows per port, one picked at random for every frame
+  task automatic line_rate_flows();
+    tcp_flow flows[4][16];
+    int      frames;
+    start_line_rate();
+    frames = LINE_RATE_FRAMES * flow_rounds;
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < 16; flow++) begin
+        flows[port][flow] = new(port, 900 + 16 * port + flow, random);
+      end
+    end
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        burst_frame(port, index, flows[port][random.range(0, 15)].frame_of_length(60, FLAG_ACK), 1'b1);
+      end
+    end
+    check_burst(frames, "line_rate_flows");
+
+    // Each FIN flushes its flow, so the FIN frames are spread out to keep those flushes off the load
+    for (int flow = 0; flow < 16; flow++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN), -1, 20);
+      end
+    end
+    finish_line_rate(frames + 16, "line_rate_flows");
+  endtask
+
+  // UDP frames of 18 payload bytes, none mergeable
+  task automatic line_rate_udp();
+    packet_fields_t fields[4];
+    int             frames;
+    start_line_rate();
+    frames = LINE_RATE_FRAMES * udp_rounds;
+    for (int port = 0; port < 4; port++) begin
+      fields[port] = default_fields();
+      fields[port].saddr = {8'd10, 8'(port), random.next()[15:0]};
+      fields[port].daddr = {8'd10, 8'd201, 8'd0, 8'(port)};
+      fields[port].sport = 16'(random.range(1024, 65000));
+      fields[port].ip_id = random.next()[15:0];
+    end
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        bytes_t body;
+        body = make_payload({8'(port), 24'(index)}, 18);
+        burst_frame(port, index, frame_from_net(ETHERTYPE_IPV4, build_udp_packet(fields[port], body)), 1'b1);
+        fields[port].ip_id += 16'd1;
+      end
+    end
+    check_burst(frames, "line_rate_udp");
+    finish_line_rate(frames, "line_rate_udp");
+  endtask
+
+  // A non-IPv4 datagram over the MTU leaves a run of payload beats with no header beat. The
+  // transmit reset comes while that datagram is taken, after its 3rd to 20th beat in round 0 and
+  // past its 1,536th byte in round 1. TCP datagrams that follow well after the release must reach
+  // the lanes whole, and on two ports the first of them is a lone header with no payload beat.
+  packet_fields_t headerless_fields [4];
+  int             headerless_segments [4];
+
+  task automatic tx_reset_headerless();
+    for (int port = 0; port < 4; port++) begin
+      headerless_fields[port] = default_fields();
+      headerless_fields[port].saddr = random.next();
+      headerless_fields[port].daddr = random.next();
+      headerless_fields[port].seq   = random.next();
+      headerless_fields[port].ip_id = random.next()[15:0];
+      headerless_fields[port].sport = 16'(3000 + port);
+    end
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] tx_before[4];
+      for (int port = 0; port < 4; port++) begin
+        apb_value(port_register(port, PORT_TX_FRAMES), tx_before[port]);
+      end
+      fork
+        headerless_trial(0, round);
+        headerless_trial(1, round);
+        headerless_trial(2, round);
+        headerless_trial(3, round);
+      join
+      wait_drained(3000.0, $sformatf("tx_reset_headerless round %0d", round));
+      for (int port = 0; port < 4; port++) begin
+        apb_expect(port_register(port, PORT_TX_FRAMES), tx_before[port] + 32'(headerless_segments[port]),
+                   $sformatf("TX_FRAMES of port %0d after round %0d of transmit resets", port, round));
+      end
+    end
+    check_transmit_counters();
+  endtask
+
+  task automatic headerless_trial(int port, int round);
+    int  length;
+    int  beats;
+    int  reset_beat;
+    int  start;
+    int  queued;
+    real width;
+
+    length = random.range(3000, 9000);
+    beats  = (length + 63) / 64;
+    reset_beat = (round == 0) ? random.range(3, 20) : random.range(24, beats - 1);
+    start  = s_axis_taken[port];
+    send_datagram(port, raw_datagram(16'h86DD, length - 4, 32'(7000 + 4 * round + port)));
+    while (s_axis_taken[port] - start < reset_beat) begin
+      @(posedge core_clk);
+    end
+    // No frame of this port is on the lanes or expected, so the reset may lose none
+    #(real'(random.range(1, 999)) / 1000.0);
+    width = LANE_RESET_MIN_NS + real'(random.range(0, 488)) / 100.0;
+    $display("tx_reset_headerless: p%0d_tx_rst_n for %0.2f ns after beat %0d of %0d of a %0d-byte datagram",
+             port, width, reset_beat, beats, length);
+    tx_rst_n[port] = 1'b0;
+    #(width);
+    tx_rst_n[port] = 1'b1;
+
+    while (s_axis_taken[port] - start < beats) begin
+      @(posedge core_clk);
+    end
+    #100.0;
+    queued = tx_checkers[port].expected.size();
+    if ((port + round) % 2 == 1) begin
+      send_datagram(port, tcp_datagram(headerless_fields[port], 0));
+    end
+    send_datagram(port, tcp_datagram(headerless_fields[port], 4052));
+    headerless_segments[port] = tx_checkers[port].expected.size() - queued;
+  endtask
+
+  task automatic test_lossless();
+    line_rate_tcp();
+    line_rate_flows();
+    line_rate_udp();
+    tx_reset_headerless();
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -2462,9 +2704,13 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
+  // The lossless run simulates about 40 us, so its watchdog is at 60 us
   initial begin
-    real limit;
-    limit = 40000.0;
+    real   limit;
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    limit = (name == "lossless") ? 60000.0 : 40000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
@@ -2475,6 +2721,11 @@ module ipoib_bridge_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = plusarg_seed();
+    // Rounds of 400 frames per port at line rate
+    flow_rounds = 3;
+    udp_rounds  = 6;
+    void'($value$plusargs("rounds=%d", flow_rounds));
+    void'($value$plusargs("rounds=%d", udp_rounds));
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
     rx_checker = new();
     for (int port = 0; port < 4; port++) begin
@@ -2495,18 +2746,23 @@ module ipoib_bridge_tb;
 
     initial_reset();
     case (test_name)
-      "workload":        test_workload();
-      "reset_each":      test_reset_each();
-      "reset_min":       test_reset_min();
-      "reset_apb":       test_reset_apb();
-      "min_frames":      test_min_frames();
-      "errors":          test_errors();
-      "review_pipeline": test_review_pipeline();
-      "review_flows":    test_review_flows();
-      "review_lanes":    test_review_lanes();
-      "review_merge":    test_review_merge();
-      "long_headers":    test_long_headers();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "workload":            test_workload();
+      "reset_each":          test_reset_each();
+      "reset_min":           test_reset_min();
+      "reset_apb":           test_reset_apb();
+      "min_frames":          test_min_frames();
+      "errors":              test_errors();
+      "review_pipeline":     test_review_pipeline();
+      "review_flows":        test_review_flows();
+      "review_lanes":        test_review_lanes();
+      "review_merge":        test_review_merge();
+      "long_headers":        test_long_headers();
+      "lossless":            test_lossless();
+      "line_rate_tcp":       line_rate_tcp();
+      "line_rate_flows":     line_rate_flows();
+      "line_rate_udp":       line_rate_udp();
+      "tx_reset_headerless": tx_reset_headerless();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
