@@ -15,7 +15,9 @@ plan was corrected before the RTL was written. A second set of cases (R1
 to R6) was found later by reading the plan, and is handled the same way.
 A third set (R7 to R13) came from reviewing the top's later floorplan
 change, in which the banks pair as b and b + 4 and the die grows to
-369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``).
+369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``). A fourth set
+(R14 to R18) came from runs at the ports of both levels after RTL freeze,
+and from reading the reset paths.
 Severity is *serious* where the case loses or corrupts data or misses a
 target, and *minor* otherwise.
 
@@ -265,6 +267,42 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - The five memories stand at the east end of the strip.
      - ``ipoib_bridge_global_place_4`` (probe overflow)
+   * - R14
+     - An error code in a start column's word of lane 1 to 3 moves that
+       lane's rise one word later. After a receive reset the saturated
+       intervals match at once, the lane locks one word ahead, and a
+       frame with a lane error leaves as good with bytes of the next
+       column.
+     - serious
+     - A word whose only control bytes are error codes counts as data for
+       the rise, at power-up and after every realignment.
+     - unit rx ``reset_error``, ``realign_error``
+   * - R16
+     - A transmit reset during or after a run of payload beats with no
+       header beat leaves the frame open, and the discard after the reset
+       takes the next frame, which is lost without a count.
+     - serious
+     - A frame open across the reset is stale and is cancelled at its own
+       close. A payload beat that does not continue its run, or a close
+       that cannot be its own, begins a new frame.
+     - unit tx ``headerless``, ``headerless_axis``; ``lossless``
+   * - R17
+     - ``tx_rst_n`` clears ``txs_ready`` between core clock edges, while
+       the top's output register and header sequencer, outside that reset,
+       sample it at the next edge, so the two can disagree on whether a
+       frame's last header beat was taken.
+     - serious
+     - The core side takes the transmit reset through a two-stage
+       synchronizer, so ``txs_ready`` falls on a clock edge.
+     - unit tx ``txedges``
+   * - R18
+     - ``rx_rst_n`` clears the deskew's column flags between core clock
+       edges under the parser, which stays out of that reset, so a frame
+       can close in one register and not in another and never end.
+     - serious
+     - The deskew and the read side of the lane FIFOs take their reset
+       from ``rx_active``, the parser's own synchronizer.
+     - unit rx ``reset_edges``
 
 3 Open items
 ============

@@ -434,9 +434,33 @@ each partition in place. Its runs and what each checks are given in
 9 Status
 ========
 
-The RTL is frozen at commit 72758f4, the last change to ``rtl/``. Its
-bench, mutant and coverage results stand in the README, and coverage runs in
-CI at both levels. A later RTL change needs a reason from a report, a review
-or a failing test, which its commit names, and the whole flow is then run
-again from synthesis. Results against the targets are in the README and in
+The RTL was frozen at commit 72758f4. A later RTL change needs a reason
+from a report, a review or a failing test, which its commit names, and the
+whole flow is then run again from synthesis. The changes since the freeze
+are listed below, each with the test that failed before it and passes
+after it (design review findings R14 to R18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Change
+     - Units
+     - Test
+   * - An error code counts as data for a lane's start mark
+     - ``rx_deskew``
+     - unit rx ``reset_error``, ``realign_error``
+   * - The deskew and the read side of the lane FIFOs enter the receive
+       reset on a clock edge
+     - ``rx_path``
+     - unit rx ``reset_edges``
+   * - The core side takes the transmit reset through a synchronizer
+     - ``tx_path``
+     - unit tx ``txedges``
+   * - A frame open across a transmit reset is cancelled at its close
+     - ``tx_staging``
+     - unit tx ``headerless``, ``headerless_axis``; ``lossless``
+
+Bench, mutant and coverage results stand in the README, and coverage runs
+in CI at both levels. Results against the targets are in the README and in
 ``runs/``.
