@@ -4,7 +4,11 @@
 # ---------------------------------------------------------------------------
 
 RX_UNIT_DIR   ?= build/unit
-RX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal
+# The benches' test tasks compile into one C++ function of several MB,
+# which takes about ten minutes at Verilator's default -Os and under a
+# minute at -O0. The runs take seconds either way.
+RX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal \
+                 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 RX_DEPTHS     := 6 8 10 12
 RX_GATED      := 6 8 10 12
 RX_RESET_RUNS := reset_error realign_error reset_edges

@@ -4,7 +4,11 @@
 # ---------------------------------------------------------------------------
 
 TX_UNIT_DIR   := build/unit/tx
-TX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-SPECIFYIGN
+# The benches' test tasks compile into one C++ function of several MB,
+# which takes about ten minutes at Verilator's default -Os and under a
+# minute at -O0. The runs take seconds either way.
+TX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-SPECIFYIGN \
+                 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 TX_DEPTHS     := 6 8 12
 TX_KIT_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
