@@ -67,6 +67,7 @@ module tx_staging (
   logic       queue_pop;
   beat_t      head;
   beat_t      incoming;
+  logic       close_cancel;
   logic       settled;
 
   assign incoming   = '{txs_data, txs_keep, txs_hdr, txs_index, txs_last, txs_len, close_cancel};
@@ -126,7 +127,6 @@ module tx_staging (
   logic [7:0] header_top_next;
   logic       run_continues;
   logic       own_close;
-  logic       close_cancel;
 
   assign run_continues   = frame_open & run_valid & ~header_seen & (txs_index == run_last + 8'd1);
   assign header_top_next = (header_seen & (header_top > txs_index)) ? header_top : txs_index;
