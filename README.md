@@ -16,7 +16,7 @@ the APB registers, with 17 SRAM macros in all.
 
 *Left, the placed partition (run `eth_port_place_3`): receive path orange,
 transmit path green, buffers blue, staging bank grey. Then the routed
-partition after its hold ECO (run `eth_port_eco_3`): M5 and M6 wires and
+partition after its hold ECO (run `eth_port_eco_4`): M5 and M6 wires and
 power straps, drawn from `final.gds` by `scripts/gds_picture.py`. Then the
 top after its clock tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit
 (partitions and SRAMs grey; page store cyan, segmentation brown, header
