@@ -91,7 +91,8 @@ it. A cover marked *open* has no passing test yet, and stands in
        1.19 accesses per cycle and the pages run out.
      - serious
      - Word w of page p lies in bank (p + w) mod 8. A frame that finds no
-       page is dropped and counted. Eight pages stay in reserve.
+       page is dropped and counted. Pages for the frames in flight stay
+       in reserve (R15).
      - ``min_frames`` (m_axis held 1 us, drops counted)
    * - L3, B2
      - Colliding flow pairs evict each other and stall S1 on every tag
@@ -146,8 +147,8 @@ it. A cover marked *open* has no passing test yet, and stands in
      - serious
      - Pressure flushes use idle slots and start at 16 or fewer free
        pages, not at the reserve, because a flush returns its pages only
-       about 20 cycles later; below 17 free pages a frame of a
-       non-resident flow goes alone.
+       about 20 cycles later. At 18 or fewer free and returning pages a
+       frame of a non-resident flow goes alone (R15).
      - ``review_flows`` (300 flows at minimum frames)
    * - B9
      - Four new-flow descriptors then resident hits overflow a two-entry
@@ -191,7 +192,8 @@ it. A cover marked *open* has no passing test yet, and stands in
        and a port's four-word write queue overflows.
      - serious
      - A write queue holding two or more words whose head is blocked wins
-       its bank, and the reader waits that cycle.
+       its bank, and the reader waits that cycle. So does a queue whose
+       head is a frame's last word (R15).
      - ``min_frames``; ``make unit`` (page store run ``urgent``); overflow assertion
    * - R4
      - Frames of 65 to 72 bytes fill three words each, and the reader
@@ -277,6 +279,23 @@ it. A cover marked *open* has no passing test yet, and stands in
      - A word whose only control bytes are error codes counts as data for
        the rise, at power-up and after every realignment.
      - unit rx ``reset_error``, ``realign_error``
+   * - R15
+     - Back-to-back 60-byte frames on all four ports with ``m_axis``
+       always ready lose 78 of 1,604 TCP frames, 18 of 4,864 with 16 flows
+       a port and 4 of 9,600 UDP frames to ``RX_NO_PAGE`` (seed 1). One
+       pressure flush at a time returns its pages about 20 cycles after it
+       is taken, so resident flows append until starts are refused at the
+       fixed reserve of eight, and frames end while the frame before them
+       waits for a header pipeline stalled on a full flush queue. A UDP
+       frame's last word, alone in its write queue, waits while the reader
+       holds its bank, and its descriptor is released late.
+     - serious
+     - The reserve counts two pages for each port between frames and one
+       for a frame that holds one page, against the exact free count. New
+       flows are installed only above 18 free and returning pages. A
+       queue whose head is a frame's last word wins its bank, and a good
+       frame's descriptor is released once only that word is left.
+     - ``lossless``; ``make model`` (``flow_merge``)
    * - R16
      - A transmit reset during or after a run of payload beats with no
        header beat leaves the frame open, and the discard after the reset

@@ -349,11 +349,12 @@ datagram in these cases:
 - between 7/8 and 8/8 of ``FLOW_TIMEOUT`` times 1,024 core cycles after the
   flow was installed, plus up to 64 cycles (the flow is removed)
 
-A frame whose flow index holds another resident flow, or which arrives
-while 16 or fewer pages are free and its flow is not resident, is sent as
-its own datagram. So is a frame that finds its flow index freed by an
-older frame still in the pipeline, because installing it would take a
-second tag access.
+A frame whose flow index holds another resident flow is sent as its own
+datagram, and so is a frame of a flow that is not resident which arrives
+while 18 or fewer pages are free or held by queued datagrams not yet read
+back. So is a frame that finds its flow index freed by an older frame
+still in the pipeline, because installing it would take a second tag
+access.
 
 A merged datagram carries the first frame's IP and TCP headers with the
 IP total length, IP header checksum, acknowledge number, window, PSH flag
@@ -362,13 +363,15 @@ of the last frame merged. Every other frame is sent as its own datagram,
 with its network packet unchanged (the IP total length decides its end,
 so Ethernet padding is removed).
 
-The merge capacity follows from the page pool. Page pressure starts at
-16 free pages, and every frame takes a page of its own, so the resident
-flows hold at most about 16 pages between them and one flow at a time can
-reach the 16 KB flush (twelve 1514-byte frames). Pressure starts above the
-reserve of eight because a flush returns its pages only about 20 cycles
-after it is taken, while four ports of minimum frames start a frame every
-1.6 cycles.
+The merge capacity follows from the page pool. Every frame takes a page
+of its own. Page pressure starts at 16 free pages, and a new flow is
+installed only while more than 18 pages are free or on their way back from
+queued datagrams, so the resident flows hold at most about 16 pages
+between them and one flow at a time can reach the 16 KB flush (twelve
+1514-byte frames). Pressure starts well above the reserve, which is two
+pages for each port between frames, because a flush returns its pages only
+about 20 cycles after it is taken, while four ports of minimum frames
+start a frame every 1.6 cycles.
 
 Datagrams of one flow leave in the order of their frames. The order
 between flows and ports is free.
@@ -753,13 +756,16 @@ resource, as listed below.
      - Outcome
    * - Two writes to one coalescing bank
      - One access per bank per cycle. The egress reader normally wins its
-       pair of banks. A port whose write queue holds two or more words and
-       whose head word is blocked wins the bank, and the reader waits.
-       Among ports the grant is round robin. No word is lost.
+       pair of banks. A port whose write queue holds two or more words, or
+       whose head word is the last word of a frame, wins the bank, and the
+       reader waits. Such a port also goes first among the ports of its
+       write bus, and the grant is otherwise round robin. No word is lost.
    * - Frame start with no free page
-     - The frame is discarded and counted in ``RX_NO_PAGE``. Pages above
-       the reserve of eight go only to frames that start while more than
-       eight are free.
+     - The frame is discarded and counted in ``RX_NO_PAGE``. A frame
+       starts only while the free pages cover two for every port between
+       frames, its own port included, and one for every port whose frame
+       holds one page (eight with all ports between frames). Starts in one
+       cycle are judged together against the same count.
    * - Tag conflict on a flow index
      - The resident flow stays, and the newcomer is sent as its own
        datagram.

@@ -71,7 +71,9 @@ each operation sees in S3 must equal the reference entry at that moment.
 
 The sizes are the smallest at which requests collide on a page, a flow or an
 index. The flow merge model uses the sizes below, scaled down from 32 pages,
-a reserve of 8, no install at 16 or fewer free pages and a 16 KB merge limit.
+a reserve of two pages for each port between frames, page pressure at 16 or
+fewer free pages, no install at 18 or fewer free and returning pages, and a
+16 KB merge limit.
 
 =====================  =====  ============================================
 Constant               Value  Meaning
@@ -80,8 +82,14 @@ Constant               Value  Meaning
 ``FLOWS``              2      flows, each sending ``FRAMES_PER_FLOW`` frames
 ``FRAMES_PER_FLOW``    2      frames per flow in one run
 ``PAGES``              6      pages in the pool
-``RESERVE``            2      frames start only while more pages are free
-``INSTALL_FREE``       4      no flow is installed at this or fewer free
+``PORT_RESERVE``       true   a frame starts only while the free pages cover
+                              two for every idle write unit and two less the
+                              pages held for every busy one
+``RESERVE``            2      with ``PORT_RESERVE`` false, frames start only
+                              while more pages are free
+``PRESSURE_FREE``      3      page pressure at this or fewer free pages
+``INSTALL_FREE``       4      no flow is installed at this or fewer free and
+                              returning pages
 ``FRAME_PAGES``        2      largest frame in pages
 ``CHAIN_LIMIT``        3      merge limit in payload units (pages)
 ``FLUSH_QUEUE``        2      datagrams held between pipeline and egress
@@ -158,16 +166,19 @@ any other end state is reported.
 4 Results
 =========
 
-The results below come from one run of ``make model`` with four threads on
-a loaded machine, after the flush-by-head-page rule was added to the
-pipeline model. Each counterexample check copies a model with one constant
-changed and must end in the named assertion.
+The header pipeline results below come from one run of ``make model`` with
+four threads on a loaded machine, after the flush-by-head-page rule was added
+to the pipeline model. The two flow merge results come from a later run of
+the target's two flow merge checks, also with four threads, after that model
+took the reserve per port and the install limit with returning pages. Each
+counterexample check copies a model with its constants changed and must end
+in the named assertion.
 
 =================================  ==========  ===========  =====  ===================
 Check                              States      Rules fired  Time   Result
 =================================  ==========  ===========  =====  ===================
-flow_merge                         1,984,021   7,309,860    96 s   no error
-flow_merge_small_reserve           159,117     350,749      5 s    counterexample
+flow_merge                         2,057,685   7,589,080    66 s   no error
+flow_merge_small_reserve           170,342     373,510      3 s    counterexample
 header_pipeline_shared             7,713,240   77,132,400   161 s  no error
 header_pipeline_split              5,936,917   41,558,419   97 s   no error
 header_pipeline_buffer             1,267,532   6,321,532    16 s   no error
@@ -219,12 +230,12 @@ should become.
        of flow 0. S1 stalls in two cycles running.
      - Four new flows in a row, then resident hits every cycle, with an
        assertion of at most one stall cycle per descriptor.
-   * - flow_merge_small_reserve (``RESERVE`` 1)
+   * - flow_merge_small_reserve (``PORT_RESERVE`` false, ``RESERVE`` 1)
      - Port 0 starts a two-page frame with three pages free and port 1 another
        with two free. Port 1 takes the last page as its second page and port 0
        finds none.
-     - Two-page frames starting on all four ports with the free count just
-       above the reserve. Every frame gets its second page.
+     - Two-page frames starting on all four ports with the free count at
+       the reserve. Every frame gets its second page.
 
 With the committed constants no counterexample remains. Only the second case
 changed the design rules, giving rule 5 of section 6. The others confirm
@@ -266,19 +277,23 @@ specification states them as written here.
 10. A decision is taken only while the flush queue has room for every
     datagram that it can produce, which is two for a descriptor and one for a
     pressure or timeout flush.
-11. A frame takes its first page only while more pages than the reserve are
-    free. A frame that has started always gets its second page. The reserve
-    must be at least one page per port, which the reserve of eight satisfies.
+11. A frame takes its first page only while the free pages cover every page
+    that the write units may still take: two for each port between frames,
+    the starting port included, and two less the pages held for a port
+    inside a frame. A frame that has started always gets its second page. A
+    fixed reserve would have to be at least one page per port, and the
+    counted reserve is eight pages with all ports between frames.
 12. A frame that fails its checksum frees its pages in its write unit and
     never reaches the header pipeline.
 13. Page pressure flushes the flow whose chain holds most pages, counting
-    both pages of a two-page frame. It starts while no more pages are free
-    than the install threshold (16, scaled to ``INSTALL_FREE`` in the
-    model), not at the reserve. A flush started at the reserve returns its
-    pages only after about 20 cycles, in which four ports of minimum frames
-    start about 12 frames that the reserve rule must refuse. The model's
-    pressure guard was moved to ``INSTALL_FREE`` with the RTL and passed
-    again with the same 1,984,021 states.
+    both pages of a two-page frame. It starts while 16 or fewer pages are
+    free (``PRESSURE_FREE`` in the model), not at the reserve. A flush
+    started at the reserve returns its pages only after about 20 cycles, in
+    which four ports of minimum frames start about 12 frames that the
+    reserve rule must refuse. A new flow is installed only while more than
+    18 pages are free or held by queued datagrams not yet read back
+    (``INSTALL_FREE`` in the model). Pages on their way back count for an
+    install, while pressure looks at the free pages alone.
 14. The egress reader frees each page once read. For each flow, frames leave
     in the order in which the pipeline decided them.
 
@@ -289,9 +304,13 @@ The flow merge model sends two frames per flow, which is enough to reach the
 size limit, a gap, a non-mergeable frame after a merge and page pressure, but
 not a chain of more than two frames. It has no tag conflicts, which the
 pipeline model covers, and takes each decision atomically. Timeouts are a
-free choice with no timer. Arbiter fairness, bank arbitration and the egress
-rate are outside it, and so is the rule that no flow is installed at 16 or
-fewer free pages beyond its threshold test.
+free choice with no timer. Arbiter fairness, bank arbitration, the write
+queues and the egress rate are outside it. Every start and every page take
+is a rule of its own, so a start in the same cycle as another port's page
+take at the exact reserve is not modelled, and neither are the page
+prefetch registers. A pressure flush reaches the flush queue in the rule
+that takes it, and the install and pressure limits enter only as threshold
+tests.
 
 The pipeline model holds payload as one sequence bit and a frame count
 within the chain, with no pages, and leaves out the flush queue, which rule

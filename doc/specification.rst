@@ -71,31 +71,58 @@ pipeline takes one descriptor per cycle for any mix of flows, which leaves
 at least 0.375 idle slots per cycle for page-pressure flushes and the
 timeout walker.
 
+Each port writes its frames through a write queue of four words. A queue
+is urgent when it holds two or more words or when its head is the last
+word of a frame. An urgent head wins its bank from the egress reader and
+goes first among the writers of its write bus, where the order otherwise
+rotates every cycle, so it is written within four cycles of reaching the
+head. A good frame's descriptor is released to the header pipeline once
+only its last word is left in the queue. The reader reaches the frame ten
+cycles after the descriptor is taken at the earliest, by which time that
+word is written. A frame discarded after its start returns its pages only
+once its last word is written, because a page back in the pool can be
+written by another port at once.
+
 2.3 Page pool
 -------------
 
 The eight coalescing banks of 256 words of 256 bits hold 64 KB, which is
 32 pages of 2 KB. Word w of page p lies in bank (p + w) mod 8, so the
 first words of consecutive pages fall in different banks. A frame takes
-one page, or two when it has over 2,048 stored bytes. Eight pages are a
-reserve for frames in flight (one 4,096-byte frame per port). Page
-pressure flushes the largest resident flow whenever 16 or fewer pages are
-free, because a flush returns its pages about 20 cycles after it is taken
-and four ports of minimum frames start about 12 frames in that time. The
-resident flows therefore hold about 16 pages, and one flow at a time can
-reach the 16 KB flush. The largest flow is found in two register stages,
-so the page counts it is chosen by are two cycles old.
+one page, or two when it has over 2,048 stored bytes. A frame starts only
+while the free pages cover every page that the ports may still take: two
+for each port between frames, the starting port included, one for a port
+whose frame holds one page, and none for a frame that holds two. With all
+ports between frames this reserve is eight pages. Ports that start in the
+same cycle are judged against one count, so any set of them can start
+together and every frame started finds its second page. The rule reads
+the exact free count, which includes the pages taken and freed in the
+previous cycle.
+
+Page pressure flushes the largest resident flow whenever 16 or fewer pages
+are free (``LOW_PAGES``), one such flush at a time until it reaches the
+flush queue, because a flush returns its pages about 20 cycles after it is
+taken and four ports of minimum frames start about 12 frames in that time.
+A new flow is installed only while more than 18 pages are free or held by
+queued datagrams not yet read back (``INSTALL_PAGES``). With no pages on
+their way back, installs therefore stop two pages before pressure starts
+to flush. The header pipeline reports the pages of every datagram that it
+queues, and the page store counts them in ``pages_returning`` until the
+egress reader frees each page. An assertion in the top checks that the
+returning and free pages never exceed 32 together. The resident flows
+hold about 16 pages, and one flow at a time can reach the 16 KB flush.
+The largest flow is found in two register stages, so the page counts it
+is chosen by are two cycles old.
 
 A port holds the header fields of one received frame until the header
 pipeline takes its descriptor, and the next frame of that port is dropped
-if it ends before then, 6.4 cycles later for minimum frames. The pipeline
-stalls only when the flush queue toward the egress reader is full. That
-queue holds six datagrams, enough for the own datagrams of four ports of
-minimum frames while the reader walks a pressure-flushed chain. Only a
-merged datagram carries the fields its header is rewritten with, and two
-of those are held. With this depth the ``review_lanes`` run drops no frame
-at line rate, where the same run with a queue of two dropped 2 to 7 frames
-per port.
+if it ends before then, 6.4 cycles later for minimum frames. The pipeline stalls only when the flush
+queue toward the egress reader is full. That queue holds six datagrams,
+enough for the own datagrams of four ports of minimum frames while the
+reader walks a pressure-flushed chain. Only a merged datagram carries the
+fields its header is rewritten with, and two of those are held. With this
+depth the ``review_lanes`` run drops no frame at line rate, where the same
+run with a queue of two dropped 2 to 7 frames per port.
 
 2.4 Segmentation
 ----------------
@@ -302,7 +329,8 @@ cycle in five stages.
      - Link page chains and queue flushes
    * - S5
      - Write the merge state and, for a new flow, the tag; keep the state
-       and index one more cycle in the write-back register
+       and index one more cycle in the write-back register; report the
+       pages of the datagrams queued in S4 (``flush_pages``)
 
 Four rules keep the pipeline at one descriptor per cycle. A
 descriptor whose index is invalid does not read the tag table. A tag is
@@ -460,6 +488,13 @@ after it (design review findings R14 to R18).
    * - A frame open across a transmit reset is cancelled at its close
      - ``tx_staging``
      - unit tx ``headerless``, ``headerless_axis``; ``lossless``
+   * - The reserve is counted per port against the exact free count, and
+       a new flow is installed only above 18 free and returning pages. A
+       frame's last word wins its bank, and its descriptor is released
+       once only that word is left
+     - ``pg_page_pool``, ``pg_write_unit``, ``pg_bank_arbiter``,
+       ``page_store``, ``header_pipeline``, ``hp_flow_table``
+     - ``lossless``; ``make model`` (``flow_merge``)
 
 Bench, mutant and coverage results stand in the README, and coverage runs
 in CI at both levels. Results against the targets are in the README and in

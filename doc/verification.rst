@@ -493,7 +493,8 @@ reason where no test is planned. The reasons come from reading the RTL.
      - Needs a flow flushed in the cycles between its timeout request and
        the pipeline taking it
    * - ``pg_write_unit.sv:175`` (second page lost)
-     - The reserve of eight pages keeps a second page for every frame in
+     - The reserve, two pages for each port between frames and one for a
+       frame that holds one page, keeps a second page for every frame in
        flight
    * - ``seg_control.sv:141`` (MSS under 8)
      - ``core_regs`` already raises the MSS to 8, so this branch is dead
@@ -637,6 +638,14 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
+- The margins of the page store at line rate. ``lossless`` fails only
+  when a frame is lost, and no assertion bounds how close the reserve or
+  the descriptor take comes to a loss. Probes outside the repository, on
+  seeds 1 to 64 of each part run alone, found the reserve met with no page
+  to spare in 3 of 64 TCP runs and at most 5 cycles from a frame's end to
+  its descriptor take, against 6.4 cycles for minimum frames. Nor does an
+  assertion check that the egress reader reaches a frame only after its
+  last word is written. The datagram scoreboard would see a stale word.
 
 An APB access that starts while the crossing is still held by a core reset
 just released may end with ``pslverr`` and read data 0. The bench accepts

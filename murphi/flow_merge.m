@@ -6,12 +6,14 @@
 -- ----------------------------------------------------------------------------
 -- Constants
 -- ----------------------------------------------------------------------------
--- Pool, reserve and install limit scaled down from 32, 8 and 16 pages.
+-- Pool, reserve, pressure and install limits scaled down from 32, 8, 16 and
+-- 18 pages. The reserve is that of ports between frames, two pages each.
 const
   PORTS               : 2;
   FLOWS               : 2;
   PAGES               : 6;
   RESERVE             : 2;
+  PRESSURE_FREE       : 3;
   INSTALL_FREE        : 4;
   FRAMES_PER_FLOW     : 2;
   FRAME_PAGES         : 2;
@@ -20,6 +22,7 @@ const
   FLUSH_QUEUE         : 2;
   SEQ_TOP             : 6;
   START_ABOVE_RESERVE : true;
+  PORT_RESERVE        : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -139,6 +142,37 @@ begin
     end;
   end;
   error "no free page";
+end;
+
+-- Pages that the write units may still take: two for a port between frames
+-- and the rest of its frame for a port in one.
+function WriterNeed() : 0..PORTS*FRAME_PAGES;
+var
+  need : 0..PORTS*FRAME_PAGES;
+begin
+  need := 0;
+  for p : port_t do
+    if writer[p].busy then
+      need := need + (FRAME_PAGES - writer[p].taken);
+    else
+      need := need + FRAME_PAGES;
+    end;
+  end;
+  return need;
+end;
+
+-- Pages of flushed datagrams not yet read back
+function ReturningPages() : free_t;
+var
+  total : free_t;
+begin
+  total := 0;
+  for page : page_t do
+    if owner[page].holder = EGRESS then
+      total := total + 1;
+    end;
+  end;
+  return total;
 end;
 
 function ChainPages(f : flow_t) : free_t;
@@ -275,7 +309,8 @@ begin
   source[f].sent     := source[f].sent + 1;
   source[f].next_seq := seq + length;
 
-  if (START_ABOVE_RESERVE & free_pages <= RESERVE) | free_pages = 0 then
+  if (PORT_RESERVE & free_pages < WriterNeed())
+     | (!PORT_RESERVE & START_ABOVE_RESERVE & free_pages <= RESERVE) | free_pages = 0 then
     source[f].dropped := source[f].dropped + 1;
   else
     page := TakeFreePage();
@@ -383,7 +418,7 @@ begin
       FlushChain(f);
       StartChain(frame);
     end;
-  elsif frame.mergeable & free_pages > INSTALL_FREE then
+  elsif frame.mergeable & free_pages + ReturningPages() > INSTALL_FREE then
     flow_state[f].resident := true;
     StartChain(frame);
   else
@@ -395,7 +430,7 @@ end;
 -- Page pressure takes the flow that holds most pages.
 ruleset f : flow_t do
 rule "page-pressure flush"
-  free_pages <= INSTALL_FREE & flow_state[f].frames > 0 & MostPages(f) & QueueRoom() >= 1
+  free_pages <= PRESSURE_FREE & flow_state[f].frames > 0 & MostPages(f) & QueueRoom() >= 1
 ==>
 begin
   Evict(f);

@@ -17,7 +17,7 @@ PIPELINE_MISSES := SEQS=1 FLUSH_MISSES=true
 model:
 	$(MURPHI_CHECK) flow_merge murphi/flow_merge.m pass
 	$(MURPHI_CHECK) flow_merge_small_reserve murphi/flow_merge.m \
-	  "started frame finds no second page" RESERVE=1
+	  "started frame finds no second page" PORT_RESERVE=false RESERVE=1
 	$(MURPHI_CHECK) header_pipeline_shared murphi/header_pipeline.m pass
 	$(MURPHI_CHECK) header_pipeline_split murphi/header_pipeline.m pass $(PIPELINE_SPLIT)
 	$(MURPHI_CHECK) header_pipeline_buffer murphi/header_pipeline.m pass $(PIPELINE_BUFFER)

@@ -27,6 +27,8 @@ module header_pipeline
   input  logic [63:0]  desc_pay_sum,
 
   input  logic [5:0]   pages_free,
+  input  logic [5:0]   pages_returning,
+  output logic [5:0]   flush_pages,
 
   output logic         link_valid,
   output logic [4:0]   link_prev,
@@ -62,15 +64,22 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Registered inputs
   // -------------------------------------------------------------------------
+  // Page pressure is judged on the free pages alone. An install also counts
+  // the pages of flushed datagrams not yet read back, and stops two pages
+  // above the pressure threshold, so that new flows stop taking pages before
+  // pressure has to flush them.
   logic [5:0]  pages_free_q;
+  logic        pages_short_q;
   logic [15:0] flow_timeout_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pages_free_q   <= '0;
+      pages_short_q  <= 1'b1;
       flow_timeout_q <= 16'd8;
     end else begin
       pages_free_q   <= pages_free;
+      pages_short_q  <= (7'(pages_free) + 7'(pages_returning)) <= 7'(INSTALL_PAGES);
       flow_timeout_q <= cfg_flow_timeout;
     end
   end
@@ -122,6 +131,7 @@ module header_pipeline
   logic         s5_install;
   logic         s5_restart;
   logic         s5_retire;
+  logic         s5_own;
   logic [4:0]   s5_page;
   logic         s5_two_pages;
   logic [4:0]   s5_chain_head;
@@ -448,7 +458,7 @@ module header_pipeline
     .take_bypass (s3_take_s4),
     .tag_equal   (s3_tag_equal),
     .seq_equal   (s3_seq_equal),
-    .low_pages   (pages_free_q <= 6'(LOW_PAGES)),
+    .low_pages   (pages_short_q),
     .flow_out    (s3_flow_out),
     .action      (s3_action)
   );
@@ -573,12 +583,14 @@ module header_pipeline
       s5_install <= 1'b0;
       s5_restart <= 1'b0;
       s5_retire  <= 1'b0;
+      s5_own     <= 1'b0;
     end else if (!freeze) begin
       s5_valid   <= s4_valid;
       s5_append  <= s4_action.append;
       s5_install <= s4_action.install;
       s5_restart <= s4_action.restart;
       s5_retire  <= s4_action.retire;
+      s5_own     <= s4_action.own;
     end
   end
 
@@ -597,7 +609,9 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // S5: write-back
   // -------------------------------------------------------------------------
-  logic s5_advance;
+  logic       s5_advance;
+  logic [5:0] chain_pages;
+  logic [5:0] own_pages;
 
   assign s5_advance  = s5_valid && !freeze;
   assign state_write = s5_advance && (s5_append || s5_install || s5_restart);
@@ -615,6 +629,7 @@ module header_pipeline
     .add_two_pages    (s5_two_pages),
     .clear_enable     (s5_advance && (s5_restart || s5_retire)),
     .clear_head       (s5_chain_head),
+    .clear_pages      (chain_pages),
     .flow_timeout     (flow_timeout_q),
     .pages_free       (pages_free_q),
     .pressure_request (pressure_request),
@@ -628,6 +643,12 @@ module header_pipeline
     .pressure_done    (s4_advance && s4_kind == KIND_PRESSURE),
     .pressure_flushed (s4_action.retire)
   );
+
+  // Pages of the datagrams that S4 queued, counted here because the chain's
+  // page count is complete only once the older appends have left S5
+  assign own_pages   = s5_two_pages ? 6'd2 : 6'd1;
+  assign flush_pages = !s5_advance ? 6'd0 :
+                       ((s5_restart || s5_retire) ? chain_pages : 6'd0) + (s5_own ? own_pages : 6'd0);
 
   // Write-back register: the regfile gives no defined read of an address
   // written on the same edge, so S5's result stays one more cycle for S2.

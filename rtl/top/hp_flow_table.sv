@@ -19,6 +19,7 @@ module hp_flow_table
   input  logic        add_two_pages,
   input  logic        clear_enable,
   input  logic [4:0]  clear_head,
+  output logic [5:0]  clear_pages,
 
   input  logic [15:0] flow_timeout,
   input  logic [5:0]  pages_free,
@@ -87,6 +88,7 @@ module hp_flow_table
   logic [5:0]         added_pages;
 
   assign added_pages = entry_pages[add_head] + (add_two_pages ? 6'd2 : 6'd1);
+  assign clear_pages = entry_pages[clear_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

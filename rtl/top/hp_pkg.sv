@@ -26,6 +26,7 @@ package hp_pkg;
   // -------------------------------------------------------------------------
   localparam int MAX_FRAMES       = 24;
   localparam int LOW_PAGES        = 16;
+  localparam int INSTALL_PAGES    = 18;
   localparam int TAG_BUFFER_SIZE  = 4;
 
   // The flush queue holds the datagrams of minimum frames from four ports

@@ -503,6 +503,8 @@ module ipoib_bridge (
   logic [1:0]              flush_port;
 
   logic [5:0]              pages_free;
+  logic [5:0]              flush_pages;
+  logic [5:0]              pages_returning;
   logic [3:0]              stat_rx_no_page;
   logic                    stat_m_datagram;
   logic [4:0]              stat_m_frames;
@@ -606,6 +608,8 @@ module ipoib_bridge (
     .flush_psh       (flush_psh),
     .flush_port      (flush_port),
     .pages_free      (pages_free),
+    .flush_pages     (flush_pages),
+    .pages_returning (pages_returning),
     .stat_no_page    (stat_rx_no_page),
     .stat_m_datagram (stat_m_datagram),
     .stat_m_frames   (stat_m_frames)
@@ -635,6 +639,8 @@ module ipoib_bridge (
     .desc_pay_len        (desc_pay_len),
     .desc_pay_sum        (desc_pay_sum),
     .pages_free          (pages_free),
+    .pages_returning     (pages_returning),
+    .flush_pages         (flush_pages),
     .link_valid          (link_valid),
     .link_prev           (link_prev),
     .link_next           (link_next),
@@ -656,6 +662,14 @@ module ipoib_bridge (
     .stat_flush_pressure (stat_flush_pressure),
     .stat_flush_timeout  (stat_flush_timeout)
   );
+
+  // Pages of flushed datagrams are never free, so the two counts together
+  // stay within the pool. A returning count that drifts shows here, since the
+  // page store alone does not see what the pipeline queues.
+  always_ff @(posedge core_clk) if (core_rst_sync_n) begin
+    assert (7'(pages_returning) + 7'(pages_free) <= 7'd32)
+      else $error("ipoib_bridge: pages returning and free exceed the pool");
+  end
 
   // ===========================================================================
   // Registers

@@ -62,6 +62,8 @@ module page_store (
   input  logic [1:0]   flush_port,
 
   output logic [5:0]   pages_free,
+  input  logic [5:0]   flush_pages,
+  output logic [5:0]   pages_returning,
 
   output logic [511:0] m_axis_tdata,
   output logic [63:0]  m_axis_tkeep,
@@ -84,6 +86,7 @@ module page_store (
   logic          start_allowed;
   logic [3:0]    take_page;
   logic [3:0]    single_page;
+  logic [3:0]    frame_open;
 
   logic [3:0]    head_valid;
   logic [3:0]    head_urgent;
@@ -130,6 +133,7 @@ module page_store (
       .start_allowed      (start_allowed),
       .take_page          (take_page[p]),
       .single_page        (single_page[p]),
+      .frame_open         (frame_open[p]),
       .stat_no_page       (stat_no_page[p]),
       .head_valid         (head_valid[p]),
       .head_urgent        (head_urgent[p]),
@@ -183,6 +187,7 @@ module page_store (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .single_page    (single_page),
+    .frame_open     (frame_open),
     .take_page      (take_page),
     .prefetch_valid (prefetch_valid),
     .prefetch_page  (prefetch_page),
@@ -191,6 +196,17 @@ module page_store (
     .free_page      (free_page),
     .pages_free     (pages_free)
   );
+
+  // Pages of flushed datagrams not yet read back. The header pipeline adds a
+  // datagram's pages when it queues it, and the reader returns them one by
+  // one.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pages_returning <= 6'd0;
+    end else begin
+      pages_returning <= pages_returning + flush_pages - {5'd0, read_free_valid[0]} - {5'd0, read_free_valid[1]};
+    end
+  end
 
   logic [4:0]  walk_page;
   logic [11:0] walk_end_m1;

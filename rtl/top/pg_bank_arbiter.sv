@@ -29,8 +29,9 @@ module pg_bank_arbiter (
   // Reader
   // ===========================================================================
 
-  // The reader takes two adjacent banks. It loses both only to a write queue
-  // holding two or more words whose head needs one of them.
+  // The reader takes two adjacent banks. It loses both only to an urgent
+  // write queue whose head needs one of them. A queue is urgent when it
+  // holds two or more words or when its head is the last word of a frame.
   logic [7:0] read_wants;
   logic [7:0] read_holds;
   logic [3:0] read_meets;
@@ -60,8 +61,9 @@ module pg_bank_arbiter (
   // ===========================================================================
 
   // Banks b and b + 4 share one write data bus, so at most one write per bus
-  // is granted. Among writers of one bus, a queue of two or more words goes
-  // first, then the order rotates every cycle.
+  // is granted. Among writers of one bus, an urgent queue goes first, then
+  // the order rotates every cycle, so an urgent head waits at most three
+  // cycles.
   logic [1:0] rotate;
   logic [3:0] candidate;
   logic [1:0] rank [4];

@@ -8,6 +8,7 @@ module pg_page_pool (
   input  logic        rst_n,
 
   input  logic [3:0]  single_page,
+  input  logic [3:0]  frame_open,
   input  logic [3:0]  take_page,
   output logic [3:0]  prefetch_valid,
   output logic [19:0] prefetch_page,
@@ -18,8 +19,6 @@ module pg_page_pool (
 
   output logic [5:0]  pages_free
 );
-
-  localparam int RESERVE = 8;
 
   // ===========================================================================
   // Pool state
@@ -132,10 +131,27 @@ module pg_page_pool (
     end
   end
 
-  // The reserve rule uses the exact count. pages_free lags by one cycle for
-  // pages taken and freed, which the header pipeline's thresholds tolerate.
-  assign start_allowed = free_count + {2'd0, freed_number} > 6'(RESERVE) + {3'd0, taken_number};
-  assign pages_free    = free_count;
+  // ===========================================================================
+  // Reserve
+  // ===========================================================================
+
+  // Every port may still take two pages between frames and one in a frame
+  // that holds one page. Starts are allowed while the free pages cover all of
+  // these, so any set of ports may start in the same cycle and every frame
+  // started still finds its second page. With all ports between frames the
+  // reserve is eight pages. The rule uses the exact count, and so does
+  // pages_free, so that page pressure starts a cycle sooner.
+  logic [3:0] reserve;
+
+  always_comb begin
+    reserve = '0;
+    for (int p = 0; p < 4; p++) begin
+      reserve = reserve + (frame_open[p] ? {3'd0, single_page[p]} : 4'd2);
+    end
+  end
+
+  assign start_allowed = free_count + {2'd0, freed_number} >= {2'd0, reserve} + {3'd0, taken_number};
+  assign pages_free    = free_count + {2'd0, freed_number} - {3'd0, taken_number};
 
   // Ownership checks. A page is in the bitmap, in one prefetch register or
   // held by a frame, and free_count is the number of pages not held.

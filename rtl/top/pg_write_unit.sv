@@ -34,6 +34,7 @@ module pg_write_unit (
   input  logic         start_allowed,
   output logic         take_page,
   output logic         single_page,
+  output logic         frame_open,
   output logic         stat_no_page,
 
   output logic         head_valid,
@@ -147,6 +148,7 @@ module pg_write_unit (
 
   assign take_page    = accept_start | (take_second & prefetch_valid);
   assign single_page  = in_frame & !two_pages;
+  assign frame_open   = in_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,6 +200,7 @@ module pg_write_unit (
   logic [127:0] slot_high [4];
   logic [2:0]   slot_bank [4];
   logic [7:0]   slot_addr [4];
+  logic [3:0]   slot_last;
   logic [3:0]   popped;
 
   always_ff @(posedge clk) begin
@@ -208,6 +211,9 @@ module pg_write_unit (
     end
     if (store_beat & beat_half) begin
       slot_high[write_slot] <= rxs_data;
+    end
+    if (store_beat) begin
+      slot_last[write_slot] <= rxs_last;
     end
   end
 
@@ -233,17 +239,25 @@ module pg_write_unit (
     end
   end
 
-  assign head_valid  = queue_count != 3'd0;
-  assign head_urgent = queue_count >= 3'd2;
+  // The last word of a frame wins its bank like a queue of two words, so
+  // that it is written within four cycles once it heads the queue. The
+  // frame's descriptor is released from that point on.
+  logic head_last;
 
-  // Bank and address of the head slot are kept in registers, so that the
-  // arbiter starts from a register. Both candidates are formed from the slots
-  // and the word written now, and the pop only selects between them.
+  assign head_valid  = queue_count != 3'd0;
+  assign head_urgent = (queue_count >= 3'd2) | head_last;
+
+  // Bank, address and last flag of the head slot are kept in registers, so
+  // that the arbiter starts from a register. Both candidates are formed from
+  // the slots and the word written now, and the pop only selects between
+  // them.
   logic [1:0] read_next;
   logic [2:0] stay_bank;
   logic [7:0] stay_addr;
+  logic       stay_last;
   logic [2:0] next_bank;
   logic [7:0] next_addr;
+  logic       next_last;
 
   assign read_next = read_slot + 2'd1;
 
@@ -264,9 +278,30 @@ module pg_write_unit (
     end
   end
 
+  always_comb begin
+    if (store_beat & (write_slot == read_slot)) begin
+      stay_last = rxs_last;
+    end else begin
+      stay_last = slot_last[read_slot];
+    end
+    if (store_beat & (write_slot == read_next)) begin
+      next_last = rxs_last;
+    end else begin
+      next_last = slot_last[read_next];
+    end
+  end
+
   always_ff @(posedge clk) begin
     head_bank <= pop ? next_bank : stay_bank;
     head_addr <= pop ? next_addr : stay_addr;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+    end else begin
+      head_last <= (queue_count_next != 3'd0) & (pop ? next_last : stay_last);
+    end
   end
 
   // The bank samples the popped slot one cycle after the pop. That slot can
@@ -284,8 +319,11 @@ module pg_write_unit (
       else $error("pg_write_unit: write queue overflow");
     assert (!(pop & (queue_count == 3'd0)))
       else $error("pg_write_unit: pop of an empty write queue");
-    assert (!head_valid | ((head_bank == slot_bank[read_slot]) & (head_addr == slot_addr[read_slot])))
+    assert (!head_valid | ((head_bank == slot_bank[read_slot]) & (head_addr == slot_addr[read_slot]) &
+                           (head_last == slot_last[read_slot])))
       else $error("pg_write_unit: head registers differ from the head slot");
+    assert (head_valid | !head_last)
+      else $error("pg_write_unit: last flag on an empty write queue");
     assert (!(start & in_frame))
       else $error("pg_write_unit: frame start inside a frame");
     assert (!(take_second & !prefetch_valid))
@@ -296,10 +334,13 @@ module pg_write_unit (
   // Descriptor queue
   // ===========================================================================
 
-  // Page entries wait until the words queued before and with their frame's
-  // last beat have left the write queue, so that every word is in a bank
-  // before the header pipeline or the free list sees the frame. A bad frame
-  // only returns its pages.
+  // Page entries wait until the words queued before their frame's last word
+  // have left the write queue. The last word then heads the queue and wins
+  // its bank, so it is written within four cycles, while the reader reaches
+  // the frame at the earliest ten cycles after the header pipeline takes its
+  // descriptor. A bad frame only returns its pages, and waits for its last
+  // word too, because a page back in the pool can be written by another port
+  // at once.
   typedef struct packed {
     logic        good;
     logic [4:0]  first_page;
@@ -336,7 +377,8 @@ module pg_write_unit (
   end
 
   assign entry_head    = page_entry[desc_read_slot];
-  assign head_released = (desc_count != 2'd0) & (entry_wait[desc_read_slot] == 3'd0);
+  assign head_released = (desc_count != 2'd0) & (entry_wait[desc_read_slot][2:1] == 2'd0) &
+                         (entry_head.good | !entry_wait[desc_read_slot][0]);
   assign desc_valid    = head_released & entry_head.good;
   assign bad_pop       = head_released & !entry_head.good;
   assign desc_pop      = (desc_valid & desc_ready) | bad_pop;

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 HP_BUILD   ?= build/unit/header_pipeline
-HP_TESTS   := distance newflows collide allnew gap nonmerge size pressure timeout random
+HP_TESTS   := distance newflows collide allnew gap nonmerge size pressure install timeout random
 HP_SOURCES := rtl/top/hp_pkg.sv \
               rtl/top/hp_arbiter.sv \
               rtl/top/hp_hash.sv \

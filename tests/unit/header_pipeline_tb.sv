@@ -14,6 +14,7 @@ module header_pipeline_tb;
   localparam int PAGES        = 32;
   localparam int RESERVE      = 8;
   localparam int LOW          = 16;
+  localparam int INSTALL      = 18;
   localparam int SIZE_LIMIT   = 16384;
   localparam int MAX_CYCLES   = 400000;
 
@@ -49,6 +50,8 @@ module header_pipeline_tb;
   logic [47:0]  desc_pay_len;
   logic [63:0]  desc_pay_sum;
   logic [5:0]   pages_free;
+  logic [5:0]   pages_returning;
+  logic [5:0]   flush_pages;
   logic         link_valid;
   logic [4:0]   link_prev;
   logic [4:0]   link_next;
@@ -90,6 +93,8 @@ module header_pipeline_tb;
     .desc_pay_len        (desc_pay_len),
     .desc_pay_sum        (desc_pay_sum),
     .pages_free          (pages_free),
+    .pages_returning     (pages_returning),
+    .flush_pages         (flush_pages),
     .link_valid          (link_valid),
     .link_prev           (link_prev),
     .link_next           (link_next),
@@ -157,6 +162,7 @@ module header_pipeline_tb;
     bit        keyed;
     int        index;
     bit        valid;
+    int        pages;
   } commit_t;
 
   // Generator flows
@@ -268,6 +274,21 @@ module header_pipeline_tb;
   int          link_next_of [PAGES];
 
   int          pf_previous = PAGES;
+  int          pr_previous = 0;
+
+  // Pages of flushed datagrams not yet returned, counted as the page store
+  // counts them. flush_pages is added a cycle later, and every page back in
+  // the free list is taken off.
+  int          returning = 0;
+  int          op_pages;
+  longint      flush_pages_total = 0;
+  longint      pages_flushed_total = 0;
+  int          decision_id = -1;
+  int          decision_free;
+  int          decision_returning;
+  bit          decision_install;
+  int          pressure_free = -1;
+  int          pressure_returning = -1;
 
   // Counters
   int          model_cause [6];
@@ -338,8 +359,9 @@ module header_pipeline_tb;
         desc_seq[32*p +: 32]       = $urandom;
       end
     end
-    pages_free  = 6'(free_list.size());
-    flush_ready = ($urandom_range(99) < ready_percent);
+    pages_free      = 6'(free_list.size());
+    pages_returning = 6'(returning);
+    flush_ready     = ($urandom_range(99) < ready_percent);
   endtask
 
   task automatic tick();
@@ -357,7 +379,12 @@ module header_pipeline_tb;
       if (releases[i].due <= cycle) begin
         free_list.push_back(releases[i].page);
         releases.delete(i);
+        returning--;
       end
+    end
+    if (returning < 0) begin
+      fail("more pages returned than flush_pages reported");
+      returning = 0;
     end
     if (cycle > MAX_CYCLES) begin
       fail("watchdog");
@@ -498,6 +525,7 @@ module header_pipeline_tb;
     end
     expect_flush.push_back(f);
     model_cause[cause]++;
+    op_pages += m_pages[index];
   endfunction
 
   function automatic void expect_own(desc_t d);
@@ -516,6 +544,7 @@ module header_pipeline_tb;
     end
     expect_flush.push_back(f);
     n_own++;
+    op_pages += (d.page2 >= 0) ? 2 : 1;
   endfunction
 
   function automatic int max_resident_pages();
@@ -529,7 +558,7 @@ module header_pipeline_tb;
     return best;
   endfunction
 
-  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int dut_index);
+  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int pr_seen, int dut_index);
     flow_key_t k;
     int        index;
     bit [31:0] tag;
@@ -540,8 +569,14 @@ module header_pipeline_tb;
     c.keyed = d.tcp;
     c.index = 0;
     c.valid = 0;
+    op_pages = 0;
+    decision_id        = d.id;
+    decision_free      = pf_seen;
+    decision_returning = pr_seen;
+    decision_install   = 1'b0;
     if (!d.tcp) begin
       expect_own(d);
+      c.pages = op_pages;
       commits.push_back(c);
       return;
     end
@@ -582,7 +617,7 @@ module header_pipeline_tb;
     end else if (resident) begin
       expect_own(d);
       n_conflict++;
-    end else if (tag_read || pf_seen <= LOW) begin
+    end else if (tag_read || pf_seen + pr_seen <= INSTALL) begin
       if (tag_read) begin
         n_retire_read++;
       end
@@ -590,9 +625,11 @@ module header_pipeline_tb;
     end else begin
       chain_start(index, d, tag);
       n_install++;
+      decision_install = 1'b1;
     end
     c.index = index;
     c.valid = m_valid[index];
+    c.pages = op_pages;
     commits.push_back(c);
   endtask
 
@@ -600,6 +637,7 @@ module header_pipeline_tb;
     commit_t c;
     c.keyed = 1'b1;
     c.index = index;
+    op_pages = 0;
     if (m_valid[index] && m_head[index] == head) begin
       if (kind == KIND_PRESSURE) begin
         n_pressure_ops++;
@@ -619,6 +657,7 @@ module header_pipeline_tb;
       m_valid[index] = 1'b0;
     end
     c.valid = m_valid[index];
+    c.pages = op_pages;
     commits.push_back(c);
   endtask
 
@@ -664,6 +703,8 @@ module header_pipeline_tb;
         fail($sformatf("pressure flush taken while %0d pages were free", pf_previous));
       end
       pressure_takes.push_back(cycle);
+      pressure_free      = pf_previous;
+      pressure_returning = pr_previous;
     end
     if (trace && cycle % 50 == 0) begin
       $display("TRACE cycle %0d free %0d victim %0d busy %0d chosen %0d request %0d residents %0d",
@@ -702,14 +743,14 @@ module header_pipeline_tb;
         if (granted.size() == 0) begin
           fail("S3 frame with no granted descriptor");
         end else begin
-          reference_frame(granted.pop_front(), tag_read, pf_previous, int'(u_dut.s3_op.index));
+          reference_frame(granted.pop_front(), tag_read, pf_previous, pr_previous, int'(u_dut.s3_op.index));
         end
       end else begin
         reference_maintenance(int'(u_dut.s3_op.kind), int'(u_dut.s3_op.index), int'(u_dut.s3_op.frame.page));
       end
     end
 
-    // S5 write-back commits
+    // S5 write-back commits and the pages they flush
     if (u_dut.s5_valid && !u_dut.freeze) begin
       if (commits.size() == 0) begin
         fail("S5 operation with no commit record");
@@ -719,8 +760,15 @@ module header_pipeline_tb;
         if (c.keyed) begin
           c_valid[c.index] = c.valid;
         end
+        if (int'(flush_pages) != c.pages) begin
+          fail($sformatf("flush_pages %0d at S5, reference %0d", flush_pages, c.pages));
+        end
       end
+    end else if (flush_pages != 6'd0) begin
+      fail($sformatf("flush_pages %0d with no operation leaving S5", flush_pages));
     end
+    returning         += int'(flush_pages);
+    flush_pages_total += int'(flush_pages);
 
     // Links
     if (link_valid) begin
@@ -755,8 +803,9 @@ module header_pipeline_tb;
     seen_cause[C_PRESSURE] += int'(stat_flush_pressure);
     seen_cause[C_TIMEOUT]  += int'(stat_flush_timeout);
 
-    // Page count as the pipeline registers it
+    // Page counts as the pipeline registers them
     pf_previous = int'(pages_free);
+    pr_previous = int'(pages_returning);
   endtask
 
   task automatic check_flush();
@@ -790,8 +839,10 @@ module header_pipeline_tb;
         fail($sformatf("chain of head %0d holds page %0d at frame %0d, expected %0d", f.head, page, i, f.pages[i]));
       end
       releases.push_back('{due: cycle + egress_delay * (i + 1), page: page});
+      pages_flushed_total++;
       if (second_page[page] >= 0) begin
         releases.push_back('{due: cycle + egress_delay * (i + 1), page: second_page[page]});
+        pages_flushed_total++;
       end
       page = link_next_of[page];
     end
@@ -819,6 +870,7 @@ module header_pipeline_tb;
     desc_pay_len     = '0;
     desc_pay_sum     = '0;
     pages_free       = 6'(PAGES);
+    pages_returning  = '0;
     flush_ready      = 1'b1;
     cfg_flow_timeout = 16'hffff;
     for (int p = 0; p < PAGES; p++) begin
@@ -870,6 +922,10 @@ module header_pipeline_tb;
     if (free_list.size() != PAGES) begin
       fail($sformatf("%0d of %0d pages returned", free_list.size(), PAGES));
     end
+    if (returning != 0 || flush_pages_total != pages_flushed_total) begin
+      fail($sformatf("flush_pages reported %0d pages, the flushes held %0d, %0d still returning",
+                     flush_pages_total, pages_flushed_total, returning));
+    end
     for (int c = 0; c < 5; c++) begin
       if (seen_cause[c] != model_cause[c]) begin
         fail($sformatf("cause %0d counted %0d times, reference %0d", c, seen_cause[c], model_cause[c]));
@@ -881,9 +937,9 @@ module header_pipeline_tb;
     running = 1'b0;
     $display("SUMMARY test=%s cycles=%0d grants=%0d append=%0d install=%0d restart=%0d own=%0d conflict=%0d own_after_read=%0d",
              test_name, cycle, n_grants, n_append, n_install, n_restart, n_own, n_conflict, n_retire_read);
-    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d freeze=%0d refused=%0d max_tag_buffer=%0d",
+    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d freeze=%0d refused=%0d max_tag_buffer=%0d pages_flushed=%0d",
              model_cause[C_SIZE], model_cause[C_GAP], model_cause[C_NONMERGE], model_cause[C_PRESSURE],
-             model_cause[C_TIMEOUT], n_hold, n_freeze, n_refused, max_tag_buffer);
+             model_cause[C_TIMEOUT], n_hold, n_freeze, n_refused, max_tag_buffer, flush_pages_total);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -983,7 +1039,9 @@ module header_pipeline_tb;
     require(n_hold >= 1, "S1 stall on a full tag write buffer");
   endtask
 
-  // 128 pairs of flows that share an index, alternating, one per cycle
+  // 128 pairs of flows that share an index, alternating, one per cycle.
+  // The install limit leaves about nine flows resident, each meeting its
+  // partner once a round, so five rounds are run to reach 30 conflicts.
   task automatic test_collide();
     int first_of [256];
     int pairs;
@@ -1008,7 +1066,7 @@ module header_pipeline_tb;
       end
       n++;
     end
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       for (int i = 0; i < 256; i++) begin
         send(i, 6);
         tick();
@@ -1184,8 +1242,82 @@ module header_pipeline_tb;
     new_flow(510);
     send(510, 500);
     ticks(20);
-    require(n_own == count_before + 1, "new flow sent alone with 16 or fewer pages free");
+    require(n_own == count_before + 1, "new flow sent alone with 18 or fewer pages free or returning");
     check_victim = 1'b0;
+  endtask
+
+  // Install limit on free and returning pages, with egress stalled so
+  // that flushed pages stay returning. Page pressure looks at the free
+  // pages alone.
+  task automatic test_install();
+    int count_before;
+    int frame_id;
+
+    egress_delay = 5000;
+    send_other(800, 100);
+    ticks(20);
+    require(returning == 1 && free_list.size() == PAGES - 1, "one page returning");
+
+    // 17 free and 1 returning when the frame is decided
+    while (free_list.size() > INSTALL) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    new_flow(801);
+    send(801, 100);
+    frame_id = next_id - 1;
+    ticks(20);
+    require(decision_id == frame_id && decision_free == 17 && decision_returning == 1 && !decision_install &&
+            resident_count() == 0,
+            $sformatf("new flow sent alone at 17 free and 1 returning, seen %0d and %0d, install %0d",
+                      decision_free, decision_returning, decision_install));
+
+    // 17 free and 2 returning
+    free_list.push_back(held_pages.pop_front());
+    new_flow(802);
+    send(802, 100);
+    frame_id = next_id - 1;
+    ticks(20);
+    require(decision_id == frame_id && decision_free == 17 && decision_returning == 2 && decision_install &&
+            resident_count() == 1,
+            $sformatf("new flow installed at 17 free and 2 returning, seen %0d and %0d, install %0d",
+                      decision_free, decision_returning, decision_install));
+
+    // No pressure at 17 free with nothing returning
+    foreach (releases[n]) begin
+      releases[n].due = cycle + 1;
+    end
+    ticks(2);
+    while (free_list.size() > LOW + 1) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    count_before = model_cause[C_PRESSURE];
+    ticks(50);
+    require(returning == 0 && model_cause[C_PRESSURE] == count_before && resident_count() == 1,
+            "no pressure flush at 17 free and none returning");
+
+    // Pressure at 16 free with 10 returning
+    while (held_pages.size() != 0) begin
+      free_list.push_back(held_pages.pop_front());
+    end
+    for (int n = 0; n < 10; n++) begin
+      send_other(803 + n, 100);
+      tick();
+    end
+    ticks(20);
+    while (free_list.size() > LOW) begin
+      held_pages.push_back(free_list.pop_front());
+    end
+    pressure_takes.delete();
+    ticks(30);
+    require(model_cause[C_PRESSURE] == count_before + 1 && pressure_takes.size() == 1 &&
+            pressure_free == LOW && pressure_returning == 10,
+            $sformatf("pressure flush at 16 free and 10 returning, seen %0d flushes at %0d free and %0d returning",
+                      model_cause[C_PRESSURE] - count_before, pressure_free, pressure_returning));
+
+    foreach (releases[n]) begin
+      releases[n].due = cycle + 1;
+    end
+    egress_delay = 2;
   endtask
 
   // Timeouts at 1 and 3 units of 1,024 cycles
@@ -1272,6 +1404,7 @@ module header_pipeline_tb;
       "nonmerge": test_nonmerge();
       "size":     test_size();
       "pressure": test_pressure();
+      "install":  test_install();
       "timeout":  test_timeout();
       "random":   test_random();
       default:    fail($sformatf("unknown test %s", test_name));

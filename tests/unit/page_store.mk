@@ -5,7 +5,7 @@
 
 PAGE_STORE_BUILD := build/unit/page_store
 PAGE_STORE_TESTS := single merge merge_large merge_one line1514 line65 line60 stall stall1514 stall_mixed \
-                    reset err_cut desc_order urgent
+                    reset err_cut desc_order urgent reserve returning
 
 PAGE_STORE_RTL := \
 	model/macros/fakeram7_256x256.v \

@@ -80,6 +80,8 @@ module page_store_tb;
   logic [1:0]   flush_port;
 
   logic [5:0]   pages_free;
+  logic [5:0]   flush_pages;
+  logic [5:0]   pages_returning;
   logic [511:0] m_axis_tdata;
   logic [63:0]  m_axis_tkeep;
   logic         m_axis_tvalid;
@@ -120,7 +122,18 @@ module page_store_tb;
     bit [31:0]   ack;
     bit [15:0]   window;
     bit [7:0]    flags;
+    int          stored_beats;
+    longint      first_edge = -1;
+    longint      last_edge = -1;
+    bit          start_dropped;
+    int          start_free = -1;
+    int          start_reserve = -1;
+    bit          start_prefetch;
   endclass
+
+  function automatic int frame_pages(frame_c f);
+    return (f.len - 8 > 2048) ? 2 : 1;
+  endfunction
 
   function automatic bit [15:0] fold(longint unsigned sum);
     while (sum >> 16 != 0) begin
@@ -287,6 +300,7 @@ module page_store_tb;
         beats[p]   = (current[p].len - 8 + 15) / 16;
         columns[p] = (8 + current[p].len + 9 + 15) / 16 + gap_extra;
         if (current[p].cut_beat >= 0 && current[p].cut_beat < beats[p]) beats[p] = current[p].cut_beat + 1;
+        current[p].stored_beats = beats[p];
       end
       if (column[p] >= 1 && column[p] <= beats[p]) begin
         frame_c f;
@@ -350,6 +364,7 @@ module page_store_tb;
     bit [15:0] window;
     bit      psh;
     int      port;
+    int      pages;
   } flush_t;
 
   frame_c chain [$];
@@ -368,6 +383,14 @@ module page_store_tb;
   byte unsigned expected [$][$];
   int     expected_port [$];
   int     expected_frames [$];
+  int     flush_pages_due = 0;
+
+  // A datagram's pages are reported on flush_pages when it is queued, as
+  // the header pipeline does at S5
+  function automatic void queue_flush(flush_t fl);
+    flush_queue.push_back(fl);
+    flush_pages_due += fl.pages;
+  endfunction
 
   always_comb begin
     desc_ready = 4'd0;
@@ -467,7 +490,9 @@ module page_store_tb;
     fl.psh     = chain[chain.size() - 1].flags[3];
     fl.port    = chain[0].port;
     fl.head    = chain_head_page;
-    flush_queue.push_back(fl);
+    fl.pages   = 0;
+    foreach (chain[i]) fl.pages += frame_pages(chain[i]);
+    queue_flush(fl);
     if (fl.merged) expect_chain(chain);
     else expect_single(chain[0]);
     chain.delete();
@@ -502,7 +527,8 @@ module page_store_tb;
         fl.window  = f.window;
         fl.psh     = f.flags[3];
         fl.port    = f.port;
-        flush_queue.push_back(fl);
+        fl.pages   = frame_pages(f);
+        queue_flush(fl);
         expect_single(f);
         held_frames.delete(i);
         held_pages.delete(i);
@@ -513,12 +539,37 @@ module page_store_tb;
     errors++;
   endfunction
 
-  // Every stored word of a frame must be in its bank by the edge at which
-  // its descriptor is taken, so it is compared one cycle later.
-  frame_c  bank_checks [$];
-  int      bank_check_pages [$];
-  longint  bank_check_due [$];
-  int      bank_words_checked = 0;
+  // ===========================================================================
+  // Bank words and descriptor release
+  // ===========================================================================
+
+  // A good frame's descriptor is released once only its last word is left
+  // in the write queue. The words ahead of it must be in their banks by the
+  // release edge, the release must come no later than the cycle after the
+  // last word heads the queue, and the last word must be in its bank four
+  // cycles after that. Edges are counted in bench cycles, and a word written
+  // at edge e is read back from the macro at e + 1.
+  class word_check_c;
+    frame_c f;
+    int     first_page;
+    int     second_page;
+    int     from;
+    int     to;
+    longint due;
+    longint latest;
+    longint heads;
+    string  what;
+  endclass
+
+  word_check_c word_checks [$];
+  longint      last_write [8][256];
+  bit          release_noted [4];
+  int          bank_words_checked = 0;
+  int          releases_checked = 0;
+  int          descriptors_taken = 0;
+  int          release_delay_max = 0;
+  int          last_word_delay_max = 0;
+  int          bad_frames_checked = 0;
 
   function automatic logic [255:0] bank_word(int bank, int addr);
     case (bank)
@@ -533,36 +584,279 @@ module page_store_tb;
     endcase
   endfunction
 
-  function automatic void check_banks(frame_c f, int first_page);
+  function automatic int word_page(int w, int first_page, int second_page);
+    return (w < 64) ? first_page : second_page;
+  endfunction
+
+  function automatic int word_bank(int w, int first_page, int second_page);
+    return (word_page(w, first_page, second_page) + w) % 8;
+  endfunction
+
+  function automatic int word_addr(int w, int first_page, int second_page);
+    return word_page(w, first_page, second_page) * 8 + (w % 64) / 8;
+  endfunction
+
+  function automatic longint word_written(int w, int first_page, int second_page);
+    return last_write[word_bank(w, first_page, second_page)][word_addr(w, first_page, second_page)];
+  endfunction
+
+  function automatic void check_words(word_check_c c);
     int stored;
-    int words;
-    int second_page;
-    stored      = f.len - 8;
-    words       = (stored + 31) / 32;
-    second_page = int'(dut.u_records.record_second_page[first_page]);
-    for (int w = 0; w < words; w++) begin
-      int page;
+    stored = c.f.len - 8;
+    for (int w = c.from; w <= c.to; w++) begin
       logic [255:0] word;
-      page = (w < 64) ? first_page : second_page;
-      word = bank_word((page + w) % 8, page * 8 + (w % 64) / 8);
+      longint       written;
+      word    = bank_word(word_bank(w, c.first_page, c.second_page), word_addr(w, c.first_page, c.second_page));
+      written = word_written(w, c.first_page, c.second_page);
+      if (written < c.f.first_edge || written > c.latest) begin
+        $display("BENCH ERROR frame %0d word %0d (page %0d) not written by cycle %0d, %s",
+                 c.f.id, w, word_page(w, c.first_page, c.second_page), c.latest, c.what);
+        errors++;
+        return;
+      end
       for (int i = 0; i < 32 && 32 * w + i < stored; i++) begin
-        if (word[8*i +: 8] !== f.bytes[32 * w + i + 8]) begin
-          $display("BENCH ERROR frame %0d word %0d (page %0d) not in its bank when the descriptor was taken",
-                   f.id, w, page);
+        if (word[8*i +: 8] !== c.f.bytes[32 * w + i + 8]) begin
+          $display("BENCH ERROR frame %0d word %0d (page %0d) differs in its bank, %s",
+                   c.f.id, w, word_page(w, c.first_page, c.second_page), c.what);
           errors++;
           return;
         end
+      end
+      if (c.heads >= 0 && int'(written - c.heads) > last_word_delay_max) begin
+        last_word_delay_max = int'(written - c.heads);
       end
       bank_words_checked++;
     end
   endfunction
 
+  function automatic void add_word_check(frame_c f, int first_page, int second_page, int from, int to,
+                                         longint due, longint heads, string what);
+    word_check_c c;
+    c = new();
+    c.f           = f;
+    c.first_page  = first_page;
+    c.second_page = second_page;
+    c.from        = from;
+    c.to          = to;
+    c.due         = due;
+    c.latest      = due - 1;
+    c.heads       = heads;
+    c.what        = what;
+    word_checks.push_back(c);
+  endfunction
+
   always @(posedge clk) begin
-    while (bank_checks.size() != 0 && bank_check_due[0] <= cycle) begin
-      check_banks(bank_checks.pop_front(), bank_check_pages.pop_front());
-      void'(bank_check_due.pop_front());
+    for (int i = word_checks.size() - 1; i >= 0; i--) begin
+      if (word_checks[i].due <= cycle) begin
+        check_words(word_checks[i]);
+        word_checks.delete(i);
+      end
     end
   end
+
+  function automatic frame_c first_good(int p);
+    foreach (accepted[p][i]) begin
+      if (!accepted[p][i].dropped && !accepted[p][i].err && accepted[p][i].csum_ok) return accepted[p][i];
+    end
+    return null;
+  endfunction
+
+  task automatic check_release();
+    for (int p = 0; p < 4; p++) begin
+      if (desc_valid[p] && !release_noted[p]) begin
+        frame_c f;
+        int     first_page;
+        int     second_page;
+        int     words;
+        longint ahead;
+        longint heads;
+        f = first_good(p);
+        release_noted[p] = 1'b1;
+        if (f == null) begin
+          $display("BENCH ERROR descriptor released on port %0d with no frame", p);
+          errors++;
+          continue;
+        end
+        first_page  = int'(desc_page[5*p +: 5]);
+        second_page = int'(dut.record_second_page[5*p +: 5]);
+        words       = (f.len - 8 + 31) / 32;
+        ahead       = word_written(words - 2, first_page, second_page);
+        if (ahead < f.first_edge) begin
+          $display("BENCH ERROR frame %0d released before word %0d was written", f.id, words - 2);
+          errors++;
+          continue;
+        end
+
+        // The last word heads the queue from the cycle after the word
+        // ahead of it is popped, or after its own beat when that is later
+        heads = (ahead > f.last_edge + 1) ? ahead : f.last_edge + 1;
+        if (cycle > heads + 1) begin
+          $display("BENCH ERROR frame %0d released %0d cycles after its last word headed the write queue",
+                   f.id, cycle - heads);
+          errors++;
+        end
+        if (int'(cycle - heads) > release_delay_max) release_delay_max = int'(cycle - heads);
+        releases_checked++;
+        add_word_check(f, first_page, second_page, 0, words - 2, cycle + 1, -1,
+                       "words ahead of the last at release");
+        add_word_check(f, first_page, second_page, words - 1, words - 1, heads + 5, heads,
+                       "last word four cycles after it headed the queue");
+      end
+      if (desc_valid[p] && desc_ready[p]) release_noted[p] = 1'b0;
+    end
+
+    // A bad frame returns its pages only after its last word is written
+    for (int p = 0; p < 4; p++) begin
+      if (dut.free_valid[2*p]) begin
+        frame_c f;
+        int     index;
+        int     words;
+        int     first_page;
+        int     second_page;
+        longint written;
+        f = null;
+        index = -1;
+        foreach (accepted[p][i]) begin
+          if (!accepted[p][i].start_dropped) begin
+            f = accepted[p][i];
+            index = i;
+            break;
+          end
+        end
+        if (f == null || (!f.dropped && !f.err && f.csum_ok)) begin
+          $display("BENCH ERROR pages returned on port %0d with no bad frame", p);
+          errors++;
+          continue;
+        end
+        words       = (f.stored_beats + 1) / 2;
+        first_page  = int'(dut.free_page[10*p +: 5]);
+        second_page = int'(dut.free_page[10*p+5 +: 5]);
+        written     = word_written(words - 1, first_page, second_page);
+        if (words - 1 >= 64 && !dut.free_valid[2*p+1]) begin
+          $display("BENCH ERROR bad frame %0d of %0d words returned one page", f.id, words);
+          errors++;
+        end else if (written < f.first_edge || written > cycle) begin
+          $display("BENCH ERROR bad frame %0d returned its pages before its last word was written", f.id);
+          errors++;
+        end
+        bad_frames_checked++;
+        accepted[p].delete(index);
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Page pool checks
+  // ===========================================================================
+
+  // Port states as the bench drives them. A start is known to be accepted
+  // one cycle later, when stat_no_page stays low.
+  bit     port_open [4];
+  bit     port_two [4];
+  int     port_beats [4];
+  bit     start_pending [4];
+  bit     pool_known = 1'b0;
+  int     free_expected;
+  int     returning_expected;
+  int     reserve_checks = 0;
+  int     returning_peak = 0;
+
+  function automatic int held_by_bench();
+    int pages;
+    pages = 0;
+    foreach (held_frames[i]) pages += frame_pages(held_frames[i]);
+    foreach (chain[i]) pages += frame_pages(chain[i]);
+    return pages;
+  endfunction
+
+  task automatic check_pool();
+    int reserve;
+    bit allowed;
+
+    // Bank writes landing at this edge
+    for (int b = 0; b < 8; b++) begin
+      if (dut.bank_ce[b] && dut.bank_we[b]) last_write[b][dut.bank_addr[8*b +: 8]] = cycle;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (start_pending[p]) begin
+        port_open[p]     = !stat_no_page[p];
+        port_two[p]      = 1'b0;
+        start_pending[p] = 1'b0;
+      end
+    end
+
+    // Reserve of the ports
+    reserve = 0;
+    for (int p = 0; p < 4; p++) begin
+      reserve += !port_open[p] ? 2 : (port_two[p] ? 0 : 1);
+    end
+    allowed = int'(pages_free) >= reserve;
+    if (dut.start_allowed !== allowed) begin
+      $display("BENCH ERROR start allowed %0d with %0d pages free and a reserve of %0d",
+               dut.start_allowed, pages_free, reserve);
+      errors++;
+    end
+    reserve_checks++;
+
+    // Free and returning counts one cycle after each take, free and flush
+    if (pool_known) begin
+      if (int'(pages_free) != free_expected) begin
+        $display("BENCH ERROR %0d pages free, expected %0d from the takes and frees of the cycle before",
+                 pages_free, free_expected);
+        errors++;
+      end
+      if (int'(pages_returning) != returning_expected) begin
+        $display("BENCH ERROR %0d pages returning, expected %0d from the flushes and reads of the cycle before",
+                 pages_returning, returning_expected);
+        errors++;
+      end
+    end
+    if (int'(pages_free) + int'(pages_returning) + held_by_bench() > 32) begin
+      $display("BENCH ERROR %0d pages free, %0d returning and %0d held by the bench exceed the pool",
+               pages_free, pages_returning, held_by_bench());
+      errors++;
+    end
+    if (int'(pages_returning) > returning_peak) returning_peak = int'(pages_returning);
+    free_expected      = int'(pages_free) - $countones(dut.take_page) + $countones(dut.free_valid);
+    returning_expected = int'(pages_returning) + int'(flush_pages) - $countones(dut.read_free_valid);
+    pool_known         = 1'b1;
+
+    // Beats sampled at this edge
+    for (int p = 0; p < 4; p++) begin
+      if (rxs_valid[p] && rxs_first[p]) begin
+        if (last_start[p] != null) begin
+          last_start[p].first_edge     = cycle;
+          last_start[p].start_free     = int'(pages_free);
+          last_start[p].start_reserve  = reserve;
+          last_start[p].start_prefetch = dut.prefetch_valid[p];
+        end
+        start_pending[p] = 1'b1;
+        port_open[p]     = 1'b0;
+        port_beats[p]    = 1;
+      end else if (rxs_valid[p] && port_open[p]) begin
+        port_beats[p]++;
+        if (port_beats[p] == 129) port_two[p] = 1'b1;
+        if (rxs_last[p] || rxs_err[p]) begin
+          port_open[p] = 1'b0;
+          port_two[p]  = 1'b0;
+        end
+      end
+      if (rxs_valid[p] && rxs_last[p] && last_start[p] != null) last_start[p].last_edge = cycle;
+    end
+  endtask
+
+  task automatic clear_pool_model();
+    for (int p = 0; p < 4; p++) begin
+      port_open[p]     = 1'b0;
+      port_two[p]      = 1'b0;
+      port_beats[p]    = 0;
+      start_pending[p] = 1'b0;
+      release_noted[p] = 1'b0;
+    end
+    pool_known = 1'b0;
+    word_checks.delete();
+  endtask
 
   task automatic take_descriptor();
     link_valid <= 1'b0;
@@ -591,9 +885,7 @@ module page_store_tb;
             errors++;
           end
           frames_expected++;
-          bank_checks.push_back(f);
-          bank_check_pages.push_back(page);
-          bank_check_due.push_back(cycle + 1);
+          descriptors_taken++;
           if (f.flow == merge_flow && merge_flow >= 0) begin
             int pay;
             pay = 0;
@@ -627,7 +919,8 @@ module page_store_tb;
             fl.window  = f.window;
             fl.psh     = f.flags[3];
             fl.port    = f.port;
-            flush_queue.push_back(fl);
+            fl.pages   = frame_pages(f);
+            queue_flush(fl);
             expect_single(f);
           end
         end
@@ -680,7 +973,10 @@ module page_store_tb;
     for (int p = 0; p < 4; p++) begin
       if (stat_no_page[p]) begin
         stat_drops++;
-        if (last_start[p] != null) last_start[p].dropped = 1'b1;
+        if (last_start[p] != null) begin
+          last_start[p].dropped = 1'b1;
+          if (last_start[p].last_edge < 0) last_start[p].start_dropped = 1'b1;
+        end
       end
     end
     if (m_axis_tvalid && m_axis_tready) begin
@@ -762,9 +1058,13 @@ module page_store_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       check_output();
+      check_pool();
+      check_release();
       take_descriptor();
       drive_flush();
       drive_ports();
+      flush_pages <= 6'(flush_pages_due);
+      flush_pages_due = 0;
     end
   end
 
@@ -820,6 +1120,10 @@ module page_store_tb;
     if (limit == 0) begin
       $display("BENCH ERROR time-out waiting for the page store to drain");
       errors++;
+    end else if (pages_returning != 6'd0 || int'(pages_free) + held_by_bench() != 32) begin
+      $display("BENCH ERROR drained with %0d pages free, %0d returning and %0d held by the bench",
+               pages_free, pages_returning, held_by_bench());
+      errors++;
     end
   endtask
 
@@ -835,6 +1139,14 @@ module page_store_tb;
     end
     if (pages_free != 6'd32) begin
       $display("BENCH ERROR %0d pages free at the end, expected 32", pages_free);
+      errors++;
+    end
+    if (pages_returning != 6'd0) begin
+      $display("BENCH ERROR %0d pages returning at the end, expected 0", pages_returning);
+      errors++;
+    end
+    if (releases_checked != descriptors_taken) begin
+      $display("BENCH ERROR %0d descriptors taken, %0d releases checked", descriptors_taken, releases_checked);
       errors++;
     end
     if (stat_datagrams != datagrams_received || stat_frames != frames_received) begin
@@ -856,10 +1168,49 @@ module page_store_tb;
     $display("FIGURE drops %0d", stat_drops);
     $display("FIGURE write_queue_peak %0d", queue_peak);
     $display("FIGURE bank_words_checked %0d", bank_words_checked);
+    $display("FIGURE releases_checked %0d", releases_checked);
+    $display("FIGURE release_delay_max %0d", release_delay_max);
+    $display("FIGURE last_word_delay_max %0d", last_word_delay_max);
+    $display("FIGURE bad_frames_checked %0d", bad_frames_checked);
+    $display("FIGURE reserve_checks %0d", reserve_checks);
+    $display("FIGURE returning_peak %0d", returning_peak);
     if (frames_received != 0 && bank_words_checked == 0) begin
       $display("BENCH ERROR no stored word was checked in the banks");
       errors++;
     end
+  endtask
+
+  task automatic expect_true(bit condition, string what);
+    if (!condition) begin
+      $display("BENCH ERROR %s", what);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_held(int count, int limit);
+    while (held_frames.size() < count && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    expect_true(limit > 0, $sformatf("%0d of %0d frames held", held_frames.size(), count));
+  endtask
+
+  // The start outcome is known one cycle after the start is sampled
+  task automatic wait_started(frame_c f);
+    int limit;
+    limit = 400;
+    while (f.first_edge < 0 && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (3) @(posedge clk);
+    expect_true(limit > 0, $sformatf("frame %0d never started", f.id));
+  endtask
+
+  task automatic check_start(frame_c f, int free, int reserve, bit refused);
+    expect_true(f.start_free == free && f.start_reserve == reserve && f.dropped == refused && f.start_prefetch,
+                $sformatf("frame %0d started at %0d pages free, reserve %0d, prefetched %0d, refused %0d; expected %0d, %0d, 1, %0d",
+                          f.id, f.start_free, f.start_reserve, f.start_prefetch, f.dropped, free, reserve, refused));
   endtask
 
   // Core reset from any state. Beats presented while the reset is asserted
@@ -882,9 +1233,11 @@ module page_store_tb;
     received.delete();
     held_frames.delete();
     held_pages.delete();
-    bank_checks.delete();
-    bank_check_pages.delete();
-    bank_check_due.delete();
+    clear_pool_model();
+    flush_pages     = '0;
+    flush_pages_due = 0;
+    descriptors_taken = 0;
+    releases_checked  = 0;
     foreach (target_held[i]) target_held[i] = 1'b0;
     datagrams_received = 0;
     frames_received    = 0;
@@ -920,6 +1273,7 @@ module page_store_tb;
       beats[p]   = (f.len - 8 + 15) / 16;
       columns[p] = (8 + f.len + 9 + 15) / 16;
       phase[p]   = 32 - rate_num;
+      f.stored_beats = beats[p];
     end
     @(negedge clk);
     rst_n = 1'b1;
@@ -965,6 +1319,7 @@ module page_store_tb;
     flush_window  = '0;
     flush_psh     = 1'b0;
     flush_port    = '0;
+    flush_pages   = '0;
     foreach (flow_seq[i]) flow_seq[i] = $urandom;
     for (int p = 0; p < 4; p++) begin
       current[p] = null;
@@ -1256,6 +1611,131 @@ module page_store_tb;
           wait_idle(40000);
           finish_checks(1'b0);
         end
+      end
+
+      // Ports 1 to 3 start 4,000-byte frames with 24 one-page frames held,
+      // each at exactly the reserve left by the others. Port 0 then starts
+      // one frame at the reserve of five and one a page below it, and once
+      // the long frames hold two pages, one a page below the reserve of two
+      // and one at it.
+      "reserve": begin
+        frame_c long_frame [4];
+        frame_c frame_at;
+        frame_c frame_below;
+        int     limit;
+
+        hold_all = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 6; i++) queue_tcp(p, 40 + p, 6, 1'b0);
+        end
+        wait_held(24, 3000);
+        repeat (20) @(posedge clk);
+        expect_true(pages_free == 6'd8, $sformatf("8 pages free with 24 frames held, found %0d", pages_free));
+
+        for (int p = 1; p < 4; p++) begin
+          long_frame[p] = make_other(p, 4000);
+          port_queue[p].push_back(long_frame[p]);
+        end
+        for (int p = 1; p < 4; p++) wait_started(long_frame[p]);
+        for (int p = 1; p < 4; p++) begin
+          $display("FIGURE long_frame_start port %0d free %0d reserve %0d", p, long_frame[p].start_free,
+                   long_frame[p].start_reserve);
+          expect_true(!long_frame[p].dropped && long_frame[p].start_free == long_frame[p].start_reserve,
+                      $sformatf("port %0d started at %0d pages free against a reserve of %0d, dropped %0d", p,
+                                long_frame[p].start_free, long_frame[p].start_reserve, long_frame[p].dropped));
+        end
+
+        // One-page frames on ports 1 to 3
+        queue_tcp(0, 40, 6, 1'b0);
+        frame_at = port_queue[0][$];
+        queue_tcp(0, 40, 6, 1'b0);
+        frame_below = port_queue[0][$];
+        wait_started(frame_below);
+        check_start(frame_at, 5, 5, 1'b0);
+        check_start(frame_below, 4, 5, 1'b1);
+
+        // Two-page frames on ports 1 to 3
+        limit = 400;
+        while (!(port_two[1] && port_two[2] && port_two[3]) && limit > 0) begin
+          @(posedge clk);
+          limit--;
+        end
+        expect_true(limit > 0, "long frames reach their second page");
+        queue_tcp(0, 40, 6, 1'b0);
+        frame_below = port_queue[0][$];
+        wait_started(frame_below);
+        check_start(frame_below, 1, 2, 1'b1);
+
+        flush_held(held_pages[0]);
+        limit = 200;
+        while (pages_free != 6'd2 && limit > 0) begin
+          @(posedge clk);
+          limit--;
+        end
+        expect_true(limit > 0, "flushed page back in the pool");
+        queue_tcp(0, 40, 6, 1'b0);
+        frame_at = port_queue[0][$];
+        wait_started(frame_at);
+        check_start(frame_at, 2, 2, 1'b0);
+        for (int p = 1; p < 4; p++) begin
+          expect_true(long_frame[p].last_edge < 0, $sformatf("port %0d still in its long frame", p));
+        end
+
+        hold_all = 1'b0;
+        while (held_pages.size() != 0) flush_held(held_pages[0]);
+        wait_idle(40000);
+        finish_checks(1'b1);
+        expect_true(stat_drops == 2, $sformatf("two starts refused, %0d seen", stat_drops));
+      end
+
+      // Six frames of nine pages held, then flushed with m_axis held. The
+      // returning count must rise by exactly the pages flushed, stay while
+      // nothing can be read, and fall with every page the reader frees.
+      "returning": begin
+        int pages;
+        int previous;
+        int limit;
+
+        hold_all = 1'b1;
+        queue_tcp(0, 40, 1460, 1'b0);
+        port_queue[0].push_back(make_other(0, 3000));
+        queue_tcp(1, 41, 1460, 1'b0);
+        port_queue[1].push_back(make_other(1, 2100));
+        queue_tcp(2, 42, 1460, 1'b0);
+        port_queue[3].push_back(make_other(3, 4000));
+        wait_held(6, 3000);
+        repeat (20) @(posedge clk);
+        pages = held_by_bench();
+        expect_true(pages == 9, $sformatf("nine pages held, found %0d", pages));
+        expect_true(int'(pages_free) == 32 - pages && pages_returning == 6'd0,
+                    $sformatf("%0d pages free and %0d returning before the flush", pages_free, pages_returning));
+
+        stall_from = cycle + 1;
+        stall_to   = cycle + 600;
+        repeat (3) @(posedge clk);
+        hold_all = 1'b0;
+        while (held_pages.size() != 0) flush_held(held_pages[0]);
+        repeat (4) @(posedge clk);
+        expect_true(int'(pages_returning) == pages && int'(pages_free) == 32 - pages,
+                    $sformatf("%0d pages returning and %0d free after the flush", pages_returning, pages_free));
+        repeat (400) @(posedge clk);
+        expect_true(int'(pages_returning) == pages,
+                    $sformatf("%0d pages returning with m_axis held", pages_returning));
+
+        previous = int'(pages_returning);
+        limit = 2000;
+        while (pages_returning != 6'd0 && limit > 0) begin
+          @(posedge clk);
+          limit--;
+          if (int'(pages_returning) > previous || int'(pages_free) + int'(pages_returning) != 32) begin
+            $display("BENCH ERROR %0d pages returning after %0d, %0d free", pages_returning, previous, pages_free);
+            errors++;
+          end
+          previous = int'(pages_returning);
+        end
+        expect_true(limit > 0, "every page read back");
+        wait_idle(40000);
+        finish_checks(1'b0);
       end
 
       default: begin
