@@ -33,7 +33,7 @@ step() {
 }
 
 # Every step the run must report on, in order
-STEPS=(lock eth_port_func coverage_port top_func coverage_top unit flow_place
+STEPS=(lock eth_port_func coverage_port top_func coverage_top unit reset_x reset_x_fault flow_place
        early_eth_port partition_views floorplan floorplan_fault scan_fault
        scan_shift scan_shift_bad top_synth early_top bumps bumps_fault)
 rm -f "$out"/*.verdict
@@ -62,6 +62,8 @@ group_top_coverage() {
 # Own unit tests, compiled one after another
 group_unit() {
     step unit            make unit
+    step reset_x         make reset-x
+    step reset_x_fault   make reset-x-fault
     step bumps           python3 scripts/bumps.py --die 369.792 380.16 --compare signoff/ipoib_bridge.toml
     step bumps_fault     bash -c '! python3 scripts/bumps.py --die 369.792 30 --check'
 }

@@ -18,6 +18,8 @@ FIELD = re.compile(r"^\s*([\w:]+(?:\s*\[[^\]]*\])*)\s+(\w+)\s*;", re.M)
 PATTERN = re.compile(r"'\{(\s*\w+\s*:[^{}]*)\}")
 LOOP = re.compile(r"for\s*\(\s*int\s+(\w+)\s*=\s*0\s*;\s*\1\s*<\s*(\d+)\s*;\s*\1\+\+\s*\)\s*begin\s*\n"
                   r"(\s*)([^;\n]*\w\.\w+\[\1\][^;\n]*;)\s*\n\s*end")
+DIVIDED = re.compile(r"for\s*\(\s*int\s+(\w+)\s*=\s*0\s*;\s*\1\s*<\s*(\d+)\s*;\s*\1\+\+\s*\)\s*begin\s*\n"
+                     r"(\s*)([^;\n]*\[[^\]\n]*\b\1\s*[/%][^\]\n]*\][^;\n]*;)\s*\n\s*end")
 
 
 def fail(text):
@@ -103,6 +105,11 @@ for path, text in texts.items():
         return f"\n{indent}".join(re.sub(rf"\b{index}\b", str(value), statement) for value in range(int(count)))
 
     new = LOOP.sub(unrolled, new)
+
+    # So are loops that index a packed array by a quotient or remainder of
+    # the loop variable, which Icarus takes for a variable in a constant
+    # expression
+    new = DIVIDED.sub(unrolled, new)
 
     # Icarus reads s.m[hi:lo] as the low bits of m when m is a struct, so
     # the member is read through a plain vector
