@@ -64,3 +64,28 @@ scan shift                             8 of 8            8 of 8            every
 ``make measure`` reads core_clk setup +3.1 ps at SS and hold +11.5 ps at FF. ``make measure MEASURE_LEVEL=eth_port`` gave
 40 and 40 passed, the lane table 8 of 8 (``doc/lanes_eth_port.rst``), and
 ``make scan-shift-eth_port SCAN_STAGE=final`` 8 of 8 chains in 2,630 shift cycles.
+
+Full sign-off on the mended page store
+--------------------------------------
+
+Once ``lossless`` passed (commit 856024a), the full run
+``signoff run signoff/eth_port.toml --record -j 4`` on this database, at commit 8454ca1,
+gave SIGNOFF PASS with 27 passed (frozen, antenna,
+rebuilt, levels, goals, faults and record not applicable) in 29 min, and wrote
+``runs/signoff.csv``.
+
+==========================  ================================================
+figure                      this run
+==========================  ================================================
+bench                       20 of 20 items, ``bench_port_gbps_min`` 98.13
+coverage                    lines 99.74%, branches 99.32%
+mutants                     30 of 30 over all modules, 19 of 20 in control
+gatesim                     24 of 24
+power                       26.80 mW (27.13 mW on ``eth_port_eco_3``)
+ir                          0.49% static drop (3.43 mV)
+setup, hold                 +3.1 ps (SS), +1.3 ps (FF)
+core_clk arrival, skew      255.5 ps, 39.7 ps (SS)
+==========================  ================================================
+
+The one surviving mutant is ``rx_parser.sv:459`` (descriptor fields loaded in every cycle),
+as on ``eth_port_eco_3``.
