@@ -27,14 +27,14 @@ along the north edge.*
 
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
 changed since for tests that failed on it (specification section 9): the receive
-deskew's start marks, the partition's reset paths and the transmit staging after a
-transmit reset. The partition `eth_port` was rebuilt from synthesis on that RTL (run
-`eth_port_eco_4`) and passes the 19 sign-off checks that do not run the bench, with setup
-+3.1 ps and hold +1.3 ps. Its full sign-off waits for the bench: the run `lossless`
-(minimum frames at line rate on four ports) still loses frames in the top's page store, so
-the bench, mutant and coverage checks cannot pass at either level (`signoff/pending`).
-The partition's last SIGNOFF PASS (27 passed, run `eth_port_eco_3`) is of the RTL before
-these changes, and so is every top layout below. The top
+deskew's start marks, the partition's reset paths, the transmit staging after a
+transmit reset, and the top's page store and install rule, which lost frames at line
+rate. The partition `eth_port` was rebuilt from synthesis on that RTL (run
+`eth_port_eco_4`) and is signed off: SIGNOFF PASS, 27 passed, with setup +3.1 ps and
+hold +1.3 ps (`signoff run --record` at 8454ca1). Every run of the bench passes at both
+levels on the mended RTL, `lossless` (minimum frames at line rate on four ports) among
+them. Every top layout below is of the RTL before these changes; a sixth top GDS on
+the mended RTL is being built from synthesis. The top
 has been taken to a GDS five times, as first passes that go on past their
 open problems. The fourth (run `ipoib_bridge_final_4`, commits 81c8514 to ebef03b) is the
 first that `make` built from the floorplan on, with the partition's final views. It has
@@ -56,27 +56,27 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench, 72758f4 (top RTL of `ipoib_bridge_place_5`) | met |
-| Testbench runs | every run passes | 11 of 12: `lossless` fails (78 of 1,604 TCP frames, 18 of 4,864 with 16 flows a port and 4 of 9,600 UDP frames lost to `RX_NO_PAGE` on seed 1; its transmit reset part passes); 11 of 11 on 72758f4 before `lossless` was added | `signoff --only design,bench,mutants`, 53665ea | open (`ipoib_bridge:bench`) |
-| Mutants caught | 26 of 30, 14 of 20 | not run on the changed RTL, since every bench run must pass first; top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 on 72758f4 | `signoff --only mutants`, 53665ea and 72758f4 | open (`ipoib_bridge:mutants`) |
-| Line and branch coverage | 90% each | not run on the changed RTL, since every bench run must pass first; top 99.64% and 99.35%, partition 99.47% and 99.30% on 72758f4 | `signoff --only coverage`, 53665ea and 72758f4; in CI | open (`ipoib_bridge:coverage`) |
-| Model checking of merge protocol and header pipeline | every check passes | every check as expected | `make model`, 30b649e | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench at both levels, 8454ca1 (mended RTL) | met |
+| Testbench runs | every run passes | 12 of 12 (top bench 36 of 36 items, partition 20 of 20), `lossless` included; it failed on the RTL before 856024a (78 of 1,604 TCP frames, 18 of 4,864 with 16 flows a port and 4 of 9,600 UDP frames lost to `RX_NO_PAGE` on seed 1) | top `signoff --only design,bench,mutants,coverage`, partition `signoff run --record`, both 8454ca1 | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 (survivors in `doc/verification.rst` section 6.2) | same runs, 8454ca1 | met |
+| Line and branch coverage | 90% each | top 99.72% and 99.36%, partition 99.74% and 99.32% | same runs, 8454ca1; in CI | met |
+| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | 103,443 by the size check on the RTL of `ipoib_bridge_synth_2`; 112,371 cells with buffers in the synthesis of `ipoib_bridge_place_5` (size check not rerun) | `ipoib_bridge_synth_2`, `ipoib_bridge_place_5` | open, listed |
-| Partition sign-off | SIGNOFF PASS | 19 passed without the bench-driven and project checks on the changed RTL; SIGNOFF PASS, 27 passed, on the RTL of 72758f4 | `eth_port_eco_4` sign-off (`--only logic,decks,timing` and layout checks), 53665ea; `eth_port_eco_3` (`signoff run --record`), db98559 | open until the bench passes |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | `eth_port_eco_4`, `signoff run --record -j 4`, 8454ca1 (`runs/signoff.csv`) | met |
 | Partition setup, SS and FF, routed | >= 0 | +3.1 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
 | Partition hold, routed | >= 0 | +1.3 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
 | Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 136.8 to 141.4 ps, 2.1 to 4.3 ps (SS); 88.7 to 91.9 ps, 2.1 to 3.9 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -35.6 to +5.8 ps (SS), -17.9 to +7.7 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea (`doc/lanes_eth_port.rst`) | met |
-| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; IR and power not run (they run the bench); 27.13 mW and 0.85% drop on the RTL of 72758f4 | `eth_port_eco_4` sign-off, 53665ea; `eth_port_eco_3`, db98559 | DRC, LVS, routing met; IR and power open |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.49% (3.43 mV); power 26.80 mW | `eth_port_eco_4` sign-off, 8454ca1 | met |
 | Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
-| Gate simulation from random starts | every run | not run on the changed RTL (it runs the bench); 22 of 22 on 72758f4 | `eth_port_eco_3` sign-off (`signoff run --record`), db98559 | open |
+| Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL; top 22 of 22 on the fourth GDS (RTL before the changes) | `eth_port_eco_4` sign-off, 8454ca1; `ipoib_bridge_final_4` sign-off, 10bb152 | partition met; top open until its sixth GDS is signed off |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -1.7 ps, 4 endpoints (floorplan V6, netlist of `ipoib_bridge_place_5`); -50.6 ps, 10 endpoints on the current netlist with lane pin buffers | `ipoib_bridge_place_6`, b0f3b7d; `ipoib_bridge_final_2`, db98559 | open by 0.6 ps on the current netlist |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the top's final netlist with the partition's (9,908 shift cycles), on the fourth and on the fifth GDS | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea), `ipoib_bridge_final_4` (ebef03b) and `ipoib_bridge_final_5` (7dd4d35) | met |
-| No unknown control output after reset | every output | 18 of 18 | `make reset-x`, a9c81ef | met |
+| No unknown control output after reset | every output | 18 of 18 on the mended RTL; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 084ae70 (in CI from then) | met |
 | Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Top global routing overflow | 0 | 1,809 after five rip-up passes (M2 518, M4 570, M6 667; vertical layers 57); 1,839 on final 3 | `ipoib_bridge_final_4`, ebef03b | open |
 | Top detailed routing | no violation | 9,037 after the router's passes 0 and 1 on the fifth GDS (8,773 on the fourth: 3,238 in the south strip and 3,863 in the band under the partitions, y 150 to 200 um) | `ipoib_bridge_final_5`, 7dd4d35; `ipoib_bridge_final_4`, ebef03b | open |
