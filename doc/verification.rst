@@ -445,18 +445,18 @@ copy reports the APB group unknown, which shows that the check can fail.
 ======================
 
 Coverage and mutants are judged by the signoff ``coverage`` and
-``mutants`` checks at both levels, with the eleven runs. Both require every
+``mutants`` checks at both levels, with the twelve runs. Both require every
 run to pass with no mutant on. The partition level runs the same bench and
 counts only the RTL of ``eth_port`` as seen through ``dut.u_port0``.
 
 6.1 Coverage
 ------------
 
-The figures below come from the coverage step of ``scripts/ci_checks.sh``
-(``signoff run --only coverage`` at each level, 4 threads), run on
-2026-12-24 into ``build/verif/ci/coverage_eth_port`` and
-``build/verif/ci/coverage_ipoib_bridge`` on the RTL, bench and cases of
-this revision. The bar is 90% of lines and of branches.
+The figures below come from sign-off runs at commit 8454ca1, with the
+twelve runs: ``signoff run --only design,bench,mutants,coverage -j 3`` at
+the top and the full ``signoff run --record -j 4`` of the partition, side
+by side with the top's layout flow. The bar is 90% of lines and of
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -467,13 +467,13 @@ this revision. The bar is 90% of lines and of branches.
      - Branches
      - Step time
    * - ``ipoib_bridge``
-     - 99.63% (2701 of 2711)
-     - 99.33% (1043 of 1050)
-     - 340 s
+     - 99.72% (2818 of 2826)
+     - 99.36% (1095 of 1102)
+     - 257 s
    * - ``eth_port``
-     - 99.47% (745 of 749)
-     - 99.30% (284 of 286)
-     - 311 s
+     - 99.74% (771 of 773)
+     - 99.32% (294 of 296)
+     - 1,329 s (its checks shared 4 threads)
 
 No exclusion is used. The branches still missed are listed below, with the
 reason where no test is planned. The reasons come from reading the RTL.
@@ -486,13 +486,13 @@ reason where no test is planned. The reasons come from reading the RTL.
      - Reason
    * - ``cdc_handshake.sv:93`` (``dst_valid`` without ``dst_ack``)
      - ``core_regs`` answers every access in the cycle it sees it
-   * - ``rx_parser.sv:194`` (negative payload length)
-     - Needs an IP total length shorter than the IP and TCP headers, whose
-       outcome the specification does not give
-   * - ``hp_flow_table.sv:161`` (timeout request cleared by another flush)
+   * - ``tx_staging.sv:132`` (a header beat below the highest index seen)
+     - The top sends a frame's header beats in rising index order from 0,
+       while the interface allows any order
+   * - ``hp_flow_table.sv:163`` (timeout request cleared by another flush)
      - Needs a flow flushed in the cycles between its timeout request and
        the pipeline taking it
-   * - ``pg_write_unit.sv:175`` (second page lost)
+   * - ``pg_write_unit.sv:177`` (second page lost)
      - The reserve, two pages for each port between frames and one for a
        frame that holds one page, keeps a second page for every frame in
        flight
@@ -503,17 +503,14 @@ reason where no test is planned. The reasons come from reading the RTL.
    * - ``stat_counter.sv:36`` (carry into the upper half)
      - Needs 65,536 events of one counter
 
-The two coverage steps took 651 s together (10 min 51 s) on a shared
-machine, each building its own instrumented bench. A run of the same steps
-an hour earlier took 266 s and 265 s.
+The branches at ``tx_staging.sv:132`` and at ``cdc_handshake.sv:93`` are
+the partition level's two.
 
 6.2 Mutants
 -----------
 
-The draws below come from ``signoff run --only mutants`` with 2 threads at
-each level, the two levels side by side, run on 2026-12-24 into
-``build/verif/mutants_top3`` and ``build/verif/mutants_port3`` on the RTL,
-bench and cases of this revision. Each draw replaces mutants proved
+The draws below come from the sign-off runs of section 6.1 (commit
+8454ca1). Each draw replaces mutants proved
 equivalent, or set aside by rule, with the next of its pool. The run that
 caught a mutant is the first run that failed in signoff's order, which
 starts with the shortest.
@@ -531,8 +528,8 @@ starts with the shortest.
      - 30 over all modules
      - 26 (86.7%)
      - 26
-     - ``long_headers`` 12, ``review_lanes`` 7, ``errors`` 4,
-       ``review_merge`` 2, ``workload`` 1
+     - ``long_headers`` 14, ``review_lanes`` 7, ``errors`` 2,
+       ``review_pipeline``, ``review_merge`` and ``reset_each`` 1 each
    * - ``ipoib_bridge``
      - 20 in control logic
      - 17 (85%)
@@ -542,16 +539,16 @@ starts with the shortest.
      - 30 over all modules
      - 30 (100%)
      - 26
-     - ``long_headers`` 19, ``review_lanes`` 4, ``errors`` 3,
-       ``review_merge`` 3, ``reset_min`` 1
+     - ``long_headers`` 18, ``review_lanes`` 5, ``errors`` 3,
+       ``review_merge`` 2, ``reset_min`` 2
    * - ``eth_port``
      - 20 in control logic
      - 19 (95%)
      - 14
      - ``long_headers`` 12, ``review_lanes`` 3, four others 1 each
 
-The top level took 1,802 s (30 min) and the partition 537 s (9 min) of
-wall time. The top draw meets its bar with no mutant to spare.
+The top level took 1,140 s (19 min) of wall time. The top draw meets its
+bar with no mutant to spare.
 
 A first draw of the top level on the same RTL (``build/verif/mutants_top``)
 caught 25 of 30. Its survivor ``seg_control.sv:139``, bit 7 of ``MTU``
@@ -579,19 +576,21 @@ under traffic that the specification allows, so no test is planned.
        one ``pclk`` cycle after a request
      - The core has used the address within 10 ns, before the next
        ``pclk`` edge
-   * - ``hp_flow_table.sv:295``, the page compared when a chain is cleared
+   * - ``hp_flow_table.sv:297``, the page compared when a chain is cleared
        from the page-pressure mark (two mutants, one in each draw)
      - The mark is rewritten at the next pressure flush and cleared when
        the page heads a new chain, so it changes at most which flow a
        flush takes
-   * - ``pg_page_pool.sv:137``, bit 1 of the pages freed in a cycle left out
+   * - ``pg_page_pool.sv:153``, bit 1 of the pages freed in a cycle left out
        of the reserve rule
-     - Only refuses a frame start while pages are freed two at a time near
-       the reserve, which the runs count as a drop for want of a page
+     - Refuses a frame start only in a cycle after the reader freed two or
+       three pages, with the free count at the reserve. ``lossless`` fails
+       on such a drop, but none of its frames meets the reserve in that
+       cycle, and the runs that allow drops cannot tell it from the rule
    * - ``rx_parser.sv:354``, ``f_valid`` without reset
      - The register follows a reset one cycle later, while the top is
        still held in core reset
-   * - ``pg_bank_arbiter.sv:81``, bank pairs of port 3 always taken to
+   * - ``pg_bank_arbiter.sv:83``, bank pairs of port 3 always taken to
        conflict
      - The blocked port still wins its bank once two words wait, so the
        writes only come later
@@ -604,7 +603,7 @@ under traffic that the specification allows, so no test is planned.
 =========
 
 ``make bench`` builds the bench with Verilator under ``build/bench/``,
-runs every plusargs entry of ``designs/ipoib_bridge.json`` (or the eleven
+runs every plusargs entry of ``designs/ipoib_bridge.json`` (or the twelve
 runs above when that file is absent) and prints a line per run and
 ``N passed, N failed``. ``BENCH_SEED=+seed=N`` changes the seed,
 ``BENCH_EXTRA_RUNS`` adds runs, and ``+trace_tx`` prints every transmitted
@@ -656,9 +655,10 @@ prints how often it happened.
 =========
 
 The bench results below come from ``make bench
-BENCH_DIR=build/verif/bench`` with seed 1, run on 2026-12-24 on the RTL,
-bench and cases of this revision. The eleven runs took 31.2 s of wall time
-together on a shared machine, against the 40 s that the runs may take.
+BENCH_DIR=build/verif/bench BENCH_JOBS=3`` with seed 1, run at commit
+150e5e5 (RTL of 856024a). The twelve runs took 24.7 s of simulation
+together, and the build 15 min on a machine shared with the top's layout
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -683,18 +683,18 @@ together on a shared machine, against the 40 s that the runs may take.
        refused with ``pslverr``
    * - ``min_frames``
      - pass
-     - 3 of 648 frames of 65 to 72 bytes and 22 of 28 frames of 4,068 to
+     - 0 of 648 frames of 65 to 72 bytes and 23 of 28 frames of 4,068 to
        4,096 bytes dropped for want of a page, all counted. The
        specification gives no figure for how many two-page frames must be
        stored while ``m_axis`` is held
    * - ``errors``
      - pass
-     - Timeout flush 1,963 cycles after the frame at ``FLOW_TIMEOUT`` 2 and
-       969 at 1, against 1,792 to 2,177 and 896 to 1,153; 108 receive
+     - Timeout flush 1,984 cycles after the frame at ``FLOW_TIMEOUT`` 2 and
+       970 at 1, against 1,792 to 2,177 and 896 to 1,153; 108 receive
        cases and 44 transmit datagrams
    * - ``review_pipeline``
      - pass
-     - 0 to 2 frames per port dropped for want of a page, all counted
+     - No drop
    * - ``review_flows``
      - pass
      - No drop
@@ -708,6 +708,12 @@ together on a shared machine, against the 40 s that the runs may take.
      - pass
      - Five datagrams segmented, two sent unchanged, one dropped and
        counted in ``TX_MTU_DROPS`` of port 3
+   * - ``lossless``
+     - pass
+     - Every frame delivered at line rate with no ``RX_NO_PAGE`` count:
+       401 TCP frames of one flow, 1,216 of 16 flows and 2,400 UDP frames
+       a port; eight transmit resets during headerless runs, with the 28
+       frames sent on the lanes as expected and none lost
 
 The three long-header cases that are sent unchanged or dropped were also
 run against the bench before its model took the 80-byte rule, which
@@ -720,12 +726,10 @@ lane errors and places an error at each of frame bytes 0 to 7 of the start
 column (108 frames). The earlier form (99 frames) had no FIN ahead of the
 groups.
 
-``make reset-x RESET_X_DIR=build/verif/reset_x``, run on 2026-12-24, gives
-18 passed and 0 failed, including ``m_axis_tlast``, now reset with
+``make reset-x``, run at commit 084ae70, gives 18 passed and 0 failed, including ``m_axis_tlast``, now reset with
 ``m_axis_tvalid``. The fault run ``make reset-x-fault`` gives 17 passed and
 1 failed, with ``pready`` and ``pslverr`` unknown in 6,130 of 7,189
-samples from 40.50 ns, and so passes as a fault run. Both took 66 s
-together, most of it to compile.
+samples from 40.50 ns, and so passes as a fault run.
 
 The receive path unit run with lanes three words apart released into
 back-to-back minimum frames (``+ambiguous``, depth 8) still fails. Seed 1
