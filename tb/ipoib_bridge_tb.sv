@@ -1258,6 +1258,139 @@ module ipoib_bridge_tb;
     check_no_page_counters();
     check_receive_counters(1'b1);
     check_datagram_counters();
+
+    release_pairs();
+    check_receive_counters(1'b1);
+  endtask
+
+  // ===========================================================================
+  // Run: min_frames, pages released together
+  // ===========================================================================
+
+  // The released frame's IP packet ends in its first page, so the reader returns both pages of
+  // the padded frame with one read. With 24 other pages held, starts are refused until that read
+  // and the reserve is met exactly after it, padded or not, so both trials refuse the same frames.
+  localparam int  RELEASE_NET_LENGTH = 1900;
+  localparam int  RELEASE_PADDED     = 2200;
+  localparam int  HOLD_LENGTH        = 2100;
+  localparam int  HELD_PAGES         = 24;
+  localparam int  RELEASE_STREAM     = 8;
+  localparam int  RELEASE_DELAYS     = 4;
+
+  // Lane and core clocks meet at the same phase every 32 ns
+  localparam real RELEASE_ALIGN_NS   = 25.0 * LANE_PERIOD_NS;
+
+  function automatic frame_item padded_frame(frame_item frame, int length);
+    while (frame.data.size() < length) begin
+      frame.data.push_back(8'h00);
+    end
+    return frame;
+  endfunction
+
+  function automatic frame_item release_udp_frame(int trial, int index, int net_length);
+    packet_fields_t fields;
+    fields = default_fields();
+    fields.saddr = {8'd10, 8'd70, 8'(trial), 8'(index)};
+    fields.daddr = {8'd10, 8'd71, 8'd0, 8'(index)};
+    fields.sport = 16'(5000 + index);
+    fields.ip_id = 16'(64 * trial + index);
+    return frame_from_net(ETHERTYPE_IPV4, build_udp_packet(fields, make_payload({8'(trial), 24'(index)},
+                                                                                net_length - 28)));
+  endfunction
+
+  task automatic release_trial(bit padded, int delay, int trial, output int refused [4]);
+    tcp_flow flows [2];
+    int      dropped_before [4];
+    real     start;
+    real     deadline;
+
+    for (int port = 0; port < 4; port++) begin
+      dropped_before[port] = rx_checker.dropped[port];
+    end
+    u_sink.hold_low = 1'b1;
+
+    // Released frame and two merging flows, below page pressure
+    send_rx(0, padded_frame(release_udp_frame(trial, 0, RELEASE_NET_LENGTH), padded ? RELEASE_PADDED : 0));
+    for (int index = 0; index < 2; index++) begin
+      flows[index] = new(1 + index, 1200 + 2 * trial + index, random);
+    end
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int index = 0; index < 2; index++) begin
+        send_rx(1 + index, padded_frame(flows[index].frame_of_length(60, FLAG_ACK), HOLD_LENGTH), -1, 8);
+      end
+    end
+    while (!rx_idle()) begin
+      #20.0;
+    end
+    #100.0;
+
+    // Own datagrams up to the held pages
+    for (int index = 0; index < 6; index++) begin
+      send_rx(index % 4, padded_frame(release_udp_frame(trial, 1 + index, 46), HOLD_LENGTH), -1, 4);
+    end
+    while (!rx_idle()) begin
+      #20.0;
+    end
+    #100.0;
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES - HELD_PAGES - (padded ? 2 : 1)),
+               $sformatf("PAGES_FREE with m_axis held in release trial %0d", trial));
+
+    // Minimum frames a column apart on the ports, m_axis let go after the delay
+    start = ($floor($realtime / RELEASE_ALIGN_NS) + 2.0) * RELEASE_ALIGN_NS;
+    #(start - $realtime);
+    for (int index = 0; index < RELEASE_STREAM; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, release_udp_frame(trial, 8 + 4 * index + port, 46), -1, (index == 0) ? port : 0);
+      end
+    end
+    #(real'(delay) * core_period);
+    u_sink.hold_low = 1'b0;
+
+    deadline = $realtime + 2000.0;
+    while ((!rx_idle() || rx_checker.waiting_count() > 0) && $realtime < deadline) begin
+      #20.0;
+    end
+    if (rx_checker.waiting_count() > 0) begin
+      fail($sformatf("release trial %0d: %0d frames never delivered", trial, rx_checker.waiting_count()));
+    end
+    for (int port = 0; port < 4; port++) begin
+      refused[port] = rx_checker.dropped[port] - dropped_before[port];
+    end
+  endtask
+
+  // The delays move the read across a gap between starts, so that some start falls in the
+  // cycle after it
+  task automatic release_pairs();
+    int  one_page [4];
+    int  two_pages [4];
+    real cycles;
+
+    cycles = RELEASE_ALIGN_NS / core_period;
+    if (cycles - $floor(cycles) > 1.0e-6 && $ceil(cycles) - cycles > 1.0e-6) begin
+      fail($sformatf("release pairs need a core period that divides %0.1f ns, not %0.4f ns", RELEASE_ALIGN_NS,
+                     core_period));
+      return;
+    end
+    rx_checker.drops_allowed = 1'b1;
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE before the release pairs");
+    for (int delay = 0; delay < RELEASE_DELAYS; delay++) begin
+      string counts;
+      release_trial(1'b0, delay, 2 * delay, one_page);
+      release_trial(1'b1, delay, 2 * delay + 1, two_pages);
+      counts = $sformatf("refused %0d/%0d/%0d/%0d after one page, %0d/%0d/%0d/%0d after two",
+                         one_page[0], one_page[1], one_page[2], one_page[3],
+                         two_pages[0], two_pages[1], two_pages[2], two_pages[3]);
+      $display("release pairs, delay %0d: %s", delay, counts);
+      if (one_page[0] + one_page[1] + one_page[2] + one_page[3] == 0) begin
+        fail($sformatf("release pairs, delay %0d: no start was refused before the read", delay));
+      end
+      if (one_page != two_pages) begin
+        fail($sformatf("release pairs, delay %0d: %s", delay, counts));
+      end
+    end
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE after the release pairs");
+    check_no_page_counters();
+    check_datagram_counters();
   endtask
 
   // ===========================================================================
@@ -2762,6 +2895,7 @@ module ipoib_bridge_tb;
       "line_rate_flows":     line_rate_flows();
       "line_rate_udp":       line_rate_udp();
       "tx_reset_headerless": tx_reset_headerless();
+      "release_pairs":       release_pairs();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
