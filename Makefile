@@ -29,6 +29,7 @@ help:
 	@echo "make model     Murphi models of the coalescing protocol"
 	@echo "make unit      unit tests of the shared modules and units"
 	@echo "make bench     top-level testbench runs without signoff"
+	@echo "make bench-misses  the listed misses of the top bench (fail now)"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff"
 
 lock:

@@ -637,6 +637,15 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
+- Line rate with frames of mixed sizes. Two runs outside the sign-off list,
+  ``make bench-misses``, fail on this RTL and are listed misses in
+  ``signoff/pending``. ``line_rate_mix`` sends one in-sequence TCP flow a
+  port at the least gap with 2% of its frames 100 to 1,514 bytes, and loses
+  50 to 54 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with ``m_axis``
+  always ready. ``prefetch_gap`` sends frames of 2,057 to 2,100 bytes on
+  port 0, each followed at the least gap, and loses 5 of 801. Both pass
+  when idle columns follow each large frame (``+large_gap``). The
+  specification sizes page pressure for minimum frames only.
 - The margins of the page store at line rate. ``lossless`` fails only
   when a frame is lost, and no assertion bounds how close the reserve or
   the descriptor take comes to a loss. Probes outside the repository, on

@@ -38,6 +38,9 @@ ifneq ($(strip $(BENCH_EXTRA_RUNS)),)
 BENCH_RUNS := $(BENCH_RUNS);$(BENCH_EXTRA_RUNS)
 endif
 
+# Listed misses, which fail on the current RTL and stay out of the sign-off runs
+BENCH_MISS_RUNS := +test=line_rate_mix;+test=prefetch_gap
+
 BENCH_BINARY := $(BENCH_DIR)/obj/Vipoib_bridge_tb
 
 # ===========================================================================
@@ -65,7 +68,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) $(BENCH_CELLS)
 # ===========================================================================
 
 # A run passes when its last line before the simulator's own report is BENCH PASS
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-misses
 bench-build: $(BENCH_BINARY)
 
 bench: $(BENCH_BINARY)
@@ -85,3 +88,10 @@ bench: $(BENCH_BINARY)
 	  grep '^FIGURE ' $$log || true; \
 	done; \
 	echo "$$passed passed, $$failed failed"
+
+# The bench loop itself exits 0, so the misses fail on its closing count
+bench-misses: $(BENCH_BINARY)
+	@$(MAKE) --no-print-directory bench BENCH_RUNS='$(BENCH_MISS_RUNS)' BENCH_SEED=+seed=1 \
+	  > $(BENCH_DIR)/misses.out 2>&1; code=$$?; \
+	cat $(BENCH_DIR)/misses.out; \
+	[ $$code -eq 0 ] && tail -1 $(BENCH_DIR)/misses.out | grep -qx '[1-9][0-9]* passed, 0 failed'

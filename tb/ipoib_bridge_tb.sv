@@ -2517,7 +2517,6 @@ module ipoib_bridge_tb;
   // ===========================================================================
 
   localparam int  LINE_RATE_FRAMES  = 400;
-  localparam int  MIN_FRAME_COLUMNS = 5;
 
   int             flow_rounds;
   int             udp_rounds;
@@ -2526,6 +2525,7 @@ module ipoib_bridge_tb;
   frame_item      burst_first [4];
   frame_item      burst_last [4];
   int             burst_pause [4];
+  int             burst_columns [4];
   int             s_axis_taken [4];
 
   initial begin
@@ -2548,15 +2548,18 @@ module ipoib_bridge_tb;
   endtask
 
   // Every 400 frames a port may pause for up to four columns, so that the ports meet at new offsets
-  function automatic void burst_frame(int port, int index, frame_item frame, bit realign);
+  function automatic void burst_frame(int port, int index, frame_item frame, bit realign, int gap = 0);
     int pause;
     pause = (realign && index % LINE_RATE_FRAMES == 0) ? random.range(0, 4) : 0;
     if (index == 0) begin
-      burst_first[port] = frame;
-      burst_pause[port] = 0;
+      burst_first[port]   = frame;
+      burst_pause[port]   = 0;
+      burst_columns[port] = 0;
     end else begin
+      pause += gap;
       burst_pause[port] += pause;
     end
+    burst_columns[port] += encode_frame(frame.data, -1).size();
     burst_last[port] = frame;
     send_rx(port, frame, -1, pause);
   endfunction
@@ -2570,7 +2573,7 @@ module ipoib_bridge_tb;
       real span;
       real least;
       span  = burst_last[port].end_time - burst_first[port].first_time;
-      least = LANE_PERIOD_NS * (MIN_FRAME_COLUMNS * frames + burst_pause[port]);
+      least = LANE_PERIOD_NS * (burst_columns[port] + burst_pause[port]);
       if (span > least + LANE_PERIOD_NS / 2.0) begin
         fail($sformatf("%s: port %0d took %0.2f ns on the lanes for %0d frames, not %0.2f", what, port,
                        span, frames, least));
@@ -2755,6 +2758,82 @@ module ipoib_bridge_tb;
   endtask
 
   // ===========================================================================
+  // Runs outside sign-off
+  // ===========================================================================
+
+  // Both runs lose frames to RX_NO_PAGE on the current RTL and are listed as misses. They stay
+  // out of the sign-off list and run with make bench-misses.
+  int large_percent;
+  int large_gap;
+
+  // One in-sequence flow per port at the least gap, with a share of 100- to 1,514-byte frames
+  task automatic line_rate_mix();
+    tcp_flow flows [4];
+    bit      large_last [4];
+    int      frames;
+    frames = 2 * LINE_RATE_FRAMES;
+    start_line_rate();
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 1000 + port, random);
+      large_last[port] = 1'b0;
+    end
+
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        int length;
+        int gap;
+        length = random.chance(large_percent) ? random.range(100, 1514) : 60;
+        gap    = large_last[port] ? large_gap : 0;
+        large_last[port] = length > 60;
+        burst_frame(port, index, flows[port].frame_of_length(length, FLAG_ACK), 1'b0, gap);
+      end
+    end
+    check_burst(frames, "line_rate_mix");
+
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+    finish_line_rate(frames + 1, "line_rate_mix");
+  endtask
+
+  // A frame of 2,057 to 2,100 bytes takes its second page in its last columns, and the next frame
+  // on that port starts at the least gap. The other ports send minimum frames meanwhile.
+  task automatic prefetch_gap();
+    tcp_flow flows [4];
+    bit      large_last [4];
+    int      frames;
+    int      large_port;
+    frames     = 2 * LINE_RATE_FRAMES;
+    large_port = 0;
+    void'($value$plusargs("large_port=%d", large_port));
+    start_line_rate();
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 1010 + port, random);
+      large_last[port] = 1'b0;
+    end
+
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        frame_item frame;
+        int        gap;
+        frame = flows[port].frame_of_length(60, FLAG_ACK);
+        gap   = large_last[port] ? large_gap : 0;
+        large_last[port] = (port == large_port) && random.chance(large_percent);
+        if (large_last[port]) begin
+          frame = padded_frame(frame, random.range(2057, 2100));
+        end
+        burst_frame(port, index, frame, 1'b0, gap);
+      end
+    end
+    check_burst(frames, "prefetch_gap");
+
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+    finish_line_rate(frames + 1, "prefetch_gap");
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -2837,13 +2916,13 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
-  // The lossless run simulates about 40 us, so its watchdog is at 60 us
+  // lossless and the runs outside sign-off simulate up to about 40 us, so their watchdog is at 60 us
   initial begin
     real   limit;
     string name;
     name = "";
     void'($value$plusargs("test=%s", name));
-    limit = (name == "lossless") ? 60000.0 : 40000.0;
+    limit = (name == "lossless" || name == "line_rate_mix" || name == "prefetch_gap") ? 60000.0 : 40000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
@@ -2859,6 +2938,11 @@ module ipoib_bridge_tb;
     udp_rounds  = 6;
     void'($value$plusargs("rounds=%d", flow_rounds));
     void'($value$plusargs("rounds=%d", udp_rounds));
+    // Share of large frames in percent, and idle columns added after each large frame
+    large_percent = (test_name == "prefetch_gap") ? 20 : 2;
+    large_gap     = 0;
+    void'($value$plusargs("large_percent=%d", large_percent));
+    void'($value$plusargs("large_gap=%d", large_gap));
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
     rx_checker = new();
     for (int port = 0; port < 4; port++) begin
@@ -2896,6 +2980,8 @@ module ipoib_bridge_tb;
       "line_rate_udp":       line_rate_udp();
       "tx_reset_headerless": tx_reset_headerless();
       "release_pairs":       release_pairs();
+      "line_rate_mix":       line_rate_mix();
+      "prefetch_gap":        prefetch_gap();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -48,6 +48,7 @@ insertion is 573.8 ps at SS (limit 595) and the skew over registers 109.0 ps aga
 the horizontal layers, and two passes of detailed routing leave 9,037 violations.
 The second GDS (run `ipoib_bridge_final_2`) has the top's last complete sign-off report. A full run on the fourth, with `--record`, gave 24 verdicts in 5 h 45 min (18 pass; size, lvs, drc, electrical, slack and clocks open on their rows; see the sign-off row) and had not finished the rest; the fifth has had none.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
+The page store has two listed misses at line rate with `m_axis` always ready (`make bench-misses`, outside the sign-off runs): one TCP flow a port with 2% of its frames 100 to 1,514 bytes loses 50 to 54 of 801 frames a port to `RX_NO_PAGE`, and frames of 2,057 to 2,100 bytes followed at the least gap lose 5 of 801 (`bench-line-rate-mix`, `bench-prefetch-gap`).
 
 ## Targets and results
 
