@@ -48,3 +48,4 @@ ipoib_bridge_ir_1,ipoib_bridge,3006b1950a8a,pdn,,,,,,,,25 um M8/M9 mesh and bump
 ipoib_bridge_final_4,ipoib_bridge,3006b1950a8a,final,-0.2359,-81.3645,-0.0128,1809,8773,,137927,fourth top GDS and first built by make from the floorplan with the partition final views (commits 81c8514 to ebef03b): 25 um M8/M9 mesh; gates split at 16 flops; nine balance rounds; hold buffers on global routes (1157 before 650 endpoints; FF hold +1.6 ps there); no setup repair on global routes (stopped after 40 minutes); detailed route passes 0 and 1 in 1 h 20 min on twelve threads; flat -235.9 ps setup SS and -12.8 ps hold FF; insertion 573.8 ps and skew 108.9 ps at SS; lane table 32 of 32; SLVT 9.8%; scan shift 36 of 36; full sign-off with --record (see its record)
 ipoib_bridge_final_5,ipoib_bridge,3006b1950a8a,final,-0.1247,-8.9237,-0.0084,1809,9037,,138070,fifth top GDS (commit 7dd4d35): floorplan to tree stage of ipoib_bridge_final_4 unchanged; bounded setup repair on global routes (grt_setup.tcl: worst 20% of endpoints; 20 passes; no buffer removal; 214 s) from -203.3 to -94.5 ps; hold buffers 1159 before 654 endpoints; detailed route passes 0 and 1 in 1 h 52 min on eight threads; flat -124.7 ps setup SS and -8.4 ps hold FF; insertion 573.8 ps and skew 109.0 ps at SS; lane table 32 of 32; SLVT 10.9%; scan shift 36 of 36; no sign-off
 eth_port_eco_4,eth_port,65a4a177df36,final,0.0031,,0.0013,0,0,5860,35395,rebuilt at 35bc39a on the RTL mended after the freeze (72d3d23); ECO 255 endpoints one hold buffer each; sign-off --only logic decks timing and layout checks without the bench: 19 passed; slack figures are sign-off's worst setup and hold; make measure 40 and 40 passed; lane table 8 of 8; scan shift 8 of 8
+ipoib_bridge_final_6,ipoib_bridge,fb05737f6aeb,final,-0.1409,-13.9579,-0.0160,775,7955,,138575,sixth top GDS: rebuilt from synthesis on the mended RTL of 856024a with the flow of final 5 and the final views of eth_port_eco_4; grt_setup -247.9 to -118.8 ps; hold buffers before 456 endpoints; detailed route passes 0 and 1 in 1 h 29 min on eight threads; flat -140.9 ps setup SS and -14.8 ps hold FF; insertion 521.5 ps and skew 103.2 ps at SS; lane table 32 of 32; SLVT 11.8%

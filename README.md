@@ -21,9 +21,9 @@ power straps, drawn from `final.gds` by `scripts/gds_picture.py`. Then the
 top after its clock tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit
 (partitions and SRAMs grey; page store cyan, segmentation brown, header
 pipeline green, core registers orange, APB red, buffers and other cells
-blue), drawn by `scripts/layout_picture.py`. Right, the top's fourth GDS
-(run `ipoib_bridge_final_4`), M6 and M7 only, with the four partitions
-along the north edge.*
+blue), drawn by `scripts/layout_picture.py`. Right, the top's sixth GDS
+(run `ipoib_bridge_final_6`), M6 and M7 only, drawn by `scripts/gds_picture.py`,
+with the four partitions along the north edge.*
 
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
 changed since for tests that failed on it (specification section 9): the receive
@@ -33,20 +33,18 @@ rate. The partition `eth_port` was rebuilt from synthesis on that RTL (run
 `eth_port_eco_4`) and is signed off: SIGNOFF PASS, 27 passed, with setup +3.1 ps and
 hold +1.3 ps (`signoff run --record` at 8454ca1). Every run of the bench passes at both
 levels on the mended RTL, `lossless` (minimum frames at line rate on four ports) among
-them. Every top layout below is of the RTL before these changes; a sixth top GDS on
-the mended RTL is being built from synthesis. The top
-has been taken to a GDS five times, as first passes that go on past their
-open problems. The fourth (run `ipoib_bridge_final_4`, commits 81c8514 to ebef03b) is the
-first that `make` built from the floorplan on, with the partition's final views. It has
-the spine in columns, clock gates split at 16 flops, an M8/M9 mesh of 25 um with a bump
-map that reaches the die's edges, and hold buffers on global routes. The fifth (run
-`ipoib_bridge_final_5`, commit 7dd4d35) reruns it from global routing with a bounded setup
-repair on the global routes (`flow/scripts/grt_setup.tcl`). On the fifth the core_clk
-insertion is 573.8 ps at SS (limit 595) and the skew over registers 109.0 ps against
-100; flat timing reads -124.7 ps of core_clk setup at SS and -8.4 ps of hold at FF
-(-235.9 and -12.8 ps on the fourth). Global routing leaves 1,809 units of overflow on
-the horizontal layers, and two passes of detailed routing leave 9,037 violations.
-The second GDS (run `ipoib_bridge_final_2`) has the top's last complete sign-off report. A full run on the fourth, with `--record`, gave 24 verdicts in 5 h 45 min (18 pass; size, lvs, drc, electrical, slack and clocks open on their rows; see the sign-off row) and had not finished the rest; the fifth has had none.
+them. The top was rebuilt from synthesis on the mended RTL (run `ipoib_bridge_final_6`,
+commit 856024a), its sixth GDS, with the flow of the fifth and the partition's final views.
+Like the earlier top GDSs it is a first pass that goes on past its open problems: flat
+timing reads -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, the skew over
+registers is 103.2 ps against 100 (insertion 521.5 ps, limit 595), global routing leaves
+775 units of overflow, and two passes of detailed routing leave 7,955 violations. The
+fourth GDS (run `ipoib_bridge_final_4`) was the first that `make` built from the floorplan
+on, with the spine in columns, clock gates split at 16 flops, an M8/M9 mesh of 25 um with a
+bump map that reaches the die's edges, and hold buffers on global routes; the fifth
+(`ipoib_bridge_final_5`) added a bounded setup repair on global routes
+(`flow/scripts/grt_setup.tcl`). The sixth has had a partial sign-off (see the sign-off row);
+a full top run takes about six hours and was not made on it.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
 The page store has two listed misses at line rate with `m_axis` always ready (`make bench-misses`, outside the sign-off runs): one TCP flow a port with 2% of its frames 100 to 1,514 bytes loses 50 to 54 of 801 frames a port to `RX_NO_PAGE`, and frames of 2,057 to 2,100 bytes followed at the least gap lose 5 of 801 (`bench-line-rate-mix`, `bench-prefetch-gap`).
 
@@ -63,7 +61,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Line and branch coverage | 90% each | top 99.72% and 99.36%, partition 99.74% and 99.32% | same runs, 8454ca1; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | 103,443 by the size check on the RTL of `ipoib_bridge_synth_2`; 112,371 cells with buffers in the synthesis of `ipoib_bridge_place_5` (size check not rerun) | `ipoib_bridge_synth_2`, `ipoib_bridge_place_5` | open, listed |
+| Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | `eth_port_eco_4`, `signoff run --record -j 4`, 8454ca1 (`runs/signoff.csv`) | met |
 | Partition setup, SS and FF, routed | >= 0 | +3.1 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
 | Partition hold, routed | >= 0 | +1.3 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
@@ -74,21 +72,21 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL; top 22 of 22 on the fourth GDS (RTL before the changes) | `eth_port_eco_4` sign-off, 8454ca1; `ipoib_bridge_final_4` sign-off, 10bb152 | partition met; top open until its sixth GDS is signed off |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -1.7 ps, 4 endpoints (floorplan V6, netlist of `ipoib_bridge_place_5`); -50.6 ps, 10 endpoints on the current netlist with lane pin buffers | `ipoib_bridge_place_6`, b0f3b7d; `ipoib_bridge_final_2`, db98559 | open by 0.6 ps on the current netlist |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -43.7 ps (`former_port` into the transmit staging registers) on the mended RTL; -20.3 ps on final 4's placement | `ipoib_bridge_final_6` placement, 856024a; `ipoib_bridge_final_4`, ebef03b | met on the mended RTL |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the top's final netlist with the partition's (9,908 shift cycles), on the fourth and on the fifth GDS | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea), `ipoib_bridge_final_4` (ebef03b) and `ipoib_bridge_final_5` (7dd4d35) | met |
 | No unknown control output after reset | every output | 18 of 18 on the mended RTL; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 084ae70 (in CI from then) | met |
 | Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
-| Top global routing overflow | 0 | 1,809 after five rip-up passes (M2 518, M4 570, M6 667; vertical layers 57); 1,839 on final 3 | `ipoib_bridge_final_4`, ebef03b | open |
-| Top detailed routing | no violation | 9,037 after the router's passes 0 and 1 on the fifth GDS (8,773 on the fourth: 3,238 in the south strip and 3,863 in the band under the partitions, y 150 to 200 um) | `ipoib_bridge_final_5`, 7dd4d35; `ipoib_bridge_final_4`, ebef03b | open |
-| Top GDS | every level | `final.gds` built by `make` from the floorplan, with the partition's GDS of `eth_port_eco_3` merged, SRAMs as black boxes; the fifth GDS reruns the fourth from global routing with a bounded setup repair | `ipoib_bridge_final_5`, 7dd4d35 (fifth GDS); `ipoib_bridge_final_4`, ebef03b (fourth, signed off in full) | first pass, with the routing violations above |
-| Top setup at SS, core_clk, routed | >= 0 | -124.7 ps, 538 endpoints (stage report, -8.9 ns); -124.7 ps flat across the hierarchy (-11.1 ns); -235.9 ps on final 4 | `ipoib_bridge_final_5`, 7dd4d35, `make measure` | open: the worst paths are the header's former port and select into the transmit staging registers, and two input ports against their budget |
-| Top hold, core_clk, routed | >= 0 | -8.4 ps at FF (flat and stage report), +10.6 ps at SS; -12.8 ps at FF on final 4 | `ipoib_bridge_final_5`, 7dd4d35, `make measure` | open: hold buffers on global routes took FF hold to +1.6 ps there, and detailed routing moved the clocks again; no routed ECO at the top |
-| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | insertion 573.8 ps at SS; skew 109.0 ps over registers at SS (114.1 at FF), 129.6 ps with the SRAM clock pins; top registers 464.8 to 542.0 ps (mean 492.3), partitions' means 485.7, 488.2, 524.4, 546.7 ps | `make measure` on `ipoib_bridge_final_5`, 7dd4d35 (same tree as final 4) | insertion met; skew open |
-| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 142.2 to 147.6 ps, 2.7 to 4.7 ps at SS on every port (the lane pin buffers add about 6 ps) | `make measure` on `ipoib_bridge_final_5`, 7dd4d35 | met |
-| Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.8 ps, pclk 42.7 ps at SS | `make measure` on `ipoib_bridge_final_5`, 7dd4d35 | met |
-| Top SLVT share | <= 28% | 10.9% of the top's 138,070 cells (partition 12.2%) | `make measure` on `ipoib_bridge_final_5`, 7dd4d35 | met |
-| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -45.1 to +5.6 ps (SS), -28.6 to +8.9 ps (FF), 32 of 32 on the fifth GDS; `doc/lanes_ipoib_bridge.rst` holds the fourth's (-45.2 to +5.6, -28.7 to +8.9 ps) | `make measure` on `ipoib_bridge_final_5`, 7dd4d35; `ipoib_bridge_final_4`, ebef03b | met; the transmit window's hold reads -3.1 ps at SS flat on six lanes (-5.7 ps on the top alone, `ipoib_bridge:slack`): the lane clock's top pin buffer is a BUFx4f (22.6 ps) where placement sized the data ones to BUFx6f (16.6 ps) |
+| Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
+| Top detailed routing | no violation | 7,955 after the router's passes 0 and 1 (3,039 in the south strip, 3,199 in the band under the partitions, y 150 to 200 um); 9,037 on the fifth GDS | `ipoib_bridge_final_6`, 856024a; `ipoib_bridge_final_5`, 7dd4d35 | open |
+| Top GDS | every level | `final.gds` built by `make` from synthesis on the mended RTL, with the partition's GDS of `eth_port_eco_4` merged, SRAMs as black boxes | `ipoib_bridge_final_6`, 856024a (sixth GDS) | first pass, with the routing violations above |
+| Top setup at SS, core_clk, routed | >= 0 | -140.9 ps, 578 endpoints (stage report, -14.0 ns); -140.9 ps flat across the hierarchy (-16.1 ns); -124.7 ps on the fifth GDS (RTL before the mend) | `ipoib_bridge_final_6`, 856024a, `make measure` | open: the worst paths are the header's former port and select into the transmit staging registers, and two input ports against their budget |
+| Top hold, core_clk, routed | >= 0 | -14.8 ps at FF flat (-16.0 ps in the top's stage report), +7.4 ps at SS flat; -8.4 ps at FF on the fifth GDS | `ipoib_bridge_final_6`, 856024a, `make measure` | open: no routed hold ECO at the top |
+| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | insertion 521.5 ps at SS (386.7 ps at FF); skew 103.2 ps over registers at SS (100.6 at FF), 122.1 ps with the SRAM clock pins | `make measure` on `ipoib_bridge_final_6`, 856024a | insertion met; skew open |
+| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 143.7 to 147.9 ps, 2.1 to 4.3 ps at SS on every port | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
+| Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.4 ps, pclk 42.1 ps at SS | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
+| Top SLVT share | <= 28% | 11.8% of the top's 138,575 cells | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
+| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.9 to +4.7 ps (SS), -20.5 to +7.8 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_6`, 856024a | met; the transmit window's hold reads down to -2.9 ps at SS in the top's stage report on 14 of 16 lanes, from the lane pin buffers (`ipoib_bridge:slack`) |
 | Top static IR drop | <= 2.0% a rail (top share) | 4.41% VDD on the fourth GDS from the sign-off run's VDD report (worst at the header register files and the gaps between them, then the south trunk; 142,092 of 1,173,186 terminals over 2%; VSS not yet reported); 4.11% VDD, 7.58% VSS on the second GDS | sign-off run on `ipoib_bridge_final_4` (no ir verdict yet); `signoff` on `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
 | Top sign-off | SIGNOFF PASS | fourth GDS, run with `--record` in both modes, 24 verdicts before this table was written: 18 pass (lock, design, structure, bench, equiv, coverage, placement, rtl, crossings, gatesim, mutants, grid, power, parasitics, corners, exceptions, constrained, sdc); open on their rows: size, lvs (343 shorts), drc (11 rules), electrical (323 pins at SS), slack (setup -235.9 ps SS, hold -12.8 ps FF), clocks (TT clock slew on 4 pins, 74.4 ps); no verdict yet on ir, macros, routing, levels, goals, faults, record (its VDD drop report reads 4.41%). Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --record` on `ipoib_bridge_final_4`, 10bb152; on `ipoib_bridge_final_2`, 7f26699 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
