@@ -83,6 +83,15 @@ failed at SS and at FF, lane table 32 of 32, SLVT share 11.8% of 138,575 cells.
      - 10.8 ps, 42.7 ps
      - 10.4 ps, 42.1 ps
 
+``make scan-shift-ipoib_bridge SCAN_STAGE=final FLOW_THREADS=3`` on the final netlists of
+both levels:
+
+.. code-block:: text
+
+   scan shift bench: 36 chains, longest 9661 flops, 9917 cycles
+   scan shift: 36 of 36 chains pass, 9917 shift cycles
+   scan shift ipoib_bridge: PASS
+
 The routed picture (``doc/images/ipoib_bridge_route.png``, M6 and M7, drawn by
 ``scripts/gds_picture.py``) and the lane table (``doc/lanes_ipoib_bridge.rst``) are redrawn
 from this GDS.

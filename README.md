@@ -74,7 +74,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -43.7 ps (`former_port` into the transmit staging registers) on the mended RTL; -20.3 ps on final 4's placement | `ipoib_bridge_final_6` placement, 856024a; `ipoib_bridge_final_4`, ebef03b | met on the mended RTL |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
-| Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the top's final netlist with the partition's (9,908 shift cycles), on the fourth and on the fifth GDS | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea), `ipoib_bridge_final_4` (ebef03b) and `ipoib_bridge_final_5` (7dd4d35) | met |
+| Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the sixth GDS's final netlist with the partition's (9,917 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_6` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 210343f) | met |
 | No unknown control output after reset | every output | 18 of 18 on the mended RTL; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 084ae70 (in CI from then) | met |
 | Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
