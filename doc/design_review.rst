@@ -16,7 +16,7 @@ to R6) was found later by reading the plan, and is handled the same way.
 A third set (R7 to R13) came from reviewing the top's later floorplan
 change, in which the banks pair as b and b + 4 and the die grows to
 369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``). A fourth set
-(R14 to R18) came from runs at the ports of both levels after RTL freeze,
+(R14 to R19) came from runs at the ports of both levels after RTL freeze,
 and from reading the reset paths.
 Severity is *serious* where the case loses or corrupts data or misses a
 target, and *minor* otherwise.
@@ -322,9 +322,33 @@ it. A cover marked *open* has no passing test yet, and stands in
      - The deskew and the read side of the lane FIFOs take their reset
        from ``rx_active``, the parser's own synchronizer.
      - unit rx ``reset_edges``
+   * - R19
+     - Frames of other sizes among minimum frames at line rate, with
+       ``m_axis`` always ready, still lose frames to ``RX_NO_PAGE``: one
+       TCP flow a port with 2% of its frames 100 to 1,514 bytes, and frames
+       of 2,057 to 2,100 bytes followed at the least gap.
+     - serious
+     - None yet. The page pool and its pressure are sized for minimum
+       frames only.
+     - open: ``line_rate_mix``, ``prefetch_gap`` (``make bench-misses``)
 
 3 Open items
 ============
 
 A cover that is not yet passing is listed here with its reason, and the
 matching row stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Reason
+   * - R19
+     - ``line_rate_mix`` loses 50 to 54 of 801 frames a port on seed 1,
+       about four frames for each large frame, and still loses 1 with 400
+       idle columns after each large frame. ``prefetch_gap`` loses 5 of
+       801 with pages to spare, where a probe saw the port's prefetch
+       register empty at the start. No mend was made in this revision.
+       Both runs stay outside the twelve sign-off runs
+       (``bench-line-rate-mix``, ``bench-prefetch-gap``).
