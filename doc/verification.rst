@@ -452,10 +452,9 @@ counts only the RTL of ``eth_port`` as seen through ``dut.u_port0``.
 6.1 Coverage
 ------------
 
-The figures below come from sign-off runs at commit 8454ca1, with the
-twelve runs: ``signoff run --only design,bench,mutants,coverage -j 3`` at
-the top and the full ``signoff run --record -j 4`` of the partition, side
-by side with the top's layout flow. The bar is 90% of lines and of
+The figures below come from ``signoff run --only
+design,bench,mutants,coverage -j 3`` at each level, the two side by side
+with the top's sign-off run, at commit 3df6255 with the twelve runs. The bar is 90% of lines and of
 branches.
 
 .. list-table::
@@ -469,11 +468,11 @@ branches.
    * - ``ipoib_bridge``
      - 99.72% (2818 of 2826)
      - 99.36% (1095 of 1102)
-     - 257 s
+     - 598 s
    * - ``eth_port``
      - 99.74% (771 of 773)
      - 99.32% (294 of 296)
-     - 1,329 s (its checks shared 4 threads)
+     - 495 s
 
 No exclusion is used. The branches still missed are listed below, with the
 reason where no test is planned. The reasons come from reading the RTL.
@@ -510,7 +509,7 @@ the partition level's two.
 -----------
 
 The draws below come from the sign-off runs of section 6.1 (commit
-8454ca1). Each draw replaces mutants proved
+3df6255). Each draw replaces mutants proved
 equivalent, or set aside by rule, with the next of its pool. The run that
 caught a mutant is the first run that failed in signoff's order, which
 starts with the shortest.
@@ -526,10 +525,11 @@ starts with the shortest.
      - Caught by
    * - ``ipoib_bridge``
      - 30 over all modules
-     - 26 (86.7%)
+     - 27 (90%)
      - 26
      - ``long_headers`` 14, ``review_lanes`` 7, ``errors`` 2,
-       ``review_pipeline``, ``review_merge`` and ``reset_each`` 1 each
+       ``review_pipeline``, ``min_frames``, ``review_merge`` and
+       ``reset_each`` 1 each
    * - ``ipoib_bridge``
      - 20 in control logic
      - 17 (85%)
@@ -540,15 +540,23 @@ starts with the shortest.
      - 30 (100%)
      - 26
      - ``long_headers`` 18, ``review_lanes`` 5, ``errors`` 3,
-       ``review_merge`` 2, ``reset_min`` 2
+       ``review_merge`` 2, ``reset_each`` 2
    * - ``eth_port``
      - 20 in control logic
      - 19 (95%)
      - 14
      - ``long_headers`` 12, ``review_lanes`` 3, four others 1 each
 
-The top level took 1,140 s (19 min) of wall time. The top draw meets its
-bar with no mutant to spare.
+The top level took 1,462 s (24 min) and the partition 740 s (12 min) of
+wall time. The top's ``pg_page_pool.sv:153`` (bit 1 of the pages freed in
+a cycle left out of the reserve rule) survived the bench of 8454ca1, since
+``lossless`` never meets the reserve in the cycle after a two-page free.
+``min_frames`` now ends with release pairs: 24 pages held with ``m_axis``
+low, one frame of one page or of two pages that the reader frees in one
+read, then minimum frames on four ports a column apart with ``m_axis`` let
+go 0 to 3 cycles later, where both trials must refuse the same starts. The
+mutant fails it on seeds 1 to 9 (refused 2/2/1/1 against 2/2/2/2 at delay
+0), by runs of the bench on a copy of the RTL with that one change.
 
 A first draw of the top level on the same RTL (``build/verif/mutants_top``)
 caught 25 of 30. Its survivor ``seg_control.sv:139``, bit 7 of ``MTU``
@@ -581,12 +589,6 @@ under traffic that the specification allows, so no test is planned.
      - The mark is rewritten at the next pressure flush and cleared when
        the page heads a new chain, so it changes at most which flow a
        flush takes
-   * - ``pg_page_pool.sv:153``, bit 1 of the pages freed in a cycle left out
-       of the reserve rule
-     - Refuses a frame start only in a cycle after the reader freed two or
-       three pages, with the free count at the reserve. ``lossless`` fails
-       on such a drop, but none of its frames meets the reserve in that
-       cycle, and the runs that allow drops cannot tell it from the rule
    * - ``rx_parser.sv:354``, ``f_valid`` without reset
      - The register follows a reset one cycle later, while the top is
        still held in core reset

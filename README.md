@@ -55,10 +55,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench at both levels, 8454ca1 (mended RTL) | met |
-| Testbench runs | every run passes | 12 of 12 (top bench 36 of 36 items, partition 20 of 20), `lossless` included; it failed on the RTL before 856024a (78 of 1,604 TCP frames, 18 of 4,864 with 16 flows a port and 4 of 9,600 UDP frames lost to `RX_NO_PAGE` on seed 1) | top `signoff --only design,bench,mutants,coverage`, partition `signoff run --record`, both 8454ca1 | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 (survivors in `doc/verification.rst` section 6.2) | same runs, 8454ca1 | met |
-| Line and branch coverage | 90% each | top 99.72% and 99.36%, partition 99.74% and 99.32% | same runs, 8454ca1; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench at both levels, 3df6255 (mended RTL) | met |
+| Testbench runs | every run passes | 12 of 12 (top bench 36 of 36 items, partition 20 of 20), `lossless` included; it failed on the RTL before 856024a (78 of 1,604 TCP frames, 18 of 4,864 with 16 flows a port and 4 of 9,600 UDP frames lost to `RX_NO_PAGE` on seed 1). The two listed misses of `make bench-misses` fail, outside these runs | same runs, 3df6255 | met; misses open (`bench-line-rate-mix`, `bench-prefetch-gap`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 (survivors in `doc/verification.rst` section 6.2) | `signoff --only design,bench,mutants,coverage` at both levels, 3df6255 | met |
+| Line and branch coverage | 90% each | top 99.72% and 99.36%, partition 99.74% and 99.32% | same runs, 3df6255; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
