@@ -111,9 +111,13 @@ module rx_path #(
     );
 
     // Written in every lane cycle. A word that finds the FIFO full is lost,
-    // so an overflow fails the assertion.
+    // so an overflow fails the assertion. It is judged only outside reset.
+    // A two-state simulation that starts with the reset already low clears
+    // the pointers only at the first lane edge, and full is random before.
     always_ff @(posedge lane_clk[lane]) begin
-      assert (!full) else $error("rx_path: lane %0d FIFO overflow", lane);
+      if (rx_rst_n & core_rst_n & write_reset_n) begin
+        assert (!full) else $error("rx_path: lane %0d FIFO overflow", lane);
+      end
     end
 
     gray_fifo #(
