@@ -495,6 +495,10 @@ after it (design review findings R14 to R18).
      - ``pg_page_pool``, ``pg_write_unit``, ``pg_bank_arbiter``,
        ``page_store``, ``header_pipeline``, ``hp_flow_table``
      - ``lossless``; ``make model`` (``flow_merge``)
+   * - The lane FIFO overflow assertion is judged outside reset only (no
+       change to the logic)
+     - ``rx_path``
+     - signoff ``gatesim`` at the top, random start 3
 
 Bench, mutant and coverage results stand in the README, and coverage runs
 in CI at both levels. Results against the targets are in the README and in
