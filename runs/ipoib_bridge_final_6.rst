@@ -96,6 +96,55 @@ The routed picture (``doc/images/ipoib_bridge_route.png``, M6 and M7, drawn by
 ``scripts/gds_picture.py``) and the lane table (``doc/lanes_ipoib_bridge.rst``) are redrawn
 from this GDS.
 
+Sign-off
+--------
+
+``signoff run signoff/ipoib_bridge.toml --only
+lock,size,structure,equiv,placement,rtl,crossings,gatesim,lvs,grid,drc,power,electrical,parasitics,slack,corners,macros,routing,ir
+-j 8`` on this GDS, at commit 15c5ede in a worktree (so lock had no locked files to compare),
+beside the bench runs. Verdicts as the run gave them, with its elapsed seconds, when this
+record was written:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  placement    4 of 4 items passed, 246 s
+   OPEN  lvs          6 of 7 items passed, 1264 s
+   PASS  rtl          7 of 7 items passed, 2576 s
+   PASS  grid         7 of 7 items passed, 3611 s
+   FAIL  gatesim      0 of 24 items passed, 3616 s
+   OPEN  drc          3 of 13 items passed, 4766 s
+   PASS  power        24 of 24 items passed, 4978 s
+   OPEN  electrical   7 of 13 items passed, 6148 s
+   PASS  parasitics   3 of 3 items passed, 6151 s
+   OPEN  slack        41 of 45 items passed, 6158 s
+   PASS  corners      11 of 11 items passed, 6158 s
+
+- gatesim: every run failed from random start 3 at 1 ns, on the lane FIFO overflow assertion of
+  ``u_port3`` lane 1. The partition's core reset comes from the top's reset synchronizer,
+  which can start at 0 in a two-state simulation, so the lane FIFO's write side saw no reset
+  edge and kept random pointers until its first lane edge. Commit 08536a4 judges that
+  assertion outside reset only. ``signoff run --only gatesim -j 5`` on the same netlists then
+  passed all 48 runs on the synthesized netlist (twelve runs from three random starts and from
+  all ones), and had passed 17 of the final netlist's runs with none failed when this record
+  was written. The partition's gatesim at 08536a4 gave 24 of 24.
+- slack: setup -140.9 ps at SS in func on 588 of 60,690 endpoints (-14.3 ns), met at TT and
+  in shift. The worst path now runs from ``u_page_store.g_port[3].u_write.desc_read_slot`` to
+  ``u_header_pipeline.s1_op``, through the descriptor release of the mended page store. Hold
+  -11.4 ps at FF on 11 endpoints in both modes (``txs_index`` into ``u_port3``); the transmit
+  lanes read -2.9 ps of output hold at SS on 144 ports.
+- electrical: 177 load pins over 320 ps of slew at SS, 112 at TT, 147 at FF; worst 578 ps at
+  ``u_page_store.g_port[0].u_write.page_entry[1][1]``.
+- lvs: 294 shorts (343 on the fourth GDS). drc: 10 rules in 297 sampled windows (M4 spacing
+  266, M4 bends 124, V3 to V5 spacing 40, M5 spacing 10, M6 spacing 6, M2 corner spacing 1).
+- size: about 106,260 logic cells against 57,000.
+- crossings, macros, routing and ir had given no verdict. Checks left out of this run: lock in
+  the working tree, the bench, coverage and mutant checks (run on their own at 3df6255 and
+  passing), exceptions, clocks, constrained and sdc (the func SS audit took over four hours on
+  the fourth GDS), levels, goals, faults and record.
+
 What was not run or is open
 ---------------------------
 
