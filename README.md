@@ -98,10 +98,11 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI checks (calls `make ci`) in five groups side by side; ends with `N passed, N failed`. Its 16 steps then took 105 minutes on a machine loaded by other runs, in four groups with the unit tests (64 minutes) still inside the flow group; they now run in a group of their own, with the two bump map steps. On a clean clone of 655e8e0 with an empty HOME, on a machine running the top's flow beside it, the 18 steps passed in 1,818 s |
+| `.ci/run` | the CI checks (calls `make ci`) in five groups side by side; ends with `N passed, N failed`. Its 16 steps then took 105 minutes on a machine loaded by other runs, in four groups with the unit tests (64 minutes) still inside the flow group; they now run in a group of their own, with the two bump map steps. On a clean clone of 655e8e0 with an empty HOME, on a machine running the top's flow beside it, the 18 steps passed in 1,818 s. The four-state reset check and its fault run joined the unit group at 084ae70 (20 steps); CI with them has not been run locally |
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units |
 | `make bench` | the top-level testbench without `signoff` |
+| `make bench-misses` | the two listed misses of the top-level testbench (`line_rate_mix`, `prefetch_gap`), which fail on this RTL |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
 | `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level; the top runs as a first pass (five rip-up passes with overflow allowed, a bounded setup repair and hold buffers on global routes, detailed routing passes 0 and 1), set in `flow/backend.mk` |
 | `make eth_port-eco` | hold and slew buffers on the routed partition, then every signal net routed again from its guides (about two hours on eight threads); the partition's final stage takes its database |
