@@ -121,6 +121,8 @@ record was written:
    PASS  parasitics   3 of 3 items passed, 6151 s
    OPEN  slack        41 of 45 items passed, 6158 s
    PASS  corners      11 of 11 items passed, 6158 s
+   OPEN  ir           0 of 2 items passed, 6432 s
+   PASS  crossings    8 of 8 items passed, 6873 s
 
 - gatesim: every run failed from random start 3 at 1 ns, on the lane FIFO overflow assertion of
   ``u_port3`` lane 1. The partition's core reset comes from the top's reset synchronizer,
@@ -140,7 +142,9 @@ record was written:
 - lvs: 294 shorts (343 on the fourth GDS). drc: 10 rules in 297 sampled windows (M4 spacing
   266, M4 bends 124, V3 to V5 spacing 40, M5 spacing 10, M6 spacing 6, M2 corner spacing 1).
 - size: about 106,260 logic cells against 57,000.
-- crossings, macros, routing and ir had given no verdict. Checks left out of this run: lock in
+- ir: static drop 4.44% on VDD (31.1 mV at ``u_header_pipeline.u_state1``) and 4.55% on VSS
+  (31.8 mV at ``u_state2``), against 4.11% and 7.58% on the second GDS.
+- macros and routing had given no verdict. Checks left out of this run: lock in
   the working tree, the bench, coverage and mutant checks (run on their own at 3df6255 and
   passing), exceptions, clocks, constrained and sdc (the func SS audit took over four hours on
   the fourth GDS), levels, goals, faults and record.

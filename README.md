@@ -87,8 +87,8 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.4 ps, pclk 42.1 ps at SS | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
 | Top SLVT share | <= 28% | 11.8% of the top's 138,575 cells | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
 | Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.9 to +4.7 ps (SS), -20.5 to +7.8 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_6`, 856024a | met; the transmit window's hold reads down to -2.9 ps at SS in the top's stage report on 14 of 16 lanes, from the lane pin buffers (`ipoib_bridge:slack`) |
-| Top static IR drop | <= 2.0% a rail (top share) | 4.41% VDD on the fourth GDS from the sign-off run's VDD report (worst at the header register files and the gaps between them, then the south trunk; 142,092 of 1,173,186 terminals over 2%; VSS not yet reported); 4.11% VDD, 7.58% VSS on the second GDS | sign-off run on `ipoib_bridge_final_4` (no ir verdict yet); `signoff` on `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
-| Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and the final netlist's runs were still going at landing; macros, routing and ir gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
+| Top static IR drop | <= 2.0% a rail (top share) | 4.44% VDD and 4.55% VSS on the sixth GDS, worst at the header register files (`u_state1`, `u_state2`); 4.11% and 7.58% on the second GDS | sign-off `ir` on `ipoib_bridge_final_6`, 15c5ede; `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
+| Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners, crossings; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and the final netlist's runs were still going at landing; ir open (4.44% VDD, 4.55% VSS), crossings pass; macros and routing gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
 
 ## Building and testing
