@@ -666,10 +666,9 @@ prints how often it happened.
 =========
 
 The bench results below come from ``make bench
-BENCH_DIR=build/verif/bench BENCH_JOBS=3`` with seed 1, run at commit
-150e5e5 (RTL of 856024a). The twelve runs took 24.7 s of simulation
-together, and the build 15 min on a machine shared with the top's layout
-flow.
+BENCH_DIR=build/verif/bench BENCH_JOBS=4`` with seed 1, run at commit
+19a2a0a. The twelve runs took 24.8 s together, and the build 16 min on a
+machine shared with sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +694,9 @@ flow.
    * - ``min_frames``
      - pass
      - 0 of 648 frames of 65 to 72 bytes and 23 of 28 frames of 4,068 to
-       4,096 bytes dropped for want of a page, all counted. The
+       4,096 bytes dropped for want of a page, all counted. Release
+       pairs refused 2/2/1/1 starts at delay 0 and 2/2/2/2 at delays 1 to
+       3, the same after a one-page and a two-page release. The
        specification gives no figure for how many two-page frames must be
        stored while ``m_axis`` is held
    * - ``errors``
