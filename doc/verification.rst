@@ -667,7 +667,7 @@ prints how often it happened.
 
 The bench results below come from ``make bench
 BENCH_DIR=build/verif/bench BENCH_JOBS=4`` with seed 1, run at commit
-19a2a0a. The twelve runs took 24.8 s together, and the build 16 min on a
+c7398c0. The twelve runs took 24.8 s together, and the build 16 min on a
 machine shared with sign-off runs.
 
 .. list-table::
