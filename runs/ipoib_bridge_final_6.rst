@@ -130,7 +130,7 @@ record was written:
   edge and kept random pointers until its first lane edge. Commit 08536a4 judges that
   assertion outside reset only. ``signoff run --only gatesim -j 5`` on the same netlists then
   passed all 48 runs on the synthesized netlist (twelve runs from three random starts and from
-  all ones), and had passed 17 of the final netlist's runs with none failed when this record
+  all ones), and had passed 44 of the final netlist's 48 runs with none failed when this record
   was written. The partition's gatesim at 08536a4 gave 24 of 24.
 - slack: setup -140.9 ps at SS in func on 588 of 60,690 endpoints (-14.3 ns), met at TT and
   in shift. The worst path now runs from ``u_page_store.g_port[3].u_write.desc_read_slot`` to

@@ -70,7 +70,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -35.6 to +5.8 ps (SS), -17.9 to +7.7 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea (`doc/lanes_eth_port.rst`) | met |
 | Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.49% (3.43 mV); power 26.80 mW | `eth_port_eco_4` sign-off, 8454ca1 | met |
 | Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
-| Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL (also at 08536a4); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, the final netlist's runs not finished at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
+| Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL (also at 08536a4); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -43.7 ps (`former_port` into the transmit staging registers) on the mended RTL; -20.3 ps on final 4's placement | `ipoib_bridge_final_6` placement, 856024a; `ipoib_bridge_final_4`, ebef03b | met on the mended RTL |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
@@ -88,7 +88,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top SLVT share | <= 28% | 11.8% of the top's 138,575 cells | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
 | Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.9 to +4.7 ps (SS), -20.5 to +7.8 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_6`, 856024a | met; the transmit window's hold reads down to -2.9 ps at SS in the top's stage report on 14 of 16 lanes, from the lane pin buffers (`ipoib_bridge:slack`) |
 | Top static IR drop | <= 2.0% a rail (top share) | 4.44% VDD and 4.55% VSS on the sixth GDS, worst at the header register files (`u_state1`, `u_state2`); 4.11% and 7.58% on the second GDS | sign-off `ir` on `ipoib_bridge_final_6`, 15c5ede; `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
-| Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners, crossings; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and the final netlist's runs were still going at landing; ir open (4.44% VDD, 4.55% VSS), crossings pass; macros and routing gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
+| Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners, crossings; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and 44 of the final netlist's 48 had passed, none failed, when the rest were still running at landing; ir open (4.44% VDD, 4.55% VSS), crossings pass; macros and routing gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
 
 ## Building and testing
