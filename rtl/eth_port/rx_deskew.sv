@@ -67,10 +67,14 @@ module rx_deskew (
   // Lane taps
   // ===========================================================================
 
-  // A mark is a frame start in lane 0 and a rise (a data word after a control
-  // word) in lanes 1 to 3. An error code counts as data here, so that an
-  // error in a start column leaves the rise of its lane in place. Lane 0
-  // also keeps every start code, with or without an error in its preamble.
+  // A mark is a frame start in lane 0 and a rise in lanes 1 to 3: a data
+  // word after a word that holds a control byte. An error code counts as
+  // data in the word of the rise, so that an error in a start column leaves
+  // the rise of its lane in place, and as a control byte in the word before
+  // it, so that a frame ended by an error code instead of a terminate still
+  // gives the next start column its rise. A word that makes a mark is never
+  // the word before a rise. Lane 0 also keeps every start code, with or
+  // without an error in its preamble.
   logic [3:0][TAPS-1:0][35:0] tap_word;
   logic [3:0][TAPS-1:0]       tap_mark;
   logic [TAPS-1:0]            tap_start;
@@ -96,7 +100,7 @@ module rx_deskew (
       if (!rst_n) begin
         last_ctrl[lane] <= 1'b0;
       end else if (pop) begin
-        last_ctrl[lane] <= ~data_word;
+        last_ctrl[lane] <= (lane_data[lane][35:32] != 4'b0000) & ~new_mark[lane];
       end
     end
   end
