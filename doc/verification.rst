@@ -277,6 +277,15 @@ runs below, each at every lane FIFO depth that the unit builds.
      - The deskew's ``col_valid``, ``col_start``, ``col_cut`` and
        ``col_data`` change only at a rising ``core_clk`` edge; a frame open
        at the reset ends with ``rxs_last``
+   * - rx ``error_end``
+     - 16 streams of TCP frames with payloads of 10 to 1,000 bytes at random
+       lane skews, in which 640 frames end with FE in place of FD, every other
+       one in the last byte of lane 1 and the others in each byte of the
+       column in turn, each followed by a good frame at the least gap or one
+       column later
+     - Every frame ended by FE leaves with ``rxs_err`` and its bytes up to
+       the FE, and every good frame arrives whole, in order and without
+       ``rxs_err``
    * - tx ``txedges``
      - 48 transmit resets across the ports in TCP traffic, asserted at
        sub-cycle offsets

@@ -12,6 +12,7 @@ RX_UNIT_FLAGS := --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal 
 RX_DEPTHS     := 6 8 10 12
 RX_GATED      := 6 8 10 12
 RX_RESET_RUNS := reset_error realign_error reset_edges
+RX_ERROR_RUNS := error_end
 
 RX_SOURCES := rtl/common/sync_bit.sv \
               rtl/common/sync_reset.sv \
@@ -34,17 +35,20 @@ $(RX_UNIT_DIR)/rx_path_depth%/Vrx_path_tb: $(RX_SOURCES)
 	verilator $(RX_UNIT_FLAGS) -GLANE_FIFO_DEPTH=$* --top-module rx_path_tb \
 	  --Mdir $(RX_UNIT_DIR)/rx_path_depth$* $(RX_SOURCES)
 
-# Every depth runs two seeds and must pass, and so do three reset runs.
-# reset_error sends a lane error in the first frame after each of 300
-# receive resets, and realign_error after each of 300 realignments.
-# reset_edges pulses rx_rst_n at sub-cycle offsets in live traffic and fails
-# when a deskew column output changes away from a core_clk edge. The fault
-# run corrupts one byte on the lanes and must fail, which shows that the
-# frame comparison can. One run is a listed miss, run and reported without
-# stopping the target: lanes three words apart released into back-to-back
-# minimum frames, which repeat every five columns, so a lane paired one
-# frame off cannot be told apart and the frames are delivered mixed until a
-# frame of another length ends the lock.
+# Every depth runs two seeds and must pass, and so do three reset runs and
+# one lane-error run. reset_error sends a lane error in the first frame
+# after each of 300 receive resets, and realign_error after each of 300
+# realignments. reset_edges pulses rx_rst_n at sub-cycle offsets in live
+# traffic and fails when a deskew column output changes away from a
+# core_clk edge. error_end ends 640 frames with FE in place of FD, every
+# other one in the last byte of lane 1, and each must leave with rxs_err while
+# the good frame after it arrives whole. The fault run corrupts one byte on
+# the lanes and must fail, which shows that the frame comparison can. One
+# run is a listed miss, run and reported without stopping the target: lanes
+# three words apart released into back-to-back minimum frames, which repeat
+# every five columns, so a lane paired one frame off cannot be told apart
+# and the frames are delivered mixed until a frame of another length ends
+# the lock.
 unit-rx: $(foreach depth,$(RX_DEPTHS),$(RX_UNIT_DIR)/rx_path_depth$(depth)/Vrx_path_tb)
 	set -e; for depth in $(RX_GATED); do for seed in 1 2; do \
 	  log=$(RX_UNIT_DIR)/rx_path_depth$${depth}_seed$${seed}.log; \
@@ -53,7 +57,7 @@ unit-rx: $(foreach depth,$(RX_DEPTHS),$(RX_UNIT_DIR)/rx_path_depth$(depth)/Vrx_p
 	  grep -qx "BENCH PASS" $$log; \
 	  ! grep -q "BENCH FAIL\|MISMATCH\|%Error\|Assertion failed" $$log; \
 	done; done
-	set -e; for depth in $(RX_GATED); do for run in $(RX_RESET_RUNS); do \
+	set -e; for depth in $(RX_GATED); do for run in $(RX_RESET_RUNS) $(RX_ERROR_RUNS); do \
 	  log=$(RX_UNIT_DIR)/rx_path_depth$${depth}_$${run}.log; \
 	  $(RX_UNIT_DIR)/rx_path_depth$${depth}/Vrx_path_tb +seed=1 +test=$${run} > $$log || true; \
 	  echo "depth $$depth $$run: $$(grep -m1 "^BENCH" $$log)"; \

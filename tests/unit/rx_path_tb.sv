@@ -423,18 +423,22 @@ module rx_path_tb;
   int           expect_error_at [$];
   int           expect_column [$];
   bit           expect_skippable [$];
+  bit           expect_seen [$];
   int           expect_pointer = 0;
 
   // Appends the frame in `frame` to the line, with an error byte if asked.
-  function automatic void send_frame(input int error_at, input int extra_idle);
+  // With error_end set, the frame ends with an error code in place of the
+  // terminate and is expected with rxs_err after its last byte.
+  function automatic void send_frame(input int error_at, input int extra_idle, input bit error_end = 1'b0);
     int last_offset;
 
     pad_column();
     expect_column.push_back((stream_data.size() * 16 + line_byte.size()) / 16);
     expect_offset.push_back(expect_byte.size());
     expect_length.push_back(frame.size());
-    expect_error_at.push_back(error_at);
+    expect_error_at.push_back(error_end ? frame.size() : error_at);
     expect_skippable.push_back(1'b0);
+    expect_seen.push_back(1'b0);
     foreach (frame[i]) begin
       expect_byte.push_back(frame[i]);
     end
@@ -456,7 +460,7 @@ module rx_path_tb;
 
     // Terminate, then at least nine bytes of gap before the next start.
     last_offset = line_byte.size() % 16;
-    push_byte(8'hFD, 1'b1);
+    push_byte(error_end ? 8'hFE : 8'hFD, 1'b1);
     pad_column();
     if (16 - last_offset < 9) begin
       idle_columns(1);
@@ -670,13 +674,34 @@ module rx_path_tb;
       if (probe < expect_length.size() && expects_error(probe) && prefix_bytes(probe)) begin
         skipped_frames += probe - expect_pointer;
         expect_pointer = probe + 1;
+        expect_seen[probe] = 1'b1;
         error_frames++;
       end else if (expect_pointer < expect_length.size() && expect_skippable[expect_pointer]) begin
         cut_frames++;
       end else if (expect_pointer >= expect_length.size()) begin
         fail($sformatf("errored frame of %0d bytes after the last expected frame", got.size()));
       end else begin
-        fail($sformatf("errored frame of %0d bytes where frame %0d must be delivered", got.size(), expect_pointer));
+        // Frames lost ahead of an errored frame are each reported, and the
+        // pointer moves on when one of the next frames has the same prefix.
+        probe = expect_pointer;
+        while (probe < expect_length.size() && probe < expect_pointer + 12
+               && !(expects_error(probe) && prefix_bytes(probe))) begin
+          probe++;
+        end
+        if (probe >= expect_length.size() || probe >= expect_pointer + 12) begin
+          fail($sformatf("errored frame of %0d bytes where frame %0d must be delivered", got.size(), expect_pointer));
+          return;
+        end
+        for (int i = expect_pointer; i < probe; i++) begin
+          if (expect_skippable[i]) begin
+            skipped_frames++;
+          end else begin
+            fail($sformatf("frame %0d never delivered", i));
+          end
+        end
+        expect_pointer = probe + 1;
+        expect_seen[probe] = 1'b1;
+        error_frames++;
       end
       return;
     end
@@ -707,6 +732,7 @@ module rx_path_tb;
         fail($sformatf("frame %0d delivered without rxs_err", probe));
       end else begin
         check_descriptor(probe);
+        expect_seen[probe] = 1'b1;
         good_frames++;
       end
       return;
@@ -723,6 +749,7 @@ module rx_path_tb;
       end
       if (expect_pointer < expect_length.size() && expects_error(expect_pointer)
           && prefix_bytes(expect_pointer)) begin
+        expect_seen[expect_pointer] = 1'b1;
         expect_pointer++;
         error_frames++;
       end else if ($time < cut_until) begin
@@ -749,6 +776,7 @@ module rx_path_tb;
       expect_pointer++;
     end else begin
       check_descriptor(expect_pointer);
+      expect_seen[expect_pointer] = 1'b1;
       expect_pointer++;
       good_frames++;
     end
@@ -847,6 +875,7 @@ module rx_path_tb;
     expect_error_at.delete();
     expect_column.delete();
     expect_skippable.delete();
+    expect_seen.delete();
     expect_pointer = 0;
   endtask
 
@@ -1295,6 +1324,110 @@ module rx_path_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Frames ended by an error code
+  // ---------------------------------------------------------------------------
+
+  // Length of a TCP frame with a payload of 10 to 1,000 bytes whose
+  // terminate falls in the given byte of its last column.
+  function automatic int length_at(input int position);
+    int length;
+    length = 54 + $urandom_range(10, 985);
+    length += (position - (8 + length) % 16 + 16) % 16;
+    return length;
+  endfunction
+
+  // Streams of good frames in which a frame ends with FE in place of FD, and
+  // a good frame follows at the least gap or one column later. Every other
+  // such frame ends in the last byte of lane 1, where at the least gap FE is
+  // the only control byte of lane 1 before the next start column. The others
+  // step the end through all 16 bytes of the column.
+  task automatic run_error_end(input int streams, input int rounds);
+    int errors_before;
+    int stream_errors;
+    int failed_streams;
+    int skews [4];
+    int position;
+    int ended [$];
+    int after [$];
+    int ended_sent;
+    int ended_seen;
+    int after_sent;
+    int after_seen;
+
+    errors_before  = failures;
+    failed_streams = 0;
+    ended_sent     = 0;
+    ended_seen     = 0;
+    after_sent     = 0;
+    after_seen     = 0;
+    loose_errors   = 1'b1;
+
+    for (int stream = 0; stream < streams; stream++) begin
+      stream_errors = failures;
+      rx_rst_n = 1'b0;
+      core_cycles(8);
+      for (int lane = 0; lane < 4; lane++) begin
+        skews[lane] = $urandom_range(0, 3);
+      end
+      restart_stream(skews[0], skews[1], skews[2], skews[3]);
+      idle_columns(40);
+      for (int i = 0; i < 4; i++) begin
+        send_spec(tcp_spec($urandom_range(150, 400)), 0);
+      end
+
+      ended.delete();
+      after.delete();
+      for (int round = 0; round < rounds; round++) begin
+        position = round % 2 == 0 ? 7 : (round / 2) % 16;
+        build_frame(tcp_spec(length_at(position)));
+        send_frame(-1, $urandom_range(0, 1), 1'b1);
+        ended.push_back(expect_length.size() - 1);
+
+        send_spec(tcp_spec(54 + $urandom_range(10, 1000)), $urandom_range(0, 1));
+        after.push_back(expect_length.size() - 1);
+
+        repeat ($urandom_range(0, 1)) begin
+          send_spec(tcp_spec(54 + $urandom_range(10, 1000)), $urandom_range(0, 1));
+        end
+      end
+      idle_columns(4);
+      flush_line();
+
+      rx_rst_n = 1'b1;
+      mark_skippable_after(0, 2);
+      wait_stream_end();
+
+      // Tally before the next stream clears the expected frames
+      foreach (ended[i]) begin
+        ended_sent++;
+        if (expect_seen[ended[i]]) begin
+          ended_seen++;
+        end
+      end
+      foreach (after[i]) begin
+        after_sent++;
+        if (expect_seen[after[i]]) begin
+          after_seen++;
+        end
+      end
+      if (failures != stream_errors) begin
+        failed_streams++;
+      end
+    end
+    loose_errors = 1'b0;
+
+    if (ended_seen != ended_sent) begin
+      fail($sformatf("%0d of %0d frames ended by FE seen with rxs_err", ended_seen, ended_sent));
+    end
+    if (after_seen != after_sent) begin
+      fail($sformatf("%0d of %0d good frames after an FE end delivered", after_seen, after_sent));
+    end
+    $display("SCENARIO %0d streams with frames ended by FE: %0d sent, %0d seen with rxs_err; good frames after them: %0d sent, %0d delivered; %0d streams failed, %s",
+             streams, ended_sent, ended_seen, after_sent, after_seen, failed_streams,
+             failures == errors_before ? "ok" : "FAILED");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Receive resets at every phase of the core clock
   // ---------------------------------------------------------------------------
 
@@ -1407,6 +1540,8 @@ module rx_path_tb;
       run_realign_error(300);
     end else if (test == "reset_edges") begin
       run_reset_edges();
+    end else if (test == "error_end") begin
+      run_error_end(16, 40);
     end else if (test != "") begin
       fail($sformatf("unknown test %s", test));
     end else begin
