@@ -168,10 +168,15 @@ module header_pipeline
   // S0: arbitration, hash and idle-slot flushes
   // -------------------------------------------------------------------------
   logic [3:0]  grant;
-  logic [1:0]  grant_port;
+  logic [3:0]  grant_select;
   logic        granted;
+  logic [7:0]  port_index [4];
+  logic [31:0] port_tag   [4];
+  frame_t      port_frame [4];
   logic [7:0]  key_index;
   logic [31:0] key_tag;
+  frame_t      key_frame;
+  logic        key_keyed;
   logic        pressure_request;
   logic [7:0]  pressure_index;
   logic [4:0]  pressure_head;
@@ -183,45 +188,68 @@ module header_pipeline
   op_t         s0_op;
 
   hp_arbiter u_arbiter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .request    (desc_valid),
-    .accept     (s0_accept),
-    .grant      (grant),
-    .grant_port (grant_port),
-    .granted    (granted)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      (desc_valid),
+    .accept       (s0_accept),
+    .grant        (grant),
+    .grant_select (grant_select),
+    .granted      (granted)
   );
 
   assign desc_ready = grant;
 
-  hp_hash u_hash (
-    .saddr (desc_saddr[32*grant_port +: 32]),
-    .daddr (desc_daddr[32*grant_port +: 32]),
-    .sport (desc_sport[16*grant_port +: 16]),
-    .dport (desc_dport[16*grant_port +: 16]),
-    .index (key_index),
-    .tag   (key_tag)
-  );
+  // Every port's key is hashed and its fields formed from the descriptor
+  // registers, in parallel with the arbiter. The one-hot select then only
+  // picks among them, which keeps the hash off the path from desc_valid.
+  for (genvar p = 0; p < 4; p++) begin : g_key
+    hp_hash u_hash (
+      .saddr (desc_saddr[32*p +: 32]),
+      .daddr (desc_daddr[32*p +: 32]),
+      .sport (desc_sport[16*p +: 16]),
+      .dport (desc_dport[16*p +: 16]),
+      .index (port_index[p]),
+      .tag   (port_tag[p])
+    );
+
+    always_comb begin
+      port_frame[p]           = '0;
+      port_frame[p].port      = 2'(p);
+      port_frame[p].page      = desc_page[5*p +: 5];
+      port_frame[p].two_pages = desc_len[12*p +: 12] > 12'd2048;
+      port_frame[p].mergeable = desc_mergeable[p];
+      port_frame[p].seq       = desc_seq[32*p +: 32];
+      port_frame[p].ack       = desc_ack[32*p +: 32];
+      port_frame[p].window    = desc_window[16*p +: 16];
+      port_frame[p].psh       = desc_psh[p];
+      port_frame[p].pay_len   = desc_pay_len[12*p +: 12];
+      port_frame[p].pay_sum   = desc_pay_sum[16*p +: 16];
+    end
+  end
+
+  always_comb begin
+    key_index = '0;
+    key_tag   = '0;
+    key_frame = '0;
+    key_keyed = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      key_index = key_index | ({8{grant_select[p]}} & port_index[p]);
+      key_tag   = key_tag | ({32{grant_select[p]}} & port_tag[p]);
+      key_frame = key_frame | ({$bits(frame_t){grant_select[p]}} & port_frame[p]);
+      key_keyed = key_keyed | (grant_select[p] & desc_tcp[p]);
+    end
+  end
 
   assign take_pressure = s0_accept && !(|desc_valid) && pressure_request;
   assign take_timeout  = s0_accept && !(|desc_valid) && !pressure_request && timeout_request;
 
   always_comb begin
-    s0_op                 = '0;
-    s0_op.kind            = KIND_FRAME;
-    s0_op.keyed           = desc_tcp[grant_port];
-    s0_op.index           = key_index;
-    s0_op.tag             = key_tag;
-    s0_op.frame.port      = grant_port;
-    s0_op.frame.page      = desc_page[5*grant_port +: 5];
-    s0_op.frame.two_pages = desc_len[12*grant_port +: 12] > 12'd2048;
-    s0_op.frame.mergeable = desc_mergeable[grant_port];
-    s0_op.frame.seq       = desc_seq[32*grant_port +: 32];
-    s0_op.frame.ack       = desc_ack[32*grant_port +: 32];
-    s0_op.frame.window    = desc_window[16*grant_port +: 16];
-    s0_op.frame.psh       = desc_psh[grant_port];
-    s0_op.frame.pay_len   = desc_pay_len[12*grant_port +: 12];
-    s0_op.frame.pay_sum   = desc_pay_sum[16*grant_port +: 16];
+    s0_op       = '0;
+    s0_op.kind  = KIND_FRAME;
+    s0_op.keyed = key_keyed;
+    s0_op.index = key_index;
+    s0_op.tag   = key_tag;
+    s0_op.frame = key_frame;
     if (!granted) begin
       s0_op.kind       = take_pressure ? KIND_PRESSURE : KIND_TIMEOUT;
       s0_op.keyed      = 1'b1;

@@ -9,38 +9,37 @@ module hp_arbiter (
   input  logic [3:0] request,
   input  logic       accept,
   output logic [3:0] grant,
-  output logic [1:0] grant_port,
+  output logic [3:0] grant_select,
   output logic       granted
 );
 
   logic [1:0] last_port;
-  logic [3:0] rotated;
-  logic [1:0] offset;
+  logic [1:0] grant_port;
+  logic [3:0] ahead [4];
   logic       any;
 
-  // Rotate so that the port after the last winner comes first
+  // Ports ahead of each port in the order that starts after the last winner.
+  // The masks come from last_port alone, so a request passes two gates.
   always_comb begin
-    case (last_port)
-      2'd0:    rotated = {request[0],   request[3:1]};
-      2'd1:    rotated = {request[1:0], request[3:2]};
-      2'd2:    rotated = {request[2:0], request[3]};
-      default: rotated = request;
-    endcase
-  end
-  assign any     = |request;
-
-  always_comb begin
-    casez (rotated)
-      4'b???1: offset = 2'd0;
-      4'b??10: offset = 2'd1;
-      4'b?100: offset = 2'd2;
-      default: offset = 2'd3;
-    endcase
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = (q[1:0] - last_port - 2'd1) < (p[1:0] - last_port - 2'd1);
+      end
+    end
   end
 
-  assign grant_port = last_port + 2'd1 + offset;
+  // One-hot port of the grant, formed without accept. With no request it
+  // rests on the last winner.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      grant_select[p] = (request[p] | (last_port == p[1:0])) & ((request & ahead[p]) == 4'd0);
+    end
+  end
+
+  assign any        = |request;
+  assign grant_port = {grant_select[3] | grant_select[2], grant_select[3] | grant_select[1]};
   assign granted    = accept & any;
-  assign grant      = granted ? (4'b0001 << grant_port) : 4'b0000;
+  assign grant      = {4{granted}} & grant_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,6 +47,11 @@ module hp_arbiter (
     end else if (granted) begin
       last_port <= grant_port;
     end
+  end
+
+  always_ff @(posedge clk) if (rst_n) begin
+    assert ((grant_select != 4'd0) & ((grant_select & (grant_select - 4'd1)) == 4'd0))
+      else $error("hp_arbiter: port select is not one-hot");
   end
 
 endmodule

@@ -352,12 +352,21 @@ module pg_write_unit (
 
   page_entry_t page_entry [2];
   logic [2:0]  entry_wait [2];
-  page_entry_t entry_head;
   page_entry_t entry_new;
-  logic        head_released;
+  page_entry_t entry_next [2];
+  logic [2:0]  wait_next  [2];
+  logic [1:0]  entry_written;
+  page_entry_t entry_head;
   logic        bad_pop;
+  logic        desc_read_next;
   logic        fields_busy;
   logic        fields_free;
+
+  // A good frame is released once its last word heads the write queue, a
+  // bad one once that word has left it
+  function automatic logic entry_released(input logic good, input logic [2:0] words_ahead);
+    entry_released = (words_ahead[2:1] == 2'd0) & (good | !words_ahead[0]);
+  endfunction
 
   // The header pipeline's fields are held for one frame only. A good frame
   // that ends while they still wait for the header pipeline is dropped and
@@ -376,24 +385,81 @@ module pg_write_unit (
     entry_new.pay_offset  = rxs_pay_offset;
   end
 
-  assign entry_head    = page_entry[desc_read_slot];
-  assign head_released = (desc_count != 2'd0) & (entry_wait[desc_read_slot][2:1] == 2'd0) &
-                         (entry_head.good | !entry_wait[desc_read_slot][0]);
-  assign desc_valid    = head_released & entry_head.good;
-  assign bad_pop       = head_released & !entry_head.good;
-  assign desc_pop      = (desc_valid & desc_ready) | bad_pop;
+  assign desc_pop       = (desc_valid & desc_ready) | bad_pop;
+  assign desc_read_next = desc_read_slot ^ desc_pop;
 
-  always_ff @(posedge clk) begin
+  // Entries of the next cycle
+  always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (frame_end & (desc_write_slot == i[0])) begin
-        page_entry[i] <= entry_new;
-        entry_wait[i] <= queue_count_next;
+      entry_written[i] = frame_end & (desc_write_slot == i[0]);
+      entry_next[i]    = entry_written[i] ? entry_new : page_entry[i];
+      if (entry_written[i]) begin
+        wait_next[i] = queue_count_next;
       end else if (pop & (entry_wait[i] != 3'd0)) begin
-        entry_wait[i] <= entry_wait[i] - 3'd1;
+        wait_next[i] = entry_wait[i] - 3'd1;
+      end else begin
+        wait_next[i] = entry_wait[i];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      page_entry[i] <= entry_next[i];
+      entry_wait[i] <= wait_next[i];
+    end
+  end
+
+  // desc_valid, bad_pop and the head entry are registers, so that the header
+  // pipeline's arbiter starts from a flop. The release is formed for the head
+  // that stays and for the one behind it, and desc_pop only selects between
+  // the two. With the pop known, a frame ending now is kept without a look at
+  // desc_ready, because a pop of a good head is the only way it frees the
+  // fields.
+  logic       stay_slot;
+  logic       stay_good;
+  logic       stay_released;
+  logic [1:0] stay_count;
+  logic       next_slot;
+  logic       next_good;
+  logic       next_released;
+  logic [1:0] next_count;
+
+  assign stay_slot  = desc_read_slot;
+  assign next_slot  = !desc_read_slot;
+  assign stay_count = desc_count + {1'b0, frame_end};
+  assign next_count = stay_count - 2'd1;
+
+  assign stay_good = entry_written[stay_slot] ? (frame_good & !fields_busy) : page_entry[stay_slot].good;
+  assign next_good = entry_written[next_slot] ? (frame_good & (!fields_busy | desc_valid)) :
+                                                page_entry[next_slot].good;
+
+  assign stay_released = (stay_count != 2'd0) & entry_released(stay_good, wait_next[stay_slot]);
+  assign next_released = (next_count != 2'd0) & entry_released(next_good, wait_next[next_slot]);
+
+  // The head entry has no reset. It follows the read slot from the first
+  // edge in reset on, and its fields are qualified by valids reset to zero.
+  always_ff @(posedge clk) begin
+    entry_head <= entry_next[desc_read_next];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid        <= 1'b0;
+      bad_pop           <= 1'b0;
+      free_valid_second <= 1'b0;
+    end else if (desc_pop) begin
+      desc_valid        <= next_released & next_good;
+      bad_pop           <= next_released & !next_good;
+      free_valid_second <= next_released & !next_good & entry_next[next_slot].two_pages;
+    end else begin
+      desc_valid        <= stay_released & stay_good;
+      bad_pop           <= stay_released & !stay_good;
+      free_valid_second <= stay_released & !stay_good & entry_next[stay_slot].two_pages;
+    end
+  end
+
+  // Descriptor fields
   always_ff @(posedge clk) begin
     if (frame_end & frame_kept) begin
       desc_len       <= rxs_len;
@@ -423,9 +489,7 @@ module pg_write_unit (
       if (frame_end) begin
         desc_write_slot <= !desc_write_slot;
       end
-      if (desc_pop) begin
-        desc_read_slot <= !desc_read_slot;
-      end
+      desc_read_slot <= desc_read_next;
       if (frame_end & frame_kept) begin
         fields_busy <= 1'b1;
       end else if (desc_valid & desc_ready) begin
@@ -434,17 +498,30 @@ module pg_write_unit (
     end
   end
 
+  // The registered release must match a decode of the head entry and its wait
+  logic head_released;
+
+  assign head_released = (desc_count != 2'd0) & entry_released(page_entry[desc_read_slot].good,
+                                                               entry_wait[desc_read_slot]);
+
   always_ff @(posedge clk) if (rst_n) begin
     assert (!(frame_end & (desc_count == 2'd2) & !desc_pop))
       else $error("pg_write_unit: descriptor queue overflow");
     assert (!(desc_valid & !fields_busy))
       else $error("pg_write_unit: descriptor without its fields");
+    assert (entry_head == page_entry[desc_read_slot])
+      else $error("pg_write_unit: head entry register differs from the head slot");
+    assert ((desc_valid == (head_released & page_entry[desc_read_slot].good)) &
+            (bad_pop == (head_released & !page_entry[desc_read_slot].good)))
+      else $error("pg_write_unit: registered release differs from the decode of the head entry");
+    assert (free_valid_second == (bad_pop & entry_head.two_pages))
+      else $error("pg_write_unit: second page freed without a two-page head");
   end
 
-  assign free_valid_first  = bad_pop;
-  assign free_valid_second = bad_pop & entry_head.two_pages;
-  assign free_page_first   = entry_head.first_page;
-  assign free_page_second  = entry_head.second_page;
+  // Outputs of the head entry
+  assign free_valid_first   = bad_pop;
+  assign free_page_first    = entry_head.first_page;
+  assign free_page_second   = entry_head.second_page;
 
   assign desc_page          = entry_head.first_page;
   assign record_end_m1      = entry_head.end_m1;
