@@ -16,8 +16,8 @@ to R6) was found later by reading the plan, and is handled the same way.
 A third set (R7 to R13) came from reviewing the top's later floorplan
 change, in which the banks pair as b and b + 4 and the die grows to
 369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``). A fourth set
-(R14 to R19) came from runs at the ports of both levels after RTL freeze,
-and from reading the reset paths.
+(R14 to R21) came from runs at the ports of both levels after RTL freeze,
+and from reading the reset paths and the start rule of the page pool.
 Severity is *serious* where the case loses or corrupts data or misses a
 target, and *minor* otherwise.
 
@@ -291,7 +291,8 @@ it. A cover marked *open* has no passing test yet, and stands in
        holds its bank, and its descriptor is released late.
      - serious
      - The reserve counts two pages for each port between frames and one
-       for a frame that holds one page, against the exact free count. New
+       for a frame that holds one page, against the exact free count (R21
+       adds the prefetched page of a frame that holds two). New
        flows are installed only above 18 free and returning pages. A
        queue whose head is a frame's last word wins its bank, and a good
        frame's descriptor is released once only that word is left.
@@ -328,9 +329,33 @@ it. A cover marked *open* has no passing test yet, and stands in
        TCP flow a port with 2% of its frames 100 to 1,514 bytes, and frames
        of 2,057 to 2,100 bytes followed at the least gap.
      - serious
-     - None yet. The page pool and its pressure are sized for minimum
-       frames only.
-     - open: ``line_rate_mix``, ``prefetch_gap`` (``make bench-misses``)
+     - The pool refills every empty prefetch register in the next cycle,
+       ports between frames first, so a port no longer waits behind three
+       others after a second page is taken. The loss behind larger datagrams follows from one
+       page per frame (specification section 2.3) and has no fix in this
+       store.
+     - unit page_store ``refill``, ``refill_next_two``,
+       ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part); open:
+       ``line_rate_mix`` (``make bench-misses``)
+   * - R20
+     - A frame ended by FE instead of FD leaves ``last_ctrl`` low in its
+       last lane, since the error code counts as data for the start mark.
+       The next start column gives that lane no mark, and the good frame
+       after the errored one is cut as a realignment.
+     - serious
+     - An error code counts as data in the word of a rise and as a
+       control byte in the word before it, and a word that makes a mark
+       is never the word before a rise.
+     - unit rx ``error_end``
+   * - R21
+     - A port in a frame of two pages holds a refilled prefetch page that
+       the start rule counts as free while no other port can take it. With
+       no page returning, the last of several starts allowed by the count
+       finds the bitmap empty at its second page, and the frame is broken.
+     - minor
+     - A port whose frame holds two pages counts the page in its prefetch
+       register in the reserve.
+     - unit page_store ``reserve_two_page``
 
 3 Open items
 ============
@@ -345,10 +370,13 @@ matching row stands in ``signoff/pending``.
    * - Finding
      - Reason
    * - R19
-     - ``line_rate_mix`` loses 50 to 54 of 801 frames a port on seed 1,
-       about four frames for each large frame, and still loses 1 with 400
-       idle columns after each large frame. ``prefetch_gap`` loses 5 of
-       801 with pages to spare, where a probe saw the port's prefetch
-       register empty at the start. No mend was made in this revision.
-       Both runs stay outside the twelve sign-off runs
-       (``bench-line-rate-mix``, ``bench-prefetch-gap``).
+     - ``line_rate_mix`` loses LINE_RATE_MIX_FIGURE. Each frame holds a
+       page until the egress reader has read it, and the reader frees no
+       page while it reads a larger frame, so four ports of minimum frames
+       run out of pages behind it (specification section 2.3). A store
+       that is lossless for every mix of sizes must hold several frames in
+       a page, a change of the store's unit of allocation, of the frame
+       records, the chain links, the flow state, the page pressure and
+       the model of page ownership, which this revision does not make.
+       The run stays outside the twelve sign-off runs
+       (``bench-line-rate-mix``).

@@ -330,7 +330,10 @@ before it on its port still waits for the header pipeline. A frame that
 finds no free page at its start is counted in ``RX_NO_PAGE`` also when it
 is discarded for a lane error, its length or a checksum, which is counted
 too. A discarded frame does not reach the header pipeline and leaves its
-flow as it was.
+flow as it was. Each stored frame holds a 2 KB page until it leaves on
+``m_axis``, so frames find no free page at line rate, with ``m_axis``
+always ready, when minimum frames on every port follow a datagram of more
+than about 3.5 KB on ``m_axis`` (specification section 2.3).
 
 A mergeable frame whose flow is resident and whose sequence number equals
 the flow's next expected one is appended to the flow, as long as the

@@ -89,11 +89,18 @@ written by another port at once.
 The eight coalescing banks of 256 words of 256 bits hold 64 KB, which is
 32 pages of 2 KB. Word w of page p lies in bank (p + w) mod 8, so the
 first words of consecutive pages fall in different banks. A frame takes
-one page, or two when it has over 2,048 stored bytes. A frame starts only
-while the free pages cover every page that the ports may still take: two
-for each port between frames, the starting port included, one for a port
-whose frame holds one page, and none for a frame that holds two. With all
-ports between frames this reserve is eight pages. Ports that start in the
+one page, or two when it has over 2,048 stored bytes. Each port starts a
+frame on a page already held in its prefetch register, and the pool
+refills every empty register in the next cycle while the bitmap holds a
+page for it. A port can start again two cycles after it takes a second
+page in its frame's last beat, so all four registers may be empty at
+once. The pool picks the two lowest and the two highest free pages, and
+serves ports between frames first, then ports whose frame holds one page.
+A frame starts only while the free pages cover every page that the ports
+may still take: two for each port between frames, the starting port
+included, one for a port whose frame holds one page, and for a frame that
+holds two only the page in its prefetch register, which no other port can
+take. With all ports between frames this reserve is eight pages. Ports that start in the
 same cycle are judged against one count, so any set of them can start
 together and every frame started finds its second page. The rule reads
 the exact free count, which includes the pages taken and freed in the
@@ -123,6 +130,21 @@ reader walks a pressure-flushed chain. Only a merged datagram carries the
 fields its header is rewritten with, and two of those are held. With this
 depth the ``review_lanes`` run drops no frame at line rate, where the same
 run with a queue of two dropped 2 to 7 frames per port.
+
+A frame holds its page from its start until the egress reader has read
+it, so the store holds at most 32 frames, and line rate is kept only
+while the reader returns pages as fast as the ports take them. The
+reader moves a datagram of D stored bytes in D / 64 cycles and frees at
+most D / 2,048 + 1 pages meanwhile, while four ports of minimum frames
+start 0.625 frames, and take as many pages, per cycle. A datagram of one
+1514-byte frame (24 cycles) therefore costs about 14 pages net, and one
+over about 3.5 KB costs more than the 32 pages hold, before the reserve
+and the pages of resident flows are counted. Minimum frames on every
+port behind such a datagram are dropped and counted in ``RX_NO_PAGE`` whatever the
+thresholds, as the run ``line_rate_mix`` (one TCP flow a port, 2% of the
+frames 100 to 1,514 bytes) shows. The sign-off runs keep within this
+bound. A store that is lossless for every mix of sizes must hold several
+frames in a page, which this one does not.
 
 2.4 Segmentation
 ----------------
@@ -466,7 +488,7 @@ The RTL was frozen at commit 72758f4. A later RTL change needs a reason
 from a report, a review or a failing test, which its commit names, and the
 whole flow is then run again from synthesis. The changes since the freeze
 are listed below, each with the test that failed before it and passes
-after it (design review findings R14 to R18).
+after it (design review findings R14 to R21).
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +521,24 @@ after it (design review findings R14 to R18).
        change to the logic)
      - ``rx_path``
      - signoff ``gatesim`` at the top, random start 3
+   * - An error code counts as a control byte in the word before a lane's
+       start mark, and a word that makes a mark is never that word
+     - ``rx_deskew``
+     - unit rx ``error_end``
+   * - The page pool refills every empty prefetch register in the next
+       cycle, ports between frames first
+     - ``pg_page_pool``
+     - unit page_store ``refill``, ``refill_next_two``; ``lossless``
+       (``prefetch_gap`` part)
+   * - A port whose frame holds two pages counts its prefetched page in the
+       reserve
+     - ``pg_page_pool``
+     - unit page_store ``reserve_two_page``
+   * - The descriptor release comes from registers, the arbiter gives a
+       one-hot select, and each port's key is hashed beside the arbiter,
+       with the same behaviour at every port (timing of the release path)
+     - ``pg_write_unit``, ``hp_arbiter``, ``header_pipeline``
+     - assertions against the former release decode; ``ipoib_bridge:slack``
 
 Bench, mutant and coverage results stand in the README, and coverage runs
 in CI at both levels. Results against the targets are in the README and in

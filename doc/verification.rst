@@ -154,7 +154,7 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time, 60 us for ``lossless``. The runs are listed below.
+simulated time, 110 us for ``lossless``. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +233,26 @@ simulated time, 60 us for ``lossless``. The runs are listed below.
      - 60-byte frames at the least gap on all ports with ``m_axis`` always
        ready: one in-sequence TCP flow per port (400 frames each), 16 flows
        per port chosen at random per frame, and UDP frames (2,400 per
-       port), with pauses of 0 to 4 columns every 400 frames; then, on
-       every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of 1,500
-       with ``p<P>_tx_rst_n`` pulsed while its beats are taken, followed by
-       a 4 KB TCP datagram (on two ports a zero-payload TCP datagram first)
+       port), with pauses of 0 to 4 columns every 400 frames; then one TCP
+       flow per port (800 frames each) in which 20% of the frames of port 0
+       are padded to 2,057 to 2,100 bytes, each followed at the least gap;
+       then, on every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of
+       1,500 with ``p<P>_tx_rst_n`` pulsed while its beats are taken,
+       followed by a 4 KB TCP datagram (on two ports a zero-payload TCP
+       datagram first)
      - No frame dropped, ``RX_NO_PAGE`` unchanged, ``M_DATAGRAMS``,
        ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap; every
        segment after the transmit reset on the lanes, ``TX_FRAMES``,
        ``TX_MTU_DROPS``, ``S_DATAGRAMS``
 
 Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
-``line_rate_flows``, ``line_rate_udp`` and ``tx_reset_headerless``, and
-``+rounds=N`` sets the number of 400-frame rounds. The sign-off command
-takes twelve runs at most, so the four share one entry.
+``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap`` and
+``tx_reset_headerless``. ``+rounds=N`` sets the number of 400-frame
+rounds, and ``+large_percent=N`` and ``+large_gap=N`` the share of padded
+frames and the idle columns added after each. The sign-off command takes
+twelve runs at most, so the five share one entry. On this RTL,
+``prefetch_gap`` run alone passes on seeds 1 to 24 and ``lossless`` on
+seeds 1 to 12.
 
 The unit testbenches of the receive and transmit paths
 (``tests/unit/rx.mk``, ``tests/unit/tx.mk``) add the reset and lane-error
@@ -300,6 +307,85 @@ runs below, each at every lane FIFO depth that the unit builds.
    * - tx ``headerless_axis``
      - As ``tx_reset_headerless``, 16 rounds through ``s_axis``
      - Every segment on the lanes and counted
+
+The unit testbench of the page store (``tests/unit/page_store.mk``) drives
+``page_store`` with a stand-in for the header pipeline that queues every
+frame as its own datagram, and is built with the page pool assertions. In
+every run it checks that a prefetch register found empty while the free
+bitmap holds four or more pages is valid in the next cycle. A copy of the
+pool that refills at most two registers per cycle fails this check in
+``refill``, ``refill_next_two``, ``refill_stress`` and ``line60``. The
+refill and reserve runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``refill``
+     - From an idle store, port 0 takes the second page of a 2,064 to
+       2,100-byte frame while ports 1 to 3 start minimum frames up to two
+       columns before or after the take, then sends its next frame at the
+       least gap; 185 trials with a beat every cycle and 185 at line rate
+       with the four ports in step
+     - Every prefetch register empty in one cycle whenever the starts meet
+       the take; the next frame of port 0, three to seven cycles after the
+       take, is not refused
+   * - ``refill_stress``
+     - Minimum frames on ports 1 to 3 and 20% of 2,057 to 2,100-byte frames
+       on port 0 at line rate, 600 frames a port, then again with
+       ``m_axis`` held for 2 us
+     - No start refused for an empty prefetch register while ``m_axis`` is
+       ready; starts refused while it is held
+   * - ``refill_next_two``
+     - As ``refill`` with frames of 2,057 to 2,063 bytes, whose take is in
+       their last beat, and the starts in the take cycle; 56 trials at each
+       rate
+     - As ``refill``
+   * - ``reserve_two_page``
+     - With ``m_axis`` held, 22 to 24 one-page frames fill the store and
+       port 0 takes both pages of a 4,000-byte frame, which leaves two to
+       four pages in the free bitmap and every prefetch register full.
+       Ports 1 to 3 then start 2,100-byte frames in one cycle or three
+       cycles apart
+     - Every start is either refused and counted or stored whole, no second
+       page is taken without a prefetched page, and the stored frames come
+       out intact once ``m_axis`` is ready. On seeds 1 to 8 all three starts
+       are refused with two pages in the bitmap and stored with three or
+       four. A copy of the pool that counts nothing for a two-page frame
+       lets the starts through with two pages in the bitmap and fails on
+       the write unit's assertion of a lost second page
+
+The three refill runs pass on seeds 1 to 8. ``refill_next_two`` starts 74
+to 84 next frames two cycles after the take and refuses none of them.
+
+Two older runs of this unit depend on the pool. The pool hands out its
+highest free pages only when three or four prefetch registers are empty
+together, so ``urgent`` starts one frame on every port in the same cycle
+in each round in which it seeks its target pages. It holds frames on both
+sides of those pages meanwhile. It passes on seeds 1 to 24.
+
+``line65`` fails on seeds 3 to 8 with this pool. Its reader moves 1.607 to
+1.690 words per busy cycle there, below the bar of 1.69 that the run sets,
+and 1.702 and 1.738 on seeds 1 and 2. ``make unit-page-store`` runs seed 1
+only. The pool of e5f6e43, which refills one register per cycle, gives
+1.737 to 1.766 on seeds 1 to 6 in the same testbench. A probe outside the
+repository on seeds 1 to 6 traces the loss to the pages handed out. The
+ports start frames together equally often with both pools, but with this
+pool two frames that start in one cycle get pages with the same page
+number modulo 4, and so the same write data bus, in 137 to 278 cycles.
+With the pool of e5f6e43, which used only pages 0 to 11 in these runs,
+this never happens. Such writers advance in step and meet on the bus for
+the whole frame. A head that loses the bus stays longer at the head of
+its queue, and when it is the last word of a frame it is urgent and takes
+the reader's banks. Heads wait for the bus 292 to 662 times against 23 to
+84, and the reader is refused in 241 to 380 cycles against 212 to 242.
+All but 4 to 11 of the urgent heads that refuse it are last words. With
+eight write buses in the probe, the mean figure of seeds 1 to 6 rises from
+1.664 to 1.708, against 1.754 for the pool of e5f6e43, so the shared buses
+account for about half of the loss. Seed 2 falls to 1.669 there.
 
 The findings of the design review are covered as listed below.
 
@@ -501,9 +587,9 @@ reason where no test is planned. The reasons come from reading the RTL.
      - Needs a flow flushed in the cycles between its timeout request and
        the pipeline taking it
    * - ``pg_write_unit.sv:177`` (second page lost)
-     - The reserve, two pages for each port between frames and one for a
-       frame that holds one page, keeps a second page for every frame in
-       flight
+     - The reserve keeps a second page for every frame in flight
+       (specification section 2.3); ``reserve_two_page`` reaches this line
+       only on a pool without the two-page term
    * - ``seg_control.sv:141`` (MSS under 8)
      - ``core_regs`` already raises the MSS to 8, so this branch is dead
    * - ``seg_header.sv:64`` (carry of a checksum fold)
@@ -557,8 +643,9 @@ starts with the shortest.
      - ``long_headers`` 12, ``review_lanes`` 3, four others 1 each
 
 The top level took 1,462 s (24 min) and the partition 740 s (12 min) of
-wall time. The top's ``pg_page_pool.sv:153`` (bit 1 of the pages freed in
-a cycle left out of the reserve rule) survived the bench of 8454ca1, since
+wall time. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
+pages freed in a cycle left out of the start rule, which is line 210 of
+the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.
 ``min_frames`` now ends with release pairs: 24 pages held with ``m_axis``
 low, one frame of one page or of two pages that the reader frees in one
@@ -648,15 +735,18 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
-- Line rate with frames of mixed sizes. Two runs outside the sign-off list,
-  ``make bench-misses``, fail on this RTL and are listed misses in
-  ``signoff/pending``. ``line_rate_mix`` sends one in-sequence TCP flow a
-  port at the least gap with 2% of its frames 100 to 1,514 bytes, and loses
-  50 to 54 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with ``m_axis``
-  always ready. ``prefetch_gap`` sends frames of 2,057 to 2,100 bytes on
-  port 0, each followed at the least gap, and loses 5 of 801. Both pass
-  when idle columns follow each large frame (``+large_gap``). The
-  specification sizes page pressure for minimum frames only.
+- Line rate with frames of mixed sizes. ``line_rate_mix``, the run
+  outside the sign-off list (``make bench-misses``), fails on this RTL and
+  is a listed miss in ``signoff/pending``. It sends one in-sequence TCP
+  flow a port at the least gap with 2% of its frames 100 to 1,514 bytes,
+  and loses 52 to 55 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with
+  ``m_axis`` always ready. It passes when idle columns follow each large
+  frame (``+large_gap``). The specification sizes page pressure for
+  minimum frames only. The page store unit run ``refill_stress`` also
+  refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
+  on seeds 1 to 8, all at the reserve while up to 29 pages wait for the
+  egress reader. It counts them without failing, because it checks the
+  refill and each of them found its prefetch register valid.
 - The margins of the page store at line rate. ``lossless`` fails only
   when a frame is lost, and no assertion bounds how close the reserve or
   the descriptor take comes to a loss. Probes outside the repository, on

@@ -2750,51 +2750,8 @@ module ipoib_bridge_tb;
     headerless_segments[port] = tx_checkers[port].expected.size() - queued;
   endtask
 
-  task automatic test_lossless();
-    line_rate_tcp();
-    line_rate_flows();
-    line_rate_udp();
-    tx_reset_headerless();
-  endtask
-
-  // ===========================================================================
-  // Runs outside sign-off
-  // ===========================================================================
-
-  // Both runs lose frames to RX_NO_PAGE on the current RTL and are listed as misses. They stay
-  // out of the sign-off list and run with make bench-misses.
   int large_percent;
   int large_gap;
-
-  // One in-sequence flow per port at the least gap, with a share of 100- to 1,514-byte frames
-  task automatic line_rate_mix();
-    tcp_flow flows [4];
-    bit      large_last [4];
-    int      frames;
-    frames = 2 * LINE_RATE_FRAMES;
-    start_line_rate();
-    for (int port = 0; port < 4; port++) begin
-      flows[port] = new(port, 1000 + port, random);
-      large_last[port] = 1'b0;
-    end
-
-    for (int index = 0; index < frames; index++) begin
-      for (int port = 0; port < 4; port++) begin
-        int length;
-        int gap;
-        length = random.chance(large_percent) ? random.range(100, 1514) : 60;
-        gap    = large_last[port] ? large_gap : 0;
-        large_last[port] = length > 60;
-        burst_frame(port, index, flows[port].frame_of_length(length, FLAG_ACK), 1'b0, gap);
-      end
-    end
-    check_burst(frames, "line_rate_mix");
-
-    for (int port = 0; port < 4; port++) begin
-      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
-    end
-    finish_line_rate(frames + 1, "line_rate_mix");
-  endtask
 
   // A frame of 2,057 to 2,100 bytes takes its second page in its last columns, and the next frame
   // on that port starts at the least gap. The other ports send minimum frames meanwhile.
@@ -2831,6 +2788,49 @@ module ipoib_bridge_tb;
       send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
     end
     finish_line_rate(frames + 1, "prefetch_gap");
+  endtask
+
+  task automatic test_lossless();
+    line_rate_tcp();
+    line_rate_flows();
+    line_rate_udp();
+    prefetch_gap();
+    tx_reset_headerless();
+  endtask
+
+  // ===========================================================================
+  // Runs outside sign-off
+  // ===========================================================================
+
+  // One in-sequence flow per port at the least gap, with a share of 100- to 1,514-byte frames. It
+  // loses frames to RX_NO_PAGE on the current RTL, so it is a listed miss run by make bench-misses.
+  task automatic line_rate_mix();
+    tcp_flow flows [4];
+    bit      large_last [4];
+    int      frames;
+    frames = 2 * LINE_RATE_FRAMES;
+    start_line_rate();
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 1000 + port, random);
+      large_last[port] = 1'b0;
+    end
+
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        int length;
+        int gap;
+        length = random.chance(large_percent) ? random.range(100, 1514) : 60;
+        gap    = large_last[port] ? large_gap : 0;
+        large_last[port] = length > 60;
+        burst_frame(port, index, flows[port].frame_of_length(length, FLAG_ACK), 1'b0, gap);
+      end
+    end
+    check_burst(frames, "line_rate_mix");
+
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    end
+    finish_line_rate(frames + 1, "line_rate_mix");
   endtask
 
   // ===========================================================================
@@ -2916,13 +2916,17 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
-  // lossless and the runs outside sign-off simulate up to about 40 us, so their watchdog is at 60 us
+  // lossless simulates about 65 us, and prefetch_gap and line_rate_mix up to about 40 us, so their
+  // watchdogs are at 110 us and 60 us
   initial begin
     real   limit;
     string name;
     name = "";
     void'($value$plusargs("test=%s", name));
-    limit = (name == "lossless" || name == "line_rate_mix" || name == "prefetch_gap") ? 60000.0 : 40000.0;
+    limit = (name == "line_rate_mix" || name == "prefetch_gap") ? 60000.0 : 40000.0;
+    if (name == "lossless") begin
+      limit = 110000.0;
+    end
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
@@ -2939,7 +2943,7 @@ module ipoib_bridge_tb;
     void'($value$plusargs("rounds=%d", flow_rounds));
     void'($value$plusargs("rounds=%d", udp_rounds));
     // Share of large frames in percent, and idle columns added after each large frame
-    large_percent = (test_name == "prefetch_gap") ? 20 : 2;
+    large_percent = (test_name == "prefetch_gap" || test_name == "lossless") ? 20 : 2;
     large_gap     = 0;
     void'($value$plusargs("large_percent=%d", large_percent));
     void'($value$plusargs("large_gap=%d", large_gap));

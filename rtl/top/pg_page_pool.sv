@@ -62,44 +62,100 @@ module pg_page_pool (
   // Prefetch allocator
   // ===========================================================================
 
-  // One refill per cycle. A port whose frame holds one page and has no
-  // prefetched page is served first, and the others only while none waits,
-  // so the bitmap always holds a second page for every such frame.
-  logic [3:0]  needy;
-  logic [3:0]  candidates;
-  logic [3:0]  rotated;
-  logic [1:0]  pick_offset;
-  logic        pick_any;
-  logic [1:0]  target;
-  logic [31:0] lowest;
-  logic [4:0]  lowest_page;
-  logic        allocate;
+  // Every empty register is refilled in the next cycle while the bitmap
+  // holds pages for it. A port between frames can start again two cycles
+  // after a take in its frame's last beat, so all four may need a page at
+  // once. The picks are the two lowest free pages and the two highest, each
+  // pair found from the bitmap at once, so that a common cycle with one or
+  // two empty registers takes the lowest pages as before.
+  logic [3:0]  empty;
+  logic [1:0]  class_of [4];
+  logic [3:0]  order    [4];
+  logic [1:0]  rank     [4];
+  logic [2:0]  empty_number;
+  logic [31:0] lowest_first;
+  logic [31:0] lowest_second;
+  logic [31:0] highest_first;
+  logic [31:0] highest_second;
+  logic [31:0] above_first;
+  logic [31:0] below_first;
+  logic [4:0]  pick_page  [4];
+  logic [31:0] pick_mask  [4];
+  logic [3:0]  pick_valid;
+  logic [3:0]  pick_used;
 
-  assign needy      = single_page & ~prefetch_valid;
-  assign candidates = (needy != 4'd0) ? needy : ~prefetch_valid;
-  assign rotated    = (candidates >> rotate) | (candidates << (3'd4 - {1'b0, rotate}));
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    lowest_one = bits & (~bits + 32'd1);
+  endfunction
+
+  function automatic logic [31:0] reversed(input logic [31:0] bits);
+    for (int i = 0; i < 32; i++) begin
+      reversed[i] = bits[31 - i];
+    end
+  endfunction
+
+  function automatic logic [4:0] page_of(input logic [31:0] one_hot);
+    page_of = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (one_hot[i]) begin
+        page_of = page_of | i[4:0];
+      end
+    end
+  endfunction
+
+  assign lowest_first   = lowest_one(bitmap);
+  assign above_first    = bitmap & ~lowest_first;
+  assign lowest_second  = lowest_one(above_first);
+  assign highest_first  = reversed(lowest_one(reversed(bitmap)));
+  assign below_first    = bitmap & ~highest_first;
+  assign highest_second = reversed(lowest_one(reversed(below_first)));
+
+  assign pick_mask[0]  = lowest_first;
+  assign pick_mask[1]  = lowest_second;
+  assign pick_mask[2]  = highest_first;
+  assign pick_mask[3]  = highest_second;
+  assign pick_valid[0] = bitmap != 32'd0;
+  assign pick_valid[1] = above_first != 32'd0;
+  assign pick_valid[2] = (above_first & ~lowest_second) != 32'd0;
+  assign pick_valid[3] = (above_first & ~lowest_second & ~highest_first) != 32'd0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pick
+    assign pick_page[i] = page_of(pick_mask[i]);
+  end
+
+  // Ports between frames come first, then ports whose frame holds one page,
+  // then the rest, each group in the rotating order
+  assign empty = ~prefetch_valid;
 
   always_comb begin
-    pick_offset = 2'd0;
-    pick_any    = 1'b0;
-    for (int i = 3; i >= 0; i--) begin
-      if (rotated[i]) begin
-        pick_offset = i[1:0];
-        pick_any    = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (!frame_open[p]) begin
+        class_of[p] = 2'd0;
+      end else if (single_page[p]) begin
+        class_of[p] = 2'd1;
+      end else begin
+        class_of[p] = 2'd2;
+      end
+      order[p] = {class_of[p], p[1:0] - rotate};
+    end
+  end
+
+  always_comb begin
+    empty_number = '0;
+    for (int p = 0; p < 4; p++) begin
+      empty_number = empty_number + {2'd0, empty[p]};
+      rank[p] = '0;
+      for (int q = 0; q < 4; q++) begin
+        if (empty[q] & (order[q] < order[p])) begin
+          rank[p] = rank[p] + 2'd1;
+        end
       end
     end
   end
 
-  assign target   = pick_offset + rotate;
-  assign lowest   = bitmap & (~bitmap + 32'd1);
-  assign allocate = pick_any & (bitmap != 32'd0);
-
   always_comb begin
-    lowest_page = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (lowest[i]) begin
-        lowest_page = lowest_page | i[4:0];
-      end
+    for (int i = 0; i < 4; i++) begin
+      pick_used[i] = pick_valid[i] & (empty_number > 3'(i));
     end
   end
 
@@ -116,14 +172,15 @@ module pg_page_pool (
       prefetch_page  <= {5'd3, 5'd2, 5'd1, 5'd0};
     end else begin
       rotate       <= rotate + 2'd1;
-      bitmap       <= (bitmap & ~(allocate ? lowest : 32'd0)) | free_mask;
+      bitmap       <= (bitmap & ~({32{pick_used[0]}} & pick_mask[0]) & ~({32{pick_used[1]}} & pick_mask[1]) &
+                       ~({32{pick_used[2]}} & pick_mask[2]) & ~({32{pick_used[3]}} & pick_mask[3])) | free_mask;
       free_count   <= free_count - {3'd0, taken_number} + {2'd0, freed_number};
       taken_number <= take_number;
       freed_number <= free_number;
       for (int p = 0; p < 4; p++) begin
-        if (allocate & (target == p[1:0])) begin
+        if (empty[p] & pick_valid[rank[p]]) begin
           prefetch_valid[p]       <= 1'b1;
-          prefetch_page[5*p +: 5] <= lowest_page;
+          prefetch_page[5*p +: 5] <= pick_page[rank[p]];
         end else if (take_page[p]) begin
           prefetch_valid[p] <= 1'b0;
         end
@@ -138,15 +195,24 @@ module pg_page_pool (
   // Every port may still take two pages between frames and one in a frame
   // that holds one page. Starts are allowed while the free pages cover all of
   // these, so any set of ports may start in the same cycle and every frame
-  // started still finds its second page. With all ports between frames the
-  // reserve is eight pages. The rule uses the exact count, and so does
-  // pages_free, so that page pressure starts a cycle sooner.
+  // started still finds its second page. A port whose frame holds two pages
+  // takes no more, but the page in its prefetch register is counted free and
+  // no other port can have it, so it counts that page. With all ports
+  // between frames the reserve is eight pages. The rule uses the exact
+  // count, and so does pages_free, so that page pressure starts a cycle
+  // sooner.
   logic [3:0] reserve;
 
   always_comb begin
     reserve = '0;
     for (int p = 0; p < 4; p++) begin
-      reserve = reserve + (frame_open[p] ? {3'd0, single_page[p]} : 4'd2);
+      if (!frame_open[p]) begin
+        reserve = reserve + 4'd2;
+      end else if (single_page[p]) begin
+        reserve = reserve + 4'd1;
+      end else begin
+        reserve = reserve + {3'd0, prefetch_valid[p]};
+      end
     end
   end
 

@@ -129,6 +129,7 @@ module page_store_tb;
     int          start_free = -1;
     int          start_reserve = -1;
     bit          start_prefetch;
+    bit          described;
   endclass
 
   function automatic int frame_pages(frame_c f);
@@ -499,9 +500,12 @@ module page_store_tb;
   endfunction
 
   // Directed page placement: frames are held without a flush, either all of
-  // them or those in the target pages
+  // them or those in the target pages, in pages up to hold_below and in
+  // pages from hold_above
   bit     hold_all = 1'b0;
   bit     hold_targets = 1'b0;
+  int     hold_below = -1;
+  int     hold_above = 32;
   bit     target_held [32];
   int     target_order [8] = '{0, 8, 16, 24, 1, 9, 17, 25};
   frame_c held_frames [$];
@@ -538,6 +542,27 @@ module page_store_tb;
     $display("BENCH ERROR no held frame in page %0d", page);
     errors++;
   endfunction
+
+  // Flush the held frames of other than target pages between the bounds,
+  // and wait for their pages to come back
+  task automatic flush_held_between(int low, int high);
+    int limit;
+    for (int page = low + 1; page < high; page++) begin
+      if (!is_target(page)) begin
+        foreach (held_pages[i]) begin
+          if (held_pages[i] == page) begin
+            flush_held(page);
+            break;
+          end
+        end
+      end
+    end
+    limit = 3000;
+    while (int'(pages_free) != 32 - held_frames.size() && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+  endtask
 
   // ===========================================================================
   // Bank words and descriptor release
@@ -759,6 +784,7 @@ module page_store_tb;
   int     free_expected;
   int     returning_expected;
   int     reserve_checks = 0;
+  longint second_edge [4];
   int     returning_peak = 0;
 
   function automatic int held_by_bench();
@@ -786,10 +812,11 @@ module page_store_tb;
       end
     end
 
-    // Reserve of the ports
+    // Reserve of the ports. A port whose frame holds two pages counts the
+    // page in its prefetch register, which only that port can take.
     reserve = 0;
     for (int p = 0; p < 4; p++) begin
-      reserve += !port_open[p] ? 2 : (port_two[p] ? 0 : 1);
+      reserve += !port_open[p] ? 2 : (port_two[p] ? int'(dut.prefetch_valid[p]) : 1);
     end
     allowed = int'(pages_free) >= reserve;
     if (dut.start_allowed !== allowed) begin
@@ -836,7 +863,10 @@ module page_store_tb;
         port_beats[p]    = 1;
       end else if (rxs_valid[p] && port_open[p]) begin
         port_beats[p]++;
-        if (port_beats[p] == 129) port_two[p] = 1'b1;
+        if (port_beats[p] == 129) begin
+          port_two[p]    = 1'b1;
+          second_edge[p] = cycle;
+        end
         if (rxs_last[p] || rxs_err[p]) begin
           port_open[p] = 1'b0;
           port_two[p]  = 1'b0;
@@ -857,6 +887,38 @@ module page_store_tb;
     pool_known = 1'b0;
     word_checks.delete();
   endtask
+
+  // Refill latency. A prefetch register found empty with four or more pages
+  // in the bitmap must be valid in the next cycle, since every empty
+  // register is refilled at once.
+  int refill_wait [4] = '{0, 0, 0, 0};
+  int refill_wait_max = 0;
+  int all_empty_cycles = 0;
+  int refill_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (refill_wait[p]) refill_wait[p] = 0;
+    end else begin
+      if (dut.prefetch_valid == 4'd0) all_empty_cycles++;
+      for (int p = 0; p < 4; p++) begin
+        if (dut.prefetch_valid[p]) begin
+          refill_wait[p] = 0;
+        end else if (refill_wait[p] > 0 || $countones(dut.u_pool.bitmap) >= 4) begin
+          refill_wait[p]++;
+        end
+        if (refill_wait[p] > refill_wait_max) refill_wait_max = refill_wait[p];
+        if (refill_wait[p] == 2) begin
+          if (refill_errors < 10) begin
+            $display("BENCH ERROR port %0d prefetch register empty for two cycles from cycle %0d",
+                     p, cycle - 1);
+          end
+          refill_errors++;
+          errors++;
+        end
+      end
+    end
+  end
 
   task automatic take_descriptor();
     link_valid <= 1'b0;
@@ -886,6 +948,7 @@ module page_store_tb;
           end
           frames_expected++;
           descriptors_taken++;
+          f.described = 1'b1;
           if (f.flow == merge_flow && merge_flow >= 0) begin
             int pay;
             pay = 0;
@@ -904,7 +967,8 @@ module page_store_tb;
               flush_chain();
               chain_target = chain_low + $urandom_range(0, chain_span);
             end
-          end else if (hold_all || (hold_targets && is_target(page) && !target_held[page])) begin
+          end else if (hold_all || (hold_targets && ((is_target(page) && !target_held[page]) ||
+                                                     page <= hold_below || page >= hold_above))) begin
             held_frames.push_back(f);
             held_pages.push_back(page);
             if (is_target(page)) target_held[page] = 1'b1;
@@ -1280,6 +1344,205 @@ module page_store_tb;
     drive_ports();
   endtask
 
+  // Put a frame on an idle port so that its first beat is driven after the
+  // given number of columns, which are cycles with rate_num at 32
+  task automatic place_frame(int p, frame_c f, int delay);
+    current[p] = f;
+    column[p]  = 1 - delay;
+    beats[p]   = (f.len - 8 + 15) / 16;
+    columns[p] = (8 + f.len + 9 + 15) / 16 + gap_extra;
+    f.stored_beats = beats[p];
+  endtask
+
+  int refill_trials = 0;
+  int refill_empty_trials = 0;
+  int refill_started [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int refill_refused [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // One trial from an idle store. Port 0 sends a frame of the given length
+  // and then a minimum frame, and ports 1 to 3 start minimum frames offset
+  // columns after the second-page take of port 0. All ports share one
+  // phase, so their columns come in the same cycles.
+  task automatic refill_trial(int rate, int length, int offset);
+    frame_c large_frame;
+    frame_c next;
+    int     empty_before;
+    int     distance;
+    int     start_phase;
+
+    wait_idle(20000);
+    @(negedge clk);
+    rate_num    = rate;
+    start_phase = $urandom_range(0, 31);
+    for (int p = 0; p < 4; p++) phase[p] = start_phase;
+    large_frame = make_other(0, length);
+    place_frame(0, large_frame, 0);
+    queue_tcp(0, 40, 6, 1'b0);
+    next = port_queue[0][$];
+    for (int p = 1; p < 4; p++) begin
+      frame_c f;
+      f = make_tcp(p, 40 + p, 6, 1'b0, flow_seq[40 + p], $urandom, 16'd500, 1'b0);
+      flow_seq[40 + p] += 32'(f.pay_len);
+      place_frame(p, f, 128 + offset);
+    end
+    empty_before = all_empty_cycles;
+
+    wait_started(next);
+    distance = int'(next.first_edge - second_edge[0]);
+    refill_trials++;
+    if (all_empty_cycles != empty_before) refill_empty_trials++;
+    if (offset == 0) begin
+      expect_true(all_empty_cycles != empty_before,
+                  $sformatf("%0d-byte frame at rate %0d/32: no cycle with every prefetch register empty", length, rate));
+    end
+    if (distance >= 0 && distance < 8) begin
+      refill_started[distance]++;
+      if (next.dropped) refill_refused[distance]++;
+    end
+    expect_true(!next.dropped && next.start_prefetch,
+                $sformatf("%0d-byte frame at rate %0d/32, starts %0d: next frame %0d cycles after the take refused %0d, prefetched %0d",
+                          length, rate, offset, distance, next.dropped, next.start_prefetch));
+  endtask
+
+  // One minimum frame on every idle port, all with their first beat in the
+  // same cycle
+  task automatic seek_round();
+    int limit;
+    limit = 1000;
+    while ((current[0] != null || current[1] != null || current[2] != null || current[3] != null) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      phase[p] = phase[0];
+      f = make_tcp(p, 40 + p, 6, 1'b0, flow_seq[40 + p], $urandom, 16'd500, 1'b0);
+      flow_seq[40 + p] += 32'(f.pay_len);
+      place_frame(p, f, 1);
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic report_refill();
+    for (int i = 0; i < 8; i++) begin
+      if (refill_started[i] != 0) begin
+        $display("FIGURE refill_next_at_take_plus_%0d %0d of %0d refused", i, refill_refused[i], refill_started[i]);
+      end
+    end
+    $display("FIGURE refill_trials %0d", refill_trials);
+    $display("FIGURE refill_all_empty_trials %0d", refill_empty_trials);
+    $display("FIGURE refill_all_empty_cycles %0d", all_empty_cycles);
+    $display("FIGURE refill_wait_max %0d", refill_wait_max);
+  endtask
+
+  // Second-page takes without a prefetched page, seen at the write units
+  int lost_second_beats = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.g_port[0].u_write.lost_second) lost_second_beats++;
+      if (dut.g_port[1].u_write.lost_second) lost_second_beats++;
+      if (dut.g_port[2].u_write.lost_second) lost_second_beats++;
+      if (dut.g_port[3].u_write.lost_second) lost_second_beats++;
+    end
+  end
+
+  int two_page_refused = 0;
+  int two_page_stored = 0;
+  int two_page_broken = 0;
+
+  // One trial with m_axis held throughout, so no page returns. The fill
+  // leaves spare pages in the bitmap once port 0 holds both pages of its
+  // 4,000-byte frame and every prefetch register is full. Ports 1 to 3
+  // then start 2,100-byte frames spacing cycles apart.
+  task automatic two_page_trial(int spare, int spacing);
+    frame_c long_frame;
+    frame_c late [4];
+    int     fill;
+    int     limit;
+    int     refused;
+    int     stored;
+    int     broken;
+
+    wait_idle(20000);
+    stall_from = cycle;
+    stall_to   = cycle + 1000000;
+
+    // Fill with one-page frames. They are near a page long because the
+    // egress reader buffers a few words while m_axis is held, and would
+    // free the pages of minimum frames.
+    fill = 32 - 6 - spare;
+    for (int i = 0; i < fill; i++) port_queue[i % 4].push_back(make_other(i % 4, 2000));
+    limit = 3000;
+    while ((int'(pages_returning) != fill || int'(pages_free) != 32 - fill ||
+            current[0] != null || current[1] != null || current[2] != null || current[3] != null) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    expect_true(limit > 0 && dut.prefetch_valid == 4'hf,
+                $sformatf("fill of %0d: %0d pages free, %0d returning, prefetch %b", fill, pages_free,
+                          pages_returning, dut.prefetch_valid));
+
+    // Port 0 in its second page
+    @(negedge clk);
+    long_frame = make_other(0, 4000);
+    place_frame(0, long_frame, 1);
+    limit = 400;
+    while (!port_two[0] && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (3) @(posedge clk);
+    expect_true(limit > 0 && port_two[0] && dut.prefetch_valid == 4'hf &&
+                $countones(dut.u_pool.bitmap) == spare && int'(pages_free) == 4 + spare,
+                $sformatf("port 0 in its second page with %0d pages free, %0d in the bitmap, prefetch %b",
+                          pages_free, $countones(dut.u_pool.bitmap), dut.prefetch_valid));
+
+    // Starts on ports 1 to 3
+    @(negedge clk);
+    for (int p = 1; p < 4; p++) begin
+      late[p] = make_other(p, 2100);
+      place_frame(p, late[p], 1 + spacing * (p - 1));
+    end
+    limit = 1000;
+    while ((late[1].last_edge < 0 || late[2].last_edge < 0 || late[3].last_edge < 0) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (20) @(posedge clk);
+    expect_true(limit > 0, "frames on ports 1 to 3 never ended");
+
+    refused = 0;
+    stored  = 0;
+    broken  = 0;
+    for (int p = 1; p < 4; p++) begin
+      frame_c f;
+      f = late[p];
+      if (f.start_dropped) begin
+        refused++;
+      end else if (!f.described || f.dropped) begin
+        broken++;
+        $display("BENCH ERROR frame %0d on port %0d started at %0d pages free and a reserve of %0d but was not stored whole",
+                 f.id, p, f.start_free, f.start_reserve);
+        errors++;
+      end else begin
+        stored++;
+      end
+      expect_true(f.start_prefetch && f.start_dropped == (f.start_free < f.start_reserve),
+                  $sformatf("frame %0d on port %0d: %0d pages free, reserve %0d, prefetched %0d, refused %0d",
+                            f.id, p, f.start_free, f.start_reserve, f.start_prefetch, f.start_dropped));
+    end
+    $display("FIGURE reserve_two_page spare %0d spacing %0d: free %0d at the first start, refused %0d, stored %0d, broken %0d",
+             spare, spacing, late[1].start_free, refused, stored, broken);
+    two_page_refused += refused;
+    two_page_stored  += stored;
+    two_page_broken  += broken;
+
+    stall_to = cycle;
+    wait_idle(40000);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "single";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1553,10 +1816,16 @@ module page_store_tb;
       // datagrams in pages 0, 8, 16, 24, 1, 9, 17 and 25 while all four ports
       // write 1514-byte frames. Each trial starts from a core reset, so the
       // pages are placed the same way, and moves the flush by two cycles.
+      // The pool hands out the highest free pages only when three or four
+      // prefetch registers are empty together, so each seek round starts one
+      // frame on every port in the same cycle. The frames in pages 18 and up
+      // stay held while pages 24 and 25 are sought, and then those in pages
+      // up to 17 while pages 16 and 17 are.
       "urgent": begin
         for (int trial = 0; trial < 16; trial++) begin
           int limit;
           int missing;
+          int trial_phase [4];
           core_reset(40);
           @(negedge clk);
           rst_n = 1'b1;
@@ -1573,34 +1842,26 @@ module page_store_tb;
 
           hold_all = 1'b0;
           hold_targets = 1'b1;
+          trial_phase = phase;
           foreach (held_pages[i]) if (is_target(held_pages[i])) target_held[held_pages[i]] = 1'b1;
-          for (int page = 0; page < 32; page++) begin
-            if (!is_target(page)) begin
-              foreach (held_pages[i]) begin
-                if (held_pages[i] == page) begin
-                  flush_held(page);
-                  break;
-                end
-              end
-            end
-          end
-          limit = 3000;
-          while (int'(pages_free) != 32 - held_frames.size() && limit > 0) begin
-            @(posedge clk);
-            limit--;
-          end
-          for (int round = 0; round < 10; round++) begin
+          for (int round = 0; round < 20; round++) begin
             missing = 0;
             foreach (target_order[i]) if (!target_held[target_order[i]]) missing++;
             if (missing == 0) break;
-            for (int p = 0; p < 4; p++) queue_tcp(p, 40 + p, 6, 1'b0);
-            repeat (100) @(posedge clk);
+            hold_below = (target_held[24] && target_held[25]) ? 17 : -1;
+            hold_above = (target_held[24] && target_held[25]) ? 32 : 18;
+            flush_held_between(hold_below, hold_above);
+            seek_round();
           end
+          phase = trial_phase;
           if (missing != 0) begin
             $display("BENCH ERROR trial %0d: %0d target pages not reached", trial, missing);
             errors++;
           end
           hold_targets = 1'b0;
+          hold_below = -1;
+          hold_above = 32;
+          flush_held_between(hold_below, hold_above);
           wait_idle(20000);
 
           for (int p = 0; p < 4; p++) begin
@@ -1615,9 +1876,11 @@ module page_store_tb;
 
       // Ports 1 to 3 start 4,000-byte frames with 24 one-page frames held,
       // each at exactly the reserve left by the others. Port 0 then starts
-      // one frame at the reserve of five and one a page below it, and once
-      // the long frames hold two pages, one a page below the reserve of two
-      // and one at it.
+      // one frame at the reserve of five and one a page below it. Once the
+      // long frames hold two pages it starts one a page below the reserve
+      // of two, then one with a page returned, which the long frame of one
+      // port takes into its prefetch register and so raises the reserve to
+      // three, and one at five pages free and a reserve of five.
       "reserve": begin
         frame_c long_frame [4];
         frame_c frame_at;
@@ -1674,9 +1937,22 @@ module page_store_tb;
         end
         expect_true(limit > 0, "flushed page back in the pool");
         queue_tcp(0, 40, 6, 1'b0);
+        frame_below = port_queue[0][$];
+        wait_started(frame_below);
+        check_start(frame_below, 2, 3, 1'b1);
+
+        // Every prefetch register full
+        for (int i = 0; i < 3; i++) flush_held(held_pages[0]);
+        limit = 200;
+        while (pages_free != 6'd5 && limit > 0) begin
+          @(posedge clk);
+          limit--;
+        end
+        expect_true(limit > 0, "flushed pages back in the pool");
+        queue_tcp(0, 40, 6, 1'b0);
         frame_at = port_queue[0][$];
         wait_started(frame_at);
-        check_start(frame_at, 2, 2, 1'b0);
+        check_start(frame_at, 5, 5, 1'b0);
         for (int p = 1; p < 4; p++) begin
           expect_true(long_frame[p].last_edge < 0, $sformatf("port %0d still in its long frame", p));
         end
@@ -1685,7 +1961,30 @@ module page_store_tb;
         while (held_pages.size() != 0) flush_held(held_pages[0]);
         wait_idle(40000);
         finish_checks(1'b1);
-        expect_true(stat_drops == 2, $sformatf("two starts refused, %0d seen", stat_drops));
+        expect_true(stat_drops == 3, $sformatf("three starts refused, %0d seen", stat_drops));
+      end
+
+      // Frames over 2,048 stored bytes start on ports 1 to 3 while port 0
+      // holds a prefetched page in a two-page frame and m_axis is held.
+      // With two pages in the bitmap a rule that counts nothing for port 0
+      // lets all three start, and the last to reach its second page finds
+      // none.
+      "reserve_two_page": begin
+        rate_num = 32;
+        for (int spare = 2; spare <= 4; spare++) begin
+          for (int spacing = 0; spacing <= 3; spacing += 3) two_page_trial(spare, spacing);
+        end
+        finish_checks(1'b1);
+        $display("FIGURE reserve_two_page_refused %0d", two_page_refused);
+        $display("FIGURE reserve_two_page_stored %0d", two_page_stored);
+        $display("FIGURE reserve_two_page_broken %0d", two_page_broken);
+        $display("FIGURE lost_second_beats %0d", lost_second_beats);
+        expect_true(lost_second_beats == 0, $sformatf("%0d second-page takes without a page", lost_second_beats));
+        expect_true(two_page_stored != 0 && two_page_refused != 0,
+                    $sformatf("%0d starts refused and %0d frames stored, expected some of each",
+                              two_page_refused, two_page_stored));
+        expect_true(stat_drops == two_page_refused,
+                    $sformatf("%0d drops counted, %0d starts refused", stat_drops, two_page_refused));
       end
 
       // Six frames of nine pages held, then flushed with m_axis held. The
@@ -1736,6 +2035,79 @@ module page_store_tb;
         expect_true(limit > 0, "every page read back");
         wait_idle(40000);
         finish_checks(1'b0);
+      end
+
+      // Port 0 takes the second page of a 2,064 to 2,100-byte frame in the
+      // cycle in which ports 1 to 3 start minimum frames, or up to two
+      // columns before or after, so all four prefetch registers can be
+      // empty together. Port 0 sends its next frame at the least gap, three
+      // or more cycles after the take. Beats come every cycle, then at line
+      // rate with the four ports in step.
+      "refill": begin
+        for (int rate = 32; rate >= 25; rate -= 7) begin
+          for (int length = 2064; length <= 2100; length++) begin
+            for (int offset = -2; offset <= 2; offset++) refill_trial(rate, length, offset);
+          end
+        end
+        wait_idle(20000);
+        finish_checks(1'b0);
+        report_refill();
+        expect_true(refill_started[4] != 0, "no next frame four cycles after the take");
+        expect_true(refill_started[2] == 0, "a next frame two cycles after the take");
+      end
+
+      // As refill, with the take in the last beat of a 2,057 to 2,063-byte
+      // frame and the next frame two columns later, which can be two cycles
+      // at line rate too
+      "refill_next_two": begin
+        for (int rate = 32; rate >= 25; rate -= 7) begin
+          for (int length = 2057; length <= 2063; length++) begin
+            for (int trial = 0; trial < 8; trial++) refill_trial(rate, length, 0);
+          end
+        end
+        wait_idle(20000);
+        finish_checks(1'b0);
+        report_refill();
+        expect_true(refill_started[2] != 0, "no next frame two cycles after the take");
+      end
+
+      // Minimum frames on ports 1 to 3 and 20% of 2,057 to 2,100-byte frames
+      // on port 0, all at line rate, then the same with m_axis held for 2 us,
+      // so that the pool refills two registers per cycle down to its last
+      // pages
+      "refill_stress": begin
+        int drops_free;
+        for (int round = 0; round < 2; round++) begin
+          for (int i = 0; i < 600; i++) begin
+            if ($urandom_range(0, 99) < 20) port_queue[0].push_back(make_other(0, $urandom_range(2057, 2100)));
+            else queue_tcp(0, 40, $urandom_range(1, 6), 1'b0);
+            for (int p = 1; p < 4; p++) queue_tcp(p, 40 + p, $urandom_range(1, 6), 1'b0);
+          end
+          if (round == 1) begin
+            stall_from = cycle + 500;
+            stall_to   = cycle + 2500;
+          end
+          wait_idle(400000);
+          if (round == 0) begin
+            int no_prefetch;
+            int no_reserve;
+            drops_free  = stat_drops;
+            no_prefetch = 0;
+            no_reserve  = 0;
+            foreach (sent[i]) begin
+              if (sent[i].dropped && !sent[i].start_prefetch) no_prefetch++;
+              if (sent[i].dropped && sent[i].start_free < sent[i].start_reserve) no_reserve++;
+            end
+            $display("FIGURE refill_stress_refused_without_prefetch %0d", no_prefetch);
+            $display("FIGURE refill_stress_refused_at_reserve %0d of %0d", no_reserve, stat_drops);
+            expect_true(no_prefetch == 0, $sformatf("%0d starts refused for an empty prefetch register", no_prefetch));
+          end
+        end
+        finish_checks(1'b1);
+        expect_true(stat_drops > drops_free, "no start refused while m_axis was held");
+        $display("FIGURE refill_all_empty_cycles %0d", all_empty_cycles);
+        $display("FIGURE refill_wait_max %0d", refill_wait_max);
+        expect_true(all_empty_cycles != 0, "no cycle with every prefetch register empty");
       end
 
       default: begin
