@@ -285,10 +285,23 @@ foreach inst [$block getInsts] {
   if {[tree_buffer $inst] && [is_leaf $inst]} { lappend leaves $inst }
 }
 
-# Each pin goes on the tree net above its nearest free leaf whose arrival
-# comes closest to 40 ps before the leaf's own output. The SRAM is then
-# clocked ahead of the registers around it, so its inputs need less hold
-# delay.
+# A leaf that clocks registers itself. A leaf that drives only clock gates
+# or delay buffers arrives well ahead of the registers behind them: on
+# eth_port_eco_5 the staging SRAM went on a leaf of clock gates and was
+# clocked 174 ps before the latest register.
+proc clocks_registers {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Each pin goes on the tree net above its nearest free leaf of registers
+# whose arrival comes closest to 40 ps before the leaf's own output. The
+# SRAM is then clocked ahead of the registers around it, so its inputs need
+# less hold delay.
 set sram_lead 40.0
 foreach entry $sram_pins {
   lassign $entry iterm root
@@ -296,6 +309,7 @@ foreach entry $sram_pins {
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
+    if {![clocks_registers $leaf]} continue
     set box [$leaf getBBox]
     set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -26,11 +26,13 @@ read_sdc $::env(SDC)
 # Hold slack wanted at the fast corner, setup slack that a hold buffer may
 # take at the slow one, and the slew held at the slow one (ps). The data
 # pin target leaves room for flat timing across the hierarchy, which reads
-# a block's hold a few ps worse than the block alone. Scan inputs keep the
-# smaller target: 1,056 of them lie under 8 ps on eth_port_route_2, against
-# 11 under 3 ps, and a buffer for each would be an ECO of its own.
+# a block's hold a few ps worse than the block alone. Scan inputs keep a
+# smaller target: 1,056 of them lie under 8 ps on eth_port_route_2, and a
+# buffer for each would be an ECO of its own. On eth_port_eco_5 a scan input
+# repaired to 3 ps read -0.4 ps after the nets were routed again, so they
+# are held to 5 ps.
 set hold_target    6.0
-set hold_target_si 3.0
+set hold_target_si 5.0
 set setup_spare  40.0
 set slew_target  300.0
 # Hold delay that one buffer gives at the fast corner in this block: on the
