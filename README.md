@@ -27,26 +27,27 @@ with the four partitions along the north edge.*
 
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
 changed since for tests that failed on it (specification section 9): the receive
-deskew's start marks, the partition's reset paths, the transmit staging after a
-transmit reset, and the top's page store and install rule, which lost frames at line
-rate. The partition `eth_port` was rebuilt from synthesis on that RTL (run
-`eth_port_eco_4`) and is signed off: SIGNOFF PASS, 27 passed, with setup +3.1 ps and
-hold +1.3 ps (`signoff run --record` at 8454ca1). Every run of the bench passes at both
-levels on the mended RTL, `lossless` (minimum frames at line rate on four ports) among
-them. The top was rebuilt from synthesis on the mended RTL (run `ipoib_bridge_final_6`,
-commit 856024a), its sixth GDS, with the flow of the fifth and the partition's final views.
-Like the earlier top GDSs it is a first pass that goes on past its open problems: flat
-timing reads -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, the skew over
-registers is 103.2 ps against 100 (insertion 521.5 ps, limit 595), global routing leaves
-775 units of overflow, and two passes of detailed routing leave 7,955 violations. The
-fourth GDS (run `ipoib_bridge_final_4`) was the first that `make` built from the floorplan
-on, with the spine in columns, clock gates split at 16 flops, an M8/M9 mesh of 25 um with a
-bump map that reaches the die's edges, and hold buffers on global routes; the fifth
-(`ipoib_bridge_final_5`) added a bounded setup repair on global routes
-(`flow/scripts/grt_setup.tcl`). The sixth has had a partial sign-off (see the sign-off row);
-a full top run takes about six hours and was not made on it.
+deskew's start marks, also after a frame ended by an error code, the partition's reset
+paths, the transmit staging after a transmit reset, and the top's page store, whose
+install rule, reserve, descriptor release and prefetch refill lost frames at line rate.
+The last of these changes (commits e903350 to 58d29c2) are not yet laid out and signed
+off at either level. The partition signed off on the RTL before them (`eth_port_eco_4`,
+SIGNOFF PASS, 27 passed, `signoff run --record` at 8454ca1). Rebuilt at e903350
+(`eth_port_eco_5`), it missed hold by 0.4 ps at sign-off and clocked the staging SRAM
+174 ps early; the tree and ECO scripts were mended (50b2593) and the partition is being
+built again from its tree stage (`eth_port_eco_6`). The top's seventh GDS
+(`ipoib_bridge_final_7`) is being built from synthesis on the RTL of 58d29c2 against the
+views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
+is built against the final partition. So far it reads -16.1 ps of core_clk setup at
+placement (-43.7 ps on the sixth GDS) and -71.8 ps on global routes after the bounded
+repair (-118.8 ps). The latest routed top is still the sixth GDS (`ipoib_bridge_final_6`,
+RTL of 856024a): -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, skew over
+registers 103.2 ps against 100, 775 units of global routing overflow and 7,955 routing
+violations after two passes; it had a partial sign-off only (see the sign-off row).
+Every run of the top bench passes on the current RTL, `lossless` (minimum frames at line
+rate on four ports, and frames of 2,057 to 2,100 bytes at the least gap) among them.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
-The page store has two listed misses at line rate with `m_axis` always ready (`make bench-misses`, outside the sign-off runs): one TCP flow a port with 2% of its frames 100 to 1,514 bytes loses 50 to 54 of 801 frames a port to `RX_NO_PAGE`, and frames of 2,057 to 2,100 bytes followed at the least gap lose 5 of 801 (`bench-line-rate-mix`, `bench-prefetch-gap`).
+The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-mix`): with one TCP flow a port and 2% of the frames 100 to 1,514 bytes, 52 to 55 of 801 frames a port are lost to `RX_NO_PAGE` with `m_axis` always ready. Each frame holds a 2 KB page until it is read, so minimum frames on four ports behind a datagram of more than about 3.5 KB find no page whatever the thresholds (specification section 2.3); a store that keeps every mix of sizes at line rate needs several frames to a page. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`).
 
 ## Targets and results
 
@@ -55,16 +56,16 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff` bench at both levels, 3df6255 (mended RTL) | met |
-| Testbench runs | every run passes | 12 of 12 (top bench 36 of 36 items, partition 20 of 20), `lossless` included; it failed on the RTL before 856024a (78 of 1,604 TCP frames, 18 of 4,864 with 16 flows a port and 4 of 9,600 UDP frames lost to `RX_NO_PAGE` on seed 1). The two listed misses of `make bench-misses` fail, outside these runs | same runs, 3df6255 | met; misses open (`bench-line-rate-mix`, `bench-prefetch-gap`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 (survivors in `doc/verification.rst` section 6.2) | `signoff --only design,bench,mutants,coverage` at both levels, 3df6255 | met |
-| Line and branch coverage | 90% each | top 99.72% and 99.36%, partition 99.74% and 99.32% | same runs, 3df6255; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff --only lock,design,bench,mutants,coverage` at the top, 50b2593 (partition 3df6255) | met |
+| Testbench runs | every run passes | top 12 of 12 (36 of 36 items), `lossless` included, which now also runs the `prefetch_gap` traffic (it lost 1 to 5 of 801 frames on port 0 before 58d29c2); partition 20 of 20 at 3df6255. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | same run, 50b2593; partition at 3df6255 | met; miss open (`bench-line-rate-mix`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at 50b2593; partition 30 of 30 and 19 of 20 at 3df6255, before the deskew change of e903350 (survivors in `doc/verification.rst` section 6.2) | same run at the top; `signoff --only design,bench,mutants,coverage` at the partition, 3df6255 | met at the top; partition to run again |
+| Line and branch coverage | 90% each | top 99.72% and 99.37% at 50b2593; partition 99.74% and 99.32% at 3df6255 | same runs; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | `eth_port_eco_4`, `signoff run --record -j 4`, 8454ca1 (`runs/signoff.csv`) | met |
-| Partition setup, SS and FF, routed | >= 0 | +3.1 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
-| Partition hold, routed | >= 0 | +1.3 ps worst | `eth_port_eco_4` sign-off, 53665ea | met |
+| Partition sign-off | SIGNOFF PASS | on the RTL before e903350: SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); on the current RTL: `eth_port_eco_5` failed `slack` (hold -0.37 ps at FF on one scan input), `eth_port_eco_6` in progress | `eth_port_eco_4`, `signoff run --record -j 4`, 8454ca1 (`runs/signoff.csv`); `eth_port_eco_5` `--only slack`, 58d29c2 | open on the current RTL |
+| Partition setup, SS and FF, routed | >= 0 | +3.1 ps worst (`eth_port_eco_4`); +4.1 ps on `eth_port_eco_5` | `eth_port_eco_4` sign-off, 53665ea; `eth_port_eco_5` sign-off `slack`, 58d29c2 | met |
+| Partition hold, routed | >= 0 | +1.3 ps worst (`eth_port_eco_4`); -0.37 ps on `eth_port_eco_5` (scan input of the staging controller) | `eth_port_eco_4` sign-off, 53665ea; `eth_port_eco_5` sign-off `slack`, 58d29c2 | open on the current RTL (`runs/eth_port_eco_5.rst`) |
 | Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 136.8 to 141.4 ps, 2.1 to 4.3 ps (SS); 88.7 to 91.9 ps, 2.1 to 3.9 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -35.6 to +5.8 ps (SS), -17.9 to +7.7 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea (`doc/lanes_eth_port.rst`) | met |
@@ -72,10 +73,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL (also at 08536a4); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -43.7 ps (`former_port` into the transmit staging registers) on the mended RTL; -20.3 ps on final 4's placement | `ipoib_bridge_final_6` placement, 856024a; `ipoib_bridge_final_4`, ebef03b | met on the mended RTL |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -16.1 ps (`head_length` and `txs_data` of port 3) on the RTL of 58d29c2; -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_7` placement (SS, placement parasitics, ideal clocks, as `report_place.tcl`), 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the sixth GDS's final netlist with the partition's (9,917 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_6` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 210343f) | met |
-| No unknown control output after reset | every output | 18 of 18 on the mended RTL; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 084ae70 (in CI from then) | met |
+| No unknown control output after reset | every output | 18 of 18 on the RTL of 50b2593; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
 | Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
 | Top detailed routing | no violation | 7,955 after the router's passes 0 and 1 (3,039 in the south strip, 3,199 in the band under the partitions, y 150 to 200 um); 9,037 on the fifth GDS | `ipoib_bridge_final_6`, 856024a; `ipoib_bridge_final_5`, 7dd4d35 | open |
@@ -102,7 +103,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units |
 | `make bench` | the top-level testbench without `signoff` |
-| `make bench-misses` | the two listed misses of the top-level testbench (`line_rate_mix`, `prefetch_gap`), which fail on this RTL |
+| `make bench-misses` | the listed miss of the top-level testbench (`line_rate_mix`), which fails on this RTL |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
 | `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level; the top runs as a first pass (five rip-up passes with overflow allowed, a bounded setup repair and hold buffers on global routes, detailed routing passes 0 and 1), set in `flow/backend.mk` |
 | `make eth_port-eco` | hold and slew buffers on the routed partition, then every signal net routed again from its guides (about two hours on eight threads); the partition's final stage takes its database |
