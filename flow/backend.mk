@@ -26,10 +26,21 @@ STREAM_LEF_ipoib_bridge := $(STREAM_LEF) \
 STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
-# Database that the final stage takes: the partition's hold and slew ECO,
-# the top's detailed route
+# Database that the final stage takes: each level's ECO on its detailed
+# route. The partition's ECO repairs hold and slew and routes every signal
+# net again. The top's adds hold buffers alone and routes only the nets
+# that they change, since a full route of the top takes hours.
 ROUTED_eth_port     := 9_eco
-ROUTED_ipoib_bridge := 9_route
+ROUTED_ipoib_bridge := 9_eco
+ECO_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/eco.tcl
+ECO_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/eco_top.tcl
+
+# The top's ECO routes the changed nets with every other wire held, and
+# stops its router after pass 9 (ECO_END_ITER counts from pass 0) with
+# whatever violations remain on those nets, since the router cannot move a
+# held wire to clear them
+ECO_END_ITER_eth_port     ?=
+ECO_END_ITER_ipoib_bridge ?= 9
 
 # A first pass through every stage can go on past global routing overflow
 # (GRT_ALLOW_CONGESTION_LEVEL=1) after fewer rip-up passes
@@ -52,11 +63,12 @@ GRT_REPAIR_TIMING_ipoib_bridge    ?= 0
 DRT_END_ITER_eth_port             ?=
 DRT_END_ITER_ipoib_bridge         ?= 1
 
-# The top repairs hold on its global routes, before detailed routing, since
-# it has no routed ECO: route_global.tcl's database becomes 8_grt_route.odb
-# and grt_hold.tcl writes 8_grt.odb with the hold buffers. Before that,
-# grt_setup.tcl repairs the top's setup on the same routes, bounded
-# (8_grt_setup.odb), in place of route_global.tcl's unbounded repair.
+# The top also repairs hold on its global routes, before detailed routing,
+# so that its routed ECO has fewer endpoints left: route_global.tcl's
+# database becomes 8_grt_route.odb and grt_hold.tcl writes 8_grt.odb with
+# the hold buffers. Before that, grt_setup.tcl repairs the top's setup on
+# the same routes, bounded (8_grt_setup.odb), in place of route_global.tcl's
+# unbounded repair.
 GRT_HOLD_eth_port      :=
 GRT_HOLD_ipoib_bridge  := 1
 GRT_SETUP_eth_port     :=
@@ -88,7 +100,7 @@ define backend_stages
 $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(if $(GRT_HOLD_$(1)),$(FLOW_SCRIPTS)/grt_hold.tcl) $(if $(GRT_SETUP_$(1)),$(FLOW_SCRIPTS)/grt_setup.tcl)))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
-$(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(ECO_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
@@ -130,10 +142,11 @@ $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/.route.inputs
 # Hold endpoints at the fast corner, then the edits at the slow one with
 # the changed nets routed again, each corner in a session of its own
 $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
-	$$(STAGE_ENV_$(1)) ECO_PHASE=hold CORNER=fast $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
+	$$(STAGE_ENV_$(1)) ECO_PHASE=hold CORNER=fast $(OPENROAD_RUN) $(ECO_SCRIPT_$(1)) \
 	  > $(FLOW_BUILD)/$(1)/eco_hold.log 2>&1
-	$$(STAGE_ENV_$(1)) ECO_PHASE=apply CORNER=slow THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
-	  > $(FLOW_BUILD)/$(1)/eco_apply.log 2>&1
+	$$(STAGE_ENV_$(1)) ECO_PHASE=apply CORNER=slow THREADS=$(FLOW_THREADS) \
+	  GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) ECO_END_ITER=$(ECO_END_ITER_$(1)) \
+	  $(OPENROAD_RUN) $(ECO_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/eco_apply.log 2>&1
 
 # Forwarded clock trim at the slow corner, bits still short at the fast
 # corner, the slow check of those, then fill, database, netlists, DEF and
