@@ -34,8 +34,11 @@ The last of these changes (commits e903350 to 58d29c2) are not yet laid out and 
 off at either level. The partition signed off on the RTL before them (`eth_port_eco_4`,
 SIGNOFF PASS, 27 passed, `signoff run --record` at 8454ca1). Rebuilt at e903350
 (`eth_port_eco_5`), it missed hold by 0.4 ps at sign-off and clocked the staging SRAM
-174 ps early; the tree and ECO scripts were mended (50b2593) and the partition is being
-built again from its tree stage (`eth_port_eco_6`). The top's seventh GDS
+174 ps early; the tree and ECO scripts were mended (50b2593) and the partition built again
+from its tree stage (`eth_port_eco_6`). Its sign-off (`--record` at 50b2593) passes 25 checks,
+setup +4.6 ps and hold +2.5 ps among them, and fails `electrical` on one net's slew (321.6 ps
+at SS, 335.3 ps at FF against 320), which the ECO's slew check, at SS and before its reroute,
+did not catch. The top's seventh GDS
 (`ipoib_bridge_final_7`) is being built from synthesis on the RTL of 58d29c2 against the
 views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
 is built against the final partition. So far it reads -16.1 ps of core_clk setup at
@@ -63,15 +66,15 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
-| Partition sign-off | SIGNOFF PASS | on the RTL before e903350: SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); on the current RTL: `eth_port_eco_5` failed `slack` (hold -0.37 ps at FF on one scan input), `eth_port_eco_6` in progress | `eth_port_eco_4`, `signoff run --record -j 4`, 8454ca1 (`runs/signoff.csv`); `eth_port_eco_5` `--only slack`, 58d29c2 | open on the current RTL |
-| Partition setup, SS and FF, routed | >= 0 | +3.1 ps worst (`eth_port_eco_4`); +4.1 ps on `eth_port_eco_5` | `eth_port_eco_4` sign-off, 53665ea; `eth_port_eco_5` sign-off `slack`, 58d29c2 | met |
-| Partition hold, routed | >= 0 | +1.3 ps worst (`eth_port_eco_4`); -0.37 ps on `eth_port_eco_5` (scan input of the staging controller) | `eth_port_eco_4` sign-off, 53665ea; `eth_port_eco_5` sign-off `slack`, 58d29c2 | open on the current RTL (`runs/eth_port_eco_5.rst`) |
+| Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on 11 pins at SS and 50 at FF, one net of 133 loads; `eth_port:electrical`); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_6`, `signoff run --record -j 4`, 50b2593 (`runs/signoff.csv`); `eth_port_eco_4`, 8454ca1 | open |
+| Partition setup, SS and FF, routed | >= 0 | +4.6 ps worst | `eth_port_eco_6` sign-off, 50b2593 | met |
+| Partition hold, routed | >= 0 | +2.5 ps worst (-0.37 ps on `eth_port_eco_5`) | `eth_port_eco_6` sign-off, 50b2593 | met |
 | Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
-| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 136.8 to 141.4 ps, 2.1 to 4.3 ps (SS); 88.7 to 91.9 ps, 2.1 to 3.9 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
-| Transmit data-to-clock skew, hand-off table | within +-50 ps | -35.6 to +5.8 ps (SS), -17.9 to +7.7 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea (`doc/lanes_eth_port.rst`) | met |
-| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.49% (3.43 mV); power 26.80 mW | `eth_port_eco_4` sign-off, 8454ca1 | met |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.6 to 140.1 ps, 3.7 to 4.8 ps (SS); 88.0 to 91.1 ps, 3.4 to 4.5 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_6`, 50b2593 | met |
+| Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.9 to +7.0 ps (SS), -19.7 to +5.1 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
-| Gate simulation from random starts | every run | partition 24 of 24 on the mended RTL (also at 08536a4); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
+| Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -16.1 ps (`head_length` and `txs_data` of port 3) on the RTL of 58d29c2; -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_7` placement (SS, placement parasitics, ideal clocks, as `report_place.tcl`), 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
