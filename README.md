@@ -39,11 +39,14 @@ from its tree stage (`eth_port_eco_6`). Its sign-off (`--record` at 50b2593) pas
 setup +4.6 ps and hold +2.5 ps among them, and fails `electrical` on one net's slew (321.6 ps
 at SS, 335.3 ps at FF against 320), which the ECO's slew check, at SS and before its reroute,
 did not catch. The top's seventh GDS
-(`ipoib_bridge_final_7`) is being built from synthesis on the RTL of 58d29c2 against the
+(`ipoib_bridge_final_7`) was built from synthesis on the RTL of 58d29c2 against the
 views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
-is built against the final partition. So far it reads -16.1 ps of core_clk setup at
-placement (-43.7 ps on the sixth GDS) and -71.8 ps on global routes after the bounded
-repair (-118.8 ps). The latest routed top is still the sixth GDS (`ipoib_bridge_final_6`,
+is built against the final partition. It reads -16.1 ps of core_clk setup at placement
+(-43.7 ps on the sixth GDS), -71.8 ps on global routes after the bounded repair (-118.8 ps)
+and -63.4 ps routed at SS in its stage report (-140.9 ps), with hold -12.4 ps at FF, since it
+was built before the top's routed hold ECO stage landed (16423a7; on a copy of the sixth GDS
+that stage took FF hold from -16.0 to +3.0 ps, `runs/ipoib_bridge_eco_1.rst`). It has 889
+units of overflow and 7,468 routing violations after two passes (`runs/ipoib_bridge_final_7.rst`). The latest routed top is still the sixth GDS (`ipoib_bridge_final_6`,
 RTL of 856024a): -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, skew over
 registers 103.2 ps against 100, 775 units of global routing overflow and 7,955 routing
 violations after two passes; it had a partial sign-off only (see the sign-off row).
