@@ -100,8 +100,8 @@ define backend_stages
 $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit_corners.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(if $(GRT_HOLD_$(1)),$(FLOW_SCRIPTS)/grt_hold.tcl) $(if $(GRT_SETUP_$(1)),$(FLOW_SCRIPTS)/grt_setup.tcl)))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
-$(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(ECO_SCRIPT_$(1)) $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
-$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
+$(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(ECO_SCRIPT_$(1)) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),grt_report,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))

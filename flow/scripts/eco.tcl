@@ -7,10 +7,12 @@
 # mixes their clock latencies on generated clocks:
 #   ECO_PHASE=hold  CORNER=fast  extracts the wires, finds the endpoints
 #                                whose hold slack lies under the target and
-#                                writes them to 9_eco_hold.txt
+#                                the nets over the slew target, and writes
+#                                them to 9_eco_hold.txt and 9_eco_slew.txt
 #   ECO_PHASE=apply CORNER=slow  keeps those whose setup slack can give the
 #                                delay, splits every net over the slew
-#                                target, and routes the changed nets again
+#                                target at either corner, and routes the
+#                                changed nets again
 #
 # The targets lie inside sign-off's limits, since this session's extraction
 # differs a little from sign-off's.
@@ -20,11 +22,12 @@ set phase   $::env(ECO_PHASE)
 
 read_db $build/9_route.odb
 source $::env(SCRIPTS)/kit.tcl
+source $::env(SCRIPTS)/extract.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Hold slack wanted at the fast corner, setup slack that a hold buffer may
-# take at the slow one, and the slew held at the slow one (ps). The data
+# take at the slow one, and the slew held at both (ps). The data
 # pin target leaves room for flat timing across the hierarchy, which reads
 # a block's hold a few ps worse than the block alone. Scan inputs keep a
 # smaller target: 1,056 of them lie under 8 ps on eth_port_route_2, and a
@@ -34,7 +37,10 @@ read_sdc $::env(SDC)
 set hold_target    6.0
 set hold_target_si 5.0
 set setup_spare  40.0
-set slew_target  300.0
+# Sign-off holds slew to 320 ps. On eth_port_eco_6 a net of 133 loads read
+# 298 ps here at the slow corner and 321.6 ps at sign-off after the reroute,
+# and 335.3 ps at the fast corner, which this stage did not check.
+set slew_target  280.0
 # Hold delay that one buffer gives at the fast corner in this block: on the
 # partition rebuilt at b41724e one buffer took an endpoint from -18.6 to
 # -4.3 ps. An endpoint further under its target gets a chain of buffers,
@@ -44,13 +50,30 @@ set hold_gain    13.0
 # Extraction drops the router's patches, so only the first session
 # extracts, and the session that routes again reads its SPEF
 if {$phase eq "hold"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/9_eco_extracted.spef
+  extract_wires $platform $build/9_eco_extracted.spef
 }
 read_spef $build/9_eco_extracted.spef
 
 set block [ord::get_db_block]
+
+# Nets whose load pins lie over the slew target at this session's corner
+proc slew_nets {build target} {
+  set_max_transition $target [current_design]
+  sta::redirect_file_begin $build/9_eco_slew.rpt
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set nets {}
+  set stream [open $build/9_eco_slew.rpt]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  close $stream
+  file delete $build/9_eco_slew.rpt
+  return [lsort -unique $nets]
+}
 
 # ===========================================================================
 # Hold: endpoints under the target at the fast corner
@@ -70,6 +93,12 @@ if {$phase eq "hold"} {
   }
   close $file
   puts "eco: $count endpoints under $hold_target ps of hold slack (scan inputs $hold_target_si ps) at the fast corner"
+
+  set fast_nets [slew_nets $build $slew_target]
+  set file [open $build/9_eco_slew.txt w]
+  foreach name $fast_nets { puts $file $name }
+  close $file
+  puts "eco: [llength $fast_nets] nets over $slew_target ps of slew at the fast corner"
   exit
 }
 
@@ -114,23 +143,14 @@ foreach line $hold_list {
   lappend edits [list hold $pin $count]
 }
 
-# Nets over the slew target, by their load pins
-set_max_transition $slew_target [current_design]
-sta::redirect_file_begin $build/9_eco_slew.rpt
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set slow_nets {}
-set stream [open $build/9_eco_slew.rpt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    lappend slow_nets [[$iterm getNet] getName]
-  }
-}
+# Nets over the slew target at either corner
+set stream [open $build/9_eco_slew.txt]
+set fast_nets [split [string trim [read $stream]] \n]
 close $stream
-file delete $build/9_eco_slew.rpt
-foreach name [lsort -unique $slow_nets] {
-  lappend edits [list slew $name]
+set slow_nets [slew_nets $build $slew_target]
+puts "eco: [llength $slow_nets] nets over $slew_target ps of slew at the slow corner"
+foreach name [lsort -unique [concat $slow_nets $fast_nets]] {
+  if {$name ne ""} { lappend edits [list slew $name] }
 }
 puts "eco: [llength $edits] edits: [join [lmap edit $edits {lindex $edit 0}] { }]"
 

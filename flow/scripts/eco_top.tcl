@@ -21,6 +21,7 @@ if {$phase eq "apply" && ![file exists $build/9_eco_hold.txt]} {
 
 read_db $build/9_route.odb
 source $::env(SCRIPTS)/kit.tcl
+source $::env(SCRIPTS)/extract.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -31,9 +32,7 @@ unset_case_analysis [get_ports scan_en]
 # Extraction drops the router's patches, so the listing session extracts
 # and the session that routes again reads its SPEF
 if {$phase eq "hold"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/9_eco_extracted.spef
+  extract_wires $platform $build/9_eco_extracted.spef
 }
 read_spef $build/9_eco_extracted.spef
 puts "eco_top: parasitics in [expr {[clock seconds] - $start}] s"

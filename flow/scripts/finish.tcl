@@ -69,6 +69,5 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 
 # The kit has one set of extraction rules, so this one SPEF serves both the
 # slow and the fast corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+source $::env(SCRIPTS)/extract.tcl
+extract_wires $platform $build/final.spef

@@ -5,6 +5,7 @@
 
 read_db $::env(BUILD)/$::env(ROUTED).odb
 source $::env(SCRIPTS)/kit.tcl
+source $::env(SCRIPTS)/extract.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -40,9 +41,7 @@ if {[info exists ::env(MATCH_PHASE)]} { set phase $::env(MATCH_PHASE) }
 set fast_margin 1.0
 set slow_floor  0.5
 if {$phase eq "slow"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/9_match.spef
+  extract_wires $platform $build/9_match.spef
 }
 read_spef $build/9_match.spef
 
