@@ -16,7 +16,7 @@ to R6) was found later by reading the plan, and is handled the same way.
 A third set (R7 to R13) came from reviewing the top's later floorplan
 change, in which the banks pair as b and b + 4 and the die grows to
 369.8 by 375.8 um (run ``ipoib_bridge_global_place_3``). A fourth set
-(R14 to R21) came from runs at the ports of both levels after RTL freeze,
+(R14 to R23) came from runs at the ports of both levels after RTL freeze,
 and from reading the reset paths and the start rule of the page pool.
 Severity is *serious* where the case loses or corrupts data or misses a
 target, and *minor* otherwise.
@@ -356,6 +356,29 @@ it. A cover marked *open* has no passing test yet, and stands in
      - A port whose frame holds two pages counts the page in its prefetch
        register in the reserve.
      - unit page_store ``reserve_two_page``
+   * - R22
+     - Mergeable TCP frames of 60 to 1,600 bytes on four ports at line
+       rate, 16 flows drawn at random for every frame, lose 1 or 2 frames
+       to ``RX_NO_PAGE`` in 21 of 64 random runs with pages to spare. While
+       the reader moves merged datagrams of 2 to 3 KB, single-frame
+       datagrams fill the six-entry flush queue, the header pipeline
+       freezes for up to 28 cycles, and a port's next frame ends while its
+       descriptor still waits.
+     - serious
+     - The flush queue has an entry for every page and the header fields
+       of merged datagrams one for every two pages. Each queued datagram
+       holds an unread page, so neither queue can fill and the pipeline
+       never waits for the reader.
+     - ``lossless`` (``line_rate_shared`` part), ``errors`` (timeout with
+       ``m_axis`` held); unit header_pipeline;
+       ``make model`` (``flow_merge``)
+   * - R23
+     - A fifth install that reaches the full tag buffer in S1's hold cycle
+       holds S1 a second cycle, because the buffer drains one entry and
+       takes one in that cycle. Section 5 of the specification allows one.
+     - minor
+     - None yet.
+     - open: unit header_pipeline ``newflows`` (listed miss)
 
 3 Open items
 ============
@@ -370,13 +393,20 @@ matching row stands in ``signoff/pending``.
    * - Finding
      - Reason
    * - R19
-     - ``line_rate_mix`` loses LINE_RATE_MIX_FIGURE. Each frame holds a
-       page until the egress reader has read it, and the reader frees no
-       page while it reads a larger frame, so four ports of minimum frames
-       run out of pages behind it (specification section 2.3). A store
-       that is lossless for every mix of sizes must hold several frames in
-       a page, a change of the store's unit of allocation, of the frame
-       records, the chain links, the flow state, the page pressure and
-       the model of page ownership, which this revision does not make.
-       The run stays outside the twelve sign-off runs
-       (``bench-line-rate-mix``).
+     - ``line_rate_mix`` loses 47 to 54 of 801 frames a port (seed 1).
+       Each frame holds a page until the egress reader has read it, and
+       the reader frees no page while it reads a larger frame, so four
+       ports of minimum frames run out of pages behind it (specification
+       section 2.3). A store that is lossless for every mix of sizes
+       must hold several frames in a page, a change of the store's unit
+       of allocation, of the frame records, the chain links, the flow
+       state, the page pressure and the model of page ownership, which
+       this revision does not make. The run stays outside the twelve
+       sign-off runs (``bench-line-rate-mix``).
+   * - R23
+     - ``newflows`` holds S1 two cycles running twice in its run, on this
+       RTL and on that of 8bde512. The Murphi buffer configuration has four
+       flows and cannot reach the case; with five flows and five indexes
+       it ends in "S1 stalled for a second cycle". Either the buffer must
+       refuse the fifth install in the hold cycle or the rule must allow
+       two cycles, and neither is made in this revision.

@@ -326,7 +326,9 @@ or one over 4,096 bytes is discarded and counted in ``RX_ERRORS``. A frame
 with a failing IPv4 or TCP checksum is discarded and counted in
 ``RX_CSUM_ERRORS``. A frame that finds no free page is discarded and
 counted in ``RX_NO_PAGE``, and so is a frame that ends while the frame
-before it on its port still waits for the header pipeline. A frame that
+before it on its port still waits for the header pipeline. The pipeline
+takes a port's descriptor within a few cycles whatever ``m_axis`` does, so
+the second case needs frames shorter than the minimum. A frame that
 finds no free page at its start is counted in ``RX_NO_PAGE`` also when it
 is discarded for a lane error, its length or a checksum, which is counted
 too. A discarded frame does not reach the header pipeline and leaves its
@@ -350,7 +352,9 @@ datagram in these cases:
 - 16 or fewer pages are free (the flow holding the most pages first, one
   such flush at a time, and the flow is removed)
 - between 7/8 and 8/8 of ``FLOW_TIMEOUT`` times 1,024 core cycles after the
-  flow was installed, plus up to 64 cycles (the flow is removed)
+  flow was installed, plus up to 64 cycles (the flow is removed). The bound
+  holds while ``m_axis_tready`` is low, because the header pipeline never
+  waits for the egress reader.
 
 A frame whose flow index holds another resident flow is sent as its own
 datagram, and so is a frame of a flow that is not resident which arrives

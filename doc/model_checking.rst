@@ -33,7 +33,9 @@ starts a new flow, flushes then starts anew (sequence gap or size limit),
 flushes and sends a non-mergeable frame alone, or sends the frame alone. Page
 pressure flushes the flow that holds most pages, and a timeout may flush any
 resident flow at any time. The egress reader takes datagrams from the flush
-queue in order and frees each page once read.
+queue in order and frees each page once read. The flush queue has one entry
+per page and no decision waits for it, because every queued datagram holds
+at least one page that the reader has not freed.
 
 Every page has one recorded holder: the free list, a write unit, a
 descriptor queue, a flow chain, or the flush queue and egress reader. Each
@@ -92,7 +94,8 @@ Constant               Value  Meaning
                               returning pages
 ``FRAME_PAGES``        2      largest frame in pages
 ``CHAIN_LIMIT``        3      merge limit in payload units (pages)
-``FLUSH_QUEUE``        2      datagrams held between pipeline and egress
+``FLUSH_QUEUE``        6      datagrams held between pipeline and egress,
+                              one per page (``PAGES``)
 =====================  =====  ============================================
 
 The header pipeline model is checked in three configurations, given in the
@@ -129,9 +132,14 @@ order per flow                   frames leave in the order they were decided
 no loss or duplication           same check, and at the end every frame is
                                  delivered or counted as a stated drop
 merged payload                   sequence numbers contiguous in a datagram
+flush queue                      never overflows, with no room test before a
+                                 decision or a flush
 no deadlock                      every trace ends with all traffic delivered
                                  and every page free
 ===============================  ============================================
+
+A cover confirms that all four frames of a run can be in the flush queue at
+once, which a queue of two entries could not hold.
 
 The header pipeline model checks the properties in the table below.
 
@@ -166,28 +174,31 @@ any other end state is reported.
 4 Results
 =========
 
-The header pipeline results below come from one run of ``make model`` with
-four threads on a loaded machine, after the flush-by-head-page rule was added
-to the pipeline model. The two flow merge results come from a later run of
-the target's two flow merge checks, also with four threads, after that model
-took the reserve per port and the install limit with returning pages. Each
-counterexample check copies a model with its constants changed and must end
-in the named assertion.
+The results below come from one run of ``make model`` with four threads,
+after the flush queue of the flow merge model was given one entry per page
+and lost its room test. Each counterexample check copies a model with its
+constants changed and must end in the named assertion.
 
 =================================  ==========  ===========  =====  ===================
 Check                              States      Rules fired  Time   Result
 =================================  ==========  ===========  =====  ===================
-flow_merge                         2,057,685   7,589,080    66 s   no error
-flow_merge_small_reserve           170,342     373,510      3 s    counterexample
-header_pipeline_shared             7,713,240   77,132,400   161 s  no error
-header_pipeline_split              5,936,917   41,558,419   97 s   no error
-header_pipeline_buffer             1,267,532   6,321,532    16 s   no error
-header_pipeline_no_writeback       714,390     1,616,430    4 s    counterexample
-header_pipeline_freed_installs     3,309,060   7,183,350    18 s   counterexample
-header_pipeline_buffer_two         107,528     125,643      1 s    counterexample
-header_pipeline_flush_misses       1,000,370   7,002,590    13 s   no error
-header_pipeline_miss_forwards      900,130     5,628,021    11 s   counterexample
+flow_merge                         4,421,401   16,582,284   178 s  no error
+flow_merge_small_reserve           160,460     325,212      3 s    counterexample
+flow_merge_small_queue             22,216      39,237       0 s    counterexample
+header_pipeline_shared             7,713,240   77,132,400   86 s   no error
+header_pipeline_split              5,936,917   41,558,419   47 s   no error
+header_pipeline_buffer             1,267,532   6,321,532    9 s    no error
+header_pipeline_no_writeback       1,235,640   2,825,880    3 s    counterexample
+header_pipeline_freed_installs     1,471,870   3,341,260    4 s    counterexample
+header_pipeline_buffer_two         93,616      144,331      0 s    counterexample
+header_pipeline_flush_misses       1,000,370   7,002,590    7 s    no error
+header_pipeline_miss_forwards      706,342     2,060,002    2 s    counterexample
 =================================  ==========  ===========  =====  ===================
+
+Without the room test the flow merge model reaches 2.1 times the 2,057,685
+states (69 s) of the same model with it and a queue of two entries, which
+was run again for this comparison. ``flow_merge_small_queue`` shrinks the
+queue to two entries and must end in "flush queue overflow".
 
 The two flush-miss checks run with one sequence value (``SEQS`` 1) to stay
 within the time limit. ``header_pipeline_miss_forwards`` lets a flush that
@@ -236,6 +247,14 @@ should become.
        finds none.
      - Two-page frames starting on all four ports with the free count at
        the reserve. Every frame gets its second page.
+   * - flow_merge_small_queue (``FLUSH_QUEUE`` 2)
+     - Three single-page non-mergeable frames, two of flow 1 and one of flow
+       0, arrive on both ports and are sent alone before the egress reader
+       frees a page. The third datagram finds the queue full.
+     - Egress held back for 300 to 600 cycles at a time while four ports send
+       short frames (``backlog`` test of the header pipeline unit
+       testbench). The queue fill is recorded and must reach 12 datagrams,
+       with no stage stalled except the tag buffer hold.
 
 With the committed constants no counterexample remains. Only the second case
 changed the design rules, giving rule 5 of section 6. The others confirm
@@ -274,9 +293,10 @@ specification states them as written here.
 9. A non-mergeable frame of the resident flow, a timeout flush and a
    page-pressure flush clear the valid bit. A sequence gap and the size limit
    keep the entry valid and start a new chain.
-10. A decision is taken only while the flush queue has room for every
-    datagram that it can produce, which is two for a descriptor and one for a
-    pressure or timeout flush.
+10. The flush queue has one entry per page, and its merged-datagram fields
+    one entry per two pages. Every queued datagram holds at least one page
+    that the egress reader has not freed, and a merged one at least two, so
+    neither queue can fill and no decision waits for it.
 11. A frame takes its first page only while the free pages cover every page
     that the write units may still take: two for each port between frames,
     the starting port included, and two less the pages held for a port
@@ -310,11 +330,13 @@ is a rule of its own, so a start in the same cycle as another port's page
 take at the exact reserve is not modelled, and neither are the page
 prefetch registers. A pressure flush reaches the flush queue in the rule
 that takes it, and the install and pressure limits enter only as threshold
-tests.
+tests. With four frames in a run the flush queue holds at most four of its
+six entries, so the model shows that two entries overflow but never fills a
+queue of one entry per page.
 
 The pipeline model holds payload as one sequence bit and a frame count
-within the chain, with no pages, and leaves out the flush queue, which rule
-10 keeps from stalling the pipeline. The split and buffer configurations drop
+within the chain, with no pages, and leaves out the flush queue, which under
+rule 10 never stalls the pipeline. The split and buffer configurations drop
 tags and sequence values, and the buffer configuration also drops
 non-mergeable frames and flush slots, to stay within the time limit. A first
 version of the split configuration with one sequence bit and a chain limit of
@@ -323,3 +345,16 @@ liveness property is that S1 can again accept with room in the buffer. Full
 drain of the pipeline was checked as a liveness property only in a first run
 of the shared configuration (7,665,360 states, 517 s), which is past the time
 limit and is not part of the ``model`` target.
+
+The buffer configuration has four flows on four indexes, each installed at
+most once, so no fifth install can reach S5 while S1 stalls on a full
+buffer. A single run of that configuration with five flows on five indexes
+ended in "S1 stalled for a second cycle" after 1,394,613 states in 4 s.
+Its single-thread trace is five new flows in cycles 1 to 5, then frames of
+flow 0 that read the tag table in cycles 6 to 9. The install of flow 4
+enters the buffer in the cycle of the stall, so the buffer is full again at
+the start of the next cycle. The RTL does the same in the ``newflows`` test
+of the header pipeline unit testbench (S1 holds in cycles 243 and 244), and
+that test fails. The property that S1 never stalls twice therefore holds
+only up to four flows, and the five-flow check is not part of the
+``model`` target.

@@ -123,13 +123,14 @@ is chosen by are two cycles old.
 
 A port holds the header fields of one received frame until the header
 pipeline takes its descriptor, and the next frame of that port is dropped
-if it ends before then, 6.4 cycles later for minimum frames. The pipeline stalls only when the flush
-queue toward the egress reader is full. That queue holds six datagrams,
-enough for the own datagrams of four ports of minimum frames while the
-reader walks a pressure-flushed chain. Only a merged datagram carries the
-fields its header is rewritten with, and two of those are held. With this
-depth the ``review_lanes`` run drops no frame at line rate, where the same
-run with a queue of two dropped 2 to 7 frames per port.
+if it ends before then, 6.4 cycles later for minimum frames. The pipeline
+never waits for the egress reader, so a descriptor waits only for the
+arbiter and the one-cycle tag buffer stall. Every datagram in the flush
+queue holds a page that the reader has not yet freed, and a merged one
+holds two, so the queue has 32 entries and the header fields of merged
+datagrams have 16, and neither can fill. Assertions in the queue check
+this. A long merged datagram at the reader therefore holds back only the
+datagrams behind it, not the ports.
 
 A frame holds its page from its start until the egress reader has read
 it, so the store holds at most 32 frames, and line rate is kept only
@@ -358,7 +359,9 @@ Four rules keep the pipeline at one descriptor per cycle. A
 descriptor whose index is invalid does not read the tag table. A tag is
 written only into an invalid entry, from a four-entry buffer, in a cycle
 in which S1 does not read, and S2 compares against every buffer entry. S1
-stalls for one cycle only when that buffer is full. A descriptor whose tag
+stalls for one cycle when that buffer is full, and for a second when an
+install reaches the buffer in the stall cycle (review R23, open). A
+descriptor whose tag
 differs from a valid resident goes as its own datagram and leaves the
 resident in place. Because the merge-state macro gives no defined read
 when one address is read and written on the same edge, the state written
@@ -376,8 +379,7 @@ head page, and one that finds another chain at its index, because the
 chain chosen has left since, changes nothing and is no forwarding source,
 since the tag it carries was never read. This rule was added to the
 pipeline model after the ``review_lanes`` run found a frame sent ahead of
-an older frame of its flow. A decision waits until the flush queue has
-room for every datagram it can make. A frame is appended only
+an older frame of its flow. A frame is appended only
 while the flow's payload stays within 16,384 bytes.
 
 Merged datagrams get their header checksums in the egress reader, from
@@ -488,7 +490,7 @@ The RTL was frozen at commit 72758f4. A later RTL change needs a reason
 from a report, a review or a failing test, which its commit names, and the
 whole flow is then run again from synthesis. The changes since the freeze
 are listed below, each with the test that failed before it and passes
-after it (design review findings R14 to R21).
+after it (design review findings R14 to R22).
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +536,13 @@ after it (design review findings R14 to R21).
        reserve
      - ``pg_page_pool``
      - unit page_store ``reserve_two_page``
+   * - The flush queue has an entry for every page and the header fields
+       of merged datagrams one for every two pages, so the header pipeline
+       never waits for the egress reader
+     - ``hp_flush_queue``, ``header_pipeline``, ``hp_pkg``
+     - ``lossless`` (``line_rate_shared`` part), ``errors`` (timeout with
+       ``m_axis`` held); unit header_pipeline;
+       ``make model`` (``flow_merge``)
    * - The descriptor release comes from registers, the arbiter gives a
        one-hot select, and each port's key is hashed beside the arbiter,
        with the same behaviour at every port (timing of the release path)

@@ -154,7 +154,9 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time, 110 us for ``lossless``. The runs are listed below.
+simulated time. For ``lossless`` it is 110 us and 12 us more for each
+round of ``line_rate_shared``, 206 us with the eight rounds of a sign-off
+run. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +203,12 @@ simulated time, 110 us for ``lossless``. The runs are listed below.
        and of 1,461 under an MTU of 1,500 on every port), headers of up to
        76 bytes, non-IPv4 packets over the MTU, one-byte last segment; APB
        error cases, register limits and addresses with ``paddr[11:10]``
-       set; a lone flow at ``FLOW_TIMEOUT`` 2 and 1
+       set; a lone flow at ``FLOW_TIMEOUT`` 2 and 1; two flows at
+       ``FLOW_TIMEOUT`` 1 behind twelve datagrams with ``m_axis_tready``
+       held low (section 3.1)
      - Every receive and transmit counter exact, timeout flush time and
-       ``FLUSH_TIMEOUT``, registers
+       ``FLUSH_TIMEOUT``, timeout and merge with ``m_axis`` held,
+       registers
    * - ``review_pipeline``
      - One flow over four ports at staggers of 0 to 4 columns, four new
        flows then hits, 128 pairs of flows with one index
@@ -236,23 +241,77 @@ simulated time, 110 us for ``lossless``. The runs are listed below.
        port), with pauses of 0 to 4 columns every 400 frames; then one TCP
        flow per port (800 frames each) in which 20% of the frames of port 0
        are padded to 2,057 to 2,100 bytes, each followed at the least gap;
+       then eight rounds of 100 TCP frames per port at the least gap, each
+       frame of one of 16 flows shared by the ports and drawn per frame,
+       with a payload of 1 to 1,546 bytes (frames of 60 to 1,600 bytes),
+       and a FIN per flow after each round;
        then, on every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of
        1,500 with ``p<P>_tx_rst_n`` pulsed while its beats are taken,
        followed by a 4 KB TCP datagram (on two ports a zero-payload TCP
        datagram first)
      - No frame dropped, ``RX_NO_PAGE`` unchanged, ``M_DATAGRAMS``,
-       ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap; every
+       ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap,
+       datagram order of each shared flow, lanes aligned; every
        segment after the transmit reset on the lanes, ``TX_FRAMES``,
        ``TX_MTU_DROPS``, ``S_DATAGRAMS``
 
 Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
-``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap`` and
-``tx_reset_headerless``. ``+rounds=N`` sets the number of 400-frame
-rounds, and ``+large_percent=N`` and ``+large_gap=N`` the share of padded
-frames and the idle columns added after each. The sign-off command takes
-twelve runs at most, so the five share one entry. On this RTL,
-``prefetch_gap`` run alone passes on seeds 1 to 24 and ``lossless`` on
-seeds 1 to 12.
+``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap``,
+``line_rate_shared`` and ``tx_reset_headerless``. ``+rounds=N`` sets the
+number of 400-frame rounds, and ``+large_percent=N`` and ``+large_gap=N``
+the share of padded frames and the idle columns added after each.
+``+shared_rounds=N`` sets the rounds of ``line_rate_shared`` (eight by
+default), each of which draws its own seed from the run's and prints it.
+The sign-off command takes twelve runs at most, so the six share one
+entry. On this RTL, ``prefetch_gap`` run alone passes on seeds 1 to 24 and
+``lossless`` without ``line_rate_shared`` on seeds 1 to 12.
+
+In ``line_rate_shared`` a frame of a flow may end on one port before an
+earlier frame of the same flow ends on another, so gap flushes, page
+pressure and merged datagrams of several kilobytes mix with frames of
+every size. The scoreboard there also holds each flow to the order of its
+frames. No frame of a datagram may have ended on the lanes more than 10 ns
+before the latest frame of the flow's earlier datagrams
+(``+order_margin_ns``), a margin kept because ports differ slightly in the
+time from a frame's end to its descriptor. The widest such swap seen was
+2.44 ns, over seeds 1 to 8 of ``lossless`` on the flush-queue change. With
+the margin set to -5 ns one round fails on six datagrams, which shows that
+the check can fail.
+
+The part was added for a loss on the RTL of 8bde512, whose header pipeline
+stops while its six-entry flush queue is full and the egress reader moves
+large merged datagrams, so that a port's next frame ends while its
+previous descriptor still waits. The figures below come from single runs
+of the bench on that RTL and on the flush-queue change, in which the queue
+holds a datagram for every page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - RTL of 8bde512
+     - Flush-queue change
+   * - ``lossless``, seed 1 (the default)
+     - Fails in rounds 1, 3, 4, 6 and 7 of eight, ``RX_NO_PAGE`` +5, +1,
+       +2 and +0 on ports 0 to 3. The other parts pass
+     - Passes
+   * - ``lossless``, seeds 2, 3 and 4
+     - Fails in 6, 2 and 2 of eight rounds
+     - Passes, as on seeds 5 to 8
+   * - ``line_rate_shared`` alone, 32 rounds, seeds 1 and 2
+     - 30 of 64 rounds lose frames, 26 of them in the burst and 4 only
+       among the FIN frames, with ``RX_NO_PAGE`` rising by 1 to 6 a round
+     - 16 rounds each at seeds 2 and 3, all pass
+   * - ``lossless`` time
+     - Not measured
+     - 24.6 s against 13.4 s with ``+shared_rounds=0`` run beside it,
+       22.0 s in ``make bench``, 130 us simulated
+
+With a round failing at about 30 in 64, eight rounds miss the fault with a
+probability of about (34/64) to the power 8, under 1%. The twelve runs of
+``make bench`` took 41.6 s together on the flush-queue change, just over
+the 40 s that the sign-off command aims at for gate simulation and mutants.
 
 The unit testbenches of the receive and transmit paths
 (``tests/unit/rx.mk``, ``tests/unit/tx.mk``) add the reset and lane-error
@@ -445,6 +504,30 @@ after the frame, and no later than 8/8 of it plus 64 cycles, the path
 latency and 32 cycles. ``FLUSH_TIMEOUT`` must rise by exactly one. This is
 done at ``FLOW_TIMEOUT`` 2 and then 1, each written one epoch of the old
 setting before the frame so that the new setting is in force.
+
+A timeout must also act while ``m_axis_tready`` is held low. At
+``FLOW_TIMEOUT`` 1 and with ``m_axis_tready`` low, one 120-byte frame of a
+new flow is sent on port 0 and one of another new flow on port 1, followed
+by twelve 1,500-byte UDP datagrams on ports 2 and 3 that fill every queue
+toward ``m_axis``. The second flow gets its next frame 302 cycles after the
+first, which must be merged. About 1,140 cycles after the first flow's
+frame, past the bound of both flows, ``FLUSH_TIMEOUT`` must have risen by
+two. The first flow's next frame then ends 1,230 cycles after its first,
+followed by a FIN, and ``m_axis_tready`` is released. The first flow must
+leave as two datagrams and a FIN, and the second as one merged datagram,
+both compared in order with the coalescing model. Twelve datagrams and the
+three frames held take 15 pages, the most that keeps page pressure off
+until the late frame arrives. The late frame may still leave on page
+pressure rather than on its FIN, with the same datagrams.
+
+On the RTL of 8bde512 this case fails. ``FLUSH_TIMEOUT`` has not moved
+before the release, and the first flow's FIN is dropped and counted in
+``RX_NO_PAGE``, because it ends while the late frame's descriptor waits
+for the stopped pipeline. With eleven queued datagrams one timeout is
+counted and the case still fails, and with eight or ten it
+passes there, so by these runs the egress side holds five such datagrams
+beyond the flush queue. On the flush-queue change the case passes on
+seeds 1 to 5.
 
 4 Throughput figure
 ===================
@@ -740,7 +823,8 @@ The following are not checked by this testbench:
   is a listed miss in ``signoff/pending``. It sends one in-sequence TCP
   flow a port at the least gap with 2% of its frames 100 to 1,514 bytes,
   and loses 52 to 55 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with
-  ``m_axis`` always ready. It passes when idle columns follow each large
+  ``m_axis`` always ready (54, 47, 51 and 49 on ports 0 to 3 on the
+  flush-queue change). It passes when idle columns follow each large
   frame (``+large_gap``). The specification sizes page pressure for
   minimum frames only. The page store unit run ``refill_stress`` also
   refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
@@ -755,6 +839,13 @@ The following are not checked by this testbench:
   its descriptor take, against 6.4 cycles for minimum frames. Nor does an
   assertion check that the egress reader reaches a frame only after its
   last word is written. The datagram scoreboard would see a stale word.
+- The order of frames of one flow that end within 10 ns of each other on
+  different ports, which the order check of ``line_rate_shared`` lets pass
+  each other. Outside that part the scoreboard holds order only within a
+  port.
+- A full flush queue on the flush-queue change. Its 32 entries cannot be
+  filled within the page budget of the held-``m_axis`` timeout case, so
+  there the case checks the timeout behind a blocked reader only.
 
 An APB access that starts while the crossing is still held by a core reset
 just released may end with ``pslverr`` and read data 0. The bench accepts

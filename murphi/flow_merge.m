@@ -8,6 +8,8 @@
 -- ----------------------------------------------------------------------------
 -- Pool, reserve, pressure and install limits scaled down from 32, 8, 16 and
 -- 18 pages. The reserve is that of ports between frames, two pages each.
+-- Every queued datagram holds a page that egress has not freed, so a flush
+-- queue of one entry per page never fills.
 const
   PORTS               : 2;
   FLOWS               : 2;
@@ -19,7 +21,7 @@ const
   FRAME_PAGES         : 2;
   CHAIN_LIMIT         : 3;
   CHAIN_FRAMES        : 3;
-  FLUSH_QUEUE         : 2;
+  FLUSH_QUEUE         : PAGES;
   SEQ_TOP             : 6;
   START_ABOVE_RESERVE : true;
   PORT_RESERVE        : true;
@@ -196,11 +198,6 @@ end;
 -- ----------------------------------------------------------------------------
 -- Flush queue
 -- ----------------------------------------------------------------------------
-function QueueRoom() : queue_fill_t;
-begin
-  return FLUSH_QUEUE - queue_fill;
-end;
-
 procedure PushDatagram(f : flow_t; frames : frames_t; chain : array [frame_idx_t] of frame_t);
 begin
   assert queue_fill < FLUSH_QUEUE "flush queue overflow";
@@ -383,10 +380,10 @@ end;
 -- ----------------------------------------------------------------------------
 -- Header pipeline decision
 -- ----------------------------------------------------------------------------
--- A decision runs only with room in the flush queue for both datagrams it can make.
+-- A decision never waits for the flush queue.
 ruleset p : port_t do
 rule "decide"
-  descriptor[p].valid & QueueRoom() >= 2
+  descriptor[p].valid
 ==>
 var
   frame : frame_t;
@@ -430,7 +427,7 @@ end;
 -- Page pressure takes the flow that holds most pages.
 ruleset f : flow_t do
 rule "page-pressure flush"
-  free_pages <= PRESSURE_FREE & flow_state[f].frames > 0 & MostPages(f) & QueueRoom() >= 1
+  free_pages <= PRESSURE_FREE & flow_state[f].frames > 0 & MostPages(f)
 ==>
 begin
   Evict(f);
@@ -439,7 +436,7 @@ end;
 
 ruleset f : flow_t do
 rule "timeout flush"
-  flow_state[f].resident & QueueRoom() >= 1
+  flow_state[f].resident
 ==>
 begin
   Evict(f);
@@ -614,5 +611,5 @@ cover "page-pressure flush of the flow holding most pages"
 cover "size limit reached"
   exists f : flow_t do flow_state[f].payload = CHAIN_LIMIT end;
 
-cover "flush queue full"
-  queue_fill = FLUSH_QUEUE;
+cover "every frame of a run queued at once"
+  queue_fill = PORTS * FRAMES_PER_FLOW;

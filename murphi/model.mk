@@ -18,6 +18,7 @@ model:
 	$(MURPHI_CHECK) flow_merge murphi/flow_merge.m pass
 	$(MURPHI_CHECK) flow_merge_small_reserve murphi/flow_merge.m \
 	  "started frame finds no second page" PORT_RESERVE=false RESERVE=1
+	$(MURPHI_CHECK) flow_merge_small_queue murphi/flow_merge.m "flush queue overflow" FLUSH_QUEUE=2
 	$(MURPHI_CHECK) header_pipeline_shared murphi/header_pipeline.m pass
 	$(MURPHI_CHECK) header_pipeline_split murphi/header_pipeline.m pass $(PIPELINE_SPLIT)
 	$(MURPHI_CHECK) header_pipeline_buffer murphi/header_pipeline.m pass $(PIPELINE_BUFFER)

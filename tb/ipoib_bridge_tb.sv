@@ -1759,6 +1759,98 @@ module ipoib_bridge_tb;
     end
   endtask
 
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // At FLOW_TIMEOUT 1 two new flows wait for their timeout while m_axis is held low and 1,500-byte
+  // datagrams fill every queue toward it. The first flow must still leave within 1,088 cycles of
+  // its install, so that its next frame, some 1,200 cycles later, starts a datagram of its own.
+  // The second flow's next frame, 300 cycles after its first, is merged. Twelve datagrams and the
+  // three frames held make 15 pages, the most that keeps page pressure off until the late frame.
+  task automatic timeout_reader_held();
+    tcp_flow   late_flow;
+    tcp_flow   merge_flow;
+    frame_item late_first;
+    frame_item late_next;
+    frame_item late_fin;
+    frame_item merge_first;
+    frame_item merge_next;
+    coalescer  model;
+    bit [31:0] timeouts_before;
+    bit [31:0] timeouts_held;
+    real       late_spacing;
+    real       merge_spacing;
+    int        queued;
+
+    queued = 12;
+    void'($value$plusargs("held_datagrams=%d", queued));
+    apb_expect(REG_FLOW_TIMEOUT, 32'd1, "FLOW_TIMEOUT");
+    apb_value(REG_FLUSH_TIMEOUT, timeouts_before);
+    u_sink.captured.delete();
+    u_sink.capture  = 1'b1;
+    u_sink.hold_low = 1'b1;
+
+    late_flow   = new(0, 97, random);
+    merge_flow  = new(1, 98, random);
+    late_first  = late_flow.frame_of_length(120, FLAG_ACK);
+    merge_first = merge_flow.frame_of_length(120, FLAG_ACK);
+    send_rx(0, late_first);
+    send_rx(1, merge_first);
+    for (int index = 0; index < queued; index++) begin
+      send_rx(2 + index % 2, release_udp_frame(100, index, 1500), -1, 4);
+    end
+    while (rx_streams[0].backlog() > 0 || rx_streams[1].backlog() > 0) begin
+      #1.0;
+    end
+
+    // Next frame of the merging flow
+    wait_until(merge_first.end_time + 290.0 * core_period);
+    merge_next = merge_flow.frame_of_length(120, FLAG_ACK);
+    send_rx(1, merge_next);
+
+    // Both flows are past their bound here, with m_axis still held
+    wait_until(late_first.end_time + 1140.0 * core_period);
+    apb_value(REG_FLUSH_TIMEOUT, timeouts_held);
+    late_next = late_flow.frame_of_length(120, FLAG_ACK);
+    late_fin  = late_flow.frame_of_length(60, FLAG_ACK | FLAG_FIN);
+    send_rx(0, late_next);
+    send_rx(0, late_fin, -1, 20);
+    while (!rx_idle()) begin
+      #10.0;
+    end
+    #100.0;
+    u_sink.hold_low = 1'b0;
+    wait_drained(4000.0, "timeouts with m_axis held");
+
+    // The late frame may leave on page pressure or on the FIN, with the same datagrams
+    model = new();
+    model.push(late_first, classify(late_first.data));
+    model.push(merge_first, classify(merge_first.data));
+    model.push(merge_next, classify(merge_next.data));
+    model.drain("timeout");
+    model.push(late_next, classify(late_next.data));
+    model.push(late_fin, classify(late_fin.data));
+    compare_captured(model, "timeouts with m_axis held");
+    u_sink.capture = 1'b0;
+
+    late_spacing  = (late_next.end_time - late_first.end_time) / core_period;
+    merge_spacing = (merge_next.end_time - merge_first.end_time) / core_period;
+    $display("timeouts with m_axis held: %0d datagrams queued, frames %0.0f and %0.0f cycles apart, FLUSH_TIMEOUT +%0d before the release",
+             queued, late_spacing, merge_spacing, timeouts_held - timeouts_before);
+    if (late_spacing < 1100.0 || late_spacing > 1300.0 || merge_spacing < 250.0 || merge_spacing > 400.0) begin
+      fail($sformatf("timeouts with m_axis held: frames sent %0.0f and %0.0f cycles apart, not 1,100 to 1,300 and 250 to 400",
+                     late_spacing, merge_spacing));
+    end
+    if (timeouts_held != timeouts_before + 32'd2) begin
+      fail($sformatf("FLUSH_TIMEOUT rose by %0d with m_axis held, after both flows had passed their timeout",
+                     timeouts_held - timeouts_before));
+    end
+    apb_expect(REG_FLUSH_TIMEOUT, timeouts_before + 32'd2, "FLUSH_TIMEOUT after the release");
+  endtask
+
   task automatic test_errors();
     register_cases();
     configure_macs();
@@ -1792,6 +1884,7 @@ module ipoib_bridge_tb;
     // Timeout at two settings, the register reading 0 before
     timeout_timing(2, 1);
     timeout_timing(1, 2);
+    timeout_reader_held();
     void'(rx_checker.finish());
     check_datagram_counters();
   endtask
@@ -2790,11 +2883,132 @@ module ipoib_bridge_tb;
     finish_line_rate(frames + 1, "prefetch_gap");
   endtask
 
+  localparam int  SHARED_FRAMES     = 100;
+  localparam int  SHARED_FLOWS      = 16;
+  localparam int  SHARED_PAYLOAD    = 1546;
+  localparam int  SHARED_ROUNDS     = 8;
+  int  shared_rounds;
+  real order_margin;
+
+  // Each round draws its own seed from the run's, so that a run covers several traffic patterns
+  task automatic shared_round(int round);
+    random_source draw;
+    bit [63:0]    round_seed;
+    tcp_flow      flows [SHARED_FLOWS];
+    frame_item    burst [$];
+    frame_item    closing [$];
+    bit [31:0]    no_page_start [4];
+    int           delivered_start [4];
+    int           burst_lost;
+    int           closing_lost;
+    string        what;
+    string        line;
+    bit           lost;
+
+    round_seed = {random.next(), random.next()};
+    draw = new(round_seed);
+    what = $sformatf("line_rate_shared round %0d", round);
+    for (int port = 0; port < 4; port++) begin
+      apb_value(port_register(port, PORT_RX_NO_PAGE), no_page_start[port]);
+      delivered_start[port] = rx_checker.delivered_frames[port];
+    end
+    for (int flow = 0; flow < SHARED_FLOWS; flow++) begin
+      flows[flow] = new(flow % 4, 1100 + SHARED_FLOWS * round + flow, draw);
+    end
+
+    for (int index = 0; index < SHARED_FRAMES; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        tcp_flow   flow;
+        frame_item frame;
+        flow  = flows[draw.range(0, SHARED_FLOWS - 1)];
+        frame = flow.next_frame(draw.range(1, SHARED_PAYLOAD), FLAG_ACK);
+        burst.push_back(frame);
+        burst_frame(port, index, frame, 1'b0);
+      end
+    end
+    check_burst(SHARED_FRAMES, what);
+
+    // FIN frames spread out, four a port
+    for (int flow = 0; flow < SHARED_FLOWS; flow++) begin
+      frame_item frame;
+      frame = flows[flow].frame_of_length(60, FLAG_ACK | FLAG_FIN);
+      closing.push_back(frame);
+      send_rx(flow % 4, frame, -1, 20);
+    end
+    wait_drained(3000.0, what);
+    void'(rx_checker.finish());
+    burst_lost   = 0;
+    closing_lost = 0;
+    foreach (burst[i]) begin
+      burst_lost += burst[i].delivered ? 0 : 1;
+    end
+    foreach (closing[i]) begin
+      closing_lost += closing[i].delivered ? 0 : 1;
+    end
+
+    line = "";
+    lost = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] no_page;
+      int        delivered;
+      apb_value(port_register(port, PORT_RX_NO_PAGE), no_page);
+      delivered = rx_checker.delivered_frames[port] - delivered_start[port];
+      line = {line, $sformatf(" p%0d %0d/%0d (RX_NO_PAGE +%0d)", port, delivered,
+                              SHARED_FRAMES + SHARED_FLOWS / 4, no_page - no_page_start[port])};
+      lost |= (delivered != SHARED_FRAMES + SHARED_FLOWS / 4) || (no_page != no_page_start[port]);
+    end
+    $display("%s, seed %016x: frames delivered%s, undelivered %0d of the burst and %0d FIN", what,
+             round_seed, line, burst_lost, closing_lost);
+    if (lost || burst_lost + closing_lost > 0) begin
+      fail($sformatf("%s (seed %016x) lost frames:%s", what, round_seed, line));
+    end
+  endtask
+
+  // 16 TCP flows shared by the four ports, with the flow and a payload of 1 to 1,546 bytes drawn
+  // for every frame. A short frame on one port can overtake a long one of its flow on another,
+  // so gap flushes and merged datagrams of several kilobytes mix with frames of every size.
+  task automatic line_rate_shared();
+    int        merged_before;
+    bit [31:0] flushes_before [3];
+    bit [31:0] flushes_after [3];
+
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+    end
+    apb_expect(REG_FLOW_TIMEOUT, 32'd8, "FLOW_TIMEOUT");
+    apb_value(REG_FLUSH_SIZE, flushes_before[0]);
+    apb_value(REG_FLUSH_GAP, flushes_before[1]);
+    apb_value(REG_FLUSH_PRESSURE, flushes_before[2]);
+    start_line_rate();
+    merged_before = rx_checker.merged_datagrams;
+    rx_checker.order_check  = 1'b1;
+    rx_checker.order_margin = order_margin;
+    rx_checker.order_inversion = 0.0;
+
+    for (int round = 0; round < shared_rounds; round++) begin
+      shared_round(round);
+    end
+
+    rx_checker.order_check = 1'b0;
+    finish_line_rate(shared_rounds * (SHARED_FRAMES + SHARED_FLOWS / 4), "line_rate_shared");
+    apb_value(REG_FLUSH_SIZE, flushes_after[0]);
+    apb_value(REG_FLUSH_GAP, flushes_after[1]);
+    apb_value(REG_FLUSH_PRESSURE, flushes_after[2]);
+    $display("line_rate_shared: %0d rounds, %0d merged datagrams, flushes at 16 KB %0d, on a gap %0d, on pressure %0d, largest order inversion %0.2f ns",
+             shared_rounds, rx_checker.merged_datagrams - merged_before, flushes_after[0] - flushes_before[0],
+             flushes_after[1] - flushes_before[1], flushes_after[2] - flushes_before[2],
+             rx_checker.order_inversion);
+    if (rx_checker.merged_datagrams == merged_before) begin
+      fail("line_rate_shared: no frames were merged");
+    end
+  endtask
+
   task automatic test_lossless();
     line_rate_tcp();
     line_rate_flows();
     line_rate_udp();
     prefetch_gap();
+    line_rate_shared();
     tx_reset_headerless();
   endtask
 
@@ -2916,16 +3130,21 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
-  // lossless simulates about 65 us, and prefetch_gap and line_rate_mix up to about 40 us, so their
-  // watchdogs are at 110 us and 60 us
+  // lossless simulates about 65 us and 8 us a round of line_rate_shared, and prefetch_gap and
+  // line_rate_mix up to about 40 us
   initial begin
     real   limit;
     string name;
+    int    rounds;
     name = "";
     void'($value$plusargs("test=%s", name));
+    rounds = SHARED_ROUNDS;
+    void'($value$plusargs("shared_rounds=%d", rounds));
     limit = (name == "line_rate_mix" || name == "prefetch_gap") ? 60000.0 : 40000.0;
     if (name == "lossless") begin
-      limit = 110000.0;
+      limit = 110000.0 + 12000.0 * rounds;
+    end else if (name == "line_rate_shared") begin
+      limit = 10000.0 + 12000.0 * rounds;
     end
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
@@ -2942,6 +3161,11 @@ module ipoib_bridge_tb;
     udp_rounds  = 6;
     void'($value$plusargs("rounds=%d", flow_rounds));
     void'($value$plusargs("rounds=%d", udp_rounds));
+    shared_rounds = SHARED_ROUNDS;
+    void'($value$plusargs("shared_rounds=%d", shared_rounds));
+    // Widest descriptor order swap between ports allowed within one flow, in ns
+    order_margin = 10.0;
+    void'($value$plusargs("order_margin_ns=%f", order_margin));
     // Share of large frames in percent, and idle columns added after each large frame
     large_percent = (test_name == "prefetch_gap" || test_name == "lossless") ? 20 : 2;
     large_gap     = 0;
@@ -2986,6 +3210,7 @@ module ipoib_bridge_tb;
       "release_pairs":       release_pairs();
       "line_rate_mix":       line_rate_mix();
       "prefetch_gap":        prefetch_gap();
+      "line_rate_shared":    line_rate_shared();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -378,9 +378,11 @@ package ref_model_pkg;
     real       first_time;
     real       last_time;
     real       end_time;
+    bit        delivered;
 
     function new(bytes_t bytes);
-      data = bytes;
+      data      = bytes;
+      delivered = 1'b0;
     endfunction
   endclass
 
@@ -987,9 +989,16 @@ package ref_model_pkg;
     real         window_bytes[4];
     real         window_start;
     real         window_end;
+    bit          order_check;
+    real         order_margin;
+    real         order_inversion;
+    real         order_latest[bit [96:0]];
 
     function new();
       drops_allowed = 1'b0;
+      order_check = 1'b0;
+      order_margin = 0.0;
+      order_inversion = 0.0;
       datagrams = 0;
       merged_datagrams = 0;
       merged_frames = 0;
@@ -1065,6 +1074,7 @@ package ref_model_pkg;
     function automatic void count_frame(rx_record record);
       int port;
       port = record.frame.port;
+      record.frame.delivered = 1'b1;
       delivered_frames[port]++;
       delivered_frame_bytes[port] += record.frame.data.size();
       // Bytes are credited over the frame's time on the lanes, gap included
@@ -1279,8 +1289,38 @@ package ref_model_pkg;
       end
     endfunction
 
+    // The frames of a flow's datagram must all have been taken after every frame of its earlier
+    // datagrams. Ports differ in the time from a frame's end on the lanes to its descriptor, so
+    // frames that ended within order_margin of each other on different ports may pass each other.
+    function automatic void check_order(bit [96:0] stream, rx_record chain[$]);
+      real earliest;
+      real latest;
+      earliest = chain[0].frame.end_time;
+      latest   = chain[0].frame.end_time;
+      foreach (chain[i]) begin
+        earliest = (chain[i].frame.end_time < earliest) ? chain[i].frame.end_time : earliest;
+        latest   = (chain[i].frame.end_time > latest) ? chain[i].frame.end_time : latest;
+      end
+      if (order_latest.exists(stream)) begin
+        real inversion;
+        inversion = order_latest[stream] - earliest;
+        if (inversion > order_inversion) begin
+          order_inversion = inversion;
+        end
+        if (inversion > order_margin) begin
+          fail($sformatf("datagram from frame %0d (seq %08x) left after a datagram of its flow holding a frame that ended %0.2f ns later",
+                         chain[0].frame.id, chain[0].info.seq, inversion));
+        end
+        latest = (order_latest[stream] > latest) ? order_latest[stream] : latest;
+      end
+      order_latest[stream] = latest;
+    endfunction
+
     function automatic void accept(int tdest, bit [96:0] stream, int skip, rx_record chain[$],
                                    bit merged);
+      if (order_check && !stream[96]) begin
+        check_order(stream, chain);
+      end
       for (int at = 0; at < skip; at++) begin
         if (!waiting[tdest][stream][at].consumed) begin
           skip_record(waiting[tdest][stream][at]);

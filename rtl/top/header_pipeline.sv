@@ -143,26 +143,18 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Pipeline control
   // -------------------------------------------------------------------------
-  // freeze: the flush queue cannot take S4's entries, every stage holds.
-  // hold:   the tag write buffer is full, S1 keeps its frame for a cycle
-  //         and the buffer drains in that cycle.
-  logic       freeze;
+  // hold: the tag write buffer is full, S1 keeps its frame for a cycle and
+  // the buffer drains in that cycle. The flush queue never holds the
+  // pipeline, because it has room for a datagram of every page.
   logic       hold;
   logic       s0_accept;
-  logic [2:0] flush_count;
-  logic [1:0] patch_count;
   logic [1:0] s4_flush_entries;
   logic       tag_buffer_full;
   logic       tag_buffer_empty;
 
-  logic       s4_patch_entry;
-
   assign s4_flush_entries = {1'b0, s4_action.restart | s4_action.retire} + {1'b0, s4_action.own};
-  assign s4_patch_entry   = (s4_action.restart | s4_action.retire) & s4_chain_flush.merged;
-  assign freeze = s4_valid && ((32'(flush_count) + 32'(s4_flush_entries) > FLUSH_QUEUE_SIZE) ||
-                               (s4_patch_entry && 32'(patch_count) == PATCH_QUEUE_SIZE));
-  assign hold   = tag_buffer_full && s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME);
-  assign s0_accept = !hold && !freeze;
+  assign hold      = tag_buffer_full && s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME);
+  assign s0_accept = !hold;
 
   // -------------------------------------------------------------------------
   // S0: arbitration, hash and idle-slot flushes
@@ -291,16 +283,16 @@ module header_pipeline
     .rst_n        (rst_n),
     .read_index   (s1_op.index),
     .read_valid   (s1_seen_valid),
-    .write_enable (s5_valid && s5_keyed && !freeze),
+    .write_enable (s5_valid && s5_keyed),
     .write_index  (s5_index),
     .write_valid  (s5_flow.valid)
   );
 
   // A frame whose entry is invalid skips the tag read, which leaves the
   // port free for the write buffer.
-  assign tag_read   = s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME) && s1_seen_valid && !hold && !freeze;
-  assign state_read = s1_valid && s1_op.keyed && !hold && !freeze;
-  assign tag_drain  = !tag_read && !tag_buffer_empty && !freeze;
+  assign tag_read   = s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME) && s1_seen_valid && !hold;
+  assign state_read = s1_valid && s1_op.keyed && !hold;
+  assign tag_drain  = !tag_read && !tag_buffer_empty;
 
   sram_256x32 u_tag_table (
     .clk   (clk),
@@ -355,18 +347,16 @@ module header_pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       s2_valid <= s1_valid && !hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      s2_op         <= s1_op;
-      s2_end_seq    <= s1_op.frame.seq + {20'd0, s1_op.frame.pay_len};
-      s2_tag_read   <= tag_read;
-      s2_seen_valid <= s1_seen_valid;
-    end
+    s2_op         <= s1_op;
+    s2_end_seq    <= s1_op.frame.seq + {20'd0, s1_op.frame.pay_len};
+    s2_tag_read   <= tag_read;
+    s2_seen_valid <= s1_seen_valid;
   end
 
   // -------------------------------------------------------------------------
@@ -425,23 +415,21 @@ module header_pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      s3_op              <= s2_op;
-      s3_end_seq         <= s2_end_seq;
-      s3_tag_read        <= s2_tag_read;
-      s3_flow            <= s2_flow;
-      s3_take_s4         <= s2_bypass && s3_forward;
-      s3_tag_equal_frame <= (s2_op.tag == s3_op.tag);
-      s3_tag_equal_keep  <= (s2_op.tag == s3_flow_in.tag);
-      s3_seq_equal_frame <= (s2_op.frame.seq == s3_end_seq);
-      s3_seq_equal_keep  <= (s2_op.frame.seq == s3_flow_in.state.next_seq);
-    end
+    s3_op              <= s2_op;
+    s3_end_seq         <= s2_end_seq;
+    s3_tag_read        <= s2_tag_read;
+    s3_flow            <= s2_flow;
+    s3_take_s4         <= s2_bypass && s3_forward;
+    s3_tag_equal_frame <= (s2_op.tag == s3_op.tag);
+    s3_tag_equal_keep  <= (s2_op.tag == s3_flow_in.tag);
+    s3_seq_equal_frame <= (s2_op.frame.seq == s3_end_seq);
+    s3_seq_equal_keep  <= (s2_op.frame.seq == s3_flow_in.state.next_seq);
   end
 
   // -------------------------------------------------------------------------
@@ -499,7 +487,7 @@ module header_pipeline
     if (!rst_n) begin
       s4_valid  <= 1'b0;
       s4_action <= '0;
-    end else if (!freeze) begin
+    end else begin
       s4_valid  <= s3_valid;
       s4_action <= s3_action;
     end
@@ -530,18 +518,16 @@ module header_pipeline
   assign frame_flush.port    = s3_op.frame.port;
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      s4_kind        <= s3_op.kind;
-      s4_keyed       <= s3_op.keyed;
-      s4_forward     <= s3_forward;
-      s4_index       <= s3_op.index;
-      s4_two_pages   <= s3_op.frame.two_pages;
-      s4_flow        <= s3_flow_out;
-      s4_from_frame  <= s3_action.append | s3_action.install | s3_action.restart;
-      s4_chain_flush <= chain_flush;
-      s4_chain_tail  <= s3_flow_in.state.tail;
-      s4_frame_flush <= frame_flush;
-    end
+    s4_kind        <= s3_op.kind;
+    s4_keyed       <= s3_op.keyed;
+    s4_forward     <= s3_forward;
+    s4_index       <= s3_op.index;
+    s4_two_pages   <= s3_op.frame.two_pages;
+    s4_flow        <= s3_flow_out;
+    s4_from_frame  <= s3_action.append | s3_action.install | s3_action.restart;
+    s4_chain_flush <= chain_flush;
+    s4_chain_tail  <= s3_flow_in.state.tail;
+    s4_frame_flush <= frame_flush;
   end
 
   // -------------------------------------------------------------------------
@@ -552,7 +538,7 @@ module header_pipeline
   logic [1:0] push_count;
   flush_t     flush_out;
 
-  assign s4_advance     = s4_valid && !freeze;
+  assign s4_advance     = s4_valid;
   assign s4_chain_first = s4_action.restart || s4_action.retire;
   assign push_count     = s4_advance ? s4_flush_entries : 2'd0;
 
@@ -562,8 +548,6 @@ module header_pipeline
     .push_count  (push_count),
     .push_first  (s4_chain_first ? s4_chain_flush : s4_frame_flush),
     .push_second (s4_frame_flush),
-    .count       (flush_count),
-    .patch_count (patch_count),
     .out_valid   (flush_valid),
     .out_ready   (flush_ready),
     .out_entry   (flush_out)
@@ -612,7 +596,7 @@ module header_pipeline
       s5_restart <= 1'b0;
       s5_retire  <= 1'b0;
       s5_own     <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       s5_valid   <= s4_valid;
       s5_append  <= s4_action.append;
       s5_install <= s4_action.install;
@@ -623,15 +607,13 @@ module header_pipeline
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      s5_keyed      <= s4_keyed;
-      s5_forward    <= s4_forward;
-      s5_index      <= s4_index;
-      s5_flow       <= s4_flow;
-      s5_page       <= s4_frame_flush.head;
-      s5_two_pages  <= s4_two_pages;
-      s5_chain_head <= s4_chain_flush.head;
-    end
+    s5_keyed      <= s4_keyed;
+    s5_forward    <= s4_forward;
+    s5_index      <= s4_index;
+    s5_flow       <= s4_flow;
+    s5_page       <= s4_frame_flush.head;
+    s5_two_pages  <= s4_two_pages;
+    s5_chain_head <= s4_chain_flush.head;
   end
 
   // -------------------------------------------------------------------------
@@ -641,7 +623,7 @@ module header_pipeline
   logic [5:0] chain_pages;
   logic [5:0] own_pages;
 
-  assign s5_advance  = s5_valid && !freeze;
+  assign s5_advance  = s5_valid;
   assign state_write = s5_advance && (s5_append || s5_install || s5_restart);
   assign tag_push    = s5_advance && s5_install;
 
@@ -683,16 +665,14 @@ module header_pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       wb_valid <= s5_valid && s5_forward;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      wb_index <= s5_index;
-      wb_flow  <= s5_flow;
-    end
+    wb_index <= s5_index;
+    wb_flow  <= s5_flow;
   end
 
   // -------------------------------------------------------------------------

@@ -12,16 +12,16 @@ module hp_flush_queue
   input  logic [1:0] push_count,
   input  flush_t     push_first,
   input  flush_t     push_second,
-  output logic [2:0] count,
-  output logic [1:0] patch_count,
 
   output logic       out_valid,
   input  logic       out_ready,
   output flush_t     out_entry
 );
 
-  localparam int SIZE       = FLUSH_QUEUE_SIZE;
-  localparam int PATCH_SIZE = PATCH_QUEUE_SIZE;
+  localparam int SIZE        = FLUSH_QUEUE_SIZE;
+  localparam int PATCH_SIZE  = PATCH_QUEUE_SIZE;
+  localparam int COUNT_BITS  = $clog2(SIZE + 1);
+  localparam int PATCH_BITS  = $clog2(PATCH_SIZE + 1);
 
   // ===========================================================================
   // Datagram and patch entries
@@ -55,44 +55,46 @@ module hp_flush_queue
              psh: entry.psh};
   endfunction
 
-  datagram_t  entry       [SIZE];
-  patch_t     patch_entry [PATCH_SIZE];
-  logic       pop;
-  logic       patch_pop;
-  logic [2:0] base;
-  logic [1:0] patch_base;
-  logic       patch_push;
+  datagram_t             entry       [SIZE];
+  patch_t                patch_entry [PATCH_SIZE];
+  logic [COUNT_BITS-1:0] count;
+  logic [PATCH_BITS-1:0] patch_count;
+  logic                  pop;
+  logic                  patch_pop;
+  logic [COUNT_BITS-1:0] base;
+  logic [PATCH_BITS-1:0] patch_base;
+  logic                  patch_push;
 
   // Only the first of two entries pushed together can be merged
-  assign out_valid  = (count != 3'd0);
+  assign out_valid  = (count != '0);
   assign pop        = out_valid & out_ready;
   assign patch_pop  = pop & entry[0].merged;
   assign patch_push = (push_count != 2'd0) & push_first.merged;
-  assign base       = count - {2'b00, pop};
-  assign patch_base = patch_count - {1'b0, patch_pop};
+  assign base       = count - COUNT_BITS'(pop);
+  assign patch_base = patch_count - PATCH_BITS'(patch_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count       <= 3'd0;
-      patch_count <= 2'd0;
+      count       <= '0;
+      patch_count <= '0;
     end else begin
-      count       <= base + {1'b0, push_count};
-      patch_count <= patch_base + {1'b0, patch_push};
+      count       <= base + COUNT_BITS'(push_count);
+      patch_count <= patch_base + PATCH_BITS'(patch_push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SIZE; i++) begin
-      if (push_count != 2'd0 && base == 3'(i)) begin
+      if (push_count != 2'd0 && base == COUNT_BITS'(i)) begin
         entry[i] <= datagram_of(push_first);
-      end else if (push_count == 2'd2 && base + 3'd1 == 3'(i)) begin
+      end else if (push_count == 2'd2 && base + COUNT_BITS'(1) == COUNT_BITS'(i)) begin
         entry[i] <= datagram_of(push_second);
       end else if (pop && i < SIZE - 1) begin
         entry[i] <= entry[i + 1];
       end
     end
     for (int i = 0; i < PATCH_SIZE; i++) begin
-      if (patch_push && patch_base == 2'(i)) begin
+      if (patch_push && patch_base == PATCH_BITS'(i)) begin
         patch_entry[i] <= patch_of(push_first);
       end else if (patch_pop && i < PATCH_SIZE - 1) begin
         patch_entry[i] <= patch_entry[i + 1];
@@ -118,7 +120,7 @@ module hp_flush_queue
     assert (32'(patch_count) + 32'(patch_push) - 32'(patch_pop) <= PATCH_SIZE)
       else $error("flush patch queue overflow");
     assert (!(push_count == 2'd2 && push_second.merged)) else $error("second flush entry merged");
-    assert (!(out_valid && entry[0].merged && patch_count == 2'd0)) else $error("merged entry without patch");
+    assert (!(out_valid && entry[0].merged && patch_count == '0)) else $error("merged entry without patch");
   end
 
 endmodule

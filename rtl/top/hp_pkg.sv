@@ -29,12 +29,13 @@ package hp_pkg;
   localparam int INSTALL_PAGES    = 18;
   localparam int TAG_BUFFER_SIZE  = 4;
 
-  // The flush queue holds the datagrams of minimum frames from four ports
-  // while the egress walks a chain, so that the pipeline does not stall long
-  // enough for a port's next frame to find its descriptor still waiting.
-  // Only merged datagrams carry header fields, in a queue of their own.
-  localparam int FLUSH_QUEUE_SIZE = 6;
-  localparam int PATCH_QUEUE_SIZE = 2;
+  // Every queued datagram holds a page that the egress reader has not freed,
+  // and a merged one holds two, so queues of one entry per page and one per
+  // two pages never fill and the pipeline never waits for the reader. Only
+  // merged datagrams carry header fields, in a queue of their own.
+  localparam int PAGES            = 32;
+  localparam int FLUSH_QUEUE_SIZE = PAGES;
+  localparam int PATCH_QUEUE_SIZE = PAGES / 2;
 
   // -------------------------------------------------------------------------
   // Merge state, 128 bits per flow

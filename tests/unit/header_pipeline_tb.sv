@@ -237,11 +237,15 @@ module header_pipeline_tb;
   int          next_id = 1;
   int          offer_port = 0;
 
+  // Every page has one user: 0 on the free list, -1 when set aside by a
+  // test, else the id of the frame that holds it until egress frees it
   int          free_list [$];
+  int          page_user [PAGES];
   int          second_page [PAGES];
   int          held_pages [$];
   int          egress_delay = 2;
   int          ready_percent = 100;
+  longint      egress_hold_until = 0;
   typedef struct {
     longint due;
     int     page;
@@ -294,8 +298,11 @@ module header_pipeline_tb;
   int          model_cause [6];
   int          seen_cause [5];
   int          n_append, n_install, n_restart, n_own, n_conflict, n_retire_read;
-  int          n_hold, n_freeze, n_grants, n_refused;
+  int          n_hold, n_grants, n_refused;
   int          max_tag_buffer;
+  int          max_flush_fill, max_patch_fill, max_pages_used;
+  int          n_stage_stalls;
+  int          s3_pushed_previous;
   int          distance_seen [8];
   longint      last_x_s1 = -1;
   int          x_index = -1;
@@ -306,13 +313,36 @@ module header_pipeline_tb;
   int          current_timeout = 16'hffff;
   longint      timeout_changed = 0;
 
+  // Stage registers of the previous cycle
+  bit          last_s1_valid, last_hold, last_s2_valid, last_s3_valid, last_s4_valid;
+  hp_pkg::op_t last_s1_op, last_s2_op;
+  int          last_s3_index, last_s4_index;
+
   // =========================================================================
   // Helpers
   // =========================================================================
-  task automatic fail(string msg);
+  function automatic void fail(string msg);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, msg);
-  endtask
+  endfunction
+
+  function automatic int take_page(int user);
+    int page;
+    page = free_list.pop_front();
+    if (page_user[page] != 0) begin
+      fail($sformatf("page %0d on the free list is still held by %0d", page, page_user[page]));
+    end
+    page_user[page] = user;
+    return page;
+  endfunction
+
+  function automatic void return_page(int page);
+    if (page_user[page] == 0) begin
+      fail($sformatf("page %0d returned while free", page));
+    end
+    page_user[page] = 0;
+    free_list.push_back(page);
+  endfunction
 
   function automatic flow_key_t key_of(desc_t d);
     flow_key_t k;
@@ -361,7 +391,7 @@ module header_pipeline_tb;
     end
     pages_free      = 6'(free_list.size());
     pages_returning = 6'(returning);
-    flush_ready     = ($urandom_range(99) < ready_percent);
+    flush_ready     = (cycle >= egress_hold_until) && ($urandom_range(99) < ready_percent);
   endtask
 
   task automatic tick();
@@ -377,7 +407,7 @@ module header_pipeline_tb;
     taken = '0;
     for (int i = releases.size() - 1; i >= 0; i--) begin
       if (releases[i].due <= cycle) begin
-        free_list.push_back(releases[i].page);
+        return_page(releases[i].page);
         releases.delete(i);
         returning--;
       end
@@ -413,10 +443,10 @@ module header_pipeline_tb;
     d.id        = next_id++;
     d.port      = (port < 0) ? offer_port : port;
     offer_port  = (offer_port + 1) % 4;
-    d.page      = free_list.pop_front();
+    d.page      = take_page(d.id);
     d.page2     = -1;
     if (count_pages(pay_len) == 2) begin
-      d.page2 = free_list.pop_front();
+      d.page2 = take_page(d.id);
     end
     second_page[d.page] = d.page2;
     d.len       = 46 + pay_len;
@@ -672,12 +702,20 @@ module header_pipeline_tb;
 
   task automatic monitor();
     int granted_ports;
+    int fill;
+    int pushed_before;
+    int s3_pushed;
 
     // Grants and refusals
     granted_ports = 0;
     for (int p = 0; p < 4; p++) begin
       if (desc_valid[p] && desc_ready[p]) begin
-        granted.push_back(port_queue[p][0]);
+        desc_t d;
+        d = port_queue[p][0];
+        if (page_user[d.page] != d.id || (d.page2 >= 0 && page_user[d.page2] != d.id)) begin
+          fail($sformatf("frame %0d granted with pages %0d and %0d that it does not hold", d.id, d.page, d.page2));
+        end
+        granted.push_back(d);
         taken[p] = 1'b1;
         granted_ports++;
       end
@@ -691,12 +729,56 @@ module header_pipeline_tb;
     n_grants += granted_ports;
     if (desc_valid != 0 && granted_ports == 0) begin
       n_refused++;
-      if (!u_dut.hold && !u_dut.freeze) begin
-        fail("descriptor refused without a stall");
+      if (!u_dut.hold) begin
+        fail("descriptor refused without a tag buffer hold");
       end
     end
     if (u_dut.hold) begin
       n_hold++;
+      if (last_hold) begin
+        fail("S1 held for a second cycle");
+      end
+    end
+
+    // Every stage passes its operation on in the next cycle. Only S1 may
+    // keep one, for the single cycle of a tag buffer hold.
+    if (last_s1_valid && last_hold) begin
+      if (!u_dut.s1_valid || u_dut.s1_op != last_s1_op || u_dut.s2_valid) begin
+        stage_stall("S1 did not keep its operation through the hold");
+      end
+    end else if (last_s1_valid != u_dut.s2_valid || (last_s1_valid && u_dut.s2_op != last_s1_op)) begin
+      stage_stall("S2 does not hold the operation that S1 held");
+    end
+    if (last_s2_valid != u_dut.s3_valid || (last_s2_valid && u_dut.s3_op != last_s2_op)) begin
+      stage_stall("S3 does not hold the operation that S2 held");
+    end
+    if (last_s3_valid != u_dut.s4_valid || (last_s3_valid && int'(u_dut.s4_index) != last_s3_index)) begin
+      stage_stall("S4 does not hold the operation that S3 held");
+    end
+    if (last_s4_valid != u_dut.s5_valid || (last_s4_valid && int'(u_dut.s5_index) != last_s4_index)) begin
+      stage_stall("S5 does not hold the operation that S4 held");
+    end
+    last_s1_valid = u_dut.s1_valid;
+    last_s1_op    = u_dut.s1_op;
+    last_hold     = u_dut.hold;
+    last_s2_valid = u_dut.s2_valid;
+    last_s2_op    = u_dut.s2_op;
+    last_s3_valid = u_dut.s3_valid;
+    last_s3_index = int'(u_dut.s3_op.index);
+    last_s4_valid = u_dut.s4_valid;
+    last_s4_index = int'(u_dut.s4_index);
+
+    // Flush queue fill. Datagrams decided in S3 last cycle are still in S4.
+    fill = int'(u_dut.u_flush_queue.count);
+    if (fill != expect_flush.size() - s3_pushed_previous) begin
+      fail($sformatf("flush queue holds %0d datagrams, reference %0d", fill, expect_flush.size() - s3_pushed_previous));
+    end
+    max_flush_fill = (fill > max_flush_fill) ? fill : max_flush_fill;
+    if (int'(u_dut.u_flush_queue.patch_count) > max_patch_fill) begin
+      max_patch_fill = int'(u_dut.u_flush_queue.patch_count);
+    end
+    if (PAGES - free_list.size() - held_pages.size() > max_pages_used) begin
+      max_pages_used = PAGES - free_list.size() - held_pages.size();
     end
     if (u_dut.take_pressure) begin
       if (pf_previous > LOW) begin
@@ -711,15 +793,12 @@ module header_pipeline_tb;
                cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_busy,
                |u_dut.u_flow_table.chosen, u_dut.u_flow_table.pressure_request, resident_count());
     end
-    if (u_dut.freeze) begin
-      n_freeze++;
-    end
     if (int'(u_dut.u_tag_buffer.count) > max_tag_buffer) begin
       max_tag_buffer = int'(u_dut.u_tag_buffer.count);
     end
 
     // S1 reads, against the committed valid bits
-    if (u_dut.s1_valid && !u_dut.hold && !u_dut.freeze) begin
+    if (u_dut.s1_valid && !u_dut.hold) begin
       bit frame_read;
       frame_read = (u_dut.s1_op.kind == KIND_FRAME) && u_dut.s1_op.keyed && c_valid[u_dut.s1_op.index];
       s1_reads.push_back(frame_read);
@@ -732,7 +811,8 @@ module header_pipeline_tb;
     end
 
     // S3 decisions
-    if (u_dut.s3_valid && !u_dut.freeze) begin
+    pushed_before = expect_flush.size();
+    if (u_dut.s3_valid) begin
       bit tag_read;
       if (s1_reads.size() == 0) begin
         fail("S3 operation with no S1 record");
@@ -750,8 +830,10 @@ module header_pipeline_tb;
       end
     end
 
+    s3_pushed = expect_flush.size() - pushed_before;
+
     // S5 write-back commits and the pages they flush
-    if (u_dut.s5_valid && !u_dut.freeze) begin
+    if (u_dut.s5_valid) begin
       if (commits.size() == 0) begin
         fail("S5 operation with no commit record");
       end else begin
@@ -804,9 +886,15 @@ module header_pipeline_tb;
     seen_cause[C_TIMEOUT]  += int'(stat_flush_timeout);
 
     // Page counts as the pipeline registers them
-    pf_previous = int'(pages_free);
-    pr_previous = int'(pages_returning);
+    pf_previous        = int'(pages_free);
+    pr_previous        = int'(pages_returning);
+    s3_pushed_previous = s3_pushed;
   endtask
+
+  function automatic void stage_stall(string msg);
+    n_stage_stalls++;
+    fail(msg);
+  endfunction
 
   task automatic check_flush();
     flush_rec_t f;
@@ -875,6 +963,7 @@ module header_pipeline_tb;
     cfg_flow_timeout = 16'hffff;
     for (int p = 0; p < PAGES; p++) begin
       free_list.push_back(p);
+      page_user[p]    = 0;
       second_page[p]  = -1;
       link_next_of[p] = -1;
     end
@@ -898,9 +987,10 @@ module header_pipeline_tb;
   task automatic drain();
     int guard;
     while (held_pages.size() != 0) begin
-      free_list.push_back(held_pages.pop_front());
+      return_page(held_pages.pop_front());
     end
-    ready_percent = 100;
+    ready_percent     = 100;
+    egress_hold_until = 0;
     set_timeout(1);
     guard = 0;
     while ((resident_count() != 0 || expect_flush.size() != 0 || releases.size() != 0 ||
@@ -937,9 +1027,11 @@ module header_pipeline_tb;
     running = 1'b0;
     $display("SUMMARY test=%s cycles=%0d grants=%0d append=%0d install=%0d restart=%0d own=%0d conflict=%0d own_after_read=%0d",
              test_name, cycle, n_grants, n_append, n_install, n_restart, n_own, n_conflict, n_retire_read);
-    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d freeze=%0d refused=%0d max_tag_buffer=%0d pages_flushed=%0d",
+    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d refused=%0d max_tag_buffer=%0d pages_flushed=%0d",
              model_cause[C_SIZE], model_cause[C_GAP], model_cause[C_NONMERGE], model_cause[C_PRESSURE],
-             model_cause[C_TIMEOUT], n_hold, n_freeze, n_refused, max_tag_buffer, flush_pages_total);
+             model_cause[C_TIMEOUT], n_hold, n_refused, max_tag_buffer, flush_pages_total);
+    $display("SUMMARY queue max_flush_fill=%0d max_patch_fill=%0d max_pages_used=%0d stage_stalls=%0d",
+             max_flush_fill, max_patch_fill, max_pages_used, n_stage_stalls);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1184,7 +1276,7 @@ module header_pipeline_tb;
     // Free pages down to 16 with egress stalled, so no page returns
     egress_delay = 400;
     while (free_list.size() > LOW) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     count_before = model_cause[C_PRESSURE];
     pressure_takes.delete();
@@ -1200,7 +1292,7 @@ module header_pipeline_tb;
 
     // Egress resumes and pressure stops once more than 16 pages are free
     while (held_pages.size() != 0) begin
-      free_list.push_back(held_pages.pop_front());
+      return_page(held_pages.pop_front());
     end
     foreach (releases[n]) begin
       releases[n].due = cycle + 1;
@@ -1219,11 +1311,11 @@ module header_pipeline_tb;
 
     // One free page above the threshold, then one at it
     while (free_list.size() > LOW + 1) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     ticks(50);
     require(model_cause[C_PRESSURE] == count_before, "no pressure flush at 17 free pages");
-    held_pages.push_back(free_list.pop_front());
+    held_pages.push_back(take_page(-1));
     pressure_takes.delete();
     first_take = cycle;
     ticks(10);
@@ -1232,11 +1324,11 @@ module header_pipeline_tb;
 
     // A new flow while pages are short is sent alone
     while (held_pages.size() != 0) begin
-      free_list.push_back(held_pages.pop_front());
+      return_page(held_pages.pop_front());
     end
     ticks(300);
     while (free_list.size() > LOW - 2) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     count_before = n_own;
     new_flow(510);
@@ -1260,7 +1352,7 @@ module header_pipeline_tb;
 
     // 17 free and 1 returning when the frame is decided
     while (free_list.size() > INSTALL) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     new_flow(801);
     send(801, 100);
@@ -1272,7 +1364,7 @@ module header_pipeline_tb;
                       decision_free, decision_returning, decision_install));
 
     // 17 free and 2 returning
-    free_list.push_back(held_pages.pop_front());
+    return_page(held_pages.pop_front());
     new_flow(802);
     send(802, 100);
     frame_id = next_id - 1;
@@ -1288,7 +1380,7 @@ module header_pipeline_tb;
     end
     ticks(2);
     while (free_list.size() > LOW + 1) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     count_before = model_cause[C_PRESSURE];
     ticks(50);
@@ -1297,7 +1389,7 @@ module header_pipeline_tb;
 
     // Pressure at 16 free with 10 returning
     while (held_pages.size() != 0) begin
-      free_list.push_back(held_pages.pop_front());
+      return_page(held_pages.pop_front());
     end
     for (int n = 0; n < 10; n++) begin
       send_other(803 + n, 100);
@@ -1305,7 +1397,7 @@ module header_pipeline_tb;
     end
     ticks(20);
     while (free_list.size() > LOW) begin
-      held_pages.push_back(free_list.pop_front());
+      held_pages.push_back(take_page(-1));
     end
     pressure_takes.delete();
     ticks(30);
@@ -1354,7 +1446,36 @@ module header_pipeline_tb;
     require(model_cause[C_TIMEOUT] == 9, "nine timeout flushes");
   endtask
 
-  // Everything mixed, with flush back-pressure
+  // Egress held back for 300 to 600 cycles at a time while the ports send
+  // short frames, frames of resident flows and gaps. The queue takes every
+  // datagram that the pages allow and no stage waits for it.
+  task automatic test_backlog();
+    int i;
+    for (int f = 0; f < 8; f++) begin
+      new_flow(900 + f);
+    end
+    for (int round = 0; round < 6; round++) begin
+      egress_hold_until = cycle + 300 + $urandom_range(300);
+      while (cycle < egress_hold_until) begin
+        i = 900 + $urandom_range(7);
+        case ($urandom_range(9))
+          0, 1, 2: send_other(i, 20 + $urandom_range(500));
+          3:       send(i, $urandom_range(60), 1'b0);
+          4:       flows[i].seq += 1 + $urandom_range(2000);
+          5:       send(i, 2100 + $urandom_range(900));
+          default: ;
+        endcase
+        send(i, 1 + $urandom_range(1459));
+        tick();
+      end
+      ticks(100 + $urandom_range(200));
+    end
+    require(max_flush_fill >= 12, $sformatf("flush queue filled to %0d datagrams, 12 needed", max_flush_fill));
+    require(max_patch_fill >= 3, $sformatf("patch queue filled to %0d entries, 3 needed", max_patch_fill));
+    require(n_stage_stalls == 0, "no stage stalled");
+  endtask
+
+  // Everything mixed, with flush back-pressure and egress stalls
   task automatic test_random();
     int i;
     for (int f = 0; f < 40; f++) begin
@@ -1376,13 +1497,15 @@ module header_pipeline_tb;
         1:       send(i, $urandom_range(60), 1'b0);
         2:       send_other(i, 20 + $urandom_range(1000));
         3:       ticks(1 + $urandom_range(20));
+        5:       egress_hold_until = cycle + 20 + $urandom_range(200);
         default: ;
       endcase
       send(i, 1 + (($urandom_range(7) == 0) ? $urandom_range(2999) : $urandom_range(1459)));
       ticks(1 + $urandom_range(1));
     end
     ticks(50);
-    require(n_freeze >= 10, "flush queue back-pressure");
+    require(max_flush_fill >= 12, $sformatf("flush queue filled to %0d datagrams, 12 needed", max_flush_fill));
+    require(n_stage_stalls == 0, "no stage stalled");
     require(n_append >= 100 && n_restart >= 20 && n_conflict >= 5, "mixed decisions");
   endtask
 
@@ -1406,6 +1529,7 @@ module header_pipeline_tb;
       "pressure": test_pressure();
       "install":  test_install();
       "timeout":  test_timeout();
+      "backlog":  test_backlog();
       "random":   test_random();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
