@@ -1,0 +1,63 @@
+eth_port ECO 7: via resistances in extraction, slew at both corners
+==================================================================
+
+``eth_port_eco_6`` failed sign-off ``electrical`` on one net (``net1872``, a BUFx10 of 133
+loads in the parser): 321.6 ps at SS and 335.3 ps at FF against 320 ps, while the ECO had
+read 298 ps at SS and had not looked at FF. The flow's extraction left the cut layers
+without resistance, since the tech LEF gives them none, so every via was drawn as a short.
+Commit 40430c3 sets the kit's via resistances (``setRC.tcl``) before every extraction
+(``flow/scripts/extract.tcl``) and makes ``eco.tcl`` split every net over 280 ps of slew at
+either corner. The partition was built again from its ECO stage on the routed database of
+``eth_port_eco_6`` (RTL of e903350), in a build folder of its own.
+
+Stages
+------
+
+=====================  ====================================================================
+stage                  figures
+=====================  ====================================================================
+ECO                    317 endpoints under 6 ps of hold at FF (scan inputs 5 ps); one net
+                       over 280 ps at each corner (``scan_en_n``, split 41 of 82 loads);
+                       678 nets changed, 34,543 routed again; 0 violations, 2 h 33 min
+                       (router threads left at the make default)
+forwarded clock trim   worst window slack 4.4, 4.7, 7.1, 5.9 ps by lane after the trim
+final                  stage report setup +4.4 ps (SS), hold +7.6 ps (SS), -1.7 ps (FF)
+=====================  ====================================================================
+
+``make measure MEASURE_LEVEL=eth_port`` gave 40 of 40 at SS and 39 of 40 at FF. Core clock
+insertion 313.7 ps, skew 40.1 ps over registers and 45.7 ps with the SRAM. The FF miss is
+hold, one path::
+
+   FAIL  hold core_clk          -1.7        -2.0   limit 0
+
+   u_rx_path.u_parser.u_framer.h_data[119]$_DFF_P_/QN
+     -> u_rx_path.u_parser.u_framer.beat_data[119]$_DFF_P_/D     -1.7 ps (FF)
+
+That endpoint was not under the 6 ps target when the ECO listed it. The ECO routes every
+signal net again, and the clock arrival at the capture register moved by more than the
+margin. A hold pass that routes only its own nets (as ``eco_top.tcl`` does at the top) is
+needed after the full reroute; it was not run.
+
+Sign-off
+--------
+
+``signoff run signoff/eth_port.toml --only slack,electrical -j 2``, on the tree of 40430c3
+before commit::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row eth_port:electrical: remove the row
+   FAIL  slack        43 of 45 items passed
+         fail hold/func/FF: -0.001684 ns, h_data[119] to beat_data[119]; 2 of 16324 endpoints miss
+
+Slew passes at every corner, so the ``eth_port:electrical`` row goes. Sign-off now reads
+the same hold miss as the flow's own report, 0.0 ps apart. A full sign-off was not run on
+this database.
+
+==========================  ==================  ==================
+figure                      eth_port_eco_6      this run
+==========================  ==================  ==================
+slew, worst at FF           335.3 ps            under 320 ps
+hold, FF                    +2.5 ps             -1.7 ps
+setup, SS                   +4.6 ps             +4.4 ps (stage)
+core_clk skew with SRAM     46.7 ps             45.7 ps
+==========================  ==================  ==================

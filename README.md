@@ -28,17 +28,21 @@ with the four partitions along the north edge.*
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
 changed since for tests that failed on it (specification section 9): the receive
 deskew's start marks, also after a frame ended by an error code, the partition's reset
-paths, the transmit staging after a transmit reset, and the top's page store, whose
-install rule, reserve, descriptor release and prefetch refill lost frames at line rate.
-The last of these changes (commits e903350 to 58d29c2) are not yet laid out and signed
-off at either level. The partition signed off on the RTL before them (`eth_port_eco_4`,
+paths, the transmit staging after a transmit reset, the top's page store, whose
+install rule, reserve, descriptor release and prefetch refill lost frames at line rate,
+and the header pipeline's flush queue, which froze the pipeline behind long merged datagrams
+and lost frames at line rate (review R22). The flush queue now has an entry for every page,
+so the pipeline never waits for the egress reader. The changes since e903350 are not yet
+laid out and signed off at the top. The partition signed off on the RTL before them (`eth_port_eco_4`,
 SIGNOFF PASS, 27 passed, `signoff run --record` at 8454ca1). Rebuilt at e903350
 (`eth_port_eco_5`), it missed hold by 0.4 ps at sign-off and clocked the staging SRAM
 174 ps early; the tree and ECO scripts were mended (50b2593) and the partition built again
 from its tree stage (`eth_port_eco_6`). Its sign-off (`--record` at 50b2593) passes 25 checks,
 setup +4.6 ps and hold +2.5 ps among them, and fails `electrical` on one net's slew (321.6 ps
-at SS, 335.3 ps at FF against 320), which the ECO's slew check, at SS and before its reroute,
-did not catch. The top's seventh GDS
+at SS, 335.3 ps at FF against 320). The flow's extraction had drawn vias without resistance;
+with the kit's via resistances and a slew check at both corners (40430c3) the ECO was run
+again (`eth_port_eco_7`). Slew now passes, and hold misses by 1.7 ps at FF on one path, which
+moved in the ECO's full reroute (`signoff --only slack,electrical`; row `eth_port:slack`). The top's seventh GDS
 (`ipoib_bridge_final_7`) was built from synthesis on the RTL of 58d29c2 against the
 views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
 is built against the final partition. It reads -16.1 ps of core_clk setup at placement
@@ -50,10 +54,12 @@ units of overflow and 7,468 routing violations after two passes (`runs/ipoib_bri
 RTL of 856024a): -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, skew over
 registers 103.2 ps against 100, 775 units of global routing overflow and 7,955 routing
 violations after two passes; it had a partial sign-off only (see the sign-off row).
-Every run of the top bench passes on the current RTL, `lossless` (minimum frames at line
-rate on four ports, and frames of 2,057 to 2,100 bytes at the least gap) among them.
+Every run of the top bench passes on the current RTL (`make bench`, 12 of 12), `lossless`
+(minimum frames at line rate on four ports, frames of 2,057 to 2,100 bytes at the least gap,
+and 16 flows shared by the four ports with frames of 60 to 1,600 bytes, `line_rate_shared`)
+among them. On the RTL of 8bde512 `line_rate_shared` lost frames in 5 of its 8 rounds.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
-The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-mix`): with one TCP flow a port and 2% of the frames 100 to 1,514 bytes, 52 to 55 of 801 frames a port are lost to `RX_NO_PAGE` with `m_axis` always ready. Each frame holds a 2 KB page until it is read, so minimum frames on four ports behind a datagram of more than about 3.5 KB find no page whatever the thresholds (specification section 2.3); a store that keeps every mix of sizes at line rate needs several frames to a page. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`).
+The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-mix`): with one TCP flow a port and 2% of the frames 100 to 1,514 bytes, 47 to 54 of 801 frames a port are lost to `RX_NO_PAGE` with `m_axis` always ready. Each frame holds a 2 KB page until it is read, so minimum frames on four ports behind a datagram of more than about 3.5 KB find no page whatever the thresholds (specification section 2.3); a store that keeps every mix of sizes at line rate needs several frames to a page. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`). The header pipeline's unit run `newflows` is a listed miss (`unit-header-pipeline-newflows`, review R23): S1 holds its descriptor two cycles running when an install reaches the full tag buffer in the hold cycle.
 
 ## Targets and results
 
@@ -63,26 +69,26 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff --only lock,design,bench,mutants,coverage` at the top, 50b2593 (partition 3df6255) | met |
-| Testbench runs | every run passes | top 12 of 12 (36 of 36 items), `lossless` included, which now also runs the `prefetch_gap` traffic (it lost 1 to 5 of 801 frames on port 0 before 58d29c2); partition 20 of 20 at 3df6255. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | same run, 50b2593; partition at 3df6255 | met; miss open (`bench-line-rate-mix`) |
+| Testbench runs | every run passes | top 12 of 12 with `make bench` on the flush-queue change, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); 36 of 36 items in sign-off at 50b2593; partition 20 of 20 at 3df6255. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | `make bench` on the tree of this commit's RTL; sign-off at 50b2593; partition at 3df6255 | met; miss open (`bench-line-rate-mix`) |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at 50b2593; partition 30 of 30 and 19 of 20 at 3df6255, before the deskew change of e903350 (survivors in `doc/verification.rst` section 6.2) | same run at the top; `signoff --only design,bench,mutants,coverage` at the partition, 3df6255 | met at the top; partition to run again |
 | Line and branch coverage | 90% each | top 99.72% and 99.37% at 50b2593; partition 99.74% and 99.32% at 3df6255 | same runs; in CI | met |
-| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 10 of 10 (`flow_merge` 2,057,685 states with the per-port reserve) | `make model`, 856024a | met |
+| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states with one flush queue entry per page; `flow_merge_small_queue` finds the overflow) | `make model` on the tree of 73255dd | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
-| Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on 11 pins at SS and 50 at FF, one net of 133 loads; `eth_port:electrical`); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_6`, `signoff run --record -j 4`, 50b2593 (`runs/signoff.csv`); `eth_port_eco_4`, 8454ca1 | open |
+| Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: `--only slack,electrical` fails `slack` (hold -1.7 ps at FF, `eth_port:slack`), electrical passes; no full run. `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, 40430c3 (`runs/eth_port_eco_7.rst`); `eth_port_eco_6`, `signoff run --record -j 4`, 50b2593 (`runs/signoff.csv`); `eth_port_eco_4`, 8454ca1 | open |
 | Partition setup, SS and FF, routed | >= 0 | +4.6 ps worst | `eth_port_eco_6` sign-off, 50b2593 | met |
-| Partition hold, routed | >= 0 | +2.5 ps worst (-0.37 ps on `eth_port_eco_5`) | `eth_port_eco_6` sign-off, 50b2593 | met |
+| Partition hold, routed | >= 0 | -1.7 ps at FF on one path (`eth_port_eco_7`, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off `--only slack,electrical`, 40430c3; `eth_port_eco_6` sign-off, 50b2593 | open (`eth_port:slack`) |
 | Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
-| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.6 to 140.1 ps, 3.7 to 4.8 ps (SS); 88.0 to 91.1 ps, 3.4 to 4.5 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_6`, 50b2593 | met |
-| Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.9 to +7.0 ps (SS), -19.7 to +5.1 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.9 to 140.0 ps, 3.5 to 5.1 ps (SS); 88.2 to 91.6 ps, 3.2 to 4.8 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, 40430c3 | met |
+| Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.4 to +7.2 ps (SS), -19.0 to +5.2 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
 | Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_6` sign-off, 50b2593 | met |
-| Partition slew | <= 320 ps | no violation (electrical 13 of 13) | `eth_port_eco_4` sign-off, 53665ea | met |
+| Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off `--only slack,electrical`, 40430c3 | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -16.1 ps (`head_length` and `txs_data` of port 3) on the RTL of 58d29c2; -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_7` placement (SS, placement parasitics, ideal clocks, as `report_place.tcl`), 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the sixth GDS's final netlist with the partition's (9,917 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_6` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 210343f) | met |
-| No unknown control output after reset | every output | 18 of 18 on the RTL of 50b2593; the fault run fails 1 of 18 as it should | `make reset-x`, `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
+| No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
 | Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
 | Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
 | Top detailed routing | no violation | 7,955 after the router's passes 0 and 1 (3,039 in the south strip, 3,199 in the band under the partitions, y 150 to 200 um); 9,037 on the fifth GDS | `ipoib_bridge_final_6`, 856024a; `ipoib_bridge_final_5`, 7dd4d35 | open |
