@@ -30,7 +30,7 @@ STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 # route. The partition's ECO repairs hold and slew and routes every signal
 # net again. The top's adds hold buffers alone and routes only the nets
 # that they change, since a full route of the top takes hours.
-ROUTED_eth_port     := 9_eco
+ROUTED_eth_port     := 9_hold
 ROUTED_ipoib_bridge := 9_eco
 ECO_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/eco.tcl
 ECO_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/eco_top.tcl
@@ -41,6 +41,12 @@ ECO_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/eco_top.tcl
 # held wire to clear them
 ECO_END_ITER_eth_port     ?=
 ECO_END_ITER_ipoib_bridge ?= 9
+
+# The partition's full reroute moves hold by a few ps (eth_port_eco_7 read
+# -1.7 ps at FF on an endpoint listed above 6 ps), so a second pass adds hold
+# buffers alone on its result and routes only their nets, as the top's ECO
+# does. Hold targets at the fast corner, data pins and scan inputs (ps).
+HOLD_TARGET_eth_port := 4.0 3.0
 
 # A first pass through every stage can go on past global routing overflow
 # (GRT_ALLOW_CONGESTION_LEVEL=1) after fewer rip-up passes
@@ -101,6 +107,7 @@ $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(if $(GRT_HOLD_$(1)),$(FLOW_SCRIPTS)/grt_hold.tcl) $(if $(GRT_SETUP_$(1)),$(FLOW_SCRIPTS)/grt_setup.tcl)))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
 $(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(ECO_SCRIPT_$(1)) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),hold,$(FLOW_BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
@@ -147,6 +154,13 @@ $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
 	$$(STAGE_ENV_$(1)) ECO_PHASE=apply CORNER=slow THREADS=$(FLOW_THREADS) \
 	  GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) ECO_END_ITER=$(ECO_END_ITER_$(1)) \
 	  $(OPENROAD_RUN) $(ECO_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/eco_apply.log 2>&1
+
+# Second hold pass on the ECO's result, changed nets routed alone
+$(FLOW_BUILD)/$(1)/9_hold.odb: $(FLOW_BUILD)/$(1)/.hold.inputs
+	$$(STAGE_ENV_$(1)) ECO_PHASE=hold ECO_FROM=9_eco ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl > $(FLOW_BUILD)/$(1)/hold_list.log 2>&1
+	$$(STAGE_ENV_$(1)) ECO_PHASE=apply ECO_FROM=9_eco ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
+	  THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl > $(FLOW_BUILD)/$(1)/hold_apply.log 2>&1
 
 # Forwarded clock trim at the slow corner, bits still short at the fast
 # corner, the slow check of those, then fill, database, netlists, DEF and

@@ -1,5 +1,5 @@
-eth_port ECO 7: via resistances in extraction, slew at both corners
-==================================================================
+eth_port ECO 7: via resistances in extraction, slew at both corners, second hold pass
+=====================================================================================
 
 ``eth_port_eco_6`` failed sign-off ``electrical`` on one net (``net1872``, a BUFx10 of 133
 loads in the parser): 321.6 ps at SS and 335.3 ps at FF against 320 ps, while the ECO had
@@ -35,8 +35,23 @@ hold, one path::
 
 That endpoint was not under the 6 ps target when the ECO listed it. The ECO routes every
 signal net again, and the clock arrival at the capture register moved by more than the
-margin. A hold pass that routes only its own nets (as ``eco_top.tcl`` does at the top) is
-needed after the full reroute; it was not run.
+margin.
+
+Second hold pass
+----------------
+
+The partition now takes a second pass on the ECO's result (stage ``9_hold``, ``eco_top.tcl``
+with ``ECO_FROM=9_eco``), which adds hold buffers alone and routes only their nets, every
+other wire held. At targets of 4 ps (data pins) and 3 ps (scan inputs) at FF it listed 46
+endpoints and placed 46 buffers::
+
+   eco_top: 92 nets changed, 46 of them lose their wires
+   eco_top: 0 violations on the changed nets after detailed routing
+   eco_top: done in 290 s
+
+The final stage then read setup +4.4 ps (SS) and hold +3.2 ps (FF), +7.6 ps (SS).
+``make measure`` was not run again after this pass; its figures above are of the database
+before it.
 
 Sign-off
 --------
@@ -50,14 +65,25 @@ before commit::
          fail hold/func/FF: -0.001684 ns, h_data[119] to beat_data[119]; 2 of 16324 endpoints miss
 
 Slew passes at every corner, so the ``eth_port:electrical`` row goes. Sign-off now reads
-the same hold miss as the flow's own report, 0.0 ps apart. A full sign-off was not run on
-this database.
+the same hold miss as the flow's own report, 0.0 ps apart.
+
+After the second hold pass, the same command on the tree of this commit::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row eth_port:electrical: remove the row
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=1 setup_slack_ns=0.004358 hold_slack_ns=0.003225
+
+The electrical item left is the pending row of the tree it ran in, which this commit's
+parent had already removed. A full sign-off with ``--record`` was started on the database
+before the second pass and stopped when the pass replaced it; none has run on the final
+database.
 
 ==========================  ==================  ==================
 figure                      eth_port_eco_6      this run
 ==========================  ==================  ==================
 slew, worst at FF           335.3 ps            under 320 ps
-hold, FF                    +2.5 ps             -1.7 ps
+hold, FF                    +2.5 ps             +3.2 ps (-1.7 before the hold pass)
 setup, SS                   +4.6 ps             +4.4 ps (stage)
 core_clk skew with SRAM     46.7 ps             45.7 ps
 ==========================  ==================  ==================

@@ -5,6 +5,13 @@
 
 set build $::env(BUILD)
 set phase $::env(ECO_PHASE)
+
+# Database routed, and the prefix of this pass's files: the top's pass on
+# the detailed route, or the partition's second pass on its full-reroute ECO
+set from 9_route
+set to   9_eco
+if {[info exists ::env(ECO_FROM)]} { set from $::env(ECO_FROM) }
+if {[info exists ::env(ECO_TO)]}   { set to   $::env(ECO_TO) }
 set start [clock seconds]
 
 # Hold is listed at the fast corner and repaired at the slow one, each in a
@@ -15,11 +22,11 @@ switch -- $phase {
   apply   { set ::env(CORNER) slow }
   default { error "eco_top: unknown ECO_PHASE $phase" }
 }
-if {$phase eq "apply" && ![file exists $build/9_eco_hold.txt]} {
-  error "eco_top: no hold list $build/9_eco_hold.txt, run ECO_PHASE=hold first"
+if {$phase eq "apply" && ![file exists $build/${to}_list.txt]} {
+  error "eco_top: no hold list $build/${to}_list.txt, run ECO_PHASE=hold first"
 }
 
-read_db $build/9_route.odb
+read_db $build/$from.odb
 source $::env(SCRIPTS)/kit.tcl
 source $::env(SCRIPTS)/extract.tcl
 set ::clock_tree_built 1
@@ -32,15 +39,18 @@ unset_case_analysis [get_ports scan_en]
 # Extraction drops the router's patches, so the listing session extracts
 # and the session that routes again reads its SPEF
 if {$phase eq "hold"} {
-  extract_wires $platform $build/9_eco_extracted.spef
+  extract_wires $platform $build/${to}_extracted.spef
 }
-read_spef $build/9_eco_extracted.spef
+read_spef $build/${to}_extracted.spef
 puts "eco_top: parasitics in [expr {[clock seconds] - $start}] s"
 
 # Hold slack wanted at the fast corner (ps), as on global routes: 5 ps for
 # flat timing's margin, 3 ps on scan inputs
 set hold_target    5.0
 set hold_target_si 3.0
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
+  lassign $::env(ECO_HOLD_TARGET) hold_target hold_target_si
+}
 
 # ===========================================================================
 # Hold: endpoints under the target at the fast corner
@@ -63,7 +73,7 @@ if {$phase eq "hold"} {
   }
 
   set path_limit 100
-  set file [open $build/9_eco_hold.txt w]
+  set file [open $build/${to}_list.txt w]
   set count 0
   set spared 0
   foreach end $ends {
@@ -120,7 +130,7 @@ proc open_pin {name} {
   return [expr {![[$iterm getInst] isDoNotTouch]}]
 }
 
-set stream [open $build/9_eco_hold.txt]
+set stream [open $build/${to}_list.txt]
 set hold_list [split [string trim [read $stream]] \n]
 close $stream
 
@@ -138,7 +148,7 @@ set held_endpoints 0
 foreach line $hold_list {
   if {$line eq ""} continue
   if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
-    error "eco_top: unreadable line in 9_eco_hold.txt: $line"
+    error "eco_top: unreadable line in ${to}_list.txt: $line"
   }
   lassign $line name slack paths
   if {[llength [get_pins -quiet $name]] != 1} {
@@ -382,7 +392,7 @@ if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
   set end_iter [list -droute_end_iter $::env(ECO_END_ITER)]
 }
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
+detailed_route -output_drc $build/${to}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
 set violations [detailed_route_num_drvs]
 
 # Held nets back as they were
@@ -415,7 +425,7 @@ set changed [dict create]
 foreach name $changed_nets { dict set changed $name 1 }
 set before 0
 set before_changed 0
-set stream [open $build/9_route_drc.rpt]
+set stream [open $build/${from}_drc.rpt]
 foreach line [split [read $stream] \n] {
   if {[string match "violation type:*" $line]} {
     incr before
@@ -430,13 +440,13 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "eco_top: $violations violations on the changed nets after detailed routing;\
-      9_route_drc.rpt holds $before, $before_changed of them on the changed nets,\
+      ${from}_drc.rpt holds $before, $before_changed of them on the changed nets,\
       so [expr {$before - $before_changed + $violations}] remain"
 if {![design_is_routed]} {
   error "eco_top: the design has unrouted nets"
 }
 
-set antenna_violations [check_antennas -report_file $build/9_eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file $build/${to}_antenna.rpt]
 puts "eco_top: $antenna_violations antenna violations"
 report_design_area
 
@@ -444,9 +454,9 @@ report_design_area
 # Save
 # ===========================================================================
 
-set file [open $build/9_eco.txt w]
+set file [open $build/$to.txt w]
 dict for {name count} $chains { puts $file [list $name $count] }
 close $file
-write_db $build/9_eco.odb
-file delete $build/9_eco_extracted.spef
+write_db $build/$to.odb
+file delete $build/${to}_extracted.spef
 puts "eco_top: done in [expr {[clock seconds] - $start}] s"
