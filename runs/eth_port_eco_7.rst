@@ -75,9 +75,21 @@ After the second hold pass, the same command on the tree of this commit::
    figures: period_ns=1 setup_slack_ns=0.004358 hold_slack_ns=0.003225
 
 The electrical item left is the pending row of the tree it ran in, which this commit's
-parent had already removed. A full sign-off with ``--record`` was started on the database
-before the second pass and stopped when the pass replaced it; none has run on the final
-database.
+parent had already removed. A full sign-off with ``--record`` started on the database before
+the second pass was stopped when the pass replaced it.
+
+``signoff run signoff/eth_port.toml --record -j 4`` at 23efe4d, on the final database::
+
+   PASS  bench        20 of 20 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed      (100% of all modules, 95% in control)
+   PASS  slack        45 of 45 items passed    (setup +4.4 ps, hold +3.2 ps)
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF PASS eth_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt,
+                levels, goals, faults, record
+
+Power 26.67 mW, static IR drop 0.42% (2.94 mV). The run took 62 minutes. It ran in a
+worktree outside the checkout, so the lock comparison had no lock to read (N/A).
 
 ==========================  ==================  ==================
 figure                      eth_port_eco_6      this run

@@ -43,7 +43,8 @@ at SS, 335.3 ps at FF against 320). The flow's extraction had drawn vias without
 with the kit's via resistances and a slew check at both corners (40430c3) the ECO was run
 again (`eth_port_eco_7`). Slew now passes. Hold then missed by 1.7 ps at FF on one path that
 moved in the ECO's full reroute, and a second hold pass that routes only its own nets took it to
-+3.2 ps (`signoff --only slack,electrical`, setup +4.4 ps). A full partition sign-off has not run on it. The top's seventh GDS
++3.2 ps (setup +4.4 ps). The partition is signed off on the current RTL: `eth_port_eco_7`,
+SIGNOFF PASS, 26 passed, `signoff run --record -j 4` at 23efe4d. The top's seventh GDS
 (`ipoib_bridge_final_7`) was built from synthesis on the RTL of 58d29c2 against the
 views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
 is built against the final partition. It reads -16.1 ps of core_clk setup at placement
@@ -76,14 +77,14 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states with one flush queue entry per page; `flow_merge_small_queue` finds the overflow) | `make model` on the tree of 73255dd | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
-| Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: `--only slack,electrical` passes both (setup +4.4 ps, hold +3.2 ps); no full run. `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, 40430c3 (`runs/eth_port_eco_7.rst`); `eth_port_eco_6`, `signoff run --record -j 4`, 50b2593 (`runs/signoff.csv`); `eth_port_eco_4`, 8454ca1 | open |
-| Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off `--only slack,electrical`; `eth_port_eco_6` sign-off, 50b2593 | met |
-| Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off `--only slack,electrical` on the tree of this row's commit; `eth_port_eco_6` sign-off, 50b2593 | met |
+| Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
+| Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
+| Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
 | Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.9 to 140.0 ps, 3.5 to 5.1 ps (SS); 88.2 to 91.6 ps, 3.2 to 4.8 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, 40430c3 | met |
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.4 to +7.2 ps (SS), -19.0 to +5.2 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
 | Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_6` sign-off, 50b2593 | met |
-| Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off `--only slack,electrical`, 40430c3 | met |
+| Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -16.1 ps (`head_length` and `txs_data` of port 3) on the RTL of 58d29c2; -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_7` placement (SS, placement parasitics, ideal clocks, as `report_place.tcl`), 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
