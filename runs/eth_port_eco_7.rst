@@ -99,3 +99,9 @@ hold, FF                    +2.5 ps             +3.2 ps (-1.7 before the hold pa
 setup, SS                   +4.6 ps             +4.4 ps (stage)
 core_clk skew with SRAM     46.7 ps             45.7 ps
 ==========================  ==================  ==================
+
+``make measure MEASURE_LEVEL=eth_port FLOW_THREADS=2`` at a746327, on the final database
+after the second hold pass: 40 of 40 at SS and 40 of 40 at FF (core_clk setup +12.7 ps at SS,
+hold +3.2 ps at FF; skew over registers 40.1 ps at SS and 45.7 ps with the staging SRAM),
+SLVT 12.0% of 35,563 cells, lane table 8 of 8 and unchanged by the pass
+(``doc/lanes_eth_port.rst``).

@@ -80,10 +80,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
 | Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
-| Transmit window slack per lane | >= 0 | 6.4, 6.6, 5.8, 6.2 ps at SS (match log); at least 6.4 ps at FF | `eth_port_eco_4` match log and `make measure MEASURE_LEVEL=eth_port`, 53665ea | met |
-| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.9 to 140.0 ps, 3.5 to 5.1 ps (SS); 88.2 to 91.6 ps, 3.2 to 4.8 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, 40430c3 | met |
+| Transmit window slack per lane | >= 0 | setup 4.4, 4.7, 7.1, 5.9 ps at SS and at least 6.4 ps at FF; hold at least 7.6 ps | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7` after its second hold pass, a746327 | met |
+| Receive lane insertion, capture spread | <= 150 ps, <= 25 ps | 135.9 to 140.0 ps, 3.5 to 5.1 ps (SS); 88.2 to 91.6 ps, 3.2 to 4.8 ps (FF) | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7` after its second hold pass, a746327 (the same before it, 40430c3) | met |
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.4 to +7.2 ps (SS), -19.0 to +5.2 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
-| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_6` sign-off, 50b2593 | met |
+| Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_7` sign-off, 23efe4d (the same on `eth_port_eco_6`, 50b2593) | met |
 | Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
@@ -91,7 +91,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the sixth GDS's final netlist with the partition's (9,917 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_6` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 210343f) | met |
 | No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
-| Partition SLVT share | <= 28% | 12.4% of 35,395 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_4`, 53665ea | met |
+| Partition SLVT share | <= 28% | 12.0% of 35,563 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, a746327 | met |
 | Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
 | Top detailed routing | no violation | 7,955 after the router's passes 0 and 1 (3,039 in the south strip, 3,199 in the band under the partitions, y 150 to 200 um); 9,037 on the fifth GDS | `ipoib_bridge_final_6`, 856024a; `ipoib_bridge_final_5`, 7dd4d35 | open |
 | Top GDS | every level | `final.gds` built by `make` from synthesis on the mended RTL, with the partition's GDS of `eth_port_eco_4` merged, SRAMs as black boxes | `ipoib_bridge_final_6`, 856024a (sixth GDS) | first pass, with the routing violations above |
