@@ -70,10 +70,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s | `signoff --only lock,design,bench,mutants,coverage` at the top, 50b2593 (partition 3df6255) | met |
-| Testbench runs | every run passes | top 12 of 12 with `make bench` on the flush-queue change, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); 36 of 36 items in sign-off at 50b2593; partition 20 of 20 at 3df6255. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | `make bench` on the tree of this commit's RTL; sign-off at 50b2593; partition at 3df6255 | met; miss open (`bench-line-rate-mix`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at 50b2593; partition 30 of 30 and 19 of 20 at 3df6255, before the deskew change of e903350 (survivors in `doc/verification.rst` section 6.2) | same run at the top; `signoff --only design,bench,mutants,coverage` at the partition, 3df6255 | met at the top; partition to run again |
-| Line and branch coverage | 90% each | top 99.72% and 99.37% at 50b2593; partition 99.74% and 99.32% at 3df6255 | same runs; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s (the same at 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, a746327 (RTL of 73255dd; partition 3df6255) | met |
+| Testbench runs | every run passes | top 36 of 36 items in sign-off at a746327 (RTL of 73255dd), and 12 of 12 with `make bench`, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants,coverage`, a746327; `make bench` on the tree of 73255dd; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-mix`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at a746327 (RTL of 73255dd), the same six survivors as at 50b2593; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d (survivors in `doc/verification.rst` section 6.2) | same runs | met |
+| Line and branch coverage | 90% each | top 99.72% and 99.17% at a746327 (RTL of 73255dd; 99.72% and 99.37% at 50b2593); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states with one flush queue entry per page; `flow_merge_small_queue` finds the overflow) | `make model` on the tree of 73255dd | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
