@@ -420,6 +420,17 @@ refill and reserve runs are listed below.
 The three refill runs pass on seeds 1 to 8. ``refill_next_two`` starts 74
 to 84 next frames two cycles after the take and refuses none of them.
 
+In every run the page store testbench also models the write bus rule of
+specification section 2.2 and compares it with the arbiter in each cycle:
+the read grant, the rotating order, which must step by one a cycle, and
+the set of queue heads popped. On seed 2 a head was popped past a
+higher-ranked writer of another bus 79,026 times over the runs. The header
+pipeline's run ``pressure_clear`` takes a pressure flush of a four-page
+chain at each of the 32 head pages, six times each, while a one-page chain
+is retired one to six cycles earlier, and checks that the next pressure
+flush follows 5 or 6 cycles after the one before. These checks were added
+for two survivors of the top's mutant draws (section 6.2).
+
 Two older runs of this unit depend on the pool. The pool hands out its
 highest free pages only when three or four prefetch registers are empty
 together, so ``urgent`` starts one frame on every port in the same cycle
@@ -748,39 +759,66 @@ every port, and an MSS of 1,461 on port 3, each followed by a 3,000-byte
 datagram. It catches the mutant with three wrong segments on port 2 (1,514
 bytes where 1,454 are expected) and ``TX_FRAMES`` at 12 against 9.
 
-The survivors are listed below. The reasons come from reading the RTL and
-are not proved. By them, no survivor changes what the top's ports show
-under traffic that the specification allows, so no test is planned.
+The survivors of the top's draws are listed below with the partition's.
+Unit tests catch the first two, by runs of ``make unit-page-store`` and
+``make unit-header-pipeline`` on copies of the RTL of 73255dd with one
+mutant each. The top-level bench cannot see them, since a sign-off bench
+works only through the ports, so they stay survivors of the sign-off draw.
+The reasons given for the others come from reading the RTL and are not
+proved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Survivor
-     - Reason
-   * - ``pg_frame_table.sv:53``, bit 3 of the stored payload offset held at 1
-     - A mergeable frame has a payload offset of 46 or 58, both with bit 3
-       set, and only merged frames use it
-   * - ``cdc_handshake.sv:52``, ``held_data[41]`` (``paddr[11]``) cleared
-       one ``pclk`` cycle after a request
-     - The core has used the address within 10 ns, before the next
-       ``pclk`` edge
-   * - ``hp_flow_table.sv:297``, the page compared when a chain is cleared
-       from the page-pressure mark (two mutants, one in each draw)
-     - The mark is rewritten at the next pressure flush and cleared when
-       the page heads a new chain, so it changes at most which flow a
-       flush takes
-   * - ``rx_parser.sv:354``, ``f_valid`` without reset
-     - The register follows a reset one cycle later, while the top is
-       still held in core reset
+     - Outcome
    * - ``pg_bank_arbiter.sv:83``, bank pairs of port 3 always taken to
        conflict
-     - The blocked port still wins its bank once two words wait, so the
-       writes only come later
+     - Caught by the page store unit testbench, which compares the
+       arbiter's pops in every cycle with the rule of specification
+       section 2.2: a head is popped unless a granted read holds its bank,
+       or an urgent head or an earlier port in the rotating order claims
+       its write bus. With port 3 yielding to every other writer, or only
+       to port 0, 1 or 2, 19, 18, 19 and 19 of the 20 runs fail at seed 1.
+       At the top the held words are only written later.
+   * - ``hp_flow_table.sv:297``, the page compared when a chain is cleared
+       from the page-pressure mark (two mutants, one in each draw)
+     - Caught by the header pipeline unit run ``pressure_clear``. A chain
+       cleared one or two cycles after a pressure flush is taken returns
+       the flushed chain to the search for the largest, so the next
+       pressure flush comes 8 cycles after the one before instead of 5 or
+       6. The run places the victim at each of the 32 head pages. Copies
+       with the compare held at 1 for entries 0, 13 and 31, and with bit 2
+       inverted for entries 4 and 22, each fail in the two trials that
+       clear in those cycles. At the top only the cycle of the next
+       pressure flush moves, which changes at most where merged datagrams
+       are cut.
+   * - ``pg_frame_table.sv:53``, bit 3 of the stored payload offset held
+       at 1
+     - Equivalent at the ports. Only merged datagrams read the stored
+       offset, and a chain holds only mergeable frames, whose IP header
+       of 20 bytes and TCP data offset of 5 or 8 (interface section 3.4)
+       give an offset of 46 or 58, both with bit 3 set.
+   * - ``cdc_handshake.sv:52``, ``held_data[41]`` (``paddr[11]``) cleared
+       one ``pclk`` cycle after a request
+     - Equivalent at the ports with the clocks of the interface document.
+       The core reads the request fields only in the cycle of ``reg_ack``,
+       at most four ``core_clk`` edges after the ``pclk`` edge that raises
+       the request (two synchronizer stages, the cycle of ``reg_valid``
+       and one cycle deferred by a counter carry), so within 4 ns of the
+       10 ns before the bit is cleared.
+   * - ``rx_parser.sv:354``, ``f_valid`` without reset
+     - Equivalent at the ports. The register then follows ``a_valid``,
+       which the reset clears, so it is 0 from the first ``core_clk`` edge
+       of a reset, and the parser's reset lasts at least two edges. Before
+       that edge it can load only data registers, which the top reads with
+       ``rxs_valid`` or with ``rxs_last`` of a later frame, after that
+       frame has written every field that the top uses.
    * - ``rx_parser.sv:459`` (partition), descriptor fields loaded in
        every cycle
      - The fields change only between last beats, where the interface
-       specification leaves them free and the top does not read them
+       document leaves them free and the top does not read them
 
 7 Running
 =========

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 HP_BUILD   ?= build/unit/header_pipeline
-HP_TESTS   := distance collide allnew gap nonmerge size pressure install timeout backlog random
+HP_TESTS   := distance collide allnew gap nonmerge size pressure pressure_clear install timeout backlog random
 
 # Listed miss, run and reported without failing the target: a fifth install
 # that reaches the full tag buffer in S1's hold cycle holds S1 a second cycle

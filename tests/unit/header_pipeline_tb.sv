@@ -344,6 +344,19 @@ module header_pipeline_tb;
     free_list.push_back(page);
   endfunction
 
+  // Move a free page to the head of the free list, so that the next frame
+  // offered starts on it
+  function automatic void put_first(int page);
+    foreach (free_list[i]) begin
+      if (free_list[i] == page) begin
+        free_list.delete(i);
+        free_list.push_front(page);
+        return;
+      end
+    end
+    fail($sformatf("page %0d is not free", page));
+  endfunction
+
   function automatic flow_key_t key_of(desc_t d);
     flow_key_t k;
     k.saddr = d.saddr;
@@ -1338,6 +1351,131 @@ module header_pipeline_tb;
     check_victim = 1'b0;
   endtask
 
+  // Chains cleared at S5, by head page
+  longint cleared_at [PAGES];
+
+  always @(negedge clk) begin
+    if (running && u_dut.u_flow_table.clear_enable) begin
+      cleared_at[u_dut.u_flow_table.clear_head] = cycle;
+    end
+  end
+
+  int clear_in_flight [PAGES];
+
+  // One trial of pressure_clear. Three chains start on chosen pages: the
+  // victim of four pages at victim_page, a chain of one page at
+  // victim_page ^ 4 and one of two pages. A non-mergeable frame retires
+  // the one-page chain, and delay cycles later the free pages fall to 16.
+  task automatic pressure_trial(int victim_page, int delay);
+    int     retired_page;
+    int     next_page;
+    int     victim_index;
+    int     retired_index;
+    int     next_index;
+    longint take_cycle;
+    int     gap;
+    int     cleared;
+
+    retired_page = victim_page ^ 4;
+    next_page    = (victim_page + 8) % PAGES;
+    new_flow(1200);
+    new_flow(1201);
+    new_flow(1202);
+    while (ref_index(flows[1201]) == ref_index(flows[1200])) begin
+      flows[1201].sport++;
+    end
+    while (ref_index(flows[1202]) == ref_index(flows[1200]) || ref_index(flows[1202]) == ref_index(flows[1201])) begin
+      flows[1202].sport++;
+    end
+    victim_index  = int'(ref_index(flows[1200]));
+    retired_index = int'(ref_index(flows[1201]));
+    next_index    = int'(ref_index(flows[1202]));
+
+    // Chains on their pages
+    put_first(next_page);
+    put_first(retired_page);
+    put_first(victim_page);
+    send(1200, 900);
+    ticks(3);
+    send(1201, 900);
+    ticks(3);
+    send(1202, 900);
+    ticks(3);
+    for (int n = 0; n < 3; n++) begin
+      send(1200, 900);
+      ticks(3);
+    end
+    send(1202, 900);
+    ticks(20);
+    if (!(resident_count() == 3 && m_head[victim_index] == victim_page && m_head[retired_index] == retired_page &&
+          m_head[next_index] == next_page && m_pages[victim_index] == 4 && m_pages[next_index] == 2)) begin
+      fail($sformatf("chains at pages %0d, %0d and %0d not set up", victim_page, retired_page, next_page));
+      return;
+    end
+
+    // Retire, then the threshold. The frame's own page is given back at
+    // once, so that the free pages stay at 17 until the threshold.
+    egress_delay = 400;
+    while (free_list.size() > LOW + 1) begin
+      held_pages.push_back(take_page(-1));
+    end
+    pressure_takes.delete();
+    cleared_at[retired_page] = -1;
+    send(1201, 100, 1'b0);
+    return_page(held_pages.pop_front());
+    ticks(delay);
+    held_pages.push_back(take_page(-1));
+    ticks(30);
+
+    if (pressure_takes.size() != 2) begin
+      fail($sformatf("victim page %0d, delay %0d: %0d pressure operations, expected 2",
+                     victim_page, delay, pressure_takes.size()));
+    end else begin
+      take_cycle = pressure_takes[0];
+      gap        = int'(pressure_takes[1] - take_cycle);
+      cleared    = int'(cleared_at[retired_page] - take_cycle);
+      if (cleared == 1 || cleared == 2) clear_in_flight[victim_page]++;
+      if (gap < 5 || gap > 6) begin
+        fail($sformatf("victim page %0d, chain at page %0d cleared at take + %0d: pressure operations %0d cycles apart, expected 5 or 6",
+                       victim_page, retired_page, cleared, gap));
+      end
+    end
+
+    // Every page back
+    while (held_pages.size() != 0) begin
+      return_page(held_pages.pop_front());
+    end
+    foreach (releases[n]) begin
+      releases[n].due = cycle + 1;
+    end
+    egress_delay = 2;
+    ticks(20);
+    if (resident_count() != 0 || free_list.size() != PAGES) begin
+      fail($sformatf("victim page %0d: %0d chains resident and %0d pages free after the trial",
+                     victim_page, resident_count(), free_list.size()));
+    end
+  endtask
+
+  // A chain cleared by a frame while a pressure flush is on its way must not
+  // hold up the next pressure flush. For every victim head page the frame
+  // that retires the one-page chain comes 1 to 6 cycles before the
+  // threshold, so that its clear falls in each of the cycles around the
+  // take.
+  task automatic test_pressure_clear();
+    check_victim = 1'b1;
+    for (int page = 0; page < PAGES; page++) begin
+      for (int delay = 1; delay <= 6; delay++) begin
+        pressure_trial(page, delay);
+      end
+    end
+    check_victim = 1'b0;
+    $display("SUMMARY pressure_clear trials=%0d clear_in_flight=%0d", PAGES * 6, clear_in_flight.sum());
+    for (int page = 0; page < PAGES; page++) begin
+      require(clear_in_flight[page] != 0,
+              $sformatf("no chain cleared one or two cycles after the take of victim page %0d", page));
+    end
+  endtask
+
   // Install limit on free and returning pages, with egress stalled so
   // that flushed pages stay returning. Page pressure looks at the free
   // pages alone.
@@ -1527,6 +1665,7 @@ module header_pipeline_tb;
       "nonmerge": test_nonmerge();
       "size":     test_size();
       "pressure": test_pressure();
+      "pressure_clear": test_pressure_clear();
       "install":  test_install();
       "timeout":  test_timeout();
       "backlog":  test_backlog();

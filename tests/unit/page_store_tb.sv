@@ -771,6 +771,107 @@ module page_store_tb;
   endtask
 
   // ===========================================================================
+  // Write bus arbitration
+  // ===========================================================================
+
+  // Each queue head that the reader does not hold off, and that no other
+  // writer of its write bus outranks, must be popped in the same cycle, and
+  // no other head may be. Banks b and b + 4 share a bus. A queue is urgent
+  // with two or more words or with the last word of a frame at its head.
+  // Urgent outranks not urgent, and among equals the order starts at the
+  // port named by the arbiter's rotate register, which must step by one
+  // every cycle.
+  int         pop_checks = 0;
+  int         pop_errors = 0;
+  int         pop_held_by_bus = 0;
+  int         pop_past_other_bus = 0;
+  bit         rotate_known = 1'b0;
+  logic [1:0] rotate_expected;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_known = 1'b0;
+    end else begin
+      logic [3:0] valid;
+      logic [3:0] urgent;
+      logic [2:0] bank [4];
+      logic [3:0] read_hit;
+      logic       reader_wins;
+      logic [3:0] candidate;
+      logic [3:0] expected_pop;
+      logic [1:0] first;
+      int         position [4];
+
+      // Queue heads as the write units hold them
+      valid[0]  = dut.g_port[0].u_write.queue_count != 3'd0;
+      valid[1]  = dut.g_port[1].u_write.queue_count != 3'd0;
+      valid[2]  = dut.g_port[2].u_write.queue_count != 3'd0;
+      valid[3]  = dut.g_port[3].u_write.queue_count != 3'd0;
+      urgent[0] = valid[0] & ((dut.g_port[0].u_write.queue_count >= 3'd2) | dut.g_port[0].u_write.head_last);
+      urgent[1] = valid[1] & ((dut.g_port[1].u_write.queue_count >= 3'd2) | dut.g_port[1].u_write.head_last);
+      urgent[2] = valid[2] & ((dut.g_port[2].u_write.queue_count >= 3'd2) | dut.g_port[2].u_write.head_last);
+      urgent[3] = valid[3] & ((dut.g_port[3].u_write.queue_count >= 3'd2) | dut.g_port[3].u_write.head_last);
+      for (int p = 0; p < 4; p++) bank[p] = dut.head_bank[3*p +: 3];
+
+      // Reader against urgent heads
+      reader_wins = dut.read_request;
+      for (int p = 0; p < 4; p++) begin
+        read_hit[p] = dut.read_request & dut.read_banks[bank[p]];
+        if (urgent[p] & read_hit[p]) reader_wins = 1'b0;
+      end
+      if (dut.read_grant !== reader_wins) begin
+        if (pop_errors < 10) begin
+          $display("BENCH ERROR cycle %0d: read grant %0d, expected %0d with urgent heads %b in banks %0d %0d %0d %0d",
+                   cycle, dut.read_grant, reader_wins, urgent, bank[0], bank[1], bank[2], bank[3]);
+        end
+        pop_errors++;
+        errors++;
+      end
+
+      // Rotating order
+      first = dut.u_arbiter.rotate;
+      if (rotate_known && first !== rotate_expected) begin
+        if (pop_errors < 10) $display("BENCH ERROR cycle %0d: write order starts at port %0d, expected %0d",
+                                      cycle, first, rotate_expected);
+        pop_errors++;
+        errors++;
+      end
+      rotate_expected = first + 2'd1;
+      rotate_known    = 1'b1;
+      for (int p = 0; p < 4; p++) position[p] = (p - int'(first) + 4) % 4;
+
+      // Expected pops
+      for (int p = 0; p < 4; p++) candidate[p] = valid[p] & !(reader_wins & read_hit[p]);
+      for (int p = 0; p < 4; p++) begin
+        bit outranked_bus;
+        bit outranked_other;
+        outranked_bus   = 1'b0;
+        outranked_other = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          if (j != p && candidate[j] &&
+              ((urgent[j] && !urgent[p]) || (urgent[j] == urgent[p] && position[j] < position[p]))) begin
+            if (bank[j][1:0] == bank[p][1:0]) outranked_bus = 1'b1;
+            else outranked_other = 1'b1;
+          end
+        end
+        expected_pop[p] = candidate[p] & !outranked_bus;
+        if (candidate[p] && outranked_bus) pop_held_by_bus++;
+        if (expected_pop[p] && outranked_other) pop_past_other_bus++;
+        if (valid[p]) pop_checks++;
+      end
+      if (dut.write_pop !== expected_pop) begin
+        if (pop_errors < 10) begin
+          $display("BENCH ERROR cycle %0d: write pops %b, expected %b (heads %b, urgent %b, banks %0d %0d %0d %0d, reader %0d, order from %0d)",
+                   cycle, dut.write_pop, expected_pop, valid, urgent, bank[0], bank[1], bank[2], bank[3],
+                   reader_wins, first);
+        end
+        pop_errors++;
+        errors++;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Page pool checks
   // ===========================================================================
 
@@ -1238,6 +1339,10 @@ module page_store_tb;
     $display("FIGURE bad_frames_checked %0d", bad_frames_checked);
     $display("FIGURE reserve_checks %0d", reserve_checks);
     $display("FIGURE returning_peak %0d", returning_peak);
+    $display("FIGURE write_pop_checks %0d", pop_checks);
+    $display("FIGURE write_pop_held_by_bus %0d", pop_held_by_bus);
+    $display("FIGURE write_pop_past_other_bus %0d", pop_past_other_bus);
+    $display("FIGURE write_pop_errors %0d", pop_errors);
     if (frames_received != 0 && bank_words_checked == 0) begin
       $display("BENCH ERROR no stored word was checked in the banks");
       errors++;
