@@ -16,13 +16,13 @@ the APB registers, with 17 SRAM macros in all.
 
 *Left, the placed partition (run `eth_port_place_3`): receive path orange,
 transmit path green, buffers blue, staging bank grey. Then the routed
-partition after its hold ECO (run `eth_port_eco_4`): M5 and M6 wires and
+partition after its ECO and second hold pass (run `eth_port_eco_7`): M5 and M6 wires and
 power straps, drawn from `final.gds` by `scripts/gds_picture.py`. Then the
 top after its clock tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit
 (partitions and SRAMs grey; page store cyan, segmentation brown, header
 pipeline green, core registers orange, APB red, buffers and other cells
-blue), drawn by `scripts/layout_picture.py`. Right, the top's sixth GDS
-(run `ipoib_bridge_final_6`), M6 and M7 only, drawn by `scripts/gds_picture.py`,
+blue), drawn by `scripts/layout_picture.py`. Right, the top's eighth GDS
+(run `ipoib_bridge_final_8`), M6 and M7 only, drawn by `scripts/gds_picture.py`,
 with the four partitions along the north edge.*
 
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
@@ -87,21 +87,21 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -16.1 ps (`head_length` and `txs_data` of port 3) on the RTL of 58d29c2; -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_7` placement (SS, placement parasitics, ideal clocks, as `report_place.tcl`), 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -30.6 ps on the RTL of 73255dd; -16.1 ps on the RTL of 58d29c2, -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_8` placement (SS, placement parasitics, ideal clocks, `report_place.tcl`), 23efe4d; `ipoib_bridge_final_7`, 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the sixth GDS's final netlist with the partition's (9,917 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_6` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 210343f) | met |
 | No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
 | Partition SLVT share | <= 28% | 12.0% of 35,563 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, a746327 | met |
-| Top global routing overflow | 0 | 775 after five rip-up passes (M2 219, M4 234, M6 304); 1,809 on final 4 and 5 | `ipoib_bridge_final_6`, 856024a | open |
-| Top detailed routing | no violation | 7,955 after the router's passes 0 and 1 (3,039 in the south strip, 3,199 in the band under the partitions, y 150 to 200 um); 9,037 on the fifth GDS | `ipoib_bridge_final_6`, 856024a; `ipoib_bridge_final_5`, 7dd4d35 | open |
-| Top GDS | every level | `final.gds` built by `make` from synthesis on the mended RTL, with the partition's GDS of `eth_port_eco_4` merged, SRAMs as black boxes | `ipoib_bridge_final_6`, 856024a (sixth GDS) | first pass, with the routing violations above |
-| Top setup at SS, core_clk, routed | >= 0 | -140.9 ps, 578 endpoints (stage report, -14.0 ns); -140.9 ps flat across the hierarchy (-16.1 ns); -124.7 ps on the fifth GDS (RTL before the mend) | `ipoib_bridge_final_6`, 856024a, `make measure` | open: the worst paths are the header's former port and select into the transmit staging registers, and two input ports against their budget |
-| Top hold, core_clk, routed | >= 0 | -14.8 ps at FF flat (-16.0 ps in the top's stage report), +7.4 ps at SS flat; -8.4 ps at FF on the fifth GDS | `ipoib_bridge_final_6`, 856024a, `make measure` | open: no routed hold ECO at the top |
-| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | insertion 521.5 ps at SS (386.7 ps at FF); skew 103.2 ps over registers at SS (100.6 at FF), 122.1 ps with the SRAM clock pins | `make measure` on `ipoib_bridge_final_6`, 856024a | insertion met; skew open |
-| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 143.7 to 147.9 ps, 2.1 to 4.3 ps at SS on every port | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
-| Skew in other domains at the top, routed | <= 80 ps | tx_clk 10.4 ps, pclk 42.1 ps at SS | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
-| Top SLVT share | <= 28% | 11.8% of the top's 138,575 cells | `make measure` on `ipoib_bridge_final_6`, 856024a | met |
-| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.9 to +4.7 ps (SS), -20.5 to +7.8 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_6`, 856024a | met; the transmit window's hold reads down to -2.9 ps at SS in the top's stage report on 14 of 16 lanes, from the lane pin buffers (`ipoib_bridge:slack`) |
+| Top global routing overflow | 0 | 1,242 after five rip-up passes (M2 302, M4 389, M6 538); 889 on final 7, 775 on final 6 | `ipoib_bridge_final_8`, 23efe4d | open |
+| Top detailed routing | no violation | 8,294 after the router's passes 0 and 1 (55,495 after pass 0); 7,468 on final 7, 7,955 on final 6 | `ipoib_bridge_final_8`, 23efe4d | open |
+| Top GDS | every level | `final.gds` built by `make` from synthesis on the RTL of 73255dd against the final views of `eth_port_eco_7`, with the routed hold ECO stage, the partition's GDS merged, SRAMs as black boxes | `ipoib_bridge_final_8`, 23efe4d (eighth GDS, `runs/ipoib_bridge_final_8.rst`) | first pass, with the routing violations above |
+| Top setup at SS, core_clk, routed | >= 0 | -88.7 ps flat across the hierarchy (-8.0 ns), -83.7 ps in the top's stage report (363 endpoints, -6.9 ns); -140.9 ps on the sixth GDS, -124.7 ps on the fifth (RTL before the page store repair) | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | open |
+| Top hold, core_clk, routed | >= 0 | -2.1 ps at FF flat (one endpoint) and -0.3 ps at SS, after the routed hold ECO stage (117 buffers; -6.4 ps before it); -14.8 ps at FF on the sixth GDS, -8.4 ps on the fifth | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | open |
+| Top core_clk insertion, hierarchy skew, routed | <= 595 ps, <= 100 ps | insertion 509.8 ps at SS (370.6 ps at FF); skew 83.5 ps over 59,059 registers at SS (78.2 ps at FF), 99.0 ps with the 21 SRAM clock pins | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met |
+| Receive lanes at the top, routed | insertion <= 150 ps, spread <= 25 ps | 142.9 to 147.3 ps, 3.5 to 5.1 ps at SS on every port (93.9 to 97.6 ps at FF) | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met |
+| Skew in other domains at the top, routed | <= 80 ps | tx_clk 13.9 ps, pclk 45.3 ps at SS | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met |
+| Top SLVT share | <= 28% | 10.7% of the top's 145,678 cells | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met |
+| Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.3 to +5.9 ps (SS), -22.3 to +6.1 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met; flat timing passes the transmit window's hold (at least 1.7 ps at SS), while the top's stage report alone reads down to -2.2 ps there |
 | Top static IR drop | <= 2.0% a rail (top share) | 4.44% VDD and 4.55% VSS on the sixth GDS, worst at the header register files (`u_state1`, `u_state2`); 4.11% and 7.58% on the second GDS | sign-off `ir` on `ipoib_bridge_final_6`, 15c5ede; `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
 | Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners, crossings; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and 44 of the final netlist's 48 had passed, none failed, when the rest were still running at landing; ir open (4.44% VDD, 4.55% VSS), crossings pass; macros and routing gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
