@@ -51,3 +51,15 @@ Against the figures stated before the page store repair (-124.7 ps setup at SS a
 hold at FF, fifth GDS), this GDS reads -88.7 ps and -2.1 ps flat. The skew over registers
 (83.5 ps) is now under its limit of 100 ps (103.2 ps on the sixth GDS). Setup, hold and the
 routing violations remain open.
+
+``make scan-shift-ipoib_bridge SCAN_STAGE=final FLOW_THREADS=3`` at 14aa6a3, on the final
+netlists of both levels::
+
+   scan shift bench: 36 chains, longest 10192 flops, 10448 cycles
+   scan shift: 36 of 36 chains pass, 10448 shift cycles
+   scan shift ipoib_bridge: PASS
+
+The one hold miss at FF in the top's own timing of the final database is a scan input,
+``u_seg_path.g_port[1].u_port_out.txs_keep[4]`` SI from ``g_port[0].txs_data[105]``
+(-2.06 ps). The ECO stage had listed scan inputs against a target of 3 ps on the detailed
+route, before its own buffers were routed, and left this one above it.
