@@ -105,3 +105,6 @@ after the second hold pass: 40 of 40 at SS and 40 of 40 at FF (core_clk setup +1
 hold +3.2 ps at FF; skew over registers 40.1 ps at SS and 45.7 ps with the staging SRAM),
 SLVT 12.0% of 35,563 cells, lane table 8 of 8 and unchanged by the pass
 (``doc/lanes_eth_port.rst``).
+
+``make scan-shift-eth_port SCAN_STAGE=final FLOW_THREADS=2`` at 3a8d713: 8 of 8 chains pass,
+2,630 shift cycles.

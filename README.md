@@ -89,7 +89,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -30.6 ps on the RTL of 73255dd; -16.1 ps on the RTL of 58d29c2, -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_8` placement (SS, placement parasitics, ideal clocks, `report_place.tcl`), 23efe4d; `ipoib_bridge_final_7`, 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
-| Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_4`); 36 of 36 top on the eighth GDS's final netlist with the partition's (10,448 shift cycles) | `scripts/scan_shift.sh` on `eth_port_eco_4` (53665ea) and `ipoib_bridge_final_8` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 14aa6a3) | met |
+| Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_7`); 36 of 36 top on the eighth GDS's final netlist with the partition's (10,448 shift cycles) | `make scan-shift-eth_port SCAN_STAGE=final` on `eth_port_eco_7` (3a8d713) and `ipoib_bridge_final_8` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 14aa6a3) | met |
 | No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
 | Partition SLVT share | <= 28% | 12.0% of 35,563 cells | `make measure MEASURE_LEVEL=eth_port` on `eth_port_eco_7`, a746327 | met |
 | Top global routing overflow | 0 | 1,242 after five rip-up passes (M2 302, M4 389, M6 538); 889 on final 7, 775 on final 6 | `ipoib_bridge_final_8`, 23efe4d | open |
