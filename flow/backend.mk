@@ -27,11 +27,16 @@ STREAM_GDS_eth_port     := $(STREAM_GDS)
 STREAM_GDS_ipoib_bridge := $(STREAM_GDS) $(FLOW_BUILD)/eth_port/final.gds
 
 # Database that the final stage takes: each level's ECO on its detailed
-# route. The partition's ECO repairs hold and slew and routes every signal
-# net again. The top's adds hold buffers alone and routes only the nets
-# that they change, since a full route of the top takes hours.
+# route, then a second hold pass. The partition's ECO repairs hold and slew
+# and routes every signal net again. The top's adds hold buffers alone and
+# routes only the nets that they change, since a full route of the top
+# takes hours. Its drivers of nets over slew then take their SLVT flavour
+# (9_slew) ahead of the second hold pass, which lists hold on the swapped
+# cells.
 ROUTED_eth_port     := 9_hold
-ROUTED_ipoib_bridge := 9_eco
+ROUTED_ipoib_bridge := 9_hold
+HOLD_FROM_eth_port     := 9_eco
+HOLD_FROM_ipoib_bridge := 9_slew
 ECO_SCRIPT_eth_port     := $(FLOW_SCRIPTS)/eco.tcl
 ECO_SCRIPT_ipoib_bridge := $(FLOW_SCRIPTS)/eco_top.tcl
 
@@ -47,6 +52,11 @@ ECO_END_ITER_ipoib_bridge ?= 9
 # buffers alone on its result and routes only their nets, as the top's ECO
 # does. Hold targets at the fast corner, data pins and scan inputs (ps).
 HOLD_TARGET_eth_port := 4.0 3.0
+
+# The top's first pass lists hold on the detailed route, before its own
+# buffers are routed. Scan inputs get 4 ps in the second pass, against 3 ps
+# in the first.
+HOLD_TARGET_ipoib_bridge := 5.0 4.0
 
 # A first pass through every stage can go on past global routing overflow
 # (GRT_ALLOW_CONGESTION_LEVEL=1) after fewer rip-up passes
@@ -107,7 +117,8 @@ $(eval $(call stamp,$(1),cts,$(FLOW_BUILD)/$(1)/6_place.odb $(CTS_SCRIPT_$(1)) $
 $(eval $(call stamp,$(1),route_global,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(if $(GRT_HOLD_$(1)),$(FLOW_SCRIPTS)/grt_hold.tcl) $(if $(GRT_SETUP_$(1)),$(FLOW_SCRIPTS)/grt_setup.tcl)))
 $(eval $(call stamp,$(1),route,$(FLOW_BUILD)/$(1)/8_grt.odb $(FLOW_SCRIPTS)/route_detail.tcl))
 $(eval $(call stamp,$(1),eco,$(FLOW_BUILD)/$(1)/9_route.odb $(ECO_SCRIPT_$(1)) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
-$(eval $(call stamp,$(1),hold,$(FLOW_BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),slew,$(FLOW_BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/slew_trim.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
+$(eval $(call stamp,$(1),hold,$(FLOW_BUILD)/$(1)/$(HOLD_FROM_$(1)).odb $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
 $(eval $(call stamp,$(1),final,$(FLOW_BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_SCRIPTS)/match_forwarded.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream_gds.py $(STREAM_GDS_$(1))))
 
 $(eval $(call stamp,$(1),cts_report,$(FLOW_BUILD)/$(1)/7_cts.odb $(FLOW_SCRIPTS)/report_corner.tcl $(FLOW_SCRIPTS)/kit.tcl constraints/$(1).func.sdc))
@@ -155,11 +166,19 @@ $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/.eco.inputs
 	  GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION_$(1)) ECO_END_ITER=$(ECO_END_ITER_$(1)) \
 	  $(OPENROAD_RUN) $(ECO_SCRIPT_$(1)) > $(FLOW_BUILD)/$(1)/eco_apply.log 2>&1
 
-# Second hold pass on the ECO's result, changed nets routed alone
+# Faster flavours for the drivers of nets over slew, listed at the slow
+# corner on extracted wires and applied in a session without extraction
+$(FLOW_BUILD)/$(1)/9_slew.odb: $(FLOW_BUILD)/$(1)/.slew.inputs
+	$$(STAGE_ENV_$(1)) SLEW_PHASE=list ECO_FROM=9_eco ECO_TO=9_slew \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/slew_trim.tcl > $(FLOW_BUILD)/$(1)/slew_list.log 2>&1
+	$$(STAGE_ENV_$(1)) SLEW_PHASE=apply ECO_FROM=9_eco ECO_TO=9_slew \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/slew_trim.tcl > $(FLOW_BUILD)/$(1)/slew_apply.log 2>&1
+
+# Second hold pass, changed nets routed alone
 $(FLOW_BUILD)/$(1)/9_hold.odb: $(FLOW_BUILD)/$(1)/.hold.inputs
-	$$(STAGE_ENV_$(1)) ECO_PHASE=hold ECO_FROM=9_eco ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
+	$$(STAGE_ENV_$(1)) ECO_PHASE=hold ECO_FROM=$(HOLD_FROM_$(1)) ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
 	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl > $(FLOW_BUILD)/$(1)/hold_list.log 2>&1
-	$$(STAGE_ENV_$(1)) ECO_PHASE=apply ECO_FROM=9_eco ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
+	$$(STAGE_ENV_$(1)) ECO_PHASE=apply ECO_FROM=$(HOLD_FROM_$(1)) ECO_TO=9_hold ECO_HOLD_TARGET="$(HOLD_TARGET_$(1))" \
 	  THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl > $(FLOW_BUILD)/$(1)/hold_apply.log 2>&1
 
 # Forwarded clock trim at the slow corner, bits still short at the fast

@@ -119,7 +119,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
 | `make bench` | the top-level testbench without `signoff` |
 | `make bench-misses` | the listed miss of the top-level testbench (`line_rate_mix`), which fails on this RTL |
 | `make eth_port-report`, `make ipoib_bridge-place` | synthesis to detailed placement of a level |
-| `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level; the top runs as a first pass (five rip-up passes with overflow allowed, a bounded setup repair and hold buffers on global routes, detailed routing passes 0 and 1), set in `flow/backend.mk` |
+| `make eth_port-final`, `make ipoib_bridge-final` | clock trees, routing, fill, database, SPEF and GDS of a level; the top runs as a first pass (five rip-up passes with overflow allowed, a bounded setup repair and hold buffers on global routes, detailed routing passes 0 and 1), then hold buffers on the routed database with only their nets routed, SLVT flavours for the drivers of nets over slew, and a second such hold pass, set in `flow/backend.mk` |
 | `make eth_port-eco` | hold and slew buffers on the routed partition, then every signal net routed again from its guides (about two hours on eight threads); the partition's final stage takes its database |
 | `make scan-shift`, `make reset-x`, `make measure` | the project's own checks: scan shift, four-state reset, flat timing and clock targets |
 | `openroad scripts/route_probe.tcl` | global route probe without congestion iterations on a placed database (`PROBE_DB`), overflow by layer and 25 um square; `scripts/congestion_picture.py` draws its report over the macros |
