@@ -63,3 +63,40 @@ The one hold miss at FF in the top's own timing of the final database is a scan 
 ``u_seg_path.g_port[1].u_port_out.txs_keep[4]`` SI from ``g_port[0].txs_data[105]``
 (-2.06 ps). The ECO stage had listed scan inputs against a target of 3 ps on the detailed
 route, before its own buffers were routed, and left this one above it.
+
+Sign-off
+--------
+
+``signoff run signoff/ipoib_bridge.toml --record -j 12`` was started on this database from
+the tree of d72f7fd. The machine stopped after about two hours, before the checks ``drc``,
+``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals`` and ``faults`` had reported, so the run has no verdict and wrote no
+row to ``runs/signoff.csv``. Its log was lost with the machine, and the results below are
+those it had printed by then.
+
+=============  ===========  ===============================================================
+check          result       figures
+=============  ===========  ===============================================================
+14 checks      pass         lock, design, bench (36 of 36 items), structure, equiv,
+                            coverage, placement, rtl, mutants, crossings, grid, power,
+                            parasitics and corners
+size           open         1.1272e+05 logic cells against 57,000
+gatesim        fail         23 of 24 runs; the final netlist's ``lossless`` (seeds 1 to 3,
+                            ones start) gave no verdict within 20 minutes
+electrical     open         102 load pins over 320 ps at SS and FF, 74 at TT (worst 693 ps,
+                            ``_125731_/A1``)
+slack          open         39 of 45 checks; setup -83.7 ps at SS (363 of 63,915 ends,
+                            -7.03 ns); hold -2.06 ps at FF and -0.25 ps at SS, one scan
+                            input each; output hold -2.2 ps at SS on 77 of 1,227
+                            ``tx_data`` ports
+lvs            open         304 shorts
+antenna,       n/a          not configured for this level
+rebuilt,
+frozen
+=============  ===========  ===============================================================
+
+The sign-off setup and FF hold agree with the final stage report. The FF hold miss comes
+from the flow's last step: ``match_forwarded.tcl`` swapped slew drivers to SLVT after the
+routed hold ECO, and one of them sped up the scan path into ``txs_keep[4]``. Commit 1cf6eb7 moves
+that swap into a stage of its own (``9_slew``) ahead of a second routed hold pass
+(``9_hold``), which no build has yet completed.

@@ -26,36 +26,22 @@ blue), drawn by `scripts/layout_picture.py`. Right, the top's eighth GDS
 with the four partitions along the north edge.*
 
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
-changed since for tests that failed on it (specification section 9): the receive
-deskew's start marks, also after a frame ended by an error code, the partition's reset
-paths, the transmit staging after a transmit reset, the top's page store, whose
-install rule, reserve, descriptor release and prefetch refill lost frames at line rate,
-and the header pipeline's flush queue, which froze the pipeline behind long merged datagrams
-and lost frames at line rate (review R22). The flush queue now has an entry for every page,
-so the pipeline never waits for the egress reader. The changes since e903350 are not yet
-laid out and signed off at the top. The partition signed off on the RTL before them (`eth_port_eco_4`,
-SIGNOFF PASS, 27 passed, `signoff run --record` at 8454ca1). Rebuilt at e903350
-(`eth_port_eco_5`), it missed hold by 0.4 ps at sign-off and clocked the staging SRAM
-174 ps early; the tree and ECO scripts were mended (50b2593) and the partition built again
-from its tree stage (`eth_port_eco_6`). Its sign-off (`--record` at 50b2593) passes 25 checks,
-setup +4.6 ps and hold +2.5 ps among them, and fails `electrical` on one net's slew (321.6 ps
-at SS, 335.3 ps at FF against 320). The flow's extraction had drawn vias without resistance;
-with the kit's via resistances and a slew check at both corners (40430c3) the ECO was run
-again (`eth_port_eco_7`). Slew now passes. Hold then missed by 1.7 ps at FF on one path that
-moved in the ECO's full reroute, and a second hold pass that routes only its own nets took it to
-+3.2 ps (setup +4.4 ps). The partition is signed off on the current RTL: `eth_port_eco_7`,
-SIGNOFF PASS, 26 passed, `signoff run --record -j 4` at 23efe4d. The top's seventh GDS
-(`ipoib_bridge_final_7`) was built from synthesis on the RTL of 58d29c2 against the
-views of `eth_port_eco_5`, so it stands only as a measure of the new RTL's timing until it
-is built against the final partition. It reads -16.1 ps of core_clk setup at placement
-(-43.7 ps on the sixth GDS), -71.8 ps on global routes after the bounded repair (-118.8 ps)
-and -63.4 ps routed at SS in its stage report (-140.9 ps), with hold -12.4 ps at FF, since it
-was built before the top's routed hold ECO stage landed (16423a7; on a copy of the sixth GDS
-that stage took FF hold from -16.0 to +3.0 ps, `runs/ipoib_bridge_eco_1.rst`). It has 889
-units of overflow and 7,468 routing violations after two passes (`runs/ipoib_bridge_final_7.rst`). The latest routed top is still the sixth GDS (`ipoib_bridge_final_6`,
-RTL of 856024a): -140.9 ps of core_clk setup at SS and -14.8 ps of hold at FF, skew over
-registers 103.2 ps against 100, 775 units of global routing overflow and 7,955 routing
-violations after two passes; it had a partial sign-off only (see the sign-off row).
+changed since for tests that failed on it (specification section 9): the receive deskew's
+start marks, also after a frame ended by an error code, the partition's reset paths, the
+transmit staging after a transmit reset, and the top's page store and flush queue, which
+lost frames at line rate. The partition is signed off on the current RTL (`eth_port_eco_7`,
+SIGNOFF PASS, 26 passed, `signoff run --record -j 4` at 23efe4d). The top's eighth GDS
+(`ipoib_bridge_final_8`) is built from synthesis on the current RTL (73255dd) against the
+partition's final views, with the routed hold ECO stage. Flat across the hierarchy it reads
+-88.7 ps of core_clk setup at SS and -2.1 ps of hold at FF on one scan input, against
+-124.7 ps and -8.4 ps on the fifth GDS before the page store repair, with a skew of 83.5 ps,
+1,242 units of global routing overflow and 8,294 routing violations after two router passes.
+Its full sign-off run was cut off by the machine's stop after 14 checks had passed, while
+size, gatesim, electrical, slack and lvs had failed or stood open
+(`runs/ipoib_bridge_final_8.rst`). The FF hold miss came from slew flavour swaps made after
+the hold ECO. The flow now trims slew in a stage of its own ahead of a second routed hold
+pass (1cf6eb7), which no build has completed yet.
+
 Every run of the top bench passes on the current RTL (`make bench`, 12 of 12), `lossless`
 (minimum frames at line rate on four ports, frames of 2,057 to 2,100 bytes at the least gap,
 and 16 flows shared by the four ports with frames of 60 to 1,600 bytes, `line_rate_shared`)
@@ -76,7 +62,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Line and branch coverage | 90% each | top 99.72% and 99.17% at a746327 (RTL of 73255dd; 99.72% and 99.37% at 50b2593); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states with one flush queue entry per page; `flow_merge_small_queue` finds the overflow) | `make model` on the tree of 73255dd | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | about 106,260 (1.0626e+05) by the size check on the sixth GDS's netlist, buffers and ties aside (103,443 on the RTL of `ipoib_bridge_synth_2`); 113,149 cells in the synthesis of `ipoib_bridge_final_6` | sign-off `size` on `ipoib_bridge_final_6`, 15c5ede | open, listed |
+| Top size, own logic synthesized | at most 57,000 | about 112,720 (1.1272e+05) by the size check on the eighth GDS's netlist, buffers and ties aside (106,260 on the sixth); 120,108 cells in the synthesis of `ipoib_bridge_final_8` | sign-off `size` on `ipoib_bridge_final_8`, d72f7fd (run cut off, `runs/ipoib_bridge_final_8.rst`) | open, listed |
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
 | Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
@@ -85,7 +71,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Transmit data-to-clock skew, hand-off table | within +-50 ps | -34.4 to +7.2 ps (SS), -19.0 to +5.2 ps (FF) | same run (`doc/lanes_eth_port.rst`) | met |
 | Partition DRC, LVS (pin trace), routing, IR, power | clean | DRC, LVS and routing pass; static IR drop 0.42% (2.94 mV); power 26.67 mW | `eth_port_eco_7` sign-off, 23efe4d (the same on `eth_port_eco_6`, 50b2593) | met |
 | Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
-| Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_6` (50b2593); top: 48 of 48 runs on the sixth GDS's synthesized netlist at 08536a4, and 44 of 48 on its final netlist with none failed and four still running at landing | `eth_port_eco_4` sign-off, 8454ca1; `signoff --only design,bench,gatesim` (partition) and `--only gatesim` (top) at 08536a4 | partition met; top open |
+| Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_7`; top 23 of 24 on the eighth GDS: the final netlist's `lossless` gave no verdict within its 20-minute time-out | `eth_port_eco_7` sign-off, 23efe4d; top sign-off on `ipoib_bridge_final_8`, d72f7fd (run cut off) | partition met; top open (`ipoib_bridge:gatesim`) |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
 | Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -30.6 ps on the RTL of 73255dd; -16.1 ps on the RTL of 58d29c2, -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_8` placement (SS, placement parasitics, ideal clocks, `report_place.tcl`), 23efe4d; `ipoib_bridge_final_7`, 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
@@ -103,7 +89,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Top SLVT share | <= 28% | 10.7% of the top's 145,678 cells | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met |
 | Transmit data-to-clock skew at the top, hand-off table | within +-50 ps | -40.3 to +5.9 ps (SS), -22.3 to +6.1 ps (FF), 32 of 32 (`doc/lanes_ipoib_bridge.rst`) | `make measure` on `ipoib_bridge_final_8`, d72f7fd (RTL of 73255dd) | met; flat timing passes the transmit window's hold (at least 1.7 ps at SS), while the top's stage report alone reads down to -2.2 ps there |
 | Top static IR drop | <= 2.0% a rail (top share) | 4.44% VDD and 4.55% VSS on the sixth GDS, worst at the header register files (`u_state1`, `u_state2`); 4.11% and 7.58% on the second GDS | sign-off `ir` on `ipoib_bridge_final_6`, 15c5ede; `ipoib_bridge_final_2` | open (`ipoib_bridge:ir`): the 25 um mesh did not lower the worst VDD spot |
-| Top sign-off | SIGNOFF PASS | sixth GDS, `--only` the layout and netlist checks in both modes (no full run): pass structure, equiv, placement, rtl, grid, power, parasitics, corners, crossings; open on their rows size, lvs (294 shorts), drc (10 rules), electrical (177 pins at SS), slack (setup -140.9 ps SS, hold -11.4 ps FF); gatesim failed at random start 3 on a lane FIFO assertion judged in reset; after 08536a4 every run on the synthesized netlist passes (48 of 48) and 44 of the final netlist's 48 had passed, none failed, when the rest were still running at landing; ir open (4.44% VDD, 4.55% VSS), crossings pass; macros and routing gave no verdict before this table was written. The bench, coverage and mutant checks pass at 3df6255. Second GDS, complete: SIGNOFF FAIL, 19 passed (`ipoib_bridge_final_2`) | `signoff run --only` on `ipoib_bridge_final_6` at 15c5ede, gatesim again at 08536a4 | open |
+| Top sign-off | SIGNOFF PASS | eighth GDS, full run with `--record` cut off by the machine's stop: 14 checks passed (lock, design, bench 36 of 36, structure, equiv, coverage, placement, rtl, mutants, crossings, grid, power, parasitics, corners); open on their rows size (112,720 cells), electrical (102 pins at SS and FF), slack (setup -83.7 ps SS, hold -2.06 ps FF, output hold -2.2 ps SS), lvs (304 shorts); gatesim failed (`lossless` on the final netlist timed out); drc, ir, routing, macros, clocks, sdc, constrained, exceptions, levels, goals and faults had not reported | `signoff run --record -j 12` on `ipoib_bridge_final_8` from the tree of d72f7fd (`runs/ipoib_bridge_final_8.rst`) | open |
 | RTL freeze | declared | frozen at 72758f4 (specification section 9) | | met |
 
 ## Building and testing
