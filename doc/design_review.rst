@@ -154,8 +154,8 @@ it. A cover marked *open* has no passing test yet, and stands in
      - Four new-flow descriptors then resident hits overflow a two-entry
        tag write buffer.
      - serious
-     - Four entries, all compared in S2; S1 stalls one cycle only when the
-       buffer is full.
+     - Four entries, all compared in S2. A new flow is installed only
+       while the buffer has room for its tag (R23), so S1 never stalls.
      - ``review_pipeline``; ``murphi/header_pipeline.m``
    * - B10
      - The staging bank has no write mask, so half-word writes need a
@@ -377,8 +377,13 @@ it. A cover marked *open* has no passing test yet, and stands in
        holds S1 a second cycle, because the buffer drains one entry and
        takes one in that cycle. Section 5 of the specification allows one.
      - minor
-     - None yet.
-     - open: unit header_pipeline ``newflows`` (listed miss)
+     - S3 installs a new flow only while the tags in the buffer and the
+       installs in S4 and S5 number fewer than four, and sends the frame
+       as its own datagram otherwise. No tag meets a full buffer, and the
+       S1 stall is removed.
+     - ``make model`` (``header_pipeline_buffer`` with five flows on five
+       indexes, ``header_pipeline_buffer_no_room``); unit header_pipeline
+       ``newflows``
 
 3 Open items
 ============
@@ -403,10 +408,3 @@ matching row stands in ``signoff/pending``.
        state, the page pressure and the model of page ownership, which
        this revision does not make. The run stays outside the twelve
        sign-off runs (``bench-line-rate-mix``).
-   * - R23
-     - ``newflows`` holds S1 two cycles running twice in its run, on this
-       RTL and on that of 8bde512. The Murphi buffer configuration has four
-       flows and cannot reach the case; with five flows and five indexes
-       it ends in "S1 stalled for a second cycle". Either the buffer must
-       refuse the fifth install in the hold cycle or the rule must allow
-       two cycles, and neither is made in this revision.

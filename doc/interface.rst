@@ -361,7 +361,9 @@ datagram, and so is a frame of a flow that is not resident which arrives
 while 18 or fewer pages are free or held by queued datagrams not yet read
 back. So is a frame that finds its flow index freed by an older frame
 still in the pipeline, because installing it would take a second tag
-access.
+access. So is a frame of a flow that is not resident while the tags of
+four newly installed flows still wait to be written into the tag table
+(specification section 5).
 
 A merged datagram carries the first frame's IP and TCP headers with the
 IP total length, IP header checksum, acknowledge number, window, PSH flag

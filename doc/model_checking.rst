@@ -62,8 +62,9 @@ and timeout flushes) on any index. The timing follows the memories.
 * S3 decides and computes the new entry. S5 writes the valid register and the
   merge state and puts a new flow's tag into the buffer.
 * The buffer writes one entry into the table in every cycle in which S1 does
-  not read it. S1 stalls for one cycle when it must read and the buffer holds
-  four entries.
+  not read it. S3 installs a new flow only while the buffer's entries and the
+  installs in S4 and S5 number fewer than four, and otherwise sends the frame
+  as its own datagram (``INSTALL_ROOM``). S1 never stalls.
 
 A sequential reference of every entry is updated in S3 order. The entry that
 each operation sees in S3 must equal the reference entry at that moment.
@@ -106,16 +107,19 @@ Configuration  Flows  Indexes  Tag   Sequence  Operations offered
 =============  =====  =======  ====  ========  =====================================
 shared         2      1        1 b   1 b       all; chain limit 2 frames
 split          2      2        0 b   0 b       all; chain limit 2 frames
-buffer         4      4        0 b   0 b       mergeable descriptors only; limit 1
+buffer         5      5        0 b   0 b       mergeable descriptors only; limit 1
 =============  =====  =======  ====  ========  =====================================
 
 In the shared configuration both flows hold the same index, so every
 conflict, eviction and stale tag can be reached, and the tag table starts
 with every possible content. The split configuration checks that forwarding
 and the buffer compare never mix indexes. The tag write buffer fills only
-when at least four indexes are installed back to back, so the buffer
-configuration uses four flows on four indexes and drops the data that the
-other two cover.
+when at least four indexes are installed back to back, and an install is
+refused for want of room only with a fifth, so the buffer configuration uses
+five flows on five indexes and drops the data that the other two cover. Its
+flows differ only by name, so each flow is first offered after every
+lower-numbered one (``FLOWS_IN_ORDER``). This leaves out only traces that are
+renamings of others.
 
 3 Properties
 ============
@@ -149,21 +153,24 @@ Property                         Check
 state seen in S3                 equals the sequential reference
 undefined merge-state read       never used
 tag accesses                     at most one per descriptor
-tag write buffer                 never overflows; S1 never stalls twice
+tag write buffer                 a tag leaving S5 finds a free entry at the
+                                 start of its cycle; entries and installs in
+                                 S4 and S5 never exceed four
 no tag write lost                tag table, valid registers and merge state
                                  equal the reference whenever drained
-liveness                         from every state the arbiter can again
-                                 present a descriptor with room in the buffer
+liveness                         from every state the buffer can again have
+                                 a free entry
 no deadlock                      some rule is enabled in every state
 ===============================  ============================================
 
 Covers confirm that the hazards are reached: the write-back register used
 after an undefined read (distance 4), the S3 result taken by the next
 descriptor (distance 1), a tag taken from the buffer, and, in the buffer
-configuration, an S1 stall on a full buffer. Same-flow descriptors at
-distances 1 to 5 and four new flows in a row followed by resident hits are
-among the sequences that the arbiter can present, so both review cases are
-inside the checked state space. An unreached cover fails its check. In the
+configuration, a full buffer while S1 reads the tag table and an install
+refused for want of room. Same-flow descriptors at distances 1 to 5 and five
+new flows in a row followed by resident hits are among the sequences that the
+arbiter can present, so the review cases (B9 and R23) are inside the checked
+state space. An unreached cover fails its check. In the
 shared and split configurations an invariant states instead that the buffer
 never fills.
 
@@ -174,25 +181,26 @@ any other end state is reported.
 4 Results
 =========
 
-The results below come from one run of ``make model`` with four threads,
-after the flush queue of the flow merge model was given one entry per page
-and lost its room test. Each counterexample check copies a model with its
-constants changed and must end in the named assertion.
+The results below come from one run of ``make model`` with four threads
+(one for ``header_pipeline_no_writeback``) on the tree of the R23 change,
+after the install rule of review R23 replaced the S1 stall. Each
+counterexample check copies a model with its constants changed and must end
+in the named assertion.
 
 =================================  ==========  ===========  =====  ===================
 Check                              States      Rules fired  Time   Result
 =================================  ==========  ===========  =====  ===================
-flow_merge                         4,421,401   16,582,284   178 s  no error
-flow_merge_small_reserve           160,460     325,212      3 s    counterexample
-flow_merge_small_queue             22,216      39,237       0 s    counterexample
-header_pipeline_shared             7,713,240   77,132,400   86 s   no error
-header_pipeline_split              5,936,917   41,558,419   47 s   no error
-header_pipeline_buffer             1,267,532   6,321,532    9 s    no error
-header_pipeline_no_writeback       1,235,640   2,825,880    3 s    counterexample
-header_pipeline_freed_installs     1,471,870   3,341,260    4 s    counterexample
-header_pipeline_buffer_two         93,616      144,331      0 s    counterexample
-header_pipeline_flush_misses       1,000,370   7,002,590    7 s    no error
-header_pipeline_miss_forwards      706,342     2,060,002    2 s    counterexample
+flow_merge                         4,421,401   16,582,284   227 s  no error
+flow_merge_small_reserve           167,833     359,611      4 s    counterexample
+flow_merge_small_queue             77,642      158,711      2 s    counterexample
+header_pipeline_shared             7,713,240   77,132,400   103 s  no error
+header_pipeline_split              5,936,917   41,558,419   55 s   no error
+header_pipeline_buffer             499,002     2,966,224    6 s    no error
+header_pipeline_no_writeback       2,302,180   5,741,000    33 s   counterexample
+header_pipeline_freed_installs     946,230     2,045,770    3 s    counterexample
+header_pipeline_buffer_no_room     195,169     513,605      1 s    counterexample
+header_pipeline_flush_misses       1,000,370   7,002,590    9 s    no error
+header_pipeline_miss_forwards      717,353     2,697,156    4 s    counterexample
 =================================  ==========  ===========  =====  ===================
 
 Without the room test the flow merge model reaches 2.1 times the 2,057,685
@@ -206,9 +214,17 @@ finds another chain at its index act as a forwarding source, as the RTL did
 before the ``review_lanes`` run found a frame sent ahead of an older frame
 of its flow, and must end in "read of undefined value in a.tag".
 
+``header_pipeline_buffer_no_room`` runs the buffer configuration without the
+room test (``INSTALL_ROOM`` false) and must end in "tag write buffer
+overflow".
+
 The counterexample checks stop at the first error, so their state counts
 depend on thread timing. Their traces below come from single-thread runs,
-which give the shortest trace.
+which give the shortest trace. With four threads,
+``header_pipeline_no_writeback`` could also stop first at "undefined
+merge-state read used", which the missing write-back register causes as
+well (3 of 10 repeated runs before the R23 change and 2 of 10 after it), so
+``make model`` runs that check on one thread.
 
 5 Counterexamples
 =================
@@ -236,11 +252,14 @@ should become.
        entry freed in flight and writes a tag, a second tag access.
      - The same three frames. The last one leaves alone, and an assertion
        counts one tag access per descriptor.
-   * - header_pipeline_buffer_two (``TAG_BUFFER_DEPTH`` 2)
-     - New flows 0, 1 and 2 in cycles 1 to 3, two idle cycles, then two hits
-       of flow 0. S1 stalls in two cycles running.
-     - Four new flows in a row, then resident hits every cycle, with an
-       assertion of at most one stall cycle per descriptor.
+   * - header_pipeline_buffer_no_room (``INSTALL_ROOM`` false)
+     - New flows 0 to 4 in cycles 1 to 5, then frames of flow 0 in cycles
+       6 to 8, which read the tag table, and two idle cycles. The tags of
+       flows 0 to 3 enter the buffer with no drain between them, and the
+       tag of flow 4 leaves S5 while four entries are held.
+     - Five or more new flows in a row among resident hits that read the
+       tag table (``newflows`` of the header pipeline unit testbench). No
+       descriptor waits, and a new flow without room is sent alone.
    * - flow_merge_small_reserve (``PORT_RESERVE`` false, ``RESERVE`` 1)
      - Port 0 starts a two-page frame with three pages free and port 1 another
        with two free. Port 1 takes the last page as its second page and port 0
@@ -254,7 +273,7 @@ should become.
      - Egress held back for 300 to 600 cycles at a time while four ports send
        short frames (``backlog`` test of the header pipeline unit
        testbench). The queue fill is recorded and must reach 12 datagrams,
-       with no stage stalled except the tag buffer hold.
+       with no stage stalled.
 
 With the committed constants no counterexample remains. Only the second case
 changed the design rules, giving rule 5 of section 6. The others confirm
@@ -282,10 +301,10 @@ specification states them as written here.
 6. The tag write buffer is a queue. It writes its oldest entry into the table
    in every cycle in which S1 does not read the table, and an entry is still
    compared in S2 during the cycle in which it is written.
-7. S1 stalls when it must read the tag table and the buffer holds four
-   entries at the start of the cycle. In a stall S1 holds its descriptor,
-   reads neither memory and passes an empty slot to S2. Stages S2 to S5 never
-   stall.
+7. S3 installs a new flow only while the tags held in the buffer and the
+   installs in S4 and S5 number fewer than four. Otherwise the frame is sent
+   as its own datagram. The tag of every install then finds a free entry at
+   the start of the cycle in which it leaves S5, and no stage ever stalls.
 8. A frame is appended only when the chain's payload with its own stays
    within 16,384 bytes. Otherwise the chain is flushed and the frame starts a
    new one. A chain of exactly 16,384 bytes waits for its next frame, its
@@ -346,15 +365,12 @@ drain of the pipeline was checked as a liveness property only in a first run
 of the shared configuration (7,665,360 states, 517 s), which is past the time
 limit and is not part of the ``model`` target.
 
-The buffer configuration has four flows on four indexes, each installed at
-most once, so no fifth install can reach S5 while S1 stalls on a full
-buffer. A single run of that configuration with five flows on five indexes
-ended in "S1 stalled for a second cycle" after 1,394,613 states in 4 s.
-Its single-thread trace is five new flows in cycles 1 to 5, then frames of
-flow 0 that read the tag table in cycles 6 to 9. The install of flow 4
-enters the buffer in the cycle of the stall, so the buffer is full again at
-the start of the next cycle. The RTL does the same in the ``newflows`` test
-of the header pipeline unit testbench (S1 holds in cycles 243 and 244), and
-that test fails. The property that S1 never stalls twice therefore holds
-only up to four flows, and the five-flow check is not part of the
-``model`` target.
+The buffer configuration has five flows on five indexes, each installed at
+most once, because it offers no flush and no non-mergeable frame. Four
+installs fill the count of rule 7, the fifth flow is then refused, and the
+covers show both. Without ``FLOWS_IN_ORDER`` the same configuration explored
+more than 16.5 million states in 193 s with no safety error and then did
+not finish its liveness proof within the 300 s limit, so only the ordered
+form is part of the ``model`` target. The model tests the room count directly.
+The RTL registers it a cycle ahead, which the model leaves out, and an RTL
+assertion compares that flag with the count in every cycle.

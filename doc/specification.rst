@@ -124,8 +124,8 @@ is chosen by are two cycles old.
 A port holds the header fields of one received frame until the header
 pipeline takes its descriptor, and the next frame of that port is dropped
 if it ends before then, 6.4 cycles later for minimum frames. The pipeline
-never waits for the egress reader, so a descriptor waits only for the
-arbiter and the one-cycle tag buffer stall. Every datagram in the flush
+never waits for the egress reader or for the tag table, so a descriptor
+waits only for the arbiter. Every datagram in the flush
 queue holds a page that the reader has not yet freed, and a merged one
 holds two, so the queue has 32 entries and the header fields of merged
 datagrams have 16, and neither can fill. Assertions in the queue check
@@ -355,19 +355,22 @@ cycle in five stages.
        and index one more cycle in the write-back register; report the
        pages of the datagrams queued in S4 (``flush_pages``)
 
-Four rules keep the pipeline at one descriptor per cycle. A
-descriptor whose index is invalid does not read the tag table. A tag is
-written only into an invalid entry, from a four-entry buffer, in a cycle
-in which S1 does not read, and S2 compares against every buffer entry. S1
-stalls for one cycle when that buffer is full, and for a second when an
-install reaches the buffer in the stall cycle (review R23, open). A
-descriptor whose tag
-differs from a valid resident goes as its own datagram and leaves the
-resident in place. Because the merge-state macro gives no defined read
-when one address is read and written on the same edge, the state written
-in S5 is held one more cycle and forwarded from there. The protocol and
-this pipeline were model-checked before their RTL was written
-(``doc/model_checking.rst``).
+Four rules keep the pipeline at one descriptor per cycle with no stall in
+any stage. A descriptor whose index is invalid does not read the tag
+table. A tag is written only into an invalid entry, from a four-entry
+buffer, in a cycle in which S1 does not read, and S2 compares against
+every buffer entry. S3 installs a new flow only while the tags held in
+that buffer and the installs in S4 and S5 number fewer than four
+(``TAG_BUFFER_SIZE``). Otherwise the frame goes as its own datagram, as
+when pages are short, so the tag of every install finds a free entry when
+it leaves S5 and S1 never waits (review R23). The buffer registers this
+room test a cycle ahead, and an assertion compares it with the count. A
+descriptor whose tag differs from a valid resident goes as its own
+datagram and leaves the resident in place. Because the merge-state macro
+gives no defined read when one address is read and written on the same
+edge, the state written in S5 is held one more cycle and forwarded from
+there. The protocol and this pipeline were model-checked before their
+RTL was written (``doc/model_checking.rst``).
 
 The model checking settled six rules that the RTL follows. Forwarding
 matches on the index alone and the youngest source wins. A descriptor
@@ -490,7 +493,7 @@ The RTL was frozen at commit 72758f4. A later RTL change needs a reason
 from a report, a review or a failing test, which its commit names, and the
 whole flow is then run again from synthesis. The changes since the freeze
 are listed below, each with the test that failed before it and passes
-after it (design review findings R14 to R22).
+after it (design review findings R14 to R23).
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +551,13 @@ after it (design review findings R14 to R22).
        with the same behaviour at every port (timing of the release path)
      - ``pg_write_unit``, ``hp_arbiter``, ``header_pipeline``
      - assertions against the former release decode; ``ipoib_bridge:slack``
+   * - A new flow is installed only while the tag write buffer has room
+       for its tag with the installs in S4 and S5 counted, and S1 no
+       longer stalls
+     - ``hp_tag_buffer``, ``hp_decide``, ``header_pipeline``,
+       ``hp_arbiter``
+     - unit header_pipeline ``newflows``; ``make model``
+       (``header_pipeline_buffer``)
 
 Bench, mutant and coverage results stand in the README, and coverage runs
 in CI at both levels. Results against the targets are in the README and in

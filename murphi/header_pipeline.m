@@ -13,9 +13,11 @@ const
   SEQS                  : 2;
   CHAIN_LIMIT           : 2;
   TAG_BUFFER_DEPTH      : 4;
+  INSTALL_ROOM          : true;
   NON_MERGEABLE         : true;
   FLUSH_SLOTS           : true;
   FULL_BUFFER_REACHABLE : false;
+  FLOWS_IN_ORDER        : false;
   WRITEBACK_FORWARD     : true;
   FREED_IN_FLIGHT_ALONE : true;
   FLUSH_MISSES          : false;
@@ -32,6 +34,7 @@ type
   count_t  : 0..CHAIN_LIMIT;
   slot_t   : 0..TAG_BUFFER_DEPTH-1;
   fill_t   : 0..TAG_BUFFER_DEPTH;
+  taken_t  : 0..TAG_BUFFER_DEPTH+2;
 
   merge_t : record
     seq   : seq_t;
@@ -53,7 +56,6 @@ type
     flow          : flow_t;
     seq           : seq_t;
     mergeable     : boolean;
-    stalled       : boolean;
     read_valid    : boolean;
     read_tag      : boolean;
     tag_data      : tag_t;
@@ -64,6 +66,7 @@ type
     result        : entry_t;
     writes        : boolean;
     installs      : boolean;
+    refused       : boolean;
     forwards      : boolean;
   end;
 
@@ -87,6 +90,9 @@ var
 
   -- sequential reference, updated in S3 order
   reference  : array [index_t] of entry_t;
+
+  -- flows offered so far, with FLOWS_IN_ORDER
+  flows_seen : 0..FLOWS;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -127,9 +133,19 @@ begin
   return a.merge.seq = b.merge.seq & a.merge.count = b.merge.count;
 end;
 
-function S1Stalls() : boolean;
+-- Tags in the write buffer and on their way to it from S4 and S5
+function TagsTaken() : taken_t;
+var
+  taken : taken_t;
 begin
-  return s1.busy & !s1.is_flush & valid_reg[s1.index] & tag_fill = TAG_BUFFER_DEPTH;
+  taken := tag_fill;
+  if s4.busy & s4.installs then
+    taken := taken + 1;
+  end;
+  if s5.busy & s5.installs then
+    taken := taken + 1;
+  end;
+  return taken;
 end;
 
 function Quiescent() : boolean;
@@ -144,12 +160,15 @@ end;
 -- Append, new flow, flush then new, own datagram or flush, from the state seen.
 -- A flush names its chain by head page, and the chain may have left since it
 -- was chosen. A flush that misses its chain changes nothing and, having read
--- no tag, is no forwarding source.
+-- no tag, is no forwarding source. A new flow is installed only while its tag
+-- finds room in the write buffer with the installs in S4 and S5 counted, and
+-- is otherwise sent as its own datagram.
 procedure Decide(var op : op_t);
 begin
   op.result   := op.seen;
   op.writes   := false;
   op.installs := false;
+  op.refused  := false;
   op.forwards := true;
 
   if op.is_flush then
@@ -180,6 +199,10 @@ begin
     return;
 
   elsif op.mergeable & !(FREED_IN_FLIGHT_ALONE & op.read_tag) then
+    if INSTALL_ROOM & TagsTaken() >= TAG_BUFFER_DEPTH then
+      op.refused := true;
+      return;
+    end;
     -- new flow into an invalid entry
     op.result.valid       := true;
     op.result.tag         := TagOf(op.flow);
@@ -195,24 +218,18 @@ end;
 -- ----------------------------------------------------------------------------
 procedure Cycle(incoming : op_t);
 var
-  stall     : boolean;
   reads_tag : boolean;
   next_s2   : op_t;
   next_s3   : op_t;
   next_s4   : op_t;
   found     : boolean;
 begin
-  stall     := S1Stalls();
   reads_tag := false;
 
   -- S1 reads
   ClearOp(next_s2);
-  if s1.busy & stall then
-    assert !s1.stalled "S1 stalled for a second cycle";
-    s1.stalled := true;
-  elsif s1.busy then
+  if s1.busy then
     next_s2 := s1;
-    next_s2.stalled    := false;
     next_s2.read_valid := valid_reg[s1.index];
     next_s2.read_tag   := !s1.is_flush & valid_reg[s1.index];
     reads_tag          := next_s2.read_tag;
@@ -248,7 +265,6 @@ begin
     undefine next_s4.read_valid;
     undefine next_s4.read_tag;
     undefine next_s4.from_previous;
-    undefine next_s4.stalled;
     undefine next_s4.finds_chain;
   end;
 
@@ -299,6 +315,11 @@ begin
     end;
   end;
 
+  -- S5's tag must find a free entry before the drain of the same cycle
+  if s5.busy & s5.installs then
+    assert tag_fill < TAG_BUFFER_DEPTH "tag write buffer overflow";
+  end;
+
   -- tag buffer drain in a cycle without a tag read
   if !reads_tag & tag_fill > 0 then
     tag_mem[tag_buffer[0].index] := tag_buffer[0].tag;
@@ -311,7 +332,6 @@ begin
 
   -- tag buffer push from S5
   if s5.busy & s5.installs then
-    assert tag_fill < TAG_BUFFER_DEPTH "tag write buffer overflow";
     tag_buffer[tag_fill].index := s5.index;
     tag_buffer[tag_fill].tag   := s5.result.tag;
     tag_fill := tag_fill + 1;
@@ -324,12 +344,13 @@ begin
     undefine writeback.installs;
   end;
   s5 := s4;
+  if s5.busy then
+    undefine s5.refused;
+  end;
   s4 := next_s4;
   s3 := next_s3;
   s2 := next_s2;
-  if !stall then
-    s1 := incoming;
-  end;
+  s1 := incoming;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -345,7 +366,8 @@ startstate "reset"
   ClearOp(s5);
   ClearOp(writeback);
   undefine tag_buffer;
-  tag_fill := 0;
+  tag_fill   := 0;
+  flows_seen := 0;
   for i : index_t do
     valid_reg[i] := false;
     if i = 0 then
@@ -372,13 +394,19 @@ begin
   Cycle(none);
 end;
 
+-- With one flow to each index and one tag, flows differ only by name. Each
+-- flow is then first offered after every lower-numbered one (FLOWS_IN_ORDER),
+-- which leaves out traces that are renamings of others.
 ruleset f : flow_t; q : seq_t; m : boolean do
 rule "descriptor"
-  !S1Stalls() & (m | NON_MERGEABLE)
+  (m | NON_MERGEABLE) & (!FLOWS_IN_ORDER | f <= flows_seen)
 ==>
 var
   op : op_t;
 begin
+  if FLOWS_IN_ORDER & f = flows_seen then
+    flows_seen := flows_seen + 1;
+  end;
   ClearOp(op);
   op.busy      := true;
   op.is_flush  := false;
@@ -386,7 +414,6 @@ begin
   op.flow      := f;
   op.seq       := q;
   op.mergeable := m;
-  op.stalled   := false;
   Cycle(op);
 end;
 end;
@@ -394,7 +421,7 @@ end;
 -- Page-pressure and timeout flushes take idle slots as operations on an index.
 ruleset i : index_t; finds : boolean do
 rule "flush slot"
-  FLUSH_SLOTS & !S1Stalls() & (finds | FLUSH_MISSES)
+  FLUSH_SLOTS & (finds | FLUSH_MISSES)
 ==>
 var
   op : op_t;
@@ -404,7 +431,6 @@ begin
   op.is_flush    := true;
   op.finds_chain := finds;
   op.index       := i;
-  op.stalled     := false;
   Cycle(op);
 end;
 end;
@@ -422,18 +448,25 @@ invariant "memories match the sequential state when drained"
             & merge_mem[i].count = reference[i].merge.count))
     end;
 
-liveness "descriptor accepted and tag buffer not full"
-  !S1Stalls() & tag_fill < TAG_BUFFER_DEPTH;
+invariant "tags held and on their way fit the buffer"
+  !INSTALL_ROOM | TagsTaken() <= TAG_BUFFER_DEPTH;
+
+liveness "tag buffer not full"
+  tag_fill < TAG_BUFFER_DEPTH;
 
 cover "pipeline and tag buffer drained"
   Quiescent() & valid_reg[0];
 
--- Fewer than four indexes never fill the tag buffer, and four must reach the stall.
+-- Fewer than four indexes never fill the tag buffer. The buffer configuration
+-- must fill it and refuse an install for want of room.
 invariant "tag buffer full only with four indexes"
   FULL_BUFFER_REACHABLE | tag_fill < TAG_BUFFER_DEPTH;
 
-cover "S1 stalled on a full tag buffer"
-  !FULL_BUFFER_REACHABLE | (s1.busy & s1.stalled);
+cover "tag buffer full while S1 reads the tag table"
+  !FULL_BUFFER_REACHABLE | (tag_fill = TAG_BUFFER_DEPTH & s1.busy & !s1.is_flush & valid_reg[s1.index]);
+
+cover "install refused for want of tag buffer room"
+  !FULL_BUFFER_REACHABLE | (s4.busy & s4.refused);
 
 cover "write-back register forwards after an undefined read"
   s2.busy & s2.merge_unknown & writeback.busy & writeback.index = s2.index;

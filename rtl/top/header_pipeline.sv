@@ -143,18 +143,15 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Pipeline control
   // -------------------------------------------------------------------------
-  // hold: the tag write buffer is full, S1 keeps its frame for a cycle and
-  // the buffer drains in that cycle. The flush queue never holds the
-  // pipeline, because it has room for a datagram of every page.
-  logic       hold;
-  logic       s0_accept;
+  // No stage ever waits. The flush queue has room for a datagram of every
+  // page, and S3 installs a flow only while the tag write buffer has room
+  // for its tag with the installs in S4 and S5 counted, so a tag push never
+  // meets a full buffer.
   logic [1:0] s4_flush_entries;
-  logic       tag_buffer_full;
   logic       tag_buffer_empty;
+  logic       tag_room;
 
   assign s4_flush_entries = {1'b0, s4_action.restart | s4_action.retire} + {1'b0, s4_action.own};
-  assign hold      = tag_buffer_full && s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME);
-  assign s0_accept = !hold;
 
   // -------------------------------------------------------------------------
   // S0: arbitration, hash and idle-slot flushes
@@ -183,7 +180,6 @@ module header_pipeline
     .clk          (clk),
     .rst_n        (rst_n),
     .request      (desc_valid),
-    .accept       (s0_accept),
     .grant        (grant),
     .grant_select (grant_select),
     .granted      (granted)
@@ -232,8 +228,8 @@ module header_pipeline
     end
   end
 
-  assign take_pressure = s0_accept && !(|desc_valid) && pressure_request;
-  assign take_timeout  = s0_accept && !(|desc_valid) && !pressure_request && timeout_request;
+  assign take_pressure = !(|desc_valid) && pressure_request;
+  assign take_timeout  = !(|desc_valid) && !pressure_request && timeout_request;
 
   always_comb begin
     s0_op       = '0;
@@ -253,15 +249,13 @@ module header_pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-    end else if (s0_accept) begin
+    end else begin
       s1_valid <= granted || take_pressure || take_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s0_accept) begin
-      s1_op <= s0_op;
-    end
+    s1_op <= s0_op;
   end
 
   // -------------------------------------------------------------------------
@@ -290,8 +284,8 @@ module header_pipeline
 
   // A frame whose entry is invalid skips the tag read, which leaves the
   // port free for the write buffer.
-  assign tag_read   = s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME) && s1_seen_valid && !hold;
-  assign state_read = s1_valid && s1_op.keyed && !hold;
+  assign tag_read   = s1_valid && s1_op.keyed && (s1_op.kind == KIND_FRAME) && s1_seen_valid;
+  assign state_read = s1_valid && s1_op.keyed;
   assign tag_drain  = !tag_read && !tag_buffer_empty;
 
   sram_256x32 u_tag_table (
@@ -348,7 +342,7 @@ module header_pipeline
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid && !hold;
+      s2_valid <= s1_valid;
     end
   end
 
@@ -375,11 +369,12 @@ module header_pipeline
     .push         (tag_push),
     .push_index   (s5_index),
     .push_tag     (s5_flow.tag),
+    .push_next    (s4_action.install),
+    .room         (tag_room),
     .pop          (tag_drain),
     .head_index   (tag_buffer_head_index),
     .head_tag     (tag_buffer_head_tag),
     .empty        (tag_buffer_empty),
-    .full         (tag_buffer_full),
     .lookup_index (s2_op.index),
     .lookup_hit   (tag_buffer_hit),
     .lookup_tag   (tag_buffer_tag)
@@ -475,6 +470,7 @@ module header_pipeline
     .tag_equal   (s3_tag_equal),
     .seq_equal   (s3_seq_equal),
     .low_pages   (pages_short_q),
+    .tag_room    (tag_room),
     .flow_out    (s3_flow_out),
     .action      (s3_action)
   );

@@ -7,7 +7,6 @@ module hp_arbiter (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [3:0] request,
-  input  logic       accept,
   output logic [3:0] grant,
   output logic [3:0] grant_select,
   output logic       granted
@@ -16,7 +15,6 @@ module hp_arbiter (
   logic [1:0] last_port;
   logic [1:0] grant_port;
   logic [3:0] ahead [4];
-  logic       any;
 
   // Ports ahead of each port in the order that starts after the last winner.
   // The masks come from last_port alone, so a request passes two gates.
@@ -36,9 +34,8 @@ module hp_arbiter (
     end
   end
 
-  assign any        = |request;
   assign grant_port = {grant_select[3] | grant_select[2], grant_select[3] | grant_select[1]};
-  assign granted    = accept & any;
+  assign granted    = |request;
   assign grant      = {4{granted}} & grant_select;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -26,6 +26,7 @@ module hp_decide
   input  logic        tag_equal,
   input  logic        seq_equal,
   input  logic        low_pages,
+  input  logic        tag_room,
   output flow_t       flow_out,
   output action_t     action
 );
@@ -128,8 +129,9 @@ module hp_decide
         end else begin
           action.append = 1'b1;
         end
-      end else if (resident || tag_read || low_pages) begin
-        // A frame that read the tag table may not write it as well
+      end else if (resident || tag_read || low_pages || !tag_room) begin
+        // A frame that read the tag table may not write it as well, and a
+        // new tag must find room in the write buffer when it leaves S5
         action.own = 1'b1;
       end else begin
         action.install = 1'b1;

@@ -12,12 +12,13 @@ module hp_tag_buffer
   input  logic        push,
   input  logic [7:0]  push_index,
   input  logic [31:0] push_tag,
+  input  logic        push_next,
+  output logic        room,
 
   input  logic        pop,
   output logic [7:0]  head_index,
   output logic [31:0] head_tag,
   output logic        empty,
-  output logic        full,
 
   input  logic [7:0]  lookup_index,
   output logic        lookup_hit,
@@ -29,6 +30,11 @@ module hp_tag_buffer
   logic [7:0]  entry_index [SIZE];
   logic [31:0] entry_tag   [SIZE];
   logic [2:0]  count;
+  logic [2:0]  count_next;
+  logic [3:0]  taken_next;
+  logic        room_one_q;
+  logic        room_two_q;
+  logic        full;
   logic [2:0]  write_slot;
   logic [SIZE-1:0] match;
 
@@ -56,14 +62,33 @@ module hp_tag_buffer
 
   // Shift out at the head, append behind the last entry
   assign write_slot = count - {2'b00, pop};
+  assign count_next = count + {2'b00, push} - {2'b00, pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 3'd0;
     end else begin
-      count <= count + {2'b00, push} - {2'b00, pop};
+      count <= count_next;
     end
   end
+
+  // Room for one more tag
+  // push_next announces the push of the next cycle. The tags held, pushed and
+  // announced are counted a cycle ahead for either value of push_next, so
+  // room is one multiplexer behind flops.
+  assign taken_next = {1'b0, count_next} + {3'b000, push_next};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_one_q <= 1'b1;
+      room_two_q <= 1'b1;
+    end else begin
+      room_one_q <= taken_next <= 4'(SIZE - 1);
+      room_two_q <= taken_next <= 4'(SIZE - 2);
+    end
+  end
+
+  assign room = push_next ? room_two_q : room_one_q;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SIZE; i++) begin
@@ -81,6 +106,9 @@ module hp_tag_buffer
   always_ff @(posedge clk) if (rst_n) begin
     assert (!(push && full && !pop)) else $error("tag write buffer overflow");
     assert (!(pop && empty)) else $error("tag write buffer popped while empty");
+    assert (!(push && full)) else $error("tag push finds the write buffer full");
+    assert (room == (32'(count) + 32'(push) + 32'(push_next) < SIZE))
+      else $error("tag write buffer room flag differs from its count");
   end
 
 endmodule

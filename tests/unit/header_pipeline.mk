@@ -4,11 +4,7 @@
 # ---------------------------------------------------------------------------
 
 HP_BUILD   ?= build/unit/header_pipeline
-HP_TESTS   := distance collide allnew gap nonmerge size pressure pressure_clear install timeout backlog random
-
-# Listed miss, run and reported without failing the target: a fifth install
-# that reaches the full tag buffer in S1's hold cycle holds S1 a second cycle
-HP_MISSES  := newflows
+HP_TESTS   := distance newflows collide allnew gap nonmerge size pressure pressure_clear install timeout backlog random
 HP_SOURCES := rtl/top/hp_pkg.sv \
               rtl/top/hp_arbiter.sv \
               rtl/top/hp_hash.sv \
@@ -44,9 +40,5 @@ unit-header-pipeline: $(HP_BUILD)/Vheader_pipeline_tb
 	  else \
 	    echo "FAIL $$test"; grep -m 10 "ERROR\|%Error\|Assertion" $(HP_BUILD)/$$test.log; failed=1; \
 	  fi; \
-	done; \
-	for test in $(HP_MISSES); do \
-	  $(HP_BUILD)/Vheader_pipeline_tb +test=$$test > $(HP_BUILD)/$$test.log 2>&1; \
-	  echo "listed miss $$test: $$(grep -c 'held for a second cycle' $(HP_BUILD)/$$test.log) second hold cycles, $$(grep -v '^- ' $(HP_BUILD)/$$test.log | tail -n 1)"; \
 	done; \
 	exit $$failed

@@ -16,6 +16,7 @@ module header_pipeline_tb;
   localparam int LOW          = 16;
   localparam int INSTALL      = 18;
   localparam int SIZE_LIMIT   = 16384;
+  localparam int TAG_ENTRIES  = 4;
   localparam int MAX_CYCLES   = 400000;
 
   localparam int C_SIZE       = 0;
@@ -158,11 +159,18 @@ module header_pipeline_tb;
     int next;
   } link_rec_t;
 
+  // A candidate is a frame of a flow that is not resident, read no tag and
+  // met no page shortage, so that tag room alone decides its install
   typedef struct {
     bit        keyed;
     int        index;
     bit        valid;
     int        pages;
+    bit        candidate;
+    bit        room;
+    int        id;
+    int        entries;
+    int        in_flight;
   } commit_t;
 
   // Generator flows
@@ -300,6 +308,8 @@ module header_pipeline_tb;
   int          n_append, n_install, n_restart, n_own, n_conflict, n_retire_read;
   int          n_hold, n_grants, n_refused;
   int          max_tag_buffer;
+  int          n_no_room, n_room_installs;
+  int          n_full_runs;
   int          max_flush_fill, max_patch_fill, max_pages_used;
   int          n_stage_stalls;
   int          s3_pushed_previous;
@@ -314,9 +324,20 @@ module header_pipeline_tb;
   longint      timeout_changed = 0;
 
   // Stage registers of the previous cycle
-  bit          last_s1_valid, last_hold, last_s2_valid, last_s3_valid, last_s4_valid;
+  bit          last_s1_valid, last_s1_kept, last_s2_valid, last_s3_valid, last_s4_valid;
   hp_pkg::op_t last_s1_op, last_s2_op;
   int          last_s3_index, last_s4_index;
+
+  // Reference tag write buffer. An install pushes its tag as it leaves S5,
+  // and one entry drains in every cycle in which S1 does not read the tag
+  // table. S1's read is known once its operation has reached S2.
+  int          tag_entries;
+  bit          install_s3, install_s4, install_s5;
+  bit          last_s1_read;
+  bit          last_s1_new;
+  int          last_s1_entries;
+  int          new_run;
+  bit          new_run_full;
 
   // =========================================================================
   // Helpers
@@ -601,7 +622,8 @@ module header_pipeline_tb;
     return best;
   endfunction
 
-  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int pr_seen, int dut_index);
+  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int pr_seen, int dut_index,
+                                 int entries, int in_flight);
     flow_key_t k;
     int        index;
     bit [31:0] tag;
@@ -609,9 +631,14 @@ module header_pipeline_tb;
     bit        hit;
     commit_t   c;
 
-    c.keyed = d.tcp;
-    c.index = 0;
-    c.valid = 0;
+    c.keyed     = d.tcp;
+    c.index     = 0;
+    c.valid     = 0;
+    c.candidate = 0;
+    c.room      = 0;
+    c.id        = d.id;
+    c.entries   = entries;
+    c.in_flight = in_flight;
     op_pages = 0;
     decision_id        = d.id;
     decision_free      = pf_seen;
@@ -630,8 +657,9 @@ module header_pipeline_tb;
     resident = m_valid[index];
     hit      = resident && m_tag[index] == tag;
     if (trace) begin
-      $display("TRACE cycle %0d frame %0d page %0d index %0d seq %h len %0d merge %0d resident %0d hit %0d next %h read %0d free %0d",
-               cycle, d.id, d.page, index, d.seq, d.pay_len, d.mergeable, resident, hit, m_next[index], tag_read, pf_seen);
+      $display("TRACE cycle %0d frame %0d page %0d index %0d seq %h len %0d merge %0d resident %0d hit %0d next %h read %0d free %0d tags %0d+%0d",
+               cycle, d.id, d.page, index, d.seq, d.pay_len, d.mergeable, resident, hit, m_next[index], tag_read, pf_seen,
+               entries, in_flight);
     end
     if (dut_index != index) begin
       fail($sformatf("frame %0d reached S3 with index %0d, reference hash gives %0d", d.id, dut_index, index));
@@ -666,9 +694,16 @@ module header_pipeline_tb;
       end
       expect_own(d);
     end else begin
-      chain_start(index, d, tag);
-      n_install++;
-      decision_install = 1'b1;
+      c.candidate = 1'b1;
+      c.room      = entries + in_flight < TAG_ENTRIES;
+      if (c.room) begin
+        chain_start(index, d, tag);
+        n_install++;
+        decision_install = 1'b1;
+        install_s3       = 1'b1;
+      end else begin
+        expect_own(d);
+      end
     end
     c.index = index;
     c.valid = m_valid[index];
@@ -718,6 +753,8 @@ module header_pipeline_tb;
     int fill;
     int pushed_before;
     int s3_pushed;
+    bit s1_advanced;
+    bit drained;
 
     // Grants and refusals
     granted_ports = 0;
@@ -742,26 +779,18 @@ module header_pipeline_tb;
     n_grants += granted_ports;
     if (desc_valid != 0 && granted_ports == 0) begin
       n_refused++;
-      if (!u_dut.hold) begin
-        fail("descriptor refused without a tag buffer hold");
-      end
-    end
-    if (u_dut.hold) begin
-      n_hold++;
-      if (last_hold) begin
-        fail("S1 held for a second cycle");
-      end
+      fail("descriptor offered at S0 not taken");
     end
 
-    // Every stage passes its operation on in the next cycle. Only S1 may
-    // keep one, for the single cycle of a tag buffer hold.
-    if (last_s1_valid && last_hold) begin
-      if (!u_dut.s1_valid || u_dut.s1_op != last_s1_op || u_dut.s2_valid) begin
-        stage_stall("S1 did not keep its operation through the hold");
-      end
-    end else if (last_s1_valid != u_dut.s2_valid || (last_s1_valid && u_dut.s2_op != last_s1_op)) begin
-      stage_stall("S2 does not hold the operation that S1 held");
+    // Every stage passes its operation on in the next cycle, S1 included
+    s1_advanced = last_s1_valid && u_dut.s2_valid && u_dut.s2_op == last_s1_op;
+    if (last_s1_valid && !s1_advanced) begin
+      n_hold++;
+      stage_stall(last_s1_kept ? "S1 held for a second cycle" : "S1 held its operation");
+    end else if (!last_s1_valid && u_dut.s2_valid) begin
+      stage_stall("S2 holds an operation that S1 did not");
     end
+    last_s1_kept = last_s1_valid && !s1_advanced;
     if (last_s2_valid != u_dut.s3_valid || (last_s2_valid && u_dut.s3_op != last_s2_op)) begin
       stage_stall("S3 does not hold the operation that S2 held");
     end
@@ -773,7 +802,6 @@ module header_pipeline_tb;
     end
     last_s1_valid = u_dut.s1_valid;
     last_s1_op    = u_dut.s1_op;
-    last_hold     = u_dut.hold;
     last_s2_valid = u_dut.s2_valid;
     last_s2_op    = u_dut.s2_op;
     last_s3_valid = u_dut.s3_valid;
@@ -806,22 +834,48 @@ module header_pipeline_tb;
                cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_busy,
                |u_dut.u_flow_table.chosen, u_dut.u_flow_table.pressure_request, resident_count());
     end
-    if (int'(u_dut.u_tag_buffer.count) > max_tag_buffer) begin
-      max_tag_buffer = int'(u_dut.u_tag_buffer.count);
+    // Tag buffer entries in this cycle, from last cycle's push and drain
+    drained = tag_entries > 0 && !(last_s1_read && s1_advanced);
+    if (install_s5 && tag_entries >= TAG_ENTRIES) begin
+      fail($sformatf("tag write pushed into a full buffer of %0d entries", tag_entries));
     end
+    tag_entries = tag_entries + int'(install_s5) - int'(drained);
+    install_s5  = install_s4;
+    install_s4  = install_s3;
+    install_s3  = 1'b0;
+    if (int'(u_dut.u_tag_buffer.count) != tag_entries) begin
+      fail($sformatf("tag write buffer holds %0d entries, reference %0d", u_dut.u_tag_buffer.count, tag_entries));
+    end
+    max_tag_buffer = (tag_entries > max_tag_buffer) ? tag_entries : max_tag_buffer;
 
-    // S1 reads, against the committed valid bits
-    if (u_dut.s1_valid && !u_dut.hold) begin
-      bit frame_read;
-      frame_read = (u_dut.s1_op.kind == KIND_FRAME) && u_dut.s1_op.keyed && c_valid[u_dut.s1_op.index];
-      s1_reads.push_back(frame_read);
-      if (x_index >= 0 && u_dut.s1_op.kind == KIND_FRAME && u_dut.s1_op.keyed && int'(u_dut.s1_op.index) == x_index) begin
+    // S1 reads, recorded once the operation has moved to S2
+    if (u_dut.s2_valid) begin
+      s1_reads.push_back(last_s1_read && s1_advanced);
+      if (x_index >= 0 && u_dut.s2_op.kind == KIND_FRAME && u_dut.s2_op.keyed && int'(u_dut.s2_op.index) == x_index) begin
         if (last_x_s1 >= 0 && cycle - last_x_s1 < 8) begin
           distance_seen[cycle - last_x_s1]++;
         end
         last_x_s1 = cycle;
       end
     end
+
+    // Runs of frames at free indexes, counted from a full buffer
+    if (u_dut.s2_valid && last_s1_new) begin
+      if (new_run == 0) begin
+        new_run_full = (last_s1_entries == TAG_ENTRIES);
+      end
+      new_run++;
+      if (new_run == 5 && new_run_full) begin
+        n_full_runs++;
+      end
+    end else begin
+      new_run = 0;
+    end
+
+    // S1 against the committed valid bits
+    last_s1_read    = u_dut.s1_valid && u_dut.s1_op.kind == KIND_FRAME && u_dut.s1_op.keyed && c_valid[u_dut.s1_op.index];
+    last_s1_new     = u_dut.s1_valid && u_dut.s1_op.kind == KIND_FRAME && u_dut.s1_op.keyed && !c_valid[u_dut.s1_op.index];
+    last_s1_entries = tag_entries;
 
     // S3 decisions
     pushed_before = expect_flush.size();
@@ -836,7 +890,8 @@ module header_pipeline_tb;
         if (granted.size() == 0) begin
           fail("S3 frame with no granted descriptor");
         end else begin
-          reference_frame(granted.pop_front(), tag_read, pf_previous, pr_previous, int'(u_dut.s3_op.index));
+          reference_frame(granted.pop_front(), tag_read, pf_previous, pr_previous, int'(u_dut.s3_op.index),
+                          tag_entries, int'(install_s4) + int'(install_s5));
         end
       end else begin
         reference_maintenance(int'(u_dut.s3_op.kind), int'(u_dut.s3_op.index), int'(u_dut.s3_op.frame.page));
@@ -857,6 +912,22 @@ module header_pipeline_tb;
         end
         if (int'(flush_pages) != c.pages) begin
           fail($sformatf("flush_pages %0d at S5, reference %0d", flush_pages, c.pages));
+        end
+
+        // A new flow is installed, with no pages flushed, exactly when its
+        // tag had room at S3
+        if (c.candidate) begin
+          if (flush_pages == 6'd0 && !c.room) begin
+            fail($sformatf("frame %0d of a new flow installed with %0d tags buffered and %0d installs in S4 and S5",
+                           c.id, c.entries, c.in_flight));
+          end else if (flush_pages != 6'd0 && c.room) begin
+            fail($sformatf("frame %0d of a new flow sent alone with %0d tags buffered and %0d installs in S4 and S5",
+                           c.id, c.entries, c.in_flight));
+          end else if (flush_pages != 6'd0) begin
+            n_no_room++;
+          end else begin
+            n_room_installs++;
+          end
         end
       end
     end else if (flush_pages != 6'd0) begin
@@ -1045,6 +1116,8 @@ module header_pipeline_tb;
              model_cause[C_TIMEOUT], n_hold, n_refused, max_tag_buffer, flush_pages_total);
     $display("SUMMARY queue max_flush_fill=%0d max_patch_fill=%0d max_pages_used=%0d stage_stalls=%0d",
              max_flush_fill, max_patch_fill, max_pages_used, n_stage_stalls);
+    $display("SUMMARY tags installs=%0d no_room=%0d full_runs=%0d",
+             n_room_installs, n_no_room, n_full_runs);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1110,38 +1183,94 @@ module header_pipeline_tb;
     require(n_append >= 100, "appends of the flow under test");
   endtask
 
-  // Four (or six) new flows in consecutive cycles, then hits on resident
-  // flows that read the tag table every cycle. Six new flows would overflow
-  // the four-entry buffer without the S1 stall.
+  function automatic bit is_resident(int n);
+    int index;
+    index = int'(ref_index(flows[n]));
+    return m_valid[index] && m_tag[index] == ref_tag(flows[n]);
+  endfunction
+
+  // Runs of five to seven new flows offered back to back, the first run
+  // from an empty tag write buffer and the second from a full one. Flows 0
+  // and 1 share an index and whichever is not resident reads the tag table
+  // in every cycle between the runs, so the buffer does not drain there.
   task automatic test_newflows();
-    int base;
-    int fresh;
-    for (int round = 0; round < 6; round++) begin
-      base  = round * 10;
-      fresh = (round % 2 == 0) ? 4 : 6;
-      for (int i = 0; i < 4; i++) begin
-        new_flow(base + i);
-        send(base + i, 100);
+    int rounds;
+    int length;
+    int reader;
+    int guard;
+    int first;
+    int used [$];
+
+    rounds = 8;
+    new_flow(0);
+    new_flow(1);
+    do begin
+      flows[1].sport = 16'($urandom);
+    end while (ref_index(flows[1]) != ref_index(flows[0]) || ref_tag(flows[1]) == ref_tag(flows[0]));
+
+    for (int round = 0; round < rounds; round++) begin
+      if (!is_resident(0) && !is_resident(1)) begin
+        send(0, 100);
+        ticks(20);
+      end
+      reader = is_resident(0) ? 1 : 0;
+
+      // Flows of this round at indexes of their own
+      first = 100 + 20 * round;
+      used.delete();
+      used.push_back(int'(ref_index(flows[0])));
+      for (int n = first; n < first + 16; n++) begin
+        new_flow(n);
+        while (int'(ref_index(flows[n])) inside {used}) begin
+          flows[n].sport++;
+        end
+        used.push_back(int'(ref_index(flows[n])));
+      end
+
+      // First run from an empty buffer, then reads until it is full
+      length = 5 + round % 2;
+      for (int n = first; n < first + length; n++) begin
+        send(n, 100);
+        tick();
+      end
+      guard = 0;
+      while (tag_entries != TAG_ENTRIES && guard < 20) begin
+        send(reader, 100);
+        tick();
+        guard++;
+      end
+      require(tag_entries == TAG_ENTRIES, $sformatf("round %0d: tag write buffer full after the first run", round));
+
+      // Retire the first run with reads, then the second run while full
+      for (int n = first; n < first + length; n++) begin
+        if (is_resident(n)) begin
+          send(n, 0, 1'b0);
+          tick();
+        end
+      end
+      send(reader, 100);
+      tick();
+      length = 5 + round % 3;
+      for (int n = first + 8; n < first + 8 + length; n++) begin
+        send(n, 100);
+        tick();
+      end
+      for (int k = 0; k < 4; k++) begin
+        send(reader, 100);
         tick();
       end
       ticks(10);
-      for (int i = 4; i < 4 + fresh; i++) begin
-        new_flow(base + i);
-        send(base + i, 100);
-        tick();
+      for (int n = first + 8; n < first + 8 + length; n++) begin
+        if (is_resident(n)) begin
+          send(n, 0, 1'b0);
+          tick();
+        end
       end
-      for (int n = 0; n < 12; n++) begin
-        send(base + n % 4, 100);
-        tick();
-      end
-      for (int i = 0; i < 4 + fresh; i++) begin
-        send(base + i, 0, 1'b0);
-        tick();
-      end
-      ticks(30);
+      ticks(40);
     end
-    require(max_tag_buffer == 4, "tag write buffer full");
-    require(n_hold >= 1, "S1 stall on a full tag write buffer");
+    require(max_tag_buffer == TAG_ENTRIES, "tag write buffer full");
+    require(n_full_runs >= rounds, $sformatf("%0d runs of five new flows from a full buffer, %0d needed", n_full_runs, rounds));
+    require(n_no_room >= rounds, $sformatf("%0d new flows sent alone for lack of tag room, %0d needed", n_no_room, rounds));
   endtask
 
   // 128 pairs of flows that share an index, alternating, one per cycle.

@@ -47,7 +47,7 @@ Every run of the top bench passes on the current RTL (`make bench`, 12 of 12), `
 and 16 flows shared by the four ports with frames of 60 to 1,600 bytes, `line_rate_shared`)
 among them. On the RTL of 8bde512 `line_rate_shared` lost frames in 5 of its 8 rounds.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
-The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-mix`): with one TCP flow a port and 2% of the frames 100 to 1,514 bytes, 47 to 54 of 801 frames a port are lost to `RX_NO_PAGE` with `m_axis` always ready. Each frame holds a 2 KB page until it is read, so minimum frames on four ports behind a datagram of more than about 3.5 KB find no page whatever the thresholds (specification section 2.3); a store that keeps every mix of sizes at line rate needs several frames to a page. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`). The header pipeline's unit run `newflows` is a listed miss (`unit-header-pipeline-newflows`, review R23): S1 holds its descriptor two cycles running when an install reaches the full tag buffer in the hold cycle.
+The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-mix`): with one TCP flow a port and 2% of the frames 100 to 1,514 bytes, 47 to 54 of 801 frames a port are lost to `RX_NO_PAGE` with `m_axis` always ready. Each frame holds a 2 KB page until it is read, so minimum frames on four ports behind a datagram of more than about 3.5 KB find no page whatever the thresholds (specification section 2.3); a store that keeps every mix of sizes at line rate needs several frames to a page. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`). The header pipeline no longer stalls S1 on a full tag write buffer: a new flow is installed only while the buffer has room for its tag, and is otherwise sent as its own datagram (review R23, unit run `newflows`).
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Testbench runs | every run passes | top 36 of 36 items in sign-off at a746327 (RTL of 73255dd), and 12 of 12 with `make bench`, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants,coverage`, a746327; `make bench` on the tree of 73255dd; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-mix`) |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at a746327 (RTL of 73255dd), the same six survivors as at 50b2593; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d (survivors in `doc/verification.rst` section 6.2) | same runs | met |
 | Line and branch coverage | 90% each | top 99.72% and 99.17% at a746327 (RTL of 73255dd; 99.72% and 99.37% at 50b2593); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
-| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states with one flush queue entry per page; `flow_merge_small_queue` finds the overflow) | `make model` on the tree of 73255dd | met |
+| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states; `header_pipeline_buffer` with five flows reaches a full tag buffer and refused installs; `header_pipeline_buffer_no_room` finds the overflow without the room test) | `make model` on the tree of the R23 change (this RTL) | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 112,720 (1.1272e+05) by the size check on the eighth GDS's netlist, buffers and ties aside (106,260 on the sixth); 120,108 cells in the synthesis of `ipoib_bridge_final_8` | sign-off `size` on `ipoib_bridge_final_8`, d72f7fd (run cut off, `runs/ipoib_bridge_final_8.rst`) | open, listed |
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
