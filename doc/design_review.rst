@@ -406,5 +406,13 @@ matching row stands in ``signoff/pending``.
        must hold several frames in a page, a change of the store's unit
        of allocation, of the frame records, the chain links, the flow
        state, the page pressure and the model of page ownership, which
-       this revision does not make. The run stays outside the twelve
-       sign-off runs (``bench-line-rate-mix``).
+       this revision does not make. A cycle model of the store
+       (``scripts/store_sizing.py``) sizes that change: it needs about
+       256 frame records, with page pressure while 160 or fewer are free,
+       for 16 KB datagrams of 1,514-byte frames on one port beside
+       minimum frames on the other three (specification section 2.3).
+       The flush queue, the header fields of merged datagrams and the
+       resident chain table grow with the records, and frame indexes of
+       eight bits no longer fit the 128-bit merge state beside its other
+       fields. The run stays outside the twelve sign-off runs
+       (``bench-line-rate-mix``).

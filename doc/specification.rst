@@ -147,6 +147,29 @@ frames 100 to 1,514 bytes) shows. The sign-off runs keep within this
 bound. A store that is lossless for every mix of sizes must hold several
 frames in a page, which this one does not.
 
+The number of frames that such a store must hold was estimated with a
+cycle model of the store (``scripts/store_sizing.py``). The model leaves out
+bank conflicts and the write queues, so it loses fewer frames than the RTL
+(26 to 59 of 3,204 on the traffic of ``line_rate_mix`` with 32 records,
+against about 210 in the bench). The table below gives its losses on twelve
+seeds for two mixes at the least gap: that of ``line_rate_mix``, and
+1,514-byte frames merged to 16 KB datagrams on port 0 beside minimum frames
+on ports 1 to 3, whose datagrams hold the reader for 256 cycles at a time.
+
+========  ==========  ====================  =================
+Records   Pressure    ``line_rate_mix``     16 KB beside
+          below       lost of 3,204         minimum frames
+========  ==========  ====================  =================
+32        16          26 to 59              161 to 272
+64        32          0 to 2                159 to 201
+128       48          0                     117 to 150
+256       96          0                     0 to 38
+256       160         0                     0
+========  ==========  ====================  =================
+
+A store that keeps every mix therefore needs about 256 frame records, and
+the queues sized by the frames held grow with them.
+
 2.4 Segmentation
 ----------------
 
