@@ -739,7 +739,8 @@ starts with the shortest.
 The top level took 1,462 s (24 min) and the partition 740 s (12 min) of
 wall time. On the RTL of 73255dd (sign-off ``--only lock,design,bench,mutants,coverage``
 at a746327) the top's draws caught 27 of 30 and 17 of 20 again, with the same six
-survivors, in 1,260 s; the partition's sign-off at 23efe4d caught 30 of 30 and 19 of 20. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
+survivors, in 1,260 s, and on the RTL of the R23 change (524d56a, sign-off at 157be06) the
+same again in 1,397 s; the partition's sign-off at 23efe4d caught 30 of 30 and 19 of 20. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
 pages freed in a cycle left out of the start rule, which is line 210 of
 the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.

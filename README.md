@@ -31,8 +31,8 @@ start marks, also after a frame ended by an error code, the partition's reset pa
 transmit staging after a transmit reset, and the top's page store and flush queue, which
 lost frames at line rate. The partition is signed off on the current RTL (`eth_port_eco_7`,
 SIGNOFF PASS, 26 passed, `signoff run --record -j 4` at 23efe4d). The top's eighth GDS
-(`ipoib_bridge_final_8`) is built from synthesis on the current RTL (73255dd) against the
-partition's final views, with the routed hold ECO stage. Flat across the hierarchy it reads
+(`ipoib_bridge_final_8`) is built from synthesis on the RTL of 73255dd, before the tag
+buffer change of review R23, against the partition's final views, with the routed hold ECO stage. Flat across the hierarchy it reads
 -88.7 ps of core_clk setup at SS and -2.1 ps of hold at FF on one scan input, against
 -124.7 ps and -8.4 ps on the fifth GDS before the page store repair, with a skew of 83.5 ps,
 1,242 units of global routing overflow and 8,294 routing violations after two router passes.
@@ -56,10 +56,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s (the same at 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, a746327 (RTL of 73255dd; partition 3df6255) | met |
-| Testbench runs | every run passes | top 36 of 36 items in sign-off at a746327 (RTL of 73255dd), and 12 of 12 with `make bench`, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants,coverage`, a746327; `make bench` on the tree of 73255dd; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-mix`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at a746327 (RTL of 73255dd), the same six survivors as at 50b2593; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d (survivors in `doc/verification.rst` section 6.2) | same runs | met |
-| Line and branch coverage | 90% each | top 99.72% and 99.17% at a746327 (RTL of 73255dd; 99.72% and 99.37% at 50b2593); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s (the same on the RTL of 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, 157be06 (RTL of 524d56a) | met |
+| Testbench runs | every run passes | top 36 of 36 items in sign-off at 157be06 (RTL of 524d56a), and 12 of 12 with `make bench`, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_mix`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants,coverage`, 157be06; `make bench` on the RTL of 524d56a; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-mix`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at 157be06 (RTL of 524d56a), the same six survivors as at a746327 and 50b2593; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d (survivors in `doc/verification.rst` section 6.2) | same runs | met |
+| Line and branch coverage | 90% each | top 99.72% and 99.36% at 157be06 (RTL of 524d56a; 99.72% and 99.17% at a746327); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states; `header_pipeline_buffer` with five flows reaches a full tag buffer and refused installs; `header_pipeline_buffer_no_room` finds the overflow without the room test) | `make model` on the tree of the R23 change (this RTL) | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | about 112,720 (1.1272e+05) by the size check on the eighth GDS's netlist, buffers and ties aside (106,260 on the sixth); 120,108 cells in the synthesis of `ipoib_bridge_final_8` | sign-off `size` on `ipoib_bridge_final_8`, d72f7fd (run cut off, `runs/ipoib_bridge_final_8.rst`) | open, listed |
