@@ -95,7 +95,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 ## Building and testing
 
 The tools come with the machine: `signoff` (the project's sign-off command),
-OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur.
+OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur (Debian package `rumur`, which `make model` needs and CI does not run).
 
 | Command | What it does |
 |---|---|
