@@ -108,3 +108,12 @@ SLVT 12.0% of 35,563 cells, lane table 8 of 8 and unchanged by the pass
 
 ``make scan-shift-eth_port SCAN_STAGE=final FLOW_THREADS=2`` at 3a8d713: 8 of 8 chains pass,
 2,630 shift cycles.
+
+Rebuild on a new machine
+------------------------
+
+The partition was built again from an empty build folder with ``make eth_port-final
+FLOW_THREADS=8`` at 1cf6eb7 on a new machine. Every figure compared came out the same:
+317 hold endpoints and 678 changed nets (34,543 routed again) in the ECO, 0 routing
+violations, 46 buffers in the second hold pass, and a final stage report of setup +4.4 ps
+and hold +3.2 ps at FF (+7.6 ps at SS). Sign-off was not run again on this build.
