@@ -89,7 +89,6 @@
       "rtl/top/hp_arbiter.sv",
       "rtl/top/hp_decide.sv",
       "rtl/top/hp_flow_table.sv",
-      "rtl/top/hp_flush_queue.sv",
       "rtl/top/hp_forward.sv",
       "rtl/top/hp_hash.sv",
       "rtl/top/hp_tag_buffer.sv",

@@ -330,13 +330,15 @@ it. A cover marked *open* has no passing test yet, and stands in
        of 2,057 to 2,100 bytes followed at the least gap.
      - serious
      - The pool refills every empty prefetch register in the next cycle,
-       ports between frames first, so a port no longer waits behind three
-       others after a second page is taken. The loss behind larger datagrams follows from one
-       page per frame (specification section 2.3) and has no fix in this
-       store.
+       ports between frames first. The frames of a port share its pages,
+       each page with a hold count, and 256 frame records describe the
+       frames, with pressure at 160 free records (specification section
+       2.3). Datagrams are queued as a list through the records, and
+       resident chains take one of 32 slots.
      - unit page_store ``refill``, ``refill_next_two``,
-       ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part); open:
-       ``line_rate_mix`` (``make bench-misses``)
+       ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part),
+       ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_flows``;
+       ``make model`` (``flow_merge``)
    * - R20
      - A frame ended by FE instead of FD leaves ``last_ctrl`` low in its
        last lane, since the error code counts as data for the start mark.
@@ -388,31 +390,5 @@ it. A cover marked *open* has no passing test yet, and stands in
 3 Open items
 ============
 
-A cover that is not yet passing is listed here with its reason, and the
-matching row stands in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Finding
-     - Reason
-   * - R19
-     - ``line_rate_mix`` loses 47 to 54 of 801 frames a port (seed 1).
-       Each frame holds a page until the egress reader has read it, and
-       the reader frees no page while it reads a larger frame, so four
-       ports of minimum frames run out of pages behind it (specification
-       section 2.3). A store that is lossless for every mix of sizes
-       must hold several frames in a page, a change of the store's unit
-       of allocation, of the frame records, the chain links, the flow
-       state, the page pressure and the model of page ownership, which
-       this revision does not make. A cycle model of the store
-       (``scripts/store_sizing.py``) sizes that change: it needs about
-       256 frame records, with page pressure while 160 or fewer are free,
-       for 16 KB datagrams of 1,514-byte frames on one port beside
-       minimum frames on the other three (specification section 2.3).
-       The flush queue, the header fields of merged datagrams and the
-       resident chain table grow with the records, and frame indexes of
-       eight bits no longer fit the 128-bit merge state beside its other
-       fields. The run stays outside the twelve sign-off runs
-       (``bench-line-rate-mix``).
+A cover that is not yet passing would be listed here with its reason, and
+the matching row would stand in ``signoff/pending``. No finding is open.

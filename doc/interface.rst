@@ -324,18 +324,18 @@ frame. Any other frame, with EtherType 0800 or not, is not IPv4
 A frame with a lane error, one cut by a realignment or a receive reset,
 or one over 4,096 bytes is discarded and counted in ``RX_ERRORS``. A frame
 with a failing IPv4 or TCP checksum is discarded and counted in
-``RX_CSUM_ERRORS``. A frame that finds no free page is discarded and
-counted in ``RX_NO_PAGE``, and so is a frame that ends while the frame
+``RX_CSUM_ERRORS``. A frame that finds no free page or frame record is
+discarded and counted in ``RX_NO_PAGE``, and so is a frame that ends while the frame
 before it on its port still waits for the header pipeline. The pipeline
 takes a port's descriptor within a few cycles whatever ``m_axis`` does, so
 the second case needs frames shorter than the minimum. A frame that
 finds no free page at its start is counted in ``RX_NO_PAGE`` also when it
 is discarded for a lane error, its length or a checksum, which is counted
 too. A discarded frame does not reach the header pipeline and leaves its
-flow as it was. Each stored frame holds a 2 KB page until it leaves on
-``m_axis``, so frames find no free page at line rate, with ``m_axis``
-always ready, when minimum frames on every port follow a datagram of more
-than about 3.5 KB on ``m_axis`` (specification section 2.3).
+flow as it was. The store holds the frames of every port that arrive
+while a 16 KB datagram leaves on ``m_axis``, so no frame is discarded for
+want of a page or record at line rate while ``m_axis`` is ready
+(specification section 2.3).
 
 A mergeable frame whose flow is resident and whose sequence number equals
 the flow's next expected one is appended to the flow, as long as the
@@ -349,8 +349,9 @@ datagram in these cases:
   frame would take the payload over 16,384 bytes)
 - a non-mergeable frame of the flow arrives (the flow is flushed and
   removed, and the frame follows as its own datagram)
-- 16 or fewer pages are free (the flow holding the most pages first, one
-  such flush at a time, and the flow is removed)
+- 160 or fewer frame records or 16 or fewer pages are free (the flow
+  holding the most frames first, one such flush at a time, and the flow
+  is removed)
 - between 7/8 and 8/8 of ``FLOW_TIMEOUT`` times 1,024 core cycles after the
   flow was installed, plus up to 64 cycles (the flow is removed). The bound
   holds while ``m_axis_tready`` is low, because the header pipeline never
@@ -358,8 +359,9 @@ datagram in these cases:
 
 A frame whose flow index holds another resident flow is sent as its own
 datagram, and so is a frame of a flow that is not resident which arrives
-while 18 or fewer pages are free or held by queued datagrams not yet read
-back. So is a frame that finds its flow index freed by an older frame
+while 164 or fewer frame records are free or held by queued datagrams not
+yet read back, while 18 or fewer pages are free, or while 32 flows are
+resident. So is a frame that finds its flow index freed by an older frame
 still in the pipeline, because installing it would take a second tag
 access. So is a frame of a flow that is not resident while the tags of
 four newly installed flows still wait to be written into the tag table
@@ -370,16 +372,16 @@ IP total length, IP header checksum, acknowledge number, window, PSH flag
 and TCP checksum rewritten. Acknowledge number, window and PSH are those
 of the last frame merged. Every other frame is sent as its own datagram,
 with its network packet unchanged (the IP total length decides its end,
-so Ethernet padding is removed).
+so Ethernet padding is removed). When 16 merged datagrams already wait to
+leave, a flow that is flushed leaves as one datagram per frame instead.
 
-The merge capacity follows from the page pool. Every frame takes a page
-of its own. Page pressure starts at 16 free pages, and a new flow is
-installed only while more than 18 pages are free or on their way back from
-queued datagrams, so the resident flows hold at most about 16 pages
-between them and one flow at a time can reach the 16 KB flush (twelve
-1514-byte frames). Pressure starts well above the reserve, which is two
-pages for each port between frames, because a flush returns its pages only
-about 20 cycles after it is taken, while four ports of minimum frames
+The merge capacity follows from the frame records and pages. Up to 32
+flows are resident at once. Pressure starts at 160 free records, and a new
+flow is installed only while more than 164 records are free or on their
+way back from queued datagrams, so the resident flows hold about 96
+frames between them, and a flow of 1514-byte frames can reach the 16 KB
+flush. Pressure starts well above the reserve because a flush returns its
+records only as the datagram leaves, while four ports of minimum frames
 start a frame every 1.6 cycles.
 
 Datagrams of one flow leave in the order of their frames. The order

@@ -79,82 +79,92 @@ rotates every cycle, so it is written within four cycles of reaching the
 head. A good frame's descriptor is released to the header pipeline once
 only its last word is left in the queue. The reader reaches the frame ten
 cycles after the descriptor is taken at the earliest, by which time that
-word is written. A frame discarded after its start returns its pages only
-once its last word is written, because a page back in the pool can be
-written by another port at once.
+word is written. A frame discarded after its start drops its holds on
+its pages only once its last word is written, because a page back in the
+pool can be written by another port at once. So does a good frame whose
+padding runs into a page past its last byte read, and its descriptor is
+released only then.
 
-2.3 Page pool
--------------
+2.3 Page pool and frame records
+-------------------------------
 
 The eight coalescing banks of 256 words of 256 bits hold 64 KB, which is
 32 pages of 2 KB. Word w of page p lies in bank (p + w) mod 8, so the
-first words of consecutive pages fall in different banks. A frame takes
-one page, or two when it has over 2,048 stored bytes. Each port starts a
-frame on a page already held in its prefetch register, and the pool
-refills every empty register in the next cycle while the bitmap holds a
-page for it. A port can start again two cycles after it takes a second
-page in its frame's last beat, so all four registers may be empty at
-once. The pool picks the two lowest and the two highest free pages, and
-serves ports between frames first, then ports whose frame holds one page.
-A frame starts only while the free pages cover every page that the ports
-may still take: two for each port between frames, the starting port
-included, one for a port whose frame holds one page, and for a frame that
-holds two only the page in its prefetch register, which no other port can
-take. With all ports between frames this reserve is eight pages. Ports that start in the
-same cycle are judged against one count, so any set of them can start
-together and every frame started finds its second page. The rule reads
-the exact free count, which includes the pages taken and freed in the
-previous cycle.
+first words of consecutive pages fall in different banks. A pair is two
+words (64 bytes), and every frame starts on a pair boundary. Each port
+writes its frames one after another into a page of its own, so a page
+holds up to 32 minimum frames. A frame starts at the next pair boundary of
+the port's page, or on the page in the port's prefetch register when that
+page is full. When the next word of a frame falls past the end of its
+page, the port takes its prefetched page and records the link from the
+old page to the new one. A frame of up to 4,096 bytes (128 stored words)
+therefore takes at most two new pages, and the egress reader follows the
+links. The pool refills every empty prefetch register in the next cycle
+while the bitmap holds a page for it, picking the two lowest and the two
+highest free pages, and serves first the ports that may take the most.
 
-Page pressure flushes the largest resident flow whenever 16 or fewer pages
-are free (``LOW_PAGES``), one such flush at a time until it reaches the
-flush queue, because a flush returns its pages about 20 cycles after it is
-taken and four ports of minimum frames start about 12 frames in that time.
-A new flow is installed only while more than 18 pages are free or held by
-queued datagrams not yet read back (``INSTALL_PAGES``). With no pages on
-their way back, installs therefore stop two pages before pressure starts
-to flush. The header pipeline reports the pages of every datagram that it
-queues, and the page store counts them in ``pages_returning`` until the
-egress reader frees each page. An assertion in the top checks that the
-returning and free pages never exceed 32 together. The resident flows
-hold about 16 pages, and one flow at a time can reach the 16 KB flush.
-The largest flow is found in two register stages, so the page counts it
-is chosen by are two cycles old.
+Each page has a hold count. A page taken from a prefetch register starts
+at two, for its port and for the frame that takes it. A frame that starts
+inside the port's page adds one, and the port drops its own hold when it
+takes its next page. The reader drops one when it leaves the page within a
+frame or ends the frame in it, and a frame that is discarded drops one
+from every page it touched. A page whose count reaches zero returns to the
+bitmap. A frame starts only while the free pages, in the bitmap and in the
+prefetch registers, cover every page that the ports may still take: two
+for each port between frames, the starting ports included, two less the
+pages already taken for a port inside a frame, and for a port that may
+take no more the page in its prefetch register. With all ports between
+frames this reserve is eight pages. ``PAGES_FREE`` and the pressure rule
+also count a port's page that holds no frame as free, so an idle store
+reads 32.
+
+A frame is described by one of 256 frame records, which holds its start
+page and pair, its last byte, the offset of its payload, its port and the
+link to the next frame. A record is allocated, lowest free first, when the
+header pipeline takes the frame's descriptor, and freed when the egress
+walker takes it. A frame starts only while the free records cover every
+frame started and not yet given its record, plus four for the ports that
+may start in the same cycle. Records and pages are judged against one
+count each, so any set of ports can start together and every frame
+started finds its pages and its record.
+
+Pressure flushes the resident chain with the most records whenever 160 or
+fewer records (``LOW_RECORDS``) or 16 or fewer pages (``LOW_PAGES``) are
+free, one such flush at a time until it reaches the datagram queue. A new
+flow is installed only while more than 164 records are free or held by
+queued datagrams not yet taken by the walker (``INSTALL_RECORDS``), and
+more than 18 pages are free (``INSTALL_PAGES``), and only while one of the
+32 resident chain slots is free. The header pipeline reports the records
+of every datagram that it queues, and the page store counts them in
+``records_returning`` until the walker takes each one. An assertion checks
+that the returning and free records never exceed 256 together. The
+largest chain is found in two register stages, so the counts it is chosen
+by are two cycles old.
 
 A port holds the header fields of one received frame until the header
 pipeline takes its descriptor, and the next frame of that port is dropped
 if it ends before then, 6.4 cycles later for minimum frames. The pipeline
 never waits for the egress reader or for the tag table, so a descriptor
-waits only for the arbiter. Every datagram in the flush
-queue holds a page that the reader has not yet freed, and a merged one
-holds two, so the queue has 32 entries and the header fields of merged
-datagrams have 16, and neither can fill. Assertions in the queue check
-this. A long merged datagram at the reader therefore holds back only the
-datagrams behind it, not the ports.
+waits only for the arbiter. Flushed datagrams form one queue linked
+through the records: each datagram is linked behind the last record
+queued, so the queue holds every record and cannot fill. A merged
+datagram also takes an entry of a 16-entry patch queue for the header
+fields it is rewritten with. A chain flushed while that queue has no room
+is queued unmerged, and its frames then leave as datagrams of their own.
+A long datagram at the reader therefore holds back only the datagrams
+behind it, not the ports.
 
-A frame holds its page from its start until the egress reader has read
-it, so the store holds at most 32 frames, and line rate is kept only
-while the reader returns pages as fast as the ports take them. The
-reader moves a datagram of D stored bytes in D / 64 cycles and frees at
-most D / 2,048 + 1 pages meanwhile, while four ports of minimum frames
-start 0.625 frames, and take as many pages, per cycle. A datagram of one
-1514-byte frame (24 cycles) therefore costs about 14 pages net, and one
-over about 3.5 KB costs more than the 32 pages hold, before the reserve
-and the pages of resident flows are counted. Minimum frames on every
-port behind such a datagram are dropped and counted in ``RX_NO_PAGE`` whatever the
-thresholds, as the run ``line_rate_mix`` (one TCP flow a port, 2% of the
-frames 100 to 1,514 bytes) shows. The sign-off runs keep within this
-bound. A store that is lossless for every mix of sizes must hold several
-frames in a page, which this one does not.
-
-The number of frames that such a store must hold was estimated with a
-cycle model of the store (``scripts/store_sizing.py``). The model leaves out
-bank conflicts and the write queues, so it loses fewer frames than the RTL
-(26 to 59 of 3,204 on the traffic of ``line_rate_mix`` with 32 records,
-against about 210 in the bench). The table below gives its losses on twelve
-seeds for two mixes at the least gap: that of ``line_rate_mix``, and
-1,514-byte frames merged to 16 KB datagrams on port 0 beside minimum frames
-on ports 1 to 3, whose datagrams hold the reader for 256 cycles at a time.
+While the reader moves a datagram of D stored bytes in D / 64 cycles, four
+ports of minimum frames start 0.625 frames per cycle, each taking a
+record and 64 bytes of a page. The store must so hold every frame that
+arrives while the reader moves the longest datagram, 16 KB in 256 cycles.
+The record count was set with a cycle model of the store
+(``scripts/store_sizing.py``), which leaves out bank conflicts and the
+write queues. The table below gives its losses on twelve seeds for two
+mixes at the least gap: that of ``line_rate_mix`` (one TCP flow a port,
+2% of the frames 100 to 1,514 bytes, the rest 60 bytes), and 1,514-byte
+frames merged to 16 KB datagrams on port 0 beside minimum frames on ports
+1 to 3.
 
 ========  ==========  ====================  =================
 Records   Pressure    ``line_rate_mix``     16 KB beside
@@ -166,9 +176,6 @@ Records   Pressure    ``line_rate_mix``     16 KB beside
 256       96          0                     0 to 38
 256       160         0                     0
 ========  ==========  ====================  =================
-
-A store that keeps every mix therefore needs about 256 frame records, and
-the queues sized by the frames held grow with them.
 
 2.4 Segmentation
 ----------------
@@ -333,7 +340,8 @@ on them are estimates.
      - ``fakeram7_256x256``
      - 8
      - top
-     - 32 pages of 2 KB striped by word over all eight banks
+     - 32 pages of 2 KB striped by word over all eight banks, shared by
+       the frames of one port
    * - Staging banks
      - ``fakeram7_256x256``
      - 4
@@ -372,11 +380,13 @@ cycle in five stages.
      - Check sequence and flags; decide append, new flow, flush then new,
        own datagram or drop; compute the new state
    * - S4
-     - Link page chains and queue flushes
+     - Link frame records into chains and push flushed datagrams to the
+       page store's queue
    * - S5
-     - Write the merge state and, for a new flow, the tag; keep the state
-       and index one more cycle in the write-back register; report the
-       pages of the datagrams queued in S4 (``flush_pages``)
+     - Write the merge state and, for a new flow, the tag and the chain
+       slot; keep the state and index one more cycle in the write-back
+       register; report the records of the datagrams queued in S4
+       (``flush_records``)
 
 Four rules keep the pipeline at one descriptor per cycle with no stall in
 any stage. A descriptor whose index is invalid does not read the tag
@@ -384,9 +394,11 @@ table. A tag is written only into an invalid entry, from a four-entry
 buffer, in a cycle in which S1 does not read, and S2 compares against
 every buffer entry. S3 installs a new flow only while the tags held in
 that buffer and the installs in S4 and S5 number fewer than four
-(``TAG_BUFFER_SIZE``). Otherwise the frame goes as its own datagram, as
-when pages are short, so the tag of every install finds a free entry when
-it leaves S5 and S1 never waits (review R23). The buffer registers this
+(``TAG_BUFFER_SIZE``), and while one of the 32 resident chain slots is
+free with the installs in S4 and S5 counted. Otherwise the frame goes as
+its own datagram, as when records or pages are short, so the tag of every
+install finds a free entry when it leaves S5 and S1 never waits (review
+R23). The buffer registers this
 room test a cycle ahead, and an assertion compares it with the count. A
 descriptor whose tag differs from a valid resident goes as its own
 datagram and leaves the resident in place. Because the merge-state macro
@@ -401,7 +413,7 @@ that read the tag table never writes a tag, so a frame that finds its
 index freed by an older frame still in flight is sent as its own
 datagram. Page-pressure and timeout flushes pass S1 to S5 as operations
 on an index, with no tag access. Such an operation names its chain by
-head page, and one that finds another chain at its index, because the
+head record, and one that finds another chain at its index, because the
 chain chosen has left since, changes nothing and is no forwarding source,
 since the tag it carries was never read. This rule was added to the
 pipeline model after the ``review_lanes`` run found a frame sent ahead of
@@ -558,17 +570,16 @@ after it (design review findings R14 to R23).
      - ``pg_page_pool``
      - unit page_store ``refill``, ``refill_next_two``; ``lossless``
        (``prefetch_gap`` part)
-   * - A port whose frame holds two pages counts its prefetched page in the
-       reserve
-     - ``pg_page_pool``
-     - unit page_store ``reserve_two_page``
-   * - The flush queue has an entry for every page and the header fields
-       of merged datagrams one for every two pages, so the header pipeline
-       never waits for the egress reader
-     - ``hp_flush_queue``, ``header_pipeline``, ``hp_pkg``
-     - ``lossless`` (``line_rate_shared`` part), ``errors`` (timeout with
-       ``m_axis`` held); unit header_pipeline;
-       ``make model`` (``flow_merge``)
+   * - Frames of a port share its pages, with a hold count per page, and
+       are described by 256 frame records. Flushed datagrams are queued as
+       a list through the records, merged ones with a 16-entry patch
+       queue, and resident chains take one of 32 slots. Pressure and
+       installs follow the free records and pages
+     - ``pg_page_pool``, ``pg_write_unit``, ``pg_frame_table``,
+       ``page_store``, ``egress_walker``, ``egress_issue``,
+       ``header_pipeline``, ``hp_flow_table``, ``hp_decide``, ``hp_pkg``
+     - ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_flows``,
+       ``lossless``; unit page_store and header_pipeline; ``make model``
    * - The descriptor release comes from registers, the arbiter gives a
        one-hot select, and each port's key is hashed beside the arbiter,
        with the same behaviour at every port (timing of the release path)

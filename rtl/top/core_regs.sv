@@ -35,7 +35,7 @@ module core_regs (
   // Block events
   input  logic             stat_s_datagram,
   input  logic             stat_m_datagram,
-  input  logic [4:0]       stat_m_frames,
+  input  logic [7:0]       stat_m_frames,
   input  logic             stat_flush_size,
   input  logic             stat_flush_gap,
   input  logic             stat_flush_nonmerge,
@@ -99,7 +99,7 @@ module core_regs (
   logic [3:0] tx_mtu_drop_q;
   logic       s_datagram_q;
   logic       m_datagram_q;
-  logic [4:0] m_frames_q;
+  logic [7:0] m_frames_q;
   logic       flush_size_q;
   logic       flush_gap_q;
   logic       flush_nonmerge_q;
@@ -176,7 +176,7 @@ module core_regs (
   );
 
   stat_counter #(
-    .STEP_WIDTH (5)
+    .STEP_WIDTH (8)
   ) u_m_frames (
     .clk     (core_clk),
     .rst_n   (core_rst_n),

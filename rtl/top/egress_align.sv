@@ -8,13 +8,13 @@ module egress_align (
   input  logic          rst_n,
 
   input  logic          issue_valid,
-  input  logic [32:0]   issue_info,
+  input  logic [35:0]   issue_info,
 
   input  logic [2047:0] bank_rdata,
 
   output logic          chunk_valid,
   output logic [511:0]  chunk_data,
-  output logic [23:0]   chunk_info
+  output logic [26:0]   chunk_info
 );
 
   typedef struct packed {
@@ -27,7 +27,7 @@ module egress_align (
     logic       header;
     logic       merged;
     logic [1:0] port;
-    logic [4:0] frames;
+    logic [7:0] frames;
   } chunk_t;
 
   // ===========================================================================
@@ -41,12 +41,12 @@ module egress_align (
   logic         stage1_valid;
   chunk_t       stage1;
   logic         stage2_valid;
-  logic [23:0]  stage2;
+  logic [26:0]  stage2;
   logic [3:0]   even_select;
   logic [3:0]   odd_select;
   logic [11:0]  stage2_rotate;
   logic         stage3_valid;
-  logic [23:0]  stage3;
+  logic [26:0]  stage3;
   logic [511:0] stage3_pair;
   logic [11:0]  rotate_select;
 

@@ -9,7 +9,7 @@ module egress_issue (
 
   input  logic        plan_valid,
   output logic        plan_pop,
-  input  logic [47:0] plan_data,
+  input  logic [49:0] plan_data,
 
   output logic        read_request,
   output logic [7:0]  read_banks,
@@ -19,18 +19,22 @@ module egress_issue (
   input  logic        credit_return,
 
   output logic        issue_valid,
-  output logic [32:0] issue_info,
+  output logic [35:0] issue_info,
 
-  output logic [1:0]  free_valid,
-  output logic [9:0]  free_page
+  output logic [4:0]  link_read_first,
+  input  logic [4:0]  link_next_first,
+  output logic [4:0]  link_read_second,
+  input  logic [4:0]  link_next_second,
+
+  output logic [1:0]  drop_valid,
+  output logic [9:0]  drop_page
 );
 
   localparam logic [2:0] CREDITS = 3'd5;
 
   typedef struct packed {
     logic [4:0] first_page;
-    logic [4:0] second_page;
-    logic       two_pages;
+    logic [4:0] first_pip;
     logic       start_pair;
     logic [5:0] start_byte;
     logic [5:0] end_pair;
@@ -40,7 +44,7 @@ module egress_issue (
     logic       last;
     logic       merged;
     logic [1:0] port;
-    logic [4:0] frames;
+    logic [7:0] frames;
   } plan_t;
 
   // Carried with the read to the aligner
@@ -54,16 +58,14 @@ module egress_issue (
     logic       header;
     logic       merged;
     logic [1:0] port;
-    logic [4:0] frames;
+    logic [7:0] frames;
   } chunk_t;
 
   typedef struct packed {
     logic       valid;
     logic [7:0] addr;
-    logic       free_first;
-    logic       free_second;
-    logic [4:0] first_page;
-    logic [4:0] second_page;
+    logic       drop;
+    logic [4:0] page;
     chunk_t     chunk;
   } request_t;
 
@@ -71,10 +73,15 @@ module egress_issue (
   // Frame position
   // ===========================================================================
 
+  // pair counts the pairs of the frame, and page and pip give the page and
+  // the pair in that page where the pair lies
   plan_t      frame;
   plan_t      plan;
   logic       frame_valid;
   logic [5:0] pair;
+  logic [4:0] page;
+  logic [4:0] pip;
+  logic       skip_first;
   logic       at_start;
   logic [5:0] fill;
 
@@ -83,6 +90,10 @@ module egress_issue (
   logic       frame_load;
 
   assign plan     = plan_data;
+
+  // The start page and pair are taken from the plan as the frame is loaded
+  logic unused_start;
+  assign unused_start = ^{frame.first_page, frame.first_pip};
   assign at_start = pair == {5'd0, frame.start_pair};
 
   // ===========================================================================
@@ -91,8 +102,6 @@ module egress_issue (
 
   request_t   request;
   request_t   formed;
-  logic [4:0] page;
-  logic [4:0] pair_in_page;
   logic [5:0] low;
   logic [6:0] count;
   logic [5:0] fill_in;
@@ -100,8 +109,6 @@ module egress_issue (
   logic       end_of_frame;
   logic       chunk_last;
 
-  assign pair_in_page = pair[4:0];
-  assign page         = pair[5] ? frame.second_page : frame.first_page;
   assign end_of_frame = pair == frame.end_pair;
   assign chunk_last   = end_of_frame & frame.last;
   assign low          = at_start ? frame.start_byte : 6'd0;
@@ -122,12 +129,10 @@ module egress_issue (
   always_comb begin
     formed                      = '0;
     formed.valid                = frame_valid;
-    formed.addr                 = {page, pair_in_page[4:2]};
-    formed.free_first           = !pair[5] & (end_of_frame | (pair_in_page == 5'd31));
-    formed.free_second          = frame.two_pages & end_of_frame;
-    formed.first_page           = frame.first_page;
-    formed.second_page          = frame.second_page;
-    formed.chunk.bank           = page[2:0] + {pair_in_page[1:0], 1'b0};
+    formed.addr                 = {page, pip[4:2]};
+    formed.drop                 = end_of_frame | (pip == 5'd31);
+    formed.page                 = page;
+    formed.chunk.bank           = page[2:0] + {pip[1:0], 1'b0};
     formed.chunk.rotate         = low - fill_in;
     formed.chunk.fill           = fill_in;
     formed.chunk.total          = total;
@@ -171,6 +176,13 @@ module egress_issue (
   // count, which keeps the credit counter out of the bank grant path. A
   // returned credit joins last, because it arrives late from m_axis_tready.
   assign credits_granted    = credits - {2'd0, read_grant};
+
+  // Pages are followed through their links. A frame whose output starts at
+  // its second pair, with its first pair the last of a page, starts on the
+  // next page and drops its first page as it is loaded.
+  assign link_read_first  = page;
+  assign link_read_second = plan.first_page;
+  assign skip_first       = plan.start_pair & (plan.first_pip == 5'd31);
   assign request_valid_next = request_load ? formed.valid : request.valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,6 +192,8 @@ module egress_issue (
       frame         <= '0;
       frame_valid   <= 1'b0;
       pair          <= 6'd0;
+      page          <= 5'd0;
+      pip           <= 5'd0;
       fill          <= 6'd0;
       credits       <= CREDITS;
       read_request  <= 1'b0;
@@ -190,14 +204,20 @@ module egress_issue (
       end
 
       if (frame_valid & request_load) begin
-        fill     <= total[5:0];
-        pair     <= pair + 6'd1;
+        fill <= total[5:0];
+        pair <= pair + 6'd1;
+        pip  <= pip + 5'd1;
+        if (pip == 5'd31) begin
+          page <= link_next_first;
+        end
       end
 
       if (frame_load) begin
         frame       <= plan;
         frame_valid <= 1'b1;
         pair        <= {5'd0, plan.start_pair};
+        page        <= skip_first ? link_next_second : plan.first_page;
+        pip         <= plan.first_pip + {4'd0, plan.start_pair};
       end else if (frame_done) begin
         frame_valid <= 1'b0;
       end
@@ -211,18 +231,19 @@ module egress_issue (
   assign issue_info  = request.chunk;
 
   // ===========================================================================
-  // Page release
+  // Page drops
   // ===========================================================================
 
-  // A page returns to the pool one cycle after the grant of its last read.
-  // Its next writer reaches the bank several cycles after the read.
+  // A page loses the frame's hold one cycle after the grant of the frame's
+  // last read in it. Its next writer reaches the bank several cycles after
+  // the read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 2'd0;
-      free_page  <= 10'd0;
+      drop_valid <= 2'd0;
+      drop_page  <= 10'd0;
     end else begin
-      free_valid <= {read_grant & request.free_second, read_grant & request.free_first};
-      free_page  <= {request.second_page, request.first_page};
+      drop_valid <= {frame_load & skip_first, read_grant & request.drop};
+      drop_page  <= {plan.first_page, request.page};
     end
   end
 

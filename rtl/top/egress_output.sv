@@ -9,7 +9,7 @@ module egress_output (
 
   input  logic         chunk_valid,
   input  logic [511:0] chunk_data,
-  input  logic [23:0]  chunk_info,
+  input  logic [26:0]  chunk_info,
 
   output logic         credit_return,
 
@@ -30,7 +30,7 @@ module egress_output (
   output logic [1:0]   m_axis_tdest,
 
   output logic         stat_m_datagram,
-  output logic [4:0]   stat_m_frames
+  output logic [7:0]   stat_m_frames
 );
 
   typedef struct packed {
@@ -41,7 +41,7 @@ module egress_output (
     logic       header;
     logic       merged;
     logic [1:0] port;
-    logic [4:0] frames;
+    logic [7:0] frames;
   } info_t;
 
   // ===========================================================================
@@ -174,8 +174,8 @@ module egress_output (
   logic [6:0]   beat_count;
   logic         beat_last;
   logic [1:0]   port;
-  logic [4:0]   frames;
-  logic [4:0]   out_frames;
+  logic [7:0]   frames;
+  logic [7:0]   out_frames;
 
   always_comb begin
     data = packed_data;
@@ -253,10 +253,10 @@ module egress_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_m_datagram <= 1'b0;
-      stat_m_frames   <= 5'd0;
+      stat_m_frames   <= 8'd0;
     end else begin
       stat_m_datagram <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
-      stat_m_frames   <= (m_axis_tvalid & m_axis_tready & m_axis_tlast) ? out_frames : 5'd0;
+      stat_m_frames   <= (m_axis_tvalid & m_axis_tready & m_axis_tlast) ? out_frames : 8'd0;
     end
   end
 

@@ -7,24 +7,37 @@ module egress_walker (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        flush_valid,
-  output logic        flush_ready,
-  input  logic [4:0]  flush_head,
-  input  logic [4:0]  flush_frames,
-  input  logic        flush_merged,
-  input  logic [14:0] flush_pay_len,
-  input  logic [15:0] flush_pay_sum,
-  input  logic [31:0] flush_ack,
-  input  logic [15:0] flush_window,
-  input  logic        flush_psh,
-  input  logic [1:0]  flush_port,
+  input  logic [1:0]  queue_push,
+  input  logic [7:0]  queue_first_head,
+  input  logic [7:0]  queue_first_tail,
+  input  logic        queue_first_merged,
+  input  logic [7:0]  queue_second_head,
+  input  logic [14:0] queue_pay_len,
+  input  logic [15:0] queue_pay_sum,
+  input  logic [31:0] queue_ack,
+  input  logic [15:0] queue_window,
+  input  logic        queue_psh,
+  output logic        patch_room,
 
-  output logic [4:0]  record_page,
+  output logic [7:0]  record_id,
+  input  logic [4:0]  record_start_page,
+  input  logic [4:0]  record_start_pair,
   input  logic [11:0] record_end_m1,
   input  logic [6:0]  record_pay_offset,
-  input  logic [4:0]  record_second_page,
-  input  logic        record_two_pages,
-  input  logic [4:0]  record_next,
+  input  logic [1:0]  record_port,
+  input  logic        record_merged_head,
+  input  logic [7:0]  record_next,
+
+  output logic        queue_link_valid,
+  output logic [7:0]  queue_link_prev,
+  output logic [7:0]  queue_link_next,
+  output logic        queue_join_valid,
+  output logic [7:0]  queue_join_prev,
+  output logic [7:0]  queue_join_next,
+  output logic        mark_valid,
+  output logic [7:0]  mark_record,
+  output logic        free_valid,
+  output logic [7:0]  free_record,
 
   input  logic        patch_full,
   output logic        patch_push,
@@ -37,62 +50,110 @@ module egress_walker (
 
   output logic        plan_valid,
   input  logic        plan_pop,
-  output logic [47:0] plan_data
+  output logic [49:0] plan_data
 );
 
+  localparam int PATCH_SIZE = 16;
+
   // ===========================================================================
-  // Flush queue
+  // Datagram queue
   // ===========================================================================
 
+  // Flushed datagrams form one list through the records' next field. A
+  // datagram pushed is linked behind the last record queued, unless the
+  // walker has taken every queued record, in which case it starts the walk.
+  // The link is never written into a record already taken, because that
+  // record may be allocated again.
+  logic       position_valid;
+  logic [7:0] position;
+  logic [7:0] queue_tail;
+  logic       push;
+  logic       produce;
+  logic       taking_tail;
+  logic [7:0] pushed_last;
+
+  assign push        = queue_push != 2'd0;
+  assign taking_tail = produce & (position == queue_tail);
+  assign pushed_last = (queue_push == 2'd2) ? queue_second_head : queue_first_tail;
+
+  assign queue_link_valid = push & position_valid & !taking_tail;
+  assign queue_link_prev  = queue_tail;
+  assign queue_link_next  = queue_first_head;
+  assign queue_join_valid = queue_push == 2'd2;
+  assign queue_join_prev  = queue_first_tail;
+  assign queue_join_next  = queue_second_head;
+  assign mark_valid       = push & queue_first_merged;
+  assign mark_record      = queue_first_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+      position       <= 8'd0;
+      queue_tail     <= 8'd0;
+    end else begin
+      if (push) begin
+        queue_tail <= pushed_last;
+      end
+      if (produce & !taking_tail) begin
+        position <= record_next;
+      end else if ((produce | !position_valid) & push) begin
+        position_valid <= 1'b1;
+        position       <= queue_first_head;
+      end else if (produce) begin
+        position_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Patch queue
+  // ===========================================================================
+
+  // Header fields of merged datagrams, in queue order. A chain is pushed
+  // merged only while room for one more is shown, which leaves one entry for
+  // a push already on its way.
   typedef struct packed {
-    logic [4:0]  head;
-    logic [4:0]  frames;
-    logic        merged;
+    logic [7:0]  tail;
     logic [14:0] pay_len;
     logic [15:0] pay_sum;
     logic [31:0] ack;
     logic [15:0] window;
     logic        psh;
-    logic [1:0]  port;
-  } flush_entry_t;
+  } patch_entry_t;
 
-  flush_entry_t flush_slot [2];
-  flush_entry_t flush;
-  logic [1:0]   flush_count;
-  logic         flush_write_slot;
-  logic         flush_read_slot;
-  logic         flush_pop;
-  logic         flush_push;
+  patch_entry_t patch_slot [PATCH_SIZE];
+  patch_entry_t patch_head;
+  logic [3:0]   patch_write_slot;
+  logic [3:0]   patch_read_slot;
+  logic [4:0]   patch_count;
+  logic         patch_store;
+  logic         patch_take;
 
-  // flush_ready is low during reset and whenever the queue will be full.
-  logic [1:0] flush_count_next;
-
-  assign flush_push       = flush_valid & flush_ready;
-  assign flush_count_next = flush_count + {1'b0, flush_push} - {1'b0, flush_pop};
-  assign flush       = flush_slot[flush_read_slot];
+  assign patch_store = push & queue_first_merged;
+  assign patch_head  = patch_slot[patch_read_slot];
 
   always_ff @(posedge clk) begin
-    if (flush_push) begin
-      flush_slot[flush_write_slot] <= {flush_head, flush_frames, flush_merged, flush_pay_len, flush_pay_sum,
-                                       flush_ack, flush_window, flush_psh, flush_port};
+    if (patch_store) begin
+      patch_slot[patch_write_slot] <= '{tail: queue_first_tail, pay_len: queue_pay_len, pay_sum: queue_pay_sum,
+                                        ack: queue_ack, window: queue_window, psh: queue_psh};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_count      <= 2'd0;
-      flush_ready      <= 1'b0;
-      flush_write_slot <= 1'b0;
-      flush_read_slot  <= 1'b0;
+      patch_write_slot <= '0;
+      patch_read_slot  <= '0;
+      patch_count      <= '0;
+      patch_room       <= 1'b0;
     end else begin
-      flush_count <= flush_count_next;
-      flush_ready <= flush_count_next != 2'd2;
-      if (flush_push) begin
-        flush_write_slot <= !flush_write_slot;
+      if (patch_store) begin
+        patch_write_slot <= patch_write_slot + 4'd1;
       end
-      if (flush_pop) begin
-        flush_read_slot <= !flush_read_slot;
+      if (patch_take) begin
+        patch_read_slot <= patch_read_slot + 4'd1;
       end
+      patch_count <= patch_count + {4'd0, patch_store} - {4'd0, patch_take};
+      patch_room  <= (patch_count + {4'd0, patch_store} - {4'd0, patch_take}) <= 5'(PATCH_SIZE - 2);
     end
   end
 
@@ -100,42 +161,52 @@ module egress_walker (
   // Chain walk
   // ===========================================================================
 
-  // One frame per cycle. The walker keeps the pointer to the next frame of
-  // the chain, read from the record of the frame it has just taken, and
-  // registers that record for the plan stage.
-  logic       walking;
-  logic [4:0] chain_page;
-  logic [4:0] remaining;
+  // One record per cycle. A record marked as a merged head starts a
+  // datagram that runs to the tail in the head patch entry. Every other
+  // record is a datagram of its own.
+  logic       in_merged;
+  logic [7:0] merged_tail;
+  logic [7:0] frame_count;
+  logic [1:0] datagram_port;
   logic [1:0] plan_count;
-  logic       produce;
   logic       first_frame;
+  logic       merged_now;
   logic       last_frame;
-  logic [4:0] frames_left;
+  logic [7:0] frames_now;
+  logic [1:0] port_now;
   logic       fetch_valid;
   logic       fetch_patch;
 
-  assign first_frame = !walking;
-  assign frames_left = walking ? remaining : flush.frames;
-  assign last_frame  = (frames_left == 5'd1) | !flush.merged;
-  assign record_page = walking ? chain_page : flush.head;
+  assign record_id   = position;
+  assign first_frame = !in_merged;
+  assign merged_now  = in_merged | record_merged_head;
+  assign last_frame  = in_merged ? (position == merged_tail) : !record_merged_head;
+  assign frames_now  = in_merged ? frame_count + 8'd1 : 8'd1;
+  assign port_now    = in_merged ? datagram_port : record_port;
 
   // The plan queue has three entries, one of them for the frame in the
   // fetch register. A merged datagram waits while the patch entry is taken.
-  assign produce = (flush_count != 2'd0) &
+  assign produce = position_valid &
                    ({1'b0, plan_count} + {2'd0, fetch_valid} != 3'd3) &
-                   !(first_frame & flush.merged & (patch_full | fetch_patch));
+                   !(first_frame & record_merged_head & (patch_full | fetch_patch));
 
-  assign flush_pop = produce & last_frame;
+  assign patch_take  = produce & first_frame & record_merged_head;
+  assign free_valid  = produce;
+  assign free_record = position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walking    <= 1'b0;
-      chain_page <= 5'd0;
-      remaining  <= 5'd0;
+      in_merged     <= 1'b0;
+      merged_tail   <= 8'd0;
+      frame_count   <= 8'd0;
+      datagram_port <= 2'd0;
     end else if (produce) begin
-      walking    <= !last_frame;
-      chain_page <= record_next;
-      remaining  <= frames_left - 5'd1;
+      in_merged     <= merged_now & !last_frame;
+      frame_count   <= frames_now;
+      datagram_port <= port_now;
+      if (first_frame) begin
+        merged_tail <= patch_head.tail;
+      end
     end
   end
 
@@ -143,16 +214,15 @@ module egress_walker (
   // Fetch register
   // ===========================================================================
 
-  logic [4:0]  fetch_page;
+  logic [4:0]  fetch_start_page;
+  logic [4:0]  fetch_start_pair;
   logic [11:0] fetch_end_m1;
   logic [6:0]  fetch_pay_offset;
-  logic [4:0]  fetch_second_page;
-  logic        fetch_two_pages;
   logic        fetch_first;
   logic        fetch_last;
   logic        fetch_merged;
   logic [1:0]  fetch_port;
-  logic [4:0]  fetch_frames;
+  logic [7:0]  fetch_frames;
   logic [14:0] fetch_pay_len;
   logic [15:0] fetch_pay_sum;
   logic [31:0] fetch_ack;
@@ -165,29 +235,28 @@ module egress_walker (
       fetch_patch <= 1'b0;
     end else begin
       fetch_valid <= produce;
-      fetch_patch <= produce & first_frame & flush.merged;
+      fetch_patch <= patch_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (produce) begin
-      fetch_page        <= record_page;
-      fetch_end_m1      <= record_end_m1;
-      fetch_pay_offset  <= record_pay_offset;
-      fetch_second_page <= record_second_page;
-      fetch_two_pages   <= record_two_pages;
-      fetch_first       <= first_frame;
-      fetch_last        <= last_frame;
-      fetch_merged      <= flush.merged;
-      fetch_port        <= flush.port;
-      fetch_frames      <= flush.frames;
+      fetch_start_page <= record_start_page;
+      fetch_start_pair <= record_start_pair;
+      fetch_end_m1     <= record_end_m1;
+      fetch_pay_offset <= record_pay_offset;
+      fetch_first      <= first_frame;
+      fetch_last       <= last_frame;
+      fetch_merged     <= merged_now;
+      fetch_port       <= port_now;
+      fetch_frames     <= frames_now;
     end
-    if (produce & first_frame & flush.merged) begin
-      fetch_pay_len <= flush.pay_len;
-      fetch_pay_sum <= flush.pay_sum;
-      fetch_ack     <= flush.ack;
-      fetch_window  <= flush.window;
-      fetch_psh     <= flush.psh;
+    if (patch_take) begin
+      fetch_pay_len <= patch_head.pay_len;
+      fetch_pay_sum <= patch_head.pay_sum;
+      fetch_ack     <= patch_head.ack;
+      fetch_window  <= patch_head.window;
+      fetch_psh     <= patch_head.psh;
     end
   end
 
@@ -208,8 +277,7 @@ module egress_walker (
   // payload only.
   typedef struct packed {
     logic [4:0] first_page;
-    logic [4:0] second_page;
-    logic       two_pages;
+    logic [4:0] first_pip;
     logic       start_pair;
     logic [5:0] start_byte;
     logic [5:0] end_pair;
@@ -219,7 +287,7 @@ module egress_walker (
     logic       last;
     logic       merged;
     logic [1:0] port;
-    logic [4:0] frames;
+    logic [7:0] frames;
   } plan_t;
 
   plan_t      plan_new;
@@ -238,9 +306,8 @@ module egress_walker (
 
   always_comb begin
     plan_new             = '0;
-    plan_new.first_page  = fetch_page;
-    plan_new.second_page = fetch_second_page;
-    plan_new.two_pages   = fetch_two_pages;
+    plan_new.first_page  = fetch_start_page;
+    plan_new.first_pip   = fetch_start_pair;
     plan_new.start_pair  = start[6];
     plan_new.start_byte  = start[5:0];
     plan_new.end_pair    = fetch_end_m1[11:6];
@@ -289,8 +356,14 @@ module egress_walker (
   always_ff @(posedge clk) if (rst_n) begin
     assert (!(plan_pop & (plan_count == 2'd0)))
       else $error("egress_walker: plan queue underflow");
-    assert (!(flush_count != 2'd0 & !walking & ((flush.frames == 5'd0) | (!flush.merged & (flush.frames != 5'd1)))))
-      else $error("egress_walker: flush with a bad frame count");
+    assert (!(produce & first_frame & record_merged_head & (patch_count == 5'd0)))
+      else $error("egress_walker: merged head without a patch entry");
+    assert (!(patch_store & (patch_count == 5'(PATCH_SIZE)) & !patch_take))
+      else $error("egress_walker: patch queue overflow");
+    assert (!(produce & first_frame & record_merged_head & (patch_head.tail == position)))
+      else $error("egress_walker: merged datagram of one frame");
+    assert (!(in_merged & (frame_count == 8'hff)))
+      else $error("egress_walker: merged datagram longer than its records");
   end
 
 endmodule

@@ -11,8 +11,7 @@ module header_pipeline
 
   input  logic [3:0]   desc_valid,
   output logic [3:0]   desc_ready,
-  input  logic [19:0]  desc_page,
-  input  logic [47:0]  desc_len,
+  input  logic [7:0]   desc_record,
   input  logic [3:0]   desc_tcp,
   input  logic [3:0]   desc_mergeable,
   input  logic [127:0] desc_saddr,
@@ -27,24 +26,25 @@ module header_pipeline
   input  logic [63:0]  desc_pay_sum,
 
   input  logic [5:0]   pages_free,
-  input  logic [5:0]   pages_returning,
-  output logic [5:0]   flush_pages,
+  input  logic [8:0]   records_free,
+  input  logic [8:0]   records_returning,
+  output logic [8:0]   flush_records,
 
   output logic         link_valid,
-  output logic [4:0]   link_prev,
-  output logic [4:0]   link_next,
+  output logic [7:0]   link_prev,
+  output logic [7:0]   link_next,
 
-  output logic         flush_valid,
-  input  logic         flush_ready,
-  output logic [4:0]   flush_head,
-  output logic [4:0]   flush_frames,
-  output logic         flush_merged,
-  output logic [14:0]  flush_pay_len,
-  output logic [15:0]  flush_pay_sum,
-  output logic [31:0]  flush_ack,
-  output logic [15:0]  flush_window,
-  output logic         flush_psh,
-  output logic [1:0]   flush_port,
+  output logic [1:0]   queue_push,
+  output logic [7:0]   queue_first_head,
+  output logic [7:0]   queue_first_tail,
+  output logic         queue_first_merged,
+  output logic [7:0]   queue_second_head,
+  output logic [14:0]  queue_pay_len,
+  output logic [15:0]  queue_pay_sum,
+  output logic [31:0]  queue_ack,
+  output logic [15:0]  queue_window,
+  output logic         queue_psh,
+  input  logic         patch_room,
 
   input  logic [15:0]  cfg_flow_timeout,
 
@@ -64,22 +64,23 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Registered inputs
   // -------------------------------------------------------------------------
-  // Page pressure is judged on the free pages alone. An install also counts
-  // the pages of flushed datagrams not yet read back, and stops two pages
-  // above the pressure threshold, so that new flows stop taking pages before
-  // pressure has to flush them.
-  logic [5:0]  pages_free_q;
-  logic        pages_short_q;
+  // Pressure is judged on the free records and the free pages. An install
+  // also counts the records of flushed datagrams not yet read back, and
+  // stops above the pressure thresholds, so that new flows stop taking
+  // records and pages before pressure has to flush them.
+  logic        store_low_q;
+  logic        store_short_q;
   logic [15:0] flow_timeout_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pages_free_q   <= '0;
-      pages_short_q  <= 1'b1;
+      store_low_q    <= 1'b0;
+      store_short_q  <= 1'b1;
       flow_timeout_q <= 16'd8;
     end else begin
-      pages_free_q   <= pages_free;
-      pages_short_q  <= (7'(pages_free) + 7'(pages_returning)) <= 7'(INSTALL_PAGES);
+      store_low_q    <= (records_free <= 9'(LOW_RECORDS)) || (pages_free <= 6'(LOW_PAGES));
+      store_short_q  <= ((10'(records_free) + 10'(records_returning)) <= 10'(INSTALL_RECORDS)) ||
+                        (pages_free <= 6'(INSTALL_PAGES));
       flow_timeout_q <= cfg_flow_timeout;
     end
   end
@@ -114,12 +115,11 @@ module header_pipeline
   logic         s4_keyed;
   logic         s4_forward;
   logic [7:0]   s4_index;
-  logic         s4_two_pages;
   flow_t        s4_flow;
   action_t      s4_action;
   logic         s4_from_frame;
   flush_t       s4_chain_flush;
-  logic [4:0]   s4_chain_tail;
+  logic [7:0]   s4_chain_tail;
   flush_t       s4_frame_flush;
 
   logic         s5_valid;
@@ -132,9 +132,8 @@ module header_pipeline
   logic         s5_restart;
   logic         s5_retire;
   logic         s5_own;
-  logic [4:0]   s5_page;
-  logic         s5_two_pages;
-  logic [4:0]   s5_chain_head;
+  logic [7:0]   s5_record;
+  logic [7:0]   s5_chain_head;
 
   logic         wb_valid;
   logic [7:0]   wb_index;
@@ -143,13 +142,14 @@ module header_pipeline
   // -------------------------------------------------------------------------
   // Pipeline control
   // -------------------------------------------------------------------------
-  // No stage ever waits. The flush queue has room for a datagram of every
-  // page, and S3 installs a flow only while the tag write buffer has room
-  // for its tag with the installs in S4 and S5 counted, so a tag push never
-  // meets a full buffer.
+  // No stage ever waits. The datagram queue is a list through the frame
+  // records, and S3 installs a flow only while the tag write buffer and the
+  // slot table have room with the installs in S4 and S5 counted, so a tag
+  // push never meets a full buffer.
   logic [1:0] s4_flush_entries;
   logic       tag_buffer_empty;
   logic       tag_room;
+  logic       slot_room;
 
   assign s4_flush_entries = {1'b0, s4_action.restart | s4_action.retire} + {1'b0, s4_action.own};
 
@@ -168,10 +168,10 @@ module header_pipeline
   logic        key_keyed;
   logic        pressure_request;
   logic [7:0]  pressure_index;
-  logic [4:0]  pressure_head;
+  logic [7:0]  pressure_head;
   logic        timeout_request;
   logic [7:0]  timeout_index;
-  logic [4:0]  timeout_head;
+  logic [7:0]  timeout_head;
   logic        take_pressure;
   logic        take_timeout;
   op_t         s0_op;
@@ -202,9 +202,7 @@ module header_pipeline
 
     always_comb begin
       port_frame[p]           = '0;
-      port_frame[p].port      = 2'(p);
-      port_frame[p].page      = desc_page[5*p +: 5];
-      port_frame[p].two_pages = desc_len[12*p +: 12] > 12'd2048;
+      port_frame[p].record    = desc_record;
       port_frame[p].mergeable = desc_mergeable[p];
       port_frame[p].seq       = desc_seq[32*p +: 32];
       port_frame[p].ack       = desc_ack[32*p +: 32];
@@ -242,7 +240,7 @@ module header_pipeline
       s0_op.kind       = take_pressure ? KIND_PRESSURE : KIND_TIMEOUT;
       s0_op.keyed      = 1'b1;
       s0_op.index      = take_pressure ? pressure_index : timeout_index;
-      s0_op.frame.page = take_pressure ? pressure_head : timeout_head;
+      s0_op.frame.record = take_pressure ? pressure_head : timeout_head;
     end
   end
 
@@ -454,8 +452,7 @@ module header_pipeline
     .kind        (s3_op.kind),
     .keyed       (s3_op.keyed),
     .tag         (s3_op.tag),
-    .port        (s3_op.frame.port),
-    .page        (s3_op.frame.page),
+    .record      (s3_op.frame.record),
     .mergeable   (s3_op.frame.mergeable),
     .ack         (s3_op.frame.ack),
     .window      (s3_op.frame.window),
@@ -469,8 +466,9 @@ module header_pipeline
     .take_bypass (s3_take_s4),
     .tag_equal   (s3_tag_equal),
     .seq_equal   (s3_seq_equal),
-    .low_pages   (pages_short_q),
+    .store_short (store_short_q),
     .tag_room    (tag_room),
+    .slot_room   (slot_room),
     .flow_out    (s3_flow_out),
     .action      (s3_action)
   );
@@ -494,31 +492,28 @@ module header_pipeline
   flush_t frame_flush;
 
   assign chain_flush.head    = s3_flow_in.state.head;
-  assign chain_flush.frames  = s3_flow_in.state.frames;
-  assign chain_flush.merged  = (s3_flow_in.state.frames != 5'd1);
+  assign chain_flush.tail    = s3_flow_in.state.tail;
+  assign chain_flush.merged  = (s3_flow_in.state.head != s3_flow_in.state.tail);
   assign chain_flush.pay_len = {1'b0, s3_flow_in.state.pay_len_m1} + 15'd1;
   assign chain_flush.pay_sum = s3_flow_in.state.pay_sum;
   assign chain_flush.ack     = s3_flow_in.state.ack;
   assign chain_flush.window  = s3_flow_in.state.window;
   assign chain_flush.psh     = s3_flow_in.state.psh;
-  assign chain_flush.port    = s3_flow_in.state.port;
 
-  assign frame_flush.head    = s3_op.frame.page;
-  assign frame_flush.frames  = 5'd1;
+  assign frame_flush.head    = s3_op.frame.record;
+  assign frame_flush.tail    = s3_op.frame.record;
   assign frame_flush.merged  = 1'b0;
   assign frame_flush.pay_len = {3'b000, s3_op.frame.pay_len};
   assign frame_flush.pay_sum = s3_op.frame.pay_sum;
   assign frame_flush.ack     = s3_op.frame.ack;
   assign frame_flush.window  = s3_op.frame.window;
   assign frame_flush.psh     = s3_op.frame.psh;
-  assign frame_flush.port    = s3_op.frame.port;
 
   always_ff @(posedge clk) begin
     s4_kind        <= s3_op.kind;
     s4_keyed       <= s3_op.keyed;
     s4_forward     <= s3_forward;
     s4_index       <= s3_op.index;
-    s4_two_pages   <= s3_op.frame.two_pages;
     s4_flow        <= s3_flow_out;
     s4_from_frame  <= s3_action.append | s3_action.install | s3_action.restart;
     s4_chain_flush <= chain_flush;
@@ -531,33 +526,34 @@ module header_pipeline
   // -------------------------------------------------------------------------
   logic       s4_advance;
   logic       s4_chain_first;
-  logic [1:0] push_count;
-  flush_t     flush_out;
+  flush_t     s4_first;
 
   assign s4_advance     = s4_valid;
   assign s4_chain_first = s4_action.restart || s4_action.retire;
-  assign push_count     = s4_advance ? s4_flush_entries : 2'd0;
+  assign s4_first       = s4_chain_first ? s4_chain_flush : s4_frame_flush;
 
-  hp_flush_queue u_flush_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .push_count  (push_count),
-    .push_first  (s4_chain_first ? s4_chain_flush : s4_frame_flush),
-    .push_second (s4_frame_flush),
-    .out_valid   (flush_valid),
-    .out_ready   (flush_ready),
-    .out_entry   (flush_out)
-  );
+  // Datagrams go to the page store's queue. A merged chain needs a patch
+  // entry for its header fields, and without room for one it is pushed
+  // unmerged, so that its frames leave one by one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_push <= 2'd0;
+    end else begin
+      queue_push <= s4_advance ? s4_flush_entries : 2'd0;
+    end
+  end
 
-  assign flush_head    = flush_out.head;
-  assign flush_frames  = flush_out.frames;
-  assign flush_merged  = flush_out.merged;
-  assign flush_pay_len = flush_out.pay_len;
-  assign flush_pay_sum = flush_out.pay_sum;
-  assign flush_ack     = flush_out.ack;
-  assign flush_window  = flush_out.window;
-  assign flush_psh     = flush_out.psh;
-  assign flush_port    = flush_out.port;
+  always_ff @(posedge clk) begin
+    queue_first_head   <= s4_first.head;
+    queue_first_tail   <= s4_first.tail;
+    queue_first_merged <= s4_advance && s4_chain_first && s4_chain_flush.merged && patch_room;
+    queue_second_head  <= s4_frame_flush.head;
+    queue_pay_len      <= s4_first.pay_len;
+    queue_pay_sum      <= s4_first.pay_sum;
+    queue_ack          <= s4_first.ack;
+    queue_window       <= s4_first.window;
+    queue_psh          <= s4_first.psh;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -607,8 +603,7 @@ module header_pipeline
     s5_forward    <= s4_forward;
     s5_index      <= s4_index;
     s5_flow       <= s4_flow;
-    s5_page       <= s4_frame_flush.head;
-    s5_two_pages  <= s4_two_pages;
+    s5_record     <= s4_frame_flush.head;
     s5_chain_head <= s4_chain_flush.head;
   end
 
@@ -616,8 +611,7 @@ module header_pipeline
   // S5: write-back
   // -------------------------------------------------------------------------
   logic       s5_advance;
-  logic [5:0] chain_pages;
-  logic [5:0] own_pages;
+  logic [7:0] chain_records;
 
   assign s5_advance  = s5_valid;
   assign state_write = s5_advance && (s5_append || s5_install || s5_restart);
@@ -627,17 +621,18 @@ module header_pipeline
     .clk              (clk),
     .rst_n            (rst_n),
     .set_enable       (s5_advance && (s5_install || s5_restart)),
-    .set_head         (s5_page),
+    .set_reuse        (s5_restart),
+    .set_head         (s5_record),
     .set_index        (s5_index),
-    .set_two_pages    (s5_two_pages),
     .add_enable       (s5_advance && s5_append),
     .add_head         (s5_chain_head),
-    .add_two_pages    (s5_two_pages),
     .clear_enable     (s5_advance && (s5_restart || s5_retire)),
     .clear_head       (s5_chain_head),
-    .clear_pages      (chain_pages),
+    .clear_records    (chain_records),
+    .install_next     (s4_action.install),
+    .slot_room        (slot_room),
     .flow_timeout     (flow_timeout_q),
-    .pages_free       (pages_free_q),
+    .store_low        (store_low_q),
     .pressure_request (pressure_request),
     .pressure_index   (pressure_index),
     .pressure_head    (pressure_head),
@@ -650,11 +645,11 @@ module header_pipeline
     .pressure_flushed (s4_action.retire)
   );
 
-  // Pages of the datagrams that S4 queued, counted here because the chain's
-  // page count is complete only once the older appends have left S5
-  assign own_pages   = s5_two_pages ? 6'd2 : 6'd1;
-  assign flush_pages = !s5_advance ? 6'd0 :
-                       ((s5_restart || s5_retire) ? chain_pages : 6'd0) + (s5_own ? own_pages : 6'd0);
+  // Records of the datagrams that S4 queued, counted here because the
+  // chain's record count is complete only once the older appends have left
+  // S5
+  assign flush_records = !s5_advance ? 9'd0 :
+                         ((s5_restart || s5_retire) ? {1'b0, chain_records} : 9'd0) + {8'd0, s5_own};
 
   // Write-back register: the regfile gives no defined read of an address
   // written on the same edge, so S5's result stays one more cycle for S2.
@@ -676,8 +671,6 @@ module header_pipeline
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) if (core_rst_n) begin
     assert (!(tag_read && tag_drain)) else $error("tag table read and written in one cycle");
-    assert (!(s4_advance && s4_action.append) || s4_flow.state.frames <= 5'(MAX_FRAMES))
-      else $error("chain longer than %0d frames", MAX_FRAMES);
     assert (!(tag_push && !s5_keyed)) else $error("tag write without a flow index");
   end
 

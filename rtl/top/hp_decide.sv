@@ -10,8 +10,7 @@ module hp_decide
   input  logic [1:0]  kind,
   input  logic        keyed,
   input  logic [31:0] tag,
-  input  logic [1:0]  port,
-  input  logic [4:0]  page,
+  input  logic [7:0]  record,
   input  logic        mergeable,
   input  logic [31:0] ack,
   input  logic [15:0] window,
@@ -25,8 +24,9 @@ module hp_decide
   input  logic        take_bypass,
   input  logic        tag_equal,
   input  logic        seq_equal,
-  input  logic        low_pages,
+  input  logic        store_short,
   input  logic        tag_room,
+  input  logic        slot_room,
   output flow_t       flow_out,
   output action_t     action
 );
@@ -77,8 +77,7 @@ module hp_decide
   // -------------------------------------------------------------------------
   always_comb begin
     appended            = flow_in.state;
-    appended.tail       = page;
-    appended.frames     = flow_in.state.frames + 5'd1;
+    appended.tail       = record;
     appended.pay_len_m1 = length_sum[13:0];
     appended.pay_sum    = sum_next;
     appended.next_seq   = end_seq;
@@ -88,16 +87,15 @@ module hp_decide
   end
 
   always_comb begin
-    started.head       = page;
-    started.tail       = page;
-    started.frames     = 5'd1;
+    started            = '0;
+    started.head       = record;
+    started.tail       = record;
     started.pay_len_m1 = 14'(pay_len - 12'd1);
     started.pay_sum    = pay_sum;
     started.next_seq   = end_seq;
     started.ack        = ack;
     started.window     = window;
     started.psh        = psh;
-    started.port       = port;
   end
 
   // -------------------------------------------------------------------------
@@ -107,7 +105,7 @@ module hp_decide
     action = '0;
     if (op_valid) begin
       if (!frame_op) begin
-        if (resident && flow_in.state.head == page) begin
+        if (resident && flow_in.state.head == record) begin
           action.retire = 1'b1;
           action.cause  = (kind == KIND_PRESSURE) ? CAUSE_PRESSURE : CAUSE_TIMEOUT;
         end
@@ -129,9 +127,10 @@ module hp_decide
         end else begin
           action.append = 1'b1;
         end
-      end else if (resident || tag_read || low_pages || !tag_room) begin
+      end else if (resident || tag_read || store_short || !tag_room || !slot_room) begin
         // A frame that read the tag table may not write it as well, and a
-        // new tag must find room in the write buffer when it leaves S5
+        // new flow must find room for its tag in the write buffer and for
+        // its chain in the slot table when it leaves S5
         action.own = 1'b1;
       end else begin
         action.install = 1'b1;

@@ -11,35 +11,34 @@ module hp_flow_table
 
   // Chain updates from S5
   input  logic        set_enable,
-  input  logic [4:0]  set_head,
+  input  logic        set_reuse,
+  input  logic [7:0]  set_head,
   input  logic [7:0]  set_index,
-  input  logic        set_two_pages,
   input  logic        add_enable,
-  input  logic [4:0]  add_head,
-  input  logic        add_two_pages,
+  input  logic [7:0]  add_head,
   input  logic        clear_enable,
-  input  logic [4:0]  clear_head,
-  output logic [5:0]  clear_pages,
+  input  logic [7:0]  clear_head,
+  output logic [7:0]  clear_records,
+  input  logic        install_next,
+  output logic        slot_room,
 
   input  logic [15:0] flow_timeout,
-  input  logic [5:0]  pages_free,
+  input  logic        store_low,
 
-  // Flush requests for idle slots
   output logic        pressure_request,
   output logic [7:0]  pressure_index,
-  output logic [4:0]  pressure_head,
+  output logic [7:0]  pressure_head,
   input  logic        pressure_take,
   output logic        timeout_request,
   output logic [7:0]  timeout_index,
-  output logic [4:0]  timeout_head,
+  output logic [7:0]  timeout_head,
   input  logic        timeout_take,
 
-  // Outcome of a pressure operation at S4
   input  logic        pressure_done,
   input  logic        pressure_flushed
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = CHAIN_SLOTS;
 
   // -------------------------------------------------------------------------
   // Epochs of one eighth of the timeout
@@ -81,23 +80,41 @@ module hp_flow_table
   // -------------------------------------------------------------------------
   // Entries
   // -------------------------------------------------------------------------
+  // A resident chain holds one slot, found by its head record. An install
+  // takes the lowest free slot, and a restart gives the chain's slot to the
+  // new head.
   logic [ENTRIES-1:0] entry_valid;
-  logic [7:0]         entry_index [ENTRIES];
-  logic [5:0]         entry_pages [ENTRIES];
-  logic [3:0]         entry_stamp [ENTRIES];
-  logic [5:0]         added_pages;
+  logic [7:0]         entry_head    [ENTRIES];
+  logic [7:0]         entry_index   [ENTRIES];
+  logic [7:0]         entry_records [ENTRIES];
+  logic [3:0]         entry_stamp   [ENTRIES];
+  logic [ENTRIES-1:0] add_hit;
+  logic [ENTRIES-1:0] clear_hit;
+  logic [ENTRIES-1:0] free_lowest;
+  logic [ENTRIES-1:0] set_hit;
 
-  assign added_pages = entry_pages[add_head] + (add_two_pages ? 6'd2 : 6'd1);
-  assign clear_pages = entry_pages[clear_head];
+  always_comb begin
+    clear_records = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      add_hit[e]   = add_enable && entry_valid[e] && (entry_head[e] == add_head);
+      clear_hit[e] = clear_enable && entry_valid[e] && (entry_head[e] == clear_head);
+      if (clear_hit[e]) begin
+        clear_records = clear_records | entry_records[e];
+      end
+    end
+  end
+
+  assign free_lowest = ~entry_valid & (entry_valid + ENTRIES'(1));
+  assign set_hit     = !set_enable ? '0 : set_reuse ? clear_hit : free_lowest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (set_enable && set_head == 5'(e)) begin
+        if (set_hit[e]) begin
           entry_valid[e] <= 1'b1;
-        end else if (clear_enable && clear_head == 5'(e)) begin
+        end else if (clear_hit[e]) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -106,22 +123,49 @@ module hp_flow_table
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (set_enable && set_head == 5'(e)) begin
-        entry_index[e] <= set_index;
-        entry_pages[e] <= set_two_pages ? 6'd2 : 6'd1;
-        entry_stamp[e] <= epoch;
-      end else if (add_enable && add_head == 5'(e)) begin
-        entry_pages[e] <= added_pages;
+      if (set_hit[e]) begin
+        entry_head[e]    <= set_head;
+        entry_index[e]   <= set_index;
+        entry_records[e] <= 8'd1;
+        entry_stamp[e]   <= epoch;
+      end else if (add_hit[e]) begin
+        entry_records[e] <= entry_records[e] + 8'd1;
       end
     end
   end
 
+  // Room for an install in S3, with the installs in S4 and S5 counted. The
+  // count is registered a cycle ahead, so S3 sees it from a flop.
+  logic [5:0] used;
+  logic [5:0] used_next;
+  logic [6:0] taken_next;
+  logic       room_one_q;
+  logic       room_two_q;
+
+  assign used_next  = used + 6'((set_enable && !set_reuse) ? 1 : 0) - 6'((clear_enable && !set_reuse) ? 1 : 0);
+  assign taken_next = {1'b0, used_next} + 7'(install_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used       <= '0;
+      room_one_q <= 1'b1;
+      room_two_q <= 1'b1;
+    end else begin
+      used       <= used_next;
+      room_one_q <= taken_next <= 7'(ENTRIES - 1);
+      room_two_q <= taken_next <= 7'(ENTRIES - 2);
+    end
+  end
+
+  assign slot_room = install_next ? room_two_q : room_one_q;
+
   // -------------------------------------------------------------------------
   // Walker, one entry per cycle
   // -------------------------------------------------------------------------
-  logic [4:0]  walk_head;
+  logic [4:0]  walk_slot;
   logic        seen_valid;
-  logic [4:0]  seen_head;
+  logic [4:0]  seen_slot;
+  logic [7:0]  seen_head;
   logic [7:0]  seen_index;
   logic [3:0]  seen_stamp;
   logic        seen_cleared;
@@ -131,24 +175,25 @@ module hp_flow_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_head  <= '0;
+      walk_slot  <= '0;
       seen_valid <= 1'b0;
-      seen_head  <= '0;
+      seen_slot  <= '0;
     end else begin
-      walk_head  <= walk_head + 5'd1;
-      seen_valid <= entry_valid[walk_head] && !(clear_enable && clear_head == walk_head);
-      seen_head  <= walk_head;
+      walk_slot  <= walk_slot + 5'd1;
+      seen_valid <= entry_valid[walk_slot] && !clear_hit[walk_slot] && !set_hit[walk_slot];
+      seen_slot  <= walk_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    seen_index <= entry_index[walk_head];
-    seen_stamp <= entry_stamp[walk_head];
+    seen_head  <= entry_head[walk_slot];
+    seen_index <= entry_index[walk_slot];
+    seen_stamp <= entry_stamp[walk_slot];
   end
 
-  // A chain cleared while it is looked at is skipped, so no request names
-  // a head page that may be given to a new chain.
-  assign seen_cleared  = clear_enable && clear_head == seen_head;
+  // A chain cleared or replaced while it is looked at is skipped, so no
+  // request names a head record that may start another chain.
+  assign seen_cleared  = clear_hit[seen_slot] || set_hit[seen_slot];
   assign seen_live     = seen_valid && !seen_cleared;
   assign epochs_since  = epoch - seen_stamp;
   assign expired       = seen_live && (epochs_since >= 4'd8);
@@ -181,16 +226,16 @@ module hp_flow_table
   // Every live chain is compared in each cycle, in two register stages, so
   // the victim is at most two cycles old. The chain already chosen for a
   // pressure flush in flight is left out until S5 clears it. A victim that
-  // has been cleared since is not requested, and one whose head page has
-  // since started another chain fails the head check in S3.
+  // has been cleared since is not requested, and one whose slot has since
+  // gone to another chain fails the head check in S3.
   typedef struct packed {
-    logic [5:0] pages;
-    logic [4:0] head;
+    logic [7:0] records;
+    logic [4:0] slot;
   } candidate_t;
 
-  // The lower head wins a tie
+  // The lower slot wins a tie
   function automatic candidate_t larger(input candidate_t low, input candidate_t high);
-    return (high.pages > low.pages) ? high : low;
+    return (high.records > low.records) ? high : low;
   endfunction
 
   logic [ENTRIES-1:0] chosen;
@@ -198,85 +243,68 @@ module hp_flow_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      leaf[e].pages = (entry_valid[e] && !chosen[e]) ? entry_pages[e] : 6'd0;
-      leaf[e].head  = 5'(e);
+      leaf[e].records = (entry_valid[e] && !chosen[e]) ? entry_records[e] : 8'd0;
+      leaf[e].slot    = 5'(e);
     end
   end
 
   // Stage 1, best of each four
-  candidate_t quarter       [8];
-  candidate_t quarter_q     [8];
-  logic [5:0] quarter_pages [8];
-  logic [4:0] quarter_head  [8];
+  candidate_t quarter   [8];
+  candidate_t quarter_q [8];
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      quarter[q]         = larger(larger(leaf[4*q], leaf[4*q+1]), larger(leaf[4*q+2], leaf[4*q+3]));
-      quarter_q[q].pages = quarter_pages[q];
-      quarter_q[q].head  = quarter_head[q];
+      quarter[q] = larger(larger(leaf[4*q], leaf[4*q+1]), larger(leaf[4*q+2], leaf[4*q+3]));
     end
   end
 
   // Stage 2, best of each half
-  candidate_t half       [2];
-  candidate_t half_q     [2];
-  logic [5:0] half_pages [2];
-  logic [4:0] half_head  [2];
+  candidate_t half   [2];
+  candidate_t half_q [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      half[h]         = larger(larger(quarter_q[4*h], quarter_q[4*h+1]), larger(quarter_q[4*h+2], quarter_q[4*h+3]));
-      half_q[h].pages = half_pages[h];
-      half_q[h].head  = half_head[h];
+      half[h] = larger(larger(quarter_q[4*h], quarter_q[4*h+1]), larger(quarter_q[4*h+2], quarter_q[4*h+3]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 8; q++) begin
-        quarter_pages[q] <= '0;
+        quarter_q[q] <= '0;
       end
       for (int h = 0; h < 2; h++) begin
-        half_pages[h] <= '0;
+        half_q[h] <= '0;
       end
     end else begin
       for (int q = 0; q < 8; q++) begin
-        quarter_pages[q] <= quarter[q].pages;
+        quarter_q[q] <= quarter[q];
       end
       for (int h = 0; h < 2; h++) begin
-        half_pages[h] <= half[h].pages;
+        half_q[h] <= half[h];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      quarter_head[q] <= quarter[q].head;
-    end
-    for (int h = 0; h < 2; h++) begin
-      half_head[h] <= half[h].head;
     end
   end
 
   candidate_t best;
   logic       victim_valid;
 
-  assign best          = larger(half_q[0], half_q[1]);
-  assign victim_valid  = (best.pages != 6'd0);
-  assign pressure_head = best.head;
-
-  assign pressure_index = entry_index[pressure_head];
+  assign best           = larger(half_q[0], half_q[1]);
+  assign victim_valid   = (best.records != 8'd0);
+  assign pressure_head  = entry_head[best.slot];
+  assign pressure_index = entry_index[best.slot];
 
   // -------------------------------------------------------------------------
   // Pressure request
   // -------------------------------------------------------------------------
   // One pressure flush is in flight at a time. The next may be taken once
-  // the previous one has reached the flush queue, because returned pages
-  // are taken again at once by frames in flight and cannot be waited for.
+  // the previous one has reached the datagram queue, because returned
+  // records are taken again at once by frames in flight and cannot be
+  // waited for.
   logic pressure_busy;
 
-  assign pressure_request = victim_valid && entry_valid[pressure_head] && !pressure_busy &&
-                            (pages_free <= 6'(LOW_PAGES)) && !(clear_enable && clear_head == pressure_head);
+  assign pressure_request = victim_valid && entry_valid[best.slot] && !pressure_busy && store_low &&
+                            !clear_hit[best.slot] && !set_hit[best.slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,12 +321,26 @@ module hp_flow_table
       // decoder
       for (int e = 0; e < ENTRIES; e++) begin
         if (pressure_take) begin
-          chosen[e] <= (pressure_head == 5'(e));
-        end else if ((clear_enable && clear_head == 5'(e)) || (set_enable && set_head == 5'(e)) ||
-                     (pressure_done && !pressure_flushed)) begin
+          chosen[e] <= (best.slot == 5'(e));
+        end else if (clear_hit[e] || set_hit[e] || (pressure_done && !pressure_flushed)) begin
           chosen[e] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) if (rst_n) begin
+    assert (!(set_enable && set_reuse && (clear_hit == '0)))
+      else $error("hp_flow_table: restart of a chain without a slot");
+    assert (!(set_enable && !set_reuse && (free_lowest == '0)))
+      else $error("hp_flow_table: install without a free slot");
+    assert (!(add_enable && (add_hit == '0)))
+      else $error("hp_flow_table: append to a chain without a slot");
+    assert (!(clear_enable && (clear_hit == '0)))
+      else $error("hp_flow_table: flush of a chain without a slot");
+    for (int e = 0; e < ENTRIES; e++) begin
+      assert (!(add_hit[e] && (entry_records[e] == 8'hff)))
+        else $error("hp_flow_table: record count overflow");
     end
   end
 

@@ -24,34 +24,28 @@ package hp_pkg;
   // -------------------------------------------------------------------------
   // Limits
   // -------------------------------------------------------------------------
-  localparam int MAX_FRAMES       = 24;
+  localparam int LOW_RECORDS      = 160;
+  localparam int INSTALL_RECORDS  = 164;
   localparam int LOW_PAGES        = 16;
   localparam int INSTALL_PAGES    = 18;
   localparam int TAG_BUFFER_SIZE  = 4;
-
-  // Every queued datagram holds a page that the egress reader has not freed,
-  // and a merged one holds two, so queues of one entry per page and one per
-  // two pages never fill and the pipeline never waits for the reader. Only
-  // merged datagrams carry header fields, in a queue of their own.
-  localparam int PAGES            = 32;
-  localparam int FLUSH_QUEUE_SIZE = PAGES;
-  localparam int PATCH_QUEUE_SIZE = PAGES / 2;
+  localparam int CHAIN_SLOTS      = 32;
 
   // -------------------------------------------------------------------------
   // Merge state, 128 bits per flow
   // -------------------------------------------------------------------------
-  // The payload length is kept less one, so 16,384 bytes fits 14 bits.
+  // The payload length is kept less one, so 16,384 bytes fits 14 bits. A
+  // chain holds more than one frame when its head and tail differ.
   typedef struct packed {
-    logic [1:0]  port;
+    logic        spare;
     logic        psh;
     logic [15:0] window;
     logic [31:0] ack;
     logic [31:0] next_seq;
     logic [15:0] pay_sum;
     logic [13:0] pay_len_m1;
-    logic [4:0]  frames;
-    logic [4:0]  tail;
-    logic [4:0]  head;
+    logic [7:0]  tail;
+    logic [7:0]  head;
   } merge_state_t;
 
   // Flow record carried from S3 on and forwarded
@@ -64,12 +58,10 @@ package hp_pkg;
   // -------------------------------------------------------------------------
   // Frame fields of a descriptor
   // -------------------------------------------------------------------------
-  // For a page-pressure or timeout operation, page holds the head page of
-  // the flow chosen, which S3 checks against the resident chain.
+  // For a pressure or timeout operation, record holds the head record of
+  // the chain chosen, which S3 checks against the resident chain.
   typedef struct packed {
-    logic [1:0]  port;
-    logic [4:0]  page;
-    logic        two_pages;
+    logic [7:0]  record;
     logic        mergeable;
     logic [31:0] seq;
     logic [31:0] ack;
@@ -103,15 +95,14 @@ package hp_pkg;
   } action_t;
 
   typedef struct packed {
-    logic [4:0]  head;
-    logic [4:0]  frames;
+    logic [7:0]  head;
+    logic [7:0]  tail;
     logic        merged;
     logic [14:0] pay_len;
     logic [15:0] pay_sum;
     logic [31:0] ack;
     logic [15:0] window;
     logic        psh;
-    logic [1:0]  port;
   } flush_t;
 
 endpackage

@@ -471,7 +471,8 @@ module ipoib_bridge (
 
   logic [3:0]              desc_valid;
   logic [3:0]              desc_ready;
-  logic [3:0][4:0]         desc_page;
+  logic [7:0]              desc_record;
+  logic                    unused_desc_len;
   logic [3:0][11:0]        desc_len;
   logic [3:0]              desc_tcp;
   logic [3:0]              desc_mergeable;
@@ -487,27 +488,28 @@ module ipoib_bridge (
   logic [3:0][15:0]        desc_pay_sum;
 
   logic                    link_valid;
-  logic [4:0]              link_prev;
-  logic [4:0]              link_next;
+  logic [7:0]              link_prev;
+  logic [7:0]              link_next;
 
-  logic                    flush_valid;
-  logic                    flush_ready;
-  logic [4:0]              flush_head;
-  logic [4:0]              flush_frames;
-  logic                    flush_merged;
-  logic [14:0]             flush_pay_len;
-  logic [15:0]             flush_pay_sum;
-  logic [31:0]             flush_ack;
-  logic [15:0]             flush_window;
-  logic                    flush_psh;
-  logic [1:0]              flush_port;
+  logic [1:0]              queue_push;
+  logic [7:0]              queue_first_head;
+  logic [7:0]              queue_first_tail;
+  logic                    queue_first_merged;
+  logic [7:0]              queue_second_head;
+  logic [14:0]             queue_pay_len;
+  logic [15:0]             queue_pay_sum;
+  logic [31:0]             queue_ack;
+  logic [15:0]             queue_window;
+  logic                    queue_psh;
+  logic                    patch_room;
 
   logic [5:0]              pages_free;
-  logic [5:0]              flush_pages;
-  logic [5:0]              pages_returning;
+  logic [8:0]              records_free;
+  logic [8:0]              records_returning;
+  logic [8:0]              flush_records;
   logic [3:0]              stat_rx_no_page;
   logic                    stat_m_datagram;
-  logic [4:0]              stat_m_frames;
+  logic [7:0]              stat_m_frames;
   logic                    stat_flush_size;
   logic                    stat_flush_gap;
   logic                    stat_flush_nonmerge;
@@ -579,7 +581,7 @@ module ipoib_bridge (
     .m_axis_tdest    (m_axis_tdest),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
-    .desc_page       (desc_page),
+    .desc_record     (desc_record),
     .desc_len        (desc_len),
     .desc_tcp        (desc_tcp),
     .desc_mergeable  (desc_mergeable),
@@ -596,20 +598,21 @@ module ipoib_bridge (
     .link_valid      (link_valid),
     .link_prev       (link_prev),
     .link_next       (link_next),
-    .flush_valid     (flush_valid),
-    .flush_ready     (flush_ready),
-    .flush_head      (flush_head),
-    .flush_frames    (flush_frames),
-    .flush_merged    (flush_merged),
-    .flush_pay_len   (flush_pay_len),
-    .flush_pay_sum   (flush_pay_sum),
-    .flush_ack       (flush_ack),
-    .flush_window    (flush_window),
-    .flush_psh       (flush_psh),
-    .flush_port      (flush_port),
-    .pages_free      (pages_free),
-    .flush_pages     (flush_pages),
-    .pages_returning (pages_returning),
+    .queue_push         (queue_push),
+    .queue_first_head   (queue_first_head),
+    .queue_first_tail   (queue_first_tail),
+    .queue_first_merged (queue_first_merged),
+    .queue_second_head  (queue_second_head),
+    .queue_pay_len      (queue_pay_len),
+    .queue_pay_sum      (queue_pay_sum),
+    .queue_ack          (queue_ack),
+    .queue_window       (queue_window),
+    .queue_psh          (queue_psh),
+    .patch_room         (patch_room),
+    .pages_free         (pages_free),
+    .records_free       (records_free),
+    .flush_records      (flush_records),
+    .records_returning  (records_returning),
     .stat_no_page    (stat_rx_no_page),
     .stat_m_datagram (stat_m_datagram),
     .stat_m_frames   (stat_m_frames)
@@ -624,8 +627,7 @@ module ipoib_bridge (
     .core_rst_n          (core_rst_sync_n),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
-    .desc_page           (desc_page),
-    .desc_len            (desc_len),
+    .desc_record         (desc_record),
     .desc_tcp            (desc_tcp),
     .desc_mergeable      (desc_mergeable),
     .desc_saddr          (desc_saddr),
@@ -639,22 +641,23 @@ module ipoib_bridge (
     .desc_pay_len        (desc_pay_len),
     .desc_pay_sum        (desc_pay_sum),
     .pages_free          (pages_free),
-    .pages_returning     (pages_returning),
-    .flush_pages         (flush_pages),
+    .records_free        (records_free),
+    .records_returning   (records_returning),
+    .flush_records       (flush_records),
     .link_valid          (link_valid),
     .link_prev           (link_prev),
     .link_next           (link_next),
-    .flush_valid         (flush_valid),
-    .flush_ready         (flush_ready),
-    .flush_head          (flush_head),
-    .flush_frames        (flush_frames),
-    .flush_merged        (flush_merged),
-    .flush_pay_len       (flush_pay_len),
-    .flush_pay_sum       (flush_pay_sum),
-    .flush_ack           (flush_ack),
-    .flush_window        (flush_window),
-    .flush_psh           (flush_psh),
-    .flush_port          (flush_port),
+    .queue_push          (queue_push),
+    .queue_first_head    (queue_first_head),
+    .queue_first_tail    (queue_first_tail),
+    .queue_first_merged  (queue_first_merged),
+    .queue_second_head   (queue_second_head),
+    .queue_pay_len       (queue_pay_len),
+    .queue_pay_sum       (queue_pay_sum),
+    .queue_ack           (queue_ack),
+    .queue_window        (queue_window),
+    .queue_psh           (queue_psh),
+    .patch_room          (patch_room),
     .cfg_flow_timeout    (cfg_flow_timeout),
     .stat_flush_size     (stat_flush_size),
     .stat_flush_gap      (stat_flush_gap),
@@ -663,13 +666,8 @@ module ipoib_bridge (
     .stat_flush_timeout  (stat_flush_timeout)
   );
 
-  // Pages of flushed datagrams are never free, so the two counts together
-  // stay within the pool. A returning count that drifts shows here, since the
-  // page store alone does not see what the pipeline queues.
-  always_ff @(posedge core_clk) if (core_rst_sync_n) begin
-    assert (7'(pages_returning) + 7'(pages_free) <= 7'd32)
-      else $error("ipoib_bridge: pages returning and free exceed the pool");
-  end
+  // Frame lengths reach the pipeline only through the records
+  assign unused_desc_len = ^desc_len;
 
   // ===========================================================================
   // Registers

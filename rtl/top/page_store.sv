@@ -31,7 +31,7 @@ module page_store (
 
   output logic [3:0]   desc_valid,
   input  logic [3:0]   desc_ready,
-  output logic [19:0]  desc_page,
+  output logic [7:0]   desc_record,
   output logic [47:0]  desc_len,
   output logic [3:0]   desc_tcp,
   output logic [3:0]   desc_mergeable,
@@ -47,23 +47,24 @@ module page_store (
   output logic [63:0]  desc_pay_sum,
 
   input  logic         link_valid,
-  input  logic [4:0]   link_prev,
-  input  logic [4:0]   link_next,
-  input  logic         flush_valid,
-  output logic         flush_ready,
-  input  logic [4:0]   flush_head,
-  input  logic [4:0]   flush_frames,
-  input  logic         flush_merged,
-  input  logic [14:0]  flush_pay_len,
-  input  logic [15:0]  flush_pay_sum,
-  input  logic [31:0]  flush_ack,
-  input  logic [15:0]  flush_window,
-  input  logic         flush_psh,
-  input  logic [1:0]   flush_port,
+  input  logic [7:0]   link_prev,
+  input  logic [7:0]   link_next,
+  input  logic [1:0]   queue_push,
+  input  logic [7:0]   queue_first_head,
+  input  logic [7:0]   queue_first_tail,
+  input  logic         queue_first_merged,
+  input  logic [7:0]   queue_second_head,
+  input  logic [14:0]  queue_pay_len,
+  input  logic [15:0]  queue_pay_sum,
+  input  logic [31:0]  queue_ack,
+  input  logic [15:0]  queue_window,
+  input  logic         queue_psh,
+  output logic         patch_room,
 
   output logic [5:0]   pages_free,
-  input  logic [5:0]   flush_pages,
-  output logic [5:0]   pages_returning,
+  output logic [8:0]   records_free,
+  input  logic [8:0]   flush_records,
+  output logic [8:0]   records_returning,
 
   output logic [511:0] m_axis_tdata,
   output logic [63:0]  m_axis_tkeep,
@@ -74,7 +75,7 @@ module page_store (
 
   output logic [3:0]   stat_no_page,
   output logic         stat_m_datagram,
-  output logic [4:0]   stat_m_frames
+  output logic [7:0]   stat_m_frames
 );
 
   // ===========================================================================
@@ -83,10 +84,22 @@ module page_store (
 
   logic [3:0]    prefetch_valid;
   logic [19:0]   prefetch_page;
+  logic          pages_allowed;
+  logic          records_allowed;
   logic          start_allowed;
   logic [3:0]    take_page;
-  logic [3:0]    single_page;
-  logic [3:0]    frame_open;
+  logic [7:0]    page_need;
+  logic [3:0]    port_holding;
+  logic [19:0]   port_page;
+  logic [7:0]    frames_pending;
+  logic [3:0]    release_valid;
+  logic [19:0]   release_page;
+  logic [3:0]    hold_valid;
+  logic [19:0]   hold_page;
+  logic [3:0]    page_link_valid;
+  logic [19:0]   page_link_page;
+  logic [11:0]   drop_valid;
+  logic [59:0]   drop_page;
 
   logic [3:0]    head_valid;
   logic [3:0]    head_urgent;
@@ -95,78 +108,85 @@ module page_store (
   logic [3:0]    write_pop;
   logic [1023:0] write_data;
 
-  logic [9:0]    free_valid;
-  logic [49:0]   free_page;
-
+  logic [3:0]    unit_desc_valid;
+  logic          alloc_ready;
+  logic [19:0]   record_start_page;
+  logic [19:0]   record_start_pair;
   logic [47:0]   record_end_m1;
   logic [27:0]   record_pay_offset;
-  logic [19:0]   record_second_page;
-  logic [3:0]    record_two_pages;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     pg_write_unit u_write (
-      .clk                (core_clk),
-      .rst_n              (core_rst_n),
-      .rxs_valid          (rxs_valid[p]),
-      .rxs_data           (rxs_data[128*p +: 128]),
-      .rxs_first          (rxs_first[p]),
-      .rxs_last           (rxs_last[p]),
-      .rxs_err            (rxs_err[p]),
-      .rxs_csum_ok        (rxs_csum_ok[p]),
-      .rxs_tcp            (rxs_tcp[p]),
-      .rxs_mergeable      (rxs_mergeable[p]),
-      .rxs_saddr          (rxs_saddr[32*p +: 32]),
-      .rxs_daddr          (rxs_daddr[32*p +: 32]),
-      .rxs_sport          (rxs_sport[16*p +: 16]),
-      .rxs_dport          (rxs_dport[16*p +: 16]),
-      .rxs_seq            (rxs_seq[32*p +: 32]),
-      .rxs_ack            (rxs_ack[32*p +: 32]),
-      .rxs_window         (rxs_window[16*p +: 16]),
-      .rxs_psh            (rxs_tcp_flags[8*p+3]),
-      .rxs_pay_offset     (rxs_pay_offset[7*p +: 7]),
-      .rxs_pay_len        (rxs_pay_len[12*p +: 12]),
-      .rxs_pay_sum        (rxs_pay_sum[16*p +: 16]),
-      .rxs_net_len        (rxs_net_len[12*p +: 12]),
-      .rxs_len            (rxs_len[12*p +: 12]),
-      .prefetch_valid     (prefetch_valid[p]),
-      .prefetch_page      (prefetch_page[5*p +: 5]),
-      .start_allowed      (start_allowed),
-      .take_page          (take_page[p]),
-      .single_page        (single_page[p]),
-      .frame_open         (frame_open[p]),
-      .stat_no_page       (stat_no_page[p]),
-      .head_valid         (head_valid[p]),
-      .head_urgent        (head_urgent[p]),
-      .head_bank          (head_bank[3*p +: 3]),
-      .head_addr          (head_addr[8*p +: 8]),
-      .pop                (write_pop[p]),
-      .write_data         (write_data[256*p +: 256]),
-      .free_valid_first   (free_valid[2*p]),
-      .free_valid_second  (free_valid[2*p+1]),
-      .free_page_first    (free_page[10*p +: 5]),
-      .free_page_second   (free_page[10*p+5 +: 5]),
-      .desc_valid         (desc_valid[p]),
-      .desc_ready         (desc_ready[p]),
-      .desc_page          (desc_page[5*p +: 5]),
-      .desc_len           (desc_len[12*p +: 12]),
-      .desc_tcp           (desc_tcp[p]),
-      .desc_mergeable     (desc_mergeable[p]),
-      .desc_saddr         (desc_saddr[32*p +: 32]),
-      .desc_daddr         (desc_daddr[32*p +: 32]),
-      .desc_sport         (desc_sport[16*p +: 16]),
-      .desc_dport         (desc_dport[16*p +: 16]),
-      .desc_seq           (desc_seq[32*p +: 32]),
-      .desc_ack           (desc_ack[32*p +: 32]),
-      .desc_window        (desc_window[16*p +: 16]),
-      .desc_psh           (desc_psh[p]),
-      .desc_pay_len       (desc_pay_len[12*p +: 12]),
-      .desc_pay_sum       (desc_pay_sum[16*p +: 16]),
-      .record_end_m1      (record_end_m1[12*p +: 12]),
-      .record_pay_offset  (record_pay_offset[7*p +: 7]),
-      .record_second_page (record_second_page[5*p +: 5]),
-      .record_two_pages   (record_two_pages[p])
+      .clk               (core_clk),
+      .rst_n             (core_rst_n),
+      .rxs_valid         (rxs_valid[p]),
+      .rxs_data          (rxs_data[128*p +: 128]),
+      .rxs_first         (rxs_first[p]),
+      .rxs_last          (rxs_last[p]),
+      .rxs_err           (rxs_err[p]),
+      .rxs_csum_ok       (rxs_csum_ok[p]),
+      .rxs_tcp           (rxs_tcp[p]),
+      .rxs_mergeable     (rxs_mergeable[p]),
+      .rxs_saddr         (rxs_saddr[32*p +: 32]),
+      .rxs_daddr         (rxs_daddr[32*p +: 32]),
+      .rxs_sport         (rxs_sport[16*p +: 16]),
+      .rxs_dport         (rxs_dport[16*p +: 16]),
+      .rxs_seq           (rxs_seq[32*p +: 32]),
+      .rxs_ack           (rxs_ack[32*p +: 32]),
+      .rxs_window        (rxs_window[16*p +: 16]),
+      .rxs_psh           (rxs_tcp_flags[8*p+3]),
+      .rxs_pay_offset    (rxs_pay_offset[7*p +: 7]),
+      .rxs_pay_len       (rxs_pay_len[12*p +: 12]),
+      .rxs_pay_sum       (rxs_pay_sum[16*p +: 16]),
+      .rxs_net_len       (rxs_net_len[12*p +: 12]),
+      .rxs_len           (rxs_len[12*p +: 12]),
+      .prefetch_valid    (prefetch_valid[p]),
+      .prefetch_page     (prefetch_page[5*p +: 5]),
+      .start_allowed     (start_allowed),
+      .take_page         (take_page[p]),
+      .page_need         (page_need[2*p +: 2]),
+      .port_holding      (port_holding[p]),
+      .port_page         (port_page[5*p +: 5]),
+      .frames_pending    (frames_pending[2*p +: 2]),
+      .release_valid     (release_valid[p]),
+      .release_page      (release_page[5*p +: 5]),
+      .hold_valid        (hold_valid[p]),
+      .hold_page         (hold_page[5*p +: 5]),
+      .link_valid        (page_link_valid[p]),
+      .link_page         (page_link_page[5*p +: 5]),
+      .stat_no_page      (stat_no_page[p]),
+      .head_valid        (head_valid[p]),
+      .head_urgent       (head_urgent[p]),
+      .head_bank         (head_bank[3*p +: 3]),
+      .head_addr         (head_addr[8*p +: 8]),
+      .pop               (write_pop[p]),
+      .write_data        (write_data[256*p +: 256]),
+      .drop_valid        (drop_valid[3*p +: 3]),
+      .drop_page         (drop_page[15*p +: 15]),
+      .desc_valid        (unit_desc_valid[p]),
+      .desc_ready        (desc_ready[p]),
+      .desc_len          (desc_len[12*p +: 12]),
+      .desc_tcp          (desc_tcp[p]),
+      .desc_mergeable    (desc_mergeable[p]),
+      .desc_saddr        (desc_saddr[32*p +: 32]),
+      .desc_daddr        (desc_daddr[32*p +: 32]),
+      .desc_sport        (desc_sport[16*p +: 16]),
+      .desc_dport        (desc_dport[16*p +: 16]),
+      .desc_seq          (desc_seq[32*p +: 32]),
+      .desc_ack          (desc_ack[32*p +: 32]),
+      .desc_window       (desc_window[16*p +: 16]),
+      .desc_psh          (desc_psh[p]),
+      .desc_pay_len      (desc_pay_len[12*p +: 12]),
+      .desc_pay_sum      (desc_pay_sum[16*p +: 16]),
+      .record_start_page (record_start_page[5*p +: 5]),
+      .record_start_pair (record_start_pair[5*p +: 5]),
+      .record_end_m1     (record_end_m1[12*p +: 12]),
+      .record_pay_offset (record_pay_offset[7*p +: 7])
     );
   end
+
+  // A descriptor is shown only while a record is ready for it
+  assign desc_valid = unit_desc_valid & {4{alloc_ready}};
 
   // Only PSH of the flags byte is stored
   logic unused_flags;
@@ -177,61 +197,121 @@ module page_store (
   // Page pool and frame records
   // ===========================================================================
 
-  logic [1:0] read_free_valid;
-  logic [9:0] read_free_page;
-
-  assign free_valid[9:8]  = read_free_valid;
-  assign free_page[49:40] = read_free_page;
+  logic [1:0] read_drop_valid;
+  logic [9:0] read_drop_page;
+  logic [4:0] link_read_first;
+  logic [4:0] link_next_first;
+  logic [4:0] link_read_second;
+  logic [4:0] link_next_second;
 
   pg_page_pool u_pool (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .single_page    (single_page),
-    .frame_open     (frame_open),
-    .take_page      (take_page),
-    .prefetch_valid (prefetch_valid),
-    .prefetch_page  (prefetch_page),
-    .start_allowed  (start_allowed),
-    .free_valid     (free_valid),
-    .free_page      (free_page),
-    .pages_free     (pages_free)
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .page_need        (page_need),
+    .port_holding     (port_holding),
+    .port_page        (port_page),
+    .take_page        (take_page),
+    .prefetch_valid   (prefetch_valid),
+    .prefetch_page    (prefetch_page),
+    .start_allowed    (pages_allowed),
+    .release_valid    (release_valid),
+    .release_page     (release_page),
+    .hold_valid       (hold_valid),
+    .hold_page        (hold_page),
+    .link_valid       (page_link_valid),
+    .link_page        (page_link_page),
+    .drop_valid       (drop_valid),
+    .drop_page        (drop_page),
+    .read_drop_valid  (read_drop_valid),
+    .read_drop_page   (read_drop_page),
+    .link_read_first  (link_read_first),
+    .link_next_first  (link_next_first),
+    .link_read_second (link_read_second),
+    .link_next_second (link_next_second),
+    .pages_free       (pages_free)
   );
 
-  // Pages of flushed datagrams not yet read back. The header pipeline adds a
-  // datagram's pages when it queues it, and the reader returns them one by
-  // one.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pages_returning <= 6'd0;
-    end else begin
-      pages_returning <= pages_returning + flush_pages - {5'd0, read_free_valid[0]} - {5'd0, read_free_valid[1]};
+  // Every frame started and not yet given its record holds one, and four
+  // more cover the ports that may start in this cycle
+  logic [3:0] records_pending;
+
+  always_comb begin
+    records_pending = '0;
+    for (int p = 0; p < 4; p++) begin
+      records_pending = records_pending + {2'd0, frames_pending[2*p +: 2]};
     end
   end
 
-  logic [4:0]  walk_page;
+  assign records_allowed = records_free >= {5'd0, records_pending} + 9'd4;
+  assign start_allowed   = pages_allowed & records_allowed;
+
+  logic       walk_free_valid;
+  logic [7:0] walk_free_record;
+
+  // Records of flushed datagrams not yet taken by the walker. The header
+  // pipeline adds a datagram's records when it queues it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      records_returning <= 9'd0;
+    end else begin
+      records_returning <= records_returning + flush_records - {8'd0, walk_free_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) if (core_rst_n) begin
+    assert ({1'b0, records_returning} + {1'b0, records_free} <= 10'd256)
+      else $error("page_store: records returning and free exceed the records");
+  end
+
+  logic [7:0]  walk_record;
+  logic [4:0]  walk_start_page;
+  logic [4:0]  walk_start_pair;
   logic [11:0] walk_end_m1;
   logic [6:0]  walk_pay_offset;
-  logic [4:0]  walk_second_page;
-  logic        walk_two_pages;
-  logic [4:0]  walk_next;
+  logic [1:0]  walk_port;
+  logic        walk_merged_head;
+  logic [7:0]  walk_next;
+  logic        queue_link_valid;
+  logic [7:0]  queue_link_prev;
+  logic [7:0]  queue_link_next;
+  logic        queue_join_valid;
+  logic [7:0]  queue_join_prev;
+  logic [7:0]  queue_join_next;
+  logic        mark_valid;
+  logic [7:0]  mark_record;
 
   pg_frame_table u_records (
     .clk               (core_clk),
+    .rst_n             (core_rst_n),
     .write_port        (desc_valid & desc_ready),
-    .write_page        (desc_page),
+    .write_start_page  (record_start_page),
+    .write_start_pair  (record_start_pair),
     .write_end_m1      (record_end_m1),
     .write_pay_offset  (record_pay_offset),
-    .write_second_page (record_second_page),
-    .write_two_pages   (record_two_pages),
+    .alloc_ready       (alloc_ready),
+    .alloc_record      (desc_record),
     .link_valid        (link_valid),
     .link_prev         (link_prev),
     .link_next         (link_next),
-    .read_page         (walk_page),
+    .queue_link_valid  (queue_link_valid),
+    .queue_link_prev   (queue_link_prev),
+    .queue_link_next   (queue_link_next),
+    .queue_join_valid  (queue_join_valid),
+    .queue_join_prev   (queue_join_prev),
+    .queue_join_next   (queue_join_next),
+    .mark_valid        (mark_valid),
+    .mark_record       (mark_record),
+    .read_record       (walk_record),
+    .read_start_page   (walk_start_page),
+    .read_start_pair   (walk_start_pair),
     .read_end_m1       (walk_end_m1),
     .read_pay_offset   (walk_pay_offset),
-    .read_second_page  (walk_second_page),
-    .read_two_pages    (walk_two_pages),
-    .read_next         (walk_next)
+    .read_port         (walk_port),
+    .read_merged_head  (walk_merged_head),
+    .read_next         (walk_next),
+    .free_valid        (walk_free_valid),
+    .free_record       (walk_free_record),
+    .records_free      (records_free)
   );
 
   // ===========================================================================
@@ -353,28 +433,40 @@ module page_store (
   logic        patch_psh;
   logic        plan_valid;
   logic        plan_pop;
-  logic [47:0] plan_data;
+  logic [49:0] plan_data;
 
   egress_walker u_walker (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .flush_valid        (flush_valid),
-    .flush_ready        (flush_ready),
-    .flush_head         (flush_head),
-    .flush_frames       (flush_frames),
-    .flush_merged       (flush_merged),
-    .flush_pay_len      (flush_pay_len),
-    .flush_pay_sum      (flush_pay_sum),
-    .flush_ack          (flush_ack),
-    .flush_window       (flush_window),
-    .flush_psh          (flush_psh),
-    .flush_port         (flush_port),
-    .record_page        (walk_page),
+    .queue_push         (queue_push),
+    .queue_first_head   (queue_first_head),
+    .queue_first_tail   (queue_first_tail),
+    .queue_first_merged (queue_first_merged),
+    .queue_second_head  (queue_second_head),
+    .queue_pay_len      (queue_pay_len),
+    .queue_pay_sum      (queue_pay_sum),
+    .queue_ack          (queue_ack),
+    .queue_window       (queue_window),
+    .queue_psh          (queue_psh),
+    .patch_room         (patch_room),
+    .record_id          (walk_record),
+    .record_start_page  (walk_start_page),
+    .record_start_pair  (walk_start_pair),
     .record_end_m1      (walk_end_m1),
     .record_pay_offset  (walk_pay_offset),
-    .record_second_page (walk_second_page),
-    .record_two_pages   (walk_two_pages),
+    .record_port        (walk_port),
+    .record_merged_head (walk_merged_head),
     .record_next        (walk_next),
+    .queue_link_valid   (queue_link_valid),
+    .queue_link_prev    (queue_link_prev),
+    .queue_link_next    (queue_link_next),
+    .queue_join_valid   (queue_join_valid),
+    .queue_join_prev    (queue_join_prev),
+    .queue_join_next    (queue_join_next),
+    .mark_valid         (mark_valid),
+    .mark_record        (mark_record),
+    .free_valid         (walk_free_valid),
+    .free_record        (walk_free_record),
     .patch_full         (patch_full),
     .patch_push         (patch_push),
     .patch_pay_offset   (patch_pay_offset),
@@ -390,7 +482,7 @@ module page_store (
 
   logic        credit_return;
   logic        issue_valid;
-  logic [32:0] issue_info;
+  logic [35:0] issue_info;
 
   egress_issue u_issue (
     .clk           (core_clk),
@@ -404,14 +496,18 @@ module page_store (
     .read_grant    (read_grant),
     .credit_return (credit_return),
     .issue_valid   (issue_valid),
-    .issue_info    (issue_info),
-    .free_valid    (read_free_valid),
-    .free_page     (read_free_page)
+    .issue_info       (issue_info),
+    .link_read_first  (link_read_first),
+    .link_next_first  (link_next_first),
+    .link_read_second (link_read_second),
+    .link_next_second (link_next_second),
+    .drop_valid       (read_drop_valid),
+    .drop_page        (read_drop_page)
   );
 
   logic         chunk_valid;
   logic [511:0] chunk_data;
-  logic [23:0]  chunk_info;
+  logic [26:0]  chunk_info;
 
   egress_align u_align (
     .clk         (core_clk),
@@ -424,10 +520,10 @@ module page_store (
     .chunk_info  (chunk_info)
   );
 
-  // Bit 8 of the chunk information marks the header chunk of a merged datagram
+  // Bit 11 of the chunk information marks the header chunk of a merged datagram
   logic header_valid;
 
-  assign header_valid = chunk_valid & chunk_info[8];
+  assign header_valid = chunk_valid & chunk_info[11];
 
   logic        patch_ready;
   logic        patch_pop;

@@ -1,73 +1,129 @@
 // ---------------------------------------------------------------------------
 // pg_page_pool.sv
-// Free page list, prefetch and reserve rule
+// Free pages, hold counts, prefetch and reserve
 // ---------------------------------------------------------------------------
 
 module pg_page_pool (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [3:0]  single_page,
-  input  logic [3:0]  frame_open,
+  input  logic [7:0]  page_need,
+  input  logic [3:0]  port_holding,
+  input  logic [19:0] port_page,
   input  logic [3:0]  take_page,
   output logic [3:0]  prefetch_valid,
   output logic [19:0] prefetch_page,
   output logic        start_allowed,
 
-  input  logic [9:0]  free_valid,
-  input  logic [49:0] free_page,
+  input  logic [3:0]  release_valid,
+  input  logic [19:0] release_page,
+  input  logic [3:0]  hold_valid,
+  input  logic [19:0] hold_page,
+  input  logic [3:0]  link_valid,
+  input  logic [19:0] link_page,
+  input  logic [11:0] drop_valid,
+  input  logic [59:0] drop_page,
+  input  logic [1:0]  read_drop_valid,
+  input  logic [9:0]  read_drop_page,
+
+  input  logic [4:0]  link_read_first,
+  output logic [4:0]  link_next_first,
+  input  logic [4:0]  link_read_second,
+  output logic [4:0]  link_next_second,
 
   output logic [5:0]  pages_free
 );
 
   // ===========================================================================
-  // Pool state
+  // Hold counts
   // ===========================================================================
 
-  // free_count counts the bitmap and the prefetched pages, which hold no
-  // frame yet. Pages taken by frame starts are subtracted one cycle late,
-  // because a start is known only late in its cycle, and taken_number holds
-  // the pages taken in the previous cycle until then. Freed pages enter the
-  // bitmap at once but the count one cycle late, for the same reason, and
-  // freed_number holds them until then.
+  // A page taken from a prefetch register starts at two, its port's hold and
+  // the frame that takes it. A frame started inside the port's page adds
+  // one. Every drop removes one, and a page whose count reaches zero returns
+  // to the bitmap in the next cycle.
   logic [31:0] bitmap;
-  logic [5:0]  free_count;
-  logic [1:0]  rotate;
-
-  logic [31:0] free_mask;
-  logic [3:0]  free_number;
-  logic [3:0]  freed_number;
-  logic [2:0]  take_number;
-  logic [2:0]  taken_number;
+  logic [5:0]  hold_count [32];
+  logic [4:0]  page_link  [32];
+  logic [31:0] taken_mask;
+  logic [31:0] freed_mask;
 
   always_comb begin
-    free_mask   = '0;
-    free_number = '0;
-    for (int i = 0; i < 10; i++) begin
-      if (free_valid[i]) begin
-        free_mask[free_page[5*i +: 5]] = 1'b1;
-      end
-      free_number = free_number + {3'd0, free_valid[i]};
-    end
-  end
-
-  always_comb begin
-    take_number = '0;
+    taken_mask = '0;
     for (int p = 0; p < 4; p++) begin
-      take_number = take_number + {2'd0, take_page[p]};
+      if (take_page[p]) begin
+        taken_mask[prefetch_page[5*p +: 5]] = 1'b1;
+      end
     end
   end
+
+  logic [3:0] drop_number [32];
+  logic [2:0] add_number  [32];
+  logic [5:0] count_next  [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      drop_number[i] = '0;
+      add_number[i]  = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (release_valid[p] && release_page[5*p +: 5] == 5'(i)) begin
+          drop_number[i] = drop_number[i] + 4'd1;
+        end
+        if (hold_valid[p] && hold_page[5*p +: 5] == 5'(i)) begin
+          add_number[i] = add_number[i] + 3'd1;
+        end
+      end
+      for (int d = 0; d < 12; d++) begin
+        if (drop_valid[d] && drop_page[5*d +: 5] == 5'(i)) begin
+          drop_number[i] = drop_number[i] + 4'd1;
+        end
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (read_drop_valid[d] && read_drop_page[5*d +: 5] == 5'(i)) begin
+          drop_number[i] = drop_number[i] + 4'd1;
+        end
+      end
+      if (taken_mask[i]) begin
+        count_next[i] = 6'd2;
+      end else begin
+        count_next[i] = hold_count[i] + {3'd0, add_number[i]} - {2'd0, drop_number[i]};
+      end
+      freed_mask[i] = !taken_mask[i] && (hold_count[i] != 6'd0) && (count_next[i] == 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        hold_count[i] <= 6'd0;
+      end
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        hold_count[i] <= count_next[i];
+      end
+    end
+  end
+
+  // Page links, written as a frame crosses into the prefetched page
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (link_valid[p]) begin
+        page_link[link_page[5*p +: 5]] <= prefetch_page[5*p +: 5];
+      end
+    end
+  end
+
+  assign link_next_first  = page_link[link_read_first];
+  assign link_next_second = page_link[link_read_second];
 
   // ===========================================================================
   // Prefetch allocator
   // ===========================================================================
 
   // Every empty register is refilled in the next cycle while the bitmap
-  // holds pages for it. A port between frames can start again two cycles
-  // after a take in its frame's last beat, so all four may need a page at
-  // once. The picks are the two lowest free pages and the two highest, each
-  // pair found from the bitmap at once, so that a common cycle with one or
-  // two empty registers takes the lowest pages as before.
+  // holds pages for it. The picks are the two lowest free pages and the two
+  // highest, each pair found from the bitmap at once.
+  logic [1:0]  rotate;
   logic [3:0]  empty;
   logic [1:0]  class_of [4];
   logic [3:0]  order    [4];
@@ -123,20 +179,14 @@ module pg_page_pool (
     assign pick_page[i] = page_of(pick_mask[i]);
   end
 
-  // Ports between frames come first, then ports whose frame holds one page,
-  // then the rest, each group in the rotating order
+  // Ports that may take the most pages come first, each group in the
+  // rotating order
   assign empty = ~prefetch_valid;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (!frame_open[p]) begin
-        class_of[p] = 2'd0;
-      end else if (single_page[p]) begin
-        class_of[p] = 2'd1;
-      end else begin
-        class_of[p] = 2'd2;
-      end
-      order[p] = {class_of[p], p[1:0] - rotate};
+      class_of[p] = 2'd2 - page_need[2*p +: 2];
+      order[p]    = {class_of[p], p[1:0] - rotate};
     end
   end
 
@@ -164,19 +214,13 @@ module pg_page_pool (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bitmap         <= 32'hffff_fff0;
-      free_count     <= 6'd32;
-      taken_number   <= 3'd0;
-      freed_number   <= 4'd0;
       rotate         <= 2'd0;
       prefetch_valid <= 4'hf;
       prefetch_page  <= {5'd3, 5'd2, 5'd1, 5'd0};
     end else begin
-      rotate       <= rotate + 2'd1;
-      bitmap       <= (bitmap & ~({32{pick_used[0]}} & pick_mask[0]) & ~({32{pick_used[1]}} & pick_mask[1]) &
-                       ~({32{pick_used[2]}} & pick_mask[2]) & ~({32{pick_used[3]}} & pick_mask[3])) | free_mask;
-      free_count   <= free_count - {3'd0, taken_number} + {2'd0, freed_number};
-      taken_number <= take_number;
-      freed_number <= free_number;
+      rotate <= rotate + 2'd1;
+      bitmap <= (bitmap & ~({32{pick_used[0]}} & pick_mask[0]) & ~({32{pick_used[1]}} & pick_mask[1]) &
+                 ~({32{pick_used[2]}} & pick_mask[2]) & ~({32{pick_used[3]}} & pick_mask[3])) | freed_mask;
       for (int p = 0; p < 4; p++) begin
         if (empty[p] & pick_valid[rank[p]]) begin
           prefetch_valid[p]       <= 1'b1;
@@ -192,59 +236,82 @@ module pg_page_pool (
   // Reserve
   // ===========================================================================
 
-  // Every port may still take two pages between frames and one in a frame
-  // that holds one page. Starts are allowed while the free pages cover all of
-  // these, so any set of ports may start in the same cycle and every frame
-  // started still finds its second page. A port whose frame holds two pages
-  // takes no more, but the page in its prefetch register is counted free and
-  // no other port can have it, so it counts that page. With all ports
-  // between frames the reserve is eight pages. The rule uses the exact
-  // count, and so does pages_free, so that page pressure starts a cycle
-  // sooner.
+  // Free pages are the bitmap and the prefetched pages. A start is allowed
+  // while they cover every page the ports may still take, two for a port
+  // between frames, the starting ports included. A port that may take no
+  // more keeps the page in its prefetch register from the others, so that
+  // page counts too. Ports starting in one cycle are judged against one
+  // count.
+  logic [5:0] free_number;
   logic [3:0] reserve;
 
   always_comb begin
-    reserve = '0;
+    free_number = '0;
+    reserve     = '0;
+    for (int i = 0; i < 32; i++) begin
+      free_number = free_number + {5'd0, bitmap[i]};
+    end
     for (int p = 0; p < 4; p++) begin
-      if (!frame_open[p]) begin
-        reserve = reserve + 4'd2;
-      end else if (single_page[p]) begin
-        reserve = reserve + 4'd1;
+      free_number = free_number + {5'd0, prefetch_valid[p]};
+      if (page_need[2*p +: 2] != 2'd0) begin
+        reserve = reserve + {2'd0, page_need[2*p +: 2]};
       end else begin
         reserve = reserve + {3'd0, prefetch_valid[p]};
       end
     end
   end
 
-  assign start_allowed = free_count + {2'd0, freed_number} >= {2'd0, reserve} + {3'd0, taken_number};
-  assign pages_free    = free_count + {2'd0, freed_number} - {3'd0, taken_number};
+  assign start_allowed = free_number >= {2'd0, reserve};
 
-  // Ownership checks. A page is in the bitmap, in one prefetch register or
-  // held by a frame, and free_count is the number of pages not held.
+  // A port's page that holds no frame counts as free in pages_free, so that
+  // an idle store reads every page free
+  logic [5:0] idle_number;
+
+  always_comb begin
+    idle_number = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_holding[p] && hold_count[port_page[5*p +: 5]] == 6'd1) begin
+        idle_number = idle_number + 6'd1;
+      end
+    end
+  end
+
+  assign pages_free = free_number + idle_number;
+
+  // ===========================================================================
+  // Ownership checks
+  // ===========================================================================
+
+  // A page is in the bitmap, in one prefetch register, or held with a
+  // nonzero count.
   logic [31:0] prefetch_mask;
-  logic [5:0]  unheld_count;
+  logic [31:0] held_mask;
 
   always_comb begin
     prefetch_mask = '0;
-    unheld_count     = '0;
     for (int p = 0; p < 4; p++) begin
       if (prefetch_valid[p]) begin
         prefetch_mask[prefetch_page[5*p +: 5]] = 1'b1;
       end
-      unheld_count = unheld_count + {5'd0, prefetch_valid[p]};
     end
     for (int i = 0; i < 32; i++) begin
-      unheld_count = unheld_count + {5'd0, bitmap[i]};
+      held_mask[i] = hold_count[i] != 6'd0;
     end
   end
 
   always_ff @(posedge clk) if (rst_n) begin
-    assert (free_count + {2'd0, freed_number} == unheld_count + {3'd0, taken_number})
-      else $error("pg_page_pool: free count differs from the pages not held");
     assert ((prefetch_mask & bitmap) == 32'd0)
       else $error("pg_page_pool: prefetched page still in the bitmap");
-    assert ((free_mask & (bitmap | prefetch_mask)) == 32'd0)
-      else $error("pg_page_pool: page freed twice");
+    assert ((held_mask & (bitmap | prefetch_mask)) == 32'd0)
+      else $error("pg_page_pool: held page also free");
+    assert ((held_mask | bitmap | prefetch_mask) == 32'hffff_ffff)
+      else $error("pg_page_pool: page neither free nor held");
+    for (int i = 0; i < 32; i++) begin
+      assert (!(!taken_mask[i] && ({1'b0, hold_count[i]} + {4'd0, add_number[i]} < {3'd0, drop_number[i]})))
+        else $error("pg_page_pool: hold count of page %0d below zero", i);
+      assert (!(!held_mask[i] && !taken_mask[i] && (add_number[i] != 3'd0 || drop_number[i] != 4'd0)))
+        else $error("pg_page_pool: hold or drop of free page %0d", i);
+    end
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
         assert (!((q > p) & prefetch_valid[p] & prefetch_valid[q] &
@@ -254,12 +321,8 @@ module pg_page_pool (
     end
     assert ((take_page & ~prefetch_valid) == 4'd0)
       else $error("pg_page_pool: take without a prefetched page");
-    for (int i = 0; i < 10; i++) begin
-      for (int j = 0; j < 10; j++) begin
-        assert (!((j > i) & free_valid[i] & free_valid[j] & (free_page[5*i +: 5] == free_page[5*j +: 5])))
-          else $error("pg_page_pool: one page freed by two sources");
-      end
-    end
+    assert ((link_valid & ~take_page) == 4'd0)
+      else $error("pg_page_pool: page link without a take");
   end
 
 endmodule

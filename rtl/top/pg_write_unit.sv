@@ -33,8 +33,16 @@ module pg_write_unit (
   input  logic [4:0]   prefetch_page,
   input  logic         start_allowed,
   output logic         take_page,
-  output logic         single_page,
-  output logic         frame_open,
+  output logic [1:0]   page_need,
+  output logic         port_holding,
+  output logic [4:0]   port_page,
+  output logic [1:0]   frames_pending,
+  output logic         release_valid,
+  output logic [4:0]   release_page,
+  output logic         hold_valid,
+  output logic [4:0]   hold_page,
+  output logic         link_valid,
+  output logic [4:0]   link_page,
   output logic         stat_no_page,
 
   output logic         head_valid,
@@ -44,14 +52,11 @@ module pg_write_unit (
   input  logic         pop,
   output logic [255:0] write_data,
 
-  output logic         free_valid_first,
-  output logic         free_valid_second,
-  output logic [4:0]   free_page_first,
-  output logic [4:0]   free_page_second,
+  output logic [2:0]   drop_valid,
+  output logic [14:0]  drop_page,
 
   output logic         desc_valid,
   input  logic         desc_ready,
-  output logic [4:0]   desc_page,
   output logic [11:0]  desc_len,
   output logic         desc_tcp,
   output logic         desc_mergeable,
@@ -65,23 +70,32 @@ module pg_write_unit (
   output logic         desc_psh,
   output logic [11:0]  desc_pay_len,
   output logic [15:0]  desc_pay_sum,
+  output logic [4:0]   record_start_page,
+  output logic [4:0]   record_start_pair,
   output logic [11:0]  record_end_m1,
-  output logic [6:0]   record_pay_offset,
-  output logic [4:0]   record_second_page,
-  output logic         record_two_pages
+  output logic [6:0]   record_pay_offset
 );
 
   // ===========================================================================
   // Frame state
   // ===========================================================================
 
+  // The port writes its frames one after another into its own page. A frame
+  // starts on the next pair boundary, or on the prefetched page when the
+  // page is full, and takes the prefetched page again whenever its next word
+  // falls past the end of the page. word is the next free word of the page,
+  // 64 when the page is full or none is held.
   logic       in_frame;
   logic       broken;
-  logic [4:0] first_page;
-  logic [4:0] second_page;
-  logic       two_pages;
+  logic       has_page;
+  logic [4:0] page;
   logic [6:0] word;
   logic       half;
+  logic [1:0] taken;
+  logic [4:0] frame_page  [3];
+  logic [1:0] frame_pages;
+  logic [4:0] start_page;
+  logic [4:0] start_pair;
 
   logic [2:0] queue_count;
   logic [1:0] write_slot;
@@ -96,8 +110,9 @@ module pg_write_unit (
   logic accept_start;
   logic drop_start;
   logic writing;
-  logic take_second;
-  logic lost_second;
+  logic start_take;
+  logic crossing;
+  logic lost_crossing;
   logic store_beat;
   logic commit;
   logic frame_end;
@@ -106,85 +121,111 @@ module pg_write_unit (
   logic drop_end;
   logic desc_pop;
 
-  logic [6:0] beat_word;
+  logic [6:0] aligned;
+  logic [5:0] beat_word;
   logic       beat_half;
   logic [4:0] beat_page;
   logic [2:0] beat_bank;
   logic [7:0] beat_addr;
   logic [2:0] queue_count_next;
 
-  assign beat         = rxs_valid;
-  assign start        = beat & rxs_first;
-  assign accept_start = start & prefetch_valid & start_allowed & (desc_count != 2'd2);
+  assign beat       = rxs_valid;
+  assign start      = beat & rxs_first;
+  assign aligned    = word + {6'd0, word[0]};
+  assign start_take = !has_page | aligned[6];
+
+  assign accept_start = start & (prefetch_valid | !start_take) & start_allowed & (desc_count != 2'd2);
   assign drop_start   = start & !accept_start;
   assign writing      = accept_start | (beat & in_frame & !rxs_first);
 
-  assign beat_word = accept_start ? 7'd0 : word;
-  assign beat_half = accept_start ? 1'b0 : half;
-
-  // Second page at the first beat of word 64
-  assign take_second = writing & !accept_start & !two_pages & (word == 7'd64) & !half;
-  assign lost_second = take_second & !prefetch_valid;
+  // A crossing is due at the first half of a word past the end of the page
+  assign crossing      = writing & !accept_start & word[6] & !half & !broken;
+  assign lost_crossing = crossing & !prefetch_valid;
 
   always_comb begin
     if (accept_start) begin
-      beat_page = prefetch_page;
-    end else if (take_second) begin
-      beat_page = prefetch_page;
-    end else if (word[6]) begin
-      beat_page = second_page;
+      beat_page = start_take ? prefetch_page : page;
+      beat_word = start_take ? 6'd0 : aligned[5:0];
+      beat_half = 1'b0;
     end else begin
-      beat_page = first_page;
+      beat_page = crossing ? prefetch_page : page;
+      beat_word = crossing ? 6'd0 : word[5:0];
+      beat_half = half;
     end
   end
 
   assign beat_bank = beat_page[2:0] + beat_word[2:0];
   assign beat_addr = {beat_page, beat_word[5:3]};
 
-  assign store_beat = writing & !broken & !lost_second;
+  assign store_beat = writing & !broken & !lost_crossing;
   assign commit     = store_beat & (beat_half | rxs_last);
   assign frame_end  = writing & (rxs_last | rxs_err);
-  assign frame_good = !rxs_err & rxs_csum_ok & !broken & !lost_second;
+  assign frame_good = !rxs_err & rxs_csum_ok & !broken & !lost_crossing;
 
-  assign take_page    = accept_start | (take_second & prefetch_valid);
-  assign single_page  = in_frame & !two_pages;
-  assign frame_open   = in_frame;
+  // Hold counts of the pool
+  assign take_page     = (accept_start & start_take) | (crossing & prefetch_valid);
+  assign release_valid = take_page & has_page;
+  assign release_page  = page;
+  assign hold_valid    = accept_start & !start_take;
+  assign hold_page     = page;
+  assign link_valid    = crossing & prefetch_valid;
+  assign link_page     = page;
+
+  assign port_holding = has_page;
+  assign port_page    = page;
+
+  // Pages the port may still take for the frame in progress or the next one
+  assign page_need      = in_frame ? 2'd2 - taken : 2'd2;
+  assign frames_pending = {1'b0, in_frame} + desc_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame     <= 1'b0;
       broken       <= 1'b0;
-      first_page   <= 5'd0;
-      second_page  <= 5'd0;
-      two_pages    <= 1'b0;
-      word         <= 7'd0;
+      has_page     <= 1'b0;
+      page         <= 5'd0;
+      word         <= 7'd64;
       half         <= 1'b0;
+      taken        <= 2'd0;
+      frame_pages  <= 2'd0;
+      start_page   <= 5'd0;
+      start_pair   <= 5'd0;
       stat_no_page <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        frame_page[i] <= 5'd0;
+      end
     end else begin
       stat_no_page <= drop_start | drop_end;
 
+      if (take_page) begin
+        has_page <= 1'b1;
+        page     <= prefetch_page;
+      end
+
       if (accept_start) begin
-        first_page <= prefetch_page;
-        two_pages  <= 1'b0;
-        broken     <= 1'b0;
+        taken         <= {1'b0, start_take};
+        frame_pages   <= 2'd1;
+        frame_page[0] <= beat_page;
+        start_page    <= beat_page;
+        start_pair    <= beat_word[5:1];
+        broken        <= 1'b0;
+      end else if (crossing & prefetch_valid) begin
+        taken                   <= taken + 2'd1;
+        frame_pages             <= frame_pages + 2'd1;
+        frame_page[frame_pages] <= prefetch_page;
       end
 
-      if (take_second & prefetch_valid) begin
-        second_page <= prefetch_page;
-        two_pages   <= 1'b1;
-      end
-
-      if (lost_second) begin
+      if (lost_crossing) begin
         broken <= 1'b1;
       end
 
       if (writing) begin
         in_frame <= !(rxs_last | rxs_err);
-        half     <= !beat_half;
-        if (beat_half & (word != 7'd127)) begin
-          word <= beat_word + 7'd1;
-        end else begin
-          word <= beat_word;
+        half     <= !beat_half & !rxs_last;
+        if (store_beat & (beat_half | rxs_last)) begin
+          word <= {1'b0, beat_word} + 7'd1;
+        end else if (store_beat) begin
+          word <= {1'b0, beat_word};
         end
       end
     end
@@ -326,8 +367,10 @@ module pg_write_unit (
       else $error("pg_write_unit: last flag on an empty write queue");
     assert (!(start & in_frame))
       else $error("pg_write_unit: frame start inside a frame");
-    assert (!(take_second & !prefetch_valid))
-      else $error("pg_write_unit: no page for the second half of a frame");
+    assert (!lost_crossing)
+      else $error("pg_write_unit: no page for a frame crossing its page");
+    assert (!(crossing & prefetch_valid & (taken == 2'd2)))
+      else $error("pg_write_unit: frame takes a third new page");
   end
 
   // ===========================================================================
@@ -343,9 +386,11 @@ module pg_write_unit (
   // at once.
   typedef struct packed {
     logic        good;
-    logic [4:0]  first_page;
-    logic [4:0]  second_page;
-    logic        two_pages;
+    logic [4:0]  start_page;
+    logic [4:0]  start_pair;
+    logic [14:0] pages;
+    logic [1:0]  page_count;
+    logic [1:0]  keep_pages;
     logic [11:0] end_m1;
     logic [6:0]  pay_offset;
   } page_entry_t;
@@ -363,9 +408,23 @@ module pg_write_unit (
   logic        fields_free;
 
   // A good frame is released once its last word heads the write queue, a
-  // bad one once that word has left it
-  function automatic logic entry_released(input logic good, input logic [2:0] words_ahead);
-    entry_released = (words_ahead[2:1] == 2'd0) & (good | !words_ahead[0]);
+  // bad one once that word has left it. So is a good frame whose padding
+  // runs into pages past its last byte read, because those pages are
+  // dropped as the descriptor is taken.
+  function automatic logic entry_released(input logic early, input logic [2:0] words_ahead);
+    entry_released = (words_ahead[2:1] == 2'd0) & (early | !words_ahead[0]);
+  endfunction
+
+  // Pages of the frame up to the one holding its last byte read
+  function automatic logic [1:0] keep_pages(input logic [4:0] pair, input logic [11:0] end_m1,
+                                            input logic [1:0] count);
+    logic [7:0] last_word;
+    last_word  = {2'd0, pair, 1'b0} + {1'b0, end_m1[11:5]};
+    keep_pages = (last_word[7:6] + 2'd1 < count) ? last_word[7:6] + 2'd1 : count;
+  endfunction
+
+  function automatic logic whole(input page_entry_t entry);
+    whole = entry.keep_pages == entry.page_count;
   endfunction
 
   // The header pipeline's fields are held for one frame only. A good frame
@@ -378,10 +437,21 @@ module pg_write_unit (
   always_comb begin
     entry_new             = '0;
     entry_new.good        = frame_kept;
-    entry_new.first_page  = accept_start ? prefetch_page : first_page;
-    entry_new.second_page = (take_second & prefetch_valid) ? prefetch_page : second_page;
-    entry_new.two_pages   = !accept_start & (two_pages | (take_second & prefetch_valid));
+    entry_new.start_page  = accept_start ? beat_page : start_page;
+    entry_new.start_pair  = accept_start ? beat_word[5:1] : start_pair;
+    if (accept_start) begin
+      entry_new.pages      = {10'd0, beat_page};
+      entry_new.page_count = 2'd1;
+    end else begin
+      entry_new.pages      = {frame_page[2], frame_page[1], frame_page[0]};
+      entry_new.page_count = frame_pages;
+      if (crossing & prefetch_valid) begin
+        entry_new.pages[5*frame_pages +: 5] = prefetch_page;
+        entry_new.page_count                = frame_pages + 2'd1;
+      end
+    end
     entry_new.end_m1      = rxs_net_len + 12'd5;
+    entry_new.keep_pages  = keep_pages(entry_new.start_pair, entry_new.end_m1, entry_new.page_count);
     entry_new.pay_offset  = rxs_pay_offset;
   end
 
@@ -434,8 +504,10 @@ module pg_write_unit (
   assign next_good = entry_written[next_slot] ? (frame_good & (!fields_busy | desc_valid)) :
                                                 page_entry[next_slot].good;
 
-  assign stay_released = (stay_count != 2'd0) & entry_released(stay_good, wait_next[stay_slot]);
-  assign next_released = (next_count != 2'd0) & entry_released(next_good, wait_next[next_slot]);
+  assign stay_released = (stay_count != 2'd0) &
+                         entry_released(stay_good & whole(entry_next[stay_slot]), wait_next[stay_slot]);
+  assign next_released = (next_count != 2'd0) &
+                         entry_released(next_good & whole(entry_next[next_slot]), wait_next[next_slot]);
 
   // The head entry has no reset. It follows the read slot from the first
   // edge in reset on, and its fields are qualified by valids reset to zero.
@@ -447,15 +519,12 @@ module pg_write_unit (
     if (!rst_n) begin
       desc_valid        <= 1'b0;
       bad_pop           <= 1'b0;
-      free_valid_second <= 1'b0;
     end else if (desc_pop) begin
       desc_valid        <= next_released & next_good;
       bad_pop           <= next_released & !next_good;
-      free_valid_second <= next_released & !next_good & entry_next[next_slot].two_pages;
     end else begin
       desc_valid        <= stay_released & stay_good;
       bad_pop           <= stay_released & !stay_good;
-      free_valid_second <= stay_released & !stay_good & entry_next[stay_slot].two_pages;
     end
   end
 
@@ -501,7 +570,8 @@ module pg_write_unit (
   // The registered release must match a decode of the head entry and its wait
   logic head_released;
 
-  assign head_released = (desc_count != 2'd0) & entry_released(page_entry[desc_read_slot].good,
+  assign head_released = (desc_count != 2'd0) & entry_released(page_entry[desc_read_slot].good &
+                                                               whole(page_entry[desc_read_slot]),
                                                                entry_wait[desc_read_slot]);
 
   always_ff @(posedge clk) if (rst_n) begin
@@ -514,19 +584,26 @@ module pg_write_unit (
     assert ((desc_valid == (head_released & page_entry[desc_read_slot].good)) &
             (bad_pop == (head_released & !page_entry[desc_read_slot].good)))
       else $error("pg_write_unit: registered release differs from the decode of the head entry");
-    assert (free_valid_second == (bad_pop & entry_head.two_pages))
-      else $error("pg_write_unit: second page freed without a two-page head");
+    assert (!(bad_pop & (entry_head.page_count == 2'd0)))
+      else $error("pg_write_unit: discarded frame without a page");
   end
 
-  // Outputs of the head entry
-  assign free_valid_first   = bad_pop;
-  assign free_page_first    = entry_head.first_page;
-  assign free_page_second   = entry_head.second_page;
+  // Outputs of the head entry. A discarded frame drops its hold on every
+  // page it touched.
+  logic       good_pop;
+  logic [1:0] drop_from;
 
-  assign desc_page          = entry_head.first_page;
+  assign good_pop  = desc_valid & desc_ready;
+  assign drop_from = bad_pop ? 2'd0 : entry_head.keep_pages;
+
+  for (genvar i = 0; i < 3; i++) begin : g_drop
+    assign drop_valid[i] = (bad_pop | good_pop) & (2'(i) >= drop_from) & (2'(i) < entry_head.page_count);
+  end
+  assign drop_page          = entry_head.pages;
+
+  assign record_start_page  = entry_head.start_page;
+  assign record_start_pair  = entry_head.start_pair;
   assign record_end_m1      = entry_head.end_m1;
   assign record_pay_offset  = entry_head.pay_offset;
-  assign record_second_page = entry_head.second_page;
-  assign record_two_pages   = entry_head.two_pages;
 
 endmodule

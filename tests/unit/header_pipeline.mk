@@ -9,7 +9,6 @@ HP_SOURCES := rtl/top/hp_pkg.sv \
               rtl/top/hp_arbiter.sv \
               rtl/top/hp_hash.sv \
               rtl/top/hp_tag_buffer.sv \
-              rtl/top/hp_flush_queue.sv \
               rtl/top/hp_valid_bits.sv \
               rtl/top/hp_flow_table.sv \
               rtl/top/hp_forward.sv \
