@@ -1,71 +1,82 @@
 -- ============================================================================
 -- flow_merge.m
--- Flow merge, flush and page ownership messages
+-- Flow merge, frame records and shared page messages
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
 -- Constants
 -- ----------------------------------------------------------------------------
--- Pool, reserve, pressure and install limits scaled down from 32, 8, 16 and
--- 18 pages. The reserve is that of ports between frames, two pages each.
--- Every queued datagram holds a page that egress has not freed, so a flush
--- queue of one entry per page never fills.
+-- Pages of two pairs and frames of one or four pairs keep the shapes of 2 KB
+-- pages and 4 KB frames: a frame starts inside a page, crosses once or twice,
+-- and touches one to three pages. Records, slots, the patch queue and the
+-- limits are scaled down from 256 records, 32 slots, 16 entries and the
+-- thresholds of 160 and 164 records and 16 and 18 pages.
 const
-  PORTS               : 2;
-  FLOWS               : 2;
-  PAGES               : 6;
-  RESERVE             : 2;
-  PRESSURE_FREE       : 3;
-  INSTALL_FREE        : 4;
-  FRAMES_PER_FLOW     : 2;
-  FRAME_PAGES         : 2;
-  CHAIN_LIMIT         : 3;
-  CHAIN_FRAMES        : 3;
-  FLUSH_QUEUE         : PAGES;
-  SEQ_TOP             : 6;
-  START_ABOVE_RESERVE : true;
-  PORT_RESERVE        : true;
+  PORTS            : 2;
+  FLOWS            : 2;
+  FRAMES_PER_FLOW  : 2;
+  PAGES            : 5;
+  PAGE_PAIRS       : 2;
+  LONG_PAIRS       : 4;
+  RECORDS          : 4;
+  SLOTS            : 2;
+  PATCH_ENTRIES    : 1;
+  LOW_RECORDS      : 1;
+  INSTALL_RECORDS  : 1;
+  LOW_PAGES        : 1;
+  INSTALL_PAGES    : 1;
+  CHAIN_LIMIT      : 5;
+  RECORD_RESERVE   : true;
+  PAGE_RESERVE     : true;
+  QUEUE_EMPTY_TEST : true;
+  PATCH_ROOM       : true;
+  LONG_FRAMES      : true;
+  NON_MERGEABLE    : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
 type
-  port_t      : scalarset(PORTS);
-  flow_t      : scalarset(FLOWS);
-  page_t      : scalarset(PAGES);
-  free_t      : 0..PAGES;
-  length_t    : 1..FRAME_PAGES;
-  part_t      : 0..FRAME_PAGES-1;
-  seq_t       : 0..SEQ_TOP;
-  sent_t      : 0..FRAMES_PER_FLOW;
-  frame_idx_t : 0..CHAIN_FRAMES-1;
-  frames_t    : 0..CHAIN_FRAMES;
-  payload_t   : 0..CHAIN_LIMIT;
-  queue_idx_t : 0..FLUSH_QUEUE-1;
-  queue_fill_t: 0..FLUSH_QUEUE;
+  port_t     : scalarset(PORTS);
+  flow_t     : scalarset(FLOWS);
+  page_t     : 0..PAGES-1;
+  record_t   : 0..RECORDS-1;
+  pages_t    : 0..PAGES;
+  records_t  : 0..RECORDS;
+  hold_t     : 0..PAGE_PAIRS+1;
+  pair_t     : 0..PAGE_PAIRS;
+  length_t   : 1..LONG_PAIRS;
+  touch_t    : 0..2;
+  touched_t  : 0..3;
+  seq_t      : 0..FRAMES_PER_FLOW*(LONG_PAIRS+1);
+  sent_t     : 0..FRAMES_PER_FLOW;
+  payload_t  : 0..CHAIN_LIMIT;
+  patch_t    : 0..PATCH_ENTRIES-1;
+  patch_fill_t : 0..PATCH_ENTRIES;
 
-  holder_t : enum { FREE, WRITER, QUEUED, CHAIN, EGRESS };
-
-  owner_t : record
-    holder : holder_t;
-    port   : port_t;
-    flow   : flow_t;
-  end;
+  holder_t : enum { FREE, CHAIN, QUEUED };
 
   frame_t : record
-    flow      : flow_t;
-    port      : port_t;
-    seq       : seq_t;
-    length    : length_t;
-    mergeable : boolean;
-    pages     : array [part_t] of page_t;
-    order     : sent_t;
+    flow       : flow_t;
+    seq        : seq_t;
+    length     : length_t;
+    mergeable  : boolean;
+    order      : sent_t;
+    start_pair : pair_t;
+    touched    : touched_t;
+    pages      : array [touch_t] of page_t;
   end;
 
   writer_t : record
-    busy  : boolean;
-    taken : 0..FRAME_PAGES;
-    frame : frame_t;
+    busy    : boolean;
+    taken   : touched_t;
+    frame   : frame_t;
+  end;
+
+  current_t : record
+    valid   : boolean;
+    page    : page_t;
+    pointer : pair_t;
   end;
 
   descriptor_t : record
@@ -73,186 +84,301 @@ type
     frame : frame_t;
   end;
 
-  flow_state_t : record
-    resident : boolean;
-    next_seq : seq_t;
-    payload  : payload_t;
-    frames   : frames_t;
-    chain    : array [frame_idx_t] of frame_t;
+  frame_record_t : record
+    holder      : holder_t;
+    frame       : frame_t;
+    next        : record_t;
+    merged_head : boolean;
+    unmerged    : boolean;
   end;
 
-  datagram_t : record
-    flow   : flow_t;
-    frames : frames_t;
-    chain  : array [frame_idx_t] of frame_t;
+  chain_t : record
+    resident : boolean;
+    head     : record_t;
+    tail     : record_t;
+    frames   : sent_t;
+    payload  : payload_t;
+    next_seq : seq_t;
+  end;
+
+  patch_entry_t : record
+    tail    : record_t;
+    flow    : flow_t;
+    payload : payload_t;
+  end;
+
+  walker_t : record
+    merged   : boolean;
+    frames   : sent_t;
+    payload  : payload_t;
+    next_seq : seq_t;
   end;
 
   source_t : record
-    next_seq : seq_t;
-    sent     : sent_t;
-    dropped  : sent_t;
-    decided  : sent_t;
-    delivered: sent_t;
+    next_seq  : seq_t;
+    sent      : sent_t;
+    dropped   : sent_t;
+    decided   : sent_t;
+    delivered : sent_t;
   end;
 
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
 var
-  owner       : array [page_t] of owner_t;
-  free_pages  : free_t;
-  writer      : array [port_t] of writer_t;
-  descriptor  : array [port_t] of descriptor_t;
-  flow_state  : array [flow_t] of flow_state_t;
-  flush_queue : array [queue_idx_t] of datagram_t;
-  queue_fill  : queue_fill_t;
-  egress_frame: frames_t;
-  egress_part : part_t;
-  source      : array [flow_t] of source_t;
+  hold         : array [page_t] of hold_t;
+  link         : array [page_t] of page_t;
+  pages_free   : pages_t;
+  current      : array [port_t] of current_t;
+  writer       : array [port_t] of writer_t;
+  descriptor   : array [port_t] of descriptor_t;
+  frames       : array [record_t] of frame_record_t;
+  records_free : records_t;
+  chain        : array [flow_t] of chain_t;
+  queue_busy   : boolean;
+  queue_head   : record_t;
+  queue_tail   : record_t;
+  queue_named  : boolean;
+  patch        : array [patch_t] of patch_entry_t;
+  patch_fill   : patch_fill_t;
+  walker       : walker_t;
+  source       : array [flow_t] of source_t;
 
 -- ----------------------------------------------------------------------------
--- Page ownership
+-- Pages
 -- ----------------------------------------------------------------------------
--- Every hand-over names the holder it expects, so a page in the wrong place is an error.
-procedure Move(page : page_t; expected : holder_t; target : holder_t; port : port_t; flow : flow_t);
+function PagesTouched(start_pair : pair_t; length : length_t) : touched_t;
 begin
-  assert owner[page].holder = expected "page handed over by a unit that does not hold it";
-  undefine owner[page];
-  owner[page].holder := target;
-  if target = WRITER | target = QUEUED then
-    owner[page].port := port;
-  end;
-  if target = CHAIN then
-    owner[page].flow := flow;
-  end;
+  return (start_pair + length - 1) / PAGE_PAIRS + 1;
 end;
 
-procedure MoveFrame(frame : frame_t; expected : holder_t; target : holder_t);
-begin
-  for part : part_t do
-    if part < frame.length then
-      Move(frame.pages[part], expected, target, frame.port, frame.flow);
-    end;
-  end;
-end;
-
-function TakeFreePage() : page_t;
+-- A new page starts with two holds, the port's own and the frame's.
+function TakePage() : page_t;
 begin
   for page : page_t do
-    if owner[page].holder = FREE then
+    if hold[page] = 0 then
+      hold[page] := 2;
+      pages_free := pages_free - 1;
       return page;
     end;
   end;
   error "no free page";
 end;
 
--- Pages that the write units may still take: two for a port between frames
--- and the rest of its frame for a port in one.
-function WriterNeed() : 0..PORTS*FRAME_PAGES;
+procedure AddHold(page : page_t);
+begin
+  assert hold[page] > 0 "hold added to a free page";
+  hold[page] := hold[page] + 1;
+end;
+
+procedure DropHold(page : page_t);
+begin
+  assert hold[page] > 0 "hold dropped from a free page";
+  hold[page] := hold[page] - 1;
+  if hold[page] = 0 then
+    undefine link[page];
+    pages_free := pages_free + 1;
+  end;
+end;
+
+procedure DropFrame(frame : frame_t);
+begin
+  for t : touch_t do
+    if t < frame.touched then
+      DropHold(frame.pages[t]);
+    end;
+  end;
+end;
+
+-- Pages that the ports may still take: two for a port between frames and
+-- two less those already taken for a port inside a frame.
+function PagesNeeded() : 0..2*PORTS;
 var
-  need : 0..PORTS*FRAME_PAGES;
+  need : 0..2*PORTS;
 begin
   need := 0;
   for p : port_t do
     if writer[p].busy then
-      need := need + (FRAME_PAGES - writer[p].taken);
+      need := need + 2 - writer[p].taken;
     else
-      need := need + FRAME_PAGES;
+      need := need + 2;
     end;
   end;
   return need;
 end;
 
--- Pages of flushed datagrams not yet read back
-function ReturningPages() : free_t;
+-- ----------------------------------------------------------------------------
+-- Records
+-- ----------------------------------------------------------------------------
+-- Frames started and not yet taken by the header pipeline
+function FramesStarted() : 0..2*PORTS;
 var
-  total : free_t;
+  started : 0..2*PORTS;
+begin
+  started := 0;
+  for p : port_t do
+    if writer[p].busy then
+      started := started + 1;
+    end;
+    if descriptor[p].valid then
+      started := started + 1;
+    end;
+  end;
+  return started;
+end;
+
+function RecordsReturning() : records_t;
+var
+  total : records_t;
 begin
   total := 0;
-  for page : page_t do
-    if owner[page].holder = EGRESS then
+  for r : record_t do
+    if frames[r].holder = QUEUED then
       total := total + 1;
     end;
   end;
   return total;
 end;
 
-function ChainPages(f : flow_t) : free_t;
-var
-  total : free_t;
+function TakeRecord(frame : frame_t) : record_t;
 begin
-  total := 0;
-  for i : frame_idx_t do
-    if i < flow_state[f].frames then
-      total := total + flow_state[f].chain[i].length;
+  assert records_free > 0 "started frame finds no record";
+  for r : record_t do
+    if frames[r].holder = FREE then
+      frames[r].holder      := CHAIN;
+      frames[r].frame       := frame;
+      undefine frames[r].frame.mergeable;
+      frames[r].merged_head := false;
+      frames[r].unmerged    := false;
+      records_free := records_free - 1;
+      return r;
     end;
   end;
-  return total;
+  error "no free record";
 end;
 
-function MostPages(f : flow_t) : boolean;
+procedure FreeRecord(r : record_t);
 begin
-  return forall g : flow_t do ChainPages(g) <= ChainPages(f) end;
+  undefine frames[r];
+  frames[r].holder := FREE;
+  records_free := records_free + 1;
+end;
+
+procedure WriteNext(r : record_t; next : record_t; expected : holder_t);
+begin
+  if expected = QUEUED then
+    assert frames[r].holder = QUEUED "queue link written to a record not in the queue";
+  else
+    assert frames[r].holder = CHAIN "chain link written to a record not in a chain";
+  end;
+  assert isundefined(frames[r].next) "record link overwritten";
+  frames[r].next := next;
 end;
 
 -- ----------------------------------------------------------------------------
--- Flush queue
+-- Datagram queue
 -- ----------------------------------------------------------------------------
-procedure PushDatagram(f : flow_t; frames : frames_t; chain : array [frame_idx_t] of frame_t);
+-- A push links behind the last queued record, unless the walker has taken
+-- every queued record, when the pushed head becomes the walker's next.
+procedure Enqueue(head : record_t; tail : record_t);
 begin
-  assert queue_fill < FLUSH_QUEUE "flush queue overflow";
-  undefine flush_queue[queue_fill];
-  flush_queue[queue_fill].flow   := f;
-  flush_queue[queue_fill].frames := frames;
-  for i : frame_idx_t do
-    if i < frames then
-      flush_queue[queue_fill].chain[i] := chain[i];
-      MoveFrame(chain[i], CHAIN, EGRESS);
+  if queue_busy | (!QUEUE_EMPTY_TEST & queue_named) then
+    WriteNext(queue_tail, head, QUEUED);
+  end;
+  if !queue_busy then
+    queue_head := head;
+  end;
+  queue_tail  := tail;
+  queue_busy  := true;
+  queue_named := true;
+end;
+
+procedure MarkQueued(head : record_t; count : sent_t);
+var
+  r : record_t;
+begin
+  r := head;
+  for i : 1..FRAMES_PER_FLOW do
+    if i <= count then
+      assert frames[r].holder = CHAIN "queued record not in its chain";
+      frames[r].holder := QUEUED;
+      if i < count then
+        r := frames[r].next;
+      end;
     end;
   end;
-  queue_fill := queue_fill + 1;
 end;
 
-procedure FlushChain(f : flow_t);
+-- A merged chain takes a patch entry, or leaves unmerged when the patch
+-- queue is full.
+procedure PushChain(f : flow_t);
+var
+  merged : boolean;
 begin
-  if flow_state[f].frames > 0 then
-    PushDatagram(f, flow_state[f].frames, flow_state[f].chain);
+  if chain[f].frames = 0 then
+    return;
   end;
-  undefine flow_state[f].chain;
-  flow_state[f].frames  := 0;
-  flow_state[f].payload := 0;
+
+  merged := chain[f].frames > 1 & (patch_fill < PATCH_ENTRIES | !PATCH_ROOM);
+  if merged then
+    assert patch_fill < PATCH_ENTRIES "patch queue overflow";
+    patch[patch_fill].tail    := chain[f].tail;
+    patch[patch_fill].flow    := f;
+    patch[patch_fill].payload := chain[f].payload;
+    patch_fill := patch_fill + 1;
+    frames[chain[f].head].merged_head := true;
+  elsif chain[f].frames > 1 then
+    frames[chain[f].head].unmerged := true;
+  end;
+
+  MarkQueued(chain[f].head, chain[f].frames);
+  Enqueue(chain[f].head, chain[f].tail);
+  undefine chain[f].head;
+  undefine chain[f].tail;
+  chain[f].frames  := 0;
+  chain[f].payload := 0;
 end;
 
-procedure StartChain(frame : frame_t);
+procedure PushAlone(r : record_t);
+begin
+  frames[r].holder := QUEUED;
+  Enqueue(r, r);
+end;
+
+procedure StartChain(f : flow_t; r : record_t);
+begin
+  chain[f].head     := r;
+  chain[f].tail     := r;
+  chain[f].frames   := 1;
+  chain[f].payload  := frames[r].frame.length;
+  chain[f].next_seq := frames[r].frame.seq + frames[r].frame.length;
+end;
+
+procedure Retire(f : flow_t);
+begin
+  PushChain(f);
+  undefine chain[f];
+  chain[f].resident := false;
+  chain[f].frames   := 0;
+  chain[f].payload  := 0;
+end;
+
+function SlotsUsed() : 0..FLOWS;
 var
-  f : flow_t;
+  used : 0..FLOWS;
 begin
-  f := frame.flow;
-  MoveFrame(frame, QUEUED, CHAIN);
-  undefine flow_state[f].chain;
-  flow_state[f].chain[0] := frame;
-  flow_state[f].frames   := 1;
-  flow_state[f].payload  := frame.length;
-  flow_state[f].next_seq := (frame.seq + frame.length) % (SEQ_TOP + 1);
+  used := 0;
+  for f : flow_t do
+    if chain[f].resident then
+      used := used + 1;
+    end;
+  end;
+  return used;
 end;
 
-procedure SendAlone(frame : frame_t);
-var
-  single : array [frame_idx_t] of frame_t;
+function MostRecords(f : flow_t) : boolean;
 begin
-  MoveFrame(frame, QUEUED, CHAIN);
-  undefine single;
-  single[0] := frame;
-  PushDatagram(frame.flow, 1, single);
-end;
-
-procedure Evict(f : flow_t);
-begin
-  FlushChain(f);
-  undefine flow_state[f];
-  flow_state[f].resident := false;
-  flow_state[f].frames   := 0;
-  flow_state[f].payload  := 0;
+  return forall g : flow_t do chain[g].frames <= chain[f].frames end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -260,127 +386,190 @@ end;
 -- ----------------------------------------------------------------------------
 startstate "reset"
   for page : page_t do
-    undefine owner[page];
-    owner[page].holder := FREE;
+    hold[page] := 0;
+    undefine link[page];
   end;
-  free_pages := PAGES;
+  pages_free := PAGES;
   for p : port_t do
+    undefine current[p];
+    current[p].valid := false;
     undefine writer[p];
     writer[p].busy := false;
     undefine descriptor[p];
     descriptor[p].valid := false;
   end;
+  for r : record_t do
+    undefine frames[r];
+    frames[r].holder := FREE;
+  end;
+  records_free := RECORDS;
   for f : flow_t do
-    undefine flow_state[f];
-    flow_state[f].resident := false;
-    flow_state[f].frames   := 0;
-    flow_state[f].payload  := 0;
+    undefine chain[f];
+    chain[f].resident := false;
+    chain[f].frames   := 0;
+    chain[f].payload  := 0;
     source[f].next_seq  := 0;
     source[f].sent      := 0;
     source[f].dropped   := 0;
     source[f].decided   := 0;
     source[f].delivered := 0;
   end;
-  undefine flush_queue;
-  queue_fill   := 0;
-  egress_frame := 0;
-  egress_part  := 0;
+  queue_busy  := false;
+  queue_named := false;
+  undefine queue_head;
+  undefine queue_tail;
+  undefine patch;
+  patch_fill := 0;
+  undefine walker;
+  walker.merged := false;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Receive write units
 -- ----------------------------------------------------------------------------
--- A frame of flow f starts on port p, in order or one unit past a gap.
-ruleset p : port_t; f : flow_t; gap : boolean; length : length_t; mergeable : boolean do
+procedure StartWrite(p : port_t; f : flow_t; seq : seq_t; length : length_t;
+                     mergeable : boolean; new_page : boolean);
+var
+  page : page_t;
+begin
+  undefine writer[p];
+  writer[p].busy            := true;
+  writer[p].frame.flow      := f;
+  writer[p].frame.seq       := seq;
+  writer[p].frame.length    := length;
+  writer[p].frame.mergeable := mergeable;
+  writer[p].frame.touched   := 1;
+
+  if new_page then
+    page := TakePage();
+    if current[p].valid then
+      DropHold(current[p].page);
+    end;
+    current[p].valid   := true;
+    current[p].page    := page;
+    current[p].pointer := 0;
+    writer[p].taken := 1;
+  else
+    AddHold(current[p].page);
+    writer[p].taken := 0;
+  end;
+  writer[p].frame.start_pair := current[p].pointer;
+  writer[p].frame.pages[0]   := current[p].page;
+end;
+
+-- A frame of flow f starts on port p, in order or, when mergeable, one pair
+-- past a gap. It
+-- starts in the port's current page when a pair is left there, and
+-- otherwise on a new page. A frame refused by a reserve is a stated drop.
+ruleset p : port_t; f : flow_t; gap : boolean; long : boolean; mergeable : boolean do
 rule "frame start"
-  !writer[p].busy & source[f].sent < FRAMES_PER_FLOW
+  !writer[p].busy & source[f].sent < FRAMES_PER_FLOW & (mergeable | !gap)
+  & (LONG_FRAMES | !long) & (NON_MERGEABLE | mergeable)
 ==>
 var
-  seq  : seq_t;
-  page : page_t;
+  seq       : seq_t;
+  length    : length_t;
+  new_page  : boolean;
+  allowed   : boolean;
 begin
   seq := source[f].next_seq;
   if gap then
     seq := seq + 1;
   end;
+  if long then
+    length := LONG_PAIRS;
+  else
+    length := 1;
+  end;
   source[f].sent     := source[f].sent + 1;
   source[f].next_seq := seq + length;
 
-  if (PORT_RESERVE & free_pages < WriterNeed())
-     | (!PORT_RESERVE & START_ABOVE_RESERVE & free_pages <= RESERVE) | free_pages = 0 then
+  new_page := !current[p].valid | current[p].pointer = PAGE_PAIRS;
+  allowed  := !(new_page & pages_free = 0);
+  if RECORD_RESERVE & records_free < FramesStarted() + PORTS then
+    allowed := false;
+  end;
+  if PAGE_RESERVE & pages_free < PagesNeeded() then
+    allowed := false;
+  end;
+
+  if !allowed then
     source[f].dropped := source[f].dropped + 1;
   else
-    page := TakeFreePage();
-    free_pages := free_pages - 1;
-    undefine writer[p];
-    writer[p].busy  := true;
-    writer[p].taken := 1;
-    writer[p].frame.flow      := f;
-    writer[p].frame.port      := p;
-    writer[p].frame.seq       := seq;
-    writer[p].frame.length    := length;
-    writer[p].frame.mergeable := mergeable;
-    writer[p].frame.pages[0]  := page;
-    Move(page, FREE, WRITER, p, f);
+    StartWrite(p, f, seq, length, mergeable, new_page);
   end;
 end;
 end;
 
--- The reserve must always cover the second page of a frame already started.
+-- The page reserve must cover every page that a started frame takes.
 ruleset p : port_t do
-rule "second page"
-  writer[p].busy & writer[p].taken < writer[p].frame.length
+rule "page crossing"
+  writer[p].busy
+  & writer[p].frame.touched < PagesTouched(writer[p].frame.start_pair, writer[p].frame.length)
 ==>
 var
   page : page_t;
 begin
-  assert free_pages > 0 "started frame finds no second page";
-  page := TakeFreePage();
-  free_pages := free_pages - 1;
-  writer[p].frame.pages[writer[p].taken] := page;
+  assert pages_free > 0 "started frame finds no page";
+  page := TakePage();
+  assert isundefined(link[current[p].page]) "page link overwritten";
+  link[current[p].page] := page;
+  DropHold(current[p].page);
+  current[p].page    := page;
+  current[p].pointer := 0;
+  writer[p].frame.pages[writer[p].frame.touched] := page;
+  writer[p].frame.touched := writer[p].frame.touched + 1;
   writer[p].taken := writer[p].taken + 1;
-  Move(page, FREE, WRITER, p, writer[p].frame.flow);
 end;
+end;
+
+function LastPageDone(p : port_t) : boolean;
+begin
+  return writer[p].busy
+         & writer[p].frame.touched = PagesTouched(writer[p].frame.start_pair, writer[p].frame.length);
+end;
+
+procedure EndWrite(p : port_t);
+begin
+  current[p].pointer := writer[p].frame.start_pair + writer[p].frame.length
+                        - (writer[p].frame.touched - 1) * PAGE_PAIRS;
+  undefine writer[p];
+  writer[p].busy := false;
 end;
 
 ruleset p : port_t do
 rule "frame end"
-  writer[p].busy & writer[p].taken = writer[p].frame.length & !descriptor[p].valid
+  LastPageDone(p) & !descriptor[p].valid
 ==>
 begin
-  MoveFrame(writer[p].frame, WRITER, QUEUED);
   descriptor[p].valid := true;
   descriptor[p].frame := writer[p].frame;
-  undefine writer[p];
-  writer[p].busy := false;
+  undefine descriptor[p].frame.start_pair;
+  EndWrite(p);
 end;
 end;
 
--- Checksum failures free their pages in the write unit and never reach the pipeline.
+-- A discarded frame drops one hold from every page it touched. This covers
+-- checksum errors and a frame that ends while its port's descriptor waits.
 ruleset p : port_t do
-rule "frame end with error"
-  writer[p].busy & writer[p].taken = writer[p].frame.length
+rule "frame discarded"
+  LastPageDone(p)
 ==>
 var
   f : flow_t;
 begin
   f := writer[p].frame.flow;
-  for part : part_t do
-    if part < writer[p].frame.length then
-      Move(writer[p].frame.pages[part], WRITER, FREE, p, f);
-      free_pages := free_pages + 1;
-    end;
-  end;
+  DropFrame(writer[p].frame);
   source[f].dropped := source[f].dropped + 1;
-  undefine writer[p];
-  writer[p].busy := false;
+  EndWrite(p);
 end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Header pipeline decision
 -- ----------------------------------------------------------------------------
--- A decision never waits for the flush queue.
+-- The descriptor takes a record, then the decision pushes at most a chain
+-- and a frame alone.
 ruleset p : port_t do
 rule "decide"
   descriptor[p].valid
@@ -388,6 +577,7 @@ rule "decide"
 var
   frame : frame_t;
   f     : flow_t;
+  r     : record_t;
 begin
   frame := descriptor[p].frame;
   f     := frame.flow;
@@ -395,97 +585,132 @@ begin
   source[f].decided := source[f].decided + 1;
   undefine descriptor[p];
   descriptor[p].valid := false;
+  r := TakeRecord(frame);
 
-  if flow_state[f].resident then
+  if chain[f].resident then
     if !frame.mergeable then
-      -- flush, then the frame as its own datagram
-      Evict(f);
-      SendAlone(frame);
-    elsif frame.seq = flow_state[f].next_seq
-          & flow_state[f].payload + frame.length <= CHAIN_LIMIT
-          & flow_state[f].frames < CHAIN_FRAMES then
+      Retire(f);
+      PushAlone(r);
+    elsif chain[f].frames > 0
+          & frame.seq = chain[f].next_seq
+          & chain[f].payload + frame.length <= CHAIN_LIMIT then
       -- append
-      MoveFrame(frame, QUEUED, CHAIN);
-      flow_state[f].chain[flow_state[f].frames] := frame;
-      flow_state[f].frames   := flow_state[f].frames + 1;
-      flow_state[f].payload  := flow_state[f].payload + frame.length;
-      flow_state[f].next_seq := (frame.seq + frame.length) % (SEQ_TOP + 1);
+      WriteNext(chain[f].tail, r, CHAIN);
+      chain[f].tail     := r;
+      chain[f].frames   := chain[f].frames + 1;
+      chain[f].payload  := chain[f].payload + frame.length;
+      chain[f].next_seq := frame.seq + frame.length;
     else
-      -- sequence gap or size limit
-      FlushChain(f);
-      StartChain(frame);
+      -- sequence gap or size limit, the slot is keyed to the new head
+      PushChain(f);
+      StartChain(f, r);
     end;
-  elsif frame.mergeable & free_pages + ReturningPages() > INSTALL_FREE then
-    flow_state[f].resident := true;
-    StartChain(frame);
+  elsif frame.mergeable
+        & SlotsUsed() < SLOTS
+        & records_free + RecordsReturning() > INSTALL_RECORDS
+        & pages_free > INSTALL_PAGES then
+    chain[f].resident := true;
+    StartChain(f, r);
   else
-    SendAlone(frame);
+    PushAlone(r);
   end;
 end;
 end;
 
--- Page pressure takes the flow that holds most pages.
+-- Pressure takes the chain with most records.
 ruleset f : flow_t do
-rule "page-pressure flush"
-  free_pages <= PRESSURE_FREE & flow_state[f].frames > 0 & MostPages(f)
+rule "pressure flush"
+  (records_free <= LOW_RECORDS | pages_free <= LOW_PAGES)
+  & chain[f].resident & MostRecords(f)
 ==>
 begin
-  Evict(f);
+  Retire(f);
 end;
 end;
 
 ruleset f : flow_t do
 rule "timeout flush"
-  flow_state[f].resident
+  chain[f].resident
 ==>
 begin
-  Evict(f);
+  Retire(f);
 end;
 end;
 
 -- ----------------------------------------------------------------------------
--- Egress reader
+-- Egress walker and reader
 -- ----------------------------------------------------------------------------
--- Each page is freed once read. A datagram is checked when its last page is read.
-rule "egress reads a page"
-  queue_fill > 0
+-- The walker takes one record and frees it. The reader follows the page
+-- links of its frame and drops one hold from every page it leaves.
+rule "walker takes a record"
+  queue_busy
 ==>
 var
-  head  : datagram_t;
+  r     : record_t;
   frame : frame_t;
   f     : flow_t;
 begin
-  head  := flush_queue[0];
-  f     := head.flow;
-  frame := head.chain[egress_frame];
+  r     := queue_head;
+  frame := frames[r].frame;
+  f     := frame.flow;
 
-  Move(frame.pages[egress_part], EGRESS, FREE, frame.port, f);
-  free_pages := free_pages + 1;
+  -- datagram bounds
+  if frames[r].merged_head then
+    assert !walker.merged "merged head inside a merged datagram";
+    assert patch_fill > 0 "merged head without a patch entry";
+    assert patch[0].flow = f "patch entry of another flow";
+    walker.merged   := true;
+    walker.frames   := 0;
+    walker.payload  := 0;
+    walker.next_seq := frame.seq;
+  end;
+  if walker.merged then
+    assert frame.flow = patch[0].flow "frame of another flow in a merged datagram";
+    assert frame.seq = walker.next_seq "merged payload not contiguous";
+    walker.frames   := walker.frames + 1;
+    walker.payload  := walker.payload + frame.length;
+    walker.next_seq := frame.seq + frame.length;
+  end;
 
-  if egress_part + 1 < frame.length then
-    egress_part := egress_part + 1;
-  else
-    assert frame.flow = f "frame of another flow in a datagram";
-    assert frame.order = source[f].delivered "frame out of order, lost or repeated";
-    source[f].delivered := source[f].delivered + 1;
-    if egress_frame > 0 then
-      assert frame.seq = (head.chain[egress_frame-1].seq + head.chain[egress_frame-1].length)
-                         % (SEQ_TOP + 1) "merged payload not contiguous";
-    end;
-    egress_part := 0;
-    if egress_frame + 1 < head.frames then
-      egress_frame := egress_frame + 1;
-    else
-      egress_frame := 0;
-      for i : queue_idx_t do
-        if i + 1 < FLUSH_QUEUE then
-          flush_queue[i] := flush_queue[i+1];
-        end;
-      end;
-      queue_fill := queue_fill - 1;
-      undefine flush_queue[queue_fill];
+  -- order per flow
+  assert frame.order = source[f].delivered "frame out of order, lost or repeated";
+  source[f].delivered := source[f].delivered + 1;
+
+  -- page links and holds
+  for t : touch_t do
+    if t + 1 < frame.touched then
+      assert link[frame.pages[t]] = frame.pages[t+1] "page link of a queued frame changed";
     end;
   end;
+  DropFrame(frame);
+
+  -- merged datagram ends at the tail of the patch entry
+  if walker.merged & r = patch[0].tail then
+    assert walker.frames > 1 "merged datagram of one frame";
+    assert walker.payload = patch[0].payload "merged payload differs from its patch entry";
+    for i : patch_t do
+      if i + 1 < PATCH_ENTRIES then
+        patch[i] := patch[i+1];
+      end;
+    end;
+    patch_fill := patch_fill - 1;
+    undefine patch[patch_fill];
+    undefine walker;
+    walker.merged := false;
+  end;
+
+  -- next queued record
+  if r = queue_tail then
+    queue_busy := false;
+    undefine queue_head;
+    if QUEUE_EMPTY_TEST then
+      undefine queue_tail;
+      queue_named := false;
+    end;
+  else
+    queue_head := frames[r].next;
+  end;
+  FreeRecord(r);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -493,11 +718,10 @@ end;
 -- ----------------------------------------------------------------------------
 function Quiescent() : boolean;
 begin
-  return queue_fill = 0
+  return !queue_busy
          & (forall p : port_t do !writer[p].busy & !descriptor[p].valid end)
          & (forall f : flow_t do
-              !flow_state[f].resident & flow_state[f].frames = 0
-              & source[f].sent = FRAMES_PER_FLOW end);
+              !chain[f].resident & source[f].sent = FRAMES_PER_FLOW end);
 end;
 
 -- With the deadlock check set to stuck, only this state may end a trace.
@@ -505,7 +729,13 @@ rule "all traffic delivered"
   Quiescent()
 ==>
 begin
-  assert free_pages = PAGES "pages lost at the end of traffic";
+  assert records_free = RECORDS "records lost at the end of traffic";
+  assert patch_fill = 0 "patch entry left at the end of traffic";
+  assert !walker.merged "merged datagram left open at the end of traffic";
+  for page : page_t do
+    assert hold[page] = (exists p : port_t do current[p].valid & current[p].page = page end ? 1 : 0)
+           "page held at the end of traffic";
+  end;
   for f : flow_t do
     assert source[f].delivered = source[f].decided "decided frame not delivered";
     assert source[f].decided + source[f].dropped = source[f].sent "frame neither sent nor dropped";
@@ -515,101 +745,179 @@ end;
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
--- Count the places that name each page and compare with its recorded holder.
-function OwnedOnce(page : page_t) : boolean;
-var
-  places : 0..PAGES;
+-- Every hold on a page is the port's own or that of a live frame touching it.
+function Touches(frame : frame_t; touched : touched_t; page : page_t) : 0..1;
 begin
-  places := 0;
-
-  for p : port_t do
-    if writer[p].busy then
-      for part : part_t do
-        if part < writer[p].taken & writer[p].frame.pages[part] = page then
-          if owner[page].holder != WRITER | owner[page].port != p then
-            return false;
-          end;
-          places := places + 1;
-        end;
-      end;
-    end;
-    if descriptor[p].valid then
-      for part : part_t do
-        if part < descriptor[p].frame.length & descriptor[p].frame.pages[part] = page then
-          if owner[page].holder != QUEUED | owner[page].port != p then
-            return false;
-          end;
-          places := places + 1;
-        end;
-      end;
+  for t : touch_t do
+    if t < touched & frame.pages[t] = page then
+      return 1;
     end;
   end;
+  return 0;
+end;
 
+function HoldsOf(page : page_t) : 0..PORTS*3+RECORDS;
+var
+  holds : 0..PORTS*3+RECORDS;
+begin
+  holds := 0;
+  for p : port_t do
+    if current[p].valid & current[p].page = page then
+      holds := holds + 1;
+    end;
+    if writer[p].busy then
+      holds := holds + Touches(writer[p].frame, writer[p].frame.touched, page);
+    end;
+    if descriptor[p].valid then
+      holds := holds + Touches(descriptor[p].frame, descriptor[p].frame.touched, page);
+    end;
+  end;
+  for r : record_t do
+    if frames[r].holder != FREE then
+      holds := holds + Touches(frames[r].frame, frames[r].frame.touched, page);
+    end;
+  end;
+  return holds;
+end;
+
+invariant "page hold count equals its holders"
+  forall page : page_t do hold[page] = HoldsOf(page) end;
+
+function FreePageCount() : pages_t;
+var
+  count : pages_t;
+begin
+  count := 0;
+  for page : page_t do
+    if hold[page] = 0 then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+invariant "free page count matches the hold counts"
+  pages_free = FreePageCount();
+
+-- Count the places that name each record: a chain, the queue or none.
+function RecordPlaces(r : record_t) : 0..FLOWS+1;
+var
+  places : 0..FLOWS+1;
+  at     : record_t;
+  done   : boolean;
+begin
+  places := 0;
   for f : flow_t do
-    for i : frame_idx_t do
-      if i < flow_state[f].frames then
-        for part : part_t do
-          if part < flow_state[f].chain[i].length & flow_state[f].chain[i].pages[part] = page then
-            if owner[page].holder != CHAIN | owner[page].flow != f then
-              return false;
+    if chain[f].resident & chain[f].frames > 0 then
+      at := chain[f].head;
+      for i : 1..FRAMES_PER_FLOW do
+        if i <= chain[f].frames then
+          if at = r then
+            if frames[r].holder != CHAIN then
+              return FLOWS+1;
             end;
             places := places + 1;
           end;
-        end;
-      end;
-    end;
-  end;
-
-  -- pages of the head datagram already read are free again
-  for q : queue_idx_t do
-    if q < queue_fill then
-      for i : frame_idx_t do
-        if i < flush_queue[q].frames then
-          for part : part_t do
-            if part < flush_queue[q].chain[i].length
-               & flush_queue[q].chain[i].pages[part] = page
-               & !(q = 0 & (i < egress_frame | (i = egress_frame & part < egress_part))) then
-              if owner[page].holder != EGRESS then
-                return false;
-              end;
-              places := places + 1;
-            end;
+          if i < chain[f].frames then
+            at := frames[at].next;
           end;
         end;
       end;
+      if at != chain[f].tail then
+        return FLOWS+1;
+      end;
     end;
   end;
-
-  if owner[page].holder = FREE then
-    return places = 0;
+  if queue_busy then
+    at   := queue_head;
+    done := false;
+    for i : 1..RECORDS do
+      if !done then
+        if at = r then
+          if frames[r].holder != QUEUED then
+            return FLOWS+1;
+          end;
+          places := places + 1;
+        end;
+        if at = queue_tail then
+          done := true;
+        else
+          at := frames[at].next;
+        end;
+      end;
+    end;
+    if !done then
+      return FLOWS+1;
+    end;
   end;
-  return places = 1;
+  return places;
 end;
 
-invariant "every page has exactly one owner"
-  forall page : page_t do OwnedOnce(page) end;
+invariant "every record has exactly one holder"
+  forall r : record_t do
+    RecordPlaces(r) = (frames[r].holder = FREE ? 0 : 1)
+  end;
 
-function FreeListSize() : free_t;
+function FreeRecordCount() : records_t;
 var
-  size : free_t;
+  count : records_t;
 begin
-  size := 0;
-  for page : page_t do
-    if owner[page].holder = FREE then
-      size := size + 1;
+  count := 0;
+  for r : record_t do
+    if frames[r].holder = FREE then
+      count := count + 1;
     end;
   end;
-  return size;
+  return count;
 end;
 
-invariant "free count matches the free list"
-  free_pages = FreeListSize();
+invariant "free record count matches the records"
+  records_free = FreeRecordCount();
 
-cover "page-pressure flush of the flow holding most pages"
-  free_pages <= RESERVE & exists f : flow_t do flow_state[f].frames > 1 end;
+invariant "frames started fit the free records"
+  !RECORD_RESERVE | FramesStarted() <= records_free;
+
+cover "frame starts inside a shared page"
+  exists p : port_t do writer[p].busy & writer[p].taken = 0 end;
+
+cover "frame takes two new pages"
+  !LONG_FRAMES | exists p : port_t do writer[p].busy & writer[p].taken = 2 end;
+
+cover "frame touches three pages"
+  !LONG_FRAMES | exists p : port_t do writer[p].busy & writer[p].frame.touched = 3 end;
+
+cover "pressure flush from records"
+  records_free <= LOW_RECORDS & pages_free > LOW_PAGES
+  & exists f : flow_t do chain[f].frames > 1 end;
+
+cover "pressure flush from pages"
+  !LONG_FRAMES | pages_free <= LOW_PAGES & exists f : flow_t do chain[f].frames > 1 end;
 
 cover "size limit reached"
-  exists f : flow_t do flow_state[f].payload = CHAIN_LIMIT end;
+  !LONG_FRAMES | exists f : flow_t do chain[f].payload = CHAIN_LIMIT end;
 
-cover "every frame of a run queued at once"
-  queue_fill = PORTS * FRAMES_PER_FLOW;
+-- With three records the reserve leaves at most two allocated, so two
+-- resident chains and a second merged chain need four.
+cover "chain pushed unmerged for want of a patch entry"
+  RECORDS < 4 | exists r : record_t do frames[r].holder = QUEUED & frames[r].unmerged end;
+
+cover "two resident chains"
+  RECORDS < 4 | forall f : flow_t do chain[f].resident end;
+
+-- A descriptor before its decision, with the record that it will take
+function InstallCandidate(p : port_t) : boolean;
+begin
+  return descriptor[p].valid & descriptor[p].frame.mergeable
+         & !chain[descriptor[p].frame.flow].resident & SlotsUsed() < SLOTS;
+end;
+
+cover "install refused for want of records"
+  exists p : port_t do InstallCandidate(p) & pages_free > INSTALL_PAGES
+    & records_free + RecordsReturning() <= INSTALL_RECORDS + 1 end;
+
+cover "install refused for want of pages"
+  !LONG_FRAMES | exists p : port_t do InstallCandidate(p) & pages_free <= INSTALL_PAGES
+    & records_free + RecordsReturning() > INSTALL_RECORDS + 1 end;
+
+cover "push links behind a queued record"
+  queue_busy & queue_head != queue_tail & !walker.merged;

@@ -13,10 +13,13 @@ const
   SEQS                  : 2;
   CHAIN_LIMIT           : 2;
   TAG_BUFFER_DEPTH      : 4;
+  SLOTS                 : 2;
   INSTALL_ROOM          : true;
+  SLOT_ROOM             : true;
   NON_MERGEABLE         : true;
   FLUSH_SLOTS           : true;
   FULL_BUFFER_REACHABLE : false;
+  FULL_TABLE_REACHABLE  : false;
   FLOWS_IN_ORDER        : false;
   WRITEBACK_FORWARD     : true;
   FREED_IN_FLIGHT_ALONE : true;
@@ -35,6 +38,10 @@ type
   slot_t   : 0..TAG_BUFFER_DEPTH-1;
   fill_t   : 0..TAG_BUFFER_DEPTH;
   taken_t  : 0..TAG_BUFFER_DEPTH+2;
+  chain_slot_t : 0..SLOTS-1;
+  slots_t  : 0..SLOTS+2;
+
+  slot_action_t : enum { KEEP, TAKE, APPEND, REKEY, RELEASE };
 
   merge_t : record
     seq   : seq_t;
@@ -67,7 +74,17 @@ type
     writes        : boolean;
     installs      : boolean;
     refused       : boolean;
+    slot_refused  : boolean;
     forwards      : boolean;
+    slot_action   : slot_action_t;
+    chain_records : count_t;
+  end;
+
+  -- resident chain table entry, keyed here by index
+  chain_entry_t : record
+    valid   : boolean;
+    index   : index_t;
+    records : count_t;
   end;
 
   tag_write_t : record
@@ -87,6 +104,8 @@ var
 
   tag_buffer : array [slot_t] of tag_write_t;
   tag_fill   : fill_t;
+
+  chain_table : array [chain_slot_t] of chain_entry_t;
 
   -- sequential reference, updated in S3 order
   reference  : array [index_t] of entry_t;
@@ -148,6 +167,26 @@ begin
   return taken;
 end;
 
+-- Slots held and taken by installs in S4 and S5
+function SlotsTaken() : slots_t;
+var
+  taken : slots_t;
+begin
+  taken := 0;
+  for slot : chain_slot_t do
+    if chain_table[slot].valid then
+      taken := taken + 1;
+    end;
+  end;
+  if s4.busy & s4.installs then
+    taken := taken + 1;
+  end;
+  if s5.busy & s5.installs then
+    taken := taken + 1;
+  end;
+  return taken;
+end;
+
 function Quiescent() : boolean;
 begin
   return !s1.busy & !s2.busy & !s3.busy & !s4.busy & !s5.busy & !writeback.busy
@@ -158,23 +197,27 @@ end;
 -- S3 decision
 -- ----------------------------------------------------------------------------
 -- Append, new flow, flush then new, own datagram or flush, from the state seen.
--- A flush names its chain by head page, and the chain may have left since it
+-- A flush names its chain by head record, and the chain may have left since it
 -- was chosen. A flush that misses its chain changes nothing and, having read
 -- no tag, is no forwarding source. A new flow is installed only while its tag
 -- finds room in the write buffer with the installs in S4 and S5 counted, and
 -- is otherwise sent as its own datagram.
 procedure Decide(var op : op_t);
 begin
-  op.result   := op.seen;
-  op.writes   := false;
-  op.installs := false;
-  op.refused  := false;
-  op.forwards := true;
+  op.result       := op.seen;
+  op.writes       := false;
+  op.installs     := false;
+  op.refused      := false;
+  op.slot_refused := false;
+  op.forwards     := true;
+  op.slot_action  := KEEP;
 
   if op.is_flush then
     if op.seen.valid & op.finds_chain then
       ClearEntry(op.result);
-      op.writes := true;
+      op.writes        := true;
+      op.slot_action   := RELEASE;
+      op.chain_records := op.seen.merge.count;
     else
       op.forwards := FLUSH_MISS_FORWARDS;
     end;
@@ -183,14 +226,19 @@ begin
 
   if op.seen.valid & op.seen.tag = TagOf(op.flow) then
     -- resident flow
+    op.chain_records := op.seen.merge.count;
     if !op.mergeable then
       ClearEntry(op.result);
+      op.slot_action := RELEASE;
     elsif op.seq = op.seen.merge.seq & op.seen.merge.count < CHAIN_LIMIT then
       op.result.merge.seq   := (op.seq + 1) % SEQS;
       op.result.merge.count := op.seen.merge.count + 1;
+      op.slot_action := APPEND;
+      undefine op.chain_records;
     else
       op.result.merge.seq   := (op.seq + 1) % SEQS;
       op.result.merge.count := 1;
+      op.slot_action := REKEY;
     end;
     op.writes := true;
 
@@ -199,8 +247,9 @@ begin
     return;
 
   elsif op.mergeable & !(FREED_IN_FLIGHT_ALONE & op.read_tag) then
-    if INSTALL_ROOM & TagsTaken() >= TAG_BUFFER_DEPTH then
-      op.refused := true;
+    op.refused      := INSTALL_ROOM & TagsTaken() >= TAG_BUFFER_DEPTH;
+    op.slot_refused := SLOT_ROOM & SlotsTaken() >= SLOTS;
+    if op.refused | op.slot_refused then
       return;
     end;
     -- new flow into an invalid entry
@@ -208,8 +257,59 @@ begin
     op.result.tag         := TagOf(op.flow);
     op.result.merge.seq   := (op.seq + 1) % SEQS;
     op.result.merge.count := 1;
-    op.writes   := true;
-    op.installs := true;
+    op.writes      := true;
+    op.installs    := true;
+    op.slot_action := TAKE;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Resident chain table
+-- ----------------------------------------------------------------------------
+-- S5 updates the table in decision order. A chain flushed by S5 reports the
+-- records counted in its slot, which must be the chain that S3 saw.
+procedure UpdateChainTable(op : op_t);
+var
+  found : boolean;
+  held  : chain_slot_t;
+begin
+  found := false;
+  for slot : chain_slot_t do
+    if chain_table[slot].valid & chain_table[slot].index = op.index then
+      assert !found "two slots for one chain";
+      found := true;
+      held  := slot;
+    end;
+  end;
+
+  if op.slot_action = TAKE then
+    assert !found "slot taken for a resident chain";
+    found := false;
+    for slot : chain_slot_t do
+      if !found & !chain_table[slot].valid then
+        found := true;
+        held  := slot;
+      end;
+    end;
+    assert found "slot table overflow";
+    chain_table[held].valid   := true;
+    chain_table[held].index   := op.index;
+    chain_table[held].records := 1;
+    return;
+  end;
+
+  assert found "resident chain without a slot";
+  if op.slot_action = APPEND then
+    chain_table[held].records := chain_table[held].records + 1;
+    return;
+  end;
+
+  assert chain_table[held].records = op.chain_records "flush records differ from the chain";
+  if op.slot_action = REKEY then
+    chain_table[held].records := 1;
+  else
+    undefine chain_table[held];
+    chain_table[held].valid := false;
   end;
 end;
 
@@ -315,6 +415,10 @@ begin
     end;
   end;
 
+  if s5.busy & s5.writes & s5.slot_action != KEEP then
+    UpdateChainTable(s5);
+  end;
+
   -- S5's tag must find a free entry before the drain of the same cycle
   if s5.busy & s5.installs then
     assert tag_fill < TAG_BUFFER_DEPTH "tag write buffer overflow";
@@ -342,10 +446,13 @@ begin
   if writeback.busy then
     undefine writeback.writes;
     undefine writeback.installs;
+    undefine writeback.slot_action;
+    undefine writeback.chain_records;
   end;
   s5 := s4;
   if s5.busy then
     undefine s5.refused;
+    undefine s5.slot_refused;
   end;
   s4 := next_s4;
   s3 := next_s3;
@@ -368,6 +475,10 @@ startstate "reset"
   undefine tag_buffer;
   tag_fill   := 0;
   flows_seen := 0;
+  for slot : chain_slot_t do
+    undefine chain_table[slot];
+    chain_table[slot].valid := false;
+  end;
   for i : index_t do
     valid_reg[i] := false;
     if i = 0 then
@@ -418,7 +529,7 @@ begin
 end;
 end;
 
--- Page-pressure and timeout flushes take idle slots as operations on an index.
+-- Pressure and timeout flushes take idle slots as operations on an index.
 ruleset i : index_t; finds : boolean do
 rule "flush slot"
   FLUSH_SLOTS & (finds | FLUSH_MISSES)
@@ -451,6 +562,20 @@ invariant "memories match the sequential state when drained"
 invariant "tags held and on their way fit the buffer"
   !INSTALL_ROOM | TagsTaken() <= TAG_BUFFER_DEPTH;
 
+invariant "slots held and on their way fit the table"
+  !SLOT_ROOM | SlotsTaken() <= SLOTS;
+
+function HasSlot(i : index_t) : boolean;
+begin
+  return exists slot : chain_slot_t do
+           chain_table[slot].valid & chain_table[slot].index = i
+           & chain_table[slot].records = reference[i].merge.count end;
+end;
+
+invariant "chain table matches the sequential state when drained"
+  Quiescent() ->
+    forall i : index_t do reference[i].valid = HasSlot(i) end;
+
 liveness "tag buffer not full"
   tag_fill < TAG_BUFFER_DEPTH;
 
@@ -467,6 +592,9 @@ cover "tag buffer full while S1 reads the tag table"
 
 cover "install refused for want of tag buffer room"
   !FULL_BUFFER_REACHABLE | (s4.busy & s4.refused);
+
+cover "install refused for want of a slot"
+  !FULL_TABLE_REACHABLE | (s4.busy & s4.slot_refused);
 
 cover "write-back register forwards after an undefined read"
   s2.busy & s2.merge_unknown & writeback.busy & writeback.index = s2.index;
