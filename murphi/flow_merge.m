@@ -30,8 +30,6 @@ const
   PAGE_RESERVE     : true;
   QUEUE_EMPTY_TEST : true;
   PATCH_ROOM       : true;
-  LONG_FRAMES      : true;
-  NON_MERGEABLE    : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -464,7 +462,6 @@ end;
 ruleset p : port_t; f : flow_t; gap : boolean; long : boolean; mergeable : boolean do
 rule "frame start"
   !writer[p].busy & source[f].sent < FRAMES_PER_FLOW & (mergeable | !gap)
-  & (LONG_FRAMES | !long) & (NON_MERGEABLE | mergeable)
 ==>
 var
   seq       : seq_t;
@@ -881,20 +878,20 @@ cover "frame starts inside a shared page"
   exists p : port_t do writer[p].busy & writer[p].taken = 0 end;
 
 cover "frame takes two new pages"
-  !LONG_FRAMES | exists p : port_t do writer[p].busy & writer[p].taken = 2 end;
+  exists p : port_t do writer[p].busy & writer[p].taken = 2 end;
 
 cover "frame touches three pages"
-  !LONG_FRAMES | exists p : port_t do writer[p].busy & writer[p].frame.touched = 3 end;
+  exists p : port_t do writer[p].busy & writer[p].frame.touched = 3 end;
 
 cover "pressure flush from records"
   records_free <= LOW_RECORDS & pages_free > LOW_PAGES
   & exists f : flow_t do chain[f].frames > 1 end;
 
 cover "pressure flush from pages"
-  !LONG_FRAMES | pages_free <= LOW_PAGES & exists f : flow_t do chain[f].frames > 1 end;
+  pages_free <= LOW_PAGES & exists f : flow_t do chain[f].frames > 1 end;
 
 cover "size limit reached"
-  !LONG_FRAMES | exists f : flow_t do chain[f].payload = CHAIN_LIMIT end;
+  exists f : flow_t do chain[f].payload = CHAIN_LIMIT end;
 
 -- With three records the reserve leaves at most two allocated, so two
 -- resident chains and a second merged chain need four.
@@ -916,7 +913,7 @@ cover "install refused for want of records"
     & records_free + RecordsReturning() <= INSTALL_RECORDS + 1 end;
 
 cover "install refused for want of pages"
-  !LONG_FRAMES | exists p : port_t do InstallCandidate(p) & pages_free <= INSTALL_PAGES
+  exists p : port_t do InstallCandidate(p) & pages_free <= INSTALL_PAGES
     & records_free + RecordsReturning() > INSTALL_RECORDS + 1 end;
 
 cover "push links behind a queued record"
