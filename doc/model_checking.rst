@@ -240,29 +240,29 @@ is reported.
 4 Results
 =========
 
-The results below come from one run of ``make model`` at commit ``f2b266d``
+The results below come from one run of ``make model`` at commit ``984f631``
 with four threads (one for ``header_pipeline_no_writeback``), which took
-6 min 45 s. Each counterexample check copies a model with its constants
+7 min 21 s. Each counterexample check copies a model with its constants
 changed and must end in the named assertion.
 
 ===============================  =========  ===========  =====  ==============
 Check                            States     Rules fired  Time   Result
 ===============================  =========  ===========  =====  ==============
-flow_merge                       2,982,507  9,398,515    53 s   no error
-flow_merge_three_records         1,291,207  3,917,056    18 s   no error
-flow_merge_no_record_reserve     143,910    327,135      1 s    counterexample
-flow_merge_no_page_reserve       662        771          0 s    counterexample
-flow_merge_link_when_empty       29,403     58,319       0 s    counterexample
-flow_merge_patch_no_room         510,195    1,263,030    6 s    counterexample
-header_pipeline_shared           7,713,240  77,132,400   112 s  no error
-header_pipeline_split            2,422,581  16,958,067   21 s   no error
-header_pipeline_buffer           499,002    2,966,224    7 s    no error
-header_pipeline_no_writeback     2,302,180  5,741,000    33 s   counterexample
-header_pipeline_freed_installs   155,050    323,940      1 s    counterexample
-header_pipeline_buffer_no_room   72,041     147,964      0 s    counterexample
-header_pipeline_no_slot_room     18,116     18,459       0 s    counterexample
+flow_merge                       2,982,507  9,398,515    54 s   no error
+flow_merge_three_records         1,291,207  3,917,056    19 s   no error
+flow_merge_no_record_reserve     69,870     147,956      1 s    counterexample
+flow_merge_no_page_reserve       651        769          0 s    counterexample
+flow_merge_link_when_empty       9,546      16,624       0 s    counterexample
+flow_merge_patch_no_room         2,107,186  6,152,822    33 s   counterexample
+header_pipeline_shared           7,713,240  77,132,400   109 s  no error
+header_pipeline_split            2,422,581  16,958,067   22 s   no error
+header_pipeline_buffer           499,002    2,966,224    6 s    no error
+header_pipeline_no_writeback     2,302,180  5,741,000    34 s   counterexample
+header_pipeline_freed_installs   930,140    1,941,570    3 s    counterexample
+header_pipeline_buffer_no_room   74,362     167,537      1 s    counterexample
+header_pipeline_no_slot_room     126,238    208,859      0 s    counterexample
 header_pipeline_flush_misses     1,000,370  7,002,590    9 s    no error
-header_pipeline_miss_forwards    837,851    4,051,110    5 s    counterexample
+header_pipeline_miss_forwards    902,615    4,102,938    5 s    counterexample
 ===============================  =========  ===========  =====  ==============
 
 The counterexample checks and their constants are given in the table
