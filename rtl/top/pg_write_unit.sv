@@ -398,6 +398,7 @@ module pg_write_unit (
   page_entry_t page_entry [2];
   logic [2:0]  entry_wait [2];
   page_entry_t entry_new;
+  logic [14:0] pages_now;
   page_entry_t entry_next [2];
   logic [2:0]  wait_next  [2];
   logic [1:0]  entry_written;
@@ -439,16 +440,17 @@ module pg_write_unit (
     entry_new.good        = frame_kept;
     entry_new.start_page  = accept_start ? beat_page : start_page;
     entry_new.start_pair  = accept_start ? beat_word[5:1] : start_pair;
+    pages_now = {frame_page[2], frame_page[1], frame_page[0]};
     if (accept_start) begin
       entry_new.pages      = {10'd0, beat_page};
       entry_new.page_count = 2'd1;
+    end else if (crossing & prefetch_valid) begin
+      pages_now[5*frame_pages +: 5] = prefetch_page;
+      entry_new.pages      = pages_now;
+      entry_new.page_count = frame_pages + 2'd1;
     end else begin
-      entry_new.pages      = {frame_page[2], frame_page[1], frame_page[0]};
+      entry_new.pages      = pages_now;
       entry_new.page_count = frame_pages;
-      if (crossing & prefetch_valid) begin
-        entry_new.pages[5*frame_pages +: 5] = prefetch_page;
-        entry_new.page_count                = frame_pages + 2'd1;
-      end
     end
     entry_new.end_m1      = rxs_net_len + 12'd5;
     entry_new.keep_pages  = keep_pages(entry_new.start_pair, entry_new.end_m1, entry_new.page_count);
