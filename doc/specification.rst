@@ -124,9 +124,13 @@ link to the next frame. A record is allocated, lowest free first, when the
 header pipeline takes the frame's descriptor, and freed when the egress
 walker takes it. A frame starts only while the free records cover every
 frame started and not yet given its record, plus four for the ports that
-may start in the same cycle. Records and pages are judged against one
-count each, so any set of ports can start together and every frame
-started finds its pages and its record.
+may start in the same cycle. The record test is registered from the
+counts of the cycle before, so it asks for five more, for the record
+taken and the four starts of that cycle, nine above the frames in flight
+in all. Records and pages are judged against one count each, so any set
+of ports can start together and every frame started finds its pages and
+its record. Page holds from the ports reach the counts a cycle late, which
+can only keep a page from the bitmap a cycle longer.
 
 Pressure flushes the resident chain with the most records whenever 160 or
 fewer records (``LOW_RECORDS``) or 16 or fewer pages (``LOW_PAGES``) are

@@ -647,9 +647,16 @@ module header_pipeline
 
   // Records of the datagrams that S4 queued, counted here because the
   // chain's record count is complete only once the older appends have left
-  // S5
-  assign flush_records = !s5_advance ? 9'd0 :
-                         ((s5_restart || s5_retire) ? {1'b0, chain_records} : 9'd0) + {8'd0, s5_own};
+  // S5. The count leaves from a register, no later than the walker can take
+  // the first of those records.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_records <= 9'd0;
+    end else begin
+      flush_records <= !s5_advance ? 9'd0 :
+                       ((s5_restart || s5_retire) ? {1'b0, chain_records} : 9'd0) + {8'd0, s5_own};
+    end
+  end
 
   // Write-back register: the regfile gives no defined read of an address
   // written on the same edge, so S5's result stays one more cycle for S2.

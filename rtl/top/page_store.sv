@@ -232,7 +232,9 @@ module page_store (
   );
 
   // Every frame started and not yet given its record holds one, and four
-  // more cover the ports that may start in this cycle
+  // more cover the ports that may start in this cycle. The test is
+  // registered from the previous cycle's counts, so it also covers the
+  // record taken and the four starts of that cycle.
   logic [3:0] records_pending;
 
   always_comb begin
@@ -242,8 +244,15 @@ module page_store (
     end
   end
 
-  assign records_allowed = records_free >= {5'd0, records_pending} + 9'd4;
-  assign start_allowed   = pages_allowed & records_allowed;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      records_allowed <= 1'b1;
+    end else begin
+      records_allowed <= records_free >= {5'd0, records_pending} + 9'd9;
+    end
+  end
+
+  assign start_allowed = pages_allowed & records_allowed;
 
   logic       walk_free_valid;
   logic [7:0] walk_free_record;

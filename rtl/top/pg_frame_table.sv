@@ -108,17 +108,18 @@ module pg_frame_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bitmap     <= '1;
-      offer_mask <= 256'd1;
-      free_count <= 9'd256;
+      bitmap      <= '1;
+      offer_mask  <= 256'd1;
+      alloc_ready <= 1'b1;
+      free_count  <= 9'd256;
     end else begin
-      bitmap     <= (bitmap & ~(write_valid ? offer_mask : '0)) | free_mask;
-      offer_mask <= write_valid ? lowest_other : lowest_all;
-      free_count <= free_count - {8'd0, write_valid} + {8'd0, free_valid};
+      bitmap      <= (bitmap & ~(write_valid ? offer_mask : '0)) | free_mask;
+      offer_mask  <= write_valid ? lowest_other : lowest_all;
+      alloc_ready <= write_valid ? ((bitmap & ~offer_mask) != '0) : (bitmap != '0);
+      free_count  <= free_count - {8'd0, write_valid} + {8'd0, free_valid};
     end
   end
 
-  assign alloc_ready  = offer_mask != '0;
   assign alloc_record = record_of(offer_mask);
   assign records_free = free_count;
 
@@ -134,13 +135,16 @@ module pg_frame_table (
   logic [7:0]   record_next       [256];
   logic [255:0] merged_head;
 
+  // The offer is one-hot, so it selects the record written without a decoder
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      record_start_page[alloc_record] <= start_page;
-      record_start_pair[alloc_record] <= start_pair;
-      record_end_m1[alloc_record]     <= end_m1;
-      record_pay_offset[alloc_record] <= pay_offset;
-      record_port[alloc_record]       <= port;
+    for (int r = 0; r < 256; r++) begin
+      if (write_valid && offer_mask[r]) begin
+        record_start_page[r] <= start_page;
+        record_start_pair[r] <= start_pair;
+        record_end_m1[r]     <= end_m1;
+        record_pay_offset[r] <= pay_offset;
+        record_port[r]       <= port;
+      end
     end
     if (link_valid) begin
       record_next[link_prev] <= link_next;
@@ -158,12 +162,8 @@ module pg_frame_table (
     if (!rst_n) begin
       merged_head <= '0;
     end else begin
-      if (mark_valid) begin
-        merged_head[mark_record] <= 1'b1;
-      end
-      if (write_valid) begin
-        merged_head[alloc_record] <= 1'b0;
-      end
+      merged_head <= (merged_head | (mark_valid ? (256'd1 << mark_record) : '0)) &
+                     ~(write_valid ? offer_mask : '0);
     end
   end
 
@@ -184,6 +184,8 @@ module pg_frame_table (
       else $error("pg_frame_table: two records written in one cycle");
     assert (!(write_valid & !alloc_ready))
       else $error("pg_frame_table: record written without a free record");
+    assert (alloc_ready == (offer_mask != '0))
+      else $error("pg_frame_table: offer valid differs from the offer");
     assert ((offer_mask & ~bitmap) == '0)
       else $error("pg_frame_table: offered record not free");
     assert (!(free_valid & bitmap[free_record]))

@@ -48,11 +48,45 @@ module pg_page_pool (
   logic [31:0] taken_mask;
   logic [31:0] freed_mask;
 
+  // The ports' takes, holds and releases reach the counts a cycle late,
+  // from registers, since a start is known only late in its cycle. A late
+  // hold or take never lets a page go early, because until then the page is
+  // held by its port or was not free.
+  logic [3:0]  take_q;
+  logic [19:0] take_page_q;
+  logic [3:0]  release_q;
+  logic [19:0] release_page_q;
+  logic [3:0]  hold_q;
+  logic [19:0] hold_page_q;
+  logic [3:0]  link_q;
+  logic [19:0] link_page_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q    <= '0;
+      release_q <= '0;
+      hold_q    <= '0;
+      link_q    <= '0;
+    end else begin
+      take_q    <= take_page;
+      release_q <= release_valid;
+      hold_q    <= hold_valid;
+      link_q    <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_page_q    <= prefetch_page;
+    release_page_q <= release_page;
+    hold_page_q    <= hold_page;
+    link_page_q    <= link_page;
+  end
+
   always_comb begin
     taken_mask = '0;
     for (int p = 0; p < 4; p++) begin
-      if (take_page[p]) begin
-        taken_mask[prefetch_page[5*p +: 5]] = 1'b1;
+      if (take_q[p]) begin
+        taken_mask[take_page_q[5*p +: 5]] = 1'b1;
       end
     end
   end
@@ -66,10 +100,10 @@ module pg_page_pool (
       drop_number[i] = '0;
       add_number[i]  = '0;
       for (int p = 0; p < 4; p++) begin
-        if (release_valid[p] && release_page[5*p +: 5] == 5'(i)) begin
+        if (release_q[p] && release_page_q[5*p +: 5] == 5'(i)) begin
           drop_number[i] = drop_number[i] + 4'd1;
         end
-        if (hold_valid[p] && hold_page[5*p +: 5] == 5'(i)) begin
+        if (hold_q[p] && hold_page_q[5*p +: 5] == 5'(i)) begin
           add_number[i] = add_number[i] + 3'd1;
         end
       end
@@ -107,8 +141,8 @@ module pg_page_pool (
   // Page links, written as a frame crosses into the prefetched page
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (link_valid[p]) begin
-        page_link[link_page[5*p +: 5]] <= prefetch_page[5*p +: 5];
+      if (link_q[p]) begin
+        page_link[link_page_q[5*p +: 5]] <= take_page_q[5*p +: 5];
       end
     end
   end
@@ -243,21 +277,32 @@ module pg_page_pool (
   // page counts too. Ports starting in one cycle are judged against one
   // count.
   logic [5:0] free_number;
+  logic [5:0] freed_number;
+  logic [2:0] take_number;
   logic [3:0] reserve;
 
   always_comb begin
-    free_number = '0;
-    reserve     = '0;
+    freed_number = '0;
+    take_number  = '0;
+    reserve      = '0;
     for (int i = 0; i < 32; i++) begin
-      free_number = free_number + {5'd0, bitmap[i]};
+      freed_number = freed_number + {5'd0, freed_mask[i]};
     end
     for (int p = 0; p < 4; p++) begin
-      free_number = free_number + {5'd0, prefetch_valid[p]};
+      take_number = take_number + {2'd0, take_page[p]};
       if (page_need[2*p +: 2] != 2'd0) begin
         reserve = reserve + {2'd0, page_need[2*p +: 2]};
       end else begin
         reserve = reserve + {3'd0, prefetch_valid[p]};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_number <= 6'd32;
+    end else begin
+      free_number <= free_number - {3'd0, take_number} + freed_number;
     end
   end
 
@@ -304,8 +349,10 @@ module pg_page_pool (
       else $error("pg_page_pool: prefetched page still in the bitmap");
     assert ((held_mask & (bitmap | prefetch_mask)) == 32'd0)
       else $error("pg_page_pool: held page also free");
-    assert ((held_mask | bitmap | prefetch_mask) == 32'hffff_ffff)
+    assert ((held_mask | taken_mask | bitmap | prefetch_mask) == 32'hffff_ffff)
       else $error("pg_page_pool: page neither free nor held");
+    assert (32'(free_number) == $countones(bitmap) + $countones(prefetch_valid))
+      else $error("pg_page_pool: free count differs from the bitmap and prefetch registers");
     for (int i = 0; i < 32; i++) begin
       assert (!(!taken_mask[i] && ({1'b0, hold_count[i]} + {4'd0, add_number[i]} < {3'd0, drop_number[i]})))
         else $error("pg_page_pool: hold count of page %0d below zero", i);

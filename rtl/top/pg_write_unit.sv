@@ -598,10 +598,20 @@ module pg_write_unit (
   assign good_pop  = desc_valid & desc_ready;
   assign drop_from = bad_pop ? 2'd0 : entry_head.keep_pages;
 
-  for (genvar i = 0; i < 3; i++) begin : g_drop
-    assign drop_valid[i] = (bad_pop | good_pop) & (2'(i) >= drop_from) & (2'(i) < entry_head.page_count);
+  // The drops leave from registers, a cycle after the pop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_valid <= 3'd0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        drop_valid[i] <= (bad_pop | good_pop) & (2'(i) >= drop_from) & (2'(i) < entry_head.page_count);
+      end
+    end
   end
-  assign drop_page          = entry_head.pages;
+
+  always_ff @(posedge clk) begin
+    drop_page <= entry_head.pages;
+  end
 
   assign record_start_page  = entry_head.start_page;
   assign record_start_pair  = entry_head.start_pair;
