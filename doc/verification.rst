@@ -425,11 +425,12 @@ specification section 2.2 and compares it with the arbiter in each cycle:
 the read grant, the rotating order, which must step by one a cycle, and
 the set of queue heads popped. On seed 2 a head was popped past a
 higher-ranked writer of another bus 79,026 times over the runs. The header
-pipeline's run ``pressure_clear`` takes a pressure flush of a four-page
-chain at each of the 32 head pages, six times each, while a one-page chain
-is retired one to six cycles earlier, and checks that the next pressure
-flush follows 5 or 6 cycles after the one before. These checks were added
-for two survivors of the top's mutant draws (section 6.2).
+pipeline's run ``pressure_clear`` takes a pressure flush of a four-record
+chain in each of the 32 resident chain slots, six times each, while a
+one-record chain is retired one to six cycles earlier, and checks that the
+next pressure flush follows 5 or 6 cycles after the one before. These
+checks were added for two survivors of the top's mutant draws (section
+6.2).
 
 Two older runs of this unit depend on the pool. The pool hands out its
 highest free pages only when three or four prefetch registers are empty
@@ -456,6 +457,79 @@ All but 4 to 11 of the urgent heads that refuse it are last words. With
 eight write buses in the probe, the mean figure of seeds 1 to 6 rises from
 1.664 to 1.708, against 1.754 for the pool of e5f6e43, so the shared buses
 account for about half of the loss. Seed 2 falls to 1.669 there.
+
+The unit testbench of the header pipeline (``tests/unit/header_pipeline.mk``)
+keeps a reference of the merge state, the tag write buffer and the chain
+slots, and decides every descriptor again as it passes S3. It stands in
+for the page store. Records are handed out lowest first, a walker takes
+one queued record a cycle and follows the links that the pipeline wrote,
+and ``patch_room`` is driven from a model of the 16-entry patch queue.
+The free pages are a level set by each run. In every run it checks each
+queue push against the reference (head, tail, merged, and the header
+fields of a merged chain), ``flush_records`` at S5, the slots held, and
+that no stage holds an operation. At the end every record must be back
+and the records reported must equal the frames taken. The runs are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``distance``, ``gap``, ``nonmerge``, ``size``
+     - One flow at distances of 1 to 5 descriptors, sequence gaps, non-TCP
+       and non-mergeable frames, the 16 KB flush with frames up to 4,000
+       bytes
+     - Forwarding and every flush cause against the reference
+   * - ``newflows``, ``collide``, ``allnew``
+     - Runs of new flows against a full tag buffer, 128 pairs of flows on
+       one index, a new flow every cycle
+     - Installs only with tag and slot room, conflicts sent alone, S1
+       never held
+   * - ``long``
+     - A chain of 80 frames, then one of 130 frames every other cycle
+     - Merged datagram of 80 frames, and record pressure cutting the
+       second at 90 to 100
+   * - ``slots``
+     - 32 flows resident, a 33rd and 34th flow, a gap restart with free
+       slots and with every slot held, a retire
+     - New flows sent frame by frame while every slot is held, a restart
+       keeps its slot, the 33rd flow installed once a slot is free
+   * - ``pressure``, ``pressure_clear``
+     - Four chains of 1 to 5 records at 161 and 160 free records and at
+       17 and 16 free pages, and the trials above
+     - The chain with most records flushed first, one pressure flush at a
+       time, 5 or 6 cycles apart
+   * - ``install``
+     - Decisions at 163 free records with 1 and 2 returning, 18 and 19
+       free pages, pressure at 160 free with 10 returning
+     - The install limits and the pressure threshold at their exact
+       values
+   * - ``patch``
+     - Chains flushed with ``patch_room`` held low, then 18 merged chains
+       with the walker held
+     - Chains pushed unmerged without patch room and walked frame by
+       frame, no push into a full patch queue
+   * - ``timeout``, ``backlog``, ``random``
+     - Timeouts of 1 and 3 units, the walker held for 300 to 600 cycles,
+       and a mix of everything with short pages and low patch room
+     - As above, with at least 128 records held back in ``backlog``
+
+Every run passes on seeds 1 to 6 at the merge of the receive store RTL
+(70789fb). Each run also fails on at least one copy of that RTL with one
+change, made outside the repository: the restart given a free slot
+(``slots``), ``patch_room`` ignored (``patch``, ``backlog``, ``random``),
+one record less in ``flush_records`` (``long``, ``install``), the slot room
+ignored (``allnew``, ``slots``), the smallest chain taken by pressure
+(``pressure``, ``pressure_clear``), a chain cut at 24 frames (``long``),
+pressure below 160 free records instead of at it (``pressure``,
+``install``), installs at 164 (``install``), no gap restart (``gap``,
+``distance``), no non-mergeable retire (``nonmerge``), no size limit
+(``size``), a timeout of four epochs (``timeout``), the tag room ignored
+(``newflows``), a resident of another flow replaced (``collide``) and no
+forwarding from S4 (``distance``).
 
 The findings of the design review are covered as listed below.
 

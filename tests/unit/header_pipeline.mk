@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 HP_BUILD   ?= build/unit/header_pipeline
-HP_TESTS   := distance newflows collide allnew gap nonmerge size pressure pressure_clear install timeout backlog random
+HP_TESTS   := distance newflows collide allnew gap nonmerge size long slots pressure pressure_clear install patch timeout backlog random
 HP_SOURCES := rtl/top/hp_pkg.sv \
               rtl/top/hp_arbiter.sv \
               rtl/top/hp_hash.sv \

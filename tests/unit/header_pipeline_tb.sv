@@ -11,13 +11,18 @@ module header_pipeline_tb;
   import hp_pkg::KIND_PRESSURE;
   import hp_pkg::KIND_TIMEOUT;
 
-  localparam int PAGES        = 32;
-  localparam int RESERVE      = 8;
-  localparam int LOW          = 16;
-  localparam int INSTALL      = 18;
-  localparam int SIZE_LIMIT   = 16384;
-  localparam int TAG_ENTRIES  = 4;
-  localparam int MAX_CYCLES   = 400000;
+  localparam int RECORDS         = 256;
+  localparam int RECORD_RESERVE  = 4;
+  localparam int LOW_RECORDS     = 160;
+  localparam int INSTALL_RECORDS = 164;
+  localparam int PAGES           = 32;
+  localparam int LOW_PAGES       = 16;
+  localparam int INSTALL_PAGES   = 18;
+  localparam int SLOTS           = 32;
+  localparam int PATCH_ENTRIES   = 16;
+  localparam int SIZE_LIMIT      = 16384;
+  localparam int TAG_ENTRIES     = 4;
+  localparam int MAX_CYCLES      = 400000;
 
   localparam int C_SIZE       = 0;
   localparam int C_GAP        = 1;
@@ -36,8 +41,7 @@ module header_pipeline_tb;
 
   logic [3:0]   desc_valid;
   logic [3:0]   desc_ready;
-  logic [19:0]  desc_page;
-  logic [47:0]  desc_len;
+  logic [7:0]   desc_record;
   logic [3:0]   desc_tcp;
   logic [3:0]   desc_mergeable;
   logic [127:0] desc_saddr;
@@ -51,22 +55,23 @@ module header_pipeline_tb;
   logic [47:0]  desc_pay_len;
   logic [63:0]  desc_pay_sum;
   logic [5:0]   pages_free;
-  logic [5:0]   pages_returning;
-  logic [5:0]   flush_pages;
+  logic [8:0]   records_free;
+  logic [8:0]   records_returning;
+  logic [8:0]   flush_records;
   logic         link_valid;
-  logic [4:0]   link_prev;
-  logic [4:0]   link_next;
-  logic         flush_valid;
-  logic         flush_ready;
-  logic [4:0]   flush_head;
-  logic [4:0]   flush_frames;
-  logic         flush_merged;
-  logic [14:0]  flush_pay_len;
-  logic [15:0]  flush_pay_sum;
-  logic [31:0]  flush_ack;
-  logic [15:0]  flush_window;
-  logic         flush_psh;
-  logic [1:0]   flush_port;
+  logic [7:0]   link_prev;
+  logic [7:0]   link_next;
+  logic [1:0]   queue_push;
+  logic [7:0]   queue_first_head;
+  logic [7:0]   queue_first_tail;
+  logic         queue_first_merged;
+  logic [7:0]   queue_second_head;
+  logic [14:0]  queue_pay_len;
+  logic [15:0]  queue_pay_sum;
+  logic [31:0]  queue_ack;
+  logic [15:0]  queue_window;
+  logic         queue_psh;
+  logic         patch_room;
   logic [15:0]  cfg_flow_timeout;
   logic         stat_flush_size;
   logic         stat_flush_gap;
@@ -79,8 +84,7 @@ module header_pipeline_tb;
     .core_rst_n          (rst_n),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
-    .desc_page           (desc_page),
-    .desc_len            (desc_len),
+    .desc_record         (desc_record),
     .desc_tcp            (desc_tcp),
     .desc_mergeable      (desc_mergeable),
     .desc_saddr          (desc_saddr),
@@ -94,22 +98,23 @@ module header_pipeline_tb;
     .desc_pay_len        (desc_pay_len),
     .desc_pay_sum        (desc_pay_sum),
     .pages_free          (pages_free),
-    .pages_returning     (pages_returning),
-    .flush_pages         (flush_pages),
+    .records_free        (records_free),
+    .records_returning   (records_returning),
+    .flush_records       (flush_records),
     .link_valid          (link_valid),
     .link_prev           (link_prev),
     .link_next           (link_next),
-    .flush_valid         (flush_valid),
-    .flush_ready         (flush_ready),
-    .flush_head          (flush_head),
-    .flush_frames        (flush_frames),
-    .flush_merged        (flush_merged),
-    .flush_pay_len       (flush_pay_len),
-    .flush_pay_sum       (flush_pay_sum),
-    .flush_ack           (flush_ack),
-    .flush_window        (flush_window),
-    .flush_psh           (flush_psh),
-    .flush_port          (flush_port),
+    .queue_push          (queue_push),
+    .queue_first_head    (queue_first_head),
+    .queue_first_tail    (queue_first_tail),
+    .queue_first_merged  (queue_first_merged),
+    .queue_second_head   (queue_second_head),
+    .queue_pay_len       (queue_pay_len),
+    .queue_pay_sum       (queue_pay_sum),
+    .queue_ack           (queue_ack),
+    .queue_window        (queue_window),
+    .queue_psh           (queue_psh),
+    .patch_room          (patch_room),
     .cfg_flow_timeout    (cfg_flow_timeout),
     .stat_flush_size     (stat_flush_size),
     .stat_flush_gap      (stat_flush_gap),
@@ -121,12 +126,11 @@ module header_pipeline_tb;
   // =========================================================================
   // Records
   // =========================================================================
+  // A frame gets its record when its descriptor is taken
   typedef struct packed {
     int        id;
     int        port;
-    int        page;
-    int        page2;
-    int        len;
+    int        record;
     bit        tcp;
     bit        mergeable;
     bit [31:0] saddr;
@@ -143,33 +147,44 @@ module header_pipeline_tb;
 
   typedef struct {
     int        head;
+    int        tail;
     int        frames;
     int        pay_len;
     bit [15:0] pay_sum;
     bit [31:0] ack;
     bit [15:0] window;
     bit        psh;
-    int        port;
     int        cause;
-    int        pages [24];
-  } flush_rec_t;
+    int        records [RECORDS];
+  } datagram_t;
 
   typedef struct {
     int prev;
     int next;
   } link_rec_t;
 
+  // Records in the order that the egress walker takes them
+  typedef struct {
+    int     record;
+    int     next;
+    longint due;
+    bit     merged_end;
+  } walk_t;
+
   // A candidate is a frame of a flow that is not resident, read no tag and
-  // met no page shortage, so that tag room alone decides its install
+  // met no record or page shortage, so that tag and slot room alone decide
+  // its install
   typedef struct {
     bit        keyed;
     int        index;
     bit        valid;
-    int        pages;
+    int        records;
     bit        candidate;
-    bit        room;
+    bit        tag_room;
+    bit        slot_room;
     int        id;
     int        entries;
+    int        slots;
     int        in_flight;
   } commit_t;
 
@@ -245,20 +260,27 @@ module header_pipeline_tb;
   int          next_id = 1;
   int          offer_port = 0;
 
-  // Every page has one user: 0 on the free list, -1 when set aside by a
-  // test, else the id of the frame that holds it until egress frees it
-  int          free_list [$];
-  int          page_user [PAGES];
-  int          second_page [PAGES];
-  int          held_pages [$];
+  // Every record has one owner: 0 when free, -1 when set aside by a test,
+  // else the id of the frame that holds it until the walker takes it
+  int          record_owner [RECORDS];
+  int          records_free_count;
+  int          held_records [$];
+  int          link_next_of [RECORDS];
+
+  // Egress walker and patch queue as the page store keeps them. Its
+  // patch_room leaves one entry for a merged chain pushed in the cycle in
+  // which it is read.
+  walk_t       walk_list [$];
   int          egress_delay = 2;
   int          ready_percent = 100;
   longint      egress_hold_until = 0;
-  typedef struct {
-    longint due;
-    int     page;
-  } release_t;
-  release_t    releases [$];
+  int          patch_count = 0;
+  bit          patch_forced_low = 0;
+  bit [1:0]    patch_room_seen = 2'b11;
+
+  // Frames share pages, and the page pool is not modeled. Each test sets
+  // the free pages as a level.
+  int          pages_level = PAGES;
 
   // Reference flow table
   bit          m_valid   [256];
@@ -272,35 +294,37 @@ module header_pipeline_tb;
   bit [31:0]   m_ack     [256];
   bit [15:0]   m_window  [256];
   bit          m_psh     [256];
-  int          m_port    [256];
-  int          m_pages   [256];
   longint      m_install [256];
-  int          m_chain   [256][24];
+  int          m_chain   [256][RECORDS];
 
+  // Valid bits as written back at S5, and the slots that they hold
   bit          c_valid   [256];
+  int          c_slots;
   bit          s1_reads [$];
   commit_t     commits [$];
 
-  flush_rec_t  expect_flush [$];
+  datagram_t   expect_queue [$];
   link_rec_t   expect_link [$];
-  int          link_next_of [PAGES];
 
+  int          rf_previous = RECORDS;
+  int          rr_previous = 0;
   int          pf_previous = PAGES;
-  int          pr_previous = 0;
 
-  // Pages of flushed datagrams not yet returned, counted as the page store
-  // counts them. flush_pages is added a cycle later, and every page back in
-  // the free list is taken off.
+  // Records of queued datagrams not yet taken by the walker, counted as the
+  // page store counts them. flush_records is added as it is reported, and
+  // every record taken is taken off.
   int          returning = 0;
-  int          op_pages;
-  longint      flush_pages_total = 0;
-  longint      pages_flushed_total = 0;
+  int          op_records;
+  longint      flush_records_total = 0;
+  longint      records_walked_total = 0;
   int          decision_id = -1;
-  int          decision_free;
-  int          decision_returning;
+  int          decision_records_free;
+  int          decision_records_returning;
+  int          decision_pages_free;
   bit          decision_install;
-  int          pressure_free = -1;
-  int          pressure_returning = -1;
+  int          pressure_records_free = -1;
+  int          pressure_records_returning = -1;
+  int          pressure_pages_free = -1;
 
   // Counters
   int          model_cause [6];
@@ -308,18 +332,18 @@ module header_pipeline_tb;
   int          n_append, n_install, n_restart, n_own, n_conflict, n_retire_read;
   int          n_hold, n_grants, n_refused;
   int          max_tag_buffer;
-  int          n_no_room, n_room_installs;
+  int          n_no_room, n_no_slot, n_room_installs;
   int          n_full_runs;
-  int          max_flush_fill, max_patch_fill, max_pages_used;
+  int          n_merged, n_unmerged, max_merged_frames;
+  int          max_walk_backlog, max_patch_fill, max_records_used, max_slots;
   int          n_stage_stalls;
-  int          s3_pushed_previous;
   int          distance_seen [8];
   longint      last_x_s1 = -1;
   int          x_index = -1;
   bit          check_victim = 0;
   longint      pressure_takes [$];
   int          n_pressure_ops, n_timeout_ops;
-  int          n_flushes_seen;
+  int          n_pushes_seen;
   int          current_timeout = 16'hffff;
   longint      timeout_changed = 0;
 
@@ -347,35 +371,58 @@ module header_pipeline_tb;
     $display("ERROR cycle %0d: %s", cycle, msg);
   endfunction
 
-  function automatic int take_page(int user);
-    int page;
-    page = free_list.pop_front();
-    if (page_user[page] != 0) begin
-      fail($sformatf("page %0d on the free list is still held by %0d", page, page_user[page]));
-    end
-    page_user[page] = user;
-    return page;
-  endfunction
-
-  function automatic void return_page(int page);
-    if (page_user[page] == 0) begin
-      fail($sformatf("page %0d returned while free", page));
-    end
-    page_user[page] = 0;
-    free_list.push_back(page);
-  endfunction
-
-  // Move a free page to the head of the free list, so that the next frame
-  // offered starts on it
-  function automatic void put_first(int page);
-    foreach (free_list[i]) begin
-      if (free_list[i] == page) begin
-        free_list.delete(i);
-        free_list.push_front(page);
-        return;
+  function automatic int lowest_free_record();
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_owner[r] == 0) begin
+        return r;
       end
     end
-    fail($sformatf("page %0d is not free", page));
+    return -1;
+  endfunction
+
+  function automatic void allocate_record(int record, int user);
+    if (record_owner[record] != 0) begin
+      fail($sformatf("record %0d allocated while held by %0d", record, record_owner[record]));
+    end
+    record_owner[record] = user;
+    link_next_of[record] = -1;
+    records_free_count--;
+  endfunction
+
+  function automatic void free_record(int record);
+    if (record_owner[record] == 0) begin
+      fail($sformatf("record %0d freed while free", record));
+    end
+    record_owner[record] = 0;
+    records_free_count++;
+  endfunction
+
+  // Set records aside until exactly count are free
+  function automatic void hold_records(int count);
+    while (records_free_count > count) begin
+      int record;
+      record = lowest_free_record();
+      allocate_record(record, -1);
+      held_records.push_back(record);
+    end
+  endfunction
+
+  function automatic void release_held(int count = RECORDS);
+    while (held_records.size() != 0 && count > 0) begin
+      free_record(held_records.pop_front());
+      count--;
+    end
+  endfunction
+
+  // Let the walker take every queued record from the next cycle on
+  function automatic void walk_now();
+    foreach (walk_list[n]) begin
+      walk_list[n].due = cycle + 1;
+    end
+  endfunction
+
+  function automatic int waiting_descriptors();
+    return port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size();
   endfunction
 
   function automatic flow_key_t key_of(desc_t d);
@@ -388,23 +435,38 @@ module header_pipeline_tb;
     return k;
   endfunction
 
-  // Stored bytes are the frame less its first eight bytes
-  function automatic int count_pages(int pay_len);
-    return (46 + pay_len > 2048) ? 2 : 1;
+  // Slot of the resident chain table that holds a head record, or -1
+  function automatic int dut_slot_of(int head);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (u_dut.u_flow_table.entry_valid[s] && int'(u_dut.u_flow_table.entry_head[s]) == head) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int dut_slots_held();
+    int n;
+    n = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      n += int'(u_dut.u_flow_table.entry_valid[s]);
+    end
+    return n;
   endfunction
 
   // =========================================================================
   // Cycle step: drive inputs for one cycle
   // =========================================================================
   task automatic drive_inputs();
-    desc_valid = '0;
+    int record;
+    record      = lowest_free_record();
+    desc_valid  = '0;
+    desc_record = (record >= 0) ? 8'(record) : 8'($urandom);
     for (int p = 0; p < 4; p++) begin
       if (port_queue[p].size() != 0) begin
         desc_t d;
         d = port_queue[p][0];
-        desc_valid[p]              = 1'b1;
-        desc_page[5*p +: 5]        = 5'(d.page);
-        desc_len[12*p +: 12]       = 12'(d.len);
+        desc_valid[p]              = (record >= 0);
         desc_tcp[p]                = d.tcp;
         desc_mergeable[p]          = d.mergeable;
         desc_saddr[32*p +: 32]     = d.saddr;
@@ -418,14 +480,37 @@ module header_pipeline_tb;
         desc_pay_len[12*p +: 12]   = 12'(d.pay_len);
         desc_pay_sum[16*p +: 16]   = d.pay_sum;
       end else begin
-        desc_page[5*p +: 5]        = 5'($urandom);
         desc_saddr[32*p +: 32]     = $urandom;
         desc_seq[32*p +: 32]       = $urandom;
       end
     end
-    pages_free      = 6'(free_list.size());
-    pages_returning = 6'(returning);
-    flush_ready     = (cycle >= egress_hold_until) && ($urandom_range(99) < ready_percent);
+    records_free      = 9'(records_free_count);
+    records_returning = 9'(returning);
+    pages_free        = 6'(pages_level);
+    patch_room        = (patch_count <= PATCH_ENTRIES - 2) && !patch_forced_low;
+  endtask
+
+  // The walker takes one record a cycle, as it would read its frame
+  task automatic walker_step();
+    walk_t w;
+    if (walk_list.size() == 0 || walk_list[0].due > cycle || cycle < egress_hold_until ||
+        $urandom_range(99) >= ready_percent) begin
+      return;
+    end
+    w = walk_list.pop_front();
+    if (w.next >= 0 && link_next_of[w.record] != w.next) begin
+      fail($sformatf("record %0d links to %0d, the chain continues at %0d", w.record, link_next_of[w.record], w.next));
+    end
+    if (w.merged_end) begin
+      patch_count--;
+    end
+    free_record(w.record);
+    returning--;
+    records_walked_total++;
+    if (returning < 0) begin
+      fail("walker took a record before flush_records reported it");
+      returning = 0;
+    end
   endtask
 
   task automatic tick();
@@ -439,17 +524,7 @@ module header_pipeline_tb;
       end
     end
     taken = '0;
-    for (int i = releases.size() - 1; i >= 0; i--) begin
-      if (releases[i].due <= cycle) begin
-        return_page(releases[i].page);
-        releases.delete(i);
-        returning--;
-      end
-    end
-    if (returning < 0) begin
-      fail("more pages returned than flush_pages reported");
-      returning = 0;
-    end
+    walker_step();
     if (cycle > MAX_CYCLES) begin
       fail("watchdog");
       finish_test();
@@ -460,30 +535,24 @@ module header_pipeline_tb;
     repeat (n) tick();
   endtask
 
-  // Offer a frame: take pages as the page store does, waiting while the
-  // pool is down to its reserve.
+  // Offer a frame, waiting while the free records would not cover the
+  // frames already offered, as the record reserve of the page store does
   task automatic offer(flow_key_t k, int pay_len, bit tcp, bit mergeable, bit [31:0] seq, int port = -1);
     desc_t d;
     int    guard;
     guard = 0;
-    while (free_list.size() <= RESERVE) begin
+    while (records_free_count <= waiting_descriptors() + RECORD_RESERVE) begin
       tick();
       guard++;
       if (guard > 20000) begin
-        fail("no page returned");
+        fail("no record returned");
         finish_test();
       end
     end
     d.id        = next_id++;
     d.port      = (port < 0) ? offer_port : port;
     offer_port  = (offer_port + 1) % 4;
-    d.page      = take_page(d.id);
-    d.page2     = -1;
-    if (count_pages(pay_len) == 2) begin
-      d.page2 = take_page(d.id);
-    end
-    second_page[d.page] = d.page2;
-    d.len       = 46 + pay_len;
+    d.record    = -1;
     d.tcp       = tcp;
     d.mergeable = mergeable;
     d.saddr     = k.saddr;
@@ -543,87 +612,84 @@ module header_pipeline_tb;
   endfunction
 
   function automatic void chain_start(int index, desc_t d, bit [31:0] tag);
-    m_valid[index]   = 1'b1;
-    m_tag[index]     = tag;
-    m_head[index]    = d.page;
-    m_tail[index]    = d.page;
-    m_frames[index]  = 1;
-    m_len[index]     = 0;
-    m_sum[index]     = 0;
+    m_valid[index]    = 1'b1;
+    m_tag[index]      = tag;
+    m_head[index]     = d.record;
+    m_tail[index]     = d.record;
+    m_frames[index]   = 1;
+    m_len[index]      = 0;
+    m_sum[index]      = 0;
     chain_add_bytes(index, d.id, d.pay_len);
-    m_next[index]    = d.seq + d.pay_len;
-    m_ack[index]     = d.ack;
-    m_window[index]  = d.window;
-    m_psh[index]     = d.psh;
-    m_port[index]    = d.port;
-    m_pages[index]   = (d.page2 >= 0) ? 2 : 1;
-    m_install[index] = cycle;
-    m_chain[index][0] = d.page;
+    m_next[index]     = d.seq + d.pay_len;
+    m_ack[index]      = d.ack;
+    m_window[index]   = d.window;
+    m_psh[index]      = d.psh;
+    m_install[index]  = cycle;
+    m_chain[index][0] = d.record;
   endfunction
 
   function automatic void chain_append(int index, desc_t d);
-    m_tail[index] = d.page;
-    m_chain[index][m_frames[index]] = d.page;
+    m_tail[index] = d.record;
+    m_chain[index][m_frames[index]] = d.record;
     m_frames[index]++;
     chain_add_bytes(index, d.id, d.pay_len);
     m_next[index]   = d.seq + d.pay_len;
     m_ack[index]    = d.ack;
     m_window[index] = d.window;
     m_psh[index]    = d.psh;
-    m_pages[index] += (d.page2 >= 0) ? 2 : 1;
   endfunction
 
   function automatic void expect_chain(int index, int cause);
-    flush_rec_t f;
-    f.head    = m_head[index];
-    f.frames  = m_frames[index];
-    f.pay_len = m_len[index];
-    f.pay_sum = fold(m_sum[index]);
-    f.ack     = m_ack[index];
-    f.window  = m_window[index];
-    f.psh     = m_psh[index];
-    f.port    = m_port[index];
-    f.cause   = cause;
-    for (int i = 0; i < 24; i++) begin
-      f.pages[i] = (i < m_frames[index]) ? m_chain[index][i] : -1;
+    datagram_t g;
+    g.head    = m_head[index];
+    g.tail    = m_tail[index];
+    g.frames  = m_frames[index];
+    g.pay_len = m_len[index];
+    g.pay_sum = fold(m_sum[index]);
+    g.ack     = m_ack[index];
+    g.window  = m_window[index];
+    g.psh     = m_psh[index];
+    g.cause   = cause;
+    for (int i = 0; i < RECORDS; i++) begin
+      g.records[i] = (i < m_frames[index]) ? m_chain[index][i] : -1;
     end
-    expect_flush.push_back(f);
+    expect_queue.push_back(g);
     model_cause[cause]++;
-    op_pages += m_pages[index];
+    op_records += m_frames[index];
   endfunction
 
   function automatic void expect_own(desc_t d);
-    flush_rec_t f;
-    f.head    = d.page;
-    f.frames  = 1;
-    f.pay_len = d.pay_len;
-    f.pay_sum = d.pay_sum;
-    f.ack     = d.ack;
-    f.window  = d.window;
-    f.psh     = d.psh;
-    f.port    = d.port;
-    f.cause   = C_OWN;
-    for (int i = 0; i < 24; i++) begin
-      f.pages[i] = (i == 0) ? d.page : -1;
+    datagram_t g;
+    g.head    = d.record;
+    g.tail    = d.record;
+    g.frames  = 1;
+    g.pay_len = d.pay_len;
+    g.pay_sum = d.pay_sum;
+    g.ack     = d.ack;
+    g.window  = d.window;
+    g.psh     = d.psh;
+    g.cause   = C_OWN;
+    for (int i = 0; i < RECORDS; i++) begin
+      g.records[i] = (i == 0) ? d.record : -1;
     end
-    expect_flush.push_back(f);
+    expect_queue.push_back(g);
     n_own++;
-    op_pages += (d.page2 >= 0) ? 2 : 1;
+    op_records++;
   endfunction
 
-  function automatic int max_resident_pages();
+  function automatic int max_resident_records();
     int best;
     best = 0;
     for (int i = 0; i < 256; i++) begin
-      if (m_valid[i] && m_pages[i] > best) begin
-        best = m_pages[i];
+      if (m_valid[i] && m_frames[i] > best) begin
+        best = m_frames[i];
       end
     end
     return best;
   endfunction
 
-  task automatic reference_frame(desc_t d, bit tag_read, int pf_seen, int pr_seen, int dut_index,
-                                 int entries, int in_flight);
+  task automatic reference_frame(desc_t d, bit tag_read, int rf_seen, int rr_seen, int pf_seen, int dut_index,
+                                 int entries, int in_flight, int slots);
     flow_key_t k;
     int        index;
     bit [31:0] tag;
@@ -635,18 +701,21 @@ module header_pipeline_tb;
     c.index     = 0;
     c.valid     = 0;
     c.candidate = 0;
-    c.room      = 0;
+    c.tag_room  = 0;
+    c.slot_room = 0;
     c.id        = d.id;
     c.entries   = entries;
+    c.slots     = slots;
     c.in_flight = in_flight;
-    op_pages = 0;
-    decision_id        = d.id;
-    decision_free      = pf_seen;
-    decision_returning = pr_seen;
-    decision_install   = 1'b0;
+    op_records  = 0;
+    decision_id                = d.id;
+    decision_records_free      = rf_seen;
+    decision_records_returning = rr_seen;
+    decision_pages_free        = pf_seen;
+    decision_install           = 1'b0;
     if (!d.tcp) begin
       expect_own(d);
-      c.pages = op_pages;
+      c.records = op_records;
       commits.push_back(c);
       return;
     end
@@ -657,9 +726,9 @@ module header_pipeline_tb;
     resident = m_valid[index];
     hit      = resident && m_tag[index] == tag;
     if (trace) begin
-      $display("TRACE cycle %0d frame %0d page %0d index %0d seq %h len %0d merge %0d resident %0d hit %0d next %h read %0d free %0d tags %0d+%0d",
-               cycle, d.id, d.page, index, d.seq, d.pay_len, d.mergeable, resident, hit, m_next[index], tag_read, pf_seen,
-               entries, in_flight);
+      $display("TRACE cycle %0d frame %0d record %0d index %0d seq %h len %0d merge %0d resident %0d hit %0d next %h read %0d records %0d+%0d pages %0d tags %0d+%0d slots %0d",
+               cycle, d.id, d.record, index, d.seq, d.pay_len, d.mergeable, resident, hit, m_next[index], tag_read,
+               rf_seen, rr_seen, pf_seen, entries, in_flight, slots);
     end
     if (dut_index != index) begin
       fail($sformatf("frame %0d reached S3 with index %0d, reference hash gives %0d", d.id, dut_index, index));
@@ -681,22 +750,23 @@ module header_pipeline_tb;
         chain_start(index, d, tag);
         n_restart++;
       end else begin
-        expect_link.push_back('{prev: m_tail[index], next: d.page});
+        expect_link.push_back('{prev: m_tail[index], next: d.record});
         chain_append(index, d);
         n_append++;
       end
     end else if (resident) begin
       expect_own(d);
       n_conflict++;
-    end else if (tag_read || pf_seen + pr_seen <= INSTALL) begin
+    end else if (tag_read || rf_seen + rr_seen <= INSTALL_RECORDS || pf_seen <= INSTALL_PAGES) begin
       if (tag_read) begin
         n_retire_read++;
       end
       expect_own(d);
     end else begin
       c.candidate = 1'b1;
-      c.room      = entries + in_flight < TAG_ENTRIES;
-      if (c.room) begin
+      c.tag_room  = entries + in_flight < TAG_ENTRIES;
+      c.slot_room = slots + in_flight < SLOTS;
+      if (c.tag_room && c.slot_room) begin
         chain_start(index, d, tag);
         n_install++;
         decision_install = 1'b1;
@@ -705,22 +775,24 @@ module header_pipeline_tb;
         expect_own(d);
       end
     end
-    c.index = index;
-    c.valid = m_valid[index];
-    c.pages = op_pages;
+    c.index   = index;
+    c.valid   = m_valid[index];
+    c.records = op_records;
     commits.push_back(c);
   endtask
 
   task automatic reference_maintenance(int kind, int index, int head);
     commit_t c;
-    c.keyed = 1'b1;
-    c.index = index;
-    op_pages = 0;
+    c.keyed     = 1'b1;
+    c.index     = index;
+    c.candidate = 1'b0;
+    op_records  = 0;
     if (m_valid[index] && m_head[index] == head) begin
       if (kind == KIND_PRESSURE) begin
         n_pressure_ops++;
-        if (check_victim && m_pages[index] != max_resident_pages()) begin
-          fail($sformatf("pressure flush of a chain of %0d pages, largest holds %0d", m_pages[index], max_resident_pages()));
+        if (check_victim && m_frames[index] != max_resident_records()) begin
+          fail($sformatf("pressure flush of a chain of %0d records, largest holds %0d",
+                         m_frames[index], max_resident_records()));
         end
         expect_chain(index, C_PRESSURE);
       end else begin
@@ -734,8 +806,8 @@ module header_pipeline_tb;
       end
       m_valid[index] = 1'b0;
     end
-    c.valid = m_valid[index];
-    c.pages = op_pages;
+    c.valid   = m_valid[index];
+    c.records = op_records;
     commits.push_back(c);
   endtask
 
@@ -750,21 +822,18 @@ module header_pipeline_tb;
 
   task automatic monitor();
     int granted_ports;
-    int fill;
-    int pushed_before;
-    int s3_pushed;
+    int used;
     bit s1_advanced;
     bit drained;
 
-    // Grants and refusals
+    // Grants and refusals. The granted frame takes the record offered.
     granted_ports = 0;
     for (int p = 0; p < 4; p++) begin
       if (desc_valid[p] && desc_ready[p]) begin
         desc_t d;
         d = port_queue[p][0];
-        if (page_user[d.page] != d.id || (d.page2 >= 0 && page_user[d.page2] != d.id)) begin
-          fail($sformatf("frame %0d granted with pages %0d and %0d that it does not hold", d.id, d.page, d.page2));
-        end
+        d.record = int'(desc_record);
+        allocate_record(d.record, d.id);
         granted.push_back(d);
         taken[p] = 1'b1;
         granted_ports++;
@@ -809,31 +878,27 @@ module header_pipeline_tb;
     last_s4_valid = u_dut.s4_valid;
     last_s4_index = int'(u_dut.s4_index);
 
-    // Flush queue fill. Datagrams decided in S3 last cycle are still in S4.
-    fill = int'(u_dut.u_flush_queue.count);
-    if (fill != expect_flush.size() - s3_pushed_previous) begin
-      fail($sformatf("flush queue holds %0d datagrams, reference %0d", fill, expect_flush.size() - s3_pushed_previous));
+    // Slots held, as written back by the operations that have left S5
+    if (dut_slots_held() != c_slots) begin
+      fail($sformatf("%0d slots held, reference %0d", dut_slots_held(), c_slots));
     end
-    max_flush_fill = (fill > max_flush_fill) ? fill : max_flush_fill;
-    if (int'(u_dut.u_flush_queue.patch_count) > max_patch_fill) begin
-      max_patch_fill = int'(u_dut.u_flush_queue.patch_count);
-    end
-    if (PAGES - free_list.size() - held_pages.size() > max_pages_used) begin
-      max_pages_used = PAGES - free_list.size() - held_pages.size();
-    end
+
+    // Occupancy
+    used = RECORDS - records_free_count - held_records.size();
+    max_records_used = (used > max_records_used) ? used : max_records_used;
+    max_walk_backlog = (walk_list.size() > max_walk_backlog) ? walk_list.size() : max_walk_backlog;
     if (u_dut.take_pressure) begin
-      if (pf_previous > LOW) begin
-        fail($sformatf("pressure flush taken while %0d pages were free", pf_previous));
+      if (rf_previous > LOW_RECORDS && pf_previous > LOW_PAGES) begin
+        fail($sformatf("pressure flush taken at %0d free records and %0d free pages", rf_previous, pf_previous));
+      end
+      if (pressure_takes.size() == 0) begin
+        pressure_records_free      = rf_previous;
+        pressure_records_returning = rr_previous;
+        pressure_pages_free        = pf_previous;
       end
       pressure_takes.push_back(cycle);
-      pressure_free      = pf_previous;
-      pressure_returning = pr_previous;
     end
-    if (trace && cycle % 50 == 0) begin
-      $display("TRACE cycle %0d free %0d victim %0d busy %0d chosen %0d request %0d residents %0d",
-               cycle, pages_free, u_dut.u_flow_table.victim_valid, u_dut.u_flow_table.pressure_busy,
-               |u_dut.u_flow_table.chosen, u_dut.u_flow_table.pressure_request, resident_count());
-    end
+
     // Tag buffer entries in this cycle, from last cycle's push and drain
     drained = tag_entries > 0 && !(last_s1_read && s1_advanced);
     if (install_s5 && tag_entries >= TAG_ENTRIES) begin
@@ -878,7 +943,6 @@ module header_pipeline_tb;
     last_s1_entries = tag_entries;
 
     // S3 decisions
-    pushed_before = expect_flush.size();
     if (u_dut.s3_valid) begin
       bit tag_read;
       if (s1_reads.size() == 0) begin
@@ -890,51 +954,13 @@ module header_pipeline_tb;
         if (granted.size() == 0) begin
           fail("S3 frame with no granted descriptor");
         end else begin
-          reference_frame(granted.pop_front(), tag_read, pf_previous, pr_previous, int'(u_dut.s3_op.index),
-                          tag_entries, int'(install_s4) + int'(install_s5));
+          reference_frame(granted.pop_front(), tag_read, rf_previous, rr_previous, pf_previous,
+                          int'(u_dut.s3_op.index), tag_entries, int'(install_s4) + int'(install_s5), c_slots);
         end
       end else begin
-        reference_maintenance(int'(u_dut.s3_op.kind), int'(u_dut.s3_op.index), int'(u_dut.s3_op.frame.page));
+        reference_maintenance(int'(u_dut.s3_op.kind), int'(u_dut.s3_op.index), int'(u_dut.s3_op.frame.record));
       end
     end
-
-    s3_pushed = expect_flush.size() - pushed_before;
-
-    // S5 write-back commits and the pages they flush
-    if (u_dut.s5_valid) begin
-      if (commits.size() == 0) begin
-        fail("S5 operation with no commit record");
-      end else begin
-        commit_t c;
-        c = commits.pop_front();
-        if (c.keyed) begin
-          c_valid[c.index] = c.valid;
-        end
-        if (int'(flush_pages) != c.pages) begin
-          fail($sformatf("flush_pages %0d at S5, reference %0d", flush_pages, c.pages));
-        end
-
-        // A new flow is installed, with no pages flushed, exactly when its
-        // tag had room at S3
-        if (c.candidate) begin
-          if (flush_pages == 6'd0 && !c.room) begin
-            fail($sformatf("frame %0d of a new flow installed with %0d tags buffered and %0d installs in S4 and S5",
-                           c.id, c.entries, c.in_flight));
-          end else if (flush_pages != 6'd0 && c.room) begin
-            fail($sformatf("frame %0d of a new flow sent alone with %0d tags buffered and %0d installs in S4 and S5",
-                           c.id, c.entries, c.in_flight));
-          end else if (flush_pages != 6'd0) begin
-            n_no_room++;
-          end else begin
-            n_room_installs++;
-          end
-        end
-      end
-    end else if (flush_pages != 6'd0) begin
-      fail($sformatf("flush_pages %0d with no operation leaving S5", flush_pages));
-    end
-    returning         += int'(flush_pages);
-    flush_pages_total += int'(flush_pages);
 
     // Links
     if (link_valid) begin
@@ -953,9 +979,51 @@ module header_pipeline_tb;
       end
     end
 
-    // Flushes
-    if (flush_valid && flush_ready) begin
-      check_flush();
+    // Queue pushes
+    patch_room_seen = {patch_room_seen[0], patch_room};
+    check_pushes();
+
+    // S5 write-back commits and the records they flush
+    if (u_dut.s5_valid) begin
+      if (commits.size() == 0) begin
+        fail("S5 operation with no commit record");
+      end else begin
+        commit_t c;
+        c = commits.pop_front();
+        if (c.keyed) begin
+          c_slots += int'(c.valid) - int'(c_valid[c.index]);
+          c_valid[c.index] = c.valid;
+        end
+        if (int'(flush_records) != c.records) begin
+          fail($sformatf("flush_records %0d at S5, reference %0d", flush_records, c.records));
+        end
+
+        // A new flow is installed, with no record flushed, exactly when its
+        // tag and a slot had room at S3
+        if (c.candidate) begin
+          if (flush_records == 9'd0 && !(c.tag_room && c.slot_room)) begin
+            fail($sformatf("frame %0d of a new flow installed with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
+                           c.id, c.entries, c.slots, c.in_flight));
+          end else if (flush_records != 9'd0 && c.tag_room && c.slot_room) begin
+            fail($sformatf("frame %0d of a new flow sent alone with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
+                           c.id, c.entries, c.slots, c.in_flight));
+          end else if (flush_records != 9'd0 && !c.slot_room) begin
+            n_no_slot++;
+          end else if (flush_records != 9'd0) begin
+            n_no_room++;
+          end else begin
+            n_room_installs++;
+          end
+        end
+      end
+    end else if (flush_records != 9'd0) begin
+      fail($sformatf("flush_records %0d with no operation leaving S5", flush_records));
+    end
+    returning           += int'(flush_records);
+    flush_records_total += int'(flush_records);
+    max_slots = (c_slots > max_slots) ? c_slots : max_slots;
+    if (c_slots > SLOTS) begin
+      fail($sformatf("%0d chains resident in %0d slots", c_slots, SLOTS));
     end
 
     // Cause pulses
@@ -969,10 +1037,10 @@ module header_pipeline_tb;
     seen_cause[C_PRESSURE] += int'(stat_flush_pressure);
     seen_cause[C_TIMEOUT]  += int'(stat_flush_timeout);
 
-    // Page counts as the pipeline registers them
-    pf_previous        = int'(pages_free);
-    pr_previous        = int'(pages_returning);
-    s3_pushed_previous = s3_pushed;
+    // Counts as the pipeline registers them
+    rf_previous = int'(records_free);
+    rr_previous = int'(records_returning);
+    pf_previous = int'(pages_free);
   endtask
 
   function automatic void stage_stall(string msg);
@@ -980,43 +1048,84 @@ module header_pipeline_tb;
     fail(msg);
   endfunction
 
-  task automatic check_flush();
-    flush_rec_t f;
-    int         page;
-    n_flushes_seen++;
-    if (expect_flush.size() == 0) begin
-      fail($sformatf("unexpected flush of head %0d", flush_head));
+  // =========================================================================
+  // Queue push check
+  // =========================================================================
+  // queue_push counts the datagrams pushed: the first (a chain, or a frame
+  // alone), then a frame alone behind it
+  task automatic check_pushes();
+    if (queue_push == 2'd3) begin
+      fail("three datagrams pushed in one cycle");
+    end
+    if (queue_push != 2'd0) begin
+      check_datagram(int'(queue_first_head), int'(queue_first_tail), queue_first_merged, 1'b0);
+    end
+    if (queue_push == 2'd2) begin
+      check_datagram(int'(queue_second_head), int'(queue_second_head), 1'b0, 1'b1);
+    end
+  endtask
+
+  task automatic check_datagram(int head, int tail, bit merged, bit second);
+    datagram_t g;
+    int        record;
+    n_pushes_seen++;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected datagram of head %0d", head));
       return;
     end
-    f = expect_flush.pop_front();
+    g = expect_queue.pop_front();
     if (trace) begin
-      $display("TRACE cycle %0d flush head %0d frames %0d cause %0d", cycle, flush_head, flush_frames, f.cause);
+      $display("TRACE cycle %0d push head %0d tail %0d merged %0d frames %0d cause %0d", cycle, head, tail, merged,
+               g.frames, g.cause);
     end
-    // Payload length and sum, acknowledge number, window and PSH are
-    // defined only for a merged datagram, whose header is rewritten
-    if (int'(flush_head) != f.head || int'(flush_frames) != f.frames ||
-        flush_merged != (f.frames > 1) || int'(flush_port) != f.port ||
-        (flush_merged && (int'(flush_pay_len) != f.pay_len || flush_pay_sum != f.pay_sum ||
-                          flush_ack != f.ack || flush_window != f.window || flush_psh != f.psh))) begin
-      fail($sformatf("flush head %0d frames %0d merged %0d len %0d sum %h ack %h win %h psh %0d port %0d, expected head %0d frames %0d len %0d sum %h ack %h win %h psh %0d port %0d cause %0d",
-                     flush_head, flush_frames, flush_merged, flush_pay_len, flush_pay_sum, flush_ack,
-                     flush_window, flush_psh, flush_port, f.head, f.frames, f.pay_len, f.pay_sum,
-                     f.ack, f.window, f.psh, f.port, f.cause));
+    if (head != g.head || tail != g.tail || (second && g.frames != 1)) begin
+      string place;
+      place = second ? "second" : "first";
+      fail($sformatf("datagram head %0d tail %0d pushed %s, expected head %0d tail %0d of %0d frames, cause %0d",
+                     head, tail, place, g.head, g.tail, g.frames, g.cause));
     end
 
-    // Walk the chain as the page store would, then return its pages
-    page = int'(flush_head);
-    for (int i = 0; i < f.frames; i++) begin
-      if (page != f.pages[i]) begin
-        fail($sformatf("chain of head %0d holds page %0d at frame %0d, expected %0d", f.head, page, i, f.pages[i]));
+    // A chain is merged exactly when patch_room was high as it passed S4,
+    // the cycle before its push
+    if (merged && g.frames == 1) begin
+      fail($sformatf("datagram of one frame (record %0d) pushed merged", head));
+    end
+    if (merged && patch_count >= PATCH_ENTRIES) begin
+      fail($sformatf("merged chain of head %0d pushed into a full patch queue", head));
+    end
+    if (merged && !patch_room_seen[1]) begin
+      fail($sformatf("merged chain of head %0d pushed while patch_room was low", head));
+    end
+    if (!merged && g.frames > 1 && patch_room_seen[1]) begin
+      fail($sformatf("chain of head %0d and %0d frames pushed unmerged while patch_room was high", head, g.frames));
+    end
+    if (merged && (int'(queue_pay_len) != g.pay_len || queue_pay_sum != g.pay_sum || queue_ack != g.ack ||
+                   queue_window != g.window || queue_psh != g.psh)) begin
+      fail($sformatf("merged chain of head %0d with len %0d sum %h ack %h win %h psh %0d, expected len %0d sum %h ack %h win %h psh %0d",
+                     head, queue_pay_len, queue_pay_sum, queue_ack, queue_window, queue_psh,
+                     g.pay_len, g.pay_sum, g.ack, g.window, g.psh));
+    end
+    if (merged) begin
+      n_merged++;
+      patch_count++;
+      max_patch_fill    = (patch_count > max_patch_fill) ? patch_count : max_patch_fill;
+      max_merged_frames = (g.frames > max_merged_frames) ? g.frames : max_merged_frames;
+    end else if (g.frames > 1) begin
+      n_unmerged++;
+    end
+
+    // The walker follows the chain's links from its head to its tail
+    for (int i = 0; i < g.frames; i++) begin
+      walk_t w;
+      record = g.records[i];
+      if (record_owner[record] <= 0) begin
+        fail($sformatf("datagram of head %0d holds record %0d, which no frame holds", g.head, record));
       end
-      releases.push_back('{due: cycle + egress_delay * (i + 1), page: page});
-      pages_flushed_total++;
-      if (second_page[page] >= 0) begin
-        releases.push_back('{due: cycle + egress_delay * (i + 1), page: second_page[page]});
-        pages_flushed_total++;
-      end
-      page = link_next_of[page];
+      w.record     = record;
+      w.next       = (i + 1 < g.frames) ? g.records[i + 1] : -1;
+      w.due        = cycle + egress_delay;
+      w.merged_end = merged && (i + 1 == g.frames);
+      walk_list.push_back(w);
     end
   endtask
 
@@ -1024,32 +1133,31 @@ module header_pipeline_tb;
   // Start and end of a run
   // =========================================================================
   task automatic start();
-    rst_n            = 1'b0;
-    desc_valid       = '0;
-    taken            = '0;
-    desc_page        = '0;
-    desc_len         = '0;
-    desc_tcp         = '0;
-    desc_mergeable   = '0;
-    desc_saddr       = '0;
-    desc_daddr       = '0;
-    desc_sport       = '0;
-    desc_dport       = '0;
-    desc_seq         = '0;
-    desc_ack         = '0;
-    desc_window      = '0;
-    desc_psh         = '0;
-    desc_pay_len     = '0;
-    desc_pay_sum     = '0;
-    pages_free       = 6'(PAGES);
-    pages_returning  = '0;
-    flush_ready      = 1'b1;
-    cfg_flow_timeout = 16'hffff;
-    for (int p = 0; p < PAGES; p++) begin
-      free_list.push_back(p);
-      page_user[p]    = 0;
-      second_page[p]  = -1;
-      link_next_of[p] = -1;
+    rst_n             = 1'b0;
+    desc_valid        = '0;
+    taken             = '0;
+    desc_record       = '0;
+    desc_tcp          = '0;
+    desc_mergeable    = '0;
+    desc_saddr        = '0;
+    desc_daddr        = '0;
+    desc_sport        = '0;
+    desc_dport        = '0;
+    desc_seq          = '0;
+    desc_ack          = '0;
+    desc_window       = '0;
+    desc_psh          = '0;
+    desc_pay_len      = '0;
+    desc_pay_sum      = '0;
+    pages_free        = 6'(PAGES);
+    records_free      = 9'(RECORDS);
+    records_returning = '0;
+    patch_room        = 1'b1;
+    cfg_flow_timeout  = 16'hffff;
+    records_free_count = RECORDS;
+    for (int r = 0; r < RECORDS; r++) begin
+      record_owner[r] = 0;
+      link_next_of[r] = -1;
     end
     repeat (4) @(posedge clk);
     #0.1;
@@ -1067,18 +1175,18 @@ module header_pipeline_tb;
     return n;
   endfunction
 
-  // Let every resident chain time out, then account for every page
+  // Let every resident chain time out, then account for every record
   task automatic drain();
     int guard;
-    while (held_pages.size() != 0) begin
-      return_page(held_pages.pop_front());
-    end
+    release_held();
     ready_percent     = 100;
     egress_hold_until = 0;
+    patch_forced_low  = 1'b0;
+    pages_level       = PAGES;
+    walk_now();
     set_timeout(1);
     guard = 0;
-    while ((resident_count() != 0 || expect_flush.size() != 0 || releases.size() != 0 ||
-            port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size() != 0)
+    while ((resident_count() != 0 || expect_queue.size() != 0 || walk_list.size() != 0 || waiting_descriptors() != 0)
            && guard < 6000) begin
       tick();
       guard++;
@@ -1087,18 +1195,21 @@ module header_pipeline_tb;
     if (resident_count() != 0) begin
       fail($sformatf("%0d chains still resident after their timeout", resident_count()));
     end
-    if (expect_flush.size() != 0) begin
-      fail($sformatf("%0d expected flushes never seen", expect_flush.size()));
+    if (expect_queue.size() != 0) begin
+      fail($sformatf("%0d expected datagrams never pushed", expect_queue.size()));
     end
     if (expect_link.size() != 0) begin
       fail($sformatf("%0d expected links never seen", expect_link.size()));
     end
-    if (free_list.size() != PAGES) begin
-      fail($sformatf("%0d of %0d pages returned", free_list.size(), PAGES));
+    if (records_free_count != RECORDS) begin
+      fail($sformatf("%0d of %0d records returned", records_free_count, RECORDS));
     end
-    if (returning != 0 || flush_pages_total != pages_flushed_total) begin
-      fail($sformatf("flush_pages reported %0d pages, the flushes held %0d, %0d still returning",
-                     flush_pages_total, pages_flushed_total, returning));
+    if (returning != 0 || flush_records_total != records_walked_total || records_walked_total != n_grants) begin
+      fail($sformatf("flush_records reported %0d records, the walker took %0d of %0d frames taken, %0d still returning",
+                     flush_records_total, records_walked_total, n_grants, returning));
+    end
+    if (patch_count != 0) begin
+      fail($sformatf("%0d patch entries left", patch_count));
     end
     for (int c = 0; c < 5; c++) begin
       if (seen_cause[c] != model_cause[c]) begin
@@ -1111,13 +1222,14 @@ module header_pipeline_tb;
     running = 1'b0;
     $display("SUMMARY test=%s cycles=%0d grants=%0d append=%0d install=%0d restart=%0d own=%0d conflict=%0d own_after_read=%0d",
              test_name, cycle, n_grants, n_append, n_install, n_restart, n_own, n_conflict, n_retire_read);
-    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d refused=%0d max_tag_buffer=%0d pages_flushed=%0d",
+    $display("SUMMARY causes size=%0d gap=%0d nonmerge=%0d pressure=%0d timeout=%0d hold=%0d refused=%0d max_tag_buffer=%0d records_flushed=%0d",
              model_cause[C_SIZE], model_cause[C_GAP], model_cause[C_NONMERGE], model_cause[C_PRESSURE],
-             model_cause[C_TIMEOUT], n_hold, n_refused, max_tag_buffer, flush_pages_total);
-    $display("SUMMARY queue max_flush_fill=%0d max_patch_fill=%0d max_pages_used=%0d stage_stalls=%0d",
-             max_flush_fill, max_patch_fill, max_pages_used, n_stage_stalls);
-    $display("SUMMARY tags installs=%0d no_room=%0d full_runs=%0d",
-             n_room_installs, n_no_room, n_full_runs);
+             model_cause[C_TIMEOUT], n_hold, n_refused, max_tag_buffer, flush_records_total);
+    $display("SUMMARY queue pushes=%0d merged=%0d unmerged=%0d max_merged_frames=%0d max_walk_backlog=%0d max_patch_fill=%0d max_records_used=%0d stage_stalls=%0d",
+             n_pushes_seen, n_merged, n_unmerged, max_merged_frames, max_walk_backlog, max_patch_fill, max_records_used,
+             n_stage_stalls);
+    $display("SUMMARY slots installs=%0d no_tag_room=%0d no_slot=%0d max_slots=%0d full_runs=%0d",
+             n_room_installs, n_no_room, n_no_slot, max_slots, n_full_runs);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1131,10 +1243,6 @@ module header_pipeline_tb;
       fail($sformatf("coverage not reached: %s", what));
     end
   endtask
-
-  // =========================================================================
-  // Tests
-  // =========================================================================
 
   // Same flow at distances 1 to 5, with other flows or idle cycles between
   task automatic test_distance();
@@ -1274,8 +1382,8 @@ module header_pipeline_tb;
   endtask
 
   // 128 pairs of flows that share an index, alternating, one per cycle.
-  // The install limit leaves about nine flows resident, each meeting its
-  // partner once a round, so five rounds are run to reach 30 conflicts.
+  // The resident flows meet their partners once a round, and five rounds
+  // are run to reach 30 conflicts.
   task automatic test_collide();
     int first_of [256];
     int pairs;
@@ -1311,7 +1419,8 @@ module header_pipeline_tb;
     require(n_hold * 50 <= n_grants, "S1 stalls under 2% of descriptors");
   endtask
 
-  // A new flow in every cycle
+  // A new flow in every cycle. No chain times out, so the slots fill and
+  // every later flow is sent alone.
   task automatic test_allnew();
     for (int i = 0; i < 600; i++) begin
       new_flow(1000 + i);
@@ -1319,8 +1428,8 @@ module header_pipeline_tb;
       tick();
     end
     ticks(50);
-    require(n_install >= 10, "installs");
-    require(n_own >= 200, "frames sent alone under page shortage");
+    require(n_install == SLOTS && resident_count() == SLOTS, $sformatf("%0d installs, one for each slot", n_install));
+    require(n_no_slot >= 400, $sformatf("%0d new flows sent alone for lack of a slot, 400 needed", n_no_slot));
     require(n_hold * 50 <= n_grants, "S1 stalls under 2% of descriptors");
   endtask
 
@@ -1365,7 +1474,7 @@ module header_pipeline_tb;
     require(n_append >= 100, "appends between non-mergeable frames");
   endtask
 
-  // 16 KB limit: over by one frame, exactly 16 KB, and two-page frames
+  // 16 KB limit: over by one frame, exactly 16 KB, and frames over 2 KB
   task automatic test_size();
     new_flow(400);
     for (int n = 0; n < 25; n++) begin
@@ -1374,7 +1483,7 @@ module header_pipeline_tb;
     end
     ticks(30);
 
-    // Exactly 16 KB in nine pages, which waits for the next frame
+    // Exactly 16 KB in nine frames, which waits for the next frame
     new_flow(401);
     for (int round = 0; round < 2; round++) begin
       for (int n = 0; n < 8; n++) begin
@@ -1388,100 +1497,133 @@ module header_pipeline_tb;
     ticks(30);
     new_flow(402);
     for (int n = 0; n < 12; n++) begin
-      send(402, 2600 + $urandom_range(500));
+      send(402, 2600 + $urandom_range(1400));
       tick();
     end
     ticks(50);
     require(model_cause[C_SIZE] >= 5, "size flushes");
   endtask
 
-  // Page pressure: largest chain first, the next once the last is queued
-  task automatic test_pressure();
-    int     sizes [4];
-    int     count_before;
-    int     gap;
-    longint first_take;
-    sizes = '{5, 2, 1, 3};
-    check_victim = 1'b1;
-
-    // 13 pages in four chains (flow 501 has two-page frames), none flushed
-    for (int i = 0; i < 4; i++) begin
-      new_flow(500 + i);
-      for (int n = 0; n < sizes[i]; n++) begin
-        send(500 + i, (i == 1) ? 2500 : 900);
-        tick();
-      end
+  // Long chains: one of 80 frames ended by a non-mergeable frame, and one
+  // that grows until record pressure flushes it
+  task automatic test_long();
+    int count_before;
+    new_flow(1300);
+    for (int n = 0; n < 80; n++) begin
+      send(1300, 150 + $urandom_range(50));
+      tick();
     end
-    ticks(80);
-    require(resident_count() == 4 && model_cause[C_PRESSURE] == 0, "four chains and no flush above 16 free pages");
+    ticks(20);
+    require(resident_count() == 1 && m_frames[ref_index(flows[1300])] == 80, "chain of 80 frames resident");
+    send(1300, 10, 1'b0);
+    ticks(30);
+    require(max_merged_frames == 80 && model_cause[C_NONMERGE] == 1, "merged datagram of 80 frames");
 
-    // Free pages down to 16 with egress stalled, so no page returns
-    egress_delay = 400;
-    while (free_list.size() > LOW) begin
-      held_pages.push_back(take_page(-1));
-    end
+    // Record pressure cuts the next chain at about 96 records. Pressure
+    // takes idle slots only, so the frames come every other cycle.
     count_before = model_cause[C_PRESSURE];
-    pressure_takes.delete();
-    ticks(60);
-    require(model_cause[C_PRESSURE] == count_before + 4, "every chain flushed while 16 pages are free");
-    require(pressure_takes.size() == 4, "one pressure operation per chain");
+    new_flow(1301);
+    for (int n = 0; n < 130; n++) begin
+      send(1301, 60 + $urandom_range(60));
+      ticks(2);
+    end
+    ticks(50);
+    require(model_cause[C_PRESSURE] > count_before, "record pressure flush of a long chain");
+    require(max_merged_frames >= 90 && max_merged_frames <= 100,
+            $sformatf("longest merged datagram %0d frames, 90 to 100 expected", max_merged_frames));
+  endtask
+
+  // Record and page pressure: the chain with most records first, the next
+  // once the last has left S4
+  task automatic check_pressure_gaps();
+    int gap;
     for (int n = 1; n < pressure_takes.size(); n++) begin
       gap = int'(pressure_takes[n] - pressure_takes[n-1]);
       if (gap < 5 || gap > 6) begin
         fail($sformatf("pressure operations %0d cycles apart, expected 5 or 6", gap));
       end
     end
+  endtask
 
-    // Egress resumes and pressure stops once more than 16 pages are free
-    while (held_pages.size() != 0) begin
-      return_page(held_pages.pop_front());
-    end
-    foreach (releases[n]) begin
-      releases[n].due = cycle + 1;
-    end
-    egress_delay = 2;
-    ticks(20);
+  task automatic build_chains(int first, int sizes [4]);
     for (int i = 0; i < 4; i++) begin
+      if (!is_resident(first + i)) begin
+        new_flow(first + i);
+      end
       for (int n = 0; n < sizes[i]; n++) begin
-        send(500 + i, (i == 1) ? 2500 : 900);
+        send(first + i, 900);
         tick();
       end
     end
-    count_before = model_cause[C_PRESSURE];
-    ticks(100);
-    require(resident_count() == 4 && model_cause[C_PRESSURE] == count_before, "no pressure flush above 16 free pages");
+    ticks(30);
+  endtask
 
-    // One free page above the threshold, then one at it
-    while (free_list.size() > LOW + 1) begin
-      held_pages.push_back(take_page(-1));
-    end
+  task automatic test_pressure();
+    int     sizes [4];
+    int     count_before;
+    longint first_take;
+    sizes = '{5, 2, 1, 3};
+    check_victim = 1'b1;
+
+    // 11 records in four chains, none flushed
+    build_chains(500, sizes);
     ticks(50);
-    require(model_cause[C_PRESSURE] == count_before, "no pressure flush at 17 free pages");
-    held_pages.push_back(take_page(-1));
+    require(resident_count() == 4 && model_cause[C_PRESSURE] == 0, "four chains and no flush above 160 free records");
+
+    // Free records down to 160 with the walker stalled
+    egress_delay = 400;
+    hold_records(LOW_RECORDS);
+    count_before = model_cause[C_PRESSURE];
+    pressure_takes.delete();
+    ticks(60);
+    require(model_cause[C_PRESSURE] == count_before + 4, "every chain flushed at 160 free records");
+    require(pressure_takes.size() == 4, "one pressure operation per chain");
+    check_pressure_gaps();
+
+    // No pressure at 161 free records, then pressure at 160
+    release_held();
+    walk_now();
+    egress_delay = 2;
+    ticks(20);
+    build_chains(510, sizes);
+    hold_records(LOW_RECORDS + 1);
+    count_before = model_cause[C_PRESSURE];
+    ticks(50);
+    require(resident_count() == 4 && model_cause[C_PRESSURE] == count_before, "no pressure flush at 161 free records");
+    hold_records(LOW_RECORDS);
     pressure_takes.delete();
     first_take = cycle;
-    ticks(10);
-    require(model_cause[C_PRESSURE] >= count_before + 1, "pressure flush at 16 free pages");
-    require(pressure_takes.size() != 0 && pressure_takes[0] - first_take <= 3, "victim ready when the threshold is crossed");
+    ticks(40);
+    require(model_cause[C_PRESSURE] >= count_before + 1, "pressure flush at 160 free records");
+    require(pressure_takes.size() != 0 && pressure_takes[0] - first_take <= 3, "victim ready when the record threshold is crossed");
 
-    // A new flow while pages are short is sent alone
-    while (held_pages.size() != 0) begin
-      return_page(held_pages.pop_front());
+    // The same on free pages, which no flush raises: none at 17, every
+    // chain at 16
+    release_held();
+    pages_level = LOW_PAGES;
+    while (resident_count() != 0) begin
+      tick();
     end
-    ticks(300);
-    while (free_list.size() > LOW - 2) begin
-      held_pages.push_back(take_page(-1));
-    end
-    count_before = n_own;
-    new_flow(510);
-    send(510, 500);
+    pages_level = PAGES;
     ticks(20);
-    require(n_own == count_before + 1, "new flow sent alone with 18 or fewer pages free or returning");
+    build_chains(520, sizes);
+    pages_level = LOW_PAGES + 1;
+    count_before = model_cause[C_PRESSURE];
+    ticks(50);
+    require(resident_count() == 4 && model_cause[C_PRESSURE] == count_before, "no pressure flush at 17 free pages");
+    pages_level = LOW_PAGES;
+    pressure_takes.delete();
+    first_take = cycle;
+    ticks(40);
+    require(model_cause[C_PRESSURE] == count_before + 4, "pressure flushes at 16 free pages");
+    require(pressure_takes.size() != 0 && pressure_takes[0] - first_take <= 3, "victim ready when the page threshold is crossed");
+    check_pressure_gaps();
+    pages_level = PAGES;
     check_victim = 1'b0;
   endtask
 
-  // Chains cleared at S5, by head page
-  longint cleared_at [PAGES];
+  // Chains cleared at S5, by head record
+  longint cleared_at [RECORDS];
 
   always @(negedge clk) begin
     if (running && u_dut.u_flow_table.clear_enable) begin
@@ -1489,125 +1631,120 @@ module header_pipeline_tb;
     end
   end
 
-  int clear_in_flight [PAGES];
+  int clear_in_flight [SLOTS];
 
-  // One trial of pressure_clear. Three chains start on chosen pages: the
-  // victim of four pages at victim_page, a chain of one page at
-  // victim_page ^ 4 and one of two pages. A non-mergeable frame retires
-  // the one-page chain, and delay cycles later the free pages fall to 16.
-  task automatic pressure_trial(int victim_page, int delay);
-    int     retired_page;
-    int     next_page;
-    int     victim_index;
-    int     retired_index;
-    int     next_index;
+  // One trial of pressure_clear. Chains are installed one after another
+  // into an empty table: the victim of four records as chain victim_slot,
+  // a chain of one record and a chain of two as the lowest other ones, and
+  // chains of one record as the rest. A non-mergeable frame retires the
+  // one-record chain, and delay cycles later the free pages fall to 16.
+  // Coverage is counted by the slot that the victim is found in.
+  task automatic pressure_trial(int victim_slot, int delay);
+    int     chains;
+    int     flow;
+    int     victim_flow;
+    int     retired_flow;
+    int     next_flow;
+    int     retired_head;
     longint take_cycle;
     int     gap;
     int     cleared;
+    int     guard;
+    int     slot;
+    int     used [$];
 
-    retired_page = victim_page ^ 4;
-    next_page    = (victim_page + 8) % PAGES;
-    new_flow(1200);
-    new_flow(1201);
-    new_flow(1202);
-    while (ref_index(flows[1201]) == ref_index(flows[1200])) begin
-      flows[1201].sport++;
-    end
-    while (ref_index(flows[1202]) == ref_index(flows[1200]) || ref_index(flows[1202]) == ref_index(flows[1201])) begin
-      flows[1202].sport++;
-    end
-    victim_index  = int'(ref_index(flows[1200]));
-    retired_index = int'(ref_index(flows[1201]));
-    next_index    = int'(ref_index(flows[1202]));
-
-    // Chains on their pages
-    put_first(next_page);
-    put_first(retired_page);
-    put_first(victim_page);
-    send(1200, 900);
-    ticks(3);
-    send(1201, 900);
-    ticks(3);
-    send(1202, 900);
-    ticks(3);
-    for (int n = 0; n < 3; n++) begin
-      send(1200, 900);
+    chains       = (victim_slot + 1 > 3) ? victim_slot + 1 : 3;
+    victim_flow  = 1200 + victim_slot;
+    retired_flow = 1200 + ((victim_slot == 0) ? 1 : 0);
+    next_flow    = 1200 + ((victim_slot <= 1) ? 2 : 1);
+    used.delete();
+    for (int s = 0; s < chains; s++) begin
+      flow = 1200 + s;
+      new_flow(flow);
+      while (int'(ref_index(flows[flow])) inside {used}) begin
+        flows[flow].sport++;
+      end
+      used.push_back(int'(ref_index(flows[flow])));
+      send(flow, 900);
       ticks(3);
     end
-    send(1202, 900);
+    for (int n = 0; n < 3; n++) begin
+      send(victim_flow, 900);
+      ticks(3);
+    end
+    send(next_flow, 900);
     ticks(20);
-    if (!(resident_count() == 3 && m_head[victim_index] == victim_page && m_head[retired_index] == retired_page &&
-          m_head[next_index] == next_page && m_pages[victim_index] == 4 && m_pages[next_index] == 2)) begin
-      fail($sformatf("chains at pages %0d, %0d and %0d not set up", victim_page, retired_page, next_page));
+    if (!(resident_count() == chains && m_frames[ref_index(flows[victim_flow])] == 4 &&
+          m_frames[ref_index(flows[next_flow])] == 2)) begin
+      fail($sformatf("trial of victim slot %0d: chains not set up", victim_slot));
+      return;
+    end
+    retired_head = m_head[ref_index(flows[retired_flow])];
+    slot         = dut_slot_of(m_head[ref_index(flows[victim_flow])]);
+    if (slot < 0) begin
+      fail($sformatf("trial of victim slot %0d: victim chain in no slot", victim_slot));
       return;
     end
 
-    // Retire, then the threshold. The frame's own page is given back at
-    // once, so that the free pages stay at 17 until the threshold.
-    egress_delay = 400;
-    while (free_list.size() > LOW + 1) begin
-      held_pages.push_back(take_page(-1));
-    end
+    // Retire, then the threshold
+    pages_level = LOW_PAGES + 1;
     pressure_takes.delete();
-    cleared_at[retired_page] = -1;
-    send(1201, 100, 1'b0);
-    return_page(held_pages.pop_front());
+    cleared_at[retired_head] = -1;
+    send(retired_flow, 100, 1'b0);
     ticks(delay);
-    held_pages.push_back(take_page(-1));
+    pages_level = LOW_PAGES;
     ticks(30);
 
-    if (pressure_takes.size() != 2) begin
-      fail($sformatf("victim page %0d, delay %0d: %0d pressure operations, expected 2",
-                     victim_page, delay, pressure_takes.size()));
+    if (pressure_takes.size() < 2) begin
+      fail($sformatf("victim slot %0d, delay %0d: %0d pressure operations, 2 or more expected",
+                     victim_slot, delay, pressure_takes.size()));
     end else begin
       take_cycle = pressure_takes[0];
       gap        = int'(pressure_takes[1] - take_cycle);
-      cleared    = int'(cleared_at[retired_page] - take_cycle);
-      if (cleared == 1 || cleared == 2) clear_in_flight[victim_page]++;
+      cleared    = int'(cleared_at[retired_head] - take_cycle);
+      if (cleared == 1 || cleared == 2) clear_in_flight[slot]++;
       if (gap < 5 || gap > 6) begin
-        fail($sformatf("victim page %0d, chain at page %0d cleared at take + %0d: pressure operations %0d cycles apart, expected 5 or 6",
-                       victim_page, retired_page, cleared, gap));
+        fail($sformatf("victim slot %0d, chain of head %0d cleared at take + %0d: pressure operations %0d cycles apart, expected 5 or 6",
+                       victim_slot, retired_head, cleared, gap));
       end
     end
 
-    // Every page back
-    while (held_pages.size() != 0) begin
-      return_page(held_pages.pop_front());
+    // Pressure flushes the rest, then every record back
+    guard = 0;
+    while (resident_count() != 0 && guard < 400) begin
+      tick();
+      guard++;
     end
-    foreach (releases[n]) begin
-      releases[n].due = cycle + 1;
-    end
-    egress_delay = 2;
+    pages_level = PAGES;
     ticks(20);
-    if (resident_count() != 0 || free_list.size() != PAGES) begin
-      fail($sformatf("victim page %0d: %0d chains resident and %0d pages free after the trial",
-                     victim_page, resident_count(), free_list.size()));
+    if (resident_count() != 0 || records_free_count != RECORDS) begin
+      fail($sformatf("victim slot %0d: %0d chains resident and %0d records free after the trial",
+                     victim_slot, resident_count(), records_free_count));
     end
   endtask
 
   // A chain cleared by a frame while a pressure flush is on its way must not
-  // hold up the next pressure flush. For every victim head page the frame
-  // that retires the one-page chain comes 1 to 6 cycles before the
-  // threshold, so that its clear falls in each of the cycles around the
-  // take.
+  // hold up the next pressure flush. For every victim slot the frame that
+  // retires the one-record chain comes 1 to 6 cycles before the threshold,
+  // so that its clear falls in each of the cycles around the take.
   task automatic test_pressure_clear();
     check_victim = 1'b1;
-    for (int page = 0; page < PAGES; page++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       for (int delay = 1; delay <= 6; delay++) begin
-        pressure_trial(page, delay);
+        pressure_trial(slot, delay);
       end
     end
     check_victim = 1'b0;
-    $display("SUMMARY pressure_clear trials=%0d clear_in_flight=%0d", PAGES * 6, clear_in_flight.sum());
-    for (int page = 0; page < PAGES; page++) begin
-      require(clear_in_flight[page] != 0,
-              $sformatf("no chain cleared one or two cycles after the take of victim page %0d", page));
+    $display("SUMMARY pressure_clear trials=%0d clear_in_flight=%0d", SLOTS * 6, clear_in_flight.sum());
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      require(clear_in_flight[slot] != 0,
+              $sformatf("no chain cleared one or two cycles after the take of the victim in slot %0d", slot));
     end
   endtask
 
-  // Install limit on free and returning pages, with egress stalled so
-  // that flushed pages stay returning. Page pressure looks at the free
-  // pages alone.
+  // Install limits on free and returning records and on free pages, with
+  // the walker stalled so that flushed records stay returning. Record
+  // pressure looks at the free records alone.
   task automatic test_install();
     int count_before;
     int frame_id;
@@ -1615,67 +1752,75 @@ module header_pipeline_tb;
     egress_delay = 5000;
     send_other(800, 100);
     ticks(20);
-    require(returning == 1 && free_list.size() == PAGES - 1, "one page returning");
+    require(returning == 1 && records_free_count == RECORDS - 1, "one record returning");
 
-    // 17 free and 1 returning when the frame is decided
-    while (free_list.size() > INSTALL) begin
-      held_pages.push_back(take_page(-1));
-    end
+    // 163 free and 1 returning when the frame is decided, its own record
+    // taken
+    hold_records(INSTALL_RECORDS);
     new_flow(801);
     send(801, 100);
     frame_id = next_id - 1;
     ticks(20);
-    require(decision_id == frame_id && decision_free == 17 && decision_returning == 1 && !decision_install &&
-            resident_count() == 0,
-            $sformatf("new flow sent alone at 17 free and 1 returning, seen %0d and %0d, install %0d",
-                      decision_free, decision_returning, decision_install));
+    require(decision_id == frame_id && decision_records_free == 163 && decision_records_returning == 1 &&
+            !decision_install && resident_count() == 0,
+            $sformatf("new flow sent alone at 163 free and 1 returning, seen %0d and %0d, install %0d",
+                      decision_records_free, decision_records_returning, decision_install));
 
-    // 17 free and 2 returning
-    return_page(held_pages.pop_front());
+    // 163 free and 2 returning
+    release_held(1);
     new_flow(802);
     send(802, 100);
     frame_id = next_id - 1;
     ticks(20);
-    require(decision_id == frame_id && decision_free == 17 && decision_returning == 2 && decision_install &&
-            resident_count() == 1,
-            $sformatf("new flow installed at 17 free and 2 returning, seen %0d and %0d, install %0d",
-                      decision_free, decision_returning, decision_install));
+    require(decision_id == frame_id && decision_records_free == 163 && decision_records_returning == 2 &&
+            decision_install && resident_count() == 1,
+            $sformatf("new flow installed at 163 free and 2 returning, seen %0d and %0d, install %0d",
+                      decision_records_free, decision_records_returning, decision_install));
 
-    // No pressure at 17 free with nothing returning
-    foreach (releases[n]) begin
-      releases[n].due = cycle + 1;
-    end
-    ticks(2);
-    while (free_list.size() > LOW + 1) begin
-      held_pages.push_back(take_page(-1));
-    end
+    // 18 free pages, then 19
+    release_held();
+    walk_now();
+    egress_delay = 2;
+    ticks(10);
+    pages_level = INSTALL_PAGES;
+    new_flow(803);
+    send(803, 100);
+    frame_id = next_id - 1;
+    ticks(20);
+    require(decision_id == frame_id && decision_pages_free == INSTALL_PAGES && !decision_install && resident_count() == 1,
+            $sformatf("new flow sent alone at 18 free pages, seen %0d, install %0d", decision_pages_free, decision_install));
+    pages_level = INSTALL_PAGES + 1;
+    new_flow(804);
+    send(804, 100);
+    frame_id = next_id - 1;
+    ticks(20);
+    require(decision_id == frame_id && decision_pages_free == INSTALL_PAGES + 1 && decision_install && resident_count() == 2,
+            $sformatf("new flow installed at 19 free pages, seen %0d, install %0d", decision_pages_free, decision_install));
+    pages_level = PAGES;
+
+    // No pressure at 161 free with nothing returning
+    hold_records(LOW_RECORDS + 1);
     count_before = model_cause[C_PRESSURE];
     ticks(50);
-    require(returning == 0 && model_cause[C_PRESSURE] == count_before && resident_count() == 1,
-            "no pressure flush at 17 free and none returning");
+    require(returning == 0 && model_cause[C_PRESSURE] == count_before && resident_count() == 2,
+            "no pressure flush at 161 free and none returning");
 
-    // Pressure at 16 free with 10 returning
-    while (held_pages.size() != 0) begin
-      return_page(held_pages.pop_front());
-    end
+    // Pressure at 160 free with 10 returning
+    release_held();
+    egress_delay = 5000;
     for (int n = 0; n < 10; n++) begin
-      send_other(803 + n, 100);
+      send_other(805 + n, 100);
       tick();
     end
     ticks(20);
-    while (free_list.size() > LOW) begin
-      held_pages.push_back(take_page(-1));
-    end
+    hold_records(LOW_RECORDS);
     pressure_takes.delete();
     ticks(30);
-    require(model_cause[C_PRESSURE] == count_before + 1 && pressure_takes.size() == 1 &&
-            pressure_free == LOW && pressure_returning == 10,
-            $sformatf("pressure flush at 16 free and 10 returning, seen %0d flushes at %0d free and %0d returning",
-                      model_cause[C_PRESSURE] - count_before, pressure_free, pressure_returning));
-
-    foreach (releases[n]) begin
-      releases[n].due = cycle + 1;
-    end
+    require(model_cause[C_PRESSURE] == count_before + 2 && pressure_takes.size() == 2 &&
+            pressure_records_free == LOW_RECORDS && pressure_records_returning == 10,
+            $sformatf("pressure flushes at 160 free and 10 returning, seen %0d flushes at %0d free and %0d returning",
+                      model_cause[C_PRESSURE] - count_before, pressure_records_free, pressure_records_returning));
+    walk_now();
     egress_delay = 2;
   endtask
 
@@ -1713,9 +1858,9 @@ module header_pipeline_tb;
     require(model_cause[C_TIMEOUT] == 9, "nine timeout flushes");
   endtask
 
-  // Egress held back for 300 to 600 cycles at a time while the ports send
-  // short frames, frames of resident flows and gaps. The queue takes every
-  // datagram that the pages allow and no stage waits for it.
+  // The walker held back for 300 to 600 cycles at a time while the ports
+  // send short frames, frames of resident flows and gaps. The queue takes
+  // every datagram and no stage waits for it.
   task automatic test_backlog();
     int i;
     for (int f = 0; f < 8; f++) begin
@@ -1737,12 +1882,124 @@ module header_pipeline_tb;
       end
       ticks(100 + $urandom_range(200));
     end
-    require(max_flush_fill >= 12, $sformatf("flush queue filled to %0d datagrams, 12 needed", max_flush_fill));
+    require(max_walk_backlog >= 128, $sformatf("walker held back %0d records, 128 needed", max_walk_backlog));
     require(max_patch_fill >= 3, $sformatf("patch queue filled to %0d entries, 3 needed", max_patch_fill));
     require(n_stage_stalls == 0, "no stage stalled");
   endtask
 
-  // Everything mixed, with flush back-pressure and egress stalls
+  // 33 flows for 32 slots. The last is sent alone frame by frame while
+  // every slot is held, also across a restart of a resident chain, and is
+  // installed once a chain retires.
+  task automatic test_slots();
+    int count_before;
+    int slot;
+    int used [$];
+    for (int f = 0; f < 34; f++) begin
+      new_flow(1400 + f);
+      while (int'(ref_index(flows[1400 + f])) inside {used}) begin
+        flows[1400 + f].sport++;
+      end
+      used.push_back(int'(ref_index(flows[1400 + f])));
+    end
+    for (int f = 0; f < SLOTS; f++) begin
+      send(1400 + f, 200);
+      ticks(2);
+
+      // A gap restarts a chain in its own slot while others are free
+      if (f == 9) begin
+        ticks(10);
+        slot = dut_slot_of(m_head[ref_index(flows[1402])]);
+        flows[1402].seq += 3000;
+        send(1402, 200);
+        ticks(10);
+        require(slot >= 0 && dut_slot_of(m_head[ref_index(flows[1402])]) == slot,
+                $sformatf("chain restarted among free slots moved from slot %0d to slot %0d", slot,
+                          dut_slot_of(m_head[ref_index(flows[1402])])));
+      end
+    end
+    ticks(20);
+    require(resident_count() == SLOTS && c_slots == SLOTS, $sformatf("%0d chains resident, 32 needed", resident_count()));
+
+    // The 33rd flow, in order and mergeable, goes frame by frame
+    count_before = n_no_slot;
+    for (int n = 0; n < 6; n++) begin
+      send(1432, 300);
+      tick();
+    end
+    ticks(20);
+    require(n_no_slot == count_before + 6 && !is_resident(1432), "six frames of the 33rd flow sent alone");
+
+    // A gap restarts a resident chain in its own slot
+    slot = dut_slot_of(m_head[ref_index(flows[1405])]);
+    flows[1405].seq += 5000;
+    send(1405, 300);
+    ticks(3);
+    send(1405, 300);
+    send(1405, 300);
+    ticks(20);
+    require(is_resident(1405) && m_frames[ref_index(flows[1405])] == 3 && model_cause[C_GAP] == 2 && c_slots == SLOTS,
+            "restarted chain of three frames resident");
+    require(slot >= 0 && dut_slot_of(m_head[ref_index(flows[1405])]) == slot,
+            $sformatf("restarted chain moved from slot %0d to slot %0d", slot, dut_slot_of(m_head[ref_index(flows[1405])])));
+    count_before = n_no_slot;
+    send(1432, 300);
+    ticks(20);
+    require(n_no_slot == count_before + 1 && !is_resident(1432), "33rd flow still sent alone after the restart");
+
+    // A retire frees a slot for the 33rd flow, and the 34th is sent alone
+    send(1410, 20, 1'b0);
+    ticks(10);
+    send(1432, 300);
+    send(1432, 300);
+    ticks(20);
+    require(is_resident(1432) && m_frames[ref_index(flows[1432])] == 2, "33rd flow installed once a slot is free");
+    count_before = n_no_slot;
+    send(1433, 300);
+    ticks(20);
+    require(n_no_slot == count_before + 1 && !is_resident(1433), "34th flow sent alone");
+  endtask
+
+  // Chains flushed while the patch queue has no room go unmerged, as one
+  // datagram per frame, first with patch_room forced low and then with the
+  // queue filled by merged chains while the walker is held
+  task automatic test_patch();
+    int count_before;
+    for (int f = 0; f < 24; f++) begin
+      new_flow(1500 + f);
+    end
+
+    patch_forced_low = 1'b1;
+    ticks(3);
+    for (int f = 0; f < 6; f++) begin
+      for (int n = 0; n < 3; n++) begin
+        send(1500 + f, 400);
+        tick();
+      end
+      send(1500 + f, 10, 1'b0);
+      tick();
+    end
+    ticks(30);
+    require(n_unmerged == 6 && n_merged == 0, $sformatf("%0d chains pushed unmerged, 6 needed", n_unmerged));
+    patch_forced_low = 1'b0;
+    ticks(3);
+
+    // 18 chains of two frames with the walker held, then released
+    count_before = n_unmerged;
+    egress_hold_until = cycle + 400;
+    for (int f = 6; f < 24; f++) begin
+      send(1500 + f, 400);
+      send(1500 + f, 400);
+      ticks(3);
+      send(1500 + f, 10, 1'b0);
+      ticks(3);
+    end
+    ticks(30);
+    require(max_patch_fill == PATCH_ENTRIES - 1, $sformatf("patch queue filled to %0d entries, 15 expected", max_patch_fill));
+    require(n_unmerged >= count_before + 2, "chains pushed unmerged into a full patch queue");
+    egress_hold_until = 0;
+  endtask
+
+  // Everything mixed, with walker stalls and pages short now and then
   task automatic test_random();
     int i;
     for (int f = 0; f < 40; f++) begin
@@ -1765,15 +2022,18 @@ module header_pipeline_tb;
         2:       send_other(i, 20 + $urandom_range(1000));
         3:       ticks(1 + $urandom_range(20));
         5:       egress_hold_until = cycle + 20 + $urandom_range(200);
+        6:       pages_level = ($urandom_range(3) == 0) ? 14 + $urandom_range(6) : PAGES;
+        7:       patch_forced_low = ($urandom_range(3) == 0);
         default: ;
       endcase
       send(i, 1 + (($urandom_range(7) == 0) ? $urandom_range(2999) : $urandom_range(1459)));
       ticks(1 + $urandom_range(1));
     end
     ticks(50);
-    require(max_flush_fill >= 12, $sformatf("flush queue filled to %0d datagrams, 12 needed", max_flush_fill));
+    require(max_walk_backlog >= 12, $sformatf("walker held back %0d records, 12 needed", max_walk_backlog));
     require(n_stage_stalls == 0, "no stage stalled");
     require(n_append >= 100 && n_restart >= 20 && n_conflict >= 5, "mixed decisions");
+    require(n_merged >= 50 && n_unmerged >= 5, "merged and unmerged chains");
   endtask
 
   // =========================================================================
@@ -1793,9 +2053,12 @@ module header_pipeline_tb;
       "gap":      test_gap();
       "nonmerge": test_nonmerge();
       "size":     test_size();
+      "long":     test_long();
+      "slots":    test_slots();
       "pressure": test_pressure();
       "pressure_clear": test_pressure_clear();
       "install":  test_install();
+      "patch":    test_patch();
       "timeout":  test_timeout();
       "backlog":  test_backlog();
       "random":   test_random();
