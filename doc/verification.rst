@@ -525,7 +525,7 @@ one record less in ``flush_records`` (``long``, ``install``), the slot room
 ignored (``allnew``, ``slots``), the smallest chain taken by pressure
 (``pressure``, ``pressure_clear``), a chain cut at 24 frames (``long``),
 pressure below 160 free records instead of at it (``pressure``,
-``install``), installs at 164 (``install``), no gap restart (``gap``,
+``install``) and below 16 free pages (``pressure``), installs at 164 (``install``), no gap restart (``gap``,
 ``distance``), no non-mergeable retire (``nonmerge``), no size limit
 (``size``), a timeout of four epochs (``timeout``), the tag room ignored
 (``newflows``), a resident of another flow replaced (``collide``) and no

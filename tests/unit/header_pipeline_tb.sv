@@ -1561,6 +1561,7 @@ module header_pipeline_tb;
   task automatic test_pressure();
     int     sizes [4];
     int     count_before;
+    int     guard;
     longint first_take;
     sizes = '{5, 2, 1, 3};
     check_victim = 1'b1;
@@ -1601,9 +1602,12 @@ module header_pipeline_tb;
     // chain at 16
     release_held();
     pages_level = LOW_PAGES;
-    while (resident_count() != 0) begin
+    guard = 0;
+    while (resident_count() != 0 && guard < 500) begin
       tick();
+      guard++;
     end
+    require(resident_count() == 0, "every chain flushed at 16 free pages");
     pages_level = PAGES;
     ticks(20);
     build_chains(520, sizes);
@@ -1615,7 +1619,8 @@ module header_pipeline_tb;
     pressure_takes.delete();
     first_take = cycle;
     ticks(40);
-    require(model_cause[C_PRESSURE] == count_before + 4, "pressure flushes at 16 free pages");
+    require(model_cause[C_PRESSURE] == count_before + 4 && pressure_pages_free == LOW_PAGES,
+            $sformatf("pressure flushes at 16 free pages, first taken at %0d", pressure_pages_free));
     require(pressure_takes.size() != 0 && pressure_takes[0] - first_take <= 3, "victim ready when the page threshold is crossed");
     check_pressure_gaps();
     pages_level = PAGES;
