@@ -5,8 +5,8 @@
 
 PAGE_STORE_BUILD := build/unit/page_store
 PAGE_STORE_TESTS := single merge merge_large merge_one line1514 line65 line60 stall stall1514 stall_mixed \
-                    reset err_cut desc_order urgent reserve reserve_two_page returning refill refill_stress \
-                    refill_next_two
+                    reset err_cut desc_order share_pages cross_odd page_return discard records queue_order \
+                    queue_patch returning line_rate_16k reserve refill_stress
 
 # Listed miss, run and reported without failing the target: on seed 3 the
 # reader moves fewer words per busy cycle than line65's bar, because frames

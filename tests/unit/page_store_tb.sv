@@ -14,9 +14,9 @@ module page_store_tb;
 
   always #0.5 clk = !clk;
 
-  string test_name;
-  int    seed;
-  int    errors = 0;
+  string  test_name;
+  int     seed;
+  int     errors = 0;
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -49,7 +49,7 @@ module page_store_tb;
 
   logic [3:0]   desc_valid;
   logic [3:0]   desc_ready;
-  logic [19:0]  desc_page;
+  logic [7:0]   desc_record;
   logic [47:0]  desc_len;
   logic [3:0]   desc_tcp;
   logic [3:0]   desc_mergeable;
@@ -65,23 +65,25 @@ module page_store_tb;
   logic [63:0]  desc_pay_sum;
 
   logic         link_valid;
-  logic [4:0]   link_prev;
-  logic [4:0]   link_next;
-  logic         flush_valid;
-  logic         flush_ready;
-  logic [4:0]   flush_head;
-  logic [4:0]   flush_frames;
-  logic         flush_merged;
-  logic [14:0]  flush_pay_len;
-  logic [15:0]  flush_pay_sum;
-  logic [31:0]  flush_ack;
-  logic [15:0]  flush_window;
-  logic         flush_psh;
-  logic [1:0]   flush_port;
+  logic [7:0]   link_prev;
+  logic [7:0]   link_next;
+  logic [1:0]   queue_push;
+  logic [7:0]   queue_first_head;
+  logic [7:0]   queue_first_tail;
+  logic         queue_first_merged;
+  logic [7:0]   queue_second_head;
+  logic [14:0]  queue_pay_len;
+  logic [15:0]  queue_pay_sum;
+  logic [31:0]  queue_ack;
+  logic [15:0]  queue_window;
+  logic         queue_psh;
+  logic         patch_room;
 
   logic [5:0]   pages_free;
-  logic [5:0]   flush_pages;
-  logic [5:0]   pages_returning;
+  logic [8:0]   records_free;
+  logic [8:0]   records_returning;
+  logic [8:0]   flush_records;
+
   logic [511:0] m_axis_tdata;
   logic [63:0]  m_axis_tkeep;
   logic         m_axis_tvalid;
@@ -90,50 +92,134 @@ module page_store_tb;
   logic [1:0]   m_axis_tdest;
   logic [3:0]   stat_no_page;
   logic         stat_m_datagram;
-  logic [4:0]   stat_m_frames;
+  logic [7:0]   stat_m_frames;
 
   page_store dut (.*, .core_clk(clk), .core_rst_n(rst_n));
+
+  // ===========================================================================
+  // Internal probes
+  // ===========================================================================
+
+  // Write queue pops with the bank and address of each head, the bank
+  // macros' pins, and the pool's prefetch registers
+  logic [3:0]  probe_pop;
+  logic [11:0] probe_head_bank;
+  logic [31:0] probe_head_addr;
+  logic [2:0]  probe_queue_count [4];
+  logic [3:0]  probe_head_last;
+  logic [7:0]  probe_bank_ce;
+  logic [7:0]  probe_bank_we;
+  logic [63:0] probe_bank_addr;
+  logic [3:0]  probe_prefetch_valid;
+  logic [31:0] probe_bitmap;
+  logic        probe_read_request;
+  logic [7:0]  probe_read_banks;
+  logic        probe_read_grant;
+  logic [1:0]  probe_rotate;
+
+  assign probe_pop            = dut.write_pop;
+  assign probe_head_bank      = dut.head_bank;
+  assign probe_head_addr      = dut.head_addr;
+  assign probe_queue_count[0] = dut.g_port[0].u_write.queue_count;
+  assign probe_queue_count[1] = dut.g_port[1].u_write.queue_count;
+  assign probe_queue_count[2] = dut.g_port[2].u_write.queue_count;
+  assign probe_queue_count[3] = dut.g_port[3].u_write.queue_count;
+  assign probe_head_last      = {dut.g_port[3].u_write.head_last, dut.g_port[2].u_write.head_last,
+                                 dut.g_port[1].u_write.head_last, dut.g_port[0].u_write.head_last};
+  assign probe_prefetch_valid = dut.prefetch_valid;
+  assign probe_bitmap         = dut.u_pool.bitmap;
+  assign probe_read_request   = dut.read_request;
+  assign probe_read_banks     = dut.read_banks;
+  assign probe_read_grant     = dut.read_grant;
+  assign probe_rotate         = dut.u_arbiter.rotate;
+
+  assign probe_bank_ce   = {dut.u_bank7.ce, dut.u_bank6.ce, dut.u_bank5.ce, dut.u_bank4.ce,
+                            dut.u_bank3.ce, dut.u_bank2.ce, dut.u_bank1.ce, dut.u_bank0.ce};
+  assign probe_bank_we   = {dut.u_bank7.we, dut.u_bank6.we, dut.u_bank5.we, dut.u_bank4.we,
+                            dut.u_bank3.we, dut.u_bank2.we, dut.u_bank1.we, dut.u_bank0.we};
+  assign probe_bank_addr = {dut.u_bank7.addr, dut.u_bank6.addr, dut.u_bank5.addr, dut.u_bank4.addr,
+                            dut.u_bank3.addr, dut.u_bank2.addr, dut.u_bank1.addr, dut.u_bank0.addr};
+
+  function automatic logic [255:0] bank_word(int bank, int addr);
+    case (bank)
+      0: return dut.u_bank0.u_macro.mem[addr];
+      1: return dut.u_bank1.u_macro.mem[addr];
+      2: return dut.u_bank2.u_macro.mem[addr];
+      3: return dut.u_bank3.u_macro.mem[addr];
+      4: return dut.u_bank4.u_macro.mem[addr];
+      5: return dut.u_bank5.u_macro.mem[addr];
+      6: return dut.u_bank6.u_macro.mem[addr];
+      default: return dut.u_bank7.u_macro.mem[addr];
+    endcase
+  endfunction
 
   // ===========================================================================
   // Frames
   // ===========================================================================
 
+  typedef class take_c;
+
   class frame_c;
-    int          id;
-    int          port;
-    int          flow;
+    int           id;
+    int           port;
+    int           flow;
     byte unsigned bytes [];
-    int          len;
-    bit          tcp;
-    bit          mergeable;
-    bit          err;
-    bit          csum_ok;
-    bit          dropped;
-    int          cut_beat = -1;
-    int          net_len;
-    int          pay_offset;
-    int          pay_len;
-    bit [15:0]   pay_sum;
-    bit [31:0]   saddr;
-    bit [31:0]   daddr;
-    bit [15:0]   sport;
-    bit [15:0]   dport;
-    bit [31:0]   seq;
-    bit [31:0]   ack;
-    bit [15:0]   window;
-    bit [7:0]    flags;
-    int          stored_beats;
-    longint      first_edge = -1;
-    longint      last_edge = -1;
-    bit          start_dropped;
-    int          start_free = -1;
-    int          start_reserve = -1;
-    bit          start_prefetch;
-    bit          described;
+    int           len;
+    bit           tcp;
+    bit           mergeable;
+    bit           err;
+    bit           csum_ok;
+    bit           dropped;
+    int           cut_beat = -1;
+    int           net_len;
+    int           pay_offset;
+    int           pay_len;
+    bit [15:0]    pay_sum;
+    bit [31:0]    saddr;
+    bit [31:0]    daddr;
+    bit [15:0]    sport;
+    bit [15:0]    dport;
+    bit [31:0]    seq;
+    bit [31:0]    ack;
+    bit [15:0]    window;
+    bit [7:0]     flags;
+    int           stored_beats;
+    longint       first_edge = -1;
+    longint       last_edge = -1;
+    bit           start_dropped;
+    bit           end_dropped;
+    bit           described;
+    int           record = -1;
+
+    // Start rule inputs seen at the start
+    int           start_free = -1;
+    int           start_reserve = -1;
+    int           start_records = -1;
+    int           start_in_flight = -1;
+    bit           start_prefetch;
+
+    // Placement
+    bit           placed;
+    int           words;
+    int           start_word = -1;
+    bit           start_new;
+    int           span;
+    int           page [3];
+    take_c        take [3];
+    int           popped;
+    int           taken;
+    int           beats_seen;
+    bit           ended;
+    bit           queued;
+    bit           follower;
+    int           unread [3];
+    bit           settled [3];
+    int           saved_pointer;
+    take_c        saved_take;
   endclass
 
-  function automatic int frame_pages(frame_c f);
-    return (f.len - 8 > 2048) ? 2 : 1;
+  function automatic bit frame_bad(frame_c f);
+    return f.err || !f.csum_ok || f.dropped;
   endfunction
 
   function automatic bit [15:0] fold(longint unsigned sum);
@@ -260,6 +346,15 @@ module page_store_tb;
     return f;
   endfunction
 
+  // Stored words of a frame of len bytes, and the length of a frame of words
+  function automatic int words_of(int len);
+    return (len - 8 + 31) / 32;
+  endfunction
+
+  function automatic int len_of(int words);
+    return 32 * words + 8;
+  endfunction
+
   // ===========================================================================
   // Port generators
   // ===========================================================================
@@ -277,19 +372,16 @@ module page_store_tb;
   int     beats      [4];
   int     phase      [4];
   int     rate_num = 25;
-  bit     line_rate = 1'b1;
   int     gap_extra = 0;
-
-  int frames_expected = 0;
 
   task automatic drive_ports();
     for (int p = 0; p < 4; p++) begin
       bit emit;
-      rxs_valid[p]             <= 1'b0;
-      rxs_first[p]             <= 1'b0;
-      rxs_last[p]              <= 1'b0;
-      rxs_err[p]               <= 1'b0;
-      rxs_csum_ok[p]           <= 1'b0;
+      rxs_valid[p]   <= 1'b0;
+      rxs_first[p]   <= 1'b0;
+      rxs_last[p]    <= 1'b0;
+      rxs_err[p]     <= 1'b0;
+      rxs_csum_ok[p] <= 1'b0;
       phase[p] += rate_num;
       emit = phase[p] >= 32;
       if (emit) phase[p] -= 32;
@@ -315,32 +407,32 @@ module page_store_tb;
           s = 16 * b + i;
           if (s + 8 < f.len) data[8*i +: 8] = f.bytes[s + 8];
         end
-        rxs_valid[p]              <= 1'b1;
-        rxs_data[128*p +: 128]    <= data;
-        rxs_first[p]              <= b == 0;
-        rxs_last[p]               <= b == beats[p] - 1;
+        rxs_valid[p]           <= 1'b1;
+        rxs_data[128*p +: 128] <= data;
+        rxs_first[p]           <= b == 0;
+        rxs_last[p]            <= b == beats[p] - 1;
         if (b == 0) begin
           last_start[p] = f;
           sent.push_back(f);
         end
         if (b == beats[p] - 1) begin
-          rxs_err[p]                  <= f.err;
-          rxs_csum_ok[p]              <= f.csum_ok;
-          rxs_tcp[p]                  <= f.tcp;
-          rxs_mergeable[p]            <= f.mergeable;
-          rxs_saddr[32*p +: 32]       <= f.saddr;
-          rxs_daddr[32*p +: 32]       <= f.daddr;
-          rxs_sport[16*p +: 16]       <= f.sport;
-          rxs_dport[16*p +: 16]       <= f.dport;
-          rxs_seq[32*p +: 32]         <= f.seq;
-          rxs_ack[32*p +: 32]         <= f.ack;
-          rxs_window[16*p +: 16]      <= f.window;
-          rxs_tcp_flags[8*p +: 8]     <= f.flags;
-          rxs_pay_offset[7*p +: 7]    <= 7'(f.pay_offset);
-          rxs_pay_len[12*p +: 12]     <= 12'(f.pay_len);
-          rxs_pay_sum[16*p +: 16]     <= f.pay_sum;
-          rxs_net_len[12*p +: 12]     <= 12'(f.net_len);
-          rxs_len[12*p +: 12]         <= 12'(f.len - 8);
+          rxs_err[p]               <= f.err;
+          rxs_csum_ok[p]           <= f.csum_ok;
+          rxs_tcp[p]               <= f.tcp;
+          rxs_mergeable[p]         <= f.mergeable;
+          rxs_saddr[32*p +: 32]    <= f.saddr;
+          rxs_daddr[32*p +: 32]    <= f.daddr;
+          rxs_sport[16*p +: 16]    <= f.sport;
+          rxs_dport[16*p +: 16]    <= f.dport;
+          rxs_seq[32*p +: 32]      <= f.seq;
+          rxs_ack[32*p +: 32]      <= f.ack;
+          rxs_window[16*p +: 16]   <= f.window;
+          rxs_tcp_flags[8*p +: 8]  <= f.flags;
+          rxs_pay_offset[7*p +: 7] <= 7'(f.pay_offset);
+          rxs_pay_len[12*p +: 12]  <= 12'(f.pay_len);
+          rxs_pay_sum[16*p +: 16]  <= f.pay_sum;
+          rxs_net_len[12*p +: 12]  <= 12'(f.net_len);
+          rxs_len[12*p +: 12]      <= 12'(f.len - 8);
           accepted[p].push_back(f);
         end
       end
@@ -349,49 +441,379 @@ module page_store_tb;
     end
   endtask
 
+  // Put a frame on an idle port so that its first beat is driven after the
+  // given number of columns, which are cycles with rate_num at 32
+  task automatic place_frame(int p, frame_c f, int delay);
+    current[p] = f;
+    column[p]  = 1 - delay;
+    beats[p]   = (f.len - 8 + 15) / 16;
+    columns[p] = (8 + f.len + 9 + 15) / 16 + gap_extra;
+    f.stored_beats = beats[p];
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (port_queue[p].size() != 0 || current[p] != null) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ===========================================================================
+  // Placement model
+  // ===========================================================================
+
+  // A take is one page handed to a port from its prefetch register. Its
+  // number is learned from the first word that the port writes into it.
+  class take_c;
+    int id;
+    int port;
+    int page = -1;
+    int frames;
+  endclass
+
+  typedef struct {
+    frame_c f;
+    int     k;
+  } word_t;
+
+  typedef struct {
+    frame_c f;
+    int     k;
+    int     bank;
+    int     addr;
+    longint due;
+  } bank_check_t;
+
+  int          port_pointer [4];
+  take_c       port_take [4];
+  frame_c      port_frame [4];
+  take_c       takes [$];
+  int          next_take = 0;
+  word_t       expected_words [4][$];
+  frame_c      live [$];
+  frame_c      occupant [32][64];
+  int          occupant_word [32][64];
+  bit          read_flag [32][64];
+  bank_check_t bank_checks [$];
+  longint      last_write [8][256];
+
+  int placement_checks = 0;
+  int words_checked = 0;
+  int pages_learned = 0;
+  int three_page_frames = 0;
+  int odd_crossings = 0;
+
+  function automatic take_c new_take(int p);
+    take_c t;
+    t = new();
+    t.id   = next_take++;
+    t.port = p;
+    takes.push_back(t);
+    port_take[p] = t;
+    return t;
+  endfunction
+
+  // Place a frame whose start is sampled now. It starts at the first pair
+  // boundary at or after the port's pointer, or on a new page when the
+  // port holds none or its page is full.
+  function automatic void place_start(int p, frame_c f);
+    int start;
+    f.saved_pointer = port_pointer[p];
+    f.saved_take    = port_take[p];
+    start = (port_pointer[p] + 1) & ~1;
+    f.start_new = port_take[p] == null || start >= 64;
+    if (f.start_new) start = 0;
+    f.start_word = start;
+    f.words      = (f.stored_beats + 1) / 2;
+    f.span       = (start + f.words - 1) / 64 + 1;
+    f.taken      = f.start_new;
+    f.popped     = 0;
+    f.beats_seen = 0;
+    f.placed     = 1'b1;
+    for (int j = 0; j < 3; j++) begin
+      f.page[j]    = -1;
+      f.unread[j]  = 0;
+      f.settled[j] = j >= f.span;
+    end
+    f.take[1] = null;
+    f.take[2] = null;
+    f.take[0] = port_take[p];
+    if (f.start_new) f.take[0] = new_take(p);
+    f.take[0].frames++;
+    port_pointer[p] = start + f.words - 64 * (f.span - 1);
+    port_frame[p]   = f;
+    for (int k = 0; k < f.words; k++) expected_words[p].push_back('{f, k});
+    live.push_back(f);
+  endfunction
+
+  // A refused start leaves the port as it was
+  function automatic void unplace_start(int p, frame_c f);
+    if (f.start_new) begin
+      void'(takes.pop_back());
+      port_take[p] = f.saved_take;
+    end else begin
+      f.take[0].frames--;
+    end
+    port_pointer[p] = f.saved_pointer;
+    port_frame[p]   = null;
+    for (int k = 0; k < f.words; k++) void'(expected_words[p].pop_back());
+    foreach (live[i]) begin
+      if (live[i] == f) begin
+        live.delete(i);
+        break;
+      end
+    end
+    f.placed = 1'b0;
+  endfunction
+
+  // Crossing of a frame into its next page at the first beat of word 64
+  function automatic void note_beat(int p, frame_c f);
+    for (int j = 1; j < f.span; j++) begin
+      if (f.beats_seen == 2 * (64 * j - f.start_word)) begin
+        f.take[j] = new_take(p);
+        f.taken++;
+        if (j == 2) three_page_frames++;
+        if (f.start_word % 64 != 0) odd_crossings++;
+      end
+    end
+    f.beats_seen++;
+  endfunction
+
+  function automatic int first_needed(frame_c f);
+    return f.follower ? f.pay_offset / 32 : 0;
+  endfunction
+
+  function automatic int last_needed(frame_c f);
+    int k;
+    k = (f.net_len + 5) / 32;
+    return (k < f.words) ? k : f.words - 1;
+  endfunction
+
+  function automatic void settle_bad(frame_c f);
+    if (f.placed && f.ended && frame_bad(f) && f.popped == f.words) begin
+      for (int j = 0; j < 3; j++) f.settled[j] = 1'b1;
+    end
+  endfunction
+
+  // A write queue pop of port p: the head's bank and address must be those
+  // of the next word of the port's frames
+  task automatic note_pop(int p);
+    word_t  e;
+    frame_c f;
+    take_c  t;
+    int     bank;
+    int     addr;
+    int     page;
+    int     word;
+    int     position;
+    int     j;
+    if (expected_words[p].size() == 0) begin
+      $display("BENCH ERROR cycle %0d: port %0d wrote a word with none expected", cycle, p);
+      errors++;
+      return;
+    end
+    e        = expected_words[p].pop_front();
+    f        = e.f;
+    bank     = int'(probe_head_bank[3*p +: 3]);
+    addr     = int'(probe_head_addr[8*p +: 8]);
+    page     = addr >> 3;
+    word     = (addr & 7) * 8 + ((bank - page) & 7);
+    position = f.start_word + e.k;
+    j        = position / 64;
+    t        = f.take[j];
+    if (t == null) begin
+      $display("BENCH ERROR cycle %0d: frame %0d word %0d written before its page %0d was taken", cycle, f.id,
+               e.k, j);
+      errors++;
+      return;
+    end
+    if (word != position % 64) begin
+      $display("BENCH ERROR frame %0d word %0d written at word %0d of page %0d, expected word %0d",
+               f.id, e.k, word, page, position % 64);
+      errors++;
+    end
+    if (t.page < 0) begin
+      if (page_owed_elsewhere(page)) begin
+        $display("BENCH ERROR cycle %0d: port %0d took page %0d, which is still held", cycle, p, page);
+        errors++;
+      end
+      t.page = page;
+      pages_learned++;
+    end else if (t.page != page) begin
+      $display("BENCH ERROR frame %0d word %0d written to page %0d, expected page %0d", f.id, e.k, page, t.page);
+      errors++;
+    end
+    f.page[j] = page;
+    placement_checks++;
+    occupant[page][word]      = f;
+    occupant_word[page][word] = e.k;
+    read_flag[page][word]     = 1'b0;
+    bank_checks.push_back('{f, e.k, bank, addr, cycle + 2});
+    f.popped++;
+    settle_bad(f);
+  endtask
+
+  function automatic void check_bank_word(bank_check_t c);
+    logic [255:0] word;
+    int stored;
+    stored = 16 * c.f.stored_beats;
+    word   = bank_word(c.bank, c.addr);
+    for (int i = 0; i < 32 && 32 * c.k + i < stored; i++) begin
+      logic [7:0] want;
+      want = (32 * c.k + i + 8 < c.f.len) ? c.f.bytes[32 * c.k + i + 8] : 8'd0;
+      if (word[8*i +: 8] !== want) begin
+        $display("BENCH ERROR frame %0d word %0d differs in bank %0d at %0d", c.f.id, c.k, c.bank, c.addr);
+        errors++;
+        return;
+      end
+    end
+    words_checked++;
+  endfunction
+
+  // A read of a word that a queued frame still needs
+  function automatic void note_read(int bank, int addr);
+    int     page;
+    int     word;
+    int     k;
+    int     j;
+    frame_c f;
+    page = addr >> 3;
+    word = (addr & 7) * 8 + ((bank - page) & 7);
+    f    = occupant[page][word];
+    if (f == null) return;
+    if (!f.queued || read_flag[page][word]) return;
+    read_flag[page][word] = 1'b1;
+    k = occupant_word[page][word];
+    if (k < first_needed(f) || k > last_needed(f)) return;
+    j = (f.start_word + k) / 64;
+    f.unread[j]--;
+    if (f.unread[j] == 0) f.settled[j] = 1'b1;
+  endfunction
+
+  // A pushed frame is read from its first needed word to its last
+  function automatic void note_queued(frame_c f);
+    f.queued = 1'b1;
+    for (int j = 0; j < 3; j++) f.unread[j] = 0;
+    for (int k = first_needed(f); k <= last_needed(f); k++) f.unread[(f.start_word + k) / 64]++;
+    for (int j = 0; j < f.span; j++) begin
+      f.settled[j] = f.unread[j] == 0;
+      if (f.page[j] >= 0) begin
+        for (int w = 0; w < 64; w++) if (occupant[f.page[j]][w] == f) read_flag[f.page[j]][w] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Pages held by the model: each port's last take, and every take of a
+  // frame not yet read or, for a bad frame, not yet written
+  int owed_known;
+  int owed_unknown;
+  bit owed_page [32];
+
+  bit owed_seen [int];
+
+  function automatic void count_owed();
+    owed_seen.delete();
+    owed_known   = 0;
+    owed_unknown = 0;
+    foreach (owed_page[i]) owed_page[i] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_take[p] != null) mark_take(port_take[p]);
+    end
+    for (int i = live.size() - 1; i >= 0; i--) begin
+      frame_c f;
+      bit     done;
+      f = live[i];
+      done = f.ended || f.start_dropped;
+      for (int j = 0; j < f.span; j++) begin
+        if (!f.settled[j]) begin
+          done = 1'b0;
+          if (f.take[j] != null) mark_take(f.take[j]);
+        end
+      end
+      if (done) live.delete(i);
+    end
+  endfunction
+
+  function automatic void mark_take(take_c t);
+    if (owed_seen.exists(t.id)) return;
+    owed_seen[t.id] = 1'b1;
+    if (t.page < 0) begin
+      owed_unknown++;
+    end else if (owed_page[t.page]) begin
+      $display("BENCH ERROR cycle %0d: page %0d held by two takes", cycle, t.page);
+      errors++;
+    end else begin
+      owed_page[t.page] = 1'b1;
+      owed_known++;
+    end
+  endfunction
+
+  function automatic bit page_owed_elsewhere(int page);
+    count_owed();
+    return owed_page[page];
+  endfunction
+
+  function automatic int held_pages();
+    count_owed();
+    return owed_known + owed_unknown;
+  endfunction
+
+  task automatic clear_placement();
+    for (int p = 0; p < 4; p++) begin
+      port_pointer[p] = 64;
+      port_take[p]    = null;
+      port_frame[p]   = null;
+      expected_words[p].delete();
+    end
+    live.delete();
+    takes.delete();
+    bank_checks.delete();
+    foreach (occupant[i, j]) begin
+      occupant[i][j]  = null;
+      read_flag[i][j] = 1'b0;
+    end
+  endtask
+
   // ===========================================================================
   // Header pipeline stand-in
   // ===========================================================================
 
   // Every frame is its own datagram, except frames of merge_flow, which are
-  // chained up to chain_target frames or 16 KB of payload.
-  typedef struct {
-    int      head;
-    int      frames;
-    bit      merged;
-    int      pay_len;
-    bit [15:0] pay_sum;
-    bit [31:0] ack;
-    bit [15:0] window;
-    bit      psh;
-    int      port;
-    int      pages;
-  } flush_t;
+  // chained up to chain_target frames or 16 KB of payload. Datagrams wait in
+  // flush_list and are pushed up to two a cycle: any datagram in the first
+  // slot, a frame alone in the second.
+  class flush_c;
+    frame_c frames [$];
+    bit     together;
+    bit     second;
+    bit     unmerged;
+  endclass
 
   frame_c chain [$];
-  int     chain_head_page;
-  flush_t flush_queue [$];
+  flush_c flush_list [$];
   int     merge_flow = -1;
-  bit     merge_single = 1'b0;
   int     chain_target = 4;
   int     chain_low = 2;
   int     chain_span = 10;
-  int     chain_tail;
+  int     pair_percent = 50;
+  int     second_percent = 20;
+  bit     push_hold = 1'b0;
   int     desc_pointer = 0;
-  bit     link_pending;
-  int     link_prev_page;
-  int     link_next_page;
+  int     records_pushed = 0;
+  frame_c held_frames [$];
+  bit     hold_all = 1'b0;
+
   byte unsigned expected [$][$];
   int     expected_port [$];
   int     expected_frames [$];
-  int     flush_pages_due = 0;
+  int     merged_pushes = 0;
+  int     unmerged_chains = 0;
+  int     double_pushes = 0;
+  int     second_alone_pushes = 0;
+  int     patch_low_cycles = 0;
 
-  // A datagram's pages are reported on flush_pages when it is queued, as
-  // the header pipeline does at S5
-  function automatic void queue_flush(flush_t fl);
-    flush_queue.push_back(fl);
-    flush_pages_due += fl.pages;
-  endfunction
+  // Link writes wait here, one a cycle
+  int     link_list [$][2];
 
   always_comb begin
     desc_ready = 4'd0;
@@ -412,6 +834,8 @@ module page_store_tb;
     expected.push_back(d);
     expected_port.push_back(f.port);
     expected_frames.push_back(1);
+    f.follower = 1'b0;
+    note_queued(f);
   endfunction
 
   // Merged datagram built from the frames, with both checksums computed
@@ -450,7 +874,6 @@ module page_store_tb;
     {d[38], d[39]} = last.window;
     d[40] = 8'd0;
     d[41] = 8'd0;
-    sum = 16'd0;
     begin
       longint unsigned s;
       s = 0;
@@ -468,305 +891,509 @@ module page_store_tb;
     expected.push_back(d);
     expected_port.push_back(first.port);
     expected_frames.push_back(frames.size());
+    foreach (frames[i]) begin
+      frames[i].follower = i != 0;
+      note_queued(frames[i]);
+    end
+  endfunction
+
+  function automatic flush_c make_flush(frame_c frames [$]);
+    flush_c fl;
+    fl = new();
+    fl.frames = frames;
+    return fl;
   endfunction
 
   function automatic void flush_chain();
-    flush_t fl;
-    byte unsigned payload [];
-    int n;
     if (chain.size() == 0) return;
-    fl.head    = chain[0].id;
-    fl.frames  = chain.size();
-    fl.merged  = chain.size() > 1 || merge_single;
-    fl.pay_len = 0;
-    foreach (chain[i]) fl.pay_len += chain[i].pay_len;
-    payload = new[fl.pay_len];
-    n = 0;
-    foreach (chain[i]) begin
-      for (int j = 0; j < chain[i].pay_len; j++) payload[n++] = chain[i].bytes[chain[i].pay_offset + 8 + j];
-    end
-    fl.pay_sum = fold(sum_bytes(payload, 0, fl.pay_len));
-    fl.ack     = chain[chain.size() - 1].ack;
-    fl.window  = chain[chain.size() - 1].window;
-    fl.psh     = chain[chain.size() - 1].flags[3];
-    fl.port    = chain[0].port;
-    fl.head    = chain_head_page;
-    fl.pages   = 0;
-    foreach (chain[i]) fl.pages += frame_pages(chain[i]);
-    queue_flush(fl);
-    if (fl.merged) expect_chain(chain);
-    else expect_single(chain[0]);
+    flush_list.push_back(make_flush(chain));
     chain.delete();
   endfunction
 
-  // Directed page placement: frames are held without a flush, either all of
-  // them or those in the target pages, in pages up to hold_below and in
-  // pages from hold_above
-  bit     hold_all = 1'b0;
-  bit     hold_targets = 1'b0;
-  int     hold_below = -1;
-  int     hold_above = 32;
-  bit     target_held [32];
-  int     target_order [8] = '{0, 8, 16, 24, 1, 9, 17, 25};
-  frame_c held_frames [$];
-  int     held_pages [$];
-
-  function automatic bit is_target(int page);
-    foreach (target_order[i]) if (target_order[i] == page) return 1'b1;
-    return 1'b0;
+  function automatic void flush_alone(frame_c f);
+    frame_c frames [$];
+    frames.push_back(f);
+    flush_list.push_back(make_flush(frames));
   endfunction
 
-  function automatic void flush_held(int page);
-    foreach (held_pages[i]) begin
-      if (held_pages[i] == page) begin
-        flush_t fl;
-        frame_c f;
-        f = held_frames[i];
-        fl.head    = page;
-        fl.frames  = 1;
-        fl.merged  = 1'b0;
-        fl.pay_len = f.pay_len;
-        fl.pay_sum = f.pay_sum;
-        fl.ack     = f.ack;
-        fl.window  = f.window;
-        fl.psh     = f.flags[3];
-        fl.port    = f.port;
-        fl.pages   = frame_pages(f);
-        queue_flush(fl);
-        expect_single(f);
+  function automatic void flush_held(frame_c f);
+    if (f == null) begin
+      $display("BENCH ERROR no held frame to flush");
+      errors++;
+      return;
+    end
+    foreach (held_frames[i]) begin
+      if (held_frames[i] == f) begin
         held_frames.delete(i);
-        held_pages.delete(i);
+        flush_alone(f);
         return;
       end
     end
-    $display("BENCH ERROR no held frame in page %0d", page);
+    $display("BENCH ERROR frame %0d is not held", f.id);
     errors++;
   endfunction
 
-  // Flush the held frames of other than target pages between the bounds,
-  // and wait for their pages to come back
-  task automatic flush_held_between(int low, int high);
-    int limit;
-    for (int page = low + 1; page < high; page++) begin
-      if (!is_target(page)) begin
-        foreach (held_pages[i]) begin
-          if (held_pages[i] == page) begin
-            flush_held(page);
-            break;
+  // Records that the bench still holds in chains and in held frames
+  function automatic int held_records();
+    int n;
+    n = chain.size() + held_frames.size();
+    foreach (flush_list[i]) n += flush_list[i].frames.size();
+    return n;
+  endfunction
+
+  function automatic frame_c next_good(int p);
+    while (accepted[p].size() != 0) begin
+      frame_c f;
+      f = accepted[p].pop_front();
+      if (!frame_bad(f)) return f;
+    end
+    return null;
+  endfunction
+
+  int descriptors_taken = 0;
+  int frames_expected = 0;
+
+  task automatic take_descriptor();
+    for (int p = 0; p < 4; p++) begin
+      if (desc_valid[p] && desc_ready[p]) begin
+        frame_c f;
+        int     record;
+        f = next_good(p);
+        record = int'(desc_record);
+        if (f == null) begin
+          $display("BENCH ERROR descriptor on port %0d with no frame", p);
+          errors++;
+        end else begin
+          if (desc_seq[32*p +: 32] != f.seq || desc_saddr[32*p +: 32] != f.saddr ||
+              desc_len[12*p +: 12] != 12'(f.len - 8) || desc_pay_len[12*p +: 12] != 12'(f.pay_len) ||
+              desc_psh[p] != f.flags[3] || desc_tcp[p] != f.tcp || desc_mergeable[p] != f.mergeable ||
+              desc_pay_sum[16*p +: 16] != f.pay_sum || desc_ack[32*p +: 32] != f.ack ||
+              desc_window[16*p +: 16] != f.window || desc_daddr[32*p +: 32] != f.daddr ||
+              desc_sport[16*p +: 16] != f.sport || desc_dport[16*p +: 16] != f.dport) begin
+            $display("BENCH ERROR descriptor fields of frame %0d on port %0d", f.id, p);
+            errors++;
+          end
+          allocate_record(f, record);
+          frames_expected++;
+          descriptors_taken++;
+          f.described = 1'b1;
+          if (f.flow == merge_flow && merge_flow >= 0) begin
+            int pay;
+            pay = 0;
+            foreach (chain[i]) pay += chain[i].pay_len;
+            if (chain.size() != 0 && pay + f.pay_len > 16384) flush_chain();
+            if (chain.size() != 0) link_list.push_back('{chain[$].record, record});
+            chain.push_back(f);
+            if (chain.size() >= chain_target) begin
+              flush_chain();
+              chain_target = chain_low + $urandom_range(0, chain_span);
+            end
+          end else if (hold_all) begin
+            held_frames.push_back(f);
+          end else begin
+            flush_alone(f);
           end
         end
+        desc_pointer <= (p + 1) % 4;
       end
     end
-    limit = 3000;
-    while (int'(pages_free) != 32 - held_frames.size() && limit > 0) begin
-      @(posedge clk);
-      limit--;
+  endtask
+
+  task automatic drive_links();
+    link_valid <= 1'b0;
+    if (link_list.size() != 0) begin
+      link_valid <= 1'b1;
+      link_prev  <= 8'(link_list[0][0]);
+      link_next  <= 8'(link_list[0][1]);
+      link_list.pop_front();
+    end
+  endtask
+
+  // Links of a chain must be written before it is pushed, or in the same
+  // cycle
+  function automatic bit links_done(flush_c fl);
+    foreach (link_list[i]) begin
+      foreach (fl.frames[j]) if (link_list[i][1] == fl.frames[j].record && i > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void push_expect(flush_c fl, bit merged);
+    if (merged) begin
+      expect_chain(fl.frames);
+    end else begin
+      foreach (fl.frames[i]) expect_single(fl.frames[i]);
+    end
+    foreach (fl.frames[i]) walker_order.push_back(fl.frames[i].record);
+    records_pushed += fl.frames.size();
+  endfunction
+
+  task automatic drive_queue();
+    flush_c first;
+    flush_c second;
+    bit     merged;
+
+    flush_records  <= 9'(records_pushed);
+    records_pushed = 0;
+    queue_push     <= 2'b00;
+    if (!patch_room) patch_low_cycles++;
+    if (push_hold || flush_list.size() == 0) return;
+    if (flush_list[0].frames.size() == 0) begin
+      void'(flush_list.pop_front());
+      return;
+    end
+    if (!links_done(flush_list[0])) return;
+
+    first  = null;
+    second = null;
+    if (flush_list[0].second || (flush_list[0].frames.size() == 1 && !flush_list[0].together &&
+                                 $urandom_range(0, 99) < second_percent)) begin
+      second = flush_list.pop_front();
+    end else begin
+      first = flush_list.pop_front();
+      if (flush_list.size() != 0 && flush_list[0].frames.size() == 1 && !flush_list[0].second &&
+          (first.together || $urandom_range(0, 99) < pair_percent)) begin
+        second = flush_list.pop_front();
+      end else if (first.together) begin
+        $display("BENCH ERROR push pair without a frame alone behind it");
+        errors++;
+      end
+    end
+
+    if (first != null) begin
+      frame_c head;
+      frame_c tail;
+      int     pay;
+      byte unsigned payload [];
+      int     n;
+      head   = first.frames[0];
+      tail   = first.frames[first.frames.size() - 1];
+      merged = first.frames.size() > 1 && !first.unmerged && patch_room;
+      if (first.frames.size() > 1 && !merged) unmerged_chains++;
+      if (merged) merged_pushes++;
+      pay = 0;
+      foreach (first.frames[i]) pay += first.frames[i].pay_len;
+      payload = new[pay];
+      n = 0;
+      foreach (first.frames[i]) begin
+        for (int j = 0; j < first.frames[i].pay_len; j++) begin
+          payload[n++] = first.frames[i].bytes[first.frames[i].pay_offset + 8 + j];
+        end
+      end
+      queue_push[0]      <= 1'b1;
+      queue_first_head   <= 8'(head.record);
+      queue_first_tail   <= 8'(tail.record);
+      queue_first_merged <= merged;
+      queue_pay_len      <= 15'(pay);
+      queue_pay_sum      <= fold(sum_bytes(payload, 0, pay));
+      queue_ack          <= tail.ack;
+      queue_window       <= tail.window;
+      queue_psh          <= tail.flags[3];
+      push_expect(first, merged);
+    end
+    if (second != null) begin
+      queue_push[1]     <= 1'b1;
+      queue_second_head <= 8'(second.frames[0].record);
+      push_expect(second, 1'b0);
+      if (first != null) double_pushes++;
+      else second_alone_pushes++;
     end
   endtask
 
   // ===========================================================================
-  // Bank words and descriptor release
+  // Record model
   // ===========================================================================
 
-  // A good frame's descriptor is released once only its last word is left
-  // in the write queue. The words ahead of it must be in their banks by the
-  // release edge, the release must come no later than the cycle after the
-  // last word heads the queue, and the last word must be in its bank four
-  // cycles after that. Edges are counted in bench cycles, and a word written
-  // at edge e is read back from the macro at e + 1.
-  class word_check_c;
-    frame_c f;
-    int     first_page;
-    int     second_page;
-    int     from;
-    int     to;
-    longint due;
-    longint latest;
-    longint heads;
-    string  what;
-  endclass
+  // Records are allocated when a descriptor is taken and freed when the
+  // walker takes them, in the order pushed. A take is seen as records_free
+  // rising by one more than the allocations of the cycle before allow.
+  int     record_owner [256];
+  longint record_freed [256];
+  int     walker_order [$];
+  bit     records_known = 1'b0;
+  int     free_before;
+  int     returning_before;
+  int     allocated_before;
+  int     pushed_before;
+  int     records_owned = 0;
+  int     records_low = 256;
+  int     record_checks = 0;
+  int     lowest_misses = 0;
+  int     walker_takes = 0;
 
-  word_check_c word_checks [$];
-  longint      last_write [8][256];
-  bit          release_noted [4];
-  int          bank_words_checked = 0;
-  int          releases_checked = 0;
-  int          descriptors_taken = 0;
-  int          release_delay_max = 0;
-  int          last_word_delay_max = 0;
-  int          bad_frames_checked = 0;
-
-  function automatic logic [255:0] bank_word(int bank, int addr);
-    case (bank)
-      0: return dut.u_bank0.u_macro.mem[addr];
-      1: return dut.u_bank1.u_macro.mem[addr];
-      2: return dut.u_bank2.u_macro.mem[addr];
-      3: return dut.u_bank3.u_macro.mem[addr];
-      4: return dut.u_bank4.u_macro.mem[addr];
-      5: return dut.u_bank5.u_macro.mem[addr];
-      6: return dut.u_bank6.u_macro.mem[addr];
-      default: return dut.u_bank7.u_macro.mem[addr];
-    endcase
-  endfunction
-
-  function automatic int word_page(int w, int first_page, int second_page);
-    return (w < 64) ? first_page : second_page;
-  endfunction
-
-  function automatic int word_bank(int w, int first_page, int second_page);
-    return (word_page(w, first_page, second_page) + w) % 8;
-  endfunction
-
-  function automatic int word_addr(int w, int first_page, int second_page);
-    return word_page(w, first_page, second_page) * 8 + (w % 64) / 8;
-  endfunction
-
-  function automatic longint word_written(int w, int first_page, int second_page);
-    return last_write[word_bank(w, first_page, second_page)][word_addr(w, first_page, second_page)];
-  endfunction
-
-  function automatic void check_words(word_check_c c);
-    int stored;
-    stored = c.f.len - 8;
-    for (int w = c.from; w <= c.to; w++) begin
-      logic [255:0] word;
-      longint       written;
-      word    = bank_word(word_bank(w, c.first_page, c.second_page), word_addr(w, c.first_page, c.second_page));
-      written = word_written(w, c.first_page, c.second_page);
-      if (written < c.f.first_edge || written > c.latest) begin
-        $display("BENCH ERROR frame %0d word %0d (page %0d) not written by cycle %0d, %s",
-                 c.f.id, w, word_page(w, c.first_page, c.second_page), c.latest, c.what);
+  function automatic void allocate_record(frame_c f, int record);
+    if (record_owner[record] >= 0) begin
+      $display("BENCH ERROR cycle %0d: record %0d given to frame %0d while frame %0d holds it",
+               cycle, record, f.id, record_owner[record]);
+      errors++;
+    end
+    for (int r = 0; r < record; r++) begin
+      if (record_owner[r] < 0 && cycle - record_freed[r] > 2) begin
+        lowest_misses++;
+        if (lowest_misses <= 5) begin
+          $display("BENCH ERROR cycle %0d: record %0d given while record %0d is free", cycle, record, r);
+        end
         errors++;
-        return;
+        break;
       end
-      for (int i = 0; i < 32 && 32 * w + i < stored; i++) begin
-        if (word[8*i +: 8] !== c.f.bytes[32 * w + i + 8]) begin
-          $display("BENCH ERROR frame %0d word %0d (page %0d) differs in its bank, %s",
-                   c.f.id, w, word_page(w, c.first_page, c.second_page), c.what);
+    end
+    record_owner[record] = f.id;
+    f.record = record;
+    records_owned++;
+  endfunction
+
+  task automatic check_records();
+    int allocated;
+    int taken;
+    allocated = $countones(desc_valid & desc_ready);
+    if (allocated > 1) begin
+      $display("BENCH ERROR two descriptors taken in one cycle");
+      errors++;
+    end
+    if (records_known) begin
+      taken = int'(records_free) - free_before + allocated_before;
+      if (taken < 0 || taken > 1) begin
+        $display("BENCH ERROR cycle %0d: records free %0d after %0d, with %0d allocated",
+                 cycle, records_free, free_before, allocated_before);
+        errors++;
+      end else if (taken == 1) begin
+        if (walker_order.size() == 0) begin
+          $display("BENCH ERROR cycle %0d: a record freed with none queued", cycle);
           errors++;
-          return;
+        end else begin
+          int r;
+          r = walker_order.pop_front();
+          record_owner[r] = -1;
+          record_freed[r] = cycle;
+          records_owned--;
+          walker_takes++;
         end
       end
-      if (c.heads >= 0 && int'(written - c.heads) > last_word_delay_max) begin
-        last_word_delay_max = int'(written - c.heads);
+      if (int'(records_returning) != returning_before + pushed_before - taken) begin
+        $display("BENCH ERROR cycle %0d: %0d records returning, expected %0d from %0d pushed and %0d taken",
+                 cycle, records_returning, returning_before + pushed_before - taken, pushed_before, taken);
+        errors++;
       end
-      bank_words_checked++;
+      record_checks++;
     end
+    if (int'(records_free) + records_owned != 256) begin
+      $display("BENCH ERROR cycle %0d: %0d records free with %0d owned", cycle, records_free, records_owned);
+      errors++;
+    end
+    if (int'(records_free) < records_low) records_low = int'(records_free);
+    free_before      = int'(records_free);
+    returning_before = int'(records_returning);
+    allocated_before = allocated;
+    pushed_before    = int'(flush_records);
+    records_known    = 1'b1;
+  endtask
+
+  task automatic clear_records();
+    foreach (record_owner[r]) begin
+      record_owner[r] = -1;
+      record_freed[r] = -100;
+    end
+    walker_order.delete();
+    records_known = 1'b0;
+    records_owned = 0;
+  endtask
+
+  // ===========================================================================
+  // Store checks
+  // ===========================================================================
+
+  // Start rule. Pages: two for a port between frames or starting, two less
+  // those taken for a port inside a frame, and the prefetched page for one
+  // that has taken two. Records: the frames started and not yet taken, plus
+  // four. Starts are judged on the counts of the cycle in which they are
+  // sampled, and their outcome is seen a cycle later on stat_no_page.
+  frame_c start_pending [4];
+  bit     start_expected [4];
+  int     start_checks = 0;
+  int     refused_pages = 0;
+  int     refused_records = 0;
+  int     refused_prefetch = 0;
+  int     starts_at_reserve = 0;
+  int     pages_low = 64;
+  int     bound_checks = 0;
+  int     bound_tight = 0;
+  int     end_drops = 0;
+
+  function automatic int page_reserve();
+    int reserve;
+    reserve = 0;
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = port_frame[p];
+      if (f == null) reserve += 2;
+      else if (f.ended) reserve += 2;
+      else if (f.taken < 2) reserve += 2 - f.taken;
+      else reserve += int'(probe_prefetch_valid[p]);
+    end
+    return reserve;
   endfunction
 
-  function automatic void add_word_check(frame_c f, int first_page, int second_page, int from, int to,
-                                         longint due, longint heads, string what);
-    word_check_c c;
-    c = new();
-    c.f           = f;
-    c.first_page  = first_page;
-    c.second_page = second_page;
-    c.from        = from;
-    c.to          = to;
-    c.due         = due;
-    c.latest      = due - 1;
-    c.heads       = heads;
-    c.what        = what;
-    word_checks.push_back(c);
-  endfunction
-
-  always @(posedge clk) begin
-    for (int i = word_checks.size() - 1; i >= 0; i--) begin
-      if (word_checks[i].due <= cycle) begin
-        check_words(word_checks[i]);
-        word_checks.delete(i);
+  function automatic int records_in_flight();
+    int n;
+    n = 0;
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = port_frame[p];
+      if (f != null) n += int'(!f.ended);
+      foreach (accepted[p][i]) begin
+        frame_c g;
+        g = accepted[p][i];
+        if (g.ended && !frame_bad(g) && !g.described) n++;
       end
     end
-  end
+    return n;
+  endfunction
+
+  task automatic check_store();
+    int reserve;
+    int in_flight;
+
+    // Bank writes and reads at this edge
+    for (int b = 0; b < 8; b++) begin
+      if (probe_bank_ce[b] && probe_bank_we[b]) last_write[b][probe_bank_addr[8*b +: 8]] = cycle;
+    end
+
+    // Outcome of the starts sampled at the last edge
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = start_pending[p];
+      if (f == null) continue;
+      start_pending[p] = null;
+      if (stat_no_page[p]) begin
+        f.start_dropped = 1'b1;
+        unplace_start(p, f);
+      end
+      start_checks++;
+      if (stat_no_page[p] == start_expected[p]) begin
+        $display("BENCH ERROR cycle %0d: start of frame %0d on port %0d %s with %0d pages free against %0d, %0d records free against %0d in flight, prefetch %0d, new page %0d",
+                 cycle, f.id, p, stat_no_page[p] ? "refused" : "accepted", f.start_free, f.start_reserve,
+                 f.start_records, f.start_in_flight, f.start_prefetch, f.start_new);
+        errors++;
+      end
+    end
+
+    // Pages free never count a page that a frame or a port still holds
+    count_owed();
+    if (int'(pages_free) > 32 - owed_known - owed_unknown) begin
+      $display("BENCH ERROR cycle %0d: %0d pages free while the model holds %0d and %0d not yet written",
+               cycle, pages_free, owed_known, owed_unknown);
+      errors++;
+    end
+    if (int'(pages_free) == 32 - owed_known - owed_unknown) bound_tight++;
+    bound_checks++;
+    if (int'(pages_free) < pages_low) pages_low = int'(pages_free);
+
+    // Reads and pops of the cycle before
+    for (int b = 0; b < 8; b++) begin
+      if (probe_bank_ce[b] && !probe_bank_we[b]) note_read(b, int'(probe_bank_addr[8*b +: 8]));
+    end
+    for (int p = 0; p < 4; p++) if (probe_pop[p]) note_pop(p);
+    for (int i = bank_checks.size() - 1; i >= 0; i--) begin
+      if (bank_checks[i].due <= cycle) begin
+        check_bank_word(bank_checks[i]);
+        bank_checks.delete(i);
+      end
+    end
+
+    // Beats sampled at this edge
+    reserve   = page_reserve();
+    in_flight = records_in_flight();
+    for (int p = 0; p < 4; p++) begin
+      if (rxs_valid[p] && rxs_first[p] && last_start[p] != null) begin
+        frame_c f;
+        f = last_start[p];
+        f.first_edge      = cycle;
+        f.start_free      = int'(pages_free);
+        f.start_reserve   = reserve;
+        f.start_records   = int'(records_free);
+        f.start_in_flight = in_flight;
+        f.start_prefetch  = probe_prefetch_valid[p];
+        place_start(p, f);
+        start_expected[p] = int'(pages_free) >= reserve && int'(records_free) >= in_flight + 4 &&
+                            (!f.start_new || probe_prefetch_valid[p]);
+        if (int'(pages_free) < reserve) refused_pages++;
+        else if (int'(records_free) < in_flight + 4) refused_records++;
+        else if (f.start_new && !probe_prefetch_valid[p]) refused_prefetch++;
+        else if (int'(pages_free) == reserve) starts_at_reserve++;
+        start_pending[p] = f;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = port_frame[p];
+      if (f == null || !rxs_valid[p]) continue;
+      if (!f.ended) begin
+        note_beat(p, f);
+        if (rxs_last[p] || rxs_err[p]) begin
+          f.ended     = 1'b1;
+          f.last_edge = cycle;
+          settle_bad(f);
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_store_model();
+    for (int p = 0; p < 4; p++) start_pending[p] = null;
+    clear_placement();
+    clear_records();
+  endtask
+
+  // ===========================================================================
+  // Descriptor release
+  // ===========================================================================
+
+  // A good frame's descriptor is shown once only its last word is left in
+  // the write queue, and that word must leave the queue within four cycles
+  bit     release_noted [4];
+  frame_c release_frame [4];
+  longint release_edge [4];
+  int     releases_checked = 0;
+  int     release_delay_max = 0;
 
   function automatic frame_c first_good(int p);
-    foreach (accepted[p][i]) begin
-      if (!accepted[p][i].dropped && !accepted[p][i].err && accepted[p][i].csum_ok) return accepted[p][i];
-    end
+    foreach (accepted[p][i]) if (!frame_bad(accepted[p][i])) return accepted[p][i];
     return null;
   endfunction
 
   task automatic check_release();
     for (int p = 0; p < 4; p++) begin
+      if (release_frame[p] != null) begin
+        frame_c f;
+        f = release_frame[p];
+        if (f.popped == f.words) begin
+          if (int'(cycle - release_edge[p]) > release_delay_max) release_delay_max = int'(cycle - release_edge[p]);
+          release_frame[p] = null;
+        end else if (cycle - release_edge[p] > 4) begin
+          $display("BENCH ERROR frame %0d: last word still queued four cycles after its release", f.id);
+          errors++;
+          release_frame[p] = null;
+        end
+      end
       if (desc_valid[p] && !release_noted[p]) begin
         frame_c f;
-        int     first_page;
-        int     second_page;
-        int     words;
-        longint ahead;
-        longint heads;
         f = first_good(p);
         release_noted[p] = 1'b1;
         if (f == null) begin
           $display("BENCH ERROR descriptor released on port %0d with no frame", p);
           errors++;
-          continue;
-        end
-        first_page  = int'(desc_page[5*p +: 5]);
-        second_page = int'(dut.record_second_page[5*p +: 5]);
-        words       = (f.len - 8 + 31) / 32;
-        ahead       = word_written(words - 2, first_page, second_page);
-        if (ahead < f.first_edge) begin
-          $display("BENCH ERROR frame %0d released before word %0d was written", f.id, words - 2);
+        end else if (f.popped < f.words - 1) begin
+          $display("BENCH ERROR frame %0d released with %0d of %0d words written", f.id, f.popped, f.words);
           errors++;
-          continue;
-        end
-
-        // The last word heads the queue from the cycle after the word
-        // ahead of it is popped, or after its own beat when that is later
-        heads = (ahead > f.last_edge + 1) ? ahead : f.last_edge + 1;
-        if (cycle > heads + 1) begin
-          $display("BENCH ERROR frame %0d released %0d cycles after its last word headed the write queue",
-                   f.id, cycle - heads);
-          errors++;
-        end
-        if (int'(cycle - heads) > release_delay_max) release_delay_max = int'(cycle - heads);
-        releases_checked++;
-        add_word_check(f, first_page, second_page, 0, words - 2, cycle + 1, -1,
-                       "words ahead of the last at release");
-        add_word_check(f, first_page, second_page, words - 1, words - 1, heads + 5, heads,
-                       "last word four cycles after it headed the queue");
-      end
-      if (desc_valid[p] && desc_ready[p]) release_noted[p] = 1'b0;
-    end
-
-    // A bad frame returns its pages only after its last word is written
-    for (int p = 0; p < 4; p++) begin
-      if (dut.free_valid[2*p]) begin
-        frame_c f;
-        int     index;
-        int     words;
-        int     first_page;
-        int     second_page;
-        longint written;
-        f = null;
-        index = -1;
-        foreach (accepted[p][i]) begin
-          if (!accepted[p][i].start_dropped) begin
-            f = accepted[p][i];
-            index = i;
-            break;
+        end else begin
+          releases_checked++;
+          if (f.popped < f.words) begin
+            release_frame[p] = f;
+            release_edge[p]  = cycle;
           end
         end
-        if (f == null || (!f.dropped && !f.err && f.csum_ok)) begin
-          $display("BENCH ERROR pages returned on port %0d with no bad frame", p);
-          errors++;
-          continue;
-        end
-        words       = (f.stored_beats + 1) / 2;
-        first_page  = int'(dut.free_page[10*p +: 5]);
-        second_page = int'(dut.free_page[10*p+5 +: 5]);
-        written     = word_written(words - 1, first_page, second_page);
-        if (words - 1 >= 64 && !dut.free_valid[2*p+1]) begin
-          $display("BENCH ERROR bad frame %0d of %0d words returned one page", f.id, words);
-          errors++;
-        end else if (written < f.first_edge || written > cycle) begin
-          $display("BENCH ERROR bad frame %0d returned its pages before its last word was written", f.id);
-          errors++;
-        end
-        bad_frames_checked++;
-        accepted[p].delete(index);
       end
+      if (desc_valid[p] && desc_ready[p]) release_noted[p] = 1'b0;
     end
   endtask
 
@@ -783,8 +1410,6 @@ module page_store_tb;
   // every cycle.
   int         pop_checks = 0;
   int         pop_errors = 0;
-  int         pop_held_by_bus = 0;
-  int         pop_past_other_bus = 0;
   bit         rotate_known = 1'b0;
   logic [1:0] rotate_expected;
 
@@ -802,34 +1427,29 @@ module page_store_tb;
       logic [1:0] first;
       int         position [4];
 
-      // Queue heads as the write units hold them
-      valid[0]  = dut.g_port[0].u_write.queue_count != 3'd0;
-      valid[1]  = dut.g_port[1].u_write.queue_count != 3'd0;
-      valid[2]  = dut.g_port[2].u_write.queue_count != 3'd0;
-      valid[3]  = dut.g_port[3].u_write.queue_count != 3'd0;
-      urgent[0] = valid[0] & ((dut.g_port[0].u_write.queue_count >= 3'd2) | dut.g_port[0].u_write.head_last);
-      urgent[1] = valid[1] & ((dut.g_port[1].u_write.queue_count >= 3'd2) | dut.g_port[1].u_write.head_last);
-      urgent[2] = valid[2] & ((dut.g_port[2].u_write.queue_count >= 3'd2) | dut.g_port[2].u_write.head_last);
-      urgent[3] = valid[3] & ((dut.g_port[3].u_write.queue_count >= 3'd2) | dut.g_port[3].u_write.head_last);
-      for (int p = 0; p < 4; p++) bank[p] = dut.head_bank[3*p +: 3];
+      for (int p = 0; p < 4; p++) begin
+        valid[p]  = probe_queue_count[p] != 3'd0;
+        urgent[p] = valid[p] & ((probe_queue_count[p] >= 3'd2) | probe_head_last[p]);
+        bank[p]   = probe_head_bank[3*p +: 3];
+      end
 
       // Reader against urgent heads
-      reader_wins = dut.read_request;
+      reader_wins = probe_read_request;
       for (int p = 0; p < 4; p++) begin
-        read_hit[p] = dut.read_request & dut.read_banks[bank[p]];
+        read_hit[p] = probe_read_request & probe_read_banks[bank[p]];
         if (urgent[p] & read_hit[p]) reader_wins = 1'b0;
       end
-      if (dut.read_grant !== reader_wins) begin
+      if (probe_read_grant !== reader_wins) begin
         if (pop_errors < 10) begin
-          $display("BENCH ERROR cycle %0d: read grant %0d, expected %0d with urgent heads %b in banks %0d %0d %0d %0d",
-                   cycle, dut.read_grant, reader_wins, urgent, bank[0], bank[1], bank[2], bank[3]);
+          $display("BENCH ERROR cycle %0d: read grant %0d, expected %0d with urgent heads %b", cycle,
+                   probe_read_grant, reader_wins, urgent);
         end
         pop_errors++;
         errors++;
       end
 
       // Rotating order
-      first = dut.u_arbiter.rotate;
+      first = probe_rotate;
       if (rotate_known && first !== rotate_expected) begin
         if (pop_errors < 10) $display("BENCH ERROR cycle %0d: write order starts at port %0d, expected %0d",
                                       cycle, first, rotate_expected);
@@ -843,27 +1463,21 @@ module page_store_tb;
       // Expected pops
       for (int p = 0; p < 4; p++) candidate[p] = valid[p] & !(reader_wins & read_hit[p]);
       for (int p = 0; p < 4; p++) begin
-        bit outranked_bus;
-        bit outranked_other;
-        outranked_bus   = 1'b0;
-        outranked_other = 1'b0;
+        bit outranked;
+        outranked = 1'b0;
         for (int j = 0; j < 4; j++) begin
-          if (j != p && candidate[j] &&
+          if (j != p && candidate[j] && bank[j][1:0] == bank[p][1:0] &&
               ((urgent[j] && !urgent[p]) || (urgent[j] == urgent[p] && position[j] < position[p]))) begin
-            if (bank[j][1:0] == bank[p][1:0]) outranked_bus = 1'b1;
-            else outranked_other = 1'b1;
+            outranked = 1'b1;
           end
         end
-        expected_pop[p] = candidate[p] & !outranked_bus;
-        if (candidate[p] && outranked_bus) pop_held_by_bus++;
-        if (expected_pop[p] && outranked_other) pop_past_other_bus++;
+        expected_pop[p] = candidate[p] & !outranked;
         if (valid[p]) pop_checks++;
       end
-      if (dut.write_pop !== expected_pop) begin
+      if (probe_pop !== expected_pop) begin
         if (pop_errors < 10) begin
-          $display("BENCH ERROR cycle %0d: write pops %b, expected %b (heads %b, urgent %b, banks %0d %0d %0d %0d, reader %0d, order from %0d)",
-                   cycle, dut.write_pop, expected_pop, valid, urgent, bank[0], bank[1], bank[2], bank[3],
-                   reader_wins, first);
+          $display("BENCH ERROR cycle %0d: write pops %b, expected %b (heads %b, urgent %b, reader %0d, order from %0d)",
+                   cycle, probe_pop, expected_pop, valid, urgent, reader_wins, first);
         end
         pop_errors++;
         errors++;
@@ -871,248 +1485,31 @@ module page_store_tb;
     end
   end
 
-  // ===========================================================================
-  // Page pool checks
-  // ===========================================================================
-
-  // Port states as the bench drives them. A start is known to be accepted
-  // one cycle later, when stat_no_page stays low.
-  bit     port_open [4];
-  bit     port_two [4];
-  int     port_beats [4];
-  bit     start_pending [4];
-  bit     pool_known = 1'b0;
-  int     free_expected;
-  int     returning_expected;
-  int     reserve_checks = 0;
-  longint second_edge [4];
-  int     returning_peak = 0;
-
-  function automatic int held_by_bench();
-    int pages;
-    pages = 0;
-    foreach (held_frames[i]) pages += frame_pages(held_frames[i]);
-    foreach (chain[i]) pages += frame_pages(chain[i]);
-    return pages;
-  endfunction
-
-  task automatic check_pool();
-    int reserve;
-    bit allowed;
-
-    // Bank writes landing at this edge
-    for (int b = 0; b < 8; b++) begin
-      if (dut.bank_ce[b] && dut.bank_we[b]) last_write[b][dut.bank_addr[8*b +: 8]] = cycle;
-    end
-
-    for (int p = 0; p < 4; p++) begin
-      if (start_pending[p]) begin
-        port_open[p]     = !stat_no_page[p];
-        port_two[p]      = 1'b0;
-        start_pending[p] = 1'b0;
-      end
-    end
-
-    // Reserve of the ports. A port whose frame holds two pages counts the
-    // page in its prefetch register, which only that port can take.
-    reserve = 0;
-    for (int p = 0; p < 4; p++) begin
-      reserve += !port_open[p] ? 2 : (port_two[p] ? int'(dut.prefetch_valid[p]) : 1);
-    end
-    allowed = int'(pages_free) >= reserve;
-    if (dut.start_allowed !== allowed) begin
-      $display("BENCH ERROR start allowed %0d with %0d pages free and a reserve of %0d",
-               dut.start_allowed, pages_free, reserve);
-      errors++;
-    end
-    reserve_checks++;
-
-    // Free and returning counts one cycle after each take, free and flush
-    if (pool_known) begin
-      if (int'(pages_free) != free_expected) begin
-        $display("BENCH ERROR %0d pages free, expected %0d from the takes and frees of the cycle before",
-                 pages_free, free_expected);
-        errors++;
-      end
-      if (int'(pages_returning) != returning_expected) begin
-        $display("BENCH ERROR %0d pages returning, expected %0d from the flushes and reads of the cycle before",
-                 pages_returning, returning_expected);
-        errors++;
-      end
-    end
-    if (int'(pages_free) + int'(pages_returning) + held_by_bench() > 32) begin
-      $display("BENCH ERROR %0d pages free, %0d returning and %0d held by the bench exceed the pool",
-               pages_free, pages_returning, held_by_bench());
-      errors++;
-    end
-    if (int'(pages_returning) > returning_peak) returning_peak = int'(pages_returning);
-    free_expected      = int'(pages_free) - $countones(dut.take_page) + $countones(dut.free_valid);
-    returning_expected = int'(pages_returning) + int'(flush_pages) - $countones(dut.read_free_valid);
-    pool_known         = 1'b1;
-
-    // Beats sampled at this edge
-    for (int p = 0; p < 4; p++) begin
-      if (rxs_valid[p] && rxs_first[p]) begin
-        if (last_start[p] != null) begin
-          last_start[p].first_edge     = cycle;
-          last_start[p].start_free     = int'(pages_free);
-          last_start[p].start_reserve  = reserve;
-          last_start[p].start_prefetch = dut.prefetch_valid[p];
-        end
-        start_pending[p] = 1'b1;
-        port_open[p]     = 1'b0;
-        port_beats[p]    = 1;
-      end else if (rxs_valid[p] && port_open[p]) begin
-        port_beats[p]++;
-        if (port_beats[p] == 129) begin
-          port_two[p]    = 1'b1;
-          second_edge[p] = cycle;
-        end
-        if (rxs_last[p] || rxs_err[p]) begin
-          port_open[p] = 1'b0;
-          port_two[p]  = 1'b0;
-        end
-      end
-      if (rxs_valid[p] && rxs_last[p] && last_start[p] != null) last_start[p].last_edge = cycle;
-    end
-  endtask
-
-  task automatic clear_pool_model();
-    for (int p = 0; p < 4; p++) begin
-      port_open[p]     = 1'b0;
-      port_two[p]      = 1'b0;
-      port_beats[p]    = 0;
-      start_pending[p] = 1'b0;
-      release_noted[p] = 1'b0;
-    end
-    pool_known = 1'b0;
-    word_checks.delete();
-  endtask
-
   // Refill latency. A prefetch register found empty with four or more pages
-  // in the bitmap must be valid in the next cycle, since every empty
-  // register is refilled at once.
+  // in the bitmap must be valid in the next cycle.
   int refill_wait [4] = '{0, 0, 0, 0};
   int refill_wait_max = 0;
   int all_empty_cycles = 0;
-  int refill_errors = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       foreach (refill_wait[p]) refill_wait[p] = 0;
     end else begin
-      if (dut.prefetch_valid == 4'd0) all_empty_cycles++;
+      if (probe_prefetch_valid == 4'd0) all_empty_cycles++;
       for (int p = 0; p < 4; p++) begin
-        if (dut.prefetch_valid[p]) begin
+        if (probe_prefetch_valid[p]) begin
           refill_wait[p] = 0;
-        end else if (refill_wait[p] > 0 || $countones(dut.u_pool.bitmap) >= 4) begin
+        end else if (refill_wait[p] > 0 || $countones(probe_bitmap) >= 4) begin
           refill_wait[p]++;
         end
         if (refill_wait[p] > refill_wait_max) refill_wait_max = refill_wait[p];
         if (refill_wait[p] == 2) begin
-          if (refill_errors < 10) begin
-            $display("BENCH ERROR port %0d prefetch register empty for two cycles from cycle %0d",
-                     p, cycle - 1);
-          end
-          refill_errors++;
+          $display("BENCH ERROR port %0d prefetch register empty for two cycles from cycle %0d", p, cycle - 1);
           errors++;
         end
       end
     end
   end
-
-  task automatic take_descriptor();
-    link_valid <= 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      if (desc_valid[p] && desc_ready[p]) begin
-        frame_c f;
-        int page;
-        f = null;
-        while (accepted[p].size() != 0) begin
-          f = accepted[p].pop_front();
-          if (!f.dropped && !f.err && f.csum_ok) break;
-          f = null;
-        end
-        page = int'(desc_page[5*p +: 5]);
-        if (f == null) begin
-          $display("BENCH ERROR descriptor on port %0d with no frame", p);
-          errors++;
-        end else begin
-          if (desc_seq[32*p +: 32] != f.seq || desc_saddr[32*p +: 32] != f.saddr ||
-              desc_len[12*p +: 12] != 12'(f.len - 8) || desc_pay_len[12*p +: 12] != 12'(f.pay_len) ||
-              desc_psh[p] != f.flags[3] || desc_tcp[p] != f.tcp || desc_mergeable[p] != f.mergeable ||
-              desc_pay_sum[16*p +: 16] != f.pay_sum || desc_ack[32*p +: 32] != f.ack ||
-              desc_window[16*p +: 16] != f.window || desc_daddr[32*p +: 32] != f.daddr ||
-              desc_sport[16*p +: 16] != f.sport || desc_dport[16*p +: 16] != f.dport) begin
-            $display("BENCH ERROR descriptor fields of frame %0d on port %0d", f.id, p);
-            errors++;
-          end
-          frames_expected++;
-          descriptors_taken++;
-          f.described = 1'b1;
-          if (f.flow == merge_flow && merge_flow >= 0) begin
-            int pay;
-            pay = 0;
-            foreach (chain[i]) pay += chain[i].pay_len;
-            if (chain.size() != 0 && pay + f.pay_len > 16384) flush_chain();
-            if (chain.size() == 0) begin
-              chain_head_page = page;
-            end else begin
-              link_valid <= 1'b1;
-              link_prev  <= 5'(chain_tail);
-              link_next  <= 5'(page);
-            end
-            chain.push_back(f);
-            chain_tail = page;
-            if (chain.size() >= chain_target) begin
-              flush_chain();
-              chain_target = chain_low + $urandom_range(0, chain_span);
-            end
-          end else if (hold_all || (hold_targets && ((is_target(page) && !target_held[page]) ||
-                                                     page <= hold_below || page >= hold_above))) begin
-            held_frames.push_back(f);
-            held_pages.push_back(page);
-            if (is_target(page)) target_held[page] = 1'b1;
-          end else begin
-            flush_t fl;
-            fl.head    = page;
-            fl.frames  = 1;
-            fl.merged  = 1'b0;
-            fl.pay_len = f.pay_len;
-            fl.pay_sum = f.pay_sum;
-            fl.ack     = f.ack;
-            fl.window  = f.window;
-            fl.psh     = f.flags[3];
-            fl.port    = f.port;
-            fl.pages   = frame_pages(f);
-            queue_flush(fl);
-            expect_single(f);
-          end
-        end
-        desc_pointer <= (p + 1) % 4;
-      end
-    end
-  endtask
-
-  task automatic drive_flush();
-    if (flush_valid && flush_ready) begin
-      void'(flush_queue.pop_front());
-    end
-    if (flush_queue.size() != 0) begin
-      flush_valid   <= 1'b1;
-      flush_head    <= 5'(flush_queue[0].head);
-      flush_frames  <= 5'(flush_queue[0].frames);
-      flush_merged  <= flush_queue[0].merged;
-      flush_pay_len <= 15'(flush_queue[0].pay_len);
-      flush_pay_sum <= flush_queue[0].pay_sum;
-      flush_ack     <= flush_queue[0].ack;
-      flush_window  <= flush_queue[0].window;
-      flush_psh     <= flush_queue[0].psh;
-      flush_port    <= 2'(flush_queue[0].port);
-    end else begin
-      flush_valid <= 1'b0;
-    end
-  endtask
 
   // ===========================================================================
   // Output checker
@@ -1140,7 +1537,11 @@ module page_store_tb;
         stat_drops++;
         if (last_start[p] != null) begin
           last_start[p].dropped = 1'b1;
-          if (last_start[p].last_edge < 0) last_start[p].start_dropped = 1'b1;
+          if (last_start[p].last_edge >= 0) begin
+            last_start[p].end_dropped = 1'b1;
+            end_drops++;
+            settle_bad(last_start[p]);
+          end
         end
       end
     end
@@ -1223,13 +1624,13 @@ module page_store_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       check_output();
-      check_pool();
+      check_store();
       check_release();
+      check_records();
       take_descriptor();
-      drive_flush();
+      drive_queue();
+      drive_links();
       drive_ports();
-      flush_pages <= 6'(flush_pages_due);
-      flush_pages_due = 0;
     end
   end
 
@@ -1240,22 +1641,31 @@ module page_store_tb;
   longint busy_cycles = 0;
   longint read_grants = 0;
   bit     measuring = 1'b0;
-
-  int queue_peak = 0;
+  int     queue_peak = 0;
 
   always @(posedge clk) begin
-    if (int'(dut.g_port[0].u_write.queue_count) > queue_peak) queue_peak = int'(dut.g_port[0].u_write.queue_count);
-    if (int'(dut.g_port[1].u_write.queue_count) > queue_peak) queue_peak = int'(dut.g_port[1].u_write.queue_count);
-    if (int'(dut.g_port[2].u_write.queue_count) > queue_peak) queue_peak = int'(dut.g_port[2].u_write.queue_count);
-    if (int'(dut.g_port[3].u_write.queue_count) > queue_peak) queue_peak = int'(dut.g_port[3].u_write.queue_count);
-    if (measuring && dut.read_request) begin
+    for (int p = 0; p < 4; p++) begin
+      if (int'(probe_queue_count[p]) > queue_peak) queue_peak = int'(probe_queue_count[p]);
+    end
+    if (measuring && probe_read_request) begin
       busy_cycles++;
-      if (dut.read_grant) read_grants++;
+      if (probe_read_grant) read_grants++;
     end
   end
 
+  task automatic report_reader(bit required);
+    real words;
+    words = (busy_cycles == 0) ? 0.0 : 2.0 * real'(read_grants) / real'(busy_cycles);
+    $display("FIGURE reader_words_per_busy_cycle %0.3f", words);
+    $display("FIGURE busy_cycles %0d", busy_cycles);
+    if (required && words < 1.69) begin
+      $display("BENCH ERROR reader moved %0.3f words per busy cycle, below 1.69", words);
+      errors++;
+    end
+  endtask
+
   // ===========================================================================
-  // Tests
+  // Test helpers
   // ===========================================================================
 
   bit [31:0] flow_seq [64];
@@ -1267,15 +1677,42 @@ module page_store_tb;
     port_queue[port].push_back(f);
   endtask
 
+  function automatic frame_c tcp_now(int port, int flow, int pay_len);
+    frame_c f;
+    f = make_tcp(port, flow, pay_len, 1'b0, flow_seq[flow], $urandom, 16'($urandom), 1'b0);
+    flow_seq[flow] += 32'(pay_len);
+    return f;
+  endfunction
+
+  // Pages and records held by the model must be exactly those that the
+  // store reports once nothing moves
+  task automatic check_quiet(string where);
+    int held;
+    held = held_pages();
+    if (int'(pages_free) != 32 - held) begin
+      $display("BENCH ERROR %s: %0d pages free, the model holds %0d (%0d not yet written)", where, pages_free,
+               held, owed_unknown);
+      errors++;
+    end
+    if (int'(records_free) != 256 - records_owned || records_owned != held_records()) begin
+      $display("BENCH ERROR %s: %0d records free, %0d owned, %0d held by the bench", where, records_free,
+               records_owned, held_records());
+      errors++;
+    end
+    if (int'(records_returning) != 0 || walker_order.size() != 0) begin
+      $display("BENCH ERROR %s: %0d records returning, %0d queued", where, records_returning, walker_order.size());
+      errors++;
+    end
+  endtask
+
   task automatic wait_idle(int limit);
     int quiet;
     quiet = 0;
     while (quiet < 200 && limit > 0) begin
       @(posedge clk);
       limit--;
-      if (port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size() == 0 &&
-          current[0] == null && current[1] == null && current[2] == null && current[3] == null &&
-          flush_queue.size() == 0 && !flush_valid && desc_valid == 4'd0 && !m_axis_tvalid) quiet++;
+      if (ports_idle() && flush_list.size() == 0 && link_list.size() == 0 && queue_push == 2'b00 &&
+          desc_valid == 4'd0 && !m_axis_tvalid && records_returning == 9'd0) quiet++;
       else quiet = 0;
       if (quiet == 100 && chain.size() != 0) begin
         flush_chain();
@@ -1285,10 +1722,8 @@ module page_store_tb;
     if (limit == 0) begin
       $display("BENCH ERROR time-out waiting for the page store to drain");
       errors++;
-    end else if (pages_returning != 6'd0 || int'(pages_free) + held_by_bench() != 32) begin
-      $display("BENCH ERROR drained with %0d pages free, %0d returning and %0d held by the bench",
-               pages_free, pages_returning, held_by_bench());
-      errors++;
+    end else begin
+      check_quiet("drained");
     end
   endtask
 
@@ -1302,14 +1737,6 @@ module page_store_tb;
       $display("BENCH ERROR %0d datagrams never sent", expected.size());
       errors++;
     end
-    if (pages_free != 6'd32) begin
-      $display("BENCH ERROR %0d pages free at the end, expected 32", pages_free);
-      errors++;
-    end
-    if (pages_returning != 6'd0) begin
-      $display("BENCH ERROR %0d pages returning at the end, expected 0", pages_returning);
-      errors++;
-    end
     if (releases_checked != descriptors_taken) begin
       $display("BENCH ERROR %0d descriptors taken, %0d releases checked", descriptors_taken, releases_checked);
       errors++;
@@ -1320,7 +1747,11 @@ module page_store_tb;
       errors++;
     end
     if (!allow_drops && stat_drops != 0) begin
-      $display("BENCH ERROR %0d frames dropped for want of a page", stat_drops);
+      $display("BENCH ERROR %0d frames dropped for want of a page or record", stat_drops);
+      errors++;
+    end
+    if (!allow_drops && end_drops != 0) begin
+      $display("BENCH ERROR %0d frames dropped at their end", end_drops);
       errors++;
     end
     if (frames_received + stat_drops + bad != sent.size()) begin
@@ -1331,19 +1762,28 @@ module page_store_tb;
     $display("FIGURE datagrams %0d", datagrams_received);
     $display("FIGURE frames %0d", frames_received);
     $display("FIGURE drops %0d", stat_drops);
+    $display("FIGURE end_drops %0d", end_drops);
     $display("FIGURE write_queue_peak %0d", queue_peak);
-    $display("FIGURE bank_words_checked %0d", bank_words_checked);
+    $display("FIGURE placement_checks %0d", placement_checks);
+    $display("FIGURE bank_words_checked %0d", words_checked);
+    $display("FIGURE pages_learned %0d", pages_learned);
+    $display("FIGURE three_page_frames %0d", three_page_frames);
     $display("FIGURE releases_checked %0d", releases_checked);
     $display("FIGURE release_delay_max %0d", release_delay_max);
-    $display("FIGURE last_word_delay_max %0d", last_word_delay_max);
-    $display("FIGURE bad_frames_checked %0d", bad_frames_checked);
-    $display("FIGURE reserve_checks %0d", reserve_checks);
-    $display("FIGURE returning_peak %0d", returning_peak);
-    $display("FIGURE write_pop_checks %0d", pop_checks);
-    $display("FIGURE write_pop_held_by_bus %0d", pop_held_by_bus);
-    $display("FIGURE write_pop_past_other_bus %0d", pop_past_other_bus);
-    $display("FIGURE write_pop_errors %0d", pop_errors);
-    if (frames_received != 0 && bank_words_checked == 0) begin
+    $display("FIGURE start_checks %0d", start_checks);
+    $display("FIGURE starts_refused_pages %0d records %0d prefetch %0d", refused_pages, refused_records,
+             refused_prefetch);
+    $display("FIGURE starts_at_page_reserve %0d", starts_at_reserve);
+    $display("FIGURE free_bound_checks %0d tight %0d", bound_checks, bound_tight);
+    $display("FIGURE pages_free_low %0d", pages_low);
+    $display("FIGURE records_free_low %0d", records_low);
+    $display("FIGURE record_checks %0d walker_takes %0d", record_checks, walker_takes);
+    $display("FIGURE pushes merged %0d unmerged_chains %0d double %0d second_alone %0d", merged_pushes,
+             unmerged_chains, double_pushes, second_alone_pushes);
+    $display("FIGURE patch_room_low_cycles %0d", patch_low_cycles);
+    $display("FIGURE write_pop_checks %0d errors %0d", pop_checks, pop_errors);
+    $display("FIGURE refill_wait_max %0d", refill_wait_max);
+    if (frames_received != 0 && words_checked == 0) begin
       $display("BENCH ERROR no stored word was checked in the banks");
       errors++;
     end
@@ -1356,7 +1796,7 @@ module page_store_tb;
     end
   endtask
 
-  task automatic wait_held(int count, int limit);
+  task automatic wait_cycles_until_held(int count, int limit);
     while (held_frames.size() < count && limit > 0) begin
       @(posedge clk);
       limit--;
@@ -1364,22 +1804,8 @@ module page_store_tb;
     expect_true(limit > 0, $sformatf("%0d of %0d frames held", held_frames.size(), count));
   endtask
 
-  // The start outcome is known one cycle after the start is sampled
-  task automatic wait_started(frame_c f);
-    int limit;
-    limit = 400;
-    while (f.first_edge < 0 && limit > 0) begin
-      @(posedge clk);
-      limit--;
-    end
-    repeat (3) @(posedge clk);
-    expect_true(limit > 0, $sformatf("frame %0d never started", f.id));
-  endtask
-
-  task automatic check_start(frame_c f, int free, int reserve, bit refused);
-    expect_true(f.start_free == free && f.start_reserve == reserve && f.dropped == refused && f.start_prefetch,
-                $sformatf("frame %0d started at %0d pages free, reserve %0d, prefetched %0d, refused %0d; expected %0d, %0d, 1, %0d",
-                          f.id, f.start_free, f.start_reserve, f.start_prefetch, f.dropped, free, reserve, refused));
+  task automatic settle(int cycles);
+    repeat (cycles) @(posedge clk);
   endtask
 
   // Core reset from any state. Beats presented while the reset is asserted
@@ -1390,38 +1816,40 @@ module page_store_tb;
     for (int p = 0; p < 4; p++) begin
       port_queue[p].delete();
       accepted[p].delete();
-      current[p]    = null;
-      last_start[p] = null;
+      current[p]       = null;
+      last_start[p]    = null;
+      release_noted[p] = 1'b0;
+      release_frame[p] = null;
     end
     sent.delete();
     expected.delete();
     expected_port.delete();
     expected_frames.delete();
-    flush_queue.delete();
+    flush_list.delete();
+    link_list.delete();
     chain.delete();
     received.delete();
     held_frames.delete();
-    held_pages.delete();
-    clear_pool_model();
-    flush_pages     = '0;
-    flush_pages_due = 0;
-    descriptors_taken = 0;
-    releases_checked  = 0;
-    foreach (target_held[i]) target_held[i] = 1'b0;
+    clear_store_model();
+    records_pushed     = 0;
+    descriptors_taken  = 0;
+    releases_checked   = 0;
     datagrams_received = 0;
     frames_received    = 0;
     stat_datagrams     = 0;
     stat_frames        = 0;
     stat_drops         = 0;
-    flush_valid = 1'b0;
-    link_valid  = 1'b0;
+    end_drops          = 0;
+    queue_push         = 2'b00;
+    flush_records      = '0;
+    link_valid         = 1'b0;
     for (int i = 0; i < length; i++) begin
       @(negedge clk);
       rxs_valid = 4'hf;
       rxs_first = 4'(cycle);
       rxs_last  = 4'(cycle >> 1);
       rxs_data  = {16{$urandom}};
-      if (m_axis_tvalid !== 1'b0 || desc_valid !== 4'd0 || flush_ready !== 1'b0) begin
+      if (m_axis_tvalid !== 1'b0 || desc_valid !== 4'd0) begin
         $display("BENCH ERROR output valid during core reset");
         errors++;
       end
@@ -1449,250 +1877,233 @@ module page_store_tb;
     drive_ports();
   endtask
 
-  // Put a frame on an idle port so that its first beat is driven after the
-  // given number of columns, which are cycles with rate_num at 32
-  task automatic place_frame(int p, frame_c f, int delay);
-    current[p] = f;
-    column[p]  = 1 - delay;
-    beats[p]   = (f.len - 8 + 15) / 16;
-    columns[p] = (8 + f.len + 9 + 15) / 16 + gap_extra;
-    f.stored_beats = beats[p];
-  endtask
-
-  int refill_trials = 0;
-  int refill_empty_trials = 0;
-  int refill_started [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-  int refill_refused [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-
-  // One trial from an idle store. Port 0 sends a frame of the given length
-  // and then a minimum frame, and ports 1 to 3 start minimum frames offset
-  // columns after the second-page take of port 0. All ports share one
-  // phase, so their columns come in the same cycles.
-  task automatic refill_trial(int rate, int length, int offset);
-    frame_c large_frame;
-    frame_c next;
-    int     empty_before;
-    int     distance;
-    int     start_phase;
-
-    wait_idle(20000);
-    @(negedge clk);
-    rate_num    = rate;
-    start_phase = $urandom_range(0, 31);
-    for (int p = 0; p < 4; p++) phase[p] = start_phase;
-    large_frame = make_other(0, length);
-    place_frame(0, large_frame, 0);
-    queue_tcp(0, 40, 6, 1'b0);
-    next = port_queue[0][$];
-    for (int p = 1; p < 4; p++) begin
-      frame_c f;
-      f = make_tcp(p, 40 + p, 6, 1'b0, flow_seq[40 + p], $urandom, 16'd500, 1'b0);
-      flow_seq[40 + p] += 32'(f.pay_len);
-      place_frame(p, f, 128 + offset);
-    end
-    empty_before = all_empty_cycles;
-
-    wait_started(next);
-    distance = int'(next.first_edge - second_edge[0]);
-    refill_trials++;
-    if (all_empty_cycles != empty_before) refill_empty_trials++;
-    if (offset == 0) begin
-      expect_true(all_empty_cycles != empty_before,
-                  $sformatf("%0d-byte frame at rate %0d/32: no cycle with every prefetch register empty", length, rate));
-    end
-    if (distance >= 0 && distance < 8) begin
-      refill_started[distance]++;
-      if (next.dropped) refill_refused[distance]++;
-    end
-    expect_true(!next.dropped && next.start_prefetch,
-                $sformatf("%0d-byte frame at rate %0d/32, starts %0d: next frame %0d cycles after the take refused %0d, prefetched %0d",
-                          length, rate, offset, distance, next.dropped, next.start_prefetch));
-  endtask
-
-  // One minimum frame on every idle port, all with their first beat in the
-  // same cycle
-  task automatic seek_round();
+  // Start one frame on each given port in the same cycle
+  task automatic start_together(frame_c frames [4]);
     int limit;
-    limit = 1000;
+    limit = 4000;
     while ((current[0] != null || current[1] != null || current[2] != null || current[3] != null) && limit > 0) begin
       @(posedge clk);
       limit--;
     end
     @(negedge clk);
     for (int p = 0; p < 4; p++) begin
-      frame_c f;
       phase[p] = phase[0];
-      f = make_tcp(p, 40 + p, 6, 1'b0, flow_seq[40 + p], $urandom, 16'd500, 1'b0);
-      flow_seq[40 + p] += 32'(f.pay_len);
-      place_frame(p, f, 1);
+      if (frames[p] != null) place_frame(p, frames[p], 1);
     end
-    repeat (100) @(posedge clk);
   endtask
 
-  task automatic report_refill();
-    for (int i = 0; i < 8; i++) begin
-      if (refill_started[i] != 0) begin
-        $display("FIGURE refill_next_at_take_plus_%0d %0d of %0d refused", i, refill_refused[i], refill_started[i]);
+  task automatic wait_ended(frame_c f, int limit);
+    while (!(f.ended || f.start_dropped) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (4) @(posedge clk);
+    expect_true(limit > 0, $sformatf("frame %0d never ended", f.id));
+  endtask
+
+  // Plan of a port's pointer for frames queued now, as the placement rule
+  // will place them when none is refused
+  int plan_pointer [4];
+  bit plan_page [4];
+
+  function automatic int plan_frame(int p, int len);
+    int start;
+    int words;
+    int span;
+    words = words_of(len);
+    start = (plan_pointer[p] + 1) & ~1;
+    if (!plan_page[p] || start >= 64) start = 0;
+    span = (start + words - 1) / 64 + 1;
+    plan_pointer[p] = start + words - 64 * (span - 1);
+    plan_page[p]    = 1'b1;
+    return start;
+  endfunction
+
+  function automatic void plan_from_model();
+    for (int p = 0; p < 4; p++) begin
+      plan_pointer[p] = port_pointer[p];
+      plan_page[p]    = port_take[p] != null;
+    end
+  endfunction
+
+  // Queue an other-EtherType frame of len bytes on port p and return the
+  // word in the page at which it will start
+  function automatic int queue_other(int p, int len);
+    port_queue[p].push_back(make_other(p, len));
+    return plan_frame(p, len);
+  endfunction
+
+  // Queue a frame that brings the port's pointer to the given start word,
+  // after one that fills the page when the pointer is past it
+  function automatic void queue_filler(int p, int target);
+    int start;
+    start = (plan_pointer[p] + 1) & ~1;
+    if (!plan_page[p] || start >= 64) start = 0;
+    if (target < start) begin
+      void'(queue_other(p, len_of(64 - start)));
+      start = 0;
+    end
+    if (target > start) void'(queue_other(p, len_of(target - start)));
+  endfunction
+
+  // Held frames of one port, oldest first
+  function automatic frame_c take_held(int p);
+    foreach (held_frames[i]) begin
+      if (held_frames[i].port == p) begin
+        frame_c f;
+        f = held_frames[i];
+        held_frames.delete(i);
+        return f;
       end
     end
-    $display("FIGURE refill_trials %0d", refill_trials);
-    $display("FIGURE refill_all_empty_trials %0d", refill_empty_trials);
-    $display("FIGURE refill_all_empty_cycles %0d", all_empty_cycles);
-    $display("FIGURE refill_wait_max %0d", refill_wait_max);
-  endtask
+    $display("BENCH ERROR no frame held for port %0d", p);
+    errors++;
+    return null;
+  endfunction
 
-  // Second-page takes without a prefetched page, seen at the write units
-  int lost_second_beats = 0;
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      if (dut.g_port[0].u_write.lost_second) lost_second_beats++;
-      if (dut.g_port[1].u_write.lost_second) lost_second_beats++;
-      if (dut.g_port[2].u_write.lost_second) lost_second_beats++;
-      if (dut.g_port[3].u_write.lost_second) lost_second_beats++;
+  // A chain of held frames of one port, linked one a cycle
+  function automatic flush_c held_chain(int p, int length);
+    flush_c fl;
+    fl = new();
+    for (int i = 0; i < length; i++) begin
+      frame_c f;
+      f = take_held(p);
+      if (f == null) return fl;
+      if (fl.frames.size() != 0) link_list.push_back('{fl.frames[$].record, f.record});
+      fl.frames.push_back(f);
     end
-  end
+    return fl;
+  endfunction
 
-  int two_page_refused = 0;
-  int two_page_stored = 0;
-  int two_page_broken = 0;
-
-  // One trial with m_axis held throughout, so no page returns. The fill
-  // leaves spare pages in the bitmap once port 0 holds both pages of its
-  // 4,000-byte frame and every prefetch register is full. Ports 1 to 3
-  // then start 2,100-byte frames spacing cycles apart.
-  task automatic two_page_trial(int spare, int spacing);
-    frame_c long_frame;
-    frame_c late [4];
-    int     fill;
-    int     limit;
-    int     refused;
-    int     stored;
-    int     broken;
-
-    wait_idle(20000);
-    stall_from = cycle;
-    stall_to   = cycle + 1000000;
-
-    // Fill with one-page frames. They are near a page long because the
-    // egress reader buffers a few words while m_axis is held, and would
-    // free the pages of minimum frames.
-    fill = 32 - 6 - spare;
-    for (int i = 0; i < fill; i++) port_queue[i % 4].push_back(make_other(i % 4, 2000));
-    limit = 3000;
-    while ((int'(pages_returning) != fill || int'(pages_free) != 32 - fill ||
-            current[0] != null || current[1] != null || current[2] != null || current[3] != null) && limit > 0) begin
-      @(posedge clk);
-      limit--;
+  function automatic flush_c held_alone(int p);
+    flush_c fl;
+    fl = new();
+    begin
+      frame_c f;
+      f = take_held(p);
+      if (f != null) fl.frames.push_back(f);
     end
-    expect_true(limit > 0 && dut.prefetch_valid == 4'hf,
-                $sformatf("fill of %0d: %0d pages free, %0d returning, prefetch %b", fill, pages_free,
-                          pages_returning, dut.prefetch_valid));
+    return fl;
+  endfunction
 
-    // Port 0 in its second page
-    @(negedge clk);
-    long_frame = make_other(0, 4000);
-    place_frame(0, long_frame, 1);
-    limit = 400;
-    while (!port_two[0] && limit > 0) begin
-      @(posedge clk);
-      limit--;
-    end
-    repeat (3) @(posedge clk);
-    expect_true(limit > 0 && port_two[0] && dut.prefetch_valid == 4'hf &&
-                $countones(dut.u_pool.bitmap) == spare && int'(pages_free) == 4 + spare,
-                $sformatf("port 0 in its second page with %0d pages free, %0d in the bitmap, prefetch %b",
-                          pages_free, $countones(dut.u_pool.bitmap), dut.prefetch_valid));
-
-    // Starts on ports 1 to 3
-    @(negedge clk);
-    for (int p = 1; p < 4; p++) begin
-      late[p] = make_other(p, 2100);
-      place_frame(p, late[p], 1 + spacing * (p - 1));
-    end
-    limit = 1000;
-    while ((late[1].last_edge < 0 || late[2].last_edge < 0 || late[3].last_edge < 0) && limit > 0) begin
+  task automatic wait_pages(int free, int limit, string where);
+    while (int'(pages_free) != free && limit > 0) begin
       @(posedge clk);
       limit--;
     end
     repeat (20) @(posedge clk);
-    expect_true(limit > 0, "frames on ports 1 to 3 never ended");
-
-    refused = 0;
-    stored  = 0;
-    broken  = 0;
-    for (int p = 1; p < 4; p++) begin
-      frame_c f;
-      f = late[p];
-      if (f.start_dropped) begin
-        refused++;
-      end else if (!f.described || f.dropped) begin
-        broken++;
-        $display("BENCH ERROR frame %0d on port %0d started at %0d pages free and a reserve of %0d but was not stored whole",
-                 f.id, p, f.start_free, f.start_reserve);
-        errors++;
-      end else begin
-        stored++;
-      end
-      expect_true(f.start_prefetch && f.start_dropped == (f.start_free < f.start_reserve),
-                  $sformatf("frame %0d on port %0d: %0d pages free, reserve %0d, prefetched %0d, refused %0d",
-                            f.id, p, f.start_free, f.start_reserve, f.start_prefetch, f.start_dropped));
-    end
-    $display("FIGURE reserve_two_page spare %0d spacing %0d: free %0d at the first start, refused %0d, stored %0d, broken %0d",
-             spare, spacing, late[1].start_free, refused, stored, broken);
-    two_page_refused += refused;
-    two_page_stored  += stored;
-    two_page_broken  += broken;
-
-    stall_to = cycle;
-    wait_idle(40000);
+    expect_true(int'(pages_free) == free, $sformatf("%s: %0d pages free, expected %0d", where, pages_free, free));
+    check_quiet(where);
   endtask
+
+  task automatic wait_records(int free, int limit, string where);
+    while (int'(records_free) != free && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (20) @(posedge clk);
+    expect_true(int'(records_free) == free, $sformatf("%s: %0d records free, expected %0d", where, records_free,
+                                                      free));
+  endtask
+
+  task automatic wait_pushed(int limit);
+    while ((flush_list.size() != 0 || link_list.size() != 0) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    repeat (3) @(posedge clk);
+    expect_true(limit > 0, "datagrams never pushed");
+  endtask
+
+  // Queue patterns of the linked queue, all of held frames
+  task automatic queue_patterns(int p);
+    flush_c fl;
+
+    // Frame alone in each slot and both
+    fl = held_alone(p);
+    flush_list.push_back(fl);
+    fl = held_alone(p);
+    fl.second = 1'b1;
+    flush_list.push_back(fl);
+    fl = held_alone(p);
+    fl.together = 1'b1;
+    flush_list.push_back(fl);
+    flush_list.push_back(held_alone(p));
+
+    // Chains alone, with a frame alone, merged and not
+    flush_list.push_back(held_chain(p, 3));
+    fl = held_chain(p, 2);
+    fl.together = 1'b1;
+    flush_list.push_back(fl);
+    flush_list.push_back(held_alone(p));
+    fl = held_chain(p, 3);
+    fl.together = 1'b1;
+    fl.unmerged = 1'b1;
+    flush_list.push_back(fl);
+    flush_list.push_back(held_alone(p));
+
+    // Frame alone then a chain, and chains back to back
+    flush_list.push_back(held_alone(p));
+    flush_list.push_back(held_chain(p, 2));
+    flush_list.push_back(held_chain(p, 2));
+    fl = held_chain(p, 2);
+    fl.together = 1'b1;
+    flush_list.push_back(fl);
+    flush_list.push_back(held_alone(p));
+    fl = held_chain(p, 2);
+    fl.together = 1'b1;
+    flush_list.push_back(fl);
+    flush_list.push_back(held_alone(p));
+  endtask
+
+  int pattern_frames = 26;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "single";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    rxs_valid     = '0;
-    rxs_data      = '0;
-    rxs_first     = '0;
-    rxs_last      = '0;
-    rxs_err       = '0;
-    rxs_csum_ok   = '0;
-    rxs_tcp       = '0;
-    rxs_mergeable = '0;
-    rxs_saddr     = '0;
-    rxs_daddr     = '0;
-    rxs_sport     = '0;
-    rxs_dport     = '0;
-    rxs_seq       = '0;
-    rxs_ack       = '0;
-    rxs_window    = '0;
-    rxs_tcp_flags = '0;
-    rxs_pay_offset = '0;
-    rxs_pay_len   = '0;
-    rxs_pay_sum   = '0;
-    rxs_net_len   = '0;
-    rxs_len       = '0;
-    link_valid    = 1'b0;
-    link_prev     = '0;
-    link_next     = '0;
-    flush_valid   = 1'b0;
-    flush_head    = '0;
-    flush_frames  = '0;
-    flush_merged  = 1'b0;
-    flush_pay_len = '0;
-    flush_pay_sum = '0;
-    flush_ack     = '0;
-    flush_window  = '0;
-    flush_psh     = 1'b0;
-    flush_port    = '0;
-    flush_pages   = '0;
+    rxs_valid          = '0;
+    rxs_data           = '0;
+    rxs_first          = '0;
+    rxs_last           = '0;
+    rxs_err            = '0;
+    rxs_csum_ok        = '0;
+    rxs_tcp            = '0;
+    rxs_mergeable      = '0;
+    rxs_saddr          = '0;
+    rxs_daddr          = '0;
+    rxs_sport          = '0;
+    rxs_dport          = '0;
+    rxs_seq            = '0;
+    rxs_ack            = '0;
+    rxs_window         = '0;
+    rxs_tcp_flags      = '0;
+    rxs_pay_offset     = '0;
+    rxs_pay_len        = '0;
+    rxs_pay_sum        = '0;
+    rxs_net_len        = '0;
+    rxs_len            = '0;
+    link_valid         = 1'b0;
+    link_prev          = '0;
+    link_next          = '0;
+    queue_push         = 2'b00;
+    queue_first_head   = '0;
+    queue_first_tail   = '0;
+    queue_first_merged = 1'b0;
+    queue_second_head  = '0;
+    queue_pay_len      = '0;
+    queue_pay_sum      = '0;
+    queue_ack          = '0;
+    queue_window       = '0;
+    queue_psh          = 1'b0;
+    flush_records      = '0;
     foreach (flow_seq[i]) flow_seq[i] = $urandom;
     for (int p = 0; p < 4; p++) begin
       current[p] = null;
       phase[p]   = $urandom_range(0, 31);
     end
+    clear_store_model();
 
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
@@ -1734,9 +2145,7 @@ module page_store_tb;
         merge_flow = 5;
         chain_target = 2;
         for (int i = 0; i < 120; i++) begin
-          bit ts;
-          ts = 1'b1;
-          queue_tcp(0, 5, (i % 7 == 0) ? $urandom_range(1, 9) : $urandom_range(1, 1460), ts);
+          queue_tcp(0, 5, (i % 7 == 0) ? $urandom_range(1, 9) : $urandom_range(1, 1460), 1'b1);
         end
         for (int p = 1; p < 4; p++) begin
           for (int i = 0; i < 30; i++) queue_tcp(p, 8 + p, $urandom_range(1, 1460), 1'b0);
@@ -1747,11 +2156,26 @@ module page_store_tb;
 
       // Chains without options, up to the 16 KB flush
       "merge_large": begin
-        ready_percent = 100;
         rate_num = 25;
         merge_flow = 6;
         chain_target = 24;
         for (int i = 0; i < 80; i++) queue_tcp(1, 6, 1460, 1'b0);
+        wait_idle(400000);
+        finish_checks(1'b0);
+      end
+
+      // Chains of one to three frames
+      "merge_one": begin
+        ready_percent = 80;
+        rate_num = 20;
+        merge_flow = 5;
+        chain_target = 1;
+        chain_low = 1;
+        chain_span = 2;
+        for (int i = 0; i < 60; i++) queue_tcp(0, 5, $urandom_range(1, 1460), i % 2 == 0);
+        for (int p = 1; p < 4; p++) begin
+          for (int i = 0; i < 20; i++) queue_tcp(p, 8 + p, $urandom_range(1, 1460), 1'b0);
+        end
         wait_idle(400000);
         finish_checks(1'b0);
       end
@@ -1803,8 +2227,7 @@ module page_store_tb;
         report_reader(1'b1);
       end
 
-      // Two-page frames next to minimum frames under a 1 us hold, so that the
-      // reserve carries the second pages of frames in flight
+      // Two and three-page frames next to minimum frames under a 1 us hold
       "stall_mixed": begin
         measuring = 1'b1;
         stall_from = cycle + 1000;
@@ -1826,9 +2249,10 @@ module page_store_tb;
         wait_idle(400000);
         finish_checks(1'b1);
         report_reader(1'b1);
+        expect_true(three_page_frames != 0, "no frame touched three pages");
       end
 
-      // Minimum frames with m_axis held for 1 us, then released
+      // Minimum frames with m_axis held for 1 us, which runs out of records
       "stall": begin
         stall_from = cycle + 500;
         stall_to   = cycle + 1500;
@@ -1837,10 +2261,9 @@ module page_store_tb;
         end
         wait_idle(400000);
         finish_checks(1'b1);
-        if (stat_drops == 0) begin
-          $display("BENCH ERROR no frame dropped while m_axis was held");
-          errors++;
-        end
+        expect_true(stat_drops != 0 && refused_records != 0,
+                    $sformatf("%0d frames dropped and %0d starts refused for records while m_axis was held",
+                              stat_drops, refused_records));
       end
 
       // Core reset in mid-traffic, three times, each released with a frame
@@ -1862,13 +2285,11 @@ module page_store_tb;
         end
         wait_idle(400000);
         finish_checks(1'b0);
-        if (datagrams_received < 20) begin
-          $display("BENCH ERROR only %0d datagrams after the last reset", datagrams_received);
-          errors++;
-        end
+        expect_true(datagrams_received >= 20, $sformatf("only %0d datagrams after the last reset",
+                                                        datagrams_received));
       end
 
-      // Frames cut by rxs_err at any beat, before and after their second page
+      // Frames cut by rxs_err at any beat, before and after each crossing
       "err_cut": begin
         for (int p = 0; p < 4; p++) begin
           for (int i = 0; i < 30; i++) begin
@@ -1889,25 +2310,7 @@ module page_store_tb;
         finish_checks(1'b0);
       end
 
-      // Chains of one to three frames, every flush with its headers patched
-      "merge_one": begin
-        ready_percent = 80;
-        rate_num = 20;
-        merge_flow = 5;
-        merge_single = 1'b1;
-        chain_target = 1;
-        chain_low = 1;
-        chain_span = 2;
-        for (int i = 0; i < 60; i++) queue_tcp(0, 5, $urandom_range(1, 1460), i % 2 == 0);
-        for (int p = 1; p < 4; p++) begin
-          for (int i = 0; i < 20; i++) queue_tcp(p, 8 + p, $urandom_range(1, 1460), 1'b0);
-        end
-        wait_idle(400000);
-        finish_checks(1'b0);
-      end
-
-      // Short frames at line rate under a busy reader, flushed as soon as
-      // their descriptors are taken
+      // Short frames at line rate under a busy reader
       "desc_order": begin
         ready_percent = 60;
         for (int p = 0; p < 4; p++) begin
@@ -1917,271 +2320,349 @@ module page_store_tb;
         finish_checks(1'b1);
       end
 
-      // The reader returns to bank 1 in consecutive cycles for eight one-pair
-      // datagrams in pages 0, 8, 16, 24, 1, 9, 17 and 25 while all four ports
-      // write 1514-byte frames. Each trial starts from a core reset, so the
-      // pages are placed the same way, and moves the flush by two cycles.
-      // The pool hands out the highest free pages only when three or four
-      // prefetch registers are empty together, so each seek round starts one
-      // frame on every port in the same cycle. The frames in pages 18 and up
-      // stay held while pages 24 and 25 are sought, and then those in pages
-      // up to 17 while pages 16 and 17 are.
-      "urgent": begin
-        for (int trial = 0; trial < 16; trial++) begin
-          int limit;
-          int missing;
-          int trial_phase [4];
-          core_reset(40);
-          @(negedge clk);
-          rst_n = 1'b1;
-
-          hold_all = 1'b1;
-          for (int p = 0; p < 4; p++) begin
-            for (int i = 0; i < 6; i++) queue_tcp(p, 40 + p, 6, 1'b0);
-          end
-          limit = 3000;
-          while (held_frames.size() < 24 && limit > 0) begin
-            @(posedge clk);
-            limit--;
-          end
-
-          hold_all = 1'b0;
-          hold_targets = 1'b1;
-          trial_phase = phase;
-          foreach (held_pages[i]) if (is_target(held_pages[i])) target_held[held_pages[i]] = 1'b1;
-          for (int round = 0; round < 20; round++) begin
-            missing = 0;
-            foreach (target_order[i]) if (!target_held[target_order[i]]) missing++;
-            if (missing == 0) break;
-            hold_below = (target_held[24] && target_held[25]) ? 17 : -1;
-            hold_above = (target_held[24] && target_held[25]) ? 32 : 18;
-            flush_held_between(hold_below, hold_above);
-            seek_round();
-          end
-          phase = trial_phase;
-          if (missing != 0) begin
-            $display("BENCH ERROR trial %0d: %0d target pages not reached", trial, missing);
-            errors++;
-          end
-          hold_targets = 1'b0;
-          hold_below = -1;
-          hold_above = 32;
-          flush_held_between(hold_below, hold_above);
-          wait_idle(20000);
-
-          for (int p = 0; p < 4; p++) begin
-            for (int i = 0; i < 3; i++) queue_tcp(p, 52 + p, 1460, 1'b0);
-          end
-          repeat (30 + 2 * trial) @(posedge clk);
-          foreach (target_order[i]) flush_held(target_order[i]);
-          wait_idle(40000);
-          finish_checks(1'b0);
+      // Minimum frames on four ports at line rate fill every page with 32
+      "share_pages": begin
+        int full;
+        int partial;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 400; i++) queue_tcp(p, 44 + p, $urandom_range(1, 6), 1'b0);
         end
+        wait_idle(400000);
+        finish_checks(1'b0);
+        full    = 0;
+        partial = 0;
+        foreach (takes[i]) begin
+          if (takes[i] == port_take[takes[i].port]) continue;
+          if (takes[i].frames == 32) full++;
+          else partial++;
+        end
+        $display("FIGURE pages_with_32_frames %0d other %0d", full, partial);
+        expect_true(partial == 0 && full >= 4 * 400 / 32 - 4,
+                    $sformatf("%0d pages with 32 frames and %0d with fewer", full, partial));
       end
 
-      // Ports 1 to 3 start 4,000-byte frames with 24 one-page frames held,
-      // each at exactly the reserve left by the others. Port 0 then starts
-      // one frame at the reserve of five and one a page below it. Once the
-      // long frames hold two pages it starts one a page below the reserve
-      // of two, then one with a page returned, which the long frame of one
-      // port takes into its prefetch register and so raises the reserve to
-      // three, and one at five pages free and a reserve of five.
-      "reserve": begin
-        frame_c long_frame [4];
-        frame_c frame_at;
-        frame_c frame_below;
-        int     limit;
+      // Frames that start at pair 31, 30, 15, 1 and 0 of a page, with
+      // lengths up to 4,096 bytes, on every port at once
+      "cross_odd": begin
+        int     targets [6] = '{62, 60, 30, 2, 0, 62};
+        int     lengths [6] = '{4096, 4095, 4064, 2057, 4096, 3000};
+        frame_c frames [$];
+        int     starts [$];
+        int     misses;
+        plan_from_model();
+        for (int trial = 0; trial < 12; trial++) begin
+          for (int p = 0; p < 4; p++) begin
+            int choice;
+            choice = (trial + p) % 6;
+            queue_filler(p, targets[choice]);
+            starts.push_back(queue_other(p, lengths[choice]));
+            frames.push_back(port_queue[p][$]);
+          end
+        end
+        wait_idle(400000);
+        finish_checks(1'b0);
+        misses = 0;
+        foreach (frames[i]) if (frames[i].start_word != starts[i]) misses++;
+        expect_true(misses == 0, $sformatf("%0d frames started away from their planned word", misses));
+        expect_true(three_page_frames >= 24, $sformatf("%0d frames touched three pages", three_page_frames));
+      end
 
+      // A page comes back only once every frame in it is read and its port
+      // has moved on. Each step is checked against a count worked out by
+      // hand and against the model.
+      "page_return": begin
+        frame_c first_frames [$];
+        frame_c long_frame;
+        frame_c kept;
+        hold_all = 1'b1;
+
+        // 32 minimum frames fill one page of port 0
+        for (int i = 0; i < 32; i++) queue_tcp(0, 40, 6, 1'b0);
+        wait_cycles_until_held(32, 4000);
+        wait_pages(31, 400, "32 frames in one page");
+        for (int i = 31; i >= 1; i--) flush_held(held_frames[i]);
+        wait_pushed(400);
+        wait_pages(31, 2000, "one frame of the page unread");
+        flush_held(held_frames[0]);
+        wait_pushed(400);
+        wait_pages(31, 2000, "page read, port still on it");
+
+        // The next frame moves port 0 to a new page
+        queue_tcp(0, 40, 6, 1'b0);
+        wait_cycles_until_held(1, 400);
+        wait_pages(31, 400, "port 0 moved on");
+        kept = held_frames[0];
+
+        // A 3,000-byte frame of port 1 crosses into its second page
+        port_queue[1].push_back(make_other(1, 3000));
+        wait_cycles_until_held(2, 400);
+        wait_pages(29, 400, "two-page frame held");
+        flush_held(held_frames[1]);
+        wait_pushed(400);
+        wait_pages(30, 2000, "two-page frame read");
+
+        // Ten frames of port 2, read in any order but the first
+        for (int i = 0; i < 10; i++) queue_tcp(2, 42, 6, 1'b0);
+        wait_cycles_until_held(11, 1000);
+        wait_pages(29, 400, "ten frames in one page");
+        for (int i = 0; i < 10; i++) first_frames.push_back(held_frames[1 + i]);
+        for (int i = 9; i >= 1; i--) flush_held(first_frames[i]);
+        wait_pushed(400);
+        wait_pages(29, 2000, "first frame unread");
+
+        // A 2,100-byte frame starts in that page and crosses
+        port_queue[2].push_back(make_other(2, 2100));
+        wait_cycles_until_held(3, 400);
+        long_frame = held_frames[2];
+        wait_pages(28, 400, "crossing frame held");
+        flush_held(first_frames[0]);
+        wait_pushed(400);
+        wait_pages(28, 2000, "page still held by the crossing frame");
+        flush_held(long_frame);
+        wait_pushed(400);
+        wait_pages(29, 2000, "crossing frame read");
+
+        // Port 0's kept frame read, its page still the port's own
+        flush_held(kept);
+        wait_pushed(400);
+        wait_pages(29, 2000, "kept frame read");
+        hold_all = 1'b0;
+        wait_idle(40000);
+        finish_checks(1'b0);
+      end
+
+      // Bad frames give back their pages and leave no record
+      "discard": begin
+        for (int i = 0; i < 40; i++) begin
+          frame_c f;
+          f = tcp_now(0, 40, 6);
+          if (i % 2 == 0) f.err = 1'b1;
+          else f.csum_ok = 1'b0;
+          port_queue[0].push_back(f);
+        end
+        wait_idle(40000);
+        expect_true(int'(pages_free) == 31 && int'(records_free) == 256 && datagrams_received == 0,
+                    $sformatf("40 bad frames: %0d pages free, %0d records free, %0d datagrams", pages_free,
+                              records_free, datagrams_received));
+
+        // A bad 4,096-byte frame at pair 31 behind a good frame
+        plan_from_model();
+        queue_filler(1, 62);
+        void'(queue_other(1, 4096));
+        port_queue[1][$].err = 1'b1;
+        wait_idle(40000);
+        expect_true(int'(pages_free) == 30 && int'(records_free) == 256,
+                    $sformatf("bad three-page frame: %0d pages free, %0d records free", pages_free,
+                              records_free));
+
+        // Good and bad frames of every size sharing pages on every port
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 60; i++) begin
+            frame_c f;
+            if ($urandom_range(0, 1)) f = tcp_now(p, 44 + p, $urandom_range(1, 1460));
+            else f = make_other(p, $urandom_range(60, 4096));
+            case ($urandom_range(0, 3))
+              0: f.err = 1'b1;
+              1: if (f.tcp) f.csum_ok = 1'b0;
+              default: ;
+            endcase
+            port_queue[p].push_back(f);
+          end
+        end
+        wait_idle(400000);
+        finish_checks(1'b0);
+      end
+
+      // 256 records held, then the record reserve at the ports
+      "records": begin
+        frame_c together [4];
+        frame_c late [4];
         hold_all = 1'b1;
         for (int p = 0; p < 4; p++) begin
-          for (int i = 0; i < 6; i++) queue_tcp(p, 40 + p, 6, 1'b0);
+          for (int i = 0; i < 63; i++) queue_tcp(p, 40 + p, 6, 1'b0);
+          wait_cycles_until_held(63 * (p + 1), 20000);
         end
-        wait_held(24, 3000);
+        wait_records(4, 400, "252 frames held");
+
+        // Four starts together at four records free
+        for (int p = 0; p < 4; p++) together[p] = tcp_now(p, 40 + p, 6);
+        start_together(together);
+        wait_cycles_until_held(256, 400);
+        wait_records(0, 400, "256 frames held");
+        for (int p = 0; p < 4; p++) begin
+          expect_true(!together[p].dropped, $sformatf("start together on port %0d refused", p));
+        end
+        late[0] = tcp_now(0, 40, 6);
+        port_queue[0].push_back(late[0]);
+        wait_ended(late[0], 400);
+        expect_true(late[0].start_dropped, "start accepted with no record free");
+
+        // Five records back. Port 0 starts a long frame, port 1 a short one
+        // beside it at five free and one in flight, then port 2 at four free
+        // and one in flight, and port 3 at three free.
+        for (int i = 0; i < 5; i++) flush_held(held_frames[0]);
+        wait_pushed(400);
+        wait_records(5, 2000, "five records back");
+        late[0] = make_other(0, 1514);
+        port_queue[0].push_back(late[0]);
         repeat (20) @(posedge clk);
-        expect_true(pages_free == 6'd8, $sformatf("8 pages free with 24 frames held, found %0d", pages_free));
-
-        for (int p = 1; p < 4; p++) begin
-          long_frame[p] = make_other(p, 4000);
-          port_queue[p].push_back(long_frame[p]);
-        end
-        for (int p = 1; p < 4; p++) wait_started(long_frame[p]);
-        for (int p = 1; p < 4; p++) begin
-          $display("FIGURE long_frame_start port %0d free %0d reserve %0d", p, long_frame[p].start_free,
-                   long_frame[p].start_reserve);
-          expect_true(!long_frame[p].dropped && long_frame[p].start_free == long_frame[p].start_reserve,
-                      $sformatf("port %0d started at %0d pages free against a reserve of %0d, dropped %0d", p,
-                                long_frame[p].start_free, long_frame[p].start_reserve, long_frame[p].dropped));
-        end
-
-        // One-page frames on ports 1 to 3
-        queue_tcp(0, 40, 6, 1'b0);
-        frame_at = port_queue[0][$];
-        queue_tcp(0, 40, 6, 1'b0);
-        frame_below = port_queue[0][$];
-        wait_started(frame_below);
-        check_start(frame_at, 5, 5, 1'b0);
-        check_start(frame_below, 4, 5, 1'b1);
-
-        // Two-page frames on ports 1 to 3
-        limit = 400;
-        while (!(port_two[1] && port_two[2] && port_two[3]) && limit > 0) begin
-          @(posedge clk);
-          limit--;
-        end
-        expect_true(limit > 0, "long frames reach their second page");
-        queue_tcp(0, 40, 6, 1'b0);
-        frame_below = port_queue[0][$];
-        wait_started(frame_below);
-        check_start(frame_below, 1, 2, 1'b1);
-
-        flush_held(held_pages[0]);
-        limit = 200;
-        while (pages_free != 6'd2 && limit > 0) begin
-          @(posedge clk);
-          limit--;
-        end
-        expect_true(limit > 0, "flushed page back in the pool");
-        queue_tcp(0, 40, 6, 1'b0);
-        frame_below = port_queue[0][$];
-        wait_started(frame_below);
-        check_start(frame_below, 2, 3, 1'b1);
-
-        // Every prefetch register full
-        for (int i = 0; i < 3; i++) flush_held(held_pages[0]);
-        limit = 200;
-        while (pages_free != 6'd5 && limit > 0) begin
-          @(posedge clk);
-          limit--;
-        end
-        expect_true(limit > 0, "flushed pages back in the pool");
-        queue_tcp(0, 40, 6, 1'b0);
-        frame_at = port_queue[0][$];
-        wait_started(frame_at);
-        check_start(frame_at, 5, 5, 1'b0);
-        for (int p = 1; p < 4; p++) begin
-          expect_true(long_frame[p].last_edge < 0, $sformatf("port %0d still in its long frame", p));
-        end
-
+        late[1] = tcp_now(1, 41, 6);
+        port_queue[1].push_back(late[1]);
+        wait_ended(late[1], 400);
+        late[2] = tcp_now(2, 42, 6);
+        port_queue[2].push_back(late[2]);
+        wait_ended(late[2], 400);
+        wait_ended(late[0], 400);
+        late[3] = tcp_now(3, 43, 6);
+        port_queue[3].push_back(late[3]);
+        wait_ended(late[3], 400);
+        expect_true(!late[0].start_dropped && !late[1].start_dropped && late[2].start_dropped &&
+                    late[3].start_dropped,
+                    $sformatf("record reserve: refused %0d %0d %0d %0d, expected 0 0 1 1", late[0].start_dropped,
+                              late[1].start_dropped, late[2].start_dropped, late[3].start_dropped));
         hold_all = 1'b0;
-        while (held_pages.size() != 0) flush_held(held_pages[0]);
+        while (held_frames.size() != 0) flush_held(held_frames[0]);
         wait_idle(40000);
         finish_checks(1'b1);
-        expect_true(stat_drops == 3, $sformatf("three starts refused, %0d seen", stat_drops));
+        expect_true(stat_drops == 3, $sformatf("three starts refused, %0d counted", stat_drops));
       end
 
-      // Frames over 2,048 stored bytes start on ports 1 to 3 while port 0
-      // holds a prefetched page in a two-page frame and m_axis is held.
-      // With two pages in the bitmap a rule that counts nothing for port 0
-      // lets all three start, and the last to reach its second page finds
-      // none.
-      "reserve_two_page": begin
-        rate_num = 32;
-        for (int spare = 2; spare <= 4; spare++) begin
-          for (int spacing = 0; spacing <= 3; spacing += 3) two_page_trial(spare, spacing);
-        end
-        finish_checks(1'b1);
-        $display("FIGURE reserve_two_page_refused %0d", two_page_refused);
-        $display("FIGURE reserve_two_page_stored %0d", two_page_stored);
-        $display("FIGURE reserve_two_page_broken %0d", two_page_broken);
-        $display("FIGURE lost_second_beats %0d", lost_second_beats);
-        expect_true(lost_second_beats == 0, $sformatf("%0d second-page takes without a page", lost_second_beats));
-        expect_true(two_page_stored != 0 && two_page_refused != 0,
-                    $sformatf("%0d starts refused and %0d frames stored, expected some of each",
-                              two_page_refused, two_page_stored));
-        expect_true(stat_drops == two_page_refused,
-                    $sformatf("%0d drops counted, %0d starts refused", stat_drops, two_page_refused));
-      end
-
-      // Six frames of nine pages held, then flushed with m_axis held. The
-      // returning count must rise by exactly the pages flushed, stay while
-      // nothing can be read, and fall with every page the reader frees.
-      "returning": begin
-        int pages;
-        int previous;
-        int limit;
-
+      // Frames alone and chains pushed in every order, into an empty queue
+      // and then into one held back by m_axis
+      "queue_order": begin
+        pair_percent   = 0;
+        second_percent = 0;
         hold_all = 1'b1;
-        queue_tcp(0, 40, 1460, 1'b0);
-        port_queue[0].push_back(make_other(0, 3000));
-        queue_tcp(1, 41, 1460, 1'b0);
-        port_queue[1].push_back(make_other(1, 2100));
-        queue_tcp(2, 42, 1460, 1'b0);
-        port_queue[3].push_back(make_other(3, 4000));
-        wait_held(6, 3000);
-        repeat (20) @(posedge clk);
-        pages = held_by_bench();
-        expect_true(pages == 9, $sformatf("nine pages held, found %0d", pages));
-        expect_true(int'(pages_free) == 32 - pages && pages_returning == 6'd0,
-                    $sformatf("%0d pages free and %0d returning before the flush", pages_free, pages_returning));
-
-        stall_from = cycle + 1;
-        stall_to   = cycle + 600;
-        repeat (3) @(posedge clk);
-        hold_all = 1'b0;
-        while (held_pages.size() != 0) flush_held(held_pages[0]);
-        repeat (4) @(posedge clk);
-        expect_true(int'(pages_returning) == pages && int'(pages_free) == 32 - pages,
-                    $sformatf("%0d pages returning and %0d free after the flush", pages_returning, pages_free));
-        repeat (400) @(posedge clk);
-        expect_true(int'(pages_returning) == pages,
-                    $sformatf("%0d pages returning with m_axis held", pages_returning));
-
-        previous = int'(pages_returning);
-        limit = 2000;
-        while (pages_returning != 6'd0 && limit > 0) begin
-          @(posedge clk);
-          limit--;
-          if (int'(pages_returning) > previous || int'(pages_free) + int'(pages_returning) != 32) begin
-            $display("BENCH ERROR %0d pages returning after %0d, %0d free", pages_returning, previous, pages_free);
-            errors++;
-          end
-          previous = int'(pages_returning);
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 2 * pattern_frames; i++) queue_tcp(p, 40 + p, $urandom_range(1, 200), i % 3 == 0);
         end
-        expect_true(limit > 0, "every page read back");
+        wait_cycles_until_held(8 * pattern_frames, 40000);
+        for (int p = 0; p < 4; p++) begin
+          queue_patterns(p);
+          wait_idle(40000);
+        end
+        stall_from = cycle;
+        stall_to   = cycle + 100000;
+        for (int p = 0; p < 4; p++) queue_patterns(p);
+        wait_pushed(2000);
+        repeat (200) @(posedge clk);
+        stall_to = cycle;
+        hold_all = 1'b0;
+        wait_idle(40000);
+        finish_checks(1'b0);
+        expect_true(double_pushes >= 24 && second_alone_pushes >= 8 && unmerged_chains >= 8,
+                    $sformatf("%0d pushes of two, %0d of the second alone, %0d chains unmerged", double_pushes,
+                              second_alone_pushes, unmerged_chains));
+      end
+
+      // Merged chains pushed while m_axis is held until patch_room falls.
+      // Chains pushed then leave as one datagram per frame, in order.
+      "queue_patch": begin
+        int first_low;
+        hold_all = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 24; i++) queue_tcp(p, 40 + p, $urandom_range(1, 30), 1'b0);
+        end
+        wait_cycles_until_held(96, 40000);
+        stall_from = cycle;
+        stall_to   = cycle + 100000;
+        first_low  = -1;
+        for (int i = 0; i < 48; i++) begin
+          flush_list.push_back(held_chain(i % 4, 2));
+          wait_pushed(400);
+          if (!patch_room && first_low < 0) first_low = merged_pushes;
+        end
+        repeat (100) @(posedge clk);
+        stall_to = cycle;
+        hold_all = 1'b0;
+        wait_idle(40000);
+        finish_checks(1'b0);
+        $display("FIGURE merged_pushes_at_first_low %0d", first_low);
+        expect_true(first_low >= 16, $sformatf("patch_room low after %0d merged pushes", first_low));
+        expect_true(unmerged_chains != 0, "no chain pushed unmerged");
+      end
+
+      // Records back with every read. A burst of 40 frames alone is pushed
+      // with m_axis held, and records_returning counts them until read.
+      "returning": begin
+        hold_all = 1'b1;
+        pair_percent = 100;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 10; i++) begin
+            if (i % 3 == 0) port_queue[p].push_back(make_other(p, $urandom_range(60, 4096)));
+            else queue_tcp(p, 40 + p, $urandom_range(1, 1460), 1'b0);
+          end
+        end
+        wait_cycles_until_held(40, 20000);
+        repeat (20) @(posedge clk);
+        stall_from = cycle;
+        stall_to   = cycle + 100000;
+        while (held_frames.size() != 0) flush_held(held_frames[0]);
+        wait_pushed(400);
+        expect_true(int'(records_free) + int'(records_returning) == 256,
+                    $sformatf("%0d records free and %0d returning after the burst", records_free,
+                              records_returning));
+        expect_true(int'(records_returning) > 30, $sformatf("%0d records returning with m_axis held",
+                                                            records_returning));
+        stall_to = cycle;
+        hold_all = 1'b0;
         wait_idle(40000);
         finish_checks(1'b0);
       end
 
-      // Port 0 takes the second page of a 2,064 to 2,100-byte frame in the
-      // cycle in which ports 1 to 3 start minimum frames, or up to two
-      // columns before or after, so all four prefetch registers can be
-      // empty together. Port 0 sends its next frame at the least gap, three
-      // or more cycles after the take. Beats come every cycle, then at line
-      // rate with the four ports in step.
-      "refill": begin
-        for (int rate = 32; rate >= 25; rate -= 7) begin
-          for (int length = 2064; length <= 2100; length++) begin
-            for (int offset = -2; offset <= 2; offset++) refill_trial(rate, length, offset);
+      // Minimum frames on four ports behind a 16 KB datagram with m_axis
+      // always ready, then 1,514-byte frames merged on port 0 beside
+      // minimum frames on ports 1 to 3
+      "line_rate_16k": begin
+        merge_flow   = 7;
+        chain_target = 11;
+        chain_low    = 11;
+        chain_span   = 0;
+        for (int round = 0; round < 3; round++) begin
+          int pushed;
+          pushed = merged_pushes;
+          for (int i = 0; i < 11; i++) queue_tcp(0, 7, 1460, 1'b0);
+          while (merged_pushes == pushed) @(posedge clk);
+          for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 200; i++) queue_tcp(p, 40 + p, $urandom_range(1, 6), 1'b0);
           end
+          wait_idle(400000);
         end
-        wait_idle(20000);
+        for (int i = 0; i < 44; i++) queue_tcp(0, 7, 1460, 1'b0);
+        for (int p = 1; p < 4; p++) begin
+          for (int i = 0; i < 700; i++) queue_tcp(p, 40 + p, $urandom_range(1, 6), 1'b0);
+        end
+        wait_idle(400000);
         finish_checks(1'b0);
-        report_refill();
-        expect_true(refill_started[4] != 0, "no next frame four cycles after the take");
-        expect_true(refill_started[2] == 0, "a next frame two cycles after the take");
+        expect_true(merged_pushes >= 7, $sformatf("%0d 16 KB datagrams", merged_pushes));
       end
 
-      // As refill, with the take in the last beat of a 2,057 to 2,063-byte
-      // frame and the next frame two columns later, which can be two cycles
-      // at line rate too
-      "refill_next_two": begin
-        for (int rate = 32; rate >= 25; rate -= 7) begin
-          for (int length = 2057; length <= 2063; length++) begin
-            for (int trial = 0; trial < 8; trial++) refill_trial(rate, length, 0);
+      // Frames of 2,057 to 4,096 bytes on every port with m_axis held, so
+      // that starts meet the page reserve, then read back
+      "reserve": begin
+        rate_num = 32;
+        stall_from = cycle;
+        stall_to   = cycle + 100000;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 12; i++) begin
+            if (i % 4 == 3) queue_tcp(p, 40 + p, 6, 1'b0);
+            else port_queue[p].push_back(make_other(p, $urandom_range(2057, 4096)));
           end
         end
-        wait_idle(20000);
-        finish_checks(1'b0);
-        report_refill();
-        expect_true(refill_started[2] != 0, "no next frame two cycles after the take");
+        while (!ports_idle()) @(posedge clk);
+        repeat (50) @(posedge clk);
+        stall_to = cycle;
+        wait_idle(400000);
+        finish_checks(1'b1);
+        expect_true(end_drops == 0, $sformatf("%0d frames dropped at their end", end_drops));
+        expect_true(refused_pages != 0 && starts_at_reserve != 0,
+                    $sformatf("%0d starts refused for pages and %0d accepted at the reserve", refused_pages,
+                              starts_at_reserve));
       end
 
       // Minimum frames on ports 1 to 3 and 20% of 2,057 to 2,100-byte frames
-      // on port 0, all at line rate, then the same with m_axis held for 2 us,
-      // so that the pool refills two registers per cycle down to its last
-      // pages
+      // on port 0, all at line rate, then the same with m_axis held for 2 us
       "refill_stress": begin
-        int drops_free;
         for (int round = 0; round < 2; round++) begin
           for (int i = 0; i < 600; i++) begin
             if ($urandom_range(0, 99) < 20) port_queue[0].push_back(make_other(0, $urandom_range(2057, 2100)));
@@ -2193,26 +2674,12 @@ module page_store_tb;
             stall_to   = cycle + 2500;
           end
           wait_idle(400000);
-          if (round == 0) begin
-            int no_prefetch;
-            int no_reserve;
-            drops_free  = stat_drops;
-            no_prefetch = 0;
-            no_reserve  = 0;
-            foreach (sent[i]) begin
-              if (sent[i].dropped && !sent[i].start_prefetch) no_prefetch++;
-              if (sent[i].dropped && sent[i].start_free < sent[i].start_reserve) no_reserve++;
-            end
-            $display("FIGURE refill_stress_refused_without_prefetch %0d", no_prefetch);
-            $display("FIGURE refill_stress_refused_at_reserve %0d of %0d", no_reserve, stat_drops);
-            expect_true(no_prefetch == 0, $sformatf("%0d starts refused for an empty prefetch register", no_prefetch));
-          end
+          if (round == 0) expect_true(stat_drops == 0, $sformatf("%0d starts refused with m_axis ready",
+                                                                 stat_drops));
         end
         finish_checks(1'b1);
-        expect_true(stat_drops > drops_free, "no start refused while m_axis was held");
+        expect_true(stat_drops != 0, "no start refused while m_axis was held");
         $display("FIGURE refill_all_empty_cycles %0d", all_empty_cycles);
-        $display("FIGURE refill_wait_max %0d", refill_wait_max);
-        expect_true(all_empty_cycles != 0, "no cycle with every prefetch register empty");
       end
 
       default: begin
@@ -2225,17 +2692,6 @@ module page_store_tb;
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
-
-  task automatic report_reader(bit required);
-    real words;
-    words = (busy_cycles == 0) ? 0.0 : 2.0 * real'(read_grants) / real'(busy_cycles);
-    $display("FIGURE reader_words_per_busy_cycle %0.3f", words);
-    $display("FIGURE busy_cycles %0d", busy_cycles);
-    if (required && words < 1.69) begin
-      $display("BENCH ERROR reader moved %0.3f words per busy cycle, below 1.69", words);
-      errors++;
-    end
-  endtask
 
   initial begin
     #2000000;
