@@ -194,7 +194,8 @@ it. A cover marked *open* has no passing test yet, and stands in
      - A write queue holding two or more words whose head is blocked wins
        its bank, and the reader waits that cycle. So does a queue whose
        head is a frame's last word (R15).
-     - ``min_frames``; ``make unit`` (page store run ``urgent``); overflow assertion
+     - ``min_frames``; write bus model of the page store unit bench in
+       every run; overflow assertion
    * - R4
      - Frames of 65 to 72 bytes fill three words each, and the reader
        needs 1.04 cycles of work per cycle.
@@ -335,8 +336,8 @@ it. A cover marked *open* has no passing test yet, and stands in
        frames, with pressure at 160 free records (specification section
        2.3). Datagrams are queued as a list through the records, and
        resident chains take one of 32 slots.
-     - unit page_store ``refill``, ``refill_next_two``,
-       ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part),
+     - unit page_store ``refill_stress``, ``line_rate_16k``,
+       ``share_pages``; ``lossless`` (its ``prefetch_gap`` part),
        ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_flows``;
        ``make model`` (``flow_merge``)
    * - R20
@@ -357,7 +358,7 @@ it. A cover marked *open* has no passing test yet, and stands in
      - minor
      - A port whose frame holds two pages counts the page in its prefetch
        register in the reserve.
-     - unit page_store ``reserve_two_page``
+     - unit page_store ``reserve``, ``cross_odd``, ``stall_mixed``
    * - R22
      - Mergeable TCP frames of 60 to 1,600 bytes on four ports at line
        rate, 16 flows drawn at random for every frame, lose 1 or 2 frames

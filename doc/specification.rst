@@ -568,8 +568,8 @@ after it (design review findings R14 to R23).
    * - The page pool refills every empty prefetch register in the next
        cycle, ports between frames first
      - ``pg_page_pool``
-     - unit page_store ``refill``, ``refill_next_two``; ``lossless``
-       (``prefetch_gap`` part)
+     - unit page_store ``refill_stress`` and the refill check of every
+       run; ``lossless`` (``prefetch_gap`` part)
    * - Frames of a port share its pages, with a hold count per page, and
        are described by 256 frame records. Flushed datagrams are queued as
        a list through the records, merged ones with a 16-entry patch

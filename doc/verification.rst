@@ -368,13 +368,48 @@ runs below, each at every lane FIFO depth that the unit builds.
      - Every segment on the lanes and counted
 
 The unit testbench of the page store (``tests/unit/page_store.mk``) drives
-``page_store`` with a stand-in for the header pipeline that queues every
-frame as its own datagram, and is built with the page pool assertions. In
-every run it checks that a prefetch register found empty while the free
-bitmap holds four or more pages is valid in the next cycle. A copy of the
-pool that refills at most two registers per cycle fails this check in
-``refill``, ``refill_next_two``, ``refill_stress`` and ``line60``. The
-refill and reserve runs are listed below.
+``page_store`` through its ports with a stand-in for the header pipeline.
+The stand-in takes one descriptor per cycle, keeps frames alone or links
+them into chains by record, and pushes up to two datagrams a cycle, a
+chain or a frame alone first and a frame alone second, with the patch
+fields of every merged chain. It pushes a chain merged only while
+``patch_room`` is high, and never pushes in a cycle that writes a chain
+link, as the header pipeline does. The bench is built with the RTL
+assertions.
+
+In every run the bench keeps a model of the store and compares it with
+the RTL in each cycle:
+
+- Placement. Each port's pointer follows the rule of specification
+  section 2.3, and every word that a write queue pops must go to the word
+  of the page that the rule gives. The page of each take is learned from
+  the first word written into it, and must not be held by anything else.
+  Two cycles after each pop the word is read from the bank macro and
+  compared with the frame.
+- Holds. A page is held by its port until the port takes its next page,
+  by a good frame until the reader has read every word of the frame in it
+  that the datagram needs, and by a bad frame until its last word is
+  written. The free pages of the pool (bitmap and prefetch registers) may
+  never exceed 32 less the pages held. Once the store is idle they must
+  equal it, and ``pages_free`` must equal it plus the ports' pages that
+  hold no frame.
+- Records. A descriptor gets a record that no frame holds, and the
+  lowest free one. The walker's takes are read from ``records_free`` and
+  free the records in the order pushed, and ``records_returning`` must
+  follow the records pushed and taken exactly.
+- Starts. Each start is accepted exactly when the free pages cover the
+  reserve of the ports, the free records cover the frames in flight plus
+  four, a prefetched page is there for a start on a new page, and the
+  port's descriptor queue is not full.
+- Release. A good frame's descriptor is shown once only its last word is
+  queued, and that word leaves the queue within four cycles.
+- Write bus. The read grant, the rotating order and the set of queue heads
+  popped follow the rule of specification section 2.2.
+- Refill. A prefetch register found empty while the bitmap holds four or
+  more pages is valid in the next cycle.
+
+Every datagram on ``m_axis`` is compared byte for byte, with its TDEST,
+against the frames pushed, in push order. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -382,80 +417,107 @@ refill and reserve runs are listed below.
 
    * - Run
      - Stimulus
-     - Checks
-   * - ``refill``
-     - From an idle store, port 0 takes the second page of a 2,064 to
-       2,100-byte frame while ports 1 to 3 start minimum frames up to two
-       columns before or after the take, then sends its next frame at the
-       least gap; 185 trials with a beat every cycle and 185 at line rate
-       with the four ports in step
-     - Every prefetch register empty in one cycle whenever the starts meet
-       the take; the next frame of port 0, three to seven cycles after the
-       take, is not refused
-   * - ``refill_stress``
-     - Minimum frames on ports 1 to 3 and 20% of 2,057 to 2,100-byte frames
-       on port 0 at line rate, 600 frames a port, then again with
-       ``m_axis`` held for 2 us
-     - No start refused for an empty prefetch register while ``m_axis`` is
-       ready; starts refused while it is held
-   * - ``refill_next_two``
-     - As ``refill`` with frames of 2,057 to 2,063 bytes, whose take is in
-       their last beat, and the starts in the take cycle; 56 trials at each
+     - Checks beyond the model
+   * - ``single``
+     - Frames of 60 to 4,096 bytes at a relaxed rate, with bad checksums
+       and ``rxs_err``, every frame alone
+     - No drop
+   * - ``merge``, ``merge_one``, ``merge_large``
+     - Chains of one to twelve frames on port 0, and chains up to 16 KB
+     - No drop
+   * - ``line1514``, ``line65``, ``line60``
+     - 1514-byte, 65 to 72-byte and minimum frames on every port at line
        rate
-     - As ``refill``
-   * - ``reserve_two_page``
-     - With ``m_axis`` held, 22 to 24 one-page frames fill the store and
-       port 0 takes both pages of a 4,000-byte frame, which leaves two to
-       four pages in the free bitmap and every prefetch register full.
-       Ports 1 to 3 then start 2,100-byte frames in one cycle or three
-       cycles apart
-     - Every start is either refused and counted or stored whole, no second
-       page is taken without a prefetched page, and the stored frames come
-       out intact once ``m_axis`` is ready. On seeds 1 to 8 all three starts
-       are refused with two pages in the bitmap and stored with three or
-       four. A copy of the pool that counts nothing for a two-page frame
-       lets the starts through with two pages in the bitmap and fails on
-       the write unit's assertion of a lost second page
+     - No drop; the reader moves 1.69 words per busy cycle or more
+       (``line1514``, ``line65``)
+   * - ``stall``, ``stall1514``, ``stall_mixed``
+     - ``m_axis`` held for 1 us under minimum, 1514-byte, and two and
+       three-page frames
+     - ``stall`` refuses starts for want of a record
+   * - ``reset``, ``err_cut``, ``desc_order``
+     - Core resets in mid-traffic, frames cut by ``rxs_err`` before and
+       after each crossing, short frames under a busy reader
+     - No drop
+   * - ``share_pages``
+     - 400 minimum frames a port on four ports at line rate
+     - Every page a port has left holds exactly 32 frames
+   * - ``cross_odd``
+     - Frames of 2,057 to 4,096 bytes planned to start at pairs 31, 30,
+       15, 1 and 0, on every port at once
+     - Every frame starts where planned; 24 or more touch three pages
+   * - ``page_return``
+     - Held frames in one page, read in any order, a frame that crosses
+       out of a page still held, and a port that moves on
+     - Pool and ``pages_free`` counts worked out by hand at twelve steps
+   * - ``discard``
+     - 40 bad minimum frames, a bad 4,096-byte frame at pair 31, then good
+       and bad frames of every size sharing pages
+     - Pool 31 and 30 after the first two steps, ``pages_free`` 32, no
+       record and no datagram
+   * - ``records``
+     - 252 frames held, four starts in one cycle, then starts beside a
+       long frame at five, four and three free records
+     - All 256 records held; a start refused at none free; starts
+       refused exactly at four free with one in flight and at three
+   * - ``queue_order``
+     - Frames alone, one and two in a cycle, and chains merged and
+       unmerged, each alone and with a frame alone, into an empty queue
+       and into one held back by ``m_axis``
+     - 40 or more pushes of two, 8 or more chains unmerged
+   * - ``queue_patch``
+     - 48 chains of two with ``m_axis`` held
+     - ``patch_room`` falls after 15 or more merged pushes; later chains
+       leave one datagram per frame
+   * - ``returning``
+     - 40 held frames pushed in a burst with ``m_axis`` held
+     - Free and returning records make 256
+   * - ``line_rate_16k``
+     - Three rounds of 200 minimum frames a port behind a 16 KB datagram,
+       then 1514-byte frames merged to 16 KB on port 0 beside minimum
+       frames on ports 1 to 3, ``m_axis`` always ready
+     - No drop
+   * - ``reserve``
+     - 24 held one-page frames, then frames of 2,057 to 4,096 bytes and
+       minimum frames with ``m_axis`` held
+     - A start at 8 free pages against a reserve of 8 is accepted and one
+       at 7 refused; every frame started is stored whole
+   * - ``refill_stress``
+     - Minimum frames and 20% of 2,057 to 2,100-byte frames at line rate,
+       then with ``m_axis`` held for 2 us
+     - No refusal while ``m_axis`` is ready
 
-The three refill runs pass on seeds 1 to 8. ``refill_next_two`` starts 74
-to 84 next frames two cycles after the take and refuses none of them.
+On the RTL of de21bcf the 23 runs other than ``line65`` pass on seeds 1
+to 8 (184 of 184). ``line65`` passes on seeds 1, 2, 4 and 6 with 1.729 to 1.835
+words per busy cycle and misses its bar of 1.69 on seeds 3, 5, 7 and 8
+with 1.674 to 1.688. The cause has not been traced on this store. ``make
+unit-page-store`` runs seed 1 and reports seed 3 as a listed miss. On
+seed 1 the bound on the free pages was met with no page to spare in all
+but 89 of 182,934 cycles checked, so the model follows the pool closely.
+Those 89 cycles fall in ``discard``, ``err_cut``, ``single`` and
+``stall_mixed``, the runs with bad frames, whose holds the pool drops
+after the model does. The
+earlier runs ``urgent``, ``refill``, ``refill_next_two`` and
+``reserve_two_page`` were written for one page a frame and were dropped.
+``urgent`` placed frames in chosen pages, which the shared pages no
+longer allow, and the write bus rule it exercised is checked in every
+run. The refill runs timed a frame start against a second-page take,
+and the start now falls in the page just taken.
 
-In every run the page store testbench also models the write bus rule of
-specification section 2.2 and compares it with the arbiter in each cycle:
-the read grant, the rotating order, which must step by one a cycle, and
-the set of queue heads popped. On seed 2 a head was popped past a
-higher-ranked writer of another bus 79,026 times over the runs. The header
-pipeline's run ``pressure_clear`` takes a pressure flush of a four-page
-chain at each of the 32 head pages, six times each, while a one-page chain
-is retired one to six cycles earlier, and checks that the next pressure
-flush follows 5 or 6 cycles after the one before. These checks were added
-for two survivors of the top's mutant draws (section 6.2).
-
-Two older runs of this unit depend on the pool. The pool hands out its
-highest free pages only when three or four prefetch registers are empty
-together, so ``urgent`` starts one frame on every port in the same cycle
-in each round in which it seeks its target pages. It holds frames on both
-sides of those pages meanwhile. It passes on seeds 1 to 24.
-
-``line65`` fails on seeds 3 to 8 with this pool. Its reader moves 1.607 to
-1.690 words per busy cycle there, below the bar of 1.69 that the run sets,
-and 1.702 and 1.738 on seeds 1 and 2. ``make unit-page-store`` runs seed 1
-only. The pool of e5f6e43, which refills one register per cycle, gives
-1.737 to 1.766 on seeds 1 to 6 in the same testbench. A probe outside the
-repository on seeds 1 to 6 traces the loss to the pages handed out. The
-ports start frames together equally often with both pools, but with this
-pool two frames that start in one cycle get pages with the same page
-number modulo 4, and so the same write data bus, in 137 to 278 cycles.
-With the pool of e5f6e43, which used only pages 0 to 11 in these runs,
-this never happens. Such writers advance in step and meet on the bus for
-the whole frame. A head that loses the bus stays longer at the head of
-its queue, and when it is the last word of a frame it is urgent and takes
-the reader's banks. Heads wait for the bus 292 to 662 times against 23 to
-84, and the reader is refused in 241 to 380 cycles against 212 to 242.
-All but 4 to 11 of the urgent heads that refuse it are last words. With
-eight write buses in the probe, the mean figure of seeds 1 to 6 rises from
-1.664 to 1.708, against 1.754 for the pool of e5f6e43, so the shared buses
-account for about half of the loss. Seed 2 falls to 1.669 there.
+``line_rate_16k`` fails on the store of 632a9de, which has the old ports.
+The same stimulus in that commit's testbench, run outside the
+repository, dropped 148 frames in each of the three rounds and 664 in
+all on seed 1, and 665 on seed 2. Two copies of the new RTL with one
+change each show that the checks can fail. With the reader dropping its
+hold on a page that a frame leaves at pair 30 instead of 31, one read
+early (a frame that ends at pair 31 then drops twice), 19 of the 24 runs
+fail on seed 1. In 14 of them the bench reports the early page first (for
+example 25 pages free while the model holds 8 in ``line1514``), and
+``page_return`` fails on the bench alone, with 30 pages free while the
+model holds 3. The other 5 stop first on the pool's assertion of a hold
+count below zero. The five runs whose frames never cross a page pass. With the second datagram of a cycle linked
+behind the head of the first instead of its tail, ``queue_order`` and
+``merge`` fail, and ``single`` and ``returning``, which push only frames
+alone, pass.
 
 The findings of the design review are covered as listed below.
 
@@ -682,8 +744,9 @@ reason where no test is planned. The reasons come from reading the RTL.
        the pipeline taking it
    * - ``pg_write_unit.sv:177`` (second page lost)
      - The reserve keeps a second page for every frame in flight
-       (specification section 2.3); ``reserve_two_page`` reaches this line
-       only on a pool without the two-page term
+       (specification section 2.3); the former unit run
+       ``reserve_two_page`` reached this line only on a pool without the
+       two-page term
    * - ``seg_control.sv:141`` (MSS under 8)
      - ``core_regs`` already raises the MSS to 8, so this branch is dead
    * - ``seg_header.sv:64`` (carry of a checksum fold)
@@ -867,11 +930,10 @@ The following are not checked by this testbench:
   ``m_axis`` always ready (54, 47, 51 and 49 on ports 0 to 3 on the
   flush-queue change). It passes when idle columns follow each large
   frame (``+large_gap``). The specification sizes page pressure for
-  minimum frames only. The page store unit run ``refill_stress`` also
-  refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
-  on seeds 1 to 8, all at the reserve while up to 29 pages wait for the
-  egress reader. It counts them without failing, because it checks the
-  refill and each of them found its prefetch register valid.
+  minimum frames only. On the store of 632a9de the page store unit run
+  ``refill_stress`` also refused starts with ``m_axis`` always ready (45 on
+  seed 1). On the shared pages it refuses none on seeds 1 to 8, and it now
+  fails if it does.
 - The margins of the page store at line rate. ``lossless`` fails only
   when a frame is lost, and no assertion bounds how close the reserve or
   the descriptor take comes to a loss. Probes outside the repository, on

@@ -9,8 +9,7 @@ PAGE_STORE_TESTS := single merge merge_large merge_one line1514 line65 line60 st
                     queue_patch returning line_rate_16k reserve refill_stress
 
 # Listed miss, run and reported without failing the target: on seed 3 the
-# reader moves fewer words per busy cycle than line65's bar, because frames
-# that start together can get pages on one write data bus
+# reader moves fewer words per busy cycle than line65's bar
 PAGE_STORE_MISSES := line65:3
 
 PAGE_STORE_RTL := \

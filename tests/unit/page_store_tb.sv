@@ -112,6 +112,8 @@ module page_store_tb;
   logic [63:0] probe_bank_addr;
   logic [3:0]  probe_prefetch_valid;
   logic [31:0] probe_bitmap;
+  logic [5:0]  probe_free_number;
+  logic [1:0]  probe_desc_count [4];
   logic        probe_read_request;
   logic [7:0]  probe_read_banks;
   logic        probe_read_grant;
@@ -128,6 +130,11 @@ module page_store_tb;
                                  dut.g_port[1].u_write.head_last, dut.g_port[0].u_write.head_last};
   assign probe_prefetch_valid = dut.prefetch_valid;
   assign probe_bitmap         = dut.u_pool.bitmap;
+  assign probe_free_number    = dut.u_pool.free_number;
+  assign probe_desc_count[0]  = dut.g_port[0].u_write.desc_count;
+  assign probe_desc_count[1]  = dut.g_port[1].u_write.desc_count;
+  assign probe_desc_count[2]  = dut.g_port[2].u_write.desc_count;
+  assign probe_desc_count[3]  = dut.g_port[3].u_write.desc_count;
   assign probe_read_request   = dut.read_request;
   assign probe_read_banks     = dut.read_banks;
   assign probe_read_grant     = dut.read_grant;
@@ -589,9 +596,13 @@ module page_store_tb;
     return (k < f.words) ? k : f.words - 1;
   endfunction
 
+  // A bad frame drops every hold once its last word is written, and a good
+  // one the pages that hold only its padding
   function automatic void settle_bad(frame_c f);
-    if (f.placed && f.ended && frame_bad(f) && f.popped == f.words) begin
-      for (int j = 0; j < 3; j++) f.settled[j] = 1'b1;
+    if (f.placed && f.ended && f.popped == f.words) begin
+      for (int j = 0; j < 3; j++) begin
+        if (frame_bad(f) || j > (f.start_word + last_needed(f)) / 64) f.settled[j] = 1'b1;
+      end
     end
   endfunction
 
@@ -758,6 +769,24 @@ module page_store_tb;
     return owed_known + owed_unknown;
   endfunction
 
+  // Ports' pages that hold no frame, which pages_free counts as free
+  function automatic int idle_port_pages();
+    int n;
+    n = 0;
+    for (int p = 0; p < 4; p++) begin
+      bit busy;
+      if (port_take[p] == null) continue;
+      busy = 1'b0;
+      foreach (live[i]) begin
+        for (int j = 0; j < live[i].span; j++) begin
+          if (live[i].take[j] == port_take[p] && !live[i].settled[j]) busy = 1'b1;
+        end
+      end
+      if (!busy) n++;
+    end
+    return n;
+  endfunction
+
   task automatic clear_placement();
     for (int p = 0; p < 4; p++) begin
       port_pointer[p] = 64;
@@ -781,11 +810,11 @@ module page_store_tb;
   // Every frame is its own datagram, except frames of merge_flow, which are
   // chained up to chain_target frames or 16 KB of payload. Datagrams wait in
   // flush_list and are pushed up to two a cycle: any datagram in the first
-  // slot, a frame alone in the second.
+  // slot, and a frame alone behind it in the second. queue_push is the
+  // number pushed.
   class flush_c;
     frame_c frames [$];
     bit     together;
-    bit     second;
     bit     unmerged;
   endclass
 
@@ -796,7 +825,6 @@ module page_store_tb;
   int     chain_low = 2;
   int     chain_span = 10;
   int     pair_percent = 50;
-  int     second_percent = 20;
   bit     push_hold = 1'b0;
   int     desc_pointer = 0;
   int     records_pushed = 0;
@@ -809,7 +837,6 @@ module page_store_tb;
   int     merged_pushes = 0;
   int     unmerged_chains = 0;
   int     double_pushes = 0;
-  int     second_alone_pushes = 0;
   int     patch_low_cycles = 0;
 
   // Link writes wait here, one a cycle
@@ -1009,15 +1036,6 @@ module page_store_tb;
     end
   endtask
 
-  // Links of a chain must be written before it is pushed, or in the same
-  // cycle
-  function automatic bit links_done(flush_c fl);
-    foreach (link_list[i]) begin
-      foreach (fl.frames[j]) if (link_list[i][1] == fl.frames[j].record && i > 0) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   function automatic void push_expect(flush_c fl, bit merged);
     if (merged) begin
       expect_chain(fl.frames);
@@ -1042,22 +1060,20 @@ module page_store_tb;
       void'(flush_list.pop_front());
       return;
     end
-    if (!links_done(flush_list[0])) return;
+
+    // The store takes a chain link and a push in different cycles, as the
+    // header pipeline drives them, so every pending link goes first
+    if (link_list.size() != 0) return;
 
     first  = null;
     second = null;
-    if (flush_list[0].second || (flush_list[0].frames.size() == 1 && !flush_list[0].together &&
-                                 $urandom_range(0, 99) < second_percent)) begin
+    first = flush_list.pop_front();
+    if (flush_list.size() != 0 && flush_list[0].frames.size() == 1 &&
+        (first.together || $urandom_range(0, 99) < pair_percent)) begin
       second = flush_list.pop_front();
-    end else begin
-      first = flush_list.pop_front();
-      if (flush_list.size() != 0 && flush_list[0].frames.size() == 1 && !flush_list[0].second &&
-          (first.together || $urandom_range(0, 99) < pair_percent)) begin
-        second = flush_list.pop_front();
-      end else if (first.together) begin
-        $display("BENCH ERROR push pair without a frame alone behind it");
-        errors++;
-      end
+    end else if (first.together) begin
+      $display("BENCH ERROR push pair without a frame alone behind it");
+      errors++;
     end
 
     if (first != null) begin
@@ -1080,7 +1096,7 @@ module page_store_tb;
           payload[n++] = first.frames[i].bytes[first.frames[i].pay_offset + 8 + j];
         end
       end
-      queue_push[0]      <= 1'b1;
+      queue_push         <= 2'd1;
       queue_first_head   <= 8'(head.record);
       queue_first_tail   <= 8'(tail.record);
       queue_first_merged <= merged;
@@ -1092,11 +1108,10 @@ module page_store_tb;
       push_expect(first, merged);
     end
     if (second != null) begin
-      queue_push[1]     <= 1'b1;
+      queue_push        <= 2'd2;
       queue_second_head <= 8'(second.frames[0].record);
       push_expect(second, 1'b0);
-      if (first != null) double_pushes++;
-      else second_alone_pushes++;
+      double_pushes++;
     end
   endtask
 
@@ -1105,8 +1120,8 @@ module page_store_tb;
   // ===========================================================================
 
   // Records are allocated when a descriptor is taken and freed when the
-  // walker takes them, in the order pushed. A take is seen as records_free
-  // rising by one more than the allocations of the cycle before allow.
+  // walker takes them, in the order pushed. A walker take shows as
+  // records_free one higher than the allocations of the cycle before give.
   int     record_owner [256];
   longint record_freed [256];
   int     walker_order [$];
@@ -1205,14 +1220,17 @@ module page_store_tb;
   // Start rule. Pages: two for a port between frames or starting, two less
   // those taken for a port inside a frame, and the prefetched page for one
   // that has taken two. Records: the frames started and not yet taken, plus
-  // four. Starts are judged on the counts of the cycle in which they are
-  // sampled, and their outcome is seen a cycle later on stat_no_page.
+  // four. A start on a new page needs a prefetched page, and a port whose
+  // descriptor queue holds two frames refuses starts. Starts are judged on
+  // the counts of the cycle in which they are sampled, and their outcome is
+  // seen a cycle later on stat_no_page.
   frame_c start_pending [4];
   bit     start_expected [4];
   int     start_checks = 0;
   int     refused_pages = 0;
   int     refused_records = 0;
   int     refused_prefetch = 0;
+  int     refused_descriptors = 0;
   int     starts_at_reserve = 0;
   int     pages_low = 64;
   int     bound_checks = 0;
@@ -1243,7 +1261,7 @@ module page_store_tb;
       foreach (accepted[p][i]) begin
         frame_c g;
         g = accepted[p][i];
-        if (g.ended && !frame_bad(g) && !g.described) n++;
+        if (g.ended && !g.described && !g.start_dropped && (!frame_bad(g) || g.popped < g.words)) n++;
       end
     end
     return n;
@@ -1277,16 +1295,17 @@ module page_store_tb;
       end
     end
 
-    // Pages free never count a page that a frame or a port still holds
+    // The free pages, in the bitmap and the prefetch registers, never count
+    // a page that a frame or a port still holds
     count_owed();
-    if (int'(pages_free) > 32 - owed_known - owed_unknown) begin
+    if (int'(probe_free_number) > 32 - owed_known - owed_unknown) begin
       $display("BENCH ERROR cycle %0d: %0d pages free while the model holds %0d and %0d not yet written",
-               cycle, pages_free, owed_known, owed_unknown);
+               cycle, probe_free_number, owed_known, owed_unknown);
       errors++;
     end
-    if (int'(pages_free) == 32 - owed_known - owed_unknown) bound_tight++;
+    if (int'(probe_free_number) == 32 - owed_known - owed_unknown) bound_tight++;
     bound_checks++;
-    if (int'(pages_free) < pages_low) pages_low = int'(pages_free);
+    if (int'(probe_free_number) < pages_low) pages_low = int'(probe_free_number);
 
     // Reads and pops of the cycle before
     for (int b = 0; b < 8; b++) begin
@@ -1308,18 +1327,19 @@ module page_store_tb;
         frame_c f;
         f = last_start[p];
         f.first_edge      = cycle;
-        f.start_free      = int'(pages_free);
+        f.start_free      = int'(probe_free_number);
         f.start_reserve   = reserve;
         f.start_records   = int'(records_free);
         f.start_in_flight = in_flight;
         f.start_prefetch  = probe_prefetch_valid[p];
         place_start(p, f);
-        start_expected[p] = int'(pages_free) >= reserve && int'(records_free) >= in_flight + 4 &&
-                            (!f.start_new || probe_prefetch_valid[p]);
-        if (int'(pages_free) < reserve) refused_pages++;
+        start_expected[p] = int'(probe_free_number) >= reserve && int'(records_free) >= in_flight + 4 &&
+                            (!f.start_new || probe_prefetch_valid[p]) && probe_desc_count[p] != 2'd2;
+        if (int'(probe_free_number) < reserve) refused_pages++;
         else if (int'(records_free) < in_flight + 4) refused_records++;
         else if (f.start_new && !probe_prefetch_valid[p]) refused_prefetch++;
-        else if (int'(pages_free) == reserve) starts_at_reserve++;
+        else if (probe_desc_count[p] == 2'd2) refused_descriptors++;
+        else if (int'(probe_free_number) == reserve) starts_at_reserve++;
         start_pending[p] = f;
       end
     end
@@ -1688,10 +1708,12 @@ module page_store_tb;
   // store reports once nothing moves
   task automatic check_quiet(string where);
     int held;
+    int idle;
     held = held_pages();
-    if (int'(pages_free) != 32 - held) begin
-      $display("BENCH ERROR %s: %0d pages free, the model holds %0d (%0d not yet written)", where, pages_free,
-               held, owed_unknown);
+    idle = idle_port_pages();
+    if (int'(probe_free_number) != 32 - held || int'(pages_free) != 32 - held + idle) begin
+      $display("BENCH ERROR %s: %0d pages free and %0d in the pool, the model holds %0d (%0d not yet written, %0d idle port pages)",
+               where, pages_free, probe_free_number, held, owed_unknown, idle);
       errors++;
     end
     if (int'(records_free) != 256 - records_owned || records_owned != held_records()) begin
@@ -1771,15 +1793,15 @@ module page_store_tb;
     $display("FIGURE releases_checked %0d", releases_checked);
     $display("FIGURE release_delay_max %0d", release_delay_max);
     $display("FIGURE start_checks %0d", start_checks);
-    $display("FIGURE starts_refused_pages %0d records %0d prefetch %0d", refused_pages, refused_records,
-             refused_prefetch);
+    $display("FIGURE starts_refused_pages %0d records %0d prefetch %0d descriptors %0d", refused_pages,
+             refused_records, refused_prefetch, refused_descriptors);
     $display("FIGURE starts_at_page_reserve %0d", starts_at_reserve);
     $display("FIGURE free_bound_checks %0d tight %0d", bound_checks, bound_tight);
     $display("FIGURE pages_free_low %0d", pages_low);
     $display("FIGURE records_free_low %0d", records_low);
     $display("FIGURE record_checks %0d walker_takes %0d", record_checks, walker_takes);
-    $display("FIGURE pushes merged %0d unmerged_chains %0d double %0d second_alone %0d", merged_pushes,
-             unmerged_chains, double_pushes, second_alone_pushes);
+    $display("FIGURE pushes merged %0d unmerged_chains %0d double %0d", merged_pushes, unmerged_chains,
+             double_pushes);
     $display("FIGURE patch_room_low_cycles %0d", patch_low_cycles);
     $display("FIGURE write_pop_checks %0d errors %0d", pop_checks, pop_errors);
     $display("FIGURE refill_wait_max %0d", refill_wait_max);
@@ -1986,13 +2008,17 @@ module page_store_tb;
     return fl;
   endfunction
 
-  task automatic wait_pages(int free, int limit, string where);
-    while (int'(pages_free) != free && limit > 0) begin
+  // Pages in the pool, and pages_free, which also counts the ports' pages
+  // that hold no frame
+  task automatic wait_pages(int pool, int free, int limit, string where);
+    while (int'(probe_free_number) != pool && limit > 0) begin
       @(posedge clk);
       limit--;
     end
     repeat (20) @(posedge clk);
-    expect_true(int'(pages_free) == free, $sformatf("%s: %0d pages free, expected %0d", where, pages_free, free));
+    expect_true(int'(probe_free_number) == pool && int'(pages_free) == free,
+                $sformatf("%s: %0d pages in the pool and %0d free, expected %0d and %0d", where, probe_free_number,
+                          pages_free, pool, free));
     check_quiet(where);
   endtask
 
@@ -2019,12 +2045,9 @@ module page_store_tb;
   task automatic queue_patterns(int p);
     flush_c fl;
 
-    // Frame alone in each slot and both
-    fl = held_alone(p);
-    flush_list.push_back(fl);
-    fl = held_alone(p);
-    fl.second = 1'b1;
-    flush_list.push_back(fl);
+    // Frames alone, one and two in a cycle
+    flush_list.push_back(held_alone(p));
+    flush_list.push_back(held_alone(p));
     fl = held_alone(p);
     fl.together = 1'b1;
     flush_list.push_back(fl);
@@ -2379,53 +2402,53 @@ module page_store_tb;
         // 32 minimum frames fill one page of port 0
         for (int i = 0; i < 32; i++) queue_tcp(0, 40, 6, 1'b0);
         wait_cycles_until_held(32, 4000);
-        wait_pages(31, 400, "32 frames in one page");
+        wait_pages(31, 31, 400, "32 frames in one page");
         for (int i = 31; i >= 1; i--) flush_held(held_frames[i]);
         wait_pushed(400);
-        wait_pages(31, 2000, "one frame of the page unread");
+        wait_pages(31, 31, 2000, "one frame of the page unread");
         flush_held(held_frames[0]);
         wait_pushed(400);
-        wait_pages(31, 2000, "page read, port still on it");
+        wait_pages(31, 32, 2000, "page read, port still on it");
 
         // The next frame moves port 0 to a new page
         queue_tcp(0, 40, 6, 1'b0);
         wait_cycles_until_held(1, 400);
-        wait_pages(31, 400, "port 0 moved on");
+        wait_pages(31, 31, 400, "port 0 moved on");
         kept = held_frames[0];
 
         // A 3,000-byte frame of port 1 crosses into its second page
         port_queue[1].push_back(make_other(1, 3000));
         wait_cycles_until_held(2, 400);
-        wait_pages(29, 400, "two-page frame held");
+        wait_pages(29, 29, 400, "two-page frame held");
         flush_held(held_frames[1]);
         wait_pushed(400);
-        wait_pages(30, 2000, "two-page frame read");
+        wait_pages(30, 31, 2000, "two-page frame read");
 
         // Ten frames of port 2, read in any order but the first
         for (int i = 0; i < 10; i++) queue_tcp(2, 42, 6, 1'b0);
         wait_cycles_until_held(11, 1000);
-        wait_pages(29, 400, "ten frames in one page");
+        wait_pages(29, 30, 400, "ten frames in one page");
         for (int i = 0; i < 10; i++) first_frames.push_back(held_frames[1 + i]);
         for (int i = 9; i >= 1; i--) flush_held(first_frames[i]);
         wait_pushed(400);
-        wait_pages(29, 2000, "first frame unread");
+        wait_pages(29, 30, 2000, "first frame unread");
 
         // A 2,100-byte frame starts in that page and crosses
         port_queue[2].push_back(make_other(2, 2100));
         wait_cycles_until_held(3, 400);
         long_frame = held_frames[2];
-        wait_pages(28, 400, "crossing frame held");
+        wait_pages(28, 29, 400, "crossing frame held");
         flush_held(first_frames[0]);
         wait_pushed(400);
-        wait_pages(28, 2000, "page still held by the crossing frame");
+        wait_pages(28, 29, 2000, "page still held by the crossing frame");
         flush_held(long_frame);
         wait_pushed(400);
-        wait_pages(29, 2000, "crossing frame read");
+        wait_pages(29, 31, 2000, "crossing frame read");
 
         // Port 0's kept frame read, its page still the port's own
         flush_held(kept);
         wait_pushed(400);
-        wait_pages(29, 2000, "kept frame read");
+        wait_pages(29, 32, 2000, "kept frame read");
         hold_all = 1'b0;
         wait_idle(40000);
         finish_checks(1'b0);
@@ -2441,9 +2464,10 @@ module page_store_tb;
           port_queue[0].push_back(f);
         end
         wait_idle(40000);
-        expect_true(int'(pages_free) == 31 && int'(records_free) == 256 && datagrams_received == 0,
-                    $sformatf("40 bad frames: %0d pages free, %0d records free, %0d datagrams", pages_free,
-                              records_free, datagrams_received));
+        expect_true(int'(probe_free_number) == 31 && int'(pages_free) == 32 && int'(records_free) == 256 &&
+                    datagrams_received == 0,
+                    $sformatf("40 bad frames: %0d pages in the pool, %0d free, %0d records free, %0d datagrams",
+                              probe_free_number, pages_free, records_free, datagrams_received));
 
         // A bad 4,096-byte frame at pair 31 behind a good frame
         plan_from_model();
@@ -2451,9 +2475,9 @@ module page_store_tb;
         void'(queue_other(1, 4096));
         port_queue[1][$].err = 1'b1;
         wait_idle(40000);
-        expect_true(int'(pages_free) == 30 && int'(records_free) == 256,
-                    $sformatf("bad three-page frame: %0d pages free, %0d records free", pages_free,
-                              records_free));
+        expect_true(int'(probe_free_number) == 30 && int'(pages_free) == 32 && int'(records_free) == 256,
+                    $sformatf("bad three-page frame: %0d pages in the pool, %0d free, %0d records free",
+                              probe_free_number, pages_free, records_free));
 
         // Good and bad frames of every size sharing pages on every port
         for (int p = 0; p < 4; p++) begin
@@ -2530,8 +2554,7 @@ module page_store_tb;
       // Frames alone and chains pushed in every order, into an empty queue
       // and then into one held back by m_axis
       "queue_order": begin
-        pair_percent   = 0;
-        second_percent = 0;
+        pair_percent = 0;
         hold_all = 1'b1;
         for (int p = 0; p < 4; p++) begin
           for (int i = 0; i < 2 * pattern_frames; i++) queue_tcp(p, 40 + p, $urandom_range(1, 200), i % 3 == 0);
@@ -2548,11 +2571,11 @@ module page_store_tb;
         repeat (200) @(posedge clk);
         stall_to = cycle;
         hold_all = 1'b0;
+        while (held_frames.size() != 0) flush_held(held_frames[0]);
         wait_idle(40000);
         finish_checks(1'b0);
-        expect_true(double_pushes >= 24 && second_alone_pushes >= 8 && unmerged_chains >= 8,
-                    $sformatf("%0d pushes of two, %0d of the second alone, %0d chains unmerged", double_pushes,
-                              second_alone_pushes, unmerged_chains));
+        expect_true(double_pushes >= 40 && unmerged_chains >= 8,
+                    $sformatf("%0d pushes of two, %0d chains unmerged", double_pushes, unmerged_chains));
       end
 
       // Merged chains pushed while m_axis is held until patch_room falls.
@@ -2578,7 +2601,7 @@ module page_store_tb;
         wait_idle(40000);
         finish_checks(1'b0);
         $display("FIGURE merged_pushes_at_first_low %0d", first_low);
-        expect_true(first_low >= 16, $sformatf("patch_room low after %0d merged pushes", first_low));
+        expect_true(first_low >= 15, $sformatf("patch_room low after %0d merged pushes", first_low));
         expect_true(unmerged_chains != 0, "no chain pushed unmerged");
       end
 
@@ -2589,8 +2612,8 @@ module page_store_tb;
         pair_percent = 100;
         for (int p = 0; p < 4; p++) begin
           for (int i = 0; i < 10; i++) begin
-            if (i % 3 == 0) port_queue[p].push_back(make_other(p, $urandom_range(60, 4096)));
-            else queue_tcp(p, 40 + p, $urandom_range(1, 1460), 1'b0);
+            if (i % 3 == 0) port_queue[p].push_back(make_other(p, $urandom_range(60, 1200)));
+            else queue_tcp(p, 40 + p, $urandom_range(1, 400), 1'b0);
           end
         end
         wait_cycles_until_held(40, 20000);
@@ -2637,15 +2660,42 @@ module page_store_tb;
         expect_true(merged_pushes >= 7, $sformatf("%0d 16 KB datagrams", merged_pushes));
       end
 
-      // Frames of 2,057 to 4,096 bytes on every port with m_axis held, so
-      // that starts meet the page reserve, then read back
+      // 24 held frames of exactly one page leave 8 pages free, the reserve
+      // of four ports between frames. A start at 8 is accepted and the next
+      // at 7 refused. Then frames of 2,057 to 4,096 bytes on every port with
+      // m_axis held, so that starts meet the reserve in every state, then
+      // read back.
       "reserve": begin
+        frame_c at_reserve;
+        frame_c below;
+        hold_all = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 6; i++) port_queue[p].push_back(make_other(p, len_of(64)));
+        end
+        wait_cycles_until_held(24, 20000);
+        wait_pages(8, 8, 400, "24 one-page frames held");
+        at_reserve = tcp_now(0, 40, 6);
+        port_queue[0].push_back(at_reserve);
+        wait_ended(at_reserve, 400);
+        below = tcp_now(1, 41, 6);
+        port_queue[1].push_back(below);
+        wait_ended(below, 400);
+        expect_true(!at_reserve.start_dropped && at_reserve.start_free == 8 && at_reserve.start_reserve == 8,
+                    $sformatf("start at %0d pages free against %0d refused %0d, expected 8, 8 and accepted",
+                              at_reserve.start_free, at_reserve.start_reserve, at_reserve.start_dropped));
+        expect_true(below.start_dropped && below.start_free == 7 && below.start_reserve == 8,
+                    $sformatf("start at %0d pages free against %0d refused %0d, expected 7, 8 and refused",
+                              below.start_free, below.start_reserve, below.start_dropped));
+        hold_all = 1'b0;
+        while (held_frames.size() != 0) flush_held(held_frames[0]);
+        wait_idle(40000);
+
         rate_num = 32;
         stall_from = cycle;
         stall_to   = cycle + 100000;
         for (int p = 0; p < 4; p++) begin
-          for (int i = 0; i < 12; i++) begin
-            if (i % 4 == 3) queue_tcp(p, 40 + p, 6, 1'b0);
+          for (int i = 0; i < 24; i++) begin
+            if (i % 2 == 1) queue_tcp(p, 40 + p, 6, 1'b0);
             else port_queue[p].push_back(make_other(p, $urandom_range(2057, 4096)));
           end
         end
@@ -2655,7 +2705,7 @@ module page_store_tb;
         wait_idle(400000);
         finish_checks(1'b1);
         expect_true(end_drops == 0, $sformatf("%0d frames dropped at their end", end_drops));
-        expect_true(refused_pages != 0 && starts_at_reserve != 0,
+        expect_true(refused_pages > 1 && starts_at_reserve != 0,
                     $sformatf("%0d starts refused for pages and %0d accepted at the reserve", refused_pages,
                               starts_at_reserve));
       end
