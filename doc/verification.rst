@@ -506,7 +506,7 @@ and the start now falls in the page just taken.
 ``line_rate_16k`` fails on the store of 632a9de, which has the old ports.
 The same stimulus in that commit's testbench, run outside the
 repository, dropped 148 frames in each of the three rounds and 664 in
-all on seed 1, and 665 on seed 2. Two copies of the new RTL with one
+all on seed 1, and 665 on seed 2. Three copies of the new RTL with one
 change each show that the checks can fail. With the reader dropping its
 hold on a page that a frame leaves at pair 30 instead of 31, one read
 early (a frame that ends at pair 31 then drops twice), 19 of the 24 runs
@@ -517,7 +517,10 @@ model holds 3. The other 5 stop first on the pool's assertion of a hold
 count below zero. The five runs whose frames never cross a page pass. With the second datagram of a cycle linked
 behind the head of the first instead of its tail, ``queue_order`` and
 ``merge`` fail, and ``single`` and ``returning``, which push only frames
-alone, pass.
+alone, pass. With the record reserve at three instead of four, ``records``
+fails on the start check (a start accepted at four free records with one
+frame in flight), and ``stall`` passes, since none of its starts meets
+that boundary.
 
 The findings of the design review are covered as listed below.
 
