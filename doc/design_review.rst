@@ -336,7 +336,8 @@ it. A cover marked *open* has no passing test yet, and stands in
        store.
      - unit page_store ``refill``, ``refill_next_two``,
        ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part); open:
-       ``line_rate_mix`` (``make bench-misses``)
+       ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_mix_flows``
+       (``make bench-misses``)
    * - R20
      - A frame ended by FE instead of FD leaves ``last_ctrl`` low in its
        last lane, since the error code counts as data for the start mark.

@@ -540,6 +540,126 @@ passes there, so by these runs the egress side holds five such datagrams
 beyond the flush queue. On the flush-queue change the case passes on
 seeds 1 to 5.
 
+3.2 Frame sizes at line rate
+----------------------------
+
+Three runs send frames of several sizes at the least gap on all ports, with
+``m_axis`` always ready and no reset after start-up. Every frame must
+reach ``m_axis``, in order within its flow, and ``RX_NO_PAGE`` must not
+rise. The stimulus of each is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus
+   * - ``line_rate_mix``
+     - One in-sequence TCP flow a port, 800 frames a port, each of 60
+       bytes or with a probability of 2% (``+mix_percent``) of 100 to
+       1,514 bytes, then a FIN frame per flow
+   * - ``line_rate_jumbo``
+     - On port 0, 66 frames of 1,514 bytes (``+jumbo_frames``) of one
+       flow, which the top merges into 16 KB datagrams of 11 frames that
+       each hold the egress reader for 256 cycles. On ports 1 to 3, 60-byte
+       frames of one flow a port for as long as port 0 sends (1,268 frames
+       a port). Then a FIN frame per flow
+   * - ``line_rate_mix_flows``
+     - The traffic of ``line_rate_mix`` with eight flows a port, the flow
+       drawn for every frame, then eight FIN frames a port 20 columns
+       apart. The name ``line_rate_flows`` belongs to the part of
+       ``lossless`` with 16 flows of minimum frames
+
+Beyond the scoreboard, each of the three checks the receive statistics
+over the run:
+
+- ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_CSUM_ERRORS`` exact, ``RX_NO_PAGE``
+  unchanged, ``M_DATAGRAMS`` and ``M_FRAMES`` against ``m_axis``, and
+  ``PAGES_FREE`` at 32 once drained.
+- ``FLUSH_GAP`` unchanged, because every flow arrives in sequence on one
+  port, and ``FLUSH_NONMERGE`` raised by no more than the FIN frames.
+- The flushes of all causes together at least the merged datagrams and at
+  most the datagrams less the FIN frames, because a FIN frame leaves as a
+  datagram of its own.
+- ``FLUSH_SIZE`` raised by no more than the merged datagrams of equal
+  frame payloads that one more such frame would take over 16 KB.
+- In ``line_rate_jumbo`` only, at least one flush at 16 KB. Without it the
+  reader never held a 16 KB datagram and the run would prove nothing.
+
+While the burst runs, ``PAGES_FREE`` and the four ``RX_NO_PAGE`` counters
+are polled over APB. The run prints the lowest ``PAGES_FREE`` read and
+the time of the first ``RX_NO_PAGE`` rise read, measured from the start of
+the burst and late by up to one poll of five reads.
+
+The three runs are listed misses on the RTL of 632a9de and run only with
+``make bench-misses``. Each was run on seeds 1 to 3 with the bench of this
+section, with the results below. Frames lost are those of ports 0 to 3,
+and each equals the rise of that port's ``RX_NO_PAGE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 16 20
+
+   * - Run
+     - Seed
+     - Frames lost on ports 0 to 3
+     - Least ``PAGES_FREE``
+     - First loss read
+   * - ``line_rate_mix``
+     - 1
+     - 46, 48, 45, 46 of 801
+     - 5
+     - 400 ns
+   * - ``line_rate_mix``
+     - 2
+     - 46, 49, 52, 46 of 801
+     - 6
+     - 560 ns
+   * - ``line_rate_mix``
+     - 3
+     - 46, 48, 47, 46 of 801
+     - 5
+     - 560 ns
+   * - ``line_rate_jumbo``
+     - 1
+     - 2 of 67, 55, 55, 61 of 1,269
+     - 4
+     - 640 ns
+   * - ``line_rate_jumbo``
+     - 2
+     - 1 of 67, 59, 71, 68 of 1,269
+     - 5
+     - 240 ns
+   * - ``line_rate_jumbo``
+     - 3
+     - 1 of 67, 62, 48, 55 of 1,269
+     - 5
+     - 640 ns
+   * - ``line_rate_mix_flows``
+     - 1
+     - 43, 40, 41, 42 of 808
+     - 7
+     - 240 ns
+   * - ``line_rate_mix_flows``
+     - 2
+     - 47, 45, 46, 44 of 808
+     - 4
+     - 320 ns
+   * - ``line_rate_mix_flows``
+     - 3
+     - 40, 40, 42, 41 of 808
+     - 6
+     - 560 ns
+
+Every one of these runs also fails the flush check, since ``FLUSH_GAP``
+rises by 7 to 20 where lost frames leave holes in their flows. No
+``line_rate_jumbo`` run merges a 16 KB datagram, because pressure flushes
+(979 to 999 a run) take the port 0 flow first. The bench without the poll
+and the five extra counter reads at the start lost 54, 47, 51 and 49
+frames in ``line_rate_mix`` on seed 1. The cause of that difference was
+not isolated. The runs took 2.1 to 4.1 s of processor time each, on a
+machine shared with other simulations.
+
 4 Throughput figure
 ===================
 
@@ -859,16 +979,13 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
-- Line rate with frames of mixed sizes. ``line_rate_mix``, the run
-  outside the sign-off list (``make bench-misses``), fails on this RTL and
-  is a listed miss in ``signoff/pending``. It sends one in-sequence TCP
-  flow a port at the least gap with 2% of its frames 100 to 1,514 bytes,
-  and loses 52 to 55 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with
-  ``m_axis`` always ready (54, 47, 51 and 49 on ports 0 to 3 on the
-  flush-queue change). It passes when idle columns follow each large
-  frame (``+large_gap``). The specification sizes page pressure for
-  minimum frames only. The page store unit run ``refill_stress`` also
-  refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
+- Line rate with frames of mixed sizes. ``line_rate_mix``,
+  ``line_rate_jumbo`` and ``line_rate_mix_flows`` (section 3.2), the runs
+  outside the sign-off list (``make bench-misses``), fail on this RTL and
+  are listed misses in ``signoff/pending``. ``line_rate_mix`` passes when
+  idle columns follow each large frame (``+large_gap``). The
+  specification sizes page pressure for minimum frames only. The page
+  store unit run ``refill_stress`` also refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
   on seeds 1 to 8, all at the reserve while up to 29 pages wait for the
   egress reader. It counts them without failing, because it checks the
   refill and each of them found its prefetch register valid.

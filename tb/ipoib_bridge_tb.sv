@@ -2675,6 +2675,12 @@ module ipoib_bridge_tb;
   endtask
 
   task automatic finish_line_rate(int sent, string what);
+    int each [4];
+    each = '{sent, sent, sent, sent};
+    finish_ports(each, what);
+  endtask
+
+  task automatic finish_ports(int sent [4], string what);
     string line;
     wait_drained(2000.0, what);
     void'(rx_checker.finish());
@@ -2684,14 +2690,14 @@ module ipoib_bridge_tb;
       int        delivered;
       apb_value(port_register(port, PORT_RX_NO_PAGE), no_page);
       delivered = rx_checker.delivered_frames[port] - delivered_before[port];
-      line = {line, $sformatf(" p%0d %0d/%0d (RX_NO_PAGE +%0d)", port, delivered, sent,
+      line = {line, $sformatf(" p%0d %0d/%0d (RX_NO_PAGE +%0d)", port, delivered, sent[port],
                               no_page - no_page_before[port])};
       if (no_page != no_page_before[port]) begin
         fail($sformatf("%s: RX_NO_PAGE of port %0d rose from %0d to %0d", what, port,
                        no_page_before[port], no_page));
       end
-      if (delivered != sent) begin
-        fail($sformatf("%s: port %0d delivered %0d of %0d frames", what, port, delivered, sent));
+      if (delivered != sent[port]) begin
+        fail($sformatf("%s: port %0d delivered %0d of %0d frames", what, port, delivered, sent[port]));
       end
     end
     $display("%s: frames delivered%s", what, line);
@@ -3013,17 +3019,116 @@ module ipoib_bridge_tb;
   endtask
 
   // ===========================================================================
-  // Runs outside sign-off
+  // Runs: frames of mixed sizes at line rate
   // ===========================================================================
 
-  // One in-sequence flow per port at the least gap, with a share of 100- to 1,514-byte frames. It
-  // loses frames to RX_NO_PAGE on the current RTL, so it is a listed miss run by make bench-misses.
+  localparam int MIX_FLOWS = 8;
+
+  int        mix_percent;
+  int        jumbo_frames;
+  bit        watch_on;
+  bit        watch_done;
+  int        least_pages;
+  real       first_loss;
+  real       burst_start;
+  bit [31:0] flushes_before [5];
+  int        datagrams_before;
+  int        merged_before;
+  int        full_before;
+
+  task automatic read_flushes(output bit [31:0] values [5]);
+    for (int which = 0; which < 5; which++) begin
+      apb_value(REG_FLUSH_SIZE + 12'(4 * which), values[which]);
+    end
+  endtask
+
+  // PAGES_FREE and RX_NO_PAGE are polled over APB during the burst, so that a failing run shows
+  // when its first frame was lost and how few pages were free
+  task automatic watch_store();
+    least_pages = TOTAL_PAGES;
+    first_loss  = -1.0;
+    while (watch_on) begin
+      bit [31:0] value;
+      apb_value(REG_PAGES_FREE, value);
+      least_pages = (int'(value) < least_pages) ? int'(value) : least_pages;
+      for (int port = 0; port < 4; port++) begin
+        apb_value(port_register(port, PORT_RX_NO_PAGE), value);
+        if (first_loss < 0.0 && value != no_page_before[port]) begin
+          first_loss = $realtime;
+        end
+      end
+    end
+    watch_done = 1'b1;
+  endtask
+
+  task automatic start_mixed();
+    start_line_rate();
+    read_flushes(flushes_before);
+    datagrams_before = u_sink.datagrams;
+    merged_before    = rx_checker.merged_datagrams;
+    full_before      = rx_checker.full_datagrams;
+    burst_start      = $realtime;
+    watch_on         = 1'b1;
+    watch_done       = 1'b0;
+    fork
+      watch_store();
+    join_none
+  endtask
+
+  task automatic stop_watch(string what);
+    watch_on = 1'b0;
+    wait (watch_done);
+    $display("%s: least PAGES_FREE read %0d, first RX_NO_PAGE rise read %s", what, least_pages,
+             (first_loss < 0.0) ? "never" : $sformatf("%0.0f ns into the burst", first_loss - burst_start));
+  endtask
+
+  // Every merged datagram is one flush, and a FIN leaves as a datagram of its own
+  task automatic check_statistics(string what, int fins, bit needs_full);
+    bit [31:0] after [5];
+    int        rise [5];
+    int        flushes;
+    int        datagrams;
+    int        merged;
+    int        full;
+
+    check_receive_counters(1'b1);
+    read_flushes(after);
+    flushes = 0;
+    for (int which = 0; which < 5; which++) begin
+      rise[which] = int'(after[which] - flushes_before[which]);
+      flushes += rise[which];
+    end
+    datagrams = u_sink.datagrams - datagrams_before;
+    merged    = rx_checker.merged_datagrams - merged_before;
+    full      = rx_checker.full_datagrams - full_before;
+    $display("%s: %0d datagrams, %0d merged, %0d at 16 KB; flushes at 16 KB %0d, on a gap %0d, non-mergeable %0d, on pressure %0d, at the timeout %0d",
+             what, datagrams, merged, full, rise[0], rise[1], rise[2], rise[3], rise[4]);
+
+    if (rise[1] != 0) begin
+      fail($sformatf("%s: FLUSH_GAP rose by %0d, though every flow arrives in sequence on one port", what, rise[1]));
+    end
+    if (rise[2] > fins) begin
+      fail($sformatf("%s: FLUSH_NONMERGE rose by %0d for %0d FIN frames", what, rise[2], fins));
+    end
+    if (flushes < merged || flushes > datagrams - fins) begin
+      fail($sformatf("%s: %0d flushes, outside %0d merged datagrams to %0d datagrams less %0d FIN frames",
+                     what, flushes, merged, datagrams, fins));
+    end
+    if (rise[0] > full) begin
+      fail($sformatf("%s: FLUSH_SIZE rose by %0d, but %0d datagrams reached 16 KB", what, rise[0], full));
+    end
+    if (needs_full && (rise[0] == 0 || full == 0)) begin
+      fail($sformatf("%s: no flow was flushed at 16 KB, so the reader never held a 16 KB datagram", what));
+    end
+  endtask
+
+  // One in-sequence flow per port at the least gap, 2% of its frames 100 to 1,514 bytes
   task automatic line_rate_mix();
     tcp_flow flows [4];
     bit      large_last [4];
     int      frames;
     frames = 2 * LINE_RATE_FRAMES;
-    start_line_rate();
+    start_mixed();
     for (int port = 0; port < 4; port++) begin
       flows[port] = new(port, 1000 + port, random);
       large_last[port] = 1'b0;
@@ -3033,7 +3138,7 @@ module ipoib_bridge_tb;
       for (int port = 0; port < 4; port++) begin
         int length;
         int gap;
-        length = random.chance(large_percent) ? random.range(100, 1514) : 60;
+        length = random.chance(mix_percent) ? random.range(100, 1514) : 60;
         gap    = large_last[port] ? large_gap : 0;
         large_last[port] = length > 60;
         burst_frame(port, index, flows[port].frame_of_length(length, FLAG_ACK), 1'b0, gap);
@@ -3044,7 +3149,80 @@ module ipoib_bridge_tb;
     for (int port = 0; port < 4; port++) begin
       send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
     end
+    stop_watch("line_rate_mix");
     finish_line_rate(frames + 1, "line_rate_mix");
+    check_statistics("line_rate_mix", 4, 1'b0);
+  endtask
+
+  // 1,514-byte frames of one flow on port 0, merged into 16 KB datagrams that hold the egress
+  // reader for 256 cycles each, beside one flow of minimum frames on each other port. Ports 1
+  // to 3 send for as long as port 0 does.
+  task automatic line_rate_jumbo();
+    tcp_flow flows [4];
+    int      sent [4];
+    start_mixed();
+    for (int port = 0; port < 4; port++) begin
+      flows[port] = new(port, 1300 + port, random);
+      sent[port]  = 0;
+    end
+
+    for (int index = 0; index < jumbo_frames; index++) begin
+      burst_frame(0, index, flows[0].frame_of_length(1514, FLAG_ACK), 1'b0);
+    end
+    sent[0] = jumbo_frames;
+    for (int port = 1; port < 4; port++) begin
+      while (sent[port] == 0 || burst_columns[port] < burst_columns[0]) begin
+        burst_frame(port, sent[port], flows[port].frame_of_length(60, FLAG_ACK), 1'b0);
+        sent[port]++;
+      end
+    end
+    check_burst(jumbo_frames, "line_rate_jumbo");
+
+    for (int port = 0; port < 4; port++) begin
+      send_rx(port, flows[port].frame_of_length(60, FLAG_ACK | FLAG_FIN));
+      sent[port]++;
+    end
+    stop_watch("line_rate_jumbo");
+    finish_ports(sent, "line_rate_jumbo");
+    check_statistics("line_rate_jumbo", 4, 1'b1);
+  endtask
+
+  // The traffic of line_rate_mix with eight flows a port, one drawn for every frame
+  task automatic line_rate_mix_flows();
+    tcp_flow flows [4][MIX_FLOWS];
+    bit      large_last [4];
+    int      frames;
+    frames = 2 * LINE_RATE_FRAMES;
+    start_mixed();
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < MIX_FLOWS; flow++) begin
+        flows[port][flow] = new(port, 1400 + MIX_FLOWS * port + flow, random);
+      end
+      large_last[port] = 1'b0;
+    end
+
+    for (int index = 0; index < frames; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        int length;
+        int gap;
+        length = random.chance(mix_percent) ? random.range(100, 1514) : 60;
+        gap    = large_last[port] ? large_gap : 0;
+        large_last[port] = length > 60;
+        burst_frame(port, index, flows[port][random.range(0, MIX_FLOWS - 1)].frame_of_length(length, FLAG_ACK),
+                    1'b0, gap);
+      end
+    end
+    check_burst(frames, "line_rate_mix_flows");
+
+    // FIN frames spread out, as in line_rate_flows
+    for (int flow = 0; flow < MIX_FLOWS; flow++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN), -1, 20);
+      end
+    end
+    stop_watch("line_rate_mix_flows");
+    finish_line_rate(frames + MIX_FLOWS, "line_rate_mix_flows");
+    check_statistics("line_rate_mix_flows", 4 * MIX_FLOWS, 1'b0);
   endtask
 
   // ===========================================================================
@@ -3140,7 +3318,7 @@ module ipoib_bridge_tb;
     void'($value$plusargs("test=%s", name));
     rounds = SHARED_ROUNDS;
     void'($value$plusargs("shared_rounds=%d", rounds));
-    limit = (name == "line_rate_mix" || name == "prefetch_gap") ? 60000.0 : 40000.0;
+    limit = (name == "line_rate_mix" || name == "line_rate_mix_flows" || name == "prefetch_gap") ? 60000.0 : 40000.0;
     if (name == "lossless") begin
       limit = 110000.0 + 12000.0 * rounds;
     end else if (name == "line_rate_shared") begin
@@ -3166,10 +3344,15 @@ module ipoib_bridge_tb;
     // Widest descriptor order swap between ports allowed within one flow, in ns
     order_margin = 10.0;
     void'($value$plusargs("order_margin_ns=%f", order_margin));
-    // Share of large frames in percent, and idle columns added after each large frame
+    // Shares of large frames in percent (padded, then of line_rate_mix), idle columns after each
+    // large frame, and the 1,514-byte frames of line_rate_jumbo
     large_percent = (test_name == "prefetch_gap" || test_name == "lossless") ? 20 : 2;
     large_gap     = 0;
+    mix_percent   = 2;
+    jumbo_frames  = 66;
     void'($value$plusargs("large_percent=%d", large_percent));
+    void'($value$plusargs("mix_percent=%d", mix_percent));
+    void'($value$plusargs("jumbo_frames=%d", jumbo_frames));
     void'($value$plusargs("large_gap=%d", large_gap));
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
     rx_checker = new();
@@ -3209,6 +3392,8 @@ module ipoib_bridge_tb;
       "tx_reset_headerless": tx_reset_headerless();
       "release_pairs":       release_pairs();
       "line_rate_mix":       line_rate_mix();
+      "line_rate_jumbo":     line_rate_jumbo();
+      "line_rate_mix_flows": line_rate_mix_flows();
       "prefetch_gap":        prefetch_gap();
       "line_rate_shared":    line_rate_shared();
       default:               fail($sformatf("unknown test %s", test_name));

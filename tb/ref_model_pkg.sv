@@ -984,6 +984,7 @@ package ref_model_pkg;
     int          merged_frames;
     int          frames_in_datagrams;
     int          max_merged;
+    int          full_datagrams;
     int          errors;
     string       messages[$];
     real         window_bytes[4];
@@ -1004,6 +1005,7 @@ package ref_model_pkg;
       merged_frames = 0;
       frames_in_datagrams = 0;
       max_merged = 0;
+      full_datagrams = 0;
       errors = 0;
       window_start = 0;
       window_end = 0;
@@ -1316,6 +1318,19 @@ package ref_model_pkg;
       order_latest[stream] = latest;
     endfunction
 
+    // A chain of equal payloads that one more frame of its flow would take over 16 KB
+    function automatic bit at_size_limit(rx_record chain[$]);
+      int total;
+      total = 0;
+      foreach (chain[i]) begin
+        if (chain[i].info.pay_len != chain[0].info.pay_len) begin
+          return 1'b0;
+        end
+        total += chain[i].info.pay_len;
+      end
+      return total + chain[0].info.pay_len > MAX_MERGE_PAYLOAD;
+    endfunction
+
     function automatic void accept(int tdest, bit [96:0] stream, int skip, rx_record chain[$],
                                    bit merged);
       if (order_check && !stream[96]) begin
@@ -1337,6 +1352,9 @@ package ref_model_pkg;
         merged_frames += chain.size();
         if (chain.size() > max_merged) begin
           max_merged = chain.size();
+        end
+        if (at_size_limit(chain)) begin
+          full_datagrams++;
         end
       end
       for (int port = 0; port < 4; port++) begin
