@@ -336,9 +336,10 @@ it. A cover marked *open* has no passing test yet, and stands in
        2.3). Datagrams are queued as a list through the records, and
        resident chains take one of 32 slots.
      - unit page_store ``refill``, ``refill_next_two``,
-       ``refill_stress``; ``lossless`` (its ``prefetch_gap`` part),
-       ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_mix_flows``;
-       ``make model`` (``flow_merge``)
+       ``refill_stress``; ``lossless`` (its ``prefetch_gap``,
+       ``line_rate_mix`` and ``line_rate_mix_flows`` parts); ``make model``
+       (``flow_merge``); open: ``line_rate_jumbo`` (``make bench-misses``),
+       which loses no frame but never reaches the 16 KB flush
    * - R20
      - A frame ended by FE instead of FD leaves ``last_ctrl`` low in its
        last lane, since the error code counts as data for the start mark.

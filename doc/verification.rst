@@ -154,9 +154,10 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time. For ``lossless`` it is 110 us and 12 us more for each
-round of ``line_rate_shared``, 206 us with the eight rounds of a sign-off
-run. The runs are listed below.
+simulated time. For ``lossless`` it is 150 us and 12 us more for each
+round of ``line_rate_shared``, 246 us with the eight rounds of a sign-off
+run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
+60 us. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,8 @@ run. The runs are listed below.
        frame of one of 16 flows shared by the ports and drawn per frame,
        with a payload of 1 to 1,546 bytes (frames of 60 to 1,600 bytes),
        and a FIN per flow after each round;
+       then the traffic of ``line_rate_mix`` and ``line_rate_mix_flows``
+       (section 3.2);
        then, on every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of
        1,500 with ``p<P>_tx_rst_n`` pulsed while its beats are taken,
        followed by a 4 KB TCP datagram (on two ports a zero-payload TCP
@@ -253,16 +256,18 @@ run. The runs are listed below.
        ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap,
        datagram order of each shared flow, lanes aligned; every
        segment after the transmit reset on the lanes, ``TX_FRAMES``,
-       ``TX_MTU_DROPS``, ``S_DATAGRAMS``
+       ``TX_MTU_DROPS``, ``S_DATAGRAMS``; the receive and flush counters
+       of the mixed-size parts (section 3.2)
 
 Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
 ``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap``,
-``line_rate_shared`` and ``tx_reset_headerless``. ``+rounds=N`` sets the
+``line_rate_shared``, ``line_rate_mix``, ``line_rate_mix_flows`` and
+``tx_reset_headerless``. ``+rounds=N`` sets the
 number of 400-frame rounds, and ``+large_percent=N`` and ``+large_gap=N``
 the share of padded frames and the idle columns added after each.
 ``+shared_rounds=N`` sets the rounds of ``line_rate_shared`` (eight by
 default), each of which draws its own seed from the run's and prints it.
-The sign-off command takes twelve runs at most, so the six share one
+The sign-off command takes twelve runs at most, so the eight share one
 entry. On this RTL, ``prefetch_gap`` run alone passes on seeds 1 to 24 and
 ``lossless`` without ``line_rate_shared`` on seeds 1 to 12.
 
@@ -591,10 +596,10 @@ are polled over APB. The run prints the lowest ``PAGES_FREE`` read and
 the time of the first ``RX_NO_PAGE`` rise read, measured from the start of
 the burst and late by up to one poll of five reads.
 
-The three runs are listed misses on the RTL of 632a9de and run only with
-``make bench-misses``. Each was run on seeds 1 to 3 with the bench of this
-section, with the results below. Frames lost are those of ports 0 to 3,
-and each equals the rise of that port's ``RX_NO_PAGE``.
+On the RTL of 632a9de, where each frame held a 2 KB page, all three fail.
+Each was run alone on seeds 1 to 3, with the results below. Frames lost
+are those of ports 0 to 3, and each equals the rise of that port's
+``RX_NO_PAGE``.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +664,51 @@ and the five extra counter reads at the start lost 54, 47, 51 and 49
 frames in ``line_rate_mix`` on seed 1. The cause of that difference was
 not isolated. The runs took 2.1 to 4.1 s of processor time each, on a
 machine shared with other simulations.
+
+On the receive store of 70789fb, merged at 270fd93, the three runs lose
+no frame. Each was run alone on seeds 1 to 6 with the program that
+``signoff run signoff/ipoib_bridge.toml --only design,bench`` built, with
+the results below. ``RX_NO_PAGE`` stays at 0 on every port, and no loss
+was read during any burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 16 16 16
+
+   * - Run
+     - Verdict
+     - Least ``PAGES_FREE``
+     - Pressure flushes
+     - Flushes at 16 KB
+     - Processor time
+   * - ``line_rate_mix``
+     - 6 of 6 pass
+     - 20 to 23
+     - 253 to 390
+     - 0
+     - 1.6 to 1.8 s
+   * - ``line_rate_jumbo``
+     - 0 of 6 pass
+     - 18 to 20
+     - 270 to 398
+     - 0
+     - 2.2 to 2.4 s
+   * - ``line_rate_mix_flows``
+     - 6 of 6 pass
+     - 14 to 19
+     - 454 to 598
+     - 0
+     - 1.5 to 1.9 s
+
+``line_rate_mix`` and ``line_rate_mix_flows`` are now parts of
+``lossless``. ``line_rate_jumbo`` delivers every frame on every seed but
+fails its one remaining check, because the flow of port 0 is never
+flushed at 16 KB and no datagram of it reaches the size limit. Pressure
+flushes the flow first, while ``PAGES_FREE`` reads down to 18. The
+run therefore does not show the store keeping every frame behind a 16 KB
+datagram at the reader, which is the case that sets the record count in
+the specification (section 2.3), and it stays a listed miss run by
+``make bench-misses``.
 
 4 Throughput figure
 ===================
@@ -979,16 +1029,15 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
-- Line rate with frames of mixed sizes. ``line_rate_mix``,
-  ``line_rate_jumbo`` and ``line_rate_mix_flows`` (section 3.2), the runs
-  outside the sign-off list (``make bench-misses``), fail on this RTL and
-  are listed misses in ``signoff/pending``. ``line_rate_mix`` passes when
-  idle columns follow each large frame (``+large_gap``). The
-  specification sizes page pressure for minimum frames only. The page
-  store unit run ``refill_stress`` also refuses starts with ``m_axis`` always ready, 45 on seed 1 and 44 to 73
-  on seeds 1 to 8, all at the reserve while up to 29 pages wait for the
-  egress reader. It counts them without failing, because it checks the
-  refill and each of them found its prefetch register valid.
+- Frames of every port behind a 16 KB datagram at the reader.
+  ``line_rate_jumbo`` (section 3.2), the run outside the sign-off list
+  (``make bench-misses``), never forms a 16 KB datagram on this RTL and is
+  a listed miss in ``signoff/pending``. On the RTL of 632a9de the page
+  store unit run ``refill_stress`` refused starts with ``m_axis`` always
+  ready, 45 on seed 1 and 44 to 73 on seeds 1 to 8, all at the reserve
+  while up to 29 pages waited for the egress reader. It counts them
+  without failing, because it checks the refill and each of them found
+  its prefetch register valid.
 - The margins of the page store at line rate. ``lossless`` fails only
   when a frame is lost, and no assertion bounds how close the reserve or
   the descriptor take comes to a loss. Probes outside the repository, on

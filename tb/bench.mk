@@ -39,7 +39,7 @@ BENCH_RUNS := $(BENCH_RUNS);$(BENCH_EXTRA_RUNS)
 endif
 
 # Listed misses, which fail on the current RTL and stay out of the sign-off runs
-BENCH_MISS_RUNS := +test=line_rate_mix;+test=line_rate_jumbo;+test=line_rate_mix_flows
+BENCH_MISS_RUNS := +test=line_rate_jumbo
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vipoib_bridge_tb
 

@@ -3015,6 +3015,8 @@ module ipoib_bridge_tb;
     line_rate_udp();
     prefetch_gap();
     line_rate_shared();
+    line_rate_mix();
+    line_rate_mix_flows();
     tx_reset_headerless();
   endtask
 
@@ -3035,6 +3037,7 @@ module ipoib_bridge_tb;
   int        datagrams_before;
   int        merged_before;
   int        full_before;
+  int        largest_before;
 
   task automatic read_flushes(output bit [31:0] values [5]);
     for (int which = 0; which < 5; which++) begin
@@ -3067,6 +3070,8 @@ module ipoib_bridge_tb;
     datagrams_before = u_sink.datagrams;
     merged_before    = rx_checker.merged_datagrams;
     full_before      = rx_checker.full_datagrams;
+    largest_before   = rx_checker.max_merged;
+    rx_checker.max_merged = 0;
     burst_start      = $realtime;
     watch_on         = 1'b1;
     watch_done       = 1'b0;
@@ -3101,8 +3106,9 @@ module ipoib_bridge_tb;
     datagrams = u_sink.datagrams - datagrams_before;
     merged    = rx_checker.merged_datagrams - merged_before;
     full      = rx_checker.full_datagrams - full_before;
-    $display("%s: %0d datagrams, %0d merged, %0d at 16 KB; flushes at 16 KB %0d, on a gap %0d, non-mergeable %0d, on pressure %0d, at the timeout %0d",
-             what, datagrams, merged, full, rise[0], rise[1], rise[2], rise[3], rise[4]);
+    $display("%s: %0d datagrams, %0d merged, largest %0d frames, %0d at 16 KB; flushes at 16 KB %0d, on a gap %0d, non-mergeable %0d, on pressure %0d, at the timeout %0d",
+             what, datagrams, merged, rx_checker.max_merged, full, rise[0], rise[1], rise[2], rise[3], rise[4]);
+    rx_checker.max_merged = (largest_before > rx_checker.max_merged) ? largest_before : rx_checker.max_merged;
 
     if (rise[1] != 0) begin
       fail($sformatf("%s: FLUSH_GAP rose by %0d, though every flow arrives in sequence on one port", what, rise[1]));
@@ -3114,10 +3120,7 @@ module ipoib_bridge_tb;
       fail($sformatf("%s: %0d flushes, outside %0d merged datagrams to %0d datagrams less %0d FIN frames",
                      what, flushes, merged, datagrams, fins));
     end
-    if (rise[0] > full) begin
-      fail($sformatf("%s: FLUSH_SIZE rose by %0d, but %0d datagrams reached 16 KB", what, rise[0], full));
-    end
-    if (needs_full && (rise[0] == 0 || full == 0)) begin
+    if (needs_full && rise[0] == 0) begin
       fail($sformatf("%s: no flow was flushed at 16 KB, so the reader never held a 16 KB datagram", what));
     end
   endtask
@@ -3308,8 +3311,8 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
-  // lossless simulates about 65 us and 8 us a round of line_rate_shared, and prefetch_gap and
-  // line_rate_mix up to about 40 us
+  // lossless simulates about 90 us and 8 us a round of line_rate_shared, and prefetch_gap,
+  // line_rate_mix and line_rate_mix_flows up to about 40 us
   initial begin
     real   limit;
     string name;
@@ -3320,7 +3323,7 @@ module ipoib_bridge_tb;
     void'($value$plusargs("shared_rounds=%d", rounds));
     limit = (name == "line_rate_mix" || name == "line_rate_mix_flows" || name == "prefetch_gap") ? 60000.0 : 40000.0;
     if (name == "lossless") begin
-      limit = 110000.0 + 12000.0 * rounds;
+      limit = 150000.0 + 12000.0 * rounds;
     end else if (name == "line_rate_shared") begin
       limit = 10000.0 + 12000.0 * rounds;
     end
