@@ -710,6 +710,15 @@ datagram at the reader, which is the case that sets the record count in
 the specification (section 2.3), and it stays a listed miss run by
 ``make bench-misses``.
 
+``make bench BENCH_DIR=build/bench_final`` at aa6b0ea passes 11 of the 12
+runs, ``lossless`` with both new parts in 29.6 s, and fails ``min_frames``
+on 12 checks of its release-pair part, where ``PAGES_FREE`` reads 19 or 20
+with ``m_axis`` held against the 6 or 7 expected and no start is refused.
+The twelve runs took 51.9 s together there, and 56 s of processor time in
+the bench check of ``signoff run --only design,bench``, over the 40 s that
+the command aims at for gate simulation and mutants. ``make bench-misses``
+fails ``line_rate_jumbo`` on seed 1 as above, in 3.4 s.
+
 4 Throughput figure
 ===================
 
