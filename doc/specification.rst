@@ -582,7 +582,7 @@ after it (design review findings R14 to R23).
      - ``pg_page_pool``, ``pg_write_unit``, ``pg_frame_table``,
        ``page_store``, ``egress_walker``, ``egress_issue``,
        ``header_pipeline``, ``hp_flow_table``, ``hp_decide``, ``hp_pkg``
-     - ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_flows``,
+     - ``line_rate_mix``, ``line_rate_jumbo``, ``line_rate_mix_flows``,
        ``lossless``; unit page_store and header_pipeline; ``make model``
    * - The descriptor release comes from registers, the arbiter gives a
        one-hot select, and each port's key is hashed beside the arbiter,

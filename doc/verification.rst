@@ -154,9 +154,10 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time. For ``lossless`` it is 110 us and 12 us more for each
-round of ``line_rate_shared``, 206 us with the eight rounds of a sign-off
-run. The runs are listed below.
+simulated time. For ``lossless`` it is 150 us and 12 us more for each
+round of ``line_rate_shared``, 246 us with the eight rounds of a sign-off
+run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
+60 us. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,8 @@ run. The runs are listed below.
        frame of one of 16 flows shared by the ports and drawn per frame,
        with a payload of 1 to 1,546 bytes (frames of 60 to 1,600 bytes),
        and a FIN per flow after each round;
+       then the traffic of ``line_rate_mix`` and ``line_rate_mix_flows``
+       (section 3.2);
        then, on every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of
        1,500 with ``p<P>_tx_rst_n`` pulsed while its beats are taken,
        followed by a 4 KB TCP datagram (on two ports a zero-payload TCP
@@ -253,16 +256,18 @@ run. The runs are listed below.
        ``M_FRAMES``, ``PAGES_FREE`` of 32, stimulus at the least gap,
        datagram order of each shared flow, lanes aligned; every
        segment after the transmit reset on the lanes, ``TX_FRAMES``,
-       ``TX_MTU_DROPS``, ``S_DATAGRAMS``
+       ``TX_MTU_DROPS``, ``S_DATAGRAMS``; the receive and flush counters
+       of the mixed-size parts (section 3.2)
 
 Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
 ``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap``,
-``line_rate_shared`` and ``tx_reset_headerless``. ``+rounds=N`` sets the
+``line_rate_shared``, ``line_rate_mix``, ``line_rate_mix_flows`` and
+``tx_reset_headerless``. ``+rounds=N`` sets the
 number of 400-frame rounds, and ``+large_percent=N`` and ``+large_gap=N``
 the share of padded frames and the idle columns added after each.
 ``+shared_rounds=N`` sets the rounds of ``line_rate_shared`` (eight by
 default), each of which draws its own seed from the run's and prints it.
-The sign-off command takes twelve runs at most, so the six share one
+The sign-off command takes twelve runs at most, so the eight share one
 entry. On this RTL, ``prefetch_gap`` run alone passes on seeds 1 to 24 and
 ``lossless`` without ``line_rate_shared`` on seeds 1 to 12.
 
@@ -695,6 +700,180 @@ passes there, so by these runs the egress side holds five such datagrams
 beyond the flush queue. On the flush-queue change the case passes on
 seeds 1 to 5.
 
+3.2 Frame sizes at line rate
+----------------------------
+
+Three runs send frames of several sizes at the least gap on all ports, with
+``m_axis`` always ready and no reset after start-up. Every frame must
+reach ``m_axis``, in order within its flow, and ``RX_NO_PAGE`` must not
+rise. The stimulus of each is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus
+   * - ``line_rate_mix``
+     - One in-sequence TCP flow a port, 800 frames a port, each of 60
+       bytes or with a probability of 2% (``+mix_percent``) of 100 to
+       1,514 bytes, then a FIN frame per flow
+   * - ``line_rate_jumbo``
+     - On port 0, 66 frames of 1,514 bytes (``+jumbo_frames``) of one
+       flow, which the top merges into 16 KB datagrams of 11 frames that
+       each hold the egress reader for 256 cycles. On ports 1 to 3, 60-byte
+       frames of one flow a port for as long as port 0 sends (1,268 frames
+       a port). Then a FIN frame per flow
+   * - ``line_rate_mix_flows``
+     - The traffic of ``line_rate_mix`` with eight flows a port, the flow
+       drawn for every frame, then eight FIN frames a port 20 columns
+       apart. The name ``line_rate_flows`` belongs to the part of
+       ``lossless`` with 16 flows of minimum frames
+
+Beyond the scoreboard, each of the three checks the receive statistics
+over the run:
+
+- ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_CSUM_ERRORS`` exact, ``RX_NO_PAGE``
+  unchanged, ``M_DATAGRAMS`` and ``M_FRAMES`` against ``m_axis``, and
+  ``PAGES_FREE`` at 32 once drained.
+- ``FLUSH_GAP`` unchanged, because every flow arrives in sequence on one
+  port, and ``FLUSH_NONMERGE`` raised by no more than the FIN frames.
+- The flushes of all causes together at least the merged datagrams and at
+  most the datagrams less the FIN frames, because a FIN frame leaves as a
+  datagram of its own.
+- ``FLUSH_SIZE`` raised by no more than the merged datagrams of equal
+  frame payloads that one more such frame would take over 16 KB.
+- In ``line_rate_jumbo`` only, at least one flush at 16 KB. Without it the
+  reader never held a 16 KB datagram and the run would prove nothing.
+
+While the burst runs, ``PAGES_FREE`` and the four ``RX_NO_PAGE`` counters
+are polled over APB. The run prints the lowest ``PAGES_FREE`` read and
+the time of the first ``RX_NO_PAGE`` rise read, measured from the start of
+the burst and late by up to one poll of five reads.
+
+On the RTL of 632a9de, where each frame held a 2 KB page, all three fail.
+Each was run alone on seeds 1 to 3, with the results below. Frames lost
+are those of ports 0 to 3, and each equals the rise of that port's
+``RX_NO_PAGE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 16 20
+
+   * - Run
+     - Seed
+     - Frames lost on ports 0 to 3
+     - Least ``PAGES_FREE``
+     - First loss read
+   * - ``line_rate_mix``
+     - 1
+     - 46, 48, 45, 46 of 801
+     - 5
+     - 400 ns
+   * - ``line_rate_mix``
+     - 2
+     - 46, 49, 52, 46 of 801
+     - 6
+     - 560 ns
+   * - ``line_rate_mix``
+     - 3
+     - 46, 48, 47, 46 of 801
+     - 5
+     - 560 ns
+   * - ``line_rate_jumbo``
+     - 1
+     - 2 of 67, 55, 55, 61 of 1,269
+     - 4
+     - 640 ns
+   * - ``line_rate_jumbo``
+     - 2
+     - 1 of 67, 59, 71, 68 of 1,269
+     - 5
+     - 240 ns
+   * - ``line_rate_jumbo``
+     - 3
+     - 1 of 67, 62, 48, 55 of 1,269
+     - 5
+     - 640 ns
+   * - ``line_rate_mix_flows``
+     - 1
+     - 43, 40, 41, 42 of 808
+     - 7
+     - 240 ns
+   * - ``line_rate_mix_flows``
+     - 2
+     - 47, 45, 46, 44 of 808
+     - 4
+     - 320 ns
+   * - ``line_rate_mix_flows``
+     - 3
+     - 40, 40, 42, 41 of 808
+     - 6
+     - 560 ns
+
+Every one of these runs also fails the flush check, since ``FLUSH_GAP``
+rises by 7 to 20 where lost frames leave holes in their flows. No
+``line_rate_jumbo`` run merges a 16 KB datagram, because pressure flushes
+(979 to 999 a run) take the port 0 flow first. The bench without the poll
+and the five extra counter reads at the start lost 54, 47, 51 and 49
+frames in ``line_rate_mix`` on seed 1. The cause of that difference was
+not isolated. The runs took 2.1 to 4.1 s of processor time each, on a
+machine shared with other simulations.
+
+On the receive store of 70789fb, merged at 270fd93, the three runs lose
+no frame. Each was run alone on seeds 1 to 6 with the program that
+``signoff run signoff/ipoib_bridge.toml --only design,bench`` built, with
+the results below. ``RX_NO_PAGE`` stays at 0 on every port, and no loss
+was read during any burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 16 16 16
+
+   * - Run
+     - Verdict
+     - Least ``PAGES_FREE``
+     - Pressure flushes
+     - Flushes at 16 KB
+     - Processor time
+   * - ``line_rate_mix``
+     - 6 of 6 pass
+     - 20 to 23
+     - 253 to 390
+     - 0
+     - 1.6 to 1.8 s
+   * - ``line_rate_jumbo``
+     - 0 of 6 pass
+     - 18 to 20
+     - 270 to 398
+     - 0
+     - 2.2 to 2.4 s
+   * - ``line_rate_mix_flows``
+     - 6 of 6 pass
+     - 14 to 19
+     - 454 to 598
+     - 0
+     - 1.5 to 1.9 s
+
+``line_rate_mix`` and ``line_rate_mix_flows`` are now parts of
+``lossless``. ``line_rate_jumbo`` delivers every frame on every seed but
+fails its one remaining check, because the flow of port 0 is never
+flushed at 16 KB and no datagram of it reaches the size limit. Pressure
+flushes the flow first, while ``PAGES_FREE`` reads down to 18. The
+run therefore does not show the store keeping every frame behind a 16 KB
+datagram at the reader, which is the case that sets the record count in
+the specification (section 2.3), and it stays a listed miss run by
+``make bench-misses``.
+
+``make bench BENCH_DIR=build/bench_final`` at aa6b0ea passes 11 of the 12
+runs, ``lossless`` with both new parts in 29.6 s, and fails ``min_frames``
+on 12 checks of its release-pair part, where ``PAGES_FREE`` reads 19 or 20
+with ``m_axis`` held against the 6 or 7 expected and no start is refused.
+The twelve runs took 51.9 s together there, and 56 s of processor time in
+the bench check of ``signoff run --only design,bench``, over the 40 s that
+the command aims at for gate simulation and mutants. ``make bench-misses``
+fails ``line_rate_jumbo`` on seed 1 as above, in 3.4 s.
+
 4 Throughput figure
 ===================
 
@@ -1015,18 +1194,14 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
-- Line rate with frames of mixed sizes. ``line_rate_mix``, the run
-  outside the sign-off list (``make bench-misses``), fails on this RTL and
-  is a listed miss in ``signoff/pending``. It sends one in-sequence TCP
-  flow a port at the least gap with 2% of its frames 100 to 1,514 bytes,
-  and loses 52 to 55 of 801 frames a port to ``RX_NO_PAGE`` on seed 1 with
-  ``m_axis`` always ready (54, 47, 51 and 49 on ports 0 to 3 on the
-  flush-queue change). It passes when idle columns follow each large
-  frame (``+large_gap``). The specification sizes page pressure for
-  minimum frames only. On the store of 632a9de the page store unit run
-  ``refill_stress`` also refused starts with ``m_axis`` always ready (45 on
-  seed 1). On the shared pages it refuses none on seeds 1 to 8, and it now
-  fails if it does.
+- Frames of every port behind a 16 KB datagram at the reader.
+  ``line_rate_jumbo`` (section 3.2), the run outside the sign-off list
+  (``make bench-misses``), never forms a 16 KB datagram on this RTL and is
+  a listed miss in ``signoff/pending``. On the RTL of 632a9de the page
+  store unit run ``refill_stress`` refused starts with ``m_axis`` always
+  ready, 45 on seed 1 and 44 to 73 on seeds 1 to 8, all at the reserve
+  while up to 29 pages waited for the egress reader. On the shared pages
+  it refuses none on seeds 1 to 8, and it now fails if it does.
 - The margins of the page store at line rate. ``lossless`` fails only
   when a frame is lost, and no assertion bounds how close the reserve or
   the descriptor take comes to a loss. Probes outside the repository, on
