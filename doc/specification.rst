@@ -129,8 +129,10 @@ counts of the cycle before, so it asks for five more, for the record
 taken and the four starts of that cycle, nine above the frames in flight
 in all. Records and pages are judged against one count each, so any set
 of ports can start together and every frame started finds its pages and
-its record. Page holds from the ports reach the counts a cycle late, which
-can only keep a page from the bitmap a cycle longer.
+its record. Page holds and drops are summed per page into registers and
+reach the counts two cycles after a port's take or hold, and freed pages
+reach the free-page count a cycle after the bitmap. Both can only keep a
+page from a start a little longer.
 
 Pressure flushes the resident chain with the most records whenever 160 or
 fewer records (``LOW_RECORDS``) or 16 or fewer pages (``LOW_PAGES``) are

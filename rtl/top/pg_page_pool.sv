@@ -91,14 +91,21 @@ module pg_page_pool (
     end
   end
 
+  // Each page's additions and drops of a cycle are summed into registers,
+  // and the count takes them in the next cycle, so that neither the sums nor
+  // the count's carry chain meet the bitmap in one cycle. Every event waits
+  // the same cycle, and a take adds two to a count of zero.
   logic [3:0] drop_number [32];
   logic [2:0] add_number  [32];
+  logic [3:0] drop_q      [32];
+  logic [2:0] add_q       [32];
   logic [5:0] count_next  [32];
+  logic [31:0] pending_mask;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       drop_number[i] = '0;
-      add_number[i]  = '0;
+      add_number[i]  = taken_mask[i] ? 3'd2 : 3'd0;
       for (int p = 0; p < 4; p++) begin
         if (release_q[p] && release_page_q[5*p +: 5] == 5'(i)) begin
           drop_number[i] = drop_number[i] + 4'd1;
@@ -117,12 +124,29 @@ module pg_page_pool (
           drop_number[i] = drop_number[i] + 4'd1;
         end
       end
-      if (taken_mask[i]) begin
-        count_next[i] = 6'd2;
-      end else begin
-        count_next[i] = hold_count[i] + {3'd0, add_number[i]} - {2'd0, drop_number[i]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_mask <= '0;
+      for (int i = 0; i < 32; i++) begin
+        drop_q[i] <= '0;
+        add_q[i]  <= '0;
       end
-      freed_mask[i] = !taken_mask[i] && (hold_count[i] != 6'd0) && (count_next[i] == 6'd0);
+    end else begin
+      pending_mask <= taken_mask;
+      for (int i = 0; i < 32; i++) begin
+        drop_q[i] <= drop_number[i];
+        add_q[i]  <= add_number[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      count_next[i] = hold_count[i] + {3'd0, add_q[i]} - {2'd0, drop_q[i]};
+      freed_mask[i] = (hold_count[i] != 6'd0) && (count_next[i] == 6'd0);
     end
   end
 
@@ -298,11 +322,17 @@ module pg_page_pool (
     end
   end
 
+  // Freed pages are counted a cycle after they reach the bitmap, which can
+  // only hold a start back
+  logic [5:0] freed_number_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_number <= 6'd32;
+      free_number    <= 6'd32;
+      freed_number_q <= 6'd0;
     end else begin
-      free_number <= free_number - {3'd0, take_number} + freed_number;
+      free_number    <= free_number - {3'd0, take_number} + freed_number_q;
+      freed_number_q <= freed_number;
     end
   end
 
@@ -349,14 +379,17 @@ module pg_page_pool (
       else $error("pg_page_pool: prefetched page still in the bitmap");
     assert ((held_mask & (bitmap | prefetch_mask)) == 32'd0)
       else $error("pg_page_pool: held page also free");
-    assert ((held_mask | taken_mask | bitmap | prefetch_mask) == 32'hffff_ffff)
+    assert ((held_mask | taken_mask | pending_mask | bitmap | prefetch_mask) == 32'hffff_ffff)
       else $error("pg_page_pool: page neither free nor held");
-    assert (32'(free_number) == $countones(bitmap) + $countones(prefetch_valid))
+    assert (32'(free_number) + 32'(freed_number_q) == $countones(bitmap) + $countones(prefetch_valid))
       else $error("pg_page_pool: free count differs from the bitmap and prefetch registers");
     for (int i = 0; i < 32; i++) begin
-      assert (!(!taken_mask[i] && ({1'b0, hold_count[i]} + {4'd0, add_number[i]} < {3'd0, drop_number[i]})))
+      assert (!({1'b0, hold_count[i]} + {4'd0, add_q[i]} < {3'd0, drop_q[i]}))
         else $error("pg_page_pool: hold count of page %0d below zero", i);
-      assert (!(!held_mask[i] && !taken_mask[i] && (add_number[i] != 3'd0 || drop_number[i] != 4'd0)))
+      assert (!(!held_mask[i] && !pending_mask[i] && (add_q[i] != 3'd0 || drop_q[i] != 4'd0)))
+        else $error("pg_page_pool: hold or drop of free page %0d", i);
+      assert (!(!held_mask[i] && !taken_mask[i] && !pending_mask[i] && (add_number[i] != 3'd0 ||
+                                                                       drop_number[i] != 4'd0)))
         else $error("pg_page_pool: hold or drop of free page %0d", i);
     end
     for (int p = 0; p < 4; p++) begin
