@@ -193,9 +193,13 @@ run. The runs are listed below.
    * - ``min_frames``
      - 60-byte frames on all ports with ``m_axis_tready`` low for 1 us,
        then 65 to 72-byte frames at line rate, then frames of 4,068 to
-       4,096 bytes on all ports with ``m_axis_tready`` low for 2 us
+       4,096 bytes on all ports with ``m_axis_tready`` low for 2 us, then
+       release pairs (run alone as ``release_pairs``)
      - Drops equal ``RX_NO_PAGE``, no two-page frame ends in error,
-       receive counters, ``PAGES_FREE``
+       receive counters, ``PAGES_FREE``. In the release pairs, exactly the
+       frames that the page reserve allows and the ``PAGES_FREE`` that
+       follows with ``m_axis`` held, and the same starts refused after a
+       one-page and a two-page read
    * - ``errors``
      - Case tables of ``tests/cases``: checksum errors, lane errors at each
        byte of the start column and later, oversize, non-TCP and
@@ -744,12 +748,36 @@ same again in 1,397 s; the partition's sign-off at 23efe4d caught 30 of 30 and 1
 pages freed in a cycle left out of the start rule, which is line 210 of
 the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.
-``min_frames`` now ends with release pairs: 24 pages held with ``m_axis``
+``min_frames`` then gained release pairs: 24 pages held with ``m_axis``
 low, one frame of one page or of two pages that the reader frees in one
 read, then minimum frames on four ports a column apart with ``m_axis`` let
 go 0 to 3 cycles later, where both trials must refuse the same starts. The
 mutant fails it on seeds 1 to 9 (refused 2/2/1/1 against 2/2/2/2 at delay
 0), by runs of the bench on a copy of the RTL with that one change.
+
+The release pairs were rewritten for the shared pages of 70789fb, where a
+page holds many frames and returns only when all of them are read and its
+port has moved on. No register shows where a port writes next, so the
+run first finds it for each port from ``PAGES_FREE`` with ``m_axis`` held,
+with five frames whose lengths halve the range each time. Each trial then
+fills every port's page and holds ``m_axis`` behind a frame on port 0 of
+one page or of two. Whole-page frames follow until 7 pages are free, one
+less than the reserve of 8, and the last of them is judged alone with 8
+free. The trial requires exactly those frames to be accepted, two later
+starts to be refused, and ``PAGES_FREE`` to read 31 or 30 after the held
+frame and 7 after the fill. Each port's last fill frame ends half way
+into its page, so the minimum frames of the stream need no page. They are
+refused until the reader leaves pair 31 of the held frame. That returns
+its first page in the same cycle after the one-page and the two-page
+frame, because no frame is written before then. Both trials must refuse
+the same starts, and a port's refused frames must come before its
+accepted ones. With ``start_allowed`` of ``pg_page_pool.sv`` changed from
+``>=`` to ``>`` in a copy of the RTL outside the repository, ``min_frames``
+on seed 1 fails with 41 problems. It accepts 23 of 24 fill frames, reads
+``PAGES_FREE`` as 8 against 7, and refuses 2/2/2/2 starts after one page
+against 6/6/6/6 after two at delay 0. The pairs cannot see a fault that
+moves both reads alike, such as a returned page counted one cycle early,
+and no such mutant was run.
 
 A first draw of the top level on the same RTL (``build/verif/mutants_top``)
 caught 25 of 30. Its survivor ``seg_control.sv:139``, bit 7 of ``MTU``

@@ -1267,18 +1267,32 @@ module ipoib_bridge_tb;
   // Run: min_frames, pages released together
   // ===========================================================================
 
-  // The released frame's IP packet ends in its first page, so the reader returns both pages of
-  // the padded frame with one read. With 24 other pages held, starts are refused until that read
-  // and the reserve is met exactly after it, padded or not, so both trials refuse the same frames.
-  localparam int  RELEASE_NET_LENGTH = 1900;
-  localparam int  RELEASE_PADDED     = 2200;
-  localparam int  HOLD_LENGTH        = 2100;
-  localparam int  HELD_PAGES         = 24;
+  // A trial starts with every port on a full page that holds no frame. With m_axis held, a
+  // frame on port 0 fills one page, or two, and the reader stalls in its first page. Ports 1
+  // to 3 hold their 3 pages, so TOTAL_PAGES - 4 or - 5 pages are free. Every fill frame starts
+  // on a new page and the first on ports 1 to 3 returns its port's empty page, so 24 or 23 fill
+  // frames leave RESERVE_PAGES - 1 free. Port 0's last fill frame goes alone, so that it is
+  // judged with RESERVE_PAGES free and every other port between frames. A port's last fill
+  // frame ends in the middle of its page, so the minimum frames after it need no page. Their
+  // starts are refused until the reader leaves pair 31 of the held frame. No frame is written
+  // before then, so that read and the page it returns fall in the same cycle in both trials,
+  // and both must refuse the same frames.
+  localparam int  PAGE_PAIRS         = 32;
+  localparam int  RESERVE_PAGES      = 8;
+  localparam int  HELD_ONE_LENGTH    = 2040;
+  localparam int  HELD_TWO_LENGTH    = 4082;
+  localparam int  FILL_PAGE_FRAME    = 2056;
+  localparam int  FILL_HALF_FRAME    = 1032;
+  localparam int  FILL_FRAMES        = 6;
   localparam int  RELEASE_STREAM     = 8;
   localparam int  RELEASE_DELAYS     = 4;
+  localparam real RELEASE_SETTLE_NS  = 40.0;
 
   // Lane and core clocks meet at the same phase every 32 ns
   localparam real RELEASE_ALIGN_NS   = 25.0 * LANE_PERIOD_NS;
+
+  // Pairs in use in each port's page, PAGE_PAIRS when the page is full or the port has none
+  int             release_used [4];
 
   function automatic frame_item padded_frame(frame_item frame, int length);
     while (frame.data.size() < length) begin
@@ -1298,41 +1312,195 @@ module ipoib_bridge_tb;
                                                                                 net_length - 28)));
   endfunction
 
-  task automatic release_trial(bit padded, int delay, int trial, output int refused [4]);
-    tcp_flow flows [2];
-    int      dropped_before [4];
-    real     start;
-    real     deadline;
+  // A frame of whole pairs, its packet read to the last byte
+  function automatic frame_item pairs_frame(int trial, int index, int pairs);
+    return release_udp_frame(trial, index, 64 * pairs - 6);
+  endfunction
 
-    for (int port = 0; port < 4; port++) begin
-      dropped_before[port] = rx_checker.dropped[port];
-    end
-    u_sink.hold_low = 1'b1;
+  function automatic int frame_pairs(frame_item frame);
+    return (frame.data.size() - 8 + 63) / 64;
+  endfunction
 
-    // Released frame and two merging flows, below page pressure
-    send_rx(0, padded_frame(release_udp_frame(trial, 0, RELEASE_NET_LENGTH), padded ? RELEASE_PADDED : 0));
-    for (int index = 0; index < 2; index++) begin
-      flows[index] = new(1 + index, 1200 + 2 * trial + index, random);
-    end
-    for (int frame = 0; frame < 3; frame++) begin
-      for (int index = 0; index < 2; index++) begin
-        send_rx(1 + index, padded_frame(flows[index].frame_of_length(60, FLAG_ACK), HOLD_LENGTH), -1, 8);
+  // A frame starts at the next pair of its port's page, or on a new page when the page is full
+  function automatic int used_after(int used, int pairs);
+    return (used % PAGE_PAIRS + pairs - 1) % PAGE_PAIRS + 1;
+  endfunction
+
+  function automatic void track_used(frame_item frames [$]);
+    foreach (frames[i]) begin
+      if (frames[i].delivered) begin
+        release_used[frames[i].port] = used_after(release_used[frames[i].port], frame_pairs(frames[i]));
       end
     end
-    while (!rx_idle()) begin
-      #20.0;
-    end
-    #100.0;
+  endfunction
 
-    // Own datagrams up to the held pages
-    for (int index = 0; index < 6; index++) begin
-      send_rx(index % 4, padded_frame(release_udp_frame(trial, 1 + index, 46), HOLD_LENGTH), -1, 4);
-    end
+  task automatic release_settle();
     while (!rx_idle()) begin
+      #10.0;
+    end
+    #(RELEASE_SETTLE_NS);
+  endtask
+
+  task automatic release_drain(string what);
+    real deadline;
+    deadline = $realtime + 3000.0;
+    while ((!rx_idle() || rx_checker.waiting_count() > 0) && $realtime < deadline) begin
       #20.0;
     end
-    #100.0;
-    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES - HELD_PAGES - (padded ? 2 : 1)),
+    if (rx_checker.waiting_count() > 0) begin
+      fail($sformatf("%s: %0d frames never delivered", what, rx_checker.waiting_count()));
+    end
+  endtask
+
+  // With the reader stalled, a frame of 33 - middle pairs takes a new page exactly when
+  // middle or more pairs of its port's page are in use, and PAGES_FREE then falls by one.
+  // Five such frames halve the range of the pairs in use from 1..32 to one value.
+  task automatic search_used(int port, int trial, ref frame_item sent [$], output bit found);
+    bit [31:0] free_before;
+    bit [31:0] free_after;
+    int        low;
+    int        high;
+    frame_item frame;
+
+    found = 1'b0;
+    low   = 1;
+    high  = PAGE_PAIRS;
+    apb_value(REG_PAGES_FREE, free_before);
+    for (int step = 0; step < 5; step++) begin
+      int middle;
+      int pairs;
+      middle = (low + high + 1) / 2;
+      pairs  = PAGE_PAIRS + 1 - middle;
+      frame  = pairs_frame(trial, 16 * port + step, pairs);
+      send_rx(port, frame);
+      sent.push_back(frame);
+      release_settle();
+      apb_value(REG_PAGES_FREE, free_after);
+      if (free_after == free_before - 1) begin
+        low  = middle + pairs - PAGE_PAIRS;
+        high = high + pairs - PAGE_PAIRS;
+      end else if (free_after == free_before) begin
+        high = middle - 1 + pairs;
+        low  = low + pairs;
+      end else begin
+        fail($sformatf("page search on port %0d: PAGES_FREE went from %0d to %0d after a frame of %0d pairs",
+                       port, free_before, free_after, pairs));
+        return;
+      end
+      free_before = free_after;
+    end
+    if (low != high) begin
+      fail($sformatf("page search on port %0d ended with %0d to %0d pairs in use", port, low, high));
+      return;
+    end
+    release_used[port] = low;
+    found = 1'b1;
+  endtask
+
+  // Two rounds of two ports, each behind a held frame on port 0. That frame is a page long, so
+  // it leaves port 0's pairs in use as they were. A first minimum frame on ports 1 to 3 puts a
+  // frame into the port's page, so that only new pages change PAGES_FREE after it.
+  task automatic release_search(output bit found);
+    frame_item sent [$];
+    frame_item frame;
+    bit [31:0] free_before;
+    bit        port_found;
+    int        rounds [2][2];
+
+    rounds = '{'{1, 2}, '{3, 0}};
+    found  = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      u_sink.hold_low = 1'b1;
+      frame = pairs_frame(100 + round, 15, PAGE_PAIRS);
+      send_rx(0, frame);
+      sent.push_back(frame);
+      release_settle();
+      for (int index = 0; index < 2; index++) begin
+        int port;
+        port = rounds[round][index];
+        if (port != 0) begin
+          apb_value(REG_PAGES_FREE, free_before);
+          frame = release_udp_frame(100 + round, 16 * port + 8, 46);
+          send_rx(port, frame);
+          sent.push_back(frame);
+          release_settle();
+          apb_expect(REG_PAGES_FREE, free_before - 1, $sformatf("PAGES_FREE after the first frame on port %0d", port));
+        end
+        search_used(port, 100 + round, sent, port_found);
+        found &= port_found;
+      end
+      u_sink.hold_low = 1'b0;
+      release_drain("page search");
+    end
+    foreach (sent[i]) begin
+      if (!sent[i].delivered) begin
+        fail($sformatf("page search: frame %0d of port %0d refused", sent[i].id, sent[i].port));
+        found = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic release_trial(bit two_pages, int delay, int trial, output bit [31:0] refused [4]);
+    frame_item sent   [$];
+    frame_item fill   [$];
+    frame_item extra  [$];
+    frame_item stream [4][RELEASE_STREAM];
+    frame_item frame;
+    int        held_pages;
+    int        fill_count [4];
+    int        accepted;
+    int        allowed_below;
+    real       start;
+
+    // Every port on a full page, read out
+    for (int port = 0; port < 4; port++) begin
+      if (release_used[port] != PAGE_PAIRS) begin
+        frame = padded_frame(release_udp_frame(trial, 48 + port, 46), 64 * (PAGE_PAIRS - release_used[port]) + 8);
+        send_rx(port, frame);
+        sent.push_back(frame);
+      end
+    end
+    release_drain($sformatf("release trial %0d, full pages", trial));
+
+    // Held frame on port 0
+    held_pages = two_pages ? 2 : 1;
+    u_sink.hold_low = 1'b1;
+    frame = release_udp_frame(trial, 0, two_pages ? HELD_TWO_LENGTH : HELD_ONE_LENGTH);
+    send_rx(0, frame);
+    sent.push_back(frame);
+    release_settle();
+    apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES - held_pages),
+               $sformatf("PAGES_FREE with the held frame in release trial %0d", trial));
+
+    // Fill to the reserve, port 0's last frame alone
+    fill_count[0] = TOTAL_PAGES - 3 - held_pages - (RESERVE_PAGES - 1) - 3 * (FILL_FRAMES - 1);
+    for (int port = 1; port < 4; port++) begin
+      fill_count[port] = FILL_FRAMES;
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < fill_count[port]; index++) begin
+        bit last;
+        last  = index == fill_count[port] - 1;
+        frame = padded_frame(release_udp_frame(trial, 1 + 8 * port + index, 46),
+                             last ? FILL_HALF_FRAME : FILL_PAGE_FRAME);
+        fill.push_back(frame);
+        if (port != 0 || !last) begin
+          send_rx(port, frame);
+        end
+      end
+    end
+    release_settle();
+    send_rx(0, fill[fill_count[0] - 1]);
+    release_settle();
+
+    // Starts below the reserve, which need no page
+    for (int port = 1; port < 3; port++) begin
+      frame = release_udp_frame(trial, 40 + port, 46);
+      send_rx(port, frame);
+      extra.push_back(frame);
+      release_settle();
+    end
+    apb_expect(REG_PAGES_FREE, 32'(RESERVE_PAGES - 1),
                $sformatf("PAGES_FREE with m_axis held in release trial %0d", trial));
 
     // Minimum frames a column apart on the ports, m_axis let go after the delay
@@ -1340,30 +1508,62 @@ module ipoib_bridge_tb;
     #(start - $realtime);
     for (int index = 0; index < RELEASE_STREAM; index++) begin
       for (int port = 0; port < 4; port++) begin
-        send_rx(port, release_udp_frame(trial, 8 + 4 * index + port, 46), -1, (index == 0) ? port : 0);
+        stream[port][index] = release_udp_frame(trial, 64 + 4 * index + port, 46);
+        send_rx(port, stream[port][index], -1, (index == 0) ? port : 0);
       end
     end
     #(real'(delay) * core_period);
     u_sink.hold_low = 1'b0;
+    release_drain($sformatf("release trial %0d", trial));
 
-    deadline = $realtime + 2000.0;
-    while ((!rx_idle() || rx_checker.waiting_count() > 0) && $realtime < deadline) begin
-      #20.0;
+    // Fill and reserve
+    accepted = 0;
+    foreach (fill[i]) begin
+      accepted += fill[i].delivered ? 1 : 0;
     end
-    if (rx_checker.waiting_count() > 0) begin
-      fail($sformatf("release trial %0d: %0d frames never delivered", trial, rx_checker.waiting_count()));
+    allowed_below = 0;
+    foreach (extra[i]) begin
+      allowed_below += extra[i].delivered ? 1 : 0;
     end
+    if (accepted != fill.size() || allowed_below != 0) begin
+      fail($sformatf("release trial %0d: %0d of %0d fill frames accepted, and %0d of %0d starts below the reserve",
+                     trial, accepted, fill.size(), allowed_below, extra.size()));
+    end
+
+    // Once the page is back every start is allowed, so the refused frames of a port come first
     for (int port = 0; port < 4; port++) begin
-      refused[port] = rx_checker.dropped[port] - dropped_before[port];
+      refused[port] = '0;
+      for (int index = 0; index < RELEASE_STREAM; index++) begin
+        refused[port][index] = !stream[port][index].delivered;
+      end
+      if ((refused[port] & (refused[port] + 32'd1)) != 32'd0) begin
+        fail($sformatf("release trial %0d: port %0d refused stream frames %b, some after an accepted one",
+                       trial, port, refused[port][RELEASE_STREAM-1:0]));
+      end
     end
+
+    // Pairs in use for the next trial
+    foreach (fill[i]) begin
+      sent.push_back(fill[i]);
+    end
+    foreach (extra[i]) begin
+      sent.push_back(extra[i]);
+    end
+    for (int index = 0; index < RELEASE_STREAM; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        sent.push_back(stream[port][index]);
+      end
+    end
+    track_used(sent);
   endtask
 
   // The delays move the read across a gap between starts, so that some start falls in the
   // cycle after it
   task automatic release_pairs();
-    int  one_page [4];
-    int  two_pages [4];
-    real cycles;
+    bit [31:0] one_page  [4];
+    bit [31:0] two_pages [4];
+    bit        found;
+    real       cycles;
 
     cycles = RELEASE_ALIGN_NS / core_period;
     if (cycles - $floor(cycles) > 1.0e-6 && $ceil(cycles) - cycles > 1.0e-6) begin
@@ -1373,15 +1573,27 @@ module ipoib_bridge_tb;
     end
     rx_checker.drops_allowed = 1'b1;
     apb_expect(REG_PAGES_FREE, 32'(TOTAL_PAGES), "PAGES_FREE before the release pairs");
+    release_search(found);
+    if (!found) begin
+      return;
+    end
+    $display("release pairs: pairs in use %0d/%0d/%0d/%0d", release_used[0], release_used[1], release_used[2],
+             release_used[3]);
     for (int delay = 0; delay < RELEASE_DELAYS; delay++) begin
       string counts;
+      int    total;
       release_trial(1'b0, delay, 2 * delay, one_page);
       release_trial(1'b1, delay, 2 * delay + 1, two_pages);
-      counts = $sformatf("refused %0d/%0d/%0d/%0d after one page, %0d/%0d/%0d/%0d after two",
-                         one_page[0], one_page[1], one_page[2], one_page[3],
-                         two_pages[0], two_pages[1], two_pages[2], two_pages[3]);
+      counts = $sformatf("refused %0d/%0d/%0d/%0d with one held page, %0d/%0d/%0d/%0d with two",
+                         $countones(one_page[0]), $countones(one_page[1]), $countones(one_page[2]),
+                         $countones(one_page[3]), $countones(two_pages[0]), $countones(two_pages[1]),
+                         $countones(two_pages[2]), $countones(two_pages[3]));
       $display("release pairs, delay %0d: %s", delay, counts);
-      if (one_page[0] + one_page[1] + one_page[2] + one_page[3] == 0) begin
+      total = 0;
+      for (int port = 0; port < 4; port++) begin
+        total += $countones(one_page[port]);
+      end
+      if (total == 0) begin
         fail($sformatf("release pairs, delay %0d: no start was refused before the read", delay));
       end
       if (one_page != two_pages) begin
