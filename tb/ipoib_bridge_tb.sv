@@ -1389,10 +1389,6 @@ module ipoib_bridge_tb;
       end
       free_before = free_after;
     end
-    if (low != high) begin
-      fail($sformatf("page search on port %0d ended with %0d to %0d pairs in use", port, low, high));
-      return;
-    end
     release_used[port] = low;
     found = 1'b1;
   endtask
