@@ -1269,14 +1269,15 @@ module ipoib_bridge_tb;
 
   // A trial starts with every port on a full page that holds no frame. With m_axis held, a
   // frame on port 0 fills one page, or two, and the reader stalls in its first page. Ports 1
-  // to 3 hold their 3 pages, so TOTAL_PAGES - 4 or - 5 pages are free. Every fill frame starts
-  // on a new page and the first on ports 1 to 3 returns its port's empty page, so 24 or 23 fill
-  // frames leave RESERVE_PAGES - 1 free. Port 0's last fill frame goes alone, so that it is
-  // judged with RESERVE_PAGES free and every other port between frames. A port's last fill
-  // frame ends in the middle of its page, so the minimum frames after it need no page. Their
-  // starts are refused until the reader leaves pair 31 of the held frame. No frame is written
-  // before then, so that read and the page it returns fall in the same cycle in both trials,
-  // and both must refuse the same frames.
+  // to 3 hold their 3 pages, so the pool has TOTAL_PAGES - 4 or - 5 free pages, and PAGES_FREE
+  // counts the 3 empty ones too. Every fill frame starts on a new page and the first on ports
+  // 1 to 3 returns its port's empty page, so 24 or 23 fill frames leave RESERVE_PAGES - 1
+  // free. Port 0's last fill frame goes alone, so that it is judged with RESERVE_PAGES free and
+  // every other port between frames. A port's last fill frame ends in the middle of its page,
+  // so the minimum frames after it need no page. Their starts are refused until the reader
+  // leaves pair 31 of the held frame. No frame is written before then, so that read and the
+  // page it returns fall in the same cycle in both trials, and both must refuse the same
+  // frames.
   localparam int  PAGE_PAIRS         = 32;
   localparam int  RESERVE_PAGES      = 8;
   localparam int  HELD_ONE_LENGTH    = 2040;
