@@ -775,9 +775,12 @@ accepted ones. With ``start_allowed`` of ``pg_page_pool.sv`` changed from
 ``>=`` to ``>`` in a copy of the RTL outside the repository, ``min_frames``
 on seed 1 fails with 41 problems. It accepts 23 of 24 fill frames, reads
 ``PAGES_FREE`` as 8 against 7, and refuses 2/2/2/2 starts after one page
-against 6/6/6/6 after two at delay 0. The pairs cannot see a fault that
-moves both reads alike, such as a returned page counted one cycle early,
-and no such mutant was run.
+against 6/6/6/6 after two at delay 0. With ``pages_free`` of the same file
+left without the ports' empty pages, ``release_pairs`` on seed 1 fails 14
+checks, among them ``PAGES_FREE`` after the first frame of the search (27
+against 26) and after the held frame (28 against 31). The pairs cannot see
+a fault that moves both reads alike, such as a returned page counted one
+cycle early, and no such mutant was run.
 
 A first draw of the top level on the same RTL (``build/verif/mutants_top``)
 caught 25 of 30. Its survivor ``seg_control.sv:139``, bit 7 of ``MTU``
