@@ -771,12 +771,14 @@ resource, as listed below.
        whose head word is the last word of a frame, wins the bank, and the
        reader waits. Such a port also goes first among the ports of its
        write bus, and the grant is otherwise round robin. No word is lost.
-   * - Frame start with no free page
+   * - Frame start with no free page or record
      - The frame is discarded and counted in ``RX_NO_PAGE``. A frame
        starts only while the free pages cover two for every port between
-       frames, its own port included, and one for every port whose frame
-       holds one page (eight with all ports between frames). Starts in one
-       cycle are judged together against the same count.
+       frames, its own port included, and two less those already taken for
+       every port inside a frame (eight with all ports between frames), and
+       while the free frame records cover the frames in flight with room
+       to spare (specification section 2.3). Starts in one cycle are judged
+       together against the same counts.
    * - Tag conflict on a flow index
      - The resident flow stays, and the newcomer is sent as its own
        datagram.
