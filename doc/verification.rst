@@ -403,9 +403,10 @@ the RTL in each cycle:
   free the records in the order pushed, and ``records_returning`` must
   follow the records pushed and taken exactly.
 - Starts. Each start is accepted exactly when the free pages cover the
-  reserve of the ports, the free records cover the frames in flight plus
-  four, a prefetched page is there for a start on a new page, and the
-  port's descriptor queue is not full.
+  reserve of the ports, the free records of the cycle before cover the
+  frames in flight in that cycle plus nine, a prefetched page is there
+  for a start on a new page, and the port's descriptor queue is not
+  full. The record test leaves reset passed, as ``records_allowed`` does.
 - Release. A good frame's descriptor is shown once only its last word is
   queued, and that word leaves the queue within four cycles.
 - Write bus. The read grant, the rotating order and the set of queue heads
@@ -460,10 +461,12 @@ against the frames pushed, in push order. The runs are listed below.
      - Pool 31 and 30 after the first two steps, ``pages_free`` 32, no
        record and no datagram
    * - ``records``
-     - 252 frames held, four starts in one cycle, then starts beside a
-       long frame at five, four and three free records
-     - All 256 records held; a start refused at none free; starts
-       refused exactly at four free with one in flight and at three
+     - 247 frames held, four starts in one cycle at nine free records,
+       then starts beside a long frame at ten, nine and eight free
+       records
+     - The four starts accepted and a start at five free refused. Starts
+       tested at exactly 10/0, 10/1, 9/1 and 8/0 free and in flight, the
+       second accepted at the reserve and the last two refused
    * - ``queue_order``
      - Frames alone, one and two in a cycle, and chains merged and
        unmerged, each alone and with a frame alone, into an empty queue
@@ -544,6 +547,42 @@ fails on the start check (a start accepted at four free records with one
 frame in flight), and ``stall`` passes, since none of its starts meets
 that boundary.
 
+The record test is registered on the RTL of 7815eeb, and the page holds
+and drops of the ports reach the pool a cycle late. The bench of 2ffbb61
+fails ``stall``, ``desc_order``, ``records`` and ``refill_stress`` on that
+RTL, because it judged starts on the same cycle's counts plus four. With
+the start model above, the 23 runs other than ``line65`` pass on seeds 1
+to 4 (92 of 92). ``line65`` passes on seeds 1, 2 and 4 (1.729, 1.749 and
+1.784 words per busy cycle) and misses on seed 3 (1.688). On seed 1 the
+bound on the free pages was met with no page to spare in all but 186 of
+182,826 cycles. The slack now also shows for one cycle each in
+``line_rate_16k``, ``page_return`` and ``reserve``, where a page is
+returned a cycle after the model lets it go. The bound is one-sided, so
+a page returned more than a cycle late would be found only once the
+store is idle.
+
+Two copies of the RTL of 7815eeb with one change each show that the
+record checks can fail on seed 1. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Change
+     - Runs failing
+     - First error
+   * - Record test at eight above the frames in flight instead of nine
+     - ``stall``, ``desc_order``, ``records``, ``refill_stress``
+     - ``records``: port 2 accepted at 9 free records with 1 in flight,
+       and three refusals expected where two were counted
+   * - Record test from the same cycle's counts, not registered
+     - ``stall``, ``desc_order``, ``refill_stress``
+     - ``stall``: a start accepted at 8 free records with none in flight
+
+``records`` passes on the second copy because its counts hold still for
+several cycles around each start, so only the random runs tell the
+registered test from the unregistered one.
+
 The unit testbench of the header pipeline (``tests/unit/header_pipeline.mk``)
 keeps a reference of the merge state, the tag write buffer and the chain
 slots, and decides every descriptor again as it passes S3. It stands in
@@ -552,7 +591,8 @@ one queued record a cycle and follows the links that the pipeline wrote,
 and ``patch_room`` is driven from a model of the 16-entry patch queue.
 The free pages are a level set by each run. In every run it checks each
 queue push against the reference (head, tail, merged, and the header
-fields of a merged chain), ``flush_records`` at S5, the slots held, and
+fields of a merged chain), ``flush_records`` one cycle after the
+operation leaves S5 (it is zero in every other cycle), the slots held, and
 that no stage holds an operation. At the end every record must be back
 and the records reported must equal the frames taken. The runs are listed
 below.
@@ -616,6 +656,16 @@ pressure below 160 free records instead of at it (``pressure``,
 (``size``), a timeout of four epochs (``timeout``), the tag room ignored
 (``newflows``), a resident of another flow replaced (``collide``) and no
 forwarding from S4 (``distance``).
+
+``flush_records`` leaves from a register on the RTL of 7815eeb, one cycle
+after S5. On that RTL every run passes on seeds 1 to 4 (64 of 64), with
+the seed given as ``+verilator+seed+N``. ``make unit-header-pipeline``
+runs the default seed only. On a copy that reports ``flush_records`` from
+S5 again, one cycle early, all 16 runs fail on seed 1 on the
+``flush_records`` check, and eight of them (``distance``, ``newflows``,
+``collide``, ``allnew``, ``nonmerge``, ``slots``, ``backlog``, ``random``)
+also on the install check of a new flow, which reads the count of the
+same operation.
 
 The findings of the design review are covered as listed below.
 

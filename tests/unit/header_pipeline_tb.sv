@@ -302,6 +302,8 @@ module header_pipeline_tb;
   int          c_slots;
   bit          s1_reads [$];
   commit_t     commits [$];
+  commit_t     flush_commit;
+  bit          flush_due = 1'b0;
 
   datagram_t   expect_queue [$];
   link_rec_t   expect_link [$];
@@ -983,7 +985,38 @@ module header_pipeline_tb;
     patch_room_seen = {patch_room_seen[0], patch_room};
     check_pushes();
 
-    // S5 write-back commits and the records they flush
+    // Records flushed by the operation that left S5 a cycle ago. The count
+    // leaves from a register, so it is checked one cycle after the commit.
+    if (flush_due) begin
+      if (int'(flush_records) != flush_commit.records) begin
+        fail($sformatf("flush_records %0d a cycle after S5, reference %0d", flush_records, flush_commit.records));
+      end
+
+      // A new flow is installed, with no record flushed, exactly when its
+      // tag and a slot had room at S3
+      if (flush_commit.candidate) begin
+        commit_t c;
+        c = flush_commit;
+        if (flush_records == 9'd0 && !(c.tag_room && c.slot_room)) begin
+          fail($sformatf("frame %0d of a new flow installed with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
+                         c.id, c.entries, c.slots, c.in_flight));
+        end else if (flush_records != 9'd0 && c.tag_room && c.slot_room) begin
+          fail($sformatf("frame %0d of a new flow sent alone with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
+                         c.id, c.entries, c.slots, c.in_flight));
+        end else if (flush_records != 9'd0 && !c.slot_room) begin
+          n_no_slot++;
+        end else if (flush_records != 9'd0) begin
+          n_no_room++;
+        end else begin
+          n_room_installs++;
+        end
+      end
+    end else if (flush_records != 9'd0) begin
+      fail($sformatf("flush_records %0d with no operation leaving S5 a cycle before", flush_records));
+    end
+
+    // S5 write-back commits
+    flush_due = 1'b0;
     if (u_dut.s5_valid) begin
       if (commits.size() == 0) begin
         fail("S5 operation with no commit record");
@@ -994,30 +1027,9 @@ module header_pipeline_tb;
           c_slots += int'(c.valid) - int'(c_valid[c.index]);
           c_valid[c.index] = c.valid;
         end
-        if (int'(flush_records) != c.records) begin
-          fail($sformatf("flush_records %0d at S5, reference %0d", flush_records, c.records));
-        end
-
-        // A new flow is installed, with no record flushed, exactly when its
-        // tag and a slot had room at S3
-        if (c.candidate) begin
-          if (flush_records == 9'd0 && !(c.tag_room && c.slot_room)) begin
-            fail($sformatf("frame %0d of a new flow installed with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
-                           c.id, c.entries, c.slots, c.in_flight));
-          end else if (flush_records != 9'd0 && c.tag_room && c.slot_room) begin
-            fail($sformatf("frame %0d of a new flow sent alone with %0d tags buffered, %0d slots held and %0d installs in S4 and S5",
-                           c.id, c.entries, c.slots, c.in_flight));
-          end else if (flush_records != 9'd0 && !c.slot_room) begin
-            n_no_slot++;
-          end else if (flush_records != 9'd0) begin
-            n_no_room++;
-          end else begin
-            n_room_installs++;
-          end
-        end
+        flush_commit = c;
+        flush_due    = 1'b1;
       end
-    end else if (flush_records != 9'd0) begin
-      fail($sformatf("flush_records %0d with no operation leaving S5", flush_records));
     end
     returning           += int'(flush_records);
     flush_records_total += int'(flush_records);

@@ -1220,10 +1220,12 @@ module page_store_tb;
   // Start rule. Pages: two for a port between frames or starting, two less
   // those taken for a port inside a frame, and the prefetched page for one
   // that has taken two. Records: the frames started and not yet taken, plus
-  // four. A start on a new page needs a prefetched page, and a port whose
-  // descriptor queue holds two frames refuses starts. Starts are judged on
-  // the counts of the cycle in which they are sampled, and their outcome is
-  // seen a cycle later on stat_no_page.
+  // nine, from the counts of the cycle before the start (records_allowed is
+  // a register that leaves reset set). A start on a new page needs a
+  // prefetched page, and a port whose descriptor queue holds two frames
+  // refuses starts. Pages are judged on the counts of the cycle in which
+  // the start is sampled, and the outcome is seen a cycle later on
+  // stat_no_page.
   frame_c start_pending [4];
   bit     start_expected [4];
   int     start_checks = 0;
@@ -1236,6 +1238,8 @@ module page_store_tb;
   int     bound_checks = 0;
   int     bound_tight = 0;
   int     end_drops = 0;
+  int     records_free_before = 256;
+  int     in_flight_before = 0;
 
   function automatic int page_reserve();
     int reserve;
@@ -1329,20 +1333,22 @@ module page_store_tb;
         f.first_edge      = cycle;
         f.start_free      = int'(probe_free_number);
         f.start_reserve   = reserve;
-        f.start_records   = int'(records_free);
-        f.start_in_flight = in_flight;
+        f.start_records   = records_free_before;
+        f.start_in_flight = in_flight_before;
         f.start_prefetch  = probe_prefetch_valid[p];
         place_start(p, f);
-        start_expected[p] = int'(probe_free_number) >= reserve && int'(records_free) >= in_flight + 4 &&
+        start_expected[p] = int'(probe_free_number) >= reserve && records_free_before >= in_flight_before + 9 &&
                             (!f.start_new || probe_prefetch_valid[p]) && probe_desc_count[p] != 2'd2;
         if (int'(probe_free_number) < reserve) refused_pages++;
-        else if (int'(records_free) < in_flight + 4) refused_records++;
+        else if (records_free_before < in_flight_before + 9) refused_records++;
         else if (f.start_new && !probe_prefetch_valid[p]) refused_prefetch++;
         else if (probe_desc_count[p] == 2'd2) refused_descriptors++;
         else if (int'(probe_free_number) == reserve) starts_at_reserve++;
         start_pending[p] = f;
       end
     end
+    records_free_before = int'(records_free);
+    in_flight_before    = in_flight;
     for (int p = 0; p < 4; p++) begin
       frame_c f;
       f = port_frame[p];
@@ -1360,6 +1366,8 @@ module page_store_tb;
 
   task automatic clear_store_model();
     for (int p = 0; p < 4; p++) start_pending[p] = null;
+    records_free_before = 256;
+    in_flight_before    = 0;
     clear_placement();
     clear_records();
   endtask
@@ -2497,36 +2505,41 @@ module page_store_tb;
         finish_checks(1'b0);
       end
 
-      // 256 records held, then the record reserve at the ports
+      // Records held down to the reserve, then the record test at the ports
       "records": begin
         frame_c together [4];
         frame_c late [4];
+        int     held;
         hold_all = 1'b1;
+        held     = 0;
         for (int p = 0; p < 4; p++) begin
-          for (int i = 0; i < 63; i++) queue_tcp(p, 40 + p, 6, 1'b0);
-          wait_cycles_until_held(63 * (p + 1), 20000);
+          int count;
+          count = (p == 3) ? 61 : 62;
+          for (int i = 0; i < count; i++) queue_tcp(p, 40 + p, 6, 1'b0);
+          held += count;
+          wait_cycles_until_held(held, 20000);
         end
-        wait_records(4, 400, "252 frames held");
+        wait_records(9, 400, "247 frames held");
 
-        // Four starts together at four records free
+        // Four starts together at nine records free
         for (int p = 0; p < 4; p++) together[p] = tcp_now(p, 40 + p, 6);
         start_together(together);
-        wait_cycles_until_held(256, 400);
-        wait_records(0, 400, "256 frames held");
+        wait_cycles_until_held(251, 400);
+        wait_records(5, 400, "251 frames held");
         for (int p = 0; p < 4; p++) begin
           expect_true(!together[p].dropped, $sformatf("start together on port %0d refused", p));
         end
         late[0] = tcp_now(0, 40, 6);
         port_queue[0].push_back(late[0]);
         wait_ended(late[0], 400);
-        expect_true(late[0].start_dropped, "start accepted with no record free");
+        expect_true(late[0].start_dropped, "start accepted at five records free");
 
-        // Five records back. Port 0 starts a long frame, port 1 a short one
-        // beside it at five free and one in flight, then port 2 at four free
-        // and one in flight, and port 3 at three free.
+        // Ten records back. Port 0 starts a long frame, port 1 a short one
+        // beside it at ten free and one in flight, exactly the reserve, then
+        // port 2 at nine free and one in flight, and port 3 at eight free.
         for (int i = 0; i < 5; i++) flush_held(held_frames[0]);
         wait_pushed(400);
-        wait_records(5, 2000, "five records back");
+        wait_records(10, 2000, "ten records back");
         late[0] = make_other(0, 1514);
         port_queue[0].push_back(late[0]);
         repeat (20) @(posedge clk);
@@ -2544,6 +2557,14 @@ module page_store_tb;
                     late[3].start_dropped,
                     $sformatf("record reserve: refused %0d %0d %0d %0d, expected 0 0 1 1", late[0].start_dropped,
                               late[1].start_dropped, late[2].start_dropped, late[3].start_dropped));
+        expect_true(late[0].start_records == 10 && late[0].start_in_flight == 0 &&
+                    late[1].start_records == 10 && late[1].start_in_flight == 1 &&
+                    late[2].start_records == 9 && late[2].start_in_flight == 1 &&
+                    late[3].start_records == 8 && late[3].start_in_flight == 0,
+                    $sformatf("record tests at %0d/%0d %0d/%0d %0d/%0d %0d/%0d free/in flight, expected 10/0 10/1 9/1 8/0",
+                              late[0].start_records, late[0].start_in_flight, late[1].start_records,
+                              late[1].start_in_flight, late[2].start_records, late[2].start_in_flight,
+                              late[3].start_records, late[3].start_in_flight));
         hold_all = 1'b0;
         while (held_frames.size() != 0) flush_held(held_frames[0]);
         wait_idle(40000);
