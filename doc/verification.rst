@@ -154,8 +154,8 @@ collides. The hash is not checked.
 
 Each run is started with ``+test=NAME`` and may take ``+seed=N``. It ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog at 40 us of
-simulated time. For ``lossless`` it is 150 us and 12 us more for each
-round of ``line_rate_shared``, 246 us with the eight rounds of a sign-off
+simulated time. For ``lossless`` it is 160 us and 12 us more for each
+round of ``line_rate_shared``, 256 us with the eight rounds of a sign-off
 run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
 60 us. The runs are listed below.
 
@@ -246,8 +246,8 @@ run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
        frame of one of 16 flows shared by the ports and drawn per frame,
        with a payload of 1 to 1,546 bytes (frames of 60 to 1,600 bytes),
        and a FIN per flow after each round;
-       then the traffic of ``line_rate_mix`` and ``line_rate_mix_flows``
-       (section 3.2);
+       then the traffic of ``line_rate_mix``, ``line_rate_mix_flows`` and
+       ``line_rate_jumbo_own`` (section 3.2);
        then, on every port, a non-IPv4 datagram of 3 to 9 KB over an MTU of
        1,500 with ``p<P>_tx_rst_n`` pulsed while its beats are taken,
        followed by a 4 KB TCP datagram (on two ports a zero-payload TCP
@@ -261,8 +261,8 @@ run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
 
 Each part of ``lossless`` also runs alone as ``line_rate_tcp``,
 ``line_rate_flows``, ``line_rate_udp``, ``prefetch_gap``,
-``line_rate_shared``, ``line_rate_mix``, ``line_rate_mix_flows`` and
-``tx_reset_headerless``. ``+rounds=N`` sets the
+``line_rate_shared``, ``line_rate_mix``, ``line_rate_mix_flows``,
+``line_rate_jumbo_own`` and ``tx_reset_headerless``. ``+rounds=N`` sets the
 number of 400-frame rounds, and ``+large_percent=N`` and ``+large_gap=N``
 the share of padded frames and the idle columns added after each.
 ``+shared_rounds=N`` sets the rounds of ``line_rate_shared`` (eight by
@@ -703,7 +703,7 @@ seeds 1 to 5.
 3.2 Frame sizes at line rate
 ----------------------------
 
-Three runs send frames of several sizes at the least gap on all ports, with
+Four runs send frames of several sizes at the least gap on all ports, with
 ``m_axis`` always ready and no reset after start-up. Every frame must
 reach ``m_axis``, in order within its flow, and ``RX_NO_PAGE`` must not
 rise. The stimulus of each is given in the following table.
@@ -729,8 +729,14 @@ rise. The stimulus of each is given in the following table.
        drawn for every frame, then eight FIN frames a port 20 columns
        apart. The name ``line_rate_flows`` belongs to the part of
        ``lossless`` with 16 flows of minimum frames
+   * - ``line_rate_jumbo_own``
+     - The frames of port 0 in ``line_rate_jumbo``, beside 60-byte UDP
+       frames (18 payload bytes) on ports 1 to 3 for as long as port 0
+       sends (1,268 frames a port), then a FIN frame on port 0. UDP
+       frames are never resident, so the flow of port 0 is the only chain
+       that pressure can flush
 
-Beyond the scoreboard, each of the three checks the receive statistics
+Beyond the scoreboard, each of the four checks the receive statistics
 over the run:
 
 - ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_CSUM_ERRORS`` exact, ``RX_NO_PAGE``
@@ -743,8 +749,14 @@ over the run:
   datagram of its own.
 - ``FLUSH_SIZE`` raised by no more than the merged datagrams of equal
   frame payloads that one more such frame would take over 16 KB.
-- In ``line_rate_jumbo`` only, at least one flush at 16 KB. Without it the
-  reader never held a 16 KB datagram and the run would prove nothing.
+- In ``line_rate_jumbo`` and ``line_rate_jumbo_own`` only, at least one
+  flush at 16 KB. Without it the reader never held a 16 KB datagram and
+  the run would prove nothing.
+- In ``line_rate_jumbo_own`` only, the order of the port 0 flow across its
+  datagrams (the check of ``line_rate_shared``), and a longest datagram on
+  ``m_axis`` of at least 16,060 bytes, the payload of 11 frames of 1,460
+  bytes. No datagram of fewer frames reaches that size. The run prints
+  that datagram's bytes and its cycles from first to last beat.
 
 While the burst runs, ``PAGES_FREE`` and the four ``RX_NO_PAGE`` counters
 are polled over APB. The run prints the lowest ``PAGES_FREE`` read and
@@ -873,6 +885,150 @@ The twelve runs took 51.9 s together there, and 56 s of processor time in
 the bench check of ``signoff run --only design,bench``, over the 40 s that
 the command aims at for gate simulation and mutants. ``make bench-misses``
 fails ``line_rate_jumbo`` on seed 1 as above, in 3.4 s.
+
+The pressure flushes of ``line_rate_jumbo`` were traced on seeds 1 to 3
+with a probe kept outside the repository. It was compiled into a copy of
+the bench and read, at every pressure flush taken, the free records and
+pages of the page store in the cycle before (the inputs of
+``store_low_q``), ``records_returning``, and every chain of the flow
+table with its record count. Every pressure flush was caused by the
+records. The free pages never fell to 16 at a flush, so the page
+threshold played no part. The records are held mostly by datagrams of
+ports 1 to 3 waiting for the walker, with ``records_returning`` at 52 to
+170 when the port 0 flow was flushed. While free and returning records
+together stay at 164 or below, a frame of a flow that is not resident is
+sent as its own datagram, so the flows of ports 1 to 3 are installed
+again only in short stretches and their chains mostly hold one or two
+records (up to 37). The port 0 flow then often holds the most records and
+is flushed long before its 11th frame. The figures are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 18 18 38
+
+   * - Seed
+     - Pressure flushes, by records and by pages
+     - Free records and pages at a flush
+     - Flushes of the port 0 flow
+     - Port 0 chain sizes at those flushes (records, count)
+   * - 1
+     - 340 and 0
+     - 66 to 160, 17 to 26
+     - 23
+     - 1 (10), 2 (5), 3 (4), 4 (2), 7 (1), 10 (1)
+   * - 2
+     - 399 and 0
+     - 78 to 160, 18 to 24
+     - 26
+     - 1 (15), 2 (6), 3 (1), 5 (1), 6 (2), 10 (1)
+   * - 3
+     - 364 and 0
+     - 71 to 160, 18 to 25
+     - 23
+     - 1 (9), 2 (6), 3 (2), 4 (3), 6 (1), 7 (1), 10 (1)
+
+The largest port 0 chain reached 10 records on each seed, one frame short
+of the 16 KB flush. On seed 1 it was then the only resident chain, with
+160 free records and 17 free pages. ``line_rate_jumbo`` keeps its check
+and stays a listed miss, because its traffic cannot hold the reader behind
+a 16 KB datagram on this store.
+
+``line_rate_jumbo_own`` sends the same port 0 frames beside UDP frames,
+which never become resident. It was run alone on seeds 1 to 6, with the
+probe compiled in, and passes on every seed with the figures below.
+``RX_NO_PAGE`` stays at 0 on every port, and the largest order inversion
+of the port 0 flow is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 16 18 30
+
+   * - Seed
+     - ``FLUSH_SIZE``
+     - 16 KB datagrams
+     - Pressure flushes, by records and by pages
+     - Least ``PAGES_FREE`` read
+     - Longest datagram on ``m_axis``
+   * - 1
+     - 3
+     - 4
+     - 16 and 2
+     - 18
+     - 16,104 bytes in 321 cycles
+   * - 2
+     - 2
+     - 4
+     - 19 and 2
+     - 19
+     - 16,104 bytes in 326 cycles
+   * - 3
+     - 1
+     - 4
+     - 20 and 2
+     - 19
+     - 16,104 bytes in 314 cycles
+   * - 4
+     - 2
+     - 3
+     - 20 and 1
+     - 20
+     - 16,104 bytes in 327 cycles
+   * - 5
+     - 3
+     - 4
+     - 17 and 2
+     - 18
+     - 16,104 bytes in 314 cycles
+   * - 6
+     - 4
+     - 4
+     - 17 and 1
+     - 18
+     - 16,104 bytes in 332 cycles
+
+Every pressure flush in this run takes the port 0 flow, and 15 to 18 of
+them per run find a chain of one record. A datagram counted at 16 KB by
+the scoreboard but not by ``FLUSH_SIZE`` is a chain of 11 frames that
+pressure flushed before the 12th frame arrived. The reader takes 314 to
+332 cycles for a 16 KB datagram, not the 252 beats that it holds, since
+urgent write queues win its banks. With ``+jumbo_frames=10`` no datagram
+reaches 16 KB, and the run fails both on ``FLUSH_SIZE`` and on its longest
+datagram (14,644 bytes), which shows that those checks can fail.
+
+On the RTL of 632a9de the same testbench, built without the probe, fails
+``line_rate_jumbo_own`` on seeds 1 to 3. No 16 KB datagram is formed
+there, the longest datagram is 8,804 bytes, and frames are lost to
+``RX_NO_PAGE`` from 960 ns into the burst, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Seed
+     - Frames lost on ports 0 to 3
+     - Least ``PAGES_FREE``
+     - ``FLUSH_SIZE``
+   * - 1
+     - 8 of 67, 140, 140, 145 of 1,268
+     - 5
+     - 0
+   * - 2
+     - 10 of 67, 146, 151, 151 of 1,268
+     - 5
+     - 0
+   * - 3
+     - 7 of 67, 150, 140, 145 of 1,268
+     - 4
+     - 0
+
+``line_rate_jumbo_own`` is a part of ``lossless``. ``make bench`` with
+the probe build passes 11 of the 12 runs. ``lossless`` passes in 34.8 s,
+with 161 us simulated, and ``line_rate_jumbo_own`` there forms three 16 KB
+datagrams. ``min_frames`` fails on the same 12 release-pair checks as at
+aa6b0ea. The twelve runs took about 60 s together, further over the 40 s
+that the sign-off command aims at. The bench without the probe was not
+built on this RTL, and the sign-off bench check was not run.
 
 4 Throughput figure
 ===================
@@ -1194,10 +1350,13 @@ The following are not checked by this testbench:
   reset with the slave.
 - Data-to-clock timing of the transmit lanes. The bench checks only that
   ``tx_clk`` is low at every rising ``tx_fclk``.
-- Frames of every port behind a 16 KB datagram at the reader.
+- Frames of minimum-size TCP flows behind a 16 KB datagram at the reader.
   ``line_rate_jumbo`` (section 3.2), the run outside the sign-off list
-  (``make bench-misses``), never forms a 16 KB datagram on this RTL and is
-  a listed miss in ``signoff/pending``. On the RTL of 632a9de the page
+  (``make bench-misses``), never forms a 16 KB datagram on this RTL,
+  because record pressure flushes the port 0 flow first, and is a listed
+  miss in ``signoff/pending``. ``line_rate_jumbo_own`` covers the reader
+  held behind 16 KB datagrams only with frames of ports 1 to 3 that are
+  never resident. On the RTL of 632a9de the page
   store unit run ``refill_stress`` refused starts with ``m_axis`` always
   ready, 45 on seed 1 and 44 to 73 on seeds 1 to 8, all at the reserve
   while up to 29 pages waited for the egress reader. On the shared pages

@@ -3017,6 +3017,7 @@ module ipoib_bridge_tb;
     line_rate_shared();
     line_rate_mix();
     line_rate_mix_flows();
+    line_rate_jumbo_own();
     tx_reset_headerless();
   endtask
 
@@ -3228,6 +3229,101 @@ module ipoib_bridge_tb;
     check_statistics("line_rate_mix_flows", 4 * MIX_FLOWS, 1'b0);
   endtask
 
+  // Longest datagram on m_axis
+  longint core_count;
+  longint datagram_start;
+  int     datagram_bytes;
+  bit     datagram_open;
+  int     longest_cycles;
+  int     longest_bytes;
+
+  initial begin
+    core_count     = 0;
+    datagram_open  = 1'b0;
+    longest_cycles = 0;
+    longest_bytes  = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_count++;
+    if (core_rst_n !== 1'b1) begin
+      datagram_open = 1'b0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if (!datagram_open) begin
+        datagram_start = core_count;
+        datagram_bytes = 0;
+        datagram_open  = 1'b1;
+      end
+      datagram_bytes += $countones(m_axis_tkeep);
+      if (m_axis_tlast === 1'b1) begin
+        if (int'(core_count - datagram_start) + 1 > longest_cycles) begin
+          longest_cycles = int'(core_count - datagram_start) + 1;
+          longest_bytes  = datagram_bytes;
+        end
+        datagram_open = 1'b0;
+      end
+    end
+  end
+
+  // The traffic of line_rate_jumbo with UDP frames on ports 1 to 3. UDP is never resident, so the
+  // flow of port 0 is the only chain that pressure can flush.
+  task automatic line_rate_jumbo_own();
+    tcp_flow        flow;
+    packet_fields_t fields [4];
+    int             sent [4];
+    bit [31:0]      size_flushes;
+    int             payload;
+    int             full_payload;
+    start_mixed();
+    rx_checker.order_check     = 1'b1;
+    rx_checker.order_margin    = order_margin;
+    rx_checker.order_inversion = 0.0;
+    longest_cycles = 0;
+    longest_bytes  = 0;
+    flow = new(0, 1500, random);
+    for (int port = 1; port < 4; port++) begin
+      fields[port] = default_fields();
+      fields[port].saddr = {8'd10, 8'(port), random.next()[15:0]};
+      fields[port].daddr = {8'd10, 8'd202, 8'd0, 8'(port)};
+      fields[port].sport = 16'(random.range(1024, 65000));
+      fields[port].ip_id = random.next()[15:0];
+      sent[port] = 0;
+    end
+
+    for (int index = 0; index < jumbo_frames; index++) begin
+      burst_frame(0, index, flow.frame_of_length(1514, FLAG_ACK), 1'b0);
+    end
+    sent[0] = jumbo_frames;
+    for (int port = 1; port < 4; port++) begin
+      while (sent[port] == 0 || burst_columns[port] < burst_columns[0]) begin
+        bytes_t body;
+        body = make_payload({8'(port), 24'(sent[port])}, 18);
+        burst_frame(port, sent[port], frame_from_net(ETHERTYPE_IPV4, build_udp_packet(fields[port], body)), 1'b0);
+        fields[port].ip_id += 16'd1;
+        sent[port]++;
+      end
+    end
+    check_burst(jumbo_frames, "line_rate_jumbo_own");
+
+    send_rx(0, flow.frame_of_length(60, FLAG_ACK | FLAG_FIN));
+    sent[0]++;
+    stop_watch("line_rate_jumbo_own");
+    finish_ports(sent, "line_rate_jumbo_own");
+    rx_checker.order_check = 1'b0;
+    check_statistics("line_rate_jumbo_own", 1, 1'b1);
+
+    // Only a merge up to the 16 KB limit carries as many payload bytes as full_payload
+    payload      = 1514 - (14 + 20 + 4 * flow.fields.ip_option_words + 20 + tcp_option_bytes(flow.fields.tcp_options));
+    full_payload = (MAX_MERGE_PAYLOAD / payload) * payload;
+    apb_value(REG_FLUSH_SIZE, size_flushes);
+    $display("line_rate_jumbo_own: FLUSH_SIZE +%0d, longest datagram on m_axis %0d bytes in %0d cycles, largest order inversion %0.2f ns",
+             size_flushes - flushes_before[0], longest_bytes, longest_cycles, rx_checker.order_inversion);
+    if (longest_bytes < full_payload) begin
+      fail($sformatf("line_rate_jumbo_own: the longest datagram on m_axis held %0d bytes, under the %0d payload bytes of a 16 KB merge",
+                     longest_bytes, full_payload));
+    end
+  endtask
+
   // ===========================================================================
   // Run control
   // ===========================================================================
@@ -3311,7 +3407,7 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
-  // lossless simulates about 90 us and 8 us a round of line_rate_shared, and prefetch_gap,
+  // lossless simulates about 100 us and 8 us a round of line_rate_shared, and prefetch_gap,
   // line_rate_mix and line_rate_mix_flows up to about 40 us
   initial begin
     real   limit;
@@ -3323,7 +3419,7 @@ module ipoib_bridge_tb;
     void'($value$plusargs("shared_rounds=%d", rounds));
     limit = (name == "line_rate_mix" || name == "line_rate_mix_flows" || name == "prefetch_gap") ? 60000.0 : 40000.0;
     if (name == "lossless") begin
-      limit = 150000.0 + 12000.0 * rounds;
+      limit = 160000.0 + 12000.0 * rounds;
     end else if (name == "line_rate_shared") begin
       limit = 10000.0 + 12000.0 * rounds;
     end
@@ -3397,6 +3493,7 @@ module ipoib_bridge_tb;
       "line_rate_mix":       line_rate_mix();
       "line_rate_jumbo":     line_rate_jumbo();
       "line_rate_mix_flows": line_rate_mix_flows();
+      "line_rate_jumbo_own": line_rate_jumbo_own();
       "prefetch_gap":        prefetch_gap();
       "line_rate_shared":    line_rate_shared();
       default:               fail($sformatf("unknown test %s", test_name));
