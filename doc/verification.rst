@@ -1285,7 +1285,14 @@ The top level took 1,462 s (24 min) and the partition 740 s (12 min) of
 wall time. On the RTL of 73255dd (sign-off ``--only lock,design,bench,mutants,coverage``
 at a746327) the top's draws caught 27 of 30 and 17 of 20 again, with the same six
 survivors, in 1,260 s, and on the RTL of the R23 change (524d56a, sign-off at 157be06) the
-same again in 1,397 s; the partition's sign-off at 23efe4d caught 30 of 30 and 19 of 20. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
+same again in 1,397 s; the partition's sign-off at 23efe4d caught 30 of 30 and 19 of 20.
+On the receive store with shared pages and frame records (sign-off ``--only
+lock,design,bench,mutants`` at 15840f9, 1,309 s) the top's draws caught 27 of 30 and 18 of
+20. Two survivors are new with that store and have no better test yet:
+``pg_frame_table.sv:71``, bit 3 of the payload offset written into a record stuck at 1, and
+``hp_flow_table.sv:196``, bit 1 of the slot that the timeout walker looks at stuck at 1 in
+its test for a slot replaced meanwhile. The others are ``cdc_handshake.sv:52``,
+``rx_parser.sv:354`` and ``pg_bank_arbiter.sv:83``. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
 pages freed in a cycle left out of the start rule, which is line 210 of
 the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.

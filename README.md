@@ -28,29 +28,40 @@ with the four partitions along the north edge.*
 The design is **not signed off**. The RTL was frozen at commit 72758f4 and has
 changed since for tests that failed on it (specification section 9): the receive deskew's
 start marks, also after a frame ended by an error code, the partition's reset paths, the
-transmit staging after a transmit reset, and the top's page store and flush queue, which
-lost frames at line rate. The partition is signed off on the current RTL (`eth_port_eco_7`,
-SIGNOFF PASS, 26 passed, `signoff run --record -j 4` at 23efe4d). The top's eighth GDS
-(`ipoib_bridge_final_8`) is built from synthesis on the RTL of 73255dd, before the tag
-buffer change of review R23, against the partition's final views, with the routed hold ECO stage. Flat across the hierarchy it reads
--88.7 ps of core_clk setup at SS and -2.1 ps of hold at FF on one scan input, against
--124.7 ps and -8.4 ps on the fifth GDS before the page store repair, with a skew of 83.5 ps,
-1,242 units of global routing overflow and 8,294 routing violations after two router passes.
-Its full sign-off run was cut off by the machine's stop after 14 checks had passed, while
-size, gatesim, electrical, slack and lvs had failed or stood open
-(`runs/ipoib_bridge_final_8.rst`). The FF hold miss came from slew flavour swaps made after
-the hold ECO. The flow now trims slew in a stage of its own ahead of a second routed hold
-pass (1cf6eb7), which no build has completed yet.
+transmit staging after a transmit reset, and the top's receive store, which lost frames at
+line rate. The partition is signed off on the current RTL (`eth_port_eco_7`, SIGNOFF PASS,
+26 passed, `signoff run --record -j 4` at 23efe4d).
 
-On the receive store of 70789fb, 11 of the 12 runs of the top bench pass in sign-off's bench check
-(`signoff run --only design,bench` at 270fd93 with the bench of the following commit). `min_frames` fails
-12 checks of its release-pair part, where `PAGES_FREE` reads 19 or 20 with `m_axis` held against the
-6 or 7 it expects and no start is refused. `lossless` passes (minimum frames at line rate on four ports,
-frames of 2,057 to 2,100 bytes at the least gap, 16 flows shared by the four ports with frames of 60 to
-1,600 bytes, and one or eight flows a port with 2% of the frames 100 to 1,514 bytes).
-On the RTL of 8bde512 `line_rate_shared` lost frames in 5 of its 8 rounds.
+The top's receive store now shares each port's 2 KB pages among its frames, with a hold
+count per page, and describes every frame by one of 256 frame records; flushed datagrams
+form a queue linked through the records (specification section 2.3, commits 70789fb to
+7ea8fe1). No layout of the top exists on this RTL. Its synthesis gives 172,935 cells and
+79,941 um2 (`runs/ipoib_bridge_synth_5.rst`), against 119,852 cells before. The last
+finished top layout is the eighth GDS (`ipoib_bridge_final_8`), built from synthesis on the
+RTL of 73255dd against the partition's final views, with the routed hold ECO stage. It
+leaves out the tag buffer change of review R23 and the new receive store, so every figure
+of the top's layout and sign-off below is of that older RTL. Flat across the hierarchy it
+reads -88.7 ps of core_clk setup at SS and -2.1 ps of hold at FF on one scan input, with a
+skew of 83.5 ps, 1,242 units of global routing overflow and 8,294 routing violations after
+two router passes. Its full sign-off run was cut off by the machine's stop after 14 checks
+had passed, while size, gatesim, electrical, slack and lvs had failed or stood open
+(`runs/ipoib_bridge_final_8.rst`). The flow trims slew in a stage of its own ahead of a
+second routed hold pass (1cf6eb7), which no build has completed yet.
+
+On the current RTL the top bench passes every sign-off run (36 of 36 items in
+`signoff --only lock,design,bench,mutants` at 15840f9). `lossless` holds minimum frames at line rate on four ports, frames of
+2,057 to 2,100 bytes at the least gap, 16 flows shared by the four ports with frames of 60 to
+1,600 bytes, and one (`line_rate_mix`) or eight (`line_rate_mix_flows`) flows a port with 2%
+of the frames 100 to 1,514 bytes, all with `m_axis` always ready and no frame lost. On the RTL
+of 632a9de, where each frame held a 2 KB page, `line_rate_mix` and `line_rate_mix_flows` lost
+40 to 52 frames a port to `RX_NO_PAGE` (verification section 3.2). The part
+`line_rate_jumbo_own` (eef6cbe), 1,514-byte frames on port 0 merged to 16 KB datagrams beside
+minimum frames on ports 1 to 3 that leave alone, forms 16 KB datagrams and loses no frame on
+seeds 1 to 6, and lost 8 of 67 and 140 to 151 of 1,268 frames a port on the RTL of 632a9de;
+it joined `lossless` after the sign-off run above, and `make bench` on this tree had not
+finished at this commit.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
-The page store keeps one listed miss at line rate (`make bench-misses`, `bench-line-rate-jumbo`): with 1,514-byte frames of one flow on port 0 beside minimum frames on the other ports, no frame is lost, but pressure flushes the port 0 flow before it reaches 16 KB, so the run never holds the reader behind a 16 KB datagram. On the RTL of 632a9de, where each frame held a 2 KB page, this run and `line_rate_mix` and `line_rate_mix_flows` lost 40 to 71 frames a port to `RX_NO_PAGE` (verification section 3.2). The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`). The header pipeline no longer stalls S1 on a full tag write buffer: a new flow is installed only while the buffer has room for its tag, and is otherwise sent as its own datagram (review R23, unit run `newflows`).
+The page store keeps one listed miss (`make bench-misses`, `bench-line-rate-jumbo`): with 1,514-byte frames of one flow on port 0 beside minimum frames on the other ports, no frame is lost, but no flow reaches the 16 KB flush (228 pressure flushes, chains of at most 34 frames on seed 1), so the run never holds the reader behind a 16 KB datagram. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`).
 
 ## Targets and results
 
@@ -60,12 +71,12 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s (the same on the RTL of 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, 157be06 (RTL of 524d56a) | met |
-| Testbench runs | every run passes | top 36 of 36 items in sign-off at 157be06 (RTL of 524d56a), and 12 of 12 with `make bench`, `lossless` included, which also runs the `prefetch_gap` and `line_rate_shared` traffic (`line_rate_shared` failed 5 of 8 rounds on 8bde512); partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants,coverage`, 157be06; `make bench` on the RTL of 524d56a; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20 at 157be06 (RTL of 524d56a), the same six survivors as at a746327 and 50b2593; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d (survivors in `doc/verification.rst` section 6.2) | same runs | met |
-| Line and branch coverage | 90% each | top 99.72% and 99.36% at 157be06 (RTL of 524d56a; 99.72% and 99.17% at a746327); partition 99.74% and 99.33% in its sign-off at 23efe4d | same runs; in CI | met |
-| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 11 of 11 (`flow_merge` 4,421,401 states; `header_pipeline_buffer` with five flows reaches a full tag buffer and refused installs; `header_pipeline_buffer_no_room` finds the overflow without the room test) | `make model` on the tree of the R23 change (this RTL) | met |
+| Testbench runs | every run passes | top 36 of 36 items in sign-off at 15840f9 (`signoff --only lock,design,bench,mutants`), `lossless` included with its `line_rate_mix` and `line_rate_mix_flows` parts; partition 20 of 20 in its sign-off at 23efe4d. The `line_rate_jumbo_own` part of `lossless` (16 KB datagrams beside minimum frames that leave alone) came after that run and is in `make bench` (see below). The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants` at 15840f9; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 at 15840f9; survivors `pg_frame_table.sv:71` (a record's payload offset bit), `hp_flow_table.sv:196` (the timeout walker's slot select), `cdc_handshake.sv:52`, `rx_parser.sv:354` and `pg_bank_arbiter.sv:83`, the first two new with the receive store and without a better test yet; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d | same runs | met; two new survivors open |
+| Line and branch coverage | 90% each | top 99.74% and 99.23% at 15840f9 (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
+| Model checking of merge protocol and header pipeline | every check passes | every check as expected, 15 of 15 (`flow_merge` 2,982,507 states with shared pages, records, the linked queue and the patch queue; each of the record reserve, page reserve, queue link, slot room and patch room rules removed gives its counterexample) | `make model` at 984f631, whose models this tree holds | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | about 112,720 (1.1272e+05) by the size check on the eighth GDS's netlist, buffers and ties aside (106,260 on the sixth); 120,108 cells in the synthesis of `ipoib_bridge_final_8` | sign-off `size` on `ipoib_bridge_final_8`, d72f7fd (run cut off, `runs/ipoib_bridge_final_8.rst`) | open, listed |
+| Top size, own logic synthesized | at most 57,000 | 172,935 cells in the synthesis of the current RTL (`ipoib_bridge_synth_5`, 7ea8fe1), buffers and ties included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/ipoib_bridge_synth_5.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
 | Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
