@@ -33,7 +33,7 @@ step() {
 }
 
 # Every step the run must report on, in order
-STEPS=(lock eth_port_func coverage_port top_func coverage_top unit reset_x reset_x_fault flow_place
+STEPS=(lock eth_port_func coverage_port top_func coverage_top unit page_store_fault reset_x reset_x_fault flow_place
        early_eth_port partition_views floorplan floorplan_fault scan_fault
        scan_shift scan_shift_bad top_synth early_top bumps bumps_fault)
 rm -f "$out"/*.verdict
@@ -57,6 +57,13 @@ group_top() {
 
 group_top_coverage() {
     step coverage_top    signoff run signoff/ipoib_bridge.toml -j 2 --only coverage --out "$out/coverage_ipoib_bridge"
+}
+
+# The page store's unit bench on a copy of the pool that refills one
+# prefetch register a cycle: its refill check must fail. Built beside the
+# unit group, since each build of that bench takes minutes.
+group_store_fault() {
+    step page_store_fault make unit-page-store-fault
 }
 
 # Own unit tests, compiled one after another
@@ -90,10 +97,11 @@ group_port         >"$out/group_port.txt" 2>&1 &
 group_top          >"$out/group_top.txt" 2>&1 &
 group_top_coverage >"$out/group_top_coverage.txt" 2>&1 &
 group_unit         >"$out/group_unit.txt" 2>&1 &
+group_store_fault  >"$out/group_store_fault.txt" 2>&1 &
 group_flow         >"$out/group_flow.txt" 2>&1 &
 wait
 
-for group in port top top_coverage unit flow; do
+for group in port top top_coverage unit store_fault flow; do
     cat "$out/group_$group.txt"
 done
 

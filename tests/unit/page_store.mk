@@ -28,14 +28,22 @@ PAGE_STORE_RTL := \
 
 PAGE_STORE_BENCH := tests/unit/page_store_tb.sv
 
-.PHONY: unit-page-store
+.PHONY: unit-page-store unit-page-store-fault
+
+# make unit, and so CI, runs the page store's unit runs
+unit: unit-page-store
+
+# verilator_page_store DIR SOURCES: the unit bench built into DIR
+define verilator_page_store
+	mkdir -p $(1)
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module page_store_tb --Mdir $(1) -o Vpage_store_tb \
+		$(2) $(PAGE_STORE_BENCH) > $(1)/build.log 2>&1 \
+		|| (tail -30 $(1)/build.log; exit 1)
+endef
 
 $(PAGE_STORE_BUILD)/Vpage_store_tb: $(PAGE_STORE_RTL) $(PAGE_STORE_BENCH)
-	mkdir -p $(PAGE_STORE_BUILD)
-	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
-		--top-module page_store_tb --Mdir $(PAGE_STORE_BUILD) -o Vpage_store_tb \
-		$(PAGE_STORE_RTL) $(PAGE_STORE_BENCH) > $(PAGE_STORE_BUILD)/build.log 2>&1 \
-		|| (tail -30 $(PAGE_STORE_BUILD)/build.log; exit 1)
+	$(call verilator_page_store,$(PAGE_STORE_BUILD),$(PAGE_STORE_RTL))
 
 unit-page-store: $(PAGE_STORE_BUILD)/Vpage_store_tb
 	@status=0; \
@@ -54,3 +62,31 @@ unit-page-store: $(PAGE_STORE_BUILD)/Vpage_store_tb
 		echo "listed miss $$test seed $$seed: $$(grep -m1 -E '^BENCH|reader moved' $$log)"; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Fault run of the refill check
+# ---------------------------------------------------------------------------
+
+# A copy of the pool without the line that masks the lowest free page out
+# of the bitmap for the second pick. Its second to fourth picks then find no
+# page, so the pool refills one empty prefetch register a cycle instead of
+# every one. refill_stress on this copy must fail on the bench's refill
+# check, which shows that the check can fail.
+PAGE_STORE_FAULT_BUILD := build/unit/page_store_fault
+PAGE_STORE_FAULT_POOL  := $(PAGE_STORE_FAULT_BUILD)/rtl/pg_page_pool.sv
+PAGE_STORE_FAULT_RTL   := $(subst rtl/top/pg_page_pool.sv,$(PAGE_STORE_FAULT_POOL),$(PAGE_STORE_RTL))
+
+$(PAGE_STORE_FAULT_POOL): rtl/top/pg_page_pool.sv
+	mkdir -p $(dir $@)
+	sed -e '/assign above_first *= bitmap & ~lowest_first;/d' $< > $@
+	! cmp -s $< $@
+
+$(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb: $(PAGE_STORE_FAULT_RTL) $(PAGE_STORE_BENCH)
+	$(call verilator_page_store,$(PAGE_STORE_FAULT_BUILD),$(PAGE_STORE_FAULT_RTL))
+
+unit-page-store-fault: $(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb
+	@log=$(PAGE_STORE_FAULT_BUILD)/refill_stress.log; \
+	$(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb +test=refill_stress +seed=1 > $$log 2>&1; \
+	echo "fault copy, refill_stress: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log)"; \
+	echo "first refill error: $$(grep -m1 'prefetch register empty for two cycles' $$log)"; \
+	grep -q '^BENCH FAIL' $$log && grep -q 'prefetch register empty for two cycles' $$log
