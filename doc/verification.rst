@@ -1400,6 +1400,33 @@ proved.
      - The fields change only between last beats, where the interface
        document leaves them free and the top does not read them
 
+A fault outside the draws, ``pg_page_pool.sv`` line 221 with the
+assignment of ``above_first`` removed, leaves the second to fourth picks of
+the prefetch allocator without a page, so the pool refills one empty
+prefetch register a cycle instead of every one (specification section
+2.3). It passed every CI step of 7a79cbf, because ``make unit`` did not
+then run the page store's unit bench. On a copy with that change 21 of the
+bench's 24 runs fail on seed 1, all of them on the refill check alone (a
+prefetch register found empty for two cycles while the bitmap held four
+pages or more); ``merge_large``, ``page_return`` and ``records`` pass.
+``make unit`` now runs ``unit-page-store``, and CI also runs ``make
+unit-page-store-fault``, which builds the bench on such a copy and
+requires ``refill_stress`` to fail on that check (44 errors on seed 1).
+
+At the ports of the store the change moved only timing in the runs made.
+A port takes its next page at least 64 words after its last take, so a
+register refilled up to three cycles late is not yet needed. What changes
+is which page each port gets, and with it the bank of each word and the
+cycles of the reader: on seed 1, ``line65`` read 1.691 words per busy
+cycle against 1.729, and ``refill_stress`` refused 744 starts with
+``m_axis`` held against 745. No run on the copy refused a start for want
+of a prefetched page. By reasoning, not by a run, a frame can be lost to
+the change only when two or more ports between frames hold empty prefetch
+registers while at least four pages return in one cycle, and a frame that
+needs a new page starts in the first cycle that the free count covers the
+reserve. The top-level bench bounds no reader rate, and it was not run on
+the copy.
+
 7 Running
 =========
 
@@ -1413,6 +1440,14 @@ plain models written into ``build/bench/`` for this build only.
 
 ``make reset-x`` runs the four-state simulation under ``build/reset_x/``
 (``RESET_X_DIR`` moves it) and ``make reset-x-fault`` its fault run.
+
+``make unit`` runs the unit benches of the shared modules, of the receive
+and transmit paths, of the segmentation path and of the page store
+(``make unit-page-store``), and CI runs it as the step ``unit``. ``make
+unit-page-store-fault`` is the page store bench's fault run of section
+6.2, the CI step ``page_store_fault``. The header pipeline's unit bench
+(``make unit-header-pipeline``) is in neither ``make unit`` nor CI, so a
+fault that only it catches passes CI.
 
 ``scripts/ci_checks.sh`` runs the coverage check of both levels as the
 steps ``coverage_port`` and ``coverage_top``.
