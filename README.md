@@ -113,7 +113,7 @@ OpenROAD and ORFS, Yosys with slang, Verilator, Icarus and rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI checks (calls `make ci`) in six groups side by side; ends with `N passed, N failed`. Its 16 steps then took 105 minutes on a machine loaded by other runs, in four groups with the unit tests (64 minutes) still inside the flow group; they now run in a group of their own, with the two bump map steps. On a clean clone of 655e8e0 with an empty HOME, on a machine running the top's flow beside it, the 18 steps passed in 1,818 s. The four-state reset check and its fault run joined the unit group at 084ae70 (20 steps), and the page store's unit bench (inside the step `unit`) and its fault run (step `page_store_fault`, in a group of its own) at a27fe70 (21 steps) |
+| `.ci/run` | the CI checks (calls `make ci`) in six groups side by side; ends with `N passed, N failed`. Its 16 steps then took 105 minutes on a machine loaded by other runs, in four groups with the unit tests (64 minutes) still inside the flow group; they now run in a group of their own, with the two bump map steps. On a clean clone of 655e8e0 with an empty HOME, on a machine running the top's flow beside it, the 18 steps passed in 1,818 s. The four-state reset check and its fault run joined the unit group at 084ae70 (20 steps), and the page store's unit bench (inside the step `unit`) and its fault run (step `page_store_fault`, in a group of its own) at a27fe70 (21 steps). A run of `.ci/run` on a clean clone of a27fe70 with an empty HOME and no other environment gave 20 passed, 1 failed in 2,523 s (flow group the longest, `page_store_fault` 475 s): `unit` failed only at the transmit bench, which finds the kit's cell models through `FLOW_HOME`, and `make unit` in that clone with `FLOW_HOME` set then passed (531 s for the part left) |
 | `make model` | both Murphi models and their expected counterexamples (about 5 minutes) |
 | `make unit` | unit testbenches of the shared modules and units, the page store's (`make unit-page-store`) included; `make unit-page-store-fault` runs that bench on a copy of the page pool that refills one prefetch register a cycle and must fail. The header pipeline's bench (`make unit-header-pipeline`) runs only by hand and is not in CI |
 | `make bench` | the top-level testbench without `signoff` |
