@@ -1404,8 +1404,8 @@ A fault outside the draws, ``pg_page_pool.sv`` line 221 with the
 assignment of ``above_first`` removed, leaves the second to fourth picks of
 the prefetch allocator without a page, so the pool refills one empty
 prefetch register a cycle instead of every one (specification section
-2.3). It passed every CI step of 7a79cbf, because ``make unit`` did not
-then run the page store's unit bench. On a copy with that change 21 of the
+2.3). No CI step of 7a79cbf ran the page store's unit bench, which sees
+it, and the fault is not in the sign-off draws. On a copy with that change 21 of the
 bench's 24 runs fail on seed 1, all of them on the refill check alone (a
 prefetch register found empty for two cycles while the bitmap held four
 pages or more); ``merge_large``, ``page_return`` and ``records`` pass.
