@@ -1400,18 +1400,18 @@ proved.
      - The fields change only between last beats, where the interface
        document leaves them free and the top does not read them
 
-A fault outside the draws, ``pg_page_pool.sv`` line 221 with the
+A fault outside the sign-off draws, ``pg_page_pool.sv`` line 221 with the
 assignment of ``above_first`` removed, leaves the second to fourth picks of
 the prefetch allocator without a page, so the pool refills one empty
 prefetch register a cycle instead of every one (specification section
-2.3). No CI step of 7a79cbf ran the page store's unit bench, which sees
-it, and the fault is not in the sign-off draws. On a copy with that change 21 of the
-bench's 24 runs fail on seed 1, all of them on the refill check alone (a
-prefetch register found empty for two cycles while the bitmap held four
-pages or more); ``merge_large``, ``page_return`` and ``records`` pass.
-``make unit`` now runs ``unit-page-store``, and CI also runs ``make
-unit-page-store-fault``, which builds the bench on such a copy and
-requires ``refill_stress`` to fail on that check (44 errors on seed 1).
+2.3). The page store's unit bench sees it on its refill check (a prefetch
+register found empty for two cycles while the bitmap held four pages or
+more), and CI runs that bench in the step ``unit``. The step
+``page_store_fault`` (``make unit-page-store-fault``) builds the bench on a
+copy with the fault and requires ``refill_stress`` to fail on that check.
+On that copy 21 of the bench's 24 runs fail on seed 1, all of them on the
+refill check alone (44 errors in ``refill_stress``); ``merge_large``,
+``page_return`` and ``records`` pass.
 
 At the ports of the store the change moved only timing in the runs made.
 A port takes its next page at least 64 words after its last take, so a
