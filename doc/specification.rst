@@ -99,9 +99,19 @@ page is full. When the next word of a frame falls past the end of its
 page, the port takes its prefetched page and records the link from the
 old page to the new one. A frame of up to 4,096 bytes (128 stored words)
 therefore takes at most two new pages, and the egress reader follows the
-links. The pool refills every empty prefetch register in the next cycle
-while the bitmap holds a page for it, picking the two lowest and the two
-highest free pages, and serves first the ports that may take the most.
+links. The pool refills empty prefetch registers in the next cycle,
+picking the two lowest and the two highest free pages. It serves first the
+ports inside a frame that may still take a page, then the ports between
+frames, then the ports whose frame may take no more, each group in a
+rotating order. A port between frames is served only from the free pages
+that the frames in progress cannot still need: the free count less the
+pages those frames may take and less every other prefetched page. A port
+that may take no more is served only while the free count exceeds the
+reserve below. So a page counted for a frame in progress never goes to
+another port's register, and every frame started finds a prefetched page
+at each crossing, whatever the reader and ``m_axis`` do. A frame that still
+found none would be discarded at its end and counted in ``RX_NO_PAGE``,
+and the port's next frame is stored whole.
 
 Each page has a hold count. A page taken from a prefetch register starts
 at two, for its port and for the frame that takes it. A frame that starts
@@ -571,11 +581,16 @@ after it (design review findings R14 to R23).
        start mark, and a word that makes a mark is never that word
      - ``rx_deskew``
      - unit rx ``error_end``
-   * - The page pool refills every empty prefetch register in the next
-       cycle, ports between frames first
-     - ``pg_page_pool``
-     - unit page_store ``refill_stress`` and the refill check of every
-       run; ``lossless`` (``prefetch_gap`` part)
+   * - The page pool refills empty prefetch registers in the next cycle:
+       ports inside a frame that may still take a page first, ports
+       between frames only from the pages that frames in progress cannot
+       still need, and ports that may take no more only above the reserve.
+       A frame that loses a crossing is counted in ``RX_NO_PAGE`` and the
+       next frame of its port is stored whole
+     - ``pg_page_pool``, ``pg_write_unit``
+     - unit page_store ``refill_stress``, ``held_crossing`` and the refill
+       check of every run; ``held_crossing``; ``lossless`` (``prefetch_gap``
+       part)
    * - Frames of a port share its pages, with a hold count per page, and
        are described by 256 frame records. Flushed datagrams are queued as
        a list through the records, merged ones with a 16-entry patch

@@ -90,6 +90,7 @@ module page_store (
   logic [3:0]    take_page;
   logic [7:0]    page_need;
   logic [3:0]    port_holding;
+  logic [3:0]    port_in_frame;
   logic [19:0]   port_page;
   logic [7:0]    frames_pending;
   logic [3:0]    release_valid;
@@ -146,6 +147,7 @@ module page_store (
       .take_page         (take_page[p]),
       .page_need         (page_need[2*p +: 2]),
       .port_holding      (port_holding[p]),
+      .port_in_frame     (port_in_frame[p]),
       .port_page         (port_page[5*p +: 5]),
       .frames_pending    (frames_pending[2*p +: 2]),
       .release_valid     (release_valid[p]),
@@ -209,6 +211,7 @@ module page_store (
     .rst_n            (core_rst_n),
     .page_need        (page_need),
     .port_holding     (port_holding),
+    .port_in_frame    (port_in_frame),
     .port_page        (port_page),
     .take_page        (take_page),
     .prefetch_valid   (prefetch_valid),

@@ -9,6 +9,7 @@ module pg_page_pool (
 
   input  logic [7:0]  page_need,
   input  logic [3:0]  port_holding,
+  input  logic [3:0]  port_in_frame,
   input  logic [19:0] port_page,
   input  logic [3:0]  take_page,
   output logic [3:0]  prefetch_valid,
@@ -178,15 +179,22 @@ module pg_page_pool (
   // Prefetch allocator
   // ===========================================================================
 
-  // Every empty register is refilled in the next cycle while the bitmap
-  // holds pages for it. The picks are the two lowest free pages and the two
-  // highest, each pair found from the bitmap at once.
+  // Empty registers are refilled in the next cycle from the two lowest free
+  // pages and the two highest, each pair found from the bitmap at once.
+  // Ports inside a frame that may still take a page come first, then ports
+  // between frames, then ports whose frame may take no more, each group in
+  // the rotating order. A port between frames is served only from the pages
+  // that the frames in progress cannot still need, and a port that may take
+  // no more only from the pages above the reserve, so a page counted for a
+  // frame in progress never goes to another port's register.
   logic [1:0]  rotate;
   logic [3:0]  empty;
   logic [1:0]  class_of [4];
   logic [3:0]  order    [4];
   logic [1:0]  rank     [4];
-  logic [2:0]  empty_number;
+  logic [2:0]  inside_number;
+  logic [2:0]  between_number;
+  logic [3:0]  grant;
   logic [31:0] lowest_first;
   logic [31:0] lowest_second;
   logic [31:0] highest_first;
@@ -197,6 +205,9 @@ module pg_page_pool (
   logic [31:0] pick_mask  [4];
   logic [3:0]  pick_valid;
   logic [3:0]  pick_used;
+  logic [5:0]  free_number;
+  logic [3:0]  reserve;
+  logic [3:0]  inside_reserve;
 
   function automatic logic [31:0] lowest_one(input logic [31:0] bits);
     lowest_one = bits & (~bits + 32'd1);
@@ -237,21 +248,29 @@ module pg_page_pool (
     assign pick_page[i] = page_of(pick_mask[i]);
   end
 
-  // Ports that may take the most pages come first, each group in the
-  // rotating order
+  // Class 0 is a port inside a frame that may still take a page, 1 a port
+  // between frames and 2 a port whose frame may take no more
   assign empty = ~prefetch_valid;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      class_of[p] = 2'd2 - page_need[2*p +: 2];
-      order[p]    = {class_of[p], p[1:0] - rotate};
+      if (!port_in_frame[p]) begin
+        class_of[p] = 2'd1;
+      end else if (page_need[2*p +: 2] == 2'd0) begin
+        class_of[p] = 2'd2;
+      end else begin
+        class_of[p] = 2'd0;
+      end
+      order[p] = {class_of[p], p[1:0] - rotate};
     end
   end
 
   always_comb begin
-    empty_number = '0;
+    inside_number  = '0;
+    between_number = '0;
     for (int p = 0; p < 4; p++) begin
-      empty_number = empty_number + {2'd0, empty[p]};
+      inside_number  = inside_number + {2'd0, empty[p] & (class_of[p] == 2'd0)};
+      between_number = between_number + {2'd0, empty[p] & (class_of[p] == 2'd1)};
       rank[p] = '0;
       for (int q = 0; q < 4; q++) begin
         if (empty[q] & (order[q] < order[p])) begin
@@ -261,9 +280,31 @@ module pg_page_pool (
     end
   end
 
+  // The pages that the frames in progress cannot still need are the free
+  // count less the pages those frames may take and less every other page in
+  // a prefetch register. The ports between frames take them in rank order.
+  // A port that may take no more takes a page only while the free count,
+  // less the reserve, still exceeds its place after the ports between
+  // frames. Refills of the ports ahead in a group leave both differences as
+  // they find them, so each port is judged against the counts of the cycle.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      case (class_of[p])
+        2'd0:    grant[p] = 1'b1;
+        2'd1:    grant[p] = 7'(free_number) + 7'(inside_number) > 7'(inside_reserve) + 7'(rank[p]);
+        default: grant[p] = 7'(free_number) + 7'(inside_number) + 7'(between_number) >
+                            7'(reserve) + 7'(rank[p]);
+      endcase
+      grant[p] = grant[p] & empty[p] & pick_valid[rank[p]];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      pick_used[i] = pick_valid[i] & (empty_number > 3'(i));
+      pick_used[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        pick_used[i] = pick_used[i] | (grant[p] & (rank[p] == 2'(i)));
+      end
     end
   end
 
@@ -280,7 +321,7 @@ module pg_page_pool (
       bitmap <= (bitmap & ~({32{pick_used[0]}} & pick_mask[0]) & ~({32{pick_used[1]}} & pick_mask[1]) &
                  ~({32{pick_used[2]}} & pick_mask[2]) & ~({32{pick_used[3]}} & pick_mask[3])) | freed_mask;
       for (int p = 0; p < 4; p++) begin
-        if (empty[p] & pick_valid[rank[p]]) begin
+        if (grant[p]) begin
           prefetch_valid[p]       <= 1'b1;
           prefetch_page[5*p +: 5] <= pick_page[rank[p]];
         end else if (take_page[p]) begin
@@ -299,16 +340,16 @@ module pg_page_pool (
   // between frames, the starting ports included. A port that may take no
   // more keeps the page in its prefetch register from the others, so that
   // page counts too. Ports starting in one cycle are judged against one
-  // count.
-  logic [5:0] free_number;
+  // count. The allocator's count for the ports between frames differs only
+  // in that it counts a page in a register for those ports, not two.
   logic [5:0] freed_number;
   logic [2:0] take_number;
-  logic [3:0] reserve;
 
   always_comb begin
-    freed_number = '0;
-    take_number  = '0;
-    reserve      = '0;
+    freed_number   = '0;
+    take_number    = '0;
+    reserve        = '0;
+    inside_reserve = '0;
     for (int i = 0; i < 32; i++) begin
       freed_number = freed_number + {5'd0, freed_mask[i]};
     end
@@ -318,6 +359,11 @@ module pg_page_pool (
         reserve = reserve + {2'd0, page_need[2*p +: 2]};
       end else begin
         reserve = reserve + {3'd0, prefetch_valid[p]};
+      end
+      if (port_in_frame[p] && page_need[2*p +: 2] != 2'd0) begin
+        inside_reserve = inside_reserve + {2'd0, page_need[2*p +: 2]};
+      end else begin
+        inside_reserve = inside_reserve + {3'd0, prefetch_valid[p]};
       end
     end
   end
@@ -398,6 +444,12 @@ module pg_page_pool (
                   (prefetch_page[5*p +: 5] == prefetch_page[5*q +: 5])))
           else $error("pg_page_pool: one page prefetched by two ports");
       end
+    end
+    assert (7'(free_number) + 7'(freed_number_q) >= 7'(inside_reserve))
+      else $error("pg_page_pool: free pages below the pages that frames in progress may take");
+    for (int p = 0; p < 4; p++) begin
+      assert (!(empty[p] & (class_of[p] == 2'd0) & !grant[p]))
+        else $error("pg_page_pool: no page for the register of a frame in progress");
     end
     assert ((take_page & ~prefetch_valid) == 4'd0)
       else $error("pg_page_pool: take without a prefetched page");

@@ -35,6 +35,7 @@ module pg_write_unit (
   output logic         take_page,
   output logic [1:0]   page_need,
   output logic         port_holding,
+  output logic         port_in_frame,
   output logic [4:0]   port_page,
   output logic [1:0]   frames_pending,
   output logic         release_valid,
@@ -113,6 +114,7 @@ module pg_write_unit (
   logic start_take;
   logic crossing;
   logic lost_crossing;
+  logic lost;
   logic store_beat;
   logic commit;
   logic frame_end;
@@ -157,10 +159,13 @@ module pg_write_unit (
   assign beat_bank = beat_page[2:0] + beat_word[2:0];
   assign beat_addr = {beat_page, beat_word[5:3]};
 
-  assign store_beat = writing & !broken & !lost_crossing;
+  // A frame that lost a crossing stores no more beats and is discarded at
+  // its end. The flag of the frame before never reaches a start beat.
+  assign lost       = (broken & !accept_start) | lost_crossing;
+  assign store_beat = writing & !lost;
   assign commit     = store_beat & (beat_half | rxs_last);
   assign frame_end  = writing & (rxs_last | rxs_err);
-  assign frame_good = !rxs_err & rxs_csum_ok & !broken & !lost_crossing;
+  assign frame_good = !rxs_err & rxs_csum_ok & !lost;
 
   // Hold counts of the pool
   assign take_page     = (accept_start & start_take) | (crossing & prefetch_valid);
@@ -171,7 +176,8 @@ module pg_write_unit (
   assign link_valid    = crossing & prefetch_valid;
   assign link_page     = page;
 
-  assign port_holding = has_page;
+  assign port_holding  = has_page;
+  assign port_in_frame = in_frame;
   assign port_page    = page;
 
   // Pages the port may still take for the frame in progress or the next one
@@ -195,7 +201,7 @@ module pg_write_unit (
         frame_page[i] <= 5'd0;
       end
     end else begin
-      stat_no_page <= drop_start | drop_end;
+      stat_no_page <= drop_start | drop_end | (frame_end & lost);
 
       if (take_page) begin
         has_page <= 1'b1;
