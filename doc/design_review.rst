@@ -330,8 +330,9 @@ it. A cover marked *open* has no passing test yet, and stands in
        TCP flow a port with 2% of its frames 100 to 1,514 bytes, and frames
        of 2,057 to 2,100 bytes followed at the least gap.
      - serious
-     - The pool refills every empty prefetch register in the next cycle,
-       ports between frames first. The frames of a port share its pages,
+     - The pool refills empty prefetch registers in the next cycle, ports
+       inside frames first, and never hands another port a page that a
+       frame in progress may still need. The frames of a port share its pages,
        each page with a hold count, and 256 frame records describe the
        frames, with pressure at 160 free records (specification section
        2.3). Datagrams are queued as a list through the records, and

@@ -464,10 +464,10 @@ never start in the same step, so the margin of four in the record reserve
 (two in the model) is stronger than the model needs, and the same-cycle
 starts that it covers are left to the RTL assertions. A walker step that
 finds the queue emptied in the same cycle as a push is not modelled. The
-page prefetch registers are not modelled, so the reserve term for a port
-that has taken both pages and holds a prefetched one is not checked, and
-new pages are the lowest free ones rather than the two lowest and two
-highest. The walker drops the holds of a frame in the step in which it
+page prefetch registers are not modelled, so neither the reserve term for
+a port that has taken both pages and holds a prefetched one nor the order
+in which the pool refills the registers is checked, and new pages are the
+lowest free ones rather than the two lowest and two highest. The walker drops the holds of a frame in the step in which it
 takes its record, so the time in which the reader holds pages of a record
 already freed is not modelled. The slots never run out in this model,
 because there are as many slots as flows, and the pipeline model covers

@@ -1400,7 +1400,7 @@ proved.
      - The fields change only between last beats, where the interface
        document leaves them free and the top does not read them
 
-A fault outside the sign-off draws, ``pg_page_pool.sv`` line 221 with the
+A fault outside the sign-off draws, ``pg_page_pool.sv`` line 232 with the
 assignment of ``above_first`` removed, leaves the second to fourth picks of
 the prefetch allocator without a page, so the pool refills one empty
 prefetch register a cycle instead of every one (specification section
