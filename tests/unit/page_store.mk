@@ -6,7 +6,7 @@
 PAGE_STORE_BUILD := build/unit/page_store
 PAGE_STORE_TESTS := single merge merge_large merge_one line1514 line65 line60 stall stall1514 stall_mixed \
                     reset err_cut desc_order share_pages cross_odd page_return discard records queue_order \
-                    queue_patch returning line_rate_16k reserve refill_stress
+                    queue_patch returning line_rate_16k reserve refill_stress held_crossing
 
 # Listed miss, run and reported without failing the target: on seed 3 the
 # reader moves fewer words per busy cycle than line65's bar
@@ -69,9 +69,11 @@ unit-page-store: $(PAGE_STORE_BUILD)/Vpage_store_tb
 
 # A copy of the pool without the line that masks the lowest free page out
 # of the bitmap for the second pick. Its second to fourth picks then find no
-# page, so the pool refills one empty prefetch register a cycle instead of
-# every one. refill_stress on this copy must fail on the bench's refill
-# check, which shows that the check can fail.
+# page, so the pool refills one empty prefetch register a cycle, where the
+# allocation rule asks for more. refill_stress on this copy must fail on the
+# bench's refill check, which shows that the check can fail. The run is made
+# with the assertions off, because the pool's own assertion on a frame's
+# empty register would otherwise stop it before the bench reports.
 PAGE_STORE_FAULT_BUILD := build/unit/page_store_fault
 PAGE_STORE_FAULT_POOL  := $(PAGE_STORE_FAULT_BUILD)/rtl/pg_page_pool.sv
 PAGE_STORE_FAULT_RTL   := $(subst rtl/top/pg_page_pool.sv,$(PAGE_STORE_FAULT_POOL),$(PAGE_STORE_RTL))
@@ -86,7 +88,7 @@ $(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb: $(PAGE_STORE_FAULT_RTL) $(PAGE_STORE_B
 
 unit-page-store-fault: $(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb
 	@log=$(PAGE_STORE_FAULT_BUILD)/refill_stress.log; \
-	$(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb +test=refill_stress +seed=1 > $$log 2>&1; \
+	$(PAGE_STORE_FAULT_BUILD)/Vpage_store_tb +test=refill_stress +seed=1 +verilator+noassert > $$log 2>&1; \
 	echo "fault copy, refill_stress: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log)"; \
-	echo "first refill error: $$(grep -m1 'prefetch register empty for two cycles' $$log)"; \
-	grep -q '^BENCH FAIL' $$log && grep -q 'prefetch register empty for two cycles' $$log
+	echo "first refill error: $$(grep -m1 'prefetch register not refilled' $$log)"; \
+	grep -q '^BENCH FAIL' $$log && grep -q 'prefetch register not refilled' $$log

@@ -196,6 +196,7 @@ module page_store_tb;
     bit           start_dropped;
     bit           end_dropped;
     bit           described;
+    longint       described_edge = -1;
     int           record = -1;
 
     // Start rule inputs seen at the start
@@ -374,6 +375,7 @@ module page_store_tb;
   frame_c sent       [$];
   frame_c current    [4];
   frame_c last_start [4];
+  frame_c start_before [4];
   int     column     [4];
   int     columns    [4];
   int     beats      [4];
@@ -419,7 +421,8 @@ module page_store_tb;
         rxs_first[p]           <= b == 0;
         rxs_last[p]            <= b == beats[p] - 1;
         if (b == 0) begin
-          last_start[p] = f;
+          start_before[p] = last_start[p];
+          last_start[p]   = f;
           sent.push_back(f);
         end
         if (b == beats[p] - 1) begin
@@ -573,14 +576,25 @@ module page_store_tb;
     f.placed = 1'b0;
   endfunction
 
-  // Crossing of a frame into its next page at the first beat of word 64
+  // Crossing of a frame into its next page at the first beat of word 64,
+  // which must find a page in the port's prefetch register
+  int crossings = 0;
+  int crossings_empty = 0;
+
   function automatic void note_beat(int p, frame_c f);
     for (int j = 1; j < f.span; j++) begin
       if (f.beats_seen == 2 * (64 * j - f.start_word)) begin
         f.take[j] = new_take(p);
         f.taken++;
+        crossings++;
         if (j == 2) three_page_frames++;
         if (f.start_word % 64 != 0) odd_crossings++;
+        if (!probe_prefetch_valid[p]) begin
+          $display("BENCH ERROR cycle %0d: frame %0d of port %0d crosses into its page %0d with no prefetched page",
+                   cycle, f.id, p, j);
+          crossings_empty++;
+          errors++;
+        end
       end
     end
     f.beats_seen++;
@@ -1004,6 +1018,7 @@ module page_store_tb;
           frames_expected++;
           descriptors_taken++;
           f.described = 1'b1;
+          f.described_edge = cycle;
           if (f.flow == merge_flow && merge_flow >= 0) begin
             int pay;
             pay = 0;
@@ -1299,6 +1314,9 @@ module page_store_tb;
       end
     end
 
+    // Refills, judged on the ports as they stood in the cycle before
+    check_refill();
+
     // The free pages, in the bitmap and the prefetch registers, never count
     // a page that a frame or a port still holds
     count_owed();
@@ -1370,6 +1388,7 @@ module page_store_tb;
     in_flight_before    = 0;
     clear_placement();
     clear_records();
+    clear_refill();
   endtask
 
   // ===========================================================================
@@ -1513,31 +1532,136 @@ module page_store_tb;
     end
   end
 
-  // Refill latency. A prefetch register found empty with four or more pages
-  // in the bitmap must be valid in the next cycle.
-  int refill_wait [4] = '{0, 0, 0, 0};
-  int refill_wait_max = 0;
-  int all_empty_cycles = 0;
+  // Prefetch refills, with the ports classed from the model: inside a frame
+  // that may still take a page, between frames, or inside a frame that has
+  // taken two pages. An empty register of the first class must be valid in
+  // the next cycle. Ports between frames share the free pages left once the
+  // frames in progress have theirs and the other prefetched pages are set
+  // aside, and ports that may take no more the free pages above the reserve.
+  // A returned page reaches the free count a cycle late, so the refills that
+  // must come are judged without it and those that may come with it.
+  int          refill_wait [4] = '{0, 0, 0, 0};
+  int          refill_wait_max = 0;
+  int          all_empty_cycles = 0;
+  bit          refill_known = 1'b0;
+  logic [31:0] bitmap_before;
+  bit          refill_due = 1'b0;
+  logic [3:0]  refill_empty;
+  int          refill_class [4];
+  int          refill_need [4];
+  int          refill_must [3];
+  int          refill_may [3];
+  int          refill_free;
+  int          refill_kept [3];
+  int          refill_count [3];
+  int          refill_checks [3] = '{0, 0, 0};
+  int          refill_withheld [3] = '{0, 0, 0};
+  int          refill_errors = 0;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      foreach (refill_wait[p]) refill_wait[p] = 0;
-    end else begin
-      if (probe_prefetch_valid == 4'd0) all_empty_cycles++;
+  task automatic clear_refill();
+    refill_known = 1'b0;
+    refill_due   = 1'b0;
+    foreach (refill_wait[p]) refill_wait[p] = 0;
+  endtask
+
+  function automatic int count_min(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int count_above(int a, int b);
+    return (a > b) ? a - b : 0;
+  endfunction
+
+  task automatic check_refill();
+    int bitmap_pages;
+    int free_all;
+    int free_counted;
+    int returned;
+    int empty_number [3];
+    int refilled [3];
+    int frame_reserve;
+    int reserve;
+
+    // Refills of the cycle judged at the last edge
+    if (refill_due) begin
+      refilled = '{0, 0, 0};
       for (int p = 0; p < 4; p++) begin
-        if (probe_prefetch_valid[p]) begin
-          refill_wait[p] = 0;
-        end else if (refill_wait[p] > 0 || $countones(probe_bitmap) >= 4) begin
-          refill_wait[p]++;
-        end
-        if (refill_wait[p] > refill_wait_max) refill_wait_max = refill_wait[p];
-        if (refill_wait[p] == 2) begin
-          $display("BENCH ERROR port %0d prefetch register empty for two cycles from cycle %0d", p, cycle - 1);
+        if (refill_empty[p] && probe_prefetch_valid[p]) refilled[refill_class[p]]++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (refill_empty[p] && refill_class[p] == 0 && !probe_prefetch_valid[p]) begin
+          if (refill_errors < 10) begin
+            $display("BENCH ERROR cycle %0d: prefetch register not refilled, port %0d inside a frame that may take %0d more pages, %0d pages in the bitmap",
+                     cycle - 1, p, refill_need[p], $countones(bitmap_before));
+          end
+          refill_errors++;
           errors++;
         end
       end
+      for (int c = 1; c < 3; c++) begin
+        if (refilled[c] < refill_must[c] || refilled[c] > refill_may[c]) begin
+          if (refill_errors < 10) begin
+            $display("BENCH ERROR cycle %0d: prefetch register %s, %0d of the empty registers of ports %s refilled against %0d to %0d, %0d pages free and %0d kept",
+                     cycle - 1, (refilled[c] < refill_must[c]) ? "not refilled" : "refilled beyond the free pages",
+                     refilled[c], (c == 1) ? "between frames" : "that may take no more", refill_must[c],
+                     refill_may[c], refill_free, refill_kept[c]);
+          end
+          refill_errors++;
+          errors++;
+        end
+        refill_withheld[c] += count_above(refill_count[c], refilled[c]);
+      end
     end
-  end
+
+    // Longest wait of a register
+    if (probe_prefetch_valid == 4'd0) all_empty_cycles++;
+    for (int p = 0; p < 4; p++) begin
+      refill_wait[p] = probe_prefetch_valid[p] ? 0 : refill_wait[p] + 1;
+      if (refill_wait[p] > refill_wait_max) refill_wait_max = refill_wait[p];
+    end
+
+    // Classes and counts of this cycle
+    refill_due   = refill_known;
+    refill_empty = ~probe_prefetch_valid;
+    empty_number = '{0, 0, 0};
+    frame_reserve = 0;
+    reserve       = 0;
+    for (int p = 0; p < 4; p++) begin
+      frame_c f;
+      f = port_frame[p];
+      if (f == null || f.ended) begin
+        refill_class[p] = 1;
+        refill_need[p]  = 2;
+      end else begin
+        refill_need[p]  = 2 - f.taken;
+        refill_class[p] = (refill_need[p] == 0) ? 2 : 0;
+      end
+      if (refill_empty[p]) empty_number[refill_class[p]]++;
+      if (refill_class[p] == 0) frame_reserve += refill_need[p];
+      else frame_reserve += int'(probe_prefetch_valid[p]);
+      if (refill_class[p] == 2) reserve += int'(probe_prefetch_valid[p]);
+      else reserve += refill_need[p];
+    end
+    bitmap_pages = $countones(probe_bitmap);
+    returned     = refill_known ? $countones(probe_bitmap & ~bitmap_before) : 0;
+    free_all     = bitmap_pages + $countones(probe_prefetch_valid);
+    free_counted = free_all - returned;
+    refill_free    = free_counted;
+    refill_kept[1] = frame_reserve;
+    refill_kept[2] = reserve;
+    refill_must[0] = empty_number[0];
+    refill_may[0]  = empty_number[0];
+    refill_must[1] = count_min(empty_number[1], count_min(count_above(free_counted, frame_reserve),
+                                                          count_above(bitmap_pages, empty_number[0])));
+    refill_may[1]  = count_min(empty_number[1], count_above(free_all, frame_reserve));
+    refill_must[2] = count_min(empty_number[2], count_min(count_above(free_counted, reserve),
+                                                          count_above(bitmap_pages, empty_number[0] + empty_number[1])));
+    refill_may[2]  = count_min(empty_number[2], count_above(free_all, reserve));
+    for (int c = 0; c < 3; c++) refill_checks[c] += empty_number[c];
+    refill_count  = empty_number;
+    bitmap_before = probe_bitmap;
+    refill_known  = 1'b1;
+  endtask
 
   // ===========================================================================
   // Output checker
@@ -1550,6 +1674,7 @@ module page_store_tb;
   int     stat_datagrams = 0;
   int     stat_frames = 0;
   int     stat_drops = 0;
+  int     field_drops = 0;
   int     ready_percent = 100;
   longint stall_from = -1;
   longint stall_to = -1;
@@ -1565,7 +1690,18 @@ module page_store_tb;
         stat_drops++;
         if (last_start[p] != null) begin
           last_start[p].dropped = 1'b1;
-          if (last_start[p].last_edge >= 0) begin
+          // A frame of one beat has ended by the time its start is refused
+          if (last_start[p].last_edge >= 0 && start_pending[p] != last_start[p]) begin
+            frame_c g;
+            bit     fields_held;
+            g = start_before[p];
+            fields_held = g != null && !frame_bad(g) && (g.described_edge < 0 ||
+                                                         g.described_edge > last_start[p].last_edge);
+            $display("BENCH NOTE cycle %0d: frame %0d of port %0d (%0d bytes) dropped at its end, %s",
+                     cycle, last_start[p].id, p, last_start[p].len,
+                     fields_held ? $sformatf("the descriptor of frame %0d (%0d bytes) not yet taken", g.id, g.len) :
+                                   "the fields of the frame before free");
+            if (fields_held) field_drops++;
             last_start[p].end_dropped = 1'b1;
             end_drops++;
             settle_bad(last_start[p]);
@@ -1712,6 +1848,11 @@ module page_store_tb;
     return f;
   endfunction
 
+  // In-sequence TCP frame of len bytes, ACK only and without options
+  function automatic frame_c tcp_plain(int port, int flow, int len);
+    return tcp_now(port, flow, (len < 61) ? $urandom_range(1, 6) : len - 54);
+  endfunction
+
   // Pages and records held by the model must be exactly those that the
   // store reports once nothing moves
   task automatic check_quiet(string where);
@@ -1792,12 +1933,13 @@ module page_store_tb;
     $display("FIGURE datagrams %0d", datagrams_received);
     $display("FIGURE frames %0d", frames_received);
     $display("FIGURE drops %0d", stat_drops);
-    $display("FIGURE end_drops %0d", end_drops);
+    $display("FIGURE end_drops %0d fields held %0d", end_drops, field_drops);
     $display("FIGURE write_queue_peak %0d", queue_peak);
     $display("FIGURE placement_checks %0d", placement_checks);
     $display("FIGURE bank_words_checked %0d", words_checked);
     $display("FIGURE pages_learned %0d", pages_learned);
     $display("FIGURE three_page_frames %0d", three_page_frames);
+    $display("FIGURE crossings %0d with no prefetched page %0d", crossings, crossings_empty);
     $display("FIGURE releases_checked %0d", releases_checked);
     $display("FIGURE release_delay_max %0d", release_delay_max);
     $display("FIGURE start_checks %0d", start_checks);
@@ -1813,6 +1955,9 @@ module page_store_tb;
     $display("FIGURE patch_room_low_cycles %0d", patch_low_cycles);
     $display("FIGURE write_pop_checks %0d errors %0d", pop_checks, pop_errors);
     $display("FIGURE refill_wait_max %0d", refill_wait_max);
+    $display("FIGURE refill_checks inside %0d between %0d full %0d", refill_checks[0], refill_checks[1],
+             refill_checks[2]);
+    $display("FIGURE refills_withheld between %0d full %0d", refill_withheld[1], refill_withheld[2]);
     if (frames_received != 0 && words_checked == 0) begin
       $display("BENCH ERROR no stored word was checked in the banks");
       errors++;
@@ -1848,6 +1993,7 @@ module page_store_tb;
       accepted[p].delete();
       current[p]       = null;
       last_start[p]    = null;
+      start_before[p]  = null;
       release_noted[p] = 1'b0;
       release_frame[p] = null;
     end
@@ -1870,6 +2016,7 @@ module page_store_tb;
     stat_frames        = 0;
     stat_drops         = 0;
     end_drops          = 0;
+    field_drops        = 0;
     queue_push         = 2'b00;
     flush_records      = '0;
     link_valid         = 1'b0;
@@ -2088,6 +2235,9 @@ module page_store_tb;
   endtask
 
   int pattern_frames = 26;
+  int held_rounds    = 8;
+  int held_extra     = 2000;
+  int held_ready     = 2000;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "single";
@@ -2751,6 +2901,84 @@ module page_store_tb;
         finish_checks(1'b1);
         expect_true(stat_drops != 0, "no start refused while m_axis was held");
         $display("FIGURE refill_all_empty_cycles %0d", all_empty_cycles);
+      end
+
+      // Rounds of TCP frames of eight flows a port at the least gap, each
+      // 3,854 to 4,084 bytes with probability one half and otherwise 60 to
+      // 654 bytes, sent with m_axis held and drained with m_axis ready. Then
+      // rounds of random kinds on random ports, one frame in five up to
+      // 4,096 bytes and a few with a lane error, with m_axis held in every
+      // other round. Every frame must leave whole or be refused at its start.
+      "held_crossing": begin
+        int follows;
+        merge_flow = 0;
+        for (int round = 0; round < held_rounds; round++) begin
+          stall_from = cycle;
+          stall_to   = cycle + 1000000;
+          for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 16; i++) begin
+              int len;
+              if ($urandom_range(0, 1)) len = $urandom_range(3854, 4084);
+              else len = $urandom_range(60, 654);
+              port_queue[p].push_back(tcp_plain(p, 8 * p + $urandom_range(0, 7), len));
+            end
+          end
+          while (!ports_idle()) @(posedge clk);
+          repeat ($urandom_range(held_extra / 2, held_extra)) @(posedge clk);
+          stall_to = cycle;
+          repeat (held_ready) @(posedge clk);
+        end
+        wait_idle(400000);
+
+        for (int round = 0; round < held_rounds; round++) begin
+          if (round % 2 == 1) begin
+            stall_from = cycle;
+            stall_to   = cycle + $urandom_range(2000, 12000);
+          end
+          for (int i = 0; i < 60; i++) begin
+            frame_c f;
+            int     p;
+            int     len;
+            p   = $urandom_range(0, 3);
+            len = ($urandom_range(0, 4) == 0) ? $urandom_range(60, 4096) : $urandom_range(60, 1514);
+            case ($urandom_range(0, 4))
+              0, 1:    f = tcp_plain(p, 8 * p + $urandom_range(0, 7), len);
+              2:       f = make_other(p, len);
+              3: begin
+                f = tcp_plain(p, 40 + p, len);
+                f.csum_ok = 1'b0;
+              end
+              default: f = tcp_plain(p, 44 + p, (len < 200) ? len : 200);
+            endcase
+            if ($urandom_range(0, 19) == 0) begin
+              f.err = 1'b1;
+              if ($urandom_range(0, 1)) f.cut_beat = $urandom_range(0, (f.len - 8 + 15) / 16 - 1);
+            end
+            port_queue[p].push_back(f);
+          end
+          while (!ports_idle() || cycle < stall_to) @(posedge clk);
+          repeat (held_ready) @(posedge clk);
+        end
+        wait_idle(400000);
+        finish_checks(1'b1);
+
+        // Frames that follow a refused or bad frame of their port
+        follows = 0;
+        for (int p = 0; p < 4; p++) begin
+          frame_c previous;
+          previous = null;
+          foreach (sent[i]) begin
+            if (sent[i].port != p) continue;
+            if (previous != null && frame_bad(previous) && !frame_bad(sent[i])) follows++;
+            previous = sent[i];
+          end
+        end
+        $display("FIGURE frames_after_refused_or_bad %0d", follows);
+        expect_true(end_drops == 0, $sformatf("%0d frames dropped at their end", end_drops));
+        expect_true(crossings_empty == 0, $sformatf("%0d crossings found no prefetched page", crossings_empty));
+        expect_true(refused_pages != 0 && three_page_frames != 0 && follows != 0,
+                    $sformatf("%0d starts refused for pages, %0d three-page frames, %0d frames after a refused or bad one",
+                              refused_pages, three_page_frames, follows));
       end
 
       default: begin
