@@ -415,8 +415,18 @@ the RTL in each cycle:
   queued, and that word leaves the queue within four cycles.
 - Write bus. The read grant, the rotating order and the set of queue heads
   popped follow the rule of specification section 2.2.
-- Refill. A prefetch register found empty while the bitmap holds four or
-  more pages is valid in the next cycle.
+- Refill. Each port is classed from the model in each cycle. An empty
+  prefetch register of a port inside a frame that may still take a page
+  must be valid in the next cycle. The empty registers of ports between
+  frames must be refilled as far as the free pages reach once the pages
+  that frames in progress may still take and the other prefetched pages
+  are set aside, and those of ports whose frame has taken two pages as far
+  as the free pages exceed the reserve. Neither group may get more. The
+  free pages are those of the bitmap and the prefetch registers, and for
+  the refills that must come the pages returned to the bitmap in that
+  cycle are left out, because they reach the pool's count a cycle later.
+- Crossings. A frame that crosses into a new page must find a page in its
+  port's prefetch register.
 
 Every datagram on ``m_axis`` is compared byte for byte, with its TDEST,
 against the frames pushed, in push order. The runs are listed below.
@@ -497,6 +507,56 @@ against the frames pushed, in push order. The runs are listed below.
      - Minimum frames and 20% of 2,057 to 2,100-byte frames at line rate,
        then with ``m_axis`` held for 2 us
      - No refusal while ``m_axis`` is ready
+   * - ``held_crossing``
+     - Eight rounds of 16 TCP frames a port of eight flows at the least
+       gap, each 3,854 to 4,084 bytes with probability 0.5 and otherwise
+       60 to 654 bytes, with ``m_axis`` held until 1 to 2 us after the
+       last frame and then ready for 2 us. Then eight rounds of 60 frames
+       of random kinds on random ports, one in five up to 4,096 bytes and
+       one in 20 with a lane error, with ``m_axis`` held for 2 to 12 us in
+       every other round
+     - Every frame leaves whole or is refused at its start and counted in
+       ``stat_no_page``. No frame is dropped at its end. Starts refused for
+       pages, three-page frames and good frames behind a refused or bad
+       frame of their port all occur
+
+``held_crossing`` shows the prefetch allocation of specification section
+2.3 under a held ``m_axis``. The table below gives its results on seeds 1
+to 16 with the bench of cba1582, on the mended RTL of abb0c08 and on a
+copy whose ``pg_page_pool.sv``, ``pg_write_unit.sv`` and ``page_store.sv``
+are those of 4035a6f. The copy was run with the assertions on and with
+them off (``+verilator+noassert``), as in a netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Seeds
+     - RTL of 4035a6f, assertions on
+     - RTL of 4035a6f, assertions off
+     - RTL of abb0c08
+   * - 1 to 6, 8 to 11, 13 to 16
+     - Stops on ``pg_write_unit: no page for a frame crossing its page``,
+       after the bench's crossing check reports the same crossing (seed 1:
+       port 2 at cycle 28,829)
+     - 1 to 4 crossings without a page. 1 to 3 frames are neither
+       delivered nor counted (seed 1: 992 sent, 504 delivered, 378
+       refused, 109 bad), and a later datagram differs from byte 8 or 9
+     - Pass
+   * - 7, 12
+     - No crossing lost. Fails on the refill check alone (3 and 2
+       errors), with a register of a port whose frame may take no more
+       refilled while the free pages do not exceed the reserve
+     - As with the assertions on
+     - Pass
+
+On every seed the copy's first error is such a refill, 169 to 28,411
+cycles before the first lost crossing. On abb0c08 the runs refuse 327 to
+425 starts for pages, 86 to 113 frames touch three pages, and 97 to 128
+good frames follow a refused or bad frame of their port. Each seed takes
+3.7 to 5.0 s. With ``make unit-page-store`` at cba1582, all 25 runs pass
+on seed 1 and ``line65`` misses its bar on seed 3 (1.688 words per busy
+cycle).
 
 On the RTL of de21bcf the 23 runs other than ``line65`` pass on seeds 1
 to 8 (184 of 184). ``line65`` passes on seeds 1, 2, 4 and 6 with 1.729 to 1.835
@@ -1400,18 +1460,21 @@ proved.
      - The fields change only between last beats, where the interface
        document leaves them free and the top does not read them
 
-A fault outside the sign-off draws, ``pg_page_pool.sv`` line 221 with the
+A fault outside the sign-off draws, ``pg_page_pool.sv`` line 232 with the
 assignment of ``above_first`` removed, leaves the second to fourth picks of
 the prefetch allocator without a page, so the pool refills one empty
-prefetch register a cycle instead of every one (specification section
-2.3). The page store's unit bench sees it on its refill check (a prefetch
-register found empty for two cycles while the bitmap held four pages or
-more), and CI runs that bench in the step ``unit``. The step
+prefetch register a cycle where the rule of specification section 2.3 asks
+for more. The page store's unit bench sees it on its refill check (section
+3), and CI runs that bench in the step ``unit``. The step
 ``page_store_fault`` (``make unit-page-store-fault``) builds the bench on a
 copy with the fault and requires ``refill_stress`` to fail on that check.
-On that copy 21 of the bench's 24 runs fail on seed 1, all of them on the
-refill check alone (44 errors in ``refill_stress``); ``merge_large``,
-``page_return`` and ``records`` pass.
+It runs with the assertions off, because the pool's assertion on an empty
+register of a frame in progress would stop the run first. With the bench
+of cba1582 on that copy, 22 of the 25 runs fail on seed 1 with the
+assertions off, all on the refill check alone (55 errors in
+``refill_stress``, the first an empty register of port 0 in cycle 18 with
+27 pages in the bitmap). With the assertions on, the same 22 stop on that
+assertion. ``merge_large``, ``page_return`` and ``records`` pass.
 
 At the ports of the store the change moved only timing in the runs made.
 A port takes its next page at least 64 words after its last take, so a
@@ -1419,13 +1482,11 @@ register refilled up to three cycles late is not yet needed. What changes
 is which page each port gets, and with it the bank of each word and the
 cycles of the reader: on seed 1, ``line65`` read 1.691 words per busy
 cycle against 1.729, and ``refill_stress`` refused 744 starts with
-``m_axis`` held against 745. No run on the copy refused a start for want
-of a prefetched page. By reasoning, not by a run, a frame can be lost to
-the change only when two or more ports between frames hold empty prefetch
-registers while at least four pages return in one cycle, and a frame that
-needs a new page starts in the first cycle that the free count covers the
-reserve. The top-level bench bounds no reader rate, and it was not run on
-the copy.
+``m_axis`` held against 745. No run on the copy lost a crossing or refused
+a start for want of a prefetched page. By reasoning, not by a run, the copy
+cannot lose a crossing, because it still serves the ports inside a frame
+first, so each of their registers is refilled at most three cycles late.
+The top-level bench bounds no reader rate, and it was not run on the copy.
 
 7 Running
 =========
