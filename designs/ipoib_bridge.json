@@ -242,7 +242,7 @@
       "+test=reset_each",
       "+test=reset_min",
       "+test=reset_apb",
-      "+test=min_frames",
+      "+test=min_frames +then=held_crossing",
       "+test=errors",
       "+test=review_pipeline",
       "+test=review_flows",

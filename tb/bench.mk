@@ -29,7 +29,7 @@ BENCH_TB := tb/ref_model_pkg.sv tb/tb_pkg.sv tb/tb_flow_pkg.sv \
 
 BENCH_RUNS := $(shell python3 -c 'import json; d=json.load(open("$(BENCH_DESIGN)")); print(";".join(d["bench"]["plusargs"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RUNS)),)
-BENCH_RUNS := +test=workload;+test=reset_each;+test=reset_min;+test=reset_apb;+test=min_frames;+test=errors;+test=review_pipeline;+test=review_flows;+test=review_lanes;+test=review_merge;+test=long_headers;+test=lossless
+BENCH_RUNS := +test=workload;+test=reset_each;+test=reset_min;+test=reset_apb;+test=min_frames +then=held_crossing;+test=errors;+test=review_pipeline;+test=review_flows;+test=review_lanes;+test=review_merge;+test=long_headers;+test=lossless
 endif
 
 # Runs of the bench that the design description does not list

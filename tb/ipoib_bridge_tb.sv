@@ -52,6 +52,7 @@ module ipoib_bridge_tb;
   logic [35:0]  scan_out;
 
   string        test_name;
+  string        then_name;
   int           seed;
   real          core_period;
 
@@ -3534,6 +3535,239 @@ module ipoib_bridge_tb;
   endtask
 
   // ===========================================================================
+  // Runs: m_axis held while frames cross into new pages
+  // ===========================================================================
+
+  localparam int HELD_FLOWS         = 8;
+  localparam int HELD_FRAMES        = 16;
+  localparam int HELD_RANDOM_FLOWS  = 4;
+  localparam int HELD_RANDOM_FRAMES = 60;
+
+  int  held_rounds;
+  int  held_low_min;
+  int  held_low_max;
+  int  held_high;
+  int  held_random_rounds;
+  int  held_dropped_before [4];
+
+  // The rounds draw from a generator of their own, so they send the same frames when the run
+  // follows another test
+  function automatic random_source held_source(string name);
+    random_source draw;
+    draw = new(64'(seed) * 64'd1000003 + 64'(name.len()) * 64'd7919 + 64'(name.getc(0)));
+    return draw;
+  endfunction
+
+  task automatic held_setup();
+    for (int port = 0; port < 4; port++) begin
+      check_aligned(port);
+      held_dropped_before[port] = rx_checker.dropped[port];
+    end
+    if (register_value[REG_FLOW_TIMEOUT] != 32'd8) begin
+      apb_write(REG_FLOW_TIMEOUT, 32'd8);
+    end
+    rx_checker.drops_allowed = 1'b1;
+    start_line_rate();
+  endtask
+
+  task automatic held_round_line(string what, int round, int low_ns, ref bit [31:0] no_page [4]);
+    string line;
+    line = "";
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] value;
+      apb_value(port_register(port, PORT_RX_NO_PAGE), value);
+      line = {line, $sformatf(" +%0d", value - no_page[port])};
+      no_page[port] = value;
+    end
+    $display("%s round %0d: m_axis_tready low %0d ns, RX_NO_PAGE%s", what, round, low_ns, line);
+  endtask
+
+  // Every frame must leave m_axis intact or be missing and counted in RX_NO_PAGE (dropped_extra
+  // bounds the frames that RX_NO_PAGE may count besides, those refused at their start and
+  // discarded for an error as well), and the store must have filled at least once
+  task automatic held_finish(string what, int sent [4], int dropped_extra [4]);
+    string line;
+    int    dropped;
+    int    delivered;
+    void'(rx_checker.finish());
+    line      = "";
+    dropped   = 0;
+    delivered = 0;
+    for (int port = 0; port < 4; port++) begin
+      bit [31:0] no_page;
+      int        lost;
+      int        counted;
+      apb_value(port_register(port, PORT_RX_NO_PAGE), no_page);
+      lost    = rx_checker.dropped[port] - held_dropped_before[port];
+      counted = int'(no_page - no_page_before[port]);
+      line = {line, $sformatf(" p%0d %0d sent, %0d delivered, %0d missing, RX_NO_PAGE +%0d", port, sent[port],
+                              rx_checker.delivered_frames[port] - delivered_before[port], lost, counted)};
+      dropped   += lost;
+      delivered += rx_checker.delivered_frames[port] - delivered_before[port];
+      if (counted < lost || counted > lost + dropped_extra[port]) begin
+        fail($sformatf("%s: RX_NO_PAGE of port %0d rose by %0d, but %0d frames are missing on m_axis%s", what,
+                       port, counted, lost, (dropped_extra[port] > 0) ?
+                       $sformatf(" and at most %0d discarded frames may count too", dropped_extra[port]) : ""));
+      end
+    end
+    $display("%s:%s", what, line);
+    if (dropped == 0) begin
+      fail($sformatf("%s: no frame was refused, so the store never filled", what));
+    end
+    if (delivered == 0) begin
+      fail($sformatf("%s: no frame was delivered", what));
+    end
+    check_receive_counters(1'b1);
+    check_datagram_counters();
+  endtask
+
+  // In each round m_axis_tready is held low while every port receives 16 frames of its eight
+  // flows at the least gap, half of them of 3,854 to 4,084 bytes, so frames that may take two
+  // new pages start while the store fills. Then m_axis_tready is high until the next round.
+  task automatic held_crossing();
+    random_source draw;
+    tcp_flow      flows [4][HELD_FLOWS];
+    int           sent [4];
+    int           extra [4];
+    bit [31:0]    no_page [4];
+
+    draw = held_source("held_crossing");
+    held_setup();
+    $display("held_crossing: %0d rounds, m_axis_tready low for %0d to %0d ns and then high for %0d ns",
+             held_rounds, held_low_min, held_low_max, held_high);
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < HELD_FLOWS; flow++) begin
+        flows[port][flow] = new(port, 1600 + HELD_FLOWS * port + flow, draw);
+      end
+      sent[port]    = 0;
+      extra[port]   = 0;
+      no_page[port] = no_page_before[port];
+    end
+
+    for (int round = 0; round < held_rounds; round++) begin
+      string what;
+      real   start;
+      int    low_ns;
+      what   = $sformatf("held_crossing round %0d", round);
+      low_ns = draw.range(held_low_min, held_low_max);
+      start  = $realtime;
+      u_sink.hold_low = 1'b1;
+      for (int index = 0; index < HELD_FRAMES; index++) begin
+        for (int port = 0; port < 4; port++) begin
+          int length;
+          length = draw.chance(50) ? draw.range(3854, 4084) : draw.range(60, 654);
+          burst_frame(port, index, flows[port][draw.range(0, HELD_FLOWS - 1)].frame_of_length(length, FLAG_ACK),
+                      1'b0);
+          sent[port]++;
+        end
+      end
+      check_burst(HELD_FRAMES, what);
+      wait_until(start + real'(low_ns));
+      u_sink.hold_low = 1'b0;
+      start = $realtime;
+      held_round_line("held_crossing", round, low_ns, no_page);
+      wait_until(start + real'(held_high));
+    end
+
+    // A FIN per flow leaves every flow's frames on m_axis
+    for (int flow = 0; flow < HELD_FLOWS; flow++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN), -1, 20);
+        sent[port]++;
+      end
+    end
+    wait_drained(4000.0, "held_crossing");
+    held_finish("held_crossing", sent, extra);
+  endtask
+
+  // Rounds of 60 frames of random kinds on random ports, one in five of up to 4,096 bytes and
+  // some with a lane error or a failing TCP checksum, with m_axis_tready low for 2 to 12 us
+  // in every other round. A discarded frame returns its pages while others wait for theirs.
+  task automatic held_random();
+    random_source   draw;
+    tcp_flow        flows [4][HELD_RANDOM_FLOWS];
+    packet_fields_t udp [4];
+    int             sent [4];
+    int             extra [4];
+    bit [31:0]      no_page [4];
+
+    draw = held_source("held_random");
+    held_setup();
+    $display("held_random: %0d rounds", held_random_rounds);
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 0; flow < HELD_RANDOM_FLOWS; flow++) begin
+        flows[port][flow] = new(port, 1700 + HELD_RANDOM_FLOWS * port + flow, draw);
+      end
+      udp[port] = default_fields();
+      udp[port].saddr = {8'd10, 8'(port), draw.next()[15:0]};
+      udp[port].daddr = {8'd10, 8'd203, 8'd0, 8'(port)};
+      udp[port].sport = 16'(draw.range(1024, 65000));
+      udp[port].ip_id = draw.next()[15:0];
+      sent[port]    = 0;
+      extra[port]   = 0;
+      no_page[port] = no_page_before[port];
+    end
+
+    for (int round = 0; round < held_random_rounds; round++) begin
+      real start;
+      int  low_ns;
+      low_ns = (round % 2 == 0) ? draw.range(2000, 12000) : 0;
+      start  = $realtime;
+      u_sink.hold_low = (low_ns > 0);
+      for (int index = 0; index < HELD_RANDOM_FRAMES; index++) begin
+        frame_item frame;
+        int        port;
+        int        length;
+        int        kind;
+        int        error_at;
+        port   = draw.range(0, 3);
+        length = draw.chance(20) ? draw.range(60, 4096) : draw.range(60, 654);
+        kind   = draw.range(0, 9);
+        case (kind)
+          6: begin
+            frame = frame_from_net(ETHERTYPE_IPV4, build_udp_packet(udp[port],
+                                   make_payload({8'(port), 24'(sent[port])}, length - 42)));
+            udp[port].ip_id += 16'd1;
+          end
+          7: frame = frame_from_net(16'h88B5, make_payload({8'(port), 24'(sent[port])}, length - 14));
+          8: frame = flows[port][draw.range(0, HELD_RANDOM_FLOWS - 1)].frame_of_length(length, FLAG_ACK | FLAG_FIN);
+          9: begin
+            int last;
+            frame = flows[port][draw.range(0, HELD_RANDOM_FLOWS - 1)].frame_of_length(length, FLAG_ACK);
+            last  = frame.data.size() - 1;
+            frame.data[last] = frame.data[last] ^ 8'h01;
+          end
+          default: frame = flows[port][draw.range(0, HELD_RANDOM_FLOWS - 1)].frame_of_length(length,
+                                                                                             draw.chance(10) ? (FLAG_ACK | FLAG_PSH) : FLAG_ACK);
+        endcase
+        error_at = draw.chance(4) ? draw.range(0, frame.data.size() - 1) : -1;
+        if (error_at >= 0 || kind == 9) begin
+          extra[port]++;
+        end
+        send_rx(port, frame, error_at);
+        sent[port]++;
+      end
+      while (!rx_idle()) begin
+        #10.0;
+      end
+      wait_until(start + real'(low_ns));
+      u_sink.hold_low = 1'b0;
+      if (low_ns > 0) begin
+        held_round_line("held_random", round, low_ns, no_page);
+      end
+    end
+
+    for (int flow = 0; flow < HELD_RANDOM_FLOWS; flow++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_rx(port, flows[port][flow].frame_of_length(60, FLAG_ACK | FLAG_FIN), -1, 20);
+        sent[port]++;
+      end
+    end
+    wait_drained(4000.0, "held_random");
+    held_finish("held_random", sent, extra);
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -3616,22 +3850,49 @@ module ipoib_bridge_tb;
     $finish;
   endtask
 
+  // Rounds of held_crossing are cut to 3 to 6 us low and 3 us high, which is enough to fill and
+  // drain the store. +held_rounds=8 +held_low_min_ns=10000 +held_low_max_ns=20000
+  // +held_high_ns=20000 gives rounds of the full length, with flows leaving at their timeout.
+  function automatic void read_held_parameters();
+    held_rounds        = 4;
+    held_low_min       = 3000;
+    held_low_max       = 6000;
+    held_high          = 3000;
+    held_random_rounds = 16;
+    void'($value$plusargs("held_rounds=%d", held_rounds));
+    void'($value$plusargs("held_low_min_ns=%d", held_low_min));
+    void'($value$plusargs("held_low_max_ns=%d", held_low_max));
+    void'($value$plusargs("held_high_ns=%d", held_high));
+    void'($value$plusargs("held_random_rounds=%d", held_random_rounds));
+  endfunction
+
   // lossless simulates about 100 us and 8 us a round of line_rate_shared, and prefetch_gap,
   // line_rate_mix and line_rate_mix_flows up to about 40 us
+  function automatic real watchdog_of(string name);
+    int rounds;
+    rounds = SHARED_ROUNDS;
+    void'($value$plusargs("shared_rounds=%d", rounds));
+    read_held_parameters();
+    case (name)
+      "line_rate_mix", "line_rate_mix_flows", "prefetch_gap": return 60000.0;
+      "lossless":         return 160000.0 + 12000.0 * rounds;
+      "line_rate_shared": return 10000.0 + 12000.0 * rounds;
+      "held_crossing":    return 20000.0 + real'(held_rounds * (held_low_max + held_high + 2000));
+      "held_random":      return 20000.0 + real'(held_random_rounds * 9000);
+      default:            return 40000.0;
+    endcase
+  endfunction
+
+  // +then=NAME runs a second test after the first in the same simulation
   initial begin
     real   limit;
     string name;
-    int    rounds;
-    name = "";
+    string then_name;
+    name      = "";
+    then_name = "";
     void'($value$plusargs("test=%s", name));
-    rounds = SHARED_ROUNDS;
-    void'($value$plusargs("shared_rounds=%d", rounds));
-    limit = (name == "line_rate_mix" || name == "line_rate_mix_flows" || name == "prefetch_gap") ? 60000.0 : 40000.0;
-    if (name == "lossless") begin
-      limit = 160000.0 + 12000.0 * rounds;
-    end else if (name == "line_rate_shared") begin
-      limit = 10000.0 + 12000.0 * rounds;
-    end
+    void'($value$plusargs("then=%s", then_name));
+    limit = watchdog_of(name) + ((then_name != "") ? watchdog_of(then_name) : 0.0);
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
@@ -3680,8 +3941,18 @@ module ipoib_bridge_tb;
     apply_port_config();
     clear_expected_counts();
 
+    read_held_parameters();
+
     initial_reset();
-    case (test_name)
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_test(then_name);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":            test_workload();
       "reset_each":          test_reset_each();
       "reset_min":           test_reset_min();
@@ -3705,10 +3976,11 @@ module ipoib_bridge_tb;
       "line_rate_jumbo_own": line_rate_jumbo_own();
       "prefetch_gap":        prefetch_gap();
       "line_rate_shared":    line_rate_shared();
-      default:               fail($sformatf("unknown test %s", test_name));
+      "held_crossing":       held_crossing();
+      "held_random":         held_random();
+      default:               fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 
 endmodule
