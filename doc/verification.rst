@@ -201,6 +201,18 @@ run, and for ``line_rate_mix`` and ``line_rate_mix_flows`` run alone it is
        frames that the page reserve allows and the ``PAGES_FREE`` that
        follows with ``m_axis`` held, and the same starts refused after a
        one-page and a two-page read
+   * - ``held_crossing`` (after ``min_frames`` in the same entry,
+       ``+then=held_crossing``)
+     - Four rounds: on every port 16 in-sequence mergeable TCP frames
+       (ACK, no options) of eight flows at the least gap, each 3,854 to
+       4,084 bytes with probability 0.5 and otherwise 60 to 654 bytes,
+       with ``m_axis_tready`` low for 3 to 6 us and then high for 3 us.
+       ``+held_rounds``, ``+held_low_min_ns``, ``+held_low_max_ns`` and
+       ``+held_high_ns`` set the rounds (8, 10000, 20000 and 20000 give
+       rounds of the full length)
+     - Every frame leaves ``m_axis`` intact or is missing and counted in
+       ``RX_NO_PAGE``; receive counters, ``M_DATAGRAMS`` and ``M_FRAMES``
+       exact; at least one frame refused and one delivered over the run
    * - ``errors``
      - Case tables of ``tests/cases``: checksum errors, lane errors at each
        byte of the start column and later, oversize, non-TCP and
@@ -274,6 +286,52 @@ default), each of which draws its own seed from the run's and prints it.
 The sign-off command takes twelve runs at most, so the eight share one
 entry. On this RTL, ``prefetch_gap`` run alone passes on seeds 1 to 24 and
 ``lossless`` without ``line_rate_shared`` on seeds 1 to 12.
+
+``held_crossing`` holds ``m_axis`` while frames that may take two new pages
+after their start begin on every port (specification section 2.3). It runs
+after ``min_frames`` in that run's entry (``+then=NAME`` runs a second test
+in the same simulation, with both watchdogs added), since the sign-off
+command takes twelve runs at most. ``held_random`` runs alone and is in no
+list: rounds of 60 frames of random kinds on random ports, one in five of up
+to 4,096 bytes, one in 25 with a lane error and one in ten with a failing TCP
+checksum, with ``m_axis_tready`` low for 2 to 12 us in every other round.
+Both hold every frame to leaving ``m_axis`` intact or being missing and
+counted in ``RX_NO_PAGE`` (a frame discarded for an error may be counted as
+well). The table gives single runs of the bench of bb974f5, built with the
+RTL of abb0c08 and with a copy whose ``pg_page_pool.sv``,
+``pg_write_unit.sv`` and ``page_store.sv`` are those of 4035a6f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run, seeds
+     - Copy of 4035a6f
+     - RTL of abb0c08
+   * - ``held_crossing``, 1 to 16
+     - Fails on 1, 2, 3, 7, 9, 15 and 16 on the assertion
+       ``pg_write_unit: no page for a frame crossing its page``; passes on
+       the others
+     - Passes on all 16 (10.2 to 16.1 s); seed 1 refuses 28 to 41 frames a
+       port and delivers the rest
+   * - ``held_crossing``, 1 to 3, assertions off (``+verilator+noassert``)
+     - Fails on all three: ``RX_NO_PAGE`` of a port short by two frames of
+       those missing, ``M_FRAMES`` one or two over, and a datagram that
+       matches no frame (seed 1: 3,877 bytes on port 2 that begin
+       ``296c 0000``)
+     - Not run
+   * - ``held_crossing`` at full length (``+held_rounds=8
+       +held_low_min_ns=10000 +held_low_max_ns=20000 +held_high_ns=20000``),
+       1 to 4
+     - Fails on all four on the assertion
+     - Passes on all four (84 to 106 s); seed 1 refuses 68 to 81 of 136
+       frames a port
+   * - ``held_random``, 1 to 8
+     - Passes on all eight
+     - Passes on all eight (17.6 to 30.0 s)
+
+``held_random`` finds no lost crossing on the copy on seeds 1 to 8, so it
+is no test of the mend; ``held_crossing`` is.
 
 In ``line_rate_shared`` a frame of a flow may end on one port before an
 earlier frame of the same flow ends on another, so gap flushes, page

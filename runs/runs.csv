@@ -55,3 +55,5 @@ ipoib_bridge_final_7,ipoib_bridge,aa2114dc472a,final,-0.0634,-7.3318,-0.0124,889
 eth_port_eco_7,eth_port,ae6b76afe78a,final,0.0044,,0.0032,0,0,,,ECO stage again on the route of eth_port_eco_6 at 40430c3: extraction with the kit's via resistances; slew split at 280 ps at both corners (scan_en_n); 317 hold endpoints; make measure 40/40 SS and 39/40 FF (hold -1.7 ps) before the second hold pass and 40/40 at both corners after it; signoff --only slack electrical: electrical passes and hold/FF -1.7 ps; then second hold pass (9_hold: 46 buffers and their nets routed alone in 290 s): signoff --only slack passes with setup +4.4 ps and hold +3.2 ps; signoff --record at 23efe4d SIGNOFF PASS 26 passed
 ipoib_bridge_final_8,ipoib_bridge,73255dd9a24b,final,-0.0887,-7.9811,-0.0021,1242,8294,,145678,eighth top GDS: from synthesis on the RTL of 73255dd at 23efe4d against the final views of eth_port_eco_7; placement -30.6 ps; grt_setup -176.3 to -62.5 ps; 594 hold buffers on global routes; detailed route passes 0 and 1 in 2 h 5 min on eight threads; routed ECO stage 117 hold buffers (FF -6.4 ps before); stage report -83.7 ps setup SS; flat (make measure at d72f7fd) -88.7 ps setup SS and -2.1 ps hold FF; insertion 509.8 ps and skew 83.5 ps at SS; lane table 32 of 32; SLVT 10.7%
 ipoib_bridge_synth_5,ipoib_bridge,ab9893893c15,synth,,,,,,79941,172935,receive store with shared pages and 256 frame records (7ea8fe1); zero-wire-load sta at SS on the netlist: store endpoints below zero only the record fields on an unbuffered 256-load net; not laid out
+ipoib_bridge_synth_6,ipoib_bridge,53087e70625f,synth,,,,,,80043,174097,RTL of abb0c08 (prefetch allocator mended: ports inside a frame first and other registers only above the reserve of frames in progress); not laid out on the final views
+ipoib_bridge_place_7,ipoib_bridge,53087e70625f,detail_place,-0.1483,-406.5,0.0149,,,108108,188001,placement against the partition's placed views (flow stage scripts in order on four threads outside build/); core_clk worst -148.3 ps at u_page_store.u_records.record_next from the walker's free_record; 3268 failing core_clk endpoints (records 2316 and walker 49); TNS over all path groups; report_place worst -213.5 ps on a reset recovery path; not the layout of record

@@ -32,21 +32,34 @@ transmit staging after a transmit reset, and the top's receive store, which lost
 line rate. The partition is signed off on the current RTL (`eth_port_eco_7`, SIGNOFF PASS,
 26 passed, `signoff run --record -j 4` at 23efe4d).
 
-The top's receive store now shares each port's 2 KB pages among its frames, with a hold
-count per page, and describes every frame by one of 256 frame records; flushed datagrams
-form a queue linked through the records (specification section 2.3, commits 70789fb to
-7ea8fe1). No layout of the top exists on this RTL. Its synthesis gives 172,935 cells and
-79,941 um2 (`runs/ipoib_bridge_synth_5.rst`), against 119,852 cells before. The last
+The top's receive store shares each port's 2 KB pages among its frames, with a hold count
+per page, and describes every frame by one of 256 frame records; flushed datagrams form a
+queue linked through the records (specification section 2.3, commits 70789fb to 7ea8fe1).
+Its prefetch allocator refills first the registers of ports inside a frame that may still
+take a page, and gives a page to any other register only above the pages that frames in
+progress may still take, so every frame started finds its pages also while `m_axis` is held
+(abb0c08); a frame whose crossing finds no page would be discarded and counted in
+`RX_NO_PAGE`. The runs `held_crossing` of the top bench and of the page store's unit bench
+hold `m_axis` while frames that may take two new pages start (verification section 3).
+
+No layout of the top exists on this RTL. Its synthesis gives 174,097 cells and 80,042.9 um2
+(`runs/ipoib_bridge_synth_6.rst`, RTL of abb0c08), against 119,852 cells before the
+shared-page store. A placement against the partition's placed views
+(`runs/ipoib_bridge_place_7.rst`) reads -148.3 ps of core_clk setup at SS with ideal clocks,
+against -30.6 ps on the RTL of 73255dd: the walker's record read and the records' update
+(2,365 of 3,268 failing endpoints) need a register stage that has not been made. The last
 finished top layout is the eighth GDS (`ipoib_bridge_final_8`), built from synthesis on the
 RTL of 73255dd against the partition's final views, with the routed hold ECO stage. It
-leaves out the tag buffer change of review R23 and the new receive store, so every figure
-of the top's layout and sign-off below is of that older RTL. Flat across the hierarchy it
-reads -88.7 ps of core_clk setup at SS and -2.1 ps of hold at FF on one scan input, with a
-skew of 83.5 ps, 1,242 units of global routing overflow and 8,294 routing violations after
-two router passes. Its full sign-off run was cut off by the machine's stop after 14 checks
-had passed, while size, gatesim, electrical, slack and lvs had failed or stood open
-(`runs/ipoib_bridge_final_8.rst`). The flow trims slew in a stage of its own ahead of a
-second routed hold pass (1cf6eb7), which no build has completed yet.
+leaves out the tag buffer change of review R23 (524d56a), the shared-page store and its
+allocator's mend, so every figure of the top's layout and sign-off below is of that older
+RTL. Flat across the hierarchy it reads -88.7 ps of core_clk setup at SS and -2.1 ps of hold
+at FF on one scan input, with a skew of 83.5 ps, 1,242 units of global routing overflow and
+8,294 routing violations after two router passes. Its full sign-off run was cut off by the
+machine's stop after 14 checks had passed, while size, gatesim, electrical, slack and lvs
+had failed or stood open (`runs/ipoib_bridge_final_8.rst`). The flow trims slew in a stage
+of its own ahead of a second routed hold pass (1cf6eb7), which no build has completed yet.
+The ECO scripts of the eighth GDS stay in `flow/scripts` (`eco_top.tcl`, `grt_hold.tcl`,
+`slew_trim.tcl`) and run at 23efe4d and later as stages of `make ipoib_bridge-final`.
 
 On the current RTL the top bench passes every sign-off run (36 of 36 items in
 `signoff --only lock,design,bench,mutants` at 15840f9). `lossless` holds minimum frames at line rate on four ports, frames of
