@@ -58,11 +58,12 @@ at FF on one scan input, with a skew of 83.5 ps, 1,242 units of global routing o
 machine's stop after 14 checks had passed, while size, gatesim, electrical, slack and lvs
 had failed or stood open (`runs/ipoib_bridge_final_8.rst`). The flow trims slew in a stage
 of its own ahead of a second routed hold pass (1cf6eb7), which no build has completed yet.
-The ECO scripts of the eighth GDS stay in `flow/scripts` (`eco_top.tcl`, `grt_hold.tcl`,
-`slew_trim.tcl`) and run at 23efe4d and later as stages of `make ipoib_bridge-final`.
+The routed ECO stages of the eighth GDS (`eco_top.tcl`, `grt_hold.tcl` and `slew_trim.tcl` in
+`flow/scripts`) are stages of `make ipoib_bridge-final`, which runs them on every build.
 
 On the current RTL the top bench passes every sign-off run (36 of 36 items in
-`signoff --only lock,design,bench,mutants` at 15840f9). `lossless` holds minimum frames at line rate on four ports, frames of
+`signoff --only lock,design,bench,mutants,coverage` at d8ae13f, `runs/ipoib_bridge_rtl_1.rst`),
+`held_crossing` among them. `lossless` holds minimum frames at line rate on four ports, frames of
 2,057 to 2,100 bytes at the least gap, 16 flows shared by the four ports with frames of 60 to
 1,600 bytes, and one (`line_rate_mix`) or eight (`line_rate_mix_flows`) flows a port with 2%
 of the frames 100 to 1,514 bytes, all with `m_axis` always ready and no frame lost. On the RTL
@@ -70,9 +71,10 @@ of 632a9de, where each frame held a 2 KB page, `line_rate_mix` and `line_rate_mi
 40 to 52 frames a port to `RX_NO_PAGE` (verification section 3.2). The part
 `line_rate_jumbo_own` (eef6cbe), 1,514-byte frames on port 0 merged to 16 KB datagrams beside
 minimum frames on ports 1 to 3 that leave alone, forms 16 KB datagrams and loses no frame on
-seeds 1 to 6, and lost 8 of 67 and 140 to 151 of 1,268 frames a port on the RTL of 632a9de;
-it joined `lossless` after the sign-off run above. `make bench` on the tree of f9dbbbd,
-which holds it, passes 12 of 12 in 66.5 s (`lossless` 39.4 s, 98.13 Gb/s).
+seeds 1 to 6, and lost 8 of 67 and 140 to 151 of 1,268 frames a port on the RTL of 632a9de.
+`make bench` on the tree of d8ae13f passes 12 of 12 in 111 s of runs (`lossless` 58.3 s,
+`min_frames` with `held_crossing` 23.8 s, 98.13 Gb/s), over the 40 s that sign-off asks of
+the twelve runs together.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
 The page store keeps one listed miss (`make bench-misses`, `bench-line-rate-jumbo`): with 1,514-byte frames of one flow on port 0 beside minimum frames on the other ports, no frame is lost, but no flow reaches the 16 KB flush (228 pressure flushes, chains of at most 34 frames on seed 1), so the run never holds the reader behind a 16 KB datagram. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`).
 
@@ -83,13 +85,13 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s (the same on the RTL of 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, 157be06 (RTL of 524d56a) | met |
-| Testbench runs | every run passes | top 36 of 36 items in sign-off at 15840f9 (`signoff --only lock,design,bench,mutants`), `lossless` included with its `line_rate_mix` and `line_rate_mix_flows` parts; partition 20 of 20 in its sign-off at 23efe4d. The `line_rate_jumbo_own` part of `lossless` (16 KB datagrams beside minimum frames that leave alone) came after that run and is in `make bench` (see below). The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs | top sign-off `--only lock,design,bench,mutants` at 15840f9; partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 at 15840f9; survivors `pg_frame_table.sv:71` (a record's payload offset bit), `hp_flow_table.sv:196` (the timeout walker's slot select), `cdc_handshake.sv:52`, `rx_parser.sv:354` and `pg_bank_arbiter.sv:83`, the first two new with the receive store and without a better test yet; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d | same runs | met; two new survivors open |
-| Line and branch coverage | 90% each | top 99.74% and 99.23% at 15840f9 (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s on the mended allocator (the same on the RTL of 524d56a, 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, d8ae13f (RTL of abb0c08, `runs/ipoib_bridge_rtl_1.rst`) | met |
+| Testbench runs | every run passes | top 36 of 36 items in sign-off at d8ae13f, `held_crossing` (after `min_frames`) and `lossless` with its `line_rate_mix`, `line_rate_mix_flows` and `line_rate_jumbo_own` parts included; `make bench` 12 of 12 on the same tree; partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs. The twelve runs take 85 s together in sign-off, over its 40 s | top sign-off `--only lock,design,bench,mutants,coverage` at d8ae13f (`runs/ipoib_bridge_rtl_1.rst`); partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 at d8ae13f; survivors `pg_frame_table.sv:71` (a record's payload offset bit), `hp_flow_table.sv:196` (the timeout walker's slot select), `cdc_handshake.sv:52`, `rx_parser.sv:354` and `pg_bank_arbiter.sv:83`, the first two without a better test yet; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d | same runs | met; two survivors open |
+| Line and branch coverage | 90% each | top 99.74% and 99.23% at d8ae13f (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 15 of 15 (`flow_merge` 2,982,507 states with shared pages, records, the linked queue and the patch queue; each of the record reserve, page reserve, queue link, slot room and patch room rules removed gives its counterexample) | `make model` at 984f631, whose models this tree holds | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | 172,935 cells in the synthesis of the current RTL (`ipoib_bridge_synth_5`, 7ea8fe1), buffers and ties included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/ipoib_bridge_synth_5.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
+| Top size, own logic synthesized | at most 57,000 | 174,097 cells in the synthesis of the current RTL (`ipoib_bridge_synth_6`, abb0c08), buffers, ties, SRAMs and partitions included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/ipoib_bridge_synth_6.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
 | Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
@@ -100,7 +102,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_7`; top 23 of 24 on the eighth GDS: the final netlist's `lossless` gave no verdict within its 20-minute time-out | `eth_port_eco_7` sign-off, 23efe4d; top sign-off on `ipoib_bridge_final_8`, d72f7fd (run cut off) | partition met; top open (`ipoib_bridge:gatesim`) |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -30.6 ps on the RTL of 73255dd; -16.1 ps on the RTL of 58d29c2, -43.7 ps on the sixth GDS's placement | `ipoib_bridge_final_8` placement (SS, placement parasitics, ideal clocks, `report_place.tcl`), 23efe4d; `ipoib_bridge_final_7`, 58d29c2; `ipoib_bridge_final_6`, 856024a | met |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -148.3 ps on the current RTL (abb0c08), against the partition's placed views: 3,268 endpoints, 2,316 in the frame records' update from the walker's record read; -30.6 ps on the RTL of 73255dd, -16.1 ps on the RTL of 58d29c2 | `ipoib_bridge_place_7` (`runs/ipoib_bridge_place_7.rst`, SS, placement parasitics, ideal clocks), d8ae13f; `ipoib_bridge_final_8` placement, 23efe4d; `ipoib_bridge_final_7`, 58d29c2 | open: the shared-page store misses the period after placement |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_7`); 36 of 36 top on the eighth GDS's final netlist with the partition's (10,448 shift cycles) | `make scan-shift-eth_port SCAN_STAGE=final` on `eth_port_eco_7` (3a8d713) and `ipoib_bridge_final_8` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 14aa6a3) | met |
 | No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
