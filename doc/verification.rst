@@ -1410,7 +1410,10 @@ lock,design,bench,mutants`` at 15840f9, 1,309 s) the top's draws caught 27 of 30
 ``pg_frame_table.sv:71``, bit 3 of the payload offset written into a record stuck at 1, and
 ``hp_flow_table.sv:196``, bit 1 of the slot that the timeout walker looks at stuck at 1 in
 its test for a slot replaced meanwhile. The others are ``cdc_handshake.sv:52``,
-``rx_parser.sv:354`` and ``pg_bank_arbiter.sv:83``. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
+``rx_parser.sv:354`` and ``pg_bank_arbiter.sv:83``. On the mended prefetch allocator
+(abb0c08; sign-off ``--only lock,design,bench,mutants,coverage`` at d8ae13f on three
+threads, 3,273 s for the mutants) the draws caught 27 of 30 and 18 of 20 with the same five
+survivors. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
 pages freed in a cycle left out of the start rule, which is line 210 of
 the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.
