@@ -62,3 +62,12 @@ period after placement, by about 150 ps. The segmentation ports' endpoints (317,
 -138.2 ps) fail as well; their paths were not read. The store's paths need a register stage
 in the walker's record read; that RTL change was not made. This run
 is the first placement of the shared-page store; it is not caused by the allocator's mend.
+
+Global route probe
+------------------
+
+``scripts/route_probe.tcl`` on this ``6_place.odb`` (four threads, global route without
+congestion iterations, 193,692 nets) gave a total overflow of 16,149: M2 3,101, M3 3,472,
+M4 7,172, M5 1,401, M6 701, M7 302, with 34.7% of the routing resource used. The same probe
+on floorplan V6 at global placement, on the RTL before the shared-page store, gave 22,953
+(``ipoib_bridge_global_place_4``); the two are not of the same stage. No rip-up pass was run.
