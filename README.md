@@ -42,7 +42,7 @@ progress may still take, so every frame started finds its pages also while `m_ax
 `RX_NO_PAGE`. The runs `held_crossing` of the top bench and of the page store's unit bench
 hold `m_axis` while frames that may take two new pages start (verification section 3).
 
-No layout of the top exists on this RTL. Its synthesis gives 174,097 cells and 80,042.9 um2
+No finished layout of the top exists on this RTL: its run against the partition's final views (`runs/ipoib_bridge_final_9.rst`, rebuilt partition `runs/eth_port_eco_8.rst`) reached the clock tree stage, with -155.7 ps of setup after placement repair. Its synthesis gives 174,097 cells and 80,042.9 um2
 (`runs/ipoib_bridge_synth_6.rst`, RTL of abb0c08), against 119,852 cells before the
 shared-page store. A placement against the partition's placed views
 (`runs/ipoib_bridge_place_7.rst`) reads -148.3 ps of core_clk setup at SS with ideal clocks,
