@@ -23,11 +23,16 @@ forwarded clock trim   worst window slack 4.7, 7.1, 5.9 ps on lanes 1 to 3 after
 ``signoff run signoff/eth_port.toml -j 4 --out build/so_eth_port`` on the tree of
 bd02813 (not ``--record``) read setup +4.358 ps at SS, +6.400 ps at FF and +6.660 ps at TT,
 and hold +7.636 ps at SS and +3.225 ps at FF (``timing/func/*/sta.tsv``): the figures of
-``eth_port_eco_7`` to the femtosecond. Checks passed before the session's end: lock,
-placement, size, grid, structure, design, lvs, equiv, routing, parasitics, electrical,
-slack, corners, macros, constrained, clocks, exceptions, sdc, crossings, bench (20 of 20,
-``held_crossing`` with ``min_frames`` among the runs), power, ir, coverage and drc;
-later ones (rtl passed; mutants, gatesim and the rest) were still running when the session
-stopped, so no verdict was read and no row recorded.
+``eth_port_eco_7`` to the femtosecond. The run ended SIGNOFF FAIL, 27 passed, failed: gatesim (23 of 24). Every other check
+passed, bench 20 of 20 (``held_crossing`` with ``min_frames`` among the runs) and mutants
+among them. The failed item::
+
+   FAIL  gatesim      23 of 24 items passed, 7496 s
+         fail final/test=lossless: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
+``lossless`` takes 58 s at RTL on this bench, against 39 s at the sign-off of
+``eth_port_eco_7``, since its ``line_rate_jumbo_own`` part came later; on the final netlist
+it no longer ends within the 20 minutes of gatesim. The layout's own figures equal
+``eth_port_eco_7``'s. No row was recorded (no ``--record``).
 
 The top's run ``ipoib_bridge_final_9`` reads this partition's final views.

@@ -57,5 +57,5 @@ ipoib_bridge_final_8,ipoib_bridge,73255dd9a24b,final,-0.0887,-7.9811,-0.0021,124
 ipoib_bridge_synth_5,ipoib_bridge,ab9893893c15,synth,,,,,,79941,172935,receive store with shared pages and 256 frame records (7ea8fe1); zero-wire-load sta at SS on the netlist: store endpoints below zero only the record fields on an unbuffered 256-load net; not laid out
 ipoib_bridge_synth_6,ipoib_bridge,53087e70625f,synth,,,,,,80043,174097,RTL of abb0c08 (prefetch allocator mended: ports inside a frame first and other registers only above the reserve of frames in progress); not laid out on the final views
 ipoib_bridge_place_7,ipoib_bridge,53087e70625f,detail_place,-0.1483,-406.5,0.0149,,,108108,188001,placement against the partition's placed views (flow stage scripts in order on four threads outside build/); core_clk worst -148.3 ps at u_page_store.u_records.record_next from the walker's free_record; 3268 failing core_clk endpoints (records 2316 and walker 49); TNS over all path groups; report_place worst -213.5 ps on a reset recovery path; not the layout of record
-eth_port_eco_8,eth_port,ae6b76afe78a,final,0.0044,,0.0032,0,0,,,partition built again from synthesis for the top's final views; ECO 317 endpoints and 46 second-pass buffers as eth_port_eco_7; signoff without --record: setup +4.358 ps SS and hold +3.225 ps FF as eth_port_eco_7; every check read had passed (through drc and rtl) when the session stopped; no verdict
+eth_port_eco_8,eth_port,ae6b76afe78a,final,0.0044,,0.0032,0,0,,,partition built again from synthesis for the top's final views; ECO 317 endpoints and 46 second-pass buffers as eth_port_eco_7; signoff without --record: setup +4.358 ps SS and hold +3.225 ps FF as eth_port_eco_7; SIGNOFF FAIL 27 passed: gatesim 23 of 24 (lossless on the final netlist gives no verdict within 20 minutes; the run is longer than at eth_port_eco_7)
 ipoib_bridge_final_9,ipoib_bridge,53087e70625f,detail_place,-0.1557,-399.7,0.0145,,,108113,,top on the mended allocator against the final views of eth_port_eco_8; detail_place repair -155.7 ps (3852 endpoints); report_place -325.7 ps over all groups; stopped in the clock tree stage

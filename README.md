@@ -30,7 +30,7 @@ changed since for tests that failed on it (specification section 9): the receive
 start marks, also after a frame ended by an error code, the partition's reset paths, the
 transmit staging after a transmit reset, and the top's receive store, which lost frames at
 line rate. The partition is signed off on the current RTL (`eth_port_eco_7`, SIGNOFF PASS,
-26 passed, `signoff run --record -j 4` at 23efe4d).
+26 passed, `signoff run --record -j 4` at 23efe4d). The partition built again from synthesis for the top's final views (`runs/eth_port_eco_8.rst`) has the same slack to the femtosecond, but its sign-off on the tree of bd02813 fails gatesim 23 of 24: `lossless`, lengthened since by its `line_rate_jumbo_own` part, gives no verdict on the final netlist within 20 minutes.
 
 The top's receive store shares each port's 2 KB pages among its frames, with a hold count
 per page, and describes every frame by one of 256 frame records; flushed datagrams form a
