@@ -25,17 +25,16 @@ module egress_walker (
   input  logic [11:0] record_end_m1,
   input  logic [6:0]  record_pay_offset,
   input  logic [1:0]  record_port,
-  input  logic        record_merged_head,
   input  logic [7:0]  record_next,
+  input  logic        record_next_merged,
 
   output logic        queue_link_valid,
   output logic [7:0]  queue_link_prev,
   output logic [7:0]  queue_link_next,
+  output logic        queue_link_merged,
   output logic        queue_join_valid,
   output logic [7:0]  queue_join_prev,
   output logic [7:0]  queue_join_next,
-  output logic        mark_valid,
-  output logic [7:0]  mark_record,
   output logic        free_valid,
   output logic [7:0]  free_record,
 
@@ -66,6 +65,7 @@ module egress_walker (
   // record may be allocated again.
   logic       position_valid;
   logic [7:0] position;
+  logic       position_merged;
   logic [7:0] queue_tail;
   logic       push;
   logic       produce;
@@ -78,27 +78,29 @@ module egress_walker (
 
   assign queue_link_valid = push & position_valid & !taking_tail;
   assign queue_link_prev  = queue_tail;
-  assign queue_link_next  = queue_first_head;
-  assign queue_join_valid = queue_push == 2'd2;
-  assign queue_join_prev  = queue_first_tail;
-  assign queue_join_next  = queue_second_head;
-  assign mark_valid       = push & queue_first_merged;
-  assign mark_record      = queue_first_head;
+  assign queue_link_next   = queue_first_head;
+  assign queue_link_merged = queue_first_merged;
+  assign queue_join_valid  = queue_push == 2'd2;
+  assign queue_join_prev   = queue_first_tail;
+  assign queue_join_next   = queue_second_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position_valid <= 1'b0;
-      position       <= 8'd0;
-      queue_tail     <= 8'd0;
+      position_valid  <= 1'b0;
+      position        <= 8'd0;
+      position_merged <= 1'b0;
+      queue_tail      <= 8'd0;
     end else begin
       if (push) begin
         queue_tail <= pushed_last;
       end
       if (produce & !taking_tail) begin
-        position <= record_next;
+        position        <= record_next;
+        position_merged <= record_next_merged;
       end else if ((produce | !position_valid) & push) begin
-        position_valid <= 1'b1;
-        position       <= queue_first_head;
+        position_valid  <= 1'b1;
+        position        <= queue_first_head;
+        position_merged <= queue_first_merged;
       end else if (produce) begin
         position_valid <= 1'b0;
       end
@@ -179,8 +181,8 @@ module egress_walker (
 
   assign record_id   = position;
   assign first_frame = !in_merged;
-  assign merged_now  = in_merged | record_merged_head;
-  assign last_frame  = in_merged ? (position == merged_tail) : !record_merged_head;
+  assign merged_now  = in_merged | position_merged;
+  assign last_frame  = in_merged ? (position == merged_tail) : !position_merged;
   assign frames_now  = in_merged ? frame_count + 8'd1 : 8'd1;
   assign port_now    = in_merged ? datagram_port : record_port;
 
@@ -188,9 +190,9 @@ module egress_walker (
   // fetch register. A merged datagram waits while the patch entry is taken.
   assign produce = position_valid &
                    ({1'b0, plan_count} + {2'd0, fetch_valid} != 3'd3) &
-                   !(first_frame & record_merged_head & (patch_full | fetch_patch));
+                   !(first_frame & position_merged & (patch_full | fetch_patch));
 
-  assign patch_take  = produce & first_frame & record_merged_head;
+  assign patch_take  = produce & first_frame & position_merged;
   assign free_valid  = produce;
   assign free_record = position;
 
@@ -356,11 +358,11 @@ module egress_walker (
   always_ff @(posedge clk) if (rst_n) begin
     assert (!(plan_pop & (plan_count == 2'd0)))
       else $error("egress_walker: plan queue underflow");
-    assert (!(produce & first_frame & record_merged_head & (patch_count == 5'd0)))
+    assert (!(produce & first_frame & position_merged & (patch_count == 5'd0)))
       else $error("egress_walker: merged head without a patch entry");
     assert (!(patch_store & (patch_count == 5'(PATCH_SIZE)) & !patch_take))
       else $error("egress_walker: patch queue overflow");
-    assert (!(produce & first_frame & record_merged_head & (patch_head.tail == position)))
+    assert (!(produce & first_frame & position_merged & (patch_head.tail == position)))
       else $error("egress_walker: merged datagram of one frame");
     assert (!(in_merged & (frame_count == 8'hff)))
       else $error("egress_walker: merged datagram longer than its records");

@@ -281,16 +281,15 @@ module page_store (
   logic [11:0] walk_end_m1;
   logic [6:0]  walk_pay_offset;
   logic [1:0]  walk_port;
-  logic        walk_merged_head;
   logic [7:0]  walk_next;
+  logic        walk_next_merged;
   logic        queue_link_valid;
   logic [7:0]  queue_link_prev;
   logic [7:0]  queue_link_next;
+  logic        queue_link_merged;
   logic        queue_join_valid;
   logic [7:0]  queue_join_prev;
   logic [7:0]  queue_join_next;
-  logic        mark_valid;
-  logic [7:0]  mark_record;
 
   pg_frame_table u_records (
     .clk               (core_clk),
@@ -308,19 +307,18 @@ module page_store (
     .queue_link_valid  (queue_link_valid),
     .queue_link_prev   (queue_link_prev),
     .queue_link_next   (queue_link_next),
+    .queue_link_merged (queue_link_merged),
     .queue_join_valid  (queue_join_valid),
     .queue_join_prev   (queue_join_prev),
     .queue_join_next   (queue_join_next),
-    .mark_valid        (mark_valid),
-    .mark_record       (mark_record),
     .read_record       (walk_record),
     .read_start_page   (walk_start_page),
     .read_start_pair   (walk_start_pair),
     .read_end_m1       (walk_end_m1),
     .read_pay_offset   (walk_pay_offset),
     .read_port         (walk_port),
-    .read_merged_head  (walk_merged_head),
     .read_next         (walk_next),
+    .read_next_merged  (walk_next_merged),
     .free_valid        (walk_free_valid),
     .free_record       (walk_free_record),
     .records_free      (records_free)
@@ -467,16 +465,15 @@ module page_store (
     .record_end_m1      (walk_end_m1),
     .record_pay_offset  (walk_pay_offset),
     .record_port        (walk_port),
-    .record_merged_head (walk_merged_head),
     .record_next        (walk_next),
+    .record_next_merged (walk_next_merged),
     .queue_link_valid   (queue_link_valid),
     .queue_link_prev    (queue_link_prev),
     .queue_link_next    (queue_link_next),
+    .queue_link_merged  (queue_link_merged),
     .queue_join_valid   (queue_join_valid),
     .queue_join_prev    (queue_join_prev),
     .queue_join_next    (queue_join_next),
-    .mark_valid         (mark_valid),
-    .mark_record        (mark_record),
     .free_valid         (walk_free_valid),
     .free_record        (walk_free_record),
     .patch_full         (patch_full),

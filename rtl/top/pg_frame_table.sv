@@ -21,11 +21,10 @@ module pg_frame_table (
   input  logic        queue_link_valid,
   input  logic [7:0]  queue_link_prev,
   input  logic [7:0]  queue_link_next,
+  input  logic        queue_link_merged,
   input  logic        queue_join_valid,
   input  logic [7:0]  queue_join_prev,
   input  logic [7:0]  queue_join_next,
-  input  logic        mark_valid,
-  input  logic [7:0]  mark_record,
 
   input  logic [7:0]  read_record,
   output logic [4:0]  read_start_page,
@@ -33,8 +32,8 @@ module pg_frame_table (
   output logic [11:0] read_end_m1,
   output logic [6:0]  read_pay_offset,
   output logic [1:0]  read_port,
-  output logic        read_merged_head,
   output logic [7:0]  read_next,
+  output logic        read_next_merged,
 
   input  logic        free_valid,
   input  logic [7:0]  free_record,
@@ -133,7 +132,11 @@ module pg_frame_table (
   logic [6:0]   record_pay_offset [256];
   logic [1:0]   record_port       [256];
   logic [7:0]   record_next       [256];
-  logic [255:0] merged_head;
+  logic [255:0] next_merged;
+
+  // A link also keeps whether the record it points to heads a merged
+  // datagram. The walker then holds that bit in a register when it reaches
+  // the record, and no read decides its take in the same cycle.
 
   // The offer is one-hot, so it selects the record written without a decoder
   always_ff @(posedge clk) begin
@@ -148,22 +151,15 @@ module pg_frame_table (
     end
     if (link_valid) begin
       record_next[link_prev] <= link_next;
+      next_merged[link_prev] <= 1'b0;
     end
     if (queue_link_valid) begin
       record_next[queue_link_prev] <= queue_link_next;
+      next_merged[queue_link_prev] <= queue_link_merged;
     end
     if (queue_join_valid) begin
       record_next[queue_join_prev] <= queue_join_next;
-    end
-  end
-
-  // A head mark is cleared as the record is allocated
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merged_head <= '0;
-    end else begin
-      merged_head <= (merged_head | (mark_valid ? (256'd1 << mark_record) : '0)) &
-                     ~(write_valid ? offer_mask : '0);
+      next_merged[queue_join_prev] <= 1'b0;
     end
   end
 
@@ -172,8 +168,8 @@ module pg_frame_table (
   assign read_end_m1      = record_end_m1[read_record];
   assign read_pay_offset  = record_pay_offset[read_record];
   assign read_port        = record_port[read_record];
-  assign read_merged_head = merged_head[read_record];
   assign read_next        = record_next[read_record];
+  assign read_next_merged = next_merged[read_record];
 
   // ===========================================================================
   // Checks
@@ -199,8 +195,6 @@ module pg_frame_table (
     assert (!(link_valid & bitmap[link_prev]) & !(queue_link_valid & bitmap[queue_link_prev]) &
             !(queue_join_valid & bitmap[queue_join_prev]))
       else $error("pg_frame_table: link of a free record");
-    assert (!(mark_valid & bitmap[mark_record]))
-      else $error("pg_frame_table: head mark of a free record");
   end
 
 endmodule
