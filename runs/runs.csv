@@ -58,4 +58,6 @@ ipoib_bridge_synth_5,ipoib_bridge,ab9893893c15,synth,,,,,,79941,172935,receive s
 ipoib_bridge_synth_6,ipoib_bridge,53087e70625f,synth,,,,,,80043,174097,RTL of abb0c08 (prefetch allocator mended: ports inside a frame first and other registers only above the reserve of frames in progress); not laid out on the final views
 ipoib_bridge_place_7,ipoib_bridge,53087e70625f,detail_place,-0.1483,-406.5,0.0149,,,108108,188001,placement against the partition's placed views (flow stage scripts in order on four threads outside build/); core_clk worst -148.3 ps at u_page_store.u_records.record_next from the walker's free_record; 3268 failing core_clk endpoints (records 2316 and walker 49); TNS over all path groups; report_place worst -213.5 ps on a reset recovery path; not the layout of record
 eth_port_eco_8,eth_port,ae6b76afe78a,final,0.0044,,0.0032,0,0,,,partition built again from synthesis for the top's final views; ECO 317 endpoints and 46 second-pass buffers as eth_port_eco_7; signoff without --record: setup +4.358 ps SS and hold +3.225 ps FF as eth_port_eco_7; SIGNOFF FAIL 27 passed: gatesim 23 of 24 (lossless on the final netlist gives no verdict within 20 minutes; the run is longer than at eth_port_eco_7)
-ipoib_bridge_final_9,ipoib_bridge,53087e70625f,detail_place,-0.1557,-399.7,0.0145,,,108113,,top on the mended allocator against the final views of eth_port_eco_8; detail_place repair -155.7 ps (3852 endpoints); report_place -325.7 ps over all groups; stopped in the clock tree stage
+ipoib_bridge_final_9,ipoib_bridge,53087e70625f,grt_setup,-0.3402,-695.5,-0.0102,874,,,209933,top on the mended allocator against the final views of eth_port_eco_8; tree insertion 626.7 ps and spread 169.3 ps; global route overflow 874 (M2 449 M4 68 M6 347); stopped by hand in grt_setup at -279.2 ps (4633 endpoints) once 1ff80a1 removed the walker path; not finished
+ipoib_bridge_synth_7,ipoib_bridge,7c50d7d22494,synth,,,,,,79697,167654,RTL of 1ff80a1: the walker holds the merged-head bit of a record in a register; head marks and their decoder removed
+ipoib_bridge_place_8,ipoib_bridge,7c50d7d22494,detail_place,-0.1152,-57.8,,,,,181633,make ipoib_bridge-place in a worktree against the final views of eth_port_eco_8; core_clk 79 endpoints below 0 worst -75.9 ps (flow table quarter register); records 1 endpoint at -0.3 ps; detail_place worst at a lane output with ideal clocks; a txs register slice on top placed worse (2263 core_clk endpoints) and was not adopted

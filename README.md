@@ -42,12 +42,18 @@ progress may still take, so every frame started finds its pages also while `m_ax
 `RX_NO_PAGE`. The runs `held_crossing` of the top bench and of the page store's unit bench
 hold `m_axis` while frames that may take two new pages start (verification section 3).
 
-No finished layout of the top exists on this RTL: its run against the partition's final views (`runs/ipoib_bridge_final_9.rst`, rebuilt partition `runs/eth_port_eco_8.rst`) reached the clock tree stage, with -155.7 ps of setup after placement repair. Its synthesis gives 174,097 cells and 80,042.9 um2
-(`runs/ipoib_bridge_synth_6.rst`, RTL of abb0c08), against 119,852 cells before the
-shared-page store. A placement against the partition's placed views
-(`runs/ipoib_bridge_place_7.rst`) reads -148.3 ps of core_clk setup at SS with ideal clocks,
-against -30.6 ps on the RTL of 73255dd: the walker's record read and the records' update
-(2,365 of 3,268 failing endpoints) need a register stage that has not been made. The last
+No finished layout of the top exists on this RTL. The walker now holds the merged-head bit
+of the record it stands on in a register (1ff80a1), so its take no longer waits for a 256-way
+record read; that path had missed the period by 148 ps after placement. The placement of
+1ff80a1 against the partition's final views (`runs/ipoib_bridge_place_8.rst`) reads -75.9 ps of
+core_clk setup at SS with ideal clocks on 79 endpoints (the flow table's quarter register, the
+APB read data and the header former into port 3's `txs_data`), against -148.3 ps and 3,268
+endpoints on abb0c08 (`runs/ipoib_bridge_place_7.rst`) and -30.6 ps on the RTL of 73255dd. Its
+synthesis gives 167,654 cells and 79,696.6 um2. The top's run on this RTL (`make
+ipoib_bridge-final`) continues from that placement and had reached the clock tree stage when
+this was written. The earlier run on abb0c08 (`runs/ipoib_bridge_final_9.rst`) was stopped in
+its global route stage: its tree reached 626.7 ps of insertion and 169.3 ps of spread, and its
+global route 874 units of overflow. The last
 finished top layout is the eighth GDS (`ipoib_bridge_final_8`), built from synthesis on the
 RTL of 73255dd against the partition's final views, with the routed hold ECO stage. It
 leaves out the tag buffer change of review R23 (524d56a), the shared-page store and its
@@ -91,7 +97,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Line and branch coverage | 90% each | top 99.74% and 99.23% at d8ae13f (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 15 of 15 (`flow_merge` 2,982,507 states with shared pages, records, the linked queue and the patch queue; each of the record reserve, page reserve, queue link, slot room and patch room rules removed gives its counterexample) | `make model` at 984f631, whose models this tree holds | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
-| Top size, own logic synthesized | at most 57,000 | 174,097 cells in the synthesis of the current RTL (`ipoib_bridge_synth_6`, abb0c08), buffers, ties, SRAMs and partitions included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/ipoib_bridge_synth_6.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
+| Top size, own logic synthesized | at most 57,000 | 167,654 cells in the synthesis of the current RTL (`ipoib_bridge_synth_7`, 1ff80a1; 174,097 on abb0c08), buffers, ties, SRAMs and partitions included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/runs.csv` (`ipoib_bridge_synth_7`), `runs/ipoib_bridge_synth_6.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
 | Partition sign-off | SIGNOFF PASS | current RTL, `eth_port_eco_7`: SIGNOFF PASS, 26 passed (bench 20 of 20, mutants 100% and 95% in control, gatesim 24 of 24, power 26.67 mW, IR 0.42%). `eth_port_eco_6`: SIGNOFF FAIL, 25 passed, `electrical` failed (slew over 320 ps on one net of 133 loads); `eth_port_eco_5` failed `slack` before it. On the RTL before e903350, `eth_port_eco_4`: SIGNOFF PASS, 27 passed | `eth_port_eco_7`, `signoff run --record -j 4`, 23efe4d (`runs/signoff.csv`, `runs/eth_port_eco_7.rst`); `eth_port_eco_6`, 50b2593; `eth_port_eco_4`, 8454ca1 | met |
 | Partition setup, SS and FF, routed | >= 0 | +4.4 ps worst (+4.6 ps on `eth_port_eco_6`) | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
 | Partition hold, routed | >= 0 | +3.2 ps at FF after the second hold pass (-1.7 ps before it, extraction with via resistances); +2.5 ps on `eth_port_eco_6` | `eth_port_eco_7` sign-off, 23efe4d; `eth_port_eco_6` sign-off, 50b2593 | met |
@@ -102,7 +108,7 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | Partition slew | <= 320 ps | no violation at any corner (electrical passes but for the stale pending row, removed since) | `eth_port_eco_7` sign-off, 23efe4d | met |
 | Gate simulation from random starts | every run | partition 24 of 24 on `eth_port_eco_7`; top 23 of 24 on the eighth GDS: the final netlist's `lossless` gave no verdict within its 20-minute time-out | `eth_port_eco_7` sign-off, 23efe4d; top sign-off on `ipoib_bridge_final_8`, d72f7fd (run cut off) | partition met; top open (`ipoib_bridge:gatesim`) |
 | Top die | about 360 x 320 um | 369.8 x 380.2 um, set by the top's cell area (the stack of partitions, north strip, bank row and south strip needs 370.0 um) | `ipoib_bridge_final_2` and `ipoib_bridge_final_4` floorplans | over plan by 22% in area; follows from the top's own logic at twice its plan (`ipoib_bridge:size`) |
-| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -148.3 ps on the current RTL (abb0c08), against the partition's placed views: 3,268 endpoints, 2,316 in the frame records' update from the walker's record read; -30.6 ps on the RTL of 73255dd, -16.1 ps on the RTL of 58d29c2 | `ipoib_bridge_place_7` (`runs/ipoib_bridge_place_7.rst`, SS, placement parasitics, ideal clocks), d8ae13f; `ipoib_bridge_final_8` placement, 23efe4d; `ipoib_bridge_final_7`, 58d29c2 | open: the shared-page store misses the period after placement |
+| Top setup at SS, core_clk, placed | within 5% of the period (-50 ps) | -75.9 ps on the current RTL (1ff80a1) against the partition's final views, 79 endpoints (flow table, APB read data, header former to port 3); -148.3 ps on abb0c08 (3,268 endpoints, 2,316 in the records' update from the walker's record read); -30.6 ps on the RTL of 73255dd, -16.1 ps on the RTL of 58d29c2 | `ipoib_bridge_place_8` (`runs/ipoib_bridge_place_8.rst`, SS, placement parasitics, ideal clocks), 1ff80a1; `ipoib_bridge_place_7`, d8ae13f; `ipoib_bridge_final_8` placement, 23efe4d; `ipoib_bridge_final_7`, 58d29c2 | open: 25.9 ps beyond the bound, below the figure of 73255dd |
 | Top core_clk insertion, hierarchy skew | <= 595 ps, <= 100 ps | 556.4 ps, 87.9 ps at SS at the tree stage (placement parasitics): partition pins at 233.9 to 276.9 ps plus 279.5 ps inside the partition; on global routes 578.8 ps and 112.4 ps (top registers 466.4 to 578.8 ps, partition pins 235.8 to 274.4 ps) | `ipoib_bridge_cts_9` on the placement of `ipoib_bridge_final_2`, 3c4832f | insertion met to global route; skew open by 12.4 ps there; not routed |
 | Scan chains shift | every chain | 8 of 8 partition on its final netlist (2,630 shift cycles, `eth_port_eco_7`); 36 of 36 top on the eighth GDS's final netlist with the partition's (10,448 shift cycles) | `make scan-shift-eth_port SCAN_STAGE=final` on `eth_port_eco_7` (3a8d713) and `ipoib_bridge_final_8` (`make scan-shift-ipoib_bridge SCAN_STAGE=final`, 14aa6a3) | met |
 | No unknown control output after reset | every output | 18 of 18 on the flush-queue change (the fault run fails 1 of 18 as it should at 50b2593) | `make reset-x` on the tree of this commit's RTL; `make reset-x-fault`, 50b2593 (in CI from 084ae70) | met |
