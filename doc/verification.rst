@@ -1407,13 +1407,14 @@ same again in 1,397 s; the partition's sign-off at 23efe4d caught 30 of 30 and 1
 On the receive store with shared pages and frame records (sign-off ``--only
 lock,design,bench,mutants`` at 15840f9, 1,309 s) the top's draws caught 27 of 30 and 18 of
 20. Two survivors are new with that store and have no better test yet:
-``pg_frame_table.sv:71``, bit 3 of the payload offset written into a record stuck at 1, and
+``pg_frame_table.sv:70`` (line 71 before 1ff80a1), bit 3 of the payload offset written into a record stuck at 1, and
 ``hp_flow_table.sv:196``, bit 1 of the slot that the timeout walker looks at stuck at 1 in
 its test for a slot replaced meanwhile. The others are ``cdc_handshake.sv:52``,
 ``rx_parser.sv:354`` and ``pg_bank_arbiter.sv:83``. On the mended prefetch allocator
 (abb0c08; sign-off ``--only lock,design,bench,mutants,coverage`` at d8ae13f on three
 threads, 3,273 s for the mutants) the draws caught 27 of 30 and 18 of 20 with the same five
-survivors. The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
+survivors, and so they did on the walker's merged-head register (1ff80a1, sign-off at that
+commit on four threads, 2,844 s). The top's ``pg_page_pool.sv:153`` of 8454ca1 (bit 1 of the
 pages freed in a cycle left out of the start rule, which is line 210 of
 the current file) survived the bench of that commit, since
 ``lossless`` never meets the reserve in the cycle after a two-page free.

@@ -68,7 +68,7 @@ The routed ECO stages of the eighth GDS (`eco_top.tcl`, `grt_hold.tcl` and `slew
 `flow/scripts`) are stages of `make ipoib_bridge-final`, which runs them on every build.
 
 On the current RTL the top bench passes every sign-off run (36 of 36 items in
-`signoff --only lock,design,bench,mutants,coverage` at d8ae13f, `runs/ipoib_bridge_rtl_1.rst`),
+`signoff --only lock,design,bench,mutants,coverage` at 1ff80a1, `runs/ipoib_bridge_rtl_2.rst`),
 `held_crossing` among them. `lossless` holds minimum frames at line rate on four ports, frames of
 2,057 to 2,100 bytes at the least gap, 16 flows shared by the four ports with frames of 60 to
 1,600 bytes, and one (`line_rate_mix`) or eight (`line_rate_mix_flows`) flows a port with 2%
@@ -78,9 +78,9 @@ of 632a9de, where each frame held a 2 KB page, `line_rate_mix` and `line_rate_mi
 `line_rate_jumbo_own` (eef6cbe), 1,514-byte frames on port 0 merged to 16 KB datagrams beside
 minimum frames on ports 1 to 3 that leave alone, forms 16 KB datagrams and loses no frame on
 seeds 1 to 6, and lost 8 of 67 and 140 to 151 of 1,268 frames a port on the RTL of 632a9de.
-`make bench` on the tree of d8ae13f passes 12 of 12 in 111 s of runs (`lossless` 58.3 s,
-`min_frames` with `held_crossing` 23.8 s, 98.13 Gb/s), over the 40 s that sign-off asks of
-the twelve runs together.
+`make bench` at 1ff80a1 passes 12 of 12 (`lossless` 51.1 s, `min_frames` with
+`held_crossing` 14.4 s); sign-off counts 81 s for the twelve runs together, over the 40 s
+that it asks for.
 The receive deskew has a listed miss (`unit-rx-ambiguous` in `signoff/pending`): lanes three words apart, released from a receive reset into back-to-back minimum frames, can lock one frame off and deliver mixed frames.
 The page store keeps one listed miss (`make bench-misses`, `bench-line-rate-jumbo`): with 1,514-byte frames of one flow on port 0 beside minimum frames on the other ports, no frame is lost, but no flow reaches the 16 KB flush (228 pressure flushes, chains of at most 34 frames on seed 1), so the run never holds the reader behind a 16 KB datagram. The page store's unit run `line65` misses its own reader bar on seed 3 (`unit-page-store-line65`).
 
@@ -91,10 +91,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s on the mended allocator (the same on the RTL of 524d56a, 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, d8ae13f (RTL of abb0c08, `runs/ipoib_bridge_rtl_1.rst`) | met |
-| Testbench runs | every run passes | top 36 of 36 items in sign-off at d8ae13f, `held_crossing` (after `min_frames`) and `lossless` with its `line_rate_mix`, `line_rate_mix_flows` and `line_rate_jumbo_own` parts included; `make bench` 12 of 12 on the same tree; partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs. The twelve runs take 85 s together in sign-off, over its 40 s | top sign-off `--only lock,design,bench,mutants,coverage` at d8ae13f (`runs/ipoib_bridge_rtl_1.rst`); partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 at d8ae13f; survivors `pg_frame_table.sv:71` (a record's payload offset bit), `hp_flow_table.sv:196` (the timeout walker's slot select), `cdc_handshake.sv:52`, `rx_parser.sv:354` and `pg_bank_arbiter.sv:83`, the first two without a better test yet; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d | same runs | met; two survivors open |
-| Line and branch coverage | 90% each | top 99.74% and 99.23% at d8ae13f (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
+| Workload throughput, lowest port and direction, with `s_axis` beats of TDEST 0, 1, 2 and 3 in turn (one 65,539-byte datagram per port) | >= 96.0 Gb/s | 98.13 Gb/s on the current RTL (the same on abb0c08, 524d56a, 73255dd and 50b2593) | `signoff --only lock,design,bench,mutants,coverage` at the top, 1ff80a1 (`runs/ipoib_bridge_rtl_2.rst`) | met |
+| Testbench runs | every run passes | top 36 of 36 items in sign-off at 1ff80a1, `held_crossing` (after `min_frames`) and `lossless` with its `line_rate_mix`, `line_rate_mix_flows` and `line_rate_jumbo_own` parts included; `make bench` 12 of 12 on the same RTL; partition 20 of 20 in its sign-off at 23efe4d. The listed miss of `make bench-misses` (`line_rate_jumbo`) fails, outside these runs. The twelve runs take 81 s together in sign-off, over its 40 s | top sign-off `--only lock,design,bench,mutants,coverage` at 1ff80a1 (`runs/ipoib_bridge_rtl_2.rst`); partition `eth_port_eco_7` sign-off, 23efe4d | met; miss open (`bench-line-rate-jumbo`) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 at 1ff80a1 (the same at d8ae13f); survivors `pg_frame_table.sv:70` (a record's payload offset bit), `hp_flow_table.sv:196` (the timeout walker's slot select), `cdc_handshake.sv:52`, `rx_parser.sv:354` and `pg_bank_arbiter.sv:83`, the first two without a better test yet; partition 30 of 30 and 19 of 20 in its sign-off at 23efe4d | same runs | met; two survivors open |
+| Line and branch coverage | 90% each | top 99.74% and 99.23% at 1ff80a1 (`signoff --only coverage`); partition 99.74% and 99.33% in its sign-off at 23efe4d | same commits; in CI | met |
 | Model checking of merge protocol and header pipeline | every check passes | every check as expected, 15 of 15 (`flow_merge` 2,982,507 states with shared pages, records, the linked queue and the patch queue; each of the record reserve, page reserve, queue link, slot room and patch room rules removed gives its counterexample) | `make model` at 984f631, whose models this tree holds | met |
 | Partition size | about 26,000 planned | 29,976 placed at `LANE_FIFO_DEPTH` 6 | `eth_port_place_4`, 60252e4 | over plan at the smallest depth |
 | Top size, own logic synthesized | at most 57,000 | 167,654 cells in the synthesis of the current RTL (`ipoib_bridge_synth_7`, 1ff80a1; 174,097 on abb0c08), buffers, ties, SRAMs and partitions included; the size check was not run on it. On the eighth GDS (RTL of 73255dd) the size check gave about 112,720 (1.1272e+05), buffers and ties aside | `runs/runs.csv` (`ipoib_bridge_synth_7`), `runs/ipoib_bridge_synth_6.rst`; sign-off `size` on `ipoib_bridge_final_8`, d72f7fd | open, listed |
