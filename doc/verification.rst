@@ -333,6 +333,9 @@ RTL of abb0c08 and with a copy whose ``pg_page_pool.sv``,
 ``held_random`` finds no lost crossing on the copy on seeds 1 to 8, so it
 is no test of the mend; ``held_crossing`` is.
 
+On the RTL of 1ff80a1, whose walker keeps the merged-head bit of its record
+in a register, ``held_crossing`` at full length passes again on seeds 1 to 4.
+
 In ``line_rate_shared`` a frame of a flow may end on one port before an
 earlier frame of the same flow ends on another, so gap flushes, page
 pressure and merged datagrams of several kilobytes mix with frames of
