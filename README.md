@@ -18,10 +18,11 @@ the APB registers, with 17 SRAM macros in all.
 transmit path green, buffers blue, staging bank grey. Then the routed
 partition after its ECO and second hold pass (run `eth_port_eco_7`): M5 and M6 wires and
 power straps, drawn from `final.gds` by `scripts/gds_picture.py`. Then the
-top after its clock tree on floorplan V6 (run `ipoib_bridge_cts_7`) by unit
-(partitions and SRAMs grey; page store cyan, segmentation brown, header
-pipeline green, core registers orange, APB red, buffers and other cells
-blue), drawn by `scripts/layout_picture.py`. Right, the top's eighth GDS
+top after placement on the RTL of 1ff80a1 (run `ipoib_bridge_place_8`) by unit
+(partitions and SRAMs grey; page store pink, segmentation cyan, header
+pipeline purple, core registers green, APB orange; blue for buffers and the
+cells whose unit the flattened netlist does not name), drawn by
+`scripts/layout_picture.py`. Right, the top's eighth GDS
 (run `ipoib_bridge_final_8`), M6 and M7 only, drawn by `scripts/gds_picture.py`,
 with the four partitions along the north edge.*
 
