@@ -51,8 +51,11 @@ core_clk setup at SS with ideal clocks on 79 endpoints (the flow table's quarter
 APB read data and the header former into port 3's `txs_data`), against -148.3 ps and 3,268
 endpoints on abb0c08 (`runs/ipoib_bridge_place_7.rst`) and -30.6 ps on the RTL of 73255dd. Its
 synthesis gives 167,654 cells and 79,696.6 um2. The top's run on this RTL (`make
-ipoib_bridge-final`) continues from that placement and had reached the clock tree stage when
-this was written. The earlier run on abb0c08 (`runs/ipoib_bridge_final_9.rst`) was stopped in
+ipoib_bridge-final`, `runs/ipoib_bridge_final_10.rst`) continues from that placement. Its tree
+stage reads -80.0 ps of setup at SS after repair (-309.9 ps on abb0c08), with 606.0 ps of
+core_clk insertion and 149.2 ps of spread over both levels, against limits of 595 ps and
+100 ps. Global routing, detailed routing and sign-off of this run had not finished at this
+commit. The earlier run on abb0c08 (`runs/ipoib_bridge_final_9.rst`) was stopped in
 its global route stage: its tree reached 626.7 ps of insertion and 169.3 ps of spread, and its
 global route 874 units of overflow. The last
 finished top layout is the eighth GDS (`ipoib_bridge_final_8`), built from synthesis on the
