@@ -61,4 +61,4 @@ eth_port_eco_8,eth_port,ae6b76afe78a,final,0.0044,,0.0032,0,0,,,partition built 
 ipoib_bridge_final_9,ipoib_bridge,53087e70625f,grt_setup,-0.3402,-695.5,-0.0102,874,,,209933,top on the mended allocator against the final views of eth_port_eco_8; tree insertion 626.7 ps and spread 169.3 ps; global route overflow 874 (M2 449 M4 68 M6 347); stopped by hand in grt_setup at -279.2 ps (4633 endpoints) once 1ff80a1 removed the walker path; not finished
 ipoib_bridge_synth_7,ipoib_bridge,7c50d7d22494,synth,,,,,,79697,167654,RTL of 1ff80a1: the walker holds the merged-head bit of a record in a register; head marks and their decoder removed
 ipoib_bridge_place_8,ipoib_bridge,7c50d7d22494,detail_place,-0.1152,-57.8,,,,,181633,make ipoib_bridge-place in a worktree against the final views of eth_port_eco_8; core_clk 79 endpoints below 0 worst -75.9 ps (flow table quarter register); records 1 endpoint at -0.3 ps; detail_place worst at a lane output with ideal clocks; a txs register slice on top placed worse (2263 core_clk endpoints) and was not adopted
-ipoib_bridge_final_10,ipoib_bridge,7c50d7d22494,cts,-0.0800,-58.4,-0.0825,,,,,top on 1ff80a1 against the final views of eth_port_eco_8 from the placement of ipoib_bridge_place_8; tree insertion 606.0 ps and spread 149.2 ps; hold is repaired on global routes; not finished
+ipoib_bridge_final_10,ipoib_bridge,7c50d7d22494,route_global,-0.1837,-79.6,-0.0174,1135,,,,top on 1ff80a1 against the final views of eth_port_eco_8 from the placement of ipoib_bridge_place_8; tree -80.0 ps after repair with insertion 606.0 ps and spread 149.2 ps; global route overflow 1135 (M2 495 M4 173 M6 452); not finished

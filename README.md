@@ -54,8 +54,8 @@ synthesis gives 167,654 cells and 79,696.6 um2. The top's run on this RTL (`make
 ipoib_bridge-final`, `runs/ipoib_bridge_final_10.rst`) continues from that placement. Its tree
 stage reads -80.0 ps of setup at SS after repair (-309.9 ps on abb0c08), with 606.0 ps of
 core_clk insertion and 149.2 ps of spread over both levels, against limits of 595 ps and
-100 ps. Global routing, detailed routing and sign-off of this run had not finished at this
-commit. The earlier run on abb0c08 (`runs/ipoib_bridge_final_9.rst`) was stopped in
+100 ps. Its global route has 1,135 units of overflow and reads -183.7 ps of setup. The
+stages after global routing and the sign-off of this run had not finished at this commit. The earlier run on abb0c08 (`runs/ipoib_bridge_final_9.rst`) was stopped in
 its global route stage: its tree reached 626.7 ps of insertion and 169.3 ps of spread, and its
 global route 874 units of overflow. The last
 finished top layout is the eighth GDS (`ipoib_bridge_final_8`), built from synthesis on the
